@@ -48,7 +48,7 @@ Port                         Dir   Width   Function
 ``cap0_chan``                out   1       slice of the beat: 0 for slice 0, 1 for slice 1
 ``cap0_data``                out   512     beat data
 ``cap0_ready``               in    1       transport ready
-``cap1_*``                   as above      capsule stream 1, channel 0 for slice 2, channel 1 for slice 3
+``cap1_*``                   --    --      capsule stream 1, as stream 0; channel 0 for slice 2, 1 for slice 3
 ``ref_clk``                  in    1       156.25 MHz reference clock
 ``ref_rst_n``                in    1       reference-domain reset, active low, asynchronous
 ``pll_trim``                 in    8       PLL trim, timed to ``ref_clk``
@@ -211,7 +211,9 @@ its credits are returned, and ``RETURN_DROPS`` counts it.
 A ``COMPLETION`` reports ``count`` finished ``WRITE_DATA`` or ``WRITE_PARITY`` capsules of the write with its
 ``tag`` and ``stripe``. The hazard-table entry of a write is cleared when completions for all its write capsules
 (popcount of ``dmask`` plus popcount of ``pmask``) have arrived. A completion that matches no live entry is
-dropped and counted in ``RETURN_DROPS``. A count that exceeds what the entry still expects clears the entry.
+dropped and counted in ``RETURN_DROPS``. A count that exceeds what the entry still expects clears the entry and
+counts in ``WRITES_DONE``. A count of 0 has no effect. A return packet whose ``stripe[1:0]`` differs from its
+``rt_dest`` matches no write of that slice, so it is dropped and counted there.
 
 5.4 Hazard table
 ----------------
@@ -229,7 +231,8 @@ Case                                                    Outcome
 two writes to one stripe                                the later waits until every completion of the earlier
                                                         has returned, then runs as a miss
 two writes whose stripes share ``stripe[9:2]``          as above
-``COEF_COMMIT`` and a header that uses the same profile the one that transfers first on the write port wins
+``COEF_COMMIT`` and a header that uses the same profile the one that transfers first on the write port wins;
+                                                        a header that waits on a hazard keeps the profile it read
 read data for a strip that has already arrived          dropped and counted
 completion after its entry was cleared                  dropped and counted
 ``READ_DATA`` or ``COMPLETION`` during a core reset     not accepted (``rt_ready`` is 0)
@@ -252,21 +255,21 @@ have no effect, and an unused address answers with ``status`` = 1 and data 0.
 
 The spine registers are below. Reset values apply after a core reset.
 
-======= =============== ====== ========= =============================================================================
-Address Name            Access Reset     Function
-======= =============== ====== ========= =============================================================================
-0x00    ``ID``          RO     0x4543_0100  engine identifier
-0x01    ``CTRL``        RW     0         bit 0 ``ENABLE``: stripe writes are taken only while it is 1
-0x02    ``STATUS``      RO     --        bit 0: PLL lock, synchronized to the core clock
-0x03    ``DROPS``       RO     0         write-port packets dropped (section 3.2), 32 bits, saturating
-0x04    ``COEF_SELECT`` RW     0         bits [5:0]: profile index for the next three registers
-0x05    ``COEF_DATA0``  RW     0         bits [63:0] of the staged 256-bit profile
-0x06    ``COEF_DATA1``  RW     0         bits [127:64] of the staged profile
-0x07    ``COEF_DATA2``  RW     0         bits [191:128] of the staged profile
-0x08    ``COEF_DATA3``  RW     0         bits [255:192] of the staged profile
-0x09    ``COEF_COMMIT`` WO     --        a write stores the staged profile into the table at ``COEF_SELECT``
-0x0A    ``COEF_LOAD``   WO     --        a write loads the table entry at ``COEF_SELECT`` into the staging registers
-======= =============== ====== ========= =============================================================================
+======= =============== ====== =========== ===========================================================================
+Address Name            Access Reset       Function
+======= =============== ====== =========== ===========================================================================
+0x00    ``ID``          RO     0x45430100  engine identifier
+0x01    ``CTRL``        RW     0           bit 0 ``ENABLE``: stripe writes are taken only while it is 1
+0x02    ``STATUS``      RO     --          bit 0: PLL lock, synchronized to the core clock
+0x03    ``DROPS``       RO     0           write-port packets dropped (section 3.2), 32 bits, saturating
+0x04    ``COEF_SELECT`` RW     0           bits [5:0]: profile index for the next three registers
+0x05    ``COEF_DATA0``  RW     0           bits [63:0] of the staged 256-bit profile
+0x06    ``COEF_DATA1``  RW     0           bits [127:64] of the staged profile
+0x07    ``COEF_DATA2``  RW     0           bits [191:128] of the staged profile
+0x08    ``COEF_DATA3``  RW     0           bits [255:192] of the staged profile
+0x09    ``COEF_COMMIT`` WO     --          a write stores the staged profile into the table at ``COEF_SELECT``
+0x0A    ``COEF_LOAD``   WO     --          a write loads the table entry at ``COEF_SELECT`` into the staging registers
+======= =============== ====== =========== ===========================================================================
 
 The profile table is an SRAM and is not cleared by a reset. Its contents after power-up are unknown, so every
 profile in use must be written first.
@@ -279,9 +282,9 @@ Slice ``n`` answers at addresses 0x40 + 16n + offset. Its registers are below.
 ======= ================ ====== ===== =============================================================================
 Offset  Name             Access Reset Function
 ======= ================ ====== ===== =============================================================================
-0x0     ``WRITES_DONE``  RO     0     writes whose hazard-table entry has been cleared, 32 bits, wrapping
+0x0     ``WRITES_DONE``  RO     0     wri  tes whose hazard-table entry has been cleared, 32 bits, wrapping
 0x1     ``RETURN_DROPS`` RO     0     return packets dropped (section 5.3), 32 bits, saturating
-0x2     ``SLICE_STATUS`` RO     0     bit 0 and bit 1: parity slot 0 and 1 busy; bits [15:8]: live entries
+0x2     ``SLICE_STATUS`` RO     0     bit 0 and bit 1: parity slot 0 and 1 busy; bits [15:8]: live entries, saturating at 255
 ======= ================ ====== ===== =============================================================================
 
 7. Resets
@@ -293,7 +296,7 @@ The engine has two reset domains. Their effects and minimum lengths are below.
 Reset           Minimum length          Effect
 =============== ======================= ===============================================================================
 ``rst_n``       16 cycles of the core   Clears every core register: queues, credits, packet state, hazard-table valid
-                clock, with the PLL      bits, parity slots, configuration registers. ``wr_ready``, ``rt_ready`` and
+                clock, with the PLL     bits, parity slots, configuration registers. ``wr_ready``, ``rt_ready`` and
                 locked                  ``capN_valid`` are 0 from the first core clock edge of the reset until the
                                         reset has been released for 8 cycles. The profile table keeps its contents.
                                         The reference domain and the PLL are not affected.

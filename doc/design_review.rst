@@ -1,0 +1,130 @@
+.. ============================================================
+.. design_review.rst   Faults found in the plan and their fixes
+.. ============================================================
+
+==========================
+Doldrums-EC design review
+==========================
+
+1. Method
+=========
+
+The plan was given, with the customer's requirements alone, to reviewers who had no part in it. Each worked
+concrete cases through the plan step by step (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, clock and power plans, and the design's own hazards) and reported only faults that a
+failing case shows. A second reading of the plan and the requirements later added the cases S1 to S4. Nothing was
+run for either reading. The plan was then fixed.
+
+2. Findings
+===========
+
+Each finding is listed below with its severity, the fix, and the test or run that covers it. A test or run that
+does not exist yet is marked "planned".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-cycle gap in a slice's input puts the write of beat k and the read of beat k+1 on one single-port bank
+       in the same cycle, so an accumulate is lost and parity is silently wrong.
+     - high
+     - 512-bit beats enter the datapath only on even cycles of a free-running phase bit, so every gap is even and
+       banks read on one phase and write on the other.
+     - bench run ``gaps``; bank pipeline in the table-pipeline model
+   * - R2
+     - Four-entry slice queues against a credit loop of 9 to 12 cycles give at most 4/10 beat a cycle, 85 to 103 B
+       a cycle of ingest against 120.
+     - high
+     - Queue depth at least half the round trip plus one, eight entries, checked against the placed stations.
+     - bench figure ``ingest_bytes_per_cycle``; queue depth against the placed round trip (planned)
+   * - R3
+     - A partial write sends the read of old D3 and the write of new D3 to one target, which orders no commands, so
+       the read can return the new data and the parity keeps c*D3.
+     - high
+     - New data waits until the old data of every strip in the mask is in, signalled by ``wr_release``.
+     - read-before-write property in the message model; bench run ``reorder``
+   * - R4
+     - Read requests placed ahead of the data capsules push the first data beat of a half-stripe partial write to
+       21 cycles against 14.
+     - medium
+     - ``wr_ready`` closes after every header and stays closed after a partial-write header until release, and the
+       latency counts from acceptance.
+     - bench figure ``data_latency_cycles`` over full and partial writes
+   * - R5
+     - The single-port hazard table is read at t and written at t+2, so a completion read at t+2 collides with the
+       write-back, and an entry is lost or cleared early.
+     - medium
+     - Table events start only on even cycles, read at t and written at t+3, with a bypass over that window.
+     - table-pipeline model; bench run ``close_events``
+   * - R6
+     - The table SRAM is not cleared by reset, so a stale valid bit makes the first header after reset wait forever,
+       and the four-state simulation shows an unknown credit.
+     - high
+     - Valid bits in flip-flops with reset; the SRAM holds only tag and counts.
+     - bench access in the first cycle after each reset; four-state reset simulation (planned)
+   * - R7
+     - Read data and completions of a write in flight before a core reset land in the slot and entry of a new write
+       after it.
+     - high
+     - Returns are matched by tag and stripe against a live entry and dropped otherwise. The plan's epoch bit is
+       replaced by the ``CTRL.ENABLE`` fence (S3).
+     - bench run ``reset_outstanding``
+   * - R8
+     - A 185 x 225 um slice with 4 x 4 banks leaves a 37.8 um band for 1,720 ports and a 42 um tall table.
+     - high
+     - Logic column along the spine-facing edge, ports over at least 100 um of it, outline derived from the bank
+       field.
+     - slice floorplan and global route; own floorplan check
+   * - R9
+     - The 520 to 640 ps window equals the 120 ps skew budget, and a tree centred at 550 ps with 5% derates leaves
+       sinks below 520 ps.
+     - high
+     - Mean 580 ps, spread at most 60 ps over both levels, top padding set from the slice's measured insertion.
+     - own flat-timing script (planned)
+   * - R10
+     - A ground shared with the core adds up to 2% of ground rise to the PLL's own 2% drop.
+     - medium
+     - Separate ``VSS_PLL`` from the PLL's bump cell; own script holds drop plus rise to 2%.
+     - IR-drop run with the PLL supply script (planned)
+   * - R11
+     - Headers and completions on the return port cap ingest at 122.7 B a cycle, 2% over 120.
+     - medium
+     - Completions batched up to eight a beat; the ceiling is derived; the ingest window starts after the first
+       read-back.
+     - bench figure ``ingest_bytes_per_cycle``; derivation in the reference model document
+   * - R12
+     - The SRAMs' 50 ps hold at FF needs about one hold buffer an input pin, some 4,300 cells a slice.
+     - medium
+     - Counted in the estimate and in the bank channels.
+     - hold at FF in the slice's first full pass (planned)
+   * - S1
+     - A write strip stalled by a held beat for another destination blocks the return queue, and the shared ports
+       deadlock when the held beat waits for that return data.
+     - high
+     - The source keeps a queue for each destination and must replace a refused beat with one for a ready
+       destination (interface specification, section 2.1).
+     - bench source model; bench run ``gaps``
+   * - S2
+     - One outstanding partial write a slice cannot sustain the read-back rate when read latency exceeds about 512
+       cycles (94 B a cycle at 1,000 cycles).
+     - high
+     - Open. The bench's target latency is stated, and the ingest ceiling against read latency is derived.
+     - bench figure at the stated latency; listed in the open items
+   * - S3
+     - A core reset clears the hazard table while old data capsules are still in the network, so a new write to the
+       same strip can be overtaken by the old capsule. An epoch bit repeats after two resets.
+     - high
+     - ``CTRL.ENABLE`` is 0 after reset, stripe writes are dropped until software has seen the transport drain.
+     - bench run ``reset_outstanding``
+   * - S4
+     - After a mid-packet core reset, payload is decoded as a header, and a capsule is cut without ``last``.
+     - high
+     - ``first`` flags on the write, return and capsule ports; beats are discarded until a ``first`` after reset; a
+       new ``first`` aborts an unfinished packet.
+     - bench run ``resets``

@@ -1,0 +1,226 @@
+.. ============================================================
+.. spec.rst   Doldrums-EC specification and implementation plan
+.. ============================================================
+
+==============================
+Doldrums-EC specification
+==============================
+
+1. Design
+=========
+
+Doldrums-EC is the erasure-coding write engine of one 800 Gb/s network cluster of a storage DPU. It takes write
+payload from the NVMe-oF target front end, computes up to four Reed-Solomon parity strips over GF(2^8) for each
+stripe, and sends data and parity capsules to the RDMA transport engines. It also contains the cluster's PLL. The
+engine is built in ASAP7 at a core clock of 1.5625 GHz (640 ps).
+
+A stripe holds up to eight 4 KiB data strips and up to four parity strips. Write payload arrives as 512-bit beats at
+64 bytes a cycle. Old data and old parity for partial-stripe writes return on a second 512-bit port. Four slices each
+take one 32-byte beat a cycle into their parity datapath, so the engine processes 128 bytes a cycle: fresh writes at
+line rate and as much read-back.
+
+The ports, packet formats, registers, resets and ordering rules are given in the Doldrums-EC interface
+specification. This document gives the structure, clocking, floorplan and budgets.
+
+The main figures are below.
+
+=============================== =====================================================================
+Item                            Value
+=============================== =====================================================================
+Levels                          ``ec_top``, with four instances of the hardened partition ``ec_slice``
+Slice instances                 ``u_slice_sw`` (0), ``u_slice_se`` (1), ``u_slice_nw`` (2), ``u_slice_ne`` (3)
+Byte lanes a slice (``LANES``)  32 (accepted range 16 to 32)
+Cells, planned                  60,000 a slice, 28,000 in the spine, 268,000 in all
+SRAM macros                     64 ``fakeram7_64x256`` parity banks, 4 ``fakeram_256x64`` hazard
+                                tables, 1 ``fakeram7_64x256`` profile table
+PLL                             black box ``ec_pll``, 50 x 40 um, reference times ten
+Corners                         SS 0.63 V 100 C (setup, hold), FF 0.77 V 0 C (hold), TT (power, IR drop)
+Modes                           ``func``, ``shift``
+=============================== =====================================================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are named alike in every constraint file and in the sign-off limits.
+
+============== ================================================= ========= ============
+Clock          Source                                            Period    Modes
+============== ================================================= ========= ============
+``clk_core``   ``u_pll/CLK_OUT`` (top), port ``clk`` (slice)     640 ps    func
+``clk_ref``    port ``ref_clk``                                  6.4 ns    func, shift
+``clk_test``   port ``test_clk`` (top), port ``clk`` (slice)     10 ns     shift
+``clk_fe``     generated on output port ``fe_clk``               640 ps    func
+``clk_tx``     generated on output port ``tx_clk``               640 ps    func
+============== ================================================= ========= ============
+
+The reference clock is asynchronous to the core clock. The clock mux ``u_clocking/u_clock_mux`` beside the PLL
+selects ``test_clk`` when ``test_mode`` is 1, so scan shift bypasses the PLL. The forwarded clocks are taps of the
+core clock tree after the mux.
+
+2.2 Resets
+----------
+
+``rst_n`` is the asynchronous core reset. ``ec_reset_sync`` combines it with the PLL lock, asserts the core reset
+asynchronously and releases it after three ``clk_core`` edges, because the core clock stops while the PLL is
+unlocked. Every other core register has a synchronous reset, which a registered tree distributes, with two stages
+inside each slice. ``ref_rst_n`` resets the reference domain (``ec_pll_ctrl``) and holds the PLL in reset, so it
+also resets the core through the lock. The effects and minimum lengths of both resets are given in the interface
+specification, section 7.
+
+The plan's reset epoch bit in the write tag is replaced by the ``CTRL.ENABLE`` fence. A single epoch bit repeats
+after two resets, and it cannot stop an old data capsule that is still in the network from landing after a new
+write to the same strip. After a core reset the engine takes no stripe write until software, having seen the
+transport complete or cancel every earlier command, sets ``ENABLE``.
+
+2.3 Modes
+---------
+
+``func`` has ``test_mode`` and ``scan_en`` at 0. ``shift`` has both at 1, with the scan clock at 100 MHz. The
+reference-domain registers and the reset synchronizers are not on scan chains.
+
+3. Slice
+========
+
+The slice datapath is 32 byte lanes by four parity rows. Its units are listed below in data-flow order.
+
+======================= ===================================================================================
+Unit                    Function
+======================= ===================================================================================
+``ec_slice_ingress``    input registers, write and return queues of eight 512-bit entries, credits,
+                        strip-granular arbiter, split of each 512-bit beat into two 32-byte beats
+``ec_stripe_seq``       hazard table (``ec_sram_256x64`` and 256 valid flip-flops), slots, read requests,
+                        release, completions
+``ec_gf_array``         128 GF(2^8) multipliers, fan-out stage and multiply stage
+``ec_parity_bank``      16 ``ec_sram_64x256`` banks, accumulate and drain
+``ec_capsule_builder``  capsule headers, data pass-through, read-request and parity capsules, output registers
+======================= ===================================================================================
+
+3.1 Parity datapath
+-------------------
+
+The arbiter grants a whole strip at a time and alternates between the write and return queues when both have
+work. Each 512-bit beat enters the datapath as two 32-byte beats on consecutive cycles, and a beat may start only on
+an even cycle of a free-running phase bit. Every gap in the datapath therefore lasts an even number of cycles.
+
+The bank for parity row ``r``, slot ``s`` and beat parity ``p`` holds the 32-byte beats of one parity strip whose
+index has its lowest bit equal to ``p``, at word address ``beat/2``. A bank is read in one cycle and written three
+cycles later. Even banks read on even cycles and write on odd ones, and odd banks the other way round, so no bank is
+asked to read and write in one cycle. The next contribution to the same word comes at least 128 cycles later,
+because strips are granted whole and always hold 4 KiB, so the bank pipeline needs no bypass. The first
+contribution to a slot ignores the read data.
+
+A coefficient is turned into its 8 x 8 binary matrix as the beat enters the fan-out stage, so each multiplier is one
+AND level and three XOR levels. Every contribution is an XOR into the slot, so old parity (coefficient 1 on its own
+row), old data and new data can arrive in any order.
+
+3.2 Sequencer
+-------------
+
+The hazard table is indexed by ``stripe[9:2]`` and tagged with ``stripe[31:10]``. The 256 valid bits are
+flip-flops with a synchronous reset, and the SRAM holds only the tag, the host tag and the count of outstanding
+completions, so a reset clears the table at once. Table events (headers and completions) start only on even cycles.
+An entry is read at ``t`` and written at ``t+3``, and a bypass covers events on the same entry inside that window.
+
+3.3 Queue depth
+---------------
+
+Each queue holds at least half the credit round trip plus one entry. The round trip from a port register through
+five spine stages to the slice, one cycle in the slice and back through the credit return is about 12 cycles, so
+eight entries are planned. The depth is checked against the round trip of the placed stations.
+
+4. Spine
+========
+
+The spine units sit in a strip at the centre of the die, in data-flow order from south to north.
+
+=================== ===================================================================================
+Unit                Function
+=================== ===================================================================================
+``ec_ingress``      write-port registers, header decode, configuration registers that act in stream
+                    order, profile lookup in ``ec_sram_64x256``, credit counters and ``wr_ready``
+``ec_return``       return-port registers, steering, credit counters and ``rt_ready``
+``ec_station``      pipeline station of any width
+``ec_config``       identification, status and drop registers, slice configuration bus, responses
+``ec_merge``        two slices and configuration responses onto one capsule stream
+``ec_cap_port``     capsule-port skid buffer and output registers
+``ec_clocking``     clock mux, forwarded clocks, ``ec_pll_ctrl``, ``ec_reset_sync``
+=================== ===================================================================================
+
+A data beat must reach a capsule port within 14 cycles of its acceptance on the write port when nothing contends.
+The budget is below.
+
+========================================================= ======
+Segment                                                   Cycles
+========================================================= ======
+Spine ingress, port register to slice input pin           5
+Slice, input pin to output pin                            4
+Spine egress, slice output pin to capsule port register   4
+Spare, for stations found necessary at placement          1
+========================================================= ======
+
+5. Floorplan
+============
+
+The die is a near-square rectangle. Its size is fixed at RTL freeze so that the starting utilization is 63%.
+Starting utilization is the standard-cell area of all levels after scan insertion, plus SRAM and PLL area, over the
+top core area. The derivation and the placed figures are in the Doldrums-EC floorplan document.
+
+The spine is a vertical strip at the centre. The PLL sits at the die centre with a ring of 8 um around it that holds
+no cells and no M1 to M6 routing. The profile table sits in the spine south of the PLL, next to ``ec_ingress``. The
+slices sit at the four corners, and all four are mirror images: ``u_slice_se`` R0, ``u_slice_sw`` MY,
+``u_slice_ne`` MX and ``u_slice_nw`` R180. The channel between a south and a north slice is at most 10 um.
+
+The write and return ports sit on the south edge, both capsule streams on the north edge, and ``ref_clk`` enters
+at the centre of the south edge. The slices route on M1 to M6, the top routes signals on M1 to M7, and M8 and M9
+carry power. The buses that pass the PLL cross it on M7, with repeaters only outside the ring.
+
+6. Clock tree
+=============
+
+The PLL output passes the clock mux and a common trunk, then branches to the four slice clock pins, to the spine
+registers and to the forwarded-clock outputs. Insertion delay from ``u_pll/CLK_OUT`` to every flip-flop and SRAM
+clock pin must lie within 520 to 640 ps at SS, with at most 120 ps of skew across both levels. The window is no
+wider than the skew budget, and the 5% derates move each end by about 29 ps, so the tree is built for a mean of
+580 ps with a spread of at most 60 ps (about 35 ps inside the slice and 25 ps at the top). The slice tree is built
+first, and the top trunk padding is set from the slice's measured insertion. The forwarded clocks must arrive at
+their pins within 200 ps of the mean insertion delay of the flip-flops.
+
+7. Power
+========
+
+The core supply is VDD and VSS at 0.7 V. The PLL has its own pair ``VDD_PLL`` and ``VSS_PLL``, fed from a
+dedicated bump cell over the PLL, because a shared ground would add the core's ground rise to the PLL's own drop.
+The static IR-drop limit of 2.5% on VDD and VSS is shared as 0.5% inside a slice and 2.0% at the top, because the
+drops of the two levels add. The PLL supply is held to 2% as the drop on ``VDD_PLL`` plus the rise on ``VSS_PLL``
+at the PLL pins. Power and drop are computed with each SRAM at 1.5 mW when active, which is an estimate, and the PLL
+at 4 mA. The slice grid ends on M6 with its pins there. The top grid runs M7 to M9 and is fed at the bump positions.
+
+8. Test
+=======
+
+Each slice has 16 scan chains. The top joins them through the spine and the four slices into 16 chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``, with lock-up latches where a chain leaves a slice. Scan flip-flops are
+``SDFHx1``, whose output is inverted, so chains invert. Clock gates are ``ICGx1`` behind ``ec_clock_gate``, with
+their test enable tied to ``test_mode``.
+
+9. Budgets
+==========
+
+The figures that the floorplan and the flow are held to are below.
+
+======================= ============================================== ===============================
+Budget                  Value                                          Measured by
+======================= ============================================== ===============================
+Cells                   slice 60,000, spine 28,000                     sign-off ``size``
+SLVT cells              at most 25% of cells                           own script
+Starting utilization    63%                                            own script
+IR drop                 slice 0.5%, top 2.0%                           sign-off ``ir``
+PLL supply              2.0%, drop plus ground rise                    own script on IR-drop results
+Keep-out                8 um ring round the PLL                        own floorplan script
+Insertion delay         520 to 640 ps, skew 120 ps                     own flat-timing script
+Latency                 14 cycles                                      bench figure
+Throughput              ingest at least 120 B a cycle, write 62        bench figures
+======================= ============================================== ===============================
