@@ -1,0 +1,8 @@
+# ============================================================
+# conftest.py   Puts the model package on the import path
+# ============================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
