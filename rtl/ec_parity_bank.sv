@@ -1,0 +1,444 @@
+// ============================================================
+// ec_parity_bank.sv   Parity accumulate and drain over sixteen SRAM banks
+// ============================================================
+
+module ec_parity_bank #(
+  parameter int LANES = 32
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   test_mode,
+
+  input  logic                   acc_valid,
+  input  logic [4*LANES*8-1:0]   acc_product,
+  input  logic [6:0]             acc_beat,
+  input  logic                   acc_slot,
+  input  logic [3:0]             acc_rows,
+  input  logic [3:0]             acc_first,
+
+  input  logic                   drain_start,
+  input  logic                   drain_slot,
+  input  logic [1:0]             drain_row,
+  output logic                   drain_valid,
+  output logic [2*LANES*8-1:0]   drain_data,
+  output logic                   drain_last,
+  input  logic                   drain_ready,
+  output logic                   drain_busy
+);
+
+  localparam int ROWS       = 4;
+  localparam int SLOTS      = 2;
+  localparam int BEAT_BITS  = LANES * 8;
+  localparam int SKID_DEPTH = 4;
+  localparam int SKID_BITS  = $clog2(SKID_DEPTH);
+
+  // ============================================================
+  // Accumulate pipeline control
+  // ============================================================
+  // The banks are read while a beat is in stage 1, its old parity sits in
+  // the read data register while it is in stage 3, and the write takes place
+  // in the cycle after stage 3.
+  logic [ROWS-1:0] row_valid1;
+  logic [ROWS-1:0] row_valid2;
+  logic [ROWS-1:0] row_valid3;
+  logic [ROWS-1:0] first1;
+  logic [ROWS-1:0] first2;
+  logic [ROWS-1:0] first3;
+  logic [5:0]      word1;
+  logic [5:0]      word2;
+  logic [5:0]      word3;
+  logic            slot1;
+  logic            slot2;
+  logic            slot3;
+  logic            parity1;
+  logic            parity2;
+  logic            parity3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid1 <= '0;
+      row_valid2 <= '0;
+      row_valid3 <= '0;
+      first1     <= '0;
+      first2     <= '0;
+      first3     <= '0;
+      word1      <= '0;
+      word2      <= '0;
+      word3      <= '0;
+      slot1      <= 1'b0;
+      slot2      <= 1'b0;
+      slot3      <= 1'b0;
+      parity1    <= 1'b0;
+      parity2    <= 1'b0;
+      parity3    <= 1'b0;
+    end else begin
+      row_valid1 <= acc_valid ? acc_rows : '0;
+      row_valid2 <= row_valid1;
+      row_valid3 <= row_valid2;
+      first1     <= acc_first;
+      first2     <= first1;
+      first3     <= first2;
+      word1      <= acc_beat[6:1];
+      word2      <= word1;
+      word3      <= word2;
+      slot1      <= acc_slot;
+      slot2      <= slot1;
+      slot3      <= slot2;
+      parity1    <= acc_beat[0];
+      parity2    <= parity1;
+      parity3    <= parity2;
+    end
+  end
+
+  // ============================================================
+  // Drain sequencing
+  // ============================================================
+  logic                  drain_busy_q;
+  logic                  drain_issuing;
+  logic                  drain_slot_q;
+  logic [1:0]            drain_row_q;
+  logic [5:0]            drain_word;
+  logic [SKID_BITS:0]    drain_credit_used;
+  logic                  drain_pending_write;
+  logic                  drain_issue;
+  logic                  drain_pop;
+
+  assign drain_busy = drain_busy_q;
+  assign drain_pop  = drain_valid & drain_ready;
+
+  // Reads of the drained row wait for accumulate writes still in flight to it.
+  always_comb begin
+    drain_pending_write = 1'b0;
+    if (acc_valid && acc_rows[drain_row_q] && acc_slot == drain_slot_q) begin
+      drain_pending_write = 1'b1;
+    end
+    if (row_valid1[drain_row_q] && slot1 == drain_slot_q) begin
+      drain_pending_write = 1'b1;
+    end
+    if (row_valid2[drain_row_q] && slot2 == drain_slot_q) begin
+      drain_pending_write = 1'b1;
+    end
+    if (row_valid3[drain_row_q] && slot3 == drain_slot_q) begin
+      drain_pending_write = 1'b1;
+    end
+  end
+
+  // Every read holds a skid entry from issue to pop, so a stalled consumer
+  // never loses data. A pop in the same cycle frees its entry at once.
+  assign drain_issue = drain_issuing
+                     && !drain_pending_write
+                     && (drain_credit_used < (SKID_BITS+1)'(SKID_DEPTH) || drain_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_busy_q      <= 1'b0;
+      drain_issuing     <= 1'b0;
+      drain_slot_q      <= 1'b0;
+      drain_row_q       <= '0;
+      drain_word        <= '0;
+      drain_credit_used <= '0;
+    end else begin
+      if (drain_start) begin
+        drain_busy_q  <= 1'b1;
+        drain_issuing <= 1'b1;
+        drain_slot_q  <= drain_slot;
+        drain_row_q   <= drain_row;
+        drain_word    <= '0;
+      end else begin
+        if (drain_pop && drain_last) begin
+          drain_busy_q <= 1'b0;
+        end
+        if (drain_issue) begin
+          drain_word <= drain_word + 6'd1;
+          if (drain_word == 6'd63) begin
+            drain_issuing <= 1'b0;
+          end
+        end
+      end
+      drain_credit_used <= drain_credit_used + (SKID_BITS+1)'(drain_issue) - (SKID_BITS+1)'(drain_pop);
+    end
+  end
+
+  // ============================================================
+  // Bank ports
+  // ============================================================
+  // Every SRAM input comes straight from a flop: the access for the next
+  // cycle is decided here and registered.
+  logic                 bank_ce    [ROWS][SLOTS][2];
+  logic                 bank_we    [ROWS][SLOTS][2];
+  logic [5:0]           bank_addr  [ROWS][SLOTS][2];
+  logic                 bank_read  [ROWS][SLOTS][2];
+  logic [BEAT_BITS-1:0] bank_rdata [ROWS][SLOTS][2];
+  logic [BEAT_BITS-1:0] read_q     [ROWS][SLOTS][2];
+  logic [BEAT_BITS-1:0] wdata_q    [ROWS];
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      for (genvar parity = 0; parity < 2; parity++) begin : g_parity
+        logic                 acc_read;
+        logic                 acc_write;
+        logic                 drain_read;
+        logic                 gclk_read;
+        logic [BEAT_BITS-1:0] read_data;
+
+        assign acc_read   = acc_valid && acc_rows[row] && acc_slot == slot && acc_beat[0] == parity;
+        assign acc_write  = row_valid3[row] && slot3 == slot && parity3 == parity;
+        assign drain_read = drain_issue && drain_row_q == row && drain_slot_q == slot;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            bank_ce[row][slot][parity]   <= 1'b0;
+            bank_we[row][slot][parity]   <= 1'b0;
+            bank_addr[row][slot][parity] <= '0;
+            bank_read[row][slot][parity] <= 1'b0;
+          end else begin
+            bank_ce[row][slot][parity]   <= acc_read || acc_write || drain_read;
+            bank_we[row][slot][parity]   <= acc_write;
+            bank_read[row][slot][parity] <= bank_ce[row][slot][parity] && !bank_we[row][slot][parity];
+            if (acc_write) begin
+              bank_addr[row][slot][parity] <= word3;
+            end else if (acc_read) begin
+              bank_addr[row][slot][parity] <= acc_beat[6:1];
+            end else if (drain_read) begin
+              bank_addr[row][slot][parity] <= drain_word;
+            end
+          end
+        end
+
+        ec_sram_64x256 u_bank (
+          .clk   (clk),
+          .ce    (bank_ce[row][slot][parity]),
+          .we    (bank_we[row][slot][parity]),
+          .addr  (bank_addr[row][slot][parity]),
+          .wdata (wdata_q[row]),
+          .rdata (bank_rdata[row][slot][parity])
+        );
+
+        // Read data register, clocked only in the cycle after a read
+        ec_clock_gate u_gate_read (
+          .clk       (clk),
+          .enable    (bank_read[row][slot][parity]),
+          .test_mode (test_mode),
+          .gclk      (gclk_read)
+        );
+
+        always_ff @(posedge gclk_read) begin
+          read_data <= bank_rdata[row][slot][parity];
+        end
+
+        assign read_q[row][slot][parity] = read_data;
+
+        // A bank never reads and writes in one cycle, and a drain never
+        // meets an accumulate on the same bank.
+        always_ff @(posedge clk) begin
+          if (rst_n) begin
+            assert (!(acc_write && (acc_read || drain_read)))
+              else $error("bank %0d/%0d/%0d read and written in one cycle", row, slot, parity);
+            assert (!(acc_read && drain_read))
+              else $error("bank %0d/%0d/%0d accumulated while drained", row, slot, parity);
+          end
+        end
+      end
+    end
+
+    // ============================================================
+    // Product delay and accumulate, one row
+    // ============================================================
+    logic                 gclk_product1;
+    logic                 gclk_product2;
+    logic                 gclk_product3;
+    logic                 gclk_wdata;
+    logic [BEAT_BITS-1:0] product1;
+    logic [BEAT_BITS-1:0] product2;
+    logic [BEAT_BITS-1:0] product3;
+    logic [BEAT_BITS-1:0] old_parity;
+    logic [BEAT_BITS-1:0] wdata;
+
+    ec_clock_gate u_gate_product1 (
+      .clk       (clk),
+      .enable    (acc_valid && acc_rows[row]),
+      .test_mode (test_mode),
+      .gclk      (gclk_product1)
+    );
+
+    ec_clock_gate u_gate_product2 (
+      .clk       (clk),
+      .enable    (row_valid1[row]),
+      .test_mode (test_mode),
+      .gclk      (gclk_product2)
+    );
+
+    ec_clock_gate u_gate_product3 (
+      .clk       (clk),
+      .enable    (row_valid2[row]),
+      .test_mode (test_mode),
+      .gclk      (gclk_product3)
+    );
+
+    ec_clock_gate u_gate_wdata (
+      .clk       (clk),
+      .enable    (row_valid3[row]),
+      .test_mode (test_mode),
+      .gclk      (gclk_wdata)
+    );
+
+    always_ff @(posedge gclk_product1) begin
+      product1 <= acc_product[row*BEAT_BITS +: BEAT_BITS];
+    end
+
+    always_ff @(posedge gclk_product2) begin
+      product2 <= product1;
+    end
+
+    always_ff @(posedge gclk_product3) begin
+      product3 <= product2;
+    end
+
+    // The first contribution to a row of a slot ignores the stale bank word.
+    always_comb begin
+      old_parity = read_q[row][slot3][parity3];
+      if (first3[row]) begin
+        old_parity = '0;
+      end
+    end
+
+    always_ff @(posedge gclk_wdata) begin
+      wdata <= product3 ^ old_parity;
+    end
+
+    assign wdata_q[row] = wdata;
+  end
+
+  // ============================================================
+  // Drain data path
+  // ============================================================
+  // A drain read is issued at c, the banks are read in c+1, their read data
+  // is registered at the end of c+2 and reaches the output register or the
+  // skid buffer at the end of c+3.
+  localparam int SKID_ENTRIES = SKID_DEPTH - 1;
+
+  logic                   drain_valid1;
+  logic                   drain_valid2;
+  logic                   drain_valid3;
+  logic                   drain_last1;
+  logic                   drain_last2;
+  logic                   drain_last3;
+  logic [2*BEAT_BITS-1:0] drain_word_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid1 <= 1'b0;
+      drain_valid2 <= 1'b0;
+      drain_valid3 <= 1'b0;
+      drain_last1  <= 1'b0;
+      drain_last2  <= 1'b0;
+      drain_last3  <= 1'b0;
+    end else begin
+      drain_valid1 <= drain_issue;
+      drain_valid2 <= drain_valid1;
+      drain_valid3 <= drain_valid2;
+      drain_last1  <= drain_issue && drain_word == 6'd63;
+      drain_last2  <= drain_last1;
+      drain_last3  <= drain_last2;
+    end
+  end
+
+  assign drain_word_data = {read_q[drain_row_q][drain_slot_q][1], read_q[drain_row_q][drain_slot_q][0]};
+
+  // Skid buffer
+  // The output register is loaded from the oldest skid entry, or straight
+  // from the read data when the skid buffer is empty, so drain_data comes
+  // from a flop.
+  logic [2*BEAT_BITS-1:0] skid_data [SKID_ENTRIES];
+  logic [SKID_ENTRIES-1:0] skid_last;
+  logic [SKID_BITS-1:0]   skid_write;
+  logic [SKID_BITS-1:0]   skid_read;
+  logic [SKID_BITS-1:0]   skid_count;
+  logic                   skid_empty;
+  logic                   head_valid;
+  logic                   head_last;
+  logic                   head_load;
+  logic                   head_from_skid;
+  logic                   skid_push;
+  logic                   gclk_head;
+  logic [2*BEAT_BITS-1:0] head_data;
+
+  assign skid_empty     = skid_count == '0;
+  assign head_load      = (!head_valid || drain_pop) && (!skid_empty || drain_valid3);
+  assign head_from_skid = !skid_empty;
+  assign skid_push      = drain_valid3 && !(head_load && skid_empty);
+
+  for (genvar entry = 0; entry < SKID_ENTRIES; entry++) begin : g_skid
+    logic                   gclk_skid;
+    logic [2*BEAT_BITS-1:0] data;
+
+    ec_clock_gate u_gate_skid (
+      .clk       (clk),
+      .enable    (skid_push && skid_write == entry),
+      .test_mode (test_mode),
+      .gclk      (gclk_skid)
+    );
+
+    always_ff @(posedge gclk_skid) begin
+      data <= drain_word_data;
+    end
+
+    assign skid_data[entry] = data;
+  end
+
+  ec_clock_gate u_gate_head (
+    .clk       (clk),
+    .enable    (head_load),
+    .test_mode (test_mode),
+    .gclk      (gclk_head)
+  );
+
+  always_ff @(posedge gclk_head) begin
+    head_data <= head_from_skid ? skid_data[skid_read] : drain_word_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_last  <= '0;
+      skid_write <= '0;
+      skid_read  <= '0;
+      skid_count <= '0;
+      head_valid <= 1'b0;
+      head_last  <= 1'b0;
+    end else begin
+      if (skid_push) begin
+        skid_last[skid_write] <= drain_last3;
+        skid_write            <= skid_write == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : skid_write + 1'b1;
+      end
+      if (head_load && head_from_skid) begin
+        skid_read <= skid_read == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : skid_read + 1'b1;
+      end
+      skid_count <= skid_count + SKID_BITS'(skid_push) - SKID_BITS'(head_load && head_from_skid);
+      if (head_load) begin
+        head_valid <= 1'b1;
+        head_last  <= head_from_skid ? skid_last[skid_read] : drain_last3;
+      end else if (drain_pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign drain_valid = head_valid;
+  assign drain_data  = head_data;
+  assign drain_last  = head_last;
+
+  // Caller rules
+  logic drain_reading;
+
+  assign drain_reading = drain_busy_q && (drain_word != 6'd0 || !drain_issuing);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(drain_start && drain_busy_q))
+        else $error("drain started while a drain is running");
+      assert (!(drain_reading && acc_valid && acc_rows[drain_row_q] && acc_slot == drain_slot_q))
+        else $error("accumulate into the row and slot being drained");
+    end
+  end
+
+endmodule
