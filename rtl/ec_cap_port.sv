@@ -1,0 +1,82 @@
+// ============================================================
+// ec_cap_port.sv   Capsule port output flops with skid buffer
+// ============================================================
+
+module ec_cap_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         hold_n,
+  input  logic         test_mode,
+
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic         in_chan,
+  input  logic [511:0] in_data,
+  output logic         in_ready,
+
+  output logic         cap_valid,
+  output logic         cap_first,
+  output logic         cap_last,
+  output logic         cap_chan,
+  output logic [511:0] cap_data,
+  input  logic         cap_ready
+);
+
+  logic         out_valid;
+  logic         skid_valid;
+  logic [514:0] skid_beat;
+  logic         in_take;
+  logic         advance;
+
+  assign in_take = in_valid & in_ready;
+
+  // cap_ready only steers the output flops, so the ready toward the merge can
+  // come from a flop: the skid entry catches the beat that is already on its way.
+  assign advance = ~out_valid | cap_ready;
+
+  // cap_valid drives only the pin, out_valid is its copy for the logic here
+  always_ff @(posedge clk) begin
+    if (!rst_n || !hold_n) begin
+      cap_valid  <= 1'b0;
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      if (advance) begin
+        cap_valid  <= skid_valid | in_take;
+        out_valid  <= skid_valid | in_take;
+        skid_valid <= 1'b0;
+        in_ready   <= 1'b1;
+      end else begin
+        skid_valid <= skid_valid | in_take;
+        in_ready   <= ~(skid_valid | in_take);
+      end
+    end
+  end
+
+  // Skid entry
+  logic skid_clk;
+
+  ec_clock_gate u_gate_skid (
+    .clk       (clk),
+    .enable    (~skid_valid),
+    .test_mode (test_mode),
+    .gclk      (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= {in_first, in_last, in_chan, in_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (skid_valid) begin
+        {cap_first, cap_last, cap_chan, cap_data} <= skid_beat;
+      end else begin
+        {cap_first, cap_last, cap_chan, cap_data} <= {in_first, in_last, in_chan, in_data};
+      end
+    end
+  end
+
+endmodule
