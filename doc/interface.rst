@@ -307,7 +307,10 @@ Reset           Minimum length          Effect
 
 Because the hazard table is empty after a core reset, commands that were sent before the reset may still be in the
 network. ``CTRL.ENABLE`` is 0 after every core reset, and software must set it only once the transport has completed
-or cancelled every command issued before the reset. Stripe writes that arrive while it is 0 are dropped and counted.
+or cancelled every command issued before the reset and delivered or discarded every ``READ_DATA`` and
+``COMPLETION`` of those commands. Stripe writes that arrive while it is 0 are dropped and counted. A write that a
+reset cut short must be retried as a full-stripe write, because a partial write whose data reached the targets
+without its parity leaves the old parity unusable. The retry may reuse the tag.
 
 The PLL multiplies ``ref_clk`` by ten. The behavioural model raises lock 32 reference cycles after its reset is
 released.
