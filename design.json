@@ -1,0 +1,88 @@
+{
+ "top": "ec_top",
+ "files": [
+  "rtl/ec_sync.sv",
+  "rtl/ec_clock_gate.sv",
+  "rtl/ec_clock_mux.sv",
+  "rtl/ec_reset_sync.sv",
+  "rtl/ec_pll_ctrl.sv",
+  "rtl/ec_station.sv",
+  "rtl/ec_sram_64x256.sv",
+  "rtl/ec_sram_256x64.sv",
+  "rtl/ec_gf_array.sv",
+  "rtl/ec_parity_bank.sv",
+  "rtl/ec_slice_ingress.sv",
+  "rtl/ec_stripe_seq.sv",
+  "rtl/ec_capsule_builder.sv",
+  "rtl/ec_slice.sv",
+  "rtl/ec_clocking.sv",
+  "rtl/ec_ingress.sv",
+  "rtl/ec_return.sv",
+  "rtl/ec_config.sv",
+  "rtl/ec_merge.sv",
+  "rtl/ec_cap_port.sv",
+  "rtl/ec_top.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "ref_clk",
+   "period_ns": 6.4,
+   "target_ns": 6.4
+  },
+  {
+   "port": "test_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ref_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "ec_top_tb",
+  "files": [
+   "tb/ec_tb_pkg.sv",
+   "tb/ec_tb_port_source.sv",
+   "tb/ec_tb_capsule_sink.sv",
+   "tb/ec_tb_scoreboard.sv",
+   "tb/ec_top_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/ec_model/engine.py",
+ "macros": [
+  "fakeram7_64x256",
+  "fakeram_256x64",
+  "ec_pll"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/ec_top/settings.tcl",
+  "sdc": [
+   "constraints/ec_top.func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,41 @@
+# ==============================================================
+# ec_slice.toml   Sign-off configuration, slice partition
+# ==============================================================
+
+include = "signoff/ec_slice.limits.toml"
+design  = "designs/ec_slice.json"
+
+[files]
+synth = "build/ec_slice/synth.v"
+def   = "build/ec_slice/final.def"
+gds   = "build/ec_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ec_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ec_slice.shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["views/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["views/models/fakeram_256x64.sv"]
+
+# Port budgets of the slice: the spine drives every input from a station register and captures every output in
+# one, so each side of the boundary keeps a fixed share of the cycle (derived in the constraints document).
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
