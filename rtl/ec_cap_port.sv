@@ -70,7 +70,10 @@ module ec_cap_port (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (!hold_n) begin
+      cap_first <= 1'b0;
+      cap_last  <= 1'b0;
+    end else if (advance) begin
       if (skid_valid) begin
         {cap_first, cap_last, cap_chan, cap_data} <= skid_beat;
       end else begin

@@ -27,9 +27,10 @@ module ec_config (
 
   localparam int QUEUE_DEPTH = 4;
 
-  // Slice read data returns four cycles after cfg_addr leaves its flop (station,
-  // slice register, station, one cycle of margin for a station added at placement).
-  localparam int SLICE_WAIT = 4;
+  // Slice read data returns five cycles after cfg_addr leaves its flop (station,
+  // slice address and data registers, station, one cycle of margin for a station
+  // added at placement).
+  localparam int SLICE_WAIT = 5;
 
   localparam logic [63:0] ENGINE_ID       = 64'h0000_0000_4543_0100;
   localparam logic [3:0]  OP_CFG_RESPONSE = 4'd11;

@@ -1,0 +1,601 @@
+// ============================================================
+// ec_slice_ingress.sv   Slice input queues, strip arbiter and beat split
+// ============================================================
+
+module ec_slice_ingress #(
+  parameter int LANES = 32
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+
+  input  logic                 wr_valid,
+  input  logic                 wr_last,
+  input  logic [511:0]         wr_data,
+  output logic                 wr_credit,
+
+  input  logic                 rt_valid,
+  input  logic                 rt_last,
+  input  logic [511:0]         rt_data,
+  output logic                 rt_credit,
+
+  output logic                 phase,
+
+  // Write header, valid for the cycle it sits in the input flop
+  output logic                 wh_valid,
+  input  logic                 wh_discard,
+  output logic [3:0]           wh_opcode,
+  output logic [15:0]          wh_tag,
+  output logic [31:0]          wh_stripe,
+  output logic [5:0]           wh_profile,
+  output logic [7:0]           wh_dmask,
+  output logic [3:0]           wh_pmask,
+  output logic [255:0]         wh_coef,
+
+  // Return header at the head of the return queue
+  output logic                 rh_valid,
+  output logic [3:0]           rh_opcode,
+  output logic [15:0]          rh_tag,
+  output logic [31:0]          rh_stripe,
+  output logic [3:0]           rh_strip,
+  output logic [3:0]           rh_count,
+  output logic                 rh_last,
+  input  logic                 rh_pop,
+  input  logic                 rh_to_data,
+
+  // New data to the capsule builder
+  output logic                 pt_valid,
+  output logic                 pt_last,
+  output logic [511:0]         pt_data,
+  input  logic                 pt_take,
+
+  // Strip control from the sequencer
+  input  logic                 ws_valid,
+  input  logic                 ws_slot,
+  input  logic [3:0]           ws_rows,
+  input  logic [3:0]           ws_first,
+  input  logic [31:0]          ws_coef,
+  output logic                 ws_start,
+  output logic                 ws_done,
+  output logic                 ws_final,
+  output logic                 ws_short,
+  input  logic                 rs_valid,
+  input  logic                 rs_slot,
+  input  logic [3:0]           rs_rows,
+  input  logic [3:0]           rs_first,
+  input  logic [31:0]          rs_coef,
+  output logic                 rs_start,
+  output logic                 rs_done,
+
+  // Parity datapath
+  output logic                 gf_valid,
+  output logic [LANES*8-1:0]   gf_data,
+  output logic [6:0]           gf_beat,
+  output logic                 gf_slot,
+  output logic [3:0]           gf_rows,
+  output logic [3:0]           gf_first,
+  output logic [31:0]          gf_coef
+);
+
+  localparam int WRQ_DEPTH = 8;
+  localparam int RTQ_DEPTH = 8;
+  localparam int BEAT_BITS = LANES * 8;
+
+  // ============================================================
+  // Input flops
+  // ============================================================
+  logic         wr_valid_q;
+  logic         wr_last_q;
+  logic [511:0] wr_data_q;
+  logic         rt_valid_q;
+  logic         rt_last_q;
+  logic [511:0] rt_data_q;
+
+  always_ff @(posedge clk) begin
+    wr_last_q <= wr_last;
+    wr_data_q <= wr_data;
+    rt_last_q <= rt_last;
+    rt_data_q <= rt_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid_q <= 1'b0;
+      rt_valid_q <= 1'b0;
+    end else begin
+      wr_valid_q <= wr_valid;
+      rt_valid_q <= rt_valid;
+    end
+  end
+
+  // Free-running beat phase, 0 on even cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // ============================================================
+  // Write packets
+  // ============================================================
+  logic wr_header_next;
+  logic wq_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_header_next <= 1'b1;
+    end else if (wr_valid_q) begin
+      wr_header_next <= wr_last_q;
+    end
+  end
+
+  assign wh_valid   = wr_valid_q && wr_header_next;
+  assign wh_opcode  = wr_data_q[3:0];
+  assign wh_tag     = wr_data_q[23:8];
+  assign wh_stripe  = wr_data_q[55:24];
+  assign wh_profile = wr_data_q[61:56];
+  assign wh_dmask   = wr_data_q[71:64];
+  assign wh_pmask   = wr_data_q[75:72];
+  assign wh_coef    = wr_data_q[511:256];
+
+  assign wq_push = wr_valid_q && !wr_header_next;
+
+  // ============================================================
+  // Write queue
+  // ============================================================
+  // Data beats with their last bit, loaded through clock gates because the
+  // cells have no enable. Each reader keeps an even and an odd staging
+  // register, so every read is a 4:1 mux.
+  logic [512:0] wq_data [WRQ_DEPTH];
+  logic [3:0]   wq_write;
+  logic [3:0]   wq_pass;
+  logic [3:0]   wq_parity;
+  logic [3:0]   wq_free_ptr;
+  logic         wq_free;
+
+  for (genvar i = 0; i < WRQ_DEPTH; i++) begin : g_wq
+    logic         gclk;
+    logic [512:0] entry;
+
+    ec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (wq_push && wq_write[2:0] == 3'(i)),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= {wr_last_q, wr_data_q};
+    end
+
+    assign wq_data[i] = entry;
+  end
+
+  // Discarded beats
+  // A header that arrives while the previous one still waits on the hazard
+  // table means that the waiting write was aborted. Its beats are the last
+  // ones pushed, from discard_from on, and both readers drop them unseen.
+  logic [3:0]           discard_from;
+  logic [3:0]           discard_count;
+  logic [WRQ_DEPTH-1:0] wq_discard;
+
+  function automatic logic discarded(input logic [3:0] number, input logic [3:0] first,
+                                     input logic [3:0] count);
+    return 4'(number - first) < count;
+  endfunction
+
+  assign discard_count = wq_write - discard_from;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_from <= '0;
+      wq_discard   <= '0;
+    end else begin
+      if (wh_valid) begin
+        discard_from <= wq_write;
+      end
+      for (int i = 0; i < WRQ_DEPTH; i++) begin
+        if (wq_push && wq_write[2:0] == 3'(i)) begin
+          wq_discard[i] <= 1'b0;
+        end else if (wh_discard
+                     && discarded({wq_write[3] ^ (3'(i) >= wq_write[2:0]), 3'(i)},
+                                  discard_from, discard_count)) begin
+          wq_discard[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Pass-through staging
+  logic [512:0] pass_buf [2];
+  logic [1:0]   pass_full;
+  logic [1:0]   pass_drop;
+  logic [1:0][3:0] pass_number;
+  logic         pass_head;
+  logic         pass_load;
+  logic         pass_next;
+  logic         pass_skip;
+
+  assign pass_skip = pass_full[pass_head] && pass_drop[pass_head];
+  assign pass_next = pt_take || pass_skip;
+  assign pass_load = (wq_pass != wq_write)
+                  && (!pass_full[wq_pass[0]] || (pass_next && pass_head == wq_pass[0]));
+
+  for (genvar i = 0; i < 2; i++) begin : g_pass
+    logic         gclk;
+    logic [512:0] entry;
+
+    ec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (pass_load && wq_pass[0] == 1'(i)),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= wq_data[{wq_pass[2:1], 1'(i)}];
+    end
+
+    assign pass_buf[i] = entry;
+  end
+
+  assign pt_valid = pass_full[pass_head] && !pass_drop[pass_head];
+  assign pt_last  = pass_buf[pass_head][512];
+  assign pt_data  = pass_buf[pass_head][511:0];
+
+  // Parity staging
+  logic [512:0] parity_buf [2];
+  logic [1:0]   parity_full;
+  logic [1:0]   parity_drop;
+  logic [1:0][3:0] parity_number;
+  logic         parity_head;
+  logic         parity_load;
+  logic         parity_take;
+  logic         parity_next;
+  logic         parity_skip;
+
+  assign parity_skip = parity_full[parity_head] && parity_drop[parity_head];
+  assign parity_next = parity_take || parity_skip;
+  assign parity_load = (wq_parity != wq_write)
+                    && (!parity_full[wq_parity[0]] || (parity_next && parity_head == wq_parity[0]));
+
+  for (genvar i = 0; i < 2; i++) begin : g_parity
+    logic         gclk;
+    logic [512:0] entry;
+
+    ec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (parity_load && wq_parity[0] == 1'(i)),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= wq_data[{wq_parity[2:1], 1'(i)}];
+    end
+
+    assign parity_buf[i] = entry;
+  end
+
+  // An entry is freed once both readers have staged it.
+  assign wq_free = (wq_free_ptr != wq_pass) && (wq_free_ptr != wq_parity);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wq_write      <= '0;
+      wq_pass       <= '0;
+      wq_parity     <= '0;
+      wq_free_ptr   <= '0;
+      pass_full     <= '0;
+      pass_drop     <= '0;
+      pass_number   <= '0;
+      pass_head     <= 1'b0;
+      parity_full   <= '0;
+      parity_drop   <= '0;
+      parity_number <= '0;
+      parity_head   <= 1'b0;
+    end else begin
+      wq_write    <= wq_write + 4'(wq_push);
+      wq_pass     <= wq_pass + 4'(pass_load);
+      wq_parity   <= wq_parity + 4'(parity_load);
+      wq_free_ptr <= wq_free_ptr + 4'(wq_free);
+      pass_head   <= pass_head ^ pass_next;
+      parity_head <= parity_head ^ parity_next;
+      for (int i = 0; i < 2; i++) begin
+        pass_full[i]   <= (pass_full[i] && !(pass_next && pass_head == 1'(i)))
+                       || (pass_load && wq_pass[0] == 1'(i));
+        parity_full[i] <= (parity_full[i] && !(parity_next && parity_head == 1'(i)))
+                       || (parity_load && wq_parity[0] == 1'(i));
+        if (pass_load && wq_pass[0] == 1'(i)) begin
+          pass_number[i] <= wq_pass;
+          pass_drop[i]   <= wq_discard[{wq_pass[2:1], 1'(i)}]
+                         || (wh_discard && discarded(wq_pass, discard_from, discard_count));
+        end else if (wh_discard && discarded(pass_number[i], discard_from, discard_count)) begin
+          pass_drop[i] <= 1'b1;
+        end
+        if (parity_load && wq_parity[0] == 1'(i)) begin
+          parity_number[i] <= wq_parity;
+          parity_drop[i]   <= wq_discard[{wq_parity[2:1], 1'(i)}]
+                           || (wh_discard && discarded(wq_parity, discard_from, discard_count));
+        end else if (wh_discard && discarded(parity_number[i], discard_from, discard_count)) begin
+          parity_drop[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Write credits
+  // A header never enters the queue, and its credit is owed from the cycle
+  // the sequencer takes it. It can meet a freed entry, so credits are counted.
+  logic [3:0] wr_owed;
+  logic [3:0] wr_owed_total;
+
+  assign wr_owed_total = wr_owed + 4'(wh_valid) + 4'(wq_free);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_owed   <= '0;
+      wr_credit <= 1'b0;
+    end else begin
+      wr_credit <= wr_owed_total != '0;
+      wr_owed   <= wr_owed_total - 4'(wr_owed_total != '0);
+    end
+  end
+
+  // ============================================================
+  // Return queue
+  // ============================================================
+  // A shift queue, so the head is always entry 0 and needs no read mux.
+  typedef enum logic [1:0] {
+    RQ_HEADER,
+    RQ_DATA,
+    RQ_DRAIN
+  } rq_mode_t;
+
+  logic         beat_valid;
+  logic         beat_half;
+  logic         beat_source;
+  logic [5:0]   beat_index;
+  logic [512:0] rq_entry [RTQ_DEPTH];
+  logic [3:0]   rq_count;
+  logic         rq_pop;
+  logic         rq_push;
+  logic         rq_drain_pop;
+  logic         rq_data_pop;
+  rq_mode_t     rq_mode;
+
+  assign rq_push = rt_valid_q;
+
+  for (genvar i = 0; i < RTQ_DEPTH; i++) begin : g_rq
+    logic         gclk;
+    logic         take_input;
+    logic [512:0] shift_in;
+    logic [512:0] entry;
+
+    if (i == RTQ_DEPTH - 1) begin : g_tail
+      assign shift_in = {rt_last_q, rt_data_q};
+    end else begin : g_body
+      assign shift_in = rq_entry[i+1];
+    end
+
+    assign take_input = rq_pop ? rq_count == 4'(i + 1) : rq_count == 4'(i);
+
+    ec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rq_pop || (rq_push && rq_count == 4'(i))),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (rq_push && take_input) begin
+        entry <= {rt_last_q, rt_data_q};
+      end else begin
+        entry <= shift_in;
+      end
+    end
+
+    assign rq_entry[i] = entry;
+  end
+
+  assign rh_valid  = rq_mode == RQ_HEADER && rq_count != '0;
+  assign rh_opcode = rq_entry[0][3:0];
+  assign rh_tag    = rq_entry[0][23:8];
+  assign rh_stripe = rq_entry[0][55:24];
+  assign rh_strip  = rq_entry[0][79:76];
+  assign rh_count  = rq_entry[0][83:80];
+  assign rh_last   = rq_entry[0][512];
+
+  assign rq_drain_pop = rq_mode == RQ_DRAIN && rq_count != '0;
+  assign rq_pop       = rh_pop || rq_drain_pop || rq_data_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_count  <= '0;
+      rq_mode   <= RQ_HEADER;
+      rt_credit <= 1'b0;
+    end else begin
+      rq_count  <= rq_count + 4'(rq_push) - 4'(rq_pop);
+      rt_credit <= rq_pop;
+      if (rh_pop) begin
+        if (rh_to_data) begin
+          rq_mode <= RQ_DATA;
+        end else if (!rh_last) begin
+          rq_mode <= RQ_DRAIN;
+        end
+      end else if (rq_drain_pop && rq_entry[0][512]) begin
+        rq_mode <= RQ_HEADER;
+      end else if (rq_data_pop && (beat_index == 6'd63 || rq_entry[0][512])) begin
+        rq_mode <= RQ_HEADER;
+      end
+    end
+  end
+
+  // ============================================================
+  // Strip arbiter and beat split
+  // ============================================================
+  // Decisions are taken on odd cycles, so the low half of every 512-bit beat
+  // enters the datapath on an even cycle and the high half on the next one.
+  logic                 strip_active;
+  logic                 strip_source;
+  logic [5:0]           strip_beat;
+  logic                 strip_slot;
+  logic [3:0]           strip_rows;
+  logic [3:0]           strip_first;
+  logic [31:0]          strip_coef;
+  logic                 last_source;
+
+  logic [BEAT_BITS-1:0] parity_half;
+
+  logic                 wq_ready;
+  logic                 rq_ready;
+  logic                 wq_request;
+  logic                 rq_request;
+  logic                 pick_wq;
+  logic                 pick_rq;
+  logic                 beat_go;
+  logic                 go_source;
+  logic [5:0]           go_beat;
+  logic                 go_last;
+  logic                 go_final;
+  logic                 rq_next_last;
+
+  assign wq_ready = parity_full[parity_head] && !parity_drop[parity_head];
+
+  // The head of the return queue is still the previous beat while its high
+  // half is in the datapath.
+  assign rq_ready = (beat_valid && beat_source) ? (rq_count >= 4'd2) : (rq_count != '0);
+
+  assign wq_request = ws_valid && wq_ready;
+  assign rq_request = rs_valid && rq_mode == RQ_DATA && rq_ready;
+
+  assign pick_wq = phase && !strip_active && wq_request && (!rq_request || last_source);
+  assign pick_rq = phase && !strip_active && rq_request && (!wq_request || !last_source);
+
+  assign go_source = strip_active ? strip_source : pick_rq;
+  assign go_beat   = strip_active ? strip_beat : 6'd0;
+  assign beat_go   = (phase && strip_active && (strip_source ? rq_ready : wq_ready))
+                  || pick_wq || pick_rq;
+  // A strip also ends at a last bit, which an aborted packet can carry early.
+  assign rq_next_last = (beat_valid && beat_source) ? rq_entry[1][512] : rq_entry[0][512];
+  assign go_final     = go_source ? rq_next_last : parity_buf[parity_head][512];
+  assign go_last      = beat_go && (go_beat == 6'd63 || go_final);
+
+  assign ws_start = pick_wq;
+  assign rs_start = pick_rq;
+  assign ws_done  = go_last && !go_source;
+  assign ws_final = go_final;
+  assign ws_short = go_beat != 6'd63;
+  assign rs_done  = go_last && go_source;
+
+  assign parity_take = !phase && beat_valid && !beat_source;
+  assign rq_data_pop = phase && beat_valid && beat_source;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_active <= 1'b0;
+      strip_source <= 1'b0;
+      strip_beat   <= '0;
+      strip_slot   <= 1'b0;
+      strip_rows   <= '0;
+      strip_first  <= '0;
+      strip_coef   <= '0;
+      last_source  <= 1'b0;
+      beat_valid   <= 1'b0;
+      beat_half    <= 1'b0;
+      beat_source  <= 1'b0;
+      beat_index   <= '0;
+    end else if (phase) begin
+      if (pick_wq) begin
+        strip_slot  <= ws_slot;
+        strip_rows  <= ws_rows;
+        strip_first <= ws_first;
+        strip_coef  <= ws_coef;
+      end
+      if (pick_rq) begin
+        strip_slot  <= rs_slot;
+        strip_rows  <= rs_rows;
+        strip_first <= rs_first;
+        strip_coef  <= rs_coef;
+      end
+      if (pick_wq || pick_rq) begin
+        strip_source <= pick_rq;
+        last_source  <= pick_rq;
+      end
+      if (beat_go) begin
+        strip_beat <= go_beat + 6'd1;
+      end
+      strip_active <= (strip_active || pick_wq || pick_rq) && !go_last;
+      beat_valid   <= beat_go;
+      beat_half    <= 1'b0;
+      beat_source  <= go_source;
+      beat_index   <= go_beat;
+    end else begin
+      beat_half <= 1'b1;
+    end
+  end
+
+  logic parity_low;
+  logic gclk_half;
+
+  assign parity_low = phase && beat_go && !go_source;
+
+  ec_clock_gate u_gate_half (
+    .clk       (clk),
+    .enable    (parity_low || parity_take),
+    .test_mode (test_mode),
+    .gclk      (gclk_half)
+  );
+
+  always_ff @(posedge gclk_half) begin
+    if (parity_low) begin
+      parity_half <= parity_buf[parity_head][BEAT_BITS-1:0];
+    end else begin
+      parity_half <= parity_buf[parity_head][2*BEAT_BITS-1:BEAT_BITS];
+    end
+  end
+
+  assign gf_valid = beat_valid;
+  assign gf_beat  = {beat_index, beat_half};
+  assign gf_slot  = strip_slot;
+  assign gf_rows  = strip_rows;
+  assign gf_first = strip_first;
+  assign gf_coef  = strip_coef;
+
+  always_comb begin
+    if (!beat_source) begin
+      gf_data = parity_half;
+    end else if (beat_half) begin
+      gf_data = rq_entry[0][2*BEAT_BITS-1:BEAT_BITS];
+    end else begin
+      gf_data = rq_entry[0][BEAT_BITS-1:0];
+    end
+  end
+
+  // ============================================================
+  // Assertions
+  // ============================================================
+  logic [3:0] wq_used;
+
+  assign wq_used = wq_write - wq_free_ptr;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(wq_push && wq_used == 4'(WRQ_DEPTH)))
+        else $error("write beat with no free queue entry");
+      assert (!(rq_push && !rq_pop && rq_count == 4'(RTQ_DEPTH)))
+        else $error("return beat with no free queue entry");
+      assert (32'(rh_pop) + 32'(rq_drain_pop) + 32'(rq_data_pop) <= 1)
+        else $error("two return queue pops in one cycle");
+      assert (!(beat_valid && !beat_half && phase))
+        else $error("low half of a beat on an odd cycle");
+      assert (!(beat_valid && beat_half && !phase))
+        else $error("high half of a beat on an even cycle");
+      assert (!(rq_data_pop && rq_mode != RQ_DATA))
+        else $error("return data taken outside a read-data packet");
+    end
+  end
+
+endmodule

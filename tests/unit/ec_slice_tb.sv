@@ -1,0 +1,858 @@
+// ============================================================
+// ec_slice_tb.sv   Slice smoke testbench at the slice ports
+// ============================================================
+`timescale 1ns/1ps
+
+module ec_slice_tb;
+
+  localparam int          SLICE       = 1;
+  localparam int          WRITES      = 8;
+  localparam int          TIMEOUT     = 40000;
+  localparam logic [3:0]  FULL_WRITE    = 4'd1;
+  localparam logic [3:0]  PARTIAL_WRITE = 4'd2;
+  localparam logic [3:0]  READ_DATA     = 4'd5;
+  localparam logic [3:0]  COMPLETION    = 4'd6;
+  localparam logic [3:0]  WRITE_DATA    = 4'd8;
+  localparam logic [3:0]  WRITE_PARITY  = 4'd9;
+  localparam logic [3:0]  READ_REQUEST  = 4'd10;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         wr_valid = 1'b0;
+  logic         wr_last = 1'b0;
+  logic [511:0] wr_data = '0;
+  logic         wr_credit;
+  logic         wr_release;
+  logic         rt_valid = 1'b0;
+  logic         rt_last = 1'b0;
+  logic [511:0] rt_data = '0;
+  logic         rt_credit;
+  logic         cap_valid;
+  logic         cap_last;
+  logic [511:0] cap_data;
+  logic         cap_credit = 1'b0;
+  logic         cfg_valid = 1'b0;
+  logic [7:0]   cfg_addr = '0;
+  logic [63:0]  cfg_wdata = '0;
+  logic [63:0]  cfg_rdata;
+  logic [15:0]  scan_out;
+
+  always #0.32 clk = ~clk;
+
+  ec_slice dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .wr_valid   (wr_valid),
+    .wr_last    (wr_last),
+    .wr_data    (wr_data),
+    .wr_credit  (wr_credit),
+    .wr_release (wr_release),
+    .rt_valid   (rt_valid),
+    .rt_last    (rt_last),
+    .rt_data    (rt_data),
+    .rt_credit  (rt_credit),
+    .cap_valid  (cap_valid),
+    .cap_last   (cap_last),
+    .cap_data   (cap_data),
+    .cap_credit (cap_credit),
+    .cfg_valid  (cfg_valid),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rdata  (cfg_rdata),
+    .slice_id   (2'(SLICE)),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (16'd0),
+    .scan_out   (scan_out)
+  );
+
+  int errors = 0;
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endtask
+
+  // ============================================================
+  // Reference arithmetic
+  // ============================================================
+  function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] product;
+    logic [7:0] power;
+
+    product = '0;
+    power   = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) begin
+        product = product ^ power;
+      end
+      power = {power[6:0], 1'b0} ^ (power[7] ? 8'h1d : 8'h00);
+    end
+    return product;
+  endfunction
+
+  function automatic logic [511:0] gf_scale(input logic [7:0] c, input logic [511:0] beat);
+    logic [511:0] result;
+
+    for (int b = 0; b < 64; b++) begin
+      result[8*b +: 8] = gf_mul(c, beat[8*b +: 8]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [511:0] random_beat();
+    logic [511:0] beat;
+
+    for (int i = 0; i < 16; i++) begin
+      beat[32*i +: 32] = $urandom();
+    end
+    return beat;
+  endfunction
+
+  // ============================================================
+  // Writes under test
+  // ============================================================
+  logic [15:0]  w_tag     [WRITES];
+  logic [31:0]  w_stripe  [WRITES];
+  logic [5:0]   w_profile [WRITES];
+  logic [7:0]   w_dmask   [WRITES];
+  logic [3:0]   w_pmask   [WRITES];
+  logic         w_partial [WRITES];
+  logic [255:0] w_coef    [WRITES];
+  logic [511:0] w_new     [WRITES][8][64];
+  logic [511:0] w_old     [WRITES][8][64];
+  logic [511:0] w_oldp    [WRITES][4][64];
+  logic [7:0]   w_seen_wd [WRITES];
+  logic [3:0]   w_seen_wp [WRITES];
+  logic [11:0]  w_seen_rr [WRITES];
+  logic         w_aborted [WRITES];
+  int           w_capsules[WRITES];
+  int           w_rr_order[WRITES][$];
+
+  function automatic logic [7:0] coef_of(input int w, input int r, input int j);
+    return w_coef[w][64*r + 8*j +: 8];
+  endfunction
+
+  function automatic logic [511:0] expected_parity(input int w, input int r, input int k);
+    logic [511:0] parity;
+
+    parity = w_partial[w] ? w_oldp[w][r][k] : '0;
+    for (int j = 0; j < 8; j++) begin
+      if (w_dmask[w][j]) begin
+        if (w_partial[w]) begin
+          parity = parity ^ gf_scale(coef_of(w, r, j), w_old[w][j][k] ^ w_new[w][j][k]);
+        end else begin
+          parity = parity ^ gf_scale(coef_of(w, r, j), w_new[w][j][k]);
+        end
+      end
+    end
+    return parity;
+  endfunction
+
+  function automatic logic [511:0] capsule_header(input int w, input logic [3:0] opcode,
+                                                  input logic [3:0] strip);
+    logic [511:0] header;
+
+    header          = '0;
+    header[3:0]     = opcode;
+    header[23:8]    = w_tag[w];
+    header[55:24]   = w_stripe[w];
+    header[61:56]   = w_profile[w];
+    header[71:64]   = w_dmask[w];
+    header[75:72]   = w_pmask[w];
+    header[79:76]   = strip;
+    header[191:184] = w_stripe[w][7:0] + 8'(strip);
+    return header;
+  endfunction
+
+  function automatic logic [511:0] write_header(input int w);
+    logic [511:0] header;
+
+    header            = '0;
+    header[3:0]       = w_partial[w] ? PARTIAL_WRITE : FULL_WRITE;
+    header[23:8]      = w_tag[w];
+    header[55:24]     = w_stripe[w];
+    header[61:56]     = w_profile[w];
+    header[71:64]     = w_dmask[w];
+    header[75:72]     = w_pmask[w];
+    header[511:256]   = w_coef[w];
+    return header;
+  endfunction
+
+  task automatic define_write(input int w, input logic [15:0] tag, input logic [31:0] stripe,
+                              input logic [7:0] dmask, input logic [3:0] pmask, input logic partial);
+    w_tag[w]     = tag;
+    w_stripe[w]  = stripe;
+    w_profile[w] = 6'($urandom_range(63));
+    w_dmask[w]   = dmask;
+    w_pmask[w]   = pmask;
+    w_partial[w] = partial;
+    for (int i = 0; i < 8; i++) begin
+      w_coef[w][32*i +: 32] = $urandom();
+    end
+    for (int j = 0; j < 8; j++) begin
+      for (int k = 0; k < 64; k++) begin
+        w_new[w][j][k] = random_beat();
+        w_old[w][j][k] = random_beat();
+      end
+    end
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 64; k++) begin
+        w_oldp[w][r][k] = random_beat();
+      end
+    end
+    w_seen_wd[w] = '0;
+    w_seen_wp[w] = '0;
+    w_seen_rr[w] = '0;
+    w_aborted[w] = 1'b0;
+    w_capsules[w] = 0;
+    w_rr_order[w].delete();
+  endtask
+
+  // ============================================================
+  // Write and return port drivers
+  // ============================================================
+  // Entries are {data beat, last, beat}. Inputs change on the falling edge.
+  // The spine closes the write port for one cycle after every header, so
+  // the driver leaves that cycle empty too.
+  logic [513:0] wr_queue [$];
+  logic [512:0] rt_queue [$];
+  int           wr_credits = 8;
+  int           rt_credits = 8;
+  int           gap_percent = 0;
+  int           sent_cycle [logic [63:0]];
+  bit           traffic_on = 1'b0;
+  int           traffic_start = 0;
+  int           first_data_cycle = -1;
+  int           last_data_cycle = -1;
+  int           releases = 0;
+
+  bit wr_after_header = 1'b0;
+
+  always @(negedge clk) begin
+    logic [513:0] entry;
+
+    if (!rst_n) begin
+      wr_credits = 8;
+    end else if (wr_credit) begin
+      wr_credits++;
+    end
+    wr_valid = 1'b0;
+    if (traffic_on && cycle >= traffic_start && wr_queue.size() != 0 && wr_credits != 0
+        && !wr_after_header
+        && $urandom_range(99) >= gap_percent) begin
+      entry    = wr_queue.pop_front();
+      wr_valid = 1'b1;
+      wr_last  = entry[512];
+      wr_data  = entry[511:0];
+      wr_credits--;
+      if (entry[513]) begin
+        sent_cycle[entry[63:0]] = cycle;
+        if (first_data_cycle < 0) begin
+          first_data_cycle = cycle;
+        end
+        last_data_cycle = cycle;
+      end
+    end
+    wr_after_header = wr_valid && !entry[513];
+    if (wr_credits > 8) begin
+      fail("write credits above the queue depth");
+    end
+  end
+
+  always @(negedge clk) begin
+    logic [512:0] entry;
+
+    if (!rst_n) begin
+      rt_credits = 8;
+    end else if (rt_credit) begin
+      rt_credits++;
+    end
+    rt_valid = 1'b0;
+    if (traffic_on && cycle >= traffic_start && rt_queue.size() != 0 && rt_credits != 0
+        && $urandom_range(99) >= gap_percent) begin
+      entry    = rt_queue.pop_front();
+      rt_valid = 1'b1;
+      rt_last  = entry[512];
+      rt_data  = entry[511:0];
+      rt_credits--;
+    end
+    if (rt_credits > 8) begin
+      fail("return credits above the queue depth");
+    end
+  end
+
+  always @(negedge clk) begin
+    if (wr_release) begin
+      releases++;
+    end
+  end
+
+  task automatic push_write_header(input int w);
+    wr_queue.push_back({1'b0, 1'b0, write_header(w)});
+  endtask
+
+  task automatic push_write_data(input int w);
+    int last_strip;
+
+    last_strip = 0;
+    for (int j = 0; j < 8; j++) begin
+      if (w_dmask[w][j]) begin
+        last_strip = j;
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (w_dmask[w][j]) begin
+        for (int k = 0; k < 64; k++) begin
+          wr_queue.push_back({1'b1, 1'(j == last_strip && k == 63), w_new[w][j][k]});
+        end
+      end
+    end
+  endtask
+
+  // With +corrupt_old_parity one bit of the first old parity beat is flipped
+  // on the port only, and the parity check must fail.
+  bit corrupt_old_parity = 1'b0;
+
+  // An aborted packet: some data beats, then the closing beat with last that
+  // the spine adds.
+  task automatic push_aborted_data(input int w, input int beats);
+    int sent;
+
+    sent = 0;
+    w_aborted[w] = 1'b1;
+    for (int j = 0; j < 8; j++) begin
+      if (w_dmask[w][j]) begin
+        for (int k = 0; k < 64; k++) begin
+          if (sent < beats) begin
+            wr_queue.push_back({1'b1, 1'b0, w_new[w][j][k]});
+            sent++;
+          end
+        end
+      end
+    end
+    wr_queue.push_back({1'b1, 1'b1, random_beat()});
+  endtask
+
+  task automatic push_read_data(input int w, input logic [3:0] strip, input logic [15:0] tag);
+    logic [511:0] header;
+    logic [511:0] beat;
+
+    header        = '0;
+    header[3:0]   = READ_DATA;
+    header[23:8]  = tag;
+    header[55:24] = w_stripe[w];
+    header[79:76] = strip;
+    rt_queue.push_back({1'b0, header});
+    for (int k = 0; k < 64; k++) begin
+      if (strip[3]) begin
+        beat = w_oldp[w][strip[1:0]][k];
+        if (corrupt_old_parity && k == 0) begin
+          beat[0] = ~beat[0];
+        end
+        rt_queue.push_back({1'(k == 63), beat});
+      end else begin
+        rt_queue.push_back({1'(k == 63), w_old[w][strip[2:0]][k]});
+      end
+    end
+  endtask
+
+  task automatic push_completion(input int w, input logic [3:0] count, input logic [1:0] flip = 2'b00);
+    logic [511:0] header;
+
+    header        = '0;
+    header[3:0]   = COMPLETION;
+    header[23:8]  = w_tag[w];
+    header[55:24] = w_stripe[w] ^ 32'(flip);
+    header[83:80] = count;
+    rt_queue.push_back({1'b1, header});
+  endtask
+
+  // ============================================================
+  // Capsule port, credits back after a fixed lag, capsules checked whole
+  // ============================================================
+  int           credit_lag = 3;
+  int           credit_due [$];
+  logic [511:0] capsule [$];
+  int           capsules = 0;
+  int           latency_min = 1000;
+  int           latency_max = 0;
+  int           latency_first = -1;
+
+  always @(negedge clk) begin
+    cap_credit = 1'b0;
+    if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      cap_credit = 1'b1;
+    end
+    if (!rst_n) begin
+      credit_due.delete();
+      capsule.delete();
+    end else if (cap_valid) begin
+      credit_due.push_back(cycle + credit_lag);
+      capsule.push_back(cap_data);
+      if (capsule.size() > 1 && capsule[0][3:0] == WRITE_DATA
+          && sent_cycle.exists(cap_data[63:0])) begin
+        int latency;
+
+        latency = cycle - sent_cycle[cap_data[63:0]];
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency_first < 0) begin
+          latency_first = latency;
+        end
+      end
+      if (cap_last) begin
+        check_capsule();
+        capsule.delete();
+        capsules++;
+      end
+    end
+  end
+
+  function automatic int write_of(input logic [15:0] tag);
+    for (int w = 0; w < WRITES; w++) begin
+      if (w_tag[w] == tag) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic check_capsule();
+    logic [3:0] opcode;
+    logic [3:0] strip;
+    int         w;
+
+    opcode = capsule[0][3:0];
+    strip  = capsule[0][79:76];
+    w      = write_of(capsule[0][23:8]);
+    if (w < 0) begin
+      fail($sformatf("capsule with unknown tag %h", capsule[0][23:8]));
+      return;
+    end
+    if (capsule[0] !== capsule_header(w, opcode, strip)) begin
+      fail($sformatf("capsule header of write %0d opcode %0d strip %0d differs", w, opcode, strip));
+    end
+    w_capsules[w]++;
+
+    // An aborted write sends whole capsules of undefined length and no parity.
+    if (w_aborted[w]) begin
+      if (opcode == WRITE_PARITY) begin
+        fail($sformatf("parity capsule of aborted write %0d", w));
+      end
+    end else begin
+      check_contents(w, opcode, strip);
+    end
+  endtask
+
+  task automatic check_contents(input int w, input logic [3:0] opcode, input logic [3:0] strip);
+    case (opcode)
+      WRITE_DATA: begin
+        if (capsule.size() != 65) begin
+          fail($sformatf("write-data capsule of %0d beats", capsule.size()));
+        end else if (strip > 7 || !w_dmask[w][strip[2:0]]) begin
+          fail($sformatf("write-data capsule for strip %0d outside dmask", strip));
+        end else begin
+          if (w_seen_wd[w][strip[2:0]]) begin
+            fail("write-data capsule sent twice");
+          end
+          w_seen_wd[w][strip[2:0]] = 1'b1;
+          for (int k = 0; k < 64; k++) begin
+            if (capsule[k+1] !== w_new[w][strip[2:0]][k]) begin
+              fail($sformatf("write %0d strip %0d beat %0d data differs", w, strip, k));
+              break;
+            end
+          end
+        end
+      end
+      WRITE_PARITY: begin
+        if (capsule.size() != 65) begin
+          fail($sformatf("write-parity capsule of %0d beats", capsule.size()));
+        end else if (strip < 8 || strip > 11 || !w_pmask[w][strip-8]) begin
+          fail($sformatf("write-parity capsule for strip %0d outside pmask", strip));
+        end else begin
+          if (w_seen_wp[w][strip-8]) begin
+            fail("write-parity capsule sent twice");
+          end
+          w_seen_wp[w][strip-8] = 1'b1;
+          for (int k = 0; k < 64; k++) begin
+            if (capsule[k+1] !== expected_parity(w, int'(strip) - 8, k)) begin
+              fail($sformatf("write %0d parity row %0d beat %0d differs", w, strip - 8, k));
+              break;
+            end
+          end
+        end
+      end
+      READ_REQUEST: begin
+        if (capsule.size() != 1) begin
+          fail($sformatf("read-request capsule of %0d beats", capsule.size()));
+        end
+        w_seen_rr[w][strip] = 1'b1;
+        w_rr_order[w].push_back(int'(strip));
+      end
+      default: begin
+        fail($sformatf("capsule with opcode %0d", opcode));
+      end
+    endcase
+  endtask
+
+  // ============================================================
+  // Helpers
+  // ============================================================
+  task automatic wait_until_done(input int w, input string what);
+    int start;
+
+    start = cycle;
+    while (!(w_seen_wd[w] == w_dmask[w] && w_seen_wp[w] == w_pmask[w])) begin
+      @(negedge clk);
+      if (cycle - start > TIMEOUT) begin
+        fail($sformatf("%s: capsules of write %0d missing (data %b of %b, parity %b of %b)",
+                       what, w, w_seen_wd[w], w_dmask[w], w_seen_wp[w], w_pmask[w]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input int cycles);
+    int start;
+
+    start = cycle;
+    while (wr_queue.size() != 0 || rt_queue.size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > TIMEOUT) begin
+        fail("port queues never drained");
+        return;
+      end
+    end
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_return_idle(input int cycles);
+    int start;
+
+    start = cycle;
+    while (rt_queue.size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > TIMEOUT) begin
+        fail("return queue never drained");
+        return;
+      end
+    end
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_requests(input int w, input int count);
+    int start;
+
+    start = cycle;
+    while (w_rr_order[w].size() < count) begin
+      @(negedge clk);
+      if (cycle - start > TIMEOUT) begin
+        fail($sformatf("read requests of write %0d missing", w));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_release(input int count);
+    int start;
+
+    start = cycle;
+    while (releases < count) begin
+      @(negedge clk);
+      if (cycle - start > TIMEOUT) begin
+        fail("release missing");
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_register(input logic [3:0] offset, input int slice, output logic [63:0] value);
+    @(negedge clk);
+    cfg_addr = 8'h40 + 8'(16 * slice) + 8'(offset);
+    @(negedge clk);
+    @(negedge clk);
+    value = cfg_rdata;
+    cfg_addr = '0;
+  endtask
+
+  task automatic expect_register(input logic [3:0] offset, input logic [63:0] expected, input string name);
+    logic [63:0] value;
+
+    read_register(offset, SLICE, value);
+    if (value !== expected) begin
+      fail($sformatf("%s reads %h, expected %h", name, value, expected));
+    end else begin
+      $display("  %s = %h", name, value);
+    end
+  endtask
+
+  // ============================================================
+  // Tests
+  // ============================================================
+  logic [63:0] value;
+  int          rr_expected [$];
+  int          releases_before;
+
+  initial begin
+    #(TIMEOUT * 20);
+    $display("ERROR: testbench timeout");
+    $fatal(1, "timeout");
+  end
+
+  // The design's assertions hold from the end of the first reset, which
+  // matters when it starts from a random state.
+  initial begin
+    corrupt_old_parity = $test$plusargs("corrupt_old_parity");
+    $assertoff(0, dut);
+    repeat (20) @(negedge clk);
+    $asserton(0, dut);
+    if (wr_credit !== 1'b0 || rt_credit !== 1'b0 || wr_release !== 1'b0 || cap_valid !== 1'b0
+        || cfg_rdata !== 64'd0) begin
+      fail("slice outputs not cleared by the reset");
+    end
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+    traffic_on = 1'b1;
+
+    // Registers after reset
+    $display("test: registers after reset");
+    expect_register(4'h0, 64'd0, "WRITES_DONE");
+    expect_register(4'h1, 64'd0, "RETURN_DROPS");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+    read_register(4'h0, SLICE + 1, value);
+    if (value !== 64'd0) begin
+      fail("another slice's address answered");
+    end
+
+    // Full-stripe write on an idle slice
+    $display("test: full-stripe write");
+    define_write(0, 16'h1001, 32'h0001_2345, 8'b0000_0101, 4'b0011, 1'b0);
+    push_write_header(0);
+    push_write_data(0);
+    wait_until_done(0, "full write");
+    $display("  idle latency pin to pin: first beat %0d, min %0d, max %0d cycles",
+             latency_first, latency_min, latency_max);
+    if (latency_first != 4) begin
+      fail($sformatf("idle latency %0d cycles, expected 4", latency_first));
+    end
+    expect_register(4'h2, 64'h0000_0000_0000_0100, "SLICE_STATUS");
+    push_completion(0, 4'd4);
+    wait_idle(20);
+    expect_register(4'h0, 64'd1, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    // Partial write, old parity before and after the new data, with gaps
+    $display("test: partial write");
+    gap_percent = 30;
+    define_write(1, 16'h2002, 32'h0000_5679, 8'b0001_0010, 4'b0101, 1'b1);
+    push_write_header(1);
+    rr_expected = '{1, 4, 8, 10};
+    wait_idle(40);
+    if (w_rr_order[1] != rr_expected) begin
+      fail($sformatf("read requests %p, expected %p", w_rr_order[1], rr_expected));
+    end
+    releases_before = releases;
+    push_read_data(1, 4'd10, w_tag[1]);
+    push_read_data(1, 4'd4, w_tag[1]);
+    wait_idle(20);
+    if (releases != releases_before) begin
+      fail("write released before all old data");
+    end
+    push_read_data(1, 4'd1, w_tag[1]);
+    wait_idle(20);
+    if (releases != releases_before + 1) begin
+      fail($sformatf("%0d releases after the old data, expected 1", releases - releases_before));
+    end
+    push_write_data(1);
+    wait_idle(40);
+    if (w_seen_wp[1] != '0) begin
+      fail("parity sent before the old parity of every row");
+    end
+    push_read_data(1, 4'd8, w_tag[1]);
+    wait_until_done(1, "partial write");
+    push_completion(1, 4'd3);
+    push_completion(1, 4'd1);
+    wait_idle(20);
+    expect_register(4'h0, 64'd2, "WRITES_DONE");
+
+    // Return packets that match nothing
+    $display("test: dropped return packets");
+    push_read_data(1, 4'd1, 16'h7777);
+    push_completion(0, 4'd1);
+    rt_queue.push_back({1'b1, 508'd0, 4'd3});
+    wait_idle(20);
+    expect_register(4'h1, 64'd3, "RETURN_DROPS");
+
+    // A second write to a stripe waits for the completions of the first
+    $display("test: hazard on one stripe");
+    define_write(2, 16'h3003, 32'h0009_ABCD, 8'b1000_0001, 4'b1000, 1'b0);
+    define_write(3, 16'h3004, 32'h0009_ABCD, 8'b0100_0000, 4'b0001, 1'b0);
+    push_write_header(2);
+    push_write_data(2);
+    wait_until_done(2, "first write");
+    push_write_header(3);
+    push_write_data(3);
+    repeat (400) @(negedge clk);
+    if (w_seen_wd[3] != '0 || w_seen_wp[3] != '0) begin
+      fail("second write ran while the first held the entry");
+    end
+    expect_register(4'h2, 64'h0000_0000_0000_0100, "SLICE_STATUS");
+
+    // A completion for another slice's stripe bits is dropped, a count of
+    // zero changes nothing.
+    push_completion(2, 4'd3, 2'b10);
+    push_completion(2, 4'd0);
+    wait_return_idle(20);
+    expect_register(4'h1, 64'd4, "RETURN_DROPS");
+    expect_register(4'h2, 64'h0000_0000_0000_0100, "SLICE_STATUS");
+    push_completion(2, 4'd2);
+    push_completion(2, 4'd1);
+    wait_until_done(3, "second write");
+    push_completion(3, 4'd2);
+    wait_idle(20);
+    expect_register(4'h0, 64'd4, "WRITES_DONE");
+    expect_register(4'h1, 64'd4, "RETURN_DROPS");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    // Eight strips and four rows with the write port kept full
+    $display("test: eight strips, four rows");
+    gap_percent = 0;
+    define_write(0, 16'h4005, 32'h0012_3401, 8'hff, 4'hf, 1'b0);
+    first_data_cycle = -1;
+    push_write_header(0);
+    push_write_data(0);
+    wait_until_done(0, "eight-strip write");
+    $display("  512 data beats entered in %0d cycles", last_data_cycle - first_data_cycle + 1);
+    if (last_data_cycle - first_data_cycle + 1 > 1040) begin
+      fail("write port slower than one beat in two cycles");
+    end
+    push_completion(0, 4'd8);
+    push_completion(0, 4'd4);
+    wait_idle(20);
+    expect_register(4'h0, 64'd5, "WRITES_DONE");
+
+    // Slow capsule credits, a partial write behind a full one, gaps
+    $display("test: capsule back-pressure");
+    credit_lag  = 40;
+    gap_percent = 20;
+    define_write(1, 16'h5006, 32'h0000_0F05, 8'b0110_0000, 4'b0110, 1'b1);
+    define_write(2, 16'h5007, 32'h0000_1F09, 8'b0000_1111, 4'b0001, 1'b0);
+    releases_before = releases;
+    push_write_header(2);
+    push_write_data(2);
+    push_write_header(1);
+    wait_requests(1, 4);
+    push_read_data(1, 4'd9, w_tag[1]);
+    push_read_data(1, 4'd5, w_tag[1]);
+    push_read_data(1, 4'd6, w_tag[1]);
+    wait_release(releases_before + 1);
+    push_write_data(1);
+    push_read_data(1, 4'd10, w_tag[1]);
+    wait_until_done(2, "full write under back-pressure");
+    push_completion(2, 4'd5);
+    wait_until_done(1, "partial write under back-pressure");
+    push_completion(1, 4'd4);
+    wait_idle(60);
+    credit_lag  = 3;
+    gap_percent = 0;
+    expect_register(4'h0, 64'd7, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    // Reset in the middle of read data, old returns dropped after it
+    $display("test: reset in mid-traffic");
+    define_write(3, 16'h6008, 32'h0000_2A0D, 8'b0000_0011, 4'b0011, 1'b1);
+    push_write_header(3);
+    wait_requests(3, 4);
+    push_read_data(3, 4'd0, w_tag[3]);
+    repeat (30) @(negedge clk);
+    traffic_on = 1'b0;
+    rst_n      = 1'b0;
+    wr_queue.delete();
+    rt_queue.delete();
+    repeat (16) @(negedge clk);
+
+    // The slice takes beats from the second cycle after its reset rises, and
+    // the first ones are sent in exactly that cycle. With +early_traffic they
+    // come a cycle sooner, are lost, and the run must fail.
+    define_write(0, 16'h6009, 32'h0000_2A0D, 8'b0000_0100, 4'b0010, 1'b0);
+    push_write_header(0);
+    push_write_data(0);
+    push_read_data(3, 4'd1, w_tag[3]);
+    push_completion(3, 4'd1);
+    rst_n         = 1'b1;
+    traffic_start = cycle + ($test$plusargs("early_traffic") ? 1 : 2);
+    traffic_on    = 1'b1;
+    wait_until_done(0, "write after reset");
+    wait_return_idle(20);
+    expect_register(4'h1, 64'd2, "RETURN_DROPS");
+    push_completion(0, 4'd2);
+    wait_idle(20);
+    expect_register(4'h0, 64'd1, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    // Abort of a write in flight: its capsule closes at the added last beat,
+    // its slot is freed without parity and its entry is cleared.
+    $display("test: aborted write");
+    define_write(4, 16'h7010, 32'h0000_3B11, 8'b0000_0011, 4'b0001, 1'b0);
+    push_write_header(4);
+    push_aborted_data(4, 20);
+    define_write(5, 16'h7011, 32'h0000_3B11, 8'b0000_0001, 4'b0001, 1'b0);
+    push_write_header(5);
+    push_write_data(5);
+    wait_until_done(5, "write after an aborted one");
+    if (w_capsules[4] != 1) begin
+      fail($sformatf("aborted write sent %0d capsules, expected 1", w_capsules[4]));
+    end
+    push_completion(5, 4'd2);
+    wait_idle(20);
+    expect_register(4'h0, 64'd2, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    // Abort of a write that waits on the hazard table: the next header drops it
+    $display("test: aborted waiting write");
+    define_write(1, 16'h7020, 32'h0000_4C15, 8'b0000_0001, 4'b0001, 1'b0);
+    define_write(2, 16'h7021, 32'h0000_4C15, 8'b0000_0011, 4'b0011, 1'b0);
+    define_write(3, 16'h7022, 32'h0000_5D19, 8'b0010_0000, 4'b0100, 1'b0);
+    push_write_header(1);
+    push_write_data(1);
+    wait_until_done(1, "write holding the entry");
+    push_write_header(2);
+    push_aborted_data(2, 3);
+    push_write_header(3);
+    push_write_data(3);
+    wait_until_done(3, "write behind an aborted waiting one");
+    if (w_capsules[2] != 0) begin
+      fail($sformatf("aborted waiting write sent %0d capsules", w_capsules[2]));
+    end
+    push_completion(1, 4'd2);
+    push_completion(3, 4'd2);
+    wait_idle(40);
+    if (w_capsules[2] != 0) begin
+      fail("aborted waiting write ran after the entry cleared");
+    end
+    expect_register(4'h0, 64'd4, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    if (wr_credits != 8 || rt_credits != 8) begin
+      fail($sformatf("credits not all returned: write %0d, return %0d", wr_credits, rt_credits));
+    end
+    $display("capsules checked: %0d", capsules);
+    if (errors != 0) begin
+      $fatal(1, "FAIL: %0d errors", errors);
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
