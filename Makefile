@@ -1,0 +1,185 @@
+# ============================================================
+# Makefile   Doldrums-EC build from RTL to layout, by level
+# ============================================================
+# Targets are STAGE-LEVEL (synth-ec_slice, place-ec_top, ...) or STAGE for both levels.
+# A stage reruns only when the content of one of its inputs changes.
+
+include tools/tools.mk
+
+SHELL     := /bin/bash
+BUILD     := build
+THREADS   ?= 8
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+LEVELS    := ec_slice ec_top
+STAGES    := synth floorplan place cts route finish
+
+RTL       ?= $(sort $(wildcard rtl/*.sv))
+PLL_VIEWS ?= views/ec_pll
+CORNERS   := ss ff tt
+
+# ------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------
+TOP_ec_slice        := ec_slice
+RTL_ec_slice        ?= $(RTL)
+SDC_ec_slice        ?= constraints/ec_slice.func.sdc
+VIEWS_SDC_ec_slice  ?= constraints/ec_slice.views.sdc
+BOXES_ec_slice      :=
+MACRO_LEFS_ec_slice := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeram_256x64.lef
+MACRO_LIBS_ec_slice := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+
+SLICE_VIEWS         := $(BUILD)/ec_slice/views/ec_slice.lef $(foreach c,$(CORNERS),$(BUILD)/ec_slice/views/ec_slice_$(c).lib)
+
+TOP_ec_top          := ec_top
+RTL_ec_top          ?= $(RTL)
+SDC_ec_top          ?= constraints/ec_top.func.sdc
+BOXES_ec_top        := ec_slice ec_pll
+MACRO_LEFS_ec_top   := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLL_VIEWS)/ec_pll.lef $(BUILD)/ec_slice/views/ec_slice.lef
+MACRO_LIBS_ec_top   := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLL_VIEWS)/ec_pll_%CORNER%.lib \
+                       $(BUILD)/ec_slice/views/ec_slice_%CORNER%.lib
+
+# Synthesis reads the slow views of the macros
+synth_libs = $(subst %CORNER%,ss,$(MACRO_LIBS_$(1)))
+
+# ------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------
+# A stamp holds the sums of a stage's inputs and is rewritten only when they change, so that
+# make compares content, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON = $(filter-out flow/common/image.tcl,$(wildcard flow/common/*.tcl)) flow/$*/settings.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+$(BUILD)/%/synth.inputs: FORCE
+	$(call stamp,$(RTL_$*) $(SDC_$*) tools/synth.tcl tools/tools.mk $(call synth_libs,$*))
+
+$(BUILD)/%/synth/synth.v: $(BUILD)/%/synth.inputs
+	@mkdir -p $(@D)
+	@echo "synthesis of $*"
+	@SYNTH_TOP=$(TOP_$*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	 PLATFORM_DIR=$(PLATFORM) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	 SYNTH_MACRO_LIBS="$(call synth_libs,$*)" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	 SYNTH_BLACKBOXES="$(BOXES_$*)" SYNTH_INCLUDE=$(dir $(firstword $(RTL_$*))) \
+	 SYNTH_FILES="$(RTL_$*)" SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIR=/opt/signoff \
+	 $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
+	@grep -h "cells\|registers\|worst slack" $(@D)/results.rpt
+
+# ------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------
+layout_env = LEVEL=$* OUT=$(BUILD)/$* THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(LAYOUT_HOOKS) \
+	NETLIST=$(BUILD)/$*/synth/synth.v SDC=$(SDC_$*) \
+	MACRO_LEFS="$(MACRO_LEFS_$*)" MACRO_LIBS="$(MACRO_LIBS_$*)"
+
+define run_stage
+	@echo "$(1) of $*"
+	@$(layout_env) $(LAYOUT) flow/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 || { tail -30 $(BUILD)/$*/$(1).log; false; }
+endef
+
+$(BUILD)/%/floorplan.inputs: $(BUILD)/%/synth/synth.v FORCE
+	$(call stamp,$< $(SDC_$*) flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/$*/*.tcl) $(MACRO_LEFS_$*))
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
+	$(call run_stage,floorplan)
+
+$(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb FORCE
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
+	$(call run_stage,place)
+
+$(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
+	$(call run_stage,cts)
+
+$(BUILD)/%/route.inputs: $(BUILD)/%/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
+	$(call run_stage,route)
+
+$(BUILD)/%/finish.inputs: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/finish.odb: $(BUILD)/%/finish.inputs
+	$(call run_stage,finish)
+
+# ------------------------------------------------------------
+# Pictures and floorplan checks
+# ------------------------------------------------------------
+$(BUILD)/%.png: $(BUILD)/%.odb flow/common/image.tcl
+	@MACRO_LEFS="$(MACRO_LEFS_$(firstword $(subst /, ,$*)))" IMAGE_DEF=$(BUILD)/$*.def IMAGE_PNG=$@ \
+	 IMAGE_RESOLUTION=0.25 FLOW_HOME=$(FLOW_HOME) \
+	 $(PICTURE) flow/common/image.tcl > $(BUILD)/$*_image.log 2>&1 || { tail -20 $(BUILD)/$*_image.log; false; }
+
+$(BUILD)/%/place_congestion.png: $(BUILD)/%/place.odb scripts/congestion_map.py
+	@python3 scripts/congestion_map.py --def $(BUILD)/$*/place.def --crowded $(BUILD)/$*/place_crowded.rpt \
+	    $(addprefix --lef ,$(MACRO_LEFS_$*)) --png $@
+
+# The slice is held to its placed figures; the top's starting utilization comes from the
+# floorplans of both levels.
+CHECK_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+CHECK_ARGS_ec_slice = --metrics $(BUILD)/ec_slice/place.metrics
+CHECK_ARGS_ec_top   = --metrics $(BUILD)/ec_top/floorplan.metrics --slice-metrics $(BUILD)/ec_slice/floorplan.metrics
+
+define check_rule
+check-$(1): $(BUILD)/$(1)/place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def $$(CHECK_ARGS_$(1)) \
+	    $$(addprefix --lef ,$$(CHECK_LEFS) $$(MACRO_LEFS_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
+
+# ------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------
+# One session for each corner, so that each view carries its own corner's delays. The slow session
+# also writes the abstract.
+VIEW_STAGE ?= place
+
+$(BUILD)/ec_slice/views/ec_slice_%.lib: $(BUILD)/ec_slice/$(VIEW_STAGE).odb flow/views.tcl $(VIEWS_SDC_ec_slice)
+	@mkdir -p $(@D)
+	@echo "views of ec_slice at $*"
+	@LEVEL=ec_slice OUT=$(BUILD)/ec_slice THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) CORNER=$* \
+	 VIEW_STAGE=$(VIEW_STAGE) SDC=$(VIEWS_SDC_ec_slice) \
+	 MACRO_LEFS="$(MACRO_LEFS_ec_slice)" MACRO_LIBS="$(MACRO_LIBS_ec_slice)" \
+	 $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; false; }
+
+$(BUILD)/ec_slice/views/ec_slice.lef: $(BUILD)/ec_slice/views/ec_slice_ss.lib
+	@test -f $@
+
+$(BUILD)/ec_top/synth.inputs: $(SLICE_VIEWS)
+
+# ------------------------------------------------------------
+# Targets by stage and level
+# ------------------------------------------------------------
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/synth.v))
+$(foreach stage,floorplan place cts route finish,$(foreach level,$(LEVELS),\
+	$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).png)))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place_congestion.png))
+$(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+views-ec_slice: $(SLICE_VIEWS)
+check: $(addprefix check-,$(LEVELS))
+
+.PHONY: $(STAGES) check views-ec_slice $(foreach s,$(STAGES),$(addprefix $(s)-,$(LEVELS))) $(addprefix check-,$(LEVELS))
+.SECONDARY:
+
+# ------------------------------------------------------------
+# Other targets
+# ------------------------------------------------------------
+# make model runs the protocol models; its rules live beside them.
+include formal/model.mk
+
+clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,185 @@
+.. ============================================================
+.. floorplan.rst   Floorplan derivation of slice and top
+.. ============================================================
+
+==============================
+Doldrums-EC floorplan
+==============================
+
+1. Slice
+========
+
+The slice is placed in R0 at the south-east corner, and the other three copies are its mirror images. Its
+spine-facing edge is west. A logic column runs along that edge, and the bank field fills the rest. All
+ports are on the west edge, the data ports from the south end and the clock pin at the north end. The scripts
+are ``flow/ec_slice/floorplan.tcl`` and ``flow/ec_slice/pdn.tcl``, with values in ``flow/ec_slice/settings.tcl``.
+They find the macros by master name and place them at computed coordinates.
+
+1.1 Bank field
+--------------
+
+The sixteen ``fakeram7_64x256`` banks form four rows, one for each parity row r. A bank is 33.25 x 46.8 um and has
+all 521 signal pins on its west edge, on M4 at a 48 nm pitch, so its pin edge is the densest routing of the slice.
+In each row the banks stand in two facing pairs, one for each parity slot s. The even bank of a pair is mirrored
+(MY) and the odd bank is R0, so both pin edges face the channel between them, which holds the read registers and
+the hold buffers of the SRAM inputs. Pair 0 is the pair next to the logic column. The two pairs of a row stand
+back to back.
+
+The dimensions of the bank field are listed below.
+
+=================================== ============ ===================================================================
+Item                                Value (um)   Derivation
+=================================== ============ ===================================================================
+Channel in a pair                   15.12        512 read-register bits and about 530 hold buffers at under 40%
+                                                 density, with room for 1,042 M4 pin escapes; 35 x 0.432 um
+Pair width                          81.62        2 x 33.25 + 15.12
+Field width                         163.24       two pairs, back to back
+Row gap                             21.60        the row's product pipeline and write data (1,024 flops) and the
+                                                 horizontal product and drain buses; 10 x 2.16 um
+Row pitch                           68.40        46.8 + 21.6, a multiple of the 48 nm M4 pitch, so that the banks'
+                                                 pins meet the tracks
+Field height                        252.00       4 x 46.8 + 3 x 21.6
+=================================== ============ ===================================================================
+
+1.2 Logic column and outline
+----------------------------
+
+The column holds the ingress queues, the sequencer with its hazard table, the GF array and the capsule builder.
+The hazard table (``fakeram_256x64``, 16.72 x 42.0 um) is placed R0 at the column's east side, so that its pins
+face the sequencer logic, with its foot one row gap above the second bank row. The column width follows from the
+cell area of the first synthesis, as below.
+
+=================================== ============ ===================================================================
+Item                                Value        Derivation
+=================================== ============ ===================================================================
+Standard-cell area after scan       14,887 um2   first full synthesis, flops swapped to SDFH
+Macro area                          25,600 um2   16 banks and the table
+Column width                        56.70 um     free core area of about 28,000 um2, for 54% utilization
+Core                                219.94 x     column plus field, on the 0.054 um site and 0.27 um row grids
+                                    252.18 um
+Outline                             222.10 x     core with margins of 1.08 um (x) and 2.16 um (y)
+                                    256.50 um
+=================================== ============ ===================================================================
+
+The outline is larger than the 200 x 225 um of the plan, because the first synthesis gave 75,900 cells against the
+estimate of 60,000, and an outline of 200 x 225 um would leave about 16,000 um2 of free core for 14,900 um2 of
+cells.
+
+1.3 Ports
+---------
+
+The 1,720 data, configuration and test ports stand on the west edge from y = 3.0 um, one every 72 nm, on M4 and M6
+in turn, so each layer has a pin every 144 nm. They span 123.8 um, towards the south (outer) end. Bit i of
+``wr_data``, ``rt_data`` and ``cap_data`` stand together, because fresh write data passes to the capsule output.
+The control ports sit between bits 255 and 256, the configuration and test ports at the north end of the row.
+``clk`` is on M6 at y = 248.5 um, the inner end of the same edge, towards the PLL.
+
+1.4 Power grid and routing
+--------------------------
+
+Signals route on M2 to M6, clocks on M4 to M6. The grid ends on M6, whose straps are the slice's supply pins.
+
+========= =============== ============ =========================================
+Layer     Width (um)      Pitch (um)   Use
+========= =============== ============ =========================================
+M1, M2    0.018           0.54         rails along the rows
+M5        0.12            5.40         vertical straps, joined to the banks' M4 supply pins
+M6        0.288           5.40         horizontal straps and supply pins
+========= =============== ============ =========================================
+
+2. Top
+======
+
+The top places the four slices in the corners, the spine between them and the PLL at the die centre. The scripts
+are ``flow/ec_top/floorplan.tcl`` and ``flow/ec_top/pdn.tcl``, with values in ``flow/ec_top/settings.tcl``.
+
+2.1 Outline and starting utilization
+------------------------------------
+
+The slices sit flush in the corners: ``u_slice_se`` R0, ``u_slice_sw`` MY, ``u_slice_ne`` MX and ``u_slice_nw``
+R180. Every copy so turns its ports and clock pin to the spine, with the ports towards the outer edge. The spine
+width and the channel between south and north slices set the outline, and the spine width was chosen for a
+starting utilization of 63%.
+
+=================================== ============ ===================================================================
+Item                                Value        Derivation
+=================================== ============ ===================================================================
+Channel between south and north     8.64 um      under the 10 um limit, on the 0.27 um row grid
+slices
+Spine                               97.20 um     gives 63% starting utilization; the plan's 80 um assumed the
+                                                 estimated cell counts
+Outline                             541.40 x     2 x 222.10 + 97.20 by 2 x 256.50 + 8.64
+                                    521.64 um
+Spine cells after scan              12,953 um2   first top synthesis, 56,100 cells against the estimate of 28,000
+Starting utilization                63.2%        (12,953 + 4 x 14,887 + 101,140 SRAM + 2,000 PLL) over 282,418 um2
+=================================== ============ ===================================================================
+
+The channel rows outside the spine are removed, since the channel carries wires only.
+
+2.2 PLL and coefficient table
+-----------------------------
+
+The PLL (50 x 40 um) is placed R0 with its centre at the die centre, at (245.70, 240.84) um. A ring of 8 um round it
+holds a placement blockage and routing blockages on M1 to M6, and its rows are removed. Top nets cross the PLL and
+the ring on M7, and repeaters stay outside. Beside the ring the spine keeps a lane of 15.6 um on each side.
+
+The coefficient table (``fakeram7_64x256``) sits in the spine south of the PLL, R0, centred on the spine, with
+21.6 um between its top edge and the ring, so that buses turning north past the PLL have room on M5 and M6.
+
+2.3 Ports
+---------
+
+The write and return ports stand on the south edge and both capsule streams on the north edge, bit-interleaved
+and centred on the spine. A port stands every 84 nm, on M5 and M7 in turn, so that each layer has a pin every
+168 nm. The rows are 91.4 um (south, 1,089 ports) and 86.8 um (north, 1,035 ports) long and stay within the spine,
+because the slices block M5 and the top has no horizontal layer over them below M8. ``ref_clk`` stands at the centre
+of the south row, at the die's centre line.
+
+2.4 Power grid
+--------------
+
+The core grid covers the spine and reaches the slices' M6 pins from M7. The PLL supply is a domain of its own over
+the PLL and its ring, so that the core straps on M8 and M9 stay clear of the PLL's M8 supply pins.
+
+========= =============== ============ =========================================
+Layer     Width (um)      Pitch (um)   Use
+========= =============== ============ =========================================
+M1, M2    0.018           0.54         rails along the spine rows
+M5, M6    0.12, 0.288     5.40         spine straps
+M7        0.544           10.80        straps over the die, joined to the slices' M6 pins
+M8, M9    1.6             20.00        straps over the die, fed at the bump positions
+M9        1.6             8.00         ``VDD_PLL`` and ``VSS_PLL`` over the PLL's M8 pins, under its bump cell
+========= =============== ============ =========================================
+
+Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 a cut pitch of 0.114 um, to keep the
+via spacing rules.
+
+3. Scan chains
+==============
+
+After the floorplan every flop of the netlist, but those of the reference domain and the reset synchronizers, is
+swapped for the ``SDFH`` cell of the same size and threshold, with SE on ``scan_en``. After a first global
+placement the flops are stitched by location into 16 chains of equal length. Each chain takes a horizontal band,
+runs out from the west along its lower half and back along its upper half, so that both ends lie near the scan
+ports. At the top, chain i runs from ``scan_in[i]`` through a band of spine flops, then through chain i of
+``u_slice_sw``, ``u_slice_se``, ``u_slice_ne`` and ``u_slice_nw`` in turn, with a ``DLLx1`` lock-up latch after each
+slice, and ends at ``scan_out[i]``.
+
+4. Checks
+=========
+
+``scripts/check_floorplan.py`` holds the placed DEF of each level to the rules below, and ``make check`` runs it.
+
+========= ============================================================================================
+Level     Rules
+========= ============================================================================================
+both      SLVT at most 25% of the cells; signal wires and pins at most M6 (slice) or M7 (top); supply
+          wires at most M6 (slice) or M9 (top)
+slice     every signal pin on the west edge, on M4 or M6; ports over at least 100 um, centred in the south
+          half; clock pin at the north end; 16 banks in R0 or MY, in four rows of four, each facing a
+          partner across a channel; hazard table R0 in the column; free-core utilization at most 65%
+top       slices in their corners and orientations; channel at most 10 um; PLL at the die centre; no cell
+          in the 8 um ring; placement blockage and M1 to M6 routing blockages over the ring; table south of
+          the PLL; write and return ports south, capsule ports north; ``ref_clk`` at the south centre;
+          starting utilization 60 to 66%
+========= ============================================================================================

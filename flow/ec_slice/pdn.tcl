@@ -1,0 +1,34 @@
+# ============================================================
+# pdn.tcl   Slice power grid, M1 to M6, pins on M6
+# ============================================================
+
+# ------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------
+# Standard-cell grid
+# ------------------------------------------------------------
+# The M6 straps are the block's supply pins, which the top reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+# Banks and table bring VDD and VSS on M4 across their width; M5 straps pick them up.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

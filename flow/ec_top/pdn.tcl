@@ -1,0 +1,72 @@
+# ============================================================
+# pdn.tcl   Top power grid to M9, PLL supply on its own straps
+# ============================================================
+
+# ------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------
+set block [ord::get_db_block]
+foreach {name type} {VDD_PLL POWER VSS_PLL GROUND} {
+    if {[$block findNet $name] eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $net setSpecial
+        $net setSigType $type
+    }
+}
+
+add_global_connection -net VDD     -inst_pattern {.*}     -pin_pattern {^VDD$} -power
+add_global_connection -net VSS     -inst_pattern {.*}     -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PLL -inst_pattern {u_pll}  -pin_pattern {^VDD_PLL$} -power
+add_global_connection -net VSS_PLL -inst_pattern {u_pll}  -pin_pattern {^VSS_PLL$} -ground
+global_connect
+
+# The PLL supply is a domain of its own over the PLL and its keep-out ring, so that the core
+# straps stay clear of the PLL's M8 pins.
+set region [odb::dbRegion_create $block pll_supply]
+lassign [lmap value $ring {ord::microns_to_dbu $value}] ring_x0 ring_y0 ring_x1 ring_y1
+odb::dbBox_create $region $ring_x0 $ring_y0 $ring_x1 $ring_y1
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name PLL -region pll_supply -power VDD_PLL -ground VSS_PLL
+
+# ------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------
+# M5 and M6 feed the spine's rows; M7 to M9 span the die and meet the slices' M6 pins.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+# Slices bring VDD and VSS on M6 straps; the coefficient table on M4.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells ec_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name table -voltage_domains CORE -macro -cells fakeram7_64x256 \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid table -layers {M4 M5}
+
+# ------------------------------------------------------------
+# PLL supply
+# ------------------------------------------------------------
+# Straps on M9 under the PLL's bump cell cross its M8 supply pins.
+define_pdn_grid -name pll -voltage_domains PLL
+add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 2.0
+
+define_pdn_grid -name pll_pins -voltage_domains PLL -macro -cells ec_pll
+add_pdn_connect -grid pll_pins -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
