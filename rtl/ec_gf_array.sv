@@ -47,22 +47,48 @@ module ec_gf_array #(
     end
   end
 
-  // Fan-out stage
-  logic                      valid_q;
-  logic [BEAT_BITS-1:0]      data_q;
-  logic [ROWS-1:0][7:0][7:0] matrix_q;
-  logic [6:0]                beat_q;
-  logic                      slot_q;
-  logic [3:0]                rows_q;
-  logic [3:0]                first_q;
+  // Fan-out stage and multipliers, one row
+  // Every row registers its own copy of the beat next to its matrix, so
+  // each row's multipliers form a local group placed towards its bank row.
+  // The four copies hold equal values, and synthesis must keep them apart.
+  // They are held between valid beats, so the multipliers stay still when
+  // idle.
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic [BEAT_BITS-1:0] data_q;
+    logic [7:0][7:0]      matrix_q;
+    logic [BEAT_BITS-1:0] product;
+    logic [BEAT_BITS-1:0] product_q;
 
-  // Held between valid beats, so the multipliers stay still when idle
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      data_q   <= in_data;
-      matrix_q <= matrix;
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        data_q   <= in_data;
+        matrix_q <= matrix[row];
+      end
     end
+
+    // Every product bit is one AND level and an eight-input XOR, which
+    // synthesis builds as a three-level tree.
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int j = 0; j < 8; j++) begin
+          product[lane*8 + j] = ^(matrix_q[j] & data_q[lane*8 +: 8]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      product_q <= product;
+    end
+
+    assign out_product[row*BEAT_BITS +: BEAT_BITS] = product_q;
   end
+
+  // Sideband
+  logic       valid_q;
+  logic [6:0] beat_q;
+  logic       slot_q;
+  logic [3:0] rows_q;
+  logic [3:0] first_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,25 +104,6 @@ module ec_gf_array #(
       rows_q  <= in_rows;
       first_q <= in_first;
     end
-  end
-
-  // Multiply stage
-  // Every product bit is one AND level and an eight-input XOR, which
-  // synthesis builds as a three-level tree.
-  logic [4*BEAT_BITS-1:0] product;
-
-  always_comb begin
-    for (int row = 0; row < ROWS; row++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int j = 0; j < 8; j++) begin
-          product[row*BEAT_BITS + lane*8 + j] = ^(matrix_q[row][j] & data_q[lane*8 +: 8]);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_product <= product;
   end
 
   always_ff @(posedge clk) begin

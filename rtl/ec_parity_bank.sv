@@ -26,11 +26,12 @@ module ec_parity_bank #(
   output logic                   drain_busy
 );
 
-  localparam int ROWS       = 4;
-  localparam int SLOTS      = 2;
-  localparam int BEAT_BITS  = LANES * 8;
-  localparam int SKID_DEPTH = 4;
-  localparam int SKID_BITS  = $clog2(SKID_DEPTH);
+  localparam int ROWS         = 4;
+  localparam int SLOTS        = 2;
+  localparam int BEAT_BITS    = LANES * 8;
+  localparam int DRAIN_STAGES = 5;
+  localparam int SKID_DEPTH   = DRAIN_STAGES + 1;
+  localparam int SKID_BITS    = $clog2(SKID_DEPTH);
 
   // ============================================================
   // Accumulate pipeline control
@@ -93,15 +94,17 @@ module ec_parity_bank #(
   // ============================================================
   // Drain sequencing
   // ============================================================
-  logic                  drain_busy_q;
-  logic                  drain_issuing;
-  logic                  drain_slot_q;
-  logic [1:0]            drain_row_q;
-  logic [5:0]            drain_word;
-  logic [SKID_BITS:0]    drain_credit_used;
-  logic                  drain_pending_write;
-  logic                  drain_issue;
-  logic                  drain_pop;
+  logic                    drain_busy_q;
+  logic                    drain_issuing;
+  logic                    drain_slot_q;
+  logic [1:0]              drain_row_q;
+  logic [5:0]              drain_word;
+  logic [SKID_BITS:0]      drain_credit_used;
+  logic                    drain_pending_write;
+  logic                    drain_issue;
+  logic                    drain_pop;
+  logic [DRAIN_STAGES:1]   drain_valid_stage;
+  logic [DRAIN_STAGES:1]   drain_last_stage;
 
   assign drain_busy = drain_busy_q;
   assign drain_pop  = drain_valid & drain_ready;
@@ -124,7 +127,9 @@ module ec_parity_bank #(
   end
 
   // Every read holds a skid entry from issue to pop, so a stalled consumer
-  // never loses data. A pop in the same cycle frees its entry at once.
+  // never loses data. A pop in the same cycle frees its entry at once. The
+  // depth covers the whole read pipeline, so a drain with drain_ready held
+  // high runs without bubbles.
   assign drain_issue = drain_issuing
                      && !drain_pending_write
                      && (drain_credit_used < (SKID_BITS+1)'(SKID_DEPTH) || drain_pop);
@@ -137,6 +142,8 @@ module ec_parity_bank #(
       drain_row_q       <= '0;
       drain_word        <= '0;
       drain_credit_used <= '0;
+      drain_valid_stage <= '0;
+      drain_last_stage  <= '0;
     end else begin
       if (drain_start) begin
         drain_busy_q  <= 1'b1;
@@ -156,23 +163,67 @@ module ec_parity_bank #(
         end
       end
       drain_credit_used <= drain_credit_used + (SKID_BITS+1)'(drain_issue) - (SKID_BITS+1)'(drain_pop);
+      drain_valid_stage <= {drain_valid_stage[DRAIN_STAGES-1:1], drain_issue};
+      drain_last_stage  <= {drain_last_stage[DRAIN_STAGES-1:1], drain_issue && drain_word == 6'd63};
     end
   end
 
   // ============================================================
-  // Bank ports
+  // Banks, accumulate and row drain registers
   // ============================================================
   // Every SRAM input comes straight from a flop: the access for the next
   // cycle is decided here and registered.
-  logic                 bank_ce    [ROWS][SLOTS][2];
-  logic                 bank_we    [ROWS][SLOTS][2];
-  logic [5:0]           bank_addr  [ROWS][SLOTS][2];
-  logic                 bank_read  [ROWS][SLOTS][2];
-  logic [BEAT_BITS-1:0] bank_rdata [ROWS][SLOTS][2];
-  logic [BEAT_BITS-1:0] read_q     [ROWS][SLOTS][2];
-  logic [BEAT_BITS-1:0] wdata_q    [ROWS];
+  logic                   bank_ce     [ROWS][SLOTS][2];
+  logic                   bank_we     [ROWS][SLOTS][2];
+  logic [5:0]             bank_addr   [ROWS][SLOTS][2];
+  logic                   bank_read   [ROWS][SLOTS][2];
+  logic [BEAT_BITS-1:0]   bank_rdata  [ROWS][SLOTS][2];
+  logic [BEAT_BITS-1:0]   read_q      [ROWS][SLOTS][2];
+  logic [BEAT_BITS-1:0]   wdata_q     [ROWS][SLOTS];
+  logic [2*BEAT_BITS-1:0] row_drain_q [ROWS];
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row
+    // Product delay
+    logic                 gclk_product1;
+    logic                 gclk_product2;
+    logic                 gclk_product3;
+    logic [BEAT_BITS-1:0] product1;
+    logic [BEAT_BITS-1:0] product2;
+    logic [BEAT_BITS-1:0] product3;
+
+    ec_clock_gate u_gate_product1 (
+      .clk       (clk),
+      .enable    (acc_valid && acc_rows[row]),
+      .test_mode (test_mode),
+      .gclk      (gclk_product1)
+    );
+
+    ec_clock_gate u_gate_product2 (
+      .clk       (clk),
+      .enable    (row_valid1[row]),
+      .test_mode (test_mode),
+      .gclk      (gclk_product2)
+    );
+
+    ec_clock_gate u_gate_product3 (
+      .clk       (clk),
+      .enable    (row_valid2[row]),
+      .test_mode (test_mode),
+      .gclk      (gclk_product3)
+    );
+
+    always_ff @(posedge gclk_product1) begin
+      product1 <= acc_product[row*BEAT_BITS +: BEAT_BITS];
+    end
+
+    always_ff @(posedge gclk_product2) begin
+      product2 <= product1;
+    end
+
+    always_ff @(posedge gclk_product3) begin
+      product3 <= product2;
+    end
+
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       for (genvar parity = 0; parity < 2; parity++) begin : g_parity
         logic                 acc_read;
@@ -210,7 +261,7 @@ module ec_parity_bank #(
           .ce    (bank_ce[row][slot][parity]),
           .we    (bank_we[row][slot][parity]),
           .addr  (bank_addr[row][slot][parity]),
-          .wdata (wdata_q[row]),
+          .wdata (wdata_q[row][slot]),
           .rdata (bank_rdata[row][slot][parity])
         );
 
@@ -239,134 +290,104 @@ module ec_parity_bank #(
           end
         end
       end
-    end
 
-    // ============================================================
-    // Product delay and accumulate, one row
-    // ============================================================
-    logic                 gclk_product1;
-    logic                 gclk_product2;
-    logic                 gclk_product3;
-    logic                 gclk_wdata;
-    logic [BEAT_BITS-1:0] product1;
-    logic [BEAT_BITS-1:0] product2;
-    logic [BEAT_BITS-1:0] product3;
-    logic [BEAT_BITS-1:0] old_parity;
-    logic [BEAT_BITS-1:0] wdata;
+      // Accumulate, one slot
+      // Each slot has its own read select, XOR and write data register, so
+      // the path stays in the channel between the slot's two banks.
+      logic                 gclk_wdata;
+      logic [BEAT_BITS-1:0] old_parity;
+      logic [BEAT_BITS-1:0] wdata;
 
-    ec_clock_gate u_gate_product1 (
-      .clk       (clk),
-      .enable    (acc_valid && acc_rows[row]),
-      .test_mode (test_mode),
-      .gclk      (gclk_product1)
-    );
+      ec_clock_gate u_gate_wdata (
+        .clk       (clk),
+        .enable    (row_valid3[row] && slot3 == slot),
+        .test_mode (test_mode),
+        .gclk      (gclk_wdata)
+      );
 
-    ec_clock_gate u_gate_product2 (
-      .clk       (clk),
-      .enable    (row_valid1[row]),
-      .test_mode (test_mode),
-      .gclk      (gclk_product2)
-    );
-
-    ec_clock_gate u_gate_product3 (
-      .clk       (clk),
-      .enable    (row_valid2[row]),
-      .test_mode (test_mode),
-      .gclk      (gclk_product3)
-    );
-
-    ec_clock_gate u_gate_wdata (
-      .clk       (clk),
-      .enable    (row_valid3[row]),
-      .test_mode (test_mode),
-      .gclk      (gclk_wdata)
-    );
-
-    always_ff @(posedge gclk_product1) begin
-      product1 <= acc_product[row*BEAT_BITS +: BEAT_BITS];
-    end
-
-    always_ff @(posedge gclk_product2) begin
-      product2 <= product1;
-    end
-
-    always_ff @(posedge gclk_product3) begin
-      product3 <= product2;
-    end
-
-    // The first contribution to a row of a slot ignores the stale bank word.
-    always_comb begin
-      old_parity = read_q[row][slot3][parity3];
-      if (first3[row]) begin
-        old_parity = '0;
+      // The first contribution to a row of a slot ignores the stale bank word.
+      always_comb begin
+        old_parity = read_q[row][slot][parity3];
+        if (first3[row]) begin
+          old_parity = '0;
+        end
       end
+
+      always_ff @(posedge gclk_wdata) begin
+        wdata <= product3 ^ old_parity;
+      end
+
+      assign wdata_q[row][slot] = wdata;
     end
 
-    always_ff @(posedge gclk_wdata) begin
-      wdata <= product3 ^ old_parity;
+    // Drain register, one row
+    logic                   gclk_drain;
+    logic [2*BEAT_BITS-1:0] drain_pair;
+
+    ec_clock_gate u_gate_drain (
+      .clk       (clk),
+      .enable    (drain_valid_stage[3] && drain_row_q == row),
+      .test_mode (test_mode),
+      .gclk      (gclk_drain)
+    );
+
+    always_ff @(posedge gclk_drain) begin
+      drain_pair <= {read_q[row][drain_slot_q][1], read_q[row][drain_slot_q][0]};
     end
 
-    assign wdata_q[row] = wdata;
+    assign row_drain_q[row] = drain_pair;
   end
 
   // ============================================================
   // Drain data path
   // ============================================================
-  // A drain read is issued at c, the banks are read in c+1, their read data
-  // is registered at the end of c+2 and reaches the output register or the
-  // skid buffer at the end of c+3.
+  // A drain read is issued at c and the banks are read in c+1. The read
+  // registers load at the end of c+2, the row register at the end of c+3,
+  // the collect register at the end of c+4, and the output register or a
+  // skid entry at the end of c+5.
   localparam int SKID_ENTRIES = SKID_DEPTH - 1;
 
-  logic                   drain_valid1;
-  logic                   drain_valid2;
-  logic                   drain_valid3;
-  logic                   drain_last1;
-  logic                   drain_last2;
-  logic                   drain_last3;
-  logic [2*BEAT_BITS-1:0] drain_word_data;
+  logic                   gclk_collect;
+  logic [2*BEAT_BITS-1:0] collect_data;
+  logic                   collect_valid;
+  logic                   collect_last;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_valid1 <= 1'b0;
-      drain_valid2 <= 1'b0;
-      drain_valid3 <= 1'b0;
-      drain_last1  <= 1'b0;
-      drain_last2  <= 1'b0;
-      drain_last3  <= 1'b0;
-    end else begin
-      drain_valid1 <= drain_issue;
-      drain_valid2 <= drain_valid1;
-      drain_valid3 <= drain_valid2;
-      drain_last1  <= drain_issue && drain_word == 6'd63;
-      drain_last2  <= drain_last1;
-      drain_last3  <= drain_last2;
-    end
+  ec_clock_gate u_gate_collect (
+    .clk       (clk),
+    .enable    (drain_valid_stage[4]),
+    .test_mode (test_mode),
+    .gclk      (gclk_collect)
+  );
+
+  always_ff @(posedge gclk_collect) begin
+    collect_data <= row_drain_q[drain_row_q];
   end
 
-  assign drain_word_data = {read_q[drain_row_q][drain_slot_q][1], read_q[drain_row_q][drain_slot_q][0]};
+  assign collect_valid = drain_valid_stage[DRAIN_STAGES];
+  assign collect_last  = drain_last_stage[DRAIN_STAGES];
 
   // Skid buffer
   // The output register is loaded from the oldest skid entry, or straight
-  // from the read data when the skid buffer is empty, so drain_data comes
-  // from a flop.
-  logic [2*BEAT_BITS-1:0] skid_data [SKID_ENTRIES];
+  // from the collect register when the skid buffer is empty, so drain_data
+  // comes from a flop.
+  logic [2*BEAT_BITS-1:0]  skid_data [SKID_ENTRIES];
   logic [SKID_ENTRIES-1:0] skid_last;
-  logic [SKID_BITS-1:0]   skid_write;
-  logic [SKID_BITS-1:0]   skid_read;
-  logic [SKID_BITS-1:0]   skid_count;
-  logic                   skid_empty;
-  logic                   head_valid;
-  logic                   head_last;
-  logic                   head_load;
-  logic                   head_from_skid;
-  logic                   skid_push;
-  logic                   gclk_head;
-  logic [2*BEAT_BITS-1:0] head_data;
+  logic [SKID_BITS-1:0]    skid_write;
+  logic [SKID_BITS-1:0]    skid_read;
+  logic [SKID_BITS-1:0]    skid_count;
+  logic                    skid_empty;
+  logic                    head_valid;
+  logic                    head_last;
+  logic                    head_load;
+  logic                    head_from_skid;
+  logic                    skid_push;
+  logic                    gclk_head;
+  logic [2*BEAT_BITS-1:0]  head_data;
 
   assign skid_empty     = skid_count == '0;
-  assign head_load      = (!head_valid || drain_pop) && (!skid_empty || drain_valid3);
+  assign head_load      = (!head_valid || drain_pop) && (!skid_empty || collect_valid);
   assign head_from_skid = !skid_empty;
-  assign skid_push      = drain_valid3 && !(head_load && skid_empty);
+  assign skid_push      = collect_valid && !(head_load && skid_empty);
 
   for (genvar entry = 0; entry < SKID_ENTRIES; entry++) begin : g_skid
     logic                   gclk_skid;
@@ -380,7 +401,7 @@ module ec_parity_bank #(
     );
 
     always_ff @(posedge gclk_skid) begin
-      data <= drain_word_data;
+      data <= collect_data;
     end
 
     assign skid_data[entry] = data;
@@ -394,7 +415,7 @@ module ec_parity_bank #(
   );
 
   always_ff @(posedge gclk_head) begin
-    head_data <= head_from_skid ? skid_data[skid_read] : drain_word_data;
+    head_data <= head_from_skid ? skid_data[skid_read] : collect_data;
   end
 
   always_ff @(posedge clk) begin
@@ -407,7 +428,7 @@ module ec_parity_bank #(
       head_last  <= 1'b0;
     end else begin
       if (skid_push) begin
-        skid_last[skid_write] <= drain_last3;
+        skid_last[skid_write] <= collect_last;
         skid_write            <= skid_write == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : skid_write + 1'b1;
       end
       if (head_load && head_from_skid) begin
@@ -416,7 +437,7 @@ module ec_parity_bank #(
       skid_count <= skid_count + SKID_BITS'(skid_push) - SKID_BITS'(head_load && head_from_skid);
       if (head_load) begin
         head_valid <= 1'b1;
-        head_last  <= head_from_skid ? skid_last[skid_read] : drain_last3;
+        head_last  <= head_from_skid ? skid_last[skid_read] : collect_last;
       end else if (drain_pop) begin
         head_valid <= 1'b0;
       end

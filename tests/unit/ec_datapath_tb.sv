@@ -5,9 +5,10 @@
 
 module ec_datapath_tb;
 
-  localparam int LANES     = 32;
-  localparam int BEAT_BITS = LANES * 8;
-  localparam int STRIPES   = 8;
+  localparam int LANES        = 32;
+  localparam int BEAT_BITS    = LANES * 8;
+  localparam int STRIPES      = 8;
+  localparam int SKID_ENTRIES = 5;
 
   // ============================================================
   // Clock, reset and counters
@@ -502,7 +503,8 @@ module ec_datapath_tb;
     $display("accumulate: acc_valid to SRAM write %0d cycles", write_cycle - acc_cycle);
     check(write_cycle - acc_cycle == 4, "acc_valid to SRAM write is not 4 cycles");
     check(full_rate_span == 64, "drain with drain_ready held high has bubbles");
-    check(skid_peak == 3, $sformatf("skid buffer peaked at %0d entries, not 3", skid_peak));
+    check(skid_peak == SKID_ENTRIES,
+          $sformatf("skid buffer peaked at %0d entries, not %0d", skid_peak, SKID_ENTRIES));
 
     $display("datapath: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
