@@ -140,3 +140,11 @@ set_output_delay {*}$outside -min 0            $test_outputs
 # test clock, so the scan ports are held to that period here.
 set_max_delay $test_period -from $test_inputs
 set_max_delay $test_period -to   $test_outputs
+
+# The slice views keep their scan_in arcs for shift mode, so here they would
+# time the chains between slices at the core period. They are false in this
+# mode: scan_en is 0 inside every slice, so a slice's scan_in reaches no
+# register, and the slice's own functional timing, with the same case analysis
+# on scan_en, shows its SI arcs disabled. The pins are those of the slice
+# instances, which are leaf cells at this level (u_slice_ne/scan_in[1]).
+set_false_path -through [get_pins u_slice_*/scan_in*]

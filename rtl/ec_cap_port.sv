@@ -27,31 +27,29 @@ module ec_cap_port (
   logic         skid_valid;
   logic [514:0] skid_beat;
   logic         in_take;
-  logic         advance;
+  logic         pending;
+  logic         out_load;
 
   assign in_take = in_valid & in_ready;
+  assign pending = skid_valid | in_take;
 
-  // cap_ready only steers the output flops, so the ready toward the merge can
-  // come from a flop: the skid entry catches the beat that is already on its way.
-  assign advance = ~out_valid | cap_ready;
-
-  // cap_valid drives only the pin, out_valid is its copy for the logic here
+  // cap_ready reaches only the four control flops and the output clock gate.
+  // The ready toward the merge comes from a flop, and the skid entry catches
+  // the beat that is already on its way when the transport stops.
   always_ff @(posedge clk) begin
     if (!rst_n || !hold_n) begin
       cap_valid  <= 1'b0;
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
       in_ready   <= 1'b0;
+    end else if (cap_ready || !out_valid) begin
+      cap_valid  <= pending;
+      out_valid  <= pending;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b1;
     end else begin
-      if (advance) begin
-        cap_valid  <= skid_valid | in_take;
-        out_valid  <= skid_valid | in_take;
-        skid_valid <= 1'b0;
-        in_ready   <= 1'b1;
-      end else begin
-        skid_valid <= skid_valid | in_take;
-        in_ready   <= ~(skid_valid | in_take);
-      end
+      skid_valid <= pending;
+      in_ready   <= ~pending;
     end
   end
 
@@ -69,16 +67,27 @@ module ec_cap_port (
     skid_beat <= {in_first, in_last, in_chan, in_data};
   end
 
-  always_ff @(posedge clk) begin
+  // Output flops. They load only while the port can advance, so an offered
+  // beat stays unchanged until it transfers.
+  logic out_clk;
+
+  assign out_load = cap_ready | ~out_valid | ~hold_n;
+
+  ec_clock_gate u_gate_out (
+    .clk       (clk),
+    .enable    (out_load),
+    .test_mode (test_mode),
+    .gclk      (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (!hold_n) begin
       cap_first <= 1'b0;
       cap_last  <= 1'b0;
-    end else if (advance) begin
-      if (skid_valid) begin
-        {cap_first, cap_last, cap_chan, cap_data} <= skid_beat;
-      end else begin
-        {cap_first, cap_last, cap_chan, cap_data} <= {in_first, in_last, in_chan, in_data};
-      end
+    end else if (skid_valid) begin
+      {cap_first, cap_last, cap_chan, cap_data} <= skid_beat;
+    end else begin
+      {cap_first, cap_last, cap_chan, cap_data} <= {in_first, in_last, in_chan, in_data};
     end
   end
 

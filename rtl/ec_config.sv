@@ -27,10 +27,9 @@ module ec_config (
 
   localparam int QUEUE_DEPTH = 4;
 
-  // Slice read data returns five cycles after cfg_addr leaves its flop (station,
-  // slice address and data registers, station, one cycle of margin for a station
-  // added at placement).
-  localparam int SLICE_WAIT = 5;
+  // Slice read data returns six cycles after cfg_addr leaves its flop: two
+  // stations out, the slice address and data registers, two stations back.
+  localparam int SLICE_WAIT = 6;
 
   localparam logic [63:0] ENGINE_ID       = 64'h0000_0000_4543_0100;
   localparam logic [3:0]  OP_CFG_RESPONSE = 4'd11;

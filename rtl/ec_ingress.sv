@@ -310,12 +310,16 @@ module ec_ingress (
   logic [5:0]   d_coef_addr;
   logic [3:0]   d_stage_write;
   logic         d_stage_load;
+  logic         d_read_stage;
+  logic [1:0]   d_read_word;
   logic [511:0] d_data_next;
 
-  // Reads of registers that change in stream order take their value here
+  // Reads of registers that change in stream order take their value here. The
+  // select is decoded from the port register alone, since a beat that does not
+  // go leaves the stage invalid.
   always_comb begin
     d_data_next = p_data;
-    if (p_cfg && !is_cfg_write) begin
+    if (p_first && opcode == OP_CFG_READ) begin
       case (reg_addr)
         REG_CTRL:        d_data_next[159:96] = {63'd0, enable};
         REG_DROPS:       d_data_next[159:96] = {32'd0, drops};
@@ -334,6 +338,7 @@ module ec_ingress (
       d_coef_we     <= 1'b0;
       d_stage_write <= 4'b0000;
       d_stage_load  <= 1'b0;
+      d_read_stage  <= 1'b0;
     end else begin
       d_valid   <= p_forward | p_close;
       d_header  <= p_header;
@@ -345,6 +350,7 @@ module ec_ingress (
         d_stage_write[k] <= p_cfg_write & (reg_addr == REG_COEF_DATA0 + 8'(k));
       end
       d_stage_load <= p_cfg_write & (reg_addr == REG_COEF_LOAD);
+      d_read_stage <= p_cfg & ~is_cfg_write & (reg_addr >= REG_COEF_DATA0) & (reg_addr <= REG_COEF_DATA0 + 8'd3);
     end
   end
 
@@ -353,7 +359,8 @@ module ec_ingress (
     d_dest      <= p_dest;
     d_data      <= d_data_next;
     d_cfg_write <= is_cfg_write;
-    d_coef_addr <= p_header ? p_data[61:56] : coef_select;
+    d_coef_addr <= is_write ? p_data[61:56] : coef_select;
+    d_read_word <= reg_addr[1:0] - REG_COEF_DATA0[1:0];
   end
 
   // ============================================================
@@ -367,21 +374,26 @@ module ec_ingress (
   logic [511:0] l_data;
   logic         l_cfg;
   logic         l_cfg_write;
-  logic [3:0]   l_stage_write;
   logic         l_stage_load;
+  logic         l_read_stage;
+  logic [1:0]   l_read_word;
   logic [255:0] coef_rdata;
   logic [255:0] staging;
   logic [255:0] staging_next;
 
-  // Staging registers change here, and a commit one beat behind takes the new value
+  // Staging words are written from the decode stage and loaded from the table
+  // in the lookup stage, so a commit in the decode stage finds every earlier
+  // change in the staging register and the table is written from flops. The
+  // one change it can't see is a load just ahead of it, and that load read the
+  // same entry, so that commit is dropped.
   always_comb begin
     staging_next = staging;
     if (l_stage_load) begin
       staging_next = coef_rdata;
     end
     for (int k = 0; k < 4; k++) begin
-      if (l_stage_write[k]) begin
-        staging_next[64*k +: 64] = l_data[159:96];
+      if (d_stage_write[k]) begin
+        staging_next[64*k +: 64] = d_data[159:96];
       end
     end
   end
@@ -389,27 +401,27 @@ module ec_ingress (
   ec_sram_64x256 u_coef (
     .clk   (clk),
     .ce    (d_coef_ce),
-    .we    (d_coef_we),
+    .we    (d_coef_we & ~l_stage_load),
     .addr  (d_coef_addr),
-    .wdata (staging_next),
+    .wdata (staging),
     .rdata (coef_rdata)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l_valid       <= 1'b0;
-      l_header      <= 1'b0;
-      l_cfg         <= 1'b0;
-      l_stage_write <= 4'b0000;
-      l_stage_load  <= 1'b0;
-      staging       <= 256'd0;
+      l_valid      <= 1'b0;
+      l_header     <= 1'b0;
+      l_cfg        <= 1'b0;
+      l_stage_load <= 1'b0;
+      l_read_stage <= 1'b0;
+      staging      <= 256'd0;
     end else begin
-      l_valid       <= d_valid;
-      l_header      <= d_header;
-      l_cfg         <= d_cfg;
-      l_stage_write <= d_stage_write;
-      l_stage_load  <= d_stage_load;
-      staging       <= staging_next;
+      l_valid      <= d_valid;
+      l_header     <= d_header;
+      l_cfg        <= d_cfg;
+      l_stage_load <= d_stage_load;
+      l_read_stage <= d_read_stage;
+      staging      <= staging_next;
     end
   end
 
@@ -418,14 +430,13 @@ module ec_ingress (
     l_dest      <= d_dest;
     l_data      <= d_data;
     l_cfg_write <= d_cfg_write;
+    l_read_word <= d_read_word;
   end
 
   // ============================================================
   // Coefficient merge stage
   // ============================================================
 
-  logic [7:0]   l_addr;
-  logic [1:0]   l_word;
   logic [511:0] m_data_next;
   logic [3:0]   m_valid;
   logic         m_last;
@@ -433,16 +444,13 @@ module ec_ingress (
   logic         m_cfg;
   logic         m_cfg_write;
 
-  assign l_addr = l_data[95:88];
-  assign l_word = l_addr[1:0] - REG_COEF_DATA0[1:0];
-
   always_comb begin
     m_data_next = l_data;
     if (l_header) begin
       m_data_next[511:256] = coef_rdata;
     end
-    if (l_cfg && !l_cfg_write && l_addr >= REG_COEF_DATA0 && l_addr <= REG_COEF_DATA0 + 8'd3) begin
-      m_data_next[159:96] = staging[64*l_word +: 64];
+    if (l_read_stage) begin
+      m_data_next[159:96] = staging[64*l_read_word +: 64];
     end
   end
 

@@ -30,78 +30,106 @@ module ec_merge (
 );
 
   localparam int CAP_CREDITS = 8;
+  localparam int STORE_DEPTH = CAP_CREDITS - 1;
 
   // ============================================================
   // Egress buffers, one entry for each credit of the slice
   // ============================================================
 
-  logic [512:0] a_entry [CAP_CREDITS];
-  logic [512:0] b_entry [CAP_CREDITS];
-  logic [2:0]   a_write_ptr;
-  logic [2:0]   a_read_ptr;
-  logic [3:0]   a_count;
-  logic [2:0]   b_write_ptr;
-  logic [2:0]   b_read_ptr;
-  logic [3:0]   b_count;
-  logic         a_pop;
-  logic         b_pop;
+  // Channel 0 is slice a, channel 1 slice b. The oldest beat of a channel
+  // sits in a head register, so the output multiplexer sees only the two
+  // heads. The other entries wait in a store behind it.
+  logic         in_valid   [2];
+  logic [512:0] in_word    [2];
+  logic         head_valid [2];
+  logic [512:0] head_word  [2];
+  logic         pop        [2];
 
-  // Each entry has its own clock gate, which saves a hold multiplexer on every bit
-  for (genvar i = 0; i < CAP_CREDITS; i++) begin : g_entry
-    logic         a_clk;
-    logic         b_clk;
-    logic [512:0] a_word;
-    logic [512:0] b_word;
+  assign in_valid[0] = a_valid;
+  assign in_valid[1] = b_valid;
+  assign in_word[0]  = {a_last, a_data};
+  assign in_word[1]  = {b_last, b_data};
 
-    ec_clock_gate u_gate_a (
-      .clk       (clk),
-      .enable    (a_valid && a_write_ptr == 3'(i)),
-      .test_mode (test_mode),
-      .gclk      (a_clk)
-    );
+  for (genvar c = 0; c < 2; c++) begin : g_chan
+    logic [STORE_DEPTH-1:0] write_hot;
+    logic [STORE_DEPTH-1:0] read_hot;
+    logic [2:0]             store_count;
+    logic                   store_any;
+    logic                   to_head;
+    logic                   to_store;
+    logic                   from_store;
+    logic                   head_load;
+    logic [512:0]           store_word [STORE_DEPTH];
+    logic [512:0]           store_head;
+    logic                   head_full;
+    logic [512:0]           head;
 
-    ec_clock_gate u_gate_b (
-      .clk       (clk),
-      .enable    (b_valid && b_write_ptr == 3'(i)),
-      .test_mode (test_mode),
-      .gclk      (b_clk)
-    );
+    assign head_valid[c] = head_full;
+    assign head_word[c]  = head;
 
-    always_ff @(posedge a_clk) begin
-      a_word <= {a_last, a_data};
+    assign store_any  = store_count != 3'd0;
+    assign to_head    = in_valid[c] & (~head_valid[c] | (pop[c] & ~store_any));
+    assign to_store   = in_valid[c] & ~to_head;
+    assign from_store = pop[c] & store_any;
+    assign head_load  = (pop[c] | ~head_valid[c]) & (in_valid[c] | store_any);
+
+    // Store entries, each behind its own clock gate
+    for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
+      logic         entry_clk;
+      logic [512:0] entry;
+
+      ec_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (to_store & write_hot[i]),
+        .test_mode (test_mode),
+        .gclk      (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= in_word[c];
+      end
+
+      assign store_word[i] = entry;
     end
 
-    always_ff @(posedge b_clk) begin
-      b_word <= {b_last, b_data};
+    // One-hot read select
+    always_comb begin
+      store_head = '0;
+      for (int i = 0; i < STORE_DEPTH; i++) begin
+        store_head = store_head | ({513{read_hot[i]}} & store_word[i]);
+      end
     end
 
-    assign a_entry[i] = a_word;
-    assign b_entry[i] = b_word;
-  end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_hot      <= STORE_DEPTH'(1);
+        read_hot       <= STORE_DEPTH'(1);
+        store_count    <= 3'd0;
+        head_full      <= 1'b0;
+      end else begin
+        if (to_store) begin
+          write_hot <= {write_hot[STORE_DEPTH-2:0], write_hot[STORE_DEPTH-1]};
+        end
+        if (from_store) begin
+          read_hot <= {read_hot[STORE_DEPTH-2:0], read_hot[STORE_DEPTH-1]};
+        end
+        store_count   <= store_count + {2'd0, to_store} - {2'd0, from_store};
+        head_full     <= (head_full & ~pop[c]) | store_any | in_valid[c];
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a_write_ptr <= 3'd0;
-      a_read_ptr  <= 3'd0;
-      a_count     <= 4'd0;
-      b_write_ptr <= 3'd0;
-      b_read_ptr  <= 3'd0;
-      b_count     <= 4'd0;
-    end else begin
-      if (a_valid) begin
-        a_write_ptr <= a_write_ptr + 3'd1;
-      end
-      if (a_pop) begin
-        a_read_ptr <= a_read_ptr + 3'd1;
-      end
-      a_count <= a_count + {3'd0, a_valid} - {3'd0, a_pop};
-      if (b_valid) begin
-        b_write_ptr <= b_write_ptr + 3'd1;
-      end
-      if (b_pop) begin
-        b_read_ptr <= b_read_ptr + 3'd1;
-      end
-      b_count <= b_count + {3'd0, b_valid} - {3'd0, b_pop};
+    // Head register
+    logic head_clk;
+
+    ec_clock_gate u_gate_head (
+      .clk       (clk),
+      .enable    (head_load),
+      .test_mode (test_mode),
+      .gclk      (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= store_any ? store_head : in_word[c];
     end
   end
 
@@ -137,34 +165,25 @@ module ec_merge (
 
   // Channel 0 carries slice a and the responses, whole capsules each. The two
   // channels alternate beat by beat when both have a beat.
-  logic [512:0] a_head;
-  logic [512:0] b_head;
-  logic         a_mid;
-  logic         b_mid;
-  logic         a_ready;
-  logic         b_ready;
-  logic         chan0_rsp;
-  logic         chan0_req;
-  logic         chan1_req;
-  logic         last_chan;
-  logic         pick_chan1;
-  logic         advance;
+  logic a_mid;
+  logic b_mid;
+  logic chan0_rsp;
+  logic chan0_req;
+  logic chan1_req;
+  logic last_chan;
+  logic pick_chan1;
+  logic advance;
 
-  assign a_head = a_entry[a_read_ptr];
-  assign b_head = b_entry[b_read_ptr];
-
-  assign a_ready   = a_count != 4'd0;
-  assign b_ready   = b_count != 4'd0;
   assign chan0_rsp = r_full & ~a_mid;
-  assign chan0_req = chan0_rsp | a_ready;
-  assign chan1_req = b_ready;
+  assign chan0_req = chan0_rsp | head_valid[0];
+  assign chan1_req = head_valid[1];
 
   assign advance    = ~out_valid | out_ready;
   assign pick_chan1 = chan1_req & (~chan0_req | ~last_chan);
 
-  assign r_pop = advance & ~pick_chan1 & chan0_rsp;
-  assign a_pop = advance & ~pick_chan1 & ~chan0_rsp & a_ready;
-  assign b_pop = advance & pick_chan1;
+  assign r_pop  = advance & ~pick_chan1 & chan0_rsp;
+  assign pop[0] = advance & ~pick_chan1 & ~chan0_rsp & head_valid[0];
+  assign pop[1] = advance & pick_chan1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,43 +194,51 @@ module ec_merge (
       a_credit  <= 1'b0;
       b_credit  <= 1'b0;
     end else begin
-      a_credit <= a_pop;
-      b_credit <= b_pop;
+      a_credit <= pop[0];
+      b_credit <= pop[1];
       if (advance) begin
-        out_valid <= r_pop | a_pop | b_pop;
+        out_valid <= r_pop | pop[0] | pop[1];
       end
-      if (a_pop) begin
-        a_mid     <= ~a_head[512];
+      if (pop[0]) begin
+        a_mid     <= ~head_word[0][512];
         last_chan <= 1'b0;
       end
       if (r_pop) begin
         last_chan <= 1'b0;
       end
-      if (b_pop) begin
-        b_mid     <= ~b_head[512];
+      if (pop[1]) begin
+        b_mid     <= ~head_word[1][512];
         last_chan <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (b_pop) begin
-        out_first <= ~b_mid;
-        out_last  <= b_head[512];
-        out_chan  <= 1'b1;
-        out_data  <= b_head[511:0];
-      end else if (a_pop) begin
-        out_first <= ~a_mid;
-        out_last  <= a_head[512];
-        out_chan  <= 1'b0;
-        out_data  <= a_head[511:0];
-      end else begin
-        out_first <= 1'b1;
-        out_last  <= 1'b1;
-        out_chan  <= 1'b0;
-        out_data  <= {351'd0, r_beat};
-      end
+  // Output register
+  logic out_clk;
+
+  ec_clock_gate u_gate_out (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gclk      (out_clk)
+  );
+
+  // With nothing to send, the flags are taken from the response slot, which
+  // keeps them known from the reset on.
+  always_ff @(posedge out_clk) begin
+    out_chan <= pick_chan1;
+    if (pick_chan1) begin
+      out_first <= ~b_mid;
+      out_last  <= head_word[1][512];
+      out_data  <= head_word[1][511:0];
+    end else if (head_valid[0] && !chan0_rsp) begin
+      out_first <= ~a_mid;
+      out_last  <= head_word[0][512];
+      out_data  <= head_word[0][511:0];
+    end else begin
+      out_first <= 1'b1;
+      out_last  <= 1'b1;
+      out_data  <= {351'd0, r_beat};
     end
   end
 

@@ -6,6 +6,7 @@ module ec_return (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hold_n,
+  input  logic         test_mode,
 
   input  logic         rt_valid,
   input  logic         rt_first,
@@ -24,82 +25,34 @@ module ec_return (
   localparam int OPEN_DELAY = 8;
 
   // ============================================================
-  // Transfer side
-  // ============================================================
-
-  logic [3:0] dest_hot;
-  logic [3:0] take;
-  logic [3:0] ready_q;
-  logic [3:0] port_in_packet;
-  logic       abort_take;
-
-  assign dest_hot = 4'b0001 << rt_dest;
-  assign take     = {4{rt_valid}} & dest_hot & ready_q;
-
-  // A header for a destination with an unfinished packet closes every ready for
-  // one cycle, which leaves the port register free to insert a closing beat.
-  assign abort_take = |(take & {4{rt_first}} & port_in_packet);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_in_packet <= 4'b0000;
-    end else begin
-      for (int d = 0; d < 4; d++) begin
-        if (take[d]) begin
-          port_in_packet[d] <= rt_first ? ~rt_last : (port_in_packet[d] & ~rt_last);
-        end
-      end
-    end
-  end
-
-  // ============================================================
   // Port register
   // ============================================================
 
+  logic [3:0]   take;
+  logic [3:0]   ready_q;
   logic         p_valid;
   logic         p_first;
   logic         p_last;
   logic [1:0]   p_dest;
   logic [511:0] p_data;
-  logic         p_hold;
   logic [3:0]   p_hot;
+  logic         again;
 
-  logic [3:0]   in_packet;
-  logic [3:0]   credit_count [4];
-  logic         p_close;
-  logic         p_wait;
-  logic         p_hold_next;
-  logic         p_go;
-  logic         p_forward;
-  logic [3:0]   refund;
-  logic [3:0]   extra;
-
+  assign take  = {4{rt_valid}} & (4'b0001 << rt_dest) & ready_q;
   assign p_hot = 4'b0001 << p_dest;
 
-  // An aborted packet gets a closing last beat, built from the aborting header, and
-  // the header is presented again once a credit is free.
-  assign p_close     = p_valid & ~p_hold & p_first & |(p_hot & in_packet);
-  assign p_wait      = p_hold & (credit_count[p_dest] == 4'd0);
-  assign p_hold_next = p_close | p_wait;
-  assign p_go        = p_valid & ~p_close & ~p_wait;
-  assign p_forward   = p_go & (p_first | |(p_hot & in_packet));
-  assign refund      = {4{p_go & ~p_forward}} & p_hot;
-  assign extra       = {4{p_hold & ~p_wait}} & p_hot;
-
+  // The port is closed while the steering stage sends a header again, so the
+  // port register keeps its beat for that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
-      p_hold  <= 1'b0;
-    end else begin
-      p_hold <= p_hold_next;
-      if (!p_hold_next) begin
-        p_valid <= |take;
-      end
+    end else if (!again) begin
+      p_valid <= |take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!p_hold_next) begin
+    if (!again) begin
       p_first <= rt_first;
       p_last  <= rt_last;
       p_dest  <= rt_dest;
@@ -107,15 +60,29 @@ module ec_return (
     end
   end
 
-  // Packet state, resynchronized on the first header after reset
+  // ============================================================
+  // Packet state
+  // ============================================================
+
+  logic [3:0] in_packet;
+  logic       p_go;
+  logic       p_close;
+  logic       p_forward;
+  logic [3:0] refund;
+
+  // A header for a destination with an unfinished packet is sent twice: first
+  // with last set, which closes the old packet, then as the header of the new one.
+  assign p_go      = p_valid & ~again;
+  assign p_close   = p_go & p_first & |(p_hot & in_packet);
+  assign p_forward = p_go & (p_first | |(p_hot & in_packet));
+  assign refund    = {4{p_go & ~p_forward}} & p_hot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 4'b0000;
     end else begin
       for (int d = 0; d < 4; d++) begin
-        if (p_close && p_hot[d]) begin
-          in_packet[d] <= 1'b0;
-        end else if (p_go && p_hot[d]) begin
+        if (p_go && p_hot[d]) begin
           in_packet[d] <= p_first ? ~p_last : (in_packet[d] & ~p_last);
         end
       end
@@ -126,19 +93,31 @@ module ec_return (
   // Credits and ready
   // ============================================================
 
-  logic [3:0] credit_base [4];
-  logic [3:0] credit_next [4];
+  logic [3:0] credit_count [4];
+  logic [3:0] credit_base  [4];
   logic [3:0] credit_ok;
+  logic [3:0] again_hot;
+  logic       again_last;
+  logic       again_go;
+  logic       again_next;
+  logic [3:0] extra;
   logic [3:0] open_count;
   logic       opened;
   logic [3:0] ready_next;
 
-  // The port inputs enter only at the last step, to keep the ready path short
+  // The header sent again needs a credit of its own
+  assign again_go   = again & |(again_hot & {credit_count[3] != 4'd0, credit_count[2] != 4'd0,
+                                             credit_count[1] != 4'd0, credit_count[0] != 4'd0});
+  assign again_next = p_close | (again & ~again_go);
+  assign extra      = {4{again_go}} & again_hot;
+
+  // The ready is taken from registered state only. It asks for two credits,
+  // since a beat may transfer in this cycle, which leaves one queue entry of
+  // each slice unused.
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       credit_base[d] = credit_count[d] - {3'd0, extra[d]} + {3'd0, refund[d]} + {3'd0, slice_credit[d]};
-      credit_next[d] = credit_base[d] - {3'd0, take[d]};
-      credit_ok[d]   = take[d] ? (credit_base[d] > 4'd1) : (credit_base[d] != 4'd0);
+      credit_ok[d]   = credit_base[d] > 4'd1;
     end
   end
 
@@ -149,7 +128,7 @@ module ec_return (
       end
     end else begin
       for (int d = 0; d < 4; d++) begin
-        credit_count[d] <= credit_next[d];
+        credit_count[d] <= credit_base[d] - {3'd0, take[d]};
       end
     end
   end
@@ -166,18 +145,18 @@ module ec_return (
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      ready_next[d] = hold_n & opened & ~abort_take & ~p_hold_next & credit_ok[d];
+      ready_next[d] = hold_n & opened & ~again_next & credit_ok[d];
     end
   end
 
   // The port copy drives only the pin, the internal copy the transfer logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rt_ready  <= 4'b0000;
-      ready_q <= 4'b0000;
+      rt_ready <= 4'b0000;
+      ready_q  <= 4'b0000;
     end else begin
-      rt_ready  <= ready_next;
-      ready_q <= ready_next;
+      rt_ready <= ready_next;
+      ready_q  <= ready_next;
     end
   end
 
@@ -191,14 +170,44 @@ module ec_return (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_valid <= 4'b0000;
+      again     <= 1'b0;
+      again_hot <= 4'b0000;
+      s_valid   <= 4'b0000;
     end else begin
-      s_valid <= {4{p_forward | p_close}} & p_hot;
+      again <= again_next;
+      if (p_close) begin
+        again_hot <= p_hot;
+      end
+      if (again) begin
+        s_valid <= extra;
+      end else begin
+        s_valid <= {4{p_forward}} & p_hot;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    s_last <= p_last | p_close;
+    if (p_close) begin
+      again_last <= p_last;
+    end
+    if (again) begin
+      s_last <= again_last;
+    end else begin
+      s_last <= p_last | p_close;
+    end
+  end
+
+  // The header stays in the data register while it is sent again
+  logic s_clk;
+
+  ec_clock_gate u_gate_data (
+    .clk       (clk),
+    .enable    (~again),
+    .test_mode (test_mode),
+    .gclk      (s_clk)
+  );
+
+  always_ff @(posedge s_clk) begin
     s_data <= p_data;
   end
 

@@ -155,7 +155,9 @@ module ec_top (
     .q     ({wr_data_s, wr_last_s, wr_valid_s})
   );
 
-  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(2)) u_station_wr_n (
+  // The north slices take their inputs near the north edge, about 450 um from
+  // the ingress, so every path between them and the south spine has two stages.
+  ec_station #(.WIDTH(515), .DEPTH(2), .CONTROL(2)) u_station_wr_n (
     .clk   (clk_core),
     .rst_n (rst_north_n),
     .d     ({ingress_data, ingress_last, ingress_valid[3:2]}),
@@ -175,6 +177,7 @@ module ec_top (
     .clk          (clk_core),
     .rst_n        (rst_south_n),
     .hold_n       (core_rst_n),
+    .test_mode    (test_mode),
     .rt_valid     (rt_valid),
     .rt_first     (rt_first),
     .rt_last      (rt_last),
@@ -201,7 +204,7 @@ module ec_top (
     .q     ({rt_data_s, rt_last_s, rt_valid_s})
   );
 
-  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(2)) u_station_rt_n (
+  ec_station #(.WIDTH(515), .DEPTH(2), .CONTROL(2)) u_station_rt_n (
     .clk   (clk_core),
     .rst_n (rst_north_n),
     .d     ({return_data, return_last, return_valid[3:2]}),
@@ -253,7 +256,7 @@ module ec_top (
     .q     ({cfg_wdata_s, cfg_addr_s, cfg_valid_s})
   );
 
-  ec_station #(.WIDTH(73), .DEPTH(1), .CONTROL(1)) u_station_cfg_n (
+  ec_station #(.WIDTH(73), .DEPTH(2), .CONTROL(1)) u_station_cfg_n (
     .clk   (clk_core),
     .rst_n (rst_north_n),
     .d     ({cfg_wdata, cfg_addr, cfg_valid}),
@@ -276,7 +279,7 @@ module ec_top (
     .q     ({rdata_se_q, rdata_sw_q})
   );
 
-  ec_station #(.WIDTH(128), .DEPTH(1), .CONTROL(0)) u_station_rd_n (
+  ec_station #(.WIDTH(128), .DEPTH(2), .CONTROL(0)) u_station_rd_n (
     .clk   (clk_core),
     .rst_n (rst_north_n),
     .d     ({rdata_ne, rdata_nw}),
@@ -316,14 +319,16 @@ module ec_top (
   logic         cap_last_ne_q;
   logic [511:0] cap_data_ne_q;
 
-  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_cap_sw (
+  // South capsules cross the die to the capsule ports on the north edge. Their
+  // second stage also gives every slice the same data latency.
+  ec_station #(.WIDTH(514), .DEPTH(2), .CONTROL(1)) u_station_cap_sw (
     .clk   (clk_core),
     .rst_n (rst_south_n),
     .d     ({cap_data_sw, cap_last_sw, cap_valid_sw}),
     .q     ({cap_data_sw_q, cap_last_sw_q, cap_valid_sw_q})
   );
 
-  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_cap_se (
+  ec_station #(.WIDTH(514), .DEPTH(2), .CONTROL(1)) u_station_cap_se (
     .clk   (clk_core),
     .rst_n (rst_south_n),
     .d     ({cap_data_se, cap_last_se, cap_valid_se}),
@@ -361,7 +366,7 @@ module ec_top (
     .q     ({pulse_se_q, pulse_sw_q})
   );
 
-  ec_station #(.WIDTH(6), .DEPTH(1), .CONTROL(6)) u_station_up_n (
+  ec_station #(.WIDTH(6), .DEPTH(2), .CONTROL(6)) u_station_up_n (
     .clk   (clk_core),
     .rst_n (rst_north_n),
     .d     ({pulse_ne, pulse_nw}),

@@ -105,12 +105,21 @@ module ec_top_smoke_tb;
   beat_t        sent_beats [4][$];
   write_t       writes [4][$];
   logic [255:0] profile_table [64];
-  int           max_latency = 0;
+  int           max_latency [4] = '{0, 0, 0, 0};
   int           data_beats_seen = 0;
   int           parity_capsules_seen = 0;
   int           responses_seen = 0;
   bit           expect_parity = 1'b1;
   bit           measuring = 1'b1;
+
+  // Credit loops, from the first beat that takes a credit to the cycle in which
+  // the credit is back at the counter (-1 until measured)
+  int           wr_loop_from [4] = '{-1, -1, -1, -1};
+  int           rt_loop_from [4] = '{-1, -1, -1, -1};
+  int           cap_loop_from [4] = '{-1, -1, -1, -1};
+  int           wr_loop [4] = '{-1, -1, -1, -1};
+  int           rt_loop [4] = '{-1, -1, -1, -1};
+  int           cap_loop [4] = '{-1, -1, -1, -1};
 
   // ============================================================
   // GF(2^8)
@@ -160,6 +169,9 @@ module ec_top_smoke_tb;
     forever begin
       @(posedge clk);
       if (rt_ready[dest]) begin
+        if (rt_loop_from[dest] < 0) begin
+          rt_loop_from[dest] = cycle;
+        end
         break;
       end
     end
@@ -214,6 +226,9 @@ module ec_top_smoke_tb;
     write.header[71:64]   = dmask;
     write.header[75:72]   = pmask;
     send_beat(dest, 1'b1, 1'b0, write.header, transfer_cycle);
+    if (wr_loop_from[dest] < 0) begin
+      wr_loop_from[dest] = transfer_cycle;
+    end
     for (int k = 0; k < STRIP_BEATS; k++) begin
       for (int w = 0; w < 16; w++) begin
         data[32*w +: 32] = $urandom();
@@ -336,8 +351,8 @@ module ec_top_smoke_tb;
         int latency = cycle - sent_beats[slice][0].cycle;
         void'(sent_beats[slice].pop_front());
         data_beats_seen++;
-        if (measuring && latency > max_latency) begin
-          max_latency = latency;
+        if (measuring && latency > max_latency[slice]) begin
+          max_latency[slice] = latency;
         end
       end
       if (last) begin
@@ -354,11 +369,37 @@ module ec_top_smoke_tb;
   end
 
   // ============================================================
+  // Credit loops
+  // ============================================================
+
+  logic [3:0] slice_cap_valid;
+
+  assign slice_cap_valid = {dut.cap_valid_ne, dut.cap_valid_nw, dut.cap_valid_se, dut.cap_valid_sw};
+
+  always @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (wr_loop_from[slice] >= 0 && wr_loop[slice] < 0 && dut.wr_credit[slice]) begin
+        wr_loop[slice] = cycle - wr_loop_from[slice];
+      end
+      if (rt_loop_from[slice] >= 0 && rt_loop[slice] < 0 && dut.rt_credit[slice]) begin
+        rt_loop[slice] = cycle - rt_loop_from[slice];
+      end
+      if (cap_loop_from[slice] < 0 && slice_cap_valid[slice]) begin
+        cap_loop_from[slice] = cycle;
+      end
+      if (cap_loop_from[slice] >= 0 && cap_loop[slice] < 0 && dut.cap_credit_q[slice]) begin
+        cap_loop[slice] = cycle - cap_loop_from[slice];
+      end
+    end
+  end
+
+  // ============================================================
   // Sequence
   // ============================================================
 
   int reset_release_cycle;
   int ready_cycle;
+  int worst_latency = 0;
 
   initial begin
     logic [255:0] coef;
@@ -417,6 +458,17 @@ module ec_top_smoke_tb;
     cfg_access(1'b0, 16'd21, 8'h45, 64'd0, 64'd0, 1'b1);
     cfg_access(1'b1, 16'd22, 8'h03, 64'd7, 64'd0, 1'b0);
     cfg_access(1'b0, 16'd23, 8'h03, 64'd0, 64'd0, 1'b0);
+
+    // A commit right behind a load writes back what the load read, not the
+    // staging word written before the load
+    cfg_access(1'b1, 16'd25, 8'h05, 64'hBEEF, 64'd0, 1'b0);
+    port_idle(4);
+    cfg_access(1'b1, 16'd26, 8'h0A, 64'd0, 64'd0, 1'b0);
+    cfg_access(1'b1, 16'd27, 8'h09, 64'd0, 64'd0, 1'b0);
+    port_idle(4);
+    cfg_access(1'b1, 16'd28, 8'h05, 64'hBEEF, 64'd0, 1'b0);
+    cfg_access(1'b1, 16'd29, 8'h0A, 64'd0, 64'd0, 1'b0);
+    cfg_access(1'b0, 16'd30, 8'h05, 64'd0, coef[63:0], 1'b0);
     port_idle(40);
     $display("configuration sent, cycle %0d", cycle);
 
@@ -431,7 +483,7 @@ module ec_top_smoke_tb;
     full_write(2'd1, 16'd200, 32'h0000_2002, 6'd5, 8'h01, 4'h1, 1'b0);
     cfg_access(1'b0, 16'd24, 8'h03, 64'd0, 64'd1, 1'b0);
 
-    // Back-pressure on stream 1 while a write passes
+    // Back-pressure on both streams while writes pass
     wait (sent_beats[3].size() == 0);
     measuring = 1'b0;
     fork
@@ -442,6 +494,17 @@ module ec_top_smoke_tb;
           cap1_ready = $urandom_range(0, 2) != 0;
         end
         cap1_ready = 1'b1;
+      end
+    join
+    port_idle(300);
+    fork
+      full_write(2'd0, 16'd301, 32'h0000_3010, 6'd5, 8'h01, 4'h1, 1'b1);
+      begin
+        repeat (150) begin
+          @(negedge clk);
+          cap0_ready = $urandom_range(0, 2) != 0;
+        end
+        cap0_ready = 1'b1;
       end
     join
     port_idle(300);
@@ -459,10 +522,17 @@ module ec_top_smoke_tb;
       end
       completion[23:8] = 16'd999;
       return_beat(2'd2, 1'b1, 1'b1, completion);
+
+      // A header that aborts an unfinished return packet: the slice sees the
+      // old packet closed, then the new one, and drops both
+      completion[3:0] = 4'd7;
+      return_beat(2'd1, 1'b1, 1'b0, completion);
+      return_beat(2'd1, 1'b1, 1'b1, completion);
       port_idle(50);
       for (int slice = 0; slice < 4; slice++) begin
         cfg_access(1'b0, 16'(400 + slice), 8'(8'h40 + 16 * slice), 64'd0, 64'd1, 1'b0);
-        cfg_access(1'b0, 16'(410 + slice), 8'(8'h41 + 16 * slice), 64'd0, 64'(slice == 2), 1'b0);
+        cfg_access(1'b0, 16'(410 + slice), 8'(8'h41 + 16 * slice), 64'd0,
+                   64'(slice == 2 ? 1 : slice == 1 ? 2 : 0), 1'b0);
       end
       port_idle(100);
     end
@@ -481,8 +551,17 @@ module ec_top_smoke_tb;
       check(sent_beats[slice].size() == 0, $sformatf("slice %0d: %0d data beats missing", slice, sent_beats[slice].size()));
       check(writes[slice].size() == 0, $sformatf("slice %0d: %0d writes incomplete", slice, writes[slice].size()));
     end
-    check(max_latency <= LATENCY_LIMIT, "data latency over the limit");
-    $display("data_latency_cycles = %0d", max_latency);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (max_latency[slice] > worst_latency) begin
+        worst_latency = max_latency[slice];
+      end
+      check(max_latency[slice] > 0, $sformatf("slice %0d: no data latency measured", slice));
+      check(max_latency[slice] <= LATENCY_LIMIT, $sformatf("slice %0d: data latency %0d over the limit",
+                                                           slice, max_latency[slice]));
+      $display("slice %0d: data_latency_cycles = %0d, credit loops: write %0d, return %0d, capsule %0d",
+               slice, max_latency[slice], wr_loop[slice], rt_loop[slice], cap_loop[slice]);
+    end
+    $display("data_latency_cycles = %0d", worst_latency);
     $display("data beats %0d, parity capsules %0d, configuration responses %0d",
              data_beats_seen, parity_capsules_seen, responses_seen);
     $display("%0d passed, %0d failed", checks - errors, errors);
