@@ -150,16 +150,19 @@ Unit                Function
 =================== ===================================================================================
 
 A data beat must reach a capsule port within 14 cycles of its acceptance on the write port when nothing contends.
-The budget is below.
+The plan left one cycle spare for stations found necessary at placement. The first placement of the top showed
+that the buses to the north slices and the capsule paths of the south slices, which cross the die, each need a
+second station, so every slice now uses the spare cycle and all four see the same 14 cycles. The budget as built
+is below.
 
-========================================================= ======
-Segment                                                   Cycles
-========================================================= ======
-Spine ingress, port register to slice input pin           5
-Slice, input pin to output pin                            4
-Spine egress, slice output pin to capsule port register   4
-Spare, for stations found necessary at placement          1
-========================================================= ======
+========================================================= ============= =============
+Segment                                                   South slices  North slices
+========================================================= ============= =============
+Spine ingress, port register to slice input pin           5             6
+Slice, input pin to output pin                            4             4
+Spine egress, slice output pin to capsule port register   5             4
+Total                                                     14            14
+========================================================= ============= =============
 
 5. Floorplan
 ============
