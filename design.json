@@ -52,9 +52,9 @@
   "top": "ec_top_tb",
   "files": [
    "tb/ec_tb_pkg.sv",
-   "tb/ec_tb_port_source.sv",
-   "tb/ec_tb_capsule_sink.sv",
-   "tb/ec_tb_scoreboard.sv",
+   "tb/ec_tb_source_pkg.sv",
+   "tb/ec_tb_sink_pkg.sv",
+   "tb/ec_tb_model_pkg.sv",
    "tb/ec_top_tb.sv"
   ],
   "inc": [],
@@ -63,7 +63,15 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=core_reset",
+   "+test=ref_reset",
+   "+test=gaps",
+   "+test=reorder",
+   "+test=config",
+   "+test=backpressure",
+   "+test=mixed",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/spec.rst",

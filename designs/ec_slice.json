@@ -40,9 +40,9 @@
    "rtl/ec_cap_port.sv",
    "rtl/ec_top.sv",
    "tb/ec_tb_pkg.sv",
-   "tb/ec_tb_port_source.sv",
-   "tb/ec_tb_capsule_sink.sv",
-   "tb/ec_tb_scoreboard.sv",
+   "tb/ec_tb_source_pkg.sv",
+   "tb/ec_tb_sink_pkg.sv",
+   "tb/ec_tb_model_pkg.sv",
    "tb/ec_top_tb.sv"
   ],
   "inc": [],
@@ -52,7 +52,15 @@
   "seconds": 40,
   "instance": "dut.u_slice_sw",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=core_reset",
+   "+test=ref_reset",
+   "+test=gaps",
+   "+test=reorder",
+   "+test=config",
+   "+test=backpressure",
+   "+test=mixed",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/spec.rst",

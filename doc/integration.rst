@@ -45,7 +45,7 @@ The start-up sequence is below.
 
 1. Hold ``ref_rst_n`` and ``rst_n`` low with ``ref_clk`` running, for at least 4 reference cycles.
 2. Release ``ref_rst_n``. The PLL locks after 32 reference cycles in the behavioural model. The core leaves reset
-   three core clock edges after lock once ``rst_n`` is high, and the ports open 8 cycles later.
+   16 core clock edges after lock once ``rst_n`` is high, and the ports open some cycles later.
 3. Write every coefficient profile in use (``COEF_SELECT``, ``COEF_DATA0`` to ``COEF_DATA3``, ``COEF_COMMIT``).
 4. Set ``CTRL.ENABLE``.
 

@@ -302,7 +302,7 @@ Reset           Minimum length          Effect
                                         The reference domain and the PLL are not affected.
 ``ref_rst_n``   4 cycles of ``ref_clk`` Clears the trim register and holds the PLL in reset. The PLL loses lock, which
                                         resets the core as ``rst_n`` does. The core clock stops while the PLL is
-                                        unlocked, and the core leaves reset 3 core clock edges after lock returns.
+                                        unlocked, and the core leaves reset 16 core clock edges after lock returns.
 =============== ======================= ===============================================================================
 
 Because the hazard table is empty after a core reset, commands that were sent before the reset may still be in the

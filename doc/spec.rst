@@ -64,9 +64,12 @@ core clock tree after the mux.
 ----------
 
 ``rst_n`` is the asynchronous core reset. ``ec_reset_sync`` combines it with the PLL lock, asserts the core reset
-asynchronously and releases it after three ``clk_core`` edges, because the core clock stops while the PLL is
-unlocked. Every other core register has a synchronous reset, which a registered tree distributes, with two stages
-inside each slice. ``ref_rst_n`` resets the reference domain (``ec_pll_ctrl``) and holds the PLL in reset, so it
+asynchronously, because the core clock stops while the PLL is unlocked, and releases it after 16 ``clk_core``
+edges. Every other core register has a synchronous reset, which a registered tree distributes, with two stages
+inside each slice. The plan released after three edges. After a reference reset the clock restarts with the tree
+still holding its old values, so the leaves were then held for only three cycles, at different times in the spine
+and the slices, and a spine unit that left reset early returned capsule credits to a slice still to be reset. The
+bench's reference-reset run showed it. With 16 edges every level is in reset together. ``ref_rst_n`` resets the reference domain (``ec_pll_ctrl``) and holds the PLL in reset, so it
 also resets the core through the lock. The effects and minimum lengths of both resets are given in the interface
 specification, section 7.
 

@@ -1,0 +1,1515 @@
+// ============================================================
+// ec_top_tb.sv   Self-checking testbench of the engine
+// ============================================================
+
+`timescale 1ns / 1ps
+
+module ec_top_tb;
+
+  import ec_tb_pkg::*;
+  import ec_tb_source_pkg::*;
+  import ec_tb_sink_pkg::*;
+  import ec_tb_model_pkg::*;
+
+  // ------------------------------------------------------------
+  // Ports of the engine
+  // ------------------------------------------------------------
+
+  logic         wr_valid;
+  logic         wr_first;
+  logic         wr_last;
+  logic [1:0]   wr_dest;
+  logic [511:0] wr_data;
+  logic [3:0]   wr_ready;
+  logic         rt_valid;
+  logic         rt_first;
+  logic         rt_last;
+  logic [1:0]   rt_dest;
+  logic [511:0] rt_data;
+  logic [3:0]   rt_ready;
+  logic         cap0_valid;
+  logic         cap0_first;
+  logic         cap0_last;
+  logic         cap0_chan;
+  logic [511:0] cap0_data;
+  logic         cap0_ready;
+  logic         cap1_valid;
+  logic         cap1_first;
+  logic         cap1_last;
+  logic         cap1_chan;
+  logic [511:0] cap1_data;
+  logic         cap1_ready;
+  logic         ref_clk;
+  logic         ref_rst_n;
+  logic [7:0]   pll_trim;
+  logic         rst_n;
+  logic         fe_clk;
+  logic         tx_clk;
+  logic         test_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  ec_top dut (
+    .wr_valid   (wr_valid),
+    .wr_first   (wr_first),
+    .wr_last    (wr_last),
+    .wr_dest    (wr_dest),
+    .wr_data    (wr_data),
+    .wr_ready   (wr_ready),
+    .rt_valid   (rt_valid),
+    .rt_first   (rt_first),
+    .rt_last    (rt_last),
+    .rt_dest    (rt_dest),
+    .rt_data    (rt_data),
+    .rt_ready   (rt_ready),
+    .cap0_valid (cap0_valid),
+    .cap0_first (cap0_first),
+    .cap0_last  (cap0_last),
+    .cap0_chan  (cap0_chan),
+    .cap0_data  (cap0_data),
+    .cap0_ready (cap0_ready),
+    .cap1_valid (cap1_valid),
+    .cap1_first (cap1_first),
+    .cap1_last  (cap1_last),
+    .cap1_chan  (cap1_chan),
+    .cap1_data  (cap1_data),
+    .cap1_ready (cap1_ready),
+    .ref_clk    (ref_clk),
+    .ref_rst_n  (ref_rst_n),
+    .pll_trim   (pll_trim),
+    .rst_n      (rst_n),
+    .fe_clk     (fe_clk),
+    .tx_clk     (tx_clk),
+    .test_clk   (test_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ------------------------------------------------------------
+  // Bench models
+  // ------------------------------------------------------------
+
+  port_source  front_end;
+  port_source  targets;
+  capsule_sink sink0;
+  capsule_sink sink1;
+  engine_model engine;
+
+  // ------------------------------------------------------------
+  // Run settings
+  // ------------------------------------------------------------
+
+  string  test_name;
+  int     seed;
+  real    ref_period;
+  real    core_period;
+  real    test_period = 10.0;
+  bit     clocks_on   = 0;
+  int     failures;
+  bit     verbose;
+
+  // ------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------
+
+  initial begin
+    ref_clk  = 1'b0;
+    test_clk = 1'b0;
+    wait (clocks_on);
+    fork
+      forever #(ref_period / 2.0) ref_clk = ~ref_clk;
+      forever #(test_period / 2.0) test_clk = ~test_clk;
+    join
+  end
+
+  // ------------------------------------------------------------
+  // Cycle bookkeeping on the forwarded clock
+  // ------------------------------------------------------------
+
+  int     cycle;
+  event   cycle_tick;
+  bit     fe_high;
+  realtime fe_rise_time;
+  longint fe_rises;
+  longint tx_rises;
+
+  // Reset windows in which no port may take a transfer
+  bit      checks_on;
+  bit      core_reset_held;
+  int      core_reset_cycle;
+  int      quiet_until;
+  bit      model_reset_due;
+  bit      clock_resumed;
+  int      model_reset_at;
+  realtime step_time;
+  bit      cut_due;
+  bit      access_due;
+  realtime ref_quiet_from;
+  realtime ref_quiet_to;
+  bit      ref_reset_pending;
+  realtime ref_reset_apply;
+
+  int      last_progress;
+  bit      first_access_due;
+  int      first_ready_cycle;
+  int      first_accesses;
+  int      gap_last_write  [4];
+  int      gap_last_return [4];
+  int      gaps_write      [4];
+  int      gaps_return     [4];
+
+  // A gap in the forwarded clock is the PLL relocking, and the core comes out of reset behind it
+  always @(posedge fe_clk) begin
+    if (fe_clk === 1'b1) begin
+      if (fe_rises > 0 && $realtime - fe_rise_time > 2.0 * core_period && !test_mode) clock_resumed = 1;
+      fe_high      = 1;
+      fe_rise_time = $realtime;
+      fe_rises++;
+    end
+  end
+
+  always @(posedge tx_clk) if (tx_clk === 1'b1) tx_rises++;
+
+  always @(negedge fe_clk) begin
+    if (fe_clk === 1'b0 && fe_high) begin
+      fe_high = 0;
+      step();
+    end
+  end
+
+  task automatic step();
+    bit           moved;
+    beat_t        b;
+    logic [3:0]   wready;
+    logic [3:0]   rready;
+    bit           quiet_now;
+
+    cycle++;
+    step_time = $realtime;
+
+    // Transfers at the edge that ended the last cycle
+    moved = front_end.account(b);
+    if (first_ready_cycle == cycle - 1) begin
+      first_ready_cycle  = -1;
+      front_end.no_holes = 0;
+      if (moved) first_accesses++;
+      else error("no write-port transfer in the first cycle wr_ready rose after a reset");
+    end
+    if (moved) begin
+      last_progress = cycle;
+      if (!b.first && gap_last_write[b.dest] == cycle - 3) gaps_write[b.dest]++;
+      gap_last_write[b.dest] = b.last ? -10 : cycle - 1;
+      if (verbose && b.first) $display("write header %0d: dest %0d opcode %0d tag %h", cycle - 1, b.dest, hdr_opcode(b.data), hdr_tag(b.data));
+      engine.on_write_beat(b, cycle - 1);
+    end
+    moved = targets.account(b);
+    if (moved) begin
+      last_progress = cycle;
+      if (!b.first && gap_last_return[b.dest] == cycle - 3) gaps_return[b.dest]++;
+      gap_last_return[b.dest] = b.last ? -10 : cycle - 1;
+      engine.on_return_beat(b, cycle - 1);
+    end
+    for (int n = 0; n < 2; n++) begin
+      logic         f;
+      logic         l;
+      logic         c;
+      logic [511:0] d;
+      int           offer;
+      if (n == 0) moved = sink0.account(f, l, c, d, offer);
+      else        moved = sink1.account(f, l, c, d, offer);
+      if (moved) begin
+        last_progress = cycle;
+        if (verbose && f) $display("capsule %0d: stream %0d channel %0d opcode %0d tag %h", cycle - 1, n, c, hdr_opcode(d), hdr_tag(d));
+        engine.on_capsule_beat(n, f, l, c, d, offer, cycle - 1);
+      end
+    end
+
+    // A reset that began in the last cycle clears the model after those transfers
+    if (ref_reset_pending && $realtime >= ref_reset_apply) begin
+      ref_reset_pending = 0;
+      model_reset_due   = 1;
+    end
+    if (model_reset_at >= 0 && cycle >= model_reset_at) begin
+      model_reset_at  = -1;
+      model_reset_due = 1;
+    end
+    if (model_reset_due) begin
+      model_reset_due = 0;
+      engine.core_reset(cycle);
+      sink0.forget();
+      sink1.forget();
+      if (cut_due) cut_packets();
+      if (access_due) queue_first_access();
+      cut_due    = 0;
+      access_due = 0;
+    end
+
+    // Reset leaves the core 3 edges after lock, and the ports stay closed 8 cycles more
+    if (clock_resumed) begin
+      clock_resumed = 0;
+      if (cycle + 8 > quiet_until) quiet_until = cycle + 8;
+    end
+
+    // Outputs in this cycle
+    wready = wr_ready;
+    rready = rt_ready;
+    quiet_now = (core_reset_held && cycle > core_reset_cycle) || cycle <= quiet_until ||
+                ($realtime >= ref_quiet_from && $realtime <= ref_quiet_to);
+    sink0.sample(cap0_valid, cap0_first, cap0_last, cap0_chan, cap0_data, cycle, checks_on && !quiet_now);
+    sink1.sample(cap1_valid, cap1_first, cap1_last, cap1_chan, cap1_data, cycle, checks_on && !quiet_now);
+    if (checks_on) begin
+      if (quiet_now) begin
+        if (wready !== 4'b0000 || rready !== 4'b0000 || cap0_valid !== 1'b0 || cap1_valid !== 1'b0)
+          error($sformatf("port open during reset: wr_ready %b rt_ready %b cap0_valid %b cap1_valid %b",
+                          wready, rready, cap0_valid, cap1_valid));
+      end else begin
+        if ($isunknown(wready) || $isunknown(rready))
+          error($sformatf("ready is unknown: wr_ready %b rt_ready %b", wready, rready));
+        engine.check_ready(wready, cycle);
+        if (first_access_due && wready !== 4'b0000) begin
+          first_access_due  = 0;
+          first_ready_cycle = cycle;
+        end
+      end
+    end
+
+    // Target model
+    engine.target_step(cycle);
+
+    // Watchdog on progress
+    if (front_end.total_depth() == 0 && targets.total_depth() == 0 && engine.quiet()) last_progress = cycle;
+    if (cycle - last_progress > 6000)
+      fail($sformatf("no transfer for 6000 cycles with work pending (%0d write beats, %0d return beats queued, %0d writes open, %0d responses due; %s)",
+                     front_end.total_depth(), targets.total_depth(), engine.open_writes(), engine.responses.size(),
+                     engine.describe_open()));
+    if (engine.error_count() + sink0.error_count() + sink1.error_count() + failures > 40) fail("too many errors");
+
+    front_end.drive(wready, cycle, wr_valid, wr_first, wr_last, wr_dest, wr_data);
+    targets.drive(rready, cycle, rt_valid, rt_first, rt_last, rt_dest, rt_data);
+    cap0_ready = sink0.drive();
+    cap1_ready = sink1.drive();
+    if (verbose) $display("trace %0d: wr %b%b%b d%0d rdy %b | rt %b%b%b d%0d rdy %b | c0 %b%b%b%b r%b | c1 %b%b%b%b r%b | rst %b ref %b",
+                          cycle, wr_valid, wr_first, wr_last, wr_dest, wready, rt_valid, rt_first, rt_last, rt_dest, rready,
+                          cap0_valid, cap0_first, cap0_last, cap0_chan, sink0.ready, cap1_valid, cap1_first, cap1_last, cap1_chan,
+                          sink1.ready, rst_n, ref_rst_n);
+
+    -> cycle_tick;
+  endtask
+
+  // ------------------------------------------------------------
+  // Verdict
+  // ------------------------------------------------------------
+
+  function automatic void error(input string text);
+    failures++;
+    if (failures <= 20) $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return failures + engine.error_count() + sink0.error_count() + sink1.error_count();
+  endfunction
+
+  task automatic finish_run();
+    $display("summary: %0d cycles, %0d writes, %0d capsule beats, %0d configuration responses, %0d old-data order checks, %0d hazard order checks, %0d first-cycle accesses after resets",
+             cycle, engine.write_count, sink0.transfers + sink1.transfers, engine.responses_seen,
+             engine.r3_checks, engine.hazard_checks, first_accesses);
+    $display("FIGURE cycles %0d", cycle);
+    if (total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors, the first is listed above", total_errors());
+    $finish;
+  endtask
+
+  task automatic fail(input string reason);
+    $display("ERROR cycle %0d: %s", cycle, reason);
+    $display("BENCH FAIL: %s", reason);
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------
+  // Waits
+  // ------------------------------------------------------------
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(cycle_tick);
+  endtask
+
+  task automatic wait_quiet(input int limit, input string what);
+    int start;
+    int calm;
+    start = cycle;
+    calm  = 0;
+    while (calm < 24) begin
+      @(cycle_tick);
+      if (front_end.total_depth() == 0 && targets.total_depth() == 0 && engine.quiet()) calm++;
+      else calm = 0;
+      if (cycle - start > limit)
+        fail($sformatf("%s did not finish in %0d cycles (%0d write beats, %0d return beats queued, %0d writes open, %0d responses due; %s)",
+                       what, limit, front_end.total_depth(), targets.total_depth(), engine.open_writes(),
+                       engine.responses.size(), engine.describe_open()));
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Configuration packets
+  // ------------------------------------------------------------
+
+  function automatic void cfg_send(input int op, input int dest, input int addr, input logic [63:0] wdata,
+                                   input int mode, input logic [63:0] value, input int not_before);
+    engine.cfg_send(op, dest, addr, wdata, mode, value, not_before, 0);
+  endfunction
+
+  // Helpers keep one destination until the responses are in, so their packets keep their order
+  int cfg_dest;
+
+  function automatic void cfg_write(input int addr, input logic [63:0] value);
+    cfg_send(OP_CFG_WRITE, cfg_dest, addr, value, CHECK_MODEL, 0, 0);
+  endfunction
+
+  function automatic void cfg_read(input int addr);
+    cfg_send(OP_CFG_READ, cfg_dest, addr, 0, CHECK_MODEL, 0, 0);
+  endfunction
+
+  function automatic void cfg_expect(input int addr, input logic [63:0] value);
+    cfg_send(OP_CFG_READ, cfg_dest, addr, 0, CHECK_VALUE, value, 0);
+  endfunction
+
+  task automatic wait_config(input int limit);
+    int start;
+    start = cycle;
+    while (!engine.config_idle()) begin
+      @(cycle_tick);
+      if (cycle - start > limit)
+        fail($sformatf("configuration responses did not arrive (%0d of %0d packets taken, %0d responses due)",
+                       engine.cfg_taken, engine.cfg_queued, engine.responses.size()));
+    end
+    cfg_dest = int'($urandom % 4);
+  endtask
+
+  function automatic void program_profile(input int index, input logic [255:0] coef);
+    cfg_write(REG_COEF_SELECT, 64'(index));
+    for (int w = 0; w < 4; w++) cfg_write(REG_COEF_DATA0 + w, coef[64*w +: 64]);
+    cfg_write(REG_COEF_COMMIT, 64'd0);
+  endfunction
+
+  // Vandermonde rows: row r of strip j is (2^j)^r
+  function automatic logic [255:0] standard_profile();
+    logic [255:0] p;
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 8; j++) begin
+        logic [7:0] base;
+        logic [7:0] c;
+        base = 8'h01;
+        for (int i = 0; i < j; i++) base = gf_mul_byte(base, 8'h02);
+        c = 8'h01;
+        for (int i = 0; i < r; i++) c = gf_mul_byte(c, base);
+        p[64*r + 8*j +: 8] = c;
+      end
+    end
+    return p;
+  endfunction
+
+  function automatic logic [255:0] random_profile(input bit with_corners);
+    logic [255:0] p;
+    for (int i = 0; i < 32; i++) begin
+      p[8*i +: 8] = 8'($urandom);
+      if (with_corners) begin
+        case ($urandom % 6)
+          0: p[8*i +: 8] = 8'h00;
+          1: p[8*i +: 8] = 8'h01;
+          2: p[8*i +: 8] = 8'hFF;
+          3: p[8*i +: 8] = 8'h80;
+          default: ;
+        endcase
+      end
+    end
+    return p;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Stripe writes
+  // ------------------------------------------------------------
+
+  int stripe_serial;
+
+  function automatic logic [31:0] fresh_stripe(input int s);
+    logic [31:0] stripe;
+    stripe_serial++;
+    stripe        = $urandom;
+    stripe[9:2]   = 8'(stripe_serial);
+    stripe[1:0]   = 2'(s);
+    return stripe;
+  endfunction
+
+  function automatic int issue_write(input int op, input logic [31:0] stripe, input int profile, input int dmask,
+                                     input int pmask, input int paced, input int not_before);
+    return engine.issue_write(op, stripe, profile, dmask, pmask, paced, not_before);
+  endfunction
+
+  function automatic int random_half_mask();
+    int choices [8] = '{8'h0F, 8'hF0, 8'h33, 8'hCC, 8'h55, 8'hAA, 8'h3C, 8'hC3};
+    return choices[$urandom % 8];
+  endfunction
+
+  function automatic int random_mask(input int width);
+    int m;
+    m = 0;
+    while (m == 0) m = int'($urandom % (1 << width));
+    return m;
+  endfunction
+
+  // Random traffic on every slice
+  function automatic void issue_mix(input int per_slice, input int max_strips, input int profiles);
+    for (int i = 0; i < per_slice; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        int op;
+        int dmask;
+        op    = ($urandom % 2) ? OP_FULL_WRITE : OP_PARTIAL_WRITE;
+        dmask = random_mask(8);
+        while (popcount8(dmask) > max_strips) dmask = random_mask(8);
+        void'(issue_write(op, fresh_stripe(s), int'($urandom % profiles), dmask, random_mask(4), 0, 0));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------
+
+  // Cycle whose closing edge is the first to see rst_n at its new level
+  function automatic int edge_cycle();
+    return (fe_rise_time > step_time) ? cycle + 1 : cycle;
+  endfunction
+
+  // Transfers at the first edge of a reset still count as taken before it
+  function automatic void core_reset_fall();
+    rst_n            = 1'b0;
+    core_reset_held  = 1;
+    core_reset_cycle = edge_cycle();
+    model_reset_at   = core_reset_cycle + 1;
+  endfunction
+
+  function automatic void core_reset_rise();
+    rst_n           = 1'b1;
+    core_reset_held = 0;
+    quiet_until     = edge_cycle() + 7;
+  endfunction
+
+  // Offset into a cycle that keeps clear of the clock edges
+  function automatic real edge_free_offset();
+    int percent;
+    percent = 5 + int'($urandom % 80);
+    if (percent >= 45) percent += 10;
+    return core_period * real'(percent) / 100.0;
+  endfunction
+
+  task automatic core_reset_assert();
+    #(edge_free_offset());
+    core_reset_fall();
+  endtask
+
+  task automatic core_reset_release();
+    #(edge_free_offset());
+    core_reset_rise();
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    core_reset_assert();
+    wait_cycles(length);
+    core_reset_release();
+  endtask
+
+  task automatic ref_reset_assert(input real offset);
+    @(posedge ref_clk);
+    #(offset);
+    ref_rst_n         = 1'b0;
+    ref_quiet_from    = $realtime + 2.0 * ref_period;
+    ref_quiet_to      = 1.0e12;
+    ref_reset_pending = 1;
+    ref_reset_apply   = $realtime + 2.0 * ref_period;
+  endtask
+
+  // Lock cannot return earlier than 32 reference cycles after the release
+  task automatic ref_reset_release(input real offset);
+    #(offset);
+    ref_rst_n    = 1'b1;
+    ref_quiet_to = $realtime + 32.0 * ref_period;
+  endtask
+
+  task automatic ref_reset_pulse(input real offset);
+    ref_reset_assert(offset);
+    repeat (4) @(posedge ref_clk);
+    ref_reset_release(ref_period * 0.5 + core_period * ($urandom % 5) + 0.013);
+  endtask
+
+  // First accesses after a reset, put at the head of the queues while the reset holds the ports closed.
+  // A destination still inside a cut packet keeps it, since its next beat is an access too.
+  function automatic void queue_first_access();
+    int d;
+    d = int'($urandom % 4);
+    for (int i = 0; i < 4 && front_end.mid_packet(d); i++) d = (d + 1) % 4;
+    if (front_end.mid_packet(d)) front_end.abandon_packet(d);
+    for (int o = 0; o < 4; o++)
+      if (o != d && !front_end.mid_packet(o)) engine.cfg_send(OP_CFG_READ, o, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 1);
+    if ($urandom % 2) engine.cfg_send(OP_CFG_READ, d, REG_COEF_SELECT, 0, CHECK_MODEL, 0, 0, 1);
+    else engine.cfg_send(OP_CFG_READ, d, REG_COEF_DATA0 + int'($urandom % 4), 0, CHECK_MODEL, 0, 0, 1);
+    engine.cfg_send(OP_CFG_READ, d, REG_STATUS, 0, CHECK_VALUE, 64'd1, 0, 1);
+    engine.cfg_send(OP_CFG_READ, d, REG_CTRL, 0, CHECK_VALUE, 64'd0, 0, 1);
+    front_end.no_holes = 1;
+    first_access_due   = 1;
+  endfunction
+
+  // The front end and the targets either finish a cut packet or give it up
+  function automatic void cut_packets();
+    for (int d = 0; d < 4; d++) begin
+      if ($urandom % 2) front_end.abandon_packet(d);
+      if ($urandom % 2) targets.abandon_packet(d);
+    end
+  endfunction
+
+  task automatic wait_ready_rise(input int limit);
+    int start;
+    start = cycle;
+    while (wr_ready === 4'b0000 || $isunknown(wr_ready)) begin
+      @(cycle_tick);
+      if (cycle - start > limit) fail("wr_ready did not rise after the reset");
+    end
+  endtask
+
+  // Reset at power-up: both resets at their minimum lengths once the PLL has locked
+  task automatic power_up();
+    realtime start;
+    rst_n     = 1'b0;
+    ref_rst_n = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = 16'($urandom);
+    pll_trim  = 8'h80;
+    clocks_on = 1;
+    repeat (4) @(posedge ref_clk);
+    #(ref_period / 2.0);
+    ref_rst_n = 1'b1;
+    start = $realtime;
+    while ($realtime < start + 40.0 * ref_period) @(posedge ref_clk);
+    wait_cycles(2);
+    core_reset_cycle = cycle;
+    core_reset_held  = 1;
+    checks_on        = 1;
+    wait_cycles(16);
+    queue_first_access();
+    cfg_expect(REG_ID, ENGINE_ID);
+    core_reset_release();
+    wait_ready_rise(200);
+    wait_config(20000);
+    check_clock(test_mode ? test_period : ref_period / 10.0);
+  endtask
+
+  task automatic check_clock(input real expected);
+    realtime t0;
+    longint  n0;
+    @(cycle_tick);
+    t0 = fe_rise_time;
+    n0 = fe_rises;
+    wait_cycles(40);
+    if (fe_rises - n0 != 40) error("forwarded clock edges were missed");
+    else begin
+      real period;
+      period = (fe_rise_time - t0) / 40.0;
+      if (period < expected * 0.99 || period > expected * 1.01)
+        error($sformatf("fe_clk period %0.4f ns, expected %0.4f ns", period, expected));
+    end
+  endtask
+
+  task automatic configure();
+    cfg_write(REG_CTRL, 64'd1);
+    program_profile(0, standard_profile());
+    program_profile(1, random_profile(0));
+    program_profile(2, random_profile(1));
+    program_profile(63, random_profile(1));
+    cfg_expect(REG_CTRL, 64'd1);
+    wait_config(20000);
+  endtask
+
+  // Counters once every write has finished
+  task automatic check_idle_registers();
+    cfg_read(REG_DROPS);
+    cfg_expect(REG_STATUS, 64'd1);
+    for (int s = 0; s < 4; s++) begin
+      cfg_read(REG_SLICE_BASE + 16 * s);
+      cfg_read(REG_SLICE_BASE + 16 * s + 1);
+      cfg_expect(REG_SLICE_BASE + 16 * s + 2, 64'd0);
+    end
+    wait_config(20000);
+  endtask
+
+  // ============================================================
+  // Test sequences
+  // ============================================================
+
+  // ------------------------------------------------------------
+  // Sustained workload and the throughput figures
+  // ------------------------------------------------------------
+
+  task automatic test_workload();
+    int      start;
+    int      stop;
+    longint  w0;
+    longint  w1;
+    longint  r0;
+    longint  r1;
+    real     write_rate;
+    real     ingest_rate;
+    realtime ingest_from;
+    realtime ingest_to;
+    int      ops [6] = '{OP_PARTIAL_WRITE, OP_FULL_WRITE, OP_PARTIAL_WRITE,
+                         OP_PARTIAL_WRITE, OP_FULL_WRITE, OP_PARTIAL_WRITE};
+
+    power_up();
+    configure();
+
+    // Latency on an idle engine, each sampled beat sent once the last one has left
+    for (int s = 0; s < 4; s++) begin
+      void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 0, 1 << ($urandom % 8), 4'hF, 16, 0));
+      wait_quiet(4000, "latency full-stripe write");
+      void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 0, 1 << ($urandom % 8), 4'hF, 16, 0));
+      wait_quiet(4000, "latency partial write");
+    end
+    if (engine.latency_samples < 128) error($sformatf("only %0d latency samples", engine.latency_samples));
+
+    // Full-stripe writes alone on the write port
+    for (int i = 0; i < 2; i++)
+      for (int s = 0; s < 4; s++)
+        void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 0, 8'hFF, 4'hF, 0, 0));
+    w0 = engine.write_data_beats;
+    while (engine.write_data_beats == w0) @(cycle_tick);
+    wait_cycles(200);
+    start = cycle;
+    w0    = engine.write_data_beats;
+    while (front_end.depth(0) > 0 && front_end.depth(1) > 0 && front_end.depth(2) > 0 && front_end.depth(3) > 0)
+      @(cycle_tick);
+    stop = cycle;
+    w1   = engine.write_data_beats;
+    if (stop - start < 1500) error($sformatf("write-rate window of %0d cycles is too short", stop - start));
+    write_rate = real'(w1 - w0) * 64.0 / real'(stop - start);
+    $display("write window: %0d data beats in %0d cycles", w1 - w0, stop - start);
+    wait_quiet(20000, "full-stripe writes");
+
+    // Ingest: two half-stripe partial writes for each full-stripe write, 8+4 profile
+    engine.first_readback = -1;
+    // Slice s starts the three-write mix at write s mod 3, so both ports carry work from the start
+    for (int i = 0; i < 6; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        int op;
+        op = ops[(i + s % 3) % 6];
+        void'(issue_write(op, fresh_stripe(s), 0, (op == OP_FULL_WRITE) ? 8'hFF : random_half_mask(), 4'hF, 0, 0));
+      end
+    end
+    while (engine.first_readback < 0) @(cycle_tick);
+    start       = cycle;
+    ingest_from = $realtime;
+    w0          = engine.write_data_beats;
+    r0          = engine.read_data_beats;
+    wait_cycles(4000);
+    stop      = cycle;
+    ingest_to = $realtime;
+    w1        = engine.write_data_beats;
+    r1        = engine.read_data_beats;
+    if (front_end.total_depth() == 0) error("the ingest window outlasted the queued work");
+    ingest_rate = real'((w1 - w0) + (r1 - r0)) * 64.0 / real'(stop - start);
+    $display("ingest window: %0d write beats and %0d read-back beats in cycles %0d to %0d", w1 - w0, r1 - r0, start, stop);
+    wait_quiet(30000, "ingest writes");
+    check_idle_registers();
+
+    $display("FIGURE data_latency_cycles %0d", engine.latency_worst);
+    $display("FIGURE write_bytes_per_cycle %0.2f", write_rate);
+    $display("FIGURE ingest_bytes_per_cycle %0.2f", ingest_rate);
+    $display("FIGURE ingest_start_ns %0.1f", ingest_from);
+    $display("FIGURE ingest_end_ns %0.1f", ingest_to);
+    if (engine.latency_worst > 14) error($sformatf("data latency %0d cycles exceeds 14", engine.latency_worst));
+    if (write_rate < 62.0) error($sformatf("full-stripe write rate %0.2f B/cycle is below 62", write_rate));
+    if (ingest_rate < 120.0) error($sformatf("ingest %0.2f B/cycle is below 120", ingest_rate));
+  endtask
+
+  // ------------------------------------------------------------
+  // Core reset alone, in mid-traffic and back to back
+  // ------------------------------------------------------------
+
+  task automatic recover(input string what);
+    wait_ready_rise(400);
+    wait_config(20000);
+    wait_quiet(20000, what);
+    check_idle_registers();
+    cfg_write(REG_CTRL, 64'd1);
+    cfg_expect(REG_CTRL, 64'd1);
+    wait_config(20000);
+  endtask
+
+  function automatic int find_waiting_partial();
+    for (int id = 0; id < engine.write_count; id++) begin
+      if (engine.w_state[id] == W_LIVE && engine.w_op[id] == OP_PARTIAL_WRITE && engine.w_old_left[id] > 0) begin
+        for (int j = 0; j < 8; j++) if (engine.w_requested[id][j] && !engine.w_received[id][j]) return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic test_core_reset();
+    logic [31:0] stripes [4];
+    int          old_ids [4];
+    int          cut_both;
+    int          cut_reads;
+
+    power_up();
+    configure();
+    engine.read_latency_min       = 100;
+    engine.read_latency_max       = 220;
+    engine.parity_latency_min     = 40;
+    engine.parity_latency_max     = 260;
+    engine.completion_latency_min = 20;
+    engine.completion_latency_max = 120;
+    cut_both  = 0;
+    cut_reads = 0;
+
+    for (int iter = 0; iter < 6; iter++) begin
+      int limit;
+      for (int s = 0; s < 4; s++) begin
+        stripes[s] = fresh_stripe(s);
+        old_ids[s] = issue_write(OP_PARTIAL_WRITE, stripes[s], iter % 3, random_mask(8) & 8'h07 | 8'h08, random_mask(4), 0, 0);
+      end
+      issue_mix(1, 2, 3);
+
+      // Choose the moment of the reset
+      limit = cycle + 3000;
+      case (iter % 3)
+        0: begin
+          while (find_waiting_partial() < 0 && cycle < limit) @(cycle_tick);
+          if (find_waiting_partial() >= 0) cut_reads++;
+        end
+        1: begin
+          while (cycle < limit) begin
+            bit write_mid;
+            bit return_mid;
+            write_mid  = 0;
+            return_mid = 0;
+            for (int d = 0; d < 4; d++) begin
+              write_mid  |= front_end.mid_packet(d);
+              return_mid |= targets.mid_packet(d);
+            end
+            if (write_mid && return_mid) begin
+              cut_both++;
+              break;
+            end
+            @(cycle_tick);
+          end
+        end
+        default: wait_cycles(30 + int'($urandom % 300));
+      endcase
+
+      cut_due    = 1;
+      access_due = 1;
+      core_reset_assert();
+      wait_cycles(16);
+      core_reset_release();
+      recover("drain after a core reset");
+
+      // Writes cut by the reset are retried as full-stripe writes under their own tags
+      for (int s = 0; s < 4; s++) begin
+        if (engine.w_state[old_ids[s]] == W_ABORTED)
+          void'(engine.issue_write(OP_FULL_WRITE, stripes[s], iter % 3, engine.w_dmask[old_ids[s]] | 8'h80,
+                                   engine.w_pmask[old_ids[s]], 0, 0, engine.w_tag[old_ids[s]]));
+        else
+          void'(issue_write(OP_PARTIAL_WRITE, stripes[s], iter % 3, engine.w_dmask[old_ids[s]], engine.w_pmask[old_ids[s]], 0, 0));
+      end
+      issue_mix(1, 2, 3);
+      wait_quiet(20000, "writes after a core reset");
+      check_idle_registers();
+    end
+    if (cut_reads == 0) error("no core reset landed while old data was outstanding");
+    if (cut_both == 0) error("no core reset landed inside packets on both input ports");
+
+    // A second reset in each cycle after the first one is released
+    for (int j = 0; j < 10; j++) begin
+      issue_mix(1, 1, 3);
+      wait_cycles(40 + int'($urandom % 40));
+      cut_due = 1;
+      core_reset_assert();
+      wait_cycles(16);
+      core_reset_release();
+      wait_cycles(j);
+      access_due = 1;
+      core_reset_assert();
+      wait_cycles(16);
+      core_reset_release();
+      recover("drain after two core resets");
+    end
+
+    // Traffic once more, on profiles written before all the resets
+    issue_mix(2, 3, 3);
+    wait_quiet(20000, "writes after the resets");
+    check_idle_registers();
+  endtask
+
+
+  // ------------------------------------------------------------
+  // Reference reset alone, and both resets together
+  // ------------------------------------------------------------
+
+  task automatic test_ref_reset();
+    power_up();
+    configure();
+    engine.read_latency_min       = 30;
+    engine.read_latency_max       = 120;
+    engine.parity_latency_min     = 30;
+    engine.parity_latency_max     = 160;
+    engine.completion_latency_min = 10;
+    engine.completion_latency_max = 80;
+
+    // At each core cycle of a reference cycle
+    for (int k = 0; k < 10; k++) begin
+      issue_mix(1, 2, 3);
+      wait_cycles(20 + int'($urandom % 200));
+      cut_due    = 1;
+      access_due = 1;
+      ref_reset_assert(core_period * (real'(k) + 0.25));
+      repeat (4) @(posedge ref_clk);
+      ref_reset_release(ref_period * 0.5 + core_period * real'($urandom % 5) + 0.013);
+      recover("drain after a reference reset");
+    end
+
+    // Both resets at their minimum lengths, asserted together
+    for (int k = 0; k < 2; k++) begin
+      issue_mix(1, 2, 3);
+      wait_cycles(50 + int'($urandom % 200));
+      @(posedge ref_clk);
+      #(core_period * (3.3 * real'(k) + 0.4) + 0.013);
+      core_reset_fall();
+      ref_rst_n         = 1'b0;
+      ref_quiet_from    = $realtime + 2.0 * ref_period;
+      ref_quiet_to      = 1.0e12;
+      ref_reset_pending = 1;
+      ref_reset_apply   = $realtime + 2.0 * ref_period;
+      cut_due           = 1;
+      access_due        = 1;
+      if (k == 0) begin
+        #(16.0 * core_period + 0.011);
+        core_reset_rise();
+        repeat (4) @(posedge ref_clk);
+        ref_reset_release(ref_period * 0.5);
+      end else begin
+        repeat (4) @(posedge ref_clk);
+        ref_reset_release(ref_period * 0.5);
+        wait_cycles(16);
+        core_reset_release();
+      end
+      recover("drain after both resets");
+    end
+
+    // Core reset across the return of lock
+    for (int j = 0; j < 6; j++) begin
+      realtime released;
+      ref_reset_pulse(core_period * 0.25);
+      released = $realtime;
+      #(30.0 * ref_period + real'(j) * ref_period * 0.6 + 0.013);
+      access_due = 1;
+      core_reset_fall();
+      #(16.0 * core_period + 0.011);
+      core_reset_rise();
+      recover("drain after a core reset near lock");
+    end
+
+    issue_mix(2, 3, 3);
+    wait_quiet(20000, "writes after the resets");
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // One-cycle gaps at every destination
+  // ------------------------------------------------------------
+
+  task automatic test_gaps();
+    power_up();
+    configure();
+    front_end.hole_percent = 30;
+    targets.hole_percent   = 30;
+    engine.read_latency_min   = 20;
+    engine.read_latency_max   = 90;
+    engine.parity_latency_min = 20;
+    engine.parity_latency_max = 90;
+
+    // Three destinations interleaved beat by beat
+    front_end.dest_enabled[3] = 0;
+    targets.dest_enabled[3]   = 0;
+    for (int i = 0; i < 2; i++) begin
+      for (int s = 0; s < 3; s++) begin
+        void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 1 + (i + s) % 2, 8'hFF, 4'hF, 0, 0));
+        void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 2 - (i + s) % 2, random_half_mask(), random_mask(4), 0, 0));
+      end
+    end
+    wait_cycles(1500);
+
+    // Four destinations
+    front_end.dest_enabled[3] = 1;
+    targets.dest_enabled[3]   = 1;
+    for (int s = 0; s < 4; s++) begin
+      void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 63, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 0, random_half_mask(), 4'hF, 0, 0));
+    end
+    void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(3), 1, 8'hFF, 4'hF, 0, 0));
+    wait_quiet(40000, "gapped writes");
+    check_idle_registers();
+    $display("one-cycle gaps on the write port: %0d %0d %0d %0d, on the return port: %0d %0d %0d %0d",
+             gaps_write[0], gaps_write[1], gaps_write[2], gaps_write[3],
+             gaps_return[0], gaps_return[1], gaps_return[2], gaps_return[3]);
+    for (int d = 0; d < 4; d++)
+      if (gaps_write[d] < 16 || gaps_return[d] < 16) error($sformatf("too few one-cycle gaps at destination %0d", d));
+  endtask
+
+  // ------------------------------------------------------------
+  // Targets that reorder, return-port drops, headers near completions
+  // ------------------------------------------------------------
+
+  task automatic test_reorder();
+    int hits [3][7];
+    int expected_drops [4];
+
+    power_up();
+    configure();
+
+    // Reads answered late and out of order, writes executed at once
+    engine.read_latency_min       = 30;
+    engine.read_latency_max       = 400;
+    engine.parity_latency_min     = 4;
+    engine.parity_latency_max     = 900;
+    engine.completion_latency_min = 8;
+    engine.completion_latency_max = 200;
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] stripe;
+      stripe = fresh_stripe(s);
+      void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 1, 8'hFF, 4'hF, 0, 0));
+      void'(issue_write(OP_PARTIAL_WRITE, stripe, 2, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_PARTIAL_WRITE, stripe, 0, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_FULL_WRITE, stripe ^ 32'h0000_0400, 1, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 1, 1 << ($urandom % 8), 4'hF, 0, 0));
+    end
+    wait_quiet(40000, "writes to reordering targets");
+    if (engine.r3_checks == 0) error("no partial-write data was checked against its old data");
+
+    // Return packets that the engine must drop
+    engine.read_latency_min   = 20;
+    engine.read_latency_max   = 20;
+    engine.parity_latency_min = 600;
+    engine.parity_latency_max = 600;
+    engine.completion_latency_min = 20;
+    engine.completion_latency_max = 20;
+    for (int s = 0; s < 4; s++) expected_drops[s] = 0;
+    begin
+      int          id;
+      int          s;
+      int          j;
+      logic [31:0] stripe;
+      s      = int'($urandom % 4);
+      stripe = fresh_stripe(s);
+      id     = issue_write(OP_PARTIAL_WRITE, stripe, 2, 8'h24, 4'hF, 0, 0);
+      j      = 2;
+      while (!engine.w_received[id][j]) @(cycle_tick);
+      wait_cycles(70);
+      engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[id], stripe, j, 0, STRIP_BEATS, cycle);
+      engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[id], stripe, 0, 0, STRIP_BEATS, cycle);
+      engine.send_return(s, RET_READ, OP_READ_DATA, 16'hFFF1, stripe, j, 0, STRIP_BEATS, cycle);
+      engine.send_return(s, RET_RAW, 7, engine.w_tag[id], stripe, j, 0, 3, cycle);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, 16'hFFF2, stripe, 0, 1, 0, cycle);
+      engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[id], stripe ^ 32'h0010_0000, 8, 0, STRIP_BEATS, cycle);
+      engine.send_return((s + 1) % 4, RET_READ, OP_READ_DATA, engine.w_tag[id], stripe, 8, 0, STRIP_BEATS, cycle);
+      engine.send_return((s + 2) % 4, RET_COMPLETION, OP_COMPLETION, engine.w_tag[id], stripe, 0, 1, 0, cycle);
+      while (engine.w_state[id] == W_LIVE) @(cycle_tick);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[id], stripe, 0, 1, 0, cycle + 5);
+      wait_quiet(10000, "return-port drops");
+      check_idle_registers();
+    end
+
+    // A completion whose count is larger than the entry expects
+    begin
+      int          id;
+      int          s;
+      logic [31:0] stripe;
+      s      = int'($urandom % 4);
+      stripe = fresh_stripe(s);
+      id     = issue_write(OP_FULL_WRITE, stripe, 1, 8'h10, 4'h2, 0, 0);
+      engine.w_hold[id] = 1;
+      while (engine.w_caps_in[id] < 2) @(cycle_tick);
+      wait_cycles(10);
+      cfg_expect(REG_SLICE_BASE + 16 * s + 2, 64'h100);
+      wait_config(20000);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[id], stripe, 0, 0, 0, cycle);
+      wait_cycles(30);
+      cfg_expect(REG_SLICE_BASE + 16 * s + 2, 64'h100);
+      wait_config(20000);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[id], stripe, 0, 5, 0, cycle);
+      wait_cycles(30);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[id], stripe, 0, 1, 0, cycle);
+      wait_quiet(4000, "excess completion count");
+      check_idle_registers();
+    end
+
+    // Headers and completions a few cycles apart on one slice
+    engine.read_latency_min   = 10;
+    engine.read_latency_max   = 10;
+    engine.parity_latency_min = 10;
+    engine.parity_latency_max = 10;
+    for (int v = 0; v < 3; v++) for (int k = 0; k < 7; k++) hits[v][k] = 0;
+    for (int v = 0; v < 3; v++) begin
+      for (int delta = -3; delta <= 3; delta++) begin
+        int          a;
+        int          b;
+        int          s;
+        int          release_at;
+        int          seen;
+        logic [31:0] stripe_a;
+        logic [31:0] stripe_b;
+        s        = (v + delta + 3) % 4;
+        stripe_a = fresh_stripe(s);
+        case (v)
+          0: stripe_b = stripe_a;
+          1: stripe_b = stripe_a ^ 32'h0040_0000;
+          default: stripe_b = fresh_stripe(s);
+        endcase
+        a = issue_write(OP_FULL_WRITE, stripe_a, 1, 1 << ($urandom % 8), 1 << ($urandom % 4), 0, 0);
+        engine.w_hold[a] = 1;
+        while (engine.w_caps_in[a] < 2) @(cycle_tick);
+        wait_cycles(8);
+        release_at = cycle + 6;
+        if (delta == 0 && v == 2) begin
+          // Two completions around the header
+          engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[a], stripe_a, 0, 1, 0, release_at - 1);
+          engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[a], stripe_a, 0, 1, 0, release_at + 1);
+        end else begin
+          engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[a], stripe_a, 0, 2, 0, release_at);
+        end
+        b = issue_write((delta + v) % 2 ? OP_PARTIAL_WRITE : OP_FULL_WRITE, stripe_b, 2,
+                        1 << ($urandom % 8), random_mask(4), 0, release_at + delta);
+        wait_quiet(4000, "header near a completion");
+        seen = engine.w_header[b] - engine.w_clear[a];
+        if (seen >= -3 && seen <= 3) hits[v][seen + 3]++;
+      end
+    end
+    for (int v = 0; v < 3; v++)
+      for (int k = 0; k < 7; k++)
+        if (hits[v][k] == 0 && !(v == 2 && k == 3))
+          error($sformatf("header %0d cycles from a completion was not reached (case %0d)", k - 3, v));
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Registers, drops and profile commits
+  // ------------------------------------------------------------
+
+  task automatic test_config();
+    logic [255:0] first_profile;
+    logic [255:0] second_profile;
+    int           orders [2];
+
+    power_up();
+
+    // Stripe write while ENABLE is 0
+    program_profile(0, standard_profile());
+    wait_config(20000);
+    void'(issue_write(OP_FULL_WRITE, fresh_stripe(1), 0, 8'h04, 4'h3, 0, 0));
+    wait_quiet(4000, "write while disabled");
+
+    // Every address
+    for (int a = 0; a < 256; a++) cfg_read(a);
+    wait_config(20000);
+
+    // Read-only and unused addresses keep their contents when written
+    cfg_write(REG_ID, 64'hFFFF_FFFF_FFFF_FFFF);
+    cfg_write(REG_STATUS, 64'h0);
+    cfg_write(REG_DROPS, 64'h1234);
+    for (int s = 0; s < 4; s++) for (int o = 0; o < 16; o++) cfg_write(REG_SLICE_BASE + 16 * s + o, 64'($urandom));
+    cfg_write(8'h0B, 64'h5555);
+    cfg_write(8'h3F, 64'h5555);
+    cfg_write(8'hFF, 64'h5555);
+    cfg_expect(REG_ID, ENGINE_ID);
+    cfg_read(REG_DROPS);
+    for (int s = 0; s < 4; s++) for (int o = 0; o < 3; o++) cfg_read(REG_SLICE_BASE + 16 * s + o);
+
+    // Control and staging registers
+    cfg_write(REG_CTRL, 64'hFFFF_FFFF_FFFF_FFFE);
+    cfg_expect(REG_CTRL, 64'd0);
+    cfg_write(REG_CTRL, 64'hFFFF_FFFF_FFFF_FFFF);
+    cfg_expect(REG_CTRL, 64'd1);
+    cfg_write(REG_COEF_SELECT, 64'hFFFF_FFFF_FFFF_FFC5);
+    cfg_expect(REG_COEF_SELECT, 64'h05);
+    first_profile  = random_profile(1);
+    second_profile = random_profile(0);
+    program_profile(5, first_profile);
+    for (int w = 0; w < 4; w++) cfg_write(REG_COEF_DATA0 + w, second_profile[64*w +: 64]);
+    for (int w = 0; w < 4; w++) cfg_read(REG_COEF_DATA0 + w);
+    cfg_write(REG_COEF_LOAD, 64'd0);
+    for (int w = 0; w < 4; w++) cfg_expect(REG_COEF_DATA0 + w, first_profile[64*w +: 64]);
+    cfg_read(REG_COEF_COMMIT);
+    cfg_read(REG_COEF_LOAD);
+    program_profile(1, random_profile(0));
+    program_profile(2, random_profile(1));
+    program_profile(63, random_profile(1));
+    cfg_write(REG_COEF_SELECT, 64'd63);
+    cfg_write(REG_COEF_LOAD, 64'd0);
+    for (int w = 0; w < 4; w++) cfg_read(REG_COEF_DATA0 + w);
+    wait_config(20000);
+
+    // Write-port packets that are dropped whole, then good writes behind them
+    engine.issue_raw(0, 7, 3);
+    engine.issue_raw(1, 0, 1);
+    engine.issue_raw(2, OP_WRITE_DATA, 2);
+    engine.issue_raw(3, OP_READ_DATA, 65);
+    engine.issue_misrouted(fresh_stripe(1), 2, 8'h01);
+    void'(issue_write(OP_FULL_WRITE, fresh_stripe(0), 0, 8'h00, 4'h1, 0, 0));
+    void'(issue_write(OP_FULL_WRITE, fresh_stripe(1), 0, 8'h01, 4'h0, 0, 0));
+    void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(2), 0, 8'h00, 4'h1, 0, 0));
+    void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(3), 0, 8'h02, 4'h0, 0, 0));
+    for (int s = 0; s < 4; s++) void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 1, 8'h11, 4'h9, 0, 0));
+    wait_quiet(8000, "dropped packets");
+    check_idle_registers();
+
+    // COEF_COMMIT against a header that uses the profile
+    orders[0] = 0;
+    orders[1] = 0;
+    for (int delta = -3; delta <= 3; delta++) begin
+      for (int rep = 0; rep < 2; rep++) begin
+        int          id;
+        int          at;
+        int          s;
+        logic [255:0] fresh;
+        s     = int'($urandom % 4);
+        fresh = random_profile(rep);
+        cfg_write(REG_COEF_SELECT, 64'd7);
+        for (int w = 0; w < 4; w++) cfg_write(REG_COEF_DATA0 + w, fresh[64*w +: 64]);
+        if (delta == -3 && rep == 0) cfg_write(REG_COEF_COMMIT, 64'd0);
+        wait_config(20000);
+        at = cycle + 4;
+        cfg_send(OP_CFG_WRITE, (s + 1 + int'($urandom % 3)) % 4, REG_COEF_COMMIT, 64'd0, CHECK_MODEL, 0, at);
+        id = issue_write(OP_FULL_WRITE, fresh_stripe(s), 7, 8'h81, 4'hF, 0, at + delta);
+        wait_quiet(6000, "profile commit race");
+        if (engine.w_header[id] >= 0) orders[engine.w_header[id] > cycle_of_commit() ? 1 : 0]++;
+      end
+    end
+    if (orders[0] == 0 || orders[1] == 0)
+      error($sformatf("commit race reached only one order (%0d header first, %0d commit first)", orders[0], orders[1]));
+
+    // Configuration between stripe beats, and a burst that fills the configuration queue
+    issue_mix(2, 4, 3);
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles(int'($urandom % 40));
+      case ($urandom % 5)
+        0: cfg_expect(REG_ID, ENGINE_ID);
+        1: cfg_expect(REG_CTRL, 64'd1);
+        2: cfg_write(REG_COEF_SELECT, 64'($urandom % 64));
+        3: cfg_read(REG_COEF_SELECT);
+        default: cfg_send(OP_CFG_READ, int'($urandom % 4), REG_DROPS, 0, CHECK_NONE, 0, 0);
+      endcase
+    end
+    for (int i = 0; i < 48; i++) begin
+      if (i % 3 == 0) cfg_read(8'hA0 + i);
+      else cfg_expect(REG_ID, ENGINE_ID);
+    end
+    wait_quiet(30000, "configuration during traffic");
+    check_idle_registers();
+
+    // A burst of configuration packets while a slice 0 capsule is open on stream 0
+    begin
+      int id;
+      id = issue_write(OP_FULL_WRITE, fresh_stripe(0), 0, 8'hFF, 4'hF, 0, 0);
+      while (engine.w_seq_pos[id] == 0) @(cycle_tick);
+      for (int i = 0; i < 16; i++) engine.cfg_send(OP_CFG_READ, 1 + i % 3, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+      wait_quiet(20000, "configuration burst inside a slice 0 capsule");
+    end
+    check_idle_registers();
+  endtask
+
+  function automatic int cycle_of_commit();
+    return engine.last_commit_cycle;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Capsule back-pressure and hazards
+  // ------------------------------------------------------------
+
+  task automatic test_backpressure();
+    power_up();
+    configure();
+    engine.read_latency_min       = 20;
+    engine.read_latency_max       = 150;
+    engine.parity_latency_min     = 20;
+    engine.parity_latency_max     = 150;
+    engine.completion_latency_min = 10;
+    engine.completion_latency_max = 100;
+
+    // Ready toggling every cycle
+    sink0.ready_percent = 50;
+    sink1.ready_percent = 35;
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] stripe;
+      stripe = fresh_stripe(s);
+      void'(issue_write(OP_FULL_WRITE, stripe, 0, 8'hFF, 4'hF, 0, 0));
+      void'(issue_write(OP_PARTIAL_WRITE, stripe, 1, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_PARTIAL_WRITE, stripe, 2, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_FULL_WRITE, stripe ^ 32'h0000_0400, 1, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_PARTIAL_WRITE, stripe ^ 32'h8000_0000, 2, random_mask(8), random_mask(4), 0, 0));
+    end
+    wait_quiet(60000, "writes under toggling ready");
+
+    // Ready in bursts
+    sink0.bursty        = 1;
+    sink1.bursty        = 1;
+    sink0.ready_percent = 60;
+    sink1.ready_percent = 45;
+    front_end.hole_percent = 10;
+    issue_mix(3, 4, 3);
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] stripe;
+      stripe = fresh_stripe(s);
+      void'(issue_write(OP_PARTIAL_WRITE, stripe, 63, random_mask(8), random_mask(4), 0, 0));
+      void'(issue_write(OP_FULL_WRITE, stripe, 63, random_mask(8), random_mask(4), 0, 0));
+    end
+    wait_quiet(60000, "writes under bursty ready");
+    if (engine.hazard_checks < 8) error($sformatf("only %0d writes waited on an earlier one", engine.hazard_checks));
+
+    // Old data returned quickly while the capsule streams are slow
+    sink0.bursty               = 0;
+    sink1.bursty               = 0;
+    sink0.ready_percent        = 15;
+    sink1.ready_percent        = 15;
+    engine.read_latency_min    = 8;
+    engine.read_latency_max    = 8;
+    engine.parity_latency_min  = 8;
+    engine.parity_latency_max  = 8;
+    for (int i = 0; i < 3; i++)
+      for (int s = 0; s < 4; s++)
+        void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 1, 1 << ($urandom % 8), 4'hF, 0, 0));
+    wait_quiet(60000, "partial writes under slow capsule streams");
+    sink0.bursty        = 0;
+    sink1.bursty        = 0;
+    sink0.ready_percent = 100;
+    sink1.ready_percent = 100;
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Random mix of traffic, stalls and one core reset
+  // ------------------------------------------------------------
+
+  task automatic test_mixed();
+    logic [31:0] pool [8];
+
+    power_up();
+    configure();
+    for (int i = 0; i < 8; i++) pool[i] = fresh_stripe(i % 4);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      front_end.hole_percent         = int'($urandom % 30);
+      targets.hole_percent           = int'($urandom % 30);
+      sink0.bursty                   = $urandom % 2;
+      sink1.bursty                   = $urandom % 2;
+      sink0.ready_percent            = 40 + int'($urandom % 61);
+      sink1.ready_percent            = 40 + int'($urandom % 61);
+      engine.read_latency_min        = 8 + int'($urandom % 60);
+      engine.read_latency_max        = engine.read_latency_min + int'($urandom % 200);
+      engine.parity_latency_min      = 8 + int'($urandom % 60);
+      engine.parity_latency_max      = engine.parity_latency_min + int'($urandom % 300);
+      engine.completion_latency_min  = 4 + int'($urandom % 60);
+      engine.completion_latency_max  = engine.completion_latency_min + int'($urandom % 100);
+
+      // Stripes from a small pool meet on the hazard table
+      for (int i = 0; i < 10; i++) begin
+        logic [31:0] stripe;
+        int          op;
+        stripe = ($urandom % 3 == 0) ? pool[$urandom % 8] : fresh_stripe(int'($urandom % 4));
+        op     = ($urandom % 2) ? OP_FULL_WRITE : OP_PARTIAL_WRITE;
+        void'(issue_write(op, stripe, int'($urandom % 3), random_mask(8), random_mask(4), 0, 0));
+        if ($urandom % 3 == 0) cfg_read(($urandom % 2) ? REG_ID : REG_COEF_SELECT);
+      end
+
+      if (phase == 2) begin
+        wait_cycles(200 + int'($urandom % 400));
+        cut_due    = 1;
+        access_due = 1;
+        core_reset_assert();
+        wait_cycles(16 + int'($urandom % 8));
+        core_reset_release();
+        recover("drain after a core reset");
+        for (int i = 0; i < 8; i++) pool[i] = fresh_stripe(i % 4);
+      end else begin
+        wait_quiet(40000, "mixed traffic");
+      end
+    end
+    sink0.bursty        = 0;
+    sink1.bursty        = 0;
+    sink0.ready_percent = 100;
+    sink1.ready_percent = 100;
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Core clock from test_clk
+  // ------------------------------------------------------------
+
+  task automatic test_test_mode();
+    power_up();
+    cfg_write(REG_CTRL, 64'd1);
+    cfg_expect(REG_CTRL, 64'd1);
+    cfg_expect(REG_ID, ENGINE_ID);
+    cfg_read(8'h0B);
+    wait_config(20000);
+  endtask
+
+  // ------------------------------------------------------------
+  // GF arithmetic against the reference model's vectors
+  // ------------------------------------------------------------
+
+  logic [23:0]  gf_vectors      [0:511];
+  logic [511:0] parity_vectors  [0:103];
+  logic [511:0] partial_vectors [0:199];
+
+  function automatic void check_vectors();
+    int bad;
+    bad = 0;
+    $readmemh("tests/cases/gf_vectors.hex", gf_vectors);
+    $readmemh("tests/cases/parity_vectors.hex", parity_vectors);
+    $readmemh("tests/cases/partial_vectors.hex", partial_vectors);
+    for (int i = 0; i < 512; i++) begin
+      logic [511:0] scaled;
+      scaled = gf_scale(gf_vectors[i][23:16], {64{gf_vectors[i][15:8]}});
+      if ($isunknown(gf_vectors[i]) || gf_mul_byte(gf_vectors[i][23:16], gf_vectors[i][15:8]) !== gf_vectors[i][7:0] ||
+          scaled !== {64{gf_vectors[i][7:0]}}) bad++;
+    end
+
+    // Full-stripe records: header, strips 0 to 7, rows 0 to 3
+    for (int n = 0; n < 8; n++) begin
+      logic [511:0] h;
+      h = parity_vectors[13 * n];
+      for (int r = 0; r < 4; r++) begin
+        logic [511:0] p;
+        p = '0;
+        for (int j = 0; j < 8; j++)
+          if (h[64 + j]) p ^= gf_scale(coef_of(h[511:256], r, j), parity_vectors[13 * n + 1 + j]);
+        if ($isunknown(h) || (h[72 + r] && p !== parity_vectors[13 * n + 9 + r])) bad++;
+      end
+    end
+
+    // Partial records: header, old strips, new strips, old rows, new rows
+    for (int n = 0; n < 8; n++) begin
+      logic [511:0] h;
+      h = partial_vectors[25 * n];
+      for (int r = 0; r < 4; r++) begin
+        logic [511:0] p;
+        p = partial_vectors[25 * n + 17 + r];
+        for (int j = 0; j < 8; j++)
+          if (h[64 + j])
+            p ^= gf_scale(coef_of(h[511:256], r, j), partial_vectors[25 * n + 1 + j] ^ partial_vectors[25 * n + 9 + j]);
+        if ($isunknown(h) || (h[72 + r] && p !== partial_vectors[25 * n + 21 + r])) bad++;
+      end
+    end
+    if (bad != 0) error($sformatf("%0d reference vectors disagree with the testbench's GF(2^8) arithmetic", bad));
+  endfunction
+
+  // ------------------------------------------------------------
+  // Run
+  // ------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", ref_period)) ref_period = 6.4;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    core_period = ref_period / 10.0;
+    front_end   = new();
+    targets     = new();
+    sink0       = new(0);
+    sink1       = new(1);
+    engine      = new(front_end, targets);
+    $display("run: test %s, seed %0d, ref_clk period %0.3f ns", test_name, seed, ref_period);
+
+    failures         = 0;
+    cycle            = 0;
+    fe_high          = 0;
+    fe_rises         = 0;
+    tx_rises         = 0;
+    checks_on        = 0;
+    core_reset_held  = 0;
+    core_reset_cycle = 0;
+    quiet_until      = -1;
+    model_reset_due  = 0;
+    model_reset_at   = -1;
+    clock_resumed    = 0;
+    first_access_due  = 0;
+    first_ready_cycle = -1;
+    first_accesses    = 0;
+    step_time        = 0.0;
+    cut_due          = 0;
+    access_due       = 0;
+    ref_quiet_from   = 1.0e12;
+    ref_quiet_to     = 0.0;
+    ref_reset_pending = 0;
+    last_progress    = 0;
+    stripe_serial    = int'($urandom % 256);
+    cfg_dest         = int'($urandom % 4);
+    for (int d = 0; d < 4; d++) begin
+      gap_last_write[d]  = -10;
+      gap_last_return[d] = -10;
+      gaps_write[d]      = 0;
+      gaps_return[d]     = 0;
+    end
+    rst_n     = 1'b0;
+    ref_rst_n = 1'b0;
+    test_mode = (test_name == "test_mode");
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    pll_trim  = 8'h80;
+
+    check_vectors();
+
+    case (test_name)
+      "workload":     test_workload();
+      "core_reset":   test_core_reset();
+      "ref_reset":    test_ref_reset();
+      "gaps":         test_gaps();
+      "reorder":      test_reorder();
+      "config":       test_config();
+      "backpressure": test_backpressure();
+      "mixed":        test_mixed();
+      "test_mode":    test_test_mode();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (tx_rises < fe_rises - 2 || tx_rises > fe_rises + 2)
+      error($sformatf("tx_clk gave %0d rising edges against %0d on fe_clk", tx_rises, fe_rises));
+    finish_run();
+  end
+
+  // Limit on simulated time for every run
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 400.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run passed %0.0f us of simulated time", limit_us));
+  end
+
+  // Core clock stopped outside a reference reset
+  initial begin
+    longint seen;
+    int     idle;
+    idle = 0;
+    wait (clocks_on);
+    forever begin
+      @(posedge ref_clk);
+      if (fe_rises != seen) idle = 0;
+      else idle++;
+      seen = fe_rises;
+      if (idle > 300 && ref_rst_n === 1'b1 && $realtime > ref_quiet_to + 100.0 * ref_period)
+        fail("core clock stopped");
+    end
+  end
+
+endmodule
