@@ -85,8 +85,10 @@ Ready rules on the write port:
 1. ``wr_ready[d]`` is 0 in the cycle after a header beat for ``d`` transfers.
 2. After a partial-write header for ``d``, ``wr_ready[d]`` stays 0 until slice ``d`` has all old data of the write
    (section 5.3).
-3. ``wr_ready[d]`` is 0 while slice ``d`` has no free write-queue credit, while the configuration queue is full,
-   and while the core is in reset.
+3. ``wr_ready[d]`` is 0 while slice ``d`` has no free write-queue credit and while the core is in reset. While the
+   configuration queue is full, ``wr_ready[d]`` is also 0 if ``d`` is between packets. A destination in the middle
+   of a packet stays open, because its next beat is a data beat. A beat with ``wr_first`` set and a configuration
+   opcode that aborts a packet while the queue is full can't be queued, and is dropped and counted in ``DROPS``.
 
 ``rt_ready[d]`` is 0 while slice ``d`` has no free return-queue credit and while the core is in reset.
 
@@ -261,7 +263,7 @@ Address Name            Access Reset       Function
 0x00    ``ID``          RO     0x45430100  engine identifier
 0x01    ``CTRL``        RW     0           bit 0 ``ENABLE``: stripe writes are taken only while it is 1
 0x02    ``STATUS``      RO     --          bit 0: PLL lock, synchronized to the core clock
-0x03    ``DROPS``       RO     0           write-port packets dropped (section 3.2), 32 bits, saturating
+0x03    ``DROPS``       RO     0           write-port packets dropped (sections 2.1 and 3.2), 32 bits, saturating
 0x04    ``COEF_SELECT`` RW     0           bits [5:0]: profile index for the next three registers
 0x05    ``COEF_DATA0``  RW     0           bits [63:0] of the staged 256-bit profile
 0x06    ``COEF_DATA1``  RW     0           bits [127:64] of the staged profile

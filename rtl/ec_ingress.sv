@@ -53,6 +53,7 @@ module ec_ingress (
   logic [3:0] ready_q;
   logic [3:0] header_take;
   logic [3:0] port_in_packet;
+  logic [3:0] in_packet_next;
   logic       abort_take;
 
   assign dest_hot    = 4'b0001 << wr_dest;
@@ -63,15 +64,17 @@ module ec_ingress (
   // one cycle, which leaves the port register free to insert a closing beat.
   assign abort_take = |(header_take & port_in_packet);
 
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      in_packet_next[d] = take[d] ? (~wr_last & (wr_first | port_in_packet[d])) : port_in_packet[d];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_in_packet <= 4'b0000;
     end else begin
-      for (int d = 0; d < 4; d++) begin
-        if (take[d]) begin
-          port_in_packet[d] <= wr_first ? ~wr_last : (port_in_packet[d] & ~wr_last);
-        end
-      end
+      port_in_packet <= in_packet_next;
     end
   end
 
@@ -82,6 +85,8 @@ module ec_ingress (
   logic         p_valid;
   logic         p_first;
   logic         p_last;
+  logic         p_cfg_full;
+  logic         cfg_full_q;
   logic [1:0]   p_dest;
   logic [511:0] p_data;
   logic         p_hold;
@@ -119,10 +124,11 @@ module ec_ingress (
 
   always_ff @(posedge clk) begin
     if (!p_hold_next) begin
-      p_first <= wr_first;
-      p_last  <= wr_last;
-      p_dest  <= wr_dest;
-      p_data  <= wr_data;
+      p_first    <= wr_first;
+      p_last     <= wr_last;
+      p_cfg_full <= cfg_full_q;
+      p_dest     <= wr_dest;
+      p_data     <= wr_data;
     end
   end
 
@@ -163,9 +169,9 @@ module ec_ingress (
 
   assign p_header    = p_go & p_first & keep;
   assign p_forward   = p_go & (p_first ? keep : |(p_hot & forwarding));
-  assign p_cfg       = p_go & p_first & is_cfg;
+  assign p_cfg       = p_go & p_first & is_cfg & ~p_cfg_full;
   assign p_cfg_write = p_cfg & is_cfg_write;
-  assign p_drop      = p_go & p_first & ~keep & ~is_cfg;
+  assign p_drop      = p_go & p_first & ~keep & ~p_cfg;
   assign refund      = {4{p_go & ~p_forward}} & p_hot;
   assign extra       = {4{p_hold & ~p_wait}} & p_hot;
 
@@ -275,9 +281,13 @@ module ec_ingress (
 
   assign header_seen = {4{p_valid & p_first}} & p_hot;
 
+  // A full configuration queue closes only destinations between packets. One in
+  // mid-packet stays open, because the slice 0 capsule that holds the responses
+  // back may need its data. A configuration header that aborts such a packet
+  // while the queue is full is dropped (p_cfg_full).
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      ready_next[d] = hold_n & opened & cfg_ok & ~abort_take & ~p_hold_next
+      ready_next[d] = hold_n & opened & (cfg_ok | in_packet_next[d]) & ~abort_take & ~p_hold_next
                     & ~header_take[d] & ~header_seen[d] & ~partial_hold[d]
                     & credit_ok[d];
     end
@@ -286,11 +296,13 @@ module ec_ingress (
   // The port copy drives only the pin, the internal copy the transfer logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_ready  <= 4'b0000;
-      ready_q <= 4'b0000;
+      wr_ready   <= 4'b0000;
+      ready_q    <= 4'b0000;
+      cfg_full_q <= 1'b0;
     end else begin
-      wr_ready  <= ready_next;
-      ready_q <= ready_next;
+      wr_ready   <= ready_next;
+      ready_q    <= ready_next;
+      cfg_full_q <= ~cfg_ok;
     end
   end
 

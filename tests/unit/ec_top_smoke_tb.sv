@@ -248,6 +248,98 @@ module ec_top_smoke_tb;
   endtask
 
   // ============================================================
+  // Interleaved write port source
+  // ============================================================
+
+  typedef struct {
+    logic         first;
+    logic         last;
+    logic [511:0] data;
+    bit           answered;
+    response_t    response;
+    bit           sampled;
+  } queued_beat_t;
+
+  queued_beat_t port_queue [4][$];
+  int           full_run;
+
+  function automatic queued_beat_t queued_beat(input logic first, input logic last, input logic [511:0] data);
+    queued_beat_t beat;
+    beat.first    = first;
+    beat.last     = last;
+    beat.data     = data;
+    beat.answered = 1'b0;
+    beat.sampled  = 1'b0;
+    return beat;
+  endfunction
+
+  function automatic queued_beat_t queued_read(input logic [15:0] tag, input logic [7:0] addr,
+                                               input logic [63:0] expected);
+    queued_beat_t beat;
+    beat                 = queued_beat(1'b1, 1'b1, cfg_header(OP_CFG_READ, tag, addr, 64'd0));
+    beat.answered        = 1'b1;
+    beat.response.tag    = tag;
+    beat.response.addr   = addr;
+    beat.response.data   = expected;
+    beat.response.status = 1'b0;
+    return beat;
+  endfunction
+
+  // Presents a ready destination when one has a beat, preferring destination 3
+  // down to 0, and otherwise the first waiting beat with its ready at 0. Stops
+  // when the queues are empty, after the cycle limit, or (until_full) once
+  // wr_ready has been 4'b0011 for 20 cycles: destinations 2 and 3 closed by a
+  // full configuration queue, 0 and 1 open in mid-packet.
+  task automatic run_port(input int limit, input bit until_full);
+    int           dest;
+    bit           ready;
+    queued_beat_t beat;
+    beat_t        sent;
+    full_run = 0;
+    for (int n = 0; n < limit; n++) begin
+      dest = -1;
+      @(negedge clk);
+      full_run = (wr_ready == 4'b0011) ? full_run + 1 : 0;
+      if (until_full && full_run >= 20) begin
+        break;
+      end
+      for (int d = 3; d >= 0; d--) begin
+        if (dest < 0 && port_queue[d].size() != 0 && wr_ready[d]) begin
+          dest = d;
+        end
+      end
+      for (int d = 3; d >= 0; d--) begin
+        if (dest < 0 && port_queue[d].size() != 0) begin
+          dest = d;
+        end
+      end
+      if (dest < 0) begin
+        wr_valid = 1'b0;
+        break;
+      end
+      ready    = wr_ready[dest];
+      wr_valid = 1'b1;
+      wr_dest  = 2'(dest);
+      wr_first = port_queue[dest][0].first;
+      wr_last  = port_queue[dest][0].last;
+      wr_data  = port_queue[dest][0].data;
+      @(posedge clk);
+      if (ready) begin
+        beat = port_queue[dest].pop_front();
+        if (beat.answered) begin
+          responses.push_back(beat.response);
+        end
+        if (beat.sampled) begin
+          sent.data  = beat.data;
+          sent.cycle = cycle;
+          sent_beats[dest].push_back(sent);
+        end
+      end
+    end
+    port_idle(1);
+  endtask
+
+  // ============================================================
   // Capsule stream monitors
   // ============================================================
 
@@ -535,6 +627,86 @@ module ec_top_smoke_tb;
                    64'(slice == 2 ? 1 : slice == 1 ? 2 : 0), 1'b0);
       end
       port_idle(100);
+    end
+
+    // A configuration burst while a slice 0 capsule is open on stream 0. The
+    // responses can't leave before that capsule ends, so destination 0 must
+    // stay open for its data while the queue is full.
+    begin
+      write_t       write;
+      logic [511:0] header;
+      int           transfer_cycle;
+      queued_beat_t beat;
+      write.header        = '0;
+      write.header[3:0]   = OP_FULL_WRITE;
+      write.header[23:8]  = 16'd500;
+      write.header[55:24] = 32'h0000_4040;
+      write.header[61:56] = 6'd5;
+      write.header[71:64] = 8'h01;
+      write.header[75:72] = 4'h1;
+      for (int k = 0; k < STRIP_BEATS; k++) begin
+        for (int w = 0; w < 16; w++) begin
+          write.strip[k][32*w +: 32] = $urandom();
+        end
+      end
+      writes[0].push_back(write);
+
+      // Slice 0 header and first data beat, then wait for the capsule to open
+      send_beat(2'd0, 1'b1, 1'b0, write.header, transfer_cycle);
+      send_beat(2'd0, 1'b0, 1'b0, write.strip[0], transfer_cycle);
+      sent_beats[0].push_back('{data: write.strip[0], cycle: transfer_cycle});
+      port_idle(1);
+      for (int n = 0; n < 200 && capsule[0].size() < 2; n++) begin
+        @(posedge clk);
+      end
+      check(capsule[0].size() >= 2, "slice 0 data capsule did not open");
+
+      // Destination 1 stays in mid-packet in a packet that is dropped
+      header          = '0;
+      header[3:0]     = OP_FULL_WRITE;
+      header[23:8]    = 16'd501;
+      header[55:24]   = 32'h0000_4042;
+      header[71:64]   = 8'h01;
+      header[75:72]   = 4'h1;
+      send_beat(2'd1, 1'b1, 1'b0, header, transfer_cycle);
+      send_beat(2'd1, 1'b0, 1'b0, '0, transfer_cycle);
+      port_idle(1);
+
+      // Sixteen reads on destinations 2 and 3 fill the configuration queue
+      for (int k = 0; k < 16; k++) begin
+        case (k % 4)
+          0: port_queue[2 + k % 2].push_back(queued_read(16'(510 + k), 8'h00, 64'h4543_0100));
+          1: port_queue[2 + k % 2].push_back(queued_read(16'(510 + k), 8'h01, 64'd1));
+          2: port_queue[2 + k % 2].push_back(queued_read(16'(510 + k), 8'h02, 64'd1));
+          default: port_queue[2 + k % 2].push_back(queued_read(16'(510 + k), 8'h04, 64'd5));
+        endcase
+      end
+      run_port(500, 1'b1);
+      check(full_run >= 20, "full configuration queue did not leave destinations 0 and 1 open");
+
+      // A read that aborts the destination 1 packet finds the queue full and
+      // is dropped without a response
+      port_queue[1].push_back(queued_beat(1'b1, 1'b1, cfg_header(OP_CFG_READ, 16'd530, 8'h00, 64'd0)));
+      run_port(1, 1'b0);
+      check(port_queue[1].size() == 0, "aborting read did not transfer on an open destination");
+
+      // The rest of the slice 0 strip lets the capsule end and the responses out
+      for (int k = 1; k < STRIP_BEATS; k++) begin
+        beat         = queued_beat(1'b0, k == STRIP_BEATS - 1, write.strip[k]);
+        beat.sampled = 1'b1;
+        port_queue[0].push_back(beat);
+      end
+      run_port(3000, 1'b0);
+      check(port_queue[0].size() + port_queue[2].size() + port_queue[3].size() == 0,
+            "write port stalled during the configuration burst");
+      port_idle(300);
+      check(responses.size() == 0, "configuration burst responses missing");
+      check(sent_beats[0].size() == 0, "slice 0 data missing after the configuration burst");
+
+      // Dropped write and dropped read: DROPS goes from 1 to 3
+      cfg_access(1'b0, 16'd531, 8'h03, 64'd0, 64'd3, 1'b0);
+      port_idle(100);
+      $display("configuration burst with an open slice 0 capsule done, cycle %0d", cycle);
     end
 
     // A new core reset closes the ports at the first edge
