@@ -1,0 +1,43 @@
+# ============================================================
+# eqcheck.mk   Equivalence of each level's last netlist to RTL
+# ============================================================
+# EQCHECK_NETLIST=FILE checks another netlist of the level in place of the flow's last one.
+
+# The include may come before the Makefile's first target, so the default goal is kept.
+eqcheck_goal         := $(.DEFAULT_GOAL)
+
+EQCHECK_RUN           = tools/eqcheck/run.sh
+EQCHECK_THREADS      ?= $(THREADS)
+
+# Scan outputs are tied off in the RTL and driven by the chains in the layout.
+EQCHECK_PORTS         = scan_out
+
+# Macro views whose cells the netlists hold; the slices are black boxes of the top.
+EQCHECK_LIBS_ec_slice = $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM)/lib/NLDM/fakeram_256x64.lib
+EQCHECK_LIBS_ec_top   = $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLL_VIEWS)/ec_pll_ss.lib
+
+# Box pins that the scan chains rewire
+EQCHECK_OPEN_ec_slice =
+EQCHECK_OPEN_ec_top   = ec_slice.scan_in
+
+eqcheck_args = --level $(1) --top $(TOP_$(1)) --build $(BUILD) --platform $(PLATFORM) \
+	--threads $(EQCHECK_THREADS) --rtl "$(RTL_$(1))" --boxes "$(BOXES_$(1))" \
+	--libs "$(EQCHECK_LIBS_$(1))" --ports "$(EQCHECK_PORTS)" --open "$(EQCHECK_OPEN_$(1))" \
+	$(if $(EQCHECK_NETLIST),--netlist $(EQCHECK_NETLIST))
+
+eqcheck-ec_slice eqcheck-ec_top: eqcheck-%:
+	@$(EQCHECK_RUN) $(call eqcheck_args,$*)
+
+eqcheck-fault-ec_slice eqcheck-fault-ec_top: eqcheck-fault-%:
+	@$(EQCHECK_RUN) $(call eqcheck_args,$*) --fault
+
+# Names without the tool's, for scripts and documents outside tools/
+equiv-ec_slice: eqcheck-ec_slice
+equiv-ec_top: eqcheck-ec_top
+equiv-fault-ec_slice: eqcheck-fault-ec_slice
+equiv-fault-ec_top: eqcheck-fault-ec_top
+
+.PHONY: eqcheck-ec_slice eqcheck-ec_top eqcheck-fault-ec_slice eqcheck-fault-ec_top \
+	equiv-ec_slice equiv-ec_top equiv-fault-ec_slice equiv-fault-ec_top
+
+.DEFAULT_GOAL := $(eqcheck_goal)
