@@ -198,8 +198,8 @@ one ``WRITE_PARITY`` capsule for each row in ``pmask``, in ascending row order.
 
 On a miss, and once a slot is free, the slice sends one ``READ_REQUEST`` capsule for each strip in ``dmask``, in
 ascending order, and then one for each parity row in ``pmask`` (``strip`` = 8 + r). The targets answer with
-``READ_DATA`` packets on the return port, in any order. When every old data strip has arrived, the slice releases
-the write port for its destination, and the new data follows. The new data is never sent to a target before the
+``READ_DATA`` packets on the return port, in any order. When every read request has been sent and every old data strip has arrived, the
+slice releases the write port for its destination, and the new data follows. The new data is never sent to a target before the
 old data of its strip has been read, because targets order no commands. Old parity may arrive before or after the
 new data. When all contributions are in, the parity capsules leave as in section 5.1.
 

@@ -443,6 +443,21 @@ module ec_capsule_builder (
     end
   end
 
+  // Only one live write has a given tag and stripe, because the hazard
+  // table holds back a second write to the stripe.
+  logic request_left;
+
+  always_comb begin
+    request_left = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      if (rr_valid[s]
+          && slot_tag[s] == write_tag[write_out]
+          && slot_stripe[s] == write_stripe[write_out]) begin
+        request_left = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (credits <= 4'(CAP_CREDITS))
@@ -461,6 +476,8 @@ module ec_capsule_builder (
         else $error("accepted write with no free entry");
       assert (!(wd_push && wd_go))
         else $error("release in the cycle of an accepted write");
+      assert (!(pick_write && request_left))
+        else $error("write-data capsule chosen before a read request of its write");
     end
   end
 

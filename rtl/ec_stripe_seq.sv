@@ -205,9 +205,13 @@ module ec_stripe_seq (
                          && (aborted[s] ? !(return_busy && return_slot == 1'(s))
                                         : (!partial[s] || (old_data_done[s] == slot_dmask[s]
                                                            && old_parity_done[s] == slot_pmask[s])));
+    // Release also waits until the builder has taken every read request.
+    // The release lets the builder start the write's WRITE_DATA capsules,
+    // and old data can arrive while parity requests still wait for credits.
     assign release_now[s] = state[s] == SLOT_COLLECT
                          && partial[s]
                          && !released[s]
+                         && request_todo[s] == '0
                          && old_data_done[s] == slot_dmask[s];
     assign rr_valid[s]    = state[s] == SLOT_COLLECT && request_todo[s] != '0;
     assign dr_valid[s]    = state[s] == SLOT_DRAIN && drain_todo[s] != '0 && !drain_active[s];

@@ -376,7 +376,9 @@ module ec_slice_tb;
   // ============================================================
   // Capsule port, credits back after a fixed lag, capsules checked whole
   // ============================================================
+  // Credits due while credit_hold is set are returned once it clears.
   int           credit_lag = 3;
+  bit           credit_hold = 1'b0;
   int           credit_due [$];
   logic [511:0] capsule [$];
   int           capsules = 0;
@@ -386,7 +388,7 @@ module ec_slice_tb;
 
   always @(negedge clk) begin
     cap_credit = 1'b0;
-    if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+    if (!credit_hold && credit_due.size() != 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
       cap_credit = 1'b1;
     end
@@ -444,6 +446,12 @@ module ec_slice_tb;
       fail($sformatf("capsule header of write %0d opcode %0d strip %0d differs", w, opcode, strip));
     end
     w_capsules[w]++;
+
+    // Every read request of a partial write leaves before its new data.
+    if (opcode == WRITE_DATA && w_partial[w] && w_seen_rr[w] != {w_pmask[w], w_dmask[w]}) begin
+      fail($sformatf("write-data capsule of write %0d strip %0d before its read requests (%b of %b)",
+                     w, strip, w_seen_rr[w], {w_pmask[w], w_dmask[w]}));
+    end
 
     // An aborted write sends whole capsules of undefined length and no parity.
     if (w_aborted[w]) begin
@@ -767,6 +775,42 @@ module ec_slice_tb;
     credit_lag  = 3;
     gap_percent = 0;
     expect_register(4'h0, 64'd7, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    // Old data in while parity read requests wait for capsule credits. The
+    // eight credits take the data requests only, and the release must wait
+    // for the parity requests.
+    $display("test: old data ahead of the parity read requests");
+    define_write(4, 16'h5008, 32'h0000_2E11, 8'hff, 4'hf, 1'b1);
+    releases_before = releases;
+    credit_hold = 1'b1;
+    push_write_header(4);
+    wait_requests(4, 8);
+    for (int j = 7; j >= 0; j--) begin
+      push_read_data(4, 4'(j), w_tag[4]);
+    end
+    wait_return_idle(40);
+    if (w_rr_order[4].size() != 8) begin
+      fail($sformatf("%0d read requests sent with no credit returned, expected 8", w_rr_order[4].size()));
+    end
+    if (releases != releases_before) begin
+      fail("write released while its parity read requests wait");
+    end
+    credit_hold = 1'b0;
+    wait_release(releases_before + 1);
+    push_write_data(4);
+    for (int r = 3; r >= 0; r--) begin
+      push_read_data(4, 4'(8 + r), w_tag[4]);
+    end
+    wait_until_done(4, "partial write behind held credits");
+    rr_expected = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+    if (w_rr_order[4] != rr_expected) begin
+      fail($sformatf("read requests %p, expected %p", w_rr_order[4], rr_expected));
+    end
+    push_completion(4, 4'd8);
+    push_completion(4, 4'd4);
+    wait_idle(20);
+    expect_register(4'h0, 64'd8, "WRITES_DONE");
     expect_register(4'h2, 64'd0, "SLICE_STATUS");
 
     // Reset in the middle of read data, old returns dropped after it
