@@ -11,7 +11,7 @@ BUILD     := build
 THREADS   ?= 8
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 LEVELS    := ec_slice ec_top
-STAGES    := synth floorplan place cts route finish
+STAGES    := synth floorplan place cts route eco finish
 
 RTL       ?= $(sort $(wildcard rtl/*.sv))
 PLL_VIEWS ?= views/ec_pll
@@ -110,11 +110,34 @@ $(BUILD)/%/route.inputs: $(BUILD)/%/cts.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
 	$(call run_stage,route)
 
-$(BUILD)/%/finish.inputs: $(BUILD)/%/route.odb FORCE
+$(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON))
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
+	$(call run_stage,eco)
+
+$(BUILD)/%/finish.inputs: $(BUILD)/%/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(FLOW_COMMON))
 
 $(BUILD)/%/finish.odb: $(BUILD)/%/finish.inputs
 	$(call run_stage,finish)
+
+# ------------------------------------------------------------
+# Hand-off files
+# ------------------------------------------------------------
+# Sign-off reads final.def, final.gds and the synthesized netlist beside them.
+CELL_GDS = $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(BUILD)/%/final.def: $(BUILD)/%/finish.odb
+	@cp $(BUILD)/$*/finish.def $@
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/gds_merge.py
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $< --top $(TOP_$*) --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(CHECK_LEFS) $(MACRO_LEFS_$*)) $(addprefix --gds ,$(CELL_GDS)) \
+	    --allow-empty 'fakeram.*' --out $@ > $(BUILD)/$*/final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/final_gds.log; false; }
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth/synth.v
+	@cp $< $@
 
 # ------------------------------------------------------------
 # Pictures and floorplan checks
@@ -146,7 +169,7 @@ $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 # ------------------------------------------------------------
 # One session for each corner, so that each view carries its own corner's delays. The slow session
 # also writes the abstract.
-VIEW_STAGE ?= place
+VIEW_STAGE ?= finish
 
 $(BUILD)/ec_slice/views/ec_slice_%.lib: $(BUILD)/ec_slice/$(VIEW_STAGE).odb flow/views.tcl $(VIEWS_SDC_ec_slice)
 	@mkdir -p $(@D)
@@ -165,8 +188,9 @@ $(BUILD)/ec_top/synth.inputs: $(SLICE_VIEWS)
 # Targets by stage and level
 # ------------------------------------------------------------
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth/synth.v))
-$(foreach stage,floorplan place cts route finish,$(foreach level,$(LEVELS),\
+$(foreach stage,floorplan place cts route eco finish,$(foreach level,$(LEVELS),\
 	$(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).png)))
+$(foreach level,$(LEVELS),$(eval finish-$(level): $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place_congestion.png))
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
 views-ec_slice: $(SLICE_VIEWS)
@@ -183,3 +207,10 @@ include formal/model.mk
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# Unit benches, four-state reset check and the checks of every landing
+include tests/unit/datapath.mk
+include tests/unit/slice.mk
+include tests/xcheck/xcheck.mk
+include tools/eqcheck.mk
+include ci.mk

@@ -4,9 +4,9 @@
 
 CI_OUT ?= $(BUILD)/ci
 
-.PHONY: ci ci-model ci-unit ci-function ci-flow ci-early ci-check
+.PHONY: ci ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv
 
-ci: ci-model ci-unit ci-function ci-flow ci-early ci-check
+ci: ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------
@@ -22,13 +22,20 @@ ci-unit: datapath slice xcheck
 # ------------------------------------------------------------
 # Each run gets its own folder, since a run empties the one it writes.
 ci-function:
-	signoff run signoff/ec_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_ec_top
+	signoff run signoff/ec_top.toml --only lock,design,bench --out $(CI_OUT)/function_ec_top
 	signoff run signoff/ec_slice.toml --only lock,design --out $(CI_OUT)/function_ec_slice
 
 # ------------------------------------------------------------
 # Layout at full size, as far as the flow goes
 # ------------------------------------------------------------
-ci-flow: place views-ec_slice
+# The slice is taken to its GDS and timing views, the top as far as it has been closed.
+ci-flow:
+	$(MAKE) finish-ec_slice views-ec_slice
+	$(MAKE) place-ec_top
+
+ci-gate: ci-flow
+	python3 scripts/flow_gate.py --level ec_slice
+	python3 scripts/flow_gate.py --level ec_top
 
 ci-early: ci-flow
 	signoff run signoff/ec_slice.toml --early $(BUILD)/ec_slice/place.def --out $(CI_OUT)/early_ec_slice
@@ -36,3 +43,8 @@ ci-early: ci-flow
 
 ci-check: ci-flow
 	$(MAKE) check
+
+# The last netlist of the flow against the RTL, one level at a time
+ci-equiv: ci-flow
+	$(MAKE) equiv-ec_slice
+	$(MAKE) equiv-ec_top

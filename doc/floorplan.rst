@@ -87,6 +87,48 @@ M5        0.12            5.40         vertical straps, joined to the banks' M4 
 M6        0.288           5.40         horizontal straps and supply pins
 ========= =============== ============ =========================================
 
+1.5 Clock tree
+--------------
+
+The tree starts at ``clk`` and is built from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` cells, with its wires
+estimated on M5 and a skew limit of 35 ps. Before it is built, every clock gate with more than 24 registers is
+copied, one copy for each group of nearby registers, so that each copy is clocked near the leaves and drives its
+registers directly. The copies share the enable and test-enable nets of the gate they come from. The SRAM clock
+pins are taken off the clock while the register tree is built. Each is then fed from the tree two levels above the
+nearest leaf buffer, through an ``HB1xp67`` and a ``BUFx12`` placed beside the macro, which puts the SRAM clocks
+within about 15 ps of the registers' mean.
+
+The insertion delay of the whole chip is 520 to 640 ps from ``u_pll/CLK_OUT``, built for a mean of 580 ps
+(Doldrums-EC specification, section 6). The slice's own tree is kept as short as its 32,000 sinks allow, and the top
+adds the rest in its trunk, where it is common to both levels. A shorter slice tree also shortens the part of every
+clock path that the 5% derates act on without reconvergence credit, which is what the port hold checks and the port
+setup checks of the slice lose. The routed figures are listed below, midway between early and late, with the SRAM
+clock pins included. The spread at SS is over the 35 ps that the plan gives the slice.
+
+========================= ============ ============ =====================================================
+Figure                    SS (ps)      FF (ps)      Note
+========================= ============ ============ =====================================================
+Mean insertion            405.2        247.0        from ``clk`` to register and SRAM clock pins
+Spread                    58.3         37.5         latest less earliest sink
+Top share of the mean     174.8                     580 less the slice mean, for the clock mux and trunk
+========================= ============ ============ =====================================================
+
+The slice mean moved between 357 and 405 ps from one routed run to the next with small changes of the flow, so the
+top takes it from the slice's routed report each time (section 2.5).
+
+1.6 Hold repair
+---------------
+
+Hold repair may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which the flow otherwise bars with the other
+narrow cells. The clock tree stage repairs hold with a margin of 10 ps on the placement's wire estimate. The
+routing stage repairs setup alone, because the global routes overstate the skew of the tree by about 15 ps. After
+detailed routing the remaining misses are repaired on extracted wires, with plain buffers, since most of them sit
+at SRAM data pins, where one net drives the pins of two banks.
+
+About 900 of the hold buffers are at the data inputs. An input port's hold check takes the early latency of the
+reference register against the late latency of the capturing register, with no reconvergence credit between them,
+so each input needs about 0.1 times the insertion delay plus the hold uncertainty of 8 ps.
+
 2. Top
 ======
 
@@ -154,6 +196,17 @@ M9        1.6             8.00         ``VDD_PLL`` and ``VSS_PLL`` over the PLL'
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 a cut pitch of 0.114 um, to keep the
 via spacing rules.
 
+2.5 Clock tree
+--------------
+
+The clock mux that ``u_pll/CLK_OUT`` feeds is held by a region of 4.32 um just north of the PLL's ring, opposite
+the pin, so that the trunk starts at the PLL. The tree of the spine is built with the slice and SRAM clock pins
+off the clock. The trunk between the mux and that tree is then padded with ``BUFx8`` cells until the spine
+registers' mean reaches 580 ps at SS. Each slice clock pin is fed by two ``BUFx12`` cells, one beside the trunk and
+one beside the pin, from the padding net whose arrival plus the delay of those cells lies nearest to 580 ps less
+the slice's own mean (``clock_block_insertion`` in ``flow/ec_top/settings.tcl``). The forwarded clocks ``fe_clk``
+and ``tx_clk`` stay on the mux output.
+
 3. Scan chains
 ==============
 
@@ -161,7 +214,9 @@ After the floorplan every flop of the netlist, but those of the reference domain
 swapped for the ``SDFH`` cell of the same size and threshold, with SE on ``scan_en``. After a first global
 placement the flops are stitched by location into 16 chains of equal length. Each chain takes a horizontal band,
 runs out from the west along its lower half and back along its upper half, so that both ends lie near the scan
-ports. At the top, chain i runs from ``scan_in[i]`` through a band of spine flops, then through chain i of
+ports. Once the slice's clock tree is built, its chains are stitched again in the order of a walk through the tree,
+nearest branch first, and cut into 16 equal lengths. Neighbours in a chain then share their leaf buffer, or at
+least a nearby branch, so that the scan inputs need almost no hold repair. At the top, chain i runs from ``scan_in[i]`` through a band of spine flops, then through chain i of
 ``u_slice_sw``, ``u_slice_se``, ``u_slice_ne`` and ``u_slice_nw`` in turn, with a ``DLLx1`` lock-up latch after each
 slice, and ends at ``scan_out[i]``.
 

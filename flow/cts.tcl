@@ -4,6 +4,8 @@
 
 set corners {ss ff}
 source flow/common/setup.tcl
+source flow/common/clock.tcl
+source flow/common/scan.tcl
 source flow/common/reports.tcl
 
 read_db $out/place.odb
@@ -13,30 +15,80 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------
+# Clock gates and macro clock pins
+# ------------------------------------------------------------
+# Gates are copied down to leaf size so that they are clocked near the registers' own time, and
+# macro clock pins wait off the clock until the register tree stands.
+if {$clock_gate_fanout > 0} {
+    split_clock_gates ICG* $clock_gate_fanout
+    buffer_test_enables ICG* $clock_gate_test_buffer $clock_gate_test_fanout
+}
+set clock_root [clock_root_net $clock_source]
+set macro_clocks [detach_macro_clocks $clock_macros $clock_root]
+set block_clocks [detach_macro_clocks $clock_blocks $clock_root]
+detailed_placement
+
+# ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
 # Clock wires are estimated on M5, whose resistance is a third of the platform's average.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+attach_macro_clocks $macro_clocks $clock_root $clock_macro_levels $clock_macro_cells
 detailed_placement
 
 # The port budgets count from the mean arrival at the registers, which the constraints read from the tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------
+# Trunk padding and hardened blocks
+# ------------------------------------------------------------
+# The trunk is padded until the registers' mean reaches the chip's target, and each block's clock
+# pin is fed from the trunk where its own measured insertion then ends at the same target.
+if {[llength $block_clocks]} {
+    set before [clock_mean $clock_name ss]
+    set padding [pad_clock_root $clock_root [list $clock_pad_cell]]
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {[clock_mean $clock_name ss] - $before}]
+    set count [expr {max(0, round(($clock_target - $before) / $step) - 1)}]
+    set padding [concat [pad_clock_root $clock_root [lrepeat $count $clock_pad_cell]] $padding]
+    detailed_placement
+    puts [format "clock: %d padding cells of %.1f ps from a mean of %.1f ps" [llength $padding] $step $before]
+    feed_block_clocks $block_clocks $padding $clock_block_cells \
+        [expr {$clock_target - $clock_block_insertion}] ss
+    detailed_placement
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+}
+report_insertion $clock_name cts_tree
+
+# ------------------------------------------------------------
+# Scan chains in clock order
+# ------------------------------------------------------------
+if {$scan_restitch} {
+    scan_restitch $scan_chains $clock_root $scan_port_buffer
+}
 
 # ------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair may also use the delay cells, which setup.tcl bars with the other narrow cells.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 report_stage cts
+report_insertion $clock_name cts
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/cts_hold.rpt
 report_clock_skew > $out/cts_skew.rpt
 

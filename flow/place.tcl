@@ -30,8 +30,10 @@ if {[info exists scan_slices]} {
 global_placement -timing_driven -routability_driven -virtual_cts \
     -density $place_density -skip_initial_place
 
+# Every port that switches gets a buffer of its own, which sign-off asks for.
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
@@ -58,3 +60,4 @@ report_stage place_groute
 # ------------------------------------------------------------
 write_db  $out/place.odb
 write_def $out/place.def
+write_verilog $out/place.v

@@ -5,6 +5,7 @@
 set corners {ss ff}
 source flow/common/setup.tcl
 source flow/common/reports.tcl
+source flow/common/routing.tcl
 
 read_db $out/cts.odb
 set ::clock_tree_built 1
@@ -13,24 +14,40 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------
-# Global route and repair
+# Global route
 # ------------------------------------------------------------
 global_route -verbose
 estimate_parasitics -global_routing
-repair_design
+report_stage route_groute
+
+# ------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------
+# Setup only: the global routes overstate the clock tree's skew, so hold waits for the extracted
+# wires of the eco stage. Repaired nets are routed again at the end of the session.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -verbose
+check_placement
+global_route -end_incremental -verbose
+
+estimate_parasitics -global_routing
+report_stage route_repair
 
 # ------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+detailed_route_clean $out/route_drc.rpt $route_passes
 check_placement
-
-estimate_parasitics -global_routing
-report_stage route
 
 write_db  $out/route.odb
 write_def $out/route.def
+
+# ------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage route
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/route_hold.rpt
+report_insertion $clock_name route

@@ -42,3 +42,9 @@ name  = "ec_pll"
 lef   = "views/ec_pll/ec_pll.lef"
 lib   = { slow = "views/ec_pll/ec_pll_ss.lib", typical = "views/ec_pll/ec_pll_tt.lib", fast = "views/ec_pll/ec_pll_ff.lib" }
 model = ["views/models/ec_pll.sv"]
+
+[[macro]]
+name = "ec_slice"
+lef  = "build/ec_slice/views/ec_slice.lef"
+gds  = "build/ec_slice/final.gds"
+lib  = { slow = "build/ec_slice/views/ec_slice_ss.lib", typical = "build/ec_slice/views/ec_slice_tt.lib", fast = "build/ec_slice/views/ec_slice_ff.lib" }

@@ -78,3 +78,39 @@ proc report_stage {stage {timed 1}} {
         }
     }
 }
+
+# Insertion delay of the register clock pins at each corner, midway between early and late as the
+# port budgets take it (the sign-off procedures that the constraints source give the arrivals),
+# and the clock pins of macros.
+proc report_insertion {clock stage} {
+    global out
+    set report [open $out/${stage}_insertion.rpt w]
+    puts $report [format "%-8s %8s %8s %8s %8s %8s" corner sinks mean min max spread]
+    set sinks [::clock_arrival::sinks $clock]
+    dict for {corner pins} $sinks {
+        set times [dict values $pins]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        puts $report [format "%-8s %8d %8.1f %8.1f %8.1f %8.1f" $corner [llength $times] $mean $low $high \
+            [expr {$high - $low}]]
+    }
+    puts $report ""
+    dict for {corner pins} $sinks {
+        set ranked [lsort -real -stride 2 -index 1 $pins]
+        foreach {pin time} [concat [lrange $ranked 0 5] [lrange $ranked end-5 end]] {
+            puts $report [format "%-8s %-60s %8.1f" $corner [get_full_name $pin] $time]
+        }
+    }
+    puts $report ""
+    dict for {corner pins} $sinks {
+        dict for {pin time} $pins {
+            if {[get_property [$pin instance] ref_name] in $::macro_masters} {
+                puts $report [format "%-8s %-60s %8.1f %+7.1f" $corner [get_full_name $pin] $time \
+                    [expr {$time - [tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]]
+            }
+        }
+    }
+    close $report
+    puts [exec cat $out/${stage}_insertion.rpt]
+}

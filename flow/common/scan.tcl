@@ -198,3 +198,185 @@ proc scan_stitch_top {chains slices} {
     puts "scan: [tcl::mathop::+ {*}$lengths] spine flops in $chains chains, through [llength $slices] slices with lock-up latches"
     return $lengths
 }
+
+# ------------------------------------------------------------
+# Chains in clock order
+# ------------------------------------------------------------
+# Drop buffers and inverters that drive nothing any more, back to the first other cell.
+proc scan_drop_dangling {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            return
+        }
+        set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+        scan_drop_dangling $input
+    }
+}
+
+# Scan flops in the order of a walk through the clock tree from the port, so that neighbours in
+# a chain share as much of their clock path as the tree allows. Flops on one net are taken
+# nearest first, and so are the branches of a net.
+proc scan_clock_order {root} {
+    set order {}
+    set here {0 0}
+    set stack [list $root]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set flops {}
+        set branches {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            lassign [scan_centre $inst] x y
+            if {[string match SDFH* $name]} {
+                lappend flops [list $inst $x $y]
+            } elseif {[regexp {^(BUF|ICG)} $name]} {
+                foreach other [$inst getITerms] {
+                    if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+                        lappend branches [list [$other getNet] $x $y]
+                    }
+                }
+            }
+        }
+        foreach entry [scan_nearest_first $flops $here] {
+            lappend order [lindex $entry 0]
+            set here [lrange $entry 1 2]
+        }
+        set tour [scan_nearest_first $branches $here]
+        for {set k [expr {[llength $tour] - 1}]} {$k >= 0} {incr k -1} {
+            lappend stack [lindex $tour $k 0]
+        }
+    }
+    return $order
+}
+
+# Entries {object x y} in a greedy tour from a start point
+proc scan_nearest_first {entries start} {
+    set tour {}
+    lassign $start px py
+    while {[llength $entries]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach entry $entries {
+            set distance [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set entry [lindex $entries $best]
+        lappend tour $entry
+        lassign [lrange $entry 1 2] px py
+        set entries [lreplace $entries $best $best]
+    }
+    return $tour
+}
+
+# Net that a chain starts from: the output of a scan input's port buffer, which is added if repair
+# took it away, since sign-off wants a buffer at every port
+proc scan_chain_source {port master_name} {
+    set net [$port getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            return [[$buffer findITerm Y] getNet]
+        }
+    }
+    return [scan_port_buffer $port $master_name input]
+}
+
+# Terminal that a chain ends on: the input of a scan output's port buffer, added likewise
+proc scan_chain_sink {port master_name} {
+    foreach iterm [[$port getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] findITerm A]
+        }
+    }
+    $port disconnect
+    set net [scan_port_buffer $port $master_name output]
+    return [[[lindex [$net getITerms] 0] getInst] findITerm A]
+}
+
+# A buffer beside a port, on a net of its own; returns the net on the far side from the port
+proc scan_port_buffer {port master_name side} {
+    set block [ord::get_db_block]
+    set name [string map {[ _ ] _} [$port getName]]_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block $name]
+    if {$side eq "input"} {
+        [$buffer findITerm A] connect [$port getNet]
+        [$buffer findITerm Y] connect $net
+    } else {
+        $port connect $net
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Chains of one level stitched again in clock order, equal in length, from scan_in[i] to
+# scan_out[i]. The old links, and the buffers that only served them, are removed first; port
+# buffers stay.
+proc scan_restitch {chains root port_buffer} {
+    set block [ord::get_db_block]
+    set order [scan_clock_order $root]
+
+    set sinks {}
+    set old {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set sink [scan_chain_sink [$block findBTerm "scan_out\[$chain\]"] $port_buffer]
+        if {[$sink getNet] ne "NULL"} {
+            lappend old [[$sink getNet] getName]
+            $sink disconnect
+        }
+        lappend sinks $sink
+    }
+    foreach inst $order {
+        set input [$inst findITerm SI]
+        set net [$input getNet]
+        if {$net ne "NULL"} {
+            $input disconnect
+            lappend old [$net getName]
+        }
+    }
+    foreach name [lsort -unique $old] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            scan_drop_dangling $net
+        }
+    }
+
+    set total [llength $order]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {($chain * $total) / $chains}]
+        set last  [expr {(($chain + 1) * $total) / $chains - 1}]
+        set part  [lrange $order $first $last]
+        set end [scan_link [scan_chain_source [$block findBTerm "scan_in\[$chain\]"] $port_buffer] $part]
+        [lindex $sinks $chain] connect $end
+        lappend lengths [llength $part]
+    }
+    puts "scan: $total flops stitched again in clock order, $chains chains of [lsort -integer -unique $lengths] flops"
+    return $lengths
+}

@@ -2,50 +2,82 @@
 # settings.tcl   Layout settings of the slice partition
 # ============================================================
 
-set design           ec_slice
-set macro_masters    {fakeram7_64x256 fakeram_256x64}
+set design                 ec_slice
+set macro_masters          {fakeram7_64x256 fakeram_256x64}
 
 # ------------------------------------------------------------
 # Floorplan (um), derived in the floorplan document
 # ------------------------------------------------------------
-set bank_master      fakeram7_64x256
-set table_master     fakeram_256x64
-set core_margin_x    1.08
-set core_margin_y    2.16
-set column_width     56.7
-set channel_width    15.12
-set row_gap          21.6
-set macro_halo       1.08
+set bank_master            fakeram7_64x256
+set table_master           fakeram_256x64
+set core_margin_x          1.08
+set core_margin_y          2.16
+set column_width           56.7
+set channel_width          15.12
+set row_gap                21.6
+set macro_halo             1.08
 
-set port_start       3.0
-set port_step        0.072
-set port_depth       0.5
-set clock_pin_offset 8.0
+set port_start             3.0
+set port_step              0.072
+set port_depth             0.5
+set clock_pin_offset       8.0
 
 # ------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------
-set signal_layers    M2-M6
-set clock_layers     M4-M6
-set pin_layers       {M4 M6}
+set signal_layers          M2-M6
+set clock_layers           M4-M6
+set pin_layers             {M4 M6}
+set route_passes           3
 
 # ------------------------------------------------------------
-# Placement and repair
+# Placement
 # ------------------------------------------------------------
-set place_density    0.62
-set tap_distance     25
-set setup_margin     0
-set hold_margin      10
+set place_density          0.62
+set tap_distance           25
 
 # ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
+set clock_name             clk_core
+set clock_source           clk
+set clock_macros           $macro_masters
+set clock_blocks           {}
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_gate_fanout      24
+set clock_gate_test_buffer BUFx4_ASAP7_75t_R
+set clock_gate_test_fanout 8
+set clock_macro_levels     2
+set clock_macro_cells      {HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 # Share of the 60 ps spread of both levels' insertion delay
-set clock_max_skew   35
+set clock_max_skew         35
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+# Slew and load limits keep 15% in hand, since sign-off's extraction gave up to 30 ps more slew.
+set setup_margin           0
+set slew_margin            15
+set cap_margin             15
+set hold_margin            10
+set eco_hold_margin        3
+set hold_buffer_percent    20
+
+# Delay cells are freed for hold repair alone.
+set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
-set scan_chains      16
-set scan_exclude     {}
-set scan_mirror_x    0
+set scan_chains            16
+set scan_exclude           {}
+set scan_mirror_x          0
+set scan_restitch          1
+set scan_port_buffer       BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------
+set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

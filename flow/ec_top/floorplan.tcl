@@ -74,6 +74,29 @@ foreach layer_name $keepout_layers {
 }
 
 # ------------------------------------------------------------
+# Clock mux
+# ------------------------------------------------------------
+# The gate that CLK_OUT feeds is the clock mux. A region of its own, just outside the ring opposite
+# the pin, keeps it there, so that the trunk starts at the PLL; left to the placer it went 140 um
+# south, towards the test clock's port, and the core clock lost 90 ps on the way.
+foreach inst [macros_of $pll_master] {
+    set clock_pin [$inst findITerm CLK_OUT]
+    set mux ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set mux [$iterm getInst]
+        }
+    }
+    set mux_x [ord::dbu_to_microns [[$clock_pin getBBox] xMin]]
+    set mux_y [expr {$pll_y + $pll_h + $pll_keepout}]
+    set region [odb::dbRegion_create $block clock_mux]
+    odb::dbBox_create $region [ord::microns_to_dbu [expr {$mux_x - $mux_box / 2}]] [ord::microns_to_dbu $mux_y] \
+        [ord::microns_to_dbu [expr {$mux_x + $mux_box / 2}]] [ord::microns_to_dbu [expr {$mux_y + $mux_box}]]
+    [odb::dbGroup_create $region clock_mux] addInst $mux
+    puts [format "clock mux %s held near %.3f %.3f um" [$mux getName] $mux_x $mux_y]
+}
+
+# ------------------------------------------------------------
 # Coefficient table
 # ------------------------------------------------------------
 # In the spine south of the PLL ring, beside the ingress logic; R0 turns its pins to the west half

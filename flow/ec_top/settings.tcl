@@ -2,51 +2,90 @@
 # settings.tcl   Layout settings of the engine top level
 # ============================================================
 
-set design           ec_top
-set macro_masters    {ec_slice ec_pll fakeram7_64x256}
+set design                 ec_top
+set macro_masters          {ec_slice ec_pll fakeram7_64x256}
 
 # ------------------------------------------------------------
 # Floorplan (um), derived in the floorplan document
 # ------------------------------------------------------------
-set slice_master     ec_slice
-set pll_master       ec_pll
-set table_master     fakeram7_64x256
-set spine_width      97.2
-set slice_channel    8.64
-set pll_keepout      8.0
-set table_gap        21.6
-set macro_halo       1.08
+set slice_master           ec_slice
+set pll_master             ec_pll
+set table_master           fakeram7_64x256
+set spine_width            97.2
+set slice_channel          8.64
+set pll_keepout            8.0
+set table_gap              21.6
+set mux_box                4.32
+set macro_halo             1.08
 
-set port_step        0.084
-set port_depth       0.5
+set port_step              0.084
+set port_depth             0.5
 
 # ------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------
-set signal_layers    M2-M7
-set clock_layers     M4-M7
-set pin_layers       {M5 M7}
-set keepout_layers   {M1 M2 M3 M4 M5 M6}
+set signal_layers          M2-M7
+set clock_layers           M4-M7
+set pin_layers             {M5 M7}
+set keepout_layers         {M1 M2 M3 M4 M5 M6}
+set route_passes           3
 
 # ------------------------------------------------------------
-# Placement and repair
+# Placement
 # ------------------------------------------------------------
-set place_density    0.60
-set tap_distance     25
-set setup_margin     0
-set hold_margin      10
+set place_density          0.60
+set tap_distance           25
 
 # ------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------
+set clock_name             clk_core
+set clock_source           u_pll/CLK_OUT
+set clock_macros           {fakeram7_64x256}
+set clock_blocks           {ec_slice}
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_gate_fanout      24
+set clock_gate_test_buffer BUFx4_ASAP7_75t_R
+set clock_gate_test_fanout 8
+set clock_macro_levels     2
+set clock_macro_cells      {HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Trunk padding to the chip's mean insertion from u_pll/CLK_OUT (Doldrums-EC specification,
+# section 6). The slice's own mean from its clock pin is the routed slice's, at SS
+# (finish_insertion.rpt of the slice), and sets where each slice pin is fed.
+set clock_target           580
+set clock_block_insertion  405
+set clock_pad_cell         BUFx8_ASAP7_75t_L
+set clock_block_cells      {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 # Share of the 60 ps spread of both levels' insertion delay
-set clock_max_skew   25
+set clock_max_skew         25
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+set setup_margin           0
+set slew_margin            15
+set cap_margin             15
+set hold_margin            10
+set eco_hold_margin        3
+set hold_buffer_percent    20
+
+# Delay cells are freed for hold repair alone.
+set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
 # The reference domain and the reset synchronizers stay off the chains.
-set scan_chains      16
-set scan_exclude     {u_clocking.*}
-set scan_mirror_x    0
-set scan_slices      {u_slice_sw u_slice_se u_slice_ne u_slice_nw}
+set scan_chains            16
+set scan_exclude           {u_clocking.*}
+set scan_mirror_x          0
+set scan_slices            {u_slice_sw u_slice_se u_slice_ne u_slice_nw}
+set scan_restitch          0
+
+# ------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------
+set filler_cells           {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,90 @@
+.. ============================================================
+.. README.rst   Layout runs of slice and top, by figure
+.. ============================================================
+
+=======================
+Doldrums-EC layout runs
+=======================
+
+1. Runs
+=======
+
+Each row is one run of the layout flow in ``build/``, listed in the order they were made. Slack is at SS with
+the functional constraints (setup WNS and TNS, hold WNS at SS and FF), taken at the last stage that the run
+reached: ``cts`` and ``groute`` on estimated wires, ``route`` and ``finish`` on extracted wires. Overflow is the
+number of global-route edges short of tracks, and DRC the router's markers at the end. Runs that decided
+something have a record of their own, named in the last column without the ``ec_slice_`` or ``ec_`` in front and
+the ``.rst`` behind.
+
+The rows below are the slice.
+
+=== ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
+No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
+                                                                                   (um2)
+=== ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
+1   first      cts      -45.8     -1,911.6   -29.5 (all)   19,467     n/r   n/r    17,969      01_hold_buffers
+2   first      cts      -48.2     -6,588.9   +0.8 (all)    4,916      n/r   n/r    17,079      01_hold_buffers
+3   first      cts      -15.0     -106.1     met           2,741      n/r   n/r    16,694      01_hold_buffers
+4   first      groute   -220.0    -171,334   n/r           n/r        27    9,815  n/r         03_route
+5   second     groute   -54.6     -2,175.2   n/r           9,141      0     n/r    19,969      02_placement
+6   second     groute   -26.2     -771.1     n/r           8,146      0     n/r    19,981      02_placement
+7   second     groute   -93.8     -23,105.8  n/r           16,361     0     n/r    19,593      02_placement
+8   second     groute   -83.0     -4,780.4   n/r           10,196     0     n/r    19,489      02_placement
+9   second     groute   -53.8     -2,743.2   n/r           8,626      0     n/r    19,887      02_placement
+10  second     route    -13.9     -201.4     +16.1 / +7.6  8,146      0     0      n/r         03_route
+11  second     route    -14.2     -151.2     +8.2 / -28.5  over 4,160 0     0      n/r         03_route
+12  second     route    -29.3     -769.3     -2.3 (FF)     over 2,672 0     0      n/r         03_route
+13  second     finish   -35.1     -7,086.7   +13.5 / +2.0  over 4,913 0     0      n/r         03_route
+14  third      finish   -29.8     -9,617.9   +21.8 / +0.4  over 5,236 0     0      n/r         03_route
+15  third      finish   -30.9     -9,510.9   +21.3 / +4.0  7,701      0     0      n/r         03_route
+16  third      finish   -130.4    -3,859.8   +21.2 / +0.9  8,859      0     0      20,004      03_route
+=== ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
+
+The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 those of run 16. T2 to
+T4 pad the trunk, and T3 and T4 also hold the clock mux beside the PLL.
+
+=== ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
+No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
+=== ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
+T1  third      cts      -46.1     -19,093.3  n/r           12,305     n/r   n/r    n/r         top_01_clock_tree
+T2  third      cts      -61.0     -36,412.5  n/r           13,364     n/r   n/r    17,191      top_01_clock_tree
+T3  third      cts      -66.6     -34,705.0  n/r           10,072     n/r   n/r    16,941      top_01_clock_tree
+T4  third      cts      -82.5     -36,992.0  n/r           11,181     n/r   n/r    16,966      top_01_clock_tree
+=== ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
+
+"n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
+added in the run, including those that setup repair added to keep hold; "over" marks a count without the latter.
+
+2. Settings of the runs
+=======================
+
+The slice runs differ as below; each row keeps the changes of the rows above it unless it says otherwise.
+
+=== ==================================================================================================================
+No. Change
+=== ==================================================================================================================
+1   flow as first committed: one gate per enable, SRAMs on the builder's own tree, chains by location, RVT tree
+2   gates copied to 24 registers, SRAM clocks off the tree and fed beside the macro, chains in clock order, delay
+    cells for hold
+3   LVT clock buffers
+4   run 3 routed; detailed route stopped while not converging
+5   second RTL; input registers held in a strip 20 um wide at the port edge
+6   no strip
+7   no gate copies
+8   gates copied to 64 registers
+9   gates copied to 16 registers
+10  as 6, routed; hold repaired on global routes
+11  no hold repair on global routes
+12  SRAM clocks fed two levels above the leaves
+13  an ``HB1xp67`` ahead of each SRAM clock buffer; hold after routing with plain buffers
+14  third RTL; a buffer on every port; 15% of slew and load limits kept in hand
+15  a test-enable buffer for each run of eight gate copies; scan ports keep their buffers; hold margin 3 ps after
+    routing
+16  buffer trees on the test-enable nets, at most eight loads each
+=== ==================================================================================================================
+
+3. Sign-off checks
+==================
+
+Sign-off's ``slack`` and ``electrical`` checks were run on runs 13 to 16. The results are in
+``ec_slice_03_route.rst``, section 5.
