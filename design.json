@@ -79,7 +79,8 @@
  "macros": [
   "fakeram7_64x256",
   "fakeram_256x64",
-  "ec_pll"
+  "ec_pll",
+  "ec_slice"
  ],
  "platform": "asap7",
  "flow": {

@@ -61,26 +61,26 @@ does not exist yet is marked "planned".
        write-back, and an entry is lost or cleared early.
      - medium
      - Table events start only on even cycles, read at t and written at t+3, with a bypass over that window.
-     - table-pipeline model; bench run ``close_events``
+     - table-pipeline model; bench run ``reorder`` (headers and completions a few cycles apart)
    * - R6
      - The table SRAM is not cleared by reset, so a stale valid bit makes the first header after reset wait forever,
        and the four-state simulation shows an unknown credit.
      - high
      - Valid bits in flip-flops with reset; the SRAM holds only tag and counts.
-     - bench access in the first cycle after each reset; four-state reset simulation (planned)
+     - bench access in the first cycle after each reset; four-state reset check
    * - R7
      - Read data and completions of a write in flight before a core reset land in the slot and entry of a new write
        after it.
      - high
      - Returns are matched by tag and stripe against a live entry and dropped otherwise. The plan's epoch bit is
        replaced by the ``CTRL.ENABLE`` fence (S3).
-     - bench run ``reset_outstanding``
+     - bench runs ``core_reset`` and ``mixed``
    * - R8
      - A 185 x 225 um slice with 4 x 4 banks leaves a 37.8 um band for 1,720 ports and a 42 um tall table.
      - high
      - Logic column along the spine-facing edge, ports over at least 100 um of it, outline derived from the bank
        field.
-     - slice floorplan and global route; own floorplan check
+     - slice floorplan and global route (slice 222.1 x 256.5 um, no overflow); own floorplan check
    * - R9
      - The 520 to 640 ps window equals the 120 ps skew budget, and a tree centred at 550 ps with 5% derates leaves
        sinks below 520 ps.
@@ -102,7 +102,7 @@ does not exist yet is marked "planned".
      - The SRAMs' 50 ps hold at FF needs about one hold buffer an input pin, some 4,300 cells a slice.
      - medium
      - Counted in the estimate and in the bank channels.
-     - hold at FF in the slice's first full pass (planned)
+     - slice runs 1 to 16: hold buffers 19,033 at first, about 8,900 in the routed slice (runs table)
    * - S1
      - A write strip stalled by a held beat for another destination blocks the return queue, and the shared ports
        deadlock when the held beat waits for that return data.
@@ -121,10 +121,10 @@ does not exist yet is marked "planned".
        same strip can be overtaken by the old capsule. An epoch bit repeats after two resets.
      - high
      - ``CTRL.ENABLE`` is 0 after reset, stripe writes are dropped until software has seen the transport drain.
-     - bench run ``reset_outstanding``
+     - bench runs ``core_reset`` and ``config`` (writes dropped while ``ENABLE`` is 0)
    * - S4
      - After a mid-packet core reset, payload is decoded as a header, and a capsule is cut without ``last``.
      - high
      - ``first`` flags on the write, return and capsule ports; beats are discarded until a ``first`` after reset; a
        new ``first`` aborts an unfinished packet.
-     - bench run ``resets``
+     - bench runs ``core_reset`` and ``ref_reset``

@@ -31,6 +31,8 @@ Levels                          ``ec_top``, with four instances of the hardened 
 Slice instances                 ``u_slice_sw`` (0), ``u_slice_se`` (1), ``u_slice_nw`` (2), ``u_slice_ne`` (3)
 Byte lanes a slice (``LANES``)  32 (accepted range 16 to 32)
 Cells, planned                  60,000 a slice, 28,000 in the spine, 268,000 in all
+Cells, measured                 about 76,000 a slice and 56,000 in the spine at synthesis; 111,000
+                                and 77,000 placed, with scan, tree, hold and repair buffers
 SRAM macros                     64 ``fakeram7_64x256`` parity banks, 4 ``fakeram_256x64`` hazard
                                 tables, 1 ``fakeram7_64x256`` profile table
 PLL                             black box ``ec_pll``, 50 x 40 um, reference times ten
