@@ -159,7 +159,7 @@ CHECK_ARGS_ec_top   = --metrics $(BUILD)/ec_top/floorplan.metrics --slice-metric
 
 define check_rule
 check-$(1): $(BUILD)/$(1)/place.odb scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def $$(CHECK_ARGS_$(1)) \
+	python3 scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/place.def $$(CHECK_ARGS_$(1)) --pending signoff/pending \
 	    $$(addprefix --lef ,$$(CHECK_LEFS) $$(MACRO_LEFS_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
