@@ -14,7 +14,10 @@ and every configuration response with its own model of the interface specificati
 for each destination, and its target model answers read requests and write capsules after a fixed latency of 64
 cycles and may execute a write before an earlier read. The readings that the testbench takes where the
 specification is silent are listed in ``tb/ASSUMPTIONS.txt``. Its runs are listed below with their results on the
-RTL of this commit, in the sign-off command's bench check (Verilator).
+RTL of this commit, in the sign-off command's bench check (Verilator). The runs first found three faults that
+are now fixed: garbage capsules after a reference reset (the reset synchronizer released too early), a deadlock
+when configuration packets filled their queue behind an open capsule, and read requests overtaken by data
+capsules under capsule back-pressure.
 
 ================================ ===================================================================== =========
 Run                              Content                                                               Result
@@ -25,8 +28,8 @@ Run                              Content                                        
 ``+test=gaps``                   one-cycle gaps at every destination (R1)                              pass
 ``+test=reorder``                targets that write before an earlier read (R3)                        pass
 ``+test=config``                 configuration during traffic, profile commit racing a header          pass
-``+test=backpressure``           capsule back-pressure, hazards on one stripe and one table index       see 2
-``+test=mixed``                  mixed traffic, resets with reads outstanding (R7)                     see 2
+``+test=backpressure``           capsule back-pressure, hazards on one stripe and one table index       pass
+``+test=mixed``                  mixed traffic, a core reset with reads outstanding (R7)               pass
 ``+test=test_mode``              core clock from ``test_clk``, configuration read                      pass
 ================================ ===================================================================== =========
 
