@@ -5,10 +5,14 @@
 include = "signoff/ec_slice.limits.toml"
 design  = "designs/ec_slice.json"
 
+# Build folder, overridden with -D build=DIR for a run of the flow elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/ec_slice/synth.v"
-def   = "build/ec_slice/final.def"
-gds   = "build/ec_slice/final.gds"
+synth = "$build/ec_slice/synth.v"
+def   = "$build/ec_slice/final.def"
+gds   = "$build/ec_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -5,10 +5,14 @@
 include = "signoff/ec_top.limits.toml"
 design  = "design.json"
 
+# Build folder, overridden with -D build=DIR for a run of the flow elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/ec_top/synth.v"
-def   = "build/ec_top/final.def"
-gds   = "build/ec_top/final.gds"
+synth = "$build/ec_top/synth.v"
+def   = "$build/ec_top/final.def"
+gds   = "$build/ec_top/final.gds"
 
 # Port budgets beyond the specification's: the trim bus on the reference clock, and every port in scan shift.
 [[timing.port]]
@@ -45,6 +49,6 @@ model = ["views/models/ec_pll.sv"]
 
 [[macro]]
 name = "ec_slice"
-lef  = "build/ec_slice/views/ec_slice.lef"
-gds  = "build/ec_slice/final.gds"
-lib  = { slow = "build/ec_slice/views/ec_slice_ss.lib", typical = "build/ec_slice/views/ec_slice_tt.lib", fast = "build/ec_slice/views/ec_slice_ff.lib" }
+lef  = "$build/ec_slice/views/ec_slice.lef"
+gds  = "$build/ec_slice/final.gds"
+lib  = { slow = "$build/ec_slice/views/ec_slice_ss.lib", typical = "$build/ec_slice/views/ec_slice_tt.lib", fast = "$build/ec_slice/views/ec_slice_ff.lib" }
