@@ -39,6 +39,7 @@
    "rtl/ec_merge.sv",
    "rtl/ec_cap_port.sv",
    "rtl/ec_top.sv",
+   "views/models/ec_pll.sv",
    "tb/ec_tb_pkg.sv",
    "tb/ec_tb_source_pkg.sv",
    "tb/ec_tb_sink_pkg.sv",

@@ -318,15 +318,23 @@ module ec_top_tb;
              cycle, engine.write_count, sink0.transfers + sink1.transfers, engine.responses_seen,
              engine.r3_checks, engine.hazard_checks, first_accesses);
     $display("FIGURE cycles %0d", cycle);
-    if (total_errors() == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors, the first is listed above", total_errors());
-    $finish;
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    $display("BENCH FAIL: %0d errors, the first is listed above", total_errors());
+    stop_failed();
   endtask
 
   task automatic fail(input string reason);
     $display("ERROR cycle %0d: %s", cycle, reason);
     $display("BENCH FAIL: %s", reason);
-    $finish;
+    stop_failed();
+  endtask
+
+  // $finish leaves the simulator's exit status at 0, so a failed run ends in $fatal to make it 1
+  task automatic stop_failed();
+    $fatal(1, "run failed");
   endtask
 
   // ------------------------------------------------------------
