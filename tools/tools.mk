@@ -30,3 +30,7 @@ PICTURE         = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # ------------------------------------------------------------
 # $(call SIM_RUN,FILE_LIST,TOP,SEED,PLUSARGS)
 SIM_RUN = poppy sim --threads 4 --build-threads 4 -f $(1) --top $(2) --seed $(3) $(4)
+
+# Gate-level netlists on two threads, without the cells' timing
+# $(call SIM_RUN_GATES,FILE_LIST,TOP,SEED,PLUSARGS)
+SIM_RUN_GATES = poppy sim --threads 2 --build-threads 2 -nospecify -f $(1) --top $(2) --seed $(3) $(4)
