@@ -321,9 +321,10 @@ module ec_top_tb;
     if (total_errors() == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors, the first is listed above", total_errors());
+      stop_failed();
     end
-    $display("BENCH FAIL: %0d errors, the first is listed above", total_errors());
-    stop_failed();
   endtask
 
   task automatic fail(input string reason);
