@@ -33,6 +33,7 @@ SLICE_VIEWS         := $(BUILD)/ec_slice/views/ec_slice.lef $(foreach c,$(CORNER
 TOP_ec_top          := ec_top
 RTL_ec_top          ?= $(RTL)
 SDC_ec_top          ?= constraints/ec_top.func.sdc
+VIEWS_SDC_ec_top    ?= constraints/ec_top.views.sdc
 BOXES_ec_top        := ec_slice ec_pll
 MACRO_LEFS_ec_top   := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLL_VIEWS)/ec_pll.lef $(BUILD)/ec_slice/views/ec_slice.lef
 MACRO_LIBS_ec_top   := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLL_VIEWS)/ec_pll_%CORNER%.lib \
@@ -165,22 +166,27 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
 # ------------------------------------------------------------
-# Slice views for the top
+# Abstract and timing views
 # ------------------------------------------------------------
 # One session for each corner, so that each view carries its own corner's delays. The slow session
-# also writes the abstract.
+# also writes the abstract. The slice's views serve the top; the top's are hand-off views.
 VIEW_STAGE ?= finish
 
-$(BUILD)/ec_slice/views/ec_slice_%.lib: $(BUILD)/ec_slice/$(VIEW_STAGE).odb flow/views.tcl $(VIEWS_SDC_ec_slice)
-	@mkdir -p $(@D)
-	@echo "views of ec_slice at $*"
-	@LEVEL=ec_slice OUT=$(BUILD)/ec_slice THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) CORNER=$* \
-	 VIEW_STAGE=$(VIEW_STAGE) SDC=$(VIEWS_SDC_ec_slice) \
-	 MACRO_LEFS="$(MACRO_LEFS_ec_slice)" MACRO_LIBS="$(MACRO_LIBS_ec_slice)" \
-	 $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -30 $(@D)/views_$*.log; false; }
+define views_rule
+$$(BUILD)/$(1)/views/$(1)_%.lib: $$(BUILD)/$(1)/$$(VIEW_STAGE).odb flow/views.tcl $$(VIEWS_SDC_$(1))
+	@mkdir -p $$(@D)
+	@echo "views of $(1) at $$*"
+	@LEVEL=$(1) OUT=$$(BUILD)/$(1) THREADS=$$(THREADS) FLOW_HOME=$$(FLOW_HOME) CORNER=$$* \
+	 VIEW_STAGE=$$(VIEW_STAGE) SDC=$$(VIEWS_SDC_$(1)) \
+	 MACRO_LEFS="$$(MACRO_LEFS_$(1))" MACRO_LIBS="$$(MACRO_LIBS_$(1))" \
+	 $$(LAYOUT) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -30 $$(@D)/views_$$*.log; false; }
 
-$(BUILD)/ec_slice/views/ec_slice.lef: $(BUILD)/ec_slice/views/ec_slice_ss.lib
-	@test -f $@
+$$(BUILD)/$(1)/views/$(1).lef: $$(BUILD)/$(1)/views/$(1)_ss.lib
+	@test -f $$@
+
+views-$(1): $$(BUILD)/$(1)/views/$(1).lef $$(foreach c,$$(CORNERS),$$(BUILD)/$(1)/views/$(1)_$$(c).lib)
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
 $(BUILD)/ec_top/synth.inputs: $(SLICE_VIEWS)
 
@@ -193,11 +199,52 @@ $(foreach stage,floorplan place cts route eco finish,$(foreach level,$(LEVELS),\
 $(foreach level,$(LEVELS),$(eval finish-$(level): $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place_congestion.png))
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
-views-ec_slice: $(SLICE_VIEWS)
 check: $(addprefix check-,$(LEVELS))
 
-.PHONY: $(STAGES) check views-ec_slice $(foreach s,$(STAGES),$(addprefix $(s)-,$(LEVELS))) $(addprefix check-,$(LEVELS))
+.PHONY: $(STAGES) check $(addprefix views-,$(LEVELS)) $(foreach s,$(STAGES),$(addprefix $(s)-,$(LEVELS))) $(addprefix check-,$(LEVELS))
 .SECONDARY:
+
+# ------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------
+# GDS, abstract, timing views, netlist, parasitics and constraints of each level, with the PLL's
+# views, in one folder.
+HANDOFF := $(BUILD)/handoff
+
+define handoff_rule
+handoff-$(1): finish-$(1) views-$(1)
+	@mkdir -p $$(HANDOFF)/$(1)
+	cp $$(BUILD)/$(1)/final.gds $$(BUILD)/$(1)/finish.v $$(BUILD)/$(1)/finish.spef $$(HANDOFF)/$(1)/
+	cp $$(BUILD)/$(1)/views/$(1).lef $$(foreach c,$$(CORNERS),$$(BUILD)/$(1)/views/$(1)_$$(c).lib) $$(HANDOFF)/$(1)/
+	cp $$(wildcard constraints/$(1).*.sdc) $$(HANDOFF)/$(1)/
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+handoff: $(addprefix handoff-,$(LEVELS))
+	@mkdir -p $(HANDOFF)/ec_pll
+	cp $(PLL_VIEWS)/* $(HANDOFF)/ec_pll/
+	@echo "hand-off views in $(HANDOFF)"
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+# Every level from this checkout to GDS, the sign-off command on each level, one at a time, and the
+# project's own checks. Every step runs; the target fails at the end if one of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS  ?= check flat-timing scan-ec_slice scan-ec_top pll-supply check-final-ec_top
+
+signoff: finish-ec_slice views-ec_slice finish-ec_top
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed="$$failed $$level"; \
+	done; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and own check passed"
+
+.PHONY: handoff signoff $(addprefix handoff-,$(LEVELS))
 
 # ------------------------------------------------------------
 # Other targets
@@ -214,3 +261,5 @@ include tests/unit/slice.mk
 include tests/xcheck/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk
+include timing/timing.mk
+include tests/scan/scan.mk

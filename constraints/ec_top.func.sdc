@@ -49,7 +49,11 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
 # Drivers and loads
 # ------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written without drivers (ec_top.views.sdc), since the model would
+# add the driver's delay to every input arc.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------

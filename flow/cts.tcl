@@ -60,6 +60,12 @@ if {[llength $block_clocks]} {
     feed_block_clocks $block_clocks $padding $clock_block_cells \
         [expr {$clock_target - $clock_block_insertion}] ss
     detailed_placement
+    if {[info exists forwarded_clocks]} {
+        source flow/$level/clock_ports.tcl
+        feed_forwarded_clocks $forwarded_clocks $padding $clock_port_cells $clock_target ss \
+            $clock_port_reach
+        detailed_placement
+    }
     read_sdc $::env(SDC)
     estimate_parasitics -placement
 }

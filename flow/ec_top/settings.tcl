@@ -11,7 +11,7 @@ set macro_masters          {ec_slice ec_pll fakeram7_64x256}
 set slice_master           ec_slice
 set pll_master             ec_pll
 set table_master           fakeram7_64x256
-set spine_width            97.2
+set spine_width            133.38
 set slice_channel          8.64
 set pll_keepout            8.0
 set table_gap              21.6
@@ -58,6 +58,11 @@ set clock_target           580
 set clock_block_insertion  405
 set clock_pad_cell         BUFx8_ASAP7_75t_L
 set clock_block_cells      {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Forwarded clocks leave the trunk where they reach their pins near the registers' mean.
+set forwarded_clocks       {fe_clk tx_clk}
+set clock_port_cells       {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_port_reach       40
 
 # Share of the 60 ps spread of both levels' insertion delay
 set clock_max_skew         25

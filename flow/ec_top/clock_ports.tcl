@@ -1,0 +1,82 @@
+# ============================================================
+# clock_ports.tcl   Forwarded clocks fed from the padded trunk
+# ============================================================
+
+# The forwarded clocks leave the root net, where they would arrive some 450 ps ahead of the
+# registers. Each port gets two cells of its own, one beside the trunk and one beside the port,
+# fed from the padding or tree net near the trunk whose arrival, plus what those cells and their
+# wire add, lies nearest to the registers' mean. The first fit from the first padding net measures the addition, up to
+# the output of the cell beside the port.
+proc feed_forwarded_clocks {ports padding cells target corner reach} {
+    set block [ord::get_db_block]
+    set trunk [pin_centre [[lindex $padding 0] findITerm Y]]
+
+    # Taps: the padding nets and the tree's own nets driven within reach of the trunk
+    set nets [lmap inst $padding {[$inst findITerm Y] getNet}]
+    set limit [ord::microns_to_dbu $reach]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net in $nets} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lassign [pin_centre $iterm] x y
+                if {abs($x - [lindex $trunk 0]) + abs($y - [lindex $trunk 1]) <= $limit} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+    set index 0
+    foreach port_name $ports {
+        set port [$block findBTerm $port_name]
+        if {$port eq "NULL"} {
+            error "clock: no port $port_name"
+        }
+        $port disconnect
+
+        set box [$port getBBox]
+        set places [list $trunk [list [$box xMin] [$box yMin]]]
+        set feed ""
+        set cells_made {}
+        foreach cell $cells place $places {
+            set name "clkbuf_port_${index}_[llength $cells_made]"
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            if {$feed ne ""} {
+                [$inst findITerm A] connect $feed
+            }
+            [$inst findITerm Y] connect $net
+            $inst setLocation {*}$place
+            $inst setPlacementStatus PLACED
+            lappend cells_made $inst
+            set feed $net
+        }
+        $port connect $feed
+        set first [[lindex $cells_made 0] findITerm A]
+        incr index
+
+        # First fit from the first padding net
+        set tap [lindex $nets 0]
+        $first connect $tap
+        detailed_placement
+        estimate_parasitics -placement
+        set last "[[lindex $cells_made end] getName]/Y"
+        set added [expr {[clock_arrival $last $corner] - [clock_arrival [net_driver $tap] $corner]}]
+
+        set best $tap
+        set best_gap ""
+        foreach candidate $nets {
+            set gap [expr {abs([clock_arrival [net_driver $candidate] $corner] + $added - $target)}]
+            if {$best_gap eq "" || $gap < $best_gap} {
+                set best $candidate
+                set best_gap $gap
+            }
+        }
+        $first disconnect
+        $first connect $best
+        puts [format "clock: port %s fed from %s through %s, target %.1f ps, off by %.1f ps" $port_name \
+            [$best getName] $cells $target $best_gap]
+    }
+}
