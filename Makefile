@@ -261,5 +261,3 @@ include tests/unit/slice.mk
 include tests/xcheck/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk
-include timing/timing.mk
-include tests/scan/scan.mk
