@@ -152,3 +152,8 @@ set_max_delay $test_period -to   $test_outputs
 # on scan_en, shows its SI arcs disabled. The pins are those of the slice
 # instances, which are leaf cells at this level (u_slice_ne/scan_in[1]).
 set_false_path -through [get_pins u_slice_*/scan_in*]
+
+# A slice's scan_out carries the last flop of a chain. At this level it feeds only a lock-up latch,
+# whose output goes to the next slice's scan_in (false above) or to a scan_out port, so nothing read
+# in this mode passes through it.
+set_false_path -through [get_pins u_slice_*/scan_out*]

@@ -18,6 +18,18 @@ set table_gap              21.6
 set mux_box                4.32
 set macro_halo             1.08
 
+# Station stages next to the slices, held in a band level with the slices' port rows (name
+# patterns in which only * is a wildcard)
+set station_band           140.0
+set station_stages {
+    south {u_station_wr_s.stage[1]* u_station_rt_s.stage[1]* u_station_cfg_s.stage[1]*
+           u_station_cc_s.stage[1]* u_station_rd_s.stage[1]* u_station_up_s.stage[1]*
+           u_station_cap_sw.stage[1]* u_station_cap_se.stage[1]*}
+    north {u_station_wr_n.stage[2]* u_station_rt_n.stage[2]* u_station_cfg_n.stage[2]*
+           u_station_cc_n.stage[1]* u_station_rd_n.stage[1]* u_station_up_n.stage[1]*
+           u_station_cap_nw.stage[1]* u_station_cap_ne.stage[1]*}
+}
+
 set port_step              0.084
 set port_depth             0.5
 
