@@ -69,7 +69,7 @@ foreach inst [macros_of $table_master] {
 # Ports
 # ------------------------------------------------------------
 # Data ports on the west edge from the south end, bit-interleaved so that write, return and capsule
-# bits of one index stand together; layers alternate M4 and M6. The clock pin sits at the north end.
+# bits of one index stand together. The clock pin sits at the north end.
 set ports {}
 for {set bit 0} {$bit < 512} {incr bit} {
     lappend ports "wr_data\[$bit\]" "rt_data\[$bit\]" "cap_data\[$bit\]"
@@ -89,24 +89,20 @@ for {set bit 0} {$bit < 16} {incr bit} {
     lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 
-# M6 pins are two wires tall. The north slices are mirrored about x, and no die height puts the M4
-# and the M6 pins of a mirrored copy both on the top's tracks: its M4 pins land on track, and its
-# M6 pins sit 8 nm off, where a pin of one wire's height left thousands of routing markers.
-set pin_heights [dict create M4 [pin_width M4] M6 [expr {2 * [pin_width M6]}]]
-
 set position $port_start
 set index 0
 foreach name $ports {
-    set layer [lindex $pin_layers [expr {$index % 2}]]
+    set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
     place_pin -pin_name $name -layer $layer -location [list [expr {$port_depth / 2}] [on_track $layer $position]] \
-        -pin_size [list $port_depth [dict get $pin_heights $layer]]
+        -pin_size [list $port_depth [pin_width $layer]]
     set position [expr {$position + $port_step}]
     incr index
 }
 set port_end $position
 
-set clock_y [on_track M6 [expr {$die_h - $clock_pin_offset}]]
-place_pin -pin_name clk -layer M6 -location [list [expr {$port_depth / 2}] $clock_y] \
-    -pin_size [list $port_depth [dict get $pin_heights M6]]
+set clock_layer [lindex $pin_layers 0]
+set clock_y [on_track $clock_layer [expr {$die_h - $clock_pin_offset}]]
+place_pin -pin_name clk -layer $clock_layer -location [list [expr {$port_depth / 2}] $clock_y] \
+    -pin_size [list $port_depth [pin_width $clock_layer]]
 
 puts [format "slice ports %d over y %.3f to %.3f um, clock at %.3f um" $index $port_start $port_end $clock_y]

@@ -18,7 +18,7 @@ set row_gap                21.6
 set macro_halo             1.08
 
 set port_start             3.0
-set port_step              0.072
+set port_step              0.096
 set port_depth             0.5
 set clock_pin_offset       8.0
 
@@ -27,7 +27,10 @@ set clock_pin_offset       8.0
 # ------------------------------------------------------------
 set signal_layers          M2-M6
 set clock_layers           M4-M6
-set pin_layers             {M4 M6}
+# Ports on M4 alone. The north copies are mirrored about x, and every routing layer allows wires
+# only on its tracks; no die height keeps both M4 and M6 pins of a mirrored copy on the top's
+# tracks, while M4 pins stay on them at the die height of the top.
+set pin_layers             {M4}
 set route_passes           3
 
 # ------------------------------------------------------------

@@ -25,6 +25,16 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list 0 0 $die_w $die_h]
 source $platform/openRoad/make_tracks.tcl
 
+# The north slices are mirrored about x, so a slice pin at height y lands at die_h - y. Their M4
+# pins stay on the top's M4 tracks only if die_h is twice the track offset modulo the pitch.
+set block  [ord::get_db_block]
+set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set first  [lindex $tracks 0]
+set pitch  [expr {[lindex $tracks 1] - $first}]
+if {([ord::microns_to_dbu $die_h] - 2 * $first) % $pitch != 0} {
+    error "floorplan: die height $die_h um puts the mirrored slices' M4 pins off the tracks"
+}
+
 set centre_x [expr {$die_w / 2}]
 set centre_y [expr {$die_h / 2}]
 puts [format "top outline %.3f x %.3f um, spine %.3f um, channel %.3f um" \
