@@ -13,7 +13,7 @@ The plan was given, with the customer's requirements alone, to reviewers who had
 concrete cases through the plan step by step (area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards) and reported only faults that a
 failing case shows. A second reading of the plan and the requirements later added the cases S1 to S4. Nothing was
-run for either reading. The plan was then fixed.
+run for these readings. The plan was then fixed. The first routing of the top added case S5.
 
 2. Findings
 ===========
@@ -128,3 +128,12 @@ does not exist yet is marked "planned".
      - ``first`` flags on the write, return and capsule ports; beats are discarded until a ``first`` after reset; a
        new ``first`` aborts an unfinished packet.
      - bench runs ``core_reset`` and ``ref_reset``
+   * - S5
+     - The plan puts the slice ports on M4 and M6. In a copy mirrored about x (``MX``, ``R180``) a pin at height y
+       lands at the die height less y; M4 pins then need the die height at 0.024 um modulo 0.048 um and M6 pins at
+       0.032 um modulo 0.064 um, which no height meets, and every layer allows wires only on its tracks. The first
+       routed top left 10,234 router markers at the north slices' M6 pins, 8 nm off track.
+     - high
+     - All slice ports on M4, every 96 nm (165 um of edge); the top's floorplan stops on a die height that puts the
+       mirrored M4 pins off track.
+     - top run T5 (runs table); the floorplan check of pin layers
