@@ -261,3 +261,4 @@ include tests/unit/slice.mk
 include tests/xcheck/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk
+include timing/timing.mk
