@@ -1,7 +1,6 @@
 # ============================================================
 # flat.tcl   Flat timing of the top with its slices
 # ============================================================
-# One session a mode and corner: a generated clock's latency mixes the corners when several are loaded.
 
 set mode   $::env(MODE)
 set corner $::env(CORNER)
@@ -13,6 +12,7 @@ foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF SDC} {
     }
 }
 
+# One corner a session, since a generated clock's latency mixes the corners when several are loaded
 set corners [list $corner]
 source flow/common/setup.tcl
 
@@ -234,14 +234,7 @@ if {$mode eq "func"} {
     close $sinks
     figure sinks_without_arrival $missing
 
-    set sram_cells [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1" *]
-    set srams 0
-    foreach inst $sram_cells {
-        if {[string match fakeram* [get_property $inst ref_name]]} {
-            incr srams
-        }
-    }
-    figure sram_instances $srams
+    figure sram_instances [llength [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]]
 
     set forwarded [open $out/forwarded.tsv w]
     puts $forwarded "port\tclock\tearly\tlate"

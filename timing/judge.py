@@ -201,7 +201,10 @@ def main():
             if wns < 0:
                 verdict.miss(f"{check} {scene}: WNS {wns:.1f} ps, TNS {float(figures[check + '_tns']):.1f} ps, "
                              f"{figures[check + '_failing']} failing endpoints")
-            record[f"{check}_crossing_paths"] = crossing_paths(os.path.join(folder, f"{check}_crossing.rpt"))
+            report = os.path.join(folder, f"{check}_crossing.rpt")
+            if not os.path.exists(report):
+                verdict.block(f"{scene}: no {check} report across the slice edges")
+            record[f"{check}_crossing_paths"] = crossing_paths(report)
 
     # Insertion delay and forwarded clocks, functional mode
     low, high = args.window
@@ -214,7 +217,9 @@ def main():
         try:
             rows = read_tsv(os.path.join(folder, "insertion.tsv"))
             ports = read_tsv(os.path.join(folder, "forwarded.tsv"))
-        except (OSError, ValueError, IndexError) as error:
+            for row in rows:
+                float(row["early"]), float(row["late"])
+        except (OSError, ValueError, IndexError, KeyError) as error:
             verdict.block(f"{scene}: insertion or forwarded clock section unreadable: {error}")
             continue
         if int(figures["sinks_without_arrival"]):
