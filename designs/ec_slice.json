@@ -61,7 +61,9 @@
    "+test=config",
    "+test=backpressure",
    "+test=mixed",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=cut +seed=11",
+   "+test=table_full +seed=12"
   ]
  },
  "spec": "doc/spec.rst",

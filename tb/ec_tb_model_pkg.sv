@@ -128,6 +128,7 @@ package ec_tb_model_pkg;
 
     bit           cap_active [4];
     bit           cap_valid  [4];
+    bit           cap_cut    [4];
     int           cap_write  [4];
     int           cap_op     [4];
     int           cap_strip  [4];
@@ -171,6 +172,8 @@ package ec_tb_model_pkg;
     int           latency_samples;
     int           r3_checks;
     int           hazard_checks;
+    int           cut_writes;
+    int           cut_capsules;
 
     // ------------------------------------------------------------
     // Helpers
@@ -429,7 +432,7 @@ package ec_tb_model_pkg;
               e.low  = return_drops_low[s];
               e.high = return_drops_high[s];
             end
-            default: e.data = 64'(live_entries(s)) << 8;
+            default: e.data = 64'((live_entries(s) > 255) ? 255 : live_entries(s)) << 8;
           endcase
         end
       end else begin
@@ -533,6 +536,7 @@ package ec_tb_model_pkg;
       int op;
       d = b.dest;
       if (b.first) begin
+        if (wp_kind[d] == PK_WRITE && w_state[wp_write[d]] == W_LIVE) cut_write(wp_write[d]);
         wp_header[d] = cycle;
         wp_kind[d]   = PK_IDLE;
         op           = hdr_opcode(b.data);
@@ -585,6 +589,20 @@ package ec_tb_model_pkg;
       if (b.last) wp_kind[d] = PK_IDLE;
     endfunction
 
+    // A write packet cut by a header for its destination leaves its stripe undefined. Its entry is
+    // cleared by the engine, and its capsules are accepted in any number and length.
+    function void cut_write(input int id);
+      int d;
+      d           = slice_of(w_stripe[id]);
+      w_state[id] = W_CUT;
+      w_hold[id]  = 1;
+      cut_writes++;
+      drops_high++;
+      if (release_wait[d] == id) release_wait[d] = -1;
+      for (int strip = 0; strip < 12; strip++)
+        for (int k = 0; k < STRIP_BEATS; k++) golden.delete(store_key(w_stripe[id], strip, k));
+    endfunction
+
     // ------------------------------------------------------------
     // Return port
     // ------------------------------------------------------------
@@ -603,7 +621,9 @@ package ec_tb_model_pkg;
         strip  = hdr_strip(b.data);
         rp_kind[d]   = PK_DISCARD;
         rp_opcode[d] = op;
-        if (op == OP_READ_DATA) begin
+        if (id >= 0 && w_state[id] == W_CUT && w_stripe[id] == stripe) begin
+          return_drops_high[d]++;
+        end else if (op == OP_READ_DATA) begin
           if (id >= 0 && write_open(id) && w_op[id] == OP_PARTIAL_WRITE && w_stripe[id] == stripe &&
               slice_of(stripe) == d && strip < 12 && w_requested[id][strip] && !w_received[id][strip]) begin
             rp_kind[d]  = PK_READ;
@@ -712,7 +732,13 @@ package ec_tb_model_pkg;
         cap_stripe[s] = hdr_stripe(data);
         cap_beat[s]   = 0;
         cap_write[s]  = id;
-        if (id < 0 || w_state[id] == W_NEW || w_state[id] == W_DROPPED) begin
+        cap_cut[s]    = 0;
+        if (id >= 0 && w_state[id] == W_CUT && w_stripe[id] == hdr_stripe(data)) begin
+          cap_cut[s]    = 1;
+          cut_capsules++;
+          if (slice_of(w_stripe[id]) != s)
+            report(cycle, $sformatf("capsule of stripe %h on the channel of slice %0d", w_stripe[id], s));
+        end else if (id < 0 || w_state[id] == W_NEW || w_state[id] == W_DROPPED) begin
           report(cycle, $sformatf("slice %0d capsule for tag %h that names no accepted write", s, hdr_tag(data)));
         end else if (w_state[id] == W_ABORTED || w_epoch[id] != epoch) begin
           report(cycle, $sformatf("slice %0d capsule for tag %h of a write cut by a core reset", s, hdr_tag(data)));
@@ -766,7 +792,7 @@ package ec_tb_model_pkg;
           if (last !== 1'b1) report(cycle, $sformatf("slice %0d READ_REQUEST is longer than one beat", s));
           if (id >= 0 && hdr_strip(data) < 12) w_requested[id][hdr_strip(data)] = 1;
           schedule_read(s, hdr_tag(data), hdr_stripe(data), hdr_strip(data), cycle);
-        end else if (last === 1'b1) begin
+        end else if (last === 1'b1 && !cap_cut[s]) begin
           report(cycle, $sformatf("slice %0d capsule ends at its header", s));
         end
         return;
@@ -783,6 +809,11 @@ package ec_tb_model_pkg;
         logic [511:0] want;
         id = cap_write[s];
         k  = cap_beat[s];
+        if (cap_cut[s] || (id >= 0 && w_state[id] == W_CUT)) begin
+          cap_beat[s]++;
+          if (last === 1'b1 || k == STRIP_BEATS - 1) cap_active[s] = 0;
+          return;
+        end
         cap_buffer[s][k] = data;
         if (cap_valid[s]) begin
           if (cap_op[s] == OP_WRITE_DATA) want = write_beat(id, cap_strip[s], k);

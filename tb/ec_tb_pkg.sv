@@ -27,6 +27,7 @@ package ec_tb_pkg;
   localparam int W_DONE    = 2;
   localparam int W_DROPPED = 3;
   localparam int W_ABORTED = 4;
+  localparam int W_CUT     = 5;
 
   // Comparison of a configuration response
   localparam int CHECK_MODEL = 0;

@@ -152,6 +152,8 @@ module ec_top_tb;
   realtime ref_quiet_to;
   bit      ref_reset_pending;
   realtime ref_reset_apply;
+  bit      cut_write_due  [4];
+  bit      cut_return_due [4];
 
   int      last_progress;
   bit      first_access_due;
@@ -246,6 +248,14 @@ module ec_top_tb;
       if (access_due) queue_first_access();
       cut_due    = 0;
       access_due = 0;
+    end
+
+    // Packets cut by a sequence, after this cycle's transfers and before the next offer
+    for (int d = 0; d < 4; d++) begin
+      if (cut_write_due[d] && front_end.mid_packet(d)) front_end.abandon_packet(d);
+      if (cut_return_due[d] && targets.mid_packet(d)) targets.abandon_packet(d);
+      cut_write_due[d]  = 0;
+      cut_return_due[d] = 0;
     end
 
     // Reset leaves the core 3 edges after lock, and the ports stay closed 8 cycles more
@@ -1360,6 +1370,147 @@ module ec_top_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Packets cut by a header for their destination
+  // ------------------------------------------------------------
+
+  task automatic test_cut();
+    int ids    [4];
+    int cut_at [4];
+    int cuts;
+    int start;
+
+    power_up();
+    configure();
+    engine.read_latency_min       = 8;
+    engine.read_latency_max       = 40;
+    engine.parity_latency_min     = 8;
+    engine.parity_latency_max     = 40;
+    engine.completion_latency_min = 10;
+    engine.completion_latency_max = 60;
+
+    // Full-stripe, then partial writes cut in their data by a write or a configuration read
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        ids[s]    = issue_write(round == 0 ? OP_FULL_WRITE : OP_PARTIAL_WRITE, fresh_stripe(s), 1, 8'h0B, 4'h5, 0, 0);
+        cut_at[s] = 1 + int'($urandom % 150);
+        if ((s + round) % 2) engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+        void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
+      end
+      cuts  = 0;
+      start = cycle;
+      while (cuts < 4) begin
+        @(cycle_tick);
+        for (int s = 0; s < 4; s++) begin
+          if (cut_at[s] > 0 && engine.w_state[ids[s]] == W_LIVE && engine.wp_write[s] == ids[s] &&
+              engine.wp_beats[s] >= cut_at[s]) begin
+            cut_write_due[s] = 1;
+            cut_at[s]        = 0;
+            cuts++;
+          end
+        end
+        if (cycle - start > 20000) fail("writes to be cut did not reach their data");
+      end
+      wait_quiet(20000, "writes cut by a header");
+      check_idle_registers();
+    end
+
+    // A header that waits on its table entry, cut after its first data beats by the next write
+    for (int s = 0; s < 4; s++) begin
+      int          first;
+      int          waiting;
+      logic [31:0] stripe;
+      stripe = fresh_stripe(s);
+      first  = issue_write(OP_FULL_WRITE, stripe, 1, 8'h01, 4'h1, 0, 0);
+      engine.w_hold[first] = 1;
+      while (engine.w_caps_in[first] < 2) @(cycle_tick);
+      waiting = issue_write(OP_FULL_WRITE, stripe ^ 32'h0010_0000, 1, 8'h03, 4'h3, 0, 0);
+      void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, 8'h01, 4'h1, 0, 0));
+      start = cycle;
+      while (!(engine.w_state[waiting] == W_LIVE && engine.wp_write[s] == waiting && engine.wp_beats[s] >= 1 + s % 3)) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("waiting write did not reach its data");
+      end
+      cut_write_due[s] = 1;
+      wait_cycles(200);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[first], stripe, 0, 2, 0, cycle);
+      wait_quiet(20000, "header cut while it waited");
+    end
+    check_idle_registers();
+
+    // Return packets cut by the next header, dropped whole
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] stripe;
+      stripe = fresh_stripe(s);
+      engine.send_return(s, RET_READ, OP_READ_DATA, 16'hFFF3, stripe, 1, 0, STRIP_BEATS, cycle);
+      engine.send_return(s, RET_RAW, 7, 16'hFFF4, stripe, 0, 0, 5, cycle + 1);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, 16'hFFF5, stripe, 0, 1, 0, cycle + 2);
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        start = cycle;
+        while (!targets.mid_packet(s)) begin
+          @(cycle_tick);
+          if (cycle - start > 4000) fail("return packet to be cut did not start");
+        end
+        wait_cycles(int'($urandom % 3));
+        cut_return_due[s] = 1;
+      end
+    end
+    wait_quiet(20000, "return packets cut by a header");
+    check_idle_registers();
+
+    // Traffic on every slice after the cuts
+    issue_mix(2, 3, 3);
+    wait_quiet(20000, "writes after the cuts");
+    check_idle_registers();
+    $display("cuts: %0d write packets cut, %0d capsules of cut writes", engine.cut_writes, engine.cut_capsules);
+    if (engine.cut_writes < 12) error($sformatf("only %0d write packets were cut", engine.cut_writes));
+  endtask
+
+  // ------------------------------------------------------------
+  // Every hazard-table entry of one slice live
+  // ------------------------------------------------------------
+
+  task automatic test_table_full();
+    int          ids     [256];
+    logic [31:0] stripes [256];
+    int          s;
+    int          late;
+    int          start;
+
+    power_up();
+    configure();
+    s = int'($urandom % 4);
+    for (int i = 0; i < 256; i++) begin
+      stripes[i]      = $urandom;
+      stripes[i][9:2] = 8'(i);
+      stripes[i][1:0] = 2'(s);
+      ids[i] = issue_write(OP_FULL_WRITE, stripes[i], i % 3, 1 << (i % 8), 1 << (i % 4), 0, 0);
+      engine.w_hold[ids[i]] = 1;
+    end
+    start = cycle;
+    while (engine.w_caps_in[ids[255]] < 2) begin
+      @(cycle_tick);
+      if (cycle - start > 60000) fail("writes to every table entry did not finish");
+    end
+    wait_cycles(40);
+    cfg_expect(REG_SLICE_BASE + 16 * s + 2, 64'hFF00);
+    wait_config(20000);
+
+    // A write to a live index waits for its completions
+    late = issue_write(OP_PARTIAL_WRITE, stripes[0] ^ 32'h0040_0000, 1, 8'h01, 4'h1, 0, 0);
+    wait_cycles(300);
+    cfg_dest = (s + 1) % 4;
+    cfg_expect(REG_SLICE_BASE + 16 * s + 2, 64'hFF00);
+    wait_config(20000);
+    for (int i = 0; i < 256; i++)
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[ids[i]], stripes[i], 0, 2, 0, cycle + i);
+    wait_quiet(40000, "completions of every table entry");
+    if (engine.w_state[late] != W_DONE) error("write behind a full table did not finish");
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
   // Core clock from test_clk
   // ------------------------------------------------------------
 
@@ -1469,6 +1620,8 @@ module ec_top_tb;
       gap_last_return[d] = -10;
       gaps_write[d]      = 0;
       gaps_return[d]     = 0;
+      cut_write_due[d]   = 0;
+      cut_return_due[d]  = 0;
     end
     rst_n     = 1'b0;
     ref_rst_n = 1'b0;
@@ -1489,6 +1642,8 @@ module ec_top_tb;
       "backpressure": test_backpressure();
       "mixed":        test_mixed();
       "test_mode":    test_test_mode();
+      "cut":          test_cut();
+      "table_full":   test_table_full();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
