@@ -262,3 +262,4 @@ include tests/xcheck/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk
 include timing/timing.mk
+include tests/credit/credit.mk
