@@ -223,7 +223,9 @@ module ec_top_tb;
       int           offer;
       if (n == 0) moved = sink0.account(f, l, c, d, offer);
       else        moved = sink1.account(f, l, c, d, offer);
-      if (moved) begin
+
+      // Outputs are not judged before the power-up reset has acted, as a start from random state can offer beats
+      if (moved && checks_on) begin
         last_progress = cycle;
         if (verbose && f) $display("capsule %0d: stream %0d channel %0d opcode %0d tag %h", cycle - 1, n, c, hdr_opcode(d), hdr_tag(d));
         engine.on_capsule_beat(n, f, l, c, d, offer, cycle - 1);
