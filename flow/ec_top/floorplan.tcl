@@ -126,8 +126,9 @@ foreach {band patterns} $station_stages {
     set count 0
     set patterns [lmap pattern $patterns {string map {[ \\[ ] \\]} $pattern}]
     foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
         foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
+            if {[string match $pattern $name]} {
                 $group addInst $inst
                 incr count
                 break

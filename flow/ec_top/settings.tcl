@@ -20,7 +20,7 @@ set macro_halo             1.08
 
 # Station stages next to the slices, held in a band level with the slices' port rows (name
 # patterns in which only * is a wildcard)
-set station_band           140.0
+set station_band           175.0
 set station_stages {
     south {u_station_wr_s.stage[1]* u_station_rt_s.stage[1]* u_station_cfg_s.stage[1]*
            u_station_cc_s.stage[1]* u_station_rd_s.stage[1]* u_station_up_s.stage[1]*
