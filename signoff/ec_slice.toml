@@ -43,3 +43,14 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# --------------------------------------------------------------
+# Power and IR drop
+# --------------------------------------------------------------
+# The SRAM figure is an estimate (Doldrums-EC specification, section 7): fakeram views carry no
+# power. The slice is fed over its M6 pins, which the top reaches from M7.
+[power]
+mode     = "func"
+corner   = "TT"
+workload = "test=workload"
+macro_mw = { fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5 }

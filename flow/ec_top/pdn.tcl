@@ -30,17 +30,58 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PLL -region pll_supply -power VDD_PLL -ground VSS_PLL
 
 # ------------------------------------------------------------
+# Bump map
+# ------------------------------------------------------------
+# The M9 straps run through the strap centres that the bump map lists under each pad, so that
+# every pad lands on two straps of its own net. The map comes from scripts/bump_map.py.
+set bump_file flow/ec_top/bumps.txt
+set bumps {}
+set handle [open $bump_file]
+foreach line [split [read $handle] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} {
+        continue
+    }
+    if {[lindex $words 0] eq "bump"} {
+        lappend bumps [lrange $words 1 end]
+    } else {
+        set bump_[lindex $words 0] [lindex $words 1]
+    }
+}
+close $handle
+
+# Offset of the first ground strap of a net pair, from the straps under that pair's ground pads
+proc strap_offset {bumps ground pitch width} {
+    foreach bump $bumps {
+        lassign $bump name net x y
+        if {$net eq $ground} {
+            set offset [expr {fmod([lindex $bump 4], $pitch)}]
+            if {$offset < $width} {
+                set offset [expr {$offset + $pitch}]
+            }
+            return $offset
+        }
+    }
+    error "no $ground pad in the bump map"
+}
+set strap_spacing [expr {$bump_strap_pitch / 2 - $bump_strap_width}]
+
+# ------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------
-# M5 and M6 feed the spine's rows; M7 to M9 span the die and meet the slices' M6 pins.
+# M5 and M6 feed the spine's rows; M7 to M9 span the die and meet the slices' M6 pins. M8 and M9
+# carry no signals, so their straps stand every 8 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $strap_spacing \
+    -pitch $bump_strap_pitch -offset 4.0 -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $strap_spacing \
+    -pitch $bump_strap_pitch -starts_with GROUND \
+    -offset [strap_offset $bumps VSS $bump_strap_pitch $bump_strap_width]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -64,9 +105,46 @@ add_pdn_connect -grid table -layers {M4 M5}
 # ------------------------------------------------------------
 # Straps on M9 under the PLL's bump cell cross its M8 supply pins.
 define_pdn_grid -name pll -voltage_domains PLL
-add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 1.6 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid pll -layer M9 -width $bump_strap_width -spacing $strap_spacing \
+    -pitch $bump_strap_pitch -starts_with GROUND \
+    -offset [expr {fmod([strap_offset $bumps VSS_PLL $bump_strap_pitch $bump_strap_width] - [lindex $ring 0] \
+        + 10 * $bump_strap_pitch, $bump_strap_pitch)}]
 
 define_pdn_grid -name pll_pins -voltage_domains PLL -macro -cells ec_pll
 add_pdn_connect -grid pll_pins -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# ------------------------------------------------------------
+# Pads on their straps
+# ------------------------------------------------------------
+# Every strap that the bump map lists must lie under its pad on the pad's net, or the sign-off
+# sources would fall beside the grid. Regenerate the map after an outline change.
+set tech [[ord::get_db] getTech]
+set m9 [$tech findLayer M9]
+set missing 0
+foreach bump $bumps {
+    lassign $bump name net x y
+    set y0 [ord::microns_to_dbu [expr {$y - $bump_pad / 2}]]
+    set y1 [ord::microns_to_dbu [expr {$y + $bump_pad / 2}]]
+    foreach strap [lrange $bump 4 end] {
+        set centre [ord::microns_to_dbu $strap]
+        set found 0
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box getTechLayer] eq $m9 && [$box xMin] < $centre && $centre < [$box xMax]
+                    && [$box yMin] <= $y0 && $y1 <= [$box yMax]} {
+                    set found 1
+                }
+            }
+        }
+        if {!$found} {
+            puts "pad $name ($net) has no M9 strap at x $strap um"
+            incr missing
+        }
+    }
+}
+if {$missing} {
+    error "$missing pad straps missing from the grid; see scripts/bump_map.py"
+}
+puts "[llength $bumps] pads, each on two M9 straps of its net"
