@@ -263,3 +263,4 @@ include tools/eqcheck.mk
 include ci.mk
 include timing/timing.mk
 include tests/credit/credit.mk
+include scripts/power.mk

@@ -129,6 +129,31 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
+def read_lef_layers(paths):
+    """Default widths of routing layers and the shapes of fixed vias, in um."""
+    widths, vias = {}, {}
+    for path in paths:
+        layer = via = via_layer = None
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) >= 2 and via is None:
+                layer = words[1]
+            elif words[0] == "WIDTH" and layer and layer not in widths and len(words) >= 2:
+                widths[layer] = float(words[1])
+            elif words[0] == "VIA" and len(words) >= 2:
+                via, layer = words[1], None
+                vias[via] = []
+            elif via and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via and words[0] == "RECT" and len(words) >= 5:
+                vias[via].append((via_layer, tuple(float(n) for n in words[1:5])))
+            elif words[0] == "END" and len(words) >= 2 and words[1] in (via, layer):
+                via = layer = None
+    return widths, vias
+
+
 def read_metrics(path):
     figures = {}
     for line in open(path):
@@ -171,6 +196,155 @@ class Checker:
         print(f"{'PASS' if passed else 'FAIL'}  {what}")
         if not passed:
             self.failures += 1
+
+
+ROUTING_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def def_vias(statement, units):
+    """Layer shapes of one via of a DEF VIAS section, in um about its origin."""
+    words = statement.split()
+    name, shapes = words[1], []
+    for layer, *box in re.findall(r"RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+        shapes.append((layer, tuple(int(n) / units for n in box)))
+    rule = re.search(r"\+ CUTSIZE (\d+) (\d+).*\+ LAYERS (\w+) (\w+) (\w+).*\+ CUTSPACING (\d+) (\d+)"
+                     r".*\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)", statement)
+    if rule:
+        cut_w, cut_h = int(rule.group(1)), int(rule.group(2))
+        bottom, top = rule.group(3), rule.group(5)
+        space_x, space_y = int(rule.group(6)), int(rule.group(7))
+        enclosure = [int(rule.group(n)) for n in range(8, 12)]
+        rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", statement)
+        rows, columns = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+        width = columns * cut_w + (columns - 1) * space_x
+        height = rows * cut_h + (rows - 1) * space_y
+        origin = re.search(r"\+ ORIGIN (-?\d+) (-?\d+)", statement)
+        ox, oy = (int(origin.group(1)), int(origin.group(2))) if origin else (0, 0)
+        for layer, ex, ey in ((bottom, enclosure[0], enclosure[1]), (top, enclosure[2], enclosure[3])):
+            box = (ox - width / 2 - ex, oy - height / 2 - ey, ox + width / 2 + ex, oy + height / 2 + ey)
+            shapes.append((layer, tuple(n / units for n in box)))
+    return name, shapes
+
+
+def routed_shapes(design, path, widths, vias):
+    """Every wire, patch and via shape of NETS and SPECIALNETS, as (net, layer, box) in um."""
+    vias = dict(vias)
+    rules = {}
+    section = None
+    for line in design.statements(path):
+        head = line.split()[0] if line else ""
+        if head in ("VIAS", "NONDEFAULTRULES", "NETS", "SPECIALNETS"):
+            section = head
+            continue
+        if head == "END":
+            section = None
+            continue
+        if section == "VIAS" and line.startswith("-"):
+            name, shapes = def_vias(line, design.units)
+            vias[name] = shapes
+        elif section == "NONDEFAULTRULES" and line.startswith("-"):
+            rules[line.split()[1]] = {layer: max(widths.get(layer, 0.0), int(width) / design.units)
+                                      for layer, width in re.findall(r"\+ LAYER (\w+) WIDTH (\d+)", line)}
+        elif section in ("NETS", "SPECIALNETS") and line.startswith("-"):
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", line)
+            own = dict(widths, **rules.get(rule.group(1), {})) if rule else widths
+            yield from net_shapes(design, line, section == "SPECIALNETS", own, vias)
+
+
+def net_shapes(design, line, special, widths, vias):
+    words = line.split()
+    net = words[1]
+    index, count = 2, len(words)
+
+    def number(word, previous):
+        return previous if word == "*" else int(word) / design.units
+
+    while index < count:
+        word = words[index]
+        if word == "+" and index + 1 < count and words[index + 1] == "RECT" and special:
+            layer = words[index + 2]
+            numbers = [int(n) / design.units for n in words[index + 3:index + 13] if re.match(r"-?\d+$", n)][:4]
+            yield net, layer, (min(numbers[0], numbers[2]), min(numbers[1], numbers[3]),
+                               max(numbers[0], numbers[2]), max(numbers[1], numbers[3]))
+            index += 11
+            continue
+        if not (word == "NEW" or (word in ROUTING_KEYWORDS and words[index - 1] == "+")):
+            index += 1
+            continue
+
+        # One routing segment: layer, width of special wires, then points, patches and vias
+        layer = words[index + 1]
+        index += 2
+        width = widths.get(layer, 0.0)
+        extension = width / 2
+        if special and index < count and re.match(r"\d+$", words[index]):
+            width, extension = int(words[index]) / design.units, 0.0
+            index += 1
+        if index < count and words[index] in ("TAPER", "TAPERRULE"):
+            index += 1 if words[index] == "TAPER" else 2
+        point = None
+        while index < count and words[index] != "NEW":
+            word = words[index]
+            if word == "+" and index + 1 < count and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+            elif word == "+":
+                break
+            elif word == "(":
+                x = number(words[index + 1], point[0] if point else 0.0)
+                y = number(words[index + 2], point[1] if point else 0.0)
+                closing = words.index(")", index)
+                if point is not None and words[index - 1] != "VIRTUAL":
+                    yield net, layer, (min(point[0], x) - extension - (width / 2 if point[0] == x else 0),
+                                       min(point[1], y) - extension - (width / 2 if point[1] == y else 0),
+                                       max(point[0], x) + extension + (width / 2 if point[0] == x else 0),
+                                       max(point[1], y) + extension + (width / 2 if point[1] == y else 0))
+                point = (x, y)
+                index = closing + 1
+            elif word == "RECT":
+                numbers = [int(n) / design.units for n in words[index + 2:index + 6]]
+                yield net, layer, (point[0] + numbers[0], point[1] + numbers[1],
+                                   point[0] + numbers[2], point[1] + numbers[3])
+                index += 7
+            elif word in ("MASK", "VIRTUAL") or word in ORIENTATIONS:
+                index += 2 if word == "MASK" else 1
+            else:
+                if word not in vias:
+                    raise ValueError(f"net {net}: via {word} has no definition")
+                for via_layer, box in vias[word]:
+                    yield net, via_layer, (point[0] + box[0], point[1] + box[1], point[0] + box[2], point[1] + box[3])
+                index += 1
+
+
+def check_ring_routing(checker, design, path, sizes, widths, vias, rules):
+    plls = [name for name, c in design.components.items() if c[0] == "ec_pll"]
+    if len(plls) != 1:
+        checker.check(False, "one PLL, for the keep-out ring of the routed layout")
+        return
+    box = box_of(design, sizes, plls[0])
+    keep = rules["pll_keepout_um"]
+    ring = (box[0] - keep, box[1] - keep, box[2] + keep, box[3] + keep)
+
+    cells = [name for name, c in design.components.items()
+             if name != plls[0] and c[0] in sizes and overlaps(box_of(design, sizes, name), ring)]
+    checker.check(not cells, f"no cell, tap or filler in the PLL keep-out ring of the routed layout "
+                  f"({len(cells)} found{': ' + ' '.join(cells[:5]) if cells else ''})")
+
+    layers = set(rules["keepout_layers"])
+    found, shapes = [], 0
+    try:
+        for net, layer, shape in routed_shapes(design, path, widths, vias):
+            shapes += 1
+            if layer in layers and overlaps(shape, ring):
+                found.append(f"{net} {layer} ({shape[0]:.3f} {shape[1]:.3f}) ({shape[2]:.3f} {shape[3]:.3f})")
+    except (ValueError, IndexError, TypeError) as error:
+        checker.check(False, f"routed wires of {path} read: {error}")
+        return
+    checker.check(shapes > 0, f"{shapes} routed shapes read")
+    checker.check(not found, f"no {min(layers)} to {max(layers)} wire or via in the PLL keep-out ring "
+                  f"({len(found)} found)")
+    for item in found[:10]:
+        print(f"      {item}")
 
 
 def check_common(checker, design, sizes, classes, rules, metrics):
@@ -312,6 +486,8 @@ def main():
     parser.add_argument("--metrics", help="figures of the stage, as written by the flow")
     parser.add_argument("--slice-metrics", help="floorplan figures of the slice, for the top's utilization")
     parser.add_argument("--pending", help="the pending list, whose own keys mark misses that are known")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: also hold its wires and vias out of the PLL keep-out ring")
     args = parser.parse_args()
 
     design = Design(args.def_file)
@@ -332,6 +508,9 @@ def main():
         slice_metrics = read_metrics(args.slice_metrics) if args.slice_metrics else None
         checker.check(slice_metrics is not None, "slice figures given for the starting utilization")
         check_top(checker, design, sizes, classes, rules, metrics, slice_metrics)
+        if args.routed:
+            widths, vias = read_lef_layers(args.lef)
+            check_ring_routing(checker, design, args.def_file, sizes, widths, vias, rules)
 
     print(f"{args.level}: {checker.failures} failed")
     sys.exit(1 if checker.failures else 0)
