@@ -264,3 +264,4 @@ include ci.mk
 include timing/timing.mk
 include tests/credit/credit.mk
 include scripts/power.mk
+include tests/scan/scan.mk
