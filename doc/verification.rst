@@ -31,7 +31,14 @@ Run                              Content                                        
 ``+test=backpressure``           capsule back-pressure, hazards on one stripe and one table index       pass
 ``+test=mixed``                  mixed traffic, a core reset with reads outstanding (R7)               pass
 ``+test=test_mode``              core clock from ``test_clk``, configuration read                      pass
+``+test=cut +seed=11``           write and return packets cut by the next header, a waiting header cut pass
+``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated       pass
 ================================ ===================================================================== =========
+
+The runs are also listed in ``tb/runs.txt``. A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed
+verdict. A failed run then stops in ``$fatal``, so the simulator exits with status 1, and a passing run ends in
+``$finish`` with status 0. Before this, every run exited with 0 and only the printed line told a failure. The
+sign-off command still names a failed run by its ``BENCH FAIL`` line.
 
 The workload run measures the figures below.
 
@@ -43,6 +50,44 @@ Figure                           Target       Measured   Note
 ``ingest_bytes_per_cycle``       at least 120 92.30      not met, section 2
 ================================ ============ ========== ===================================
 
+1.1 Coverage
+------------
+
+The sign-off command's coverage check requires 90% of the RTL's lines and branches over all runs, at the top
+level (``signoff run signoff/ec_top.toml --only coverage``) and at the slice level
+(``signoff run signoff/ec_slice.toml --only coverage``, the same testbench with ``dut.u_slice_sw`` as the
+instance under test). The check gives no figure while a run fails, and the workload run fails (section 2), so
+both levels end in an error with no coverage figure. The slice level first did not build at all, because its
+bench file list lacked the PLL model. The line and branch counts of the check's own data files, merged with the
+simulator's coverage tool, are given below as a guide. They are not the check's figures: the check counts a
+module's instances once, leaves out constant functions, and may count branches differently.
+
+========= ================================ ========= ========== ==========================================
+Level     Runs                             Lines     Branches   Data of
+========= ================================ ========= ========== ==========================================
+top       nine, before ``cut``             97.8%     87.2%      commit ``3a9dc9d``
+top       eleven                           99.5%     89.8%      commit ``3e048c7``
+slice     nine, before ``cut``             97.9%     96.9%      commit ``ca213de``
+slice     eleven                           99.9%     99.7%      commit ``3e048c7``, ``ec_slice_ingress.sv``
+                                                                being changed in the checkout
+========= ================================ ========= ========== ==========================================
+
+The runs ``cut`` and ``table_full`` reached what no earlier run did: the abort paths of both input ports, the
+header discard and queue discard of a slice whose waiting header is cut, the slice's own clear of an aborted
+write's table entry, and the saturation of the live-entry count. Of the branches still counted as missed, 66
+lie in the constant function ``keep_mask`` of ``ec_station``, which the check does not count. The lines and
+branches below cannot be reached by a bench run.
+
+=================================== ===========================================================================
+Place                               Reason
+=================================== ===========================================================================
+``ec_slice.sv``, line 413           ``default`` arm of the slice register read. The spine sends a slice access
+                                    only for offsets 0 to 2 (``ec_config.sv``, line 97), so the address register
+                                    never holds another offset of the slice's own range.
+``ec_stripe_seq.sv``, line 790      saturation of ``RETURN_DROPS`` at 2^32 - 1 drops, beyond any run's length.
+``ec_station.sv``, lines 18 to 23   constant function, evaluated at elaboration.
+=================================== ===========================================================================
+
 2. Open misses
 ==============
 
@@ -51,6 +96,9 @@ The ingest figure is 92.3 B a cycle against 120. The return-port ceiling for the
 reached 111, so part of the loss lies in how the workload phases the slices and part in the engine. A partial
 write holds its destination closed until its old data is in, and a slot stays busy until its parity has been
 drained, so a slice's datapath idles while both slots wait. The cause has not been separated further.
+
+Because the workload run fails, the coverage check of both levels ends in an error without a figure (section
+1.1). Its rows in ``signoff/pending`` say so, and must be removed once the workload run passes.
 
 3. Unit benches
 ===============
@@ -64,15 +112,45 @@ traffic one cycle too early after reset.
 =========================
 
 The testbench ``ec_xcheck_tb`` runs ``ec_top`` in the four-state simulator from power-up, with every flip-flop and
-SRAM word unknown and the write and return data unknown while their valid is 0. ``ref_rst_n`` and ``rst_n`` are
-applied at their minimum lengths, and from the first core clock edge every control output is sampled once a cycle
-and must be 0 or 1, while ``wr_ready``, ``rt_ready`` and ``capN_valid`` must stay 0 until 8 cycles after the
-release. After 300 idle cycles a CTRL read, the programming of one profile and one full-stripe write follow, and
-every header beat offered on a capsule stream must be free of unknown bits. Because the hazard-table valid bits
-are cleared by reset, the first write after reset must not wait. The check runs once for each slice (``make
-xcheck``) and passes. It first found ``capN_first`` and ``capN_last`` unknown in the first cycles after power-up,
-which the capsule port now clears in reset, and a copy of ``ec_stripe_seq`` without the valid-bit reset was seen
-to fail it.
+SRAM word unknown and the write and return data unknown while their valid is 0. Each run first applies one of
+three power-up resets, chosen by ``+start``: both resets, ``ref_rst_n`` alone (``rst_n`` never low, the core held
+by the PLL's lock), or ``rst_n`` alone (``ref_rst_n`` never low). It then programs a profile and sends one
+full-stripe write, whose completions never come, so its table entry stays live. A core reset, a reference reset
+and both resets together follow in turn, each applied while a write to the same stripe waits on that entry with
+its first data beats queued. Every reset is at its minimum length.
+
+The checks below apply in every core cycle.
+
+==================================== ============================================================================
+Check                                Window
+==================================== ============================================================================
+every control output 0 or 1          from PLL lock: ``wr_ready``, ``rt_ready``, ``capN_valid``, ``capN_first``,
+                                     ``capN_last``, ``capN_chan`` with valid, ``scan_out``, ``fe_clk``, ``tx_clk``
+ports closed                         from the first core edge of a reset until 8 cycles after its release, or
+                                     after the core clock restarts
+capsule header fields known          every header beat offered
+credits and valid bits known         from 8 cycles after each release until the next reset: write and return
+                                     credits of each destination, packet state of both input ports, credit
+                                     pulses, configuration queue count, and in each slice the hazard-table valid
+                                     bits, live count, header and table-event flags, parity slots, owed write
+                                     credits, return queue count, capsule credits and drain credits
+first write after each reset         a CTRL read gives 0, and the write to the stripe of the live entry sends
+                                     its capsules, with its first data beat offered within 14 cycles
+==================================== ============================================================================
+
+The last check is the case of review row R6: a valid bit that survived the reset would hold the write forever.
+``make xcheck`` runs each power-up reset with the write on each slice, 12 runs, and all pass.
+
+The busy flag of the header register in ``ec_stripe_seq`` (line 141) looks up the table at the stripe of the last
+header, which no reset clears, so it is unknown after every reset until the first header arrives. It is used only
+with the header valid bit, which is reset, and the check requires it known only while a header waits.
+
+``make xcheck-selftest`` shows that the check fails on bad RTL. It copies the RTL into the build folder, removes
+one reset line from the copy, runs the check on slice 0 and passes only if the check fails and names the signal.
+Its two cases take out the reset of the valid bits (``ec_stripe_seq``) and of the write credits
+(``ec_ingress``). Both were reported at the first state sample after power-up. The check first found
+``capN_first`` and ``capN_last`` unknown in the first cycles after power-up, which the capsule port now clears in
+reset.
 
 5. Equivalence of the netlists
 ==============================
@@ -140,5 +218,12 @@ landing checks. The Doldrums-EC protocol model document gives their content and 
 7. Not run yet
 ==============
 
-Coverage, mutants, gate-level simulation and the scan shift simulation have not been run. The sign-off command's
-function checks beyond the bench wait for a passing bench.
+Mutants, gate-level simulation and the scan shift simulation have not been run, and coverage has been run
+without a figure (section 1.1). The sign-off command's function checks beyond the bench wait for a passing bench.
+
+Runs of the testbench on the RTL from a random start of every flip-flop, as the gate-level check uses, were
+tried in the four-state simulator's two-state mode. They stop on assertions at the first core edge, before the
+reset has reached the units: in ``ec_parity_bank.sv`` at lines 286 and 458, and in ``ec_stripe_seq``,
+``ec_slice_ingress`` and ``ec_capsule_builder``. Each of these assertions is enabled by its unit's reset input,
+which comes from the slice's reset registers (``ec_slice.sv``, lines 67 to 70, behind the spine's reset tree in
+``ec_top.sv``, lines 95 to 103) and is a random 1 until the core reset has passed through them. The testbench itself passes such runs with the assertions left out.
