@@ -71,8 +71,11 @@ foreach inst [macros_of $pll_master] {
     place_macro -macro_name [$inst getName] -location [list $pll_x $pll_y] -orientation R0 -exact
 }
 
-set ring [list [expr {$pll_x - $pll_keepout}] [expr {$pll_y - $pll_keepout}] \
-               [expr {$pll_x + $pll_w + $pll_keepout}] [expr {$pll_y + $pll_h + $pll_keepout}]]
+# The ring is widened to whole sites and rows, so that the rows cut at its edges end exactly there
+# and their end cells stay out of the blockage.
+set ring [list [snap [expr {$pll_x - $pll_keepout}] 0.054 down] [snap [expr {$pll_y - $pll_keepout}] 0.27 down] \
+               [snap [expr {$pll_x + $pll_w + $pll_keepout}] 0.054 up] \
+               [snap [expr {$pll_y + $pll_h + $pll_keepout}] 0.27 up]]
 create_blockage -region $ring
 cut_rows $ring
 
