@@ -18,9 +18,21 @@ def main():
     parser.add_argument("--source", help="instance whose output the SI pin takes instead")
     parser.add_argument("--insert", action="store_true",
                         help="make the source a scan flop and put it on the victim's chain")
+    parser.add_argument("--bypass", help="lock-up latch replaced by a buffer")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
+    if args.bypass:
+        found = re.search(r"DLLx\d_ASAP7_75t_\w+\s+" + re.escape(args.bypass) + r"\s*\(([^;]*)\);", text)
+        if not found:
+            print(f"FAULT no lock-up latch {args.bypass} in {args.netlist}")
+            return 1
+        data = re.search(r"\.D\(([^()]*)\)", found.group(1)).group(1)
+        output = re.search(r"\.Q\(([^()]*)\)", found.group(1)).group(1)
+        buffer = f"BUFx2_ASAP7_75t_R {args.bypass} (.A({data}), .Y({output}));"
+        Path(args.out).write_text(text[:found.start()] + buffer + text[found.end():])
+        print(f"break: lock-up latch {args.bypass} replaced by a buffer")
+        return 0
     pins = list(re.finditer(r"\.SI\(([^()]*)\)", text))
     if len(pins) <= max(args.victim, args.donor):
         print(f"FAULT {args.netlist} has only {len(pins)} SI pins")

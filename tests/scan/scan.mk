@@ -101,24 +101,29 @@ scan-selftest: scan-ec_slice
 	  if [ "$$trace" != 0 ] && [ "$$sim" != 0 ]; then echo "scan self-test: PASS, the broken slice failed both checks"; \
 	  else echo "scan self-test: FAIL (trace exit $$trace, simulation exit $$sim on the broken slice)"; exit 1; fi
 
-# The top's keep-off check: a spine flop fed from the lock synchronizer's first stage, then that
-# stage made a scan flop on the chain. The trace must fail on each.
-SCAN_SYNC_STAGE := u_clocking.u_lock_sync.meta$$_DFF_P_
+# The top's own checks: a spine flop fed from the lock synchronizer's first stage, that stage
+# made a scan flop on the chain, and a lock-up latch replaced by a buffer. The trace must fail
+# on each.
+SCAN_SYNC_STAGE := u_clocking.u_lock_sync.meta\$$_DFF_P_
+SCAN_LOCKUP     := scan_lockup_u_slice_se_7
 
 scan-selftest-top: THREADS = 2
 scan-selftest-top:
 	$(if $(SCAN_TOP_STAGE),$(call scan_write_netlist,$(SCAN_TOP_STAGE)))
 	$(call check_netlists,$(SCAN_SLICE) $(SCAN_TOP))
 	@mkdir -p $(SCAN_BUILD)/selftest_top
-	@failed=0; for mode in fed inserted; do \
+	@failed=0; for mode in fed inserted bypassed; do \
 	  broken=$(SCAN_BUILD)/selftest_top/ec_top_$$mode.v; log=$(SCAN_BUILD)/selftest_top/trace_$$mode.log; \
-	  python3 tests/scan/break_chain.py --netlist $(SCAN_TOP) --out $$broken --source '$(SCAN_SYNC_STAGE)' \
-	    $$( [ $$mode = inserted ] && echo --insert ) || exit 1; \
+	  case $$mode in \
+	    fed)      change="--source $(SCAN_SYNC_STAGE)"; expected='synchronizer first stage';; \
+	    inserted) change="--source $(SCAN_SYNC_STAGE) --insert"; expected='ec_sync register';; \
+	    bypassed) change="--bypass $(SCAN_LOCKUP)"; expected='no lock-up latch';; \
+	  esac; \
+	  python3 tests/scan/break_chain.py --netlist $(SCAN_TOP) --out $$broken $$change || exit 1; \
 	  python3 tests/scan/scan_trace.py --top ec_top --netlist $$broken --block $(SCAN_SLICE) > $$log 2>&1 \
 	    && { echo "scan self-test ($$mode): the trace passed the broken top"; failed=1; continue; }; \
-	  grep -q '^FAULT.*synchronizer\|^FAULT.*ec_sync register' $$log \
-	    || { echo "scan self-test ($$mode): the trace failed for another reason"; failed=1; continue; }; \
-	  grep '^FAULT' $$log | grep 'synchronizer\|ec_sync' | cut -c1-200; \
+	  grep "^FAULT.*$$expected" $$log | cut -c1-200 | grep . \
+	    || { echo "scan self-test ($$mode): the trace failed for another reason"; failed=1; }; \
 	done; \
-	if [ $$failed = 0 ]; then echo "scan self-test of the top: PASS, the trace failed both broken copies"; \
+	if [ $$failed = 0 ]; then echo "scan self-test of the top: PASS, the trace failed every broken copy"; \
 	else echo "scan self-test of the top: FAIL"; exit 1; fi

@@ -202,6 +202,9 @@ def trace_chain(module, chain, inner_chains, first_stages):
             block = inner_chains[cell].get(inner)
             if block is None:
                 raise ScanFault(f"{module.name} chain {index}: passes through broken chain {inner} of {instance}")
+            after = chain.elements[-1] if chain.elements else None
+            if after is None or not LATCH.match(module.cells.get(after, "")):
+                raise ScanFault(f"{module.name} chain {index}: no lock-up latch after {instance} chain {inner}")
             chain.elements.append(f"{instance}/{pin}")
             chain.blocks.append((instance, inner))
             chain.flops += block.flops
