@@ -215,10 +215,103 @@ level, clock domain crossings, and the inside of the PLL and SRAM macros.
 The partial-write protocol and the table pipeline are model-checked in Murphi by ``make model``, outside the
 landing checks. The Doldrums-EC protocol model document gives their content and results.
 
-7. Not run yet
+7. Scan shift simulation
+========================
+
+Each slice has 16 scan chains of ``SDFH`` flip-flops, stitched by location after the first global placement. The
+top joins its spine flip-flops and the slices, in the order ``u_slice_sw``, ``u_slice_se``, ``u_slice_ne`` and
+``u_slice_nw``, into 16 chains on its own ``scan_in`` and ``scan_out``, with a ``DLLx1`` lock-up latch where a
+chain leaves a slice. The scan flip-flop drives only QN, so a chain inverts once for each flip-flop and each
+inverter on its path. Two checks are run on the routed netlists: a trace of the chains and a shift simulation.
+
+7.1 Chain trace
+---------------
+
+``tests/scan/scan_trace.py`` walks every chain back from ``scan_out[i]`` to ``scan_in[i]`` through scan
+flip-flops, lock-up latches, buffers and inverters, and into a slice through the slice's own netlist. It gives each
+chain's length and inversion count, and fails on any of the faults below.
+
+* A chain that is open, tied, driven by another cell, loops, or starts from another chain's input.
+* A flip-flop on two chains, a scan flip-flop on none, or a flip-flop without scan outside the units that are kept
+  off the chains.
+* A slice chain that is not followed by a lock-up latch.
+* A register of ``ec_pll_ctrl``, ``ec_reset_sync`` or ``ec_sync`` on a chain, and a chain that starts or ends on a
+  synchronizer's first stage.
+
+The paths of these three units are read from the RTL hierarchy and matched with the register names that synthesis
+keeps (``u_clocking.u_lock_sync.meta$_DFF_P_``). The trace of the top writes the tables of section 7.4.
+
+7.2 Shift simulation
+--------------------
+
+The testbenches ``ec_slice_scan_tb`` and ``ec_top_scan_tb`` run the netlist in the four-state simulator from an
+unknown state, with the ASAP7 cell models of the platform, read where they lie, and the SRAM and PLL models of
+``views/models``. The models' timing blocks are left out, so the run checks the function of the chains at the
+shift clock and not their timing, which the shift-mode constraints cover. Low and super-low threshold cells run on
+the regular threshold models through wrappers generated for each run.
+
+``test_mode`` and ``scan_en`` are held at 1 and the functional inputs at 0. At the top ``ref_rst_n`` is held low,
+so the PLL stays in reset and the clock mux passes ``test_clk``. The scan clock runs at 10 ns. A pseudo-random
+stream is shifted into all 16 chains at once for 64 cycles more than the longest chain. Each ``scan_in`` changes
+1 ns before a rising edge, and each ``scan_out`` is sampled 2 ns before the next, after the lock-up latches have
+followed the falling edge. From the cycle in which a chain is full, its ``scan_out`` must equal the stream delayed
+by the traced length, inverted where the traced inversion count is odd, and must never be unknown. A mismatch
+makes the simulator exit non-zero and names the chain, with the delay and parity that would fit it if any do.
+
+7.3 Self-test
+-------------
+
+``make scan-selftest`` copies the routed slice netlist into the scan build folder and moves the SI pin of
+``u_banks.g_row[0].drain_pair[307]`` (chain 5) onto the net that feeds a flip-flop of chain 3. It passes only if
+the trace and the simulation of the copy both fail. ``make scan-selftest-top`` makes three copies of the top
+netlist, traces each and passes only if every trace fails with the expected fault. The results are listed below.
+
+=========================================== =================================================== ===================
+Copy                                        Trace                                               Simulation
+=========================================== =================================================== ===================
+slice, one SI pin moved to chain 3          fails: chain 5 starts from ``scan_in[3]``, 1,129    fails: chain 5,
+                                            flip-flops on chains 3 and 5, 1,494 on no chain     29 of 65 cycles
+                                                                                                wrong
+top, spine flip-flop fed from               fails: chain 10 is fed from a synchronizer first    not run
+``u_lock_sync.meta``                        stage
+top, ``u_lock_sync.meta`` made a scan       fails: ``ec_sync`` register on chain 10             not run
+flip-flop on chain 10
+top, lock-up latch                          fails: no lock-up latch after ``u_slice_se``        passes
+``scan_lockup_u_slice_se_7`` replaced by    chain 7
+a buffer
+=========================================== =================================================== ===================
+
+The simulation has no clock skew, so it passes with a lock-up latch missing, and only the trace can find that
+fault. The simulation of the last copy was run once outside the make target.
+
+7.4 Results
+-----------
+
+The runs below were made on the netlists named in the table. The top is not routed yet, so its netlist was written
+from the database after its clock tree (``make scan-ec_top SCAN_TOP_STAGE=cts``). ``make scan-ec_top`` reads
+the routed top and fails as long as there is none.
+
+========================================== ============================================ ============ ===========
+Target                                     Netlists                                     Shift cycles Result
+========================================== ============================================ ============ ===========
+``scan-ec_slice``                          slice routed (``ec_slice/finish.v``)         2,074        pass
+``scan-ec_top SCAN_TOP_STAGE=cts``         top after clock tree (``ec_top/cts.odb``),   10,032       pass
+                                           the routed slice in all four places
+``scan-ec_top``                            routed top (``ec_top/finish.v``)             none         fail, no
+                                                                                                     netlist
+``scan-selftest``                          broken copy of the routed slice              2,074        pass
+``scan-selftest-top SCAN_TOP_STAGE=cts``   broken copies of the top after clock tree    none         pass
+========================================== ============================================ ============ ===========
+
+No chain fault was found at either level. Every chain is whole, every slice chain is followed by a lock-up latch,
+and no register of the reference domain or of a synchronizer is on a chain.
+
+.. include:: scan_chains.inc
+
+8. Not run yet
 ==============
 
-Mutants, gate-level simulation and the scan shift simulation have not been run, and coverage has been run
+Mutants and gate-level simulation have not been run, and coverage has been run
 without a figure (section 1.1). The sign-off command's function checks beyond the bench wait for a passing bench.
 
 Runs of the testbench on the RTL from a random start of every flip-flop, as the gate-level check uses, were
