@@ -14,8 +14,9 @@ module ec_scan_checker #(
   input  logic [CHAINS-1:0] scan_out
 );
 
-  // The sample is taken this long before each rising edge, after the lock-up latches
-  // have followed the falling edge.
+  // Inputs change this long before each rising edge, and outputs are sampled this long
+  // before the inputs change again, well after the lock-up latches have followed the
+  // falling edge.
   localparam realtime SAMPLE_LEAD = 1ns;
   localparam int      REPORTS     = 5;
   localparam int      SEARCH      = 8;
