@@ -137,3 +137,17 @@ does not exist yet is marked "planned".
      - All slice ports on M4, every 96 nm (165 um of edge); the top's floorplan stops on a die height that puts the
        mirrored M4 pins off track.
      - top run T5 (runs table); the floorplan check of pin layers
+   * - S6
+     - A slice that grants whole strips keeps one queue closed for as long as a strip of the other lasts. Slices 0
+       and 3 run full-stripe writes and slice 2 alternates new data with old parity. Slice 2 takes a write strip,
+       which the write port, shared by three slices, feeds at about one beat in three cycles, so the strip lasts
+       some 192 cycles. Its return queue fills with old parity in 16 cycles and ``rt_ready[2]`` closes, and with no
+       other slice waiting for read-back the return port idles for the rest of the strip. In the bench's workload, over the 4,000 cycles of the ingest window, the
+       return port idled this way for 386 cycles and the write port for 454, each with a beat waiting for a slice
+       that was busy with the other queue's strip.
+     - high
+     - The write and the return strip share the datapath beat by beat. A strip joins one of the same slot only if
+       neither is a first contribution, and a beat is held back when the previous beat used the same slot and
+       index (specification, section 3.1).
+     - bench figure ``ingest_bytes_per_cycle``; bench runs check every parity capsule; bank pipeline model with the
+       runs ``bank_join_first`` and ``bank_no_word_guard``

@@ -70,8 +70,10 @@ beat. A reference table takes the effect of each event at the cycle the event st
 agree with it event by event.
 
 The parity-bank part holds one parity row: two slots, each with an even and an odd bank, the read, accumulate and
-write stages (read at t, write at t+3), the arbiter that grants whole strips in any order, and the drain. A
-512-bit beat enters as two 32-byte beats on consecutive cycles. A word of a bank holds the set of contributions
+write stages (read at t, write at t+3), two strip sources (the write queue and the return queue) and the drain.
+Each source takes strips of either slot in any order, and the two sources share the datapath beat by beat in any
+order, under the join rule and the word guard of the specification (section 3.1). A 512-bit beat enters as two
+32-byte beats on consecutive cycles. A word of a bank holds the set of contributions
 that reached it, one bit for each strip, and one more bit marks content left from power-up or an earlier write.
 
 The sizes are listed below.
@@ -89,10 +91,11 @@ Contributions into a slot               3                                       
 Writes through the banks                3                                                any
 ======================================= ================================================ =====================
 
-The strip is cut to 4 beats, the shortest length at which the next contribution to a word still comes after the
-previous write of that word (section 4). The model leaves out the GF multiply (a contribution is its bit), more
-than one parity row, the order of the arbiter beyond whole strips, and capsule back-pressure other than as a drain
-that may pause in any cycle. ``READ_DATA`` matching does not use the table and is not in this model.
+The strip is cut to 4 beats, which is enough for the two sources to meet on a word at every offset. The model leaves
+out the GF multiply (a contribution is its bit), more than one parity row, the first flags of single rows (a strip
+is first for its whole slot or not at all), the alternation of the arbiter (every choice of source is explored), the
+queues and ports that feed the sources, and capsule back-pressure other than as a drain that may pause in any cycle.
+``READ_DATA`` matching does not use the table and is not in this model.
 
 2. Properties
 =============
@@ -146,20 +149,23 @@ Run                             Model     Settings                            St
 ``partial_write``               message   as in section 1.1                   836,377      41 to 63   no error
 ``partial_write_two_resets``    message   ``RESETS`` 2, no progress check     2,944,762    39 to 54   no error
 ``table_pipeline``              pipeline  hazard table                        119,665      1.0 to 1.6 no error
-``bank_pipeline``               pipeline  parity banks                        8,914        0.2        no error
+``bank_pipeline``               pipeline  parity banks                        41,957       2.7        no error
 ``no_return_fence``             message   fence ignores returns               1,076        below 0.1  error (4.1)
 ``partial_retry``               message   retry as a partial write            6,305        below 0.3  error (4.2)
 ``early_release``               message   release after the header            34           below 0.1  error (4.3)
 ``table_odd_start``             pipeline  events start on any cycle           92           below 0.1  error (4.4)
 ``table_no_bypass``             pipeline  no bypass                           1,528        below 0.1  error (4.4)
 ``table_valid_in_sram``         pipeline  valid bits not cleared by reset     2            below 0.1  error (4.4)
-``bank_odd_start``              pipeline  beats start on any cycle            54           below 0.1  error (4.5)
-``bank_short_strip``            pipeline  strips of 2 beats of 32 bytes       229          below 0.1  error (4.5)
+``bank_odd_start``              pipeline  beats start on any cycle            105          below 0.1  error (4.5)
+``bank_short_strip``            pipeline  strips of 2 beats, no word guard    958          below 0.1  error (4.5)
+``bank_join_first``             pipeline  strips join a first strip           28,168       0.8        error (4.5)
+``bank_no_word_guard``          pipeline  no word guard                       6,053        0.2        error (4.5)
 =============================== ========= =================================== ============ ========== ============
 
-The state counts of the error runs depend on the thread schedule and change from run to run. Most of the time of
-``partial_write`` is the progress check. With two resets and the progress check the message model takes about
-200 s, which is why the second run leaves it out.
+The bank rows are from the run after the write and return strips came to share the datapath beat by beat, made with
+2 threads on a loaded machine, in which the whole target took 4 minutes. The state counts of the error runs depend
+on the thread schedule and change from run to run. Most of the time of ``partial_write`` is the progress check. With
+two resets and the progress check the message model takes about 200 s, which is why the second run leaves it out.
 
 4. Findings
 ===========
@@ -212,10 +218,17 @@ With the three rules in place the pipelined table agrees with the reference in e
 
 * Beats on any cycle: a 512-bit beat starts at cycle t and the next at t+3 after a one-cycle gap. The even bank is
   written at t+3 for the first beat and read in the same cycle for the second.
-* Strips of 2 beats of 32 bytes: the second strip reads word 0 of the even bank at cycle t+2, before the first strip
-  writes it at t+3, so the first contribution is lost and stale content enters the parity. At 4 beats the read
-  comes one cycle after the write and no error is found. The design's 128 beats leave 124 cycles to spare, so the
-  banks need no bypass.
+* Strips of 2 beats of 32 bytes without the word guard: the second strip reads word 0 of the even bank at cycle
+  t+2, before the first strip writes it at t+3, so the first contribution is lost and stale content enters the
+  parity.
+* Without the word guard, at full strip length: the two sources take the second and third strip of one slot, and
+  their first beats enter at t and t+2 with the same word. The second reads before the first writes, and one
+  contribution is lost. The same happens when one strip of a slot ends on the word at which the next one starts.
+* A strip that joins a first strip of its slot: the joining strip runs ahead and adds to word 1 before the first
+  strip reaches it. The first strip then ignores the read data and overwrites the word, and the joining strip's
+  contribution is lost.
+
+With both rules in place no contribution is lost or doubled, and the banks need no bypass.
 
 With two slots, a write holds its table entry until its completions return, which is after its slot has been
 freed. Two writes to one table index therefore never hold both slots, and the second slot only overlaps writes to
@@ -257,7 +270,8 @@ The models rest on the decisions below, which the interface specification should
 12. A slot drains once no beat of it is left in the bank pipeline, which is no earlier than 5 cycles after its last
     512-bit beat started. The drain reads the even and odd bank of a row in the same cycle.
 13. The banks need no bypass because the next contribution to a word comes at least 4 cycles after the previous one.
-    Whole 4 KiB strips give 128 cycles.
+    The arbiter holds back a beat whose slot and index equal those of the beat before it, and a strip joins a
+    strip of the other queue in the same slot only if neither is a first contribution.
 
 6. Bench cases
 ==============

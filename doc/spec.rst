@@ -95,7 +95,8 @@ The slice datapath is 32 byte lanes by four parity rows. Its units are listed be
 Unit                    Function
 ======================= ===================================================================================
 ``ec_slice_ingress``    input registers, write and return queues of eight 512-bit entries, credits,
-                        strip-granular arbiter, split of each 512-bit beat into two 32-byte beats
+                        beat arbiter between a write and a return strip, split of each 512-bit beat
+                        into two 32-byte beats
 ``ec_stripe_seq``       hazard table (``ec_sram_256x64`` and 256 valid flip-flops), slots, read requests,
                         release, completions
 ``ec_gf_array``         128 GF(2^8) multipliers, fan-out stage and multiply stage
@@ -106,16 +107,23 @@ Unit                    Function
 3.1 Parity datapath
 -------------------
 
-The arbiter grants a whole strip at a time and alternates between the write and return queues when both have
-work. Each 512-bit beat enters the datapath as two 32-byte beats on consecutive cycles, and a beat may start only on
-an even cycle of a free-running phase bit. Every gap in the datapath therefore lasts an even number of cycles.
+Each queue offers one strip at a time, and the arbiter shares the datapath between the write strip and the
+return strip beat by beat, alternating when both have a beat ready. A slice therefore takes data from whichever
+port delivers it, and neither port waits for a whole strip of the other. Each 512-bit beat enters the datapath as
+two 32-byte beats on consecutive cycles, and a beat may start only on an even cycle of a free-running phase bit.
+Every gap in the datapath therefore lasts an even number of cycles.
 
 The bank for parity row ``r``, slot ``s`` and beat parity ``p`` holds the 32-byte beats of one parity strip whose
 index has its lowest bit equal to ``p``, at word address ``beat/2``. A bank is read in one cycle and written three
 cycles later. Even banks read on even cycles and write on odd ones, and odd banks the other way round, so no bank is
-asked to read and write in one cycle. The next contribution to the same word comes at least 128 cycles later,
-because strips are granted whole and always hold 4 KiB, so the bank pipeline needs no bypass. The first
-contribution to a slot ignores the read data.
+asked to read and write in one cycle. Two rules keep the shared datapath exact, and the bank pipeline needs no
+bypass.
+
+* A strip joins a strip of the other queue only if the two use different slots, or if neither is the first
+  contribution to a row of its slot. A first contribution ignores the read data, so it would overwrite what a
+  strip running ahead of it had already added.
+* A beat is held back when the previous beat used the same slot and 512-bit index, because its read would come
+  before that beat's write. A beat one more step later starts four cycles after and reads the written word.
 
 A coefficient is turned into its 8 x 8 binary matrix as the beat enters the fan-out stage, so each multiplier is one
 AND level and three XOR levels. Every contribution is an XOR into the slot, so old parity (coefficient 1 on its own

@@ -9,7 +9,7 @@ MODEL_TIMEOUT ?= 300
 RUN_MODEL = MODEL_DIR=$(MODEL_DIR) MODEL_THREADS=$(MODEL_THREADS) \
             MODEL_TIMEOUT=$(MODEL_TIMEOUT) bash formal/run_model.sh
 
-MODEL_RUNS = 12
+MODEL_RUNS = 14
 
 # Checked models, then one run for each switch, which must fail
 .PHONY: model
@@ -27,7 +27,9 @@ model:
 	@$(RUN_MODEL) table_no_bypass          table_pipeline 'table disagrees with the reference' TABLE_BYPASS=false
 	@$(RUN_MODEL) table_valid_in_sram      table_pipeline 'idle table agrees with the reference' VALID_FLOPS=false
 	@$(RUN_MODEL) bank_odd_start           table_pipeline 'parity bank read and written in one cycle' BANK_PART=true EVEN_START=false
-	@$(RUN_MODEL) bank_short_strip         table_pipeline 'parity word lost a contribution' BANK_PART=true STRIP_BEATS=2
+	@$(RUN_MODEL) bank_short_strip         table_pipeline 'parity word lost a contribution' BANK_PART=true STRIP_BEATS=2 WORD_GUARD=false
+	@$(RUN_MODEL) bank_join_first          table_pipeline 'parity word lost a contribution' BANK_PART=true JOIN_RULE=false
+	@$(RUN_MODEL) bank_no_word_guard       table_pipeline 'parity word lost a contribution' BANK_PART=true WORD_GUARD=false
 	@cat $(MODEL_DIR)/summary.txt
 	@test $$(wc -l < $(MODEL_DIR)/summary.txt) -eq $(MODEL_RUNS)
 	@! grep -q ' FAIL ' $(MODEL_DIR)/summary.txt

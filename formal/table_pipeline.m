@@ -11,6 +11,8 @@ const
   EVEN_START   : true;
   TABLE_BYPASS : true;
   VALID_FLOPS  : true;
+  JOIN_RULE    : true;
+  WORD_GUARD   : true;
 
   -- hazard table
   WRITES   : 4;
@@ -65,6 +67,9 @@ type
   Mask       : 0..(2 << STRIPS) - 1;
   SlotState  : enum { FREE, FILLING, DRAINING };
 
+  -- strip contexts of the write queue (0) and the return queue (1)
+  Source     : 0..1;
+
   Beat : record
     live  : boolean;
     slot  : SlotId;
@@ -73,6 +78,14 @@ type
     strip : StripNo;
     first : boolean;
     data  : Mask;
+  end;
+
+  StripContext : record
+    live  : boolean;
+    slot  : SlotId;
+    no    : StripNo;
+    first : boolean;
+    beat  : BeatNo;
   end;
 
   SlotRecord : record
@@ -114,12 +127,9 @@ var
   q2          : Beat;
   q3          : Beat;
   slots       : array [SlotId] of SlotRecord;
-  strip_live  : boolean;
-  strip_slot  : SlotId;
-  strip_no    : StripNo;
-  strip_first : boolean;
-  strip_beat  : BeatNo;
+  strips      : array [Source] of StripContext;
   odd_due     : boolean;
+  odd_source  : Source;
   writes_left : 0..BANK_WRITES;
 
 -- ============================================================
@@ -225,6 +235,29 @@ begin
   return true;
 end;
 
+-- A strip may join the other source's strip when it uses another slot, or
+-- when neither is the first contribution to the slot.
+function may_join(c : Source; s : SlotId) : boolean;
+begin
+  if !JOIN_RULE | !strips[1 - c].live | strips[1 - c].slot != s then
+    return true;
+  endif;
+  return slots[s].granted != 0 & !strips[1 - c].first;
+end;
+
+-- The next 512-bit beat of a source may not use the slot and word of the
+-- beat that entered two cycles before, whose write-back is still due.
+function word_free(c : Source; s : SlotId; x : Word) : boolean;
+begin
+  return !WORD_GUARD | !(q2.live & q2.slot = s & q2.word = x);
+end;
+
+procedure clear_strip(var c : StripContext);
+begin
+  undefine c;
+  c.live := false;
+end;
+
 function banks_idle() : boolean;
 begin
   return writes_left = 0
@@ -285,12 +318,11 @@ begin
     slots[s].entered := 0;
     undefine slots[s].drain;
   endfor;
-  strip_live := false;
-  undefine strip_slot;
-  undefine strip_no;
-  undefine strip_first;
-  undefine strip_beat;
+  for c : Source do
+    clear_strip(strips[c]);
+  endfor;
   odd_due := false;
+  undefine odd_source;
 end;
 
 startstate
@@ -513,7 +545,7 @@ end;
 -- Parity banks, one clock cycle
 -- ============================================================
 
-ruleset go : boolean; pick : SlotId; drain_go : boolean do
+ruleset go : boolean; pick : SlotId; source : Source; drain_go : boolean do
   rule "bank clock"
     BANK_PART
   ==>
@@ -522,6 +554,7 @@ ruleset go : boolean; pick : SlotId; drain_go : boolean do
     reads    : array [SlotId] of array [BankSide] of 0..3;
     draining : boolean;
     drained  : SlotId;
+    c        : Source;
   begin
     clear_beat(enter);
     for s : SlotId do
@@ -540,41 +573,42 @@ ruleset go : boolean; pick : SlotId; drain_go : boolean do
       endif;
     endfor;
 
-    -- input: a 512-bit beat enters as two 32-byte beats on consecutive cycles
+    -- input: a 512-bit beat enters as two 32-byte beats on consecutive
+    -- cycles, and each beat comes from either source's strip
     if odd_due then
       enter.live := true;
+      c := odd_source;
       odd_due := false;
     elsif go & (phase = 0 | !EVEN_START) then
-      if !strip_live
-         & slots[pick].state = FILLING & slots[pick].granted < STRIPS then
-        -- the arbiter grants a whole strip
-        strip_live := true;
-        strip_slot := pick;
-        strip_no := slots[pick].granted;
-        strip_first := slots[pick].granted = 0;
-        strip_beat := 0;
+      c := source;
+      if !strips[c].live
+         & slots[pick].state = FILLING & slots[pick].granted < STRIPS & may_join(c, pick) then
+        strips[c].live := true;
+        strips[c].slot := pick;
+        strips[c].no := slots[pick].granted;
+        strips[c].first := slots[pick].granted = 0;
+        strips[c].beat := 0;
         slots[pick].granted := slots[pick].granted + 1;
       endif;
-      if strip_live then
-        enter.live := true;
-        odd_due := true;
+      if strips[c].live then
+        if word_free(c, strips[c].slot, strips[c].beat / 2) then
+          enter.live := true;
+          odd_due := true;
+          odd_source := c;
+        endif;
       endif;
     endif;
 
     if enter.live then
-      enter.slot := strip_slot;
-      enter.side := strip_beat % 2;
-      enter.word := strip_beat / 2;
-      enter.strip := strip_no;
-      enter.first := strip_first;
-      strip_beat := strip_beat + 1;
-      if strip_beat = STRIP_BEATS then
-        slots[strip_slot].entered := slots[strip_slot].entered + 1;
-        strip_live := false;
-        undefine strip_slot;
-        undefine strip_no;
-        undefine strip_first;
-        undefine strip_beat;
+      enter.slot := strips[c].slot;
+      enter.side := strips[c].beat % 2;
+      enter.word := strips[c].beat / 2;
+      enter.strip := strips[c].no;
+      enter.first := strips[c].first;
+      strips[c].beat := strips[c].beat + 1;
+      if strips[c].beat = STRIP_BEATS then
+        slots[strips[c].slot].entered := slots[strips[c].slot].entered + 1;
+        clear_strip(strips[c]);
       endif;
 
       -- stage 0: bank read; the first contribution ignores the data
@@ -707,8 +741,23 @@ cover "both slots hold a write"
   !BANK_PART | (slots[0].state != FREE & slots[1].state != FREE);
 
 cover "beat held back at an even cycle"
-  !BANK_PART | (strip_live & !odd_due & phase = 1);
+  !BANK_PART | ((strips[0].live | strips[1].live) & !odd_due & phase = 1);
 
 cover "strip follows a strip of the same slot without a gap"
   !BANK_PART
   | (q1.live & q2.live & q1.slot = q2.slot & q1.strip != q2.strip);
+
+cover "beats of two strips of one slot interleaved"
+  !BANK_PART
+  | (strips[0].live & strips[1].live & strips[0].slot = strips[1].slot);
+
+cover "beats of two slots interleaved"
+  !BANK_PART
+  | (strips[0].live & strips[1].live & strips[0].slot != strips[1].slot);
+
+cover "beat held back by the word guard"
+  !BANK_PART
+  | (phase = 0 & !odd_due & q2.live
+     & exists c : Source do
+         strips[c].live & strips[c].slot = q2.slot & strips[c].beat / 2 = q2.word
+       endexists);

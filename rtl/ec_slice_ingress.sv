@@ -436,25 +436,46 @@ module ec_slice_ingress #(
   // ============================================================
   // Strip arbiter and beat split
   // ============================================================
-  // Decisions are taken on odd cycles, so the low half of every 512-bit beat
-  // enters the datapath on an even cycle and the high half on the next one.
-  logic                 strip_active;
-  logic                 strip_source;
-  logic [5:0]           strip_beat;
-  logic                 strip_slot;
-  logic [3:0]           strip_rows;
-  logic [3:0]           strip_first;
-  logic [31:0]          strip_coef;
+  // The write and the return queue each have a strip context, and the two
+  // strips share the datapath beat by beat. A strip joins one of the same
+  // slot only if neither is a first contribution, because a first strip
+  // ignores the bank data and would overwrite a strip running ahead of it.
+  // A beat never follows one of the same slot and index, whose bank write
+  // is still due. Decisions are taken on odd cycles, so the low half of
+  // every 512-bit beat enters the datapath on an even cycle.
+  logic                 write_active;
+  logic [5:0]           write_beat;
+  logic                 write_slot;
+  logic [3:0]           write_rows;
+  logic [3:0]           write_first;
+  logic [31:0]          write_coef;
+  logic                 return_active;
+  logic [5:0]           return_beat;
+  logic                 return_slot;
+  logic [3:0]           return_rows;
+  logic [3:0]           return_first;
+  logic [31:0]          return_coef;
   logic                 last_source;
+
+  logic                 beat_slot;
+  logic [3:0]           beat_rows;
+  logic [3:0]           beat_first;
+  logic [31:0]          beat_coef;
 
   logic [BEAT_BITS-1:0] parity_half;
 
   logic                 wq_ready;
   logic                 rq_ready;
-  logic                 wq_request;
-  logic                 rq_request;
-  logic                 pick_wq;
-  logic                 pick_rq;
+  logic                 write_join;
+  logic                 return_join;
+  logic                 write_next_slot;
+  logic                 return_next_slot;
+  logic [5:0]           write_next_beat;
+  logic [5:0]           return_next_beat;
+  logic                 write_can;
+  logic                 return_can;
+  logic                 pick_write;
+  logic                 pick_return;
   logic                 beat_go;
   logic                 go_source;
   logic [5:0]           go_beat;
@@ -468,70 +489,113 @@ module ec_slice_ingress #(
   // half is in the datapath.
   assign rq_ready = (beat_valid && beat_source) ? (rq_count >= 4'd2) : (rq_count != '0);
 
-  assign wq_request = ws_valid && wq_ready;
-  assign rq_request = rs_valid && rq_mode == RQ_DATA && rq_ready;
+  assign write_join  = !return_active || ws_slot != return_slot || (ws_first == '0 && return_first == '0);
+  assign return_join = !write_active || rs_slot != write_slot || (rs_first == '0 && write_first == '0);
 
-  assign pick_wq = phase && !strip_active && wq_request && (!rq_request || last_source);
-  assign pick_rq = phase && !strip_active && rq_request && (!wq_request || !last_source);
+  assign write_next_slot  = write_active ? write_slot : ws_slot;
+  assign return_next_slot = return_active ? return_slot : rs_slot;
+  assign write_next_beat  = write_active ? write_beat : 6'd0;
+  assign return_next_beat = return_active ? return_beat : 6'd0;
 
-  assign go_source = strip_active ? strip_source : pick_rq;
-  assign go_beat   = strip_active ? strip_beat : 6'd0;
-  assign beat_go   = (phase && strip_active && (strip_source ? rq_ready : wq_ready))
-                  || pick_wq || pick_rq;
+  assign write_can  = wq_ready
+                   && (write_active || (ws_valid && write_join))
+                   && !(beat_valid && beat_slot == write_next_slot && beat_index == write_next_beat);
+  assign return_can = rq_ready
+                   && (return_active || (rs_valid && rq_mode == RQ_DATA && return_join))
+                   && !(beat_valid && beat_slot == return_next_slot && beat_index == return_next_beat);
+
+  assign pick_write  = phase && write_can && (!return_can || last_source);
+  assign pick_return = phase && return_can && (!write_can || !last_source);
+  assign beat_go     = pick_write || pick_return;
+
+  assign go_source = pick_return;
+  assign go_beat   = pick_return ? return_next_beat : write_next_beat;
   // A strip also ends at a last bit, which an aborted packet can carry early.
   assign rq_next_last = (beat_valid && beat_source) ? rq_entry[1][512] : rq_entry[0][512];
   assign go_final     = go_source ? rq_next_last : parity_buf[parity_head][512];
   assign go_last      = beat_go && (go_beat == 6'd63 || go_final);
 
-  assign ws_start = pick_wq;
-  assign rs_start = pick_rq;
-  assign ws_done  = go_last && !go_source;
-  assign ws_final = go_final;
-  assign ws_short = go_beat != 6'd63;
-  assign rs_done  = go_last && go_source;
+  assign ws_start = pick_write && !write_active;
+  assign rs_start = pick_return && !return_active;
+  assign ws_done  = go_last && pick_write;
+  assign ws_final = parity_buf[parity_head][512];
+  assign ws_short = write_next_beat != 6'd63;
+  assign rs_done  = go_last && pick_return;
 
   assign parity_take = !phase && beat_valid && !beat_source;
   assign rq_data_pop = phase && beat_valid && beat_source;
 
+  // Strip contexts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      strip_active <= 1'b0;
-      strip_source <= 1'b0;
-      strip_beat   <= '0;
-      strip_slot   <= 1'b0;
-      strip_rows   <= '0;
-      strip_first  <= '0;
-      strip_coef   <= '0;
-      last_source  <= 1'b0;
-      beat_valid   <= 1'b0;
-      beat_half    <= 1'b0;
-      beat_source  <= 1'b0;
-      beat_index   <= '0;
+      write_active  <= 1'b0;
+      write_beat    <= '0;
+      write_slot    <= 1'b0;
+      write_rows    <= '0;
+      write_first   <= '0;
+      write_coef    <= '0;
+      return_active <= 1'b0;
+      return_beat   <= '0;
+      return_slot   <= 1'b0;
+      return_rows   <= '0;
+      return_first  <= '0;
+      return_coef   <= '0;
+    end else begin
+      if (ws_start) begin
+        write_slot  <= ws_slot;
+        write_rows  <= ws_rows;
+        write_first <= ws_first;
+        write_coef  <= ws_coef;
+      end
+      if (pick_write) begin
+        write_active <= !go_last;
+        write_beat   <= go_beat + 6'd1;
+      end
+      if (rs_start) begin
+        return_slot  <= rs_slot;
+        return_rows  <= rs_rows;
+        return_first <= rs_first;
+        return_coef  <= rs_coef;
+      end
+      if (pick_return) begin
+        return_active <= !go_last;
+        return_beat   <= go_beat + 6'd1;
+      end
+    end
+  end
+
+  // Beat in the datapath
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_source <= 1'b0;
+      beat_valid  <= 1'b0;
+      beat_half   <= 1'b0;
+      beat_source <= 1'b0;
+      beat_index  <= '0;
+      beat_slot   <= 1'b0;
+      beat_rows   <= '0;
+      beat_first  <= '0;
+      beat_coef   <= '0;
     end else if (phase) begin
-      if (pick_wq) begin
-        strip_slot  <= ws_slot;
-        strip_rows  <= ws_rows;
-        strip_first <= ws_first;
-        strip_coef  <= ws_coef;
-      end
-      if (pick_rq) begin
-        strip_slot  <= rs_slot;
-        strip_rows  <= rs_rows;
-        strip_first <= rs_first;
-        strip_coef  <= rs_coef;
-      end
-      if (pick_wq || pick_rq) begin
-        strip_source <= pick_rq;
-        last_source  <= pick_rq;
-      end
       if (beat_go) begin
-        strip_beat <= go_beat + 6'd1;
+        last_source <= go_source;
       end
-      strip_active <= (strip_active || pick_wq || pick_rq) && !go_last;
-      beat_valid   <= beat_go;
-      beat_half    <= 1'b0;
-      beat_source  <= go_source;
-      beat_index   <= go_beat;
+      beat_valid  <= beat_go;
+      beat_half   <= 1'b0;
+      beat_source <= go_source;
+      beat_index  <= go_beat;
+      if (pick_write) begin
+        beat_slot  <= write_next_slot;
+        beat_rows  <= write_active ? write_rows : ws_rows;
+        beat_first <= write_active ? write_first : ws_first;
+        beat_coef  <= write_active ? write_coef : ws_coef;
+      end
+      if (pick_return) begin
+        beat_slot  <= return_next_slot;
+        beat_rows  <= return_active ? return_rows : rs_rows;
+        beat_first <= return_active ? return_first : rs_first;
+        beat_coef  <= return_active ? return_coef : rs_coef;
+      end
     end else begin
       beat_half <= 1'b1;
     end
@@ -559,10 +623,10 @@ module ec_slice_ingress #(
 
   assign gf_valid = beat_valid;
   assign gf_beat  = {beat_index, beat_half};
-  assign gf_slot  = strip_slot;
-  assign gf_rows  = strip_rows;
-  assign gf_first = strip_first;
-  assign gf_coef  = strip_coef;
+  assign gf_slot  = beat_slot;
+  assign gf_rows  = beat_rows;
+  assign gf_first = beat_first;
+  assign gf_coef  = beat_coef;
 
   always_comb begin
     if (!beat_source) begin
