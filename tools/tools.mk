@@ -17,8 +17,9 @@ SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* DFFLQ*
 # ------------------------------------------------------------
 LAYOUT          = laypnr -no_splash -threads $(THREADS) -exit
 
-# Reports that only this tool gives, sourced by the flow's stages
-LAYOUT_HOOKS    = REPORT_HOOK=tools/hooks/report.tcl ROUTABILITY_HOOK=tools/hooks/routability.tcl
+# Reports and repairs that only this tool gives, sourced by the flow's stages
+LAYOUT_HOOKS    = REPORT_HOOK=tools/hooks/report.tcl ROUTABILITY_HOOK=tools/hooks/routability.tcl \
+                  CLOCK_HOOK=tools/hooks/clock_tree.tcl
 
 # ------------------------------------------------------------
 # Pictures (OpenROAD, no display)
