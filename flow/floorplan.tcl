@@ -36,6 +36,11 @@ source flow/$level/pdn.tcl
 # ------------------------------------------------------------
 scan_swap $scan_exclude
 
+# Groups of scan flops wait for the swap, which makes new instances.
+if {[file exists flow/$level/groups.tcl]} {
+    source flow/$level/groups.tcl
+}
+
 # ------------------------------------------------------------
 # Results
 # ------------------------------------------------------------

@@ -110,38 +110,6 @@ foreach inst [macros_of $pll_master] {
 }
 
 # ------------------------------------------------------------
-# Station stages beside the slice pins
-# ------------------------------------------------------------
-# The stage of a station that drives a slice's inputs, or takes its outputs, has only what the
-# slice's port budget leaves of the cycle, so it is held in a band of the spine level with the
-# slices' port rows: the south band for the south slices, the north band for the north ones. Left
-# to the placer, the last north stage went 420 um from its pins.
-set band_x0 [expr {$slice_w + $macro_halo}]
-set band_x1 [expr {$die_w - $slice_w - $macro_halo}]
-set bands [dict create \
-    south [list $band_x0 0 $band_x1 $station_band] \
-    north [list $band_x0 [expr {$die_h - $station_band}] $band_x1 $die_h]]
-foreach {band patterns} $station_stages {
-    set region [odb::dbRegion_create $block stations_$band]
-    lassign [lmap value [dict get $bands $band] {ord::microns_to_dbu $value}] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region stations_$band]
-    set count 0
-    set patterns [lmap pattern $patterns {string map {[ \\[ ] \\]} $pattern}]
-    foreach inst [$block getInsts] {
-        set name [string map {\\ ""} [$inst getName]]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
-    }
-    puts [format "stations: %d registers held in the %s band" $count $band]
-}
-
-# ------------------------------------------------------------
 # Coefficient table
 # ------------------------------------------------------------
 # In the spine south of the PLL ring, beside the ingress logic; R0 turns its pins to the west half
