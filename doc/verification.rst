@@ -47,7 +47,7 @@ Figure                           Target       Measured   Note
 ================================ ============ ========== ===================================
 ``data_latency_cycles``          at most 14   14         every slice, idle engine
 ``write_bytes_per_cycle``        at least 62  63.93      full-stripe writes alone
-``ingest_bytes_per_cycle``       at least 120 92.30      not met, section 2
+``ingest_bytes_per_cycle``       at least 120 98.85      not met, section 2
 ================================ ============ ========== ===================================
 
 1.1 Coverage
@@ -91,11 +91,35 @@ Place                               Reason
 2. Open misses
 ==============
 
-The ingest figure is 92.3 B a cycle against 120. The return-port ceiling for the bench's mix is 125.5 B a cycle
-(reference model document), and a behavioural stand-in of the specification, run with the same workload,
-reached 111, so part of the loss lies in how the workload phases the slices and part in the engine. A partial
-write holds its destination closed until its old data is in, and a slot stays busy until its parity has been
-drained, so a slice's datapath idles while both slots wait. The cause has not been separated further.
+The ingest figure is 98.85 B a cycle against 120. It was 92.3 while the slice granted the datapath a whole strip
+at a time. The idle cycles of the four slice datapaths over the 4,000-cycle window were measured by a monitor bound
+into a copy of the testbench, outside the repository, and are listed below as shares of all datapath cycles.
+
+================================================================ =============== ===============
+Datapath state                                                   Whole strips    Beat by beat
+================================================================ =============== ===============
+Busy                                                             71.9%           77.1%
+Strip open, its queue empty while the other queue held a beat    9.0%            0.0%
+Strip open, both queues empty (the ports did not deliver)        10.1%           13.0%
+Both slots busy, the next header waits for a parity drain        4.3%            5.3%
+Partial write waiting for its first old data                     4.2%            4.2%
+Other (return header evaluation, phase wait)                     0.5%            0.4%
+================================================================ =============== ===============
+
+Credits between the spine and a slice ran out only behind a full queue, and capsule credits only during drains.
+The first row of idle time was the strip-granular arbiter: a slice on a write strip that its port fed slowly kept
+its return queue closed, and the other way round (review case S6). The datapath is now shared beat by beat.
+
+Most of what remains is set by the workload. Slices 0 and 3 start the mix at the same write, so three of the four
+slices open the window with a partial write, and rule 2 of the write port keeps their destinations closed until
+their old data is in. For about the first 550 cycles of the window the return port carries old data for three
+slices at one beat a cycle while the write port feeds slice 1 alone at its datapath rate of half a beat a cycle,
+which is 96 B a cycle. To average 120, the remaining 3,450 cycles would need 123.8 B a cycle, 97% of the four
+datapaths, against the return-port ceiling of 125.5 for the mix. At the target model's read latency of 64 cycles,
+a partial write leaves its slice idle until its first old data returns (4.2%, review case S2), and in a partial,
+full, partial sequence the second partial write finds both slots waiting for their parity drains (5.3%). Draining
+a slot between the strips of the next write removes most of that wait and gave 100.8 B a cycle, but it lowered
+the write figure to 58.2, because the eight full-stripe writes of that phase then drain in step inside its window.
 
 Because the workload run fails, the coverage check of both levels ends in an error without a figure (section
 1.1). Its rows in ``signoff/pending`` say so, and must be removed once the workload run passes.
@@ -320,3 +344,27 @@ reset has reached the units: in ``ec_parity_bank.sv`` at lines 286 and 458, and 
 ``ec_slice_ingress`` and ``ec_capsule_builder``. Each of these assertions is enabled by its unit's reset input,
 which comes from the slice's reset registers (``ec_slice.sv``, lines 67 to 70, behind the spine's reset tree in
 ``ec_top.sv``, lines 95 to 103) and is a random 1 until the core reset has passed through them. The testbench itself passes such runs with the assertions left out.
+
+9. Queue depth against the credit loop
+======================================
+
+``make check-credit-loop`` runs ``scripts/check_credit_loop.py``, which traces the write and return credit loop of
+every slice through the stations of ``ec_top.sv`` and counts the registers that each loop passes inside the
+spine units and the slice: four in ``ec_ingress`` (port, decode, lookup, merge) and two in ``ec_return`` (port,
+steering), the slice's input register, one cycle in the queue and its credit register, and the ready register of
+the port. Each queue must hold at least half its round trip, rounded up, plus one entry. The results on the RTL
+of this commit are below.
+
+============ ================ ============ =========== ======= ======== ========
+Loop         Slices           Stations     Round trip  Depth   Needed   Result
+============ ================ ============ =========== ======= ======== ========
+write        south (0, 1)     1 + 1        10          8       6        pass
+write        north (2, 3)     2 + 2        12          8       7        pass
+return       south (0, 1)     1 + 1        8           8       5        pass
+return       north (2, 3)     2 + 2        10          8       6        pass
+============ ================ ============ =========== ======= ======== ========
+
+The check was seen to fail. The target first runs it with the depth overridden to six entries, which must end
+in a miss (status 1) on both north write loops. A copy of the top with three stations more on the north credit
+path also missed, and a copy of ``ec_ingress`` without its ready register ended in a read error (status 2). The
+round trip counts registers only and is not taken from a placed netlist.
