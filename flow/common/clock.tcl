@@ -2,6 +2,9 @@
 # clock.tcl   Clock gates, macro clock pins, trunk padding
 # ============================================================
 
+# Every net made here is named apart from the cell that drives it. A SPEF reader takes NAME:NODE
+# for a pin of instance NAME where both exist, and drops the net's wires.
+
 # Centre of the instance of a terminal, in database units
 proc pin_centre {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -130,7 +133,7 @@ proc buffer_tree {net master_name fanout} {
         foreach group [split_by_place $loads $fanout] {
             set name "[string map {/ _ [ _ ] _} [$net getName]]_tree_[incr ::buffer_tree_count]"
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             foreach load $group {
                 [lindex $load 0] disconnect
                 [lindex $load 0] connect $branch
@@ -316,7 +319,7 @@ proc pad_clock_root {root cells} {
     foreach cell $cells {
         set name "clkpad_[incr ::clock_pad_count]"
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$inst findITerm A] connect $feed
         [$inst findITerm Y] connect $net
@@ -360,7 +363,7 @@ proc feed_block_clocks {detached padding cells target corner} {
         foreach cell $cells place $places {
             set name "clkbuf_block_${index}_[llength $cells_made]"
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
             if {$feed ne ""} {
                 [$inst findITerm A] connect $feed

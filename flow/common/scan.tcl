@@ -316,12 +316,13 @@ proc scan_chain_sink {port master_name} {
     return [[[lindex [$net getITerms] 0] getInst] findITerm A]
 }
 
-# A buffer beside a port, on a net of its own; returns the net on the far side from the port
+# A buffer beside a port, on a net of its own; returns the net on the far side from the port. The
+# net is named apart from the buffer, or a SPEF reader takes its nodes for the buffer's pins.
 proc scan_port_buffer {port master_name side} {
     set block [ord::get_db_block]
     set name [string map {[ _ ] _} [$port getName]]_buffer
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     if {$side eq "input"} {
         [$buffer findITerm A] connect [$port getNet]
         [$buffer findITerm Y] connect $net
