@@ -35,10 +35,10 @@ Run                              Content                                        
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated       pass
 ================================ ===================================================================== =========
 
-The runs are also listed in ``tb/runs.txt``. A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed
-verdict. A failed run then stops in ``$fatal``, so the simulator exits with status 1, and a passing run ends in
-``$finish`` with status 0. Before this, every run exited with 0 and only the printed line told a failure. The
-sign-off command still names a failed run by its ``BENCH FAIL`` line.
+A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A failed run then stops in
+``$fatal``, so the simulator exits with status 1, and a passing run ends in ``$finish`` with status 0. Before
+this, every run exited with 0 and only the printed line told a failure. The sign-off command still names a
+failed run by its ``BENCH FAIL`` line.
 
 The workload run measures the figures below.
 
@@ -58,34 +58,35 @@ level (``signoff run signoff/ec_top.toml --only coverage``) and at the slice lev
 (``signoff run signoff/ec_slice.toml --only coverage``, the same testbench with ``dut.u_slice_sw`` as the
 instance under test). The check gives no figure while a run fails, and the workload run fails (section 2), so
 both levels end in an error with no coverage figure. The slice level first did not build at all, because its
-bench file list lacked the PLL model. The line and branch counts of the check's own data files, merged with the
-simulator's coverage tool, are given below as a guide. They are not the check's figures: the check counts a
-module's instances once, leaves out constant functions, and may count branches differently.
+bench file list lacked the PLL model. A failed run stops in ``$fatal`` and leaves no coverage data, so the table
+below merges the data files of the passing runs, with the simulator's coverage tool, as a guide. These are not
+the check's figures. Instances of a module are merged, and the constant function ``keep_mask`` of
+``ec_station``, which the check leaves out, is left out here too.
 
-========= ================================ ========= ========== ==========================================
-Level     Runs                             Lines     Branches   Data of
-========= ================================ ========= ========== ==========================================
-top       nine, before ``cut``             97.8%     87.2%      commit ``3a9dc9d``
-top       eleven                           99.5%     89.8%      commit ``3e048c7``
-slice     nine, before ``cut``             97.9%     96.9%      commit ``ca213de``
-slice     eleven                           99.9%     99.7%      commit ``3e048c7``, ``ec_slice_ingress.sv``
-                                                                being changed in the checkout
-========= ================================ ========= ========== ==========================================
+========= ==================================== ========= ==========
+Level     Passing runs at commit ``a325e1d``   Lines     Branches
+========= ==================================== ========= ==========
+top       eight, without ``cut`` and           98.2%     96.6%
+          ``table_full``
+top       ten                                  99.9%     99.8%
+slice     eight, without ``cut`` and           98.0%     97.2%
+          ``table_full``
+slice     ten                                  99.9%     99.7%
+========= ==================================== ========= ==========
 
 The runs ``cut`` and ``table_full`` reached what no earlier run did: the abort paths of both input ports, the
 header discard and queue discard of a slice whose waiting header is cut, the slice's own clear of an aborted
-write's table entry, and the saturation of the live-entry count. Of the branches still counted as missed, 66
-lie in the constant function ``keep_mask`` of ``ec_station``, which the check does not count. The lines and
-branches below cannot be reached by a bench run.
+write's table entry, and the saturation of the live-entry count. The line and the branch still missed cannot be
+reached by a bench run, and are listed below with the constant function.
 
 =================================== ===========================================================================
 Place                               Reason
 =================================== ===========================================================================
-``ec_slice.sv``, line 413           ``default`` arm of the slice register read. The spine sends a slice access
+``ec_slice.sv``, line 412           ``default`` arm of the slice register read. The spine sends a slice access
                                     only for offsets 0 to 2 (``ec_config.sv``, line 97), so the address register
                                     never holds another offset of the slice's own range.
-``ec_stripe_seq.sv``, line 790      saturation of ``RETURN_DROPS`` at 2^32 - 1 drops, beyond any run's length.
-``ec_station.sv``, lines 18 to 23   constant function, evaluated at elaboration.
+``ec_stripe_seq.sv``, line 789      saturation of ``RETURN_DROPS`` at 2^32 - 1 drops, beyond any run's length.
+``ec_station.sv``, lines 17 to 23   constant function, evaluated at elaboration.
 =================================== ===========================================================================
 
 2. Open misses
@@ -335,15 +336,16 @@ and no register of the reference domain or of a synchronizer is on a chain.
 8. Not run yet
 ==============
 
-Mutants and gate-level simulation have not been run, and coverage has been run
-without a figure (section 1.1). The sign-off command's function checks beyond the bench wait for a passing bench.
+Mutants and gate-level simulation have not been run, and coverage has been run without a figure (section 1.1).
+The sign-off command's function checks beyond the bench wait for a passing bench.
 
 Runs of the testbench on the RTL from a random start of every flip-flop, as the gate-level check uses, were
 tried in the four-state simulator's two-state mode. They stop on assertions at the first core edge, before the
 reset has reached the units: in ``ec_parity_bank.sv`` at lines 286 and 458, and in ``ec_stripe_seq``,
 ``ec_slice_ingress`` and ``ec_capsule_builder``. Each of these assertions is enabled by its unit's reset input,
 which comes from the slice's reset registers (``ec_slice.sv``, lines 67 to 70, behind the spine's reset tree in
-``ec_top.sv``, lines 95 to 103) and is a random 1 until the core reset has passed through them. The testbench itself passes such runs with the assertions left out.
+``ec_top.sv``, lines 95 to 103) and is a random 1 until the core reset has passed through them. The testbench
+itself passes such runs with the assertions left out.
 
 9. Queue depth against the credit loop
 ======================================
