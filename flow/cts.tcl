@@ -20,7 +20,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Gates are copied down to leaf size so that they are clocked near the registers' own time, and
 # macro clock pins wait off the clock until the register tree stands.
 if {$clock_gate_fanout > 0} {
-    split_clock_gates ICG* $clock_gate_fanout
+    if {[info exists clock_gate_span]} {
+        split_clock_gates ICG* $clock_gate_fanout $clock_gate_span
+    } else {
+        split_clock_gates ICG* $clock_gate_fanout
+    }
     buffer_test_enables ICG* $clock_gate_test_buffer $clock_gate_test_fanout
 }
 set clock_root [clock_root_net $clock_source]
@@ -48,15 +52,7 @@ estimate_parasitics -placement
 # The trunk is padded until the registers' mean reaches the chip's target, and each block's clock
 # pin is fed from the trunk where its own measured insertion then ends at the same target.
 if {[llength $block_clocks]} {
-    set before [clock_mean $clock_name ss]
-    set padding [pad_clock_root $clock_root [list $clock_pad_cell]]
-    detailed_placement
-    estimate_parasitics -placement
-    set step [expr {[clock_mean $clock_name ss] - $before}]
-    set count [expr {max(0, round(($clock_target - $before) / $step) - 1)}]
-    set padding [concat [pad_clock_root $clock_root [lrepeat $count $clock_pad_cell]] $padding]
-    detailed_placement
-    puts [format "clock: %d padding cells of %.1f ps from a mean of %.1f ps" [llength $padding] $step $before]
+    set padding [lindex [pad_clock_mean $clock_name $clock_root $clock_pad_cell $clock_target ss] 0]
     feed_block_clocks $block_clocks $padding $clock_block_cells \
         [expr {$clock_target - $clock_block_insertion}] ss
     detailed_placement
@@ -68,6 +64,17 @@ if {[llength $block_clocks]} {
     }
     read_sdc $::env(SDC)
     estimate_parasitics -placement
+}
+
+# A partition pads its own root where the tree falls short of the insertion that the top's trunk
+# is built for. The target is set above the routed figure, which read 5 to 16 ps below this
+# estimate.
+if {[info exists clock_insertion_target] && ![llength $block_clocks]} {
+    if {[clock_mean $clock_name ss] < $clock_insertion_target - 5} {
+        pad_clock_mean $clock_name $clock_root $clock_pad_cell $clock_insertion_target ss
+        read_sdc $::env(SDC)
+        estimate_parasitics -placement
+    }
 }
 report_insertion $clock_name cts_tree
 
@@ -82,7 +89,13 @@ if {$scan_restitch} {
 # Timing repair
 # ------------------------------------------------------------
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {[info exists repair_case_ports]} {
+    unset_case_analysis [get_ports $repair_case_ports]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    read_sdc $::env(SDC)
+} else {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold repair may also use the delay cells, which setup.tcl bars with the other narrow cells.

@@ -13,7 +13,39 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# Where the level asks for it, each corner reads the extraction from a SPEF of its own, as in the
+# finish stage and sign-off. An extraction kept in the session read hold at FF 8 ps better than both.
+proc extract_corners {} {
+    global out platform corners
+    if {![info exists ::eco_spef_corners]} {
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        return
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/eco.spef
+    }
+}
+
+extract_corners
+report_insertion $clock_name eco_routed
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+# Routing spreads the gated branches of the tree further than the estimates showed, so a level that
+# sets a skew for it has the routed tree evened out before the repair rounds. The router's own
+# command for this stands in the tool layer.
+if {[info exists eco_clock_skew]} {
+    if {![info exists ::env(CLOCK_HOOK)]} {
+        error "eco: no clock tree hook for eco_clock_skew"
+    }
+    source $::env(CLOCK_HOOK)
+    extract_corners
+    report_insertion $clock_name eco_clock
+}
+
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -25,7 +57,13 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 # incremental global route, and the detailed route then mends the wires around them.
 if {$setup_slack < 0 || $hold_slack < 0} {
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {[info exists repair_case_ports]} {
+        unset_case_analysis [get_ports $repair_case_ports]
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+        read_sdc $::env(SDC)
+    } else {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
@@ -38,9 +76,36 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     detailed_route_clean $out/eco_drc.rpt $route_passes
 }
 
+# ------------------------------------------------------------
+# Sizing rounds
+# ------------------------------------------------------------
+# New buffers of the first round can land off the straight line of their path, and the router
+# then takes their nets round other wires. The ends that still miss get their cells sized in
+# place, with no new net and no change to the clock tree, and hold is repaired again.
+if {[info exists eco_size_rounds]} {
+    for {set round 1} {$round <= $eco_size_rounds} {incr round} {
+        extract_corners
+        set setup_slack [sta::worst_slack -max]
+        set hold_slack  [sta::worst_slack -min]
+        puts [format "eco: sizing round %d from setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
+        if {$setup_slack >= 0 && $hold_slack >= 0} {
+            break
+        }
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+            -skip_pin_swap -skip_last_gasp
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+        detailed_placement
+        check_placement
+        global_route -end_incremental -verbose
+        detailed_route_clean $out/eco_drc.rpt $route_passes
+    }
+}
+
 write_db  $out/eco.odb
 write_def $out/eco.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_corners
 report_stage eco
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/eco_hold.rpt
+report_insertion $clock_name eco

@@ -30,8 +30,15 @@ if {[info exists scan_slices]} {
 global_placement -timing_driven -routability_driven -virtual_cts \
     -density $place_density -skip_initial_place
 
-# Every port that switches gets a buffer of its own, which sign-off asks for.
-buffer_ports
+# Every port that switches gets a buffer of its own, which sign-off asks for. The default cell is
+# the smallest buffer, so a level whose input registers can stand well inside the core names a
+# stronger one for its inputs.
+if {[info exists port_input_buffer]} {
+    buffer_ports -inputs -buffer_cell $port_input_buffer
+    buffer_ports -outputs
+} else {
+    buffer_ports
+}
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -24,20 +24,24 @@ proc net_loads {net} {
     return $loads
 }
 
-# Groups of at most limit loads, halving along the longer side each time
-proc split_by_place {loads limit} {
-    if {[llength $loads] <= $limit} {
+# Groups of at most limit loads, and no wider than span (database units) if span is above 0,
+# halving along the longer side each time
+proc split_by_place {loads limit {span 0}} {
+    if {[llength $loads] <= 1} {
         return [list $loads]
     }
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && ($span <= 0 || max($width, $height) <= $span)} {
+        return [list $loads]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_by_place [lrange $sorted $half end] $limit]]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_by_place [lrange $sorted $half end] $limit $span]]
 }
 
 # Mean place of a group of loads
@@ -75,10 +79,11 @@ proc clock_root_net {source} {
 # ------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------
-# Each integrated clock gate with more than limit registers is copied, one copy for each group of
-# nearby registers, so that every copy sits at the leaves of the tree and drives its registers
-# directly. The copies share the enable and test-enable nets of the original.
-proc split_clock_gates {pattern limit} {
+# Each integrated clock gate with more than limit registers, or with registers further apart than
+# span um, is copied, one copy for each group of nearby registers, so that every copy sits at the
+# leaves of the tree and drives its registers directly. The copies share the enable and
+# test-enable nets of the original.
+proc split_clock_gates {pattern limit {span 0}} {
     set block [ord::get_db_block]
     set gates {}
     foreach inst [$block getInsts] {
@@ -90,7 +95,7 @@ proc split_clock_gates {pattern limit} {
     set copies 0
     foreach gate $gates {
         set output [[$gate findITerm GCLK] getNet]
-        set groups [split_by_place [net_loads $output] $limit]
+        set groups [split_by_place [net_loads $output] $limit [ord::microns_to_dbu $span]]
         set index 0
         foreach group $groups {
             lassign [group_centre $group] x y
@@ -118,7 +123,7 @@ proc split_clock_gates {pattern limit} {
             incr index
         }
     }
-    puts "clock gates: [llength $gates] gates, $copies copies added, at most $limit registers each"
+    puts "clock gates: [llength $gates] gates, $copies copies added, at most $limit registers each within $span um"
     return $copies
 }
 
@@ -308,10 +313,17 @@ proc clock_mean {clock corner} {
 proc pad_clock_root {root cells} {
     set block [ord::get_db_block]
     set loads [lmap iterm [$root getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-    set place {0 0}
+    set place {}
     foreach iterm [$root getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
             set place [pin_centre $iterm]
+        }
+    }
+    if {$place eq ""} {
+        set place {0 0}
+        foreach port [$root getBTerms] {
+            set box [$port getBBox]
+            set place [list [$box xMin] [$box yMin]]
         }
     }
     set feed $root
@@ -333,6 +345,21 @@ proc pad_clock_root {root cells} {
         $iterm connect $feed
     }
     return $padding
+}
+
+# Cells in series at the root until the mean insertion at the corner reaches the target: one cell
+# measures the step, and the rest follow in one go. Returns the cells, first to last, and the step.
+proc pad_clock_mean {clock root cell target corner} {
+    set before [clock_mean $clock $corner]
+    set padding [pad_clock_root $root [list $cell]]
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {[clock_mean $clock $corner] - $before}]
+    set count [expr {max(0, round(($target - $before) / $step) - 1)}]
+    set padding [concat [pad_clock_root $root [lrepeat $count $cell]] $padding]
+    detailed_placement
+    puts [format "clock: %d padding cells of %.1f ps from a mean of %.1f ps" [llength $padding] $step $before]
+    return [list $padding $step]
 }
 
 # Name of the output pin that drives a net

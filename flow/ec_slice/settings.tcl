@@ -49,6 +49,7 @@ set clock_blocks           {}
 set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_gate_fanout      24
+set clock_gate_span        25
 set clock_gate_test_buffer BUFx4_ASAP7_75t_R
 set clock_gate_test_fanout 8
 set clock_macro_levels     2
@@ -56,6 +57,10 @@ set clock_macro_cells      {HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Share of the 60 ps spread of both levels' insertion delay
 set clock_max_skew         35
+
+# Mean insertion that the top's trunk is padded for, as estimated after the tree
+set clock_insertion_target 422
+set clock_pad_cell         BUFx8_ASAP7_75t_L
 
 # ------------------------------------------------------------
 # Repair
@@ -65,8 +70,15 @@ set setup_margin           0
 set slew_margin            15
 set cap_margin             15
 set hold_margin            10
-set eco_hold_margin        3
+set eco_hold_margin        8
+set eco_size_rounds        1
+set eco_clock_skew         30
+set eco_spef_corners       1
 set hold_buffer_percent    20
+
+# The test enables of the clock gates are held by case analysis in both modes, so repair sees
+# no slew on their nets unless it is lifted for the call.
+set repair_case_ports      {test_mode}
 
 # Delay cells are freed for hold repair alone.
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -79,6 +91,13 @@ set scan_exclude           {}
 set scan_mirror_x          0
 set scan_restitch          1
 set scan_port_buffer       BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------
+# Input registers can stand 70 um from their pins, which the default BUFx2 drives with a
+# 165 ps slew. BUFx4 has the same input load.
+set port_input_buffer      BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------
 # Finish
