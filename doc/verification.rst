@@ -40,6 +40,11 @@ A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A fa
 this, every run exited with 0 and only the printed line told a failure. The sign-off command still names a
 failed run by its ``BENCH FAIL`` line.
 
+The two runs added for coverage were seen to fail on copies of the RTL with one fault each, run in the four-state
+simulator: ``table_full`` with the live count taken without its saturation (``SLICE_STATUS`` read 0 with 256
+entries live), ``cut`` without the clear of an aborted write's table entry (``SLICE_STATUS`` read 0x100 once the
+engine was idle), and ``cut`` without the closing last bit of a cut return packet (``RETURN_DROPS`` one short).
+
 The workload run measures the figures below.
 
 ================================ ============ ========== ===================================
