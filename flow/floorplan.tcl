@@ -36,9 +36,11 @@ source flow/$level/pdn.tcl
 # ------------------------------------------------------------
 scan_swap $scan_exclude
 
-# Groups of scan flops wait for the swap, which makes new instances.
-if {[file exists flow/$level/groups.tcl]} {
-    source flow/$level/groups.tcl
+# Registers placed from their pins wait for the swap, which makes new instances.
+if {[info exists held_registers]} {
+    source flow/$level/registers.tcl
+    set spine [list [expr {$slice_w + $macro_halo}] 0 [expr {$die_w - $slice_w - $macro_halo}] $die_h]
+    puts "registers: [place_registers $held_registers $spine $register_rows] placed from their pins"
 }
 
 # ------------------------------------------------------------

@@ -29,6 +29,10 @@ if {[info exists scan_slices]} {
 # ------------------------------------------------------------
 global_placement -timing_driven -routability_driven -virtual_cts \
     -density $place_density -skip_initial_place
+if {[info exists held_registers]} {
+    source flow/$level/registers.tcl
+    release_registers $held_registers
+}
 
 # Every port that switches gets a buffer of its own, which sign-off asks for. The default cell is
 # the smallest buffer, so a level whose input registers can stand well inside the core names a

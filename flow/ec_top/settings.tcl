@@ -18,26 +18,18 @@ set table_gap              21.6
 set mux_box                4.32
 set macro_halo             1.08
 
-# Registers at the write, return and capsule ports, held in a strip along their edge (name
-# patterns in which only * is a wildcard)
-set port_strip             25.0
-set port_registers {
-    south {u_ingress.p_* u_ingress.wr_ready* u_ingress.ready_q* u_ingress.credit_count*
-           u_ingress.port_in_packet* u_return.p_* u_return.rt_ready* u_return.ready_q*
-           u_return.credit_count* u_return.in_packet*}
-    north {u_cap_port*.cap_* u_cap_port*.in_ready* u_cap_port*.out_valid* u_cap_port*.u_gate_out.*}
+# Registers at the write, return and capsule ports and the station stages next to the slices,
+# placed from their pins (name patterns in which only * is a wildcard)
+set held_registers {
+    u_ingress.p_* u_return.p_* u_cap_port*.cap_*
+    u_station_wr_s.stage[1]* u_station_rt_s.stage[1]* u_station_cfg_s.stage[1]*
+    u_station_cc_s.stage[1]* u_station_rd_s.stage[1]* u_station_up_s.stage[1]*
+    u_station_cap_sw.stage[1]* u_station_cap_se.stage[1]*
+    u_station_wr_n.stage[2]* u_station_rt_n.stage[2]* u_station_cfg_n.stage[2]*
+    u_station_cc_n.stage[1]* u_station_rd_n.stage[1]* u_station_up_n.stage[1]*
+    u_station_cap_nw.stage[1]* u_station_cap_ne.stage[1]*
 }
-
-# Station stages next to the slices, held in a band level with the slices' port rows
-set station_band           175.0
-set station_stages {
-    south {u_station_wr_s.stage[1]* u_station_rt_s.stage[1]* u_station_cfg_s.stage[1]*
-           u_station_cc_s.stage[1]* u_station_rd_s.stage[1]* u_station_up_s.stage[1]*
-           u_station_cap_sw.stage[1]* u_station_cap_se.stage[1]*}
-    north {u_station_wr_n.stage[2]* u_station_rt_n.stage[2]* u_station_cfg_n.stage[2]*
-           u_station_cc_n.stage[1]* u_station_rd_n.stage[1]* u_station_up_n.stage[1]*
-           u_station_cap_nw.stage[1]* u_station_cap_ne.stage[1]*}
-}
+set register_rows          20
 
 set port_step              0.084
 set port_depth             0.5
