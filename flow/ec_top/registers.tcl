@@ -86,7 +86,7 @@ proc place_registers {patterns box rows} {
         set step [expr {($taken % $rows) * $row_height}]
         set y [expr {$y < ($y0 + $y1) / 2 ? min($y1 - $row_height, $y + $step) : max($y0, $y - $step)}]
         $inst setLocation $x $y
-        $inst setPlacementStatus FIXED
+        $inst setPlacementStatus FIRM
         incr placed
     }
     if {[llength $lost]} {
@@ -100,7 +100,7 @@ proc place_registers {patterns box rows} {
 proc release_registers {patterns} {
     set count 0
     foreach inst [registers_matching $patterns] {
-        if {[$inst getPlacementStatus] eq "FIXED"} {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
             $inst setPlacementStatus PLACED
             incr count
         }
