@@ -396,15 +396,19 @@ module ec_slice #(
 
   // The address is registered at the pin, because the decode does not fit the slice's share of the cycle
   logic [7:0] cfg_addr_q;
+  logic [1:0] slice_id_q;
 
+  // The slice number is a tie-off at the top, but it reaches the pin as late
+  // as any data input, so it is registered there as well.
   always_ff @(posedge clk) begin
     cfg_addr_q <= cfg_addr;
+    slice_id_q <= slice_id;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_seq_n) begin
       cfg_rdata <= '0;
-    end else if (cfg_addr_q[7:4] == {2'b01, slice_id}) begin
+    end else if (cfg_addr_q[7:4] == {2'b01, slice_id_q}) begin
       case (cfg_addr_q[3:0])
         CFG_WRITES_DONE:  cfg_rdata <= {32'd0, writes_done};
         CFG_RETURN_DROPS: cfg_rdata <= {32'd0, return_drops};
