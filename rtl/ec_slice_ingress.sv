@@ -357,6 +357,7 @@ module ec_slice_ingress #(
   logic         beat_valid;
   logic         beat_half;
   logic         beat_source;
+  logic         data_source;
   logic [5:0]   beat_index;
   logic [512:0] rq_entry [RTQ_DEPTH];
   logic [3:0]   rq_count;
@@ -380,7 +381,9 @@ module ec_slice_ingress #(
       assign shift_in = rq_entry[i+1];
     end
 
-    assign take_input = rq_pop ? rq_count == 4'(i + 1) : rq_count == 4'(i);
+    // With a pop, entry rq_count - 1 takes the input and entry rq_count falls
+    // out of the queue, so both may take it. The pop then only opens the gate.
+    assign take_input = rq_count == 4'(i + 1) || rq_count == 4'(i);
 
     ec_clock_gate u_gate (
       .clk       (clk),
@@ -571,6 +574,7 @@ module ec_slice_ingress #(
       beat_valid  <= 1'b0;
       beat_half   <= 1'b0;
       beat_source <= 1'b0;
+      data_source <= 1'b0;
       beat_index  <= '0;
       beat_slot   <= 1'b0;
       beat_rows   <= '0;
@@ -583,6 +587,7 @@ module ec_slice_ingress #(
       beat_valid  <= beat_go;
       beat_half   <= 1'b0;
       beat_source <= go_source;
+      data_source <= go_source;
       beat_index  <= go_beat;
       if (pick_write) begin
         beat_slot  <= write_next_slot;
@@ -601,20 +606,30 @@ module ec_slice_ingress #(
     end
   end
 
-  logic parity_low;
+  // The low half of the staged beat is loaded on every odd cycle that has
+  // one, picked or not, which keeps the arbiter off this wide load. An
+  // unpicked half is never read, because a return beat or none follows.
+  logic half_phase;
   logic gclk_half;
 
-  assign parity_low = phase && beat_go && !go_source;
+  // Copy of the phase for the half select alone
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_phase <= 1'b0;
+    end else begin
+      half_phase <= ~half_phase;
+    end
+  end
 
   ec_clock_gate u_gate_half (
     .clk       (clk),
-    .enable    (parity_low || parity_take),
+    .enable    ((phase && wq_ready) || parity_take),
     .test_mode (test_mode),
     .gclk      (gclk_half)
   );
 
   always_ff @(posedge gclk_half) begin
-    if (parity_low) begin
+    if (half_phase) begin
       parity_half <= parity_buf[parity_head][BEAT_BITS-1:0];
     end else begin
       parity_half <= parity_buf[parity_head][2*BEAT_BITS-1:BEAT_BITS];
@@ -629,7 +644,7 @@ module ec_slice_ingress #(
   assign gf_coef  = beat_coef;
 
   always_comb begin
-    if (!beat_source) begin
+    if (!data_source) begin
       gf_data = parity_half;
     end else if (beat_half) begin
       gf_data = rq_entry[0][2*BEAT_BITS-1:BEAT_BITS];

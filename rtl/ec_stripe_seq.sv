@@ -238,31 +238,44 @@ module ec_stripe_seq (
   // ============================================================
   // New-data strips, in the order of the writes
   // ============================================================
+  // The strip outputs are registered. The arbiter reads them on odd cycles
+  // only, and in the even cycle before, strips can neither start nor end.
+  // A header taken on that even cycle with no write queued leaves ws_valid
+  // low for one decision, which costs that write at most two cycles.
+  logic       strip_slot;
   logic [2:0] new_strip;
   logic [7:0] new_todo_next;
 
-  assign ws_valid = order_count != '0;
-  assign ws_slot  = order_slot[order_read];
+  assign strip_slot = order_slot[order_read];
 
   always_comb begin
     new_strip = '0;
     for (int i = 7; i >= 0; i--) begin
-      if (new_data_todo[ws_slot][i]) begin
+      if (new_data_todo[strip_slot][i]) begin
         new_strip = 3'(i);
       end
     end
   end
 
-  assign new_todo_next = new_data_todo[ws_slot] & ~(8'd1 << new_strip);
-  assign new_abort     = ws_done && ws_final && (ws_short || new_todo_next != '0);
-  assign ws_rows       = slot_pmask[ws_slot];
-  assign ws_first      = ws_rows & ~started[ws_slot];
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      ws_coef[r*8 +: 8] = coef[ws_slot][r*64 + 8*new_strip +: 8];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ws_valid <= 1'b0;
+    end else begin
+      ws_valid <= order_count != '0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    ws_slot       <= strip_slot;
+    ws_rows       <= slot_pmask[strip_slot];
+    ws_first      <= slot_pmask[strip_slot] & ~started[strip_slot];
+    new_todo_next <= new_data_todo[strip_slot] & ~(8'd1 << new_strip);
+    for (int r = 0; r < 4; r++) begin
+      ws_coef[r*8 +: 8] <= coef[strip_slot][r*64 + 8*new_strip +: 8];
+    end
+  end
+
+  assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0);
 
   // ============================================================
   // Return headers
@@ -323,16 +336,30 @@ module ec_stripe_seq (
   assign rh_pop     = read_accept || read_drop || other_drop || start_completion;
   assign rh_to_data = read_accept;
 
-  assign rs_slot  = return_slot;
-  assign rs_rows  = return_parity ? 4'(1 << return_index[1:0]) : slot_pmask[return_slot];
-  assign rs_first = rs_rows & ~started[return_slot];
+  // Rows and coefficients of the read-data strip are registered from the
+  // next return fields, so they follow an accepted header at once. The first
+  // rows are read on odd cycles only, and strips start on no even cycle.
+  logic       return_slot_next;
+  logic       return_parity_next;
+  logic [2:0] return_index_next;
+  logic [3:0] return_rows_next;
 
-  always_comb begin
+  assign return_slot_next   = read_accept ? eval_match[1] : return_slot;
+  assign return_parity_next = read_accept ? rh_strip[3] : return_parity;
+  assign return_index_next  = read_accept ? rh_strip[2:0] : return_index;
+  assign return_rows_next   = return_parity_next ? 4'(1 << return_index_next[1:0])
+                                                 : slot_pmask[return_slot_next];
+
+  assign rs_slot = return_slot;
+
+  always_ff @(posedge clk) begin
+    rs_rows  <= return_rows_next;
+    rs_first <= return_rows_next & ~started[return_slot_next];
     for (int r = 0; r < 4; r++) begin
-      if (return_parity) begin
-        rs_coef[r*8 +: 8] = 8'(return_index[1:0] == 2'(r));
+      if (return_parity_next) begin
+        rs_coef[r*8 +: 8] <= 8'(return_index_next[1:0] == 2'(r));
       end else begin
-        rs_coef[r*8 +: 8] = coef[return_slot][r*64 + 8*return_index +: 8];
+        rs_coef[r*8 +: 8] <= coef[return_slot_next][r*64 + 8*return_index_next +: 8];
       end
     end
   end
