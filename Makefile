@@ -34,6 +34,7 @@ TOP_ec_top          := ec_top
 RTL_ec_top          ?= $(RTL)
 SDC_ec_top          ?= constraints/ec_top.func.sdc
 VIEWS_SDC_ec_top    ?= constraints/ec_top.views.sdc
+CTS_INPUTS_ec_top   := $(BUILD)/ec_slice/finish_insertion.rpt
 BOXES_ec_top        := ec_slice ec_pll
 MACRO_LEFS_ec_top   := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLL_VIEWS)/ec_pll.lef $(BUILD)/ec_slice/views/ec_slice.lef
 MACRO_LIBS_ec_top   := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLL_VIEWS)/ec_pll_%CORNER%.lib \
@@ -100,7 +101,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
 	$(call run_stage,place)
 
 $(BUILD)/%/cts.inputs: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/cts.tcl $(FLOW_COMMON) $(CTS_INPUTS_$*))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.inputs
 	$(call run_stage,cts)

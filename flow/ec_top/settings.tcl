@@ -65,10 +65,20 @@ set clock_macro_levels     2
 set clock_macro_cells      {HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Trunk padding to the chip's mean insertion from u_pll/CLK_OUT (Doldrums-EC specification,
-# section 6). The slice's own mean from its clock pin is the routed slice's, at SS
-# (finish_insertion.rpt of the slice), and sets where each slice pin is fed.
+# section 6). The slice's own mean from its clock pin is read at SS from the routed slice's
+# insertion report, and sets where each slice pin is fed.
 set clock_target           580
-set clock_block_insertion  405
+set clock_block_report     [file join [file dirname $::env(OUT)] ec_slice finish_insertion.rpt]
+if {[file exists $clock_block_report]} {
+    set report [open $clock_block_report]
+    while {[gets $report line] >= 0} {
+        if {[lindex $line 0] eq "ss"} {
+            set clock_block_insertion [lindex $line 2]
+            break
+        }
+    }
+    close $report
+}
 set clock_pad_cell         BUFx8_ASAP7_75t_L
 set clock_block_cells      {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
