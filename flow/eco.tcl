@@ -15,6 +15,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Where the level asks for it, each corner reads the extraction from a SPEF of its own, as in the
 # finish stage and sign-off. An extraction kept in the session read hold at FF 8 ps better than both.
+# The constraints are then read again, as sign-off does, so that the port delays count from the
+# register nearest the mean on the extracted wires, and the SPEF once more for the loads they set.
 proc extract_corners {} {
     global out platform corners
     if {![info exists ::eco_spef_corners]} {
@@ -23,6 +25,10 @@ proc extract_corners {} {
     }
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/eco.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/eco.spef
+    }
+    read_sdc $::env(SDC)
     foreach corner $corners {
         read_spef -corner $corner $out/eco.spef
     }
