@@ -67,14 +67,22 @@ if {[llength $block_clocks]} {
 }
 
 # A partition pads its own root where the tree falls short of the insertion that the top's trunk
-# is built for. The target is set above the routed figure, which read 5 to 16 ps below this
-# estimate.
+# is built for, one cell at a time, since the first cell beside the port added 7 ps on one
+# netlist and 22 ps on another.
 if {[info exists clock_insertion_target] && ![llength $block_clocks]} {
-    if {[clock_mean $clock_name ss] < $clock_insertion_target - 5} {
-        pad_clock_mean $clock_name $clock_root $clock_pad_cell $clock_insertion_target ss
+    set before [clock_mean $clock_name ss]
+    set padding {}
+    while {[clock_mean $clock_name ss] < $clock_insertion_target - 10 && [llength $padding] < 8} {
+        lappend padding {*}[pad_clock_root $clock_root [list $clock_pad_cell]]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    if {[llength $padding]} {
         read_sdc $::env(SDC)
         estimate_parasitics -placement
     }
+    puts [format "clock: %d padding cells from a mean of %.1f ps to %.1f ps" [llength $padding] $before \
+        [clock_mean $clock_name ss]]
 }
 report_insertion $clock_name cts_tree
 

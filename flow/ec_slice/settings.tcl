@@ -59,7 +59,7 @@ set clock_macro_cells      {HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         35
 
 # Mean insertion that the top's trunk is padded for, as estimated after the tree
-set clock_insertion_target 422
+set clock_insertion_target 410
 set clock_pad_cell         BUFx8_ASAP7_75t_L
 
 # ------------------------------------------------------------
