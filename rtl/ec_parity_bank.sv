@@ -105,26 +105,39 @@ module ec_parity_bank #(
   logic                    drain_pop;
   logic [DRAIN_STAGES:1]   drain_valid_stage;
   logic [DRAIN_STAGES:1]   drain_last_stage;
+  logic                    drain_slot_next;
+  logic [1:0]              drain_row_next;
+  logic                    drain_later_q;
+  logic [ROWS-1:0]         drain_rows_q;
+  logic [ROWS*SLOTS-1:0]   drain_banks_q;
 
   assign drain_busy = drain_busy_q;
   assign drain_pop  = drain_valid & drain_ready;
 
   // Reads of the drained row wait for accumulate writes still in flight to it.
-  always_comb begin
-    drain_pending_write = 1'b0;
-    if (acc_valid && acc_rows[drain_row_q] && acc_slot == drain_slot_q) begin
-      drain_pending_write = 1'b1;
-    end
-    if (row_valid1[drain_row_q] && slot1 == drain_slot_q) begin
-      drain_pending_write = 1'b1;
-    end
-    if (row_valid2[drain_row_q] && slot2 == drain_slot_q) begin
-      drain_pending_write = 1'b1;
-    end
-    if (row_valid3[drain_row_q] && slot3 == drain_slot_q) begin
-      drain_pending_write = 1'b1;
+  // Writes in stages 2 and 3 are matched a cycle ahead, against the row and
+  // slot that the drain will have then, and only a new beat is matched here.
+  assign drain_slot_next = drain_start ? drain_slot : drain_slot_q;
+  assign drain_row_next  = drain_start ? drain_row : drain_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_later_q <= 1'b0;
+      drain_rows_q  <= '0;
+      drain_banks_q <= '0;
+    end else begin
+      drain_later_q <= (acc_valid && acc_rows[drain_row_next] && acc_slot == drain_slot_next)
+                    || (row_valid1[drain_row_next] && slot1 == drain_slot_next)
+                    || (row_valid2[drain_row_next] && slot2 == drain_slot_next);
+      if (drain_start) begin
+        drain_rows_q  <= ROWS'(1) << drain_row;
+        drain_banks_q <= (ROWS*SLOTS)'(1) << {drain_row, drain_slot};
+      end
     end
   end
+
+  assign drain_pending_write = drain_later_q
+                            || (acc_valid && (acc_rows & drain_rows_q) != '0 && acc_slot == drain_slot_q);
 
   // Every read holds a skid entry from issue to pop, so a stalled consumer
   // never loses data. A pop in the same cycle frees its entry at once. The
@@ -234,25 +247,28 @@ module ec_parity_bank #(
 
         assign acc_read   = acc_valid && acc_rows[row] && acc_slot == slot && acc_beat[0] == parity;
         assign acc_write  = row_valid3[row] && slot3 == slot && parity3 == parity;
-        assign drain_read = drain_issue && drain_row_q == row && drain_slot_q == slot;
+        assign drain_read = drain_issue && drain_banks_q[row*SLOTS + slot];
 
         always_ff @(posedge clk) begin
           if (!rst_n) begin
             bank_ce[row][slot][parity]   <= 1'b0;
             bank_we[row][slot][parity]   <= 1'b0;
-            bank_addr[row][slot][parity] <= '0;
             bank_read[row][slot][parity] <= 1'b0;
           end else begin
             bank_ce[row][slot][parity]   <= acc_read || acc_write || drain_read;
             bank_we[row][slot][parity]   <= acc_write;
             bank_read[row][slot][parity] <= bank_ce[row][slot][parity] && !bank_we[row][slot][parity];
-            if (acc_write) begin
-              bank_addr[row][slot][parity] <= word3;
-            end else if (acc_read) begin
-              bank_addr[row][slot][parity] <= acc_beat[6:1];
-            end else if (drain_read) begin
-              bank_addr[row][slot][parity] <= drain_word;
-            end
+          end
+        end
+
+        // The address loads with every enabled access and needs no reset.
+        always_ff @(posedge clk) begin
+          if (acc_write) begin
+            bank_addr[row][slot][parity] <= word3;
+          end else if (acc_read) begin
+            bank_addr[row][slot][parity] <= acc_beat[6:1];
+          end else if (drain_read) begin
+            bank_addr[row][slot][parity] <= drain_word;
           end
         end
 
