@@ -292,11 +292,13 @@ module ec_capsule_builder (
     .gclk      (gclk_stage)
   );
 
+  // Drained beats load only in the parity state and headers never do, so the
+  // state picks the source and the arbiter only opens the gate.
   always_ff @(posedge gclk_stage) begin
-    if (load_header) begin
-      stage <= header;
-    end else begin
+    if (state == CAP_WRITE_PARITY) begin
       stage <= drain_data;
+    end else begin
+      stage <= header;
     end
   end
 
