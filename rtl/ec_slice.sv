@@ -54,8 +54,10 @@ module ec_slice #(
   // ============================================================
   // Reset distribution
   // ============================================================
-  // Two registered stages, the second one copied for each unit.
-  localparam int UNITS = 4;
+  // Two registered stages, the second one copied for each unit. The hazard
+  // table and the slice registers get copies of their own, to split the
+  // sequencer's reset net.
+  localparam int UNITS = 6;
 
   logic             reset_stage;
   logic [UNITS-1:0] reset_unit;
@@ -63,6 +65,8 @@ module ec_slice #(
   logic             rst_seq_n;
   logic             rst_builder_n;
   logic             rst_datapath_n;
+  logic             rst_table_n;
+  logic             rst_config_n;
 
   always_ff @(posedge clk) begin
     reset_stage <= rst_n;
@@ -73,6 +77,8 @@ module ec_slice #(
   assign rst_seq_n      = reset_unit[1];
   assign rst_builder_n  = reset_unit[2];
   assign rst_datapath_n = reset_unit[3];
+  assign rst_table_n    = reset_unit[4];
+  assign rst_config_n   = reset_unit[5];
 
   // ============================================================
   // Units
@@ -238,6 +244,7 @@ module ec_slice #(
   ec_stripe_seq u_seq (
     .clk          (clk),
     .rst_n        (rst_seq_n),
+    .rst_table_n  (rst_table_n),
     .test_mode    (test_mode),
     .phase        (phase),
     .wh_valid     (wh_valid),
@@ -406,7 +413,7 @@ module ec_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_seq_n) begin
+    if (!rst_config_n) begin
       cfg_rdata <= '0;
     end else if (cfg_addr_q[7:4] == {2'b01, slice_id_q}) begin
       case (cfg_addr_q[3:0])

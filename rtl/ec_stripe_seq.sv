@@ -5,6 +5,7 @@
 module ec_stripe_seq (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_table_n,
   input  logic                  test_mode,
   input  logic                  phase,
 
@@ -561,7 +562,7 @@ module ec_stripe_seq (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_table_n) begin
       table_valid <= '0;
       live_count  <= '0;
     end else if (e3_valid && e3_set) begin
