@@ -239,44 +239,104 @@ module ec_stripe_seq (
   // ============================================================
   // New-data strips, in the order of the writes
   // ============================================================
-  // The strip outputs are registered. The arbiter reads them on odd cycles
-  // only, and in the even cycle before, strips can neither start nor end.
-  // A header taken on that even cycle with no write queued leaves ws_valid
-  // low for one decision, which costs that write at most two cycles.
-  logic       strip_slot;
-  logic [2:0] new_strip;
-  logic [7:0] new_todo_next;
+  // Strips start and end on odd cycles only. Their events are registered
+  // and applied in the even cycle after, which keeps the arbiter out of the
+  // slot updates.
+  logic        strip_slot;
+  logic [7:0]  new_todo_next;
+  logic [1:0][7:0] todo_now;
+  logic [1:0][2:0] strip_now;
+  logic [1:0][31:0] coef_now;
+  logic [1:0][3:0] started_now;
 
-  assign strip_slot = order_slot[order_read];
+  logic        event_ws_start;
+  logic        event_ws_done;
+  logic        event_ws_pop;
+  logic        event_abort;
+  logic        event_ws_slot;
+  logic [3:0]  event_ws_rows;
+  logic [7:0]  event_ws_todo;
+  logic        event_rs_start;
+  logic        event_rs_done;
 
-  always_comb begin
-    new_strip = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (new_data_todo[strip_slot][i]) begin
-        new_strip = 3'(i);
-      end
+  assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_ws_start <= 1'b0;
+      event_ws_done  <= 1'b0;
+      event_ws_pop   <= 1'b0;
+      event_abort    <= 1'b0;
+      event_rs_start <= 1'b0;
+      event_rs_done  <= 1'b0;
+    end else begin
+      event_ws_start <= ws_start;
+      event_ws_done  <= ws_done;
+      event_ws_pop   <= ws_done && (ws_final || new_todo_next == '0);
+      event_abort    <= new_abort;
+      event_rs_start <= rs_start;
+      event_rs_done  <= rs_done;
     end
   end
 
   always_ff @(posedge clk) begin
+    event_ws_slot <= ws_slot;
+    event_ws_rows <= ws_rows;
+    event_ws_todo <= ws_final ? 8'd0 : new_todo_next;
+  end
+
+  // Slot state with the registered events applied
+  always_comb begin
+    started_now = started;
+    if (event_ws_start) begin
+      started_now[event_ws_slot] = started_now[event_ws_slot] | event_ws_rows;
+    end
+    if (event_rs_start) begin
+      started_now[return_slot] = started_now[return_slot] | rs_rows;
+    end
+  end
+
+  // Next strip and its coefficients of both slots, so that the write order
+  // only picks between them
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      todo_now[s] = new_data_todo[s];
+      if (event_ws_done && event_ws_slot == 1'(s)) begin
+        todo_now[s] = event_ws_todo;
+      end
+      strip_now[s] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (todo_now[s][i]) begin
+          strip_now[s] = 3'(i);
+        end
+      end
+      for (int r = 0; r < 4; r++) begin
+        coef_now[s][r*8 +: 8] = coef[s][r*64 + 8*strip_now[s] +: 8];
+      end
+    end
+  end
+
+  assign strip_slot = order_slot[order_read ^ event_ws_pop];
+
+  // The strip outputs are registered. The arbiter reads them on odd cycles
+  // only, and the even cycle before sees every strip event. A header taken
+  // on that even cycle with no write queued leaves ws_valid low for one
+  // decision, which costs that write at most two cycles.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ws_valid <= 1'b0;
     end else begin
-      ws_valid <= order_count != '0;
+      ws_valid <= order_count != 2'(event_ws_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     ws_slot       <= strip_slot;
     ws_rows       <= slot_pmask[strip_slot];
-    ws_first      <= slot_pmask[strip_slot] & ~started[strip_slot];
-    new_todo_next <= new_data_todo[strip_slot] & ~(8'd1 << new_strip);
-    for (int r = 0; r < 4; r++) begin
-      ws_coef[r*8 +: 8] <= coef[strip_slot][r*64 + 8*new_strip +: 8];
-    end
+    ws_first      <= slot_pmask[strip_slot] & ~started_now[strip_slot];
+    new_todo_next <= todo_now[strip_slot] & ~(8'd1 << strip_now[strip_slot]);
+    ws_coef       <= coef_now[strip_slot];
   end
-
-  assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0);
 
   // ============================================================
   // Return headers
@@ -323,7 +383,8 @@ module ec_stripe_seq (
     end
   end
 
-  assign read_accept = eval_valid && rh_is_read && eval_match != '0 && !rh_last && !rs_valid;
+  assign read_accept = eval_valid && rh_is_read && eval_match != '0 && !rh_last
+                    && (!rs_valid || event_rs_done);
   assign read_drop   = eval_valid && rh_is_read && (eval_match == '0 || rh_last);
   assign other_drop  = eval_valid && !rh_is_read && !rh_is_completion;
 
@@ -355,7 +416,7 @@ module ec_stripe_seq (
 
   always_ff @(posedge clk) begin
     rs_rows  <= return_rows_next;
-    rs_first <= return_rows_next & ~started[return_slot_next];
+    rs_first <= return_rows_next & ~started_now[return_slot_next];
     for (int r = 0; r < 4; r++) begin
       if (return_parity_next) begin
         rs_coef[r*8 +: 8] <= 8'(return_index_next[1:0] == 2'(r));
@@ -561,16 +622,44 @@ module ec_stripe_seq (
     .rdata (table_rdata)
   );
 
+  // Valid bits
+  // The bit that stage 3 sets or clears is decoded in stage 2, as a row and
+  // a column of the 16 by 16 array, to keep the 256 enables shallow.
+  logic        e2_touch;
+  logic [15:0] e3_row;
+  logic [15:0] e3_column;
+
+  assign e2_touch = e2_valid && (!e2_completion || (e2_match && e2_finish));
+
+  always_ff @(posedge clk) begin
+    if (!rst_table_n) begin
+      e3_row    <= '0;
+      e3_column <= '0;
+    end else begin
+      e3_row    <= e2_touch ? 16'd1 << e2_index[7:4] : 16'd0;
+      e3_column <= 16'd1 << e2_index[3:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_table_n) begin
       table_valid <= '0;
-      live_count  <= '0;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (e3_row[i/16] && e3_column[i%16]) begin
+          table_valid[i] <= e3_set;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_table_n) begin
+      live_count <= '0;
     end else if (e3_valid && e3_set) begin
-      table_valid[e3_index] <= 1'b1;
-      live_count            <= live_count + 9'd1;
+      live_count <= live_count + 9'd1;
     end else if (e3_valid && e3_clear) begin
-      table_valid[e3_index] <= 1'b0;
-      live_count            <= live_count - 9'd1;
+      live_count <= live_count - 9'd1;
     end
   end
 
@@ -610,11 +699,11 @@ module ec_stripe_seq (
       if (start_clear) begin
         clear_pending <= 1'b0;
       end
-      if (new_abort) begin
+      if (event_abort) begin
         clear_pending <= 1'b1;
-        clear_index   <= slot_stripe[ws_slot][9:2];
-        clear_tag     <= {slot_stripe[ws_slot][31:10], slot_stripe[ws_slot][1:0]};
-        clear_host    <= slot_tag[ws_slot];
+        clear_index   <= slot_stripe[event_ws_slot][9:2];
+        clear_tag     <= {slot_stripe[event_ws_slot][31:10], slot_stripe[event_ws_slot][1:0]};
+        clear_host    <= slot_tag[event_ws_slot];
       end
       if (head_accept) begin
         header_pending <= 1'b1;
@@ -716,19 +805,19 @@ module ec_stripe_seq (
       // New-data strips
       // A last bit before the final beat of the final strip marks an aborted
       // packet. Its slot is then freed without parity.
-      if (ws_start) begin
-        started[ws_slot] <= started[ws_slot] | ws_rows;
+      if (event_ws_start) begin
+        started[event_ws_slot] <= started[event_ws_slot] | event_ws_rows;
       end
-      if (ws_done) begin
-        new_data_todo[ws_slot] <= ws_final ? 8'd0 : new_todo_next;
-        if (ws_final || new_todo_next == '0) begin
-          order_read <= ~order_read;
-        end
+      if (event_ws_done) begin
+        new_data_todo[event_ws_slot] <= event_ws_todo;
       end
-      if (new_abort) begin
-        aborted[ws_slot] <= 1'b1;
+      if (event_ws_pop) begin
+        order_read <= ~order_read;
       end
-      order_count <= order_count + 2'(head_accept) - 2'(ws_done && (ws_final || new_todo_next == '0));
+      if (event_abort) begin
+        aborted[event_ws_slot] <= 1'b1;
+      end
+      order_count <= order_count + 2'(head_accept) - 2'(event_ws_pop);
 
       // Read data
       if (read_accept) begin
@@ -738,11 +827,13 @@ module ec_stripe_seq (
         return_index  <= rh_strip[2:0];
         received[eval_match[1]][rh_strip] <= 1'b1;
       end
-      if (rs_start) begin
+      if (event_rs_start) begin
         started[return_slot] <= started[return_slot] | rs_rows;
       end
-      if (rs_done) begin
-        rs_valid <= 1'b0;
+      if (event_rs_done) begin
+        if (!read_accept) begin
+          rs_valid <= 1'b0;
+        end
         if (return_parity) begin
           old_parity_done[return_slot][return_index[1:0]] <= 1'b1;
         end else begin
@@ -823,7 +914,7 @@ module ec_stripe_seq (
   // ============================================================
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(new_abort && clear_pending && !start_clear))
+      assert (!(event_abort && clear_pending && !start_clear))
         else $error("two aborted writes wait to clear their entries");
       assert (!(ws_done && !ws_final && new_todo_next == '0))
         else $error("write data ends without a last bit");
