@@ -90,6 +90,7 @@ module ec_slice #(
   logic [3:0]           wh_opcode;
   logic [15:0]          wh_tag;
   logic [31:0]          wh_stripe;
+  logic [7:0]           wh_index;
   logic [5:0]           wh_profile;
   logic [7:0]           wh_dmask;
   logic [3:0]           wh_pmask;
@@ -199,6 +200,7 @@ module ec_slice #(
     .wh_opcode  (wh_opcode),
     .wh_tag     (wh_tag),
     .wh_stripe  (wh_stripe),
+    .wh_index   (wh_index),
     .wh_profile (wh_profile),
     .wh_dmask   (wh_dmask),
     .wh_pmask   (wh_pmask),
@@ -252,6 +254,7 @@ module ec_slice #(
     .wh_opcode    (wh_opcode),
     .wh_tag       (wh_tag),
     .wh_stripe    (wh_stripe),
+    .wh_index     (wh_index),
     .wh_profile   (wh_profile),
     .wh_dmask     (wh_dmask),
     .wh_pmask     (wh_pmask),

@@ -27,6 +27,7 @@ module ec_slice_ingress #(
   output logic [3:0]           wh_opcode,
   output logic [15:0]          wh_tag,
   output logic [31:0]          wh_stripe,
+  output logic [7:0]           wh_index,
   output logic [5:0]           wh_profile,
   output logic [7:0]           wh_dmask,
   output logic [3:0]           wh_pmask,
@@ -90,10 +91,14 @@ module ec_slice_ingress #(
   logic         rt_valid_q;
   logic         rt_last_q;
   logic [511:0] rt_data_q;
+  logic [7:0]   wr_index_q;
 
+  // The stripe's table index gets a flop of its own, because the copy in
+  // wr_data_q also feeds every write queue entry.
   always_ff @(posedge clk) begin
-    wr_last_q <= wr_last;
-    wr_data_q <= wr_data;
+    wr_last_q  <= wr_last;
+    wr_data_q  <= wr_data;
+    wr_index_q <= wr_data[33:26];
     rt_last_q <= rt_last;
     rt_data_q <= rt_data;
   end
@@ -135,6 +140,7 @@ module ec_slice_ingress #(
   assign wh_opcode  = wr_data_q[3:0];
   assign wh_tag     = wr_data_q[23:8];
   assign wh_stripe  = wr_data_q[55:24];
+  assign wh_index   = wr_index_q;
   assign wh_profile = wr_data_q[61:56];
   assign wh_dmask   = wr_data_q[71:64];
   assign wh_pmask   = wr_data_q[75:72];

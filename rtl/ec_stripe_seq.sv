@@ -15,6 +15,7 @@ module ec_stripe_seq (
   input  logic [3:0]            wh_opcode,
   input  logic [15:0]           wh_tag,
   input  logic [31:0]           wh_stripe,
+  input  logic [7:0]            wh_index,
   input  logic [5:0]            wh_profile,
   input  logic [7:0]            wh_dmask,
   input  logic [3:0]            wh_pmask,
@@ -111,6 +112,7 @@ module ec_stripe_seq (
   logic [3:0]   head_pmask;
   logic [255:0] head_coef;
   logic         head_busy;
+  logic [7:0]   head_index;
   logic         head_accept;
   logic         header_pending;
   logic         head_slot;
@@ -131,6 +133,7 @@ module ec_stripe_seq (
     head_partial <= wh_opcode == OP_PARTIAL_WRITE;
     head_tag     <= wh_tag;
     head_stripe  <= wh_stripe;
+    head_index   <= wh_index;
     head_profile <= wh_profile;
     head_dmask   <= wh_dmask;
     head_pmask   <= wh_pmask;
@@ -138,14 +141,28 @@ module ec_stripe_seq (
   end
 
   // Valid bit of the header's entry, looked up while the header is still in
-  // the input flop so that an idle write loses no cycle.
+  // the input flop so that an idle write loses no cycle. The index comes from
+  // copies of stripe bits [9:2] that drive nothing else.
+  logic [7:0]  busy_index;
+  logic [15:0] busy_row;
+  logic [15:0] busy_column;
+  logic [15:0] busy_hits;
+
+  assign busy_index  = wh_valid ? wh_index : head_index;
+  assign busy_row    = 16'd1 << busy_index[7:4];
+  assign busy_column = 16'd1 << busy_index[3:0];
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      busy_hits[r] = busy_row[r] && (table_valid[r*16 +: 16] & busy_column) != '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_busy <= 1'b0;
-    end else if (wh_valid) begin
-      head_busy <= table_valid[wh_stripe[9:2]];
     end else begin
-      head_busy <= table_valid[head_stripe[9:2]];
+      head_busy <= busy_hits != '0;
     end
   end
 
