@@ -240,8 +240,30 @@ module ec_slice_ingress #(
       .gclk      (gclk)
     );
 
+    // Own one-hot copy of the read pointer for the wide select
+    logic [3:0]   pointer;
+    logic [1:0]   pointer_next;
+    logic [512:0] source;
+
+    assign pointer_next = wq_pass[2:1] + 2'(pass_load && wq_pass[0]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= 4'd1;
+      end else begin
+        pointer <= 4'd1 << pointer_next;
+      end
+    end
+
+    always_comb begin
+      source = '0;
+      for (int k = 0; k < 4; k++) begin
+        source = source | ({513{pointer[k]}} & wq_data[2*k + i]);
+      end
+    end
+
     always_ff @(posedge gclk) begin
-      entry <= wq_data[{wq_pass[2:1], 1'(i)}];
+      entry <= source;
     end
 
     assign pass_buf[i] = entry;
@@ -278,8 +300,30 @@ module ec_slice_ingress #(
       .gclk      (gclk)
     );
 
+    // Own one-hot copy of the read pointer for the wide select
+    logic [3:0]   pointer;
+    logic [1:0]   pointer_next;
+    logic [512:0] source;
+
+    assign pointer_next = wq_parity[2:1] + 2'(parity_load && wq_parity[0]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer <= 4'd1;
+      end else begin
+        pointer <= 4'd1 << pointer_next;
+      end
+    end
+
+    always_comb begin
+      source = '0;
+      for (int k = 0; k < 4; k++) begin
+        source = source | ({513{pointer[k]}} & wq_data[2*k + i]);
+      end
+    end
+
     always_ff @(posedge gclk) begin
-      entry <= wq_data[{wq_parity[2:1], 1'(i)}];
+      entry <= source;
     end
 
     assign parity_buf[i] = entry;
@@ -375,6 +419,25 @@ module ec_slice_ingress #(
 
   assign rq_push = rt_valid_q;
 
+  // Input select of each entry, decoded from the next count. With a pop,
+  // entry rq_count - 1 takes the input and entry rq_count falls out of the
+  // queue, so both take it, whether a beat arrives or not. Neither holds a
+  // queued beat then, so the push and the pop only open the gates.
+  logic [3:0]           rq_count_next;
+  logic [RTQ_DEPTH-1:0] rq_take;
+
+  assign rq_count_next = rq_count + 4'(rq_push) - 4'(rq_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_take <= RTQ_DEPTH'(1);
+    end else begin
+      for (int i = 0; i < RTQ_DEPTH; i++) begin
+        rq_take[i] <= rq_count_next == 4'(i) || rq_count_next == 4'(i + 1);
+      end
+    end
+  end
+
   for (genvar i = 0; i < RTQ_DEPTH; i++) begin : g_rq
     logic         gclk;
     logic         take_input;
@@ -387,9 +450,7 @@ module ec_slice_ingress #(
       assign shift_in = rq_entry[i+1];
     end
 
-    // With a pop, entry rq_count - 1 takes the input and entry rq_count falls
-    // out of the queue, so both may take it. The pop then only opens the gate.
-    assign take_input = rq_count == 4'(i + 1) || rq_count == 4'(i);
+    assign take_input = rq_take[i];
 
     ec_clock_gate u_gate (
       .clk       (clk),
@@ -399,7 +460,7 @@ module ec_slice_ingress #(
     );
 
     always_ff @(posedge gclk) begin
-      if (rq_push && take_input) begin
+      if (take_input) begin
         entry <= {rt_last_q, rt_data_q};
       end else begin
         entry <= shift_in;
@@ -426,7 +487,7 @@ module ec_slice_ingress #(
       rq_mode   <= RQ_HEADER;
       rt_credit <= 1'b0;
     end else begin
-      rq_count  <= rq_count + 4'(rq_push) - 4'(rq_pop);
+      rq_count  <= rq_count_next;
       rt_credit <= rq_pop;
       if (rh_pop) begin
         if (rh_to_data) begin
@@ -488,8 +549,8 @@ module ec_slice_ingress #(
   logic                 beat_go;
   logic                 go_source;
   logic [5:0]           go_beat;
-  logic                 go_last;
-  logic                 go_final;
+  logic                 write_end;
+  logic                 return_end;
   logic                 rq_next_last;
 
   assign wq_ready = parity_full[parity_head] && !parity_drop[parity_head];
@@ -521,15 +582,15 @@ module ec_slice_ingress #(
   assign go_beat   = pick_return ? return_next_beat : write_next_beat;
   // A strip also ends at a last bit, which an aborted packet can carry early.
   assign rq_next_last = (beat_valid && beat_source) ? rq_entry[1][512] : rq_entry[0][512];
-  assign go_final     = go_source ? rq_next_last : parity_buf[parity_head][512];
-  assign go_last      = beat_go && (go_beat == 6'd63 || go_final);
+  assign write_end    = write_next_beat == 6'd63 || parity_buf[parity_head][512];
+  assign return_end   = return_next_beat == 6'd63 || rq_next_last;
 
   assign ws_start = pick_write && !write_active;
   assign rs_start = pick_return && !return_active;
-  assign ws_done  = go_last && pick_write;
+  assign ws_done  = pick_write && write_end;
   assign ws_final = parity_buf[parity_head][512];
   assign ws_short = write_next_beat != 6'd63;
-  assign rs_done  = go_last && pick_return;
+  assign rs_done  = pick_return && return_end;
 
   assign parity_take = !phase && beat_valid && !beat_source;
   assign rq_data_pop = phase && beat_valid && beat_source;
@@ -539,37 +600,35 @@ module ec_slice_ingress #(
     if (!rst_n) begin
       write_active  <= 1'b0;
       write_beat    <= '0;
-      write_slot    <= 1'b0;
-      write_rows    <= '0;
-      write_first   <= '0;
-      write_coef    <= '0;
       return_active <= 1'b0;
       return_beat   <= '0;
-      return_slot   <= 1'b0;
-      return_rows   <= '0;
-      return_first  <= '0;
-      return_coef   <= '0;
     end else begin
-      if (ws_start) begin
-        write_slot  <= ws_slot;
-        write_rows  <= ws_rows;
-        write_first <= ws_first;
-        write_coef  <= ws_coef;
-      end
       if (pick_write) begin
-        write_active <= !go_last;
-        write_beat   <= go_beat + 6'd1;
-      end
-      if (rs_start) begin
-        return_slot  <= rs_slot;
-        return_rows  <= rs_rows;
-        return_first <= rs_first;
-        return_coef  <= rs_coef;
+        write_active <= !write_end;
+        write_beat   <= write_next_beat + 6'd1;
       end
       if (pick_return) begin
-        return_active <= !go_last;
-        return_beat   <= go_beat + 6'd1;
+        return_active <= !return_end;
+        return_beat   <= return_next_beat + 6'd1;
       end
+    end
+  end
+
+  // An idle context follows the sequencer's strip every cycle, so that a start
+  // needs no enable. The value taken on the start cycle is the one kept, and
+  // none is read before a start, so these registers need no reset.
+  always_ff @(posedge clk) begin
+    if (!write_active) begin
+      write_slot  <= ws_slot;
+      write_rows  <= ws_rows;
+      write_first <= ws_first;
+      write_coef  <= ws_coef;
+    end
+    if (!return_active) begin
+      return_slot  <= rs_slot;
+      return_rows  <= rs_rows;
+      return_first <= rs_first;
+      return_coef  <= rs_coef;
     end
   end
 
@@ -582,10 +641,6 @@ module ec_slice_ingress #(
       beat_source <= 1'b0;
       data_source <= 1'b0;
       beat_index  <= '0;
-      beat_slot   <= 1'b0;
-      beat_rows   <= '0;
-      beat_first  <= '0;
-      beat_coef   <= '0;
     end else if (phase) begin
       if (beat_go) begin
         last_source <= go_source;
@@ -595,6 +650,14 @@ module ec_slice_ingress #(
       beat_source <= go_source;
       data_source <= go_source;
       beat_index  <= go_beat;
+    end else begin
+      beat_half <= 1'b1;
+    end
+  end
+
+  // Strip fields of the beat, read only while it is valid
+  always_ff @(posedge clk) begin
+    if (phase) begin
       if (pick_write) begin
         beat_slot  <= write_next_slot;
         beat_rows  <= write_active ? write_rows : ws_rows;
@@ -607,8 +670,6 @@ module ec_slice_ingress #(
         beat_first <= return_active ? return_first : rs_first;
         beat_coef  <= return_active ? return_coef : rs_coef;
       end
-    end else begin
-      beat_half <= 1'b1;
     end
   end
 
