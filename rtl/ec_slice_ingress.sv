@@ -183,8 +183,12 @@ module ec_slice_ingress #(
   // A header that arrives while the previous one still waits on the hazard
   // table means that the waiting write was aborted. Its beats are the last
   // ones pushed, from discard_from on, and both readers drop them unseen.
+  // The count of beats since the last header is kept as a counter, and each
+  // entry flags whether its beat came after that header. A waiting write
+  // holds far fewer than 16 beats, so the flags match the numbered window.
   logic [3:0]           discard_from;
   logic [3:0]           discard_count;
+  logic [WRQ_DEPTH-1:0] wq_window;
   logic [WRQ_DEPTH-1:0] wq_discard;
 
   function automatic logic discarded(input logic [3:0] number, input logic [3:0] first,
@@ -192,22 +196,25 @@ module ec_slice_ingress #(
     return 4'(number - first) < count;
   endfunction
 
-  assign discard_count = wq_write - discard_from;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      discard_from <= '0;
-      wq_discard   <= '0;
+      discard_from  <= '0;
+      discard_count <= '0;
+      wq_window     <= '0;
+      wq_discard    <= '0;
     end else begin
       if (wh_valid) begin
-        discard_from <= wq_write;
+        discard_from  <= wq_write;
+        discard_count <= '0;
+        wq_window     <= '0;
+      end else if (wq_push) begin
+        discard_count <= discard_count + 4'd1;
       end
       for (int i = 0; i < WRQ_DEPTH; i++) begin
         if (wq_push && wq_write[2:0] == 3'(i)) begin
+          wq_window[i]  <= 1'b1;
           wq_discard[i] <= 1'b0;
-        end else if (wh_discard
-                     && discarded({wq_write[3] ^ (3'(i) >= wq_write[2:0]), 3'(i)},
-                                  discard_from, discard_count)) begin
+        end else if (wh_discard && wq_window[i]) begin
           wq_discard[i] <= 1'b1;
         end
       end
