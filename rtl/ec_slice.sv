@@ -116,6 +116,8 @@ module ec_slice #(
   logic [3:0]           ws_rows;
   logic [3:0]           ws_first;
   logic [31:0]          ws_coef;
+  logic                 ws_slot_next;
+  logic [3:0]           ws_first_next;
   logic                 ws_start;
   logic                 ws_done;
   logic                 ws_final;
@@ -125,6 +127,8 @@ module ec_slice #(
   logic [3:0]           rs_rows;
   logic [3:0]           rs_first;
   logic [31:0]          rs_coef;
+  logic                 rs_slot_next;
+  logic [3:0]           rs_first_next;
   logic                 rs_start;
   logic                 rs_done;
 
@@ -223,6 +227,8 @@ module ec_slice #(
     .ws_rows    (ws_rows),
     .ws_first   (ws_first),
     .ws_coef    (ws_coef),
+    .ws_slot_next  (ws_slot_next),
+    .ws_first_next (ws_first_next),
     .ws_start   (ws_start),
     .ws_done    (ws_done),
     .ws_final   (ws_final),
@@ -232,6 +238,8 @@ module ec_slice #(
     .rs_rows    (rs_rows),
     .rs_first   (rs_first),
     .rs_coef    (rs_coef),
+    .rs_slot_next  (rs_slot_next),
+    .rs_first_next (rs_first_next),
     .rs_start   (rs_start),
     .rs_done    (rs_done),
     .gf_valid   (gf_valid),
@@ -273,6 +281,8 @@ module ec_slice #(
     .ws_rows      (ws_rows),
     .ws_first     (ws_first),
     .ws_coef      (ws_coef),
+    .ws_slot_next  (ws_slot_next),
+    .ws_first_next (ws_first_next),
     .ws_start     (ws_start),
     .ws_done      (ws_done),
     .ws_final     (ws_final),
@@ -282,6 +292,8 @@ module ec_slice #(
     .rs_rows      (rs_rows),
     .rs_first     (rs_first),
     .rs_coef      (rs_coef),
+    .rs_slot_next  (rs_slot_next),
+    .rs_first_next (rs_first_next),
     .rs_start     (rs_start),
     .rs_done      (rs_done),
     .wr_release   (wr_release),

@@ -56,6 +56,8 @@ module ec_slice_ingress #(
   input  logic [3:0]           ws_rows,
   input  logic [3:0]           ws_first,
   input  logic [31:0]          ws_coef,
+  input  logic                 ws_slot_next,
+  input  logic [3:0]           ws_first_next,
   output logic                 ws_start,
   output logic                 ws_done,
   output logic                 ws_final,
@@ -65,6 +67,8 @@ module ec_slice_ingress #(
   input  logic [3:0]           rs_rows,
   input  logic [3:0]           rs_first,
   input  logic [31:0]          rs_coef,
+  input  logic                 rs_slot_next,
+  input  logic [3:0]           rs_first_next,
   output logic                 rs_start,
   output logic                 rs_done,
 
@@ -545,6 +549,8 @@ module ec_slice_ingress #(
   logic                 rq_ready;
   logic                 write_join;
   logic                 return_join;
+  logic                 write_clear;
+  logic                 return_clear;
   logic                 write_next_slot;
   logic                 return_next_slot;
   logic [5:0]           write_next_beat;
@@ -562,24 +568,36 @@ module ec_slice_ingress #(
 
   assign wq_ready = parity_full[parity_head] && !parity_drop[parity_head];
 
-  // The head of the return queue is still the previous beat while its high
-  // half is in the datapath.
-  assign rq_ready = (beat_valid && beat_source) ? (rq_count >= 4'd2) : (rq_count != '0);
-
-  assign write_join  = !return_active || ws_slot != return_slot || (ws_first == '0 && return_first == '0);
-  assign return_join = !write_active || rs_slot != write_slot || (rs_first == '0 && write_first == '0);
-
   assign write_next_slot  = write_active ? write_slot : ws_slot;
   assign return_next_slot = return_active ? return_slot : rs_slot;
   assign write_next_beat  = write_active ? write_beat : 6'd0;
   assign return_next_beat = return_active ? return_beat : 6'd0;
 
-  assign write_can  = wq_ready
-                   && (write_active || (ws_valid && write_join))
-                   && !(beat_valid && beat_slot == write_next_slot && beat_index == write_next_beat);
-  assign return_can = rq_ready
-                   && (return_active || (rs_valid && rq_mode == RQ_DATA && return_join))
-                   && !(beat_valid && beat_slot == return_next_slot && beat_index == return_next_beat);
+  // Decision terms
+  // The join rule, the check against the beat in the datapath and the return
+  // queue level are registered in the even cycle before each decision. The
+  // beat and the contexts change on odd cycles only, and the sequencer gives
+  // the strip values that its registers take at the same edge. These
+  // registers are read on odd cycles alone.
+  always_ff @(posedge clk) begin
+    write_join   <= !return_active || ws_slot_next != return_slot
+                 || (ws_first_next == '0 && return_first == '0);
+    return_join  <= !write_active || rs_slot_next != write_slot
+                 || (rs_first_next == '0 && write_first == '0);
+    write_clear  <= !(beat_valid
+                      && beat_slot == (write_active ? write_slot : ws_slot_next)
+                      && beat_index == write_next_beat);
+    return_clear <= !(beat_valid
+                      && beat_slot == (return_active ? return_slot : rs_slot_next)
+                      && beat_index == return_next_beat);
+    // The head of the return queue is still the previous beat while its high
+    // half is in the datapath.
+    rq_ready     <= (beat_valid && beat_source) ? (rq_count_next >= 4'd2) : (rq_count_next != '0);
+  end
+
+  assign write_can  = wq_ready && (write_active || (ws_valid && write_join)) && write_clear;
+  assign return_can = rq_ready && (return_active || (rs_valid && rq_mode == RQ_DATA && return_join))
+                   && return_clear;
 
   assign pick_write  = phase && write_can && (!return_can || last_source);
   assign pick_return = phase && return_can && (!write_can || !last_source);

@@ -38,6 +38,8 @@ module ec_stripe_seq (
   output logic [3:0]            ws_rows,
   output logic [3:0]            ws_first,
   output logic [31:0]           ws_coef,
+  output logic                  ws_slot_next,
+  output logic [3:0]            ws_first_next,
   input  logic                  ws_start,
   input  logic                  ws_done,
   input  logic                  ws_final,
@@ -47,6 +49,8 @@ module ec_stripe_seq (
   output logic [3:0]            rs_rows,
   output logic [3:0]            rs_first,
   output logic [31:0]           rs_coef,
+  output logic                  rs_slot_next,
+  output logic [3:0]            rs_first_next,
   input  logic                  rs_start,
   input  logic                  rs_done,
 
@@ -347,10 +351,13 @@ module ec_stripe_seq (
     end
   end
 
+  assign ws_slot_next  = strip_slot;
+  assign ws_first_next = slot_pmask[strip_slot] & ~started_now[strip_slot];
+
   always_ff @(posedge clk) begin
-    ws_slot       <= strip_slot;
+    ws_slot       <= ws_slot_next;
     ws_rows       <= slot_pmask[strip_slot];
-    ws_first      <= slot_pmask[strip_slot] & ~started_now[strip_slot];
+    ws_first      <= ws_first_next;
     new_todo_next <= todo_now[strip_slot] & ~(8'd1 << strip_now[strip_slot]);
     ws_coef       <= coef_now[strip_slot];
   end
@@ -429,11 +436,13 @@ module ec_stripe_seq (
   assign return_rows_next   = return_parity_next ? 4'(1 << return_index_next[1:0])
                                                  : slot_pmask[return_slot_next];
 
-  assign rs_slot = return_slot;
+  assign rs_slot       = return_slot;
+  assign rs_slot_next  = return_slot_next;
+  assign rs_first_next = return_rows_next & ~started_now[return_slot_next];
 
   always_ff @(posedge clk) begin
     rs_rows  <= return_rows_next;
-    rs_first <= return_rows_next & ~started_now[return_slot_next];
+    rs_first <= rs_first_next;
     for (int r = 0; r < 4; r++) begin
       if (return_parity_next) begin
         rs_coef[r*8 +: 8] <= 8'(return_index_next[1:0] == 2'(r));
