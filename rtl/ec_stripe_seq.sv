@@ -427,28 +427,39 @@ module ec_stripe_seq (
   // rows are read on odd cycles only, and strips start on no even cycle.
   logic       return_slot_next;
   logic       return_parity_next;
-  logic [2:0] return_index_next;
+  logic [1:0] return_index_next;
   logic [3:0] return_rows_next;
 
   assign return_slot_next   = read_accept ? eval_match[1] : return_slot;
   assign return_parity_next = read_accept ? rh_strip[3] : return_parity;
-  assign return_index_next  = read_accept ? rh_strip[2:0] : return_index;
-  assign return_rows_next   = return_parity_next ? 4'(1 << return_index_next[1:0])
+  assign return_index_next  = read_accept ? rh_strip[1:0] : return_index[1:0];
+  assign return_rows_next   = return_parity_next ? 4'(1 << return_index_next)
                                                  : slot_pmask[return_slot_next];
 
   assign rs_slot       = return_slot;
   assign rs_slot_next  = return_slot_next;
   assign rs_first_next = return_rows_next & ~started_now[return_slot_next];
 
+  // The coefficients are formed from the waiting header alone and load with
+  // its acceptance. They are read only while rs_valid holds, and the slot of
+  // an accepted read is never allocated anew before it is done.
+  logic [31:0] header_coef;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      if (rh_strip[3]) begin
+        header_coef[r*8 +: 8] = 8'(rh_strip[1:0] == 2'(r));
+      end else begin
+        header_coef[r*8 +: 8] = coef[eval_match[1]][r*64 + 8*rh_strip[2:0] +: 8];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     rs_rows  <= return_rows_next;
     rs_first <= rs_first_next;
-    for (int r = 0; r < 4; r++) begin
-      if (return_parity_next) begin
-        rs_coef[r*8 +: 8] <= 8'(return_index_next[1:0] == 2'(r));
-      end else begin
-        rs_coef[r*8 +: 8] <= coef[return_slot_next][r*64 + 8*return_index_next +: 8];
-      end
+    if (read_accept) begin
+      rs_coef <= header_coef;
     end
   end
 
