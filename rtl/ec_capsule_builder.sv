@@ -158,6 +158,8 @@ module ec_capsule_builder (
 
   logic [7:0]   head_left;
   logic [2:0]   head_strip;
+  logic [7:0]   head_first;
+  logic [7:0]   head_sum;
   logic         write_ok;
   logic         request_ok;
   logic         parity_ok;
@@ -179,6 +181,17 @@ module ec_capsule_builder (
   assign credit_ok = credits != '0;
 
   assign head_left = write_started ? strips_left : write_dmask[write_out];
+
+  // Stripe byte plus strip number of the write header, formed from the
+  // lowest strip bit without the encoder in series with the adder
+  assign head_first = (head_left == '0) ? 8'd1 : head_left & (~head_left + 8'd1);
+
+  always_comb begin
+    head_sum = '0;
+    for (int k = 0; k < 8; k++) begin
+      head_sum = head_sum | ({8{head_first[k]}} & (write_stripe[write_out][7:0] + 8'(k)));
+    end
+  end
 
   always_comb begin
     head_strip = '0;
@@ -266,6 +279,7 @@ module ec_capsule_builder (
                               write_dmask[write_out],
                               write_pmask[write_out],
                               {1'b0, head_strip});
+      header[191:184] = head_sum;
     end
   end
 
