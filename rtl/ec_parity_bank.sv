@@ -245,8 +245,19 @@ module ec_parity_bank #(
         logic                 gclk_read;
         logic [BEAT_BITS-1:0] read_data;
 
+        logic                 acc_write_q;
+
+        // Bank of the stage 3 write, decoded while the beat is in stage 2
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            acc_write_q <= 1'b0;
+          end else begin
+            acc_write_q <= row_valid2[row] && slot2 == slot && parity2 == parity;
+          end
+        end
+
         assign acc_read   = acc_valid && acc_rows[row] && acc_slot == slot && acc_beat[0] == parity;
-        assign acc_write  = row_valid3[row] && slot3 == slot && parity3 == parity;
+        assign acc_write  = acc_write_q;
         assign drain_read = drain_issue && drain_banks_q[row*SLOTS + slot];
 
         always_ff @(posedge clk) begin

@@ -742,12 +742,16 @@ module ec_stripe_seq (
         clear_tag     <= {slot_stripe[event_ws_slot][31:10], slot_stripe[event_ws_slot][1:0]};
         clear_host    <= slot_tag[event_ws_slot];
       end
+      // The pending fields follow the header while none is pending, so that
+      // the value kept is the one of the accepted header.
+      if (!header_pending) begin
+        pending_index <= head_stripe[9:2];
+        pending_tag   <= {head_stripe[31:10], head_stripe[1:0]};
+        pending_host  <= head_tag;
+        pending_count <= dmask_ones + pmask_ones;
+      end
       if (head_accept) begin
         header_pending <= 1'b1;
-        pending_index  <= head_stripe[9:2];
-        pending_tag    <= {head_stripe[31:10], head_stripe[1:0]};
-        pending_host   <= head_tag;
-        pending_count  <= dmask_ones + pmask_ones;
       end else if (start_header) begin
         header_pending <= 1'b0;
       end
