@@ -28,10 +28,10 @@ ci-function:
 # ------------------------------------------------------------
 # Layout at full size, as far as the flow goes
 # ------------------------------------------------------------
-# The slice is taken to its GDS and timing views, the top as far as it has been closed.
+# Both levels are taken through detailed routing to GDS, the slice first for its views.
 ci-flow:
 	$(MAKE) finish-ec_slice views-ec_slice
-	$(MAKE) place-ec_top
+	$(MAKE) finish-ec_top
 
 ci-gate: ci-flow
 	python3 scripts/flow_gate.py --level ec_slice
