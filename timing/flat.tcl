@@ -89,8 +89,8 @@ figure hold_wns [format %.1f [sta::worst_slack -min]]
 figure hold_tns [format %.1f [sta::total_negative_slack -min]]
 figure hold_failing [sta::endpoint_violation_count min]
 
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end > $out/setup_worst.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 -format end > $out/hold_worst.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 -format end > $out/setup_worst.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -digits 1 -format end > $out/hold_worst.rpt
 
 # ------------------------------------------------------------
 # Annotation
