@@ -11,7 +11,7 @@ set macro_masters          {ec_slice ec_pll fakeram7_64x256}
 set slice_master           ec_slice
 set pll_master             ec_pll
 set table_master           fakeram7_64x256
-set spine_width            133.38
+set spine_width            137.03
 set slice_channel          8.64
 set pll_keepout            8.0
 set table_gap              21.6
