@@ -70,7 +70,7 @@ proc cut_rows {box} {
         set origin  [$bounds xMin]
         set y       [$bounds yMin]
         set left    [expr {($x0 - $origin) / $step}]
-        set right   [expr {([$bounds xMax] - $x1 + $step - 1) / $step}]
+        set right   [expr {([$bounds xMax] - $x1) / $step}]
         set right_x [expr {[$bounds xMax] - $right * $step}]
         odb::dbRow_destroy $row
         if {$left > 0} {
