@@ -193,6 +193,25 @@ The write and return ports sit on the south edge, both capsule streams on the no
 at the centre of the south edge. The slices route on M1 to M6, the top routes signals on M1 to M7, and M8 and M9
 carry power. The buses that pass the PLL cross it on M7, with repeaters only outside the ring.
 
+5.1 RTL freeze and outline
+--------------------------
+
+The RTL is frozen at commit ``7023acf``. After the freeze, an RTL change needs a reason from a report, a review
+case or a failing test, named in its commit. The outline below was derived from the frozen RTL's netlists after
+scan insertion, as the floorplan document shows, and is fixed with it.
+
+======================================= ===================================================
+Item                                    Value
+======================================= ===================================================
+Die and core                            581.256 x 521.640 um (rectangular, aspect 1.11)
+Die area                                303,206 um2
+Spine                                   137.03 um, with the slices flush in the corners
+Channel between south and north slices  8.64 um
+Slice outline                           222.102 x 256.500 um
+Content at the start                    191,011 um2 (cells of all levels, SRAMs, PLL)
+Starting utilization                    63.0%
+======================================= ===================================================
+
 6. Clock tree
 =============
 
