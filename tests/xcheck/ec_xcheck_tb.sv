@@ -179,9 +179,7 @@ module ec_xcheck_tb;
   // ============================================================
   // Credits, valid bits and packet state inside the engine
   // ============================================================
-  // Sampled once the reset has reached every unit, until the next reset starts. The busy flag of the
-  // header register looks up the table at the stripe of the last header, which no reset clears, so
-  // it is unknown while no header waits and is checked only while one does.
+  // Sampled once the reset has reached every unit, until the next reset starts.
 
   int unknown_names [string];
 
@@ -204,8 +202,7 @@ module ec_xcheck_tb;
     state_known(dut.inst.u_seq.table_valid, `"inst hazard-table valid bits`"); \
     state_known(dut.inst.u_seq.live_count, `"inst live entries`"); \
     state_known(dut.inst.u_seq.head_valid, `"inst header valid`"); \
-    state_known(dut.inst.u_seq.head_valid === 1'b1 ? dut.inst.u_seq.head_busy : 1'b0, \
-                `"inst header busy while a header waits`"); \
+    state_known(dut.inst.u_seq.head_busy, `"inst header busy`"); \
     state_known({dut.inst.u_seq.header_pending, dut.inst.u_seq.clear_pending}, `"inst table events pending`"); \
     state_known({dut.inst.u_seq.state, dut.inst.u_seq.order_count}, `"inst parity slots`"); \
     state_known(dut.inst.u_ingress.wr_owed_total, `"inst owed write credits`"); \
