@@ -52,7 +52,7 @@ Figure                           Target       Measured   Note
 ================================ ============ ========== ===================================
 ``data_latency_cycles``          at most 14   14         every slice, idle engine
 ``write_bytes_per_cycle``        at least 62  63.93      full-stripe writes alone
-``ingest_bytes_per_cycle``       at least 120 98.85      not met, section 2
+``ingest_bytes_per_cycle``       at least 120 98.83      not met, section 2
 ================================ ============ ========== ===================================
 
 1.1 Coverage
@@ -69,35 +69,38 @@ the check's figures. Instances of a module are merged, and the constant function
 ``ec_station``, which the check leaves out, is left out here too.
 
 ========= ==================================== ========= ==========
-Level     Passing runs at commit ``a325e1d``   Lines     Branches
+Level     Passing runs at commit ``7023acf``   Lines     Branches
 ========= ==================================== ========= ==========
-top       eight, without ``cut`` and           98.2%     96.6%
+top       eight, without ``cut`` and           98.4%     96.8%
           ``table_full``
-top       ten                                  99.9%     99.8%
-slice     eight, without ``cut`` and           98.0%     97.2%
+top       ten                                  99.9%     99.7%
+slice     eight, without ``cut`` and           98.3%     97.3%
           ``table_full``
-slice     ten                                  99.9%     99.7%
+slice     ten                                  99.9%     99.5%
 ========= ==================================== ========= ==========
 
 The runs ``cut`` and ``table_full`` reached what no earlier run did: the abort paths of both input ports, the
 header discard and queue discard of a slice whose waiting header is cut, the slice's own clear of an aborted
-write's table entry, and the saturation of the live-entry count. The line and the branch still missed cannot be
-reached by a bench run, and are listed below with the constant function.
+write's table entry, and the saturation of the live-entry count. At the top, one line and two branches are still
+missed. The places below cannot be reached by a bench run.
 
 =================================== ===========================================================================
 Place                               Reason
 =================================== ===========================================================================
-``ec_slice.sv``, line 412           ``default`` arm of the slice register read. The spine sends a slice access
+``ec_slice.sv``, line 438           ``default`` arm of the slice register read. The spine sends a slice access
                                     only for offsets 0 to 2 (``ec_config.sv``, line 97), so the address register
                                     never holds another offset of the slice's own range.
-``ec_stripe_seq.sv``, line 789      saturation of ``RETURN_DROPS`` at 2^32 - 1 drops, beyond any run's length.
+``ec_stripe_seq.sv``, line 949      saturation of ``RETURN_DROPS`` at 2^32 - 1 drops, beyond any run's length.
 ``ec_station.sv``, lines 17 to 23   constant function, evaluated at elaboration.
 =================================== ===========================================================================
+
+The other missed branch is new at this commit and has not been analysed: the arm of ``ec_stripe_seq.sv``, line
+875, in which a read-data header is taken in the same cycle as the previous read strip ends.
 
 2. Open misses
 ==============
 
-The ingest figure is 98.85 B a cycle against 120. It was 92.3 while the slice granted the datapath a whole strip
+The ingest figure is 98.83 B a cycle against 120 at commit ``7023acf``, and was 98.85 for the breakdown below. It was 92.3 while the slice granted the datapath a whole strip
 at a time. The idle cycles of the four slice datapaths over the 4,000-cycle window were measured by a monitor bound
 into a copy of the testbench, outside the repository, and are listed below as shares of all datapath cycles.
 
@@ -171,9 +174,10 @@ first write after each reset         a CTRL read gives 0, and the write to the s
 The last check is the case of review row R6: a valid bit that survived the reset would hold the write forever.
 ``make xcheck`` runs each power-up reset with the write on each slice, 12 runs, and all pass.
 
-The busy flag of the header register in ``ec_stripe_seq`` (line 141) looks up the table at the stripe of the last
-header, which no reset clears, so it is unknown after every reset until the first header arrives. It is used only
-with the header valid bit, which is reset, and the check requires it known only while a header waits.
+At commit ``a325e1d`` the busy flag of the header register in ``ec_stripe_seq`` looked up the table at the stripe
+of the last header, which no reset clears, so it was unknown after every reset until the first header arrived.
+It was used only with the header valid bit, and the check then required it known only while a header waited.
+At commit ``7023acf`` the flag is known after every reset, and the check requires it in every cycle.
 
 ``make xcheck-selftest`` shows that the check fails on bad RTL. It copies the RTL into the build folder, removes
 one reset line from the copy, runs the check on slice 0 and passes only if the check fails and names the signal.
@@ -345,12 +349,12 @@ Mutants and gate-level simulation have not been run, and coverage has been run w
 The sign-off command's function checks beyond the bench wait for a passing bench.
 
 Runs of the testbench on the RTL from a random start of every flip-flop, as the gate-level check uses, were
-tried in the four-state simulator's two-state mode. They stop on assertions at the first core edge, before the
-reset has reached the units: in ``ec_parity_bank.sv`` at lines 286 and 458, and in ``ec_stripe_seq``,
-``ec_slice_ingress`` and ``ec_capsule_builder``. Each of these assertions is enabled by its unit's reset input,
-which comes from the slice's reset registers (``ec_slice.sv``, lines 67 to 70, behind the spine's reset tree in
-``ec_top.sv``, lines 95 to 103) and is a random 1 until the core reset has passed through them. The testbench
-itself passes such runs with the assertions left out.
+tried in the four-state simulator's two-state mode at commit ``7023acf``. They stop on assertions in the first
+five core cycles, before the reset has reached the units: in ``ec_parity_bank.sv`` at lines 313 and 485, and in
+``ec_stripe_seq``, ``ec_slice_ingress`` and ``ec_capsule_builder``. Each of these assertions is enabled by its
+unit's reset input, which comes from the slice's reset registers (``ec_slice.sv``, lines 71 to 74, behind the
+spine's reset tree in ``ec_top.sv``, lines 95 to 103) and is a random 1 until the core reset has passed through
+them. The testbench itself passes such runs with the assertions left out.
 
 9. Queue depth against the credit loop
 ======================================
