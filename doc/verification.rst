@@ -95,7 +95,8 @@ Place                               Reason
 =================================== ===========================================================================
 
 The other missed branch is new at this commit and has not been analysed: the arm of ``ec_stripe_seq.sv``, line
-875, in which a read-data header is taken in the same cycle as the previous read strip ends.
+875, in which a read-data header is taken in the same cycle as the previous read strip ends. The workload run
+does not reach it either, as a copy of the testbench without the ingest verdict showed outside the repository.
 
 2. Open misses
 ==============
