@@ -47,10 +47,12 @@ output_ns = [0.0, 2.5]
 # --------------------------------------------------------------
 # Power and IR drop
 # --------------------------------------------------------------
-# The SRAM figure is an estimate (Doldrums-EC specification, section 7): fakeram views carry no
-# power. The slice is fed over its M6 pins, which the top reaches from M7.
+# The SRAM figure is an estimate (Doldrums-EC specification, section 7), added to what the fakeram
+# views state. The slice is fed over its M6 pins, which the top reaches from M7.
+# The bench reads period_ns as the reference clock's, which the PLL model multiplies by ten, so the
+# slice's 0.64 ns clock needs 6.4 here, ahead of the period that sign-off appends.
 [power]
 mode     = "func"
 corner   = "TT"
-workload = "test=workload"
+workload = "test=workload +period_ns=6.4"
 macro_mw = { fakeram7_64x256 = 1.5, fakeram_256x64 = 1.5 }
