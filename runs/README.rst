@@ -38,6 +38,12 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 14  third      finish   -29.8     -9,617.9   +21.8 / +0.4  over 5,236 0     0      n/r         03_route
 15  third      finish   -30.9     -9,510.9   +21.3 / +4.0  7,701      0     0      n/r         03_route
 16  third      finish   -130.4    -3,859.8   +21.2 / +0.9  8,859      0     0      20,004      03_route
+17  third      finish   -33.5     -2,551.7   +18.8 / -7.5  8,105      0     0      20,066      04_signoff
+18  third      route    -34.9     -859.4     n/r           over 4,047 0     2,301  19,984      04_signoff
+19  third      finish   -28.8     -5,903.6   +15.6 / +0.3  7,946      0     0      20,070      04_signoff
+20  fourth     finish   -1.0      -1.0       +3.1 / -5.7   7,671      0     0      20,427      04_signoff
+21  fourth     finish   +0.9      0.0        +10.5 / -1.7  7,062      0     0      20,428      04_signoff
+22  fifth      finish   -6.1      -544.9     +22.9 / +4.9  8,049      0     0      20,308      04_signoff
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 those of run 16. T2 to
@@ -81,10 +87,20 @@ No. Change
 15  a test-enable buffer for each run of eight gate copies; scan ports keep their buffers; hold margin 3 ps after
     routing
 16  buffer trees on the test-enable nets, at most eight loads each
+17  case analysis of ``test_mode`` lifted for slew repair; added nets named apart from their cells; hold after
+    routing to 8 ps
+18  ``BUFx4`` on the input ports; gate copies within 25 um; the eco stage reads a SPEF for each corner and adds a
+    sizing round; M6 ports two wires tall (stopped in the eco stage with 2,301 markers at the port pins)
+19  every port on M4, one every 96 nm; the routed clock tree evened out in the eco stage; root padding to 412 ps
+    after the tree (not needed: 407.8 ps without it)
+20  fourth RTL; ``slice_id`` with two cycles for setup and no hold check; root padding to 422 ps (three ``BUFx8``)
+21  root padding to 410 ps (two ``BUFx8``); the eco stage reads the constraints again after each extraction
+22  fifth RTL; root padded one cell at a time (two ``BUFx8``, 410.6 ps after the tree)
 === ==================================================================================================================
 
 3. Sign-off checks
 ==================
 
 Sign-off's ``slack`` and ``electrical`` checks were run on runs 13 to 16. The results are in
-``ec_slice_03_route.rst``, section 5.
+``ec_slice_03_route.rst``, section 5. Runs 19 to 22 were checked for slack, electrical rules, clocks, parasitics
+and corners, with the results in ``ec_slice_04_signoff.rst``, section 7.
