@@ -15,15 +15,15 @@ ci: ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv
 ci-model:
 	python3 -m pytest model/tests -q
 
-ci-unit: datapath slice xcheck
+ci-unit: datapath slice xcheck xcheck-selftest
 
 # ------------------------------------------------------------
 # Sign-off function checks, both levels
 # ------------------------------------------------------------
 # Each run gets its own folder, since a run empties the one it writes.
 ci-function:
-	signoff run signoff/ec_top.toml --only lock,design,bench --out $(CI_OUT)/function_ec_top
-	signoff run signoff/ec_slice.toml --only lock,design --out $(CI_OUT)/function_ec_slice
+	signoff run signoff/ec_top.toml --only lock,design,bench,goals,coverage,mutants --out $(CI_OUT)/function_ec_top
+	signoff run signoff/ec_slice.toml --only lock,design,coverage --out $(CI_OUT)/function_ec_slice
 
 # ------------------------------------------------------------
 # Layout at full size, as far as the flow goes
