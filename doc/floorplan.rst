@@ -177,11 +177,12 @@ and centred on the spine. A port stands every 84 nm, on M5 and M7 in turn, so th
 because the slices block M5 and the top has no horizontal layer over them below M8. ``ref_clk`` stands at the centre
 of the south row, at the die's centre line.
 
-2.4 Power grid
---------------
+2.4 Power grid and bumps
+------------------------
 
 The core grid covers the spine and reaches the slices' M6 pins from M7. The PLL supply is a domain of its own over
-the PLL and its ring, so that the core straps on M8 and M9 stay clear of the PLL's M8 supply pins.
+the PLL and its ring, so that the core straps on M8 and M9 stay clear of the PLL's M8 supply pins. M8 and M9 carry
+no signals, so their straps stand every 8 um. The grid is fed at the bumps of section 2.4.1.
 
 ========= =============== ============ =========================================
 Layer     Width (um)      Pitch (um)   Use
@@ -189,12 +190,100 @@ Layer     Width (um)      Pitch (um)   Use
 M1, M2    0.018           0.54         rails along the spine rows
 M5, M6    0.12, 0.288     5.40         spine straps
 M7        0.544           10.80        straps over the die, joined to the slices' M6 pins
-M8, M9    1.6             20.00        straps over the die, fed at the bump positions
+M8        1.6             8.00         straps over the die
+M9        1.6             8.00         straps over the die, under the pads
 M9        1.6             8.00         ``VDD_PLL`` and ``VSS_PLL`` over the PLL's M8 pins, under its bump cell
 ========= =============== ============ =========================================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 a cut pitch of 0.114 um, to keep the
 via spacing rules.
+
+2.4.1 Bump map
+~~~~~~~~~~~~~~
+
+The die is covered by a flip-chip array of VDD and VSS bumps in a checkerboard at a 40 um pitch, centred on the
+PLL. The four sites over the PLL's ring give way to the PLL's own bump cell, which holds one ``VDD_PLL`` and one
+``VSS_PLL`` pad over the PLL body. The map is ``flow/ec_top/bumps.txt``, written by ``scripts/bump_map.py map``
+from the top's floorplan. It lists for every pad the centres of the two M9 straps of its own net that run under it.
+The grid script takes the M9 strap offsets from these centres and stops if a listed strap is missing, and the
+sign-off feed points are generated from the same file (``scripts/bump_map.py sources``).
+
+The sizes of the map are derived below.
+
+=================================== ============ ===================================================================
+Item                                Value        Derivation
+=================================== ============ ===================================================================
+Supply current                      about 1.0 A  717 mW at 0.7 V: four slices at about 150 mW, the spine's cells
+                                                 106 mW, the table and the PLL (section 2.4.2)
+M8 and M9, each net                 2.0 ohm/sq   0.4 ohm/sq of the kit's extraction over a 20% share (1.6 um in 8)
+Bump pitch                          40 um        in a checkerboard each net has a pad every 3,200 um2, about 13 mA;
+                                                 spread from a 16 um pad over 2 ohm/sq this drops an estimated
+                                                 6 mV, under half the top's 14 mV, against 10 mV at a 50 um pitch
+                                                 and 16 mV at 60 um
+Pad                                 16 um        covers two whole straps of its net (at -2 and +6 um from the pad
+                                                 centre for power, -6 and +2 um for ground), and leaves 24 um
+                                                 between pads
+Sites                               14 x 12      40 um apart in both directions, half a pitch off the PLL centre,
+                                                 pads inside the die
+Core bumps                          164          168 sites less four over the PLL ring, 82 VDD and 82 VSS
+PLL bump cell                       2 pads       16 um pads 16 um west (``VDD_PLL``) and east (``VSS_PLL``) of the
+                                                 PLL centre, each over two straps of its net
+Feed points                         8 a pad      4 um apart along the two straps under the pad
+=================================== ============ ===================================================================
+
+2.4.2 IR drop
+~~~~~~~~~~~~~
+
+Static drop is judged by the sign-off command's power and ir checks at the typical corner, with each SRAM at 1.5 mW
+when active (an estimate) and the PLL at 2.8 mW (4 mA from 0.7 V). The slice is fed over its M6 pins, and the top
+at the points of section 2.4.1. The limits are 0.5% in the slice and 2.0% at the top, and the PLL's own pair is held
+to 2% of 0.7 V as the drop on ``VDD_PLL`` plus the rise on ``VSS_PLL`` at the PLL's pins, which
+``scripts/pll_supply.py`` reads from the top's results (``make pll-supply``).
+
+The top was run on a copy of the first trial route, with this grid put in place of the old one, because the
+top's own final layout did not exist yet. In the copy, 274 buffers named like nets were renamed, since the power
+check's netlist reader refuses them, and every cell's supply pins were joined to VDD and VSS, which the trial's
+DEF listed only for the cells of the floorplan. That copy has the 541.4 um outline of the trial, not the outline fixed
+at RTL freeze, and its feed points were generated from the map of that outline. The bench's workload run fails on
+its ingest figure, and the power check refuses a failing run, so the activity came from the passing ``mixed`` run,
+and each slice counted at an estimated 150 mW. The figures are listed below.
+
+=============== ============ ============ ================================================================
+Net             Drop (mV)    Drop (%)     Where
+=============== ============ ============ ================================================================
+VDD, worst      493          70.5         the rail at y = 0.27 um of the spine, under the south port row,
+                                          fed only along its M1 and M2 rails
+VDD, spine      17.1         2.45         cells against the south edge of the PLL ring, where the core
+                                          straps end
+VDD, slices     32.5         4.64         the node that carries a slice's whole current
+VDD, average    4.6          0.66         every pin node
+VSS, worst      569          81.3         the rail at y = 0.54 um of the spine, under the south port row
+VSS, spine      73.9         10.6         a clock gate against the north edge of the PLL ring
+VSS, slices     29.8         4.26         the node that carries a slice's whole current
+VSS, average    7.4          1.05         every pin node
+PLL pair        11.4         1.63         drop on ``VDD_PLL`` (5.5 mV) plus rise on ``VSS_PLL`` (5.9 mV)
+                                          at the PLL's pins, limit 2.0%
+=============== ============ ============ ================================================================
+
+The top misses the 2.0% limit, for three causes that the grid of section 2.4 does not yet answer. The port rows
+at the south and north edges stand on M5 and M7, which most likely keeps the straps of both layers off the first
+spine rows, and 5,534 VDD pin nodes within 25 um of those edges drop more than 2%. The core straps also end at the PLL's supply
+domain, so the cells against the ring are fed from one side. And the check puts each slice's current on a single
+node, which the M7 straps over the slice do not spread. The grid change of this section (M8 and M9 every 8 um
+instead of 20) took the estimated spreading drop from 14 to 6 mV, and the measured average is 4.6 mV, so the bump
+map is not what limits the drop.
+
+The PLL pair meets its limit. Its current is counted twice over, because the PLL's own Liberty view already
+states 2.75 mW, to which the 2.8 mW of the configuration is added, so the figure is for about 8 mA rather than
+4 mA. ``make pll-supply-selftest`` fails the script on a limit lowered to 0.01%, on a copy of the results with
+both PLL pins moved 10 mV away from their rails (4.49%), and on an empty results folder. The SRAM figure is also
+added to the power that the fakeram views state (about 4.2 mW a bank at 640 ps), so the SRAM currents are above
+the 1.5 mW of the estimate.
+
+The slice was not measured. Its first run stopped because the routed netlist had buffers named like nets, which
+the power check's netlist reader refuses (the slice of the next flow run has none), and a run on a renamed copy stopped because the
+bench ran the slice's clock at 64 ps. The slice's workload now passes the bench a 6.4 ns reference, which gives the
+640 ps clock, but no run has confirmed it.
 
 2.5 Clock tree
 --------------
@@ -237,4 +326,11 @@ top       slices in their corners and orientations; channel at most 10 um; PLL a
           in the 8 um ring; placement blockage and M1 to M6 routing blockages over the ring; table south of
           the PLL; write and return ports south, capsule ports north; ``ref_clk`` at the south centre;
           starting utilization 60 to 66%
+final top the top's rules on its final DEF, and no cell and no M1 to M6 wire, patch or via inside the 8 um
+          ring round the PLL (``--routed``, ``make check-final-ec_top``)
 ========= ============================================================================================
+
+The routed rule is seen to fail by ``make check-final-selftest``, which adds one buffer and one M3 wire inside the
+ring to a copy of the DEF. On a copy of the top's clock-tree layout both were found and the unchanged layout
+passed. The first trial route of the top fails the rule: three nets step from M7 down to M6 up to 1 um inside the
+north and south edges of the ring.
