@@ -355,10 +355,20 @@ proc pad_clock_mean {clock root cell target corner} {
     detailed_placement
     estimate_parasitics -placement
     set step [expr {[clock_mean $clock $corner] - $before}]
-    set count [expr {max(0, round(($target - $before) / $step) - 1)}]
+
+    # The first cell's step understates the later ones (20 against 24 ps at the top), so the bulk
+    # stops three cells short and single cells make up the rest.
+    set count [expr {max(0, round(($target - $before) / $step) - 3)}]
     set padding [concat [pad_clock_root $root [lrepeat $count $cell]] $padding]
     detailed_placement
-    puts [format "clock: %d padding cells of %.1f ps from a mean of %.1f ps" [llength $padding] $step $before]
+    estimate_parasitics -placement
+    while {[clock_mean $clock $corner] < $target - $step / 2 && [llength $padding] < $count + 8} {
+        set padding [concat [pad_clock_root $root [list $cell]] $padding]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "clock: %d padding cells of %.1f ps from a mean of %.1f ps to %.1f ps" [llength $padding] \
+        $step $before [clock_mean $clock $corner]]
     return [list $padding $step]
 }
 
