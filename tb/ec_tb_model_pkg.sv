@@ -738,6 +738,10 @@ package ec_tb_model_pkg;
           cut_capsules++;
           if (slice_of(w_stripe[id]) != s)
             report(cycle, $sformatf("capsule of stripe %h on the channel of slice %0d", w_stripe[id], s));
+          // Parity leaves only after the last data beat, which a cut write never delivers
+          if (op == OP_WRITE_PARITY)
+            report(cycle, $sformatf("slice %0d sent parity row %0d of tag %h, a write cut by a header", s,
+                                    hdr_strip(data) - 8, hdr_tag(data)));
         end else if (id < 0 || w_state[id] == W_NEW || w_state[id] == W_DROPPED) begin
           report(cycle, $sformatf("slice %0d capsule for tag %h that names no accepted write", s, hdr_tag(data)));
         end else if (w_state[id] == W_ABORTED || w_epoch[id] != epoch) begin

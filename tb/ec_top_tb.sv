@@ -155,6 +155,10 @@ module ec_top_tb;
   bit      cut_write_due  [4];
   bit      cut_return_due [4];
 
+  // Return beats of a directed case, with the cycle each one transferred in
+  localparam int PROBE_PACKET = -10;
+  int      probe_cycle [9];
+
   int      last_progress;
   bit      first_access_due;
   int      first_ready_cycle;
@@ -211,6 +215,7 @@ module ec_top_tb;
     moved = targets.account(b);
     if (moved) begin
       last_progress = cycle;
+      if (b.packet <= PROBE_PACKET && b.packet > PROBE_PACKET - 9) probe_cycle[PROBE_PACKET - b.packet] = cycle - 1;
       if (!b.first && gap_last_return[b.dest] == cycle - 3) gaps_return[b.dest]++;
       gap_last_return[b.dest] = b.last ? -10 : cycle - 1;
       engine.on_return_beat(b, cycle - 1);
@@ -396,6 +401,20 @@ module ec_top_tb;
 
   function automatic void cfg_expect(input int addr, input logic [63:0] value);
     cfg_send(OP_CFG_READ, cfg_dest, addr, 0, CHECK_VALUE, value, 0);
+  endfunction
+
+  function automatic void push_probe(input int dest, input int number, input logic first, input logic last,
+                                     input logic [511:0] data, input int not_before);
+    beat_t b;
+    b            = '0;
+    b.dest       = 2'(dest);
+    b.packet     = PROBE_PACKET - number;
+    b.first      = first;
+    b.last       = last;
+    b.index      = number;
+    b.not_before = not_before;
+    b.data       = data;
+    targets.push(b);
   endfunction
 
   task automatic wait_config(input int limit);
@@ -1418,19 +1437,25 @@ module ec_top_tb;
       check_idle_registers();
     end
 
-    // A header that waits on its table entry, cut after its first data beats by the next write
-    for (int s = 0; s < 4; s++) begin
+    // A header that waits on its table entry, cut after its first data beats by the next write.
+    // The second round cuts it after four to seven beats, more than the two staging registers of each
+    // queue reader hold, so that beats still in the queue must be discarded as well.
+    for (int k = 0; k < 8; k++) begin
+      int          s;
       int          first;
       int          waiting;
+      int          cut_beats;
       logic [31:0] stripe;
-      stripe = fresh_stripe(s);
+      s         = k % 4;
+      cut_beats = (k < 4) ? 1 + s % 3 : 4 + s;
+      stripe    = fresh_stripe(s);
       first  = issue_write(OP_FULL_WRITE, stripe, 1, 8'h01, 4'h1, 0, 0);
       engine.w_hold[first] = 1;
       while (engine.w_caps_in[first] < 2) @(cycle_tick);
       waiting = issue_write(OP_FULL_WRITE, stripe ^ 32'h0010_0000, 1, 8'h03, 4'h3, 0, 0);
       void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, 8'h01, 4'h1, 0, 0));
       start = cycle;
-      while (!(engine.w_state[waiting] == W_LIVE && engine.wp_write[s] == waiting && engine.wp_beats[s] >= 1 + s % 3)) begin
+      while (!(engine.w_state[waiting] == W_LIVE && engine.wp_write[s] == waiting && engine.wp_beats[s] >= cut_beats)) begin
         @(cycle_tick);
         if (cycle - start > 4000) fail("waiting write did not reach its data");
       end
@@ -1461,6 +1486,37 @@ module ec_top_tb;
       end
     end
     wait_quiet(20000, "return packets cut by a header");
+    check_idle_registers();
+
+    // A return header on the last credit of a destination, cutting the packet before it, with a beat
+    // for the next destination behind it. An idle destination takes eight beats in a row, one for each
+    // queue entry, and then no more until the slice frees one. A north slice frees its first entry too
+    // late for the header, which waits for its own credit while the port holds the other beat. Both
+    // drops must be counted where they were sent.
+    for (int d = 0; d < 4; d++) begin
+      int          other;
+      int          at;
+      logic        ready_after;
+      logic [31:0] stripe;
+      other = (d + 1) % 4;
+      wait_quiet(4000, "return port before a header on the last credit");
+      stripe = fresh_stripe(d);
+      at     = cycle + 2;
+      for (int k = 0; k < 9; k++) probe_cycle[k] = -1;
+      push_probe(d, 0, 1'b1, 1'b0, make_header(OP_READ_DATA, 16'hFFF6, stripe, 0, 0, 0, 1, 0), at);
+      for (int k = 1; k < 7; k++) push_probe(d, k, 1'b0, 1'b0, pattern_beat(32'hFFF6, 1, k), 0);
+      push_probe(d, 7, 1'b1, 1'b1, make_header(OP_COMPLETION, 16'hFFF7, stripe, 0, 0, 0, 0, 1), 0);
+      push_probe(other, 8, 1'b1, 1'b1, make_header(OP_COMPLETION, 16'hFFF8, fresh_stripe(other), 0, 0, 0, 0, 1), at + 8);
+      while (cycle < at + 8) @(cycle_tick);
+      ready_after = rt_ready[d];
+      wait_quiet(4000, "header on the last credit");
+      for (int k = 0; k < 9; k++)
+        if (probe_cycle[k] != at + k)
+          error($sformatf("beat %0d of the last-credit case at destination %0d transferred in cycle %0d, not %0d",
+                          k, d, probe_cycle[k], at + k));
+      if (ready_after !== 1'b0)
+        error($sformatf("rt_ready[%0d] was %b after eight beats into an empty queue of eight", d, ready_after));
+    end
     check_idle_registers();
 
     // Traffic on every slice after the cuts
