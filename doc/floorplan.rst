@@ -213,8 +213,8 @@ The sizes of the map are derived below.
 =================================== ============ ===================================================================
 Item                                Value        Derivation
 =================================== ============ ===================================================================
-Supply current                      about 1.0 A  717 mW at 0.7 V: four slices at about 150 mW, the spine's cells
-                                                 106 mW, the table and the PLL (section 2.4.2)
+Supply current                      about 1.0 A  725 mW at 0.7 V: four slices at about 150 mW, the spine's cells
+                                                 about 110 mW, the table and the PLL (section 2.4.2)
 M8 and M9, each net                 2.0 ohm/sq   0.4 ohm/sq of the kit's extraction over a 20% share (1.6 um in 8)
 Bump pitch                          40 um        in a checkerboard each net has a pad every 3,200 um2, about 13 mA;
                                                  spread from a 16 um pad over 2 ohm/sq this drops an estimated
@@ -244,34 +244,33 @@ The top was run on a copy of the first trial route, with this grid put in place 
 top's own final layout did not exist yet. In the copy, 274 buffers named like nets were renamed, since the power
 check's netlist reader refuses them, and every cell's supply pins were joined to VDD and VSS, which the trial's
 DEF listed only for the cells of the floorplan. That copy has the 541.4 um outline of the trial, not the outline fixed
-at RTL freeze, and its feed points were generated from the map of that outline. The bench's workload run fails on
-its ingest figure, and the power check refuses a failing run, so the activity came from the passing ``mixed`` run,
-and each slice counted at an estimated 150 mW. The figures are listed below.
+at RTL freeze, and its feed points were generated from the map of that outline. The activity came from the bench's
+workload run, and each slice counted at an estimated 150 mW, for 725 mW in all. The figures are listed below.
 
 =============== ============ ============ ================================================================
 Net             Drop (mV)    Drop (%)     Where
 =============== ============ ============ ================================================================
 VDD, worst      493          70.5         the rail at y = 0.27 um of the spine, under the south port row,
                                           fed only along its M1 and M2 rails
-VDD, spine      17.1         2.45         cells against the south edge of the PLL ring, where the core
+VDD, spine      18.6         2.66         cells against the south edge of the PLL ring, where the core
                                           straps end
 VDD, slices     32.5         4.64         the node that carries a slice's whole current
-VDD, average    4.6          0.66         every pin node
+VDD, average    7.7          1.10         every pin node
 VSS, worst      569          81.3         the rail at y = 0.54 um of the spine, under the south port row
-VSS, spine      73.9         10.6         a clock gate against the north edge of the PLL ring
+VSS, spine      81.8         11.7         a clock gate against the north edge of the PLL ring
 VSS, slices     29.8         4.26         the node that carries a slice's whole current
-VSS, average    7.4          1.05         every pin node
-PLL pair        11.4         1.63         drop on ``VDD_PLL`` (5.5 mV) plus rise on ``VSS_PLL`` (5.9 mV)
+VSS, average    7.7          1.10         every pin node
+PLL pair        11.4         1.63         drop on ``VDD_PLL`` (5.5 mV) plus rise on ``VSS_PLL`` (6.0 mV)
                                           at the PLL's pins, limit 2.0%
 =============== ============ ============ ================================================================
 
 The top misses the 2.0% limit, for three causes that the grid of section 2.4 does not yet answer. The port rows
 at the south and north edges stand on M5 and M7, which most likely keeps the straps of both layers off the first
-spine rows, and 5,534 VDD pin nodes within 25 um of those edges drop more than 2%. The core straps also end at the PLL's supply
+spine rows, and 5,673 VDD pin nodes within 25 um of those edges drop more than 2%. The core straps also end at the PLL's supply
 domain, so the cells against the ring are fed from one side. And the check puts each slice's current on a single
 node, which the M7 straps over the slice do not spread. The grid change of this section (M8 and M9 every 8 um
-instead of 20) took the estimated spreading drop from 14 to 6 mV, and the measured average is 4.6 mV, so the bump
-map is not what limits the drop.
+instead of 20) took the estimated spreading drop from 14 to 6 mV, and the measured average over all pin nodes is
+7.7 mV, so the bump map is not what limits the drop.
 
 The PLL pair meets its limit. Its current is counted twice over, because the PLL's own Liberty view already
 states 2.75 mW, to which the 2.8 mW of the configuration is added, so the figure is for about 8 mA rather than
