@@ -181,3 +181,10 @@ lassign [place_row $north $die_h $centre_x] north_x0 north_x1
 
 puts [format "top ports: south %d over x %.1f to %.1f um, north %d over x %.1f to %.1f um" \
     [llength $south] $south_x0 $south_x1 [llength $north] $north_x0 $north_x1]
+
+# The grid's M5 straps stop short of the port pins, so the rails of the first three rows along each
+# port edge would reach a strap only at the sides of the spine, some 50 um away. Those rows are
+# left empty.
+set port_rows [expr {3 * 0.27}]
+cut_rows [list $slice_w 0 [expr {$die_w - $slice_w}] $port_rows]
+cut_rows [list $slice_w [expr {$die_h - $port_rows}] [expr {$die_w - $slice_w}] $die_h]
