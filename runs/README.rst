@@ -44,6 +44,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 20  fourth     finish   -1.0      -1.0       +3.1 / -5.7   7,671      0     0      20,427      04_signoff
 21  fourth     finish   +0.9      0.0        +10.5 / -1.7  7,062      0     0      20,428      04_signoff
 22  fifth      finish   -6.1      -544.9     +22.9 / +4.9  8,049      0     0      20,308      04_signoff
+23  sixth      finish   -1.8      -28.0      +28.2 / +3.6  7,076      0     0      20,227      04_signoff
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 those of run 16. T2 to
@@ -96,11 +97,12 @@ No. Change
 20  fourth RTL; ``slice_id`` with two cycles for setup and no hold check; root padding to 422 ps (three ``BUFx8``)
 21  root padding to 410 ps (two ``BUFx8``); the eco stage reads the constraints again after each extraction
 22  fifth RTL; root padded one cell at a time (two ``BUFx8``, 410.6 ps after the tree)
+23  sixth RTL (one ``BUFx8``, 400.5 ps after the tree)
 === ==================================================================================================================
 
 3. Sign-off checks
 ==================
 
 Sign-off's ``slack`` and ``electrical`` checks were run on runs 13 to 16. The results are in
-``ec_slice_03_route.rst``, section 5. Runs 19 to 22 were checked for slack, electrical rules, clocks, parasitics
+``ec_slice_03_route.rst``, section 5. Runs 19 to 23 were checked for slack, electrical rules, clocks, parasitics
 and corners, with the results in ``ec_slice_04_signoff.rst``, section 7.

@@ -9,9 +9,10 @@ Slice closure against sign-off's timing
 1. Starting point
 =================
 
-Run 16 (third RTL) left the sign-off figures below. Runs 17 to 22 of ``README.rst`` were made to close them.
-Runs 17 to 19 take the netlist of run 16, runs 20 and 21 the RTL of commit ``a325e1d`` (fourth), and run 22 that
-of commit ``7e7e076`` (fifth). Sign-off was run with ``--only slack,electrical,clocks,parasitics,corners``.
+Run 16 (third RTL) left the sign-off figures below. Runs 17 to 23 of ``README.rst`` were made to close them.
+Runs 17 to 19 take the netlist of run 16, runs 20 and 21 the RTL of commit ``a325e1d`` (fourth), run 22 that of
+commit ``7e7e076`` (fifth) and run 23 that of commit ``7023acf`` (sixth). Sign-off was run with
+``--only slack,electrical,clocks,parasitics,corners``.
 
 ============================================ ================================================
 Item                                         Run 16
@@ -97,26 +98,29 @@ copies are now also split until their registers lie within 25 um (``clock_gate_s
 copies for 73 gates instead of 1,623. The eco stage then evens out the routed tree with the router's own
 command, through ``CLOCK_HOOK`` (``eco_clock_skew`` of 30 ps).
 
-The tree is padded at its root with ``BUFx8`` cells when the mean after the tree falls more than 5 ps below
-``clock_insertion_target``. The fourth RTL gave a tree of 366 ps. A target of 422 ps added three cells and left
-433 ps at the end of run 20, and a target of 410 ps two cells and 403 ps in run 21.
+The tree is padded at its root with ``BUFx8`` cells up to ``clock_insertion_target``. The fourth RTL gave a tree
+of 366 ps. A target of 422 ps added three cells and left 433 ps at the end of run 20, and a target of 410 ps two
+cells and 403 ps in run 21. The first cell added 22 ps there but 7 ps on the fifth RTL, where a count taken from
+it put four cells and 456 ps, so from run 22 on one cell is added at a time while the mean is more than 10 ps
+short of 410 ps. In run 23 one cell gave 400.5 ps after the tree and 388.9 ps routed, and the evening step was
+undone, since it cost 7.5 ps of setup.
 
 The insertion figures are listed below, midway between early and late, with the SRAM clock pins included.
 
-==================================== ======== ======== ======== ======== ========
-Figure (ps)                          Run 17   Run 19   Run 20   Run 21   Run 22
-==================================== ======== ======== ======== ======== ========
-Mean at SS, after the tree           414.0    407.8    433.4    409.9    410.6
-Mean at SS, routed                   408.9    391.8    432.9    402.7    409.6
-Spread at SS, after the tree         32.3     35.5     38.3     38.3     37.9
-Spread at SS, routed, before eco     64.2     53.4     60.3     53.0     48.3
-Spread at SS, routed                 64.7     45.8     51.7     47.6     41.8
-Spread at FF, routed                 42.1     30.0     39.9     36.1     30.3
-==================================== ======== ======== ======== ======== ========
+==================================== ======== ======== ======== ======== ======== ========
+Figure (ps)                          Run 17   Run 19   Run 20   Run 21   Run 22   Run 23
+==================================== ======== ======== ======== ======== ======== ========
+Mean at SS, after the tree           414.0    407.8    433.4    409.9    410.6    400.5
+Mean at SS, routed                   408.9    391.8    432.9    402.7    409.6    388.9
+Spread at SS, after the tree         32.3     35.5     38.3     38.3     37.9     37.6
+Spread at SS, routed, before eco     64.2     53.4     60.3     53.0     48.3     52.7
+Spread at SS, routed                 64.7     45.8     51.7     47.6     41.8     53.3
+Spread at FF, routed                 42.1     30.0     39.9     36.1     30.3     30.0
+==================================== ======== ======== ======== ======== ======== ========
 
 The spread is broad rather than a few outliers: in run 19 the middle 99.8% of the 32,173 sinks lie within
-38 ps. The evening step gains 5 to 8 ps, and a trial without its timing checks gained 10 ps on run 19. The
-spread stays above the 35 ps that the slice is given.
+38 ps. The evening step gained 5 to 8 ps where it was kept, and a trial without its timing checks gained 10 ps
+on run 19. The spread stays above the 35 ps that the slice is given.
 
 6. Repair after routing
 =======================
@@ -154,29 +158,33 @@ stage started from a make call that predated the hook:
 
 The sign-off figures are listed below by run. Runs 19, 21 and 22 were stopped in the clocks group, and run 20
 after the timing of the functional mode, to give their memory to the next run, so those groups were not reached.
+The clocks group of run 23 had not ended when this record was written.
 
-======================================== ============ ============ ============ ============ ============
-Item                                     Run 16       Run 19       Run 20       Run 21       Run 22
-======================================== ============ ============ ============ ============ ============
-Setup, SS (ps)                           -85.5        -18.0        -6.1         +4.0         -6.1
-Setup ends missing                       751          271          3            0            27
-Hold, worst corner (ps)                  -26.5 (FF)   -2.2 (FF)    +3.4 (FF)    +5.9 (FF)    +3.0 (FF)
-Hold ends missing                        7            1            0            0            0
-Slew and load misses                     9            0            0            0            1
-Unannotated nets                         336          0            0            0            0
-Parasitics, corners                      n/r          pass         n/r          pass         pass
-======================================== ============ ============ ============ ============ ============
+======================================== ============ ============ ============ ============ ============ ============
+Item                                     Run 16       Run 19       Run 20       Run 21       Run 22       Run 23
+======================================== ============ ============ ============ ============ ============ ============
+Setup, SS (ps)                           -85.5        -18.0        -6.1         +4.0         -6.1         -3.1
+Setup ends missing                       751          271          3            0            27           5
+Hold, worst corner (ps)                  -26.5 (FF)   -2.2 (FF)    +3.4 (FF)    +5.9 (FF)    +3.0 (FF)    +4.4 (FF)
+Hold ends missing                        7            1            0            0            0            0
+Slew and load misses                     9            0            0            0            1            41
+Unannotated nets                         336          0            0            0            0            0
+Parasitics, corners                      n/r          pass         n/r          pass         pass         pass
+======================================== ============ ============ ============ ============ ============ ============
 
-Run 21 passed every item of the slack, electrical, parasitics and corners groups. The setup misses of run 22
-are the ``head_data`` registers from ``u_banks.skid_count`` (-6.1 ps) and input ports (-3.4 ps), and its slew
-miss is one ``BUFx2`` that repair chained on a net into ``_117231_`` (359 ps at SS), which repair after
-routing reported and left.
+Run 21 passed every item of the slack, electrical, parasitics and corners groups. The setup misses of runs 22
+and 23 are the ``head_data`` registers from ``u_banks.skid_count`` (-6.1 and -3.1 ps) and input ports (-3.4 and
+-0.7 ps). The slew miss of run 22 is one ``BUFx2`` that repair chained on a net into ``_117231_`` (359 ps at
+SS), which repair after routing reported and left. The 41 slew misses of run 23 (up to 347 ps at SS) lie on the
+buffer tree of ``scan_en``, which case analysis holds in both modes like ``test_mode``, so repair did not see
+them. Adding ``scan_en`` to ``repair_case_ports`` would treat it as the test enables are treated; no run has
+tried it.
 
 8. Not checked
 ==============
 
 Antennas, DRC and LVS of the GDS, IR drop and the other sign-off groups were not run, and the clocks group did
 not finish on any run. The incremental global routes of the eco stage ended with 1 to 3 gcell edges short of
-tracks (146 in the first round of run 22), which detailed routing then closed with no marker. The spread of
+tracks (146 and 93 in the first rounds of runs 22 and 23), which detailed routing then closed with no marker. The spread of
 the insertion delay stays above 35 ps on every run. The floorplan document still describes the gate copies and
 the insertion figures of run 16, and the constraints document lists no exception for ``slice_id``.
