@@ -1411,11 +1411,12 @@ module ec_top_tb;
     engine.completion_latency_min = 10;
     engine.completion_latency_max = 60;
 
-    // Full-stripe, then partial writes cut in their data by a write or a configuration read
+    // Full-stripe, then partial writes cut in their data by a write or a configuration read, each slice
+    // once in its last strip. The cut falls at most one beat after cut_at, well before the last beat.
     for (int round = 0; round < 2; round++) begin
       for (int s = 0; s < 4; s++) begin
         ids[s]    = issue_write(round == 0 ? OP_FULL_WRITE : OP_PARTIAL_WRITE, fresh_stripe(s), 1, 8'h0B, 4'h5, 0, 0);
-        cut_at[s] = 1 + int'($urandom % 150);
+        cut_at[s] = ((s + round) % 2) ? 128 + int'($urandom % 60) : 1 + int'($urandom % 127);
         if ((s + round) % 2) engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
         void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
       end
@@ -1641,6 +1642,9 @@ module ec_top_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", ref_period)) ref_period = 6.4;
+    // Run for a slice, the sign-off command gives the slice's own clock, which is the core clock that
+    // the PLL makes from ten reference periods.
+    if (ref_period < 1.0) ref_period = ref_period * 10.0;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     core_period = ref_period / 10.0;
