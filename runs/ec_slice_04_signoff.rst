@@ -120,7 +120,8 @@ Spread at FF, routed                 42.1     30.0     39.9     36.1     30.3   
 
 The spread is broad rather than a few outliers: in run 19 the middle 99.8% of the 32,173 sinks lie within
 38 ps. The evening step gained 5 to 8 ps where it was kept, and a trial without its timing checks gained 10 ps
-on run 19. The spread stays above the 35 ps that the slice is given.
+on run 19. The spread stays above the 35 ps that the slice is given, although sign-off's clocks group passed on run 22 with
+41.8 ps.
 
 6. Repair after routing
 =======================
@@ -156,9 +157,10 @@ stage started from a make call that predated the hook:
 7. Results
 ==========
 
-The sign-off figures are listed below by run. Runs 19, 21 and 22 were stopped in the clocks group, and run 20
-after the timing of the functional mode, to give their memory to the next run, so those groups were not reached.
-The clocks group of run 23 had not ended when this record was written.
+The sign-off figures are listed below by run. Runs 19 and 21 were stopped in the clocks group, and run 20 after
+the timing of the functional mode, to give their memory to the next run, so those groups were not reached. The
+clocks group of run 22 took 51 minutes and passed all 10 items. That of run 23 had not ended when this record
+was written.
 
 ======================================== ============ ============ ============ ============ ============ ============
 Item                                     Run 16       Run 19       Run 20       Run 21       Run 22       Run 23
@@ -170,6 +172,7 @@ Hold ends missing                        7            1            0            
 Slew and load misses                     9            0            0            0            1            41
 Unannotated nets                         336          0            0            0            0            0
 Parasitics, corners                      n/r          pass         n/r          pass         pass         pass
+Clocks                                   n/r          n/r          n/r          n/r          pass         n/r
 ======================================== ============ ============ ============ ============ ============ ============
 
 Run 21 passed every item of the slack, electrical, parasitics and corners groups. The setup misses of runs 22
@@ -183,8 +186,8 @@ tried it.
 8. Not checked
 ==============
 
-Antennas, DRC and LVS of the GDS, IR drop and the other sign-off groups were not run, and the clocks group did
-not finish on any run. The incremental global routes of the eco stage ended with 1 to 3 gcell edges short of
+Antennas, DRC and LVS of the GDS, IR drop and the other sign-off groups were not run, and the clocks group
+finished on run 22 alone. The incremental global routes of the eco stage ended with 1 to 3 gcell edges short of
 tracks (146 and 93 in the first rounds of runs 22 and 23), which detailed routing then closed with no marker. The spread of
 the insertion delay stays above 35 ps on every run. The floorplan document still describes the gate copies and
 the insertion figures of run 16, and the constraints document lists no exception for ``slice_id``.
