@@ -59,7 +59,7 @@ set clock_macro_cells      {HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew         35
 
 # Mean insertion that the top's trunk is padded for, as estimated after the tree
-set clock_insertion_target 410
+set clock_insertion_target 415
 set clock_pad_cell         BUFx8_ASAP7_75t_L
 
 # ------------------------------------------------------------
@@ -78,7 +78,7 @@ set hold_buffer_percent    20
 
 # The test enables of the clock gates are held by case analysis in both modes, so repair sees
 # no slew on their nets unless it is lifted for the call.
-set repair_case_ports      {test_mode}
+set repair_case_ports      {test_mode scan_en}
 
 # Delay cells are freed for hold repair alone.
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

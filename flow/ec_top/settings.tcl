@@ -100,6 +100,10 @@ set hold_margin            10
 set eco_hold_margin        3
 set hold_buffer_percent    20
 
+# The test enables and scan_en are held by case analysis in both modes, so repair sees no slew on
+# their nets unless it is lifted for the call.
+set repair_case_ports      {test_mode scan_en}
+
 # Delay cells are freed for hold repair alone.
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
