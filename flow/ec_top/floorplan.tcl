@@ -120,6 +120,11 @@ foreach inst [macros_of $table_master] {
     place_macro -macro_name [$inst getName] -location [list $table_x $table_y] -orientation R0 -exact
 }
 
+# The table's 523 pins stand on 46.8 um of its west edge. Cells packed against that edge left
+# 940 routing markers there, so a channel beside it holds wires only.
+cut_rows [list [expr {$table_x - $table_channel}] [expr {$table_y - $macro_halo}] $table_x \
+    [expr {$table_y + $table_h + $macro_halo}]]
+
 # ------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------
