@@ -284,7 +284,7 @@ Slice ``n`` answers at addresses 0x40 + 16n + offset. Its registers are below.
 ======= ================ ====== ===== =============================================================================
 Offset  Name             Access Reset Function
 ======= ================ ====== ===== =============================================================================
-0x0     ``WRITES_DONE``  RO     0     wri  tes whose hazard-table entry has been cleared, 32 bits, wrapping
+0x0     ``WRITES_DONE``  RO     0     writes whose hazard-table entry has been cleared, 32 bits, wrapping
 0x1     ``RETURN_DROPS`` RO     0     return packets dropped (section 5.3), 32 bits, saturating
 0x2     ``SLICE_STATUS`` RO     0     bit 0 and bit 1: parity slot 0 and 1 busy; bits [15:8]: live entries, saturating at 255
 ======= ================ ====== ===== =============================================================================

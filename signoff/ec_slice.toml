@@ -14,6 +14,18 @@ synth = "$build/ec_slice/synth.v"
 def   = "$build/ec_slice/final.def"
 gds   = "$build/ec_slice/final.gds"
 
+# Scan chains are stitched in the layout; the RTL ties the scan outputs low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and their port buffers are added by the layout flow after synthesis"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_valid", "cfg_wdata"]
+reason = "the slice's three registers are read-only (interface specification, section 6.2), so of the configuration bus it reads only cfg_addr"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/ec_slice.func.sdc"]
