@@ -6,7 +6,7 @@ CI_OUT ?= $(BUILD)/ci
 
 .PHONY: ci ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv
 
-ci: ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv
+ci: ci-model ci-unit ci-flow ci-gate ci-early ci-check ci-equiv ci-function
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------
