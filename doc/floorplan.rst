@@ -68,11 +68,12 @@ cells.
 1.3 Ports
 ---------
 
-The 1,720 data, configuration and test ports stand on the west edge from y = 3.0 um, one every 72 nm, on M4 and M6
-in turn, so each layer has a pin every 144 nm. They span 123.8 um, towards the south (outer) end. Bit i of
+The 1,720 data, configuration and test ports stand on the west edge from y = 3.0 um, one every 96 nm, on M4 alone
+(review case S5: in the copies mirrored about x, no die height keeps both M4 and M6 pins on the top's tracks, and
+every layer allows wires only on its tracks). They span 165.1 um, towards the south (outer) end. Bit i of
 ``wr_data``, ``rt_data`` and ``cap_data`` stand together, because fresh write data passes to the capsule output.
 The control ports sit between bits 255 and 256, the configuration and test ports at the north end of the row.
-``clk`` is on M6 at y = 248.5 um, the inner end of the same edge, towards the PLL.
+``clk`` is on M4 at y = 248.5 um, the inner end of the same edge, towards the PLL.
 
 1.4 Power grid and routing
 --------------------------
@@ -143,17 +144,23 @@ R180. Every copy so turns its ports and clock pin to the spine, with the ports t
 width and the channel between south and north slices set the outline, and the spine width was chosen for a
 starting utilization of 63%.
 
+The figures below were taken at RTL freeze (commit ``7023acf``) from the floorplan stage of each level, after scan
+insertion.
+
 =================================== ============ ===================================================================
 Item                                Value        Derivation
 =================================== ============ ===================================================================
-Channel between south and north     8.64 um      under the 10 um limit, on the 0.27 um row grid
-slices
-Spine                               97.20 um     gives 63% starting utilization; the plan's 80 um assumed the
-                                                 estimated cell counts
-Outline                             541.40 x     2 x 222.10 + 97.20 by 2 x 256.50 + 8.64
-                                    521.64 um
-Spine cells after scan              12,953 um2   first top synthesis, 56,100 cells against the estimate of 28,000
-Starting utilization                63.2%        (12,953 + 4 x 14,887 + 101,140 SRAM + 2,000 PLL) over 282,418 um2
+Channel between south and north     8.64 um      under the 10 um limit; with it the die height, 521.64 um, keeps the
+slices                                           mirrored slices' M4 pins on the top's tracks
+Slice cells after scan              17,763.6 um2 88,864 cells synthesized
+Spine cells after scan              14,000.9 um2 61,678 cells synthesized, against the estimate of 28,000
+SRAMs and PLL                       105,955 um2  68 banks and tables in the slices, the coefficient table, 2,000 PLL
+Content at the start                191,011 um2  14,000.9 + 4 x (17,763.6 + 25,599.8) + 1,556.1 + 2,000
+Core for 63%                        303,192 um2  191,011 / 0.63
+Spine                               137.03 um    303,192 / 521.64 less the two slices' 444.20 um
+Outline                             581.256 x    2 x 222.102 + 137.03 on the 54 nm site grid, by 2 x 256.50 + 8.64;
+                                    521.640 um   303,206 um2, aspect 1.11
+Starting utilization                63.0%        191,011 over 303,206 um2
 =================================== ============ ===================================================================
 
 The channel rows outside the spine are removed, since the channel carries wires only.
@@ -161,12 +168,15 @@ The channel rows outside the spine are removed, since the channel carries wires 
 2.2 PLL and coefficient table
 -----------------------------
 
-The PLL (50 x 40 um) is placed R0 with its centre at the die centre, at (245.70, 240.84) um. A ring of 8 um round it
-holds a placement blockage and routing blockages on M1 to M6, and its rows are removed. Top nets cross the PLL and
-the ring on M7, and repeaters stay outside. Beside the ring the spine keeps a lane of 15.6 um on each side.
+The PLL (50 x 40 um) is placed R0 with its centre at the die centre, at (265.60, 240.84) um. A ring of at least
+8 um round it, widened to whole sites and rows, holds a placement blockage and routing blockages on M1 to M6, and
+its rows are removed. Top nets cross the PLL and the ring on M7, and repeaters stay outside. Beside the ring the
+spine keeps a lane of about 35 um on each side.
 
 The coefficient table (``fakeram7_64x256``) sits in the spine south of the PLL, R0, centred on the spine, with
-21.6 um between its top edge and the ring, so that buses turning north past the PLL have room on M5 and M6.
+21.6 um between its top edge and the ring, so that buses turning north past the PLL have room on M5 and M6. Its 523
+pins stand on 46.8 um of its west edge, and a channel of 8 um beside that edge holds no rows: with cells packed
+against it, the trial route of the top left 940 markers there.
 
 2.3 Ports
 ---------
@@ -175,7 +185,20 @@ The write and return ports stand on the south edge and both capsule streams on t
 and centred on the spine. A port stands every 84 nm, on M5 and M7 in turn, so that each layer has a pin every
 168 nm. The rows are 91.4 um (south, 1,089 ports) and 86.8 um (north, 1,035 ports) long and stay within the spine,
 because the slices block M5 and the top has no horizontal layer over them below M8. ``ref_clk`` stands at the centre
-of the south row, at the die's centre line.
+of the south row, at the die's centre line. The grid's M5 straps stop 0.75 um from the edge under the port pins,
+so the first three rows along each port edge of the spine are removed, whose rails would otherwise reach a strap
+only at the sides of the spine.
+
+2.3.1 Registers at the boundary
+-------------------------------
+
+Every data port of the top is registered at the port, and the station stage next to each slice has only what the
+slice's port budget leaves of the cycle. These 6,598 registers (``held_registers`` in ``flow/ec_top/settings.tcl``)
+are each set at the mean of the port and slice pins on their data nets, directly or through one gate, pulled into
+the spine and stacked over up to 20 rows, and held there through global placement; detailed placement then
+legalises them with the rest. Left to the placer, the port registers stood 200 to 290 um from their pins and the
+placed top missed by 157.5 ps; placement groups, tried next, act as fences that keep every other cell out
+(runs T6 to T8 in the runs table, and their record).
 
 2.4 Power grid and bumps
 ------------------------
@@ -292,8 +315,10 @@ the pin, so that the trunk starts at the PLL. The tree of the spine is built wit
 off the clock. The trunk between the mux and that tree is then padded with ``BUFx8`` cells until the spine
 registers' mean reaches 580 ps at SS. Each slice clock pin is fed by two ``BUFx12`` cells, one beside the trunk and
 one beside the pin, from the padding net whose arrival plus the delay of those cells lies nearest to 580 ps less
-the slice's own mean (``clock_block_insertion`` in ``flow/ec_top/settings.tcl``). The forwarded clocks ``fe_clk``
-and ``tx_clk`` stay on the mux output.
+the slice's own mean, which the clock tree stage reads from the routed slice's insertion report. The trunk is
+padded in bulk to three cells short of the target and then one cell at a time, since the first cell's step
+understates the later ones. The forwarded clocks ``fe_clk`` and ``tx_clk`` are fed each by two ``BUFx12`` cells
+from the tree net within 40 um of the trunk whose arrival puts the port nearest to 580 ps.
 
 3. Scan chains
 ==============
@@ -318,7 +343,7 @@ Level     Rules
 ========= ============================================================================================
 both      SLVT at most 25% of the cells; signal wires and pins at most M6 (slice) or M7 (top); supply
           wires at most M6 (slice) or M9 (top)
-slice     every signal pin on the west edge, on M4 or M6; ports over at least 100 um, centred in the south
+slice     every signal pin on the west edge, on M4; ports over at least 100 um, centred in the south
           half; clock pin at the north end; 16 banks in R0 or MY, in four rows of four, each facing a
           partner across a channel; hazard table R0 in the column; free-core utilization at most 65%
 top       slices in their corners and orientations; channel at most 10 um; PLL at the die centre; no cell

@@ -14,7 +14,7 @@ RULES = {
     "ec_slice": {
         "signal_top": "M6",
         "supply_top": "M6",
-        "pin_layers": {"M4", "M6"},
+        "pin_layers": {"M4"},
         "port_span_um": 100.0,
         "max_free_utilization_pct": 65.0,
         "max_slvt_pct": 25.0,
