@@ -82,13 +82,3 @@ set_output_delay {*}$outside -min 0            $test_outputs
 # test clock, so the scan ports are held to that period here.
 set_max_delay $test_period -from $test_inputs
 set_max_delay $test_period -to   $test_outputs
-
-# ------------------------------------------------------------
-# Slice number
-# ------------------------------------------------------------
-
-# The top ties slice_id of each copy to a constant, so these inputs never
-# switch while the clock runs. Their paths get a second cycle for setup and
-# no hold check.
-set_multicycle_path 2 -setup -from [get_ports slice_id*]
-set_false_path -hold         -from [get_ports slice_id*]

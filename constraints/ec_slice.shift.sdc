@@ -61,11 +61,3 @@ set_input_delay  {*}$outside -max $input_budget  $inputs
 set_input_delay  {*}$outside -min 0              $inputs
 set_output_delay {*}$outside -max $output_budget $outputs
 set_output_delay {*}$outside -min 0              $outputs
-
-# ------------------------------------------------------------
-# Slice number
-# ------------------------------------------------------------
-
-# The top ties slice_id of each copy to a constant, so these inputs never
-# switch while the clock runs, and their paths need no hold check.
-set_false_path -hold -from [get_ports slice_id*]
