@@ -47,8 +47,12 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 23  sixth      finish   -1.8      -28.0      +28.2 / +3.6  7,076      0     0      20,227      04_signoff
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
-The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 those of run 16. T2 to
-T4 pad the trunk, and T3 and T4 also hold the clock mux beside the PLL.
+The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
+T2 to T4 pad the trunk, and T3 and T4 also hold the clock mux beside the PLL. T5 routed the database of T4. From T6
+on the spine is 133.4 um wide and the slice ports stand on M4; T8 places the boundary registers from their pins; T9
+is the same flow on the outline frozen with the RTL (spine 137.03 um), run as the landing checks run it, and stopped
+after its eco stage had started; its slack figures are those of its clock tree stage. T8's route was stopped
+with about 100 markers left.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -57,6 +61,11 @@ T1  third      cts      -46.1     -19,093.3  n/r           12,305     n/r   n/r 
 T2  third      cts      -61.0     -36,412.5  n/r           13,364     n/r   n/r    17,191      top_01_clock_tree
 T3  third      cts      -66.6     -34,705.0  n/r           10,072     n/r   n/r    16,941      top_01_clock_tree
 T4  third      cts      -82.5     -36,992.0  n/r           11,181     n/r   n/r    16,966      top_01_clock_tree
+T5  third      route    -104.7    -44,418.6  -7.2 (SS)     n/r        1     13,097 17,187      top_02_route
+T6  fourth     cts      -260.8    -218,216   n/r           n/r        n/r   n/r    n/r         top_03_placement
+T7  fourth     place    -376.8    -404,588   n/r           n/r        n/r   n/r    n/r         top_03_placement
+T8  fourth     cts      -8.3      -53.5      n/r           n/r        n/r   n/r    n/r         top_03_placement
+T9  sixth      route    -7.2      -54.2      n/r           n/r        5     1,020  n/r         top_04_table
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
