@@ -31,7 +31,10 @@ Run                              Content                                        
 ``+test=backpressure``           capsule back-pressure, hazards on one stripe and one table index       pass
 ``+test=mixed``                  mixed traffic, a core reset with reads outstanding (R7)               pass
 ``+test=test_mode``              core clock from ``test_clk``, configuration read                      pass
-``+test=cut +seed=11``           write and return packets cut by the next header, a waiting header cut pass
+``+test=cut +seed=11``           write and return packets cut by the next header, one write of each    pass
+                                 slice cut in its last strip, a waiting header cut after one to seven
+                                 beats, a return header on a destination's last credit, rt_ready after
+                                 eight beats, no parity of a cut write
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated       pass
 ================================ ===================================================================== =========
 
@@ -91,6 +94,74 @@ Place                               Reason
 The other missed branch is new at this commit and has not been analysed: the arm of ``ec_stripe_seq.sv``, line
 875, in which a read-data header is taken in the same cycle as the previous read strip ends. The workload run
 does not reach it either, as a copy of the testbench without the ingest verdict showed outside the repository.
+
+1.2 Mutants
+-----------
+
+The sign-off command's mutants check runs the testbench on the top-level RTL with one mutant switched on at a
+time. It draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic, of which
+14 must be caught. The results on the RTL frozen at commit ``7023acf`` are below, with the testbench before and
+after the checks added to the ``cut`` run.
+
+=================== ============= ============= =============
+Group               Before        After         Required
+=================== ============= ============= =============
+all modules         24 of 30      28 of 30      26 of 30
+control logic       15 of 20      16 of 20      14 of 20
+=================== ============= ============= =============
+
+The four mutants that the added checks catch are listed below. Each was seen to fail the ``cut`` run on the
+mutated netlist, and each of these checks passes on the unmutated RTL.
+
+=================================== ==========================================================================
+Mutant                              Change, and the check that catches it
+=================================== ==========================================================================
+``ec_slice_ingress.sv``, line 222   The queue discard flag of slice 1 is never set. A waiting write is now
+                                    also cut after four to seven beats, more than the two staging registers
+                                    of each queue reader hold. The beats still queued were passed on as the
+                                    first data of the next write, whose capsule then differed.
+``ec_return.sv``, line 179          The closing header's destination follows the port register. A return
+                                    header now takes the last of eight credits of a north slice, cutting the
+                                    packet before it, with a beat for the next destination behind it. The
+                                    header went to the other slice, so the ``RETURN_DROPS`` of both were one off.
+``ec_station.sv``, line 34          The return-credit pulse of slice 3 is 1 in reset, so the spine holds one
+                                    credit too many after every reset. In the same case ``rt_ready[3]``
+                                    stayed 1 after eight beats into the empty queue of eight entries.
+``ec_stripe_seq.sv``, line 797      The abort flag of slot 0 of slice 2 is never set, so a cut write drains
+                                    its parity. A write cut by a header must now send no ``WRITE_PARITY``
+                                    capsule, because parity leaves only once the last data beat has been
+                                    accumulated (Doldrums-EC interface specification, section 5.1).
+=================================== ==========================================================================
+
+The two survivors of the first group cannot change any output of the engine, for the reasons below. The
+check's proof leaves them undecided, because it would have to relate a register to the free-running beat phase
+or follow a parity bank through its SRAM.
+
+=================================== ==========================================================================
+Survivor                            Change, and why no output shows it
+=================================== ==========================================================================
+``ec_slice_ingress.sv``, line 645   Output of ``write_rows[0]`` of slice 1 inverted. The register holds its
+                                    value while a write strip runs, so it now toggles in every cycle of the
+                                    strip. The datapath reads it only at beat decisions, which fall on odd
+                                    cycles an even number of cycles after the strip's first beat. There the
+                                    register holds the inverse of the value it loaded, and the inverted
+                                    output gives the loaded value.
+``ec_slice_ingress.sv``, line 652   Row 3 added to every beat but the first of a read-data strip of slice 0.
+                                    A data strip of a write whose ``pmask`` holds row 3 has it already. Old
+                                    parity of another row has coefficient 0 in row 3, so the bank word is
+                                    written back unchanged. Otherwise old data goes into row 3 of a slot
+                                    whose write does not use that row, which is never drained, and the next
+                                    write that uses the row overwrites it with its first contribution. The
+                                    extra bank accesses follow the slot and index rule like all others
+                                    (Doldrums-EC specification, section 3.1).
+=================================== ==========================================================================
+
+In the control-logic group, one write of each slice is now cut in its last strip, which catches the flag of a
+strip cut short (``ec_slice_ingress.sv``, line 617) through the same parity check. The four survivors there were
+not analysed in full. The inverted reset value of the arbiter's last source (line 662) only changes which queue
+goes first at the first decision after a reset, and both orders are correct. The others are a row of the
+valid-bit decode of slice 3 (``ec_stripe_seq.sv``, line 686), the return strip context of slice 1 never loaded
+(``ec_slice_ingress.sv``, line 652) and a term of the return strip's join rule (line 586).
 
 2. Open misses
 ==============
@@ -340,12 +411,7 @@ and no register of the reference domain or of a synchronizer is on a chain.
 8. Not run yet
 ==============
 
-The mutants check ran at the top on the RTL frozen at commit ``7023acf`` and this testbench: 24 of 30 mutants over
-all modules were caught (80%, at least 85%), and the control-logic group passed. The six survivors lie in the
-slice ingress arbiter (``ec_slice_ingress.sv``, lines 222, 645 and 652), the return port's packet close
-(``ec_return.sv``, line 179), the reset of one bit of a pulse station (``ec_station.sv``, line 34) and the reset
-value of the sequencer's abort flag (``ec_stripe_seq.sv``, line 797). They get better bench checks; until then the
-miss stands in ``signoff/pending``. Gate-level simulation has not been run.
+Gate-level simulation has not been run.
 
 Runs of the testbench on the RTL from a random start of every flip-flop, as the gate-level check uses, were
 tried in the four-state simulator's two-state mode at commit ``7023acf``. They stop on assertions in the first
