@@ -198,6 +198,11 @@ the write figure to 58.2, because the eight full-stripe writes of that phase the
 
 The miss stands in ``signoff/pending`` under the goal check, with its figure.
 
+A weakness found by reading the RTL, and not tested: a write packet cut by the next header exactly one beat before
+its final beat seems to be taken by the slice as complete, since the spine's closing beat then becomes the last
+data beat, and parity would be sent for it. The testbench's model rejects any parity capsule of a cut write, so a
+run with that cut point would show it; the ``cut`` run's cut points avoid it, and no run was made with it.
+
 
 3. Unit benches
 ===============
