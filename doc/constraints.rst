@@ -174,9 +174,9 @@ E5    ``set_max_delay -ignore_clock_latency`` and                  top func, shi
       ``set_false_path -hold`` through ``u_pll/LOCK``                               the core reset and lock synchronizers
 E6    ``set_max_delay 10000`` from ``scan_in`` and to ``scan_out`` top, slice func  scan data moves only in shift mode, so the scan
                                                                                     ports keep the test period as their bound
-E7    ``set_false_path`` through ``u_slice_*/scan_in*``           top func         ``scan_en`` is 0 in every slice, so a slice's
+E7    ``set_false_path`` through ``u_slice_*/scan_in*``            top func         ``scan_en`` is 0 in every slice, so a slice's
                                                                                     ``scan_in`` reaches no register in this mode
-E8    ``set_false_path`` through ``u_slice_*/scan_out*``          top func         a slice's ``scan_out`` feeds only a lock-up
+E8    ``set_false_path`` through ``u_slice_*/scan_out*``           top func         a slice's ``scan_out`` feeds only a lock-up
                                                                                     latch, whose output goes to the next slice's
                                                                                     ``scan_in`` (E7) or to a ``scan_out`` port
 ===== ============================================================ ================ =================================================

@@ -2,9 +2,9 @@
 .. ec_top_02_route.rst   First routing of the top
 .. ============================================================
 
-===================================
+=======================================
 Run T5: first detailed route of the top
-===================================
+=======================================
 
 1. Run
 ======

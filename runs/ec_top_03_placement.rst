@@ -2,9 +2,9 @@
 .. ec_top_03_placement.rst   Port and station registers of the top
 .. ============================================================
 
-==================================================
+===================================================
 Runs T6 to T8: placing the top's boundary registers
-==================================================
+===================================================
 
 1. Cause
 ========
