@@ -24,16 +24,19 @@ report_stage route_groute
 # Repair on global routes
 # ------------------------------------------------------------
 # Setup only: the global routes overstate the clock tree's skew, so hold waits for the extracted
-# wires of the eco stage. Repaired nets are routed again at the end of the session.
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-check_placement
-global_route -end_incremental -verbose
+# wires of the eco stage. Repaired nets are routed again at the end of the session. A level whose
+# tree stage ends near zero slack may leave the repair to the eco stage (route_repair 0).
+if {![info exists route_repair] || $route_repair} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental -verbose
 
-estimate_parasitics -global_routing
-report_stage route_repair
+    estimate_parasitics -global_routing
+    report_stage route_repair
+}
 
 # ------------------------------------------------------------
 # Detailed route

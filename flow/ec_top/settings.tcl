@@ -42,7 +42,16 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set pin_layers             {M5 M7}
 set keepout_layers         {M1 M2 M3 M4 M5 M6}
-set route_passes           3
+set route_passes           2
+
+# The tree stage ends within a few ps of zero slack. Repair on the incremental global routes
+# doubled the detailed router's first markers (33,715 against 17,798) and left it stalled on M7
+# shorts near 1,300, so the top repairs on extracted wires in the eco stage alone.
+set route_repair           0
+
+# Each call of the detailed router is bounded, so that a route that does not close still ends
+# within the landing checks' time.
+set route_seconds          900
 
 # ------------------------------------------------------------
 # Placement
