@@ -45,6 +45,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 21  fourth     finish   +0.9      0.0        +10.5 / -1.7  7,062      0     0      20,428      04_signoff
 22  fifth      finish   -6.1      -544.9     +22.9 / +4.9  8,049      0     0      20,308      04_signoff
 23  sixth      finish   -1.8      -28.0      +28.2 / +3.6  7,076      0     0      20,227      04_signoff
+24  sixth      finish   -6.2      -308.3     +25.7 / +8.3  5,802      0     0      20,248      05_signoff
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
