@@ -56,6 +56,22 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 
+# Hold repair after routing. A level may free the delay cells here (eco_hold_cells), where plain
+# buffers alone would take several cells for each end. The buffer limit stops a round without
+# ending the stage: the ends left stand in the stage's report.
+proc eco_repair_hold {} {
+    global eco_hold_margin hold_buffer_percent
+    if {[info exists ::eco_hold_cells]} {
+        unset_dont_use $::eco_hold_cells
+    }
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
+    if {[info exists ::eco_hold_cells]} {
+        set_dont_use $::eco_hold_cells
+    }
+}
+
 # ------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------
@@ -73,9 +89,9 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin $setup_margin
     }
-    # Plain buffers only: here most misses sit at SRAM data pins, where one net feeds the pins of two
-    # banks, which the weak delay cells cannot drive within the slew limit.
-    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    # Plain buffers only in the slice: there most misses sit at SRAM data pins, where one net feeds
+    # the pins of two banks, which the weak delay cells cannot drive within the slew limit.
+    eco_repair_hold
     detailed_placement
     check_placement
     global_route -end_incremental -verbose
@@ -100,7 +116,7 @@ if {[info exists eco_size_rounds]} {
         global_route -start_incremental
         repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
             -skip_pin_swap -skip_last_gasp
-        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+        eco_repair_hold
         detailed_placement
         check_placement
         global_route -end_incremental -verbose

@@ -114,6 +114,11 @@ set hold_buffer_percent    20
 # their nets unless it is lifted for the call.
 set repair_case_ports      {test_mode scan_en}
 
+# After routing, about 1,100 input ports need some 65 ps of hold delay each: the derates part their
+# early launch at the registers' mean from the late capture. Plain buffers took 16,286 cells and hit
+# the buffer limit, so the eco stage frees the delay cells too.
+set eco_hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Delay cells are freed for hold repair alone.
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
