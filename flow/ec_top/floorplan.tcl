@@ -76,8 +76,16 @@ foreach inst [macros_of $pll_master] {
 set ring [list [snap [expr {$pll_x - $pll_keepout}] 0.054 down] [snap [expr {$pll_y - $pll_keepout}] 0.27 down] \
                [snap [expr {$pll_x + $pll_w + $pll_keepout}] 0.054 up] \
                [snap [expr {$pll_y + $pll_h + $pll_keepout}] 0.27 up]]
-create_blockage -region $ring
-cut_rows $ring
+
+# Round the ring a band holds no cells and no core straps, since the PLL's supply domain covers it.
+# The PLL's signal pins stand on M7 on their own tracks, and a core M7 strap on such a track ran up
+# to the ring and left the pin no way in (top run T10); in the band the wires step down to M6.
+set supply_box [list [snap [expr {[lindex $ring 0] - $pll_band}] 0.054 down] \
+                     [snap [expr {[lindex $ring 1] - $pll_band}] 0.27 down] \
+                     [snap [expr {[lindex $ring 2] + $pll_band}] 0.054 up] \
+                     [snap [expr {[lindex $ring 3] + $pll_band}] 0.27 up]]
+create_blockage -region $supply_box
+cut_rows $supply_box
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -101,7 +109,7 @@ foreach inst [macros_of $pll_master] {
         }
     }
     set mux_x [ord::dbu_to_microns [[$clock_pin getBBox] xMin]]
-    set mux_y [expr {$pll_y + $pll_h + $pll_keepout}]
+    set mux_y [lindex $supply_box 3]
     set region [odb::dbRegion_create $block clock_mux]
     odb::dbBox_create $region [ord::microns_to_dbu [expr {$mux_x - $mux_box / 2}]] [ord::microns_to_dbu $mux_y] \
         [ord::microns_to_dbu [expr {$mux_x + $mux_box / 2}]] [ord::microns_to_dbu [expr {$mux_y + $mux_box}]]

@@ -20,11 +20,11 @@ add_global_connection -net VDD_PLL -inst_pattern {u_pll}  -pin_pattern {^VDD_PLL
 add_global_connection -net VSS_PLL -inst_pattern {u_pll}  -pin_pattern {^VSS_PLL$} -ground
 global_connect
 
-# The PLL supply is a domain of its own over the PLL and its keep-out ring, so that the core
-# straps stay clear of the PLL's M8 pins.
+# The PLL supply is a domain of its own over the PLL, its keep-out ring and the band round it, so
+# that the core straps stay clear of the PLL's M8 pins and of the wires to its M7 pins.
 set region [odb::dbRegion_create $block pll_supply]
-lassign [lmap value $ring {ord::microns_to_dbu $value}] ring_x0 ring_y0 ring_x1 ring_y1
-odb::dbBox_create $region $ring_x0 $ring_y0 $ring_x1 $ring_y1
+lassign [lmap value $supply_box {ord::microns_to_dbu $value}] box_x0 box_y0 box_x1 box_y1
+odb::dbBox_create $region $box_x0 $box_y0 $box_x1 $box_y1
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PLL -region pll_supply -power VDD_PLL -ground VSS_PLL
@@ -107,7 +107,7 @@ add_pdn_connect -grid table -layers {M4 M5}
 define_pdn_grid -name pll -voltage_domains PLL
 add_pdn_stripe -grid pll -layer M9 -width $bump_strap_width -spacing $strap_spacing \
     -pitch $bump_strap_pitch -starts_with GROUND \
-    -offset [expr {fmod([strap_offset $bumps VSS_PLL $bump_strap_pitch $bump_strap_width] - [lindex $ring 0] \
+    -offset [expr {fmod([strap_offset $bumps VSS_PLL $bump_strap_pitch $bump_strap_width] - [lindex $supply_box 0] \
         + 10 * $bump_strap_pitch, $bump_strap_pitch)}]
 
 define_pdn_grid -name pll_pins -voltage_domains PLL -macro -cells ec_pll

@@ -14,6 +14,7 @@ set table_master           fakeram7_64x256
 set spine_width            137.03
 set slice_channel          8.64
 set pll_keepout            8.0
+set pll_band               3.0
 set table_gap              21.6
 set table_channel          8.0
 set mux_box                4.32
@@ -42,7 +43,7 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set pin_layers             {M5 M7}
 set keepout_layers         {M1 M2 M3 M4 M5 M6}
-set route_passes           2
+set route_passes           3
 
 # The tree stage ends within a few ps of zero slack. Repair on the incremental global routes
 # doubled the detailed router's first markers (33,715 against 17,798) and left it stalled on M7
