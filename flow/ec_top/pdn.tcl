@@ -76,7 +76,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+# The PLL's signal pins stand on M7 on 1.024 um steps along its south edge, with one 2 um gap
+# between LOCK and TRIM[0], and a core M7 strap running up the spine to the M8 straps on a pin's
+# track leaves that pin no way in. The pair of straps that passes the pins stands in that gap.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 \
+    -offset [expr {fmod($pll_x + $pll_strap_gap, 10.8)}]
 add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $strap_spacing \
     -pitch $bump_strap_pitch -offset 4.0 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $strap_spacing \

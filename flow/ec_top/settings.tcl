@@ -15,6 +15,7 @@ set spine_width            137.03
 set slice_channel          8.64
 set pll_keepout            8.0
 set pll_band               3.0
+set pll_strap_gap          25.504
 set table_gap              21.6
 set table_channel          8.0
 set mux_box                4.32
