@@ -124,6 +124,9 @@ $(BUILD)/%/finish.inputs: $(BUILD)/%/eco.odb FORCE
 $(BUILD)/%/finish.odb: $(BUILD)/%/finish.inputs
 	$(call run_stage,finish)
 
+
+.SECONDEXPANSION:
+
 # ------------------------------------------------------------
 # Hand-off files
 # ------------------------------------------------------------
@@ -133,10 +136,14 @@ CELL_GDS = $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
 $(BUILD)/%/final.def: $(BUILD)/%/finish.odb
 	@cp $(BUILD)/$*/finish.def $@
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/gds_merge.py
+# The top takes the slice's drawing from the slice's GDS. The SRAMs and the PLL are black boxes with
+# no drawing of their own, so their cells stay empty.
+GDS_BLOCKS_ec_top := $(BUILD)/ec_slice/final.gds
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def scripts/gds_merge.py $$(GDS_BLOCKS_$$*)
 	@$(PYTHON_EXE) scripts/gds_merge.py --def $< --top $(TOP_$*) --lyt $(PLATFORM)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(CHECK_LEFS) $(MACRO_LEFS_$*)) $(addprefix --gds ,$(CELL_GDS)) \
-	    --allow-empty 'fakeram.*' --out $@ > $(BUILD)/$*/final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/final_gds.log; false; }
+	    $(addprefix --lef ,$(CHECK_LEFS) $(MACRO_LEFS_$*)) $(addprefix --gds ,$(CELL_GDS) $(GDS_BLOCKS_$*)) \
+	    --allow-empty 'fakeram.*|ec_pll' --out $@ > $(BUILD)/$*/final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/final_gds.log; false; }
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth/synth.v
 	@cp $< $@
