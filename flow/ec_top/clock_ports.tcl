@@ -33,7 +33,13 @@ proc feed_forwarded_clocks {ports padding cells target corner reach} {
         if {$port eq "NULL"} {
             error "clock: no port $port_name"
         }
+        # The root net may carry the port's name from synthesis; it is renamed, so that no reader of
+        # the netlist takes the port for a second driver of the root.
+        set root [$port getNet]
         $port disconnect
+        if {$root ne "NULL" && [$root getName] eq $port_name} {
+            $root rename "${port_name}_root"
+        }
 
         set box [$port getBBox]
         set places [list $trunk [list [$box xMin] [$box yMin]]]
