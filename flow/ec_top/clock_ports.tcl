@@ -4,26 +4,36 @@
 
 # The forwarded clocks leave the root net, where they would arrive some 450 ps ahead of the
 # registers. Each port gets two cells of its own, one beside the trunk and one beside the port,
-# fed from the padding or tree net near the trunk whose arrival, plus what those cells and their
-# wire add, lies nearest to the registers' mean. The first fit from the first padding net measures the addition, up to
-# the output of the cell beside the port.
+# fed from the padding or ungated tree net near the trunk whose arrival, plus what those cells and
+# their wire add, lies nearest to the registers' mean. The first fit from the first padding net
+# measures the addition, up to the output of the cell beside the port.
 proc feed_forwarded_clocks {ports padding cells target corner reach} {
     set block [ord::get_db_block]
     set trunk [pin_centre [[lindex $padding 0] findITerm Y]]
 
-    # Taps: the padding nets and the tree's own nets driven within reach of the trunk
+    # Taps: the padding nets and the nets of the ungated tree below them, reached through buffers
+    # alone, driven within reach of the trunk. A net behind a clock gate would forward a gated clock.
     set nets [lmap inst $padding {[$inst findITerm Y] getNet}]
     set limit [ord::microns_to_dbu $reach]
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || $net in $nets} {
-            continue
-        }
+    set queue [list [lindex $nets end]]
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lassign [pin_centre $iterm] x y
-                if {abs($x - [lindex $trunk 0]) + abs($y - [lindex $trunk 1]) <= $limit} {
-                    lappend nets $net
-                }
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set next [[$inst findITerm Y] getNet]
+            if {$next eq "NULL" || $next in $seen || $next in $nets} {
+                continue
+            }
+            lappend seen $next
+            lappend queue $next
+            lassign [pin_centre [$inst findITerm Y]] x y
+            if {abs($x - [lindex $trunk 0]) + abs($y - [lindex $trunk 1]) <= $limit} {
+                lappend nets $next
             }
         }
     }
