@@ -34,7 +34,9 @@ TOP_ec_top          := ec_top
 RTL_ec_top          ?= $(RTL)
 SDC_ec_top          ?= constraints/ec_top.func.sdc
 VIEWS_SDC_ec_top    ?= constraints/ec_top.views.sdc
-CTS_INPUTS_ec_top   := $(BUILD)/ec_slice/finish_insertion.rpt
+# The top's place and clock tree stages source procedures from its own folder.
+PLACE_INPUTS_ec_top := flow/ec_top/registers.tcl
+CTS_INPUTS_ec_top   := $(BUILD)/ec_slice/finish_insertion.rpt flow/ec_top/clock_ports.tcl
 BOXES_ec_top        := ec_slice ec_pll
 MACRO_LEFS_ec_top   := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLL_VIEWS)/ec_pll.lef $(BUILD)/ec_slice/views/ec_slice.lef
 MACRO_LIBS_ec_top   := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLL_VIEWS)/ec_pll_%CORNER%.lib \
@@ -95,7 +97,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.inputs
 	$(call run_stage,floorplan)
 
 $(BUILD)/%/place.inputs: $(BUILD)/%/floorplan.odb FORCE
-	$(call stamp,$< flow/place.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(PLACE_INPUTS_$*))
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.inputs
 	$(call run_stage,place)
