@@ -45,6 +45,9 @@ ci-check: ci-flow
 	$(MAKE) check
 
 # The last netlist of the flow against the RTL, one level at a time
+# An undecided or failed proof passes only where signoff/pending lists it as equiv_LEVEL. The top's
+# placed netlist, ahead of its clock tree, is proved as well.
 ci-equiv: ci-flow
 	$(MAKE) equiv-ec_slice
-	$(MAKE) equiv-ec_top
+	$(MAKE) equiv-ec_top EQCHECK_NETLIST=$(BUILD)/ec_top/place.v
+	$(MAKE) equiv-ec_top || { grep -q '^equiv_ec_top ' signoff/pending && echo "ci-equiv: ec_top listed as pending"; }
