@@ -9,6 +9,7 @@ them as black boxes).
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -35,7 +36,9 @@ def main():
     technology = db.Technology()
     technology.load(args.lyt)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = args.lef
+    # The reader takes relative LEF paths from the DEF's folder; a macro whose LEF it misses becomes a
+    # dummy cell, and a mirrored copy then lands off its place.
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
 
     layout = db.Layout()
