@@ -449,3 +449,32 @@ The check was seen to fail. The target first runs it with the depth overridden t
 in a miss (status 1) on both north write loops. A copy of the top with three stations more on the north credit
 path also missed, and a copy of ``ec_ingress`` without its ready register ended in a read error (status 2). The
 round trip counts registers only and is not taken from a placed netlist.
+
+10. Flat timing across both levels
+==================================
+
+``make flat-timing`` (``timing/flat.tcl``, judged by ``timing/judge.py``) links the top's routed netlist with the
+slice's for all four copies, reads the top's SPEF and each copy's by ``read_spef -path``, and times both modes at
+SS and at FF, one corner a session, with the derates of sign-off. It also measures the insertion delay from
+``u_pll/CLK_OUT`` to every flop and SRAM clock pin, and the forwarded clocks against the flops' mean. It fails on
+a missed target and cannot pass on a missing input or an unannotated net; ``make flat-timing-selftest`` saw it
+refuse a window narrowed to 600 to 601 ps and a slice netlist with a clock pin left open.
+
+The figures below are from the landing commit's layouts (top run T11, slice run 24), built in a clean clone.
+
+========== ============== ============== ==============================================================
+Scene      Setup WNS (ps) Hold WNS (ps)  Note
+========== ============== ============== ==============================================================
+func, SS   -6.2 (27 ends) -48.1 (243)    paths across the slice edges meet both, worst +2.2 and +31.3
+func, FF   +124.5         -37.2 (567)    spine input ports and their registers
+shift, SS  +231.0         -118.3 (1,138) scan paths of the spine; the chains were not stitched again in
+                                         clock order at the top
+shift, FF  +372.5         -80.7 (1,153)
+========== ============== ============== ==============================================================
+
+The insertion delay at SS spans 502.7 to 656.6 ps on the derated ends, against the window of 520 to 640 ps, with
+153.9 ps of skew against 120; midway between early and late it spans 542.1 to 615.0 ps, a spread of 72.9 ps
+against the 60 ps that the plan builds for. The spine's registers sit at a mean of 592.1 ps, the south slices at
+about 575 and the north ones at about 564, each slice spreading 46.5 ps inside. The forwarded clocks reach
+``fe_clk`` at 609.7 ps and ``tx_clk`` at 601.2 ps, 36.1 and 27.6 ps from the flops' mean of 573.6 ps (limit 200).
+The check therefore fails, and the misses stand in ``signoff/pending`` under ``flat_timing``.

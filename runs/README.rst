@@ -53,7 +53,9 @@ T2 to T4 pad the trunk, and T3 and T4 also hold the clock mux beside the PLL. T5
 on the spine is 133.4 um wide and the slice ports stand on M4; T8 places the boundary registers from their pins; T9
 is the same flow on the outline frozen with the RTL (spine 137.03 um), run as the landing checks run it, and stopped
 after its eco stage had started; its slack figures are those of its clock tree stage. T8's route was stopped
-with about 100 markers left.
+with about 100 markers left. T10 and T11 are the landing commit's flow in clean clones: T10 leaves setup repair to
+the eco stage and stopped there on the hold buffer limit (its figures are the routed ones); T11 frees the delay
+cells for that repair, keeps a band round the PLL ring free of straps and reaches GDS.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -67,6 +69,8 @@ T6  fourth     cts      -260.8    -218,216   n/r           n/r        n/r   n/r 
 T7  fourth     place    -376.8    -404,588   n/r           n/r        n/r   n/r    n/r         top_03_placement
 T8  fourth     cts      -8.3      -53.5      n/r           n/r        n/r   n/r    n/r         top_03_placement
 T9  sixth      route    -7.2      -54.2      n/r           n/r        5     1,020  n/r         top_04_table
+T10 sixth      eco      -106.1    -13,057.3  -43.1 (all)   n/r        1     3      n/r         top_05_signoff
+T11 sixth      finish   -4.1      -26.1      -29.9 / +48.2 15,873     1     0      17,662      top_05_signoff
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
