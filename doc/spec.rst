@@ -200,6 +200,18 @@ The RTL is frozen at commit ``7023acf``. After the freeze, an RTL change needs a
 case or a failing test, named in its commit. The outline below was derived from the frozen RTL's netlists after
 scan insertion, as the floorplan document shows, and is fixed with it.
 
+The RTL changes made after the freeze are listed below with the report that asked for each. Neither changes the
+behaviour at the ports, and both keep the cell count within the outline's margin.
+
+============================ ================================================= ===========================================
+Unit                         Change                                            Reason
+============================ ================================================= ===========================================
+``ec_parity_bank``           the skid buffer's fill state has a flop of its    slice sign-off setup, -9.6 ps from
+                             own beside the count                              ``skid_count`` to ``head_data``
+``ec_return``                a transfer is counted from a register of its      top sign-off hold, -28.6 to -76.7 ps from
+                             port's take in the next cycle                     ``rt_dest`` to ``credit_count``
+============================ ================================================= ===========================================
+
 ======================================= ===================================================
 Item                                    Value
 ======================================= ===================================================

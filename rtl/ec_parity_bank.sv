@@ -396,12 +396,15 @@ module ec_parity_bank #(
   // Skid buffer
   // The output register is loaded from the oldest skid entry, or straight
   // from the collect register when the skid buffer is empty, so drain_data
-  // comes from a flop.
+  // comes from a flop. The fill state is kept in a flop of its own beside
+  // the count, because it selects the source of all 512 head bits.
   logic [2*BEAT_BITS-1:0]  skid_data [SKID_ENTRIES];
   logic [SKID_ENTRIES-1:0] skid_last;
   logic [SKID_BITS-1:0]    skid_write;
   logic [SKID_BITS-1:0]    skid_read;
   logic [SKID_BITS-1:0]    skid_count;
+  logic [SKID_BITS-1:0]    skid_count_next;
+  logic                    skid_filled;
   logic                    skid_empty;
   logic                    head_valid;
   logic                    head_last;
@@ -411,10 +414,12 @@ module ec_parity_bank #(
   logic                    gclk_head;
   logic [2*BEAT_BITS-1:0]  head_data;
 
-  assign skid_empty     = skid_count == '0;
+  assign skid_empty     = !skid_filled;
   assign head_load      = (!head_valid || drain_pop) && (!skid_empty || collect_valid);
   assign head_from_skid = !skid_empty;
   assign skid_push      = collect_valid && !(head_load && skid_empty);
+
+  assign skid_count_next = skid_count + SKID_BITS'(skid_push) - SKID_BITS'(head_load && head_from_skid);
 
   for (genvar entry = 0; entry < SKID_ENTRIES; entry++) begin : g_skid
     logic                   gclk_skid;
@@ -447,12 +452,13 @@ module ec_parity_bank #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_last  <= '0;
-      skid_write <= '0;
-      skid_read  <= '0;
-      skid_count <= '0;
-      head_valid <= 1'b0;
-      head_last  <= 1'b0;
+      skid_last   <= '0;
+      skid_write  <= '0;
+      skid_read   <= '0;
+      skid_count  <= '0;
+      skid_filled <= 1'b0;
+      head_valid  <= 1'b0;
+      head_last   <= 1'b0;
     end else begin
       if (skid_push) begin
         skid_last[skid_write] <= collect_last;
@@ -461,7 +467,8 @@ module ec_parity_bank #(
       if (head_load && head_from_skid) begin
         skid_read <= skid_read == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : skid_read + 1'b1;
       end
-      skid_count <= skid_count + SKID_BITS'(skid_push) - SKID_BITS'(head_load && head_from_skid);
+      skid_count  <= skid_count_next;
+      skid_filled <= skid_count_next != '0;
       if (head_load) begin
         head_valid <= 1'b1;
         head_last  <= head_from_skid ? skid_last[skid_read] : collect_last;
@@ -486,6 +493,8 @@ module ec_parity_bank #(
         else $error("drain started while a drain is running");
       assert (!(drain_reading && acc_valid && acc_rows[drain_row_q] && acc_slot == drain_slot_q))
         else $error("accumulate into the row and slot being drained");
+      assert (skid_filled == (skid_count != '0))
+        else $error("skid fill flag disagrees with the skid count");
     end
   end
 

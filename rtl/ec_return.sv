@@ -94,7 +94,9 @@ module ec_return (
   // ============================================================
 
   logic [3:0] credit_count [4];
+  logic [3:0] credit_left  [4];
   logic [3:0] credit_base  [4];
+  logic [3:0] take_q;
   logic [3:0] credit_ok;
   logic [3:0] again_hot;
   logic       again_last;
@@ -105,9 +107,25 @@ module ec_return (
   logic       opened;
   logic [3:0] ready_next;
 
+  // A transfer is counted from its port register in the next cycle, so that no credit path starts
+  // at an input port. credit_left takes it off at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 4'b0000;
+    end else begin
+      take_q <= take;
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      credit_left[d] = credit_count[d] - {3'd0, take_q[d]};
+    end
+  end
+
   // The header sent again needs a credit of its own
-  assign again_go   = again & |(again_hot & {credit_count[3] != 4'd0, credit_count[2] != 4'd0,
-                                             credit_count[1] != 4'd0, credit_count[0] != 4'd0});
+  assign again_go   = again & |(again_hot & {credit_left[3] != 4'd0, credit_left[2] != 4'd0,
+                                             credit_left[1] != 4'd0, credit_left[0] != 4'd0});
   assign again_next = p_close | (again & ~again_go);
   assign extra      = {4{again_go}} & again_hot;
 
@@ -116,7 +134,7 @@ module ec_return (
   // each slice unused.
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      credit_base[d] = credit_count[d] - {3'd0, extra[d]} + {3'd0, refund[d]} + {3'd0, slice_credit[d]};
+      credit_base[d] = credit_left[d] - {3'd0, extra[d]} + {3'd0, refund[d]} + {3'd0, slice_credit[d]};
       credit_ok[d]   = credit_base[d] > 4'd1;
     end
   end
@@ -128,7 +146,7 @@ module ec_return (
       end
     end else begin
       for (int d = 0; d < 4; d++) begin
-        credit_count[d] <= credit_base[d] - {3'd0, take[d]};
+        credit_count[d] <= credit_base[d];
       end
     end
   end
