@@ -638,6 +638,7 @@ module ec_top_tb;
     core_reset_held  = 1;
     checks_on        = 1;
     wait_cycles(16);
+    $asserton(0, dut);
     queue_first_access();
     cfg_expect(REG_ID, ENGINE_ID);
     core_reset_release();
@@ -1693,6 +1694,10 @@ module ec_top_tb;
     scan_en   = 1'b0;
     scan_in   = '0;
     pll_trim  = 8'h80;
+
+    // The design's own assertions wait until the core reset has been held for 16 cycles, since a run
+    // may start from any state.
+    $assertoff(0, dut);
 
     check_vectors();
 
