@@ -80,11 +80,14 @@ The control ports sit between bits 255 and 256, the configuration and test ports
 
 Signals route on M2 to M6, clocks on M4 to M6. The grid ends on M6, whose straps are the slice's supply pins.
 
+The M5 pitch is half that of M6. Rows that end at a macro's halo are fed from one side only, and at 5.40 um a
+clock buffer at such an end dropped 0.58% (slice run 24); at 2.70 um the worst drop was 0.28% (slice run 25).
+
 ========= =============== ============ =========================================
 Layer     Width (um)      Pitch (um)   Use
 ========= =============== ============ =========================================
 M1, M2    0.018           0.54         rails along the rows
-M5        0.12            5.40         vertical straps, joined to the banks' M4 supply pins
+M5        0.12            2.70         vertical straps, joined to the banks' M4 supply pins
 M6        0.288           5.40         horizontal straps and supply pins
 ========= =============== ============ =========================================
 

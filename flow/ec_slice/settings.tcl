@@ -66,7 +66,7 @@ set clock_pad_cell         BUFx8_ASAP7_75t_L
 # Repair
 # ------------------------------------------------------------
 # Slew and load limits keep 15% in hand, since sign-off's extraction gave up to 30 ps more slew.
-set setup_margin           0
+set setup_margin           10
 set slew_margin            15
 set cap_margin             15
 set hold_margin            10
