@@ -34,9 +34,11 @@ TOP_ec_top          := ec_top
 RTL_ec_top          ?= $(RTL)
 SDC_ec_top          ?= constraints/ec_top.func.sdc
 VIEWS_SDC_ec_top    ?= constraints/ec_top.views.sdc
-# The top's place and clock tree stages source procedures from its own folder.
+# The top's place and clock tree stages source procedures from its own folder, and its eco stage
+# reads the shift constraints.
 PLACE_INPUTS_ec_top := flow/ec_top/registers.tcl
 CTS_INPUTS_ec_top   := $(BUILD)/ec_slice/finish_insertion.rpt flow/ec_top/clock_ports.tcl
+ECO_INPUTS_ec_top   := constraints/ec_top.shift.sdc
 BOXES_ec_top        := ec_slice ec_pll
 MACRO_LEFS_ec_top   := $(PLATFORM)/lef/fakeram7_64x256.lef $(PLL_VIEWS)/ec_pll.lef $(BUILD)/ec_slice/views/ec_slice.lef
 MACRO_LIBS_ec_top   := $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(PLL_VIEWS)/ec_pll_%CORNER%.lib \
@@ -115,7 +117,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.inputs
 	$(call run_stage,route)
 
 $(BUILD)/%/eco.inputs: $(BUILD)/%/route.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON) $(ECO_INPUTS_$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.inputs
 	$(call run_stage,eco)

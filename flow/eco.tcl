@@ -124,6 +124,30 @@ if {[info exists eco_size_rounds]} {
     }
 }
 
+# ------------------------------------------------------------
+# Scan shift hold
+# ------------------------------------------------------------
+# The rounds above see the functional mode only. In shift mode each chain runs from one register's
+# output straight into the next one's scan input, with the derates of the whole tree between them,
+# so a level that names its shift constraints has their hold repaired too. Setup in shift has
+# the test clock's 10 ns and needs nothing. The functional constraints are read back after it.
+if {[info exists eco_shift_sdc]} {
+    read_sdc $eco_shift_sdc
+    set shift_hold [sta::worst_slack -min]
+    puts [format "eco: shift hold %.1f ps" $shift_hold]
+    if {$shift_hold < 0} {
+        global_route -start_incremental
+        eco_repair_hold
+        detailed_placement
+        check_placement
+        global_route -end_incremental -verbose
+        detailed_route_clean $out/eco_drc.rpt $route_passes
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        puts [format "eco: shift hold after repair %.1f ps" [sta::worst_slack -min]]
+    }
+    read_sdc $::env(SDC)
+}
+
 write_db  $out/eco.odb
 write_def $out/eco.def
 

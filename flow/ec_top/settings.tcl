@@ -121,6 +121,9 @@ set repair_case_ports      {test_mode scan_en}
 # the buffer limit, so the eco stage frees the delay cells too.
 set eco_hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
+# Shift paths get their hold repaired in the eco stage as well.
+set eco_shift_sdc          constraints/ec_top.shift.sdc
+
 # Delay cells are freed for hold repair alone.
 set hold_cells             {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
