@@ -210,11 +210,15 @@ The core grid covers the spine and reaches the slices' M6 pins from M7. The PLL 
 the PLL and its ring, so that the core straps on M8 and M9 stay clear of the PLL's M8 supply pins. M8 and M9 carry
 no signals, so their straps stand every 8 um. The grid is fed at the bumps of section 2.4.1.
 
+M5 stands at half the pitch of M6, as in the slice, because the spine's rows that end at the coefficient table's
+halo are fed from one side only. At 5.40 um the row stub east of the table dropped 2.39% in top run T11.
+
 ========= =============== ============ =========================================
 Layer     Width (um)      Pitch (um)   Use
 ========= =============== ============ =========================================
 M1, M2    0.018           0.54         rails along the spine rows
-M5, M6    0.12, 0.288     5.40         spine straps
+M5        0.12            2.70         spine straps
+M6        0.288           5.40         spine straps
 M7        0.544           10.80        straps over the die, joined to the slices' M6 pins
 M8        1.6             8.00         straps over the die
 M9        1.6             8.00         straps over the die, under the pads

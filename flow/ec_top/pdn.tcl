@@ -74,7 +74,7 @@ set strap_spacing [expr {$bump_strap_pitch / 2 - $bump_strap_width}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 # The PLL's signal pins stand on M7 on 1.024 um steps along its south edge, with one 2 um gap
 # between LOCK and TRIM[0], and a core M7 strap running up the spine to the M8 straps on a pin's
