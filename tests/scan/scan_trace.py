@@ -113,7 +113,18 @@ def read_netlist(path, blocks):
                 if kind != "wire":
                     module.ports[name] = kind
             continue
-        if head in ("assign", "supply0", "supply1", "tri"):
+        if head == "assign":
+            # The layout writes a port that a net feeds straight as an assign; it is read as a buffer.
+            match = re.match(r"assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*$", statement)
+            if not match or module is None:
+                raise ScanFault(f"{path}: assign not understood: {statement[:80]}")
+            target, source = (name[1:] if name.startswith("\\") else name for name in match.groups())
+            instance = f"assign {target}"
+            module.cells[instance] = "assign"
+            module.pins[instance] = {"A": source}
+            module.connect(instance, "Y", target, True)
+            continue
+        if head in ("supply0", "supply1", "tri"):
             raise ScanFault(f"{path}: statement '{head}' is not read by this script")
         match = re.match(r"(\S+)\s+(\\\S+|\S+?)\s*\((.*)\)\s*$", statement, re.S)
         if not match or module is None:
@@ -193,7 +204,7 @@ def trace_chain(module, chain, inner_chains, first_stages):
             chain.elements.append(instance)
             chain.latches += 1
             net = pins.get("D")
-        elif BUFFER.match(cell) and pin == "Y":
+        elif (BUFFER.match(cell) or cell == "assign") and pin == "Y":
             net = pins.get("A")
         elif INVERTER.match(cell) and pin == "Y":
             chain.inversions += 1
