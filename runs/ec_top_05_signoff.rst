@@ -33,36 +33,59 @@ Cells                          n/r          99,110       SLVT 7.6%
 2. Sign-off run of T11
 ======================
 
-``signoff run signoff/ec_top.toml --record`` was started on T11 and had not ended when this record was written;
-its results up to then are below. Its IR-drop, routing and DRC checks were still running, so no verdict of
-the top is recorded.
+``signoff run signoff/ec_top.toml`` ran whole on T11 in the clean clone of commit ``d0805eb``, whose flow files
+equal those of ``65fbd1f`` (its GDS merged again with the absolute LEF paths). It took 2 hours 5 minutes, most of
+it in the DRC windows, and ended in SIGNOFF FAIL. The failures by class are below; the four marked "row" failed
+only because a pending row named a check that passed.
 
 ================ ========= =====================================================================================
 Check            Result    Note
 ================ ========= =====================================================================================
 lock, size       pass
-structure        pass      after the lock-up latches were listed and the clock root renamed
+structure        pass      64 lock-up latches listed
 design, bench    pass
 coverage         pass
-mutants          pass
-crossings        fail      35 crossings of the PLL lock and the two resets unlisted; listed in the configuration
-                           since, not run again
-equiv, rtl       fail      only the slices' ``scan_in`` pins, which the layout rewires; every register and output
-                           else was proved. Named in the configuration since, not run again
-gatesim          fail      every run stops on the slice RTL's assertions from a random start (the slice is
-                           simulated from its RTL)
-lvs              fail      the merged GDS placed the three mirrored slices off their places: the merge's reader
-                           took the relative macro LEF paths from the DEF's folder and placed dummy cells. The
-                           merge now passes absolute paths; a GDS so merged shows no dummy macro, not checked again
-placement, power pass
-grid             pass
+mutants          pass      6 survivors noted, within the bar
+placement, grid  pass
+power, macros    pass      802.97 mW at TT, an estimate (SRAM and slice power as stated)
 electrical       pass
 parasitics       pass
-corners          pass
-slack            fail      setup -1.8 ps on one end (func SS); hold -28.6 ps (func SS, 28 ends), -30.1 ps (FF,
-                           554 ends), -76.7 ps (shift SS, 585 ends) at the port registers and spine scan paths;
-                           minimum period at the slice clock pins -6.2 ps
+corners, clocks  pass
+sdc, exceptions  pass      the multicycle and false paths inside one clock need the project's proof or assertion
+constrained      pass
+crossings        row       7 of 7 else; the three entries listed since the partial run
+drc              row       626 of 3,127 windows, no judged marker
+lvs              row       the merged GDS traced to every cell and block pin
+routing          row
+equiv, rtl       error     ``[[inserted]] ports`` takes ports only, not the slices' ``u_slice_*/scan_in*`` pins
+gatesim          open      every run stops on the slice RTL's assertions before the reset reaches the slice
+ir               open      VDD 4.59%, VSS 4.39% against 2.0%, at the centres of the slices (below)
+slack            open      setup -1.8 ps on 1 end; hold -28.6 ps (func SS, 28 ends), -30.1 ps (func FF, 554),
+                           -76.7 ps (shift SS, 585) from ``rt_dest`` and ``wr_dest`` to ``u_return.credit_count``
+                           and ``u_ingress.port_in_packet``; minimum period -6.2 ps at the four slice clock pins
+levels           open      the slice has not passed a whole run
+goals            open      ingest 98.83 B a cycle against 120
+record           error     ``runs/signoff.csv`` holds no row of the top yet
 ================ ========= =====================================================================================
+
+The IR-drop check takes each slice as one load of 168.8 mW. Its solver joins that load to each of the slice's 47
+M6 supply straps at the slice's centre line (x = 111.05 um in the south-west copy), so the whole current of a
+slice enters at the M7 strap nearest that line. The largest branch currents of the run lie there:
+
+.. code-block:: text
+
+   M6  108.4960 159.6570   M7  108.4960 159.6100   7.125e-03
+   M6  108.4960 159.6570   M6  111.0510 159.6570   7.030e-03
+
+About 7 mA on each of the 2.55 um of 0.288 um M6 between that strap and the centre line give 23 of the 32 mV.
+The standard cells' worst drop, 16.7 mV (2.39%), lay in the spine at x = 308.5 um, where the rows begin at the
+coefficient table's east halo and the nearest M5 strap (x = 308.29 um) stands just outside them. The spine's M5
+pitch is halved since (commit ``71f86e9``), as the slice's was after its own run.
+
+Since this run, the slices' scan inputs are held in the equivalence instead (equiv and rtl then passed, 6 of 6
+each, on the same layout), the bench holds the design's assertions off until the core reset has been held for 16
+cycles (44 of 44 gate-level runs from random and all-ones starts then passed on this synthesized netlist), the
+return-port credits count from a register (commit ``ea56080``), and the eco stage repairs shift-mode hold.
 
 3. Own checks on T11
 ====================
