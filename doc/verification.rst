@@ -392,18 +392,19 @@ fault. The simulation of the last copy was run once outside the make target.
 7.4 Results
 -----------
 
-The runs below were made on the netlists named in the table. The top is not routed yet, so its netlist was written
-from the database after its clock tree (``make scan-ec_top SCAN_TOP_STAGE=cts``). ``make scan-ec_top`` reads
-the routed top and fails as long as there is none.
+The runs below were made on the netlists named in the table. Before the top was routed, its netlist was written
+from the database after its clock tree (``make scan-ec_top SCAN_TOP_STAGE=cts``). ``make scan-ec_top`` reads the
+routed top; on top run T11 it first stopped on the two ``assign`` statements that the routed netlist uses for the
+forwarded clock ports, which the trace now reads as buffers.
 
 ========================================== ============================================ ============ ===========
 Target                                     Netlists                                     Shift cycles Result
 ========================================== ============================================ ============ ===========
-``scan-ec_slice``                          slice routed (``ec_slice/finish.v``)         2,074        pass
+``scan-ec_slice``                          slice run 26 routed (``ec_slice/finish.v``)  2,094        pass
 ``scan-ec_top SCAN_TOP_STAGE=cts``         top after clock tree (``ec_top/cts.odb``),   10,032       pass
                                            the routed slice in all four places
-``scan-ec_top``                            routed top (``ec_top/finish.v``)             none         fail, no
-                                                                                                     netlist
+``scan-ec_top``                            routed top of top runs T11 and T12           10,112       pass
+                                           (``ec_top/finish.v``), the routed slice
 ``scan-selftest``                          broken copy of the routed slice              2,074        pass
 ``scan-selftest-top SCAN_TOP_STAGE=cts``   broken copies of the top after clock tree    none         pass
 ========================================== ============================================ ============ ===========
@@ -413,18 +414,19 @@ and no register of the reference domain or of a synchronizer is on a chain.
 
 .. include:: scan_chains.inc
 
-8. Not run yet
-==============
+8. Gate-level simulation
+========================
 
-Gate-level simulation has not been run.
+The sign-off command's gate-level check runs every testbench run on the synthesized and routed netlists, from
+three random starts and from all ones. Each slice is simulated from its RTL inside the top. In the whole run of
+top run T11 every run stopped within the first five core cycles on the slice RTL's assertions (first in
+``ec_slice_ingress.sv``), before the core reset had passed the spine's reset tree and the slices' two reset
+registers. Each assertion is enabled by its unit's reset input, which is a random 1 until then.
 
-Runs of the testbench on the RTL from a random start of every flip-flop, as the gate-level check uses, were
-tried in the four-state simulator's two-state mode at commit ``7023acf``. They stop on assertions in the first
-five core cycles, before the reset has reached the units: in ``ec_parity_bank.sv`` at lines 313 and 485, and in
-``ec_stripe_seq``, ``ec_slice_ingress`` and ``ec_capsule_builder``. Each of these assertions is enabled by its
-unit's reset input, which comes from the slice's reset registers (``ec_slice.sv``, lines 71 to 74, behind the
-spine's reset tree in ``ec_top.sv``, lines 95 to 103) and is a random 1 until the core reset has passed through
-them. The testbench itself passes such runs with the assertions left out.
+The testbench now turns the design's assertions off at time zero (``$assertoff`` on the instance under test) and
+on again once power-up has held ``rst_n`` low for 16 core cycles, which is longer than the reset path to every
+unit. Its own checks are not affected. The 44 runs of that check, repeated with their command lines on the
+synthesized netlist of T11 and the new testbench, all passed.
 
 9. Queue depth against the credit loop
 ======================================
@@ -460,21 +462,22 @@ SS and at FF, one corner a session, with the derates of sign-off. It also measur
 a missed target and cannot pass on a missing input or an unannotated net; ``make flat-timing-selftest`` saw it
 refuse a window narrowed to 600 to 601 ps and a slice netlist with a clock pin left open.
 
-The figures below are from the landing commit's layouts (top run T11, slice run 24), built in a clean clone.
+The figures below are from the layouts of top run T12 and slice run 26 (commit ``08b7f07``, the flow in a clean
+clone); those of top run T11 with slice run 24 follow them for comparison.
 
-========== ============== ============== ==============================================================
-Scene      Setup WNS (ps) Hold WNS (ps)  Note
-========== ============== ============== ==============================================================
-func, SS   -6.2 (27 ends) -48.1 (243)    paths across the slice edges meet both, worst +2.2 and +31.3
-func, FF   +124.5         -37.2 (567)    spine input ports and their registers
-shift, SS  +231.0         -118.3 (1,138) scan paths of the spine; the chains were not stitched again in
-                                         clock order at the top
-shift, FF  +372.5         -80.7 (1,153)
-========== ============== ============== ==============================================================
+========== ================ ================ ================ ================ ===========================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Setup, T11       Hold, T11        Note
+========== ================ ================ ================ ================ ===========================================
+func, SS   -9.1 (10 ends)   -63.4 (259)      -6.2 (27)        -48.1 (243)      paths across the slice edges: setup -0.2
+                                                                               on one, hold +15.9 at worst
+func, FF   +137.2           -41.6 (581)      +124.5           -37.2 (567)      spine input ports and their registers
+shift, SS  +221.6           -134.7 (1,105)   +231.0           -118.3 (1,138)   input ports and scan paths of the spine
+shift, FF  +409.4           -95.1 (1,134)    +372.5           -80.7 (1,153)
+========== ================ ================ ================ ================ ===========================================
 
-The insertion delay at SS spans 502.7 to 656.6 ps on the derated ends, against the window of 520 to 640 ps, with
-153.9 ps of skew against 120; midway between early and late it spans 542.1 to 615.0 ps, a spread of 72.9 ps
-against the 60 ps that the plan builds for. The spine's registers sit at a mean of 592.1 ps, the south slices at
-about 575 and the north ones at about 564, each slice spreading 46.5 ps inside. The forwarded clocks reach
-``fe_clk`` at 609.7 ps and ``tx_clk`` at 601.2 ps, 36.1 and 27.6 ps from the flops' mean of 573.6 ps (limit 200).
-The check therefore fails, and the misses stand in ``signoff/pending`` under ``flat_timing``.
+The insertion delay at SS spans 502.7 to 657.8 ps on the derated ends, against the window of 520 to 640 ps, with
+155.1 ps of skew against 120; midway between early and late it spans 541.3 to 615.9 ps, a spread of 74.6 ps
+against the 60 ps that the plan builds for. The spine's registers sit at a mean of 599.1 ps, the south slices at
+about 576 and the north ones at about 568, each slice spreading 50.6 ps inside. The forwarded clocks' midpoints
+reach ``fe_clk`` at 572.1 ps and ``tx_clk`` at 563.0 ps, -5.3 and -14.4 ps from the flops' mean of 577.4 ps (limit
+200). The check therefore fails, and the misses stand in ``signoff/pending`` under ``flat_timing``.

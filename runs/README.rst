@@ -46,6 +46,8 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 22  fifth      finish   -6.1      -544.9     +22.9 / +4.9  8,049      0     0      20,308      04_signoff
 23  sixth      finish   -1.8      -28.0      +28.2 / +3.6  7,076      0     0      20,227      04_signoff
 24  sixth      finish   -6.2      -308.3     +25.7 / +8.3  5,802      0     0      20,248      05_signoff
+25  sixth      finish   -3.4      n/r        +20.6 / -0.3  n/r        n/r   0      n/r         06_signoff
+26  seventh    finish   +6.5      0.0        +24.2 / -2.3  7,024      2     0      20,454      06_signoff
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -55,7 +57,9 @@ is the same flow on the outline frozen with the RTL (spine 137.03 um), run as th
 after its eco stage had started; its slack figures are those of its clock tree stage. T8's route was stopped
 with about 100 markers left. T10 and T11 are the landing commit's flow in clean clones: T10 leaves setup repair to
 the eco stage and stopped there on the hold buffer limit (its figures are the routed ones); T11 frees the delay
-cells for that repair, keeps a band round the PLL ring free of straps and reaches GDS.
+cells for that repair, keeps a band round the PLL ring free of straps and reaches GDS. T12 is the flow of commit
+``08b7f07`` in a clean clone, with the views of slice run 26, the spine's M5 straps at half pitch and shift-mode
+hold repair in the eco stage.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -71,6 +75,7 @@ T8  fourth     cts      -8.3      -53.5      n/r           n/r        n/r   n/r 
 T9  sixth      route    -7.2      -54.2      n/r           n/r        5     1,020  n/r         top_04_table
 T10 sixth      eco      -106.1    -13,057.3  -43.1 (all)   n/r        1     3      n/r         top_05_signoff
 T11 sixth      finish   -4.1      -26.1      -29.9 / +48.2 15,873     1     0      17,662      top_05_signoff
+T12 seventh    finish   -13.3     -1,124.7   -36.7 / -35.2 12,235     2     0      17,387      top_06_signoff
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -112,6 +117,9 @@ No. Change
 21  root padding to 410 ps (two ``BUFx8``); the eco stage reads the constraints again after each extraction
 22  fifth RTL; root padded one cell at a time (two ``BUFx8``, 410.6 ps after the tree)
 23  sixth RTL (one ``BUFx8``, 400.5 ps after the tree)
+24  as 23, in a clean clone of commit ``478b521``
+25  M5 straps every 2.7 um; repair stages keep 10 ps of setup margin (a trial, checked for IR drop and slack only)
+26  seventh RTL (skid fill flag in its own flop); the landing flow in a clean clone of commit ``6e65560``
 === ==================================================================================================================
 
 3. Sign-off checks
