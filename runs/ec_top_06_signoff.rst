@@ -86,7 +86,8 @@ corners          pass
 drc              pass
 lvs              pass
 slack            fail      see below; its minimum-period row no longer fails and is taken out of the list
-ir, routing      not ended
+ir               fail      VDD 4.59%, VSS 4.39% at the slices' centres, as in T11; the PLL nets had not ended
+routing          not ended
 exceptions       not ended with clocks, sdc and constrained
 ================ ========= =====================================================================================
 
@@ -102,3 +103,7 @@ exceptions       not ended with clocks, sdc and constrained
 Against T11, setup moved from -1.8 ps on one end to -5.0 ps on ten, functional hold at SS from -28.6 to -40.6 ps
 on fewer ends, and shift hold from -76.7 to -88.9 ps. The gate-level, equivalence, crossing and LVS failures of
 T11 are gone, and the slice clock pins meet their minimum period now that the slice's internal paths are faster.
+
+The IR drop of the core nets is that of T11 at the slices' centre nodes, where the check joins each slice's load
+(``runs/ec_top_05_signoff.rst``, section 2). Among the spine's own cells the worst drop fell from 2.39% to 1.57% on
+VDD (``clkbuf_leaf_216_net21168`` at the south edge) and 1.52% on VSS, with the M5 straps at half pitch.

@@ -13,7 +13,7 @@ hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM
 
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, and the
 sign-off command was started whole on each. The slice (slice run 26) ends in SIGNOFF OPEN, with 26 checks passed and
-setup missed by 11.1 ps on 3 ends. The top (top run T12): when this was written its run had failed slack only (setup -5.0 ps on 10 ends, hold down to -88.9 ps at the port registers) and passed 18 checks, gate-level simulation, equivalence, crossings, DRC and LVS among them, while its IR-drop, routing and constraint checks were still running. The whole run of top run T11 ended in SIGNOFF FAIL, with an IR drop of 4.59% that the check puts at the slices' centres. Every open item is listed below
+setup missed by 11.1 ps on 3 ends. The top (top run T12): when this was written its run had failed slack only (setup -5.0 ps on 10 ends, hold down to -88.9 ps at the port registers) and passed 18 checks, gate-level simulation, equivalence, crossings, DRC and LVS among them, and its IR drop was 4.59%, as in T11, at the slices' centres, while its routing and constraint checks and the PLL supply nets' drop were still running. The whole run of top run T11 ended in SIGNOFF FAIL, with an IR drop of 4.59% that the check puts at the slices' centres. Every open item is listed below
 and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -47,7 +47,7 @@ layout files equal this commit's. Flat timing of both levels is `make flat-timin
 | Starting utilization | 63% | 63.0% | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
 | PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.308% VDD, 0.394% VSS; top 4.59% VDD, 4.39% VSS (T11); not ended on T12 | open |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.308% VDD, 0.394% VSS; top 4.59% VDD, 4.39% VSS at the slices' centres (T11 and T12); spine cells at most 1.57% (T12) | open |
 | PLL supply | drop plus ground rise at most 2% | 1.634% on the IR-drop results of T11 (`make pll-supply`); not run on T12 | met on T11 |
 | Data latency | at most 14 cycles | 14 | met |
 | Write throughput | at least 62 B a cycle | 63.93 | met |
@@ -75,7 +75,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
   600 ps tree make narrow, and the repair does not place the hold delay where setup leaves room for it
   (`runs/ec_top_06_signoff.rst`).
 - Insertion window and skew across both levels (flat timing, `doc/verification.rst`, section 10).
-- Top IR drop: 4.59% on VDD and 4.39% on VSS against 2.0% in T11. The check joins each slice's 168.8 mW to its M6 straps at the slice's centre, and 23 of the 32 mV lie on the 2.55 um of slice M6 between the nearest M7 strap and that point; the spine's own worst, 2.39% at rows fed from one side, was mended in T12 but its IR-drop check had not ended when this was written (`runs/ec_top_05_signoff.rst`).
+- Top IR drop: 4.59% on VDD and 4.39% on VSS against 2.0% in T11 and T12. The check joins each slice's 168.8 mW to its M6 straps at the slice's centre, and 23 of the 32 mV lie on the 2.55 um of slice M6 between the nearest M7 strap and that point; the spine's own worst, 2.39% at rows fed from one side in T11, is 1.57% in T12 (`runs/ec_top_06_signoff.rst`).
 - The top's levels check, since the slice's own run is OPEN and not PASS.
 - The equivalence checker gives no answer on the top's routed netlist; its placed netlist proves equal, and the
   sign-off command's equiv and rtl checks pass on the routed one.
