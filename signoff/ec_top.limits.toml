@@ -95,3 +95,12 @@ min    = 62
 [[goal]]
 figure = "bench_ingest_bytes_per_cycle"
 min    = 120
+
+# --------------------------------------------------------------
+# Outline, fixed at RTL freeze: 581.256 x 521.640 um
+# --------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 303200
+max    = 303210
