@@ -6,7 +6,7 @@
 set -euo pipefail
 
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd -P)
-level="" top="" build="" platform="" threads=8 rtl="" boxes="" libs="" open="" ports="" netlist="" fault=0
+level="" top="" build="" platform="" threads=8 rtl="" boxes="" libs="" open="" ports="" netlist="" via="" fault=""
 
 while [[ $# -gt 0 ]]; do
     case $1 in
@@ -21,7 +21,8 @@ while [[ $# -gt 0 ]]; do
         --open)     open=$2;     shift 2 ;;
         --ports)    ports=$2;    shift 2 ;;
         --netlist)  netlist=$2;  shift 2 ;;
-        --fault)    fault=1;     shift ;;
+        --via)      via=$2;      shift 2 ;;
+        --fault)    fault=$2;    shift 2 ;;
         *) echo "eqcheck: unknown option $1" >&2; exit 2 ;;
     esac
 done
@@ -37,7 +38,8 @@ fail() {
 for tool in gatesyn eqcheck python3 timeout realpath; do
     command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
-for step in rtl layout; do
+[[ -z $fault || $fault == gate || $fault == enable ]] || fail "--fault takes gate or enable, not $fault"
+for step in rtl layout ${via:+route}; do
     [[ -f $here/$level.$step.yaml ]] || fail "no job template $here/$level.$step.yaml"
 done
 [[ -n $rtl ]] || fail "no RTL files given"
@@ -72,6 +74,16 @@ if [[ -z $netlist ]]; then
     done
 fi
 [[ -f $netlist ]] || fail "netlist $netlist is missing"
+
+# The netlist of an earlier stage through which the proof is chained. Past the clock tree only a
+# netlist-to-netlist proof with registers paired by name gets an answer.
+placed=""
+if [[ -n $via && $netlist != "$synth" && $(realpath "$netlist") != $(realpath -m "$level_dir/$via.v") ]]; then
+    placed=$level_dir/$via.v
+    [[ -f $placed ]] || fail "the chained proof needs $placed"
+    [[ ! $placed -ot $synth ]] || fail "$placed is older than $synth"
+    [[ ! $netlist -ot $placed ]] || fail "$netlist is older than $placed"
+fi
 for file in $rtl; do
     if [[ $file -nt $synth ]]; then
         echo "eqcheck-$level: note: $file is newer than $synth"
@@ -98,10 +110,11 @@ done
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the
 # resolved folder with every input one folder below.
 name=$level
-[[ $fault -eq 0 ]] || name=${level}_fault
+[[ -z $fault ]] || name=${level}_fault
 mkdir -p "$build/eqcheck/$name"
 work=$(cd "$build/eqcheck/$name" && pwd -P)
 netlist=$(realpath "$netlist")
+[[ -z $placed ]] || placed=$(realpath "$placed")
 synth=$(realpath "$synth")
 stages=$(realpath "$stages")
 rtl_paths=$(realpath $rtl)
@@ -109,21 +122,24 @@ rm -rf "$work/inputs" "$work"/*.yaml "$work"/*.json "$work"/*.log "$work/result"
 mkdir -p "$work/inputs/stages"
 cd "$work"
 
-# Two proofs: the RTL against the synthesized netlist, then that netlist against the layout's.
-# eqcheck proves a netlist after the clock tree against the synthesized one in seconds, but
-# not against the RTL.
+# The RTL against the synthesized netlist, then that netlist against the layout's. eqcheck proves
+# a netlist after the clock tree against the synthesized one in seconds, but not against the RTL.
+# With a chained stage the layout step takes that stage's netlist, and the route step proves it
+# against the last one.
 if [[ $netlist == "$synth" ]]; then
     steps=(rtl)
-elif [[ $fault -eq 1 ]]; then
-    steps=(layout)
+elif [[ -n $placed ]]; then
+    steps=(rtl layout route)
 else
     steps=(rtl layout)
 fi
+[[ -z $fault ]] || steps=(${steps[-1]})
 
 {
     echo "level     $level"
     echo "rtl       $(echo $rtl | wc -w) files"
     echo "synthesis $synth"
+    [[ -z $placed ]] || echo "chained   $placed"
     echo "netlist   $netlist"
     echo "sha256    $(sha256sum "$netlist" | cut -d' ' -f1)"
     echo "folder    $work"
@@ -167,17 +183,26 @@ for pin in $open; do
 done
 
 candidate=$netlist
-if [[ $fault -eq 1 ]]; then
-    python3 "$here/fault.py" "$netlist" inputs/fault.v | tee -a run.log
+if [[ -n $fault ]]; then
+    fault_options=(--name inputs/fault.name)
+    [[ $fault == gate ]] || fault_options+=(--enable)
+    if ! python3 "$here/fault.py" "$netlist" inputs/fault.v "${fault_options[@]}" | tee -a run.log; then
+        fail "no fault was planted"
+    fi
     candidate=inputs/fault.v
 fi
-if [[ ${steps[-1]} == rtl ]]; then
-    [[ $candidate == "$netlist" ]] || mv inputs/fault.v inputs/synth.v
-else
-    python3 "$here/trim.py" inputs/synth.v inputs/golden.v "${trim[@]}"
-    python3 "$here/trim.py" "$candidate" inputs/net.v "${trim[@]}"
-    rm -f inputs/fault.v
+if [[ ${steps[-1]} == rtl && $candidate != "$netlist" ]]; then
+    mv inputs/fault.v inputs/synth.v
 fi
+if [[ " ${steps[*]} " == *" layout "* ]]; then
+    python3 "$here/trim.py" inputs/synth.v inputs/golden.v "${trim[@]}"
+    python3 "$here/trim.py" "${placed:-$candidate}" inputs/net.v "${trim[@]}"
+fi
+if [[ " ${steps[*]} " == *" route "* ]]; then
+    python3 "$here/trim.py" "$placed" inputs/placed.v "${trim[@]}"
+    python3 "$here/trim.py" "$candidate" inputs/routed.v "${trim[@]}"
+fi
+rm -f inputs/fault.v
 
 # ------------------------------------------------------------
 # Proofs
@@ -199,12 +224,23 @@ for step in "${steps[@]}"; do
     printf "%-7s exit %s, %s, %s s\n" $step $status "$verdict" $seconds | tee -a run.log result
     grep -h "Verdict:" $step.out | sed 's/^.*\] //' | cut -c1-600 | tee -a run.log || true
 
-    if [[ $fault -eq 1 ]]; then
-        [[ $status -eq 1 && $verdict == NOT-EQUIVALENT ]] || fail "the planted fault was not found (exit $status, $verdict)"
+    if [[ -n $fault ]]; then
+        if [[ $step == route ]]; then
+            if ! python3 "$here/judge.py" $step.json --status $status --fault "$(cat inputs/fault.name)" | tee -a run.log; then
+                fail "the planted fault was not found (exit $status, $verdict)"
+            fi
+        else
+            [[ $status -eq 1 && $verdict == NOT-EQUIVALENT ]] || fail "the planted fault was not found (exit $status, $verdict)"
+        fi
         echo "eqcheck-$level: the planted fault was found in $seconds s"
         exit 0
     fi
     [[ $status -ne 124 && $status -ne 137 ]] || fail "$step job timed out after $seconds s"
     [[ $status -eq 0 && $verdict == EQUIVALENT ]] || fail "$step job: exit $status, $verdict (see $work/$step.out)"
+    if [[ $step == route ]]; then
+        if ! python3 "$here/judge.py" $step.json --status $status --netlists inputs/placed.v inputs/routed.v | tee -a run.log; then
+            fail "$step job: the proof is not complete (see $work/$step.json)"
+        fi
+    fi
 done
 echo "eqcheck-$level: PASS in $total s"
