@@ -44,10 +44,8 @@ ci-early: ci-flow
 ci-check: ci-flow
 	$(MAKE) check
 
-# The last netlist of the flow against the RTL, one level at a time
-# An undecided or failed proof passes only where signoff/pending lists it as equiv_LEVEL. The top's
-# placed netlist, ahead of its clock tree, is proved as well.
+# The last netlist of the flow against the RTL, one level at a time. The top's proof passes
+# through its placed netlist, which is proved against the RTL and then against the routed one.
 ci-equiv: ci-flow
 	$(MAKE) equiv-ec_slice
-	$(MAKE) equiv-ec_top EQCHECK_NETLIST=$(BUILD)/ec_top/place.v
-	$(MAKE) equiv-ec_top || { grep -q '^equiv_ec_top ' signoff/pending && echo "ci-equiv: ec_top listed as pending"; }
+	$(MAKE) equiv-ec_top

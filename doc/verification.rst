@@ -265,54 +265,104 @@ equivalence checker, as a CI step after the flow (``make equiv-ec_slice`` and ``
 The reference is the RTL read flat, with the SRAM and PLL cells as library cells and, at the top,
 the four slices as black boxes whose pins are compared. Each slice is proved at its own level.
 
-The proof is made in two steps. The first compares the RTL with the synthesized netlist. The second
-compares the synthesized netlist with the netlist written from the placed (or finished) database,
-and is left out while synthesis is the last stage run. Two steps are used because a netlist after
-clock tree synthesis is proved against the synthesized one in seconds but not against the RTL
-within the time budget. The netlist is taken from the latest stage that wrote one, and the step
-fails if a placed or finished database is newer than its netlist.
+The proof is made in steps, each between two neighbouring netlists of the flow. The RTL step compares
+the RTL with the synthesized netlist. The layout step compares the synthesized netlist with the
+netlist written from the placed (or finished) database, and is left out while synthesis is the last
+stage run. Two steps are used because a netlist after clock tree synthesis is proved against the
+synthesized one in seconds but not against the RTL within the time budget. The netlist is taken
+from the latest stage that wrote one, and the step fails if a placed or finished database is newer
+than its netlist.
+
+At the top the clock tree stage splits each of the 39 clock gates into copies of leaf size (1,248
+gates in top run T12), each copy driving a subset of the original's flops, and the later stages add
+hold and repair buffers. The layout step gives no answer between the synthesized netlist and such a
+netlist, because it finds no relation between the registers (exit 2 after 61 s on top run T12).
+The top's proof is therefore chained through its placed netlist, which the layout step proves, and
+a route step proves the placed netlist against the routed one. The route step pairs every register with the register of
+the same name, takes each copy of a clock gate as its original and compares the copy's enable with
+the original's, and compares the clock, data and enable pins of every flop. Buffers and delay cells
+are plain logic to it. The equivalence checker itself makes this step, so no open tool stands in.
 
 The conditions of each step are listed in the table below.
 
-=============================== ============================ ==================================
-Condition                       RTL step                     Layout step
-=============================== ============================ ==================================
-Registers                       matched by behaviour         matched by behaviour
-X of the RTL (reads past end)   may take any value           none in the reference
-``scan_en``                     free                         held at 0
-``scan_out``                    compared                     not compared
-``scan_in`` pins of the slices  compared                     not compared (top level)
-``test_mode``                   free                         free
-Clock gates                     compared as cells            may stand for the enable of their
-                                                             flops
-Glitch and pulse rule           slice on, top off            slice on, top off
-Clocks                          slice ``clk``; top           as the RTL step
-                                ``ref_clk``, ``test_clk``
-Time budget                     300 s                        300 s
-=============================== ============================ ==================================
+=============================== ====================== ====================== ======================
+Condition                       RTL step               Layout step            Route step (top)
+=============================== ====================== ====================== ======================
+Netlists                        RTL, synthesized       synthesized, placed    placed, routed
+                                                       (top) or finished
+                                                       (slice)
+Registers                       matched by behaviour   matched by behaviour   paired by name, one to
+                                                                              one, same polarity
+X of the RTL (reads past end)   may take any value     none in the reference  none in the reference
+``scan_en``                     free                   held at 0              held at 0
+``scan_out``                    compared               not compared           not compared
+``scan_in`` pins of the slices  compared               not compared (top)     not compared
+``test_mode``                   free                   free                   free
+Clock gates                     compared as cells      may stand for the      copies taken as their
+                                                       enable of their flops  original, enables
+                                                                              compared
+Instances left out              none                   fill and tap cells     exactly the fill and
+                                                                              tap cells
+Glitch and pulse rule           slice on, top off      slice on, top off      off
+Clocks                          slice ``clk``; top     as the RTL step        as the RTL step
+                                ``ref_clk``,
+                                ``test_clk``
+Time budget                     300 s                  300 s                  300 s
+=============================== ====================== ====================== ======================
 
-A time-out, a missing input or no answer fails the step, as does a difference.
+A time-out, a missing input or no answer fails the step, as does a difference. The route step also
+fails if a register of either netlist has no partner or is paired under another name, if a
+comparable point is left uncompared, or if any instance other than a fill or tap cell is left out.
+A pass of the top therefore chains RTL, synthesized, placed and routed netlists with no gap.
 
-The results of the last runs, with 8 threads, are listed below.
+The results of the last runs, with 4 threads, are listed below. The ec_top rows are from top run
+T12, whose ``make equiv-ec_top`` took 18 s in all, the reference and the netlist copies included.
 
 ========== ============= ============ ========== ========
 Level      Netlist       Step         Result     Time
 ========== ============= ============ ========== ========
-ec_slice   synthesized   RTL          equal      15 s
-ec_slice   placed        layout       equal      5 s
-ec_top     synthesized   RTL          equal      16 s
-ec_top     placed        layout       equal      5 s
+ec_slice   synthesized   RTL          equal      9 s
+ec_slice   finished      layout       equal      7 s
+ec_top     synthesized   RTL          equal      8 s
+ec_top     placed        layout       equal      3 s
+ec_top     routed        route        equal      3 s
 ========== ============= ============ ========== ========
 
 The check was seen to fail on bad inputs. ``make equiv-fault-LEVEL`` swaps the A1 and B inputs of
 the first AO21 gate in a copy of the last netlist and passes only if the difference is found. At
-the slice it was found in 17 s (placed netlist) and 106 s (synthesized netlist), at the top in 54 s
-and 93 s. A placed slice database written from an older synthesis run, and a top-level netlist
-synthesized before an RTL change, were both reported as different from the RTL.
+the slice it was found in 17 s (placed netlist) and 106 s (synthesized netlist), and by the layout
+step at the top in 54 s (placed netlist) and 93 s (synthesized netlist). A placed slice database written from an older synthesis run, and a top-level netlist synthesized
+before an RTL change, were both reported as different from the RTL. On the finished netlist of
+slice run 26 the slice's fault is a listed miss: the layout step ends with exit 2 (no relation
+between the registers, 31 s) and the target fails, although ``make equiv-ec_slice`` passes on the
+unchanged netlist.
 
-Not covered: the scan shift path and test mode with ``scan_en`` asserted, glitches at the top
-level, clock domain crossings, and the inside of the PLL and SRAM macros.
+At the top the fault now lies in the routed netlist and is found by the route step.
+``make equiv-fault-enable-ec_top`` instead gives the first copied clock gate the enable of another
+gate. Once a point differs the checker can no longer pair the copied gates, so it ends with exit 2
+rather than 1 and lists the differing points and the suspect cell. These two targets pass only if
+points differ and the planted instance is named as a suspect. The faults found in the routed
+netlist of top run T12 are listed in the table below. Both changed instances were named as
+suspects, and the copied gate was proved to be the cause. Its new enable is that of
+``u_cap_port0.u_gate_skid.u_icg``.
 
+======================= ========================================= ==== ================ =====
+Planted fault           Changed instance                          Exit Points differing Time
+======================= ========================================= ==== ================ =====
+AO21 inputs swapped     ``_066995_``                              2    594              79 s
+Clock gate enable moved ``u_cap_port0.u_gate_out.u_icg_split1``   2    16 (flop clocks) 80 s
+======================= ========================================= ==== ================ =====
+
+The same copy with the moved enable, given to ``make equiv-ec_top`` in place of the routed
+netlist, failed the route step (exit 2) after the RTL and layout steps had passed, and make
+exited 2. A copy in which one flop (``u_ingress.p_data[5]``) was renamed was proved equal by the
+checker, which paired the flop by its behaviour, and was then failed for the renamed pair. A copy
+without that flop was refused (exit 3) for the undriven net of its output.
+
+Not covered: the scan shift path and test mode with ``scan_en`` asserted, which leaves the scan
+input of every flop and the order of the chains unchecked (the clock tree stage may restitch them),
+glitches at the top level, clock domain crossings, and the inside of the PLL and SRAM macros. The
+route step takes each copy of a clock gate to power up like its original.
 
 6. Protocol models
 ==================
