@@ -54,18 +54,23 @@ set_load 4 [all_outputs]
 # Scan and data ports, on clk_test
 # ------------------------------------------------------------
 
-# The tester gets a quarter of the 10 ns test period on either side. Data
-# ports take the same budget, because their registers run on clk_test here.
-set test_budget 2500
+# Tester timing set (constraints document, section 5.1): inputs change between 1.5 and 2.5 ns
+# after the test clock edge, outputs are strobed between 7.5 and 8.5 ns after it. Data ports take
+# the same set, because their registers run on clk_test here.
+set drive_early  1500
+set drive_late   2500
+set strobe_early 7500
+set strobe_late  8500
+set test_period  10000
 
 set test_inputs  [get_ports -filter "direction == input"  {wr_* rt_* cap0_* cap1_* scan_in*}]
 set test_outputs [get_ports -filter "direction == output" {wr_* rt_* cap0_* cap1_* scan_out*}]
 set outside      [at_mean_arrival clk_test]
 
-set_input_delay  {*}$outside -max $test_budget $test_inputs
-set_input_delay  {*}$outside -min 0            $test_inputs
-set_output_delay {*}$outside -max $test_budget $test_outputs
-set_output_delay {*}$outside -min 0            $test_outputs
+set_input_delay  {*}$outside -max $drive_late                           $test_inputs
+set_input_delay  {*}$outside -min $drive_early                          $test_inputs
+set_output_delay {*}$outside -max [expr {$test_period - $strobe_early}] $test_outputs
+set_output_delay {*}$outside -min [expr {$test_period - $strobe_late}]  $test_outputs
 
 # ------------------------------------------------------------
 # PLL trim, on clk_ref

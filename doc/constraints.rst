@@ -107,14 +107,17 @@ Ports                              Mode       Clock        Delay (max)   Delay (
 ``cap0_*``, ``cap1_*``, both       func       ``clk_core`` 255           0
 ``pll_trim``                       both       ``clk_ref``  3200          0
 ``scan_in``, ``scan_out``          func       ``clk_core`` 2500          0, bounded to 10000 (section 6)
-every data and scan port           shift      ``clk_test`` 2500          0
+every data and scan input          shift      ``clk_test`` 2500          1500
+every data and scan output         shift      ``clk_test`` 2500          1500
 ``rst_n``, ``ref_rst_n``           both       (section 6)  0             0
 ================================== ========== ============ ============= ==================================
 
 ``pll_trim`` gets half the reference period, so that the source's register and the path to the trim register
-beside the PLL share the cycle equally. The scan ports get a quarter of the test period on either side, which
-leaves the tester half the cycle for its own skew. In shift mode the data ports take the same figure as the scan
-ports, because their registers run on ``clk_test`` there.
+beside the PLL share the cycle equally. In shift mode every data and scan port follows the tester's timing set
+(Doldrums-EC specification, section 8). Inputs that change 1.5 to 2.5 ns after the edge give input delays of 1500
+and 2500 ps, and outputs strobed 7.5 to 8.5 ns after the edge give output delays of 2500 and 1500 ps against the
+next edge. The data ports take the same set, because their registers run on ``clk_test`` there. In functional mode
+the scan ports keep a quarter of the test period.
 
 5.2 Slice
 ---------
