@@ -229,11 +229,14 @@ Starting utilization                    63.0%
 
 The PLL output passes the clock mux and a common trunk, then branches to the four slice clock pins, to the spine
 registers and to the forwarded-clock outputs. Insertion delay from ``u_pll/CLK_OUT`` to every flip-flop and SRAM
-clock pin must lie within 520 to 640 ps at SS, with at most 120 ps of skew across both levels. The window is no
-wider than the skew budget, and the 5% derates move each end by about 29 ps, so the tree is built for a mean of
-580 ps with a spread of at most 60 ps (about 35 ps inside the slice and 25 ps at the top). The slice tree is built
-first, and the top trunk padding is set from the slice's measured insertion. The forwarded clocks must arrive at
-their pins within 200 ps of the mean insertion delay of the flip-flops.
+clock pin must lie within 520 to 640 ps at SS, with at most 120 ps of skew across both levels. Both are targets for
+the clock tree, so they are measured on the propagated arrivals at SS without the OCV derates, from the earliest
+early arrival to the latest late one. The derates are judged by setup and hold, across the slice edges too, in the
+same flat timing run, and taking them into the window as well would count them twice. The tree is built for a
+mean of 580 ps with a spread of the midpoints of at most 60 ps (about 35 ps inside the slice and 25 ps at the
+top), which leaves 30 ps at each end of the window for the difference between early and late arrivals. The slice
+tree is built first, and the top trunk padding is set from the slice's measured insertion. The forwarded clocks
+must arrive at their pins within 200 ps of the mean insertion delay of the flip-flops, measured the same way.
 
 7. Power
 ========

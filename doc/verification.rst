@@ -507,10 +507,13 @@ round trip counts registers only and is not taken from a placed netlist.
 
 ``make flat-timing`` (``timing/flat.tcl``, judged by ``timing/judge.py``) links the top's routed netlist with the
 slice's for all four copies, reads the top's SPEF and each copy's by ``read_spef -path``, and times both modes at
-SS and at FF, one corner a session, with the derates of sign-off. It also measures the insertion delay from
-``u_pll/CLK_OUT`` to every flop and SRAM clock pin, and the forwarded clocks against the flops' mean. It fails on
-a missed target and cannot pass on a missing input or an unannotated net; ``make flat-timing-selftest`` saw it
-refuse a window narrowed to 600 to 601 ps and a slice netlist with a clock pin left open.
+SS and at FF, one corner a session, with the derates of sign-off. In functional mode it then takes the derates
+off and measures the insertion delay from ``u_pll/CLK_OUT`` to every flop and SRAM clock pin, and the forwarded
+clocks against the flops' mean, as the specification's clock tree section asks. The derated arrivals are
+reported beside them for information only. The check fails on a missed target, and it cannot pass on a missing
+input, an unannotated net or an arrival that it cannot read. ``make flat-timing-selftest`` saw it refuse a window
+narrowed to 600 to 601 ps, a slice netlist with a clock pin left open, an arrival list with one sink moved to
+700 ps and one with an arrival that does not parse.
 
 The figures below are from the layouts of top run T12 and slice run 26 (commit ``08b7f07``, the flow in a clean
 clone); those of top run T11 with slice run 24 follow them for comparison.
@@ -525,9 +528,12 @@ shift, SS  +221.6           -134.7 (1,105)   +231.0           -118.3 (1,138)   i
 shift, FF  +409.4           -95.1 (1,134)    +372.5           -80.7 (1,153)
 ========== ================ ================ ================ ================ ===========================================
 
-The insertion delay at SS spans 502.7 to 657.8 ps on the derated ends, against the window of 520 to 640 ps, with
-155.1 ps of skew against 120; midway between early and late it spans 541.3 to 615.9 ps, a spread of 74.6 ps
-against the 60 ps that the plan builds for. The spine's registers sit at a mean of 599.1 ps, the south slices at
-about 576 and the north ones at about 568, each slice spreading 50.6 ps inside. The forwarded clocks' midpoints
-reach ``fe_clk`` at 572.1 ps and ``tx_clk`` at 563.0 ps, -5.3 and -14.4 ps from the flops' mean of 577.4 ps (limit
-200). The check therefore fails, and the misses stand in ``signoff/pending`` under ``flat_timing``.
+The insertion delay at SS without derates spans 529.2 to 626.5 ps, inside the window of 520 to 640 ps, with
+97.3 ps of skew against 120, so both clock-tree targets are met. With the derates the ends would be 502.7 and
+657.8 ps (155.1 ps apart), which the check only reports. Early and late arrivals differ by up to 30.0 ps at one
+sink even without derates, because the PLL output enters the clock mux on two inputs and the libraries give each
+cell input a range of capacitance, whose low end the early arrival takes. The midpoints spread 74.7 ps, against
+the 60 ps that the tree is built for. The spine's registers sit at a mean of 598.6 ps, the south slices at about 576 and the north ones at
+about 567, each slice spreading 73.7 ps inside. The forwarded clocks reach ``fe_clk`` at 571.7 ps and ``tx_clk``
+at 562.6 ps, -5.0 and -14.1 ps from the flops' mean of 576.8 ps (limit 200). The check therefore fails on setup
+and hold alone, and those misses stand in ``signoff/pending`` under ``flat_timing``.

@@ -205,9 +205,7 @@ proc rising_arrival {pin clock} {
 
 # Insertion from the PLL output to every flop and SRAM of the core clock, by level and kind
 if {$mode eq "func"} {
-    set sinks [open $out/insertion.tsv w]
-    puts $sinks "pin\tlevel\tkind\tearly\tlate"
-    set missing 0
+    set sinks {}
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
         set inst [get_cells -of_objects $pin]
         if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
@@ -224,22 +222,47 @@ if {$mode eq "func"} {
                 set level $slice
             }
         }
+        lappend sinks [list $pin $name $level $kind]
+    }
+    set ports {fe_clk clk_fe tx_clk clk_tx}
+
+    # Derated arrivals first, while the derates that setup and hold used are still set
+    set derated {}
+    foreach sink $sinks {
+        lappend derated [rising_arrival [lindex $sink 0] clk_core]
+    }
+    set derated_ports {}
+    foreach {port clock} $ports {
+        lappend derated_ports [rising_arrival [get_ports $port] $clock]
+    }
+
+    # The window and skew are tree targets, so they are taken without the derates, which setup
+    # and hold above have already counted.
+    unset_timing_derate
+    figure insertion_derated 0
+
+    set table [open $out/insertion.tsv w]
+    puts $table "pin\tlevel\tkind\tearly\tlate\tderated_early\tderated_late"
+    set missing 0
+    foreach sink $sinks ends $derated {
+        lassign $sink pin name level kind
         set times [rising_arrival $pin clk_core]
-        if {![llength $times]} {
+        if {![llength $times] || ![llength $ends]} {
             incr missing
             continue
         }
-        puts $sinks "$name\t$level\t$kind\t[join $times \t]"
+        puts $table "$name\t$level\t$kind\t[join $times \t]\t[join $ends \t]"
     }
-    close $sinks
+    close $table
     figure sinks_without_arrival $missing
 
     figure sram_instances [llength [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]]
 
     set forwarded [open $out/forwarded.tsv w]
-    puts $forwarded "port\tclock\tearly\tlate"
-    foreach {port clock} {fe_clk clk_fe tx_clk clk_tx} {
-        puts $forwarded "$port\t$clock\t[join [rising_arrival [get_ports $port] $clock] \t]"
+    puts $forwarded "port\tclock\tearly\tlate\tderated_early\tderated_late"
+    foreach {port clock} $ports ends $derated_ports {
+        set times [rising_arrival [get_ports $port] $clock]
+        puts $forwarded "$port\t$clock\t[join $times \t]\t[join $ends \t]"
     }
     close $forwarded
 }

@@ -15,7 +15,7 @@ SCENE_KEYS = ["slices_linked", "unlinked_cells", "unannotated_nets", "partial_ne
               "constant_unannotated_nets", "setup_wns", "setup_tns", "setup_failing", "hold_wns",
               "hold_tns", "hold_failing", "crossing_setup_wns", "crossing_setup_failing",
               "crossing_hold_wns", "crossing_hold_failing", "unclocked_sinks", "complete"]
-FUNC_KEYS = ["sinks_without_arrival", "sram_instances"]
+FUNC_KEYS = ["insertion_derated", "sinks_without_arrival", "sram_instances"]
 
 
 class Verdict:
@@ -95,19 +95,26 @@ def spef_mismatches(folder):
 # ------------------------------------------------------------
 # Insertion delay
 # ------------------------------------------------------------
+ARRIVAL_COLUMNS = ["early", "late", "derated_early", "derated_late"]
+
+
 def insertion_stats(rows):
     early = [float(row["early"]) for row in rows]
     late = [float(row["late"]) for row in rows]
+    derated_early = [float(row["derated_early"]) for row in rows]
+    derated_late = [float(row["derated_late"]) for row in rows]
     middle = [(e + l) / 2 for e, l in zip(early, late)]
     return {
         "sinks": len(rows),
-        "min_early": min(early),
-        "max_late": max(late),
+        "min": min(early),
+        "max": max(late),
         "spread": max(late) - min(early),
         "mean": sum(middle) / len(middle),
-        "min_mid": min(middle),
-        "max_mid": max(middle),
         "mid_spread": max(middle) - min(middle),
+        "early_late_gap": max(l - e for e, l in zip(early, late)),
+        "derated_min": min(derated_early),
+        "derated_max": max(derated_late),
+        "derated_spread": max(derated_late) - min(derated_early),
     }
 
 
@@ -218,10 +225,12 @@ def main():
             rows = read_tsv(os.path.join(folder, "insertion.tsv"))
             ports = read_tsv(os.path.join(folder, "forwarded.tsv"))
             for row in rows:
-                float(row["early"]), float(row["late"])
+                [float(row[column]) for column in ARRIVAL_COLUMNS]
         except (OSError, ValueError, IndexError, KeyError) as error:
             verdict.block(f"{scene}: insertion or forwarded clock section unreadable: {error}")
             continue
+        if figures["insertion_derated"] != "0":
+            verdict.block(f"{scene}: insertion taken with the derates set")
         if int(figures["sinks_without_arrival"]):
             verdict.block(f"{scene}: {figures['sinks_without_arrival']} clock sinks without an arrival")
         flops = [row for row in rows if row["kind"] == "flop"]
@@ -238,21 +247,22 @@ def main():
 
         if corner == "ss":
             every = entry["all"]
-            if every["min_early"] < low or every["max_late"] > high:
-                verdict.miss(f"insertion {scene}: {every['min_early']:.1f} to {every['max_late']:.1f} ps, "
+            if every["min"] < low or every["max"] > high:
+                verdict.miss(f"insertion {scene}: {every['min']:.1f} to {every['max']:.1f} ps, "
                              f"outside the window {low:.0f} to {high:.0f} ps")
             if every["spread"] > args.skew:
                 verdict.miss(f"insertion {scene}: skew {every['spread']:.1f} ps over {args.skew:.0f} ps")
 
         mean = entry["flops"]["mean"]
         for port in ports:
-            if not port.get("early") or not port.get("late"):
-                verdict.block(f"{scene}: no arrival of {port['clock']} at {port['port']}")
+            try:
+                times = {column: float(port[column]) for column in ARRIVAL_COLUMNS}
+            except (KeyError, ValueError):
+                verdict.block(f"{scene}: no arrival of {port.get('clock')} at {port.get('port')}")
                 continue
-            arrival = (float(port["early"]) + float(port["late"])) / 2
+            arrival = (times["early"] + times["late"]) / 2
             offset = arrival - mean
-            entry["forwarded"][port["port"]] = {"early": float(port["early"]), "late": float(port["late"]),
-                                                "arrival": arrival, "offset": offset}
+            entry["forwarded"][port["port"]] = dict(times, arrival=arrival, offset=offset)
             if abs(offset) > args.forwarded:
                 verdict.miss(f"forwarded {scene}: {port['port']} at {arrival:.1f} ps, {offset:+.1f} ps from "
                              f"the flops' mean of {mean:.1f} ps (limit {args.forwarded:.0f})")
@@ -338,24 +348,29 @@ def write_report(summary, args, scenes, slices):
     add("")
 
     for corner, entry in summary["insertion"].items():
-        add(f"Insertion delay from u_pll/CLK_OUT, func at {corner.upper()} (ps): early minimum, late maximum, "
-            "mean and spread of the midpoints")
-        add(f"  {'group':<22} {'sinks':>7} {'min':>8} {'max':>8} {'spread':>8} {'mean':>8} {'mid min':>8}"
-            f" {'mid max':>8} {'mid spr':>8}")
+        add(f"Insertion delay from u_pll/CLK_OUT, func at {corner.upper()} (ps): propagated arrivals without "
+            "derates (early minimum, late maximum, spread, mean and spread of the midpoints), then the derated "
+            "ends for information")
+        add(f"  {'group':<22} {'sinks':>7} {'min':>8} {'max':>8} {'spread':>8} {'mean':>8} {'mid spr':>8}"
+            f" {'der min':>8} {'der max':>8} {'der spr':>8}")
         rows = list(entry["groups"].items()) + [("all flops", entry["flops"]), ("all sinks", entry["all"])]
         for name, stats in rows:
-            add(f"  {name:<22} {stats['sinks']:>7} {stats['min_early']:>8.1f} {stats['max_late']:>8.1f}"
-                f" {stats['spread']:>8.1f} {stats['mean']:>8.1f} {stats['min_mid']:>8.1f} {stats['max_mid']:>8.1f}"
-                f" {stats['mid_spread']:>8.1f}")
+            add(f"  {name:<22} {stats['sinks']:>7} {stats['min']:>8.1f} {stats['max']:>8.1f}"
+                f" {stats['spread']:>8.1f} {stats['mean']:>8.1f} {stats['mid_spread']:>8.1f}"
+                f" {stats['derated_min']:>8.1f} {stats['derated_max']:>8.1f} {stats['derated_spread']:>8.1f}")
         if corner == "ss":
-            add(f"  Window {args.window[0]:.0f} to {args.window[1]:.0f} ps and skew {args.skew:.0f} ps on the "
-                f"derated ends; build target mean {args.target_mean:.0f} ps with {args.target_spread:.0f} ps "
-                "of midpoint spread.")
+            add(f"  Window {args.window[0]:.0f} to {args.window[1]:.0f} ps and skew {args.skew:.0f} ps judged on the "
+                f"arrivals without derates; build target mean {args.target_mean:.0f} ps with "
+                f"{args.target_spread:.0f} ps of midpoint spread.")
+        add(f"  Early and late arrivals without derates differ by up to {entry['all']['early_late_gap']:.1f} ps "
+            "at one sink.")
         add("")
-        add(f"Forwarded clocks at {corner.upper()}, against the flops' mean of {entry['flops']['mean']:.1f} ps")
+        add(f"Forwarded clocks at {corner.upper()} without derates, against the flops' mean of "
+            f"{entry['flops']['mean']:.1f} ps")
         for port, figures in entry["forwarded"].items():
-            add(f"  {port:<8} early {figures['early']:>7.1f}  late {figures['late']:>7.1f}  "
-                f"midpoint {figures['arrival']:>7.1f}  offset {figures['offset']:>+7.1f}  (limit {args.forwarded:.0f})")
+            add(f"  {port:<8} early {figures['early']:>7.1f}  late {figures['late']:>7.1f}  midpoint "
+                f"{figures['arrival']:>7.1f}  offset {figures['offset']:>+7.1f}  (limit {args.forwarded:.0f})  "
+                f"derated {figures['derated_early']:.1f} to {figures['derated_late']:.1f}")
         add("")
     return "\n".join(lines) + "\n"
 

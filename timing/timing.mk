@@ -69,13 +69,21 @@ flat-timing-estimated: timing/flat.tcl timing/judge.py timing/estimate.tcl
 # ------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------
-# Two bad inputs, each of which the check must refuse for its own reason: an insertion window
-# narrowed to 1 ps, and a slice netlist whose first clock pin is left open. The top netlist is the
-# final one where it exists, else the development one.
+# Bad inputs, each of which the check must refuse for its own reason: an insertion window narrowed
+# to 1 ps, a slice netlist whose first clock pin is left open, and the functional session's arrival
+# list with one sink moved to 700 ps or left unparsed. The top netlist is the final one where it
+# exists, else the development one.
 FLAT_TEST       := $(FLAT_OUT)/selftest
 FLAT_TEST_TOP   := $(if $(wildcard $(FLAT_TOP_SPEF)),$(FLAT_TOP),$(FLAT_ESTIMATED)/ec_top.v)
 FLAT_TEST_SPEF  := $(if $(wildcard $(FLAT_TOP_SPEF)),$(FLAT_TOP_SPEF),$(FLAT_ESTIMATED)/ec_top.spef)
 FLAT_TEST_FLAG  := $(if $(wildcard $(FLAT_TOP_SPEF)),,--estimated)
+
+# $(call flat_arrivals,CASE,VALUE): the window case's session, with the first sink's arrivals
+# without derates set to VALUE
+flat_arrivals = rm -rf $(FLAT_TEST)/$(1) && mkdir -p $(FLAT_TEST)/$(1) && \
+	cp -r $(FLAT_TEST)/window/func_ss $(FLAT_TEST)/$(1)/ && \
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$4 = "$(2)"; $$5 = "$(2)" } { print }' \
+	    $(FLAT_TEST)/window/func_ss/insertion.tsv > $(FLAT_TEST)/$(1)/func_ss/insertion.tsv
 
 flat-timing-selftest: THREADS = $(FLAT_THREADS)
 flat-timing-selftest: timing/flat.tcl timing/judge.py
@@ -94,7 +102,20 @@ flat-timing-selftest: timing/flat.tcl timing/judge.py
 	    echo "selftest: an open clock pin was passed"; false; fi
 	@grep -q "^cannot run: .*unclocked" $(FLAT_TEST)/open_clock.out || \
 	    { echo "selftest: the open clock pin was not refused as unclocked"; cat $(FLAT_TEST)/open_clock.out; false; }
-	@echo "selftest: both bad inputs refused"
-	@grep "^miss: insertion\|^cannot run" $(FLAT_TEST)/window.out $(FLAT_TEST)/open_clock.out
+	@$(call flat_arrivals,late_sink,700.000)
+	@if $(FLAT_JUDGE) --out $(FLAT_TEST)/late_sink --scenes func_ss $(FLAT_TEST_FLAG) \
+	    > $(FLAT_TEST)/late_sink.out 2>&1; then \
+	    echo "selftest: a sink at 700 ps was passed"; false; fi
+	@grep -q "^miss: insertion func_ss: .* to 700.0 ps, outside the window 520 to 640 ps" $(FLAT_TEST)/late_sink.out || \
+	    { echo "selftest: the sink at 700 ps was not refused for the window"; cat $(FLAT_TEST)/late_sink.out; false; }
+	@$(call flat_arrivals,unparsed,n/a)
+	@if $(FLAT_JUDGE) --out $(FLAT_TEST)/unparsed --scenes func_ss $(FLAT_TEST_FLAG) \
+	    > $(FLAT_TEST)/unparsed.out 2>&1; then \
+	    echo "selftest: an unparsed arrival was passed"; false; fi
+	@grep -q "^cannot run: func_ss: insertion or forwarded clock section unreadable" $(FLAT_TEST)/unparsed.out || \
+	    { echo "selftest: the unparsed arrival was not refused"; cat $(FLAT_TEST)/unparsed.out; false; }
+	@echo "selftest: every bad input refused"
+	@grep "^miss: insertion\|^cannot run" $(FLAT_TEST)/window.out $(FLAT_TEST)/open_clock.out \
+	    $(FLAT_TEST)/late_sink.out $(FLAT_TEST)/unparsed.out
 
 .PHONY: flat-timing flat-timing-estimated flat-timing-selftest
