@@ -184,12 +184,20 @@ $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 # also writes the abstract. The slice's views serve the top; the top's are hand-off views.
 VIEW_STAGE ?= finish
 
+# The top's abstract carries its supply pins on the M9 straps, where the bumps land.
+SUPPLY_PINS_ec_slice :=
+SUPPLY_PINS_ec_top   := M9 VDD POWER VSS GROUND VDD_PLL POWER VSS_PLL GROUND
+
+# With HANDOFF_BUILT=1 the views are written from the database as it stands, without walking the
+# layout stages before it (a build folder that the flow filled from another checkout).
+view_database = $(if $(filter 1,$(HANDOFF_BUILT)),,$(BUILD)/$(1)/$(VIEW_STAGE).odb)
+
 define views_rule
-$$(BUILD)/$(1)/views/$(1)_%.lib: $$(BUILD)/$(1)/$$(VIEW_STAGE).odb flow/views.tcl $$(VIEWS_SDC_$(1))
+$$(BUILD)/$(1)/views/$(1)_%.lib: $$(call view_database,$(1)) flow/views.tcl flow/supply_pins.tcl $$(VIEWS_SDC_$(1))
 	@mkdir -p $$(@D)
 	@echo "views of $(1) at $$*"
 	@LEVEL=$(1) OUT=$$(BUILD)/$(1) THREADS=$$(THREADS) FLOW_HOME=$$(FLOW_HOME) CORNER=$$* \
-	 VIEW_STAGE=$$(VIEW_STAGE) SDC=$$(VIEWS_SDC_$(1)) \
+	 VIEW_STAGE=$$(VIEW_STAGE) SDC=$$(VIEWS_SDC_$(1)) SUPPLY_PINS="$$(SUPPLY_PINS_$(1))" \
 	 MACRO_LEFS="$$(MACRO_LEFS_$(1))" MACRO_LIBS="$$(MACRO_LIBS_$(1))" \
 	 $$(LAYOUT) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || { tail -30 $$(@D)/views_$$*.log; false; }
 

@@ -22,5 +22,8 @@ if {$::clock_tree_built} {
 file mkdir $out/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/views/${design}_$corner.lib
 if {$corner eq "ss"} {
+    if {[info exists ::env(SUPPLY_PINS)] && $::env(SUPPLY_PINS) ne ""} {
+        source flow/supply_pins.tcl
+    }
     write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 }
