@@ -227,23 +227,9 @@ check: $(addprefix check-,$(LEVELS))
 # ------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------
-# GDS, abstract, timing views, netlist, parasitics and constraints of each level, with the PLL's
-# views, in one folder.
-HANDOFF := $(BUILD)/handoff
-
-define handoff_rule
-handoff-$(1): finish-$(1) views-$(1)
-	@mkdir -p $$(HANDOFF)/$(1)
-	cp $$(BUILD)/$(1)/final.gds $$(BUILD)/$(1)/finish.v $$(BUILD)/$(1)/finish.spef $$(HANDOFF)/$(1)/
-	cp $$(BUILD)/$(1)/views/$(1).lef $$(foreach c,$$(CORNERS),$$(BUILD)/$(1)/views/$(1)_$$(c).lib) $$(HANDOFF)/$(1)/
-	cp $$(wildcard constraints/$(1).*.sdc) $$(HANDOFF)/$(1)/
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
-
-handoff: $(addprefix handoff-,$(LEVELS))
-	@mkdir -p $(HANDOFF)/ec_pll
-	cp $(PLL_VIEWS)/* $(HANDOFF)/ec_pll/
-	@echo "hand-off views in $(HANDOFF)"
+# Every view of both levels, the PLL's views, the slices' port budgets and the flat timing report
+# in one folder, with the checks of the views (handoff.mk).
+include handoff.mk
 
 # ------------------------------------------------------------
 # Sign-off
@@ -264,7 +250,7 @@ signoff: finish-ec_slice views-ec_slice finish-ec_top
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and own check passed"
 
-.PHONY: handoff signoff $(addprefix handoff-,$(LEVELS))
+.PHONY: signoff
 
 # ------------------------------------------------------------
 # Other targets
