@@ -110,7 +110,9 @@ cores it takes about 40 minutes from an empty build folder.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
-SPEF and SDC of both levels and the PLL's views in `build/handoff`. `make model` runs the Murphi models. Stage
+SPEF and SDC of both levels, the PLL's views, the slice copies' port budgets and the flat timing report in
+`build/handoff`, and `make handoff-checks` holds the top's abstract, its timing models and the budgets against the
+routed layout (`doc/integration.rst`, section 11; `make handoff-selftest` feeds them bad inputs). `make model` runs the Murphi models. Stage
 targets are `synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`,
 `finish-LEVEL` and `views-LEVEL`.
 
@@ -126,5 +128,6 @@ targets are `synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `route
 | `doc/verification.rst` | benches, coverage, mutants, checks and their results |
 | `doc/model.rst`, `doc/protocol_model.rst` | reference model and Murphi models |
 | `doc/integration.rst` | notes for chip integration |
+| `doc/release_notes.rst` | release 1.0: levels, views, checks and open items |
 | `runs/README.rst` | table and records of the layout and sign-off runs |
 | `tools/README.rst` | the tools, their versions and the step each runs |
