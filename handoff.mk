@@ -177,7 +177,7 @@ handoff-checks:
 # ------------------------------------------------------------
 # Each check must refuse a bad copy of its real input, for its own reason, and stop on a file it
 # cannot read.
-SELFTEST := $(HANDOFF)/selftest
+SELFTEST := $(BUILD)/handoff_selftest
 
 handoff-selftest: $(HANDOFF)/ec_top/ec_top.gds $(MODEL_FIGURES) $(BUDGET_OUT)/budgets.rst
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)
