@@ -38,6 +38,9 @@ Run                              Content                                        
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated       pass
 ================================ ===================================================================== =========
 
+The run ``+test=cut_short +seed=13``, which cuts writes one beat before their final beat, fails and stands outside
+the bench list (section 2).
+
 A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A failed run then stops in
 ``$fatal``, so the simulator exits with status 1, and a passing run ends in ``$finish`` with status 0. Before
 this, every run exited with 0 and only the printed line told a failure. The sign-off command still names a
@@ -198,10 +201,29 @@ the write figure to 58.2, because the eight full-stripe writes of that phase the
 
 The miss stands in ``signoff/pending`` under the goal check, with its figure.
 
-A weakness found by reading the RTL, and not tested: a write packet cut by the next header exactly one beat before
-its final beat seems to be taken by the slice as complete, since the spine's closing beat then becomes the last
-data beat, and parity would be sent for it. The testbench's model rejects any parity capsule of a cut write, so a
-run with that cut point would show it; the ``cut`` run's cut points avoid it, and no run was made with it.
+A write packet cut by the next header exactly one beat before its final beat is taken by the slice as complete.
+The spine closes a cut packet with a last beat of its own, so the slice then receives as many data beats as the
+header announced, accumulates the closing beat as the last one and drains the write's parity. The run
+``+test=cut_short +seed=13`` makes this cut on every slice in four rounds: three-strip and one-strip writes,
+full-stripe and partial, each cut by a write or by a configuration read, 16 cuts in all. In every round each slice
+sent both ``WRITE_PARITY`` capsules (rows 0 and 2) of its cut write, and the write's table entry stayed live
+because the bench's targets complete no capsule of a cut write, so ``SLICE_STATUS`` read 0x100 once the engine was
+idle. The first lines of the run are below. It stops on the bench's limit of 40 errors at cycle 10,544, in its
+fourth round, and seeds 14 and 15 fail the same way.
+
+.. code-block:: text
+
+   ERROR cycle 2087: slice 3 sent parity row 0 of tag 00000007, a write cut by a header
+   ERROR cycle 2191: slice 3 sent parity row 2 of tag 00000007, a write cut by a header
+   ERROR cycle 2853: register 00000042 read 0000000000000100, expected 0000000000000000
+
+The same sequence with each cut two beats before the final beat passes (16 cuts, no parity of a cut write), as a
+copy of the testbench outside the repository showed, so the checks of the run accept a correct outcome. A failing
+run would also fail the coverage, mutants and gate-level checks, which repeat every run of the bench list, so
+``cut_short`` is not in that list. It is listed in ``tb/runs.txt`` and stands in ``signoff/pending`` under
+``bench_cut_short``. It is run directly in Verilator, built with the bench list's files and run from the
+repository's root with ``+test=cut_short +seed=13 +period_ns=6.4``, and it ends in ``BENCH FAIL`` with exit
+status 1.
 
 
 3. Unit benches

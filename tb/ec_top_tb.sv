@@ -155,6 +155,11 @@ module ec_top_tb;
   bit      cut_write_due  [4];
   bit      cut_return_due [4];
 
+  // Write packets cut after an exact number of data beats
+  int      cut_write_id    [4];
+  int      cut_write_beats [4];
+  int      exact_cuts;
+
   // Return beats of a directed case, with the cycle each one transferred in
   localparam int PROBE_PACKET = -10;
   int      probe_cycle [9];
@@ -211,6 +216,11 @@ module ec_top_tb;
       gap_last_write[b.dest] = b.last ? -10 : cycle - 1;
       if (verbose && b.first) $display("write header %0d: dest %0d opcode %0d tag %h", cycle - 1, b.dest, hdr_opcode(b.data), hdr_tag(b.data));
       engine.on_write_beat(b, cycle - 1);
+      if (!b.first && b.packet == cut_write_id[b.dest] && engine.wp_beats[b.dest] == cut_write_beats[b.dest]) begin
+        front_end.abandon_packet(b.dest);
+        cut_write_id[b.dest] = -1;
+        exact_cuts++;
+      end
     end
     moved = targets.account(b);
     if (moved) begin
@@ -1530,6 +1540,61 @@ module ec_top_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Write packets cut one beat before their last beat
+  // ------------------------------------------------------------
+
+  // The spine closes a cut packet with a last beat of its own, so a cut here hands the slice exactly as
+  // many beats as the packet announced. The write must still send no parity and free its table entry.
+  task automatic test_cut_short();
+    int ids [4];
+    int start;
+    int expected;
+
+    power_up();
+    configure();
+    engine.read_latency_min       = 8;
+    engine.read_latency_max       = 40;
+    engine.parity_latency_min     = 8;
+    engine.parity_latency_max     = 40;
+    engine.completion_latency_min = 10;
+    engine.completion_latency_max = 60;
+
+    // Three-strip and one-strip writes, full-stripe and partial, cut by a write or a configuration read
+    expected = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        int op;
+        int dmask;
+        op     = (round % 2) ? OP_PARTIAL_WRITE : OP_FULL_WRITE;
+        dmask  = (round < 2) ? 8'h0B : 1 << ((s + round) % 8);
+        ids[s] = issue_write(op, fresh_stripe(s), 1, dmask, 4'h5, 0, 0);
+        cut_write_id[s]    = ids[s];
+        cut_write_beats[s] = STRIP_BEATS * popcount8(dmask) - 1;
+        if ((s + round) % 2) engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+        void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
+        expected++;
+      end
+      start = cycle;
+      while (cut_write_id[0] >= 0 || cut_write_id[1] >= 0 || cut_write_id[2] >= 0 || cut_write_id[3] >= 0) begin
+        @(cycle_tick);
+        if (cycle - start > 20000) fail("writes to be cut did not reach their last beat");
+      end
+      wait_quiet(20000, "writes cut one beat short");
+      check_idle_registers();
+      for (int s = 0; s < 4; s++)
+        if (engine.w_state[ids[s]] != W_CUT)
+          error($sformatf("write with tag %h to slice %0d was not cut by the next header", engine.w_tag[ids[s]], s));
+    end
+
+    // Traffic on every slice after the cuts
+    issue_mix(2, 3, 3);
+    wait_quiet(20000, "writes after the cuts");
+    check_idle_registers();
+    $display("cuts: %0d write packets cut one beat short, %0d capsules of cut writes", exact_cuts, engine.cut_capsules);
+    if (exact_cuts != expected) error($sformatf("%0d write packets were cut one beat short, not %0d", exact_cuts, expected));
+  endtask
+
+  // ------------------------------------------------------------
   // Every hazard-table entry of one slice live
   // ------------------------------------------------------------
 
@@ -1687,7 +1752,9 @@ module ec_top_tb;
       gaps_return[d]     = 0;
       cut_write_due[d]   = 0;
       cut_return_due[d]  = 0;
+      cut_write_id[d]    = -1;
     end
+    exact_cuts = 0;
     rst_n     = 1'b0;
     ref_rst_n = 1'b0;
     test_mode = (test_name == "test_mode");
@@ -1712,6 +1779,7 @@ module ec_top_tb;
       "mixed":        test_mixed();
       "test_mode":    test_test_mode();
       "cut":          test_cut();
+      "cut_short":    test_cut_short();
       "table_full":   test_table_full();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
