@@ -188,18 +188,113 @@ Credits between the spine and a slice ran out only behind a full queue, and caps
 The first row of idle time was the strip-granular arbiter: a slice on a write strip that its port fed slowly kept
 its return queue closed, and the other way round (review case S6). The datapath is now shared beat by beat.
 
-Most of what remains is set by the workload. Slices 0 and 3 start the mix at the same write, so three of the four
-slices open the window with a partial write, and rule 2 of the write port keeps their destinations closed until
-their old data is in. For about the first 550 cycles of the window the return port carries old data for three
-slices at one beat a cycle while the write port feeds slice 1 alone at its datapath rate of half a beat a cycle,
-which is 96 B a cycle. To average 120, the remaining 3,450 cycles would need 123.8 B a cycle, 97% of the four
-datapaths, against the return-port ceiling of 125.5 for the mix. At the target model's read latency of 64 cycles,
-a partial write leaves its slice idle until its first old data returns (4.2%, review case S2), and in a partial,
-full, partial sequence the second partial write finds both slots waiting for their parity drains (5.3%). Draining
-a slot between the strips of the next write removes most of that wait and gave 100.8 B a cycle, but it lowered
-the write figure to 58.2, because the eight full-stripe writes of that phase then drain in step inside its window.
+Most of what remains comes from the workload's mix meeting the engine's rules. Slices 0 and 3 start the mix at the
+same write, so three of the four slices open the window with a partial write, and rule 2 of the write port keeps
+their destinations closed until their old data is in. For about the first 550 cycles of the window the return port
+carries old data for three slices at one beat a cycle while the write port feeds slice 1 alone at its datapath rate
+of half a beat a cycle, which is 96 B a cycle. To average 120, the remaining 3,450 cycles would need 123.8 B a
+cycle, 97% of the four datapaths, against the return-port ceiling of 125.5 for the mix. At the target model's read
+latency of 64 cycles, a partial write leaves its slice idle until its first old data returns (4.2%, review case
+S2), and in a partial, full, partial sequence the second partial write finds both slots waiting for their parity
+drains (5.3%). Draining a slot between the strips of the next write removes most of that wait and gave 100.8 B a
+cycle, but it lowered the write figure to 58.2, because the eight full-stripe writes of that phase then drain in
+step inside its window.
 
 The miss stands in ``signoff/pending`` under the goal check, with its figure.
+
+2.1 Idle datapath cycles by cause
+---------------------------------
+
+The idle cycles of the beat-by-beat datapath were traced to the ports with a second monitor, bound into a copy of
+the testbench outside the repository, which reads the slices' arbiter and sequencer, the spine's ready terms and
+the testbench's own sources. The run is the unchanged ``workload`` run (98.83 B a cycle). The states of each
+slice over the 4,000-cycle window are below, in datapath cycles.
+
+=============================================================== ======= ======= ======= ======= =======
+Datapath state                                                  Slice 0 Slice 1 Slice 2 Slice 3 Share
+=============================================================== ======= ======= ======= ======= =======
+Busy                                                            2,682   3,378   3,706   2,564   77.06%
+Write strip open, write queue empty                             484     140     8       490     7.01%
+Return strip open, return queue empty                           236     316     196     244     6.20%
+Both slots busy, the next header waits for a parity drain       390     0       0       460     5.31%
+Partial write waiting for its first old data                    164     126     52      210     3.45%
+Return header evaluation                                        30      22      18      22      0.57%
+Other (hazard wait, both strips starved, dropped-packet drain)  14      18      20      10      0.39%
+=============================================================== ======= ======= ======= ======= =======
+
+An empty queue was charged to the port cycles that could have filled it: the two cycles that lie the minimum
+transfer-to-datapath latency before the decision (8 cycles for the south write queues and 9 for the north ones,
+5 and 6 for the return queues). The queue was empty, so no earlier beat was waiting there. The causes of the
+three starved rows are below, in datapath cycles.
+
+================================================================= ======= ======= ======= ======= =======
+Port state in the feeding cycles                                  Slice 0 Slice 1 Slice 2 Slice 3 Share
+================================================================= ======= ======= ======= ======= =======
+Write: the destination was ready, the port carried another one    482     136     4       488     6.94%
+Write: ready low, partial write held until its release (rule 2)   3       4       6       3       0.10%
+Return: the destination was ready, the port carried another one   237     316     198     245     6.22%
+Return: the targets had no beat due (read latency)                164     126     52      210     3.45%
+================================================================= ======= ======= ======= ======= =======
+
+No starved cycle had its beat still in the spine beyond the minimum latency, and none was starved by its own
+slice's credits, by the closed cycle after a header or by a reset. The write source held the next beat of every
+destination in every cycle of the window, the return source lacked one only while no ``READ_DATA`` was due 64
+cycles after its request, and neither port stood idle while a destination with a beat was ready. The source
+therefore matches the interface specification (section 2.1) and the stated target latency, and it was not
+changed, so the figure stays 98.83 B a cycle.
+
+The ingest figure counts the payload that crosses the two ports, so each port cycle without a payload beat costs
+0.016 B a cycle over the window. The write port moved 3,220 beats (8 headers) and the return port 3,063 (98
+headers). The cycles in which a port moved nothing are below, by the state of the four destinations.
+
+============================================================== ======= ======================
+Port and destination states in the cycle                       Cycles  Ingest lost (B/cycle)
+============================================================== ======= ======================
+Write: three destinations held by rule 2, the fourth full      477     7.6
+Write: two held by rule 2, two full                            145     2.3
+Write: one held by rule 2, three full                          158     2.5
+Return: no ``READ_DATA`` due at two destinations, two full     492     7.9
+Return: no ``READ_DATA`` due at three destinations, one full   369     5.9
+Return: no ``READ_DATA`` due at one destination, three full    76      1.2
+Headers on both ports                                          106     1.7
+============================================================== ======= ======================
+
+A full destination is one whose slice queue and spine credits are used up, so its slice is busy. In three of the
+write cycles one destination was closed after its header instead. Over the window rule 2 held the four write
+destinations for 1,472, 1,539, 1,220 and 1,472 cycles, a third of the time, and full queues closed them for 527,
+962, 1,077 and 434 cycles. The starved rows of the first table are the other side of
+these idle cycles: the ports cannot run ahead for a slice while its destination is held or its eight entries are
+full, so when the slice later has a strip open, the port is shared with the slices that opened meanwhile.
+
+The engine's rules, not the source, set the figure. The ports idle only when every destination is either held after a
+partial-write header until its old data is in, or full behind a busy datapath, and the two slices that run
+partial writes in step (0 and 3) also wait for parity drains. The upper bounds below take each cause alone, as
+its share of the 128 B a cycle of the four datapaths, and they add up only to that capacity. Reaching 120
+needs 21.2 B a cycle more. The ports' idle cycles are worth 27.5 B a cycle and the headers 1.7.
+
+===================================================== ==============================
+Change to the engine or protocol                      Bound on the gain (B/cycle)
+===================================================== ==============================
+Parity drains overlapped with the next write          6.8 (slot wait, 5.31%)
+Partial headers taken ahead of the earlier data       4.4 (first old data, 3.45%)
+Ports running ahead for held and full destinations    16.9 (starved queues, 13.21%)
+===================================================== ==============================
+
+A drain can be overlapped by a third parity slot or by freeing a slot once its drain starts. A partial header
+taken while the previous write's data still flows would issue its read requests early, so that the 64 cycles of
+read latency overlap that data. The ports can run ahead only if a slice takes beats while rule 2 holds its
+destination (new data buffered, or accumulated before its capsule may leave) or while its eight entries are full
+(returned strips held in a deeper buffer).
+
+The first two together give at most 110.1 B a cycle, so 120 is out of reach without the third: a slice must
+accept port beats while rule 2 holds its destination or while its eight-entry queue is full. A copy of the testbench
+outside the repository with a read latency of 16 cycles instead of 64 gave 99.97 B a cycle. The wait for first old
+data fell from 3.45% to 2.04% of datapath cycles, and the slot waits (5.59%) and starved queues (13.47%) took most
+of the time back, so the read latency is not what holds the figure down.
+
+
+2.2 Write packets cut one beat short
+------------------------------------
 
 A write packet cut by the next header exactly one beat before its final beat is taken by the slice as complete.
 The spine closes a cut packet with a last beat of its own, so the slice then receives as many data beats as the
