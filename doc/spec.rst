@@ -200,8 +200,8 @@ The RTL is frozen at commit ``7023acf``. After the freeze, an RTL change needs a
 case or a failing test, named in its commit. The outline below was derived from the frozen RTL's netlists after
 scan insertion, as the floorplan document shows, and is fixed with it.
 
-The RTL changes made after the freeze are listed below with the report that asked for each. Neither changes the
-behaviour at the ports, and both keep the cell count within the outline's margin.
+The RTL changes made after the freeze are listed below with the report that asked for each. None changes the
+behaviour at the ports, and all keep the cell count within the outline's margin.
 
 ============================ ================================================= ===========================================
 Unit                         Change                                            Reason
@@ -210,6 +210,9 @@ Unit                         Change                                            R
                              own beside the count                              ``skid_count`` to ``head_data``
 ``ec_return``                a transfer is counted from a register of its      top sign-off hold, -28.6 to -76.7 ps from
                              port's take in the next cycle                     ``rt_dest`` to ``credit_count``
+``ec_parity_bank``           the head register in eight parts of 64 bits,      slice sign-off setup, -11.1 ps from
+                             each with its own clock gate and its own copies   ``skid_filled`` to ``head_data``, and the
+                             of the fill, head and collect valid flags         head gate's enable in slice layout trials
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================
@@ -255,6 +258,17 @@ Each slice has 16 scan chains. The top joins them through the spine and the four
 ``scan_in[15:0]`` and ``scan_out[15:0]``, with lock-up latches where a chain leaves a slice. Scan flip-flops are
 ``SDFHx1``, whose output is inverted, so chains invert. Clock gates are ``ICGx1`` behind ``ec_clock_gate``, with
 their test enable tied to ``test_mode``.
+
+Scan shift runs on the tester's timing set below, at a test period of 10 ns. Times count from the rising edge of
+``test_clk`` as the core registers see it, which the tester calibrates out when it places its edges. The set applies
+to the scan ports and to every data port in shift mode.
+
+============================ ====================
+Event                        Time after the edge
+============================ ====================
+Inputs change                1.5 to 2.5 ns
+Outputs strobed              7.5 to 8.5 ns
+============================ ====================
 
 9. Budgets
 ==========

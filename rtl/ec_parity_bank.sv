@@ -373,6 +373,8 @@ module ec_parity_bank #(
   // the collect register at the end of c+4, and the output register or a
   // skid entry at the end of c+5.
   localparam int SKID_ENTRIES = SKID_DEPTH - 1;
+  localparam int FILL_COPIES  = 8;
+  localparam int FILL_BITS    = 2 * BEAT_BITS / FILL_COPIES;
 
   logic                   gclk_collect;
   logic [2*BEAT_BITS-1:0] collect_data;
@@ -396,8 +398,9 @@ module ec_parity_bank #(
   // Skid buffer
   // The output register is loaded from the oldest skid entry, or straight
   // from the collect register when the skid buffer is empty, so drain_data
-  // comes from a flop. The fill state is kept in a flop of its own beside
-  // the count, because it selects the source of all 512 head bits.
+  // comes from a flop. The fill state is kept in flops of its own beside
+  // the count: one copy for each 64 head bits, because a single flag that
+  // selects the source of all 512 bits was built as a chain of inverters.
   logic [2*BEAT_BITS-1:0]  skid_data [SKID_ENTRIES];
   logic [SKID_ENTRIES-1:0] skid_last;
   logic [SKID_BITS-1:0]    skid_write;
@@ -405,13 +408,16 @@ module ec_parity_bank #(
   logic [SKID_BITS-1:0]    skid_count;
   logic [SKID_BITS-1:0]    skid_count_next;
   logic                    skid_filled;
+  logic [FILL_COPIES-1:0]  skid_filled_copy;
   logic                    skid_empty;
   logic                    head_valid;
   logic                    head_last;
   logic                    head_load;
   logic                    head_from_skid;
   logic                    skid_push;
-  logic                    gclk_head;
+  logic [FILL_COPIES-1:0]  head_valid_copy;
+  logic [FILL_COPIES-1:0]  collect_valid_copy;
+  logic [FILL_COPIES-1:0]  head_load_copy;
   logic [2*BEAT_BITS-1:0]  head_data;
 
   assign skid_empty     = !skid_filled;
@@ -439,26 +445,42 @@ module ec_parity_bank #(
     assign skid_data[entry] = data;
   end
 
-  ec_clock_gate u_gate_head (
-    .clk       (clk),
-    .enable    (head_load),
-    .test_mode (test_mode),
-    .gclk      (gclk_head)
-  );
+  // Each 64-bit part of the head register has its own gate, enabled from copies of the flags
+  // beside it, so that the enable reaches a few gates and not the whole bank field.
+  for (genvar part = 0; part < FILL_COPIES; part++) begin : g_head
+    logic                 gclk_head;
+    logic [FILL_BITS-1:0] data;
 
-  always_ff @(posedge gclk_head) begin
-    head_data <= head_from_skid ? skid_data[skid_read] : collect_data;
+    assign head_load_copy[part] = (!head_valid_copy[part] || drain_pop)
+                               && (skid_filled_copy[part] || collect_valid_copy[part]);
+
+    ec_clock_gate u_gate_head (
+      .clk       (clk),
+      .enable    (head_load_copy[part]),
+      .test_mode (test_mode),
+      .gclk      (gclk_head)
+    );
+
+    always_ff @(posedge gclk_head) begin
+      data <= skid_filled_copy[part] ? skid_data[skid_read][part*FILL_BITS +: FILL_BITS]
+                                     : collect_data[part*FILL_BITS +: FILL_BITS];
+    end
+
+    assign head_data[part*FILL_BITS +: FILL_BITS] = data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_last   <= '0;
-      skid_write  <= '0;
-      skid_read   <= '0;
-      skid_count  <= '0;
-      skid_filled <= 1'b0;
-      head_valid  <= 1'b0;
-      head_last   <= 1'b0;
+      skid_last          <= '0;
+      skid_write         <= '0;
+      skid_read          <= '0;
+      skid_count         <= '0;
+      skid_filled        <= 1'b0;
+      skid_filled_copy   <= '0;
+      collect_valid_copy <= '0;
+      head_valid         <= 1'b0;
+      head_valid_copy    <= '0;
+      head_last          <= 1'b0;
     end else begin
       if (skid_push) begin
         skid_last[skid_write] <= collect_last;
@@ -467,13 +489,17 @@ module ec_parity_bank #(
       if (head_load && head_from_skid) begin
         skid_read <= skid_read == SKID_BITS'(SKID_ENTRIES - 1) ? '0 : skid_read + 1'b1;
       end
-      skid_count  <= skid_count_next;
-      skid_filled <= skid_count_next != '0;
+      skid_count         <= skid_count_next;
+      skid_filled        <= skid_count_next != '0;
+      skid_filled_copy   <= {FILL_COPIES{skid_count_next != '0}};
+      collect_valid_copy <= {FILL_COPIES{drain_valid_stage[DRAIN_STAGES-1]}};
       if (head_load) begin
-        head_valid <= 1'b1;
-        head_last  <= head_from_skid ? skid_last[skid_read] : collect_last;
+        head_valid      <= 1'b1;
+        head_valid_copy <= '1;
+        head_last       <= head_from_skid ? skid_last[skid_read] : collect_last;
       end else if (drain_pop) begin
-        head_valid <= 1'b0;
+        head_valid      <= 1'b0;
+        head_valid_copy <= '0;
       end
     end
   end
@@ -495,6 +521,10 @@ module ec_parity_bank #(
         else $error("accumulate into the row and slot being drained");
       assert (skid_filled == (skid_count != '0))
         else $error("skid fill flag disagrees with the skid count");
+      assert (skid_filled_copy == {FILL_COPIES{skid_filled}})
+        else $error("a copy of the skid fill flag disagrees with the flag");
+      assert (head_valid_copy == {FILL_COPIES{head_valid}} && collect_valid_copy == {FILL_COPIES{collect_valid}})
+        else $error("a copy of the head or collect valid flag disagrees with the flag");
     end
   end
 
