@@ -237,7 +237,7 @@ include handoff.mk
 # Every level from this checkout to GDS, the sign-off command on each level, one at a time, and the
 # project's own checks. Every step runs; the target fails at the end if one of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-OWN_CHECKS  ?= check flat-timing scan-ec_slice scan-ec_top pll-supply check-final-ec_top
+OWN_CHECKS  ?= check flat-timing scan-ec_slice scan-ec_top pll-supply check-final-ec_top xcheck check-credit-loop
 
 signoff: finish-ec_slice views-ec_slice finish-ec_top
 	@failed=""; \

@@ -20,9 +20,10 @@ ci-unit: datapath slice xcheck xcheck-selftest
 # ------------------------------------------------------------
 # Sign-off function checks, both levels
 # ------------------------------------------------------------
-# Each run gets its own folder, since a run empties the one it writes.
-ci-function:
-	signoff run signoff/ec_top.toml --only lock,design,bench,goals,coverage,mutants --out $(CI_OUT)/function_ec_top
+# Each run gets its own folder, since a run empties the one it writes. The top's outline is a goal,
+# which the placement check measures on the routed layout, so these checks follow the flow.
+ci-function: ci-flow
+	signoff run signoff/ec_top.toml --only lock,design,bench,goals,coverage,mutants,placement --out $(CI_OUT)/function_ec_top
 	signoff run signoff/ec_slice.toml --only lock,design,coverage --out $(CI_OUT)/function_ec_slice
 
 # ------------------------------------------------------------

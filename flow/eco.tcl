@@ -8,6 +8,10 @@ source flow/common/reports.tcl
 source flow/common/routing.tcl
 
 read_db $out/route.odb
+
+# One end judged out of reach must not end the repair of the others.
+set_opt_config -close_reachable 1
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -146,6 +150,90 @@ if {[info exists eco_shift_sdc]} {
         puts [format "eco: shift hold after repair %.1f ps" [sta::worst_slack -min]]
     }
     read_sdc $::env(SDC)
+}
+
+# ------------------------------------------------------------
+# Hold at single ends
+# ------------------------------------------------------------
+# The repair buffers a net where its loads share the delay, and stops where that would cost
+# another end its setup. An end that still misses hold gets a delay cell on its own pin, the
+# smallest of the level's list that meets hold there and keeps setup met. Ends whose setup has no
+# room keep their miss, which the stage's report shows.
+proc end_slack {pin delay} {
+    set worst ""
+    foreach end [find_timing_paths -to $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+if {[info exists eco_end_hold_cells]} {
+    extract_corners
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        lappend ends [get_full_name [get_property $end endpoint]]
+    }
+    set ends [lsort -unique $ends]
+    puts "eco: [llength $ends] ends miss hold before the end cells"
+    if {[llength $ends]} {
+        global_route -start_incremental
+        unset_dont_use $eco_end_hold_cells
+        set block [ord::get_db_block]
+        set placed 0
+        set left 0
+        set index 0
+        foreach pin_name $ends {
+            set pin [get_pins $pin_name]
+            set iterm [sta::sta_to_db_pin $pin]
+            set box [$iterm getBBox]
+            set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            set cell ""
+            foreach master $eco_end_hold_cells {
+                if {$cell eq ""} {
+                    set cell [insert_buffer -buffer_cell $master -load_pins $pin -location $location \
+                        -buffer_name hold_end_$index -net_name hold_end_$index]
+                } else {
+                    replace_cell [$cell getName] $master
+                }
+                set hold  [end_slack $pin_name min]
+                set setup [end_slack $pin_name max]
+                if {$setup ne "" && $setup < 0} {
+                    if {$master eq [lindex $eco_end_hold_cells 0]} {
+                        set feed [[$cell findITerm A] getNet]
+                        set tail [[$cell findITerm Y] getNet]
+                        $iterm disconnect
+                        $iterm connect $feed
+                        odb::dbInst_destroy $cell
+                        odb::dbNet_destroy $tail
+                        set cell ""
+                    } else {
+                        replace_cell [$cell getName] $previous
+                    }
+                    break
+                }
+                set previous $master
+                if {$hold ne "" && $hold >= 0} {
+                    break
+                }
+            }
+            if {$cell ne ""} {
+                incr placed
+                incr index
+            }
+            if {[end_slack $pin_name min] < 0} {
+                incr left
+            }
+        }
+        set_dont_use $eco_end_hold_cells
+        puts "eco: $placed end cells placed, $left ends still miss hold"
+        detailed_placement
+        check_placement
+        global_route -end_incremental -verbose
+        detailed_route_clean $out/eco_drc.rpt $route_passes
+    }
 }
 
 write_db  $out/eco.odb

@@ -8,6 +8,10 @@ source flow/common/scan.tcl
 source flow/common/reports.tcl
 
 read_db $out/floorplan.odb
+
+# One end judged out of reach must not end the repair of the others.
+set_opt_config -close_reachable 1
+
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -8,6 +8,10 @@ source flow/common/reports.tcl
 source flow/common/routing.tcl
 
 read_db $out/cts.odb
+
+# One end judged out of reach must not end the repair of the others.
+set_opt_config -close_reachable 1
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

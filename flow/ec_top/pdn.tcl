@@ -82,10 +82,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 \
     -offset [expr {fmod($pll_x + $pll_strap_gap, 10.8)}]
 # Sign-off's IR-drop analysis joins each slice's load to the slice's M6 straps at its centre line,
-# which lies 2.55 um from the nearest strap of the 10.8 um set. A VDD and a VSS strap stand on
-# either side of that line over every copy, so that the load reaches M7 within 0.37 um. The west
-# and east copies' centre lines set the offset, which pdngen takes to the first strap's centre,
-# and the pitch.
+# which lies 2.55 um from the nearest strap of the 10.8 um set. Two VDD and two VSS straps stand
+# across that line over every copy, alternating, the inner pair 0.37 um from it, so that the load
+# reaches M7 within 0.37 um on one side and 1.1 um on the other. With the inner pair alone the drop
+# at the centre was 2.26%. The west and east copies' centre lines set the offsets, which pdngen
+# takes to the first strap's centre, and the pitch.
 set slice_centres [lsort -real -unique [lmap name {u_slice_sw u_slice_se} {
     set box [[$block findInst $name] getBBox]
     ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -95,6 +96,11 @@ set centre_strap_spacing 0.192
 add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -spacing $centre_strap_spacing \
     -pitch [expr {[lindex $slice_centres 1] - [lindex $slice_centres 0]}] -number_of_straps 2 \
     -offset [expr {[lindex $slice_centres 0] - ($centre_strap_width + $centre_strap_spacing) / 2}]
+set outer_strap_step [expr {3 * ($centre_strap_width + $centre_strap_spacing) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -starts_with POWER \
+    -spacing [expr {2 * $outer_strap_step - $centre_strap_width}] \
+    -pitch [expr {[lindex $slice_centres 1] - [lindex $slice_centres 0]}] -number_of_straps 2 \
+    -offset [expr {[lindex $slice_centres 0] - $outer_strap_step}]
 add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $strap_spacing \
     -pitch $bump_strap_pitch -offset 4.0 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $strap_spacing \

@@ -44,7 +44,7 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set pin_layers             {M5 M7}
 set keepout_layers         {M1 M2 M3 M4 M5 M6}
-set route_passes           3
+set route_passes           4
 
 # The tree stage ends within a few ps of zero slack. Repair on the incremental global routes
 # doubled the detailed router's first markers (33,715 against 17,798) and left it stalled on M7
@@ -120,6 +120,9 @@ set repair_case_ports      {test_mode scan_en}
 # early launch at the registers' mean from the late capture. Plain buffers took 16,286 cells and hit
 # the buffer limit, so the eco stage frees the delay cells too.
 set eco_hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Ends that the repair leaves short of hold get a delay cell on their own pin, smallest first.
+set eco_end_hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Shift paths get their hold repaired in the eco stage as well.
 set eco_shift_sdc          constraints/ec_top.shift.sdc
