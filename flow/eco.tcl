@@ -188,13 +188,13 @@ if {[info exists eco_end_hold_cells]} {
         foreach pin_name $ends {
             set pin [get_pins $pin_name]
             set iterm [sta::sta_to_db_pin $pin]
-            set box [$iterm getBBox]
-            set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
             set cell ""
             foreach master $eco_end_hold_cells {
                 if {$cell eq ""} {
                     set cell [insert_buffer -buffer_cell $master -load_pins $pin -location $location \
                         -buffer_name hold_end_$index -net_name hold_end_$index]
+                    set cell [$block findInst [$cell getName]]
                 } else {
                     replace_cell [$cell getName] $master
                 }

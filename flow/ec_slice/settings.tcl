@@ -71,7 +71,10 @@ set slew_margin            15
 set cap_margin             15
 set hold_margin            10
 set eco_hold_margin        8
-set eco_size_rounds        1
+# No sizing round after the eco's first: its hold repair put more buffers into the pin channel of
+# banks 2.1.0 and 2.1.1, where about 150 hold buffers on SRAM inputs stand already, and the router
+# left 49 markers there after four passes (slice run 28).
+set eco_size_rounds        0
 set eco_clock_skew         30
 set eco_spef_corners       1
 set hold_buffer_percent    20
