@@ -121,9 +121,6 @@ set repair_case_ports      {test_mode scan_en}
 # the buffer limit, so the eco stage frees the delay cells too.
 set eco_hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# Ends that the repair leaves short of hold get a delay cell on their own pin, smallest first.
-set eco_end_hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
 # Shift paths get their hold repaired in the eco stage as well.
 set eco_shift_sdc          constraints/ec_top.shift.sdc
 
