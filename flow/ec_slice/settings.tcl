@@ -31,7 +31,7 @@ set clock_layers           M4-M6
 # only on its tracks; no die height keeps both M4 and M6 pins of a mirrored copy on the top's
 # tracks, while M4 pins stay on them at the die height of the top.
 set pin_layers             {M4}
-set route_passes           4
+set route_passes           3
 
 # ------------------------------------------------------------
 # Placement

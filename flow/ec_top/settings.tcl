@@ -44,7 +44,7 @@ set signal_layers          M2-M7
 set clock_layers           M4-M7
 set pin_layers             {M5 M7}
 set keepout_layers         {M1 M2 M3 M4 M5 M6}
-set route_passes           4
+set route_passes           3
 
 # The tree stage ends within a few ps of zero slack. Repair on the incremental global routes
 # doubled the detailed router's first markers (33,715 against 17,798) and left it stalled on M7
