@@ -220,6 +220,8 @@ M1, M2    0.018           0.54         rails along the spine rows
 M5        0.12            2.70         spine straps
 M6        0.288           5.40         spine straps
 M7        0.544           10.80        straps over the die, joined to the slices' M6 pins
+M7        0.544           0.736        two VDD and two VSS straps across each slice's centre line,
+                                       alternating, the inner pair 0.368 um from it
 M8        1.6             8.00         straps over the die
 M9        1.6             8.00         straps over the die, under the pads
 M9        1.6             8.00         ``VDD_PLL`` and ``VSS_PLL`` over the PLL's M8 pins, under its bump cell
@@ -227,6 +229,14 @@ M9        1.6             8.00         ``VDD_PLL`` and ``VSS_PLL`` over the PLL'
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 a cut pitch of 0.114 um, to keep the
 via spacing rules.
+
+The sign-off IR-drop check reads each slice as a block with one supply load: the slice's whole power (168.8 mW
+in its Liberty view) is drawn from the slice's M6 supply pins at the points where they cross the slice's vertical
+centre line, and nowhere else. The current of a slice therefore runs along its M6 straps from that line to the
+nearest top M7 straps. With the 10.8 um set alone the nearest strap stood 2.55 um from the line, and 23 of the
+32 mV of drop in top run T12 lay on those M6 segments. The straps across the centre line take the load to M7 within
+0.368 um on one side and 1.104 um on the other. The mirrored copies have the same centre lines, two for the west
+and two for the east column, so the straps of each column serve both copies in it.
 
 2.4.1 Bump map
 ~~~~~~~~~~~~~~

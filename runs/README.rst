@@ -48,6 +48,9 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 24  sixth      finish   -6.2      -308.3     +25.7 / +8.3  5,802      0     0      20,248      05_signoff
 25  sixth      finish   -3.4      n/r        +20.6 / -0.3  n/r        n/r   0      n/r         06_signoff
 26  seventh    finish   +6.5      0.0        +24.2 / -2.3  7,024      2     0      20,454      06_signoff
+27  eighth     finish   -46.7     -2,644.4   n/r           n/r        n/r   0      n/r         07_head_register
+28  ninth      eco      -9.1      n/r        +8.3 (all)    n/r        n/r   49     n/r         07_head_register
+29  ninth      finish   -9.1      -13.9      +18.7 / +3.6  6,018      n/r   0      20,215      07_head_register
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -59,7 +62,9 @@ with about 100 markers left. T10 and T11 are the landing commit's flow in clean 
 the eco stage and stopped there on the hold buffer limit (its figures are the routed ones); T11 frees the delay
 cells for that repair, keeps a band round the PLL ring free of straps and reaches GDS. T12 is the flow of commit
 ``08b7f07`` in a clean clone, with the views of slice run 26, the spine's M5 straps at half pitch and shift-mode
-hold repair in the eco stage.
+hold repair in the eco stage. T13 is a trial with the views of slice run 26 and one pair of M7 straps across each
+slice's centre; T14 is the landing flow of this session, with two pairs, the shift mode on the tester's timing set
+and the views of slice run 29.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -76,6 +81,8 @@ T9  sixth      route    -7.2      -54.2      n/r           n/r        5     1,02
 T10 sixth      eco      -106.1    -13,057.3  -43.1 (all)   n/r        1     3      n/r         top_05_signoff
 T11 sixth      finish   -4.1      -26.1      -29.9 / +48.2 15,873     1     0      17,662      top_05_signoff
 T12 seventh    finish   -13.3     -1,124.7   -36.7 / -35.2 12,235     2     0      17,387      top_06_signoff
+T13 seventh    finish   -19.0     -57.4      -44.0 (SS)    n/r        n/r   0      n/r         top_07_ports_and_grid
+T14 ninth      finish   -6.5      -77.0      -49.8 / -43.4 3,864      n/r   0      16,639      top_07_ports_and_grid
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -120,6 +127,10 @@ No. Change
 24  as 23, in a clean clone of commit ``478b521``
 25  M5 straps every 2.7 um; repair stages keep 10 ps of setup margin (a trial, checked for IR drop and slack only)
 26  seventh RTL (skid fill flag in its own flop); the landing flow in a clean clone of commit ``6e65560``
+27  eighth RTL (eight copies of the fill flag); repair goes on past an end judged out of reach (a trial)
+28  ninth RTL (head register in eight gated parts with their own flags); stopped in the eco stage's sizing round
+    with 49 router markers in one bank pin channel (a trial)
+29  as 28, the eco stage to its first round only; the landing flow of this session
 === ==================================================================================================================
 
 3. Sign-off checks
