@@ -632,8 +632,9 @@ input, an unannotated net or an arrival that it cannot read. ``make flat-timing-
 narrowed to 600 to 601 ps, a slice netlist with a clock pin left open, an arrival list with one sink moved to
 700 ps and one with an arrival that does not parse.
 
-The figures below are from the layouts of top run T12 and slice run 26 (commit ``08b7f07``, the flow in a clean
-clone); those of top run T11 with slice run 24 follow them for comparison.
+The figures below are from the layouts of top run T14 and slice run 29 (section 10.1), and before them from
+those of top run T12 and slice run 26 (commit ``08b7f07``, the flow in a clean clone), with those of top run T11
+and slice run 24 for comparison.
 
 ========== ================ ================ ================ ================ ===========================================
 Scene      Setup WNS (ps)   Hold WNS (ps)    Setup, T11       Hold, T11        Note
@@ -654,3 +655,21 @@ the 60 ps that the tree is built for. The spine's registers sit at a mean of 598
 about 567, each slice spreading 73.7 ps inside. The forwarded clocks reach ``fe_clk`` at 571.7 ps and ``tx_clk``
 at 562.6 ps, -5.0 and -14.1 ps from the flops' mean of 576.8 ps (limit 200). The check therefore fails on setup
 and hold alone, and those misses stand in ``signoff/pending`` under ``flat_timing``.
+
+10.1 Runs 29 and T14
+--------------------
+
+The layouts of slice run 29 and top run T14 give the figures below.
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Note
+========== ================ ================ ===========================================================
+func, SS   -9.1 (42 ends)   -52.7 (11)       paths across the slice edges: setup -4.9, hold +19.3
+func, FF   +132.4           -40.9 (513)      the top's return and write port registers
+shift, SS  +177.2           +15.1            the tester's timing set on the ports
+shift, FF  +378.2           +2.6
+========== ================ ================ ===========================================================
+
+The insertion delay at SS without derates spans 536.4 to 618.1 ps, with 81.7 ps of skew, and the midpoints spread
+59.1 ps around a mean of 572.7 ps. The forwarded clocks stand +28.9 ps (``fe_clk``) and +8.2 ps (``tx_clk``) from
+that mean. Shift mode meets hold now that its ports follow the tester's timing set.
