@@ -4,9 +4,9 @@
 
 CI_OUT ?= $(BUILD)/ci
 
-.PHONY: ci ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv
+.PHONY: ci ci-model ci-unit ci-function ci-goals ci-flow ci-gate ci-early ci-check ci-equiv
 
-ci: ci-model ci-unit ci-flow ci-gate ci-early ci-check ci-equiv ci-function
+ci: ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv ci-goals
 	@echo "ci: all steps passed"
 
 # ------------------------------------------------------------
@@ -20,11 +20,15 @@ ci-unit: datapath slice xcheck xcheck-selftest
 # ------------------------------------------------------------
 # Sign-off function checks, both levels
 # ------------------------------------------------------------
-# Each run gets its own folder, since a run empties the one it writes. The top's outline is a goal,
-# which the placement check measures on the routed layout, so these checks follow the flow.
-ci-function: ci-flow
-	signoff run signoff/ec_top.toml --only lock,design,bench,goals,coverage,mutants,placement --out $(CI_OUT)/function_ec_top
+# Each run gets its own folder, since a run empties the one it writes.
+ci-function:
+	signoff run signoff/ec_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_ec_top
 	signoff run signoff/ec_slice.toml --only lock,design,coverage --out $(CI_OUT)/function_ec_slice
+
+# The top's outline is a goal, which the placement check measures on the routed layout, so the goals
+# follow the flow.
+ci-goals: ci-flow
+	signoff run signoff/ec_top.toml --only lock,design,bench,goals,placement --out $(CI_OUT)/goals_ec_top
 
 # ------------------------------------------------------------
 # Layout at full size, as far as the flow goes

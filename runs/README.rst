@@ -63,7 +63,7 @@ the eco stage and stopped there on the hold buffer limit (its figures are the ro
 cells for that repair, keeps a band round the PLL ring free of straps and reaches GDS. T12 is the flow of commit
 ``08b7f07`` in a clean clone, with the views of slice run 26, the spine's M5 straps at half pitch and shift-mode
 hold repair in the eco stage. T13 is a trial with the views of slice run 26 and one pair of M7 straps across each
-slice's centre; T14 is the landing flow of this session, with two pairs, the shift mode on the tester's timing set
+slice's centre; T14 is the flow of commit ``1458932``, with two pairs, the shift mode on the tester's timing set
 and the views of slice run 29.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
@@ -130,7 +130,7 @@ No. Change
 27  eighth RTL (eight copies of the fill flag); repair goes on past an end judged out of reach (a trial)
 28  ninth RTL (head register in eight gated parts with their own flags); stopped in the eco stage's sizing round
     with 49 router markers in one bank pin channel (a trial)
-29  as 28, the eco stage to its first round only; the landing flow of this session
+29  as 28, the eco stage to its first round only; the flow of commit ``1458932``
 === ==================================================================================================================
 
 3. Sign-off checks

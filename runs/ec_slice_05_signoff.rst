@@ -48,5 +48,5 @@ Power on the workload run was 168.8 mW at TT, which the top takes for each slice
 The setup misses are one path of the bank's drain head (``skid_count`` to ``head_data``) and input ports, whose
 clock paths lose about 40 ps to the 5% derate. The flow's finish stage read -6.2 ps on the same ends. The IR drop
 peaks at a clock buffer in the logic column, where the slice grid's M5 and M6 straps every 5.4 um feed the many
-leaf buffers of the tree; denser straps over the column would follow. Neither was changed in this session, and both
+leaf buffers of the tree; denser straps over the column would follow. Neither was changed in these runs, and both
 stand in ``signoff/pending``.

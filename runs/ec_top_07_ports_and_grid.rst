@@ -89,7 +89,7 @@ T13's flow ended at -19.0 ps of setup (``u_station_wr_s`` to ``u_slice_sw/wr_dat
 5. Sign-off of T14
 ==================
 
-``signoff run signoff/ec_top.toml --record`` ran whole on T14 alone, in 2 h 38 min, and wrote its figures to
+``signoff run signoff/ec_top.toml --record`` ran whole on T14, in 2 h 42 min, and wrote its figures to
 ``runs/signoff.csv``. It ended in SIGNOFF FAIL with 24 checks passed:
 
 .. code-block:: text
