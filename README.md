@@ -16,7 +16,9 @@ sign-off command was run whole on each, with `--record` (`runs/signoff.csv`). Th
 passed, among them IR drop (1.97% and 1.82% against 2.0%), shift-mode hold, gate-level simulation, equivalence,
 crossings, DRC, LVS and routing; it fails on hold at its return and write port registers (-48.2 ps), on the slice
 clock pins' minimum period, which carries the slice's own setup miss, and on the shift ports' delays, which follow
-the tester's timing set where the command's default asks a minimum of 0. {{SLICE_STATUS}} Every open item is listed
+the tester's timing set where the command's default asks a minimum of 0. The slice (slice run 29) fails setup by 7.3 ps on 28 input-port ends at
+sign-off and passes hold, equivalence, LVS, DRC, routing and the function checks; its whole run with `--record` had
+not ended when this was written (`runs/ec_slice_07_head_register.rst`, section 4). Every open item is listed
 below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
