@@ -78,20 +78,20 @@ to ``u_ingress.beat_coef`` (-3.6 ps). The skid flag's path is gone from the fail
 =====================
 
 ``signoff run signoff/ec_slice.toml --record`` was started whole on run 29 three times. The first two were stopped
-by the kernel for memory while the top's run went on beside them; the first had reached its timing checks, the
-second its crossings. The third ran after the top's and had, when this was written, passed lock, design, size,
-placement, structure, grid, crossings, bench, coverage, equiv, rtl, macros, mutants, lvs, electrical, parasitics,
-corners, drc and routing, with slack open on one item:
+by the kernel for memory while the top's run went on beside them. The third ran after the top's, in 49 minutes,
+and ended in SIGNOFF OPEN with 26 checks passed and slack open on one item:
 
 .. code-block:: text
 
    OPEN  slack        35 of 36 items passed, 612 s
            fail setup/func/SS: -0.007291 ns (at least 0), wr_data[201] to u_ingress.wr_data_q[201]$_DFF_P_/D; 28 of 71814 endpoints miss
+   PASS  ir           2 of 2 items passed, 2965 s
+   SIGNOFF OPEN ec_slice (not signed off): 26 passed; open: slack
 
 The worst path is an input port into its register. The register's clock arrives 380.8 ps after the edge, while the
 port delay counts from the register nearest the mean at 429.5 ps, so the path loses 48.7 ps to the tree, and its
 buffer drives 18.8 fF at a 128 ps slew, which raises the register's setup time to 55.8 ps. Hold passes at every
-corner. Gate-level simulation, power, IR drop and the constraint checks had not ended.
+corner, and the IR drop is 0.30% on VDD and 0.31% on VSS against 0.5%.
 
 5. Open
 =======

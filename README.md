@@ -16,9 +16,9 @@ sign-off command was run whole on each, with `--record` (`runs/signoff.csv`). Th
 passed, among them IR drop (1.97% and 1.82% against 2.0%), shift-mode hold, gate-level simulation, equivalence,
 crossings, DRC, LVS and routing; it fails on hold at its return and write port registers (-48.2 ps), on the slice
 clock pins' minimum period, which carries the slice's own setup miss, and on the shift ports' delays, which follow
-the tester's timing set where the command's default asks a minimum of 0. The slice (slice run 29) fails setup by 7.3 ps on 28 input-port ends at
-sign-off and passes hold, equivalence, LVS, DRC, routing and the function checks; its whole run with `--record` had
-not ended when this was written (`runs/ec_slice_07_head_register.rst`, section 4). Every open item is listed
+the tester's timing set where the command's default asks a minimum of 0. The slice (slice run 29) ends in SIGNOFF OPEN with 26 checks passed, IR
+drop 0.30% and 0.31% against 0.5% among them; it misses setup by 7.3 ps on 28 input-port ends, which
+`signoff/pending` lists (`runs/ec_slice_07_head_register.rst`, section 4). Every open item is listed
 below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -60,7 +60,7 @@ section 10). Bench figures come from the sign-off command's bench and goal check
 | Starting utilization | 63% | 62.9% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
 | PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | top 1.97% VDD, 1.82% VSS (sign-off, T14; 4.59% and 4.39% in T12); slice 0.308% VDD, 0.394% VSS (run 26, not yet measured on run 29) | top met; slice met on run 26 |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | top 1.97% VDD, 1.82% VSS (sign-off, T14; 4.59% and 4.39% in T12); slice 0.30% VDD, 0.31% VSS (sign-off, run 29) | met |
 | PLL supply | drop plus ground rise at most 2% | 1.634% on the IR-drop results of T14 (`make pll-supply`) | met |
 | Data latency | at most 14 cycles | 14 | met |
 | Write throughput | at least 62 B a cycle | 63.93 | met |
