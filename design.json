@@ -73,7 +73,8 @@
    "+test=mixed",
    "+test=test_mode",
    "+test=cut +seed=11",
-   "+test=table_full +seed=12"
+   "+test=table_full +seed=12",
+   "+test=cut_short +seed=13"
   ]
  },
  "spec": "doc/spec.rst",

@@ -68,9 +68,9 @@ cells.
 1.3 Ports
 ---------
 
-The 1,720 data, configuration and test ports stand on the west edge from y = 3.0 um, one every 96 nm, on M4 alone
+The 1,721 data, configuration and test ports stand on the west edge from y = 3.0 um, one every 96 nm, on M4 alone
 (review case S5: in the copies mirrored about x, no die height keeps both M4 and M6 pins on the top's tracks, and
-every layer allows wires only on its tracks). They span 165.1 um, towards the south (outer) end. Bit i of
+every layer allows wires only on its tracks). They span 165.2 um, towards the south (outer) end. Bit i of
 ``wr_data``, ``rt_data`` and ``cap_data`` stand together, because fresh write data passes to the capsule output.
 The control ports sit between bits 255 and 256, the configuration and test ports at the north end of the row.
 ``clk`` is on M4 at y = 248.5 um, the inner end of the same edge, towards the PLL.

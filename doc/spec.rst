@@ -144,6 +144,34 @@ Each queue holds at least half the credit round trip plus one entry. The round t
 five spine stages to the slice, one cycle in the slice and back through the credit return is about 12 cycles, so
 eight entries are planned. The depth is checked against the round trip of the placed stations.
 
+3.4 Write input and aborted packets
+-----------------------------------
+
+The spine feeds the write queue of each slice over the pins below. The beat after a last beat is a header, which
+never enters the queue.
+
+============== ===== ======= ========================================================================
+Pin            Dir   Width   Function
+============== ===== ======= ========================================================================
+``wr_valid``   in    1       beat valid
+``wr_last``    in    1       last beat of a packet
+``wr_abort``   in    1       the beat is the spine's closing beat of an aborted packet
+``wr_data``    in    512     beat data
+``wr_credit``  out   1       one write credit returned to the spine
+``wr_release`` out   1       a partial write has all its old data, so its destination may open
+============== ===== ======= ========================================================================
+
+A header for a destination whose write packet is still being forwarded aborts that packet. The spine then sends a
+closing beat built from the aborting header, with ``wr_last`` and ``wr_abort`` set, and presents the header again
+once a credit is free. A header that never reaches the slice, such as a configuration read, closes the packet in
+the same way. The slice frees the slot of an aborted write without draining its parity, and the write clears its
+own table entry with a completion of any count. If the write still waits on the hazard table, its queued beats
+are discarded instead.
+
+A last beat before the final beat of the final strip marks an aborted packet by itself. When the packet is cut
+exactly one beat before its final beat, the closing beat makes the count whole, so only ``wr_abort`` tells it
+from a complete packet. The flag is kept with every queued beat and read where the last beat ends its strip.
+
 4. Spine
 ========
 
@@ -200,8 +228,10 @@ The RTL is frozen at commit ``7023acf``. After the freeze, an RTL change needs a
 case or a failing test, named in its commit. The outline below was derived from the frozen RTL's netlists after
 scan insertion, as the floorplan document shows, and is fixed with it.
 
-The RTL changes made after the freeze are listed below with the report that asked for each. None changes the
-behaviour at the ports, and all keep the cell count within the outline's margin.
+The RTL changes made after the freeze are listed below with the report that asked for each. The first three
+change no behaviour at the ports and keep the cell count within the outline's margin. The last corrects the
+outcome of a write cut one beat short, adds the slice pin ``wr_abort`` (section 3.4) with 11 flip-flops in each
+slice and 6 in the spine, and so needs a new layout of the slice.
 
 ============================ ================================================= ===========================================
 Unit                         Change                                            Reason
@@ -213,6 +243,9 @@ Unit                         Change                                            R
 ``ec_parity_bank``           the head register in eight parts of 64 bits,      slice sign-off setup, -11.1 ps from
                              each with its own clock gate and its own copies   ``skid_filled`` to ``head_data``, and the
                              of the fill, head and collect valid flags         head gate's enable in slice layout trials
+``ec_ingress``, ``ec_top``,  the closing beat of an aborted write packet is    bench run ``cut_short``: a write cut one
+``ec_slice``,                flagged on ``wr_abort`` and ends the write        beat before its final beat drained its
+``ec_slice_ingress``         without parity wherever it falls                  parity and kept its table entry
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================

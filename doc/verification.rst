@@ -36,10 +36,8 @@ Run                              Content                                        
                                  beats, a return header on a destination's last credit, rt_ready after
                                  eight beats, no parity of a cut write
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated       pass
+``+test=cut_short +seed=13``     writes cut one beat before their final beat (section 2.2)             pass
 ================================ ===================================================================== =========
-
-The run ``+test=cut_short +seed=13``, which cuts writes one beat before their final beat, fails and stands outside
-the bench list (section 2).
 
 A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A failed run then stops in
 ``$fatal``, so the simulator exits with status 1, and a passing run ends in ``$finish`` with status 0. Before
@@ -296,15 +294,14 @@ of the time back, so the read latency is not what holds the figure down.
 2.2 Write packets cut one beat short
 ------------------------------------
 
-A write packet cut by the next header exactly one beat before its final beat is taken by the slice as complete.
-The spine closes a cut packet with a last beat of its own, so the slice then receives as many data beats as the
-header announced, accumulates the closing beat as the last one and drains the write's parity. The run
+A write packet cut by the next header exactly one beat before its final beat was taken by the slice as complete.
+The spine closes a cut packet with a last beat of its own, so the slice received as many data beats as the header
+announced, accumulated the closing beat as the last one and drained the write's parity. The run
 ``+test=cut_short +seed=13`` makes this cut on every slice in four rounds: three-strip and one-strip writes,
-full-stripe and partial, each cut by a write or by a configuration read, 16 cuts in all. In every round each slice
-sent both ``WRITE_PARITY`` capsules (rows 0 and 2) of its cut write, and the write's table entry stayed live
-because the bench's targets complete no capsule of a cut write, so ``SLICE_STATUS`` read 0x100 once the engine was
-idle. The first lines of the run are below. It stops on the bench's limit of 40 errors at cycle 10,544, in its
-fourth round, and seeds 14 and 15 fail the same way.
+full-stripe and partial, each cut by a write or by a configuration read, 16 cuts in all. On the RTL up to this fix
+each slice sent both ``WRITE_PARITY`` capsules (rows 0 and 2) of its cut write, and the write's table entry stayed
+live because the bench's targets complete no capsule of a cut write, so ``SLICE_STATUS`` read 0x100 once the engine
+was idle:
 
 .. code-block:: text
 
@@ -312,14 +309,12 @@ fourth round, and seeds 14 and 15 fail the same way.
    ERROR cycle 2191: slice 3 sent parity row 2 of tag 00000007, a write cut by a header
    ERROR cycle 2853: register 00000042 read 0000000000000100, expected 0000000000000000
 
-The same sequence with each cut two beats before the final beat passes (16 cuts, no parity of a cut write), as a
-copy of the testbench outside the repository showed, so the checks of the run accept a correct outcome. A failing
-run would also fail the coverage, mutants and gate-level checks, which repeat every run of the bench list, so
-``cut_short`` is not in that list. It is listed in ``tb/runs.txt`` and stands in ``signoff/pending`` under
-``bench_cut_short``. It is run directly in Verilator, built with the bench list's files and run from the
-repository's root with ``+test=cut_short +seed=13 +period_ns=6.4``, and it ends in ``BENCH FAIL`` with exit
-status 1.
-
+No value of the closing beat's data or timing tells it from the final beat of a complete packet, so the spine now
+flags its closing beat on the slice pin ``wr_abort`` (Doldrums-EC specification, section 3.4), and the slice ends
+the write without parity wherever the flag falls. The run passes on seeds 13, 14 and 15, with 16 cuts each, and is
+in the bench list. The slice's unit bench has a directed case of the same cut, which failed with 13 errors on the
+RTL without the flag. The reference model frees the entry and sends no parity for every cut, and its test
+``test_write_cut_one_beat_short`` fails on a copy of the model with the abort taken out.
 
 3. Unit benches
 ===============

@@ -16,6 +16,7 @@ module ec_ingress (
 
   output logic [3:0]   slice_valid,
   output logic         slice_last,
+  output logic         slice_abort,
   output logic [511:0] slice_data,
   input  logic [3:0]   slice_credit,
   input  logic [3:0]   slice_release,
@@ -105,6 +106,8 @@ module ec_ingress (
 
   // An aborted packet that was being forwarded gets a closing last beat, built from
   // the aborting header, and the header is presented again once a credit is free.
+  // The closing beat is flagged, because a packet cut one beat before its end
+  // then has exactly the length of its header.
   assign p_close     = p_valid & ~p_hold & p_first & |(p_hot & forwarding);
   assign p_wait      = p_hold & ~p_has_credit;
   assign p_hold_next = p_close | p_wait;
@@ -312,6 +315,7 @@ module ec_ingress (
 
   logic         d_valid;
   logic         d_last;
+  logic         d_abort;
   logic         d_header;
   logic [1:0]   d_dest;
   logic [511:0] d_data;
@@ -368,6 +372,7 @@ module ec_ingress (
 
   always_ff @(posedge clk) begin
     d_last      <= p_last | p_close;
+    d_abort     <= p_close;
     d_dest      <= p_dest;
     d_data      <= d_data_next;
     d_cfg_write <= is_cfg_write;
@@ -381,6 +386,7 @@ module ec_ingress (
 
   logic         l_valid;
   logic         l_last;
+  logic         l_abort;
   logic         l_header;
   logic [1:0]   l_dest;
   logic [511:0] l_data;
@@ -439,6 +445,7 @@ module ec_ingress (
 
   always_ff @(posedge clk) begin
     l_last      <= d_last;
+    l_abort     <= d_abort;
     l_dest      <= d_dest;
     l_data      <= d_data;
     l_cfg_write <= d_cfg_write;
@@ -452,6 +459,7 @@ module ec_ingress (
   logic [511:0] m_data_next;
   logic [3:0]   m_valid;
   logic         m_last;
+  logic         m_abort;
   logic [511:0] m_data;
   logic         m_cfg;
   logic         m_cfg_write;
@@ -478,12 +486,14 @@ module ec_ingress (
 
   always_ff @(posedge clk) begin
     m_last      <= l_last;
+    m_abort     <= l_abort;
     m_data      <= m_data_next;
     m_cfg_write <= l_cfg_write;
   end
 
   assign slice_valid   = m_valid;
   assign slice_last    = m_last;
+  assign slice_abort   = m_abort;
   assign slice_data    = m_data;
   assign cfg_req_valid = m_cfg;
   assign cfg_req_write = m_cfg_write;

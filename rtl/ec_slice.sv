@@ -10,6 +10,7 @@ module ec_slice #(
 
   input  logic         wr_valid,
   input  logic         wr_last,
+  input  logic         wr_abort,
   input  logic [511:0] wr_data,
   output logic         wr_credit,
   output logic         wr_release,
@@ -192,6 +193,7 @@ module ec_slice #(
     .test_mode  (test_mode),
     .wr_valid   (wr_valid),
     .wr_last    (wr_last),
+    .wr_abort   (wr_abort),
     .wr_data    (wr_data),
     .wr_credit  (wr_credit),
     .rt_valid   (rt_valid),

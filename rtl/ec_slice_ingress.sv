@@ -11,6 +11,7 @@ module ec_slice_ingress #(
 
   input  logic                 wr_valid,
   input  logic                 wr_last,
+  input  logic                 wr_abort,
   input  logic [511:0]         wr_data,
   output logic                 wr_credit,
 
@@ -91,6 +92,7 @@ module ec_slice_ingress #(
   // ============================================================
   logic         wr_valid_q;
   logic         wr_last_q;
+  logic         wr_abort_q;
   logic [511:0] wr_data_q;
   logic         rt_valid_q;
   logic         rt_last_q;
@@ -101,6 +103,7 @@ module ec_slice_ingress #(
   // wr_data_q also feeds every write queue entry.
   always_ff @(posedge clk) begin
     wr_last_q  <= wr_last;
+    wr_abort_q <= wr_abort;
     wr_data_q  <= wr_data;
     wr_index_q <= wr_data[33:26];
     rt_last_q <= rt_last;
@@ -155,10 +158,11 @@ module ec_slice_ingress #(
   // ============================================================
   // Write queue
   // ============================================================
-  // Data beats with their last bit, loaded through clock gates because the
-  // cells have no enable. Each reader keeps an even and an odd staging
-  // register, so every read is a 4:1 mux.
-  logic [512:0] wq_data [WRQ_DEPTH];
+  // Data beats with their last and abort bits, loaded through clock gates
+  // because the cells have no enable. Each reader keeps an even and an odd
+  // staging register, so every read is a 4:1 mux. Only the parity reader
+  // keeps the abort bit.
+  logic [513:0] wq_data [WRQ_DEPTH];
   logic [3:0]   wq_write;
   logic [3:0]   wq_pass;
   logic [3:0]   wq_parity;
@@ -167,7 +171,7 @@ module ec_slice_ingress #(
 
   for (genvar i = 0; i < WRQ_DEPTH; i++) begin : g_wq
     logic         gclk;
-    logic [512:0] entry;
+    logic [513:0] entry;
 
     ec_clock_gate u_gate (
       .clk       (clk),
@@ -177,7 +181,7 @@ module ec_slice_ingress #(
     );
 
     always_ff @(posedge gclk) begin
-      entry <= {wr_last_q, wr_data_q};
+      entry <= {wr_abort_q, wr_last_q, wr_data_q};
     end
 
     assign wq_data[i] = entry;
@@ -269,7 +273,7 @@ module ec_slice_ingress #(
     always_comb begin
       source = '0;
       for (int k = 0; k < 4; k++) begin
-        source = source | ({513{pointer[k]}} & wq_data[2*k + i]);
+        source = source | ({513{pointer[k]}} & wq_data[2*k + i][512:0]);
       end
     end
 
@@ -285,7 +289,7 @@ module ec_slice_ingress #(
   assign pt_data  = pass_buf[pass_head][511:0];
 
   // Parity staging
-  logic [512:0] parity_buf [2];
+  logic [513:0] parity_buf [2];
   logic [1:0]   parity_full;
   logic [1:0]   parity_drop;
   logic [1:0][3:0] parity_number;
@@ -302,7 +306,7 @@ module ec_slice_ingress #(
 
   for (genvar i = 0; i < 2; i++) begin : g_parity
     logic         gclk;
-    logic [512:0] entry;
+    logic [513:0] entry;
 
     ec_clock_gate u_gate (
       .clk       (clk),
@@ -314,7 +318,7 @@ module ec_slice_ingress #(
     // Own one-hot copy of the read pointer for the wide select
     logic [3:0]   pointer;
     logic [1:0]   pointer_next;
-    logic [512:0] source;
+    logic [513:0] source;
 
     assign pointer_next = wq_parity[2:1] + 2'(parity_load && wq_parity[0]);
 
@@ -329,7 +333,7 @@ module ec_slice_ingress #(
     always_comb begin
       source = '0;
       for (int k = 0; k < 4; k++) begin
-        source = source | ({513{pointer[k]}} & wq_data[2*k + i]);
+        source = source | ({514{pointer[k]}} & wq_data[2*k + i]);
       end
     end
 
@@ -614,7 +618,9 @@ module ec_slice_ingress #(
   assign rs_start = pick_return && !return_active;
   assign ws_done  = pick_write && write_end;
   assign ws_final = parity_buf[parity_head][512];
-  assign ws_short = write_next_beat != 6'd63;
+  // The spine's closing beat of an aborted packet counts as short even where
+  // it makes the beat count whole.
+  assign ws_short = write_next_beat != 6'd63 || parity_buf[parity_head][513];
   assign rs_done  = pick_return && return_end;
 
   assign parity_take = !phase && beat_valid && !beat_source;

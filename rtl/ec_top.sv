@@ -108,6 +108,7 @@ module ec_top (
 
   logic [3:0]   ingress_valid;
   logic         ingress_last;
+  logic         ingress_abort;
   logic [511:0] ingress_data;
   logic [3:0]   wr_credit;
   logic [3:0]   wr_release;
@@ -130,6 +131,7 @@ module ec_top (
     .wr_ready      (wr_ready),
     .slice_valid   (ingress_valid),
     .slice_last    (ingress_last),
+    .slice_abort   (ingress_abort),
     .slice_data    (ingress_data),
     .slice_credit  (wr_credit),
     .slice_release (wr_release),
@@ -143,25 +145,27 @@ module ec_top (
 
   logic [1:0]   wr_valid_s;
   logic         wr_last_s;
+  logic         wr_abort_s;
   logic [511:0] wr_data_s;
   logic [1:0]   wr_valid_n;
   logic         wr_last_n;
+  logic         wr_abort_n;
   logic [511:0] wr_data_n;
 
-  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(2)) u_station_wr_s (
+  ec_station #(.WIDTH(516), .DEPTH(1), .CONTROL(2)) u_station_wr_s (
     .clk   (clk_core),
     .rst_n (rst_south_n),
-    .d     ({ingress_data, ingress_last, ingress_valid[1:0]}),
-    .q     ({wr_data_s, wr_last_s, wr_valid_s})
+    .d     ({ingress_data, ingress_abort, ingress_last, ingress_valid[1:0]}),
+    .q     ({wr_data_s, wr_abort_s, wr_last_s, wr_valid_s})
   );
 
   // The north slices take their inputs near the north edge, about 450 um from
   // the ingress, so every path between them and the south spine has two stages.
-  ec_station #(.WIDTH(515), .DEPTH(2), .CONTROL(2)) u_station_wr_n (
+  ec_station #(.WIDTH(516), .DEPTH(2), .CONTROL(2)) u_station_wr_n (
     .clk   (clk_core),
     .rst_n (rst_north_n),
-    .d     ({ingress_data, ingress_last, ingress_valid[3:2]}),
-    .q     ({wr_data_n, wr_last_n, wr_valid_n})
+    .d     ({ingress_data, ingress_abort, ingress_last, ingress_valid[3:2]}),
+    .q     ({wr_data_n, wr_abort_n, wr_last_n, wr_valid_n})
   );
 
   // ============================================================
@@ -519,6 +523,7 @@ module ec_top (
     .rst_n      (rst_sw_n),
     .wr_valid   (wr_valid_s[0]),
     .wr_last    (wr_last_s),
+    .wr_abort   (wr_abort_s),
     .wr_data    (wr_data_s),
     .wr_credit  (pulse_sw[0]),
     .wr_release (pulse_sw[1]),
@@ -546,6 +551,7 @@ module ec_top (
     .rst_n      (rst_se_n),
     .wr_valid   (wr_valid_s[1]),
     .wr_last    (wr_last_s),
+    .wr_abort   (wr_abort_s),
     .wr_data    (wr_data_s),
     .wr_credit  (pulse_se[0]),
     .wr_release (pulse_se[1]),
@@ -573,6 +579,7 @@ module ec_top (
     .rst_n      (rst_nw_n),
     .wr_valid   (wr_valid_n[0]),
     .wr_last    (wr_last_n),
+    .wr_abort   (wr_abort_n),
     .wr_data    (wr_data_n),
     .wr_credit  (pulse_nw[0]),
     .wr_release (pulse_nw[1]),
@@ -600,6 +607,7 @@ module ec_top (
     .rst_n      (rst_ne_n),
     .wr_valid   (wr_valid_n[1]),
     .wr_last    (wr_last_n),
+    .wr_abort   (wr_abort_n),
     .wr_data    (wr_data_n),
     .wr_credit  (pulse_ne[0]),
     .wr_release (pulse_ne[1]),

@@ -590,6 +590,19 @@ def test_aborted_write():
     assert engine.drops == 0
 
 
+def test_write_cut_one_beat_short():
+    rng = random.Random(18)
+    engine = enabled_engine()
+    beats = full_write(1, 0x1, 0, strips_for(rng, 0x03))
+    for k, beat in enumerate(beats[:-1]):
+        engine.write_beat(1, k == 0, False, beat)
+    assert read_register(engine, SLICE_BASE + 16 + 2) == 0
+    assert kinds(engine.capsules) == [(WRITE_DATA, 0)]
+    engine.write_packet(1, full_write(2, 0x1, 0, strips_for(rng, 0x01)))
+    assert [c.header.tag for c in engine.capsules] == [1] + [2] * 5
+    assert engine.undefined_stripes == {0x1}
+
+
 # Stimulus outside the specification
 
 def test_model_errors():

@@ -27,6 +27,7 @@ module ec_slice_scan_tb;
     .slice_id   (2'd0),
     .wr_valid   (1'b0),
     .wr_last    (1'b0),
+    .wr_abort   (1'b0),
     .wr_data    (512'd0),
     .wr_credit  (),
     .wr_release (),

@@ -20,6 +20,7 @@ module ec_slice_tb;
   logic         rst_n = 1'b0;
   logic         wr_valid = 1'b0;
   logic         wr_last = 1'b0;
+  logic         wr_abort = 1'b0;
   logic [511:0] wr_data = '0;
   logic         wr_credit;
   logic         wr_release;
@@ -44,6 +45,7 @@ module ec_slice_tb;
     .rst_n      (rst_n),
     .wr_valid   (wr_valid),
     .wr_last    (wr_last),
+    .wr_abort   (wr_abort),
     .wr_data    (wr_data),
     .wr_credit  (wr_credit),
     .wr_release (wr_release),
@@ -217,10 +219,11 @@ module ec_slice_tb;
   // ============================================================
   // Write and return port drivers
   // ============================================================
-  // Entries are {data beat, last, beat}. Inputs change on the falling edge.
+  // Entries are {closing beat, data beat, last, beat}. Inputs change on the
+  // falling edge.
   // The spine closes the write port for one cycle after every header, so
   // the driver leaves that cycle empty too.
-  logic [513:0] wr_queue [$];
+  logic [514:0] wr_queue [$];
   logic [512:0] rt_queue [$];
   int           wr_credits = 8;
   int           rt_credits = 8;
@@ -235,7 +238,7 @@ module ec_slice_tb;
   bit wr_after_header = 1'b0;
 
   always @(negedge clk) begin
-    logic [513:0] entry;
+    logic [514:0] entry;
 
     if (!rst_n) begin
       wr_credits = 8;
@@ -249,6 +252,7 @@ module ec_slice_tb;
       entry    = wr_queue.pop_front();
       wr_valid = 1'b1;
       wr_last  = entry[512];
+      wr_abort = entry[514];
       wr_data  = entry[511:0];
       wr_credits--;
       if (entry[513]) begin
@@ -294,7 +298,7 @@ module ec_slice_tb;
   end
 
   task automatic push_write_header(input int w);
-    wr_queue.push_back({1'b0, 1'b0, write_header(w)});
+    wr_queue.push_back({1'b0, 1'b0, 1'b0, write_header(w)});
   endtask
 
   task automatic push_write_data(input int w);
@@ -309,7 +313,7 @@ module ec_slice_tb;
     for (int j = 0; j < 8; j++) begin
       if (w_dmask[w][j]) begin
         for (int k = 0; k < 64; k++) begin
-          wr_queue.push_back({1'b1, 1'(j == last_strip && k == 63), w_new[w][j][k]});
+          wr_queue.push_back({1'b0, 1'b1, 1'(j == last_strip && k == 63), w_new[w][j][k]});
         end
       end
     end
@@ -319,8 +323,8 @@ module ec_slice_tb;
   // on the port only, and the parity check must fail.
   bit corrupt_old_parity = 1'b0;
 
-  // An aborted packet: some data beats, then the closing beat with last that
-  // the spine adds.
+  // An aborted packet: some data beats, then the closing beat with last and
+  // abort that the spine adds.
   task automatic push_aborted_data(input int w, input int beats);
     int sent;
 
@@ -330,13 +334,13 @@ module ec_slice_tb;
       if (w_dmask[w][j]) begin
         for (int k = 0; k < 64; k++) begin
           if (sent < beats) begin
-            wr_queue.push_back({1'b1, 1'b0, w_new[w][j][k]});
+            wr_queue.push_back({1'b0, 1'b1, 1'b0, w_new[w][j][k]});
             sent++;
           end
         end
       end
     end
-    wr_queue.push_back({1'b1, 1'b1, random_beat()});
+    wr_queue.push_back({1'b1, 1'b1, 1'b1, random_beat()});
   endtask
 
   task automatic push_read_data(input int w, input logic [3:0] strip, input logic [15:0] tag);
@@ -863,6 +867,24 @@ module ec_slice_tb;
     expect_register(4'h0, 64'd2, "WRITES_DONE");
     expect_register(4'h2, 64'd0, "SLICE_STATUS");
 
+    // Cut one beat before its final beat, the closing beat makes the count
+    // whole, and only its abort bit tells the slice.
+    $display("test: write cut one beat short");
+    define_write(6, 16'h7012, 32'h0000_3B15, 8'b0000_0100, 4'b0011, 1'b0);
+    push_write_header(6);
+    push_aborted_data(6, 63);
+    define_write(7, 16'h7013, 32'h0000_3B15, 8'b0000_0001, 4'b0001, 1'b0);
+    push_write_header(7);
+    push_write_data(7);
+    wait_until_done(7, "write after one cut one beat short");
+    if (w_capsules[6] != 1) begin
+      fail($sformatf("write cut one beat short sent %0d capsules, expected 1", w_capsules[6]));
+    end
+    push_completion(7, 4'd2);
+    wait_idle(20);
+    expect_register(4'h0, 64'd3, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
     // Abort of a write that waits on the hazard table: the next header drops it
     $display("test: aborted waiting write");
     define_write(1, 16'h7020, 32'h0000_4C15, 8'b0000_0001, 4'b0001, 1'b0);
@@ -885,7 +907,7 @@ module ec_slice_tb;
     if (w_capsules[2] != 0) begin
       fail("aborted waiting write ran after the entry cleared");
     end
-    expect_register(4'h0, 64'd4, "WRITES_DONE");
+    expect_register(4'h0, 64'd5, "WRITES_DONE");
     expect_register(4'h2, 64'd0, "SLICE_STATUS");
 
     if (wr_credits != 8 || rt_credits != 8) begin
