@@ -264,6 +264,7 @@ clean-%:
 # Unit benches, four-state reset check and the checks of every landing
 include tests/unit/datapath.mk
 include tests/unit/slice.mk
+include tests/review/review.mk
 include tests/xcheck/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk

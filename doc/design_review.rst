@@ -151,3 +151,58 @@ does not exist yet is marked "planned".
        index (specification, section 3.1).
      - bench figure ``ingest_bytes_per_cycle``; bench runs check every parity capsule; bank pipeline model with the
        runs ``bank_join_first`` and ``bank_no_word_guard``
+
+3. Review of the write abort flag
+=================================
+
+The slice pin ``wr_abort`` (specification, section 3.4) changes the protocol between the spine and a slice, so the
+change was given, with the requirements and the changed specification, to a reviewer who had no part in it. The
+reviewer worked cases through the RTL and showed each fault below in a slice-level simulation. None is fixed in this
+release. Each stands as a case of ``make review-cases`` that fails on this RTL (verification document, section
+2.3), outside the checks of a landing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix (planned)
+     - Test or run that covers it
+   * - A1
+     - A partial write is cut one beat short, so it is now aborted. Its old-parity ``READ_DATA`` header reaches the
+       head of the return queue in the cycle that its slot completes. The match is registered, so the read is taken
+       one cycle later into the freed slot, and its beats mark the old parity of the next write on that slot as in.
+       That write's parity then leaves without its old parity. The window is one cycle.
+     - high
+     - Take read data only into a slot that is still collecting, checked again at the registered match.
+     - review case ``stale``
+   * - A2
+     - An aborted write clears its table entry at once while its ``WRITE_DATA`` capsule is still at the targets.
+       The target's completion of that capsule counts against a retried write on the same stripe and tag, whose
+       entry then clears while its parity is out, and a third write to the same index runs early. The bench's
+       targets complete no capsule of a cut write, which hides this.
+     - high
+     - On an abort, set the entry's count to the capsules already started; state that targets complete a cut
+       capsule.
+     - review case ``retry``
+   * - A3
+     - The flag is read where parity ends, not in the capsule builder's pass-through, so a write cut one beat short
+       leaves as a complete 64-beat ``WRITE_DATA`` capsule whose last beat is the aborting header.
+     - medium
+     - Carry the flag to the capsule builder and mark the capsule as cut on the capsule port.
+     - review case ``cut``
+   * - A4
+     - A write that waits on the hazard table with 9 or 10 queued beats (eight entries and two staging registers)
+       takes the last credit with its closing beat; it is then sent as a write of 10 or 11 beats instead of being
+       discarded as section 3.4 says.
+     - low
+     - Give the closing beat a credit of its own, or state both outcomes.
+     - review case ``waiting``
+   * - A5
+     - A one-beat ``FULL_WRITE`` packet (header with ``wr_last``) is forwarded and given a slot; the next write's
+       data then leaves under its header and the slots stay busy for good. This predates the flag.
+     - medium
+     - Drop a write header that carries ``wr_last`` and count it in ``DROPS``.
+     - review case ``onebeat``

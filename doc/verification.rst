@@ -316,6 +316,37 @@ in the bench list. The slice's unit bench has a directed case of the same cut, w
 RTL without the flag. The reference model frees the entry and sends no parity for every cut, and its test
 ``test_write_cut_one_beat_short`` fails on a copy of the model with the abort taken out.
 
+2.3 Aborted write packets
+-------------------------
+
+Five directed cases of the slice, from the design review of the ``wr_abort`` flag (design review document,
+section 3), exercise writes that the spine aborts, each from reset at the slice ports, and ``make review-cases``
+runs them one at a time. Every case judges the outcome that the Doldrums-EC specification
+(section 3.4) and the Doldrums-EC interface specification (sections 5.3 and 5.4) require. All five fail on the
+current RTL and are kept as listed misses, outside the checks of every landing. The cases are listed below.
+
+=========== ===== ================================================================================ ============
+Case        Fault Check                                                                            This RTL
+=========== ===== ================================================================================ ============
+``stale``   1     old parity of an aborted partial write, swept over delays of 120 to 140 cycles,  fail (128,
+                  never counts for the next write in its slot, whose parity waits for its own old  129)
+                  parity and then equals the reference
+``retry``   2     a retry on the same stripe waits for the completion of the aborted write, and a  fail
+                  third write to the index waits for every completion of the retry
+``cut``     3     a write cut one beat short does not leave as a whole 64-beat ``WRITE_DATA``      fail
+                  capsule, and sends no parity
+``waiting`` 4     a waiting write with 9 or 10 queued beats is discarded, so the next write runs   fail
+                  while the entry it waited on is live
+``onebeat`` 5     after a one-beat ``FULL_WRITE`` packet the next write sends whole capsules of    fail
+                  its own data and parity, with no deadlock
+=========== ===== ================================================================================ ============
+
+The ``stale`` window is one cycle wide, so the case moves the old parity over 21 delays. On a scratch copy of the
+sequencer that keeps an aborted write's entry until its completion, ``retry`` passes and ``stale`` still fails.
+``waiting`` passes with 7 or 8 queued beats.
+The slice's unit bench (section 3) still expects the next write on an aborted write's stripe to run with no
+completion, which is fault 2, and must change with its fix.
+
 3. Unit benches
 ===============
 

@@ -1,0 +1,654 @@
+// ============================================================
+// ec_review_tb.sv   Directed slice cases of aborted write packets
+// ============================================================
+`timescale 1ns/1ps
+
+module ec_review_tb;
+
+  localparam int          SLICE         = 1;
+  localparam int          TIMEOUT       = 200000;
+  localparam logic [3:0]  FULL_WRITE    = 4'd1;
+  localparam logic [3:0]  PARTIAL_WRITE = 4'd2;
+  localparam logic [3:0]  READ_DATA     = 4'd5;
+  localparam logic [3:0]  COMPLETION    = 4'd6;
+  localparam logic [3:0]  WRITE_DATA    = 4'd8;
+  localparam logic [3:0]  WRITE_PARITY  = 4'd9;
+  localparam logic [3:0]  READ_REQUEST  = 4'd10;
+
+  // Stripes 0x405, 0x805, 0xC05 and 0x100405 share table index 1, 0x809 has index 2
+  // and 0xC0D index 3
+  localparam logic [31:0] STRIPE_A      = 32'h0000_0405;
+  localparam logic [31:0] STRIPE_B      = 32'h0000_0809;
+  localparam logic [31:0] STRIPE_C      = 32'h0000_0C05;
+  localparam logic [31:0] STRIPE_F      = 32'h0000_0C0D;
+  localparam logic [31:0] STRIPE_D      = 32'h0000_0805;
+  localparam logic [31:0] STRIPE_E      = 32'h0010_0405;
+  localparam logic [255:0] COEF         = {8{32'h0102_0304}};
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         wr_valid = 1'b0;
+  logic         wr_last = 1'b0;
+  logic         wr_abort = 1'b0;
+  logic [511:0] wr_data = '0;
+  logic         wr_credit;
+  logic         wr_release;
+  logic         rt_valid = 1'b0;
+  logic         rt_last = 1'b0;
+  logic [511:0] rt_data = '0;
+  logic         rt_credit;
+  logic         cap_valid;
+  logic         cap_last;
+  logic [511:0] cap_data;
+  logic         cap_credit = 1'b0;
+  logic [63:0]  cfg_rdata;
+  logic [15:0]  scan_out;
+
+  always #0.32 clk = ~clk;
+
+  ec_slice dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .wr_valid   (wr_valid),
+    .wr_last    (wr_last),
+    .wr_abort   (wr_abort),
+    .wr_data    (wr_data),
+    .wr_credit  (wr_credit),
+    .wr_release (wr_release),
+    .rt_valid   (rt_valid),
+    .rt_last    (rt_last),
+    .rt_data    (rt_data),
+    .rt_credit  (rt_credit),
+    .cap_valid  (cap_valid),
+    .cap_last   (cap_last),
+    .cap_data   (cap_data),
+    .cap_credit (cap_credit),
+    .cfg_valid  (1'b0),
+    .cfg_addr   (8'd0),
+    .cfg_wdata  (64'd0),
+    .cfg_rdata  (cfg_rdata),
+    .slice_id   (2'(SLICE)),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (16'd0),
+    .scan_out   (scan_out)
+  );
+
+  int cycle = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endtask
+
+  // ============================================================
+  // Reference arithmetic
+  // ============================================================
+  function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] product;
+    logic [7:0] power;
+
+    product = '0;
+    power   = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) begin
+        product = product ^ power;
+      end
+      power = {power[6:0], 1'b0} ^ (power[7] ? 8'h1d : 8'h00);
+    end
+    return product;
+  endfunction
+
+  function automatic logic [511:0] gf_scale(input logic [7:0] c, input logic [511:0] beat);
+    logic [511:0] result;
+
+    for (int b = 0; b < 64; b++) begin
+      result[8*b +: 8] = gf_mul(c, beat[8*b +: 8]);
+    end
+    return result;
+  endfunction
+
+  // ============================================================
+  // Packets
+  // ============================================================
+  function automatic logic [511:0] header(input logic [3:0] opcode, input logic [15:0] tag,
+                                          input logic [31:0] stripe);
+    logic [511:0] beat;
+
+    beat          = '0;
+    beat[3:0]     = opcode;
+    beat[23:8]    = tag;
+    beat[55:24]   = stripe;
+    beat[71:64]   = 8'h01;
+    beat[75:72]   = 4'h1;
+    beat[511:256] = COEF;
+    return beat;
+  endfunction
+
+  function automatic logic [511:0] new_beat(input logic [15:0] tag, input int k);
+    return {448'd0, tag, 16'hDA7A, 32'(k)};
+  endfunction
+
+  function automatic logic [511:0] old_beat(input logic [15:0] tag, input logic [3:0] strip, input int k);
+    return {432'd0, tag, 28'hFEED0B0, strip, 32'(k)};
+  endfunction
+
+  // ============================================================
+  // Write and return drivers
+  // ============================================================
+  // Write entries are {abort, last, data}, return entries {last, data}. The
+  // beat after a header is never driven, as the spine leaves that cycle empty.
+  logic [513:0] wr_queue [$];
+  logic [512:0] rt_queue [$];
+  int           wr_credits = 8;
+  int           rt_credits = 8;
+  bit           wr_after_header = 1'b0;
+  bit           wr_in_packet = 1'b0;
+  int           releases = 0;
+
+  always @(negedge clk) begin
+    logic [513:0] entry;
+
+    if (rst_n && wr_credit) begin
+      wr_credits++;
+    end
+    wr_valid = 1'b0;
+    if (rst_n && wr_queue.size() != 0 && wr_credits != 0 && !wr_after_header) begin
+      entry           = wr_queue.pop_front();
+      wr_valid        = 1'b1;
+      wr_abort        = entry[513];
+      wr_last         = entry[512];
+      wr_data         = entry[511:0];
+      wr_credits--;
+      wr_after_header = !wr_in_packet;
+      wr_in_packet    = !entry[512];
+    end else begin
+      wr_after_header = 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    logic [512:0] entry;
+
+    if (rst_n && rt_credit) begin
+      rt_credits++;
+    end
+    rt_valid = 1'b0;
+    if (rst_n && rt_queue.size() != 0 && rt_credits != 0) begin
+      entry    = rt_queue.pop_front();
+      rt_valid = 1'b1;
+      rt_last  = entry[512];
+      rt_data  = entry[511:0];
+      rt_credits--;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && wr_release) begin
+      releases++;
+    end
+  end
+
+  task automatic push_header(input logic [3:0] opcode, input logic [15:0] tag, input logic [31:0] stripe,
+                             input bit last = 1'b0);
+    wr_queue.push_back({1'b0, last, header(opcode, tag, stripe)});
+  endtask
+
+  task automatic push_data(input logic [15:0] tag, input int beats, input bit last);
+    for (int k = 0; k < beats; k++) begin
+      wr_queue.push_back({1'b0, 1'(last && k == beats - 1), new_beat(tag, k)});
+    end
+  endtask
+
+  // The spine closes an aborted packet with a beat built from the aborting
+  // header, then presents that header again.
+  task automatic push_abort(input logic [3:0] opcode, input logic [15:0] tag, input logic [31:0] stripe);
+    wr_queue.push_back({1'b1, 1'b1, header(opcode, tag, stripe)});
+  endtask
+
+  task automatic push_read_data(input logic [15:0] tag, input logic [31:0] stripe, input logic [3:0] strip);
+    logic [511:0] beat;
+
+    beat        = '0;
+    beat[3:0]   = READ_DATA;
+    beat[23:8]  = tag;
+    beat[55:24] = stripe;
+    beat[79:76] = strip;
+    rt_queue.push_back({1'b0, beat});
+    for (int k = 0; k < 64; k++) begin
+      rt_queue.push_back({1'(k == 63), old_beat(tag, strip, k)});
+    end
+  endtask
+
+  task automatic push_completion(input logic [15:0] tag, input logic [31:0] stripe, input int count);
+    logic [511:0] beat;
+
+    beat        = '0;
+    beat[3:0]   = COMPLETION;
+    beat[23:8]  = tag;
+    beat[55:24] = stripe;
+    beat[83:80] = 4'(count);
+    rt_queue.push_back({1'b1, beat});
+  endtask
+
+  // ============================================================
+  // Capsule sink
+  // ============================================================
+  // Always ready: one credit returns in the cycle after each beat.
+  typedef struct {
+    logic [3:0]   opcode;
+    logic [15:0]  tag;
+    logic [31:0]  stripe;
+    logic [3:0]   strip;
+    int           start;
+    int           finish;
+    int           beats;
+    bit           foreign;
+    logic [511:0] last_beat;
+  } capsule_t;
+
+  capsule_t     capsules [$];
+  logic [511:0] parity_beats [logic [15:0]][$];
+  bit           cap_open = 1'b0;
+  bit           credit_due = 1'b0;
+
+  always @(negedge clk) begin
+    cap_credit = credit_due;
+    credit_due = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    capsule_t current;
+
+    if (!rst_n) begin
+      cap_open = 1'b0;
+    end else if (cap_valid) begin
+      credit_due = 1'b1;
+      if (!cap_open) begin
+        current.opcode    = cap_data[3:0];
+        current.tag       = cap_data[23:8];
+        current.stripe    = cap_data[55:24];
+        current.strip     = cap_data[79:76];
+        current.start     = cycle;
+        current.finish    = cap_last ? cycle : -1;
+        current.beats     = 0;
+        current.foreign   = 1'b0;
+        current.last_beat = cap_data;
+        capsules.push_back(current);
+        cap_open = !cap_last;
+        $display("cycle %0d capsule opcode %0d tag %h stripe %h strip %0d", cycle, current.opcode,
+                 current.tag, current.stripe, current.strip);
+        if (current.opcode == WRITE_PARITY) begin
+          parity_beats[current.tag] = {};
+        end
+      end else begin
+        current = capsules[$];
+        current.beats++;
+        current.last_beat = cap_data;
+        if (current.opcode == WRITE_DATA && cap_data[63:32] != {current.tag, 16'hDA7A}) begin
+          current.foreign = 1'b1;
+        end
+        if (current.opcode == WRITE_PARITY) begin
+          parity_beats[current.tag].push_back(cap_data);
+        end
+        if (cap_last) begin
+          current.finish = cycle;
+          $display("cycle %0d   tag %h ends after %0d payload beats, last beat [63:0] %h", cycle, current.tag,
+                   current.beats, cap_data[63:0]);
+        end
+        capsules[$] = current;
+        cap_open = !cap_last;
+      end
+    end
+  end
+
+  // Capsules of one opcode and tag that have started, or ended
+  function automatic int started(input logic [3:0] opcode, input logic [15:0] tag);
+    int count;
+
+    count = 0;
+    foreach (capsules[i]) begin
+      if (capsules[i].opcode == opcode && capsules[i].tag == tag) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int ended(input logic [3:0] opcode, input logic [15:0] tag);
+    int count;
+
+    count = 0;
+    foreach (capsules[i]) begin
+      if (capsules[i].opcode == opcode && capsules[i].tag == tag && capsules[i].finish >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int first_of(input logic [3:0] opcode, input logic [15:0] tag, input int nth = 1);
+    int seen;
+
+    seen = 0;
+    foreach (capsules[i]) begin
+      if (capsules[i].opcode == opcode && capsules[i].tag == tag) begin
+        seen++;
+        if (seen == nth) begin
+          return i;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_ended(input logic [3:0] opcode, input logic [15:0] tag, input int count,
+                            input int limit, input string what);
+    int waited;
+
+    waited = 0;
+    while (ended(opcode, tag) < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ended(opcode, tag) < count) begin
+      fail($sformatf("%s: no opcode %0d capsule of tag %h within %0d cycles", what, opcode, tag, limit));
+    end
+  endtask
+
+  task automatic wait_release(input int seen, input int limit, input string what);
+    int waited;
+
+    waited = 0;
+    while (releases == seen && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (releases == seen) begin
+      fail($sformatf("%s: no release within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Every capsule of a write that was not aborted is whole and carries its own data
+  task automatic check_whole(input logic [15:0] tag, input string what);
+    foreach (capsules[i]) begin
+      if (capsules[i].tag == tag && capsules[i].opcode inside {WRITE_DATA, WRITE_PARITY}) begin
+        if (capsules[i].beats != 64) begin
+          fail($sformatf("%s: opcode %0d capsule of %0d payload beats", what, capsules[i].opcode,
+                         capsules[i].beats));
+        end
+        if (capsules[i].foreign) begin
+          fail($sformatf("%s: write-data capsule carries another write's data", what));
+        end
+      end
+    end
+  endtask
+
+  // Parity row 0 of a one-strip partial write with coefficient c[0][0]
+  task automatic check_partial_parity(input logic [15:0] tag, input string what);
+    logic [511:0] expected;
+
+    if (parity_beats[tag].size() != 64) begin
+      fail($sformatf("%s: %0d parity beats", what, parity_beats[tag].size()));
+      return;
+    end
+    for (int k = 0; k < 64; k++) begin
+      expected = old_beat(tag, 4'd8, k) ^ gf_scale(COEF[7:0], old_beat(tag, 4'd0, k) ^ new_beat(tag, k));
+      if (parity_beats[tag][k] !== expected) begin
+        fail($sformatf("%s: parity beat %0d [79:0] %h, expected %h", what, k, parity_beats[tag][k][79:0],
+                       expected[79:0]));
+        return;
+      end
+    end
+  endtask
+
+  // ============================================================
+  // Reset between cases
+  // ============================================================
+  task automatic restart();
+    rst_n = 1'b0;
+    wr_queue.delete();
+    rt_queue.delete();
+    capsules.delete();
+    parity_beats.delete();
+    wr_credits      = 8;
+    rt_credits      = 8;
+    wr_after_header = 1'b0;
+    wr_in_packet    = 1'b0;
+    releases        = 0;
+    repeat (30) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+  endtask
+
+  // ============================================================
+  // Cases
+  // ============================================================
+  // Old parity of an aborted partial write E1 arrives after a delay. One
+  // delay in the sweep puts it in the cycle in which E1's slot completes.
+  task automatic case_stale(input int delay);
+    int done;
+
+    $display("old parity of E1 after %0d cycles", delay);
+    push_header(PARTIAL_WRITE, 16'h00E1, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h00E1, 2, 200, "read requests of E1");
+    push_read_data(16'h00E1, STRIPE_A, 4'd0);
+    wait_release(0, 400, "old data of E1");
+    push_data(16'h00E1, 63, 1'b0);
+    push_abort(FULL_WRITE, 16'h00F2, STRIPE_B);
+    push_header(FULL_WRITE, 16'h00F2, STRIPE_B);
+    push_data(16'h00F2, 64, 1'b1);
+    push_header(PARTIAL_WRITE, 16'h0033, STRIPE_F);
+    fork
+      begin
+        repeat (delay) @(posedge clk);
+        push_read_data(16'h00E1, STRIPE_A, 4'd8);
+        push_completion(16'h00E1, STRIPE_A, 1);
+      end
+      begin
+        wait_ended(READ_REQUEST, 16'h0033, 2, 2000, "read requests of W3");
+        push_read_data(16'h0033, STRIPE_F, 4'd0);
+        wait_release(1, 400, "old data of W3");
+        push_data(16'h0033, 64, 1'b1);
+      end
+    join
+    wait_ended(WRITE_DATA, 16'h0033, 1, 600, "new data of W3");
+    wait_cycles(400);
+
+    // W3's old parity has not been sent, so no parity may leave
+    done = started(WRITE_PARITY, 16'h0033);
+    if (done != 0) begin
+      fail($sformatf("W3 sent %0d parity capsules before its old parity arrived", done));
+    end
+
+    push_read_data(16'h0033, STRIPE_F, 4'd8);
+    wait_ended(WRITE_PARITY, 16'h0033, 1, 600, "parity of W3");
+    check_partial_parity(16'h0033, "W3");
+    check_whole(16'h00F2, "F2");
+    if (started(WRITE_PARITY, 16'h00E1) != 0) begin
+      fail("aborted write E1 sent parity");
+    end
+  endtask
+
+  // W1 is cut one beat short by its own retry W2 (same tag and stripe). W1's
+  // entry holds W2 until W1's completion, and W2's entry holds W3 until both
+  // of W2's completions.
+  task automatic case_retry();
+    push_header(FULL_WRITE, 16'h00A1, STRIPE_A);
+    push_data(16'h00A1, 63, 1'b0);
+    push_abort(FULL_WRITE, 16'h00A1, STRIPE_A);
+    push_header(FULL_WRITE, 16'h00A1, STRIPE_A);
+    push_data(16'h00A1, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h00A1, 1, 400, "capsule of W1");
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h00A1) != 1) begin
+      fail($sformatf("retry W2 ran at cycle %0d, before the completion of the aborted W1",
+                     capsules[first_of(WRITE_DATA, 16'h00A1, 2)].start));
+    end
+
+    push_completion(16'h00A1, STRIPE_A, 1);
+    wait_ended(WRITE_DATA, 16'h00A1, 2, 600, "data of W2");
+    wait_ended(WRITE_PARITY, 16'h00A1, 1, 600, "parity of W2");
+
+    push_completion(16'h00A1, STRIPE_A, 1);
+    wait_cycles(60);
+    push_header(FULL_WRITE, 16'h00B3, STRIPE_E);
+    push_data(16'h00B3, 64, 1'b1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h00B3) != 0) begin
+      fail($sformatf("W3 ran at cycle %0d, while W2's parity completion was outstanding",
+                     capsules[first_of(WRITE_DATA, 16'h00B3)].start));
+    end
+
+    push_completion(16'h00A1, STRIPE_A, 1);
+    wait_ended(WRITE_PARITY, 16'h00B3, 1, 600, "W3 after W2's completions");
+    check_whole(16'h00B3, "W3");
+  endtask
+
+  // W1 is cut one beat short by W2 on another index. Its capsule must not
+  // leave as a whole 64-beat strip.
+  task automatic case_cut();
+    int index;
+
+    push_header(FULL_WRITE, 16'h00C1, STRIPE_A);
+    push_data(16'h00C1, 63, 1'b0);
+    push_abort(FULL_WRITE, 16'h00C2, STRIPE_B);
+    push_header(FULL_WRITE, 16'h00C2, STRIPE_B);
+    push_data(16'h00C2, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h00C2, 1, 800, "W2 after the cut W1");
+    check_whole(16'h00C2, "W2");
+
+    index = first_of(WRITE_DATA, 16'h00C1);
+    if (index < 0) begin
+      $display("cut W1 sent no write-data capsule");
+    end else if (capsules[index].finish < 0) begin
+      fail("capsule of the cut W1 never closed");
+    end else if (capsules[index].beats >= 64) begin
+      fail($sformatf("cut W1 left as a whole capsule of %0d payload beats, last beat [63:0] %h",
+                     capsules[index].beats, capsules[index].last_beat[63:0]));
+    end
+    if (started(WRITE_PARITY, 16'h00C1) != 0) begin
+      fail("cut W1 sent parity");
+    end
+  endtask
+
+  // W1 waits on W0's entry with some data beats queued when W2's header
+  // aborts it. W1's beats are discarded and W2 runs while W0 is live.
+  task automatic case_waiting(input int beats);
+    $display("W1 with %0d queued data beats", beats);
+    push_header(FULL_WRITE, 16'h0010, STRIPE_A);
+    push_data(16'h0010, 64, 1'b1);
+    push_header(FULL_WRITE, 16'h0011, STRIPE_E);
+    push_data(16'h0011, beats, 1'b0);
+    push_abort(FULL_WRITE, 16'h0012, STRIPE_B);
+    push_header(FULL_WRITE, 16'h0012, STRIPE_B);
+    push_data(16'h0012, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0012, 1, 800, $sformatf("W2 behind W1 with %0d beats, W0 live", beats));
+
+    push_completion(16'h0010, STRIPE_A, 2);
+    wait_cycles(600);
+    if (started(WRITE_DATA, 16'h0011) != 0) begin
+      fail($sformatf("aborted waiting W1 with %0d beats sent a capsule at cycle %0d", beats,
+                     capsules[first_of(WRITE_DATA, 16'h0011)].start));
+    end
+    check_whole(16'h0012, "W2");
+  endtask
+
+  // W4 is a one-beat FULL_WRITE packet, aborted by its own last bit. W5 on
+  // the same index runs once W4's entry is cleared.
+  task automatic case_onebeat();
+    push_header(FULL_WRITE, 16'h00C4, STRIPE_D, 1'b1);
+    push_header(FULL_WRITE, 16'h00D5, STRIPE_C);
+    push_data(16'h00D5, 64, 1'b1);
+    wait_cycles(300);
+    push_completion(16'h00C4, STRIPE_D, 1);
+    wait_ended(WRITE_PARITY, 16'h00D5, 1, 800, "W5 after the one-beat W4");
+    check_whole(16'h00D5, "W5");
+    foreach (capsules[i]) begin
+      if (capsules[i].tag == 16'h00C4 && capsules[i].foreign) begin
+        fail("capsule of W4 carries W5's data");
+      end
+    end
+  endtask
+
+  // ============================================================
+  // Sequence and verdict
+  // ============================================================
+  initial begin
+    #(TIMEOUT * 1ns);
+    $fatal(1, "FAIL: time-out at cycle %0d", cycle);
+  end
+
+  initial begin
+    string names [$];
+    string only;
+    string failed;
+    int    earlier;
+    int    case_earlier;
+    int    delay;
+    int    beats;
+
+    names = '{"stale", "retry", "cut", "waiting", "onebeat"};
+    if ($value$plusargs("case=%s", only)) begin
+      names = '{only};
+    end
+    failed = "";
+    foreach (names[i]) begin
+      $display("case %s", names[i]);
+      restart();
+      earlier = errors;
+      case (names[i])
+        "stale": begin
+          if ($value$plusargs("delay=%d", delay)) begin
+            case_stale(delay);
+          end else begin
+            for (delay = 120; delay <= 140; delay++) begin
+              case_earlier = errors;
+              case_stale(delay);
+              if (errors != case_earlier) begin
+                $display("stale old parity taken at delay %0d", delay);
+              end
+              if (delay != 140) begin
+                restart();
+              end
+            end
+          end
+        end
+        "retry":   case_retry();
+        "cut":     case_cut();
+        "waiting": begin
+          if ($value$plusargs("beats=%d", beats)) begin
+            case_waiting(beats);
+          end else begin
+            case_waiting(9);
+            restart();
+            case_waiting(10);
+          end
+        end
+        "onebeat": case_onebeat();
+        default:   fail($sformatf("unknown case %s", names[i]));
+      endcase
+      if (errors == earlier) begin
+        $display("case %s: PASS", names[i]);
+      end else begin
+        $display("case %s: FAIL", names[i]);
+        failed = {failed, " ", names[i]};
+      end
+    end
+    if (errors != 0) begin
+      $fatal(1, "FAIL: %0d errors, cases failed:%s", errors, failed);
+    end
+    $display("PASS: every case");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+# ============================================================
+# review.mk   Review cases of aborted write packets
+# ============================================================
+
+REVIEW_BUILD ?= build/review
+REVIEW_FILES ?= tests/review/review.f
+REVIEW_SEED  ?= 1
+REVIEW_CASES ?= stale retry cut waiting onebeat
+
+.PHONY: review-cases
+
+# One run a case, each from reset. The target fails while any case fails, and
+# a run without its verdict line counts as failed. SIM_RUN comes from the tool
+# make file and takes the file list, top, seed and plusargs.
+review-cases:
+	$(if $(SIM_RUN),,$(error SIM_RUN is not set, include the tool make file))
+	mkdir -p $(REVIEW_BUILD)
+	failed=""; \
+	for name in $(REVIEW_CASES); do \
+	  log=$(REVIEW_BUILD)/$$name.log; \
+	  $(call SIM_RUN,$(REVIEW_FILES),ec_review_tb,$(REVIEW_SEED),+case=$$name) > $$log 2>&1; \
+	  status=$$?; \
+	  grep '^ERROR' $$log | head -10; \
+	  if [ $$status -eq 0 ] && grep -q "^case $$name: PASS" $$log; then \
+	    echo "case $$name: PASS ($$log)"; \
+	  else \
+	    failed="$$failed $$name"; \
+	    echo "case $$name: FAIL, exit $$status ($$log)"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "review-cases: failed:$$failed"; exit 1; fi; \
+	echo "review-cases: every case passed"
