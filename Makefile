@@ -34,9 +34,8 @@ TOP_ec_top          := ec_top
 RTL_ec_top          ?= $(RTL)
 SDC_ec_top          ?= constraints/ec_top.func.sdc
 VIEWS_SDC_ec_top    ?= constraints/ec_top.views.sdc
-# The top's place and clock tree stages source procedures from its own folder, and its eco stage
-# reads the shift constraints.
-PLACE_INPUTS_ec_top := flow/ec_top/registers.tcl
+# The top's clock tree stage reads the slice's insertion and sources procedures from its own
+# folder, and its eco stage reads the shift constraints.
 CTS_INPUTS_ec_top   := $(BUILD)/ec_slice/finish_insertion.rpt flow/ec_top/clock_ports.tcl
 ECO_INPUTS_ec_top   := constraints/ec_top.shift.sdc
 BOXES_ec_top        := ec_slice ec_pll

@@ -120,6 +120,17 @@ Top share of the mean     174.8                     580 less the slice mean, for
 The slice mean moved between 357 and 405 ps from one routed run to the next with small changes of the flow, so the
 top takes it from the slice's routed report each time (section 2.5).
 
+The registers that an input port reaches through its port buffer alone (about 900) are taken off the tree's
+leaves once it stands and fed in groups of up to 16 nearby registers, each by a ``BUFx12`` beside the group. Each
+group's buffer is driven, through a stub of its own and a shared stub beside the tree buffer, from the tree buffer
+within 80 um whose arrival puts the group nearest the registers' mean at SS and 10 ps before it at FF, with up to
+ten ``HB1xp67`` pad cells where that brings it nearer. A group that no fit brings within 12 ps of both aims goes
+back to the leaves that it had. The input budgets count from the mean, and the derates part the early launch there
+from the late capture, so an input register clocked early loses setup and one clocked late needs hold delay. On the
+tree's own leaves the slice's input registers were clocked 18 ps before the mean at SS and 5 ps after it at FF,
+which cost their setup 18 ps (slice run 29). In slice run 34, 41 of 67 groups were kept, at a median of 8.5 ps
+before the mean at SS and 4.5 ps before it at FF.
+
 1.6 Hold repair
 ---------------
 

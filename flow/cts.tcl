@@ -70,6 +70,22 @@ if {[llength $block_clocks]} {
     estimate_parasitics -placement
 }
 
+# ------------------------------------------------------------
+# Input port registers
+# ------------------------------------------------------------
+# The input budgets count from the mean, and the 5% derates part the early launch there from the
+# late capture, so registers fed from input ports are clocked a little ahead of the mean. Their
+# hold margin then comes from the tree rather than from delay cells on paths with little setup room.
+if {[info exists port_clock_ports]} {
+    source flow/common/registers.tcl
+    set port_clocks [input_port_registers $port_clock_ports $port_clock_depth $port_clock_extra]
+    feed_port_registers $clock_name $port_clocks $clock_root $port_clock_offsets $port_clock_cells \
+        $port_clock_fanout $port_clock_span $port_clock_reach $port_clock_pads \
+        $port_clock_tolerance
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+}
+
 # A partition pads its own root where the tree falls short of the insertion that the top's trunk
 # is built for, one cell at a time, since the first cell beside the port added 7 ps on one
 # netlist and 22 ps on another.

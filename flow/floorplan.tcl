@@ -38,9 +38,8 @@ scan_swap $scan_exclude
 
 # Registers placed from their pins wait for the swap, which makes new instances.
 if {[info exists held_registers]} {
-    source flow/$level/registers.tcl
-    set spine [list [expr {$slice_w + $macro_halo}] 0 [expr {$die_w - $slice_w - $macro_halo}] $die_h]
-    puts "registers: [place_registers $held_registers $spine $register_rows] placed from their pins"
+    source flow/common/registers.tcl
+    puts "registers: [place_registers $held_registers $held_box $register_rows $register_axis] placed from their pins"
 }
 
 # ------------------------------------------------------------

@@ -34,7 +34,7 @@ if {[info exists scan_slices]} {
 global_placement -timing_driven -routability_driven -virtual_cts \
     -density $place_density -skip_initial_place
 if {[info exists held_registers]} {
-    source flow/$level/registers.tcl
+    source flow/common/registers.tcl
     release_registers $held_registers
 }
 

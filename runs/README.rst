@@ -51,6 +51,11 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 27  eighth     finish   -46.7     -2,644.4   n/r           n/r        n/r   0      n/r         07_head_register
 28  ninth      eco      -9.1      n/r        +8.3 (all)    n/r        n/r   49     n/r         07_head_register
 29  ninth      finish   -9.1      -13.9      +18.7 / +3.6  6,018      n/r   0      20,215      07_head_register
+30  ninth      finish   -13.8     -459.2     n/r           n/r        n/r   n/r    n/r         08_port_registers
+31  ninth      finish   -18.8     -699.8     n/r           n/r        n/r   n/r    n/r         08_port_registers
+32  ninth      finish   -134.9    -2,318.6   n/r           n/r        n/r   n/r    n/r         08_port_registers
+33  tenth      finish   -19.8     -20.8      n/r           n/r        n/r   n/r    n/r         08_port_registers
+34  tenth      finish   -4.4      -4.4       +22.4 / +6.6  7,497      n/r   0      20,416      08_port_registers
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -64,7 +69,8 @@ cells for that repair, keeps a band round the PLL ring free of straps and reache
 ``08b7f07`` in a clean clone, with the views of slice run 26, the spine's M5 straps at half pitch and shift-mode
 hold repair in the eco stage. T13 is a trial with the views of slice run 26 and one pair of M7 straps across each
 slice's centre; T14 is the flow of commit ``1458932``, with two pairs, the shift mode on the tester's timing set
-and the views of slice run 29.
+and the views of slice run 29. T15 and T16 take the views of slice run 34: T15 gives the input port registers a
+clock branch of their own and stacks the boundary registers over 40 rows, and T16 is T14's flow on the tenth RTL.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -83,6 +89,8 @@ T11 sixth      finish   -4.1      -26.1      -29.9 / +48.2 15,873     1     0   
 T12 seventh    finish   -13.3     -1,124.7   -36.7 / -35.2 12,235     2     0      17,387      top_06_signoff
 T13 seventh    finish   -19.0     -57.4      -44.0 (SS)    n/r        n/r   0      n/r         top_07_ports_and_grid
 T14 ninth      finish   -6.5      -77.0      -49.8 / -43.4 3,864      n/r   0      16,639      top_07_ports_and_grid
+T15 tenth      finish   -162.3    -997.4     -47.3 / -39.6 11,429     n/r   0      17,217      top_08_port_branch
+T16 tenth      finish   -29.9     -88.5      -23.1 / -36.4 4,912      n/r   0      16,954      top_08_port_branch
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -131,6 +139,11 @@ No. Change
 28  ninth RTL (head register in eight gated parts with their own flags); stopped in the eco stage's sizing round
     with 49 router markers in one bank pin channel (a trial)
 29  as 28, the eco stage to its first round only; the flow of commit ``1458932``
+30  input data registers held beside their pins (a trial)
+31  held 28 to 36 um from their pins (a trial)
+32  not held; a clock branch of their own for the input registers, first version (a trial)
+33  tenth RTL (``wr_abort``); the branch fitted in rounds, groups off by more than 12 ps back on their leaves
+34  as 33, for registers one cell from a port alone
 === ==================================================================================================================
 
 3. Sign-off checks

@@ -22,6 +22,7 @@ set port_step              0.096
 set port_depth             0.5
 set clock_pin_offset       8.0
 
+
 # ------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------
@@ -57,6 +58,22 @@ set clock_macro_cells      {HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Share of the 60 ps spread of both levels' insertion delay
 set clock_max_skew         35
+
+# Registers fed from input ports through their port buffer alone are clocked at the registers'
+# mean at SS and 10 ps before it at FF, through a branch of their own. On the tree's own leaves
+# they were 18 ps early at SS, which the input paths' setup lost (slice run 29, -7.3 ps at
+# sign-off), and 5 ps late at FF. Registers one gate further in, such as the capsule credit
+# counter, keep their leaves, since their own paths onward took the early clock (slice run 33).
+set port_clock_ports       {wr_* rt_* cap_credit cfg_* slice_id* rst_n}
+set port_clock_depth       2
+set port_clock_extra       {}
+set port_clock_offsets     {ss 0 ff -10}
+set port_clock_cells       {BUFx12_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_clock_fanout      16
+set port_clock_span        20
+set port_clock_reach       80
+set port_clock_pads        10
+set port_clock_tolerance   12
 
 # Mean insertion that the top's trunk is padded for, as estimated after the tree
 set clock_insertion_target 415

@@ -201,3 +201,6 @@ puts [format "top ports: south %d over x %.1f to %.1f um, north %d over x %.1f t
 set port_rows [expr {3 * 0.27}]
 cut_rows [list $slice_w 0 [expr {$die_w - $slice_w}] $port_rows]
 cut_rows [list $slice_w [expr {$die_h - $port_rows}] [expr {$die_w - $slice_w}] $die_h]
+
+# Registers placed from their pins stay inside the spine.
+set held_box [list [expr {$slice_w + $macro_halo}] 0 [expr {$die_w - $slice_w - $macro_halo}] $die_h]

@@ -33,6 +33,7 @@ set held_registers {
     u_station_cap_nw.stage[1]* u_station_cap_ne.stage[1]*
 }
 set register_rows          20
+set register_axis          y
 
 set port_step              0.084
 set port_depth             0.5

@@ -1,10 +1,11 @@
 # ============================================================
 # registers.tcl   Port and station registers placed from their pins
 # ============================================================
-# The registers at the top's ports and the station stages next to the slices have only what a port
-# budget leaves of the cycle. Each is set at the mean of the port and slice pins on its data nets,
-# pulled into the spine, and held there while the rest of the logic is placed around it. Fences
-# were tried first: the placer keeps every other cell out of a fence, port buffers included.
+# Registers at the ports, and at the top the station stages next to the slices, have only what a
+# port budget leaves of the cycle. Each is set at the mean of the port and slice pins on its data
+# nets, pulled into the level's box, and held there while the rest of the logic is placed around
+# it. Fences were tried first: the placer keeps every other cell out of a fence, port buffers
+# included.
 
 # Instances whose unescaped names match one of the patterns, in which only * is a wildcard
 proc registers_matching {patterns} {
@@ -28,6 +29,9 @@ proc net_ends {net} {
     foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
         lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![info exists ::slice_master]} {
+        return $ends
     }
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] getName] eq $::slice_master} {
@@ -63,8 +67,9 @@ proc register_ends {inst} {
 }
 
 # Every register of the patterns at the mean of its ends, inside the box (um), fixed. Registers at
-# one place are stacked over rows, so that legalising moves them little.
-proc place_registers {patterns box rows} {
+# one place are stacked over rows (axis y), or side by side along the row (axis x) where the pins
+# run up a west edge, so that legalising moves them little.
+proc place_registers {patterns box rows {axis y}} {
     lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
     set row_height [ord::microns_to_dbu 0.27]
     set placed 0
@@ -76,15 +81,20 @@ proc place_registers {patterns box rows} {
             lappend lost [$inst getName]
             continue
         }
+        set width [[$inst getMaster] getWidth]
         set x [expr {round([tcl::mathop::+ {*}[lmap end $ends {lindex $end 0}]] / double([llength $ends]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap end $ends {lindex $end 1}]] / double([llength $ends]))}]
-        set x [expr {max($x0, min($x1 - [[$inst getMaster] getWidth], $x))}]
+        set x [expr {max($x0, min($x1 - $width, $x))}]
         set y [expr {max($y0, min($y1 - $row_height, $y))}]
         set key [expr {$x / 2000}]:[expr {$y / $row_height}]
         set taken [expr {[dict exists $slots $key] ? [dict get $slots $key] : 0}]
         dict set slots $key [expr {$taken + 1}]
-        set step [expr {($taken % $rows) * $row_height}]
-        set y [expr {$y < ($y0 + $y1) / 2 ? min($y1 - $row_height, $y + $step) : max($y0, $y - $step)}]
+        if {$axis eq "x"} {
+            set x [expr {min($x1 - $width, $x + ($taken % $rows) * $width)}]
+        } else {
+            set step [expr {($taken % $rows) * $row_height}]
+            set y [expr {$y < ($y0 + $y1) / 2 ? min($y1 - $row_height, $y + $step) : max($y0, $y - $step)}]
+        }
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         incr placed

@@ -1,0 +1,70 @@
+.. ============================================================
+.. ec_top_08_port_branch.rst   Top runs T15 and T16
+.. ============================================================
+
+===================================================
+Runs T15 and T16: a clock branch for port registers
+===================================================
+
+1. Cause
+========
+
+Top run T14 missed hold at its write and return port registers by 48.2 ps at SS and 45.2 ps at FF at sign-off. An
+input register's hold check takes the early arrival of the reference register, which the port delay starts from,
+against the late arrival of the capturing register, with no reconvergence credit between them. The derates alone
+part the two by about 34 ps at FF and 58 ps at SS. The port registers sat on leaves 3 to 7 ps after the mean at SS
+and 7 to 11 ps after it at FF, so hold at FF asked for some 45 ps of delay cells on paths whose setup room at SS the
+repair could not spend, and the hold repair reported the rows by these registers full:
+
+.. code-block:: text
+
+   [INFO RSZ-9481] The rows are packed where 535 fixes of hold want their cells: those that make way cost setup,
+   and pass after pass is undone. Ends that meet hold get no more padding. A lower density, or less skew between
+   these ends and their sources, helps.
+
+2. Runs
+=======
+
+Both runs take the tenth RTL (``wr_abort``) and the views of slice run 34.
+
+=== ===================================================================================================================
+Run Change
+=== ===================================================================================================================
+T15 the registers that ``wr_*``, ``rt_*`` and ``cap*_ready`` reach within three cells, with ``u_return.again`` and
+    ``u_ingress.p_hold``, fed from a branch of their own aimed at 15 ps before the mean at SS and 9 ps before it at
+    FF (floorplan document, section 1.5, for the slice's use of the same procedure); boundary registers stacked over
+    40 rows instead of 20; the trunk padding read in parts
+T16 as T14, with the trunk padding read in parts: no port branch, 20 rows
+=== ===================================================================================================================
+
+The first fits of the branch were tried on the placed database of T14 in trials of the clock tree stage alone. They
+showed that the tree buffers near the port edge are few: the early ones (levels four to six) lie more than 60 um
+from most port registers, and hanging several groups on one tree buffer moved that buffer's own arrival by 20 to 30
+ps. The procedure therefore drives each group through a stub of its own beside a shared stub at the tree buffer,
+and puts a group that no fit brings within 12 ps of both aims back on its old leaf. In T15 only 25 of 77 groups were
+kept, 4 to 12 ps later than the aim at SS.
+
+The trunk padding of one trial read its first cell's step as 4.9 ps instead of about 23 ps and added 26 cells, which
+took the registers' mean to 1,031 ps and stopped the clock tree stage on the hold buffer limit (``RSZ-0060``). The
+padding now goes in by parts of at most the gap over 30 ps and reads the shift at the last cell's output.
+
+3. Results
+==========
+
+T15's eco stage added 10,329 hold buffers for 1,180 failing ends, most of them on the paths from the slices'
+capsule outputs through the stations into ``u_merge0`` and ``u_merge1`` (1,835 against 655 in T14), and left the
+station paths into the south slices' ``rt_data`` and ``wr_data`` pins 162 ps short of setup, which T14's eco stage
+had closed. The deeper stack of boundary registers moved the stations of those paths, and the run was not taken
+further. T16 is the landing flow.
+
+Flow figures at SS after the last stage (setup WNS and TNS in ps, hold in ps):
+
+============ ============ ============ ============
+Figure       T14          T15          T16
+============ ============ ============ ============
+WNS          -6.5         -162.3       -29.9
+TNS          -77.0        -997.4       -88.5
+Hold SS/FF   -49.8/-43.4  -47.3/-39.6  -23.1/-36.4
+Hold cells   3,864        11,429       4,912
+Cells        87,345       95,376       90,278
+============ ============ ============ ============
