@@ -246,7 +246,7 @@ proc scan_clock_order {root} {
             lassign [scan_centre $inst] x y
             if {[string match SDFH* $name]} {
                 lappend flops [list $inst $x $y]
-            } elseif {[regexp {^(BUF|ICG)} $name]} {
+            } elseif {[regexp {^(BUF|HB|ICG)} $name]} {
                 foreach other [$inst getITerms] {
                     if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
                         lappend branches [list [$other getNet] $x $y]
@@ -366,6 +366,21 @@ proc scan_restitch {chains root port_buffer} {
         if {$net ne "NULL"} {
             scan_drop_dangling $net
         }
+    }
+
+    # A scan flop that the walk missed would keep its old scan input and leave its chain.
+    set ordered [dict create]
+    foreach inst $order {
+        dict set ordered [$inst getName] 1
+    }
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $ordered [$inst getName]]} {
+            incr missing
+        }
+    }
+    if {$missing} {
+        error "scan: $missing scan flops are not reached from the clock root through buffers and clock gates"
     }
 
     set total [llength $order]

@@ -14,7 +14,7 @@ SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF\w*|DHL\w*|DLL\w*|SDF\w*)_ASAP7_75t_(R|L|SL)$")
 LATCH = re.compile(r"^DLLx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 LISTED = 5
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out", "CLK_OUT", "LOCK"}
 
