@@ -699,3 +699,22 @@ shift, FF  +378.2           +2.6
 The insertion delay at SS without derates spans 536.4 to 618.1 ps, with 81.7 ps of skew, and the midpoints spread
 59.1 ps around a mean of 572.7 ps. The forwarded clocks stand +28.9 ps (``fe_clk``) and +8.2 ps (``tx_clk``) from
 that mean. Shift mode meets hold now that its ports follow the tester's timing set.
+
+10.2 Runs 35 and T17
+--------------------
+
+The layouts of slice run 35 and top run T17 give the figures below.
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Note
+========== ================ ================ ===========================================================
+func, SS   -40.9 (125 ends) -39.4 (16)       setup from ``u_station_rt_s`` into the south slices' input
+                                             registers (-40.9 across the slice edge); hold +16.7 there
+func, FF   +133.0           -33.6 (537)      the top's return and write port registers
+shift, SS  +65.4            +16.5
+shift, FF  +318.7           +2.2
+========== ================ ================ ===========================================================
+
+The insertion delay at SS without derates spans 556.2 to 634.0 ps, with 77.8 ps of skew, and the midpoints spread
+55.9 ps around a mean of 595.4 ps. The forwarded clocks stand -6.6 ps (``fe_clk``) and +23.4 ps (``tx_clk``) from
+that mean. The check fails on setup and hold in functional mode.

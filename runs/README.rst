@@ -56,6 +56,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 32  ninth      finish   -134.9    -2,318.6   n/r           n/r        n/r   n/r    n/r         08_port_registers
 33  tenth      finish   -19.8     -20.8      n/r           n/r        n/r   n/r    n/r         08_port_registers
 34  tenth      finish   -4.4      -4.4       +22.4 / +6.6  7,497      n/r   0      20,416      08_port_registers
+35  tenth      finish   -3.8      -5.9       +20.8 / -1.7  7,526      n/r   0      20,580      08_port_registers
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -71,6 +72,7 @@ hold repair in the eco stage. T13 is a trial with the views of slice run 26 and 
 slice's centre; T14 is the flow of commit ``1458932``, with two pairs, the shift mode on the tester's timing set
 and the views of slice run 29. T15 and T16 take the views of slice run 34: T15 gives the input port registers a
 clock branch of their own and stacks the boundary registers over 40 rows, and T16 is T14's flow on the tenth RTL.
+T17 is T16 on the views of slice run 35 (the landing flow), and T18 a trial of T17 with the routed tree evened out.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -91,6 +93,8 @@ T13 seventh    finish   -19.0     -57.4      -44.0 (SS)    n/r        n/r   0   
 T14 ninth      finish   -6.5      -77.0      -49.8 / -43.4 3,864      n/r   0      16,639      top_07_ports_and_grid
 T15 tenth      finish   -162.3    -997.4     -47.3 / -39.6 11,429     n/r   0      17,217      top_08_port_branch
 T16 tenth      finish   -29.9     -88.5      -23.1 / -36.4 4,912      n/r   0      16,954      top_08_port_branch
+T17 tenth      finish   -40.9     -197.0     -52.9 / -45.4 20,259     n/r   0      18,026      top_08_port_branch
+T18 tenth      finish   -47.5     -14,480.5  +7.0 / -24.5  n/r        n/r   n/r    n/r         top_08_port_branch
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -144,6 +148,7 @@ No. Change
 32  not held; a clock branch of their own for the input registers, first version (a trial)
 33  tenth RTL (``wr_abort``); the branch fitted in rounds, groups off by more than 12 ps back on their leaves
 34  as 33, for registers one cell from a port alone
+35  as 34, with every scan flop stitched again, through the branch's pad cells; the landing flow
 === ==================================================================================================================
 
 3. Sign-off checks

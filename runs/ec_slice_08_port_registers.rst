@@ -1,9 +1,9 @@
 .. ============================================================
-.. ec_slice_08_port_registers.rst   Input registers, runs 30 to 34
+.. ec_slice_08_port_registers.rst   Input registers, runs 30 to 35
 .. ============================================================
 
 ==============================================
-Runs 30 to 34: the slice's input registers
+Runs 30 to 35: the slice's input registers
 ==============================================
 
 1. Cause
@@ -40,6 +40,7 @@ Run Change
 33  tenth RTL (``wr_abort``); the branch fitted in rounds, with groups that no fit brings within 12 ps put back on
     their old leaves; registers up to three cells from a port
 34  as 33, registers one cell (the port buffer) from a port alone; the trunk padding of the top read in parts
+35  as 34, with the scan chains stitched again through the branch's pad cells (section 4); the landing flow
 === ===================================================================================================================
 
 Beside their pins (run 30) the input registers needed some 35 ps of hold delay at FF, which hold repair gave as an
@@ -58,14 +59,14 @@ through its buffer alone.
 
 Flow figures at SS (setup WNS and TNS in ps, at the end of the run):
 
-======== =========== =========== =========== =========== =========== ===========
-Figure   Run 29      Run 30      Run 31      Run 32      Run 33      Run 34
-======== =========== =========== =========== =========== =========== ===========
-WNS      -9.1        -13.8       -18.8       -134.9      -19.8       -4.4
-TNS      -13.9       -459.2      -699.8      -2,318.6    -20.8       -4.4
-Ends     4           25          5           44          2           1
-Cells    109,781     111,269     110,950     111,191     112,231     112,201
-======== =========== =========== =========== =========== =========== ===========
+======== =========== =========== =========== =========== =========== =========== ===========
+Figure   Run 29      Run 30      Run 31      Run 32      Run 33      Run 34      Run 35
+======== =========== =========== =========== =========== =========== =========== ===========
+WNS      -9.1        -13.8       -18.8       -134.9      -19.8       -4.4        -3.8
+TNS      -13.9       -459.2      -699.8      -2,318.6    -20.8       -4.4        -5.9
+Ends     4           25          5           44          2           1           2
+Cells    109,781     111,269     110,950     111,191     112,231     112,201     113,277
+======== =========== =========== =========== =========== =========== =========== ===========
 
 Run 34 kept 41 of its 67 groups (about 900 registers in all), at a median of 8.5 ps before the mean at SS and 4.5
 ps before it at FF; the other 26 groups found no tree buffer within 80 um that put them within 12 ps of both aims
@@ -76,27 +77,34 @@ router left no marker.
 4. Sign-off
 ===========
 
-``signoff run signoff/ec_slice.toml --record`` ran whole on run 34 in 40 minutes and ended in SIGNOFF FAIL with 25
-checks passed, IR drop 0.40% among them. Setup misses by 6.2 ps on the one end of the flow (listed in
-``signoff/pending``), and five pins of one scan net break the slew limit, a failure that run 29 did not have:
+``signoff run signoff/ec_slice.toml --record`` ran whole on run 34 and ended in SIGNOFF FAIL with 25 checks passed:
+setup missed by 6.2 ps on one end, and five pins of one scan net broke the slew limit (365 ps against 320). The
+project's shift check then showed that 169 scan flops of run 34 were on no chain: the walk through the clock tree
+that orders the chains stopped at the branch's ``HB1xp67`` pad cells, and those flops kept their old scan inputs.
+The walk now passes pad cells, and the flow stops if any scan flop is missed. Run 35 stitches all 32,512 flops
+into 16 chains of 2,032, and ``make scan-ec_slice`` passes.
+
+The sign-off command ran whole on run 35 in 35 minutes and ended in SIGNOFF FAIL with 25 checks passed, among them
+IR drop (0.40% against 0.5%), equivalence, gate-level simulation, DRC, LVS, routing, clocks, constraints and
+mutants. The slew pins of run 34 are gone. Slack misses by less than a picosecond on both sides of the input
+registers:
 
 .. code-block:: text
 
-   FAIL  electrical   11 of 13 items passed, 568 s
-           fail slew/func/SS: 5 pins over; worst _127320_/B2 0.3652 ns (at most 0.32), _143821_/A2 0.3651 ns (at most 0.32)
-   OPEN  slack        35 of 36 items passed, 578 s
-           fail setup/func/SS: -0.006219 ns (at least 0), wr_data[460] to u_ingress.wr_data_q[460]$_DFF_P_/D; 1 of 71719 endpoints miss
+   FAIL  slack        33 of 36 items passed, 342 s
+           fail hold/func/FF: -0.000653 ns (at least 0), wr_data[88] to u_ingress.wr_data_q[88]$_DFF_P_/D; 2 of 71719 endpoints miss
+           fail hold/shift/FF: -0.000653 ns (at least 0), wr_data[88] to u_ingress.wr_data_q[88]$_DFF_P_/D; 2 of 71719 endpoints miss
+           fail setup/func/SS: -0.00085 ns (at least 0), wr_data[312] to u_ingress.wr_data_q[312]$_DFF_P_/D; 5 of 71719 endpoints miss
 
-The net is the scan output of ``u_banks.g_row[0].g_slot[0].g_parity[0].read_data[221]``, which drives the next
-register of its chain and two gates. The flow's own report after the finish stage shows the same five pins (382
-ps), so the eco stage's design repair left them; why it did was not traced in this session. Hold is
-met at every corner (+22.5 ps at SS, +5.5 ps at FF), and gate-level simulation, equivalence, crossings, DRC, LVS,
-routing and the clocks check pass.
+The hold ends are in a group that the branch clocks before the mean at FF, as it aims to, with too little path
+from the pin; the flow's own hold at FF was -1.7 ps after its eco stage. Both misses stand in ``signoff/pending``.
 
 5. Open
 =======
 
-The fit of the branch is coarse: the tree buffers near the port edge arrive some 40 ps apart from level to level,
+The top's hold repair after routing changed from run to run on these views: 4,912 hold cells with the views of run
+34 (top run T16) and 20,259 with those of run 35 (T17), most of them on the paths into the capsule merges, not at
+the slice's pins (``runs/ec_top_08_port_branch.rst``). The fit of the branch is coarse: the tree buffers near the port edge arrive some 40 ps apart from level to level,
 and the groups that no fit brings within 12 ps keep their early leaves. A branch built for the port registers as
 a tree of its own, from one tap, was not tried. The SRAM-input hold buffers in the bank pin channels remain the
 largest hold class (``runs/hold_buffers.rst``).
