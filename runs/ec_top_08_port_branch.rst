@@ -85,8 +85,9 @@ Cells        87,345       95,376       90,278       106,762      98,625
 ``signoff run signoff/ec_top.toml --record`` was started on T17 with the lock, design, bench, size, structure, rtl,
 placement, macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
 levels and goals checks, leaving out gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS,
-whose whole run takes over two and a half hours. The checks below had ended when this record was written; the rest
-had not, so the run's figures are not yet in ``runs/signoff.csv``.
+whose whole run takes over two and a half hours. The run was stopped after the checks below, to leave the machine to
+the landing checks, so its clocks, sdc, constrained, exceptions, routing, macros, levels and goals checks did not
+end, and its figures are not in ``runs/signoff.csv``.
 
 .. code-block:: text
 

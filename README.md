@@ -18,9 +18,10 @@ it misses setup by 0.85 ps on five input-register ends, which `signoff/pending` 
 two, which it did not list when the run was made. The top (top run T17) ran the command's timing, layout, design
 and goal checks with `--record`, not its whole list: its slack check fails on setup (-19.9 ps on 50 ends, the station paths into the south slices) and on hold at the
 port registers (-42.8 ps at SS, -38.5 ps at FF), while bench, design, structure, size, rtl, placement, grid,
-parasitics, corners and electrical pass, and the slice clock pins' minimum period now passes. Its clocks, sdc,
-constraint, routing, macros, levels and goal checks had not finished when this commit was made, so its figures are
-not in `runs/signoff.csv`, whose top rows are still those of top run T14. Every open item is listed below and in
+parasitics, corners and electrical pass, and the slice clock pins' minimum period now passes. The run was stopped
+after its slack check, before its clocks, sdc, constraint, routing, macros, levels and goal checks ended, to leave
+the machine to the landing checks, so its figures are not in `runs/signoff.csv`, whose top rows are still those of
+top run T14. Every open item is listed below and in
 `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
