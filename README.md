@@ -144,9 +144,9 @@ It runs the reference-model tests, the unit benches and the four-state reset che
 full size (the slice to GDS and its timing views, then the top to GDS), a gate on slack and router markers against
 `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of each
 level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock, design,
-bench, coverage and mutants checks, and its goal check with the placement check that measures the outline. On the
-last landing before this commit it took 59 minutes (3,530 s) from an empty build folder; this commit adds the clock
-branch fit to the slice's clock tree stage, a few minutes more.
+bench, coverage and mutants checks, and its goal check with the placement check that measures the outline. Run as
+`.ci/run` with an empty HOME in a clean clone of commit `fc8fd59`, it passed in 42 minutes on 15 cores, and its
+flow gave the same slack as runs 35 and T17.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
