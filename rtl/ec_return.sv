@@ -37,28 +37,51 @@ module ec_return (
   logic [511:0] p_data;
   logic [3:0]   p_hot;
   logic         again;
+  logic         p_clk;
+  logic         p_seen;
+  logic [3:0]   ready_seen;
+  logic         again_seen;
+  logic         p_valid_kept;
 
-  assign take  = {4{rt_valid}} & (4'b0001 << rt_dest) & ready_q;
-  assign p_hot = 4'b0001 << p_dest;
+  // Every port bit goes straight into a flop, because the port paths have no
+  // room for logic once hold is met at FF. The beat register keeps its beat on
+  // a gated clock while the steering stage sends a header again, and the
+  // transfer is formed from the sampled valid and the ready of that cycle.
+  ec_clock_gate u_gate_port (
+    .clk       (clk),
+    .enable    (~again),
+    .test_mode (test_mode),
+    .gclk      (p_clk)
+  );
 
-  // The port is closed while the steering stage sends a header again, so the
-  // port register keeps its beat for that cycle.
+  always_ff @(posedge p_clk) begin
+    p_first <= rt_first;
+    p_last  <= rt_last;
+    p_dest  <= rt_dest;
+    p_data  <= rt_data;
+  end
+
+  always_ff @(posedge clk) begin
+    p_seen <= rt_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p_valid <= 1'b0;
-    end else if (!again) begin
-      p_valid <= |take;
+      ready_seen   <= 4'b0000;
+      again_seen   <= 1'b0;
+      p_valid_kept <= 1'b0;
+    end else begin
+      ready_seen   <= ready_q;
+      again_seen   <= again;
+      p_valid_kept <= p_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!again) begin
-      p_first <= rt_first;
-      p_last  <= rt_last;
-      p_dest  <= rt_dest;
-      p_data  <= rt_data;
-    end
-  end
+  // The port is closed while a header is sent again, so no beat transfers in
+  // those cycles and the beat register holds its header.
+  assign p_hot   = 4'b0001 << p_dest;
+  assign take    = {4{p_seen}} & p_hot & ready_seen;
+  assign p_valid = again_seen ? p_valid_kept : |take;
 
   // ============================================================
   // Packet state
@@ -96,7 +119,6 @@ module ec_return (
   logic [3:0] credit_count [4];
   logic [3:0] credit_left  [4];
   logic [3:0] credit_base  [4];
-  logic [3:0] take_q;
   logic [3:0] credit_ok;
   logic [3:0] again_hot;
   logic       again_last;
@@ -107,19 +129,11 @@ module ec_return (
   logic       opened;
   logic [3:0] ready_next;
 
-  // A transfer is counted from its port register in the next cycle, so that no credit path starts
-  // at an input port. credit_left takes it off at once.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_q <= 4'b0000;
-    end else begin
-      take_q <= take;
-    end
-  end
-
+  // A transfer is counted in the cycle after it, from the port's flops, so
+  // that no credit path starts at an input port. credit_left takes it off at once.
   always_comb begin
     for (int d = 0; d < 4; d++) begin
-      credit_left[d] = credit_count[d] - {3'd0, take_q[d]};
+      credit_left[d] = credit_count[d] - {3'd0, take[d]};
     end
   end
 

@@ -143,20 +143,33 @@ module ec_top (
     .cfg_req_done  (cfg_req_done)
   );
 
-  logic [1:0]   wr_valid_s;
-  logic         wr_last_s;
-  logic         wr_abort_s;
-  logic [511:0] wr_data_s;
+  logic         wr_valid_sw;
+  logic         wr_last_sw;
+  logic         wr_abort_sw;
+  logic [511:0] wr_data_sw;
+  logic         wr_valid_se;
+  logic         wr_last_se;
+  logic         wr_abort_se;
+  logic [511:0] wr_data_se;
   logic [1:0]   wr_valid_n;
   logic         wr_last_n;
   logic         wr_abort_n;
   logic [511:0] wr_data_n;
 
-  ec_station #(.WIDTH(516), .DEPTH(1), .CONTROL(2)) u_station_wr_s (
+  // Each south slice has a station of its own, placed at its pins, because one
+  // register driving the pins of both slices across the spine missed setup.
+  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(1)) u_station_wr_sw (
     .clk   (clk_core),
     .rst_n (rst_south_n),
-    .d     ({ingress_data, ingress_abort, ingress_last, ingress_valid[1:0]}),
-    .q     ({wr_data_s, wr_abort_s, wr_last_s, wr_valid_s})
+    .d     ({ingress_data, ingress_abort, ingress_last, ingress_valid[0]}),
+    .q     ({wr_data_sw, wr_abort_sw, wr_last_sw, wr_valid_sw})
+  );
+
+  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(1)) u_station_wr_se (
+    .clk   (clk_core),
+    .rst_n (rst_south_n),
+    .d     ({ingress_data, ingress_abort, ingress_last, ingress_valid[1]}),
+    .q     ({wr_data_se, wr_abort_se, wr_last_se, wr_valid_se})
   );
 
   // The north slices take their inputs near the north edge, about 450 um from
@@ -194,18 +207,28 @@ module ec_top (
     .slice_credit (rt_credit)
   );
 
-  logic [1:0]   rt_valid_s;
-  logic         rt_last_s;
-  logic [511:0] rt_data_s;
+  logic         rt_valid_sw;
+  logic         rt_last_sw;
+  logic [511:0] rt_data_sw;
+  logic         rt_valid_se;
+  logic         rt_last_se;
+  logic [511:0] rt_data_se;
   logic [1:0]   rt_valid_n;
   logic         rt_last_n;
   logic [511:0] rt_data_n;
 
-  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(2)) u_station_rt_s (
+  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_rt_sw (
     .clk   (clk_core),
     .rst_n (rst_south_n),
-    .d     ({return_data, return_last, return_valid[1:0]}),
-    .q     ({rt_data_s, rt_last_s, rt_valid_s})
+    .d     ({return_data, return_last, return_valid[0]}),
+    .q     ({rt_data_sw, rt_last_sw, rt_valid_sw})
+  );
+
+  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_rt_se (
+    .clk   (clk_core),
+    .rst_n (rst_south_n),
+    .d     ({return_data, return_last, return_valid[1]}),
+    .q     ({rt_data_se, rt_last_se, rt_valid_se})
   );
 
   ec_station #(.WIDTH(515), .DEPTH(2), .CONTROL(2)) u_station_rt_n (
@@ -521,15 +544,15 @@ module ec_top (
   ec_slice u_slice_sw (
     .clk        (clk_core),
     .rst_n      (rst_sw_n),
-    .wr_valid   (wr_valid_s[0]),
-    .wr_last    (wr_last_s),
-    .wr_abort   (wr_abort_s),
-    .wr_data    (wr_data_s),
+    .wr_valid   (wr_valid_sw),
+    .wr_last    (wr_last_sw),
+    .wr_abort   (wr_abort_sw),
+    .wr_data    (wr_data_sw),
     .wr_credit  (pulse_sw[0]),
     .wr_release (pulse_sw[1]),
-    .rt_valid   (rt_valid_s[0]),
-    .rt_last    (rt_last_s),
-    .rt_data    (rt_data_s),
+    .rt_valid   (rt_valid_sw),
+    .rt_last    (rt_last_sw),
+    .rt_data    (rt_data_sw),
     .rt_credit  (pulse_sw[2]),
     .cap_valid  (cap_valid_sw),
     .cap_last   (cap_last_sw),
@@ -549,15 +572,15 @@ module ec_top (
   ec_slice u_slice_se (
     .clk        (clk_core),
     .rst_n      (rst_se_n),
-    .wr_valid   (wr_valid_s[1]),
-    .wr_last    (wr_last_s),
-    .wr_abort   (wr_abort_s),
-    .wr_data    (wr_data_s),
+    .wr_valid   (wr_valid_se),
+    .wr_last    (wr_last_se),
+    .wr_abort   (wr_abort_se),
+    .wr_data    (wr_data_se),
     .wr_credit  (pulse_se[0]),
     .wr_release (pulse_se[1]),
-    .rt_valid   (rt_valid_s[1]),
-    .rt_last    (rt_last_s),
-    .rt_data    (rt_data_s),
+    .rt_valid   (rt_valid_se),
+    .rt_last    (rt_last_se),
+    .rt_data    (rt_data_se),
     .rt_credit  (pulse_se[2]),
     .cap_valid  (cap_valid_se),
     .cap_last   (cap_last_se),
