@@ -6,6 +6,7 @@ module ec_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hold_n,
+  input  logic         test_mode,
 
   input  logic         wr_valid,
   input  logic         wr_first,
@@ -100,6 +101,10 @@ module ec_ingress (
   logic         p_wait;
   logic         p_hold_next;
   logic         p_go;
+  logic         p_clk;
+  logic         p_seen;
+  logic [3:0]   ready_seen;
+  logic         p_valid_kept;
 
   assign p_hot        = 4'b0001 << p_dest;
   assign p_has_credit = credit_count[p_dest] != 4'd0;
@@ -113,27 +118,43 @@ module ec_ingress (
   assign p_hold_next = p_close | p_wait;
   assign p_go        = p_valid & ~p_close & ~p_wait;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p_valid <= 1'b0;
-      p_hold  <= 1'b0;
-    end else begin
-      p_hold <= p_hold_next;
-      if (!p_hold_next) begin
-        p_valid <= |take;
-      end
-    end
+  // Every port bit goes straight into a flop, because the port paths have no
+  // room for logic once hold is met at FF. The beat register keeps its beat on
+  // a gated clock while it is held, and the transfer is formed from the sampled
+  // valid and the ready of that cycle. No beat transfers in a cycle that holds,
+  // since every ready is then closed.
+  ec_clock_gate u_gate_port (
+    .clk       (clk),
+    .enable    (~p_hold_next),
+    .test_mode (test_mode),
+    .gclk      (p_clk)
+  );
+
+  always_ff @(posedge p_clk) begin
+    p_first    <= wr_first;
+    p_last     <= wr_last;
+    p_cfg_full <= cfg_full_q;
+    p_dest     <= wr_dest;
+    p_data     <= wr_data;
   end
 
   always_ff @(posedge clk) begin
-    if (!p_hold_next) begin
-      p_first    <= wr_first;
-      p_last     <= wr_last;
-      p_cfg_full <= cfg_full_q;
-      p_dest     <= wr_dest;
-      p_data     <= wr_data;
+    p_seen <= wr_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_hold       <= 1'b0;
+      ready_seen   <= 4'b0000;
+      p_valid_kept <= 1'b0;
+    end else begin
+      p_hold       <= p_hold_next;
+      ready_seen   <= ready_q;
+      p_valid_kept <= p_valid;
     end
   end
+
+  assign p_valid = p_hold ? p_valid_kept : |({4{p_seen}} & p_hot & ready_seen);
 
   // ============================================================
   // Header decode

@@ -123,6 +123,7 @@ module ec_top (
     .clk           (clk_core),
     .rst_n         (rst_south_n),
     .hold_n        (core_rst_n),
+    .test_mode     (test_mode),
     .wr_valid      (wr_valid),
     .wr_first      (wr_first),
     .wr_last       (wr_last),
