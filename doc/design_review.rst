@@ -157,9 +157,9 @@ does not exist yet is marked "planned".
 
 The slice pin ``wr_abort`` (specification, section 3.4) changes the protocol between the spine and a slice, so the
 change was given, with the requirements and the changed specification, to a reviewer who had no part in it. The
-reviewer worked cases through the RTL and showed each fault below in a slice-level simulation. None is fixed in this
-release. Each stands as a case of ``make review-cases`` that fails on this RTL (verification document, section
-2.3), outside the checks of a landing.
+reviewer worked cases through the RTL and showed each fault below in a slice-level simulation. Each stands as a case
+of ``make review-cases`` (verification document, section 2.3), outside the checks of a landing. A1, A2 and A5 are
+fixed, and their cases pass. A3 and A4 are not fixed, and their cases still fail.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +168,7 @@ release. Each stands as a case of ``make review-cases`` that fails on this RTL (
    * - Id
      - Failing case
      - Severity
-     - Fix (planned)
+     - Fix
      - Test or run that covers it
    * - A1
      - A partial write is cut one beat short, so it is now aborted. Its old-parity ``READ_DATA`` header reaches the
@@ -176,33 +176,36 @@ release. Each stands as a case of ``make review-cases`` that fails on this RTL (
        one cycle later into the freed slot, and its beats mark the old parity of the next write on that slot as in.
        That write's parity then leaves without its old parity. The window is one cycle.
      - high
-     - Take read data only into a slot that is still collecting, checked again at the registered match.
-     - review case ``stale``
+     - Read data is taken only into a slot that is collecting and not aborted, checked again where the registered
+       match is acted on. Other read data goes to the hazard table and is discarded.
+     - review case ``stale``, passes
    * - A2
      - An aborted write clears its table entry at once while its ``WRITE_DATA`` capsule is still at the targets.
        The target's completion of that capsule counts against a retried write on the same stripe and tag, whose
        entry then clears while its parity is out, and a third write to the same index runs early. The bench's
        targets complete no capsule of a cut write, which hides this.
      - high
-     - On an abort, set the entry's count to the capsules already started; state that targets complete a cut
-       capsule.
-     - review case ``retry``
+     - The abort reduces the entry's count by the capsules never sent, less the old parity still due, and flags the
+       entry. Read data that no slot takes counts against a flagged entry. The interface specification states that
+       targets complete a cut capsule.
+     - review case ``retry``, passes
    * - A3
      - The flag is read where parity ends, not in the capsule builder's pass-through, so a write cut one beat short
        leaves as a complete 64-beat ``WRITE_DATA`` capsule whose last beat is the aborting header.
      - medium
-     - Carry the flag to the capsule builder and mark the capsule as cut on the capsule port.
-     - review case ``cut``
+     - Planned: carry the flag to the capsule builder and mark the capsule as cut on the capsule port.
+     - review case ``cut``, fails
    * - A4
      - A write that waits on the hazard table with 9 or 10 queued beats (eight entries and two staging registers)
        takes the last credit with its closing beat; it is then sent as a write of 10 or 11 beats instead of being
        discarded as section 3.4 says.
      - low
-     - Give the closing beat a credit of its own, or state both outcomes.
-     - review case ``waiting``
+     - Planned: give the closing beat a credit of its own, or state both outcomes.
+     - review case ``waiting``, fails
    * - A5
      - A one-beat ``FULL_WRITE`` packet (header with ``wr_last``) is forwarded and given a slot; the next write's
        data then leaves under its header and the slots stay busy for good. This predates the flag.
      - medium
-     - Drop a write header that carries ``wr_last`` and count it in ``DROPS``.
-     - review case ``onebeat``
+     - The spine drops a write header that carries ``wr_last`` and counts it in ``DROPS``. The slice also ignores
+       such a header and returns its credit.
+     - review case ``onebeat`` (slice only), passes

@@ -73,12 +73,16 @@ cycle with a beat for another destination, and it must do so when another destin
 destination are never interleaved between packets. Beats for different destinations may be interleaved beat by beat.
 
 A packet starts with a beat that has ``wr_first`` (``rt_first``) set, and ends with a beat that has ``wr_last``
-(``rt_last``) set. A one-beat packet has both. ``wr_dest`` must equal bits [1:0] of the stripe number in the
-header for stripe packets. Configuration packets may use any destination.
+(``rt_last``) set. A one-beat packet has both. A ``FULL_WRITE`` or ``PARTIAL_WRITE`` packet of one beat is dropped
+and counted in ``DROPS``. ``wr_dest`` must equal bits [1:0] of the stripe number in the header for stripe packets.
+Configuration packets may use any destination.
 
 After a core reset the engine discards beats for a destination until a beat with ``first`` set arrives for it. A
 beat with ``first`` set for a destination whose packet is unfinished aborts that packet. An aborted write packet
-leaves its stripe in an undefined state.
+leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last ``WRITE_DATA`` capsule may
+be cut short, and targets must complete a cut capsule like any other. The write's hazard-table entry stays live
+until the completions of its capsules and its outstanding old parity have returned (section 5.3), so a retry of
+the write waits for them.
 
 Ready rules on the write port:
 
@@ -207,15 +211,19 @@ new data. When all contributions are in, the parity capsules leave as in section
 ------------------
 
 A ``READ_DATA`` packet is taken when its ``tag`` and ``stripe`` match a live partial write of the slice and its
-``strip`` is one that the write has requested and not yet received. Any other ``READ_DATA`` packet is dropped whole,
-its credits are returned, and ``RETURN_DROPS`` counts it.
+``strip`` is one that the write has requested and not yet received. ``READ_DATA`` for an aborted write whose
+hazard-table entry is live is never taken. It is discarded whole, its credits are returned, and it counts against
+that entry. Any other ``READ_DATA`` packet is dropped whole, its credits are returned, and ``RETURN_DROPS`` counts
+it.
 
 A ``COMPLETION`` reports ``count`` finished ``WRITE_DATA`` or ``WRITE_PARITY`` capsules of the write with its
 ``tag`` and ``stripe``. The hazard-table entry of a write is cleared when completions for all its write capsules
-(popcount of ``dmask`` plus popcount of ``pmask``) have arrived. A completion that matches no live entry is
-dropped and counted in ``RETURN_DROPS``. A count that exceeds what the entry still expects clears the entry and
-counts in ``WRITES_DONE``. A count of 0 has no effect. A return packet whose ``stripe[1:0]`` differs from its
-``rt_dest`` matches no write of that slice, so it is dropped and counted there.
+(popcount of ``dmask`` plus popcount of ``pmask``) have arrived. The entry of an aborted write is cleared when
+completions for every ``WRITE_DATA`` capsule that it started, cut ones included, and every ``READ_DATA`` that it
+requested and had not yet received have arrived. A completion that matches no live entry is dropped and counted in
+``RETURN_DROPS``. A count that exceeds what the entry still expects clears the entry. ``WRITES_DONE`` counts every
+cleared entry except those of aborted writes. A count of 0 has no effect. A return packet whose ``stripe[1:0]``
+differs from its ``rt_dest`` matches no write of that slice, so it is dropped and counted there.
 
 5.4 Hazard table
 ----------------
@@ -233,6 +241,10 @@ Case                                                    Outcome
 two writes to one stripe                                the later waits until every completion of the earlier
                                                         has returned, then runs as a miss
 two writes whose stripes share ``stripe[9:2]``          as above
+a write after an aborted write to one stripe or index   the later waits until every completion of a capsule
+                                                        that the aborted write started and its outstanding old
+                                                        parity have returned, then runs as a miss
+read data of an aborted write                           discarded and counted against its entry, not as a drop
 ``COEF_COMMIT`` and a header that uses the same profile the one that transfers first on the write port wins;
                                                         a header that waits on a hazard keeps the profile it read
 read data for a strip that has already arrived          dropped and counted

@@ -195,8 +195,14 @@ return packet with ``stripe[1:0]`` not ``rt_dest``  matches no write of slice ``
 completions clearing an entry before its write ends error
 packet length that differs from its header          error (write, read data and one-beat packets)
 beat without ``first`` outside a packet             error (after a reset such beats are discarded)
-aborted write packet                                the write is forgotten, its entry and slot are freed, no
-                                                    further capsules leave and ``DROPS`` is unchanged
+aborted write packet                                its slot is freed at once and its strip in progress leaves
+                                                    as a cut ``WRITE_DATA`` capsule (``Capsule.cut``); its entry
+                                                    stays until the completions of its started capsules and its
+                                                    outstanding ``READ_DATA`` are back, that read data is
+                                                    discarded uncounted, ``WRITES_DONE`` does not count the entry
+                                                    when it clears, and ``DROPS`` is unchanged
+partial write aborted before its release            error (its port is closed until the release)
+one-beat ``FULL_WRITE`` or ``PARTIAL_WRITE``        dropped and counted in ``DROPS``
 aborted return packet                               error
 ``CTRL`` bits [63:1], ``COEF_SELECT`` bits [63:6]   not stored, read as 0
 read of ``COEF_COMMIT`` or ``COEF_LOAD``            data 0, status 0

@@ -164,9 +164,22 @@ Pin            Dir   Width   Function
 A header for a destination whose write packet is still being forwarded aborts that packet. The spine then sends a
 closing beat built from the aborting header, with ``wr_last`` and ``wr_abort`` set, and presents the header again
 once a credit is free. A header that never reaches the slice, such as a configuration read, closes the packet in
-the same way. The slice frees the slot of an aborted write without draining its parity, and the write clears its
-own table entry with a completion of any count. If the write still waits on the hazard table, its queued beats
-are discarded instead.
+the same way. The slice frees the parity slot of an aborted write at once, without draining it, and accumulates
+nothing more into it. Read data that still arrives for the write is taken from the return queue and discarded, and
+never marks or writes a slot. The match of read data against a slot is checked again when the registered match is
+acted on, so a header that meets the slot's release in that cycle is discarded as well. If the write still waits
+on the hazard table, its queued beats are discarded instead.
+
+The table entry of an aborted write stays live until the completions of every ``WRITE_DATA`` capsule that the write
+started, cut ones included, and every ``READ_DATA`` that it requested and had not yet received have returned. A
+retried write to the same stripe or index therefore waits for them as a hit. A partial write can be aborted only
+after its release, so its outstanding reads are old-parity reads at most. On the abort the entry's count is reduced
+by the capsules that the write will never send (its parity capsules and the strips that never started), less the
+old-parity reads still due, so completions that arrive before or after the abort count alike. Read data that no
+slot takes is looked up in the table, and counts against the entry only if the entry belongs to an aborted write.
+
+A ``FULL_WRITE`` or ``PARTIAL_WRITE`` header that carries ``wr_last``, a packet of one beat, is dropped by the spine
+and counted in ``DROPS``. The slice ignores such a header too, and returns its credit.
 
 A last beat before the final beat of the final strip marks an aborted packet by itself. When the packet is cut
 exactly one beat before its final beat, the closing beat makes the count whole, so only ``wr_abort`` tells it
@@ -229,9 +242,12 @@ case or a failing test, named in its commit. The outline below was derived from 
 scan insertion, as the floorplan document shows, and is fixed with it.
 
 The RTL changes made after the freeze are listed below with the report that asked for each. The first three
-change no behaviour at the ports and keep the cell count within the outline's margin. The last corrects the
+change no behaviour at the ports and keep the cell count within the outline's margin. The fourth corrects the
 outcome of a write cut one beat short, adds the slice pin ``wr_abort`` (section 3.4) with 11 flip-flops in each
-slice and 6 in the spine, and so needs a new layout of the slice.
+slice and 6 in the spine, and so needs a new layout of the slice. The fifth sets the outcome of aborted and
+one-beat write packets of section 3.4 with 9 more flip-flops in each slice and none in the spine. The last two
+change no behaviour at the ports: each south slice gets write and return stations of its own (1,029 flip-flops),
+and the write and return port registers take their pins with no gate between, on a gated clock.
 
 ============================ ================================================= ===========================================
 Unit                         Change                                            Reason
@@ -246,6 +262,17 @@ Unit                         Change                                            R
 ``ec_ingress``, ``ec_top``,  the closing beat of an aborted write packet is    bench run ``cut_short``: a write cut one
 ``ec_slice``,                flagged on ``wr_abort`` and ends the write        beat before its final beat drained its
 ``ec_slice_ingress``         without parity wherever it falls                  parity and kept its table entry
+``ec_stripe_seq``,           an aborted write keeps its table entry until its  review cases ``stale``, ``retry`` and
+``ec_slice_ingress``,        started capsules and due old parity are back,     ``onebeat``
+``ec_ingress``               read data enters only a slot still collecting,
+                             and a write header with a last bit is dropped
+``ec_top``                   each south slice has its own write and return     top sign-off setup, -19.9 ps from
+                             station, placed at its pins                       ``u_station_rt_s``, which drove the pins of
+                                                                               both south slices
+``ec_ingress``,              the port register keeps a held beat on a gated    top sign-off hold at the port registers,
+``ec_return``                clock instead of an enable mux, and the transfer  -42.8 ps (SS) and -38.5 ps (FF), whose
+                             is formed from the sampled valid and ready        enable mux took the setup room of the
+                                                                               hold delay
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================

@@ -34,9 +34,12 @@ Run                              Content                                        
 ``+test=cut +seed=11``           write and return packets cut by the next header, one write of each    pass
                                  slice cut in its last strip, a waiting header cut after one to seven
                                  beats, a return header on a destination's last credit, rt_ready after
-                                 eight beats, no parity of a cut write
+                                 eight beats, no parity of a cut write, and after writes cut while old
+                                 parity is out a write on the freed slot, a retry under the same tag
+                                 and a write to the same table index (section 2.3)
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated       pass
-``+test=cut_short +seed=13``     writes cut one beat before their final beat (section 2.2)             pass
+``+test=cut_short +seed=13``     eight one-beat writes, each dropped, then writes cut one beat before  pass
+                                 their final beat (section 2.2)
 ================================ ===================================================================== =========
 
 A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A failed run then stops in
@@ -300,8 +303,8 @@ announced, accumulated the closing beat as the last one and drained the write's 
 ``+test=cut_short +seed=13`` makes this cut on every slice in four rounds: three-strip and one-strip writes,
 full-stripe and partial, each cut by a write or by a configuration read, 16 cuts in all. On the RTL up to this fix
 each slice sent both ``WRITE_PARITY`` capsules (rows 0 and 2) of its cut write, and the write's table entry stayed
-live because the bench's targets complete no capsule of a cut write, so ``SLICE_STATUS`` read 0x100 once the engine
-was idle:
+live because the bench's targets then completed no capsule of a cut write, so ``SLICE_STATUS`` read 0x100 once the
+engine was idle. The targets now complete every started capsule of a cut write (section 2.3). The errors were:
 
 .. code-block:: text
 
@@ -322,30 +325,35 @@ RTL without the flag. The reference model frees the entry and sends no parity fo
 Five directed cases of the slice, from the design review of the ``wr_abort`` flag (design review document,
 section 3), exercise writes that the spine aborts, each from reset at the slice ports, and ``make review-cases``
 runs them one at a time. Every case judges the outcome that the Doldrums-EC specification
-(section 3.4) and the Doldrums-EC interface specification (sections 5.3 and 5.4) require. All five fail on the
-current RTL and are kept as listed misses, outside the checks of every landing. The cases are listed below.
+(section 3.4) and the Doldrums-EC interface specification (sections 5.3 and 5.4) require. Faults 1, 2 and 5 are
+fixed in the RTL and their cases pass. Faults 3 and 4 are not fixed, so ``cut`` and ``waiting`` fail and are kept
+as listed misses, outside the checks of every landing. The cases are listed below.
 
 =========== ===== ================================================================================ ============
 Case        Fault Check                                                                            This RTL
 =========== ===== ================================================================================ ============
-``stale``   1     old parity of an aborted partial write, swept over delays of 120 to 140 cycles,  fail (128,
-                  never counts for the next write in its slot, whose parity waits for its own old  129)
+``stale``   1     old parity of an aborted partial write, swept over delays of 120 to 140 cycles,  pass
+                  never counts for the next write in its slot, whose parity waits for its own old
                   parity and then equals the reference
-``retry``   2     a retry on the same stripe waits for the completion of the aborted write, and a  fail
+``retry``   2     a retry on the same stripe waits for the completion of the aborted write, and a  pass
                   third write to the index waits for every completion of the retry
 ``cut``     3     a write cut one beat short does not leave as a whole 64-beat ``WRITE_DATA``      fail
                   capsule, and sends no parity
 ``waiting`` 4     a waiting write with 9 or 10 queued beats is discarded, so the next write runs   fail
                   while the entry it waited on is live
-``onebeat`` 5     after a one-beat ``FULL_WRITE`` packet the next write sends whole capsules of    fail
+``onebeat`` 5     after a one-beat ``FULL_WRITE`` packet the next write sends whole capsules of    pass
                   its own data and parity, with no deadlock
 =========== ===== ================================================================================ ============
 
-The ``stale`` window is one cycle wide, so the case moves the old parity over 21 delays. On a scratch copy of the
-sequencer that keeps an aborted write's entry until its completion, ``retry`` passes and ``stale`` still fails.
-``waiting`` passes with 7 or 8 queued beats.
-The slice's unit bench (section 3) still expects the next write on an aborted write's stripe to run with no
-completion, which is fault 2, and must change with its fix.
+The ``stale`` window is one cycle wide, so the case moves the old parity over 21 delays. ``waiting`` passes with 7
+or 8 queued beats. The review cases drive the slice alone, so ``onebeat`` judges the slice's own handling of a
+header with a last bit. The spine's drop of such a packet is judged by the top-level bench, whose ``cut_short`` run
+starts with eight one-beat writes and expects ``DROPS`` to count exactly eight. Its ``cut`` run also holds the
+outcome of fault 1 and fault 2 at the top: the targets complete every started capsule of a cut write, a write that
+reuses the freed slot, a retry under the same tag and a write to the same table index follow each cut, and none may
+offer a capsule before the cut write's completions and outstanding old parity are back. Before the fix these two
+runs failed on exactly those checks (132 errors in ``cut``, and the one-beat writes in ``cut_short``). The slice's
+unit bench (section 3) expects the same order.
 
 3. Unit benches
 ===============

@@ -189,7 +189,8 @@ module ec_ingress (
   assign is_cfg       = is_cfg_write | (opcode == OP_CFG_READ);
   assign stripe_ok    = p_data[25:24] == p_dest;
   assign masks_ok     = (|p_data[71:64]) & (|p_data[75:72]);
-  assign keep         = is_write & stripe_ok & masks_ok & enable;
+  // A write header with a last bit is a packet of one beat, dropped as malformed
+  assign keep         = is_write & stripe_ok & masks_ok & enable & ~p_last;
 
   assign p_header    = p_go & p_first & keep;
   assign p_forward   = p_go & (p_first ? keep : |(p_hot & forwarding));

@@ -133,6 +133,7 @@ module ec_slice_ingress #(
   // Write packets
   // ============================================================
   logic wr_header_next;
+  logic wr_header;
   logic wq_push;
 
   always_ff @(posedge clk) begin
@@ -143,7 +144,10 @@ module ec_slice_ingress #(
     end
   end
 
-  assign wh_valid   = wr_valid_q && wr_header_next;
+  // A write header with a last bit is a packet of one beat, which the spine
+  // drops. It is ignored here too, and only its credit is returned.
+  assign wr_header  = wr_valid_q && wr_header_next;
+  assign wh_valid   = wr_header && !wr_last_q;
   assign wh_opcode  = wr_data_q[3:0];
   assign wh_tag     = wr_data_q[23:8];
   assign wh_stripe  = wr_data_q[55:24];
@@ -397,7 +401,7 @@ module ec_slice_ingress #(
   logic [3:0] wr_owed;
   logic [3:0] wr_owed_total;
 
-  assign wr_owed_total = wr_owed + 4'(wh_valid) + 4'(wq_free);
+  assign wr_owed_total = wr_owed + 4'(wr_header) + 4'(wq_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

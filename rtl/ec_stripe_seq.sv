@@ -94,12 +94,14 @@ module ec_stripe_seq (
 
   localparam int FLUSH_CYCLES = 12;
 
-  // Table word of stripe bits [31:10] and [1:0], host tag and outstanding count
+  // Table word of stripe bits [31:10] and [1:0], host tag, outstanding count
+  // and the flag of an aborted write
   localparam int TAG_BITS  = 24;
-  localparam int WORD_BITS = 44;
+  localparam int WORD_BITS = 45;
   localparam int TAG_LSB   = 0;
   localparam int HOST_LSB  = 24;
   localparam int COUNT_LSB = 40;
+  localparam int CUT_LSB   = 44;
 
   // ============================================================
   // Write header register
@@ -282,6 +284,16 @@ module ec_stripe_seq (
 
   assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0);
 
+  // Strips of an aborted write that never started a capsule
+  logic [2:0] strips_left;
+
+  always_comb begin
+    strips_left = '0;
+    for (int i = 0; i < 8; i++) begin
+      strips_left = strips_left + 3'(new_todo_next[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_ws_start <= 1'b0;
@@ -369,6 +381,8 @@ module ec_stripe_seq (
   // popped is never evaluated twice, because the flag drops with the pop.
   logic                eval_valid;
   logic [1:0]          eval_match;
+  logic [1:0]          eval_take;
+  logic [1:0]          collecting;
   logic [1:0]          rh_match;
   logic                rh_is_read;
   logic                rh_is_completion;
@@ -377,11 +391,16 @@ module ec_stripe_seq (
   logic                other_drop;
   logic                start_header;
   logic                start_completion;
+  logic                start_read;
   logic                start_clear;
   logic                clear_pending;
   logic [7:0]          clear_index;
   logic [23:0]         clear_tag;
   logic [15:0]         clear_host;
+  logic [2:0]          clear_left;
+  logic                clear_slot;
+  logic [3:0]          clear_unread;
+  logic [3:0]          clear_count;
 
 
   assign rh_is_read       = rh_opcode == OP_READ_DATA;
@@ -407,19 +426,31 @@ module ec_stripe_seq (
     end
   end
 
-  assign read_accept = eval_valid && rh_is_read && eval_match != '0 && !rh_last
+  // The match is checked again against the slot state, because the slot may
+  // have been aborted or freed in the cycle the match was registered.
+  for (genvar s = 0; s < 2; s++) begin : g_collecting
+    assign collecting[s] = state[s] == SLOT_COLLECT && !aborted[s];
+  end
+
+  assign eval_take = eval_match & collecting;
+
+  assign read_accept = eval_valid && rh_is_read && eval_take != '0 && !rh_last
                     && (!rs_valid || event_rs_done);
-  assign read_drop   = eval_valid && rh_is_read && (eval_match == '0 || rh_last);
+  assign read_drop   = eval_valid && rh_is_read && rh_last;
   assign other_drop  = eval_valid && !rh_is_read && !rh_is_completion;
 
   // Table events start on even cycles, so their registers load on odd ones.
-  // An aborted write clears its own entry with a completion of any count.
+  // An aborted write's entry keeps a count of the capsules it started and of
+  // the old parity it still has to receive. Read data that no slot takes is
+  // looked up in the table, and counts against the entry of an aborted write.
   assign start_header     = phase && header_pending;
   assign start_clear      = phase && !header_pending && clear_pending;
   assign start_completion = phase && !header_pending && !clear_pending
                          && eval_valid && rh_is_completion;
+  assign start_read       = phase && !header_pending && !clear_pending
+                         && eval_valid && rh_is_read && eval_take == '0 && !rh_last;
 
-  assign rh_pop     = read_accept || read_drop || other_drop || start_completion;
+  assign rh_pop     = read_accept || read_drop || other_drop || start_completion || start_read;
   assign rh_to_data = read_accept;
 
   // Rows and coefficients of the read-data strip are registered from the
@@ -472,6 +503,7 @@ module ec_stripe_seq (
   logic         e0_valid;
   logic         e0_completion;
   logic         e0_abort;
+  logic         e0_read;
   logic [7:0]   e0_index;
   logic [23:0]  e0_tag;
   logic [15:0]  e0_host;
@@ -480,6 +512,7 @@ module ec_stripe_seq (
   logic         e1_valid;
   logic         e1_completion;
   logic         e1_abort;
+  logic         e1_read;
   logic [7:0]   e1_index;
   logic [23:0]  e1_tag;
   logic [15:0]  e1_host;
@@ -489,6 +522,8 @@ module ec_stripe_seq (
   logic         e2_valid;
   logic         e2_completion;
   logic         e2_abort;
+  logic         e2_read;
+  logic         e2_cut;
   logic [7:0]   e2_index;
   logic [23:0]  e2_tag;
   logic [15:0]  e2_host;
@@ -510,7 +545,7 @@ module ec_stripe_seq (
   logic [15:0]  pending_host;
   logic [3:0]   pending_count;
 
-  // The table word has 20 spare bits.
+  // The table word has 19 spare bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  table_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -524,14 +559,16 @@ module ec_stripe_seq (
       e0_valid      <= 1'b0;
       e0_completion <= 1'b0;
       e0_abort      <= 1'b0;
+      e0_read       <= 1'b0;
       e0_index      <= '0;
       e0_tag        <= '0;
       e0_host       <= '0;
       e0_count      <= '0;
     end else begin
-      e0_valid      <= start_header || start_clear || start_completion;
-      e0_completion <= start_clear || start_completion;
+      e0_valid      <= start_header || start_clear || start_completion || start_read;
+      e0_completion <= start_clear || start_completion || start_read;
       e0_abort      <= start_clear;
+      e0_read       <= start_read;
       if (start_header) begin
         e0_index <= pending_index;
         e0_tag   <= pending_tag;
@@ -541,12 +578,12 @@ module ec_stripe_seq (
         e0_index <= clear_index;
         e0_tag   <= clear_tag;
         e0_host  <= clear_host;
-        e0_count <= 4'hf;
-      end else if (start_completion) begin
+        e0_count <= clear_count;
+      end else if (start_completion || start_read) begin
         e0_index <= rh_stripe[9:2];
         e0_tag   <= {rh_stripe[31:10], rh_stripe[1:0]};
         e0_host  <= rh_tag;
-        e0_count <= rh_count;
+        e0_count <= rh_is_completion ? rh_count : 4'd1;
       end
     end
   end
@@ -556,6 +593,7 @@ module ec_stripe_seq (
       e1_valid       <= 1'b0;
       e1_completion  <= 1'b0;
       e1_abort       <= 1'b0;
+      e1_read        <= 1'b0;
       e1_index       <= '0;
       e1_tag         <= '0;
       e1_host        <= '0;
@@ -565,6 +603,7 @@ module ec_stripe_seq (
       e1_valid       <= e0_valid;
       e1_completion  <= e0_completion;
       e1_abort       <= e0_abort;
+      e1_read        <= e0_read;
       e1_index       <= e0_index;
       e1_tag         <= e0_tag;
       e1_host        <= e0_host;
@@ -585,6 +624,8 @@ module ec_stripe_seq (
       e2_valid       <= 1'b0;
       e2_completion  <= 1'b0;
       e2_abort       <= 1'b0;
+      e2_read        <= 1'b0;
+      e2_cut         <= 1'b0;
       e2_index       <= '0;
       e2_tag         <= '0;
       e2_host        <= '0;
@@ -595,6 +636,8 @@ module ec_stripe_seq (
       e2_valid       <= e1_valid;
       e2_completion  <= e1_completion;
       e2_abort       <= e1_abort;
+      e2_read        <= e1_read;
+      e2_cut         <= e1_word[CUT_LSB];
       e2_index       <= e1_index;
       e2_tag         <= e1_tag;
       e2_host        <= e1_host;
@@ -604,10 +647,13 @@ module ec_stripe_seq (
     end
   end
 
-  // A count at or above what the entry still expects clears it.
+  // A count at or above what the entry still expects clears it. Read data
+  // counts only against the entry of an aborted write.
+  logic       e2_hit;
   logic       e2_finish;
   logic [3:0] e2_remaining;
 
+  assign e2_hit       = e2_match && (!e2_read || e2_cut);
   assign e2_finish    = e2_count >= e2_outstanding;
   assign e2_remaining = e2_finish ? 4'd0 : e2_outstanding - e2_count;
 
@@ -625,19 +671,19 @@ module ec_stripe_seq (
       e3_valid <= e2_valid;
       e3_index <= e2_index;
       if (e2_completion) begin
-        e3_write <= e2_valid && e2_match;
+        e3_write <= e2_valid && e2_hit;
         e3_set   <= 1'b0;
-        e3_clear <= e2_valid && e2_match && e2_finish;
-        e3_drop  <= e2_valid && !e2_match && !e2_abort;
-        e3_done  <= e2_valid && e2_match && e2_finish && !e2_abort;
-        e3_word  <= {e2_remaining, e2_host, e2_tag};
+        e3_clear <= e2_valid && e2_hit && e2_finish;
+        e3_drop  <= e2_valid && !e2_hit && !e2_abort;
+        e3_done  <= e2_valid && e2_hit && e2_finish && !e2_abort && !e2_cut;
+        e3_word  <= {e2_abort || e2_cut, e2_remaining, e2_host, e2_tag};
       end else begin
         e3_write <= e2_valid;
         e3_set   <= e2_valid;
         e3_clear <= 1'b0;
         e3_drop  <= 1'b0;
         e3_done  <= 1'b0;
-        e3_word  <= {e2_count, e2_host, e2_tag};
+        e3_word  <= {1'b0, e2_count, e2_host, e2_tag};
       end
     end
   end
@@ -666,7 +712,7 @@ module ec_stripe_seq (
   logic [15:0] e3_row;
   logic [15:0] e3_column;
 
-  assign e2_touch = e2_valid && (!e2_completion || (e2_match && e2_finish));
+  assign e2_touch = e2_valid && (!e2_completion || (e2_hit && e2_finish));
 
   always_ff @(posedge clk) begin
     if (!rst_table_n) begin
@@ -719,6 +765,21 @@ module ec_stripe_seq (
     end
   end
 
+  // Count taken off an aborted write's entry: its parity capsules and the
+  // strips it never started, less the old parity still due. The slot is
+  // read when the event starts, once no read data can enter it, and it is
+  // not allocated again before then.
+  assign clear_unread = slot_pmask[clear_slot]
+                     & request_sent[clear_slot][11:8]
+                     & ~received[clear_slot][11:8];
+
+  always_comb begin
+    clear_count = 4'(clear_left);
+    for (int r = 0; r < 4; r++) begin
+      clear_count = clear_count + 4'(slot_pmask[clear_slot][r] && !clear_unread[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid     <= 1'b0;
@@ -731,16 +792,22 @@ module ec_stripe_seq (
       clear_index    <= '0;
       clear_tag      <= '0;
       clear_host     <= '0;
+      clear_left     <= '0;
+      clear_slot     <= 1'b0;
     end else begin
       head_valid <= wh_valid || (head_valid && !head_accept);
       if (start_clear) begin
         clear_pending <= 1'b0;
+      end
+      if (new_abort) begin
+        clear_left <= strips_left;
       end
       if (event_abort) begin
         clear_pending <= 1'b1;
         clear_index   <= slot_stripe[event_ws_slot][9:2];
         clear_tag     <= {slot_stripe[event_ws_slot][31:10], slot_stripe[event_ws_slot][1:0]};
         clear_host    <= slot_tag[event_ws_slot];
+        clear_slot    <= event_ws_slot;
       end
       // The pending fields follow the header while none is pending, so that
       // the value kept is the one of the accepted header.
@@ -957,6 +1024,8 @@ module ec_stripe_seq (
     if (rst_n) begin
       assert (!(event_abort && clear_pending && !start_clear))
         else $error("two aborted writes wait to clear their entries");
+      assert (!(start_clear && !aborted[clear_slot]))
+        else $error("aborted write's slot allocated before its table event");
       assert (!(ws_done && !ws_final && new_todo_next == '0))
         else $error("write data ends without a last bit");
       assert (!(e0_valid && table_we))

@@ -67,6 +67,10 @@ package ec_tb_model_pkg;
     bit           w_hold      [MAX_WRITES];
     bit           w_measure   [MAX_WRITES];
     int           w_caps_in   [MAX_WRITES];
+    int           w_started   [MAX_WRITES];
+    int           w_completed [MAX_WRITES];
+    bit           w_settled   [MAX_WRITES];
+    int           w_prev_owner [MAX_WRITES];
     int           tag_owner   [65536];
     int           next_tag;
     int           epoch;
@@ -174,6 +178,9 @@ package ec_tb_model_pkg;
     int           hazard_checks;
     int           cut_writes;
     int           cut_capsules;
+    int           cut_completions;
+    int           cut_reads;
+    int           cut_hazard_checks;
 
     // ------------------------------------------------------------
     // Helpers
@@ -221,6 +228,44 @@ package ec_tb_model_pkg;
       return w_state[id] == W_LIVE;
     endfunction
 
+    // Completions and READ_DATA that a cut write still waits for
+    function int cut_outstanding(input int id);
+      int n;
+      n = w_started[id] - w_completed[id];
+      if (n < 0) n = 0;
+      for (int s = 0; s < 12; s++) if (w_requested[id][s] && !w_received[id][s]) n++;
+      return n;
+    endfunction
+
+    // A cut write keeps its table entry until a later write on the entry has started, which the
+    // bench takes as proof that the engine released it
+    function bit cut_held(input int id);
+      return w_state[id] == W_CUT && !w_settled[id] && w_epoch[id] == epoch;
+    endfunction
+
+    function bit entry_live(input int id);
+      return w_state[id] == W_LIVE || cut_held(id);
+    endfunction
+
+    // A retry may reuse the tag of the write it replaces, so packets go to the oldest write with
+    // that tag and stripe whose entry is still held
+    function int owner_of(input int tag, input logic [31:0] stripe);
+      int pick;
+      pick = -1;
+      for (int id = tag_owner[tag]; id >= 0; id = w_prev_owner[id])
+        if (w_stripe[id] == stripe && entry_live(id)) pick = id;
+      return (pick >= 0) ? pick : tag_owner[tag];
+    endfunction
+
+    // A capsule header also names the profile and masks of its write, which tell a retry from the
+    // cut write it replaces
+    function int capsule_owner(input logic [511:0] h);
+      for (int id = tag_owner[hdr_tag(h)]; id >= 0; id = w_prev_owner[id])
+        if (w_stripe[id] == hdr_stripe(h) && entry_live(id) && w_profile[id] == hdr_profile(h) &&
+            w_dmask[id] == hdr_dmask(h) && w_pmask[id] == hdr_pmask(h)) return id;
+      return owner_of(hdr_tag(h), hdr_stripe(h));
+    endfunction
+
     // ------------------------------------------------------------
     // Creation of a write by a test sequence
     // ------------------------------------------------------------
@@ -241,6 +286,7 @@ package ec_tb_model_pkg;
         w_tag[id] = next_tag;
         next_tag  = (next_tag % 16'hBFFF) + 1;
       end
+      w_prev_owner[id]     = tag_owner[w_tag[id]];
       tag_owner[w_tag[id]] = id;
       w_stripe[id]    = stripe;
       w_profile[id]   = profile;
@@ -257,6 +303,9 @@ package ec_tb_model_pkg;
       w_hold[id]      = 0;
       w_measure[id]   = 0;
       w_caps_in[id]   = 0;
+      w_started[id]   = 0;
+      w_completed[id] = 0;
+      w_settled[id]   = 0;
       for (int s = 0; s < 12; s++) begin
         w_requested[id][s] = 0;
         w_received[id][s]  = 0;
@@ -283,7 +332,7 @@ package ec_tb_model_pkg;
       int n;
       n = 0;
       for (int id = 0; id < write_count; id++)
-        if (w_state[id] == W_LIVE && slice_of(w_stripe[id]) == s) n++;
+        if (slice_of(w_stripe[id]) == s && (w_state[id] == W_LIVE || (cut_held(id) && cut_outstanding(id) > 0))) n++;
       return n;
     endfunction
 
@@ -366,7 +415,7 @@ package ec_tb_model_pkg;
 
       // Hazard on the table index
       w_blocker[id] = -1;
-      if (last_writer[s][index] >= 0 && w_state[last_writer[s][index]] == W_LIVE) w_blocker[id] = last_writer[s][index];
+      if (last_writer[s][index] >= 0 && entry_live(last_writer[s][index])) w_blocker[id] = last_writer[s][index];
       last_writer[s][index] = id;
 
       // Parity over GF(2^8)
@@ -426,7 +475,9 @@ package ec_tb_model_pkg;
         s = (addr - REG_SLICE_BASE) / 16;
         if (op == OP_CFG_READ) begin
           case ((addr - REG_SLICE_BASE) % 16)
-            0: e.data = 64'(writes_done[s]);
+            0: begin
+              e.data = 64'(writes_done[s]);
+            end
             1: begin
               e.mode = CHECK_MODEL;
               e.low  = return_drops_low[s];
@@ -536,7 +587,7 @@ package ec_tb_model_pkg;
       int op;
       d = b.dest;
       if (b.first) begin
-        if (wp_kind[d] == PK_WRITE && w_state[wp_write[d]] == W_LIVE) cut_write(wp_write[d]);
+        if (wp_kind[d] == PK_WRITE && w_state[wp_write[d]] == W_LIVE) cut_write(wp_write[d], cycle);
         wp_header[d] = cycle;
         wp_kind[d]   = PK_IDLE;
         op           = hdr_opcode(b.data);
@@ -546,11 +597,12 @@ package ec_tb_model_pkg;
         end else if (op == OP_FULL_WRITE || op == OP_PARTIAL_WRITE) begin
           int id;
           logic [31:0] stripe;
-          id     = tag_owner[hdr_tag(b.data)];
+          id     = (b.packet >= 0) ? b.packet : tag_owner[hdr_tag(b.data)];
           stripe = hdr_stripe(b.data);
           if (id < 0 || w_state[id] != W_NEW) begin
             report(cycle, "testbench sent a write header twice");
-          end else if (d != slice_of(stripe) || hdr_dmask(b.data) == 0 || hdr_pmask(b.data) == 0 || !enable) begin
+          end else if (d != slice_of(stripe) || hdr_dmask(b.data) == 0 || hdr_pmask(b.data) == 0 || !enable ||
+                       b.last) begin
             w_state[id] = W_DROPPED;
             drops_low++;
             drops_high++;
@@ -589,13 +641,14 @@ package ec_tb_model_pkg;
       if (b.last) wp_kind[d] = PK_IDLE;
     endfunction
 
-    // A write packet cut by a header for its destination leaves its stripe undefined. Its entry is
-    // cleared by the engine, and its capsules are accepted in any number and length.
-    function void cut_write(input int id);
+    // A write packet cut by a header for its destination leaves its stripe undefined. Its capsules are
+    // accepted in any number and length, and the targets complete each one. The entry is held until
+    // those completions and the write's outstanding READ_DATA are back.
+    function void cut_write(input int id, input int cycle);
       int d;
       d           = slice_of(w_stripe[id]);
       w_state[id] = W_CUT;
-      w_hold[id]  = 1;
+      w_clear[id] = cycle;
       cut_writes++;
       drops_high++;
       if (release_wait[d] == id) release_wait[d] = -1;
@@ -616,13 +669,22 @@ package ec_tb_model_pkg;
         logic [31:0] stripe;
         int          strip;
         op     = hdr_opcode(b.data);
-        id     = tag_owner[hdr_tag(b.data)];
         stripe = hdr_stripe(b.data);
+        id     = owner_of(hdr_tag(b.data), stripe);
         strip  = hdr_strip(b.data);
         rp_kind[d]   = PK_DISCARD;
         rp_opcode[d] = op;
-        if (id >= 0 && w_state[id] == W_CUT && w_stripe[id] == stripe) begin
-          return_drops_high[d]++;
+        if (id >= 0 && cut_held(id) && w_stripe[id] == stripe && slice_of(stripe) == d &&
+            (op == OP_COMPLETION || (op == OP_READ_DATA && strip < 12 && w_requested[id][strip] && !w_received[id][strip]))) begin
+          // Read data of a cut write is consumed without effect and not counted
+          if (op == OP_READ_DATA) begin
+            w_received[id][strip] = 1;
+            cut_reads++;
+          end else begin
+            w_completed[id] += hdr_count(b.data);
+            cut_completions += hdr_count(b.data);
+          end
+          w_clear[id] = cycle;
         end else if (op == OP_READ_DATA) begin
           if (id >= 0 && write_open(id) && w_op[id] == OP_PARTIAL_WRITE && w_stripe[id] == stripe &&
               slice_of(stripe) == d && strip < 12 && w_requested[id][strip] && !w_received[id][strip]) begin
@@ -716,7 +778,7 @@ package ec_tb_model_pkg;
         if (cap_active[s]) report(cycle, $sformatf("slice %0d started a capsule inside another", s));
         cap_active[s] = 0;
         op = hdr_opcode(data);
-        id = tag_owner[hdr_tag(data)];
+        id = capsule_owner(data);
         if (op == OP_CFG_RESPONSE) begin
           report(cycle, $sformatf("configuration response on slice %0d's channel", s));
           return;
@@ -733,15 +795,20 @@ package ec_tb_model_pkg;
         cap_beat[s]   = 0;
         cap_write[s]  = id;
         cap_cut[s]    = 0;
+        if (id >= 0 && w_stripe[id] == hdr_stripe(data) && op != OP_READ_REQUEST) w_started[id]++;
         if (id >= 0 && w_state[id] == W_CUT && w_stripe[id] == hdr_stripe(data)) begin
           cap_cut[s]    = 1;
           cut_capsules++;
           if (slice_of(w_stripe[id]) != s)
             report(cycle, $sformatf("capsule of stripe %h on the channel of slice %0d", w_stripe[id], s));
+          if (!cut_held(id))
+            report(cycle, $sformatf("slice %0d capsule for tag %h of a cut write after its table entry was released", s,
+                                    hdr_tag(data)));
           // Parity leaves only after the last data beat, which a cut write never delivers
           if (op == OP_WRITE_PARITY)
             report(cycle, $sformatf("slice %0d sent parity row %0d of tag %h, a write cut by a header", s,
                                     hdr_strip(data) - 8, hdr_tag(data)));
+          if (op != OP_READ_REQUEST && last === 1'b1) complete_capsule(s, cycle);
         end else if (id < 0 || w_state[id] == W_NEW || w_state[id] == W_DROPPED) begin
           report(cycle, $sformatf("slice %0d capsule for tag %h that names no accepted write", s, hdr_tag(data)));
         end else if (w_state[id] == W_ABORTED || w_epoch[id] != epoch) begin
@@ -777,12 +844,20 @@ package ec_tb_model_pkg;
             while (w_seq_pos[id] < w_seq_len[id] && w_seq_done[id][w_seq_pos[id]]) w_seq_pos[id]++;
           end
 
-          // Writes to one table index run one after the other
-          if (w_blocker[id] >= 0) begin
-            hazard_checks++;
-            if (w_state[w_blocker[id]] != W_DONE || offer <= w_clear[w_blocker[id]])
+          // Writes to one table index run one after the other. A cut write in the way holds the entry
+          // until its own returns are back, and the write it waited on still holds it too.
+          if (w_blocker[id] >= 0) hazard_checks++;
+          for (int b = w_blocker[id]; b >= 0; b = (w_state[b] == W_CUT) ? w_blocker[b] : -1) begin
+            if (w_state[b] == W_CUT) begin
+              cut_hazard_checks++;
+              if (cut_outstanding(b) != 0 || offer <= w_clear[b])
+                report(cycle, $sformatf("slice %0d tag %h sent a capsule before the completions and read data of the cut write (tag %h) to its table entry were back",
+                                        s, w_tag[id], w_tag[b]));
+              w_settled[b] = 1;
+            end else if (w_state[b] != W_DONE || offer <= w_clear[b]) begin
               report(cycle, $sformatf("slice %0d tag %h sent a capsule before the earlier write (tag %h) to its table entry cleared",
-                                      s, w_tag[id], w_tag[w_blocker[id]]));
+                                      s, w_tag[id], w_tag[b]));
+            end
           end
 
           // New data of a partial write only after all old data is in
@@ -815,7 +890,10 @@ package ec_tb_model_pkg;
         k  = cap_beat[s];
         if (cap_cut[s] || (id >= 0 && w_state[id] == W_CUT)) begin
           cap_beat[s]++;
-          if (last === 1'b1 || k == STRIP_BEATS - 1) cap_active[s] = 0;
+          if (last === 1'b1 || k == STRIP_BEATS - 1) begin
+            cap_active[s] = 0;
+            complete_capsule(s, cycle);
+          end
           return;
         end
         cap_buffer[s][k] = data;
@@ -883,9 +961,14 @@ package ec_tb_model_pkg;
     endfunction
 
     function void write_to_target(input int s, input int cycle);
+      for (int k = 0; k < STRIP_BEATS; k++) target[store_key(cap_stripe[s], cap_strip[s], k)] = cap_buffer[s][k];
+      complete_capsule(s, cycle);
+    endfunction
+
+    // Targets complete every capsule that ended, a cut one too
+    function void complete_capsule(input int s, input int cycle);
       return_t r;
       int      id;
-      for (int k = 0; k < STRIP_BEATS; k++) target[store_key(cap_stripe[s], cap_strip[s], k)] = cap_buffer[s][k];
       id = cap_write[s];
       if (id >= 0 && w_hold[id]) return;
       r.kind   = RET_COMPLETION;
@@ -1061,6 +1144,22 @@ package ec_tb_model_pkg;
         b.data  = pattern_beat(32'(id), 0, k);
         front_end.push(b);
       end
+    endfunction
+
+    // A write header that carries wr_last, with no data beats behind it
+    function int issue_one_beat(input int op, input logic [31:0] stripe, input int profile, input int dmask,
+                                input int pmask);
+      int    id;
+      beat_t b;
+      id       = new_write(op, stripe, profile, dmask, pmask);
+      b        = '0;
+      b.dest   = stripe[1:0];
+      b.packet = id;
+      b.first  = 1'b1;
+      b.last   = 1'b1;
+      b.data   = write_header(id);
+      front_end.push(b);
+      return id;
     endfunction
 
     // A packet with any opcode and length

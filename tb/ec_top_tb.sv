@@ -1531,12 +1531,58 @@ module ec_top_tb;
     end
     check_idle_registers();
 
+    // Writes cut early in their data while their old parity is still out. The next header is a write
+    // to another entry, which takes the freed slot while that old parity comes back, a retry on the
+    // same stripe under the same tag, or a write to the same entry. Old parity and completions return
+    // late, so the retry and the write to the same entry must wait for them. On two slices the write
+    // to another entry is partial and requests the same parity rows as the cut write.
+    engine.read_latency_min       = 8;
+    engine.read_latency_max       = 40;
+    engine.parity_latency_min     = 300;
+    engine.parity_latency_max     = 700;
+    engine.completion_latency_min = 100;
+    engine.completion_latency_max = 300;
+    for (int variant = 0; variant < 3; variant++) begin
+      logic [31:0] stripes [4];
+      for (int s = 0; s < 4; s++) begin
+        stripes[s] = fresh_stripe(s);
+        ids[s]     = issue_write(variant == 2 ? OP_FULL_WRITE : OP_PARTIAL_WRITE, stripes[s], 1, 8'h0B, 4'hF, 0, 0);
+        cut_at[s]  = 1 + int'($urandom % 100);
+        case (variant)
+          0: void'(issue_write(s % 2 ? OP_PARTIAL_WRITE : OP_FULL_WRITE, fresh_stripe(s), 2, s % 2 ? 8'h0B : 8'hFF,
+                               4'hF, 0, 0));
+          1: void'(engine.issue_write(OP_FULL_WRITE, stripes[s], 2, 8'hFF, 4'hF, 0, 0, engine.w_tag[ids[s]]));
+          default: void'(issue_write(OP_FULL_WRITE, stripes[s] ^ 32'h0040_0000, 2, 8'hFF, 4'hF, 0, 0));
+        endcase
+      end
+      cuts  = 0;
+      start = cycle;
+      while (cuts < 4) begin
+        @(cycle_tick);
+        for (int s = 0; s < 4; s++) begin
+          if (cut_at[s] > 0 && engine.w_state[ids[s]] == W_LIVE && engine.wp_write[s] == ids[s] &&
+              engine.wp_beats[s] >= cut_at[s]) begin
+            cut_write_due[s] = 1;
+            cut_at[s]        = 0;
+            cuts++;
+          end
+        end
+        if (cycle - start > 20000) fail("writes to be cut did not reach their data");
+      end
+      wait_quiet(40000, "writes cut while their returns were out");
+      check_idle_registers();
+    end
+
     // Traffic on every slice after the cuts
     issue_mix(2, 3, 3);
     wait_quiet(20000, "writes after the cuts");
     check_idle_registers();
-    $display("cuts: %0d write packets cut, %0d capsules of cut writes", engine.cut_writes, engine.cut_capsules);
+    $display("cuts: %0d write packets cut, %0d capsules of cut writes, %0d completions and %0d READ_DATA of cut writes, %0d capsules behind a cut write",
+             engine.cut_writes, engine.cut_capsules, engine.cut_completions, engine.cut_reads, engine.cut_hazard_checks);
     if (engine.cut_writes < 12) error($sformatf("only %0d write packets were cut", engine.cut_writes));
+    if (engine.cut_completions == 0) error("no capsule of a cut write was completed");
+    if (engine.cut_reads == 0) error("no READ_DATA of a cut write came back after the cut");
+    if (engine.cut_hazard_checks == 0) error("no write to the table entry of a cut write was checked against it");
   endtask
 
   // ------------------------------------------------------------
@@ -1545,10 +1591,12 @@ module ec_top_tb;
 
   // The spine closes a cut packet with a last beat of its own, so a cut here hands the slice exactly as
   // many beats as the packet announced. The write must still send no parity and free its table entry.
+  // A write header that carries wr_last is the shortest write packet of all, and is dropped whole.
   task automatic test_cut_short();
     int ids [4];
     int start;
     int expected;
+    int one_beat;
 
     power_up();
     configure();
@@ -1559,9 +1607,24 @@ module ec_top_tb;
     engine.completion_latency_min = 10;
     engine.completion_latency_max = 60;
 
-    // Three-strip and one-strip writes, full-stripe and partial, cut by a write or a configuration read
+    // One-beat full-stripe and partial writes, each with a whole write behind it on its slice. No
+    // packet has been cut yet, so DROPS must read exactly one for each.
+    one_beat = 0;
+    for (int s = 0; s < 4; s++) begin
+      void'(engine.issue_one_beat(OP_FULL_WRITE, fresh_stripe(s), 1, 8'h0B, 4'h5));
+      void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
+      void'(engine.issue_one_beat(OP_PARTIAL_WRITE, fresh_stripe(s), 1, 8'h01, 4'hF));
+      void'(issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
+      one_beat += 2;
+    end
+    wait_quiet(20000, "writes behind one-beat write packets");
+    cfg_expect(REG_DROPS, 64'(one_beat));
+    check_idle_registers();
+
+    // Three-strip and one-strip writes, full-stripe and partial, cut by a write or a configuration read,
+    // and in the last round by a one-beat write
     expected = 0;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       for (int s = 0; s < 4; s++) begin
         int op;
         int dmask;
@@ -1570,7 +1633,12 @@ module ec_top_tb;
         ids[s] = issue_write(op, fresh_stripe(s), 1, dmask, 4'h5, 0, 0);
         cut_write_id[s]    = ids[s];
         cut_write_beats[s] = STRIP_BEATS * popcount8(dmask) - 1;
-        if ((s + round) % 2) engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+        if (round == 4) begin
+          void'(engine.issue_one_beat(s % 2 ? OP_PARTIAL_WRITE : OP_FULL_WRITE, fresh_stripe(s), 1, 8'h06, 4'h3));
+          one_beat++;
+        end else if ((s + round) % 2) begin
+          engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+        end
         void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
         expected++;
       end
@@ -1590,8 +1658,10 @@ module ec_top_tb;
     issue_mix(2, 3, 3);
     wait_quiet(20000, "writes after the cuts");
     check_idle_registers();
-    $display("cuts: %0d write packets cut one beat short, %0d capsules of cut writes", exact_cuts, engine.cut_capsules);
+    $display("cuts: %0d write packets cut one beat short, %0d capsules of cut writes, %0d completions of cut writes, %0d one-beat write packets",
+             exact_cuts, engine.cut_capsules, engine.cut_completions, one_beat);
     if (exact_cuts != expected) error($sformatf("%0d write packets were cut one beat short, not %0d", exact_cuts, expected));
+    if (engine.cut_completions == 0) error("no capsule of a cut write was completed");
   endtask
 
   // ------------------------------------------------------------

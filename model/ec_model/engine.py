@@ -6,7 +6,7 @@ from collections import deque
 from dataclasses import dataclass
 
 from . import gf
-from .packets import (CONFIG_OPCODES, STRIP_BEATS, WRITE_OPCODES, Header, Opcode, beats_to_strip,
+from .packets import (BEAT_BYTES, CONFIG_OPCODES, STRIP_BEATS, WRITE_OPCODES, Header, Opcode, beats_to_strip,
                       capsule_header, mask_bits, response_header, slice_of, strip_to_beats)
 
 ENGINE_ID = 0x4543_0100
@@ -42,6 +42,7 @@ class Capsule:
     header: Header
     payload: bytes = None
     serial: int = None
+    cut: bool = False
 
     @property
     def stream(self):
@@ -53,7 +54,10 @@ class Capsule:
 
     def beats(self):
         beats = [self.header.encode()]
-        if self.payload is not None:
+        if self.cut:
+            beats += [int.from_bytes(self.payload[k:k + BEAT_BYTES], "little")
+                      for k in range(0, len(self.payload), BEAT_BYTES)]
+        elif self.payload is not None:
             beats += strip_to_beats(self.payload)
         return beats
 
@@ -86,6 +90,7 @@ class Write:
         self.sent = []
         self.slot = None
         self.finished = False
+        self.aborted = False
 
     @property
     def index(self):
@@ -121,6 +126,11 @@ class Write:
 class Entry:
     write: Write
     expected: int
+
+    @property
+    def settled(self):
+        """An aborted write also waits for the read data it requested."""
+        return self.expected <= 0 and not (self.write.aborted and self.write.requested)
 
 
 class ReadStrip:
@@ -165,8 +175,8 @@ class Slice:
 
     # Sequencing
 
-    def emit(self, opcode, write, strip, payload=None):
-        capsule = Capsule(self.number, capsule_header(opcode, write.header, strip), payload, write.serial)
+    def emit(self, opcode, write, strip, payload=None, cut=False):
+        capsule = Capsule(self.number, capsule_header(opcode, write.header, strip), payload, write.serial, cut)
         self.engine.capsules.append(capsule)
         self.engine.log.append(("capsule", capsule))
 
@@ -231,13 +241,38 @@ class Slice:
         self.active.remove(write)
         return True
 
-    def discard(self, write):
+    def abort(self, write):
+        """Frees the slot at once. The entry waits for every capsule started, the cut one included,
+        and for the read data still requested. A write still queued is discarded."""
         if write in self.queue:
             self.queue.remove(write)
-        if write in self.active:
-            self.active.remove(write)
-            self.slots[write.slot] = None
-            del self.table[write.index]
+            return
+        if write not in self.active:
+            return
+        if not write.released:
+            raise ModelError(f"write {write.serial}: aborted before its release, while its port is closed")
+
+        if write.incoming:
+            strip = write.strips[len(write.new)]
+            write.sent.append(strip)
+            self.emit(Opcode.WRITE_DATA, write, strip, beats_to_strip(write.incoming), cut=True)
+            write.incoming = []
+        write.aborted = True
+        self.active.remove(write)
+        self.slots[write.slot] = None
+        entry = self.table[write.index]
+        entry.expected -= write.capsule_count - len(write.sent)
+        self.settle(entry)
+        self.advance()
+
+    def settle(self, entry):
+        if not entry.settled:
+            return
+        del self.table[entry.write.index]
+        if not entry.write.aborted:
+            self.writes_done = (self.writes_done + 1) & COUNTER_MAX
+        self.engine.log.append(("cleared", self.number, entry.write.serial))
+        self.advance()
 
     # Return packets
 
@@ -253,9 +288,14 @@ class Slice:
             self.count_return_drop("read data matches no request")
             return None
         entry.write.requested.discard(header.strip)
+        if entry.write.aborted:
+            self.settle(entry)
         return ReadStrip(entry.write, header.strip)
 
     def read_done(self, read):
+        if read.write.aborted:
+            self.engine.log.append(("read_discarded", self.number, read.write.serial, read.strip))
+            return
         read.write.old[read.strip] = beats_to_strip(read.beats)
         self.engine.log.append(("read_data", self.number, read.write.serial, read.strip))
         self.advance()
@@ -265,15 +305,13 @@ class Slice:
         if entry is None:
             self.count_return_drop("completion matches no entry")
             return
-        if header.count >= entry.expected and not entry.write.finished:
-            raise ModelError(f"write {entry.write.serial}: completions for capsules not yet sent")
+        write = entry.write
+        if header.count >= entry.expected and not write.finished and not write.aborted:
+            raise ModelError(f"write {write.serial}: completions for capsules not yet sent")
         entry.expected -= header.count
-        self.engine.log.append(("completion", self.number, entry.write.serial, header.count))
-        if entry.expected <= 0:
-            del self.table[entry.write.index]
-            self.writes_done = (self.writes_done + 1) & COUNTER_MAX
-            self.engine.log.append(("cleared", self.number, entry.write.serial))
-            self.advance()
+        self.engine.log.append(("completion", self.number, write.serial, header.count))
+        if header.count:
+            self.settle(entry)
 
 
 class Engine:
@@ -358,6 +396,8 @@ class Engine:
             self.count_drop(port, last, "empty mask")
         elif not self.ctrl & 1:
             self.count_drop(port, last, "not enabled")
+        elif last:
+            self.count_drop(port, last, "one beat")
         else:
             coef = self.profiles[header.profile]
             if coef is None:
@@ -366,8 +406,6 @@ class Engine:
             write = Write(self.serial, header.replace(coef=coef), coef)
             self.writes[write.serial] = write
             self.log.append(("header", dest, write.serial))
-            if last:
-                raise ModelError(f"write {write.serial}: header without data")
             port.packet = write
             self.slices[dest].queue.append(write)
             self.slices[dest].advance()
@@ -378,11 +416,11 @@ class Engine:
         self.log.append(("drop", reason))
 
     def abort(self, dest, packet):
-        """An aborted write leaves its stripe undefined: the model forgets the write."""
+        """An aborted write leaves its stripe undefined."""
         if isinstance(packet, Write):
-            self.slices[dest].discard(packet)
             self.undefined_stripes.add(packet.header.stripe)
             self.log.append(("abort", dest, packet.serial))
+            self.slices[dest].abort(packet)
 
     # Return port
 

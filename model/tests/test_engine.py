@@ -10,8 +10,8 @@ from ec_model import gf
 from ec_model.engine import (COUNTER_MAX, ENGINE_ID, REG_COEF_COMMIT, REG_COEF_DATA0, REG_COEF_LOAD,
                              REG_COEF_SELECT, REG_CTRL, REG_DROPS, REG_ID, REG_STATUS, SLICE_BASE, Engine,
                              ModelError)
-from ec_model.packets import (Header, Opcode, completion, config_read, config_write, full_write, mask_bits,
-                              partial_write, read_data, target_of)
+from ec_model.packets import (Header, Opcode, beats_to_strip, completion, config_read, config_write, full_write,
+                              mask_bits, partial_write, read_data, target_of)
 from ec_model.targets import System, TargetStore
 
 WRITE_DATA = Opcode.WRITE_DATA
@@ -586,8 +586,25 @@ def test_aborted_write():
     assert kinds(engine.capsules) == [(WRITE_DATA, 0)]
     engine.write_packet(1, full_write(2, 0x5, 0, strips_for(rng, 0x01)))
     assert engine.undefined_stripes == {0x1}
-    assert [c.header.tag for c in engine.capsules] == [1] + [2] * 5
     assert engine.drops == 0
+
+    # The strip in progress leaves as a cut capsule, and the next write takes the freed slot
+    cut = engine.capsules[1]
+    assert (cut.header.tag, cut.header.strip, cut.cut) == (1, 1, True)
+    assert cut.payload == beats_to_strip(beats[65:100])
+    assert len(cut.beats()) == 36
+    assert [c.header.tag for c in engine.capsules] == [1, 1] + [2] * 5
+
+    # The entry of the aborted write clears with the completions of both capsules, and only the other
+    # write counts in WRITES_DONE
+    assert read_register(engine, SLICE_BASE + 16 + 2) == 2 << 8
+    engine.return_packet(1, completion(1, 0x1, 1))
+    assert read_register(engine, SLICE_BASE + 16 + 2) == 2 << 8
+    engine.return_packet(1, completion(1, 0x1, 1))
+    engine.return_packet(1, completion(2, 0x5, 5))
+    assert read_register(engine, SLICE_BASE + 16 + 2) == 0
+    assert read_register(engine, SLICE_BASE + 16) == 1
+    assert read_register(engine, SLICE_BASE + 16 + 1) == 0
 
 
 def test_write_cut_one_beat_short():
@@ -596,11 +613,117 @@ def test_write_cut_one_beat_short():
     beats = full_write(1, 0x1, 0, strips_for(rng, 0x03))
     for k, beat in enumerate(beats[:-1]):
         engine.write_beat(1, k == 0, False, beat)
-    assert read_register(engine, SLICE_BASE + 16 + 2) == 0
-    assert kinds(engine.capsules) == [(WRITE_DATA, 0)]
+
+    # The configuration read aborts the write: its slot is free and its entry waits for two completions
+    assert read_register(engine, SLICE_BASE + 16 + 2) == 1 << 8
+    assert kinds(engine.capsules) == [(WRITE_DATA, 0), (WRITE_DATA, 1)]
+    assert engine.capsules[1].cut and len(engine.capsules[1].beats()) == 64
     engine.write_packet(1, full_write(2, 0x1, 0, strips_for(rng, 0x01)))
-    assert [c.header.tag for c in engine.capsules] == [1] + [2] * 5
+    assert [c.header.tag for c in engine.capsules] == [1, 1]
+    engine.return_packet(1, completion(1, 0x1, 2))
+    assert [c.header.tag for c in engine.capsules] == [1, 1] + [2] * 5
     assert engine.undefined_stripes == {0x1}
+
+
+def test_aborted_write_waiting_on_its_entry():
+    rng = random.Random(19)
+    engine = enabled_engine()
+    engine.write_packet(1, full_write(1, 0x1, 0, strips_for(rng, 0x01), pmask=0x1))
+    beats = full_write(2, 0x401, 0, strips_for(rng, 0x03))
+    for k, beat in enumerate(beats[:10]):
+        engine.write_beat(1, k == 0, False, beat)
+    engine.write_packet(1, config_read(3, 0x0B))
+
+    # The waiting write never started, so it is discarded and leaves no entry
+    assert [c.header.tag for c in engine.capsules] == [1, 1]
+    assert read_register(engine, SLICE_BASE + 16 + 2) == 1 << 8
+    engine.return_packet(1, completion(1, 0x1, 2))
+    assert read_register(engine, SLICE_BASE + 16 + 2) == 0
+    assert read_register(engine, SLICE_BASE + 16) == 1
+
+
+def test_aborted_partial_write_read_data():
+    rng = random.Random(20)
+    engine = enabled_engine()
+    store = TargetStore()
+    old = strips_for(rng, 0x03)
+    engine.write_packet(2, full_write(1, 0x2, 0, old, pmask=0x3))
+    for capsule in engine.take_capsules():
+        store.deliver(capsule)
+        store.execute(capsule)
+    for dest, beats in store.completions():
+        engine.return_packet(dest, beats)
+
+    # A partial write released with its old parity still out, then aborted after 70 beats
+    new = partial_write(2, 0x2, 0, strips_for(rng, 0x03), pmask=0x3)
+    engine.write_beat(2, True, False, new[0])
+    for capsule in engine.take_capsules():
+        store.deliver(capsule)
+    answer_reads(engine, store, [0, 1])
+    for beat in new[1:71]:
+        engine.write_beat(2, False, False, beat)
+    other = strips_for(rng, 0x0F)
+    engine.write_packet(2, full_write(3, 0x6, 0, other, pmask=0xF))
+    assert kinds(engine.capsules_of(2, 0x2)) == [(READ_REQUEST, j) for j in (0, 1, 8, 9)] + [(WRITE_DATA, 0),
+                                                                                            (WRITE_DATA, 1)]
+    assert engine.capsules_of(2, 0x2)[-1].cut
+    assert engine.slices[2].slots == [None, None]
+
+    # A retry on the same stripe and tag waits for the old parity and both completions
+    retry = strips_for(rng, 0xFF)
+    engine.write_packet(2, full_write(2, 0x2, 0, retry, pmask=0x3))
+    assert len(engine.capsules_of(2, 0x2)) == 6
+    engine.return_packet(2, completion(2, 0x2, 2))
+    answer_reads(engine, store, [8], tag=2)
+    assert len(engine.capsules_of(2, 0x2)) == 6
+    answer_reads(engine, store, [9], tag=2)
+    retried = engine.capsules_of(2, 0x2)[6:]
+    assert kinds(retried) == [(WRITE_DATA, j) for j in range(8)] + [(WRITE_PARITY, 8), (WRITE_PARITY, 9)]
+
+    # The old parity was consumed without effect on either write
+    assert engine.slices[2].return_drops == 0
+    parity = gf.encode(gf.STANDARD_ROWS, other, 0x0F, 0xF)
+    assert [c.payload for c in engine.capsules_of(3, 0x6)[4:]] == [parity[r] for r in range(4)]
+    parity = gf.encode(gf.STANDARD_ROWS, retry, 0xFF, 0x3)
+    assert [c.payload for c in retried[8:]] == [parity[0], parity[1]]
+    assert read_register(engine, SLICE_BASE + 32) == 1
+
+
+def test_aborted_write_end_to_end():
+    rng = random.Random(21)
+    engine = enabled_engine()
+    system = System(engine, order="random", flush="random", seed=21)
+    engine.write_packet(0, full_write(1, 0x0, 0, strips_for(rng, 0xFF)))
+    system.run()
+    beats = partial_write(2, 0x0, 0, strips_for(rng, 0x05))
+    engine.write_beat(0, True, False, beats[0])
+    system.run()
+    for beat in beats[1:100]:
+        engine.write_beat(0, False, False, beat)
+    engine.write_packet(0, full_write(2, 0x0, 0, strips_for(rng, 0xFF)))
+    system.run()
+    assert engine.slices[0].table == {}
+    assert engine.slices[0].return_drops == 0
+    assert system.store.consistent(0x0, gf.STANDARD_ROWS)
+
+
+def test_one_beat_write_dropped():
+    rng = random.Random(22)
+    engine = enabled_engine()
+    engine.write_packet(1, [Header(opcode=Opcode.FULL_WRITE, tag=1, stripe=0x1, dmask=0x03, pmask=0x1).encode()])
+    engine.write_packet(2, [Header(opcode=Opcode.PARTIAL_WRITE, tag=2, stripe=0x2, dmask=0x01, pmask=0xF).encode()])
+    assert engine.capsules == []
+    assert read_register(engine, REG_DROPS) == 2
+
+    # A one-beat write that cuts a packet is dropped as well
+    beats = full_write(3, 0x5, 0, strips_for(rng, 0x01))
+    for k, beat in enumerate(beats[:20]):
+        engine.write_beat(1, k == 0, False, beat)
+    engine.write_packet(1, [Header(opcode=Opcode.FULL_WRITE, tag=4, stripe=0x9, dmask=0x01, pmask=0x1).encode()])
+    engine.write_packet(1, full_write(5, 0xD, 0, strips_for(rng, 0x01), pmask=0x1))
+    assert read_register(engine, REG_DROPS) == 3
+    assert [c.header.tag for c in engine.capsules] == [3, 5, 5]
+    assert engine.capsules[0].cut
 
 
 # Stimulus outside the specification

@@ -849,8 +849,9 @@ module ec_slice_tb;
     expect_register(4'h0, 64'd1, "WRITES_DONE");
     expect_register(4'h2, 64'd0, "SLICE_STATUS");
 
-    // Abort of a write in flight: its capsule closes at the added last beat,
-    // its slot is freed without parity and its entry is cleared.
+    // Abort of a write in flight: its capsule closes at the added last beat
+    // and its slot is freed without parity. Its entry holds the next write
+    // to the stripe until the target completes that capsule.
     $display("test: aborted write");
     define_write(4, 16'h7010, 32'h0000_3B11, 8'b0000_0011, 4'b0001, 1'b0);
     push_write_header(4);
@@ -858,10 +859,16 @@ module ec_slice_tb;
     define_write(5, 16'h7011, 32'h0000_3B11, 8'b0000_0001, 4'b0001, 1'b0);
     push_write_header(5);
     push_write_data(5);
-    wait_until_done(5, "write after an aborted one");
+    repeat (300) @(negedge clk);
     if (w_capsules[4] != 1) begin
       fail($sformatf("aborted write sent %0d capsules, expected 1", w_capsules[4]));
     end
+    if (w_capsules[5] != 0) begin
+      fail("write ran before the completion of the aborted one");
+    end
+    expect_register(4'h2, 64'h0000_0000_0000_0100, "SLICE_STATUS");
+    push_completion(4, 4'd1);
+    wait_until_done(5, "write after an aborted one");
     push_completion(5, 4'd2);
     wait_idle(20);
     expect_register(4'h0, 64'd2, "WRITES_DONE");
@@ -876,13 +883,50 @@ module ec_slice_tb;
     define_write(7, 16'h7013, 32'h0000_3B15, 8'b0000_0001, 4'b0001, 1'b0);
     push_write_header(7);
     push_write_data(7);
-    wait_until_done(7, "write after one cut one beat short");
+    repeat (300) @(negedge clk);
     if (w_capsules[6] != 1) begin
       fail($sformatf("write cut one beat short sent %0d capsules, expected 1", w_capsules[6]));
     end
+    if (w_capsules[7] != 0) begin
+      fail("write ran before the completion of the one cut one beat short");
+    end
+    push_completion(6, 4'd1);
+    wait_until_done(7, "write after one cut one beat short");
     push_completion(7, 4'd2);
     wait_idle(20);
     expect_register(4'h0, 64'd3, "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+
+    // An aborted partial write with one old parity row still due. Its entry
+    // waits for the completion and for that read data, which is discarded
+    // and not counted as a drop.
+    $display("test: aborted partial write with old parity due");
+    define_write(4, 16'h7014, 32'h0000_6E1D, 8'b0000_0010, 4'b0011, 1'b1);
+    define_write(5, 16'h7015, 32'h0000_6E1D, 8'b0000_0001, 4'b0001, 1'b0);
+    releases_before = releases;
+    push_write_header(4);
+    wait_requests(4, 3);
+    push_read_data(4, 4'd1, w_tag[4]);
+    push_read_data(4, 4'd8, w_tag[4]);
+    wait_release(releases_before + 1);
+    push_aborted_data(4, 30);
+    push_write_header(5);
+    push_write_data(5);
+    repeat (200) @(negedge clk);
+    push_completion(4, 4'd1);
+    repeat (300) @(negedge clk);
+    if (w_capsules[4] != 4) begin
+      fail($sformatf("aborted partial write sent %0d capsules, expected 4", w_capsules[4]));
+    end
+    if (w_capsules[5] != 0) begin
+      fail("write ran before the old parity of the aborted partial write arrived");
+    end
+    push_read_data(4, 4'd9, w_tag[4]);
+    wait_until_done(5, "write after an aborted partial write");
+    push_completion(5, 4'd2);
+    wait_idle(20);
+    expect_register(4'h0, 64'd4, "WRITES_DONE");
+    expect_register(4'h1, 64'd2, "RETURN_DROPS");
     expect_register(4'h2, 64'd0, "SLICE_STATUS");
 
     // Abort of a write that waits on the hazard table: the next header drops it
@@ -907,7 +951,7 @@ module ec_slice_tb;
     if (w_capsules[2] != 0) begin
       fail("aborted waiting write ran after the entry cleared");
     end
-    expect_register(4'h0, 64'd5, "WRITES_DONE");
+    expect_register(4'h0, 64'd6, "WRITES_DONE");
     expect_register(4'h2, 64'd0, "SLICE_STATUS");
 
     if (wr_credits != 8 || rt_credits != 8) begin

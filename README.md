@@ -108,10 +108,10 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Ingest 98.83 B a cycle against 120 (goal check). The ports idle while every destination is held by write-port
   rule 2 or by a full queue (`doc/verification.rst`, section 2.1); the protocol change that this asks for, with its
   design review and model updates, has not been started.
-- Five faults that the review of the `wr_abort` flag found (`doc/design_review.rst`, section 3) are not fixed; each
-  stands as a failing case of `make review-cases`, outside the landing checks (`doc/verification.rst`, section 2.3).
-  Two are high: old parity of an aborted partial write taken by the next write on its slot, and an aborted write's
-  table entry freed while its capsule is out.
+- Two of the five faults that the review of the `wr_abort` flag found (`doc/design_review.rst`, section 3) are not
+  fixed: a write cut one beat short still leaves as a whole 64-beat capsule (medium), and a waiting write with 9 or
+  10 queued beats is sent instead of discarded (low). Each stands as a failing case of `make review-cases`, outside
+  the landing checks (`doc/verification.rst`, section 2.3). The two high faults and the one-beat write are fixed.
 - The slice copies' port budgets as the routed top sees them fall outside the slice's own constraints at 2,144 ports
   (`make check-budgets`, on runs 26 and T12).
 - The top's scan chains are not stitched again in clock order (shift hold is met with the tester's timing set).
