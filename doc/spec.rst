@@ -246,7 +246,8 @@ change no behaviour at the ports and keep the cell count within the outline's ma
 outcome of a write cut one beat short, adds the slice pin ``wr_abort`` (section 3.4) with 11 flip-flops in each
 slice and 6 in the spine, and so needs a new layout of the slice. The fifth sets the outcome of aborted and
 one-beat write packets of section 3.4 with 9 more flip-flops in each slice and none in the spine. The last two
-change no behaviour at the ports: each south slice gets write and return stations of its own (1,029 flip-flops),
+change no behaviour at the ports: each south slice gets write, return and configuration stations of its own
+(1,102 flip-flops),
 and the write and return port registers take their pins with no gate between, on a gated clock.
 
 ============================ ================================================= ===========================================
@@ -266,9 +267,10 @@ Unit                         Change                                            R
 ``ec_slice_ingress``,        started capsules and due old parity are back,     ``onebeat``
 ``ec_ingress``               read data enters only a slot still collecting,
                              and a write header with a last bit is dropped
-``ec_top``                   each south slice has its own write and return     top sign-off setup, -19.9 ps from
-                             station, placed at its pins                       ``u_station_rt_s``, which drove the pins of
-                                                                               both south slices
+``ec_top``                   each south slice has its own write, return and    top sign-off setup, -19.9 ps from
+                             configuration station, placed at its pins         ``u_station_rt_s``, which drove the pins of
+                                                                               both south slices, and the south copies'
+                                                                               port budgets (up to 575 ps against 380)
 ``ec_ingress``,              the port register keeps a held beat on a gated    top sign-off hold at the port registers,
 ``ec_return``                clock instead of an enable mux, and the transfer  -42.8 ps (SS) and -38.5 ps (FF), whose
                              is formed from the sampled valid and ready        enable mux took the setup room of the

@@ -270,18 +270,28 @@ module ec_top (
     .rsp_ready  (rsp_ready)
   );
 
-  logic        cfg_valid_s;
-  logic [7:0]  cfg_addr_s;
-  logic [63:0] cfg_wdata_s;
+  logic        cfg_valid_sw;
+  logic [7:0]  cfg_addr_sw;
+  logic [63:0] cfg_wdata_sw;
+  logic        cfg_valid_se;
+  logic [7:0]  cfg_addr_se;
+  logic [63:0] cfg_wdata_se;
   logic        cfg_valid_n;
   logic [7:0]  cfg_addr_n;
   logic [63:0] cfg_wdata_n;
 
-  ec_station #(.WIDTH(73), .DEPTH(1), .CONTROL(1)) u_station_cfg_s (
+  ec_station #(.WIDTH(73), .DEPTH(1), .CONTROL(1)) u_station_cfg_sw (
     .clk   (clk_core),
     .rst_n (rst_south_n),
     .d     ({cfg_wdata, cfg_addr, cfg_valid}),
-    .q     ({cfg_wdata_s, cfg_addr_s, cfg_valid_s})
+    .q     ({cfg_wdata_sw, cfg_addr_sw, cfg_valid_sw})
+  );
+
+  ec_station #(.WIDTH(73), .DEPTH(1), .CONTROL(1)) u_station_cfg_se (
+    .clk   (clk_core),
+    .rst_n (rst_south_n),
+    .d     ({cfg_wdata, cfg_addr, cfg_valid}),
+    .q     ({cfg_wdata_se, cfg_addr_se, cfg_valid_se})
   );
 
   ec_station #(.WIDTH(73), .DEPTH(2), .CONTROL(1)) u_station_cfg_n (
@@ -559,9 +569,9 @@ module ec_top (
     .cap_last   (cap_last_sw),
     .cap_data   (cap_data_sw),
     .cap_credit (cap_credit_q[0]),
-    .cfg_valid  (cfg_valid_s),
-    .cfg_addr   (cfg_addr_s),
-    .cfg_wdata  (cfg_wdata_s),
+    .cfg_valid  (cfg_valid_sw),
+    .cfg_addr   (cfg_addr_sw),
+    .cfg_wdata  (cfg_wdata_sw),
     .cfg_rdata  (rdata_sw),
     .slice_id   (2'd0),
     .test_mode  (test_mode),
@@ -587,9 +597,9 @@ module ec_top (
     .cap_last   (cap_last_se),
     .cap_data   (cap_data_se),
     .cap_credit (cap_credit_q[1]),
-    .cfg_valid  (cfg_valid_s),
-    .cfg_addr   (cfg_addr_s),
-    .cfg_wdata  (cfg_wdata_s),
+    .cfg_valid  (cfg_valid_se),
+    .cfg_addr   (cfg_addr_se),
+    .cfg_wdata  (cfg_wdata_se),
     .cfg_rdata  (rdata_se),
     .slice_id   (2'd1),
     .test_mode  (test_mode),

@@ -26,7 +26,7 @@ set macro_halo             1.08
 set held_registers {
     u_ingress.p_* u_return.p_* u_cap_port*.cap_*
     u_station_wr_sw.stage[1]* u_station_wr_se.stage[1]* u_station_rt_sw.stage[1]*
-    u_station_rt_se.stage[1]* u_station_cfg_s.stage[1]*
+    u_station_rt_se.stage[1]* u_station_cfg_sw.stage[1]* u_station_cfg_se.stage[1]*
     u_station_cc_s.stage[1]* u_station_rd_s.stage[1]* u_station_up_s.stage[1]*
     u_station_cap_sw.stage[1]* u_station_cap_se.stage[1]*
     u_station_wr_n.stage[2]* u_station_rt_n.stage[2]* u_station_cfg_n.stage[2]*
