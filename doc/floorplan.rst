@@ -207,10 +207,13 @@ only at the sides of the spine.
 -------------------------------
 
 Every data port of the top is registered at the port, and the station stage next to each slice has only what the
-slice's port budget leaves of the cycle. These 6,598 registers (``held_registers`` in ``flow/ec_top/settings.tcl``)
+slice's port budget leaves of the cycle. These 7,702 registers (``held_registers`` in ``flow/ec_top/settings.tcl``)
 are each set at the mean of the port and slice pins on their data nets, directly or through one gate, pulled into
 the spine and stacked over up to 20 rows, and held there through global placement; detailed placement then
-legalises them with the rest. Left to the placer, the port registers stood 200 to 290 um from their pins and the
+legalises them with the rest. A register on the same net does not count as such a gate. The stations of the two
+south slices share their source nets, and when each took the other's slice pins into its mean, both landed in the
+middle of the spine and the placed top overflowed by 595 global-route edges there (record
+``ec_top_09_south_stations``). Left to the placer, the port registers stood 200 to 290 um from their pins and the
 placed top missed by 157.5 ps; placement groups, tried next, act as fences that keep every other cell out
 (runs T6 to T8 in the runs table, and their record).
 

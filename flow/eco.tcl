@@ -120,7 +120,9 @@ if {[info exists eco_size_rounds]} {
         global_route -start_incremental
         repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
             -skip_pin_swap -skip_last_gasp
-        eco_repair_hold
+        if {![info exists eco_size_hold] || $eco_size_hold} {
+            eco_repair_hold
+        }
         detailed_placement
         check_placement
         global_route -end_incremental -verbose

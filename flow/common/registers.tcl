@@ -42,7 +42,9 @@ proc net_ends {net} {
     return $ends
 }
 
-# Port and slice pins on a register's data nets, directly or through one gate
+# Port and slice pins on a register's data nets, directly or through one gate. Another register on
+# the same net is no gate: two station registers that share their source would otherwise each take
+# the other's slice pins into their mean and both land in the middle of the spine.
 proc register_ends {inst} {
     set ends {}
     foreach pin {D QN} {
@@ -53,7 +55,7 @@ proc register_ends {inst} {
         set ends [concat $ends [net_ends $net]]
         foreach iterm [$net getITerms] {
             set other [$iterm getInst]
-            if {$other eq $inst || [[$other getMaster] getType] ne "CORE"} {
+            if {$other eq $inst || [[$other getMaster] getType] ne "CORE" || [$other findITerm CLK] ne "NULL"} {
                 continue
             }
             foreach far [$other getITerms] {

@@ -88,10 +88,12 @@ set slew_margin            15
 set cap_margin             15
 set hold_margin            10
 set eco_hold_margin        8
-# No sizing round after the eco's first: its hold repair put more buffers into the pin channel of
-# banks 2.1.0 and 2.1.1, where about 150 hold buffers on SRAM inputs stand already, and the router
-# left 49 markers there after four passes (slice run 28).
-set eco_size_rounds        0
+# One sizing round after the eco's first, for the nets that detailed routing took round others,
+# without a hold repair of its own: that repair put more buffers into the pin channel of banks
+# 2.1.0 and 2.1.1, where about 150 hold buffers on SRAM inputs stand already, and the router left
+# 49 markers there after four passes (slice run 28).
+set eco_size_rounds        1
+set eco_size_hold          0
 set eco_clock_skew         30
 set eco_spef_corners       1
 set hold_buffer_percent    20
