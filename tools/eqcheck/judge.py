@@ -16,6 +16,7 @@ import re
 import sys
 
 PHYSICAL = re.compile(r"^\s*(?:TAPCELL|FILLER|DECAP)\w*\s+(?:\\\S+|\w+)\s*\(", re.M)
+GATES = re.compile(r"^\s*ICG\w*\s+(?:\\\S+|\w+)\s*\(", re.M)
 
 
 def fail(message):
@@ -27,13 +28,24 @@ def physical_cells(path):
         return len(PHYSICAL.findall(handle.read()))
 
 
+def clock_gates(path):
+    with open(path) as handle:
+        return len(GATES.findall(handle.read()))
+
+
 def judge_pass(report, status, netlists):
     if status != 0 or report.get("verdict") != "EQUIVALENT":
         fail("exit %d, %s: %s" % (status, report.get("verdict"), report.get("why", "")))
 
+    # Where the job takes each library clock gate as the enable of its flip-flops, the gates and their
+    # copies have no partner of their own; every other register must have one.
     registers = report["registers"]
-    if list(registers["unpaired"]) != [0, 0]:
-        fail("registers without partner: %s in the placed and routed netlists" % registers["unpaired"])
+    gates = [0, 0]
+    if any(line.startswith("clock_gates: as_enables") for line in report.get("assumes", [])):
+        gates = [clock_gates(path) for path in netlists]
+    if list(registers["unpaired"]) != gates:
+        fail("registers without partner: %s in the placed and routed netlists, which hold %s clock gates taken as enables"
+             % (registers["unpaired"], gates))
     # The layout stages keep register names, so a pair found by behaviour is not taken.
     if registers["renamed_count"] or registers["turned_count"]:
         fail("registers paired under another name (%d, first %s) or polarity (%d)"
@@ -44,9 +56,11 @@ def judge_pass(report, status, netlists):
     if compared == 0 or compared != comparison["compare_points_comparable"] or comparison["sat_result"] != "UNSAT":
         fail("%d of %d points compared, solver %s" % (compared, comparison["compare_points_comparable"],
                                                       comparison["sat_result"]))
-    for design in report["designs"]:
+    for design, gate_count in zip(report["designs"], gates):
         points = design["compare_points"]
-        loose = {key: points[key] for key in ("one_sided", "open", "broken") if points[key]}
+        loose = {key: points[key] for key in ("open", "broken") if points[key]}
+        if points["one_sided"] != gate_count:
+            loose["one_sided"] = points["one_sided"]
         loose.update({key: value for key, value in points["skipped"].items() if value})
         if loose:
             fail("%s points not compared: %s" % (design["role"], loose))
@@ -56,8 +70,9 @@ def judge_pass(report, status, netlists):
     if dropped != expected:
         fail("instances dropped %s, but the netlists hold %s fill and tap cells" % (dropped, expected))
 
-    print("route   %d registers paired, %d clock gate copies, %d points, %d and %d fill and tap cells dropped"
-          % (registers["paired"], registers["clones"], compared, dropped[0], dropped[1]))
+    print("route   %d registers paired, %d clock gate copies, %d and %d clock gates taken as enables, %d points, "
+          "%d and %d fill and tap cells dropped"
+          % (registers["paired"], registers["clones"], gates[0], gates[1], compared, dropped[0], dropped[1]))
 
 
 def judge_fault(report, status, instance):
