@@ -22,7 +22,7 @@ from pathlib import Path
 # and a pattern that must match the register's assignment in it.
 STAGES = {
     "write": [
-        ("ec_ingress.sv", r"p_valid\s*<=\s*\|take", "port register"),
+        ("ec_ingress.sv", r"p_seen\s*<=\s*wr_valid", "port register"),
         ("ec_ingress.sv", r"d_valid\s*<=\s*p_forward", "decode"),
         ("ec_ingress.sv", r"l_valid\s*<=\s*d_valid", "coefficient lookup"),
         ("ec_ingress.sv", r"m_valid\s*<=.*l_valid", "coefficient merge"),
@@ -32,7 +32,7 @@ STAGES = {
         ("ec_ingress.sv", r"wr_ready\s*<=\s*ready_next", "ready"),
     ],
     "return": [
-        ("ec_return.sv", r"p_valid\s*<=\s*\|take", "port register"),
+        ("ec_return.sv", r"p_seen\s*<=\s*rt_valid", "port register"),
         ("ec_return.sv", r"s_valid\s*<=", "steering"),
         ("ec_slice_ingress.sv", r"rt_valid_q\s*<=\s*rt_valid", "slice input"),
         ("ec_slice_ingress.sv", r"rq_count\s*<=", "queue entry freed"),
