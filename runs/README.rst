@@ -57,6 +57,9 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 33  tenth      finish   -19.8     -20.8      n/r           n/r        n/r   n/r    n/r         08_port_registers
 34  tenth      finish   -4.4      -4.4       +22.4 / +6.6  7,497      n/r   0      20,416      08_port_registers
 35  tenth      finish   -3.8      -5.9       +20.8 / -1.7  7,526      n/r   0      20,580      08_port_registers
+36  eleventh   finish   -10.4     -10.4      n/r           n/r        0     0      n/r         09_sizing_round
+37  eleventh   finish   +2.6      0.0        +15.3 / -3.6  6,766      0     0      20,457      09_sizing_round
+38  eleventh   eco      -2.5      -8.5       +1.8 (all)    n/r        n/r   0      n/r         09_sizing_round
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -73,6 +76,11 @@ slice's centre; T14 is the flow of commit ``1458932``, with two pairs, the shift
 and the views of slice run 29. T15 and T16 take the views of slice run 34: T15 gives the input port registers a
 clock branch of their own and stacks the boundary registers over 40 rows, and T16 is T14's flow on the tenth RTL.
 T17 is T16 on the views of slice run 35 (the landing flow), and T18 a trial of T17 with the routed tree evened out.
+T19 to T22 take the eleventh RTL, with stations of their own for the south slices: T19 (views of slice run 36)
+stopped in global routing, T20 places the boundary registers without counting a register as a gate, T21 is a trial
+of T20 with plain buffers for hold, T22 is T20 on the views of slice run 37 (the landing flow), and T23 a trial
+of T22 with every clock gate on the LVT cell. T19's WNS is
+that of its clock tree stage, its overflow that of its route stage.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -95,6 +103,11 @@ T15 tenth      finish   -162.3    -997.4     -47.3 / -39.6 11,429     n/r   0   
 T16 tenth      finish   -29.9     -88.5      -23.1 / -36.4 4,912      n/r   0      16,954      top_08_port_branch
 T17 tenth      finish   -40.9     -197.0     -52.9 / -45.4 20,259     n/r   0      18,026      top_08_port_branch
 T18 tenth      finish   -47.5     -14,480.5  +7.0 / -24.5  n/r        n/r   n/r    n/r         top_08_port_branch
+T19 eleventh   route    -71.5     -16,956.8  n/r           n/r        16    n/r    n/r         top_09_south_stations
+T20 eleventh   eco      -47.3     -13,641.4  +0.1 (routed) 12,623     0     0      n/r         top_09_south_stations
+T21 eleventh   eco      -36.0     -11,254.1  n/r           27,034     n/r   0      n/r         top_09_south_stations
+T22 eleventh   finish   -25.2     -5,521.9   +8.6 / -8.6   22,155     0     0      17,947      top_09_south_stations
+T23 eleventh   eco      -28.4     -6,420.8   +0.8 (all)    23,034     0     0      n/r         top_09_south_stations
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -149,6 +162,9 @@ No. Change
 33  tenth RTL (``wr_abort``); the branch fitted in rounds, groups off by more than 12 ps back on their leaves
 34  as 33, for registers one cell from a port alone
 35  as 34, with every scan flop stitched again, through the branch's pad cells; the landing flow
+36  eleventh RTL (aborted writes, stations of their own for the south slices at the top)
+37  one sizing round after the eco stage's repair, without a hold repair of its own; the landing flow
+38  as 37, with the sizing round's hold repair (a trial of the eco stage alone, six threads)
 === ==================================================================================================================
 
 3. Sign-off checks

@@ -5,19 +5,19 @@ ec_slice,bench_ingest_bytes_per_cycle,98.83
 ec_slice,bench_ingest_end_ns,11683.2
 ec_slice,bench_ingest_start_ns,9123.2
 ec_slice,bench_write_bytes_per_cycle,63.93
-ec_slice,cell_area_um2,20579.6
+ec_slice,cell_area_um2,20457.4
 ec_slice,core_area_um2,55465
 ec_slice,die_area_um2,56969.2
 ec_slice,excepted_endpoints,32
 ec_slice,exceptions,6
-ec_slice,hold_slack_ns,-0.000653
+ec_slice,hold_slack_ns,0.001559
 ec_slice,max_delays_ns,10
 ec_slice,period_ns,0.64
-ec_slice,power_mw,172.775
-ec_slice,setup_slack_ns,-0.00085
-ec_slice,synth_cells,88376
-ec_slice,timed_endpoints,144632
-ec_slice,wire_length_um,1.60588e+06
+ec_slice,power_mw,170.752
+ec_slice,setup_slack_ns,-0.00295
+ec_slice,synth_cells,88387
+ec_slice,timed_endpoints,144556
+ec_slice,wire_length_um,1.59015e+06
 ec_top,bench_cycles,25889
 ec_top,bench_data_latency_cycles,14
 ec_top,bench_ingest_bytes_per_cycle,98.83
