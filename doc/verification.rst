@@ -37,9 +37,12 @@ Run                              Content                                        
                                  eight beats, no parity of a cut write, and after writes cut while old
                                  parity is out a write on the freed slot, a retry under the same tag
                                  and a write to the same table index (section 2.3)
-``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated       pass
+``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated, then pass
+                                 a live entry in every row of valid bits of each slice, with READ_DATA
+                                 that names one of them and is dropped
 ``+test=cut_short +seed=13``     eight one-beat writes, each dropped, then writes cut one beat before  pass
-                                 their final beat (section 2.2)
+                                 their final beat (section 2.2), and writes that the front end ends
+                                 inside their final strip
 ================================ ===================================================================== =========
 
 A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A failed run then stops in
@@ -137,35 +140,138 @@ Mutant                              Change, and the check that catches it
                                     accumulated (Doldrums-EC interface specification, section 5.1).
 =================================== ==========================================================================
 
-The two survivors of the first group cannot change any output of the engine, for the reasons below. The
-check's proof leaves them undecided, because it would have to relate a register to the free-running beat phase
-or follow a parity bank through its SRAM.
+On the eleventh RTL the check passed with 28 of 30 over all modules and 14 of 20 in control logic. Three of
+its six control-logic survivors are caught by checks added since to the ``table_full`` and ``cut_short`` runs,
+listed below. Each mutant was put by hand into a copy of the RTL outside the repository, where the run failed
+in the four-state simulator and in Verilator with the messages quoted, and every run passes on the unmutated
+RTL. The check itself has not been run again with these checks.
+
+=================================== ==========================================================================
+Mutant                              Change, and the check that catches it
+=================================== ==========================================================================
+``ec_stripe_seq.sv``, line 591      The read flag of a table event of slice 1 is held at 0, so read data that
+                                    no slot takes counts against any live entry of its tag and stripe, not
+                                    only against that of an aborted write. ``table_full`` now holds a write
+                                    live in each of the 16 rows of valid bits of every slice and sends
+                                    ``READ_DATA`` for a data and a parity strip of one of them, which must be
+                                    dropped and counted (Doldrums-EC interface specification, section 5.3).
+                                    ``RETURN_DROPS`` of slice 1 read 0, not 2, and the two packets cleared
+                                    the entry (``SLICE_STATUS`` 0xF00, not 0x1000).
+``ec_stripe_seq.sv``, line 732      Row 10 of the valid-bit decode of slice 3 is held at 1, so the valid bit
+                                    in row 10 at the column of the last table event takes the set flag in
+                                    every cycle, and a write to an index from 160 to 175 loses its entry in
+                                    the cycle after it is set. Its completion is then dropped. In the same
+                                    ``table_full`` case, which writes index 161 of slice 3, ``WRITES_DONE``
+                                    read 15, not 16, ``RETURN_DROPS`` 3, not 2, and ``SLICE_STATUS`` 0x100
+                                    once idle.
+``ec_slice_ingress.sv``, line 627   The beat-count term of the short-strip flag of slice 1 is held at 0, so
+                                    only ``wr_abort`` marks a write whose final strip ends early. The spine
+                                    sets ``wr_abort`` only on its own closing beat, so the term acts on a
+                                    write packet that the front end ends early by itself, which the
+                                    Doldrums-EC specification, section 3.4, takes as aborted.
+                                    ``cut_short`` now ends one write of each slice inside its final strip
+                                    with no header behind it, and the testbench treats it as a cut write.
+                                    Slice 1 sent both parity capsules of that write, which an aborted
+                                    write never does (Doldrums-EC interface specification, section 2.1).
+=================================== ==========================================================================
+
+The other five survivors of the check on the eleventh RTL, both over all modules and three in control logic,
+cannot change any output that the specifications define, for the reasons in the first five rows below. The one at
+line 662 of slice 1 survives only because the check starts every register at 1. Each was put by hand into a copy
+of the RTL outside the repository, and the 13 runs of the testbench's run list, with the checks above, passed on
+it in the four-state simulator. The check's proof leaves them undecided, because it would have to relate a
+register to the free-running beat phase, follow a parity bank through its SRAM, or follow the arbiter from reset.
+
+The last three rows are the survivors of the slice's mutants check in its whole sign-off run on slice run 37 (with
+``dut.u_slice_sw`` mutated), on the eleventh RTL, which passed its bars. Line 579 was drawn over all modules and
+the other two in control logic. Line 579 is equivalent, and the other two change an output only after more writes
+than a run can hold, or only in timing that the specification leaves open. Each was put by hand into a copy of
+the RTL outside the repository, and the 13 runs of the testbench's run list passed on it in the four-state
+simulator.
 
 =================================== ==========================================================================
 Survivor                            Change, and why no output shows it
 =================================== ==========================================================================
-``ec_slice_ingress.sv``, line 645   Output of ``write_rows[0]`` of slice 1 inverted. The register holds its
-                                    value while a write strip runs, so it now toggles in every cycle of the
-                                    strip. The datapath reads it only at beat decisions, which fall on odd
-                                    cycles an even number of cycles after the strip's first beat. There the
-                                    register holds the inverse of the value it loaded, and the inverted
-                                    output gives the loaded value.
-``ec_slice_ingress.sv``, line 652   Row 3 added to every beat but the first of a read-data strip of slice 0.
-                                    A data strip of a write whose ``pmask`` holds row 3 has it already. Old
-                                    parity of another row has coefficient 0 in row 3, so the bank word is
-                                    written back unchanged. Otherwise old data goes into row 3 of a slot
-                                    whose write does not use that row, which is never drained, and the next
-                                    write that uses the row overwrites it with its first contribution. The
-                                    extra bank accesses follow the slot and index rule like all others
-                                    (Doldrums-EC specification, section 3.1).
+``ec_slice_ingress.sv``, line 655   Output of ``write_rows[0]`` of slice 1 inverted (drawn over all
+                                    modules). The register holds its value while a write strip runs, so
+                                    it now toggles in every cycle of the strip. The datapath reads it only
+                                    at beat decisions, which fall on odd cycles an even number of cycles
+                                    after the strip's first beat. There the register holds the inverse of
+                                    the value it loaded, and the inverted output gives the loaded value.
+                                    Argued only.
+``ec_slice_ingress.sv``, line 662   Row 3 added to every beat but the first of a read-data strip of slice 0
+                                    (drawn over all modules). A data strip of a write whose ``pmask`` holds
+                                    row 3 has it already. Old parity of another row has coefficient 0 in
+                                    row 3, so the bank word is written back unchanged. Otherwise old data
+                                    goes into row 3 of a slot whose write does not use that row, which is
+                                    never drained, and the next write that uses the row overwrites it with
+                                    its first contribution. The extra bank accesses follow the slot and
+                                    index rule like all others (Doldrums-EC specification, section 3.1).
+                                    Argued only.
+``ec_slice_ingress.sv``, line 662   Rows of the return strip context of slice 1 never loaded (control logic),
+                                    so every beat but the first of a read-data strip takes the value that the
+                                    register started with. The check starts it at all ones, which adds each
+                                    such beat to every row, the case of the row above for all four rows. From
+                                    a start of zeros the ``mixed`` run failed on the parity of a partial write
+                                    of slice 1 in both simulators, and from a random start in Verilator. The
+                                    start is the sign-off command's own, so no run can catch this mutant
+                                    there. Shown: the twelve sign-off runs passed on it in Verilator from all
+                                    ones, and the 13 runs in the four-state simulator with the register
+                                    started at all ones.
+``ec_slice_ingress.sv``, line 672   Reset value of the arbiter's last source of slice 1 inverted (control
+                                    logic), so the write strip would win the first decision after a reset
+                                    at which both strips can go. No such decision comes before the first
+                                    beat is picked, and that pick sets the flag in both designs. A partial
+                                    write takes no new data before its old data is in, and a write ahead
+                                    of it on the port has its first beat picked before the partial
+                                    write's header arrives. Shown: a copy that asserts a pick since reset
+                                    at every decision with both strips ready passed the 13 runs, over
+                                    about 24,000 such decisions.
+``ec_slice_ingress.sv``, line 594   The term that lets a return strip of slice 3 join a write strip of the
+                                    same slot when neither is a first contribution is held at 0 (control
+                                    logic). Such a return strip now waits for the write strip to end,
+                                    against the sharing rule of the Doldrums-EC specification, section 3.1.
+                                    Contributions are XORed, so their order does not change parity, and
+                                    only the time at which old data and old parity are taken changes. No
+                                    run checks that time. The workload run's ingest figure moved from
+                                    98.83 to 98.82 B a cycle. Argued only.
+``ec_slice_ingress.sv``, line 579   Condition of ``write_next_slot`` held at 0, so every write beat takes
+                                    the sequencer's ``ws_slot`` in place of the strip context's
+                                    ``write_slot``. The two are equal while a write strip is active.
+                                    ``ws_slot`` follows the head of the write order, which moves one and
+                                    two cycles after a strip ends and never while one runs, and a header
+                                    taken meanwhile is written behind the head. Shown: a copy with an
+                                    assertion of that equality passed all 13 runs.
+``ec_stripe_seq.sv``, line 1010     Bit 11 of ``WRITES_DONE`` stuck at 0, so the count wraps at 2,048. No
+                                    run issues more than 321 writes. A counted write carries at least one
+                                    strip of 64 beats, and a slice takes a beat every two cycles, so a run
+                                    that reaches 2,048 needs at least 262,144 core cycles, against 298,810
+                                    for all twelve sign-off runs together. That is about 10 s on the RTL
+                                    in Verilator, but about 15 minutes for each of four starts on the
+                                    routed netlist in the gate-level check (about 300 cycles a second). A
+                                    write cut after a completion had cleared its entry would count sooner,
+                                    but section 5.3 of the interface specification does not settle whether
+                                    such a write counts. Argued only.
+``ec_stripe_seq.sv``, line 964      Flush count loaded with 3 in place of 11, so a slot whose last beat
+                                    was picked in cycle t drains or is freed 8 cycles early. Even so, that
+                                    beat is written to its bank in cycle t+8 and the first drain read comes
+                                    in t+10 at the earliest. The table event of an aborted write starts by
+                                    t+6, before its freed slot can be taken in t+7, so the event still
+                                    reads the write's own slot. Only the time at which parity capsules
+                                    leave, ``SLICE_STATUS`` shows the slot free and a waiting header is
+                                    taken changes, and the specification bounds none of these. Shown: the
+                                    ``WRITE_PARITY`` capsules of the ``cut`` run started 8 cycles early
+                                    with the same data, and a copy with an assertion against a drain read
+                                    while a beat of its row and slot was in the multiply array or bank
+                                    pipeline passed all 13 runs.
 =================================== ==========================================================================
 
-In the control-logic group, one write of each slice is now cut in its last strip, which catches the flag of a
-strip cut short (``ec_slice_ingress.sv``, line 617) through the same parity check. The four survivors there were
-not analysed in full. The inverted reset value of the arbiter's last source (line 662) only changes which queue
-goes first at the first decision after a reset, and both orders are correct. The others are a row of the
-valid-bit decode of slice 3 (``ec_stripe_seq.sv``, line 686), the return strip context of slice 1 never loaded
-(``ec_slice_ingress.sv``, line 652) and a term of the return strip's join rule (line 586).
+In the control-logic group, one write of each slice is cut in its last strip, which on the RTL of commit
+``7023acf`` caught the flag of a strip cut short through the same parity check. That flag is now line 627, and
+its surviving term is the beat count, which no cut reaches because the spine's closing beat carries
+``wr_abort``. Every control-logic survivor of the eleventh RTL is analysed in the two tables above. Whether a
+run wrote row 10 of the valid bits of slice 3 depended on random stripe numbers, which differ between
+simulators and builds, so ``table_full`` now writes every row of every slice.
 
 2. Open misses
 ==============
@@ -726,3 +832,25 @@ shift, FF  +318.7           +2.2
 The insertion delay at SS without derates spans 556.2 to 634.0 ps, with 77.8 ps of skew, and the midpoints spread
 55.9 ps around a mean of 595.4 ps. The forwarded clocks stand -6.6 ps (``fe_clk``) and +23.4 ps (``tx_clk``) from
 that mean. The check fails on setup and hold in functional mode.
+
+10.3 Runs 37 and T22
+--------------------
+
+The layouts of slice run 37 and top run T22 (the flow of commit ``eb999f3``) give the figures below.
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Note
+========== ================ ================ ===========================================================
+func, SS   -17.4 (313 ends) -0.2 (1)         the top's write and return port registers
+                                             (``u_ingress.p_data``, ``u_return.p_data``); across the slice
+                                             edges setup +62.5 and hold +23.1
+func, FF   +123.9           -3.4 (51)        the return port registers
+shift, SS  +215.5           +23.0
+shift, FF  +401.5           +9.2
+========== ================ ================ ===========================================================
+
+The insertion delay at SS without derates spans 533.1 to 628.1 ps, with 95.0 ps of skew, and the midpoints spread
+72.1 ps around a mean of 576.7 ps. The forwarded clocks stand +4.4 ps (``fe_clk``) and -8.3 ps (``tx_clk``) from
+that mean. The station paths into the south slices, T17's setup miss, pass with 62.5 ps to spare now that each
+south slice has stations of its own. The check fails on setup and hold in functional mode, at the top's port
+registers only.

@@ -634,6 +634,7 @@ package ec_tb_model_pkg;
             if (w_measure[id] && b.paced) beat_cycle[beat_key(id, strip, wp_beats[d] % STRIP_BEATS)] = cycle;
             wp_beats[d]++;
             write_data_beats++;
+            if (b.last && wp_beats[d] < STRIP_BEATS * popcount8(w_dmask[id])) cut_write(id, cycle);
           end
           default: ;
         endcase
@@ -641,9 +642,9 @@ package ec_tb_model_pkg;
       if (b.last) wp_kind[d] = PK_IDLE;
     endfunction
 
-    // A write packet cut by a header for its destination leaves its stripe undefined. Its capsules are
-    // accepted in any number and length, and the targets complete each one. The entry is held until
-    // those completions and the write's outstanding READ_DATA are back.
+    // A write packet cut by a header for its destination, or ended early by its last bit, leaves its
+    // stripe undefined. Its capsules are accepted in any number and length, and the targets complete
+    // each one. The entry is held until those completions and the write's outstanding READ_DATA are back.
     function void cut_write(input int id, input int cycle);
       int d;
       d           = slice_of(w_stripe[id]);
@@ -806,7 +807,7 @@ package ec_tb_model_pkg;
                                     hdr_tag(data)));
           // Parity leaves only after the last data beat, which a cut write never delivers
           if (op == OP_WRITE_PARITY)
-            report(cycle, $sformatf("slice %0d sent parity row %0d of tag %h, a write cut by a header", s,
+            report(cycle, $sformatf("slice %0d sent parity row %0d of tag %h, a write whose packet was cut", s,
                                     hdr_strip(data) - 8, hdr_tag(data)));
           if (op != OP_READ_REQUEST && last === 1'b1) complete_capsule(s, cycle);
         end else if (id < 0 || w_state[id] == W_NEW || w_state[id] == W_DROPPED) begin
@@ -1159,6 +1160,28 @@ package ec_tb_model_pkg;
       b.last   = 1'b1;
       b.data   = write_header(id);
       front_end.push(b);
+      return id;
+    endfunction
+
+    // A write packet that the front end ends early, with the last bit on data beat number beats
+    function int issue_short(input int op, input logic [31:0] stripe, input int profile, input int dmask,
+                             input int pmask, input int beats);
+      int    id;
+      beat_t b;
+      id       = new_write(op, stripe, profile, dmask, pmask);
+      b        = '0;
+      b.dest   = stripe[1:0];
+      b.packet = id;
+      b.first  = 1'b1;
+      b.data   = write_header(id);
+      front_end.push(b);
+      for (int n = 0; n < beats; n++) begin
+        b.first = 1'b0;
+        b.last  = (n == beats - 1);
+        b.index = n + 1;
+        b.data  = write_beat(id, strip_of_beat(dmask, n / STRIP_BEATS), n % STRIP_BEATS);
+        front_end.push(b);
+      end
       return id;
     endfunction
 

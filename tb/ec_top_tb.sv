@@ -1662,6 +1662,19 @@ module ec_top_tb;
              exact_cuts, engine.cut_capsules, engine.cut_completions, one_beat);
     if (exact_cuts != expected) error($sformatf("%0d write packets were cut one beat short, not %0d", exact_cuts, expected));
     if (engine.cut_completions == 0) error("no capsule of a cut write was completed");
+
+    // Write packets that the front end ends early inside their final strip, with no header behind
+    // them. The spine passes the last bit on without wr_abort, so the beat count alone marks each
+    // write as aborted, and none may send parity.
+    for (int s = 0; s < 4; s++) begin
+      int dmask;
+      dmask  = (s % 2) ? 8'h0B : 8'h01 << (2 * s);
+      ids[s] = engine.issue_short((s < 2) ? OP_FULL_WRITE : OP_PARTIAL_WRITE, fresh_stripe(s), 1, dmask, 4'h5,
+                                  STRIP_BEATS * (popcount8(dmask) - 1) + 1 + int'($urandom % 63));
+      void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
+    end
+    wait_quiet(20000, "write packets ended early");
+    check_idle_registers();
   endtask
 
   // ------------------------------------------------------------
@@ -1704,6 +1717,52 @@ module ec_top_tb;
       engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[ids[i]], stripes[i], 0, 2, 0, cycle + i);
     wait_quiet(40000, "completions of every table entry");
     if (engine.w_state[late] != W_DONE) error("write behind a full table did not finish");
+    check_idle_registers();
+
+    // A live entry in each of the 16 rows of valid bits of every slice, and READ_DATA for a data and
+    // a parity strip of one of them. No slot takes that read data, so it is dropped and counted
+    // although its tag and stripe name a live write.
+    for (int t = 0; t < 4; t++) begin
+      for (int r = 0; r < 16; r++) begin
+        int i;
+        i               = 16 * t + r;
+        stripes[i]      = $urandom;
+        stripes[i][9:2] = 8'(16 * r + (3 * r + t) % 16);
+        stripes[i][1:0] = 2'(t);
+        ids[i] = issue_write(OP_FULL_WRITE, stripes[i], r % 3, 1 << (r % 8), 1 << (r % 4), 0, 0);
+        engine.w_hold[ids[i]] = 1;
+      end
+    end
+    start = cycle;
+    for (int i = 0; i < 64; i++) begin
+      while (engine.w_caps_in[ids[i]] < 2) begin
+        @(cycle_tick);
+        if (cycle - start > 40000) fail("writes to every row of valid bits did not finish");
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      int r;
+      int i;
+      r = (5 * t + 1) % 16;
+      i = 16 * t + r;
+      engine.send_return(t, RET_READ, OP_READ_DATA, engine.w_tag[ids[i]], stripes[i], r % 8, 0, STRIP_BEATS, cycle);
+      engine.send_return(t, RET_READ, OP_READ_DATA, engine.w_tag[ids[i]], stripes[i], 8 + r % 4, 0, STRIP_BEATS,
+                         cycle + 1);
+    end
+    start = cycle;
+    while (engine.pending_returns() != 0 || targets.total_depth() != 0) begin
+      @(cycle_tick);
+      if (cycle - start > 4000) fail("read data for live writes was not taken");
+    end
+    wait_cycles(40);
+    for (int t = 0; t < 4; t++) begin
+      cfg_read(REG_SLICE_BASE + 16 * t + 1);
+      cfg_expect(REG_SLICE_BASE + 16 * t + 2, 64'h1000);
+    end
+    wait_config(20000);
+    for (int i = 0; i < 64; i++)
+      engine.send_return(i / 16, RET_COMPLETION, OP_COMPLETION, engine.w_tag[ids[i]], stripes[i], 0, 2, 0, cycle + i);
+    wait_quiet(40000, "completions of every row of valid bits");
     check_idle_registers();
   endtask
 
