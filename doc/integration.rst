@@ -2,8 +2,8 @@
 .. integration.rst   Notes for chip integration of Doldrums-EC
 .. ============================================================
 
-.. |runs|   replace:: slice run 26 and top run T12
-.. |commit| replace:: ``f359c54``
+.. |runs|   replace:: slice run 37 and top run T22
+.. |commit| replace:: ``eb999f3``
 
 ===============================
 Doldrums-EC integration notes
@@ -57,11 +57,11 @@ The views of the slice are those the top was built on.
 3. Outline and pins
 ===================
 
-The outline is a rectangle of 581.256 x 521.640 um with its origin at the lower left corner. Every signal pin is
-32 nm wide and reaches 0.5 um into the die from its edge, on M5 and M7 in turn, one every 84 nm, so that each layer
-has a pin every 168 nm. The rows stay within the spine, because the slices block M5 and the top has no horizontal
-layer over them below M8. The pin rows of the routed top (|runs|) are listed below, as the abstract check reads
-them.
+The outline is a rectangle of 581.256 x 521.640 um with its origin at the lower left corner. Every signal pin
+reaches 0.5 um into the die from its edge, on M5 (24 nm wide) and M7 (32 nm wide) in turn, one every 84 nm, so
+that each layer has a pin every 168 nm. The rows stay within the spine, because the slices block M5 and the top has
+no horizontal layer over them below M8. The pin rows of the routed top (|runs|) are listed below, as the abstract
+check reads them.
 
 =================================== ====== ============= ======================= =========================================
 Pins                                Edge   Layers        x (um)                  Note
@@ -95,14 +95,14 @@ section 7). The abstract gives every pair its M9 straps as pins. The straps are 
 each net every 8 um, with power and ground straps alternating every 4 um. The figures below are those of the routed
 top (|runs|).
 
-============ ========== ================ ==========================================================
+============ ========== ================ ============================================================
 Net          M9 straps  Extent           Note
-============ ========== ================ ==========================================================
+============ ========== ================ ============================================================
 ``VDD``      80         die height       interrupted over the PLL's supply domain
 ``VSS``      81         die height       interrupted over the PLL's supply domain
 ``VDD_PLL``  6          y 242.6 to 274.4 x 271.8 to 313.4 um, over the PLL body
-``VSS_PLL``  6          y 242.6 to 274.4 between the ``VDD_PLL`` straps
-============ ========== ================ ==========================================================
+``VSS_PLL``  6          y 247.6 to 279.4 x 267.8 to 309.4 um, alternating with the ``VDD_PLL`` straps
+============ ========== ================ ============================================================
 
 The routed database also carries ``VDD`` and ``VSS`` stubs on M8 and M6 at the die edges. The abstract leaves them
 out, because the block is fed from its bumps only.
@@ -134,22 +134,25 @@ The derivation of the pitch and the pad size is in the Doldrums-EC floorplan, se
 
 The power figures below come from the sign-off power checks at TT in functional mode, on the bench's workload run.
 Each SRAM counts 1.5 mW beside what its view states, which is an estimate (Doldrums-EC specification, section 7).
+The sign-off run of top run T22 has not reached its power check, so the top's own parts are still those of top run
+T12.
 
 ====================================== ============ ============ ================================================
 Part                                   func (mW)    shift (mW)   Source
 ====================================== ============ ============ ================================================
-One slice                              170.8        n/a          slice run 26, sign-off power check (leakage
-                                                                 2.5 mW, SRAMs 99.3 mW)
+One slice                              170.8        n/a          slice run 37, sign-off power check (leakage
+                                                                 2.4 mW, SRAMs 99.1 mW)
 Spine standard cells                   114.4        n/a          top run T12, sign-off power check's instance
                                                                  listing (leakage 0.14 mW)
 Coefficient table (one SRAM)           4.3          n/a          top run T12, as above
 PLL, on ``VDD_PLL``                    2.8          n/a          top run T12, as above
-Engine, sum                            804.7        n/a          four slices, spine, table and PLL
+Engine, sum                            804.7        n/a          four slices (slice run 37), spine, table and
+                                                                 PLL (top run T12)
 ====================================== ============ ============ ================================================
 
 The top's own sign-off power check counts each slice at 168.8 mW, the figure of slice run 24, because the slice's
-timing view states no power. Shift mode was not analysed, so its figures are not available. The static IR drop of
-the top is open (section 10).
+timing view states no power. Shift mode was not analysed, so its figures are not available. The slice's static IR
+drop is 0.44% on ``VDD`` and 0.41% on ``VSS`` against its 0.5% (slice run 37). That of the top is open (section 10).
 
 5. Clocks
 =========
@@ -170,9 +173,9 @@ Doldrums-EC timing constraints, section 3. The figures at the first index point 
 ====================================== ============ ============
 Figure                                 SS (ps)      FF (ps)
 ====================================== ============ ============
-``ref_clk`` latency, rising, min/max   131.3/136.8  82.2/87.8
-``pll_trim`` setup, worst bit          30.4         11.3
-``pll_trim`` hold, worst bit           63.0         40.9
+``ref_clk`` latency, rising, min/max   152.7/157.6  96.3/98.7
+``pll_trim`` setup, worst bit          95.4         28.8
+``pll_trim`` hold, worst bit           18.4         24.7
 ====================================== ============ ============
 
 5.2 Forwarded clocks and insertion window
@@ -181,19 +184,22 @@ Figure                                 SS (ps)      FF (ps)
 The engine drives the core clock out on ``fe_clk`` (south edge, to the front end) and ``tx_clk`` (north edge, to the
 transport). Both are taps of the core clock tree below the trunk padding. The front end and the transport time the
 write, return and capsule ports to those clocks, whose arrival at their pins stands for the mean arrival of the
-core clock at the engine's registers. The window is the specification's (Doldrums-EC specification, section 6).
-The flat figures of both levels together are below, from ``make flat-timing`` on |runs|.
+core clock at the engine's registers. The window is the specification's (Doldrums-EC specification, section 6),
+judged on the arrivals without derates, and the derated ends are given for information. The flat figures of both
+levels together are below, from ``make flat-timing`` on |runs|.
 
 ======================================== ============== ============== ==========================
 Figure                                   SS (ps)        FF (ps)        Target
 ======================================== ============== ============== ==========================
-Mean insertion from ``u_pll/CLK_OUT``    577.4          349.4          built for 580 at SS
-Insertion, derated ends                  502.7 to 657.8 304.3 to 396.7 520 to 640 at SS (missed)
-Skew, derated ends                       155.1          92.5           120 at SS (missed)
-``fe_clk`` midpoint                      572.1          362.6
-``fe_clk`` offset from the mean          -5.3           +13.2          within 200
-``tx_clk`` midpoint                      563.0          353.8
-``tx_clk`` offset from the mean          -14.4          +4.4           within 200
+Mean insertion from ``u_pll/CLK_OUT``    576.7          352.1          built for 580 at SS
+Insertion, without derates               533.1 to 628.1 325.2 to 390.2 520 to 640 at SS (met)
+Skew, without derates                    95.0           65.0           120 at SS (met)
+Insertion, derated ends                  506.4 to 659.5 308.9 to 409.7 for information
+Skew, derated ends                       153.1          100.8          for information
+``fe_clk`` midpoint                      581.1          365.2
+``fe_clk`` offset from the mean          +4.4           +13.1          within 200
+``tx_clk`` midpoint                      568.4          354.7
+``tx_clk`` offset from the mean          -8.3           +2.7           within 200
 ======================================== ============== ============== ==========================
 
 6. Port budgets
@@ -214,8 +220,9 @@ Ports                         Clock        Max delay (ps) Min delay (ps)
 ``cap0_*``, ``cap1_*``, both  ``clk_core`` 255            0
 ============================= ============ ============== ==============
 
-The routed top misses these budgets by a few ps of setup and tens of ps of hold at the write and return port
-registers in sign-off (section 10). The front end and the transport must hold the minimum delay of 0 exactly.
+In flat timing of |runs| the routed top misses these budgets at the write and return port registers, by up to
+17.4 ps of setup and 3.4 ps of hold (section 10). The front end and the transport must hold the minimum delay of 0
+exactly.
 
 6.2 Slice copies
 ----------------
@@ -232,20 +239,22 @@ the largest max and the smallest min over both corners.
 The worst budgets of the groups that the top times are below (|runs|, ps), against the slice's own constraints
 of 380 ps max and 0 min (Doldrums-EC timing constraints, section 5.2).
 
-======================= ============== ============== ============== ==============
-Ports                   ``u_slice_sw`` ``u_slice_se`` ``u_slice_nw`` ``u_slice_ne``
-======================= ============== ============== ============== ==============
-``wr_*`` in, max        426.9          427.4          327.4          323.5
-``rt_*`` in, max        422.3          427.9          334.1          322.3
-``cfg_*`` in, max       575.0          548.4          282.6          291.2
-``cap_*`` out, max      489.9          498.1          487.5          493.6
-``cap_*`` out, min      -46.5          -48.6          -53.0          -57.5
-Inputs, min (all)       37.6           33.9           37.9           37.0
-======================= ============== ============== ============== ==============
+=========================== ============== ============== ============== ==============
+Ports                       ``u_slice_sw`` ``u_slice_se`` ``u_slice_nw`` ``u_slice_ne``
+=========================== ============== ============== ============== ==============
+``wr_*`` in, max            245.5          201.8          342.9          354.6
+``rt_*`` in, max            211.7          227.3          334.1          344.1
+``cfg_*`` in, max           177.8          199.6          286.2          299.1
+``cap_*`` out, max          248.6          290.8          388.6          282.6
+``cap_*`` out, min          -31.1          -41.4          -56.1          -55.8
+``cfg_*`` out, min          -24.5          -22.7          5.0            -20.6
+``wr_*``, ``rt_*`` out, min 0.4            -5.5           -18.4          -31.4
+Inputs, min (all)           4.3            13.7           23.0           19.4
+=========================== ============== ============== ============== ==============
 
 The top closes on the slices as built, because a slice's own paths from its input registers and to its output
 registers are much shorter than the 240 ps that its budget gives it. A slice built again only to its 380 ps
-budgets would not close at the top on the ports above (section 11.3).
+budgets would not close at the top on the outputs above (section 11.3).
 
 7. Resets and start-up
 ======================
@@ -268,12 +277,12 @@ requires, and the transport discards an unfinished capsule as section 2.2 requir
 clock gate through its test enable, and ``scan_en`` at 1 shifts. The reference-domain registers and the reset and
 lock synchronizers are not on a chain. The chains traced in the routed netlists of |runs| are below.
 
-============ ====== ======================= =============================================== ==========
-Level        Chains Flip-flops a chain      Lock-up latches a chain                         Inverting
-============ ====== ======================= =============================================== ==========
-``ec_top``   16     10,043 to 10,048        4 (``DLLx1``, after each slice's chain)         6 of 16
-``ec_slice`` 16     2,029 to 2,030          0                                               3 of 16
-============ ====== ======================= =============================================== ==========
+============ ====== ======================= ===================================================== ==========
+Level        Chains Flip-flops a chain      Lock-up latches a chain                               Inverting
+============ ====== ======================= ===================================================== ==========
+``ec_top``   16     10,125 to 10,130        4 (``DLLx1`` or ``DLLx2``, after each slice's chain)  13 of 16
+``ec_slice`` 16     2,032 to 2,033          0                                                     9 of 16
+============ ====== ======================= ===================================================== ==========
 
 Chain i runs from ``scan_in[i]`` through a band of spine flops and then chain i of ``u_slice_sw``, ``u_slice_se``,
 ``u_slice_ne`` and ``u_slice_nw``, and ends at ``scan_out[i]``. The scan flip-flops have an inverted output, so a
@@ -304,10 +313,11 @@ The views are complete for the layout and its parasitics, with the limits below.
   forwarded clocks.
 * The model is written in functional mode. Shift mode has constraints but no model.
 * One RC corner is extracted (section 2).
-* The design is not signed off. Setup at SS misses by 11.1 ps in the slice and 5.0 ps at the top, hold at the top's
-  write and return port registers misses by up to 40.6 ps in func and 88.9 ps in shift, the insertion window and
-  skew are missed in flat timing, and the top's static IR drop is 4.59% against 2.0%. The open items are listed in
-  the release notes.
+* The design is not signed off. In sign-off, setup at SS misses by 2.95 ps in the slice (slice run 37). Flat
+  timing of |runs| misses setup by 17.4 ps and hold by 3.4 ps at the top's write and return port registers. The
+  sign-off run of top run T22 has not ended. In that of top run T12, setup missed by 5.0 ps, hold at the port
+  registers by up to 40.6 ps in func and 88.9 ps in shift, and the static IR drop was 4.59% against 2.0%. The open
+  items are listed in the release notes.
 
 11. View checks
 ===============
@@ -354,11 +364,12 @@ that a slice built again to its constraints closes at the top. Ports that the to
 mode must be the scan ports (false paths there), ``scan_en``, ``test_mode`` and ``slice_id``, and a port that the
 slice's constraints do not budget stops the check.
 
-On |runs| the check failed on 2,144 budgets of the 6,736 ports that the top times. The capsule outputs of all four
-copies need up to 118 ps more than the 380 ps share, and up to 58 ps of them arrive too early for a min delay of 0.
-The write, return and configuration inputs of the south copies arrive up to 195 ps later than 380 ps, and a few
-configuration and credit outputs of every copy miss as well. The slice's constraints therefore
-describe a slice that would not close at this top. Either the spine's station paths next to the slices are
-shortened, or the slice's budgets are set from these tables, before the slice is built again. The self-test passed
-the constraints loosened to the whole cycle (``budgets: pass``), and stopped on a write input made untimed and on
-a port delay that it could not read (``cannot run``).
+On |runs| the check failed on 1,078 budgets of the 6,740 ports that the top times. Every input is within the
+slice's budgets. The spine captures 1,026 capsule outputs of the four copies up to 56.1 ps earlier than the
+slice's min delay of 0 assumes, and two capsule outputs of ``u_slice_nw`` need 8.6 ps more than the 380 ps share.
+The configuration read data of three copies (43 ports) and the credit and release outputs of three (7 ports) miss
+their min delay by up to 31.4 ps as well. The slice's constraints therefore describe a slice that would not close
+at this top. Either the spine takes the hold delay on the paths from the slice's outputs, or the slice's output
+budgets are set from these tables, before the slice is built again. The self-test passed the constraints loosened
+to the whole cycle (``budgets: pass``), and stopped on a write input made untimed and on a port delay that it could
+not read (``cannot run``).

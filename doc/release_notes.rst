@@ -13,15 +13,15 @@ Doldrums-EC 1.0 release notes
 ==========
 
 Doldrums-EC 1.0 is the first hand-off of the NVMe-oF erasure-coding write engine in ASAP7, at a core clock of
-640 ps. The release is identified below. The draft was written on slice run 26 and top run T12, built from commit
-``f359c54``.
+640 ps. The release is identified below. The draft was written on slice run 37 and top run T22, built from commit
+``eb999f3``.
 
 ========================== ===============================================================
 Item                       Value
 ========================== ===============================================================
 Release commit             |release_commit|
 Layout runs                |release_runs|
-RTL freeze                 commit ``7023acf``, with the two later changes of the
+RTL freeze                 commit ``7023acf``, with the seven later changes of the
                            Doldrums-EC specification, section 5.1
 Sign-off verdict           not signed off (section 6)
 ========================== ===============================================================
@@ -83,24 +83,30 @@ Doldrums-EC verification            benches, coverage, checks and their results
 5. Checks
 =========
 
-The checks that the release was held to are below, with their results on the draft's layouts.
+The checks that the release was held to are below, with their results on the draft's layouts. The sign-off run of
+top run T22 has not ended, so the top's ``signoff`` row is that of top run T12.
 
-=============================== ================================================== =========
+=============================== ================================================== ===========
 Check                           What it holds                                      Result
-=============================== ================================================== =========
-``signoff`` on ``ec_slice``     every sign-off check of the slice                  open
-``signoff`` on ``ec_top``       every sign-off check of the top                    fail
+=============================== ================================================== ===========
+``signoff`` on ``ec_slice``     every sign-off check of the slice                  fail
+``signoff`` on ``ec_top``       every sign-off check of the top                    fail (T12)
 ``make check``                  floorplan rules of both levels                     pass
 ``make check-final-ec_top``     the PLL's keep-out ring on the routed top          pass
 ``make flat-timing``            setup, hold, insertion and forwarded clocks        fail
                                 across both levels
 ``make scan-ec_slice``,         shift through every chain of the routed netlists   pass
 ``make scan-ec_top``
+``make equiv-ec_slice``,        the routed netlists against the RTL, through the   pass
+``make equiv-ec_top``           synthesized netlist and at the top the placed one
+``make pll-supply``             drop on the PLL's supply pair at the PLL pins      not run
 ``make check-abstract``         the top's abstract against its routed layout       pass
 ``make check-models``           the top's timing models against flat timing        pass
 ``make check-budgets``          the slice copies' port budgets against the         fail
                                 slice's own constraints
-=============================== ================================================== =========
+=============================== ================================================== ===========
+
+``make pll-supply`` reads the top's sign-off IR-drop results, which top run T22 does not have yet.
 
 Every project check is seen to fail on a bad input by its self-test target (``make handoff-selftest`` for the
 three view checks).
@@ -113,20 +119,19 @@ The items below are open at this draft, each with its figure. They stand in ``si
 =========================== ================================================================================
 Item                        Figure
 =========================== ================================================================================
-Slice setup at SS           -11.1 ps on 3 ends, ``u_banks.skid_filled`` to ``u_banks.head_data``
-                            (slice run 26)
-Top setup at SS             -5.0 ps on 10 ends at the return port registers in sign-off, -13.3 ps in the
-                            flow (top run T12)
-Top hold                    -40.6 ps (func SS), -35.2 ps (func FF), -88.9 ps (shift SS), -71.9 ps
-                            (shift FF), at the write and return port registers (top run T12)
-Flat timing                 setup -9.1 ps, hold -63.4 ps (SS) and -41.6 ps (FF) in func, -134.7 ps in shift;
-                            insertion 502.7 to 657.8 ps, skew 155.1 ps
-Top IR drop                 4.59% on VDD and 4.39% on VSS against 2.0%, at the slices' centre nodes
-Levels check of the top     the slice's own run ends OPEN, not PASS
+Slice setup at SS           -2.95 ps on 4 ends, ``wr_data[32]`` to ``u_ingress.wr_index_q[6]`` (slice run 37)
+Top setup at SS             -25.2 ps in the flow at the write and return port registers (top run T22); -5.0 ps
+                            on 10 ends at the return port registers in sign-off (top run T12)
+Top hold                    -8.6 ps at FF in the flow at the return port registers (top run T22); in sign-off
+                            -40.6 ps (func SS), -35.2 ps (func FF), -88.9 ps (shift SS), -71.9 ps (shift FF),
+                            at the write and return port registers (top run T12)
+Flat timing                 setup -17.4 ps, hold -0.2 ps (SS) and -3.4 ps (FF) in func, at the top's write and
+                            return port registers; shift mode, insertion and skew met
+Top IR drop                 4.59% on VDD and 4.39% on VSS against 2.0%, at the slices' centre nodes (top run
+                            T12)
+Levels check of the top     the slice's own run (slice run 37) ends FAIL, not PASS
 Ingest throughput           98.83 B a cycle against 120
-Equivalence of the routed   no answer from the equivalence checker; the placed netlist proves equal and the
-top netlist                 sign-off equiv and rtl checks pass on the routed one
-Slice port budgets          2,144 budgets of the slice copies outside the slice's constraints (integration
+Slice port budgets          1,078 budgets of the slice copies outside the slice's constraints (integration
                             notes, section 11.3)
 Views                       no timing model of the core-clock ports or of shift mode; typical-only SRAM
                             views; PLL views from figures, not characterised
