@@ -134,8 +134,8 @@ The derivation of the pitch and the pad size is in the Doldrums-EC floorplan, se
 
 The power figures below come from the sign-off power checks at TT in functional mode, on the bench's workload run.
 Each SRAM counts 1.5 mW beside what its view states, which is an estimate (Doldrums-EC specification, section 7).
-The sign-off run of top run T22 has not reached its power check, so the top's own parts are still those of top run
-T12.
+The power check of top run T22 passed in a sign-off run that ended before it recorded its figures, so the top's own
+parts are still those of top run T12.
 
 ====================================== ============ ============ ================================================
 Part                                   func (mW)    shift (mW)   Source
@@ -315,9 +315,10 @@ The views are complete for the layout and its parasitics, with the limits below.
 * One RC corner is extracted (section 2).
 * The design is not signed off. In sign-off, setup at SS misses by 2.95 ps in the slice (slice run 37). Flat
   timing of |runs| misses setup by 17.4 ps and hold by 3.4 ps at the top's write and return port registers. The
-  sign-off run of top run T22 has not ended. In that of top run T12, setup missed by 5.0 ps, hold at the port
-  registers by up to 40.6 ps in func and 88.9 ps in shift, and the static IR drop was 4.59% against 2.0%. The open
-  items are listed in the release notes.
+  top's sign-off timing checks on top run T22 miss setup by 22.0 ps on 405 ends and hold at FF by 7.7 ps on 125
+  ends, all at those port registers, and pass hold at SS and TT and every shift-mode check. The top's IR drop was
+  not measured on T22; on top run T14, whose grid is the same, it was 1.97% on VDD and 1.82% on VSS against 2.0%.
+  The open items are listed in the release notes.
 
 11. View checks
 ===============

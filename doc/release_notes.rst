@@ -83,14 +83,15 @@ Doldrums-EC verification            benches, coverage, checks and their results
 5. Checks
 =========
 
-The checks that the release was held to are below, with their results on the draft's layouts. The sign-off run of
-top run T22 has not ended, so the top's ``signoff`` row is that of top run T12.
+The checks that the release was held to are below, with their results on the draft's layouts. The whole sign-off
+run of top run T22 ended early, after ten checks had passed, and its timing, layout and goal checks were run again;
+the grid, IR-drop and DRC checks were not.
 
 =============================== ================================================== ===========
 Check                           What it holds                                      Result
 =============================== ================================================== ===========
 ``signoff`` on ``ec_slice``     every sign-off check of the slice                  fail
-``signoff`` on ``ec_top``       every sign-off check of the top                    fail (T12)
+``signoff`` on ``ec_top``       every sign-off check of the top                    fail (T22)
 ``make check``                  floorplan rules of both levels                     pass
 ``make check-final-ec_top``     the PLL's keep-out ring on the routed top          pass
 ``make flat-timing``            setup, hold, insertion and forwarded clocks        fail
@@ -120,15 +121,14 @@ The items below are open at this draft, each with its figure. They stand in ``si
 Item                        Figure
 =========================== ================================================================================
 Slice setup at SS           -2.95 ps on 4 ends, ``wr_data[32]`` to ``u_ingress.wr_index_q[6]`` (slice run 37)
-Top setup at SS             -25.2 ps in the flow at the write and return port registers (top run T22); -5.0 ps
-                            on 10 ends at the return port registers in sign-off (top run T12)
-Top hold                    -8.6 ps at FF in the flow at the return port registers (top run T22); in sign-off
-                            -40.6 ps (func SS), -35.2 ps (func FF), -88.9 ps (shift SS), -71.9 ps (shift FF),
-                            at the write and return port registers (top run T12)
+Top setup at SS             -22.0 ps on 405 ends at the write and return port registers in sign-off, -25.2 ps in
+                            the flow (top run T22)
+Top hold                    -7.7 ps at FF on 125 ends at the return port registers in sign-off, met at SS and TT
+                            and in shift; -8.6 ps in the flow (top run T22)
 Flat timing                 setup -17.4 ps, hold -0.2 ps (SS) and -3.4 ps (FF) in func, at the top's write and
                             return port registers; shift mode, insertion and skew met
-Top IR drop                 4.59% on VDD and 4.39% on VSS against 2.0%, at the slices' centre nodes (top run
-                            T12)
+Top IR drop                 not measured on top run T22; 1.97% on VDD and 1.82% on VSS against 2.0% on top run
+                            T14, whose grid is the same
 Levels check of the top     the slice's own run (slice run 37) ends FAIL, not PASS
 Ingest throughput           98.83 B a cycle against 120
 Slice port budgets          1,078 budgets of the slice copies outside the slice's constraints (integration

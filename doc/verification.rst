@@ -144,7 +144,10 @@ On the eleventh RTL the check passed with 28 of 30 over all modules and 14 of 20
 its six control-logic survivors are caught by checks added since to the ``table_full`` and ``cut_short`` runs,
 listed below. Each mutant was put by hand into a copy of the RTL outside the repository, where the run failed
 in the four-state simulator and in Verilator with the messages quoted, and every run passes on the unmutated
-RTL. The check itself has not been run again with these checks.
+RTL. The check was then run again on the top with these checks (``signoff run signoff/ec_top.toml --only
+lock,design,bench,coverage,mutants``). It no longer reports the mutants at lines 591 and 627, but the one at line
+732 of slice 3 survives there still, although the copy made by hand fails ``table_full``. Why the check's run of
+that mutant does not fail was not found; it stands as an open survivor.
 
 =================================== ==========================================================================
 Mutant                              Change, and the check that catches it

@@ -117,4 +117,32 @@ other                                       4,544
 5. Sign-off
 ===========
 
-Not run yet on T22.
+``signoff run signoff/ec_top.toml --record`` was started whole on T22. That run ended with the shell that had
+started it, after ten checks had passed, so it recorded no figures:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 168 s
+   PASS  bench        16 of 16 items passed, 235 s
+   PASS  mutants      2 of 2 items passed, 1031 s
+   PASS  gatesim      24 of 24 items passed, 1127 s
+   PASS  crossings    6 of 6 items passed, 1559 s
+   PASS  lvs          7 of 7 items passed, 2788 s
+   PASS  power        4 of 4 items passed, 4272 s
+
+(lock, design, placement, coverage and rtl passed as well). Its timing, layout and goal checks were then run again
+with ``--record`` (``--only`` lock, size, structure, placement, macros, routing, parasitics, corners, slack,
+clocks, electrical, sdc, constrained, exceptions, levels and goals). The grid, IR drop and DRC checks were not run
+again, so the top's IR drop and the PLL supply were not measured on T22. The slack check reads:
+
+.. code-block:: text
+
+   OPEN  slack        40 of 42 items passed, 2963 s
+           fail setup/func/SS: -0.021989 ns (at least 0), rt_data[504] to u_return.p_data[504]$_DFF_P_/D;
+                405 of 69677 endpoints miss, by 4.131 ns in all
+           fail hold/func/FF: -0.007685 ns (at least 0), rt_data[283] to u_return.p_data[283]$_DFF_P_/D;
+                125 of 69677 endpoints miss, by 0.4201 ns in all
+
+Hold at SS and TT, and every shift-mode item, pass. Against T17, hold at the port registers went from -42.8 ps (SS)
+and -38.5 ps (FF) to met and -7.7 ps, and setup moved from the station paths (-19.9 ps on 50 ends) to the port
+registers (-22.0 ps on 405 ends).

@@ -12,110 +12,116 @@ to the RDMA transport. The top level `ec_top` holds the spine, the PLL black box
 hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM macros in all.
 
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS. The slice
-(slice run 35) ran the sign-off command whole with `--record` (`runs/signoff.csv`) and ends in SIGNOFF FAIL with 25
-checks passed, among them IR drop (0.40% against 0.5%), equivalence, gate-level simulation, DRC, LVS and routing;
-it misses setup by 0.85 ps on five input-register ends, which `signoff/pending` lists, and hold at FF by 0.65 ps on
-two, which it did not list when the run was made. The top (top run T17) ran the command's timing, layout, design
-and goal checks with `--record`, not its whole list: its slack check fails on setup (-19.9 ps on 50 ends, the station paths into the south slices) and on hold at the
-port registers (-42.8 ps at SS, -38.5 ps at FF), while bench, design, structure, size, rtl, placement, grid,
-parasitics, corners and electrical pass, and the slice clock pins' minimum period now passes. The run was stopped
-after its slack check, before its clocks, sdc, constraint, routing, macros, levels and goal checks ended, to leave
-the machine to the landing checks, so its figures are not in `runs/signoff.csv`, whose top rows are still those of
-top run T14. Every open item is listed below and in
+(slice run 37) ran the sign-off command whole with `--record` (`runs/signoff.csv`) and ends in SIGNOFF FAIL with 26
+checks passed, among them IR drop (0.44% against 0.5%), equivalence, gate-level simulation, DRC, LVS, routing,
+coverage and mutants; it meets hold and misses setup by 2.95 ps on four ends, three of them at the header index
+register `u_ingress.wr_index_q`. The top (top run T22) was started on the whole list as well, and that run ended
+early, with the shell that had started it, after bench, design, equivalence, coverage, rtl, mutants, gate-level
+simulation, crossings, LVS and power had passed; none of its figures were recorded. Its timing, layout and goal
+checks were then run again with `--record`: setup misses by 22.0 ps on 405 ends and hold at FF by 7.7 ps on 125 ends, all at the write and return port registers, while hold at SS and TT, every shift-mode item, and the size, structure, placement, parasitics, electrical and corners checks pass; the grid, IR-drop and DRC checks were not run again. Every open item is listed below and in
 `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
 
 *The top level routed, with the four slices as hardened blocks, the PLL, its keep-out ring and supply band at the
-centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T17, the flow of commit
-`e457c0c`).*
+centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T22, the flow of commit
+`eb999f3`).*
 
 ![ec_slice routed](doc/images/ec_slice_routed.png)
 
 *The slice routed (R0, spine-facing edge west): the logic column along the west edge with the hazard table, and the
-sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 35, the flow
-of commit `e457c0c`).*
+sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 37, the flow
+of commit `eb999f3`).*
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `7023acf`. After the freeze, an RTL change needs a reason from a report, a review case
-or a failing test. Four were made since (the specification, section 5.1): the skid buffer's fill flag in the parity
-bank, the return port's credit count and the parity bank's head register in eight gated parts, each for a sign-off
-report or a layout trial, and the slice pin `wr_abort`, which flags the spine's closing beat of an aborted write,
-for the bench run `cut_short`. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um
+or a failing test. Seven were made since (the specification, section 5.1): the skid buffer's fill flag and the head
+register in eight gated parts in the parity bank, the return port's credit count, the slice pin `wr_abort` for the
+bench run `cut_short`, the abort fixes of the review cases `stale`, `retry` and `onebeat`, write, return and
+configuration stations of their own for each south slice, and port registers that take their pins with no gate
+between. The layouts of this README are of that eleventh RTL. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um
 (303,206 um2, aspect 1.11), for a starting utilization of 63.0% (`doc/floorplan.rst`, section 2.1, and the
 specification, section 5.1); it is a goal of the top's locked limits.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure. Slice figures come from slice
-run 35 and its whole sign-off run (`runs/ec_slice_08_port_registers.rst`), top figures from top run T17 and its
-sign-off run (`runs/ec_top_08_port_branch.rst`), both built by the flow of commit `e457c0c` and recorded in
+run 37 and its whole sign-off run (`runs/ec_slice_09_sizing_round.rst`), top figures from top run T22 and its
+sign-off runs (`runs/ec_top_09_south_stations.rst`), both built by the flow of commit `eb999f3` and recorded in
 `runs/signoff.csv`. Flat timing of both levels is `make flat-timing` on the same layouts (`doc/verification.rst`,
-section 10). Bench figures come from the sign-off command's bench and goal checks on the RTL of this commit.
+section 10.3). Bench figures come from the sign-off command's bench and goal checks on the RTL of this commit.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice -0.85 ps on 5 ends (sign-off, run 35); top -19.9 ps on 50 ends (sign-off, T17), -40.9 ps in the flow; flat -40.9 ps on 125 ends | open |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice -0.65 ps at FF on 2 ends, met at SS and TT (sign-off, run 35); top -42.8 ps at SS, -40.2 ps at TT and -38.5 ps at FF in func at the port registers (sign-off, T17), met in shift in the flow; flat -39.4 ps at SS and -33.6 ps at FF in func, met in shift | open |
-| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | flat: 556.2 to 634.0 ps, skew 77.8 ps (derated ends 528.4 to 665.7 ps, for information) | met |
-| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` -6.6 ps, `tx_clk` +23.4 ps from the flops' mean (SS, flat) | met |
-| SLVT share | at most 25% | slice 13.1%, top 5.6% (flow) | met |
-| Starting utilization | 63% | 62.9% (`make check`) | met |
+| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice -2.95 ps on 4 ends (sign-off, run 37); top -22.0 ps on 405 ends (sign-off, T22), -25.2 ps in the flow; flat -17.4 ps on 313 ends | open |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice met at every corner and mode (sign-off, run 37); top -7.7 ps at FF on 125 ends, met at SS and TT and in shift (sign-off, T22); flat -0.2 ps at SS and -3.4 ps at FF in func, met in shift | open |
+| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | flat: 533.1 to 628.1 ps, skew 95.0 ps (derated ends 506.4 to 659.5 ps, for information) | met |
+| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` +4.4 ps, `tx_clk` -8.3 ps from the flops' mean (SS, flat) | met |
+| SLVT share | at most 25% | slice 9.2%, top 4.3% (flow) | met |
+| Starting utilization | 63% | 63.1% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
-| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T17: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.40% (sign-off, run 35); top 1.97% VDD, 1.82% VSS on T14 (sign-off), not run on T17, whose grid is the same | met on T14 |
-| PLL supply | drop plus ground rise at most 2% | 1.634% on the IR-drop results of T14 (`make pll-supply`), not run on T17 | met on T14 |
+| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T22: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.44% (sign-off, run 37); top 1.97% VDD, 1.82% VSS on T14 (sign-off), not measured on T22, whose grid is the same | met on T14 |
+| PLL supply | drop plus ground rise at most 2% | 1.634% on the IR-drop results of T14 (`make pll-supply`), not run on T22 | met on T14 |
 | Data latency | at most 14 cycles | 14 | met |
 | Write throughput | at least 62 B a cycle | 63.93 | met |
 | Ingest throughput | at least 120 B a cycle | 98.83 | open |
-| Coverage | 90% of lines and branches | top and slice pass on this RTL (sign-off coverage checks) | met |
-| Mutants | 85% of 30, 70% of 20 in control | top and slice pass on this RTL (sign-off mutants checks) | met |
-| Cells | slice 60,000, spine 28,000 (estimates) | slice 88,376 synthesized, 113,277 routed; spine 61,613 synthesized, 106,762 routed | estimate corrected |
+| Coverage | 90% of lines and branches | top and slice pass on this RTL and bench (sign-off coverage checks) | met |
+| Mutants | 85% of 30, 70% of 20 in control | top and slice pass on this RTL and bench (sign-off mutants checks) | met |
+| Cells | slice 60,000, spine 28,000 (estimates) | slice 88,387 synthesized, 113,371 routed; spine 62,799 synthesized, 105,721 routed | estimate corrected |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/spec.rst`, `doc/interface.rst`), the review table with R1 to R12,
 S1 to S6 and the review of the write abort flag (`doc/design_review.rst`), the reference model and the two Murphi
-models, the full-size RTL of both levels, the self-checking top-level testbench (every run of its list passes,
-`cut_short` now among them; coverage and mutants meet their bars), the constraints of both levels and modes with
-the tester's timing set for shift, floorplan, power grid with the bump map, scan chains (16 a level, lock-up latches
-after each slice) and their shift simulation, clock trees of both levels with a clock branch for the slice's input
-registers, routing and GDS of both levels, the four-state reset check, the credit-loop check, equivalence of each
-level's last netlist with the RTL (the top's routed netlist through its placed one), and the hand-off views and
-their checks as built on runs 26 and T12 (`make handoff`, `doc/integration.rst`).
+models, the full-size RTL of both levels, the self-checking top-level testbench (every run of its list passes;
+coverage and mutants meet their bars), the constraints of both levels and modes with the tester's timing set for
+shift, floorplan, power grid with the bump map, scan chains (16 a level, lock-up latches after each slice) and their
+shift simulation, clock trees of both levels with a clock branch for the slice's input registers, routing and GDS of
+both levels, the four-state reset check, the credit-loop check, equivalence of each level's last netlist with the
+RTL (the top's routed netlist through its placed one, with the clock gates taken as enables), and the hand-off views
+and their checks as built on runs 37 and T22 (`make handoff`, `doc/integration.rst`).
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Slice timing: setup -0.85 ps on five input-register ends and hold at FF -0.65 ps on two (sign-off, run 35). The
-  clock branch for the input registers (`doc/floorplan.rst`, section 1.5) took setup from -7.3 ps (run 29) to
-  this; about 40% of its groups find no tree buffer that brings them near the aim and keep their early leaves
-  (`runs/ec_slice_08_port_registers.rst`).
-- Top timing (T17): setup -19.9 ps on 50 ends at sign-off (-40.9 ps in the flow), on the paths from `u_station_rt_s`
-  into the south slices' input pins, where one station register drives the pins of both slices across the spine;
-  hold -42.8 ps (SS) to -38.5 ps (FF) at the return and write port registers, after four attempts
-  (`runs/ec_top_07_ports_and_grid.rst`, `runs/ec_top_08_port_branch.rst`).
-- The top's hold repair after routing varies from run to run, from 3,864 cells (T14) to 20,259 (T17, stopped on the
-  buffer limit), most of the rise on the paths from the capsule stations into the capsule merges, where the routed
-  tree's skew reached 106 ps; evening out the routed tree (trial T18) did not bring it down. The same clock branch
-  for the top's port registers (T15) kept too few groups to help (`runs/ec_top_08_port_branch.rst`).
+- Slice timing: setup -2.95 ps on four ends at sign-off (run 37), three of them at `u_ingress.wr_index_q`, which
+  copies header bits straight from `wr_data` but stands by the sequencer logic that it feeds, 125 ps of repeaters
+  from its pins, on a leaf that the input registers' clock branch does not take. Hold passes; the flow's own hold
+  at FF was -3.6 ps, and a sizing round with hold repair (trial run 38) traded it for setup
+  (`runs/ec_slice_09_sizing_round.rst`).
+- Top timing (T22): setup -22.0 ps on 405 ends and hold at FF -7.7 ps on 125 ends at sign-off (-25.2 ps and -8.6 ps in the flow), against T17's -19.9 ps and -38.5 ps. The misses are all at the write and return port registers and the ready logic of
+  write-port rule 1. Hold at FF asks for about 68 ps between pin and register, which the delay cells give at 2.5
+  times the cost at SS, where setup leaves 160 to 210 ps. Attempts on this class: the port branch (T15), the gated
+  port registers with no gate before them (T22), plain buffers for hold (T21) and LVT clock gates (T23), after the
+  four of `runs/ec_top_07_ports_and_grid.rst` and `runs/ec_top_08_port_branch.rst`
+  (`runs/ec_top_09_south_stations.rst`). The station paths into the south slices, T17's setup miss, now pass.
+- The top's hold repair after routing still takes 22,155 cells in T22, 12,735 of them on the paths from the capsule
+  stations into the capsule merges' gated entry registers, whose clock leaves the trunk apart from the stations'
+  and gives none of the derates back. A tree that puts both below one buffer was not tried.
 - Shift-mode port delays: the constraints follow the tester's timing set of the specification (section 8), while
   the sign-off command's default bar for ports without a budget asks a minimum delay of at most 0 in shift mode;
   both `sdc` items stand in `signoff/pending`.
 - The top's levels check, since the slice's own run does not pass.
-- Flat timing: setup -40.9 ps and hold -39.4 ps (SS) and -33.6 ps (FF) in func; insertion, skew and the forwarded
-  clocks are met (`doc/verification.rst`, section 10.2).
+- Flat timing: setup -17.4 ps (313 ends) and hold -0.2 ps (SS) and -3.4 ps (FF) in func, all at the top's port
+  registers; every path across the slice edges passes; insertion (533.1 to 628.1 ps), skew (95.0 ps) and the
+  forwarded clocks are met (`doc/verification.rst`, section 10.3).
 - Ingest 98.83 B a cycle against 120 (goal check). The ports idle while every destination is held by write-port
   rule 2 or by a full queue (`doc/verification.rst`, section 2.1); the protocol change that this asks for, with its
   design review and model updates, has not been started.
 - Two of the five faults that the review of the `wr_abort` flag found (`doc/design_review.rst`, section 3) are not
   fixed: a write cut one beat short still leaves as a whole 64-beat capsule (medium), and a waiting write with 9 or
   10 queued beats is sent instead of discarded (low). Each stands as a failing case of `make review-cases`, outside
-  the landing checks (`doc/verification.rst`, section 2.3). The two high faults and the one-beat write are fixed.
-- The slice copies' port budgets as the routed top sees them fall outside the slice's own constraints at 2,144 ports
-  (`make check-budgets`, on runs 26 and T12).
+  the landing checks (`doc/verification.rst`, section 2.3).
+- One mutant survives the top's check although a copy made by hand fails the `table_full` run (line 732 of
+  `ec_stripe_seq.sv`, `doc/verification.rst`, section 1); the cause was not found.
+- The slice copies' port budgets as the routed top sees them fall outside the slice's own constraints at 1,078 of
+  6,740 timed ports, all outputs: the top captures them up to 56.1 ps earlier than the slice's minimum output delay
+  assumes (`make check-budgets`, runs 37 and T22).
+- The top's IR drop and the PLL supply were not measured on T22: the sign-off run that held the IR check ended before
+  it. T14's figures stand (1.97% and 1.82% at the top, 1.634% on the PLL supply); the grid is the same.
 - The top's scan chains are not stitched again in clock order (shift hold is met with the tester's timing set).
-- Release 1.0 is not cut: the hand-off views and notes cite runs 26 and T12 (commit `f359c54`), and the release
+- Release 1.0 is not cut: the hand-off views and notes cite runs 37 and T22 (commit `eb999f3`), and the release
   waits for the closure of the items above.
 
 The project's own checks are `make check` (floorplan and scan targets), `make check-final-ec_top` (keep-out ring of
@@ -123,11 +129,11 @@ the routed top), `make flat-timing` (setup, hold, insertion, skew and forwarded 
 `make scan-ec_slice scan-ec_top` (shift through every chain), `make pll-supply` (PLL supply on the sign-off IR-drop
 results), `make xcheck` (four-state reset) and `make check-credit-loop`. Each was seen to fail on a bad input
 (`make scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`, `check-final-selftest`, `xcheck-selftest`).
-On the layouts of runs 35 and T17, `make check`, `check-final-ec_top`, `scan-ec_slice`, `scan-ec_top`, `xcheck`,
-`check-credit-loop` and the equivalence of both levels passed, and `make flat-timing` failed on setup and hold only; `make pll-supply` was not run, since the
-top's IR check was not part of its sign-off run. The shift check found 169 scan flops off their chains in slice run
-34, which run 35 corrects. The hand-off checks (`make handoff-checks`) were run on runs 26 and T12, where
-`check-budgets` failed.
+On the layouts of runs 37 and T22, `make check`, `check-final-ec_top`, `scan-ec_slice`, `scan-ec_top`, `xcheck`,
+`check-credit-loop` and the equivalence of both levels (`make equiv-ec_slice equiv-ec_top`) passed, and `make
+flat-timing` failed on setup and hold at the top's port registers only; `make pll-supply` was not run, since T22 has
+no IR-drop results. The hand-off checks (`make handoff-checks`) passed the abstract and the timing models and
+failed `check-budgets`. The self-tests were not run again on these layouts.
 
 ## Building and testing
 
@@ -145,8 +151,8 @@ full size (the slice to GDS and its timing views, then the top to GDS), a gate o
 `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of each
 level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock, design,
 bench, coverage and mutants checks, and its goal check with the placement check that measures the outline. Run as
-`.ci/run` with an empty HOME in a clean clone of commit `fc8fd59`, it passed in 42 minutes on 15 cores, and its
-flow gave the same slack as runs 35 and T17.
+`.ci/run` with an empty HOME in a clean clone of commit `2679c5e`, it passed in 65 minutes on 15 cores while the
+top's sign-off run shared the machine, and its flow gave the same slack as runs 37 and T22.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
