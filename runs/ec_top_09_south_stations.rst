@@ -133,7 +133,20 @@ started it, after ten checks had passed, so it recorded no figures:
 (lock, design, placement, coverage and rtl passed as well). Its timing, layout and goal checks were then run again
 with ``--record`` (``--only`` lock, size, structure, placement, macros, routing, parasitics, corners, slack,
 clocks, electrical, sdc, constrained, exceptions, levels and goals). The grid, IR drop and DRC checks were not run
-again, so the top's IR drop and the PLL supply were not measured on T22. The slack check reads:
+again, so the top's IR drop and the PLL supply were not measured on T22. Its clocks, sdc, constrained, exceptions,
+macros, routing, levels and goals checks had not ended when this record was written (their audit of shift mode at
+SS had run for 40 minutes on one thread), so the run had recorded nothing. The checks that ended read:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  placement    4 of 4 items passed, 2169 s
+   PASS  parasitics   3 of 3 items passed, 2958 s
+   PASS  electrical   13 of 13 items passed, 2958 s
+   PASS  corners      11 of 11 items passed, 2963 s
+
+The slack check reads:
 
 .. code-block:: text
 

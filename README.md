@@ -18,7 +18,9 @@ coverage and mutants; it meets hold and misses setup by 2.95 ps on four ends, th
 register `u_ingress.wr_index_q`. The top (top run T22) was started on the whole list as well, and that run ended
 early, with the shell that had started it, after bench, design, equivalence, coverage, rtl, mutants, gate-level
 simulation, crossings, LVS and power had passed; none of its figures were recorded. Its timing, layout and goal
-checks were then run again with `--record`: setup misses by 22.0 ps on 405 ends and hold at FF by 7.7 ps on 125 ends, all at the write and return port registers, while hold at SS and TT, every shift-mode item, and the size, structure, placement, parasitics, electrical and corners checks pass; the grid, IR-drop and DRC checks were not run again. Every open item is listed below and in
+checks were then run again with `--record`, and its clocks, sdc, constrained, exceptions, macros, routing, levels
+and goals checks had not ended when this README was written, so it has recorded nothing yet and the top's rows of
+`runs/signoff.csv` are still those of top run T14. In the checks that ended, setup misses by 22.0 ps on 405 ends and hold at FF by 7.7 ps on 125 ends, all at the write and return port registers, while hold at SS and TT, every shift-mode item, and the size, structure, placement, parasitics, electrical and corners checks pass; the grid, IR-drop and DRC checks were not run again. Every open item is listed below and in
 `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -48,8 +50,9 @@ specification, section 5.1); it is a goal of the top's locked limits.
 
 The table gives each target of the specification against the latest measured figure. Slice figures come from slice
 run 37 and its whole sign-off run (`runs/ec_slice_09_sizing_round.rst`), top figures from top run T22 and its
-sign-off runs (`runs/ec_top_09_south_stations.rst`), both built by the flow of commit `eb999f3` and recorded in
-`runs/signoff.csv`. Flat timing of both levels is `make flat-timing` on the same layouts (`doc/verification.rst`,
+sign-off runs (`runs/ec_top_09_south_stations.rst`), both built by the flow of commit `eb999f3`. The slice's run is
+recorded in `runs/signoff.csv`; the top's figures here come from its console output, since neither of its runs
+recorded them. Flat timing of both levels is `make flat-timing` on the same layouts (`doc/verification.rst`,
 section 10.3). Bench figures come from the sign-off command's bench and goal checks on the RTL of this commit.
 
 | Target | Specification | Measured | Status |
