@@ -109,7 +109,9 @@ report_insertion $clock_name cts_tree
 # ------------------------------------------------------------
 # Scan chains in clock order
 # ------------------------------------------------------------
-if {$scan_restitch} {
+if {$scan_restitch && [info exists scan_slices]} {
+    scan_restitch_top $scan_chains $clock_root $scan_port_buffer $scan_slices
+} elseif {$scan_restitch} {
     scan_restitch $scan_chains $clock_root $scan_port_buffer
 }
 

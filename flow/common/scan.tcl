@@ -227,14 +227,20 @@ proc scan_drop_dangling {net} {
 
 # Scan flops in the order of a walk through the clock tree from the port, so that neighbours in
 # a chain share as much of their clock path as the tree allows. Flops on one net are taken
-# nearest first, and so are the branches of a net.
-proc scan_clock_order {root} {
+# nearest first, and so are the branches of a net. With any_gate the walk also passes logic
+# cells, such as the top's clock mux.
+proc scan_clock_order {root {any_gate 0}} {
     set order {}
     set here {0 0}
     set stack [list $root]
+    set seen [dict create]
     while {[llength $stack]} {
         set net [lindex $stack end]
         set stack [lrange $stack 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
         set flops {}
         set branches {}
         foreach iterm [$net getITerms] {
@@ -246,7 +252,8 @@ proc scan_clock_order {root} {
             lassign [scan_centre $inst] x y
             if {[string match SDFH* $name]} {
                 lappend flops [list $inst $x $y]
-            } elseif {[regexp {^(BUF|HB|ICG)} $name]} {
+            } elseif {[regexp {^(BUF|HB|ICG)} $name] ||
+                      ($any_gate && [[$inst getMaster] getType] eq "CORE" && ![regexp {^(DFF|SDF|DLL|DHL)} $name])} {
                 foreach other [$inst getITerms] {
                     if {[$other getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
                         lappend branches [list [$other getNet] $x $y]
@@ -394,5 +401,65 @@ proc scan_restitch {chains root port_buffer} {
         lappend lengths [llength $part]
     }
     puts "scan: $total flops stitched again in clock order, $chains chains of [lsort -integer -unique $lengths] flops"
+    return $lengths
+}
+
+# Spine part of the top's chains stitched again in clock order, from scan_in[i] to the first
+# slice's scan_in[i]. The slices' own chains and the lock-up latches after them stay as they are.
+proc scan_restitch_top {chains root port_buffer slices} {
+    set block [ord::get_db_block]
+    set first [$block findInst [lindex $slices 0]]
+    set order [scan_clock_order $root 1]
+
+    set sinks {}
+    set old {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set sink [$first findITerm "scan_in\[$chain\]"]
+        if {[$sink getNet] ne "NULL"} {
+            lappend old [[$sink getNet] getName]
+            $sink disconnect
+        }
+        lappend sinks $sink
+    }
+    foreach inst $order {
+        set input [$inst findITerm SI]
+        set net [$input getNet]
+        if {$net ne "NULL"} {
+            $input disconnect
+            lappend old [$net getName]
+        }
+    }
+    foreach name [lsort -unique $old] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            scan_drop_dangling $net
+        }
+    }
+
+    set ordered [dict create]
+    foreach inst $order {
+        dict set ordered [$inst getName] 1
+    }
+    set missing 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $ordered [$inst getName]]} {
+            incr missing
+        }
+    }
+    if {$missing} {
+        error "scan: $missing scan flops are not reached from the clock root through buffers and clock gates"
+    }
+
+    set total [llength $order]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first_flop [expr {($chain * $total) / $chains}]
+        set last_flop  [expr {(($chain + 1) * $total) / $chains - 1}]
+        set part [lrange $order $first_flop $last_flop]
+        set end [scan_link [scan_chain_source [$block findBTerm "scan_in\[$chain\]"] $port_buffer] $part]
+        [lindex $sinks $chain] connect $end
+        lappend lengths [llength $part]
+    }
+    puts "scan: $total spine flops stitched again in clock order, $chains chains of [lsort -integer -unique $lengths] flops"
     return $lengths
 }

@@ -137,7 +137,11 @@ set scan_chains            16
 set scan_exclude           {u_clocking.*}
 set scan_mirror_x          0
 set scan_slices            {u_slice_sw u_slice_se u_slice_ne u_slice_nw}
-set scan_restitch          0
+# The spine's part of each chain is stitched again in clock order after the tree, as in the slice:
+# stitched by location alone, 2,470 of the top's hold buffers sat on shift paths between flops on
+# different leaves (top run T12).
+set scan_restitch          1
+set scan_port_buffer       BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------
 # Finish
