@@ -227,7 +227,9 @@ check: $(addprefix check-,$(LEVELS))
 # Hand-off
 # ------------------------------------------------------------
 # Every view of both levels, the PLL's views, the slices' port budgets and the flat timing report
-# in one folder, with the checks of the views (handoff.mk).
+# in one folder, with the checks of the views (handoff.mk). The flat timing rules come first, since
+# the hand-off rules name their netlists and parasitics as prerequisites.
+include timing/timing.mk
 include handoff.mk
 
 # ------------------------------------------------------------
@@ -267,7 +269,6 @@ include tests/review/review.mk
 include tests/xcheck/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk
-include timing/timing.mk
 include tests/credit/credit.mk
 include scripts/power.mk
 include tests/scan/scan.mk
