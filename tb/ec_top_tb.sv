@@ -1760,6 +1760,30 @@ module ec_top_tb;
       cfg_expect(REG_SLICE_BASE + 16 * t + 2, 64'h1000);
     end
     wait_config(20000);
+
+    // Completions that match nothing, one in each column of valid bits of every slice, while the
+    // 16 entries of each slice are live. Each is dropped and counted, and no live entry may change.
+    for (int t = 0; t < 4; t++) begin
+      for (int r = 0; r < 16; r++) begin
+        logic [31:0] stray;
+        stray      = $urandom;
+        stray[9:2] = 8'(16 * r + ((3 * r + t) % 16 + 8) % 16);
+        stray[1:0] = 2'(t);
+        engine.send_return(t, RET_COMPLETION, OP_COMPLETION, 16'hFFF1, stray, 0, 1, 0, cycle + r);
+      end
+    end
+    start = cycle;
+    while (engine.pending_returns() != 0 || targets.total_depth() != 0) begin
+      @(cycle_tick);
+      if (cycle - start > 4000) fail("completions that match nothing were not taken");
+    end
+    wait_cycles(40);
+    for (int t = 0; t < 4; t++) begin
+      cfg_read(REG_SLICE_BASE + 16 * t + 1);
+      cfg_expect(REG_SLICE_BASE + 16 * t + 2, 64'h1000);
+    end
+    wait_config(20000);
+
     for (int i = 0; i < 64; i++)
       engine.send_return(i / 16, RET_COMPLETION, OP_COMPLETION, engine.w_tag[ids[i]], stripes[i], 0, 2, 0, cycle + i);
     wait_quiet(40000, "completions of every row of valid bits");
