@@ -12,7 +12,7 @@ package ec_tb_model_pkg;
     port_source front_end;
     port_source targets;
 
-    localparam int MAX_WRITES = 1024;
+    localparam int MAX_WRITES = 2048;
     localparam int MAX_CAPS   = 24;
 
     // Packet state on an input port destination

@@ -1682,39 +1682,50 @@ module ec_top_tb;
   // ------------------------------------------------------------
 
   task automatic test_table_full();
-    int          ids     [256];
-    logic [31:0] stripes [256];
+    int          ids          [256];
+    logic [31:0] stripes      [256];
+    int          full_ids     [4][256];
+    logic [31:0] full_stripes [4][256];
     int          s;
     int          late;
     int          start;
 
+    // Every entry of every slice, in index order. A valid bit that a wrong decode sets along with
+    // an earlier index holds the write to its own index behind writes that are never completed.
     power_up();
     configure();
-    s = int'($urandom % 4);
     for (int i = 0; i < 256; i++) begin
-      stripes[i]      = $urandom;
-      stripes[i][9:2] = 8'(i);
-      stripes[i][1:0] = 2'(s);
-      ids[i] = issue_write(OP_FULL_WRITE, stripes[i], i % 3, 1 << (i % 8), 1 << (i % 4), 0, 0);
-      engine.w_hold[ids[i]] = 1;
+      for (int t = 0; t < 4; t++) begin
+        full_stripes[t][i]      = $urandom;
+        full_stripes[t][i][9:2] = 8'(i);
+        full_stripes[t][i][1:0] = 2'(t);
+        full_ids[t][i] = issue_write(OP_FULL_WRITE, full_stripes[t][i], i % 3, 1 << (i % 8), 1 << (i % 4), 0, 0);
+        engine.w_hold[full_ids[t][i]] = 1;
+      end
     end
     start = cycle;
-    while (engine.w_caps_in[ids[255]] < 2) begin
-      @(cycle_tick);
-      if (cycle - start > 60000) fail("writes to every table entry did not finish");
+    for (int t = 0; t < 4; t++) begin
+      while (engine.w_caps_in[full_ids[t][255]] < 2) begin
+        @(cycle_tick);
+        if (cycle - start > 150000) fail("writes to every table entry did not finish");
+      end
     end
     wait_cycles(40);
-    cfg_expect(REG_SLICE_BASE + 16 * s + 2, 64'hFF00);
+    for (int t = 0; t < 4; t++)
+      cfg_expect(REG_SLICE_BASE + 16 * t + 2, 64'hFF00);
     wait_config(20000);
 
     // A write to a live index waits for its completions
-    late = issue_write(OP_PARTIAL_WRITE, stripes[0] ^ 32'h0040_0000, 1, 8'h01, 4'h1, 0, 0);
+    s = int'($urandom % 4);
+    late = issue_write(OP_PARTIAL_WRITE, full_stripes[s][0] ^ 32'h0040_0000, 1, 8'h01, 4'h1, 0, 0);
     wait_cycles(300);
     cfg_dest = (s + 1) % 4;
     cfg_expect(REG_SLICE_BASE + 16 * s + 2, 64'hFF00);
     wait_config(20000);
-    for (int i = 0; i < 256; i++)
-      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[ids[i]], stripes[i], 0, 2, 0, cycle + i);
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < 256; i++)
+        engine.send_return(t, RET_COMPLETION, OP_COMPLETION, engine.w_tag[full_ids[t][i]], full_stripes[t][i], 0, 2, 0,
+                           cycle + i);
     wait_quiet(40000, "completions of every table entry");
     if (engine.w_state[late] != W_DONE) error("write behind a full table did not finish");
     check_idle_registers();
