@@ -2,8 +2,8 @@
 .. integration.rst   Notes for chip integration of Doldrums-EC
 .. ============================================================
 
-.. |runs|   replace:: slice run 37 and top run T22
-.. |commit| replace:: ``eb999f3``
+.. |runs|   replace:: slice run 37 and top run T24
+.. |commit| replace:: ``eed9e26``
 
 ===============================
 Doldrums-EC integration notes
@@ -173,9 +173,9 @@ Doldrums-EC timing constraints, section 3. The figures at the first index point 
 ====================================== ============ ============
 Figure                                 SS (ps)      FF (ps)
 ====================================== ============ ============
-``ref_clk`` latency, rising, min/max   152.7/157.6  96.3/98.7
-``pll_trim`` setup, worst bit          95.4         28.8
-``pll_trim`` hold, worst bit           18.4         24.7
+``ref_clk`` latency, rising, min/max   151.2/155.6  95.7/98.1
+``pll_trim`` setup, worst bit          111.4        37.0
+``pll_trim`` hold, worst bit           16.4         23.4
 ====================================== ============ ============
 
 5.2 Forwarded clocks and insertion window
@@ -191,15 +191,15 @@ levels together are below, from ``make flat-timing`` on |runs|.
 ======================================== ============== ============== ==========================
 Figure                                   SS (ps)        FF (ps)        Target
 ======================================== ============== ============== ==========================
-Mean insertion from ``u_pll/CLK_OUT``    576.7          352.1          built for 580 at SS
-Insertion, without derates               533.1 to 628.1 325.2 to 390.2 520 to 640 at SS (met)
-Skew, without derates                    95.0           65.0           120 at SS (met)
-Insertion, derated ends                  506.4 to 659.5 308.9 to 409.7 for information
-Skew, derated ends                       153.1          100.8          for information
-``fe_clk`` midpoint                      581.1          365.2
-``fe_clk`` offset from the mean          +4.4           +13.1          within 200
-``tx_clk`` midpoint                      568.4          354.7
-``tx_clk`` offset from the mean          -8.3           +2.7           within 200
+Mean insertion from ``u_pll/CLK_OUT``    581.4          355.1          built for 580 at SS
+Insertion, without derates               537.4 to 634.2 327.7 to 393.9 520 to 640 at SS (met)
+Skew, without derates                    96.7           66.2           120 at SS (met)
+Insertion, derated ends                  510.6 to 665.9 311.3 to 413.6 for information
+Skew, derated ends                       155.3          102.3          for information
+``fe_clk`` midpoint                      586.3          368.1
+``fe_clk`` offset from the mean          +5.0           +13.0          within 200
+``tx_clk`` midpoint                      592.7          372.9
+``tx_clk`` offset from the mean          +11.3          +17.7          within 200
 ======================================== ============== ============== ==========================
 
 6. Port budgets
@@ -221,7 +221,7 @@ Ports                         Clock        Max delay (ps) Min delay (ps)
 ============================= ============ ============== ==============
 
 In flat timing of |runs| the routed top misses these budgets at the write and return port registers, by up to
-17.4 ps of setup and 3.4 ps of hold (section 10). The front end and the transport must hold the minimum delay of 0
+24.3 ps of setup and 1.8 ps of hold (section 10). The front end and the transport must hold the minimum delay of 0
 exactly.
 
 6.2 Slice copies
@@ -242,14 +242,14 @@ of 380 ps max and 0 min (Doldrums-EC timing constraints, section 5.2).
 =========================== ============== ============== ============== ==============
 Ports                       ``u_slice_sw`` ``u_slice_se`` ``u_slice_nw`` ``u_slice_ne``
 =========================== ============== ============== ============== ==============
-``wr_*`` in, max            245.5          201.8          342.9          354.6
-``rt_*`` in, max            211.7          227.3          334.1          344.1
-``cfg_*`` in, max           177.8          199.6          286.2          299.1
-``cap_*`` out, max          248.6          290.8          388.6          282.6
-``cap_*`` out, min          -31.1          -41.4          -56.1          -55.8
-``cfg_*`` out, min          -24.5          -22.7          5.0            -20.6
-``wr_*``, ``rt_*`` out, min 0.4            -5.5           -18.4          -31.4
-Inputs, min (all)           4.3            13.7           23.0           19.4
+``wr_*`` in, max            235.0          220.3          352.6          358.7
+``rt_*`` in, max            218.9          238.8          345.0          354.1
+``cfg_*`` in, max           181.8          211.6          292.8          304.3
+``cap_*`` out, max          296.1          292.2          392.4          285.3
+``cap_*`` out, min          -31.4          -43.2          -55.9          -56.2
+``cfg_*`` out, min          -1.3           0.1            62.9           -2.1
+``wr_*``, ``rt_*`` out, min -1.1           -7.2           -16.7          -27.3
+Inputs, min (all)           5.3            15.1           19.7           20.5
 =========================== ============== ============== ============== ==============
 
 The top closes on the slices as built, because a slice's own paths from its input registers and to its output
@@ -365,11 +365,11 @@ that a slice built again to its constraints closes at the top. Ports that the to
 mode must be the scan ports (false paths there), ``scan_en``, ``test_mode`` and ``slice_id``, and a port that the
 slice's constraints do not budget stops the check.
 
-On |runs| the check failed on 1,078 budgets of the 6,740 ports that the top times. Every input is within the
-slice's budgets. The spine captures 1,026 capsule outputs of the four copies up to 56.1 ps earlier than the
-slice's min delay of 0 assumes, and two capsule outputs of ``u_slice_nw`` need 8.6 ps more than the 380 ps share.
-The configuration read data of three copies (43 ports) and the credit and release outputs of three (7 ports) miss
-their min delay by up to 31.4 ps as well. The slice's constraints therefore describe a slice that would not close
+On |runs| the check failed on 463 budgets of the 6,740 ports that the top times, against 1,078 on slice run 37
+and top run T22. Every input is within the slice's budgets. The spine captures 451 capsule outputs of the four
+copies up to 56.2 ps earlier than the slice's min delay of 0 assumes, and two capsule outputs of ``u_slice_nw``
+need 12.4 ps more than the 380 ps share. Configuration read data of two copies and the credit and release outputs
+of all four miss their min delay by up to 27.3 ps as well. The slice's constraints therefore describe a slice that would not close
 at this top. Either the spine takes the hold delay on the paths from the slice's outputs, or the slice's output
 budgets are set from these tables, before the slice is built again. The self-test passed the constraints loosened
 to the whole cycle (``budgets: pass``), and stopped on a write input made untimed and on a port delay that it could

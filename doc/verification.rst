@@ -145,9 +145,16 @@ its six control-logic survivors are caught by checks added since to the ``table_
 listed below. Each mutant was put by hand into a copy of the RTL outside the repository, where the run failed
 in the four-state simulator and in Verilator with the messages quoted, and every run passes on the unmutated
 RTL. The check was then run again on the top with these checks (``signoff run signoff/ec_top.toml --only
-lock,design,bench,coverage,mutants``). It no longer reports the mutants at lines 591 and 627, but the one at line
-732 of slice 3 survives there still, although the copy made by hand fails ``table_full``. Why the check's run of
-that mutant does not fail was not found; it stands as an open survivor.
+lock,design,bench,coverage,mutants``). It no longer reports the mutants at lines 591 and 627. The one at line 732
+of slice 3 survived that run, although a copy made by hand failed ``table_full``: the hand copy held row 10 at 1
+for all 16 columns, while the check's mutant holds the decode term of one index alone. That index shows the
+fault only when a write reaches it after an event in its column has set its valid bit, and ``table_full`` filled
+every index of one slice that the simulator's random numbers chose. The run now fills every index of all four
+slices and holds them live, and sends a completion that matches nothing to each column of every slice (the two
+commits after ``eed9e26``). A copy with the term of index 165 of slice 3 held at 1 passes the earlier bench and
+fails the new one (``WRITES_DONE`` 0xFF, not 0x100). The check then no longer reports the mutant at line 732:
+28 of 30 mutants over all modules and 17 of 20 in control logic are killed (``signoff run signoff/ec_top.toml
+--only lock,design,bench,coverage,mutants``), and the five survivors are those analysed below.
 
 =================================== ==========================================================================
 Mutant                              Change, and the check that catches it
@@ -857,3 +864,24 @@ The insertion delay at SS without derates spans 533.1 to 628.1 ps, with 95.0 ps 
 that mean. The station paths into the south slices, T17's setup miss, pass with 62.5 ps to spare now that each
 south slice has stations of its own. The check fails on setup and hold in functional mode, at the top's port
 registers only.
+
+10.4 Runs 37 and T24
+--------------------
+
+The layouts of slice run 37 and top run T24 (the flow of commit ``eed9e26``, with the top's chains stitched again in
+clock order) give the figures below.
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Note
+========== ================ ================ ===========================================================
+func, SS   -24.3 (500 ends) +5.3             the top's write and return port registers
+                                             (``u_return.p_data``, ``u_ingress.p_data``); across the slice
+                                             edges setup +57.9 and hold +28.9
+func, FF   +120.9           -1.8 (2)         the return port registers
+shift, SS  +209.6           +26.9
+shift, FF  +385.6           +9.2
+========== ================ ================ ===========================================================
+
+The insertion delay at SS without derates spans 537.4 to 634.2 ps, with 96.7 ps of skew, and the midpoints spread
+73.1 ps around a mean of 581.4 ps. The forwarded clocks stand +5.0 ps (``fe_clk``) and +11.3 ps (``tx_clk``) from
+that mean. The check fails on setup at SS and hold at FF in functional mode, at the top's port registers only.

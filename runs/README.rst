@@ -60,6 +60,9 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 36  eleventh   finish   -10.4     -10.4      n/r           n/r        0     0      n/r         09_sizing_round
 37  eleventh   finish   +2.6      0.0        +15.3 / -3.6  6,766      0     0      20,457      09_sizing_round
 38  eleventh   eco      -2.5      -8.5       +1.8 (all)    n/r        n/r   0      n/r         09_sizing_round
+39  eleventh   finish   -2.5      -2.5       +9.7 / -2.5   6,338      n/r   0      20,425      10_input_registers
+40  eleventh   finish   -0.4      -0.6       n/r           n/r        n/r   0      n/r         10_input_registers
+41  eleventh   finish   -27.1     -525.6     +26.9 / +5.9  6,456      n/r   0      20,241      10_input_registers
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -79,8 +82,9 @@ T17 is T16 on the views of slice run 35 (the landing flow), and T18 a trial of T
 T19 to T22 take the eleventh RTL, with stations of their own for the south slices: T19 (views of slice run 36)
 stopped in global routing, T20 places the boundary registers without counting a register as a gate, T21 is a trial
 of T20 with plain buffers for hold, T22 is T20 on the views of slice run 37 (the landing flow), and T23 a trial
-of T22 with every clock gate on the LVT cell. T19's WNS is
-that of its clock tree stage, its overflow that of its route stage.
+of T22 with every clock gate on the LVT cell. T24 is T22 with the spine's part of each chain stitched again in
+clock order after the tree, on the views of slice run 37. T19's WNS is that of its clock tree stage, its overflow
+that of its route stage.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC    Cell area   Record
@@ -108,6 +112,7 @@ T20 eleventh   eco      -47.3     -13,641.4  +0.1 (routed) 12,623     0     0   
 T21 eleventh   eco      -36.0     -11,254.1  n/r           27,034     n/r   0      n/r         top_09_south_stations
 T22 eleventh   finish   -25.2     -5,521.9   +8.6 / -8.6   22,155     0     0      17,947      top_09_south_stations
 T23 eleventh   eco      -28.4     -6,420.8   +0.8 (all)    23,034     0     0      n/r         top_09_south_stations
+T24 eleventh   finish   -34.9     -11,498.3  +16.1 / -6.4  12,924     1     0      17,519      top_10_chain_order
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -165,6 +170,10 @@ No. Change
 36  eleventh RTL (aborted writes, stations of their own for the south slices at the top)
 37  one sizing round after the eco stage's repair, without a hold repair of its own; the landing flow
 38  as 37, with the sizing round's hold repair (a trial of the eco stage alone, six threads)
+39  as 37, with repeaters behind the port buffer counted as wire when the input registers' branch is filled, a
+    setup target of +5 ps in the eco stage and two sizing rounds (a trial)
+40  as 39, with the branch allowed 15 ps early at FF (a trial)
+41  as 37, with ``u_ingress.wr_index_q`` placed at its pins and held through global placement (a trial)
 === ==================================================================================================================
 
 3. Sign-off checks

@@ -1,0 +1,68 @@
+.. ============================================================
+.. ec_top_10_chain_order.rst   Top run T24
+.. ============================================================
+
+==============================================
+Run T24: the top's chains in clock order
+==============================================
+
+1. Cause
+========
+
+Top run T22 carried 22,155 hold cells. Sorted by ``scripts/hold_classes.py`` (method in the runs record
+hold_buffers), 15,937 of them sat on scan shift paths, most inside ``u_merge0`` and ``u_merge1``. The top's chains
+were stitched by location after global placement and never again after the tree, so neighbours in a chain hung on
+different leaves, and the eco stage's shift-mode hold repair padded each such link at FF. The slice stitches its
+chains again in clock order after the tree, and its shift paths took 299 cells in slice run 26.
+
+2. Change
+=========
+
+The clock tree stage now stitches the spine's part of each top chain again in clock order (``scan_restitch_top``):
+the walk from the clock root passes the clock mux beside the PLL, visits each net once, and splits the spine's
+31,955 scan flops into 16 parts of 1,997 or 1,998 in the order of the tree. Each part runs from ``scan_in[i]`` to
+``u_slice_sw``'s ``scan_in[i]``, and the slices' chains and the lock-up latches after them stay as they were. A
+trial on T22's clock tree database first found no flop, since the mux is a logic cell, then every flop twice, since
+the mux takes the clock on two pins; the walk was mended for both before the run. T24 is the flow of commit
+``eed9e26`` on the views of slice run 37, eight threads.
+
+3. Results
+==========
+
+The eco stage read +15.9 ps of shift-mode hold before its shift repair, so that repair added nothing. Flow figures
+at SS after the finish stage (setup in ps, hold in ps):
+
+============== ============ ============
+Figure         T22          T24
+============== ============ ============
+WNS            -25.2        -34.9
+TNS            -5,521.9     -11,498.3
+Hold SS/FF     +8.6/-8.6    +16.1/-6.4
+Hold cells     22,155       12,924
+Cells          105,721      96,894
+Cell area um2  17,947       17,519
+Ovfl placed    0            1
+Router markers 0            0
+============== ============ ============
+
+The hold cells by class, from the routed netlists:
+
+=================================== ======= =======
+Class                               T22     T24
+=================================== ======= =======
+scan shift (``SI``)                 15,937  3,741
+register from slice output pin      3,629   6,273
+input port ``rt_*``                 1,151   1,226
+input port ``wr_*``                 1,051   1,058
+SRAM input pins                     354     446
+register from register              17      163
+input port ``scan_in``              12      9
+input port ``cap*_ready``           4       8
+Total                               22,155  12,924
+=================================== ======= =======
+
+The shift class fell by 12,196 cells. The class on the paths from the slices' capsule outputs into the spine grew
+by 2,644, since the tree's leaves at the merges landed elsewhere. The worst setup end is again a return port register
+(``rt_data[354]`` to ``u_return.p_data[354]``, -34.9 ps), clocked 34 ps before the reference register's nominal
+arrival and behind 154 ps of delay cells that hold at FF needs (152 ps in the sign-off extraction). Setup at the port registers is 10 ps worse than in
+T22 with the same cause, so T24 is kept for its hold cells.
