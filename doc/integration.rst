@@ -134,25 +134,27 @@ The derivation of the pitch and the pad size is in the Doldrums-EC floorplan, se
 
 The power figures below come from the sign-off power checks at TT in functional mode, on the bench's workload run.
 Each SRAM counts 1.5 mW beside what its view states, which is an estimate (Doldrums-EC specification, section 7).
-The power check of top run T22 passed in a sign-off run that ended before it recorded its figures, so the top's own
-parts are still those of top run T12.
+The top's own parts come from the power check of top run T24's whole sign-off run, which passed; that run was
+ended by the machine's memory limit in a later check, so it recorded no figures (section 10).
 
 ====================================== ============ ============ ================================================
 Part                                   func (mW)    shift (mW)   Source
 ====================================== ============ ============ ================================================
 One slice                              170.8        n/a          slice run 37, sign-off power check (leakage
                                                                  2.4 mW, SRAMs 99.1 mW)
-Spine standard cells                   114.4        n/a          top run T12, sign-off power check's instance
-                                                                 listing (leakage 0.14 mW)
-Coefficient table (one SRAM)           4.3          n/a          top run T12, as above
-PLL, on ``VDD_PLL``                    2.8          n/a          top run T12, as above
-Engine, sum                            804.7        n/a          four slices (slice run 37), spine, table and
-                                                                 PLL (top run T12)
+Spine standard cells                   109.1        n/a          top run T24, sign-off power check's instance
+                                                                 listing (leakage 0.12 mW)
+Coefficient table (one SRAM)           4.3          n/a          top run T24, as above
+PLL, on ``VDD_PLL``                    2.8          n/a          top run T24, as above
+Engine, sum                            799.4        n/a          four slices (slice run 37), spine, table and
+                                                                 PLL (top run T24)
 ====================================== ============ ============ ================================================
 
 The top's own sign-off power check counts each slice at 168.8 mW, the figure of slice run 24, because the slice's
 timing view states no power. Shift mode was not analysed, so its figures are not available. The slice's static IR
-drop is 0.44% on ``VDD`` and 0.41% on ``VSS`` against its 0.5% (slice run 37). That of the top is open (section 10).
+drop is 0.44% on ``VDD`` and 0.41% on ``VSS`` against its 0.5% (slice run 37), and that of the top 1.97% on ``VDD``
+and 1.82% on ``VSS`` against its 2.0% (top run T24). The PLL's supply pair drops 5.48 mV and rises 5.96 mV at the
+PLL, 1.634% of 0.7 V against 2% (``make pll-supply`` on the IR-drop results of top run T24).
 
 5. Clocks
 =========
@@ -314,11 +316,11 @@ The views are complete for the layout and its parasitics, with the limits below.
 * The model is written in functional mode. Shift mode has constraints but no model.
 * One RC corner is extracted (section 2).
 * The design is not signed off. In sign-off, setup at SS misses by 2.95 ps in the slice (slice run 37). Flat
-  timing of |runs| misses setup by 17.4 ps and hold by 3.4 ps at the top's write and return port registers. The
-  top's sign-off timing checks on top run T22 miss setup by 22.0 ps on 405 ends and hold at FF by 7.7 ps on 125
-  ends, all at those port registers, and pass hold at SS and TT and every shift-mode check. The top's IR drop was
-  not measured on T22; on top run T14, whose grid is the same, it was 1.97% on VDD and 1.82% on VSS against 2.0%.
-  The open items are listed in the release notes.
+  timing of |runs| misses setup by 24.3 ps and hold by 1.8 ps at the top's write and return port registers. The
+  top's whole sign-off run on top run T24 misses setup by 27.9 ps on 546 ends and hold at FF by 7.1 ps on 23 ends,
+  all at those port registers, and passes hold at SS and TT, every shift-mode timing check and IR drop (1.97% on
+  VDD, 1.82% on VSS). It was ended by the machine's memory limit during its routing check, so its routing, levels
+  and goals checks did not end and it recorded no figures. The open items are listed in the release notes.
 
 11. View checks
 ===============

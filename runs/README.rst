@@ -182,3 +182,6 @@ No. Change
 Sign-off's ``slack`` and ``electrical`` checks were run on runs 13 to 16. The results are in
 ``ec_slice_03_route.rst``, section 5. Runs 19 to 23 were checked for slack, electrical rules, clocks, parasitics
 and corners, with the results in ``ec_slice_04_signoff.rst``, section 7.
+
+The top's whole sign-off run on T24 ended early during its routing check, when the machine ran out of memory, and
+recorded no figures; the checks that ended are quoted in ``ec_top_10_chain_order.rst``, section 4.

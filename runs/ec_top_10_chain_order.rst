@@ -66,3 +66,29 @@ by 2,644, since the tree's leaves at the merges landed elsewhere. The worst setu
 (``rt_data[354]`` to ``u_return.p_data[354]``, -34.9 ps), clocked 34 ps before the reference register's nominal
 arrival and behind 154 ps of delay cells that hold at FF needs (152 ps in the sign-off extraction). Setup at the port registers is 10 ps worse than in
 T22 with the same cause, so T24 is kept for its hold cells.
+
+4. Sign-off
+===========
+
+``signoff run signoff/ec_top.toml --record`` ran on T24 with the slice views of run 37 for 2 hours 40 minutes. The
+project's landing checks were then started beside it, their simulator build and the routing check's tiles took the
+machine's memory, and the system ended the sign-off process during its routing check. Its routing, levels, goals and
+record checks did not end, and nothing was written to ``runs/signoff.csv``. The checks that ended gave the lines
+below (console output, shortened).
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, bench, coverage, rtl, crossings, gatesim, mutants, placement, lvs,
+         electrical, parasitics, corners, grid, drc, macros, power, exceptions, clocks, constrained, ir
+   OPEN  slack        40 of 42 items passed, 3878 s
+           fail setup/func/SS: -0.027925 ns (at least 0), rt_data[354] to u_return.p_data[354]$_DFF_P_/D;
+                546 of 69677 endpoints miss, by 7.86 ns in all
+           fail hold/func/FF: -0.007148 ns (at least 0), rt_data[301] to u_return.p_data[301]$_DFF_P_/D;
+                23 of 69677 endpoints miss, by 0.03546 ns in all
+   OPEN  sdc          19 of 21 items passed, 8606 s
+           fail input_delay/shift, output_delay/shift (the tester's timing set, listed as pending)
+   PASS  ir           4 of 4 items passed, 8731 s
+
+On the IR-drop results of this run the top drops 1.97% on ``VDD`` and 1.82% on ``VSS``, and ``make pll-supply`` gives
+1.634% on the PLL's supply pair (5.48 mV drop, 5.96 mV rise), both within their limits. Against T22's sign-off
+timing (-22.0 ps on 405 ends, hold at FF -7.7 ps on 125 ends), setup is 5.9 ps worse and hold has fewer failing ends.
