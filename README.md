@@ -158,8 +158,8 @@ full size (the slice to GDS and its timing views, then the top to GDS), a gate o
 `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of each
 level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock, design,
 bench, coverage and mutants checks, and its goal check with the placement check that measures the outline. Run as
-`.ci/run` with an empty HOME in a clean clone of commit `2679c5e`, it passed in 65 minutes on 15 cores while the
-top's sign-off run shared the machine, and its flow gave the same slack as runs 37 and T22.
+`.ci/run` with an empty HOME in a clean clone of commit `2b31936` (whose successors change documents only), it
+passed in 46 minutes on 15 cores, and its flow gave the same slack and the same slice netlist as runs 37 and T24.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
