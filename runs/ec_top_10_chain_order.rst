@@ -92,3 +92,8 @@ below (console output, shortened).
 On the IR-drop results of this run the top drops 1.97% on ``VDD`` and 1.82% on ``VSS``, and ``make pll-supply`` gives
 1.634% on the PLL's supply pair (5.48 mV drop, 5.96 mV rise), both within their limits. Against T22's sign-off
 timing (-22.0 ps on 405 ends, hold at FF -7.7 ps on 125 ends), setup is 5.9 ps worse and hold has fewer failing ends.
+
+The size, placement, parasitics, corners, slack and electrical checks were then run again with ``--record`` on
+T24 alone (``--only``). They gave the same slack (setup -27.9 ps, hold at FF -7.1 ps) and wrote the top's rows for
+cells, cell area, setup and hold to ``runs/signoff.csv``; its power, wire-length and endpoint rows are still those
+of T14.

@@ -21,8 +21,10 @@ meets hold and misses setup by 2.95 ps on four ends, three of them at the header
 simulation, crossings, DRC, LVS, clocks, power and mutants. Setup misses by 27.9 ps on 546 ends and hold at FF by
 7.1 ps on 23 ends, all at the write and return port registers, and the two shift-mode port delay items of the
 `sdc` check stand open. The machine ran out of memory while the landing checks shared it, and the run was ended
-during its routing check, so its routing, levels and goals checks did not end and it recorded no figures; the
-top's rows of `runs/signoff.csv` are still those of top run T14, and the figures here come from its console output. Every open item is listed below and in `signoff/pending`.
+during its routing check, so its routing, levels and goals checks did not end and it recorded no figures. Its size,
+placement, parasitics, corners, slack and electrical checks were then run again with `--record` (same slack), so the
+top's rows of `runs/signoff.csv` for cells, cell area, setup and hold are those of T24, while its power, wire length
+and endpoint rows are still those of top run T14. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
 
@@ -52,7 +54,7 @@ specification, section 5.1); it is a goal of the top's locked limits.
 The table gives each target of the specification against the latest measured figure. Slice figures come from slice
 run 37 (the flow of commit `eb999f3`, which the later flow changes leave as it was) and its whole sign-off run
 (`runs/ec_slice_09_sizing_round.rst`), top figures from top run T24 (the flow of commit `eed9e26`) and its whole
-sign-off run (`runs/ec_top_10_chain_order.rst`). Both sign-off runs are recorded in `runs/signoff.csv`. Flat timing
+sign-off run (`runs/ec_top_10_chain_order.rst`). The slice's sign-off run is recorded in `runs/signoff.csv`, and the top's size, placement and slack checks too. Flat timing
 of both levels is `make flat-timing` on the same layouts (`doc/verification.rst`, section 10.4). Bench figures come
 from the sign-off command's bench and goal checks on the RTL and bench of this commit.
 
@@ -125,8 +127,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
   6,740 timed ports, all outputs: the top captures them up to 56.2 ps earlier than the slice's minimum output delay
   assumes, and two capsule outputs of `u_slice_nw` need 12.4 ps more than their 380 ps (`make check-budgets`, runs
   37 and T24).
-- The top's whole sign-off run on T24 did not end its routing, levels and goals checks and recorded nothing, so
-  `runs/signoff.csv` holds the top's figures of T14. A run with `--record` on these layouts is the next step.
+- The top's whole sign-off run on T24 did not end its routing, levels and goals checks and recorded nothing; the
+  rows of its size, placement and slack checks were recorded by a later `--only` run, and the others in
+  `runs/signoff.csv` are still those of T14. A whole run with `--record` on these layouts is the next step.
 - Release 1.0 is not cut: the hand-off views and notes cite runs 37 and T24 (commit `eed9e26`), and the release
   waits for the closure of the items above.
 
