@@ -193,14 +193,21 @@ fixed, and their cases pass. A3 and A4 are not fixed, and their cases still fail
      - The flag is read where parity ends, not in the capsule builder's pass-through, so a write cut one beat short
        leaves as a complete 64-beat ``WRITE_DATA`` capsule whose last beat is the aborting header.
      - medium
-     - Planned: carry the flag to the capsule builder and mark the capsule as cut on the capsule port.
+     - Open. Holding beat 62 of every strip until the next beat is in the slice, so that beat 62 could close the
+       capsule and the closing beat be dropped, passed the case in a copy of the RTL but put a pause of the source
+       between the last two beats of a strip onto beat 62 (15 and 17 cycles from the write port to the capsule
+       port for pauses of 2 and 4 cycles, against 14), so it was not taken. The other fix, a pin that marks a cut
+       capsule, adds ports to the slice and to both capsule streams.
      - review case ``cut``, fails
    * - A4
      - A write that waits on the hazard table with 9 or 10 queued beats (eight entries and two staging registers)
        takes the last credit with its closing beat; it is then sent as a write of 10 or 11 beats instead of being
        discarded as section 3.4 says.
      - low
-     - Planned: give the closing beat a credit of its own, or state both outcomes.
+     - Planned: a closing beat that reaches a write still waiting on the hazard table discards the write, as a new
+       header does, and the specification states that a write with ten queued beats holds every write credit and
+       is aborted in its data once it runs. The case passed with this change in a copy of the RTL, but its slice
+       layout (slice run 42) missed setup by 40.8 ps, so it was not taken (runs record ec_slice_11_abort_fix).
      - review case ``waiting``, fails
    * - A5
      - A one-beat ``FULL_WRITE`` packet (header with ``wr_last``) is forwarded and given a slot; the next write's

@@ -471,6 +471,61 @@ offer a capsule before the cut write's completions and outstanding old parity ar
 runs failed on exactly those checks (132 errors in ``cut``, and the one-beat writes in ``cut_short``). The slice's
 unit bench (section 3) expects the same order.
 
+2.4 Changes tried on the ingest figure
+--------------------------------------
+
+Three changes to the engine were measured on the ingest figure. The first is in the RTL. The other two were made in
+copies of the RTL and bench outside the repository and run on the ``workload`` run with seed 1, and neither was
+kept. The write figure and the data latency stayed at 63.93 B a cycle and 14 cycles in every run of the table
+except the second.
+
+============================================================ ============ ================================================
+Change                                                       Ingest       Outcome
+============================================================ ============ ================================================
+Datapath shared beat by beat between the write and return    92.3 to      kept (RTL at commit ``7023acf``)
+strips, in place of a whole strip at a time                  98.83
+A finished slot drained between the strips of the next       100.8        not kept: the write figure fell to 58.2,
+write                                                                     since the full-stripe writes then drain in step
+Slice write and return queues of 16 entries                  99.97        not kept: 8,268 more flip-flops a slice
+Queues of 32 entries                                         101.52       not kept: 24,792 more flip-flops a slice
+Queues of 64 entries                                         103.28       not kept: 57,828 more flip-flops a slice,
+                                                                          1.7 B a cycle of the gain is backlog left in
+                                                                          the queues at the end of the window
+============================================================ ============ ================================================
+
+The slice has 32,522 flip-flops, so queues of 64 entries would nearly triple them, and the gain is about a fifth
+of the gap. To find how far any change of this kind could go, each engine rule was then lifted on its own in the
+same copies, with parts that no layout could hold: a parity slot freed at its drain's first capsule while a copy
+of its banks serves the rest of the drain, and write-port rule 2 taken away. The table gives the bench figure and,
+beside it, the beats that the four datapaths processed in the window, which leaves out beats that only piled up
+in the queues.
+
+======================================================= ============= ======== =========== ==================
+Rules lifted                                            Queue depth   Ingest   Datapaths   Data latency
+======================================================= ============= ======== =========== ==================
+none                                                    8             98.83    98.64       14
+none                                                    256 or more   108.27   103.39      14
+parity drains free                                      8             103.12   102.93      14
+parity drains free                                      256 or more   115.54   111.49      14
+write-port rule 2                                       64            103.82   101.94      222
+drains free and rule 2                                  256           119.86   106.69      222
+======================================================= ============= ======== =========== ==================
+
+A read latency of 16 or 128 cycles in place of 64 moved every figure by about 1 B a cycle. With rule 2 in place,
+as the 14-cycle data latency from acceptance and the ordering of the NVMe targets require (design review cases R3
+and R4), no queue depth reaches 120, even with free drains: the figure levels off at 115.54 B a cycle from 256
+entries, with 111.49 processed. With rule 2 lifted as well, 13.2 B a cycle of the 119.86 is backlog, and the data
+latency is 222 cycles. The idle cycles that remain with both rules lifted and 64 entries are a return queue
+empty while old data has not yet come back (10.3 B a cycle), an empty write queue (5.9) and new data waiting for
+its partial write's old data (4.8). A partial write's reads start only when its header reaches the slice, behind
+the data of the write before it, because the write port carries each destination's packets in order.
+
+The target of 120 B a cycle therefore asks for more than a change inside the engine. A partial write's header
+would have to reach the slice ahead of the data of earlier writes, which changes the packet order on the write
+port and the front end with it, and the slice would need the drains overlapped and about 256 entries of buffering
+a queue, which at 512 bits an entry is SRAM that the outline and the 69 macros of the specification do not hold.
+The miss stands with its figure of 98.83 B a cycle.
+
 3. Unit benches
 ===============
 

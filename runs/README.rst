@@ -63,6 +63,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 39  eleventh   finish   -2.5      -2.5       +9.7 / -2.5   6,338      n/r   0      20,425      10_input_registers
 40  eleventh   finish   -0.4      -0.6       n/r           n/r        n/r   0      n/r         10_input_registers
 41  eleventh   finish   -27.1     -525.6     +26.9 / +5.9  6,456      n/r   0      20,241      10_input_registers
+42  twelfth    finish   -40.8     -2,254.6   +16.0 / -2.0  5,348      n/r   0      20,433      11_abort_fix
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -174,6 +175,7 @@ No. Change
     setup target of +5 ps in the eco stage and two sizing rounds (a trial)
 40  as 39, with the branch allowed 15 ps early at FF (a trial)
 41  as 37, with ``u_ingress.wr_index_q`` placed at its pins and held through global placement (a trial)
+42  twelfth RTL (the A4 fix of the abort review), the flow of run 37 with five router calls allowed (a trial)
 === ==================================================================================================================
 
 3. Sign-off checks
