@@ -297,8 +297,10 @@ the routed netlists by ``tests/scan/scan_trace.py``.
 Full-stripe writes run at the write port's rate. The bench's workload measured 63.93 B a cycle of writes against a
 target of 62, and a data latency of 14 cycles. The ingest figure, 98.83 B a cycle against the 120 of the
 specification, holds for the bench's target model, which answers every read request after 64 core cycles (read
-data, old parity and completions alike). A longer read latency in the system keeps a slice idle longer while a
-partial write waits for its first old data (Doldrums-EC verification, section 2).
+data, old parity and completions alike). With reads answered after 16 or 128 cycles it was 99.97 and 97.52 B a
+cycle (a copy of the bench outside the repository). A longer read latency keeps a slice idle longer while a
+partial write waits for its first old data, and no read latency gives 120 with the present write-port rules
+(Doldrums-EC verification, sections 2 and 2.4).
 
 10. What the views leave out
 ============================

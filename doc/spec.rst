@@ -350,3 +350,8 @@ Insertion delay         520 to 640 ps, skew 120 ps                     own flat-
 Latency                 14 cycles                                      bench figure
 Throughput              ingest at least 120 B a cycle, write 62        bench figures
 ======================= ============================================== ===============================
+
+The ingest figure is taken with targets that answer every read after 64 core cycles. The engine gives 98.83 B a
+cycle there, 99.97 at 16 cycles and 97.52 at 128, so the read latency moves it by about 1 B a cycle over that
+range, and 120 is not reached at any of them. What limits it is the write port's rule 2 together with the parity
+drains (Doldrums-EC verification, section 2.4).
