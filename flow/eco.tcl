@@ -154,6 +154,89 @@ if {[info exists eco_shift_sdc]} {
     read_sdc $::env(SDC)
 }
 
+# ------------------------------------------------------------
+# Threshold swaps
+# ------------------------------------------------------------
+# Sign-off reads setup a few ps worse than this stage, so a level may ask for a setup target
+# (eco_vt_target, ps) that the ends below it reach by a faster threshold flavor of their cells:
+# from the end backwards, each data cell goes from R to L or from L to SL, and the capture register
+# last. A swap keeps the cell's footprint and pins, so no wire changes. A swap that takes the hold
+# slack at the cell's outputs below eco_vt_hold_floor, or below what it was, is undone.
+proc faster_flavor {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} {
+            set name [string map [list $from $to] $master]
+            if {[llength [get_lib_cells -quiet */$name]]} {
+                return $name
+            }
+        }
+    }
+    return ""
+}
+
+if {[info exists eco_vt_target]} {
+    extract_corners
+    set swaps 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $eco_vt_target]
+        puts [format "eco: threshold round %d, %d ends below %.1f ps, setup %.1f ps" $round \
+            [llength $paths] $eco_vt_target [sta::worst_slack -max]]
+        set changed 0
+        foreach path $paths {
+            set end [get_property $path endpoint]
+            set end_cell [$end instance]
+            set steps {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[$pin instance] ne "NULL" && [$pin is_driver]} {
+                    set steps [linsert $steps 0 [list [$pin instance] $pin]]
+                }
+            }
+            if {$end_cell ne "NULL"} {
+                foreach pin [get_pins -of_objects [get_cells [get_full_name $end_cell]] -filter "direction==output"] {
+                    lappend steps [list $end_cell $pin]
+                }
+            }
+            foreach step $steps {
+                lassign $step cell pin
+                if {[get_property $end slack_max] >= $eco_vt_target} {
+                    break
+                }
+                set master [get_property $cell ref_name]
+                set register [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]
+                if {($register && $cell ne $end_cell) || [regexp {^(ICG|fakeram)} $master]} {
+                    continue
+                }
+                set flavor [faster_flavor $master]
+                if {$flavor eq ""} {
+                    continue
+                }
+                set floor [expr {min([get_property $pin slack_min], $eco_vt_hold_floor)}]
+                if {$cell eq $end_cell} {
+                    set floor [expr {min($floor, [get_property $end slack_min])}]
+                }
+                replace_cell $cell [lindex [get_lib_cells */$flavor] 0]
+                set hold [get_property $pin slack_min]
+                if {$cell eq $end_cell} {
+                    set hold [expr {min($hold, [get_property $end slack_min])}]
+                }
+                if {$hold < $floor} {
+                    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                    continue
+                }
+                incr swaps
+                set changed 1
+            }
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts [format "eco: %d threshold swaps, setup %.1f ps, hold %.1f ps" $swaps [sta::worst_slack -max] \
+        [sta::worst_slack -min]]
+}
+
 write_db  $out/eco.odb
 write_def $out/eco.def
 

@@ -96,6 +96,10 @@ set eco_size_rounds        1
 set eco_size_hold          0
 set eco_clock_skew         30
 set eco_spef_corners       1
+# Sign-off read setup 1.2 ps worse than the eco stage (slice run 37), so the ends below 5 ps get a
+# faster threshold flavor where hold allows; 3 ps of hold stays at each swapped cell's outputs.
+set eco_vt_target          5.0
+set eco_vt_hold_floor      3.0
 set hold_buffer_percent    20
 
 # The test enables of the clock gates are held by case analysis in both modes, so repair sees
