@@ -112,6 +112,10 @@ set slew_margin            15
 set cap_margin             15
 set hold_margin            10
 set eco_hold_margin        3
+# The port registers' paths keep some hold slack at FF beside the delay cells that hold needs, so the
+# ends below 5 ps of setup get faster threshold flavors where 3 ps of hold stays (as in the slice).
+set eco_vt_target          5.0
+set eco_vt_hold_floor      3.0
 set hold_buffer_percent    20
 
 # The test enables and scan_en are held by case analysis in both modes, so repair sees no slew on
