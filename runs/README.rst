@@ -64,6 +64,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 40  eleventh   finish   -0.4      -0.6       n/r           n/r        n/r   0      n/r         10_input_registers
 41  eleventh   finish   -27.1     -525.6     +26.9 / +5.9  6,456      n/r   0      20,241      10_input_registers
 42  twelfth    finish   -40.8     -2,254.6   +16.0 / -2.0  5,348      n/r   0      20,433      11_abort_fix
+43  eleventh   finish   +2.6      0.0        +15.3 / -3.6  6,766      0     0      20,457      12_threshold_swaps
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -84,7 +85,8 @@ T19 to T22 take the eleventh RTL, with stations of their own for the south slice
 stopped in global routing, T20 places the boundary registers without counting a register as a gate, T21 is a trial
 of T20 with plain buffers for hold, T22 is T20 on the views of slice run 37 (the landing flow), and T23 a trial
 of T22 with every clock gate on the LVT cell. T24 is T22 with the spine's part of each chain stitched again in
-clock order after the tree, on the views of slice run 37. T19's WNS is that of its clock tree stage, its overflow
+clock order after the tree, on the views of slice run 37. T25 is T24's flow on the views of slice run 43, which
+synthesis read into a new netlist of the spine, and T26 is T25 with the eco stage's threshold swaps. T19's WNS is that of its clock tree stage, its overflow
 that of its route stage.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
@@ -114,6 +116,8 @@ T21 eleventh   eco      -36.0     -11,254.1  n/r           27,034     n/r   0   
 T22 eleventh   finish   -25.2     -5,521.9   +8.6 / -8.6   22,155     0     0      17,947      top_09_south_stations
 T23 eleventh   eco      -28.4     -6,420.8   +0.8 (all)    23,034     0     0      n/r         top_09_south_stations
 T24 eleventh   finish   -34.9     -11,498.3  +16.1 / -6.4  12,924     1     0      17,519      top_10_chain_order
+T25 eleventh   finish   -15.7     -1,804.5   +13.5 / -1.2  7,884      1     0      17,177      top_11_slice_views
+T26 eleventh   finish   -3.3      -9.5       +11.7 / -2.7  7,884      1     0      17,177      top_11_slice_views
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -176,6 +180,7 @@ No. Change
 40  as 39, with the branch allowed 15 ps early at FF (a trial)
 41  as 37, with ``u_ingress.wr_index_q`` placed at its pins and held through global placement (a trial)
 42  twelfth RTL (the A4 fix of the abort review), the flow of run 37 with five router calls allowed (a trial)
+43  as 37, with threshold swaps at the end of the eco stage for ends below 5 ps of setup; the landing flow
 === ==================================================================================================================
 
 3. Sign-off checks
