@@ -940,3 +940,22 @@ shift, FF  +385.6           +9.2
 The insertion delay at SS without derates spans 537.4 to 634.2 ps, with 96.7 ps of skew, and the midpoints spread
 73.1 ps around a mean of 581.4 ps. The forwarded clocks stand +5.0 ps (``fe_clk``) and +11.3 ps (``tx_clk``) from
 that mean. The check fails on setup at SS and hold at FF in functional mode, at the top's port registers only.
+
+10.5 Runs 43 and T26
+--------------------
+
+The layouts of slice run 43 and top run T26 (both with the eco stage's threshold swaps) give the figures below.
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Note
+========== ================ ================ ===========================================================
+func, SS   -8.4 (125 ends)  +15.3            the top's return port registers (``u_return.p_data``); across
+                                             the slice edges setup +66.4 and hold +35.2
+func, FF   +121.9           -3.4 (1)         the output ``wr_ready[1]``
+shift, SS  +163.0           +24.4
+shift, FF  +376.8           +8.2
+========== ================ ================ ===========================================================
+
+The insertion delay at SS without derates spans 538.5 to 633.2 ps, with 94.7 ps of skew, and the midpoints spread
+71.8 ps around a mean of 579.4 ps. The forwarded clocks stand -1.2 ps (``fe_clk``) and +78.4 ps (``tx_clk``) from
+that mean. The check fails on setup at SS and hold at FF in functional mode, at the top's ports only.

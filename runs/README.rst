@@ -192,3 +192,7 @@ and corners, with the results in ``ec_slice_04_signoff.rst``, section 7.
 
 The top's whole sign-off run on T24 ended early during its routing check, when the machine ran out of memory, and
 recorded no figures; the checks that ended are quoted in ``ec_top_10_chain_order.rst``, section 4.
+
+Slice run 43 was checked for slack alone first (``--only slack``), and then both levels ran the whole sign-off with
+``--record``, the top (T26) first, since the two runs together did not fit in the machine's memory. Their results are
+in ``ec_slice_12_threshold_swaps.rst`` and ``ec_top_11_slice_views.rst``.

@@ -24,16 +24,16 @@ ec_top,bench_ingest_bytes_per_cycle,98.83
 ec_top,bench_ingest_end_ns,11683.2
 ec_top,bench_ingest_start_ns,9123.2
 ec_top,bench_write_bytes_per_cycle,63.93
-ec_top,cell_area_um2,17518.8
+ec_top,cell_area_um2,17176.6
 ec_top,core_area_um2,71269.8
 ec_top,die_area_um2,303206
 ec_top,excepted_endpoints,270
 ec_top,exceptions,21
-ec_top,hold_slack_ns,-0.007148
+ec_top,hold_slack_ns,-0.007879
 ec_top,max_delays_ns,10.64
 ec_top,period_ns,6.4
-ec_top,power_mw,800.33
-ec_top,setup_slack_ns,-0.027925
-ec_top,synth_cells,62793
-ec_top,timed_endpoints,137043
-ec_top,wire_length_um,2.04466e+06
+ec_top,power_mw,797.954
+ec_top,setup_slack_ns,0.002105
+ec_top,synth_cells,62702
+ec_top,timed_endpoints,141631
+ec_top,wire_length_um,1.88034e+06
