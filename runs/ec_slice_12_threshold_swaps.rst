@@ -67,3 +67,21 @@ be swapped further:
 Setup at the slice alone now passes, but by 0.2 ps, not the 5 ps that flat timing was to be left, and hold keeps
 1.6 ps. The views of run 43 differ from run 37's in the timing of the swapped input paths only, and the top was
 built again on them (top run T25).
+
+4. Sign-off
+===========
+
+``signoff run signoff/ec_slice.toml --record`` then ran whole on run 43 for 52 minutes, after top run T26's run,
+since the two did not fit in the machine's memory together:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 541 s
+   PASS  drc          3 of 3 items passed, 1222 s
+   PASS  routing      6 of 6 items passed, 1280 s
+   PASS  gatesim      24 of 24 items passed, 2666 s
+   figures: ... power_mw=170.76 period_ns=0.64 setup_slack_ns=0.000195 hold_slack_ns=0.001559 ...
+   SIGNOFF PASS ec_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+IR drop is 0.44% on VDD and 0.41% on VSS against 0.5%, as in run 37.
+

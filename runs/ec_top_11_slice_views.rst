@@ -2,9 +2,9 @@
 .. ec_top_11_slice_views.rst   Top runs T25 and T26
 .. ============================================================
 
-=================================================
+==================================================
 Runs T25 and T26: slice run 43 and threshold swaps
-=================================================
+==================================================
 
 1. Change
 =========
@@ -120,4 +120,5 @@ the eco stage reads it, and sign-off reads these ends about 5 ps worse. IR drop 
 and the PLL's pair 1.634% (``make pll-supply``). The slew miss at ``clkbuf_port_1_1/A`` is new: the forwarded clock
 ``tx_clk`` crosses about 270 um from its cell beside the trunk to its cell at the north edge with no repeater, and
 it is listed in ``signoff/pending``. The levels check had no run of the slice on this GDS yet, since the slice's
-run could only start after this one.
+run could only start after this one. Once the slice's whole run had passed, ``signoff run signoff/ec_top.toml
+--only levels`` found nothing failing under the levels row of ``signoff/pending``, which is removed.

@@ -13,8 +13,8 @@ ec_slice,exceptions,6
 ec_slice,hold_slack_ns,0.001559
 ec_slice,max_delays_ns,10
 ec_slice,period_ns,0.64
-ec_slice,power_mw,170.752
-ec_slice,setup_slack_ns,-0.00295
+ec_slice,power_mw,170.759
+ec_slice,setup_slack_ns,0.000195
 ec_slice,synth_cells,88387
 ec_slice,timed_endpoints,144556
 ec_slice,wire_length_um,1.59015e+06
