@@ -2,8 +2,8 @@
 .. integration.rst   Notes for chip integration of Doldrums-EC
 .. ============================================================
 
-.. |runs|   replace:: slice run 37 and top run T24
-.. |commit| replace:: ``eed9e26``
+.. |runs|   replace:: slice run 43 and top run T26
+.. |commit| replace:: ``163b07c``
 
 ===============================
 Doldrums-EC integration notes
@@ -134,27 +134,26 @@ The derivation of the pitch and the pad size is in the Doldrums-EC floorplan, se
 
 The power figures below come from the sign-off power checks at TT in functional mode, on the bench's workload run.
 Each SRAM counts 1.5 mW beside what its view states, which is an estimate (Doldrums-EC specification, section 7).
-The top's own parts come from the power check of top run T24's whole sign-off run, which passed; that run was
-ended by the machine's memory limit in a later check, so it recorded no figures (section 10).
+The top's own parts come from the power check of top run T26's whole sign-off run.
 
 ====================================== ============ ============ ================================================
 Part                                   func (mW)    shift (mW)   Source
 ====================================== ============ ============ ================================================
-One slice                              170.8        n/a          slice run 37, sign-off power check (leakage
+One slice                              170.8        n/a          slice run 43, sign-off power check (leakage
                                                                  2.4 mW, SRAMs 99.1 mW)
-Spine standard cells                   109.1        n/a          top run T24, sign-off power check's instance
-                                                                 listing (leakage 0.12 mW)
-Coefficient table (one SRAM)           4.3          n/a          top run T24, as above
-PLL, on ``VDD_PLL``                    2.8          n/a          top run T24, as above
-Engine, sum                            799.4        n/a          four slices (slice run 37), spine, table and
-                                                                 PLL (top run T24)
+Spine standard cells                   111.4        n/a          top run T26, sign-off power check's instance
+                                                                 listing (leakage 0.13 mW)
+Coefficient table (one SRAM)           4.3          n/a          top run T26, as above
+PLL, on ``VDD_PLL``                    2.8          n/a          top run T26, as above
+Engine, sum                            801.5        n/a          four slices (slice run 43), spine, table and
+                                                                 PLL (top run T26)
 ====================================== ============ ============ ================================================
 
 The top's own sign-off power check counts each slice at 168.8 mW, the figure of slice run 24, because the slice's
 timing view states no power. Shift mode was not analysed, so its figures are not available. The slice's static IR
-drop is 0.44% on ``VDD`` and 0.41% on ``VSS`` against its 0.5% (slice run 37), and that of the top 1.97% on ``VDD``
-and 1.82% on ``VSS`` against its 2.0% (top run T24). The PLL's supply pair drops 5.48 mV and rises 5.96 mV at the
-PLL, 1.634% of 0.7 V against 2% (``make pll-supply`` on the IR-drop results of top run T24).
+drop is 0.44% on ``VDD`` and 0.41% on ``VSS`` against its 0.5% (slice run 43), and that of the top 1.97% on ``VDD``
+and 1.82% on ``VSS`` against its 2.0% (top run T26). The PLL's supply pair drops 5.48 mV and rises 5.96 mV at the
+PLL, 1.634% of 0.7 V against 2% (``make pll-supply`` on the IR-drop results of top run T26).
 
 5. Clocks
 =========
@@ -175,9 +174,9 @@ Doldrums-EC timing constraints, section 3. The figures at the first index point 
 ====================================== ============ ============
 Figure                                 SS (ps)      FF (ps)
 ====================================== ============ ============
-``ref_clk`` latency, rising, min/max   151.2/155.6  95.7/98.1
-``pll_trim`` setup, worst bit          111.4        37.0
-``pll_trim`` hold, worst bit           16.4         23.4
+``ref_clk`` latency, rising, min/max   148.4/168.4  94.1/106.3
+``pll_trim`` setup, worst bit          117.3        39.8
+``pll_trim`` hold, worst bit           4.5          17.3
 ====================================== ============ ============
 
 5.2 Forwarded clocks and insertion window
@@ -193,15 +192,15 @@ levels together are below, from ``make flat-timing`` on |runs|.
 ======================================== ============== ============== ==========================
 Figure                                   SS (ps)        FF (ps)        Target
 ======================================== ============== ============== ==========================
-Mean insertion from ``u_pll/CLK_OUT``    581.4          355.1          built for 580 at SS
-Insertion, without derates               537.4 to 634.2 327.7 to 393.9 520 to 640 at SS (met)
-Skew, without derates                    96.7           66.2           120 at SS (met)
-Insertion, derated ends                  510.6 to 665.9 311.3 to 413.6 for information
-Skew, derated ends                       155.3          102.3          for information
-``fe_clk`` midpoint                      586.3          368.1
-``fe_clk`` offset from the mean          +5.0           +13.0          within 200
-``tx_clk`` midpoint                      592.7          372.9
-``tx_clk`` offset from the mean          +11.3          +17.7          within 200
+Mean insertion from ``u_pll/CLK_OUT``    579.4          353.8          built for 580 at SS
+Insertion, without derates               538.5 to 633.2 328.5 to 393.1 520 to 640 at SS (met)
+Skew, without derates                    94.7           64.6           120 at SS (met)
+Insertion, derated ends                  511.6 to 664.9 312.1 to 412.7 for information
+Skew, derated ends                       153.3          100.6          for information
+``fe_clk`` midpoint                      578.2          365.3
+``fe_clk`` offset from the mean          -1.2           +11.5          within 200
+``tx_clk`` midpoint                      657.7          417.7
+``tx_clk`` offset from the mean          +78.4          +64.0          within 200
 ======================================== ============== ============== ==========================
 
 6. Port budgets
@@ -222,8 +221,8 @@ Ports                         Clock        Max delay (ps) Min delay (ps)
 ``cap0_*``, ``cap1_*``, both  ``clk_core`` 255            0
 ============================= ============ ============== ==============
 
-In flat timing of |runs| the routed top misses these budgets at the write and return port registers, by up to
-24.3 ps of setup and 1.8 ps of hold (section 10). The front end and the transport must hold the minimum delay of 0
+In flat timing of |runs| the routed top misses these budgets by up to 8.4 ps of setup at the return port
+registers and 3.4 ps of hold at the output ``wr_ready[1]`` (section 10). The front end and the transport must hold the minimum delay of 0
 exactly.
 
 6.2 Slice copies
@@ -244,14 +243,14 @@ of 380 ps max and 0 min (Doldrums-EC timing constraints, section 5.2).
 =========================== ============== ============== ============== ==============
 Ports                       ``u_slice_sw`` ``u_slice_se`` ``u_slice_nw`` ``u_slice_ne``
 =========================== ============== ============== ============== ==============
-``wr_*`` in, max            235.0          220.3          352.6          358.7
-``rt_*`` in, max            218.9          238.8          345.0          354.1
-``cfg_*`` in, max           181.8          211.6          292.8          304.3
-``cap_*`` out, max          296.1          292.2          392.4          285.3
-``cap_*`` out, min          -31.4          -43.2          -55.9          -56.2
-``cfg_*`` out, min          -1.3           0.1            62.9           -2.1
-``wr_*``, ``rt_*`` out, min -1.1           -7.2           -16.7          -27.3
-Inputs, min (all)           5.3            15.1           19.7           20.5
+``wr_*`` in, max            211.7          207.4          364.5          378.9
+``rt_*`` in, max            212.3          206.6          317.5          324.3
+``cfg_*`` in, max           173.3          180.9          278.1          261.6
+``cap_*`` out, max          256.5          279.9          283.3          273.0
+``cap_*`` out, min          -17.4          -15.1          -25.2          -26.6
+``cfg_*`` out, min          -10.7          -12.3          -21.5          -18.4
+``wr_*``, ``rt_*`` out, min 14.3           19.5           3.6            -0.1
+Inputs, min (all)           -3.6           -1.1           14.2           16.8
 =========================== ============== ============== ============== ==============
 
 The top closes on the slices as built, because a slice's own paths from its input registers and to its output
@@ -317,12 +316,12 @@ The views are complete for the layout and its parasitics, with the limits below.
   forwarded clocks.
 * The model is written in functional mode. Shift mode has constraints but no model.
 * One RC corner is extracted (section 2).
-* The design is not signed off. In sign-off, setup at SS misses by 2.95 ps in the slice (slice run 37). Flat
-  timing of |runs| misses setup by 24.3 ps and hold by 1.8 ps at the top's write and return port registers. The
-  top's whole sign-off run on top run T24 misses setup by 27.9 ps on 546 ends and hold at FF by 7.1 ps on 23 ends,
-  all at those port registers, and passes hold at SS and TT, every shift-mode timing check and IR drop (1.97% on
-  VDD, 1.82% on VSS). It was ended by the machine's memory limit during its routing check, so its routing, levels
-  and goals checks did not end and it recorded no figures. The open items are listed in the release notes.
+* The design is not signed off. The slice passes its sign-off (slice run 43). The top's sign-off (top run T26)
+  misses hold at FF by 7.9 ps on 296 ends at the return port registers and the slew limit at one clock pin of the
+  forwarded clock ``tx_clk`` (345 ps against 320), and passes setup, IR drop (1.97% on VDD, 1.82% on VSS),
+  routing, DRC and LVS. Flat timing of |runs| misses setup by 8.4 ps at the top's
+  return port registers and hold by 3.4 ps at the output ``wr_ready[1]``. The open items are listed in the release
+  notes.
 
 11. View checks
 ===============
@@ -369,12 +368,88 @@ that a slice built again to its constraints closes at the top. Ports that the to
 mode must be the scan ports (false paths there), ``scan_en``, ``test_mode`` and ``slice_id``, and a port that the
 slice's constraints do not budget stops the check.
 
-On |runs| the check failed on 463 budgets of the 6,740 ports that the top times, against 1,078 on slice run 37
-and top run T22. Every input is within the slice's budgets. The spine captures 451 capsule outputs of the four
-copies up to 56.2 ps earlier than the slice's min delay of 0 assumes, and two capsule outputs of ``u_slice_nw``
-need 12.4 ps more than the 380 ps share. Configuration read data of two copies and the credit and release outputs
-of all four miss their min delay by up to 27.3 ps as well. The slice's constraints therefore describe a slice that would not close
-at this top. Either the spine takes the hold delay on the paths from the slice's outputs, or the slice's output
+On |runs| the check failed on 1,301 budgets of the 6,740 ports that the top times, against 463 on slice run 37
+and top run T24. Every max delay is within the slice's budgets. The spine captures about 1,220 capsule outputs of
+the four copies up to 26.6 ps earlier than the slice's min delay of 0 assumes, and 23 configuration read data
+outputs and one credit output miss their min delay by up to 21.5 ps as well. About 50 inputs of the south copies
+(configuration write data, return and write data) arrive up to 3.6 ps under their min delay of 0. The slice's
+constraints therefore describe a slice that would not close at this top. Either the spine takes the hold delay on the paths from the slice's outputs, or the slice's output
 budgets are set from these tables, before the slice is built again. The self-test passed the constraints loosened
 to the whole cycle (``budgets: pass``), and stopped on a write input made untimed and on a port delay that it could
 not read (``cannot run``).
+
+12. The PLL in the sign-off reports
+===================================
+
+The lines below are quoted from the whole sign-off run of top run T26 (``signoff run signoff/ec_top.toml
+--record``) and from the project's own checks on the same layout. They show what the specification's job asks of
+the PLL's integration.
+
+The sign-off run takes the PLL's abstract, Liberty view and model as written (``macros`` check), and its supply
+pair is fed and connected (``grid`` check):
+
+.. code-block:: text
+
+   macros pass supply/ec_pll     0 faults
+   macros pass lef/ec_pll        0 differences from the LEF that the layout was made with
+   macros pass liberty/ec_pll    0 differences from the LEF
+   grid   pass fed/VDD_PLL       has a way in
+   grid   pass connected/VSS_PLL 0 pins and shapes are cut off
+   ir     pass drop/VDD_PLL      0.78314 % (at most 2), 5.48 mV at u_pll (290.6, 258.476)
+   ir     pass drop/VSS_PLL      0.85114 % (at most 2), 5.96 mV at u_pll (290.6, 263.516)
+
+The sign-off command does not judge the place of a macro or a keep-out, so the project's checks of the floorplan
+and of the routed layout show that the PLL sits at the die's centre, on the spine, and that its 8 um ring holds no
+cell and no M1 to M6 wire (``make check`` and ``make check-final-ec_top`` on T26):
+
+.. code-block:: text
+
+   PASS  one PLL
+   PASS  PLL at the die centre
+   PASS  no cell in the PLL keep-out ring (0 found)
+   PASS  no cell, tap or filler in the PLL keep-out ring of the routed layout (0 found)
+   PASS  5811962 routed shapes read
+   PASS  no M1 to M6 wire or via in the PLL keep-out ring (0 found)
+
+The drop on ``VDD_PLL`` and the rise on ``VSS_PLL`` together, read from the IR-drop results of that run
+(``make pll-supply``):
+
+.. code-block:: text
+
+   VDD_PLL drop at u_pll      5.482 mV  over 1 pin nodes
+   VSS_PLL rise at u_pll      5.958 mV  over 1 pin nodes
+   sum                        11.440 mV  1.634% of 0.7 V, limit 2.0% (14.0 mV)
+   PASS  PLL supply
+
+``pll_trim`` and ``ref_rst_n`` are timed on ``clk_ref`` in both modes. The worst slack of each kind, in ns, from the
+run's timing tables (``timing/MODE/CORNER/sta.tsv``; mode, corner, kind, check, slack, end, start). The reference
+domain is the same in both modes, so shift mode gives the same figures.
+
+.. code-block:: text
+
+   func  SS  max setup     2.841728  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
+   func  SS  min hold      0.166068  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
+   func  SS  max recovery  0.616211  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+   func  SS  min hold      0.060219  u_pll/TRIM[1]     u_clocking.u_pll_ctrl.trim[1]$_DFF_P_/QN
+   func  SS  min hold      0.292304  u_pll/RESET       u_clocking.u_pll_ctrl.ref_stages[1]$_DFF_PN0_/QN
+   func  FF  max setup     3.010962  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
+   func  FF  min hold      0.085385  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
+   func  FF  max recovery  0.630423  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+   func  FF  min hold      0.021710  u_pll/TRIM[1]     u_clocking.u_pll_ctrl.trim[1]$_DFF_P_/QN
+   func  FF  min hold      0.147054  u_pll/RESET       u_clocking.u_pll_ctrl.ref_stages[1]$_DFF_PN0_/QN
+   shift SS  max setup     2.841728  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
+   shift SS  min hold      0.166068  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
+   shift SS  max recovery  0.616211  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+   shift FF  max setup     3.010962  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
+   shift FF  min hold      0.085385  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
+   shift FF  max recovery  0.630423  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+
+The lock synchronizer and the two reset synchronizers are among the crossings that the run found and the
+constraints list (``crossings/crossings.tsv``; mode, from, clock, to, clock, entry):
+
+.. code-block:: text
+
+   func  ref_rst_n   asynchronous  u_clocking.u_pll_ctrl.ref_stages[0]  clk_ref   reset/ref_rst_n
+   func  rst_n       asynchronous  u_clocking.u_reset_sync.stages[0]    clk_core  reset/rst_n
+   func  u_pll.LOCK  clk_ref       u_clocking.u_lock_sync.meta          clk_core  synchroniser/u_pll.LOCK
+   func  u_pll.LOCK  clk_ref       u_clocking.u_reset_sync.stages[0]    clk_core  reset/u_pll.LOCK

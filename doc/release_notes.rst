@@ -13,8 +13,8 @@ Doldrums-EC 1.0 release notes
 ==========
 
 Doldrums-EC 1.0 is the first hand-off of the NVMe-oF erasure-coding write engine in ASAP7, at a core clock of
-640 ps. The release is identified below. The draft was written on slice run 37 and top run T24, built from commit
-``eed9e26``.
+640 ps. The release is identified below. The draft was written on slice run 43 and top run T26, built from commit
+``163b07c``.
 
 ========================== ===============================================================
 Item                       Value
@@ -83,15 +83,13 @@ Doldrums-EC verification            benches, coverage, checks and their results
 5. Checks
 =========
 
-The checks that the release was held to are below, with their results on the draft's layouts. The whole sign-off
-run of top run T24 was ended by the machine's memory limit during its routing check, after 24 checks had passed and
-its slack and sdc checks had ended open; its routing, levels and goals checks did not end.
+The checks that the release was held to are below, with their results on the draft's layouts.
 
 =============================== ================================================== ===========
 Check                           What it holds                                      Result
 =============================== ================================================== ===========
-``signoff`` on ``ec_slice``     every sign-off check of the slice                  fail
-``signoff`` on ``ec_top``       every sign-off check of the top                    fail (T24)
+``signoff`` on ``ec_slice``     every sign-off check of the slice                  pass (43)
+``signoff`` on ``ec_top``       every sign-off check of the top                    fail (T26)
 ``make check``                  floorplan rules of both levels                     pass
 ``make check-final-ec_top``     the PLL's keep-out ring on the routed top          pass
 ``make flat-timing``            setup, hold, insertion and forwarded clocks        fail
@@ -118,19 +116,15 @@ The items below are open at this draft, each with its figure. They stand in ``si
 =========================== ================================================================================
 Item                        Figure
 =========================== ================================================================================
-Slice setup at SS           -2.95 ps on 4 ends, ``wr_data[32]`` to ``u_ingress.wr_index_q[6]`` (slice run 37)
-Top setup at SS             -27.9 ps on 546 ends at the write and return port registers in sign-off, -34.9 ps in
-                            the flow (top run T24)
-Top hold                    -7.1 ps at FF on 23 ends at the return port registers in sign-off, met at SS and TT
-                            and in shift; -6.4 ps in the flow (top run T24)
-Flat timing                 setup -24.3 ps (SS) and hold -1.8 ps (FF) in func, at the top's write and return port
-                            registers; shift mode, insertion and skew met
-Top sign-off record         the whole run of top run T24 did not end its routing, levels and goals checks and
-                            recorded no figures
-Levels check of the top     the slice's own run (slice run 37) ends FAIL, not PASS
+Top hold at FF              -7.9 ps on 296 ends at the return port registers in sign-off, met at SS and TT and
+                            in shift (top run T26)
+Top slew                    one pin over, ``clkbuf_port_1_1/A`` at 345 ps against 320, on the ``tx_clk`` wire
+Flat timing                 setup -8.4 ps (SS) at the top's return port registers and hold -3.4 ps (FF) at the
+                            output ``wr_ready[1]``, in func; shift mode, insertion and skew met
 Ingest throughput           98.83 B a cycle against 120
-Slice port budgets          463 budgets of the slice copies outside the slice's constraints (integration
+Slice port budgets          1,301 budgets of the slice copies outside the slice's constraints (integration
                             notes, section 11.3)
+Abort review faults         A3 and A4 (design review document, section 3), cases ``cut`` and ``waiting``
 Views                       no timing model of the core-clock ports or of shift mode; typical-only SRAM
                             views; PLL views from figures, not characterised
 =========================== ================================================================================
