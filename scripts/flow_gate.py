@@ -2,8 +2,9 @@
 # ============================================================
 # flow_gate.py   Fails a level on slack or router markers
 # ============================================================
-"""Reads the last stage that the flow reached for a level and fails on negative setup slack or on router
-markers, unless signoff/pending lists the miss under flow_setup_LEVEL or flow_drc_LEVEL."""
+"""Reads the last stage that the flow reached for a level and fails on negative setup slack, on negative hold
+slack once the clock tree is built, or on router markers, unless signoff/pending lists the miss under
+flow_setup_LEVEL, flow_hold_LEVEL or flow_drc_LEVEL."""
 
 import argparse
 import pathlib
@@ -11,6 +12,8 @@ import sys
 
 STAGES = ["finish", "eco", "route", "cts", "place"]
 ROUTED = {"finish", "eco", "route"}
+CLOCKED = {"finish", "eco", "route", "cts"}
+HOLD_KEYS = ("hold_wns_ps", "hold_violations")
 
 
 def read_metrics(path):
@@ -49,7 +52,13 @@ def main():
     if "wns_ps" not in figures:
         print(f"flow gate {args.level}: FAIL, {stage}.metrics has no wns_ps")
         return 1
+    missing = [key for key in HOLD_KEYS if key not in figures]
+    if missing:
+        print(f"flow gate {args.level}: FAIL, {stage}.metrics has no {' or '.join(missing)}")
+        return 1
     wns = float(figures["wns_ps"])
+    hold_wns = float(figures["hold_wns_ps"])
+    hold_ends = int(figures["hold_violations"])
     keys = pending_keys(pathlib.Path(args.pending))
     failed = False
 
@@ -60,6 +69,17 @@ def main():
         failed |= not listed
     else:
         print(f"flow gate {args.level}: {stage} WNS {wns:.1f} ps")
+
+    # Hold slack, judged once the clock tree is built
+    hold_text = f"{stage} hold WNS {hold_wns:.1f} ps, {hold_ends} failing ends"
+    if stage not in CLOCKED:
+        print(f"flow gate {args.level}: {hold_text} (ideal clocks, not judged)")
+    elif hold_wns < 0.0 or hold_ends:
+        listed = f"flow_hold_{args.level}" in keys
+        print(f"flow gate {args.level}: {hold_text} {'(listed as pending)' if listed else 'FAIL'}")
+        failed |= not listed
+    else:
+        print(f"flow gate {args.level}: {hold_text}")
 
     # Router markers
     if stage in ROUTED:

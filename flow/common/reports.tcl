@@ -57,6 +57,9 @@ proc report_stage {stage {timed 1}} {
     if {$timed} {
         dict set figures wns_ps [format %.1f [sta::worst_slack -max]]
         dict set figures tns_ps [format %.1f [sta::total_negative_slack -max]]
+        dict set figures hold_wns_ps [format %.1f [sta::worst_slack -min]]
+        dict set figures hold_tns_ps [format %.1f [sta::total_negative_slack -min]]
+        dict set figures hold_violations [sta::endpoint_violation_count min]
     }
 
     set metrics [open $out/$stage.metrics w]
