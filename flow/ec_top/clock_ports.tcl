@@ -3,8 +3,8 @@
 # ============================================================
 
 # The forwarded clocks leave the root net, where they would arrive some 450 ps ahead of the
-# registers. Each port gets two cells of its own, one beside the trunk and one beside the port,
-# fed from the padding or ungated tree net near the trunk whose arrival, plus what those cells and
+# registers. Each port gets a chain of cells of its own, spread evenly from beside the trunk to
+# beside the port, so that no stretch of wire is longer than the slew limit allows, fed from the padding or ungated tree net near the trunk whose arrival, plus what those cells and
 # their wire add, lies nearest to the registers' mean. The first fit from the first padding net
 # measures the addition, up to the output of the cell beside the port.
 proc feed_forwarded_clocks {ports padding cells target corner reach} {
@@ -52,7 +52,13 @@ proc feed_forwarded_clocks {ports padding cells target corner reach} {
         }
 
         set box [$port getBBox]
-        set places [list $trunk [list [$box xMin] [$box yMin]]]
+        lassign $trunk trunk_x trunk_y
+        set steps [expr {[llength $cells] - 1}]
+        set places {}
+        for {set step 0} {$step <= $steps} {incr step} {
+            lappend places [list [expr {round($trunk_x + ([$box xMin] - $trunk_x) * $step / double($steps))}] \
+                [expr {round($trunk_y + ([$box yMin] - $trunk_y) * $step / double($steps))}]]
+        }
         set feed ""
         set cells_made {}
         foreach cell $cells place $places {

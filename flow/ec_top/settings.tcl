@@ -98,7 +98,7 @@ set clock_block_cells      {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Forwarded clocks leave the trunk where they reach their pins near the registers' mean.
 set forwarded_clocks       {fe_clk tx_clk}
-set clock_port_cells       {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_port_cells       {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_port_reach       40
 
 # Share of the 60 ps spread of both levels' insertion delay
