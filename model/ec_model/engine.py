@@ -43,6 +43,7 @@ class Capsule:
     payload: bytes = None
     serial: int = None
     cut: bool = False
+    extra_beat: bool = False
 
     @property
     def stream(self):
@@ -60,6 +61,14 @@ class Capsule:
         elif self.payload is not None:
             beats += strip_to_beats(self.payload)
         return beats
+
+    @property
+    def lengths(self):
+        """Legal beat counts. A cut capsule may close with one beat of undefined content."""
+        if self.payload is None:
+            return (1,)
+        length = 1 + len(self.payload) // BEAT_BYTES
+        return (length, length + 1) if self.extra_beat else (length,)
 
 
 @dataclass
@@ -91,6 +100,7 @@ class Write:
         self.slot = None
         self.finished = False
         self.aborted = False
+        self.read_cut = False
 
     @property
     def index(self):
@@ -175,8 +185,9 @@ class Slice:
 
     # Sequencing
 
-    def emit(self, opcode, write, strip, payload=None, cut=False):
-        capsule = Capsule(self.number, capsule_header(opcode, write.header, strip), payload, write.serial, cut)
+    def emit(self, opcode, write, strip, payload=None, cut=False, extra_beat=False):
+        capsule = Capsule(self.number, capsule_header(opcode, write.header, strip), payload, write.serial, cut,
+                          extra_beat)
         self.engine.capsules.append(capsule)
         self.engine.log.append(("capsule", capsule))
 
@@ -185,7 +196,8 @@ class Slice:
         while progress:
             progress = False
             for write in list(self.active):
-                progress |= self.progress(write)
+                if write in self.active:
+                    progress |= self.progress(write)
             progress |= self.take()
 
     def take(self):
@@ -229,6 +241,11 @@ class Slice:
             self.emit(Opcode.WRITE_DATA, write, j, write.new[j])
             progress = True
 
+        # Cut read data has reached the parity slot, so the write ends as an aborted one
+        if write.read_cut and write.complete:
+            self.end_without_parity(write)
+            return True
+
         old_parity_missing = write.partial and any(8 + r not in write.old for r in write.parity_rows)
         if not write.complete or old_parity_missing:
             return progress
@@ -252,18 +269,24 @@ class Slice:
         if not write.released:
             raise ModelError(f"write {write.serial}: aborted before its release, while its port is closed")
 
-        if write.incoming:
+        # The strip in progress, or the next one on a strip boundary, leaves cut
+        if not write.complete:
             strip = write.strips[len(write.new)]
+            arrived = len(write.incoming)
             write.sent.append(strip)
-            self.emit(Opcode.WRITE_DATA, write, strip, beats_to_strip(write.incoming), cut=True)
+            self.emit(Opcode.WRITE_DATA, write, strip, beats_to_strip(write.incoming), cut=True,
+                      extra_beat=0 < arrived < STRIP_BEATS - 1)
             write.incoming = []
+        self.end_without_parity(write)
+        self.advance()
+
+    def end_without_parity(self, write):
         write.aborted = True
         self.active.remove(write)
         self.slots[write.slot] = None
         entry = self.table[write.index]
         entry.expected -= write.capsule_count - len(write.sent)
         self.settle(entry)
-        self.advance()
 
     def settle(self, entry):
         if not entry.settled:
@@ -287,17 +310,37 @@ class Slice:
         if entry is None or header.strip not in entry.write.requested:
             self.count_return_drop("read data matches no request")
             return None
-        entry.write.requested.discard(header.strip)
+        read = ReadStrip(entry.write, header.strip)
         if entry.write.aborted:
-            self.settle(entry)
-        return ReadStrip(entry.write, header.strip)
+            self.discard_read(read)
+        return read
+
+    def discard_read(self, read):
+        """Read data of an aborted write counts against its entry at the header."""
+        write = read.write
+        if read.strip in write.requested:
+            write.requested.discard(read.strip)
+            self.engine.log.append(("read_discarded", self.number, write.serial, read.strip))
+            self.settle(self.table[write.index])
 
     def read_done(self, read):
         if read.write.aborted:
-            self.engine.log.append(("read_discarded", self.number, read.write.serial, read.strip))
+            self.discard_read(read)
             return
+        read.write.requested.discard(read.strip)
         read.write.old[read.strip] = beats_to_strip(read.beats)
         self.engine.log.append(("read_data", self.number, read.write.serial, read.strip))
+        self.advance()
+
+    def read_aborted(self, read):
+        """A cut strip has not arrived, so it stays requested and the target must send it again."""
+        write = read.write
+        if write.aborted:
+            self.discard_read(read)
+            return
+        write.read_cut = True
+        self.engine.undefined_stripes.add(write.header.stripe)
+        self.engine.log.append(("read_cut", self.number, write.serial, read.strip, len(read.beats)))
         self.advance()
 
     def completion(self, header):
@@ -433,7 +476,8 @@ class Engine:
         part = self.slices[dest]
         if first:
             if port.packet is not None:
-                raise ModelError(f"return port {dest}: packet aborted")
+                part.read_aborted(port.packet)
+                port.packet = None
             port.discarding = False
             header = Header.decode(beat)
             if header.opcode == Opcode.READ_DATA:
