@@ -415,6 +415,20 @@ def test_completion_count_zero():
     assert read_register(engine, SLICE_BASE + 2) == 0
 
 
+def test_completion_count_zero_without_entry():
+    rng = random.Random(28)
+    engine = enabled_engine()
+    engine.return_packet(0, completion(1, 0x8, 0))
+    assert engine.slices[0].return_drops == 1
+
+    engine.write_packet(0, full_write(1, 0x8, 0, strips_for(rng, 0x01), pmask=0x1))
+    engine.return_packet(0, completion(1, 0x8, 2))
+    engine.return_packet(0, completion(1, 0x8, 0))
+    engine.return_packet(0, completion(2, 0x8, 0))
+    assert engine.slices[0].return_drops == 3
+    assert read_register(engine, SLICE_BASE) == 1
+
+
 def test_live_entries_saturate():
     engine = enabled_engine()
     strip = {0: bytes(4096)}
@@ -705,6 +719,153 @@ def test_aborted_write_end_to_end():
     assert engine.slices[0].table == {}
     assert engine.slices[0].return_drops == 0
     assert system.store.consistent(0x0, gf.STANDARD_ROWS)
+
+
+@pytest.mark.parametrize("arrived,strip,length", [(0, 0, 0), (1, 0, 1), (62, 0, 62), (63, 0, 63), (64, 1, 0),
+                                                   (100, 1, 36), (127, 1, 63)])
+def test_cut_capsule_length(arrived, strip, length):
+    rng = random.Random(23)
+    engine = enabled_engine()
+    beats = full_write(1, 0x1, 0, strips_for(rng, 0x03), pmask=0x1)
+    for k, beat in enumerate(beats[:1 + arrived]):
+        engine.write_beat(1, k == 0, False, beat)
+    engine.write_packet(1, config_read(2, REG_ID))
+
+    cut = engine.capsules[-1]
+    assert kinds(engine.capsules) == [(WRITE_DATA, j) for j in range(strip + 1)]
+    assert cut.cut and not any(c.cut for c in engine.capsules[:-1])
+    assert cut.payload == beats_to_strip(beats[1 + 64 * strip:1 + arrived])
+    extra = 0 < length < 63
+    assert cut.lengths == ((1 + length, 2 + length) if extra else (1 + length,))
+    assert len(cut.beats()) == 1 + length
+
+    # A cut capsule is completed like any other, so a retry waits for it
+    engine.write_packet(1, full_write(3, 0x1, 0, strips_for(rng, 0x01), pmask=0x1))
+    if strip:
+        engine.return_packet(1, completion(1, 0x1, strip))
+    assert len(engine.capsules) == strip + 1
+    engine.return_packet(1, completion(1, 0x1, 1))
+    assert [c.header.tag for c in engine.capsules[strip + 1:]] == [3, 3]
+    assert read_register(engine, SLICE_BASE + 16) == 0
+    assert read_register(engine, SLICE_BASE + 16 + 1) == 0
+
+
+def cut_read(engine, dest, header_beats, arrived, then):
+    """Send the first arrived data beats of a read data packet, then the packet that cuts it."""
+    for k, beat in enumerate(header_beats[:1 + arrived]):
+        engine.return_beat(dest, k == 0, False, beat)
+    engine.return_packet(dest, then)
+
+
+def stored_read(store, tag, stripe, strip):
+    return read_data(tag, stripe, strip, store.read(stripe, strip))
+
+
+@pytest.mark.parametrize("arrived", [0, 1, 63])
+def test_cut_old_data(arrived):
+    rng = random.Random(24)
+    stripe = 0x0000_0203
+    engine, system = initialised(rng, stripe)
+    store = system.store
+    new = strips_for(rng, 0x05)
+    engine.write_packet(3, partial_write(2, stripe, 0, new, pmask=0x3))
+    assert kinds(engine.take_capsules()) == [(READ_REQUEST, j) for j in (0, 2, 8, 9)]
+
+    # The cut strip has not arrived, so the port stays closed and nothing is dropped
+    engine.return_packet(3, stored_read(store, 2, stripe, 0))
+    cut_read(engine, 3, stored_read(store, 2, stripe, 2), arrived, stored_read(store, 2, stripe, 8))
+    assert engine.take_capsules() == []
+    assert engine.slices[3].table[(stripe >> 2) & 0xFF].write.requested == {2, 9}
+    assert read_register(engine, SLICE_BASE + 48 + 1) == 0
+
+    # The whole strip releases the new data, and the write ends without parity
+    engine.return_packet(3, stored_read(store, 2, stripe, 2))
+    sent = engine.take_capsules()
+    assert kinds(sent) == [(WRITE_DATA, 0), (WRITE_DATA, 2)]
+    assert [c.payload for c in sent] == [new[0], new[2]]
+    assert all(c.lengths == (65,) and not c.cut for c in sent)
+    assert engine.slices[3].slots == [None, None]
+    assert stripe in engine.undefined_stripes
+
+    # The entry waits for both data completions and the outstanding old parity, and a retry waits with it
+    retry = strips_for(rng, 0xFF)
+    engine.write_packet(3, full_write(2, stripe, 0, retry, pmask=0x3))
+    engine.return_packet(3, completion(2, stripe, 2))
+    assert engine.take_capsules() == []
+    assert read_register(engine, SLICE_BASE + 48 + 2) == 1 << 8
+    engine.return_packet(3, stored_read(store, 2, stripe, 9))
+    retried = engine.take_capsules()
+    assert kinds(retried) == [(WRITE_DATA, j) for j in range(8)] + [(WRITE_PARITY, 8), (WRITE_PARITY, 9)]
+    parity = gf.encode(gf.STANDARD_ROWS, retry, 0xFF, 0x3)
+    assert [c.payload for c in retried[8:]] == [parity[0], parity[1]]
+    assert read_register(engine, SLICE_BASE + 48) == 1
+    assert read_register(engine, SLICE_BASE + 48 + 1) == 0
+
+
+def test_cut_old_parity_after_data():
+    rng = random.Random(25)
+    stripe = 0x0000_0107
+    engine, system = initialised(rng, stripe)
+    store = system.store
+    engine.write_packet(3, partial_write(4, stripe, 0, strips_for(rng, 0x01), pmask=0x1))
+    engine.take_capsules()
+    engine.return_packet(3, stored_read(store, 4, stripe, 0))
+    assert kinds(engine.take_capsules()) == [(WRITE_DATA, 0)]
+
+    # The new data is all in, so the cut ends the write at once
+    cut_read(engine, 3, stored_read(store, 4, stripe, 8), 10, completion(4, stripe, 1))
+    assert engine.take_capsules() == []
+    assert engine.slices[3].slots == [None, None]
+    assert read_register(engine, SLICE_BASE + 48 + 2) == 1 << 8
+
+    engine.return_packet(3, stored_read(store, 4, stripe, 8))
+    assert read_register(engine, SLICE_BASE + 48 + 2) == 0
+    assert read_register(engine, SLICE_BASE + 48) == 1
+    assert read_register(engine, SLICE_BASE + 48 + 1) == 0
+
+
+def test_cut_read_data_of_aborted_write():
+    rng = random.Random(26)
+    stripe = 0x0000_0002
+    engine, system = initialised(rng, stripe)
+    store = system.store
+    beats = partial_write(5, stripe, 0, strips_for(rng, 0x01), pmask=0x3)
+    engine.write_beat(2, True, False, beats[0])
+    engine.take_capsules()
+    engine.return_packet(2, stored_read(store, 5, stripe, 0))
+    for beat in beats[1:30]:
+        engine.write_beat(2, False, False, beat)
+    engine.write_packet(2, config_read(6, REG_ID))
+    assert engine.take_capsules()[0].cut
+
+    # Cut read data counts against the entry of an aborted write as a whole packet does
+    cut_read(engine, 2, stored_read(store, 5, stripe, 8), 5, stored_read(store, 5, stripe, 9))
+    assert read_register(engine, SLICE_BASE + 32 + 2) == 1 << 8
+    engine.return_packet(2, completion(5, stripe, 1))
+    assert read_register(engine, SLICE_BASE + 32 + 2) == 0
+    assert read_register(engine, SLICE_BASE + 32 + 1) == 0
+    engine.return_packet(2, stored_read(store, 5, stripe, 8))
+    assert read_register(engine, SLICE_BASE + 32 + 1) == 1
+    assert read_register(engine, SLICE_BASE + 32) == 1
+
+
+def test_cut_read_data_dropped():
+    rng = random.Random(27)
+    stripe = 0x0000_0001
+    engine, system = initialised(rng, stripe)
+    store = system.store
+    engine.write_packet(1, partial_write(7, stripe, 0, strips_for(rng, 0x01), pmask=0x1))
+    engine.take_capsules()
+    engine.return_packet(1, stored_read(store, 7, stripe, 0))
+
+    # Unmatched and repeated strips are counted once each, whole or cut
+    cut_read(engine, 1, stored_read(store, 8, stripe, 0), 20, stored_read(store, 7, stripe, 0))
+    cut_read(engine, 1, stored_read(store, 7, stripe, 0), 63, completion(7, stripe, 1))
+    assert read_register(engine, SLICE_BASE + 16 + 1) == 3
+    engine.return_packet(1, stored_read(store, 7, stripe, 8))
+    assert kinds(engine.take_capsules()) == [(WRITE_DATA, 0), (WRITE_PARITY, 8)]
+    engine.return_packet(1, completion(7, stripe, 1))
+    assert read_register(engine, SLICE_BASE + 16) == 2
 
 
 def test_one_beat_write_dropped():
