@@ -62,7 +62,9 @@ Method or attribute                     Function
 ``return_beat``, ``return_packet``      the same on the return port
 ``reset()``                             core reset (the profile table keeps its contents)
 ``capsules``                            every capsule sent, in one legal order, with ``slice``, ``stream``,
-                                        ``channel``, ``header``, ``payload`` (4096 bytes) and ``beats()``
+                                        ``channel``, ``header``, ``payload`` (4096 bytes, or the beats that
+                                        arrived for a cut capsule), ``cut``, ``beats()`` and ``lengths`` (the
+                                        legal beat counts)
 ``responses``                           configuration responses in arrival order
 ``take_capsules()``                     capsules sent since the previous call
 ``log``                                 events in order (header, take, read data, release, completion, drop)
@@ -190,20 +192,34 @@ Case                                                Reading
 =================================================== ===========================================================
 return packet with ``stripe[1:0]`` not ``rt_dest``  matches no write of slice ``rt_dest``, so it is dropped and
                                                     counted there
-``COMPLETION`` with ``count`` 0                     matched, no effect, not counted
+``COMPLETION`` with ``count`` 0                     no effect and not counted when it matches a live entry,
+                                                    otherwise dropped and counted
 ``count`` above what the entry expects              clears the entry, counts in ``WRITES_DONE``, not a drop
 completions clearing an entry before its write ends error
 packet length that differs from its header          error (write, read data and one-beat packets)
 beat without ``first`` outside a packet             error (after a reset such beats are discarded)
-aborted write packet                                its slot is freed at once and its strip in progress leaves
-                                                    as a cut ``WRITE_DATA`` capsule (``Capsule.cut``); its entry
-                                                    stays until the completions of its started capsules and its
-                                                    outstanding ``READ_DATA`` are back, that read data is
-                                                    discarded uncounted, ``WRITES_DONE`` does not count the entry
+aborted write packet                                its slot is freed at once, and its strip in progress leaves
+                                                    as a cut ``WRITE_DATA`` capsule (``Capsule.cut``). On a
+                                                    strip boundary the next strip of ``dmask`` leaves as a cut
+                                                    capsule of one beat. The entry stays until the completions
+                                                    of its started capsules and its outstanding ``READ_DATA``
+                                                    are back. That read data is discarded without a count in
+                                                    ``RETURN_DROPS``, ``WRITES_DONE`` does not count the entry
                                                     when it clears, and ``DROPS`` is unchanged
+aborted write packet still in the write queue       discarded, with no capsule and no entry
+length of a cut ``WRITE_DATA`` capsule              the header and the data beats that arrived (``beats()``).
+                                                    When 1 to 62 beats arrived, ``lengths`` also allows one
+                                                    closing beat of undefined content
 partial write aborted before its release            error (its port is closed until the release)
 one-beat ``FULL_WRITE`` or ``PARTIAL_WRITE``        dropped and counted in ``DROPS``
-aborted return packet                               error
+``READ_DATA`` cut while its write is live           the strip has not arrived, at any length, 0 data beats
+                                                    included. It stays requested and must be sent again whole,
+                                                    and the release and the entry wait for it. The cut is not
+                                                    counted in ``RETURN_DROPS``. The write leaves its stripe
+                                                    undefined and ends as an aborted write packet when its data
+                                                    is in, at once if it already is
+``READ_DATA`` cut for an aborted write              discarded and counted against its entry, as a whole one is
+any other cut return packet                         dropped and counted at its header, as a whole one is
 ``CTRL`` bits [63:1], ``COEF_SELECT`` bits [63:6]   not stored, read as 0
 read of ``COEF_COMMIT`` or ``COEF_LOAD``            data 0, status 0
 write to a read-only register                       no effect, status 0
