@@ -316,7 +316,7 @@ class Slice:
         return read
 
     def discard_read(self, read):
-        """Read data of an aborted write counts against its entry at the header."""
+        """Read data of an aborted write counts against its entry once, whole or cut."""
         write = read.write
         if read.strip in write.requested:
             write.requested.discard(read.strip)
