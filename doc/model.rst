@@ -201,7 +201,7 @@ beat without ``first`` outside a packet             error (after a reset such be
 aborted write packet                                its slot is freed at once, and its strip in progress leaves
                                                     as a cut ``WRITE_DATA`` capsule (``Capsule.cut``). On a
                                                     strip boundary the next strip of ``dmask`` leaves as a cut
-                                                    capsule of one beat. The entry stays until the completions
+                                                    capsule with one data beat. The entry stays until the completions
                                                     of its started capsules and its outstanding ``READ_DATA``
                                                     are back. That read data is discarded without a count in
                                                     ``RETURN_DROPS``, ``WRITES_DONE`` does not count the entry
@@ -209,7 +209,8 @@ aborted write packet                                its slot is freed at once, a
 aborted write packet still in the write queue       discarded, with no capsule and no entry
 length of a cut ``WRITE_DATA`` capsule              the header and the data beats that arrived (``beats()``).
                                                     When 1 to 62 beats arrived, ``lengths`` also allows one
-                                                    closing beat of undefined content
+                                                    closing beat of undefined content, and with none arrived
+                                                    the capsule is the header and that closing beat
 partial write aborted before its release            error (its port is closed until the release)
 one-beat ``FULL_WRITE`` or ``PARTIAL_WRITE``        dropped and counted in ``DROPS``
 ``READ_DATA`` cut while its write is live           the strip has not arrived, at any length, 0 data beats

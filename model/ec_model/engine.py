@@ -68,7 +68,9 @@ class Capsule:
         if self.payload is None:
             return (1,)
         length = 1 + len(self.payload) // BEAT_BYTES
-        return (length, length + 1) if self.extra_beat else (length,)
+        if not self.extra_beat:
+            return (length,)
+        return (2,) if length == 1 else (length, length + 1)
 
 
 @dataclass
@@ -275,7 +277,7 @@ class Slice:
             arrived = len(write.incoming)
             write.sent.append(strip)
             self.emit(Opcode.WRITE_DATA, write, strip, beats_to_strip(write.incoming), cut=True,
-                      extra_beat=0 < arrived < STRIP_BEATS - 1)
+                      extra_beat=arrived < STRIP_BEATS - 1)
             write.incoming = []
         self.end_without_parity(write)
         self.advance()

@@ -735,8 +735,12 @@ def test_cut_capsule_length(arrived, strip, length):
     assert kinds(engine.capsules) == [(WRITE_DATA, j) for j in range(strip + 1)]
     assert cut.cut and not any(c.cut for c in engine.capsules[:-1])
     assert cut.payload == beats_to_strip(beats[1 + 64 * strip:1 + arrived])
-    extra = 0 < length < 63
-    assert cut.lengths == ((1 + length, 2 + length) if extra else (1 + length,))
+    if length == 0:
+        assert cut.lengths == (2,)
+    elif length < 63:
+        assert cut.lengths == (1 + length, 2 + length)
+    else:
+        assert cut.lengths == (1 + length,)
     assert len(cut.beats()) == 1 + length
 
     # A cut capsule is completed like any other, so a retry waits for it
