@@ -77,12 +77,23 @@ A packet starts with a beat that has ``wr_first`` (``rt_first``) set, and ends w
 and counted in ``DROPS``. ``wr_dest`` must equal bits [1:0] of the stripe number in the header for stripe packets.
 Configuration packets may use any destination.
 
-After a core reset the engine discards beats for a destination until a beat with ``first`` set arrives for it. A
-beat with ``first`` set for a destination whose packet is unfinished aborts that packet. An aborted write packet
-leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last ``WRITE_DATA`` capsule may
-be cut short, and targets must complete a cut capsule like any other. The write's hazard-table entry stays live
-until the completions of its capsules and its outstanding old parity have returned (section 5.3), so a retry of
-the write waits for them.
+After a core reset the engine discards beats for a destination until a beat with ``first`` set arrives for it.
+None of them is counted in ``DROPS`` or ``RETURN_DROPS``. A beat with ``first`` set for a destination whose packet
+is unfinished aborts that packet.
+
+An aborted write packet leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last
+``WRITE_DATA`` capsule is cut short. The cut capsule has fewer than 64 data beats after its header, namely the data
+beats that arrived and at most one more beat of undefined content. A packet aborted right after its header or on a
+strip boundary sends, for its next strip of ``dmask``, a capsule whose one data beat has undefined content. Targets must complete a cut capsule like
+any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
+parity have returned (section 5.3), so a retry of the write waits for them.
+
+An aborted ``READ_DATA`` packet is not an arrived strip. The write that requested it keeps its destination's write
+port closed (ready rule 2) until the strip has arrived whole, so the target must send the strip again. Because the
+beats of the cut packet have already been added to the write's parity slot, the write then ends like an aborted
+write packet. Its new data passes as ``WRITE_DATA`` capsules, it sends no ``WRITE_PARITY`` capsule, its entry stays
+live until the completions of its ``WRITE_DATA`` capsules and its outstanding old parity have returned,
+``WRITES_DONE`` does not count it, and the stripe must be retried as a full-stripe write.
 
 Ready rules on the write port:
 
@@ -222,7 +233,8 @@ A ``COMPLETION`` reports ``count`` finished ``WRITE_DATA`` or ``WRITE_PARITY`` c
 completions for every ``WRITE_DATA`` capsule that it started, cut ones included, and every ``READ_DATA`` that it
 requested and had not yet received have arrived. A completion that matches no live entry is dropped and counted in
 ``RETURN_DROPS``. A count that exceeds what the entry still expects clears the entry. ``WRITES_DONE`` counts every
-cleared entry except those of aborted writes. A count of 0 has no effect. A return packet whose ``stripe[1:0]``
+cleared entry except those of aborted writes. A count of 0 has no effect on a live entry, and a completion with a count of 0 that matches no live
+entry is dropped and counted like any other. A return packet whose ``stripe[1:0]``
 differs from its ``rt_dest`` matches no write of that slice, so it is dropped and counted there.
 
 5.4 Hazard table
@@ -248,6 +260,8 @@ read data of an aborted write                           discarded and counted ag
 ``COEF_COMMIT`` and a header that uses the same profile the one that transfers first on the write port wins;
                                                         a header that waits on a hazard keeps the profile it read
 read data for a strip that has already arrived          dropped and counted
+read data cut by an abort                               not an arrived strip, the write waits for the strip whole
+                                                        and then ends without parity (section 2.1)
 completion after its entry was cleared                  dropped and counted
 ``READ_DATA`` or ``COMPLETION`` during a core reset     not accepted (``rt_ready`` is 0)
 ``READ_DATA`` or ``COMPLETION`` after a core reset      dropped and counted, since the reset cleared every entry
@@ -255,6 +269,9 @@ capsules of two slices on one stream                    order free, beats interl
 capsules of two writes in one slice                     order free between writes, whole capsules
 configuration responses and slice 0 capsules            order free, whole capsules
 configuration packets                                   answered in arrival order
+a ``CFG_WRITE`` of ``CTRL`` and a stripe header         the one that transfers first on the write port wins
+a ``CFG_READ`` of ``DROPS`` and a dropped write-port    the one that transfers first on the write port wins
+packet
 ======================================================= =========================================================
 
 6. Configuration
@@ -262,7 +279,8 @@ configuration packets                                   answered in arrival orde
 
 A ``CFG_WRITE`` or ``CFG_READ`` packet addresses one 64-bit register. Every configuration packet is answered with one
 ``CFG_RESPONSE`` on capsule stream 0, in arrival order. Writes to read-only registers and access to unused addresses
-have no effect, and an unused address answers with ``status`` = 1 and data 0.
+have no effect, and an unused address answers with ``status`` = 1 and data 0. Register bits that a table does not
+name are not stored and read as 0.
 
 6.1 Spine registers
 -------------------

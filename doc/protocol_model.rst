@@ -241,8 +241,8 @@ The models rest on the decisions below, which the interface specification should
 
 1. Software sets ``CTRL.ENABLE`` after a core reset only once every command issued before the reset has executed
    or been cancelled, and every ``READ_DATA`` and ``COMPLETION`` packet of those commands has transferred on the
-   return port or been discarded by the transport. Returns that arrive while ``ENABLE`` is 0 are dropped and counted
-   in ``RETURN_DROPS``.
+   return port or been discarded by the transport. No entry is live after a core reset, so every return that arrives
+   before ``ENABLE`` is set again is dropped and counted in ``RETURN_DROPS``.
 2. Software retries every write whose completions were not all seen before a core reset as a full-stripe write of
    the stripe, which rebuilds its parity. The retry may reuse the write's tag.
 3. A slot is taken together with the table entry and freed when the write's last parity capsule has left. The entry

@@ -161,6 +161,48 @@ Pin            Dir   Width   Function
 ``wr_release`` out   1       a partial write has all its old data, so its destination may open
 ============== ===== ======= ========================================================================
 
+The other pins of the slice are below. All of them face the spine.
+
+================= ===== ======= =====================================================================
+Pin               Dir   Width   Function
+================= ===== ======= =====================================================================
+``clk``           in    1       core clock, or the test clock in scan shift
+``rst_n``         in    1       synchronous reset, active low, from the spine's reset tree
+``rt_valid``      in    1       return beat valid
+``rt_last``       in    1       last beat of a return packet
+``rt_abort``      in    1       the beat is the spine's closing beat of an aborted return packet
+``rt_data``       in    512     return beat data
+``rt_credit``     out   1       one return credit returned to the spine
+``cap_valid``     out   1       capsule beat valid
+``cap_last``      out   1       last beat of a capsule
+``cap_data``      out   512     capsule beat data
+``cap_credit``    in    1       one capsule credit returned by the spine
+``cfg_valid``     in    1       not used
+``cfg_addr``      in    8       configuration register address
+``cfg_wdata``     in    64      not used
+``cfg_rdata``     out   64      slice register read data
+``slice_id``      in    2       number of the slice, tied off at the top
+``test_mode``     in    1       test mode
+``scan_en``       in    1       scan shift enable
+``scan_in``       in    16      scan chain inputs
+``scan_out``      out   16      scan chain outputs
+================= ===== ======= =====================================================================
+
+The pins follow these rules.
+
+* ``rt_valid``, ``rt_last`` and ``rt_data`` carry return-port beats, headers included, into the slice's return
+  queue.
+* After a reset the spine holds 8 write and 8 return credits for each slice. The slice returns one on
+  ``wr_credit`` for each write beat that it receives, headers and closing beats included, and one on ``rt_credit``
+  for each beat that leaves its return queue.
+* The slice holds 8 capsule credits after a reset, offers a beat on ``cap_valid`` and ``cap_last`` only with a
+  credit, and gets one back for each ``cap_credit`` pulse.
+* ``cfg_rdata`` shows, two cycles after ``cfg_addr`` names it, the slice register at 0x40 + 16 ``slice_id`` +
+  offset, and 0 for any other address.
+* ``wr_release`` is a pulse of one cycle.
+* The spine closes an aborted return packet with a beat that has ``rt_last`` and ``rt_abort`` set, built like the
+  write port's closing beat. The slice never counts such a strip as arrived.
+
 A header for a destination whose write packet is still being forwarded aborts that packet. The spine then sends a
 closing beat built from the aborting header, with ``wr_last`` and ``wr_abort`` set, and presents the header again
 once a credit is free. A header that never reaches the slice, such as a configuration read, closes the packet in
@@ -168,7 +210,8 @@ the same way. The slice frees the parity slot of an aborted write at once, witho
 nothing more into it. Read data that still arrives for the write is taken from the return queue and discarded, and
 never marks or writes a slot. The match of read data against a slot is checked again when the registered match is
 acted on, so a header that meets the slot's release in that cycle is discarded as well. If the write still waits
-on the hazard table, its queued beats are discarded instead.
+on the hazard table, its queued beats are discarded instead. A write that waits only for a free parity slot when it
+is aborted is either discarded or taken and cut. Both keep the entry rules of the next paragraph.
 
 The table entry of an aborted write stays live until the completions of every ``WRITE_DATA`` capsule that the write
 started, cut ones included, and every ``READ_DATA`` that it requested and had not yet received have returned. A
