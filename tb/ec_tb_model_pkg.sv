@@ -71,6 +71,9 @@ package ec_tb_model_pkg;
     int           w_completed [MAX_WRITES];
     bit           w_settled   [MAX_WRITES];
     int           w_prev_owner [MAX_WRITES];
+    int           w_cut_beats [MAX_WRITES];
+    bit           w_waited    [MAX_WRITES];
+    bit           w_read_cut  [MAX_WRITES];
     int           tag_owner   [65536];
     int           next_tag;
     int           epoch;
@@ -129,6 +132,7 @@ package ec_tb_model_pkg;
     int           rp_write  [4];
     int           rp_strip  [4];
     int           rp_opcode [4];
+    int           rp_beats  [4];
 
     bit           cap_active [4];
     bit           cap_valid  [4];
@@ -181,6 +185,8 @@ package ec_tb_model_pkg;
     int           cut_completions;
     int           cut_reads;
     int           cut_hazard_checks;
+    int           cut_read_strips;
+    int           waited_aborts;
 
     // ------------------------------------------------------------
     // Helpers
@@ -241,6 +247,36 @@ package ec_tb_model_pkg;
     // bench takes as proof that the engine released it
     function bit cut_held(input int id);
       return w_state[id] == W_CUT && !w_settled[id] && w_epoch[id] == epoch;
+    endfunction
+
+    // Payload beats of a cut write's WRITE_DATA capsule for one strip, and how many of them carry data.
+    // Strips that arrived whole leave whole. The strip that was cut leaves with the beats that arrived
+    // and at most one more. A cut on a strip boundary or right after the header leaves one beat of the
+    // next strip, and a cut after 63 beats leaves 63. Later strips leave nothing (high of -1).
+    function void cut_capsule_limits(input int id, input int strip, output int low, output int high, output int checked);
+      int position;
+      int whole;
+      int part;
+      position = -1;
+      if (strip >= 0 && strip < 8 && ((w_dmask[id] >> strip) & 1)) begin
+        position = 0;
+        for (int j = 0; j < strip; j++) position += (w_dmask[id] >> j) & 1;
+      end
+      whole = w_cut_beats[id] / STRIP_BEATS;
+      part  = w_cut_beats[id] % STRIP_BEATS;
+      if (position >= 0 && position < whole) begin
+        low     = STRIP_BEATS;
+        high    = STRIP_BEATS;
+        checked = STRIP_BEATS;
+      end else if (position == whole) begin
+        checked = part;
+        low     = (part == 0) ? 1 : part;
+        high    = (part == 0) ? 1 : (part == STRIP_BEATS - 1) ? part : part + 1;
+      end else begin
+        low     = -1;
+        high    = -1;
+        checked = 0;
+      end
     endfunction
 
     function bit entry_live(input int id);
@@ -306,6 +342,9 @@ package ec_tb_model_pkg;
       w_started[id]   = 0;
       w_completed[id] = 0;
       w_settled[id]   = 0;
+      w_cut_beats[id] = 0;
+      w_waited[id]    = 0;
+      w_read_cut[id]  = 0;
       for (int s = 0; s < 12; s++) begin
         w_requested[id][s] = 0;
         w_received[id][s]  = 0;
@@ -634,7 +673,7 @@ package ec_tb_model_pkg;
             if (w_measure[id] && b.paced) beat_cycle[beat_key(id, strip, wp_beats[d] % STRIP_BEATS)] = cycle;
             wp_beats[d]++;
             write_data_beats++;
-            if (b.last && wp_beats[d] < STRIP_BEATS * popcount8(w_dmask[id])) cut_write(id, cycle);
+            if (b.last && (wp_beats[d] < STRIP_BEATS * popcount8(w_dmask[id]) || w_read_cut[id])) cut_write(id, cycle);
           end
           default: ;
         endcase
@@ -643,11 +682,19 @@ package ec_tb_model_pkg;
     endfunction
 
     // A write packet cut by a header for its destination, or ended early by its last bit, leaves its
-    // stripe undefined. Its capsules are accepted in any number and length, and the targets complete
-    // each one. The entry is held until those completions and the write's outstanding READ_DATA are back.
+    // stripe undefined. Its strips that arrived whole leave as whole capsules, and the strip that was cut
+    // leaves short (cut_capsule_limits). A write still waiting on the hazard table sends nothing. A write
+    // whose old data was cut on the return port ends here too, after all its data. The targets complete
+    // every capsule, and the entry is held until those completions and the outstanding READ_DATA are back.
     function void cut_write(input int id, input int cycle);
       int d;
+      int b;
       d           = slice_of(w_stripe[id]);
+      b           = w_blocker[id];
+      w_cut_beats[id] = (wp_kind[d] == PK_WRITE && wp_write[d] == id) ? wp_beats[d] : 0;
+      w_waited[id]    = w_seq_pos[id] == 0 && w_started[id] == 0 && b >= 0 &&
+                        (w_state[b] == W_LIVE || (w_state[b] == W_CUT && cut_held(b) && cut_outstanding(b) > 0));
+      if (w_waited[id]) waited_aborts++;
       w_state[id] = W_CUT;
       w_clear[id] = cycle;
       cut_writes++;
@@ -669,10 +716,18 @@ package ec_tb_model_pkg;
         int          id;
         logic [31:0] stripe;
         int          strip;
+        // READ_DATA cut by this header is not an arrived strip: the write waits for it whole, and the
+        // beats already accumulated leave it to end without parity
+        if (rp_kind[d] == PK_READ && write_open(rp_write[d])) begin
+          w_received[rp_write[d]][rp_strip[d]] = 0;
+          w_read_cut[rp_write[d]] = 1;
+          cut_read_strips++;
+        end
         op     = hdr_opcode(b.data);
         stripe = hdr_stripe(b.data);
         id     = owner_of(hdr_tag(b.data), stripe);
         strip  = hdr_strip(b.data);
+        rp_beats[d]  = 0;
         rp_kind[d]   = PK_DISCARD;
         rp_opcode[d] = op;
         if (id >= 0 && cut_held(id) && w_stripe[id] == stripe && slice_of(stripe) == d &&
@@ -700,6 +755,7 @@ package ec_tb_model_pkg;
         end else if (op == OP_COMPLETION) begin
           if (id >= 0 && write_open(id) && w_stripe[id] == stripe && slice_of(stripe) == d) begin
             w_remaining[id] -= hdr_count(b.data);
+            w_completed[id] += hdr_count(b.data);
             if (w_remaining[id] <= 0) begin
               w_state[id] = W_DONE;
               w_clear[id] = cycle;
@@ -721,6 +777,7 @@ package ec_tb_model_pkg;
         end
       end
       if (!b.first && rp_opcode[d] == OP_READ_DATA) read_data_beats++;
+      if (!b.first) rp_beats[d]++;
       if (b.last) begin
         if (rp_kind[d] == PK_READ) begin
           int id;
@@ -805,6 +862,21 @@ package ec_tb_model_pkg;
           if (!cut_held(id))
             report(cycle, $sformatf("slice %0d capsule for tag %h of a cut write after its table entry was released", s,
                                     hdr_tag(data)));
+          if (w_waited[id]) begin
+            report(cycle, $sformatf("slice %0d sent opcode %0d strip %0d of tag %h, a write aborted while it waited on the hazard table",
+                                    s, op, hdr_strip(data), hdr_tag(data)));
+          end else if (op == OP_WRITE_DATA) begin
+            int low;
+            int high;
+            int checked;
+            cut_capsule_limits(id, hdr_strip(data), low, high, checked);
+            if (high < 0)
+              report(cycle, $sformatf("slice %0d tag %h sent WRITE_DATA strip %0d, which its cut packet never reached",
+                                      s, hdr_tag(data), hdr_strip(data)));
+            else if (last === 1'b1)
+              report(cycle, $sformatf("slice %0d tag %h cut WRITE_DATA strip %0d ends at its header", s, hdr_tag(data),
+                                      hdr_strip(data)));
+          end
           // Parity leaves only after the last data beat, which a cut write never delivers
           if (op == OP_WRITE_PARITY)
             report(cycle, $sformatf("slice %0d sent parity row %0d of tag %h, a write whose packet was cut", s,
@@ -890,8 +962,24 @@ package ec_tb_model_pkg;
         id = cap_write[s];
         k  = cap_beat[s];
         if (cap_cut[s] || (id >= 0 && w_state[id] == W_CUT)) begin
+          int low;
+          int high;
+          int checked;
+          low  = -1;
+          high = -1;
+          if (cap_op[s] == OP_WRITE_DATA && id >= 0 && w_state[id] == W_CUT && !w_waited[id]) begin
+            cut_capsule_limits(id, cap_strip[s], low, high, checked);
+            want = write_beat(id, cap_strip[s], k);
+            if (k < checked && data !== want)
+              report(cycle, $sformatf("slice %0d tag %h cut write data strip %0d beat %0d differs: got %h expected %h", s,
+                                      w_tag[id], cap_strip[s], k, data[127:0], want[127:0]));
+          end
           cap_beat[s]++;
           if (last === 1'b1 || k == STRIP_BEATS - 1) begin
+            if (high >= 0 && (k + 1 < low || k + 1 > high))
+              report(cycle, $sformatf("slice %0d tag %h cut WRITE_DATA strip %0d has %0d payload beats, expected %0d to %0d",
+                                      s, w_tag[id], cap_strip[s], k + 1, low, high));
+            if (last !== 1'b1) report(cycle, $sformatf("slice %0d capsule runs past 64 payload beats", s));
             cap_active[s] = 0;
             complete_capsule(s, cycle);
           end
@@ -1178,6 +1266,27 @@ package ec_tb_model_pkg;
       for (int n = 0; n < beats; n++) begin
         b.first = 1'b0;
         b.last  = (n == beats - 1);
+        b.index = n + 1;
+        b.data  = write_beat(id, strip_of_beat(dmask, n / STRIP_BEATS), n % STRIP_BEATS);
+        front_end.push(b);
+      end
+      return id;
+    endfunction
+
+    // A write packet left open after beats of its data, for the next header on its destination to abort
+    function int issue_open(input int op, input logic [31:0] stripe, input int profile, input int dmask,
+                            input int pmask, input int beats, input int tag = -1);
+      int    id;
+      beat_t b;
+      id       = new_write(op, stripe, profile, dmask, pmask, tag);
+      b        = '0;
+      b.dest   = stripe[1:0];
+      b.packet = id;
+      b.first  = 1'b1;
+      b.data   = write_header(id);
+      front_end.push(b);
+      for (int n = 0; n < beats; n++) begin
+        b.first = 1'b0;
         b.index = n + 1;
         b.data  = write_beat(id, strip_of_beat(dmask, n / STRIP_BEATS), n % STRIP_BEATS);
         front_end.push(b);

@@ -160,6 +160,12 @@ module ec_top_tb;
   int      cut_write_beats [4];
   int      exact_cuts;
 
+  // READ_DATA of one write and strip cut after an exact number of beats by a stray completion
+  int      cut_read_write [4];
+  int      cut_read_strip [4];
+  int      cut_read_beats [4];
+  int      cut_read_cycle [4];
+
   // Return beats of a directed case, with the cycle each one transferred in
   localparam int PROBE_PACKET = -10;
   int      probe_cycle [9];
@@ -229,6 +235,13 @@ module ec_top_tb;
       if (!b.first && gap_last_return[b.dest] == cycle - 3) gaps_return[b.dest]++;
       gap_last_return[b.dest] = b.last ? -10 : cycle - 1;
       engine.on_return_beat(b, cycle - 1);
+      if (!b.first && engine.rp_kind[b.dest] == engine_model::PK_READ && engine.rp_write[b.dest] == cut_read_write[b.dest] &&
+          engine.rp_strip[b.dest] == cut_read_strip[b.dest] && engine.rp_beats[b.dest] == cut_read_beats[b.dest]) begin
+        targets.abandon_packet(b.dest);
+        engine.send_return(b.dest, RET_COMPLETION, OP_COMPLETION, 16'hFFF9, 32'(b.dest), 0, 1, 0, cycle);
+        cut_read_write[b.dest] = -1;
+        cut_read_cycle[b.dest] = cycle;
+      end
     end
     for (int n = 0; n < 2; n++) begin
       logic         f;
@@ -1802,6 +1815,163 @@ module ec_top_tb;
   endtask
 
   // ------------------------------------------------------------
+  // A header right behind an aborted header to its table index
+  // ------------------------------------------------------------
+
+  // The aborted write's header stays open after 0, 1 or 2 data beats, and the retry's header follows in
+  // the first cycle that wr_ready allows. The retry must wait as a hit for the completion of the cut
+  // capsule. Under the same tag, a third write to the stripe then waits for the retry.
+  task automatic test_abort_hit();
+    power_up();
+    configure();
+    for (int beats = 0; beats < 3; beats++) begin
+      for (int same_tag = 0; same_tag < 2; same_tag++) begin
+        int          s;
+        int          cut;
+        int          retry;
+        int          later;
+        logic [31:0] stripe;
+        s      = (2 * beats + same_tag) % 4;
+        stripe = fresh_stripe(s);
+        cut    = engine.issue_open(OP_FULL_WRITE, stripe, 0, 8'h02, 4'h1, beats);
+        retry  = engine.issue_write(OP_FULL_WRITE, stripe, 0, 8'h01, 4'h1, 0, 0, same_tag ? engine.w_tag[cut] : -1);
+        later  = same_tag ? issue_write(OP_FULL_WRITE, stripe, 0, 8'h01, 4'h1, 0, 0) : -1;
+        wait_quiet(20000, "retry behind an aborted header");
+        if (engine.w_state[cut] != W_CUT)
+          error($sformatf("write with tag %h was not aborted by the header behind it", engine.w_tag[cut]));
+        if (engine.w_state[retry] != W_DONE || (later >= 0 && engine.w_state[later] != W_DONE))
+          error($sformatf("writes behind the aborted write with tag %h did not finish", engine.w_tag[cut]));
+      end
+      check_idle_registers();
+    end
+    $display("aborted headers: %0d writes cut, %0d capsules and %0d completions of cut writes, %0d capsules behind a cut write",
+             engine.cut_writes, engine.cut_capsules, engine.cut_completions, engine.cut_hazard_checks);
+    if (engine.cut_hazard_checks < 6) error($sformatf("only %0d writes were checked against the aborted write before them",
+                                                      engine.cut_hazard_checks));
+  endtask
+
+  // ------------------------------------------------------------
+  // READ_DATA cut by a return header
+  // ------------------------------------------------------------
+
+  // Old data of a one-strip partial write is cut after a chosen number of beats by a completion that
+  // matches nothing. The write port must stay closed until the target sends the strip again whole. The
+  // write then ends without parity and holds its entry for its old parity, which returns late, so the
+  // full-stripe write behind it must wait. A second copy of the strip is dropped and counted.
+  task automatic test_read_cut();
+    int strips [6] = '{0, 1, 3, 6, 2, 5};
+    int beats  [6] = '{24, 34, 26, 36, 63, 1};
+
+    power_up();
+    configure();
+    engine.parity_latency_min = 600;
+    engine.parity_latency_max = 600;
+    for (int k = 0; k < 6; k++) begin
+      int          s;
+      int          id;
+      int          later;
+      int          start;
+      logic [31:0] stripe;
+      s      = k % 4;
+      stripe = fresh_stripe(s);
+      id     = issue_write(OP_PARTIAL_WRITE, stripe, 0, 1 << strips[k], 4'h8, 0, 0);
+      later  = issue_write(OP_FULL_WRITE, stripe, 0, 8'hFF, 4'hF, 0, 0);
+      cut_read_write[s] = id;
+      cut_read_strip[s] = strips[k];
+      cut_read_beats[s] = beats[k];
+      start = cycle;
+      while (cut_read_write[s] >= 0) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("READ_DATA to be cut did not arrive");
+      end
+      wait_cycles(150);
+      engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[id], stripe, strips[k], 0, STRIP_BEATS, cycle);
+      engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[id], stripe, strips[k], 0, STRIP_BEATS, cycle + 1);
+      wait_quiet(20000, "partial write behind a cut READ_DATA");
+      if (engine.w_state[id] != W_CUT)
+        error($sformatf("partial write with tag %h did not end as aborted after its READ_DATA was cut", engine.w_tag[id]));
+      if (engine.w_state[later] != W_DONE)
+        error($sformatf("write behind the partial write with tag %h did not finish", engine.w_tag[id]));
+    end
+    check_idle_registers();
+    $display("cut READ_DATA: %0d strips cut, %0d capsules behind an aborted write", engine.cut_read_strips,
+             engine.cut_hazard_checks);
+    if (engine.cut_read_strips != 6) error($sformatf("%0d READ_DATA packets were cut, not 6", engine.cut_read_strips));
+  endtask
+
+  // ------------------------------------------------------------
+  // A write aborted while it waits on the hazard table
+  // ------------------------------------------------------------
+
+  // The waiting write is aborted by a packet that never reaches the slice, a configuration read or a
+  // header that is dropped for its empty dmask, after 0 to 9 of its beats. It must send nothing, also
+  // once the entry in its way clears.
+  task automatic test_wait_abort();
+    int depths [6] = '{0, 1, 3, 5, 7, 9};
+
+    power_up();
+    configure();
+    for (int k = 0; k < 12; k++) begin
+      int          s;
+      int          first;
+      int          waiting;
+      int          start;
+      logic [31:0] stripe;
+      s      = (k + 1) % 4;
+      stripe = fresh_stripe(s);
+      first  = issue_write(OP_FULL_WRITE, stripe, 0, 8'h01, 4'h1, 0, 0);
+      engine.w_hold[first] = 1;
+      start = cycle;
+      while (engine.w_caps_in[first] < 2) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("write to hold the table entry did not finish");
+      end
+      waiting = engine.issue_open(OP_FULL_WRITE, stripe ^ 32'h0000_0800, 0, 8'h03, 4'h1, depths[k % 6]);
+      if (k < 6) engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+      else void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 0, 8'h00, 4'h1, 0, 0));
+      start = cycle;
+      while (engine.w_state[waiting] != W_CUT) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("waiting write was not aborted");
+      end
+      if (!engine.w_waited[waiting])
+        error($sformatf("write with tag %h was aborted after it left the hazard table", engine.w_tag[waiting]));
+      wait_cycles(100);
+      engine.send_return(s, RET_COMPLETION, OP_COMPLETION, engine.w_tag[first], stripe, 0, 2, 0, cycle);
+      wait_quiet(20000, "write aborted while it waited on the hazard table");
+    end
+    check_idle_registers();
+    if (engine.waited_aborts != 12) error($sformatf("%0d waiting writes were aborted, not 12", engine.waited_aborts));
+  endtask
+
+  // ------------------------------------------------------------
+  // Length of the last WRITE_DATA capsule of an aborted write
+  // ------------------------------------------------------------
+
+  // Writes aborted after 63 beats in a first and in a last strip, right after the header, on a strip
+  // boundary and inside a strip, by a configuration read or by the next write.
+  task automatic test_cut_capsule();
+    int beats [8] = '{63, 63, 127, 0, 64, 20, 63, 100};
+    int masks [8] = '{8'h01, 8'h03, 8'h03, 8'h05, 8'h05, 8'h01, 8'h03, 8'h12};
+
+    power_up();
+    configure();
+    for (int k = 0; k < 8; k++) begin
+      int s;
+      int id;
+      s  = k % 4;
+      id = engine.issue_open(k < 6 ? OP_FULL_WRITE : OP_PARTIAL_WRITE, fresh_stripe(s), 0, masks[k], 4'h5, beats[k]);
+      if (k % 2) engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+      else void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, random_mask(8), random_mask(4), 0, 0));
+      wait_quiet(20000, "write aborted inside its data");
+      if (engine.w_state[id] != W_CUT)
+        error($sformatf("write with tag %h was not aborted", engine.w_tag[id]));
+    end
+    check_idle_registers();
+    $display("cut capsules: %0d writes cut, %0d capsules of cut writes", engine.cut_writes, engine.cut_capsules);
+  endtask
+
+  // ------------------------------------------------------------
   // Core clock from test_clk
   // ------------------------------------------------------------
 
@@ -1917,6 +2087,8 @@ module ec_top_tb;
       cut_write_due[d]   = 0;
       cut_return_due[d]  = 0;
       cut_write_id[d]    = -1;
+      cut_read_write[d]  = -1;
+      cut_read_cycle[d]  = -1;
     end
     exact_cuts = 0;
     rst_n     = 1'b0;
@@ -1945,6 +2117,10 @@ module ec_top_tb;
       "cut":          test_cut();
       "cut_short":    test_cut_short();
       "table_full":   test_table_full();
+      "abort_hit":    test_abort_hit();
+      "read_cut":     test_read_cut();
+      "wait_abort":   test_wait_abort();
+      "cut_capsule":  test_cut_capsule();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
