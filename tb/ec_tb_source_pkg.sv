@@ -12,6 +12,7 @@ package ec_tb_source_pkg;
     int hole_percent    = 0;
     int unready_percent = 50;
     bit no_holes        = 0;
+    bit random_pick     = 0;
     bit dest_enabled [4];
 
     // Port values for this cycle
@@ -101,22 +102,25 @@ package ec_tb_source_pkg;
       return 1;
     endfunction
 
-    // A ready destination is always served before an idle or unready beat is shown
+    // A ready destination is always served before an idle or unready beat is shown. Ready destinations
+    // are served in turn after the last one served, or with random_pick at random among them.
     function void drive(input logic [3:0] ready, input int cycle, output logic out_valid, output logic out_first,
                         output logic out_last, output logic [1:0] out_dest, output logic [511:0] out_data);
       int pick;
       int fallback;
+      int choices [$];
       pick     = -1;
       fallback = -1;
       if ((no_holes || ($urandom % 100) >= 32'(hole_percent))) begin
-        for (int i = 1; i <= 4 && pick < 0; i++) begin
+        for (int i = 1; i <= 4; i++) begin
           int d;
           d = (last_dest + i) % 4;
           if (eligible(d, cycle)) begin
-            if (ready[d] === 1'b1) pick = d;
+            if (ready[d] === 1'b1) choices.push_back(d);
             else if (fallback < 0) fallback = d;
           end
         end
+        if (choices.size() > 0) pick = random_pick ? choices[$urandom % choices.size()] : choices[0];
         if (pick < 0 && fallback >= 0 && ($urandom % 100) < 32'(unready_percent)) pick = fallback;
       end
 
