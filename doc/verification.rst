@@ -22,7 +22,7 @@ capsules under capsule back-pressure.
 ================================ ===================================================================== =========
 Run                              Content                                                               Result
 ================================ ===================================================================== =========
-``+test=workload``               latency, write and ingest figures                                     pass
+``+test=workload``               latency on an idle engine, sustained write and ingest figures         pass
 ``+test=core_reset``             core reset alone in traffic, first access after it, minimum length    pass
 ``+test=ref_reset``              reference reset alone, then both together, at minimum length          pass
 ``+test=gaps``                   one-cycle gaps at every destination (R1)                              pass
@@ -40,10 +40,41 @@ Run                              Content                                        
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated, then pass
                                  a live entry in every row of valid bits of each slice, with READ_DATA
                                  that names one of them and is dropped
-``+test=cut_short +seed=13``     eight one-beat writes, each dropped, then writes cut one beat before  pass
+``+test=cut_short +seed=13``     eight one-beat writes, each dropped, then writes cut one beat before  fail
                                  their final beat (section 2.2), and writes that the front end ends
                                  inside their final strip
+``+test=abort_hit +seed=14``     a header for the same stripe right behind an aborted header, after 0, fail
+                                 1 and 2 data beats, under a new tag and under the aborted write's
+                                 tag with a third write behind the retry
+``+test=read_cut +seed=15``      ``READ_DATA`` of a partial write cut after 1 to 63 beats by a         fail
+                                 completion, the strip sent again whole and then once more
+``+test=wait_abort +seed=16``    a write waiting on the hazard table aborted after 0 to 9 beats by a   fail
+                                 configuration read or by a dropped header
+``+test=cut_capsule +seed=17``   writes aborted after 63 beats in a first and in a last strip, right   fail
+                                 after the header, on a strip boundary and inside a strip
 ================================ ===================================================================== =========
+
+The last four runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which takes
+at most twelve. They and ``cut_short`` fail on this RTL, each on the outcome that the Doldrums-EC interface
+specification (sections 2.1 and 5.4) and the Doldrums-EC specification (section 3.4) require:
+
+=============== ===============================================================================================
+Run             First failing check on this RTL
+=============== ===============================================================================================
+``abort_hit``   the retry sends ``WRITE_DATA`` before the completion of the aborted write's cut capsule is back,
+                and at rest ``WRITES_DONE`` reads one short, ``RETURN_DROPS`` one high and ``SLICE_STATUS`` 0x100
+``read_cut``    ``wr_ready`` rises before the cut strip has been sent again whole, and ``WRITE_DATA`` follows
+``wait_abort``  the aborted write sends ``WRITE_DATA`` once the entry in its way clears, at every depth
+``cut_capsule`` a write aborted after 63 beats of a strip sends a 64-beat ``WRITE_DATA`` capsule
+``cut_short``   as ``cut_capsule``, for the writes cut one beat before their final beat
+=============== ===============================================================================================
+
+The testbench's model takes these outcomes for an aborted write. Strips that arrived whole leave as whole
+``WRITE_DATA`` capsules, and the cut strip leaves with the beats that arrived and at most one more. A cut right
+after the header or on a strip boundary leaves one beat of the next strip, and a cut after 63 beats leaves 63. A
+write still waiting on the hazard table sends nothing. A ``READ_DATA`` packet cut by a return header is not an
+arrived strip, so the write port stays closed until the strip arrives whole. The write's data then leaves as
+``WRITE_DATA``, no ``WRITE_PARITY`` follows, and the write ends as an aborted write.
 
 A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A failed run then stops in
 ``$fatal``, so the simulator exits with status 1, and a passing run ends in ``$finish`` with status 0. Before
@@ -55,17 +86,30 @@ simulator: ``table_full`` with the live count taken without its saturation (``SL
 entries live), ``cut`` without the clear of an aborted write's table entry (``SLICE_STATUS`` read 0x100 once the
 engine was idle), and ``cut`` without the closing last bit of a cut return packet (``RETURN_DROPS`` one short).
 
-The workload run checks every capsule beat like the others and measures the figures below. It fails on a
-latency or write figure beyond its target, but leaves the ingest figure to the sign-off command's goal check, so
-that the run stays a functional check, which coverage and mutants need to pass, while that figure is short.
+The workload run checks every capsule beat like the others and measures the figures below in three phases.
+The latency is taken on an idle engine, one write at a time on each slice. The write figure is taken with 8+4
+``FULL_WRITE`` packets queued to all four destinations without a break, targets that complete each capsule after
+16 cycles and both capsule streams always ready, over 60,000 cycles that start 3,000 cycles after the first data
+beat. It is measured once with the source serving the ready destinations in turn, as its own rule of section 2.1
+of the interface specification allows, and once with the source picking at random among them. The lower of the
+two is ``write_bytes_per_cycle``. The ingest figure is taken on the workload of the reference model document,
+two half-stripe partial writes with four parity rows and one 8+4 write on each slice, kept queued without a break,
+every read answered after 64 cycles and completions coalesced for each write, over 80,000 cycles that start
+5,000 cycles after the first old data returns. The run fails on a latency beyond its target and leaves both
+throughput figures to the sign-off command's goal check, so that it stays a functional check, which coverage and
+mutants need to pass, while a figure is short. It takes about 240,000 cycles, 21 s in the simulator.
 
-================================ ============ ========== ===================================
-Figure                           Target       Measured   Note
-================================ ============ ========== ===================================
-``data_latency_cycles``          at most 14   14         every slice, idle engine
-``write_bytes_per_cycle``        at least 62  63.93      full-stripe writes alone
-``ingest_bytes_per_cycle``       at least 120 98.83      not met (goal check), section 2
-================================ ============ ========== ===================================
+The figures on this RTL are below, for seeds 1 to 3.
+
+==================================== ============ ==================== =====================================
+Figure                               Target       Measured             Note
+==================================== ============ ==================== =====================================
+``data_latency_cycles``              at most 14   14                   every slice, idle engine
+``write_turn_bytes_per_cycle``       --           55.57                ready destinations in turn
+``write_random_bytes_per_cycle``     --           59.90 to 62.10       ready destinations at random
+``write_bytes_per_cycle``            at least 62  55.57                not met (goal check), section 2
+``ingest_bytes_per_cycle``           at least 120 94.82 to 94.88       not met (goal check), section 2
+==================================== ============ ==================== =====================================
 
 1.1 Coverage
 ------------
@@ -286,7 +330,11 @@ simulators and builds, so ``table_full`` now writes every row of every slice.
 2. Open misses
 ==============
 
-The ingest figure is 98.83 B a cycle against 120 at commit ``7023acf``, and was 98.85 for the breakdown below. It was 92.3 while the slice granted the datapath a whole strip
+Both throughput figures miss on this RTL. The sustained write figure is below 62 B a cycle with a source that
+serves the ready destinations in turn, because no new data leaves a slice while its four parity capsules drain,
+and a steady source keeps the four slices in step so that their drains fall together. The sustained ingest
+figure is listed in section 1. The breakdown below was taken on the former ingest window of 4,000 cycles after
+24 queued writes, which gave 98.83 B a cycle against 120 at commit ``7023acf``, and 98.85 for the breakdown. It was 92.3 while the slice granted the datapath a whole strip
 at a time. The idle cycles of the four slice datapaths over the 4,000-cycle window were measured by a monitor bound
 into a copy of the testbench, outside the repository, and are listed below as shares of all datapath cycles.
 
