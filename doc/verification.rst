@@ -90,7 +90,7 @@ The workload run checks every capsule beat like the others and measures the figu
 The latency is taken on an idle engine, one write at a time on each slice. The write figure is taken with 8+4
 ``FULL_WRITE`` packets queued to all four destinations without a break, targets that complete each capsule after
 16 cycles and both capsule streams always ready, over 60,000 cycles that start 3,000 cycles after the first data
-beat. It is measured once with the source serving the ready destinations in turn, as its own rule of section 2.1
+beat. It is measured once with the source serving the ready destinations in turn, as section 2.1
 of the interface specification allows, and once with the source picking at random among them. The lower of the
 two is ``write_bytes_per_cycle``. The ingest figure is taken on the workload of the reference model document,
 two half-stripe partial writes with four parity rows and one 8+4 write on each slice, kept queued without a break,
