@@ -11,6 +11,8 @@ module ec_capsule_builder (
   input  logic                  pt_valid,
   input  logic                  pt_last,
   input  logic [511:0]          pt_data,
+  input  logic                  pt_ahead,
+  input  logic                  pt_closing,
   output logic                  pt_take,
 
   // Accepted writes
@@ -152,6 +154,8 @@ module ec_capsule_builder (
   logic         stage_valid;
   logic         stage_last;
   logic [5:0]   beat;
+  logic         beat_look;
+  logic         closing_skip;
   logic [7:0]   strips_left;
   logic         write_started;
   logic         drain_owner;
@@ -172,6 +176,10 @@ module ec_capsule_builder (
   logic         send_stage;
   logic         send_pass;
   logic         send;
+  logic         pass_wait;
+  logic         pass_cut;
+  logic         pass_end;
+  logic         pass_final;
   logic         strip_end;
   logic         next_strip;
   logic         load_header;
@@ -242,14 +250,23 @@ module ec_capsule_builder (
   // The stage register holds a header or a drained parity beat. New data
   // goes from the queue staging straight to the output flop.
   assign send_stage = stage_valid && credit_ok;
-  assign send_pass  = state == CAP_WRITE_DATA && !stage_valid && pt_valid && credit_ok;
+  assign send_pass  = state == CAP_WRITE_DATA && !stage_valid && pt_valid && credit_ok && !pass_wait;
   assign send       = send_stage || send_pass;
-  // A last bit ends the write, early when its packet was aborted.
-  assign strip_end  = send_pass && (beat == 6'd63 || pt_last);
-  assign next_strip = strip_end && strips_left != '0 && !pt_last;
-  assign write_pop  = strip_end && (strips_left == '0 || pt_last);
 
-  assign pt_take     = send_pass;
+  // Strip end
+  // A last bit ends the write, early when its packet was aborted. Beat 62
+  // waits until the beat behind it has arrived. A closing beat there would
+  // make a cut strip look whole, so beat 62 ends the capsule instead and the
+  // closing beat is taken once staged, without being sent.
+  assign pass_wait  = beat_look && !pt_last && !pt_ahead;
+  assign pass_cut   = beat_look && !pt_last && pt_closing;
+  assign pass_final = pt_last || pass_cut;
+  assign pass_end   = beat == 6'd63 || pass_final;
+  assign strip_end  = send_pass && pass_end;
+  assign next_strip = strip_end && strips_left != '0 && !pass_final;
+  assign write_pop  = strip_end && (strips_left == '0 || pass_final);
+
+  assign pt_take     = send_pass || (closing_skip && pt_valid);
   assign drain_ready = state == CAP_WRITE_PARITY && (!stage_valid || credit_ok);
   assign load_drain  = drain_ready && drain_valid;
   assign load_header = choose || next_strip;
@@ -323,6 +340,8 @@ module ec_capsule_builder (
       stage_valid   <= 1'b0;
       stage_last    <= 1'b0;
       beat          <= '0;
+      beat_look     <= 1'b0;
+      closing_skip  <= 1'b0;
       strips_left   <= '0;
       write_started <= 1'b0;
       drain_owner   <= 1'b0;
@@ -338,10 +357,13 @@ module ec_capsule_builder (
       end
 
       if (strip_end) begin
-        beat <= '0;
+        beat      <= '0;
+        beat_look <= 1'b0;
       end else if (send_pass) begin
-        beat <= beat + 6'd1;
+        beat      <= beat + 6'd1;
+        beat_look <= beat == 6'd61;
       end
+      closing_skip <= (closing_skip && !pt_valid) || (send_pass && pass_cut);
 
       drain_start <= pick_parity;
       if (pick_parity) begin
@@ -409,7 +431,7 @@ module ec_capsule_builder (
       cap_last  <= 1'b0;
     end else begin
       cap_valid <= send;
-      cap_last  <= send_pass ? (beat == 6'd63 || pt_last) : stage_last;
+      cap_last  <= send_pass ? pass_end : stage_last;
     end
   end
 
@@ -422,8 +444,10 @@ module ec_capsule_builder (
     .gclk      (gclk_output)
   );
 
+  // A sent beat comes from the stage register whenever it holds one, so the
+  // wide select uses that flop and not the longer send_pass terms.
   always_ff @(posedge gclk_output) begin
-    if (send_pass) begin
+    if (!stage_valid) begin
       cap_data <= pt_data;
     end else begin
       cap_data <= stage;
@@ -451,7 +475,7 @@ module ec_capsule_builder (
         stage_header <= 1'b0;
       end
       if (send) begin
-        capsule_open <= !(send_pass ? (beat == 6'd63 || pt_last) : stage_last);
+        capsule_open <= !(send_pass ? pass_end : stage_last);
       end
       if (send_stage && stage_header) begin
         capsule_kind <= state;
@@ -488,6 +512,10 @@ module ec_capsule_builder (
         else $error("new data inside a capsule of another kind");
       assert (!(send_stage && !stage_header && capsule_kind != CAP_WRITE_PARITY))
         else $error("parity data inside a capsule of another kind");
+      assert (!(closing_skip && pt_valid && !pt_last))
+        else $error("cut strip without its closing beat behind it");
+      assert (!(closing_skip && send_pass))
+        else $error("new data sent before the closing beat of a cut strip");
       assert (!(wd_push && wd_full))
         else $error("accepted write with no free entry");
       assert (!(wd_push && wd_go))

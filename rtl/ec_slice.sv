@@ -110,6 +110,8 @@ module ec_slice #(
   logic                 pt_valid;
   logic                 pt_last;
   logic [511:0]         pt_data;
+  logic                 pt_ahead;
+  logic                 pt_closing;
   logic                 pt_take;
 
   logic                 ws_valid;
@@ -223,6 +225,8 @@ module ec_slice #(
     .pt_valid   (pt_valid),
     .pt_last    (pt_last),
     .pt_data    (pt_data),
+    .pt_ahead   (pt_ahead),
+    .pt_closing (pt_closing),
     .pt_take    (pt_take),
     .ws_valid   (ws_valid),
     .ws_slot    (ws_slot),
@@ -375,6 +379,8 @@ module ec_slice #(
     .pt_valid     (pt_valid),
     .pt_last      (pt_last),
     .pt_data      (pt_data),
+    .pt_ahead     (pt_ahead),
+    .pt_closing   (pt_closing),
     .pt_take      (pt_take),
     .wd_push      (wd_push),
     .wd_tag       (wd_tag),

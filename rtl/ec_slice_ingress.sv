@@ -49,6 +49,8 @@ module ec_slice_ingress #(
   output logic                 pt_valid,
   output logic                 pt_last,
   output logic [511:0]         pt_data,
+  output logic                 pt_ahead,
+  output logic                 pt_closing,
   input  logic                 pt_take,
 
   // Strip control from the sequencer
@@ -164,8 +166,7 @@ module ec_slice_ingress #(
   // ============================================================
   // Data beats with their last and abort bits, loaded through clock gates
   // because the cells have no enable. Each reader keeps an even and an odd
-  // staging register, so every read is a 4:1 mux. Only the parity reader
-  // keeps the abort bit.
+  // staging register, so every read is a 4:1 mux.
   logic [513:0] wq_data [WRQ_DEPTH];
   logic [3:0]   wq_write;
   logic [3:0]   wq_pass;
@@ -234,7 +235,7 @@ module ec_slice_ingress #(
   end
 
   // Pass-through staging
-  logic [512:0] pass_buf [2];
+  logic [513:0] pass_buf [2];
   logic [1:0]   pass_full;
   logic [1:0]   pass_drop;
   logic [1:0][3:0] pass_number;
@@ -250,7 +251,7 @@ module ec_slice_ingress #(
 
   for (genvar i = 0; i < 2; i++) begin : g_pass
     logic         gclk;
-    logic [512:0] entry;
+    logic [513:0] entry;
 
     ec_clock_gate u_gate (
       .clk       (clk),
@@ -262,7 +263,7 @@ module ec_slice_ingress #(
     // Own one-hot copy of the read pointer for the wide select
     logic [3:0]   pointer;
     logic [1:0]   pointer_next;
-    logic [512:0] source;
+    logic [513:0] source;
 
     assign pointer_next = wq_pass[2:1] + 2'(pass_load && wq_pass[0]);
 
@@ -277,7 +278,7 @@ module ec_slice_ingress #(
     always_comb begin
       source = '0;
       for (int k = 0; k < 4; k++) begin
-        source = source | ({513{pointer[k]}} & wq_data[2*k + i][512:0]);
+        source = source | ({514{pointer[k]}} & wq_data[2*k + i]);
       end
     end
 
@@ -291,6 +292,38 @@ module ec_slice_ingress #(
   assign pt_valid = pass_full[pass_head] && !pass_drop[pass_head];
   assign pt_last  = pass_buf[pass_head][512];
   assign pt_data  = pass_buf[pass_head][511:0];
+
+  // Look-ahead of one beat
+  // The builder asks at a strip's end whether the beat behind the head has
+  // arrived and whether it closes an aborted packet. With the other staging
+  // register empty, that beat can only be the one pushed in the last cycle or
+  // the one in the input flop, so both are looked at to avoid a wait.
+  logic pushed;
+  logic pushed_abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed <= 1'b0;
+    end else begin
+      pushed <= wq_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pushed_abort <= wr_abort_q;
+  end
+
+  assign pt_ahead = pass_full[~pass_head] || pushed || wq_push;
+
+  always_comb begin
+    if (pass_full[~pass_head]) begin
+      pt_closing = pass_buf[~pass_head][513];
+    end else if (pushed) begin
+      pt_closing = pushed_abort;
+    end else begin
+      pt_closing = wr_abort_q;
+    end
+  end
 
   // Parity staging
   logic [513:0] parity_buf [2];
