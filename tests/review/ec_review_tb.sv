@@ -541,6 +541,75 @@ module ec_review_tb;
     end
   endtask
 
+  // Two-strip writes cut after 63 beats of strip 0 (G1) and of strip 1 (G2),
+  // after a whole strip 0 (G3) and right after the header (G4). A strip cut
+  // after 63 beats must end with last on its 63rd beat and carry only its own
+  // data. A cut on a strip boundary or after the header sends one beat for
+  // the next strip. Each write's completions count its cut capsules, and G5
+  // on G1's table index runs only once they have returned.
+  task automatic case_cut63();
+    logic [511:0] beat;
+    logic [15:0]  tags    [4] = '{16'h0061, 16'h0062, 16'h0063, 16'h0064};
+    logic [31:0]  stripes [4] = '{32'h0000_0011, 32'h0000_0015, 32'h0000_0019, 32'h0000_001D};
+    int           sent    [4] = '{63, 127, 64, 0};
+    int           capsule_count [4] = '{1, 2, 2, 1};
+    int           index;
+
+    for (int w = 0; w < 4; w++) begin
+      beat         = header(FULL_WRITE, tags[w], stripes[w]);
+      beat[71:64]  = 8'h03;
+      wr_queue.push_back({2'b00, beat});
+      for (int k = 0; k < sent[w]; k++) begin
+        wr_queue.push_back({2'b00, new_beat(tags[w], k % 64)});
+      end
+      push_abort(FULL_WRITE, 16'h0065, STRIPE_E);
+      wait_cycles(400);
+    end
+    push_header(FULL_WRITE, 16'h0065, 32'h0000_0411);
+    push_data(16'h0065, 64, 1'b1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0065) != 0) begin
+      fail("G5 ran before the completions of the cut G1");
+    end
+    for (int w = 0; w < 4; w++) begin
+      push_completion(tags[w], stripes[w], capsule_count[w]);
+    end
+    wait_ended(WRITE_PARITY, 16'h0065, 1, 800, "G5 after the completions of the cut writes");
+    check_whole(16'h0065, "G5");
+
+    // Payload beats expected in each write-data capsule of G1 to G4
+    for (int w = 0; w < 4; w++) begin
+      int expected [2];
+
+      case (w)
+        0: expected = '{63, -1};
+        1: expected = '{64, 63};
+        2: expected = '{64, 1};
+        default: expected = '{1, -1};
+      endcase
+      for (int c = 0; c < 2; c++) begin
+        index = first_of(WRITE_DATA, tags[w], c + 1);
+        if (expected[c] < 0) begin
+          if (index >= 0) begin
+            fail($sformatf("cut G%0d sent a capsule for strip %0d", w + 1, capsules[index].strip));
+          end
+        end else if (index < 0) begin
+          fail($sformatf("cut G%0d sent no capsule for strip %0d", w + 1, c));
+        end else if (capsules[index].finish < 0) begin
+          fail($sformatf("capsule of the cut G%0d for strip %0d never closed", w + 1, c));
+        end else if (capsules[index].strip != 4'(c) || capsules[index].beats != expected[c]) begin
+          fail($sformatf("cut G%0d sent strip %0d with %0d payload beats, expected strip %0d with %0d",
+                         w + 1, capsules[index].strip, capsules[index].beats, c, expected[c]));
+        end else if (expected[c] > 1 && capsules[index].foreign) begin
+          fail($sformatf("capsule of the cut G%0d for strip %0d carries a foreign beat", w + 1, c));
+        end
+      end
+      if (started(WRITE_PARITY, tags[w]) != 0) begin
+        fail($sformatf("cut G%0d sent parity", w + 1));
+      end
+    end
+  endtask
+
   // W1 waits on W0's entry with some data beats queued when W2's header
   // aborts it. W1's beats are discarded and W2 runs while W0 is live.
   task automatic case_waiting(input int beats);
@@ -597,7 +666,7 @@ module ec_review_tb;
     int    delay;
     int    beats;
 
-    names = '{"stale", "retry", "cut", "waiting", "onebeat"};
+    names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -625,6 +694,7 @@ module ec_review_tb;
         end
         "retry":   case_retry();
         "cut":     case_cut();
+        "cut63":   case_cut63();
         "waiting": begin
           if ($value$plusargs("beats=%d", beats)) begin
             case_waiting(beats);
