@@ -79,8 +79,10 @@ Configuration packets may use any destination.
 
 After a core reset the engine discards beats for a destination until a beat with ``first`` set arrives for it. A
 beat with ``first`` set for a destination whose packet is unfinished aborts that packet. An aborted write packet
-leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last ``WRITE_DATA`` capsule may
-be cut short, and targets must complete a cut capsule like any other. The write's hazard-table entry stays live
+leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last ``WRITE_DATA`` capsule is
+cut to fewer than 64 beats after its header. These are the data beats that arrived and at most one more beat of
+undefined content. A packet aborted right after its header or on a strip boundary sends a one-beat capsule for its
+next strip of ``dmask``. Targets must complete a cut capsule like any other. The write's hazard-table entry stays live
 until the completions of its capsules and its outstanding old parity have returned (section 5.3), so a retry of
 the write waits for them.
 
