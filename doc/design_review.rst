@@ -193,12 +193,11 @@ fixed, and their cases pass. A3 and A4 are not fixed, and their cases still fail
      - The flag is read where parity ends, not in the capsule builder's pass-through, so a write cut one beat short
        leaves as a complete 64-beat ``WRITE_DATA`` capsule whose last beat is the aborting header.
      - medium
-     - Open. Holding beat 62 of every strip until the next beat is in the slice, so that beat 62 could close the
-       capsule and the closing beat be dropped, passed the case in a copy of the RTL but put a pause of the source
-       between the last two beats of a strip onto beat 62 (15 and 17 cycles from the write port to the capsule
-       port for pauses of 2 and 4 cycles, against 14), so it was not taken. The other fix, a pin that marks a cut
-       capsule, adds ports to the slice and to both capsule streams.
-     - review case ``cut``, fails
+     - Beat 62 of a pass-through strip leaves once the beat behind it is in the slice's input flop or staging.
+       If that beat is a closing beat, beat 62 carries last and the closing beat is taken without being sent. A
+       source that streams the strip loses no cycle, but a pause of the source between the last two beats of a
+       strip moves onto beat 62. The strip's last beat leaves no later than before.
+     - review cases ``cut`` and ``cut63``, pass
    * - A4
      - A write that waits on the hazard table with 9 or 10 queued beats (eight entries and two staging registers)
        takes the last credit with its closing beat; it is then sent as a write of 10 or 11 beats instead of being
