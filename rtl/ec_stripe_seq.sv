@@ -106,9 +106,8 @@ module ec_stripe_seq (
   // ============================================================
   // Write header register
   // ============================================================
-  // The spine sends no further header to a slice while one waits here,
-  // because a full write is followed by its data and a partial write by
-  // nothing until its release.
+  // A header can follow one that was taken within a few cycles, when the
+  // packet of the earlier write is aborted right after its header.
   logic         head_valid;
   logic         head_partial;
   logic [15:0]  head_tag;
@@ -121,6 +120,7 @@ module ec_stripe_seq (
   logic [7:0]   head_index;
   logic         head_accept;
   logic         header_pending;
+  logic         header_settle;
   logic         head_slot;
 
   logic [255:0] table_valid;
@@ -148,7 +148,9 @@ module ec_stripe_seq (
 
   // Valid bit of the header's entry, looked up while the header is still in
   // the input flop so that an idle write loses no cycle. The index comes from
-  // copies of stripe bits [9:2] that drive nothing else.
+  // copies of stripe bits [9:2] that drive nothing else. A taken header sets
+  // its own valid bit about five cycles later, in stage 3 of the table, so the
+  // next header counts as busy until then and is looked up again after.
   logic [7:0]  busy_index;
   logic [15:0] busy_row;
   logic [15:0] busy_column;
@@ -168,7 +170,7 @@ module ec_stripe_seq (
     if (!rst_n) begin
       head_busy <= 1'b0;
     end else begin
-      head_busy <= busy_hits != '0;
+      head_busy <= busy_hits != '0 || header_settle;
     end
   end
 
@@ -788,6 +790,7 @@ module ec_stripe_seq (
       pending_tag    <= '0;
       pending_host   <= '0;
       pending_count  <= '0;
+      header_settle  <= 1'b0;
       clear_pending  <= 1'b0;
       clear_index    <= '0;
       clear_tag      <= '0;
@@ -821,6 +824,11 @@ module ec_stripe_seq (
         header_pending <= 1'b1;
       end else if (start_header) begin
         header_pending <= 1'b0;
+      end
+      if (head_accept) begin
+        header_settle <= 1'b1;
+      end else if (e3_valid && e3_set) begin
+        header_settle <= 1'b0;
       end
     end
   end
