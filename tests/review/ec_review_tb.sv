@@ -580,6 +580,31 @@ module ec_review_tb;
     end
   endtask
 
+  // W2 is aborted by its retry W3 to the same stripe after 0 to 2 data
+  // beats, so W3's header follows W2's within a few cycles. W3 waits as a hit
+  // until the completion of W2's cut capsule.
+  task automatic case_hazard_window(input int beats);
+    $display("W2 aborted after %0d data beats", beats);
+    push_header(FULL_WRITE, 16'h0002, STRIPE_A);
+    push_data(16'h0002, beats, 1'b0);
+    push_abort(FULL_WRITE, 16'h0003, STRIPE_A);
+    push_header(FULL_WRITE, 16'h0003, STRIPE_A);
+    push_data(16'h0003, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0002, 1, 400, "cut capsule of W2");
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0003) != 0) begin
+      fail($sformatf("W3 ran at cycle %0d, before the completion of the aborted W2",
+                     capsules[first_of(WRITE_DATA, 16'h0003)].start));
+    end
+
+    push_completion(16'h0002, STRIPE_A, 1);
+    wait_ended(WRITE_PARITY, 16'h0003, 1, 800, "W3 after W2's completion");
+    check_whole(16'h0003, "W3");
+    if (started(WRITE_PARITY, 16'h0002) != 0) begin
+      fail("aborted W2 sent parity");
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -597,7 +622,7 @@ module ec_review_tb;
     int    delay;
     int    beats;
 
-    names = '{"stale", "retry", "cut", "waiting", "onebeat"};
+    names = '{"stale", "retry", "cut", "waiting", "onebeat", "hazard_window"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -635,6 +660,18 @@ module ec_review_tb;
           end
         end
         "onebeat": case_onebeat();
+        "hazard_window": begin
+          for (beats = 0; beats <= 2; beats++) begin
+            case_earlier = errors;
+            case_hazard_window(beats);
+            if (errors != case_earlier) begin
+              $display("W3 missed W2's entry with %0d data beats", beats);
+            end
+            if (beats != 2) begin
+              restart();
+            end
+          end
+        end
         default:   fail($sformatf("unknown case %s", names[i]));
       endcase
       if (errors == earlier) begin
