@@ -88,6 +88,7 @@ module ec_slice #(
 
   logic                 wh_valid;
   logic                 wh_discard;
+  logic                 wh_close;
   logic [3:0]           wh_opcode;
   logic [15:0]          wh_tag;
   logic [31:0]          wh_stripe;
@@ -203,6 +204,7 @@ module ec_slice #(
     .phase      (phase),
     .wh_valid   (wh_valid),
     .wh_discard (wh_discard),
+    .wh_close   (wh_close),
     .wh_opcode  (wh_opcode),
     .wh_tag     (wh_tag),
     .wh_stripe  (wh_stripe),
@@ -261,6 +263,7 @@ module ec_slice #(
     .phase        (phase),
     .wh_valid     (wh_valid),
     .wh_discard   (wh_discard),
+    .wh_close     (wh_close),
     .wh_opcode    (wh_opcode),
     .wh_tag       (wh_tag),
     .wh_stripe    (wh_stripe),

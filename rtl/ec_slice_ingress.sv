@@ -25,6 +25,7 @@ module ec_slice_ingress #(
   // Write header, valid for the cycle it sits in the input flop
   output logic                 wh_valid,
   input  logic                 wh_discard,
+  output logic                 wh_close,
   output logic [3:0]           wh_opcode,
   output logic [15:0]          wh_tag,
   output logic [31:0]          wh_stripe,
@@ -159,6 +160,17 @@ module ec_slice_ingress #(
 
   assign wq_push = wr_valid_q && !wr_header_next;
 
+  // The spine's closing beat of an aborted packet, flagged in the cycle after
+  // it is pushed so that it lies inside the discard window. A header that
+  // still waits then is discarded with every beat of its packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wh_close <= 1'b0;
+    end else begin
+      wh_close <= wq_push && wr_abort_q;
+    end
+  end
+
   // ============================================================
   // Write queue
   // ============================================================
@@ -192,9 +204,10 @@ module ec_slice_ingress #(
   end
 
   // Discarded beats
-  // A header that arrives while the previous one still waits on the hazard
-  // table means that the waiting write was aborted. Its beats are the last
-  // ones pushed, from discard_from on, and both readers drop them unseen.
+  // A header or a closing beat that arrives while a header still waits on
+  // the hazard table means that the waiting write was aborted. Its beats are
+  // the last ones pushed, from discard_from on, and both readers drop them
+  // unseen.
   // The count of beats since the last header is kept as a counter, and each
   // entry flags whether its beat came after that header. A waiting write
   // holds far fewer than 16 beats, so the flags match the numbered window.

@@ -12,6 +12,7 @@ module ec_stripe_seq (
   // Write header
   input  logic                  wh_valid,
   output logic                  wh_discard,
+  input  logic                  wh_close,
   input  logic [3:0]            wh_opcode,
   input  logic [15:0]           wh_tag,
   input  logic [31:0]           wh_stripe,
@@ -215,8 +216,9 @@ module ec_stripe_seq (
   assign head_slot   = state[0] != SLOT_IDLE;
   assign return_busy = rs_valid;
 
-  // A new header while one waits can only follow an aborted packet.
-  assign wh_discard = wh_valid && head_valid && !head_accept;
+  // A new header or a closing beat while a header waits can only follow an
+  // aborted packet.
+  assign wh_discard = (wh_valid || wh_close) && head_valid && !head_accept;
   assign head_accept = head_valid
                     && !head_busy
                     && (state[0] == SLOT_IDLE || state[1] == SLOT_IDLE)
@@ -798,7 +800,7 @@ module ec_stripe_seq (
       clear_left     <= '0;
       clear_slot     <= 1'b0;
     end else begin
-      head_valid <= wh_valid || (head_valid && !head_accept);
+      head_valid <= wh_valid || (head_valid && !head_accept && !wh_close);
       if (start_clear) begin
         clear_pending <= 1'b0;
       end
