@@ -9,6 +9,7 @@ module ec_review_tb;
   localparam int          TIMEOUT       = 200000;
   localparam logic [3:0]  FULL_WRITE    = 4'd1;
   localparam logic [3:0]  PARTIAL_WRITE = 4'd2;
+  localparam logic [3:0]  CFG_READ      = 4'd4;
   localparam logic [3:0]  READ_DATA     = 4'd5;
   localparam logic [3:0]  COMPLETION    = 4'd6;
   localparam logic [3:0]  WRITE_DATA    = 4'd8;
@@ -605,6 +606,35 @@ module ec_review_tb;
     end
   endtask
 
+  // W1 waits on W0's entry with some data beats queued when a header that
+  // never reaches the slice, a configuration read, aborts it. Only the
+  // closing beat arrives, and W1 is discarded with every credit returned.
+  task automatic case_waiting_abort(input int beats);
+    $display("W1 with %0d queued data beats, closed alone", beats);
+    push_header(FULL_WRITE, 16'h0020, STRIPE_A);
+    push_data(16'h0020, 64, 1'b1);
+    push_header(FULL_WRITE, 16'h0021, STRIPE_E);
+    push_data(16'h0021, beats, 1'b0);
+    push_abort(CFG_READ, 16'h0022, 32'd0);
+    wait_ended(WRITE_PARITY, 16'h0020, 1, 800, "W0");
+    wait_cycles(200);
+
+    push_completion(16'h0020, STRIPE_A, 2);
+    wait_cycles(600);
+    if (started(WRITE_DATA, 16'h0021) != 0) begin
+      fail($sformatf("aborted waiting W1 with %0d beats sent a capsule at cycle %0d", beats,
+                     capsules[first_of(WRITE_DATA, 16'h0021)].start));
+    end
+    if (wr_credits != 8) begin
+      fail($sformatf("%0d of 8 write credits back at rest", wr_credits));
+    end
+
+    push_header(FULL_WRITE, 16'h0023, STRIPE_C);
+    push_data(16'h0023, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0023, 1, 800, "W2 after the discarded W1");
+    check_whole(16'h0023, "W2");
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -621,8 +651,10 @@ module ec_review_tb;
     int    case_earlier;
     int    delay;
     int    beats;
+    int    waiting_beats [] = '{0, 1, 3, 5, 7, 9};
 
-    names = '{"stale", "retry", "cut", "waiting", "onebeat", "hazard_window"};
+    names = '{"stale", "retry", "cut", "waiting", "onebeat", "hazard_window",
+             "waiting_abort"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -660,6 +692,16 @@ module ec_review_tb;
           end
         end
         "onebeat": case_onebeat();
+        "waiting_abort": begin
+          foreach (waiting_beats[k]) begin
+            case_earlier = errors;
+            case_waiting_abort(waiting_beats[k]);
+            if (errors != case_earlier) begin
+              $display("waiting W1 with %0d beats not discarded", waiting_beats[k]);
+            end
+            restart();
+          end
+        end
         "hazard_window": begin
           for (beats = 0; beats <= 2; beats++) begin
             case_earlier = errors;
