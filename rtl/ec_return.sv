@@ -17,6 +17,7 @@ module ec_return (
 
   output logic [3:0]   slice_valid,
   output logic         slice_last,
+  output logic         slice_abort,
   output logic [511:0] slice_data,
   input  logic [3:0]   slice_credit
 );
@@ -198,6 +199,7 @@ module ec_return (
 
   logic [3:0]   s_valid;
   logic         s_last;
+  logic         s_abort;
   logic [511:0] s_data;
 
   always_ff @(posedge clk) begin
@@ -227,6 +229,7 @@ module ec_return (
     end else begin
       s_last <= p_last | p_close;
     end
+    s_abort <= p_close;
   end
 
   // The header stays in the data register while it is sent again
@@ -245,6 +248,7 @@ module ec_return (
 
   assign slice_valid = s_valid;
   assign slice_last  = s_last;
+  assign slice_abort = s_abort;
   assign slice_data  = s_data;
 
 endmodule

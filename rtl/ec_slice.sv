@@ -17,6 +17,7 @@ module ec_slice #(
 
   input  logic         rt_valid,
   input  logic         rt_last,
+  input  logic         rt_abort,
   input  logic [511:0] rt_data,
   output logic         rt_credit,
 
@@ -133,6 +134,7 @@ module ec_slice #(
   logic [3:0]           rs_first_next;
   logic                 rs_start;
   logic                 rs_done;
+  logic                 rs_cut;
 
   logic                 gf_valid;
   logic [LANES*8-1:0]   gf_data;
@@ -199,6 +201,7 @@ module ec_slice #(
     .wr_credit  (wr_credit),
     .rt_valid   (rt_valid),
     .rt_last    (rt_last),
+    .rt_abort   (rt_abort),
     .rt_data    (rt_data),
     .rt_credit  (rt_credit),
     .phase      (phase),
@@ -246,6 +249,7 @@ module ec_slice #(
     .rs_first_next (rs_first_next),
     .rs_start   (rs_start),
     .rs_done    (rs_done),
+    .rs_cut     (rs_cut),
     .gf_valid   (gf_valid),
     .gf_data    (gf_data),
     .gf_beat    (gf_beat),
@@ -301,6 +305,7 @@ module ec_slice #(
     .rs_first_next (rs_first_next),
     .rs_start     (rs_start),
     .rs_done      (rs_done),
+    .rs_cut       (rs_cut),
     .wr_release   (wr_release),
     .wd_push      (wd_push),
     .wd_tag       (wd_tag),

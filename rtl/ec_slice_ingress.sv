@@ -17,6 +17,7 @@ module ec_slice_ingress #(
 
   input  logic                 rt_valid,
   input  logic                 rt_last,
+  input  logic                 rt_abort,
   input  logic [511:0]         rt_data,
   output logic                 rt_credit,
 
@@ -73,6 +74,7 @@ module ec_slice_ingress #(
   input  logic [3:0]           rs_first_next,
   output logic                 rs_start,
   output logic                 rs_done,
+  output logic                 rs_cut,
 
   // Parity datapath
   output logic                 gf_valid,
@@ -97,6 +99,7 @@ module ec_slice_ingress #(
   logic [511:0] wr_data_q;
   logic         rt_valid_q;
   logic         rt_last_q;
+  logic         rt_abort_q;
   logic [511:0] rt_data_q;
   logic [7:0]   wr_index_q;
 
@@ -108,6 +111,7 @@ module ec_slice_ingress #(
     wr_data_q  <= wr_data;
     wr_index_q <= wr_data[33:26];
     rt_last_q <= rt_last;
+    rt_abort_q <= rt_abort;
     rt_data_q <= rt_data;
   end
 
@@ -430,6 +434,7 @@ module ec_slice_ingress #(
   // Return queue
   // ============================================================
   // A shift queue, so the head is always entry 0 and needs no read mux.
+  // Entries hold the beat with its last and abort bits.
   typedef enum logic [1:0] {
     RQ_HEADER,
     RQ_DATA,
@@ -441,7 +446,7 @@ module ec_slice_ingress #(
   logic         beat_source;
   logic         data_source;
   logic [5:0]   beat_index;
-  logic [512:0] rq_entry [RTQ_DEPTH];
+  logic [513:0] rq_entry [RTQ_DEPTH];
   logic [3:0]   rq_count;
   logic         rq_pop;
   logic         rq_push;
@@ -473,11 +478,11 @@ module ec_slice_ingress #(
   for (genvar i = 0; i < RTQ_DEPTH; i++) begin : g_rq
     logic         gclk;
     logic         take_input;
-    logic [512:0] shift_in;
-    logic [512:0] entry;
+    logic [513:0] shift_in;
+    logic [513:0] entry;
 
     if (i == RTQ_DEPTH - 1) begin : g_tail
-      assign shift_in = {rt_last_q, rt_data_q};
+      assign shift_in = {rt_abort_q, rt_last_q, rt_data_q};
     end else begin : g_body
       assign shift_in = rq_entry[i+1];
     end
@@ -493,7 +498,7 @@ module ec_slice_ingress #(
 
     always_ff @(posedge gclk) begin
       if (take_input) begin
-        entry <= {rt_last_q, rt_data_q};
+        entry <= {rt_abort_q, rt_last_q, rt_data_q};
       end else begin
         entry <= shift_in;
       end
@@ -639,6 +644,9 @@ module ec_slice_ingress #(
   // it makes the beat count whole.
   assign ws_short = write_next_beat != 6'd63 || parity_buf[parity_head][513];
   assign rs_done  = pick_return && return_end;
+  // The return port's closing beat of an aborted packet marks the strip cut,
+  // whatever its beat count.
+  assign rs_cut   = (beat_valid && beat_source) ? rq_entry[1][513] : rq_entry[0][513];
 
   assign parity_take = !phase && beat_valid && !beat_source;
   assign rq_data_pop = phase && beat_valid && beat_source;

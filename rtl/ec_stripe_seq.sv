@@ -54,6 +54,7 @@ module ec_stripe_seq (
   output logic [3:0]            rs_first_next,
   input  logic                  rs_start,
   input  logic                  rs_done,
+  input  logic                  rs_cut,
 
   output logic                  wr_release,
 
@@ -200,7 +201,9 @@ module ec_stripe_seq (
   logic [1:0]               drain_active;
   logic [1:0]               released;
   logic [1:0]               aborted;
+  logic [1:0]               read_cut;
   logic                     new_abort;
+  logic                     cut_abort;
   logic                     return_busy;
   logic                     return_slot;
   logic                     return_parity;
@@ -285,8 +288,11 @@ module ec_stripe_seq (
   logic [7:0]  event_ws_todo;
   logic        event_rs_start;
   logic        event_rs_done;
+  logic        event_rs_cut;
 
-  assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0);
+  // A write that took a cut READ_DATA ends like an aborted one, because the
+  // cut strip's beats are already in its parity.
+  assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0 || read_cut[ws_slot]);
 
   // Strips of an aborted write that never started a capsule
   logic [2:0] strips_left;
@@ -320,6 +326,7 @@ module ec_stripe_seq (
     event_ws_slot <= ws_slot;
     event_ws_rows <= ws_rows;
     event_ws_todo <= ws_final ? 8'd0 : new_todo_next;
+    event_rs_cut  <= rs_cut;
   end
 
   // Slot state with the registered events applied
@@ -437,6 +444,9 @@ module ec_stripe_seq (
   end
 
   assign eval_take = eval_match & collecting;
+
+  assign cut_abort = event_rs_done && event_rs_cut && collecting[return_slot]
+                  && new_data_todo[return_slot] == '0;
 
   assign read_accept = eval_valid && rh_is_read && eval_take != '0 && !rh_last
                     && (!rs_valid || event_rs_done);
@@ -814,6 +824,14 @@ module ec_stripe_seq (
         clear_host    <= slot_tag[event_ws_slot];
         clear_slot    <= event_ws_slot;
       end
+      if (cut_abort) begin
+        clear_pending <= 1'b1;
+        clear_index   <= slot_stripe[return_slot][9:2];
+        clear_tag     <= {slot_stripe[return_slot][31:10], slot_stripe[return_slot][1:0]};
+        clear_host    <= slot_tag[return_slot];
+        clear_slot    <= return_slot;
+        clear_left    <= '0;
+      end
       // The pending fields follow the header while none is pending, so that
       // the value kept is the one of the accepted header.
       if (!header_pending) begin
@@ -888,6 +906,7 @@ module ec_stripe_seq (
       drain_active    <= '0;
       released        <= '0;
       aborted         <= '0;
+      read_cut        <= '0;
       rs_valid        <= 1'b0;
       return_slot     <= 1'b0;
       return_parity   <= 1'b0;
@@ -915,6 +934,7 @@ module ec_stripe_seq (
         started[head_slot]         <= '0;
         released[head_slot]        <= 1'b0;
         aborted[head_slot]         <= 1'b0;
+        read_cut[head_slot]        <= 1'b0;
         drain_active[head_slot]    <= 1'b0;
         order_slot[order_write]    <= head_slot;
         order_write                <= ~order_write;
@@ -948,15 +968,24 @@ module ec_stripe_seq (
       if (event_rs_start) begin
         started[return_slot] <= started[return_slot] | rs_rows;
       end
+      // A cut strip is not received, so the write waits for it whole. The
+      // slot is marked, and a write whose new data has all ended already is
+      // aborted at once.
       if (event_rs_done) begin
         if (!read_accept) begin
           rs_valid <= 1'b0;
         end
-        if (return_parity) begin
+        if (event_rs_cut) begin
+          received[return_slot][{return_parity, return_index}] <= 1'b0;
+          read_cut[return_slot] <= 1'b1;
+        end else if (return_parity) begin
           old_parity_done[return_slot][return_index[1:0]] <= 1'b1;
         end else begin
           old_data_done[return_slot][return_index] <= 1'b1;
         end
+      end
+      if (cut_abort) begin
+        aborted[return_slot] <= 1'b1;
       end
 
       for (int s = 0; s < 2; s++) begin
@@ -1032,8 +1061,10 @@ module ec_stripe_seq (
   // ============================================================
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(event_abort && clear_pending && !start_clear))
+      assert (!((event_abort || cut_abort) && clear_pending && !start_clear))
         else $error("two aborted writes wait to clear their entries");
+      assert (!(event_abort && cut_abort))
+        else $error("two writes aborted in one cycle");
       assert (!(start_clear && !aborted[clear_slot]))
         else $error("aborted write's slot allocated before its table event");
       assert (!(ws_done && !ws_final && new_todo_next == '0))

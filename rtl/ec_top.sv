@@ -188,6 +188,7 @@ module ec_top (
 
   logic [3:0]   return_valid;
   logic         return_last;
+  logic         return_abort;
   logic [511:0] return_data;
   logic [3:0]   rt_credit;
 
@@ -204,39 +205,43 @@ module ec_top (
     .rt_ready     (rt_ready),
     .slice_valid  (return_valid),
     .slice_last   (return_last),
+    .slice_abort  (return_abort),
     .slice_data   (return_data),
     .slice_credit (rt_credit)
   );
 
   logic         rt_valid_sw;
   logic         rt_last_sw;
+  logic         rt_abort_sw;
   logic [511:0] rt_data_sw;
   logic         rt_valid_se;
   logic         rt_last_se;
+  logic         rt_abort_se;
   logic [511:0] rt_data_se;
   logic [1:0]   rt_valid_n;
   logic         rt_last_n;
+  logic         rt_abort_n;
   logic [511:0] rt_data_n;
 
-  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_rt_sw (
+  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(1)) u_station_rt_sw (
     .clk   (clk_core),
     .rst_n (rst_south_n),
-    .d     ({return_data, return_last, return_valid[0]}),
-    .q     ({rt_data_sw, rt_last_sw, rt_valid_sw})
+    .d     ({return_data, return_abort, return_last, return_valid[0]}),
+    .q     ({rt_data_sw, rt_abort_sw, rt_last_sw, rt_valid_sw})
   );
 
-  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_rt_se (
+  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(1)) u_station_rt_se (
     .clk   (clk_core),
     .rst_n (rst_south_n),
-    .d     ({return_data, return_last, return_valid[1]}),
-    .q     ({rt_data_se, rt_last_se, rt_valid_se})
+    .d     ({return_data, return_abort, return_last, return_valid[1]}),
+    .q     ({rt_data_se, rt_abort_se, rt_last_se, rt_valid_se})
   );
 
-  ec_station #(.WIDTH(515), .DEPTH(2), .CONTROL(2)) u_station_rt_n (
+  ec_station #(.WIDTH(516), .DEPTH(2), .CONTROL(2)) u_station_rt_n (
     .clk   (clk_core),
     .rst_n (rst_north_n),
-    .d     ({return_data, return_last, return_valid[3:2]}),
-    .q     ({rt_data_n, rt_last_n, rt_valid_n})
+    .d     ({return_data, return_abort, return_last, return_valid[3:2]}),
+    .q     ({rt_data_n, rt_abort_n, rt_last_n, rt_valid_n})
   );
 
   // ============================================================
@@ -563,6 +568,7 @@ module ec_top (
     .wr_release (pulse_sw[1]),
     .rt_valid   (rt_valid_sw),
     .rt_last    (rt_last_sw),
+    .rt_abort   (rt_abort_sw),
     .rt_data    (rt_data_sw),
     .rt_credit  (pulse_sw[2]),
     .cap_valid  (cap_valid_sw),
@@ -591,6 +597,7 @@ module ec_top (
     .wr_release (pulse_se[1]),
     .rt_valid   (rt_valid_se),
     .rt_last    (rt_last_se),
+    .rt_abort   (rt_abort_se),
     .rt_data    (rt_data_se),
     .rt_credit  (pulse_se[2]),
     .cap_valid  (cap_valid_se),
@@ -619,6 +626,7 @@ module ec_top (
     .wr_release (pulse_nw[1]),
     .rt_valid   (rt_valid_n[0]),
     .rt_last    (rt_last_n),
+    .rt_abort   (rt_abort_n),
     .rt_data    (rt_data_n),
     .rt_credit  (pulse_nw[2]),
     .cap_valid  (cap_valid_nw),
@@ -647,6 +655,7 @@ module ec_top (
     .wr_release (pulse_ne[1]),
     .rt_valid   (rt_valid_n[1]),
     .rt_last    (rt_last_n),
+    .rt_abort   (rt_abort_n),
     .rt_data    (rt_data_n),
     .rt_credit  (pulse_ne[2]),
     .cap_valid  (cap_valid_ne),
