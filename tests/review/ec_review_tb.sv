@@ -36,6 +36,7 @@ module ec_review_tb;
   logic         wr_release;
   logic         rt_valid = 1'b0;
   logic         rt_last = 1'b0;
+  logic         rt_abort = 1'b0;
   logic [511:0] rt_data = '0;
   logic         rt_credit;
   logic         cap_valid;
@@ -58,6 +59,7 @@ module ec_review_tb;
     .wr_release (wr_release),
     .rt_valid   (rt_valid),
     .rt_last    (rt_last),
+    .rt_abort   (rt_abort),
     .rt_data    (rt_data),
     .rt_credit  (rt_credit),
     .cap_valid  (cap_valid),
@@ -142,10 +144,10 @@ module ec_review_tb;
   // ============================================================
   // Write and return drivers
   // ============================================================
-  // Write entries are {abort, last, data}, return entries {last, data}. The
-  // beat after a header is never driven, as the spine leaves that cycle empty.
+  // Write and return entries are {abort, last, data}. The beat after a write
+  // header is never driven, as the spine leaves that cycle empty.
   logic [513:0] wr_queue [$];
-  logic [512:0] rt_queue [$];
+  logic [513:0] rt_queue [$];
   int           wr_credits = 8;
   int           rt_credits = 8;
   bit           wr_after_header = 1'b0;
@@ -174,7 +176,7 @@ module ec_review_tb;
   end
 
   always @(negedge clk) begin
-    logic [512:0] entry;
+    logic [513:0] entry;
 
     if (rst_n && rt_credit) begin
       rt_credits++;
@@ -183,6 +185,7 @@ module ec_review_tb;
     if (rst_n && rt_queue.size() != 0 && rt_credits != 0) begin
       entry    = rt_queue.pop_front();
       rt_valid = 1'b1;
+      rt_abort = entry[513];
       rt_last  = entry[512];
       rt_data  = entry[511:0];
       rt_credits--;
@@ -220,13 +223,14 @@ module ec_review_tb;
     beat[23:8]  = tag;
     beat[55:24] = stripe;
     beat[79:76] = strip;
-    rt_queue.push_back({1'b0, beat});
+    rt_queue.push_back({2'b00, beat});
     for (int k = 0; k < 64; k++) begin
-      rt_queue.push_back({1'(k == 63), old_beat(tag, strip, k)});
+      rt_queue.push_back({1'b0, 1'(k == 63), old_beat(tag, strip, k)});
     end
   endtask
 
-  task automatic push_completion(input logic [15:0] tag, input logic [31:0] stripe, input int count);
+  function automatic logic [511:0] completion(input logic [15:0] tag, input logic [31:0] stripe,
+                                              input int count);
     logic [511:0] beat;
 
     beat        = '0;
@@ -234,7 +238,31 @@ module ec_review_tb;
     beat[23:8]  = tag;
     beat[55:24] = stripe;
     beat[83:80] = 4'(count);
-    rt_queue.push_back({1'b1, beat});
+    return beat;
+  endfunction
+
+  task automatic push_completion(input logic [15:0] tag, input logic [31:0] stripe, input int count);
+    rt_queue.push_back({2'b01, completion(tag, stripe, count)});
+  endtask
+
+  // READ_DATA cut after some beats by a one-beat COMPLETION. The spine's
+  // return path closes the packet with a beat built from that header, then
+  // sends the header again.
+  task automatic push_read_cut(input logic [15:0] tag, input logic [31:0] stripe, input logic [3:0] strip,
+                               input int beats, input logic [15:0] other);
+    logic [511:0] beat;
+
+    beat        = '0;
+    beat[3:0]   = READ_DATA;
+    beat[23:8]  = tag;
+    beat[55:24] = stripe;
+    beat[79:76] = strip;
+    rt_queue.push_back({2'b00, beat});
+    for (int k = 0; k < beats; k++) begin
+      rt_queue.push_back({2'b00, old_beat(tag, strip, k)});
+    end
+    rt_queue.push_back({2'b11, completion(other, stripe, 1)});
+    rt_queue.push_back({2'b01, completion(other, stripe, 1)});
   endtask
 
   // ============================================================
@@ -635,6 +663,66 @@ module ec_review_tb;
     check_whole(16'h0023, "W2");
   endtask
 
+  // W2, a partial write of strip 0 and parity row 0, has one of its READ_DATA
+  // packets cut by an unrelated COMPLETION, before its release or, for old
+  // parity, after its new data. The cut strip does not count as arrived, so
+  // the port opens only on whole old data. W2 then ends without parity, and
+  // its entry stays live until its WRITE_DATA completion and any old parity
+  // still due have returned.
+  task automatic case_cut_return(input int beats, input bit parity, input bit late);
+    $display("W2's %s strip cut after %0d beats%s", parity ? "parity" : "data", beats,
+             late ? ", after its new data" : "");
+    push_header(PARTIAL_WRITE, 16'h0002, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0002, 2, 200, "read requests of W2");
+    if (!parity) begin
+      push_read_cut(16'h0002, STRIPE_A, 4'd0, beats, 16'h0003);
+      push_read_data(16'h0002, STRIPE_A, 4'd8);
+      wait_cycles(400);
+      if (releases != 0) begin
+        fail("W2 released on a cut strip of old data");
+      end
+      push_read_data(16'h0002, STRIPE_A, 4'd0);
+    end else if (!late) begin
+      push_read_cut(16'h0002, STRIPE_A, 4'd8, beats, 16'h0003);
+      push_read_data(16'h0002, STRIPE_A, 4'd0);
+    end else begin
+      push_read_data(16'h0002, STRIPE_A, 4'd0);
+    end
+    wait_release(0, 600, "old data of W2");
+    push_data(16'h0002, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0002, 1, 600, "new data of W2");
+    if (late) begin
+      push_read_cut(16'h0002, STRIPE_A, 4'd8, beats, 16'h0003);
+    end
+    wait_cycles(400);
+    if (started(WRITE_PARITY, 16'h0002) != 0) begin
+      fail("W2 sent parity after a cut READ_DATA");
+    end
+    check_whole(16'h0002, "W2");
+
+    // W3 on the same index waits for W2's entry
+    push_header(FULL_WRITE, 16'h0004, STRIPE_E);
+    push_data(16'h0004, 64, 1'b1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0004) != 0) begin
+      fail("W3 ran before W2's WRITE_DATA completion");
+    end
+    push_completion(16'h0002, STRIPE_A, 1);
+    if (parity) begin
+      wait_cycles(300);
+      if (started(WRITE_DATA, 16'h0004) != 0) begin
+        fail("W3 ran while W2's cut old parity was due");
+      end
+      push_read_data(16'h0002, STRIPE_A, 4'd8);
+    end
+    wait_ended(WRITE_PARITY, 16'h0004, 1, 800, "W3 after W2's entry cleared");
+    check_whole(16'h0004, "W3");
+    if (dut.writes_done != 0 || dut.return_drops != 1) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 0 and 1", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -652,9 +740,12 @@ module ec_review_tb;
     int    delay;
     int    beats;
     int    waiting_beats [] = '{0, 1, 3, 5, 7, 9};
+    int    cut_beats []     = '{24, 63, 0, 24, 24, 63};
+    bit    cut_parity []    = '{0, 0, 0, 1, 1, 1};
+    bit    cut_late []      = '{0, 0, 0, 0, 1, 1};
 
     names = '{"stale", "retry", "cut", "waiting", "onebeat", "hazard_window",
-             "waiting_abort"};
+             "waiting_abort", "cut_return"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -698,6 +789,16 @@ module ec_review_tb;
             case_waiting_abort(waiting_beats[k]);
             if (errors != case_earlier) begin
               $display("waiting W1 with %0d beats not discarded", waiting_beats[k]);
+            end
+            restart();
+          end
+        end
+        "cut_return": begin
+          foreach (cut_beats[k]) begin
+            case_earlier = errors;
+            case_cut_return(cut_beats[k], cut_parity[k], cut_late[k]);
+            if (errors != case_earlier) begin
+              $display("cut READ_DATA after %0d beats mishandled", cut_beats[k]);
             end
             restart();
           end

@@ -33,6 +33,7 @@ module ec_slice_scan_tb;
     .wr_release (),
     .rt_valid   (1'b0),
     .rt_last    (1'b0),
+    .rt_abort   (1'b0),
     .rt_data    (512'd0),
     .rt_credit  (),
     .cap_credit (1'b0),

@@ -51,6 +51,7 @@ module ec_slice_tb;
     .wr_release (wr_release),
     .rt_valid   (rt_valid),
     .rt_last    (rt_last),
+    .rt_abort   (1'b0),
     .rt_data    (rt_data),
     .rt_credit  (rt_credit),
     .cap_valid  (cap_valid),
