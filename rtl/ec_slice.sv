@@ -17,6 +17,7 @@ module ec_slice #(
 
   input  logic         rt_valid,
   input  logic         rt_last,
+  input  logic         rt_abort,
   input  logic [511:0] rt_data,
   output logic         rt_credit,
 
@@ -88,6 +89,7 @@ module ec_slice #(
 
   logic                 wh_valid;
   logic                 wh_discard;
+  logic                 wh_close;
   logic [3:0]           wh_opcode;
   logic [15:0]          wh_tag;
   logic [31:0]          wh_stripe;
@@ -134,6 +136,7 @@ module ec_slice #(
   logic [3:0]           rs_first_next;
   logic                 rs_start;
   logic                 rs_done;
+  logic                 rs_cut;
 
   logic                 gf_valid;
   logic [LANES*8-1:0]   gf_data;
@@ -200,11 +203,13 @@ module ec_slice #(
     .wr_credit  (wr_credit),
     .rt_valid   (rt_valid),
     .rt_last    (rt_last),
+    .rt_abort   (rt_abort),
     .rt_data    (rt_data),
     .rt_credit  (rt_credit),
     .phase      (phase),
     .wh_valid   (wh_valid),
     .wh_discard (wh_discard),
+    .wh_close   (wh_close),
     .wh_opcode  (wh_opcode),
     .wh_tag     (wh_tag),
     .wh_stripe  (wh_stripe),
@@ -248,6 +253,7 @@ module ec_slice #(
     .rs_first_next (rs_first_next),
     .rs_start   (rs_start),
     .rs_done    (rs_done),
+    .rs_cut     (rs_cut),
     .gf_valid   (gf_valid),
     .gf_data    (gf_data),
     .gf_beat    (gf_beat),
@@ -265,6 +271,7 @@ module ec_slice #(
     .phase        (phase),
     .wh_valid     (wh_valid),
     .wh_discard   (wh_discard),
+    .wh_close     (wh_close),
     .wh_opcode    (wh_opcode),
     .wh_tag       (wh_tag),
     .wh_stripe    (wh_stripe),
@@ -302,6 +309,7 @@ module ec_slice #(
     .rs_first_next (rs_first_next),
     .rs_start     (rs_start),
     .rs_done      (rs_done),
+    .rs_cut       (rs_cut),
     .wr_release   (wr_release),
     .wd_push      (wd_push),
     .wd_tag       (wd_tag),

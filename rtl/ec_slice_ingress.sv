@@ -17,6 +17,7 @@ module ec_slice_ingress #(
 
   input  logic                 rt_valid,
   input  logic                 rt_last,
+  input  logic                 rt_abort,
   input  logic [511:0]         rt_data,
   output logic                 rt_credit,
 
@@ -25,6 +26,7 @@ module ec_slice_ingress #(
   // Write header, valid for the cycle it sits in the input flop
   output logic                 wh_valid,
   input  logic                 wh_discard,
+  output logic                 wh_close,
   output logic [3:0]           wh_opcode,
   output logic [15:0]          wh_tag,
   output logic [31:0]          wh_stripe,
@@ -74,6 +76,7 @@ module ec_slice_ingress #(
   input  logic [3:0]           rs_first_next,
   output logic                 rs_start,
   output logic                 rs_done,
+  output logic                 rs_cut,
 
   // Parity datapath
   output logic                 gf_valid,
@@ -98,6 +101,7 @@ module ec_slice_ingress #(
   logic [511:0] wr_data_q;
   logic         rt_valid_q;
   logic         rt_last_q;
+  logic         rt_abort_q;
   logic [511:0] rt_data_q;
   logic [7:0]   wr_index_q;
 
@@ -109,6 +113,7 @@ module ec_slice_ingress #(
     wr_data_q  <= wr_data;
     wr_index_q <= wr_data[33:26];
     rt_last_q <= rt_last;
+    rt_abort_q <= rt_abort;
     rt_data_q <= rt_data;
   end
 
@@ -161,6 +166,17 @@ module ec_slice_ingress #(
 
   assign wq_push = wr_valid_q && !wr_header_next;
 
+  // The spine's closing beat of an aborted packet, flagged in the cycle after
+  // it is pushed so that it lies inside the discard window. A header that
+  // still waits then is discarded with every beat of its packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wh_close <= 1'b0;
+    end else begin
+      wh_close <= wq_push && wr_abort_q;
+    end
+  end
+
   // ============================================================
   // Write queue
   // ============================================================
@@ -193,9 +209,10 @@ module ec_slice_ingress #(
   end
 
   // Discarded beats
-  // A header that arrives while the previous one still waits on the hazard
-  // table means that the waiting write was aborted. Its beats are the last
-  // ones pushed, from discard_from on, and both readers drop them unseen.
+  // A header or a closing beat that arrives while a header still waits on
+  // the hazard table means that the waiting write was aborted. Its beats are
+  // the last ones pushed, from discard_from on, and both readers drop them
+  // unseen.
   // The count of beats since the last header is kept as a counter, and each
   // entry flags whether its beat came after that header. A waiting write
   // holds far fewer than 16 beats, so the flags match the numbered window.
@@ -450,6 +467,7 @@ module ec_slice_ingress #(
   // Return queue
   // ============================================================
   // A shift queue, so the head is always entry 0 and needs no read mux.
+  // Entries hold the beat with its last and abort bits.
   typedef enum logic [1:0] {
     RQ_HEADER,
     RQ_DATA,
@@ -461,7 +479,7 @@ module ec_slice_ingress #(
   logic         beat_source;
   logic         data_source;
   logic [5:0]   beat_index;
-  logic [512:0] rq_entry [RTQ_DEPTH];
+  logic [513:0] rq_entry [RTQ_DEPTH];
   logic [3:0]   rq_count;
   logic         rq_pop;
   logic         rq_push;
@@ -493,11 +511,11 @@ module ec_slice_ingress #(
   for (genvar i = 0; i < RTQ_DEPTH; i++) begin : g_rq
     logic         gclk;
     logic         take_input;
-    logic [512:0] shift_in;
-    logic [512:0] entry;
+    logic [513:0] shift_in;
+    logic [513:0] entry;
 
     if (i == RTQ_DEPTH - 1) begin : g_tail
-      assign shift_in = {rt_last_q, rt_data_q};
+      assign shift_in = {rt_abort_q, rt_last_q, rt_data_q};
     end else begin : g_body
       assign shift_in = rq_entry[i+1];
     end
@@ -513,7 +531,7 @@ module ec_slice_ingress #(
 
     always_ff @(posedge gclk) begin
       if (take_input) begin
-        entry <= {rt_last_q, rt_data_q};
+        entry <= {rt_abort_q, rt_last_q, rt_data_q};
       end else begin
         entry <= shift_in;
       end
@@ -659,6 +677,9 @@ module ec_slice_ingress #(
   // it makes the beat count whole.
   assign ws_short = write_next_beat != 6'd63 || parity_buf[parity_head][513];
   assign rs_done  = pick_return && return_end;
+  // The return port's closing beat of an aborted packet marks the strip cut,
+  // whatever its beat count.
+  assign rs_cut   = (beat_valid && beat_source) ? rq_entry[1][513] : rq_entry[0][513];
 
   assign parity_take = !phase && beat_valid && !beat_source;
   assign rq_data_pop = phase && beat_valid && beat_source;

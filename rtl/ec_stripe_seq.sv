@@ -12,6 +12,7 @@ module ec_stripe_seq (
   // Write header
   input  logic                  wh_valid,
   output logic                  wh_discard,
+  input  logic                  wh_close,
   input  logic [3:0]            wh_opcode,
   input  logic [15:0]           wh_tag,
   input  logic [31:0]           wh_stripe,
@@ -53,6 +54,7 @@ module ec_stripe_seq (
   output logic [3:0]            rs_first_next,
   input  logic                  rs_start,
   input  logic                  rs_done,
+  input  logic                  rs_cut,
 
   output logic                  wr_release,
 
@@ -106,9 +108,8 @@ module ec_stripe_seq (
   // ============================================================
   // Write header register
   // ============================================================
-  // The spine sends no further header to a slice while one waits here,
-  // because a full write is followed by its data and a partial write by
-  // nothing until its release.
+  // A header can follow one that was taken within a few cycles, when the
+  // packet of the earlier write is aborted right after its header.
   logic         head_valid;
   logic         head_partial;
   logic [15:0]  head_tag;
@@ -121,6 +122,7 @@ module ec_stripe_seq (
   logic [7:0]   head_index;
   logic         head_accept;
   logic         header_pending;
+  logic         header_settle;
   logic         head_slot;
 
   logic [255:0] table_valid;
@@ -148,7 +150,9 @@ module ec_stripe_seq (
 
   // Valid bit of the header's entry, looked up while the header is still in
   // the input flop so that an idle write loses no cycle. The index comes from
-  // copies of stripe bits [9:2] that drive nothing else.
+  // copies of stripe bits [9:2] that drive nothing else. A taken header sets
+  // its own valid bit about five cycles later, in stage 3 of the table, so the
+  // next header counts as busy until then and is looked up again after.
   logic [7:0]  busy_index;
   logic [15:0] busy_row;
   logic [15:0] busy_column;
@@ -168,7 +172,7 @@ module ec_stripe_seq (
     if (!rst_n) begin
       head_busy <= 1'b0;
     end else begin
-      head_busy <= busy_hits != '0;
+      head_busy <= busy_hits != '0 || header_settle;
     end
   end
 
@@ -197,7 +201,9 @@ module ec_stripe_seq (
   logic [1:0]               drain_active;
   logic [1:0]               released;
   logic [1:0]               aborted;
+  logic [1:0]               read_cut;
   logic                     new_abort;
+  logic                     cut_abort;
   logic                     return_busy;
   logic                     return_slot;
   logic                     return_parity;
@@ -213,8 +219,9 @@ module ec_stripe_seq (
   assign head_slot   = state[0] != SLOT_IDLE;
   assign return_busy = rs_valid;
 
-  // A new header while one waits can only follow an aborted packet.
-  assign wh_discard = wh_valid && head_valid && !head_accept;
+  // A new header or a closing beat while a header waits can only follow an
+  // aborted packet.
+  assign wh_discard = (wh_valid || wh_close) && head_valid && !head_accept;
   assign head_accept = head_valid
                     && !head_busy
                     && (state[0] == SLOT_IDLE || state[1] == SLOT_IDLE)
@@ -281,8 +288,11 @@ module ec_stripe_seq (
   logic [7:0]  event_ws_todo;
   logic        event_rs_start;
   logic        event_rs_done;
+  logic        event_rs_cut;
 
-  assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0);
+  // A write that took a cut READ_DATA ends like an aborted one, because the
+  // cut strip's beats are already in its parity.
+  assign new_abort = ws_done && ws_final && (ws_short || new_todo_next != '0 || read_cut[ws_slot]);
 
   // Strips of an aborted write that never started a capsule
   logic [2:0] strips_left;
@@ -316,6 +326,7 @@ module ec_stripe_seq (
     event_ws_slot <= ws_slot;
     event_ws_rows <= ws_rows;
     event_ws_todo <= ws_final ? 8'd0 : new_todo_next;
+    event_rs_cut  <= rs_cut;
   end
 
   // Slot state with the registered events applied
@@ -433,6 +444,9 @@ module ec_stripe_seq (
   end
 
   assign eval_take = eval_match & collecting;
+
+  assign cut_abort = event_rs_done && event_rs_cut && collecting[return_slot]
+                  && new_data_todo[return_slot] == '0;
 
   assign read_accept = eval_valid && rh_is_read && eval_take != '0 && !rh_last
                     && (!rs_valid || event_rs_done);
@@ -788,6 +802,7 @@ module ec_stripe_seq (
       pending_tag    <= '0;
       pending_host   <= '0;
       pending_count  <= '0;
+      header_settle  <= 1'b0;
       clear_pending  <= 1'b0;
       clear_index    <= '0;
       clear_tag      <= '0;
@@ -795,7 +810,7 @@ module ec_stripe_seq (
       clear_left     <= '0;
       clear_slot     <= 1'b0;
     end else begin
-      head_valid <= wh_valid || (head_valid && !head_accept);
+      head_valid <= wh_valid || (head_valid && !head_accept && !wh_close);
       if (start_clear) begin
         clear_pending <= 1'b0;
       end
@@ -809,6 +824,14 @@ module ec_stripe_seq (
         clear_host    <= slot_tag[event_ws_slot];
         clear_slot    <= event_ws_slot;
       end
+      if (cut_abort) begin
+        clear_pending <= 1'b1;
+        clear_index   <= slot_stripe[return_slot][9:2];
+        clear_tag     <= {slot_stripe[return_slot][31:10], slot_stripe[return_slot][1:0]};
+        clear_host    <= slot_tag[return_slot];
+        clear_slot    <= return_slot;
+        clear_left    <= '0;
+      end
       // The pending fields follow the header while none is pending, so that
       // the value kept is the one of the accepted header.
       if (!header_pending) begin
@@ -821,6 +844,11 @@ module ec_stripe_seq (
         header_pending <= 1'b1;
       end else if (start_header) begin
         header_pending <= 1'b0;
+      end
+      if (head_accept) begin
+        header_settle <= 1'b1;
+      end else if (e3_valid && e3_set) begin
+        header_settle <= 1'b0;
       end
     end
   end
@@ -878,6 +906,7 @@ module ec_stripe_seq (
       drain_active    <= '0;
       released        <= '0;
       aborted         <= '0;
+      read_cut        <= '0;
       rs_valid        <= 1'b0;
       return_slot     <= 1'b0;
       return_parity   <= 1'b0;
@@ -905,6 +934,7 @@ module ec_stripe_seq (
         started[head_slot]         <= '0;
         released[head_slot]        <= 1'b0;
         aborted[head_slot]         <= 1'b0;
+        read_cut[head_slot]        <= 1'b0;
         drain_active[head_slot]    <= 1'b0;
         order_slot[order_write]    <= head_slot;
         order_write                <= ~order_write;
@@ -938,15 +968,24 @@ module ec_stripe_seq (
       if (event_rs_start) begin
         started[return_slot] <= started[return_slot] | rs_rows;
       end
+      // A cut strip is not received, so the write waits for it whole. The
+      // slot is marked, and a write whose new data has all ended already is
+      // aborted at once.
       if (event_rs_done) begin
         if (!read_accept) begin
           rs_valid <= 1'b0;
         end
-        if (return_parity) begin
+        if (event_rs_cut) begin
+          received[return_slot][{return_parity, return_index}] <= 1'b0;
+          read_cut[return_slot] <= 1'b1;
+        end else if (return_parity) begin
           old_parity_done[return_slot][return_index[1:0]] <= 1'b1;
         end else begin
           old_data_done[return_slot][return_index] <= 1'b1;
         end
+      end
+      if (cut_abort) begin
+        aborted[return_slot] <= 1'b1;
       end
 
       for (int s = 0; s < 2; s++) begin
@@ -1022,8 +1061,10 @@ module ec_stripe_seq (
   // ============================================================
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(event_abort && clear_pending && !start_clear))
+      assert (!((event_abort || cut_abort) && clear_pending && !start_clear))
         else $error("two aborted writes wait to clear their entries");
+      assert (!(event_abort && cut_abort))
+        else $error("two writes aborted in one cycle");
       assert (!(start_clear && !aborted[clear_slot]))
         else $error("aborted write's slot allocated before its table event");
       assert (!(ws_done && !ws_final && new_todo_next == '0))
