@@ -210,8 +210,12 @@ the same way. The slice frees the parity slot of an aborted write at once, witho
 nothing more into it. Read data that still arrives for the write is taken from the return queue and discarded, and
 never marks or writes a slot. The match of read data against a slot is checked again when the registered match is
 acted on, so a header that meets the slot's release in that cycle is discarded as well. If the write still waits
-on the hazard table, its queued beats are discarded instead. A write that waits only for a free parity slot when it
-is aborted is either discarded or taken and cut. Both keep the entry rules of the next paragraph.
+on the hazard table, its queued beats are discarded instead. This happens when the closing beat enters the write
+queue, so it holds for a packet whose aborting header never reaches the slice. A write with ten queued beats holds
+every write credit of its slice (eight queue entries and two staging registers), so its closing beat stays in the
+spine while the write waits. Such a write is taken once the entry in its way clears, and is then cut like any other.
+A write that waits only for a free parity slot when it is aborted is either discarded or taken and cut. Both keep
+the entry rules of the next paragraph.
 
 The table entry of an aborted write stays live until the completions of every ``WRITE_DATA`` capsule that the write
 started, cut ones included, and every ``READ_DATA`` that it requested and had not yet received have returned. A
@@ -284,14 +288,9 @@ The RTL is frozen at commit ``7023acf``. After the freeze, an RTL change needs a
 case or a failing test, named in its commit. The outline below was derived from the frozen RTL's netlists after
 scan insertion, as the floorplan document shows, and is fixed with it.
 
-The RTL changes made after the freeze are listed below with the report that asked for each. The first three
-change no behaviour at the ports and keep the cell count within the outline's margin. The fourth corrects the
-outcome of a write cut one beat short, adds the slice pin ``wr_abort`` (section 3.4) with 11 flip-flops in each
-slice and 6 in the spine, and so needs a new layout of the slice. The fifth sets the outcome of aborted and
-one-beat write packets of section 3.4 with 9 more flip-flops in each slice and none in the spine. The last two
-change no behaviour at the ports: each south slice gets write, return and configuration stations of its own
-(1,102 flip-flops),
-and the write and return port registers take their pins with no gate between, on a gated clock.
+The RTL changes made after the freeze are listed below with the report that asked for each. Every change that
+adds a pin or a flip-flop to the slice needs a new layout of the slice, and the top's layout follows the slice's
+views.
 
 ============================ ================================================= ===========================================
 Unit                         Change                                            Reason
@@ -318,6 +317,20 @@ Unit                         Change                                            R
 ``ec_return``                clock instead of an enable mux, and the transfer  -42.8 ps (SS) and -38.5 ps (FF), whose
                              is formed from the sampled valid and ready        enable mux took the setup room of the
                                                                                hold delay
+``ec_stripe_seq``            a header counts as busy until the table event of  bench run ``abort_hit`` and review case
+                             the header before it has set its valid bit        ``hazard_window``: a header right behind an
+                                                                               aborted header for the same index missed its
+                                                                               entry
+``ec_slice_ingress``,        a closing beat that enters the write queue while  review fault A4, bench run ``wait_abort``:
+``ec_stripe_seq``            its write waits on the hazard table discards the  an aborted waiting write was sent once the
+                             write                                             entry in its way cleared
+``ec_return``, ``ec_top``,   the closing beat of a cut return packet is        bench run ``read_cut`` and review case
+``ec_slice``,                flagged on the new slice pin ``rt_abort``, a cut  ``cut_return``: a cut strip released the
+``ec_slice_ingress``,        strip does not count as arrived, and its write    write port, and parity built on part of a
+``ec_stripe_seq``            ends without parity                               strip left
+``ec_slice_ingress``,        beat 62 of a pass-through strip leaves once the   review fault A3, bench runs ``cut_capsule``
+``ec_capsule_builder``       beat behind it is known, and a closing beat there and ``cut_short``: a strip cut after 63
+                             ends the capsule on beat 62                       beats left as a whole 64-beat capsule
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================

@@ -661,6 +661,44 @@ module ec_review_tb;
     check_whole(16'h0012, "W2");
   endtask
 
+  // Ten queued beats hold every write credit (eight entries and two staging
+  // registers), so the closing beat stays in the spine while W1 waits. W1 then
+  // runs once W0's entry clears, and is cut.
+  task automatic case_waiting_full(input int beats);
+    int first;
+
+    $display("W1 with %0d queued data beats, every write credit held", beats);
+    push_header(FULL_WRITE, 16'h0010, STRIPE_A);
+    push_data(16'h0010, 64, 1'b1);
+    push_header(FULL_WRITE, 16'h0011, STRIPE_E);
+    push_data(16'h0011, beats, 1'b0);
+    push_abort(FULL_WRITE, 16'h0012, STRIPE_B);
+    push_header(FULL_WRITE, 16'h0012, STRIPE_B);
+    push_data(16'h0012, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0010, 1, 800, "W0");
+    wait_cycles(200);
+    if (started(WRITE_DATA, 16'h0011) != 0) begin
+      fail($sformatf("W1 with %0d beats sent a capsule while W0's entry was live", beats));
+    end
+
+    push_completion(16'h0010, STRIPE_A, 2);
+    wait_ended(WRITE_PARITY, 16'h0012, 1, 1200, $sformatf("W2 behind W1 cut after %0d beats", beats));
+    if (started(WRITE_DATA, 16'h0011) != 1) begin
+      fail($sformatf("W1 cut after %0d beats sent %0d WRITE_DATA capsules, expected 1", beats,
+                     started(WRITE_DATA, 16'h0011)));
+    end else begin
+      first = first_of(WRITE_DATA, 16'h0011);
+      if (capsules[first].beats < beats || capsules[first].beats > beats + 1) begin
+        fail($sformatf("W1 cut after %0d beats left a capsule of %0d payload beats", beats,
+                       capsules[first].beats));
+      end
+    end
+    if (started(WRITE_PARITY, 16'h0011) != 0) begin
+      fail($sformatf("W1 cut after %0d beats sent parity", beats));
+    end
+    check_whole(16'h0012, "W2");
+  endtask
+
   // W4 is a one-beat FULL_WRITE packet, aborted by its own last bit. W5 on
   // the same index runs once W4's entry is cleared.
   task automatic case_onebeat();
@@ -845,11 +883,15 @@ module ec_review_tb;
         "cut63":   case_cut63();
         "waiting": begin
           if ($value$plusargs("beats=%d", beats)) begin
-            case_waiting(beats);
+            if (beats < 10) begin
+              case_waiting(beats);
+            end else begin
+              case_waiting_full(beats);
+            end
           end else begin
             case_waiting(9);
             restart();
-            case_waiting(10);
+            case_waiting_full(10);
           end
         end
         "onebeat": case_onebeat();
