@@ -266,6 +266,7 @@ clean-%:
 include tests/unit/datapath.mk
 include tests/unit/slice.mk
 include tests/review/review.mk
+include tb/bench.mk
 include tests/xcheck/xcheck.mk
 include tools/eqcheck.mk
 include ci.mk

@@ -1,0 +1,37 @@
+# ============================================================
+# bench.mk   Every run of the top-level testbench's run list
+# ============================================================
+
+BENCH_BUILD ?= build/bench
+BENCH_RUNS  ?= tb/runs.txt
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: bench-runs
+
+# One simulator run a line of the run list, the RTL as design.json names it. A run passes when the
+# simulator exits with 0 and its log ends in BENCH PASS; a run without that line counts as failed.
+bench-runs:
+	$(if $(SIM_RUN),,$(error SIM_RUN is not set, include the tool make file))
+	mkdir -p $(BENCH_BUILD)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BENCH_BUILD)/files.f
+	ls views/models/*.sv >> $(BENCH_BUILD)/files.f
+	echo $(BENCH_CELLS) >> $(BENCH_BUILD)/files.f
+	grep -v '^//' tb/files.f >> $(BENCH_BUILD)/files.f
+	@failed=""; \
+	while read -r test seed rest; do \
+	  [ -n "$$test" ] || continue; \
+	  name=$${test#+test=}_$${seed#+seed=}; \
+	  log=$(BENCH_BUILD)/$$name.log; \
+	  $(call SIM_RUN,$(BENCH_BUILD)/files.f,ec_top_tb,$${seed#+seed=},$$test $$rest) > $$log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	    echo "bench $$name: PASS ($$log)"; \
+	  else \
+	    failed="$$failed $$name"; \
+	    grep -m 5 -E 'ERROR|BENCH FAIL|Error' $$log; \
+	    echo "bench $$name: FAIL, exit $$status ($$log)"; \
+	  fi; \
+	done < $(BENCH_RUNS); \
+	if [ -n "$$failed" ]; then echo "bench-runs: failed:$$failed"; exit 1; fi; \
+	echo "bench-runs: every run passed"
