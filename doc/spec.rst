@@ -407,7 +407,24 @@ Latency                 14 cycles                                      bench fig
 Throughput              ingest at least 120 B a cycle, write 62        bench figures
 ======================= ============================================== ===============================
 
-The ingest figure is taken with targets that answer every read after 64 core cycles. The engine gives 98.83 B a
-cycle there, 99.97 at 16 cycles and 97.52 at 128, so the read latency moves it by about 1 B a cycle over that
-range, and 120 is not reached at any of them. What limits it is the write port's rule 2 together with the parity
-drains (Doldrums-EC verification, section 2.4).
+Both throughput figures are taken on sustained loads (Doldrums-EC verification, section 1), and neither is met.
+The engine ingests 94.8 B a cycle with targets that answer every read after 64 core cycles. What limits ingest is
+the write port's rule 2 together with the parity drains (Doldrums-EC verification, section 2.4).
+
+Full-stripe writes reach 55.57 B a cycle when the source serves the ready destinations in turn, and 59.9 to 62.1
+when it picks one of them at random. A slice sends the capsules of one write one after the other, and a
+``WRITE_DATA`` capsule lasts as long as its strip takes to arrive. With the four destinations served in turn, each
+strip arrives at a quarter of the port's rate, so the eight ``WRITE_DATA`` capsules of an 8+4 write hold the
+slice's output for 2,048 cycles, and its four parity capsules need 260 more. The slices keep in step, and a write
+takes 2,048 cycles of the write port, so the port is bounded at 64 x 2,048 / 2,308 = 56.8 B a cycle, and at 51.0
+when both slices of a capsule stream drain their parity at once. A source that serves fewer destinations at a
+time lets the strips of the others arrive faster, which is what the random source gains. No order of capsules
+within a slice lifts the bound. Reaching 62 B a cycle with a source that serves in turn needs a buffer of at
+least one strip (64 beats of 512 bits) at each slice's output, or capsules of one slice interleaved on a stream,
+which the interface specification rules out (section 2.2). A source that serves one destination at a time is held
+to that slice's 32 B a cycle whatever the design, so the figure is judged on the two sources above.
+
+The latency figure is taken with a source that sends each strip without pauses. Beat 62 of a strip waits in the
+slice until the beat behind it is known, so that a strip cut after 63 beats can end on beat 62 (interface
+specification, section 2.1). A pause of the source before a strip's last beat therefore adds to the latency of
+beat 62, by the length of the pause.
