@@ -293,13 +293,18 @@ the routed netlists by ``tests/scan/scan_trace.py``.
 9. Throughput and read latency
 ==============================
 
-Full-stripe writes run at the write port's rate. The bench's workload measured 63.93 B a cycle of writes against a
-target of 62, and a data latency of 14 cycles. The ingest figure, 98.83 B a cycle against the 120 of the
-specification, holds for the bench's target model, which answers every read request after 64 core cycles (read
-data, old parity and completions alike). With reads answered after 16 or 128 cycles it was 99.97 and 97.52 B a
-cycle (a copy of the bench outside the repository). A longer read latency keeps a slice idle longer while a
-partial write waits for its first old data, and no read latency gives 120 with the present write-port rules
-(Doldrums-EC verification, sections 2 and 2.4).
+The bench's workload measures both figures on sustained loads. Full-stripe writes alone reach 55.57 B a cycle when
+the front end serves its ready destinations in turn, and 59.9 to 62.1 when it picks among them at random, against
+a target of 62. A slice sends one capsule at a time and each ``WRITE_DATA`` capsule lasts as long as its strip takes
+to arrive, which bounds writes at 56.8 B a cycle for a front end that serves in turn (Doldrums-EC specification,
+section 9). A front end that serves two destinations at a time, each at up to 32 B a cycle, gets more. The data
+latency is 14 cycles for strips sent without pauses.
+
+The ingest figure, 94.8 B a cycle against the 120 of the specification, is taken over 80,000 cycles with the
+bench's target model, which answers every read request after 64 core cycles (read data, old parity and
+completions alike). A longer read latency keeps a slice idle longer while a partial write waits for its first old
+data, and no read latency gives 120 with the present write-port rules (Doldrums-EC verification, sections 2 and
+2.4).
 
 10. What the views leave out
 ============================
