@@ -297,8 +297,8 @@ The bench's workload measures both figures on sustained loads. Full-stripe write
 the front end serves its ready destinations in turn, and 59.9 to 62.1 when it picks among them at random, against
 a target of 62. A slice sends one capsule at a time and each ``WRITE_DATA`` capsule lasts as long as its strip takes
 to arrive, which bounds writes at 56.8 B a cycle for a front end that serves in turn (Doldrums-EC specification,
-section 9). A front end that serves two destinations at a time, each at up to 32 B a cycle, gets more. The data
-latency is 14 cycles for strips sent without pauses.
+section 9). The data latency is 14 cycles for strips sent
+without pauses.
 
 The ingest figure, 94.8 B a cycle against the 120 of the specification, is taken over 80,000 cycles with the
 bench's target model, which answers every read request after 64 core cycles (read data, old parity and
