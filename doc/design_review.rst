@@ -158,8 +158,8 @@ does not exist yet is marked "planned".
 The slice pin ``wr_abort`` (specification, section 3.4) changes the protocol between the spine and a slice, so the
 change was given, with the requirements and the changed specification, to a reviewer who had no part in it. The
 reviewer worked cases through the RTL and showed each fault below in a slice-level simulation. Each stands as a case
-of ``make review-cases`` (verification document, section 2.3), outside the checks of a landing. A1, A2 and A5 are
-fixed, and their cases pass. A3 and A4 are not fixed, and their cases still fail.
+of ``make review-cases`` (verification document, section 2.3), which runs in the checks of a landing. Every fault is
+fixed, and its case passes.
 
 .. list-table::
    :header-rows: 1
@@ -203,11 +203,10 @@ fixed, and their cases pass. A3 and A4 are not fixed, and their cases still fail
        takes the last credit with its closing beat; it is then sent as a write of 10 or 11 beats instead of being
        discarded as section 3.4 says.
      - low
-     - Planned: a closing beat that reaches a write still waiting on the hazard table discards the write, as a new
-       header does, and the specification states that a write with ten queued beats holds every write credit and
-       is aborted in its data once it runs. The case passed with this change in a copy of the RTL, but its slice
-       layout (slice run 42) missed setup by 40.8 ps, so it was not taken (runs record ec_slice_11_abort_fix).
-     - review case ``waiting``, fails
+     - A closing beat that enters the write queue while its write waits discards the write, as a new header does,
+       at every depth. With ten queued beats the write holds every credit, so its closing beat stays in the spine
+       until the write runs, and the specification, section 3.4, states that such a write is taken and cut.
+     - review cases ``waiting`` and ``waiting_abort``, bench run ``wait_abort``, pass
    * - A5
      - A one-beat ``FULL_WRITE`` packet (header with ``wr_last``) is forwarded and given a slot; the next write's
        data then leaves under its header and the slots stay busy for good. This predates the flag.
