@@ -830,6 +830,63 @@ module ec_review_tb;
     end
   endtask
 
+  // W2, a partial write of strip 0 and parity row 0, has taken the header and
+  // 20 beats of its old parity when its new data is cut by a configuration
+  // read. The old parity is cut only after that, so the strip has not arrived
+  // and W2's entry waits for its resend as well as for the completion of the
+  // cut capsule. W3 on the same index runs only once both have returned.
+  task automatic case_cut_after_abort();
+    logic [511:0] beat;
+
+    push_header(PARTIAL_WRITE, 16'h0042, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0042, 2, 200, "read requests of W2");
+    push_read_data(16'h0042, STRIPE_A, 4'd0);
+    wait_release(0, 600, "old data of W2");
+
+    beat        = '0;
+    beat[3:0]   = READ_DATA;
+    beat[23:8]  = 16'h0042;
+    beat[55:24] = STRIPE_A;
+    beat[79:76] = 4'd8;
+    rt_queue.push_back({2'b00, beat});
+    for (int k = 0; k < 20; k++) begin
+      rt_queue.push_back({2'b00, old_beat(16'h0042, 4'd8, k)});
+    end
+    wait_cycles(100);
+
+    push_data(16'h0042, 10, 1'b0);
+    push_abort(CFG_READ, 16'h0043, 32'd0);
+    wait_ended(WRITE_DATA, 16'h0042, 1, 400, "cut capsule of W2");
+    wait_cycles(200);
+
+    rt_queue.push_back({2'b11, completion(16'h0044, STRIPE_A, 1)});
+    rt_queue.push_back({2'b01, completion(16'h0044, STRIPE_A, 1)});
+    wait_cycles(200);
+
+    push_header(FULL_WRITE, 16'h0045, STRIPE_E);
+    push_data(16'h0045, 64, 1'b1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0045) != 0) begin
+      fail("W3 ran before the completion of W2's cut capsule");
+    end
+    push_completion(16'h0042, STRIPE_A, 1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0045) != 0) begin
+      fail($sformatf("W3 ran at cycle %0d, while W2's old parity, cut after its abort, was due",
+                     capsules[first_of(WRITE_DATA, 16'h0045)].start));
+    end
+    push_read_data(16'h0042, STRIPE_A, 4'd8);
+    wait_ended(WRITE_PARITY, 16'h0045, 1, 800, "W3 after W2's entry cleared");
+    check_whole(16'h0045, "W3");
+    if (started(WRITE_PARITY, 16'h0042) != 0) begin
+      fail("aborted W2 sent parity");
+    end
+    if (dut.writes_done != 0 || dut.return_drops != 1) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 0 and 1", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -852,7 +909,7 @@ module ec_review_tb;
     bit    cut_late []      = '{0, 0, 0, 0, 1, 1};
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
-             "waiting_abort", "cut_return"};
+             "waiting_abort", "cut_return", "cut_after_abort"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -895,6 +952,7 @@ module ec_review_tb;
           end
         end
         "onebeat": case_onebeat();
+        "cut_after_abort": case_cut_after_abort();
         "waiting_abort": begin
           foreach (waiting_beats[k]) begin
             case_earlier = errors;
