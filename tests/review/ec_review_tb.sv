@@ -887,6 +887,62 @@ module ec_review_tb;
     end
   endtask
 
+  // Y, a partial write whose new data has ended, has its old parity cut after
+  // some beats, so it is aborted and its entry awaits a table event. X, a
+  // full write cut right after its header, waits on P's entry on another
+  // index until P's completion, which comes just ahead of the cut. X is
+  // either discarded or taken and cut. Every entry must take its events, so
+  // that W3 on Y's index and W4 on X's run once the completions and Y's
+  // resent old parity are back.
+  task automatic case_cut_meets_abort(input int delay, input int beats);
+    int x_sent;
+
+    $display("X's header %0d cycles after P's completion, Y's old parity cut after %0d beats", delay, beats);
+    push_header(FULL_WRITE, 16'h0056, STRIPE_B);
+    push_data(16'h0056, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0056, 1, 600, "P");
+    push_header(PARTIAL_WRITE, 16'h0050, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0050, 2, 200, "read requests of Y");
+    push_read_data(16'h0050, STRIPE_A, 4'd0);
+    wait_release(0, 600, "old data of Y");
+    push_data(16'h0050, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0050, 1, 600, "new data of Y");
+    wait_cycles(100);
+
+    fork
+      begin
+        push_completion(16'h0056, STRIPE_B, 2);
+        push_read_cut(16'h0050, STRIPE_A, 4'd8, beats, 16'h0053);
+      end
+      begin
+        wait_cycles(delay);
+        push_header(FULL_WRITE, 16'h0051, 32'h0000_0C09);
+        push_abort(CFG_READ, 16'h0052, 32'd0);
+      end
+    join
+    wait_cycles(300);
+    x_sent = started(WRITE_DATA, 16'h0051);
+
+    push_completion(16'h0050, STRIPE_A, 1);
+    if (x_sent != 0) begin
+      push_completion(16'h0051, 32'h0000_0C09, 1);
+    end
+    push_read_data(16'h0050, STRIPE_A, 4'd8);
+    wait_cycles(200);
+    push_header(FULL_WRITE, 16'h0054, STRIPE_E);
+    push_data(16'h0054, 64, 1'b1);
+    push_header(FULL_WRITE, 16'h0055, 32'h0010_0809);
+    push_data(16'h0055, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0054, 1, 1000, $sformatf("W3 on Y's index, X %0s", x_sent ? "cut" : "discarded"));
+    wait_ended(WRITE_PARITY, 16'h0055, 1, 1000, $sformatf("W4 on X's index, X %0s", x_sent ? "cut" : "discarded"));
+    if (started(WRITE_PARITY, 16'h0050) != 0 || started(WRITE_PARITY, 16'h0051) != 0) begin
+      fail("aborted Y or X sent parity");
+    end
+    if (dut.return_drops != 1) begin
+      fail($sformatf("RETURN_DROPS %0d, expected 1", dut.return_drops));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -909,7 +965,7 @@ module ec_review_tb;
     bit    cut_late []      = '{0, 0, 0, 0, 1, 1};
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
-             "waiting_abort", "cut_return", "cut_after_abort"};
+             "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -953,6 +1009,23 @@ module ec_review_tb;
         end
         "onebeat": case_onebeat();
         "cut_after_abort": case_cut_after_abort();
+        "cut_meets_abort": begin
+          if ($value$plusargs("delay=%d", delay) && $value$plusargs("beats=%d", beats)) begin
+            case_cut_meets_abort(delay, beats);
+          end else begin
+            for (beats = 0; beats <= 6; beats++) begin
+              for (delay = 0; delay <= 14; delay++) begin
+                case_earlier = errors;
+                case_cut_meets_abort(delay, beats);
+                if (errors != case_earlier) begin
+                  $display("entry events lost with X's header after %0d cycles and %0d cut beats", delay,
+                           beats);
+                end
+                restart();
+              end
+            end
+          end
+        end
         "waiting_abort": begin
           foreach (waiting_beats[k]) begin
             case_earlier = errors;
