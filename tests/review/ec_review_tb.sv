@@ -943,6 +943,68 @@ module ec_review_tb;
     end
   endtask
 
+  // W1 waits on W0's entry with three data beats queued. W0's completion and
+  // W1's lone closing beat arrive close together, so W1 is either discarded or
+  // taken and cut. Either way every credit comes back, a cut W1 holds its
+  // index until its completion, and W2 after it runs whole.
+  task automatic case_waiting_race(input int delay);
+    int sent;
+    int first;
+
+    $display("W0's completion %0d cycles before W1's closing beat", delay);
+    push_header(FULL_WRITE, 16'h0070, STRIPE_A);
+    push_data(16'h0070, 64, 1'b1);
+    push_header(FULL_WRITE, 16'h0071, STRIPE_E);
+    push_data(16'h0071, 3, 1'b0);
+    wait_ended(WRITE_PARITY, 16'h0070, 1, 800, "W0");
+    wait_cycles(100);
+    fork
+      push_completion(16'h0070, STRIPE_A, 2);
+      begin
+        wait_cycles(delay);
+        push_abort(CFG_READ, 16'h0072, 32'd0);
+      end
+    join
+    wait_cycles(400);
+    sent = started(WRITE_DATA, 16'h0071);
+    if (delay <= 4 && sent != 0) begin
+      fail("W1 sent a capsule although its closing beat came while it waited");
+    end
+    if (delay >= 14 && sent == 0) begin
+      fail("W1 was discarded although it was taken before its closing beat");
+    end
+    if (sent > 1) begin
+      fail($sformatf("W1 sent %0d WRITE_DATA capsules", sent));
+    end else if (sent == 1) begin
+      first = first_of(WRITE_DATA, 16'h0071);
+      if (capsules[first].finish < 0 || capsules[first].beats < 3 || capsules[first].beats > 4) begin
+        fail($sformatf("taken W1 left a capsule of %0d payload beats, closed %0d", capsules[first].beats,
+                       capsules[first].finish >= 0));
+      end
+    end
+    if (started(WRITE_PARITY, 16'h0071) != 0) begin
+      fail("W1 sent parity");
+    end
+    if (wr_credits != 8) begin
+      fail($sformatf("%0d of 8 write credits back at rest, W1 %0s", wr_credits, sent ? "taken" : "discarded"));
+    end
+
+    push_header(FULL_WRITE, 16'h0073, STRIPE_C);
+    push_data(16'h0073, 64, 1'b1);
+    wait_cycles(300);
+    if (sent != 0 && started(WRITE_DATA, 16'h0073) != 0) begin
+      fail("W2 ran before the completion of the cut W1");
+    end
+    if (sent != 0) begin
+      push_completion(16'h0071, STRIPE_E, 1);
+    end
+    wait_ended(WRITE_PARITY, 16'h0073, 1, 800, $sformatf("W2 after W1 %0s", sent ? "taken" : "discarded"));
+    check_whole(16'h0073, "W2");
+    if (dut.return_drops != 0) begin
+      fail($sformatf("RETURN_DROPS %0d, expected 0", dut.return_drops));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -965,7 +1027,8 @@ module ec_review_tb;
     bit    cut_late []      = '{0, 0, 0, 0, 1, 1};
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
-             "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort"};
+             "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
+             "waiting_race"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1009,6 +1072,16 @@ module ec_review_tb;
         end
         "onebeat": case_onebeat();
         "cut_after_abort": case_cut_after_abort();
+        "waiting_race": begin
+          for (delay = 0; delay <= 24; delay++) begin
+            case_earlier = errors;
+            case_waiting_race(delay);
+            if (errors != case_earlier) begin
+              $display("waiting W1 mishandled with its closing beat %0d cycles after W0's completion", delay);
+            end
+            restart();
+          end
+        end
         "cut_meets_abort": begin
           if ($value$plusargs("delay=%d", delay) && $value$plusargs("beats=%d", beats)) begin
             case_cut_meets_abort(delay, beats);
