@@ -1005,6 +1005,68 @@ module ec_review_tb;
     end
   endtask
 
+  // READ_DATA that matches no write is cut after some beats. It and the
+  // aborting COMPLETION are both dropped and counted, every return credit
+  // comes back, and a partial write after them builds exact parity.
+  task automatic case_cut_nomatch(input int beats);
+    $display("unmatched READ_DATA cut after %0d beats", beats);
+    push_read_cut(16'h0099, STRIPE_A, 4'd0, beats, 16'h0098);
+    wait_cycles(200);
+    if (dut.return_drops != 2) begin
+      fail($sformatf("RETURN_DROPS %0d after the cut unmatched packet, expected 2", dut.return_drops));
+    end
+    if (rt_credits != 8) begin
+      fail($sformatf("%0d of 8 return credits back at rest", rt_credits));
+    end
+    push_header(PARTIAL_WRITE, 16'h0097, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0097, 2, 200, "read requests of W1");
+    push_read_data(16'h0097, STRIPE_A, 4'd0);
+    push_read_data(16'h0097, STRIPE_A, 4'd8);
+    wait_release(0, 600, "old data of W1");
+    push_data(16'h0097, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0097, 1, 800, "parity of W1");
+    check_partial_parity(16'h0097, "W1");
+    check_whole(16'h0097, "W1");
+  endtask
+
+  // W1's old data is cut twice, after 10 and after 40 beats, before it
+  // arrives whole. The port opens only then, W1 ends without parity, and its
+  // entry holds W2 until the completion of its WRITE_DATA capsule.
+  task automatic case_cut_twice();
+    push_header(PARTIAL_WRITE, 16'h0090, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0090, 2, 200, "read requests of W1");
+    push_read_data(16'h0090, STRIPE_A, 4'd8);
+    push_read_cut(16'h0090, STRIPE_A, 4'd0, 10, 16'h0091);
+    wait_cycles(200);
+    push_read_cut(16'h0090, STRIPE_A, 4'd0, 40, 16'h0091);
+    wait_cycles(300);
+    if (releases != 0) begin
+      fail("W1 released on a strip of old data cut twice");
+    end
+    push_read_data(16'h0090, STRIPE_A, 4'd0);
+    wait_release(0, 600, "whole old data of W1");
+    push_data(16'h0090, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0090, 1, 600, "new data of W1");
+    wait_cycles(300);
+    if (started(WRITE_PARITY, 16'h0090) != 0) begin
+      fail("W1 sent parity after two cut READ_DATA");
+    end
+    check_whole(16'h0090, "W1");
+    push_header(FULL_WRITE, 16'h0092, STRIPE_E);
+    push_data(16'h0092, 64, 1'b1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0092) != 0) begin
+      fail("W2 ran before W1's WRITE_DATA completion");
+    end
+    push_completion(16'h0090, STRIPE_A, 1);
+    wait_ended(WRITE_PARITY, 16'h0092, 1, 800, "W2 after W1's entry cleared");
+    check_whole(16'h0092, "W2");
+    if (dut.writes_done != 0 || dut.return_drops != 2) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 0 and 2", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -1028,7 +1090,7 @@ module ec_review_tb;
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
-             "waiting_race"};
+             "waiting_race", "cut_twice", "cut_nomatch"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1072,6 +1134,14 @@ module ec_review_tb;
         end
         "onebeat": case_onebeat();
         "cut_after_abort": case_cut_after_abort();
+        "cut_twice": case_cut_twice();
+        "cut_nomatch": begin
+          foreach (cut_beats[k]) begin
+            case_earlier = errors;
+            case_cut_nomatch(cut_beats[k]);
+            restart();
+          end
+        end
         "waiting_race": begin
           for (delay = 0; delay <= 24; delay++) begin
             case_earlier = errors;
