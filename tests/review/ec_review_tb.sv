@@ -1067,6 +1067,72 @@ module ec_review_tb;
     end
   endtask
 
+  // W1's old parity is cut while its new data streams, between its release
+  // and its last beat. W1 ends without parity, and its entry holds W2 until
+  // its WRITE_DATA completion and its resent old parity are back.
+  task automatic case_cut_midwrite(input int beats);
+    logic [511:0] beat;
+
+    $display("old parity cut after %0d beats while the new data streams", beats);
+    push_header(PARTIAL_WRITE, 16'h0080, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0080, 2, 200, "read requests of W1");
+    push_read_data(16'h0080, STRIPE_A, 4'd0);
+    wait_release(0, 600, "old data of W1");
+    push_data(16'h0080, 30, 1'b0);
+    wait_cycles(20);
+    push_read_cut(16'h0080, STRIPE_A, 4'd8, beats, 16'h0081);
+    wait_cycles(150);
+    for (int k = 30; k < 64; k++) begin
+      wr_queue.push_back({1'b0, 1'(k == 63), new_beat(16'h0080, k)});
+    end
+    wait_ended(WRITE_DATA, 16'h0080, 1, 600, "new data of W1");
+    wait_cycles(300);
+    if (started(WRITE_PARITY, 16'h0080) != 0) begin
+      fail("W1 sent parity after its old parity was cut");
+    end
+    check_whole(16'h0080, "W1");
+    push_header(FULL_WRITE, 16'h0082, STRIPE_E);
+    push_data(16'h0082, 64, 1'b1);
+    push_completion(16'h0080, STRIPE_A, 1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0082) != 0) begin
+      fail("W2 ran while W1's cut old parity was due");
+    end
+    push_read_data(16'h0080, STRIPE_A, 4'd8);
+    wait_ended(WRITE_PARITY, 16'h0082, 1, 800, "W2 after W1's entry cleared");
+    check_whole(16'h0082, "W2");
+    if (dut.writes_done != 0 || dut.return_drops != 1) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 0 and 1", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
+  // A second copy of W1's old parity is cut while W1's slot drains. It
+  // matches no slot, so it is dropped with the aborting COMPLETION, and W1's
+  // parity leaves whole and exact.
+  task automatic case_cut_drain(input int delay);
+    $display("second old parity cut %0d cycles after W1's last data beat", delay);
+    push_header(PARTIAL_WRITE, 16'h0085, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0085, 2, 200, "read requests of W1");
+    push_read_data(16'h0085, STRIPE_A, 4'd0);
+    push_read_data(16'h0085, STRIPE_A, 4'd8);
+    wait_release(0, 600, "old data of W1");
+    push_data(16'h0085, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0085, 1, 600, "new data of W1");
+    wait_cycles(delay);
+    push_read_cut(16'h0085, STRIPE_A, 4'd8, 20, 16'h0086);
+    wait_ended(WRITE_PARITY, 16'h0085, 1, 800, "parity of W1");
+    wait_cycles(200);
+    check_partial_parity(16'h0085, "W1");
+    check_whole(16'h0085, "W1");
+    if (dut.return_drops != 2) begin
+      fail($sformatf("RETURN_DROPS %0d, expected 2", dut.return_drops));
+    end
+    if (rt_credits != 8) begin
+      fail($sformatf("%0d of 8 return credits back at rest", rt_credits));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -1090,7 +1156,7 @@ module ec_review_tb;
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
-             "waiting_race", "cut_twice", "cut_nomatch"};
+             "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1135,6 +1201,19 @@ module ec_review_tb;
         "onebeat": case_onebeat();
         "cut_after_abort": case_cut_after_abort();
         "cut_twice": case_cut_twice();
+        "cut_midwrite": begin
+          foreach (cut_beats[k]) begin
+            case_earlier = errors;
+            case_cut_midwrite(cut_beats[k]);
+            restart();
+          end
+        end
+        "cut_drain": begin
+          for (delay = 0; delay <= 30; delay += 3) begin
+            case_cut_drain(delay);
+            restart();
+          end
+        end
         "cut_nomatch": begin
           foreach (cut_beats[k]) begin
             case_earlier = errors;
