@@ -1133,6 +1133,37 @@ module ec_review_tb;
     end
   endtask
 
+  // W1's old data is cut after 20 beats and the core is reset a few cycles
+  // after the closing beat. After the reset W2, a partial write to the same
+  // stripe, runs as if nothing had come before it.
+  task automatic case_cut_reset(input int delay);
+    $display("reset %0d cycles after the cut of W1's old data", delay);
+    push_header(PARTIAL_WRITE, 16'h00A5, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h00A5, 2, 200, "read requests of W1");
+    push_read_cut(16'h00A5, STRIPE_A, 4'd0, 20, 16'h00A6);
+    while (rt_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(delay);
+    restart();
+
+    push_header(PARTIAL_WRITE, 16'h00A7, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h00A7, 2, 200, "read requests of W2");
+    push_read_data(16'h00A7, STRIPE_A, 4'd0);
+    push_read_data(16'h00A7, STRIPE_A, 4'd8);
+    wait_release(0, 600, "old data of W2");
+    push_data(16'h00A7, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h00A7, 1, 800, "parity of W2");
+    check_partial_parity(16'h00A7, "W2");
+    check_whole(16'h00A7, "W2");
+    push_completion(16'h00A7, STRIPE_A, 2);
+    wait_cycles(100);
+    if (dut.writes_done != 1 || dut.return_drops != 0) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 1 and 0", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -1156,7 +1187,7 @@ module ec_review_tb;
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
-             "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain"};
+             "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1201,6 +1232,12 @@ module ec_review_tb;
         "onebeat": case_onebeat();
         "cut_after_abort": case_cut_after_abort();
         "cut_twice": case_cut_twice();
+        "cut_reset": begin
+          for (delay = 0; delay <= 8; delay++) begin
+            case_cut_reset(delay);
+            restart();
+          end
+        end
         "cut_midwrite": begin
           foreach (cut_beats[k]) begin
             case_earlier = errors;
