@@ -1164,6 +1164,62 @@ module ec_review_tb;
     end
   endtask
 
+  // W1's header reaches the slice close to the completion that clears W0's
+  // entry on the same index, so it meets the completion's table event in
+  // flight, and W2 on that index follows right behind it. Each runs as a
+  // miss only once the entry before it has cleared, and every entry clears
+  // once its completions are back.
+  task automatic case_window_race(input int delay, input bit aborted);
+    int sent_at;
+
+    $display("W1's header %0d cycles after W0's completion, W0 %0s", delay, aborted ? "cut" : "whole");
+    push_header(FULL_WRITE, 16'h00B0, STRIPE_A);
+    if (aborted) begin
+      push_data(16'h00B0, 20, 1'b0);
+      push_abort(CFG_READ, 16'h00BF, 32'd0);
+      wait_ended(WRITE_DATA, 16'h00B0, 1, 600, "cut W0");
+    end else begin
+      push_data(16'h00B0, 64, 1'b1);
+      wait_ended(WRITE_PARITY, 16'h00B0, 1, 600, "W0");
+    end
+    wait_cycles(100);
+    fork
+      begin
+        push_completion(16'h00B0, STRIPE_A, aborted ? 1 : 2);
+        while (rt_queue.size() != 0) begin
+          @(posedge clk);
+        end
+        sent_at = cycle;
+      end
+      begin
+        wait_cycles(delay);
+        push_header(FULL_WRITE, 16'h00B1, STRIPE_E);
+        push_data(16'h00B1, 64, 1'b1);
+        push_header(FULL_WRITE, 16'h00B2, STRIPE_C);
+        push_data(16'h00B2, 64, 1'b1);
+      end
+    join
+    wait_ended(WRITE_PARITY, 16'h00B1, 1, 800, "W1 after W0's completion");
+    if (capsules[first_of(WRITE_DATA, 16'h00B1)].start <= sent_at) begin
+      fail($sformatf("W1 ran at cycle %0d, before W0's completion at cycle %0d",
+                     capsules[first_of(WRITE_DATA, 16'h00B1)].start, sent_at));
+    end
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h00B2) != 0) begin
+      fail("W2 ran while W1's entry was live");
+    end
+    push_completion(16'h00B1, STRIPE_E, 2);
+    wait_ended(WRITE_PARITY, 16'h00B2, 1, 800, "W2 after W1's completions");
+    push_completion(16'h00B2, STRIPE_C, 2);
+    wait_cycles(100);
+    check_whole(16'h00B1, "W1");
+    check_whole(16'h00B2, "W2");
+    if (dut.writes_done != (aborted ? 2 : 3) || dut.return_drops != 0 || dut.live_entries != 0) begin
+      fail($sformatf("WRITES_DONE %0d, RETURN_DROPS %0d and %0d live entries, expected %0d, 0 and 0",
+                     dut.writes_done, dut.return_drops, dut.live_entries, aborted ? 2 : 3));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -1187,7 +1243,8 @@ module ec_review_tb;
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
-             "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset"};
+             "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset",
+             "window_race"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1232,6 +1289,18 @@ module ec_review_tb;
         "onebeat": case_onebeat();
         "cut_after_abort": case_cut_after_abort();
         "cut_twice": case_cut_twice();
+        "window_race": begin
+          for (int cut = 0; cut < 2; cut++) begin
+            for (delay = 0; delay <= 16; delay++) begin
+              case_earlier = errors;
+              case_window_race(delay, 1'(cut));
+              if (errors != case_earlier) begin
+                $display("hazard window missed with W1's header after %0d cycles", delay);
+              end
+              restart();
+            end
+          end
+        end
         "cut_reset": begin
           for (delay = 0; delay <= 8; delay++) begin
             case_cut_reset(delay);

@@ -6,7 +6,8 @@ REVIEW_BUILD ?= build/review
 REVIEW_FILES ?= tests/review/review.f
 REVIEW_SEED  ?= 1
 REVIEW_CASES ?= stale retry cut cut63 waiting onebeat hazard_window waiting_abort cut_return cut_after_abort cut_meets_abort \
-                waiting_race cut_twice cut_nomatch cut_midwrite cut_drain cut_reset
+                waiting_race cut_twice cut_nomatch cut_midwrite cut_drain cut_reset \
+                window_race
 
 .PHONY: review-cases
 
