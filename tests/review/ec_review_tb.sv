@@ -830,6 +830,396 @@ module ec_review_tb;
     end
   endtask
 
+  // W2, a partial write of strip 0 and parity row 0, has taken the header and
+  // 20 beats of its old parity when its new data is cut by a configuration
+  // read. The old parity is cut only after that, so the strip has not arrived
+  // and W2's entry waits for its resend as well as for the completion of the
+  // cut capsule. W3 on the same index runs only once both have returned.
+  task automatic case_cut_after_abort();
+    logic [511:0] beat;
+
+    push_header(PARTIAL_WRITE, 16'h0042, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0042, 2, 200, "read requests of W2");
+    push_read_data(16'h0042, STRIPE_A, 4'd0);
+    wait_release(0, 600, "old data of W2");
+
+    beat        = '0;
+    beat[3:0]   = READ_DATA;
+    beat[23:8]  = 16'h0042;
+    beat[55:24] = STRIPE_A;
+    beat[79:76] = 4'd8;
+    rt_queue.push_back({2'b00, beat});
+    for (int k = 0; k < 20; k++) begin
+      rt_queue.push_back({2'b00, old_beat(16'h0042, 4'd8, k)});
+    end
+    wait_cycles(100);
+
+    push_data(16'h0042, 10, 1'b0);
+    push_abort(CFG_READ, 16'h0043, 32'd0);
+    wait_ended(WRITE_DATA, 16'h0042, 1, 400, "cut capsule of W2");
+    wait_cycles(200);
+
+    rt_queue.push_back({2'b11, completion(16'h0044, STRIPE_A, 1)});
+    rt_queue.push_back({2'b01, completion(16'h0044, STRIPE_A, 1)});
+    wait_cycles(200);
+
+    push_header(FULL_WRITE, 16'h0045, STRIPE_E);
+    push_data(16'h0045, 64, 1'b1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0045) != 0) begin
+      fail("W3 ran before the completion of W2's cut capsule");
+    end
+    push_completion(16'h0042, STRIPE_A, 1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0045) != 0) begin
+      fail($sformatf("W3 ran at cycle %0d, while W2's old parity, cut after its abort, was due",
+                     capsules[first_of(WRITE_DATA, 16'h0045)].start));
+    end
+    push_read_data(16'h0042, STRIPE_A, 4'd8);
+    wait_ended(WRITE_PARITY, 16'h0045, 1, 800, "W3 after W2's entry cleared");
+    check_whole(16'h0045, "W3");
+    if (started(WRITE_PARITY, 16'h0042) != 0) begin
+      fail("aborted W2 sent parity");
+    end
+    if (dut.writes_done != 0 || dut.return_drops != 1) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 0 and 1", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
+  // Y, a partial write whose new data has ended, has its old parity cut after
+  // some beats, so it is aborted and its entry awaits a table event. X, a
+  // full write cut right after its header, waits on P's entry on another
+  // index until P's completion, which comes just ahead of the cut. X is
+  // either discarded or taken and cut. Every entry must take its events, so
+  // that W3 on Y's index and W4 on X's run once the completions and Y's
+  // resent old parity are back.
+  task automatic case_cut_meets_abort(input int delay, input int beats);
+    int x_sent;
+
+    $display("X's header %0d cycles after P's completion, Y's old parity cut after %0d beats", delay, beats);
+    push_header(FULL_WRITE, 16'h0056, STRIPE_B);
+    push_data(16'h0056, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0056, 1, 600, "P");
+    push_header(PARTIAL_WRITE, 16'h0050, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0050, 2, 200, "read requests of Y");
+    push_read_data(16'h0050, STRIPE_A, 4'd0);
+    wait_release(0, 600, "old data of Y");
+    push_data(16'h0050, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0050, 1, 600, "new data of Y");
+    wait_cycles(100);
+
+    fork
+      begin
+        push_completion(16'h0056, STRIPE_B, 2);
+        push_read_cut(16'h0050, STRIPE_A, 4'd8, beats, 16'h0053);
+      end
+      begin
+        wait_cycles(delay);
+        push_header(FULL_WRITE, 16'h0051, 32'h0000_0C09);
+        push_abort(CFG_READ, 16'h0052, 32'd0);
+      end
+    join
+    wait_cycles(300);
+    x_sent = started(WRITE_DATA, 16'h0051);
+
+    push_completion(16'h0050, STRIPE_A, 1);
+    if (x_sent != 0) begin
+      push_completion(16'h0051, 32'h0000_0C09, 1);
+    end
+    push_read_data(16'h0050, STRIPE_A, 4'd8);
+    wait_cycles(200);
+    push_header(FULL_WRITE, 16'h0054, STRIPE_E);
+    push_data(16'h0054, 64, 1'b1);
+    push_header(FULL_WRITE, 16'h0055, 32'h0010_0809);
+    push_data(16'h0055, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0054, 1, 1000, $sformatf("W3 on Y's index, X %0s", x_sent ? "cut" : "discarded"));
+    wait_ended(WRITE_PARITY, 16'h0055, 1, 1000, $sformatf("W4 on X's index, X %0s", x_sent ? "cut" : "discarded"));
+    if (started(WRITE_PARITY, 16'h0050) != 0 || started(WRITE_PARITY, 16'h0051) != 0) begin
+      fail("aborted Y or X sent parity");
+    end
+    if (dut.return_drops != 1) begin
+      fail($sformatf("RETURN_DROPS %0d, expected 1", dut.return_drops));
+    end
+  endtask
+
+  // W1 waits on W0's entry with three data beats queued. W0's completion and
+  // W1's lone closing beat arrive close together, so W1 is either discarded or
+  // taken and cut. Either way every credit comes back, a cut W1 holds its
+  // index until its completion, and W2 after it runs whole.
+  task automatic case_waiting_race(input int delay);
+    int sent;
+    int first;
+
+    $display("W0's completion %0d cycles before W1's closing beat", delay);
+    push_header(FULL_WRITE, 16'h0070, STRIPE_A);
+    push_data(16'h0070, 64, 1'b1);
+    push_header(FULL_WRITE, 16'h0071, STRIPE_E);
+    push_data(16'h0071, 3, 1'b0);
+    wait_ended(WRITE_PARITY, 16'h0070, 1, 800, "W0");
+    wait_cycles(100);
+    fork
+      push_completion(16'h0070, STRIPE_A, 2);
+      begin
+        wait_cycles(delay);
+        push_abort(CFG_READ, 16'h0072, 32'd0);
+      end
+    join
+    wait_cycles(400);
+    sent = started(WRITE_DATA, 16'h0071);
+    if (delay <= 4 && sent != 0) begin
+      fail("W1 sent a capsule although its closing beat came while it waited");
+    end
+    if (delay >= 14 && sent == 0) begin
+      fail("W1 was discarded although it was taken before its closing beat");
+    end
+    if (sent > 1) begin
+      fail($sformatf("W1 sent %0d WRITE_DATA capsules", sent));
+    end else if (sent == 1) begin
+      first = first_of(WRITE_DATA, 16'h0071);
+      if (capsules[first].finish < 0 || capsules[first].beats < 3 || capsules[first].beats > 4) begin
+        fail($sformatf("taken W1 left a capsule of %0d payload beats, closed %0d", capsules[first].beats,
+                       capsules[first].finish >= 0));
+      end
+    end
+    if (started(WRITE_PARITY, 16'h0071) != 0) begin
+      fail("W1 sent parity");
+    end
+    if (wr_credits != 8) begin
+      fail($sformatf("%0d of 8 write credits back at rest, W1 %0s", wr_credits, sent ? "taken" : "discarded"));
+    end
+
+    push_header(FULL_WRITE, 16'h0073, STRIPE_C);
+    push_data(16'h0073, 64, 1'b1);
+    wait_cycles(300);
+    if (sent != 0 && started(WRITE_DATA, 16'h0073) != 0) begin
+      fail("W2 ran before the completion of the cut W1");
+    end
+    if (sent != 0) begin
+      push_completion(16'h0071, STRIPE_E, 1);
+    end
+    wait_ended(WRITE_PARITY, 16'h0073, 1, 800, $sformatf("W2 after W1 %0s", sent ? "taken" : "discarded"));
+    check_whole(16'h0073, "W2");
+    if (dut.return_drops != 0) begin
+      fail($sformatf("RETURN_DROPS %0d, expected 0", dut.return_drops));
+    end
+  endtask
+
+  // READ_DATA that matches no write is cut after some beats. It and the
+  // aborting COMPLETION are both dropped and counted, every return credit
+  // comes back, and a partial write after them builds exact parity.
+  task automatic case_cut_nomatch(input int beats);
+    $display("unmatched READ_DATA cut after %0d beats", beats);
+    push_read_cut(16'h0099, STRIPE_A, 4'd0, beats, 16'h0098);
+    wait_cycles(200);
+    if (dut.return_drops != 2) begin
+      fail($sformatf("RETURN_DROPS %0d after the cut unmatched packet, expected 2", dut.return_drops));
+    end
+    if (rt_credits != 8) begin
+      fail($sformatf("%0d of 8 return credits back at rest", rt_credits));
+    end
+    push_header(PARTIAL_WRITE, 16'h0097, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0097, 2, 200, "read requests of W1");
+    push_read_data(16'h0097, STRIPE_A, 4'd0);
+    push_read_data(16'h0097, STRIPE_A, 4'd8);
+    wait_release(0, 600, "old data of W1");
+    push_data(16'h0097, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0097, 1, 800, "parity of W1");
+    check_partial_parity(16'h0097, "W1");
+    check_whole(16'h0097, "W1");
+  endtask
+
+  // W1's old data is cut twice, after 10 and after 40 beats, before it
+  // arrives whole. The port opens only then, W1 ends without parity, and its
+  // entry holds W2 until the completion of its WRITE_DATA capsule.
+  task automatic case_cut_twice();
+    push_header(PARTIAL_WRITE, 16'h0090, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0090, 2, 200, "read requests of W1");
+    push_read_data(16'h0090, STRIPE_A, 4'd8);
+    push_read_cut(16'h0090, STRIPE_A, 4'd0, 10, 16'h0091);
+    wait_cycles(200);
+    push_read_cut(16'h0090, STRIPE_A, 4'd0, 40, 16'h0091);
+    wait_cycles(300);
+    if (releases != 0) begin
+      fail("W1 released on a strip of old data cut twice");
+    end
+    push_read_data(16'h0090, STRIPE_A, 4'd0);
+    wait_release(0, 600, "whole old data of W1");
+    push_data(16'h0090, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0090, 1, 600, "new data of W1");
+    wait_cycles(300);
+    if (started(WRITE_PARITY, 16'h0090) != 0) begin
+      fail("W1 sent parity after two cut READ_DATA");
+    end
+    check_whole(16'h0090, "W1");
+    push_header(FULL_WRITE, 16'h0092, STRIPE_E);
+    push_data(16'h0092, 64, 1'b1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0092) != 0) begin
+      fail("W2 ran before W1's WRITE_DATA completion");
+    end
+    push_completion(16'h0090, STRIPE_A, 1);
+    wait_ended(WRITE_PARITY, 16'h0092, 1, 800, "W2 after W1's entry cleared");
+    check_whole(16'h0092, "W2");
+    if (dut.writes_done != 0 || dut.return_drops != 2) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 0 and 2", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
+  // W1's old parity is cut while its new data streams, between its release
+  // and its last beat. W1 ends without parity, and its entry holds W2 until
+  // its WRITE_DATA completion and its resent old parity are back.
+  task automatic case_cut_midwrite(input int beats);
+    logic [511:0] beat;
+
+    $display("old parity cut after %0d beats while the new data streams", beats);
+    push_header(PARTIAL_WRITE, 16'h0080, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0080, 2, 200, "read requests of W1");
+    push_read_data(16'h0080, STRIPE_A, 4'd0);
+    wait_release(0, 600, "old data of W1");
+    push_data(16'h0080, 30, 1'b0);
+    wait_cycles(20);
+    push_read_cut(16'h0080, STRIPE_A, 4'd8, beats, 16'h0081);
+    wait_cycles(150);
+    for (int k = 30; k < 64; k++) begin
+      wr_queue.push_back({1'b0, 1'(k == 63), new_beat(16'h0080, k)});
+    end
+    wait_ended(WRITE_DATA, 16'h0080, 1, 600, "new data of W1");
+    wait_cycles(300);
+    if (started(WRITE_PARITY, 16'h0080) != 0) begin
+      fail("W1 sent parity after its old parity was cut");
+    end
+    check_whole(16'h0080, "W1");
+    push_header(FULL_WRITE, 16'h0082, STRIPE_E);
+    push_data(16'h0082, 64, 1'b1);
+    push_completion(16'h0080, STRIPE_A, 1);
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h0082) != 0) begin
+      fail("W2 ran while W1's cut old parity was due");
+    end
+    push_read_data(16'h0080, STRIPE_A, 4'd8);
+    wait_ended(WRITE_PARITY, 16'h0082, 1, 800, "W2 after W1's entry cleared");
+    check_whole(16'h0082, "W2");
+    if (dut.writes_done != 0 || dut.return_drops != 1) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 0 and 1", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
+  // A second copy of W1's old parity is cut while W1's slot drains. It
+  // matches no slot, so it is dropped with the aborting COMPLETION, and W1's
+  // parity leaves whole and exact.
+  task automatic case_cut_drain(input int delay);
+    $display("second old parity cut %0d cycles after W1's last data beat", delay);
+    push_header(PARTIAL_WRITE, 16'h0085, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h0085, 2, 200, "read requests of W1");
+    push_read_data(16'h0085, STRIPE_A, 4'd0);
+    push_read_data(16'h0085, STRIPE_A, 4'd8);
+    wait_release(0, 600, "old data of W1");
+    push_data(16'h0085, 64, 1'b1);
+    wait_ended(WRITE_DATA, 16'h0085, 1, 600, "new data of W1");
+    wait_cycles(delay);
+    push_read_cut(16'h0085, STRIPE_A, 4'd8, 20, 16'h0086);
+    wait_ended(WRITE_PARITY, 16'h0085, 1, 800, "parity of W1");
+    wait_cycles(200);
+    check_partial_parity(16'h0085, "W1");
+    check_whole(16'h0085, "W1");
+    if (dut.return_drops != 2) begin
+      fail($sformatf("RETURN_DROPS %0d, expected 2", dut.return_drops));
+    end
+    if (rt_credits != 8) begin
+      fail($sformatf("%0d of 8 return credits back at rest", rt_credits));
+    end
+  endtask
+
+  // W1's old data is cut after 20 beats and the core is reset a few cycles
+  // after the closing beat. After the reset W2, a partial write to the same
+  // stripe, runs as if nothing had come before it.
+  task automatic case_cut_reset(input int delay);
+    $display("reset %0d cycles after the cut of W1's old data", delay);
+    push_header(PARTIAL_WRITE, 16'h00A5, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h00A5, 2, 200, "read requests of W1");
+    push_read_cut(16'h00A5, STRIPE_A, 4'd0, 20, 16'h00A6);
+    while (rt_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(delay);
+    restart();
+
+    push_header(PARTIAL_WRITE, 16'h00A7, STRIPE_A);
+    wait_ended(READ_REQUEST, 16'h00A7, 2, 200, "read requests of W2");
+    push_read_data(16'h00A7, STRIPE_A, 4'd0);
+    push_read_data(16'h00A7, STRIPE_A, 4'd8);
+    wait_release(0, 600, "old data of W2");
+    push_data(16'h00A7, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h00A7, 1, 800, "parity of W2");
+    check_partial_parity(16'h00A7, "W2");
+    check_whole(16'h00A7, "W2");
+    push_completion(16'h00A7, STRIPE_A, 2);
+    wait_cycles(100);
+    if (dut.writes_done != 1 || dut.return_drops != 0) begin
+      fail($sformatf("WRITES_DONE %0d and RETURN_DROPS %0d, expected 1 and 0", dut.writes_done,
+                     dut.return_drops));
+    end
+  endtask
+
+  // W1's header reaches the slice close to the completion that clears W0's
+  // entry on the same index, so it meets the completion's table event in
+  // flight, and W2 on that index follows right behind it. Each runs as a
+  // miss only once the entry before it has cleared, and every entry clears
+  // once its completions are back.
+  task automatic case_window_race(input int delay, input bit aborted);
+    int sent_at;
+
+    $display("W1's header %0d cycles after W0's completion, W0 %0s", delay, aborted ? "cut" : "whole");
+    push_header(FULL_WRITE, 16'h00B0, STRIPE_A);
+    if (aborted) begin
+      push_data(16'h00B0, 20, 1'b0);
+      push_abort(CFG_READ, 16'h00BF, 32'd0);
+      wait_ended(WRITE_DATA, 16'h00B0, 1, 600, "cut W0");
+    end else begin
+      push_data(16'h00B0, 64, 1'b1);
+      wait_ended(WRITE_PARITY, 16'h00B0, 1, 600, "W0");
+    end
+    wait_cycles(100);
+    fork
+      begin
+        push_completion(16'h00B0, STRIPE_A, aborted ? 1 : 2);
+        while (rt_queue.size() != 0) begin
+          @(posedge clk);
+        end
+        sent_at = cycle;
+      end
+      begin
+        wait_cycles(delay);
+        push_header(FULL_WRITE, 16'h00B1, STRIPE_E);
+        push_data(16'h00B1, 64, 1'b1);
+        push_header(FULL_WRITE, 16'h00B2, STRIPE_C);
+        push_data(16'h00B2, 64, 1'b1);
+      end
+    join
+    wait_ended(WRITE_PARITY, 16'h00B1, 1, 800, "W1 after W0's completion");
+    if (capsules[first_of(WRITE_DATA, 16'h00B1)].start <= sent_at) begin
+      fail($sformatf("W1 ran at cycle %0d, before W0's completion at cycle %0d",
+                     capsules[first_of(WRITE_DATA, 16'h00B1)].start, sent_at));
+    end
+    wait_cycles(300);
+    if (started(WRITE_DATA, 16'h00B2) != 0) begin
+      fail("W2 ran while W1's entry was live");
+    end
+    push_completion(16'h00B1, STRIPE_E, 2);
+    wait_ended(WRITE_PARITY, 16'h00B2, 1, 800, "W2 after W1's completions");
+    push_completion(16'h00B2, STRIPE_C, 2);
+    wait_cycles(100);
+    check_whole(16'h00B1, "W1");
+    check_whole(16'h00B2, "W2");
+    if (dut.writes_done != (aborted ? 2 : 3) || dut.return_drops != 0 || dut.live_entries != 0) begin
+      fail($sformatf("WRITES_DONE %0d, RETURN_DROPS %0d and %0d live entries, expected %0d, 0 and 0",
+                     dut.writes_done, dut.return_drops, dut.live_entries, aborted ? 2 : 3));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -852,7 +1242,9 @@ module ec_review_tb;
     bit    cut_late []      = '{0, 0, 0, 0, 1, 1};
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
-             "waiting_abort", "cut_return"};
+             "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
+             "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset",
+             "window_race"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -895,6 +1287,73 @@ module ec_review_tb;
           end
         end
         "onebeat": case_onebeat();
+        "cut_after_abort": case_cut_after_abort();
+        "cut_twice": case_cut_twice();
+        "window_race": begin
+          for (int cut = 0; cut < 2; cut++) begin
+            for (delay = 0; delay <= 16; delay++) begin
+              case_earlier = errors;
+              case_window_race(delay, 1'(cut));
+              if (errors != case_earlier) begin
+                $display("hazard window missed with W1's header after %0d cycles", delay);
+              end
+              restart();
+            end
+          end
+        end
+        "cut_reset": begin
+          for (delay = 0; delay <= 8; delay++) begin
+            case_cut_reset(delay);
+            restart();
+          end
+        end
+        "cut_midwrite": begin
+          foreach (cut_beats[k]) begin
+            case_earlier = errors;
+            case_cut_midwrite(cut_beats[k]);
+            restart();
+          end
+        end
+        "cut_drain": begin
+          for (delay = 0; delay <= 30; delay += 3) begin
+            case_cut_drain(delay);
+            restart();
+          end
+        end
+        "cut_nomatch": begin
+          foreach (cut_beats[k]) begin
+            case_earlier = errors;
+            case_cut_nomatch(cut_beats[k]);
+            restart();
+          end
+        end
+        "waiting_race": begin
+          for (delay = 0; delay <= 24; delay++) begin
+            case_earlier = errors;
+            case_waiting_race(delay);
+            if (errors != case_earlier) begin
+              $display("waiting W1 mishandled with its closing beat %0d cycles after W0's completion", delay);
+            end
+            restart();
+          end
+        end
+        "cut_meets_abort": begin
+          if ($value$plusargs("delay=%d", delay) && $value$plusargs("beats=%d", beats)) begin
+            case_cut_meets_abort(delay, beats);
+          end else begin
+            for (beats = 0; beats <= 6; beats++) begin
+              for (delay = 0; delay <= 14; delay++) begin
+                case_earlier = errors;
+                case_cut_meets_abort(delay, beats);
+                if (errors != case_earlier) begin
+                  $display("entry events lost with X's header after %0d cycles and %0d cut beats", delay,
+                           beats);
+                end
+                restart();
+              end
+            end
+          end
+        end
         "waiting_abort": begin
           foreach (waiting_beats[k]) begin
             case_earlier = errors;
