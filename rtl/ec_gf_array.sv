@@ -3,14 +3,15 @@
 // ============================================================
 
 module ec_gf_array #(
-  parameter int LANES = 32
+  parameter  int LANES     = 32,
+  localparam int PART_BITS = $clog2(64 / LANES)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
 
   input  logic                   in_valid,
   input  logic [LANES*8-1:0]     in_data,
-  input  logic [6:0]             in_beat,
+  input  logic [PART_BITS+5:0]   in_beat,
   input  logic                   in_slot,
   input  logic [3:0]             in_rows,
   input  logic [3:0]             in_first,
@@ -18,7 +19,7 @@ module ec_gf_array #(
 
   output logic                   out_valid,
   output logic [4*LANES*8-1:0]   out_product,
-  output logic [6:0]             out_beat,
+  output logic [PART_BITS+5:0]   out_beat,
   output logic                   out_slot,
   output logic [3:0]             out_rows,
   output logic [3:0]             out_first
@@ -84,11 +85,11 @@ module ec_gf_array #(
   end
 
   // Sideband
-  logic       valid_q;
-  logic [6:0] beat_q;
-  logic       slot_q;
-  logic [3:0] rows_q;
-  logic [3:0] first_q;
+  logic                 valid_q;
+  logic [PART_BITS+5:0] beat_q;
+  logic                 slot_q;
+  logic [3:0]           rows_q;
+  logic [3:0]           first_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,7 +3,8 @@
 // ============================================================
 
 module ec_parity_bank #(
-  parameter int LANES = 32
+  parameter  int LANES     = 32,
+  localparam int PART_BITS = $clog2(64 / LANES)
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -11,7 +12,7 @@ module ec_parity_bank #(
 
   input  logic                   acc_valid,
   input  logic [4*LANES*8-1:0]   acc_product,
-  input  logic [6:0]             acc_beat,
+  input  logic [PART_BITS+5:0]   acc_beat,
   input  logic                   acc_slot,
   input  logic [3:0]             acc_rows,
   input  logic [3:0]             acc_first,
@@ -20,7 +21,7 @@ module ec_parity_bank #(
   input  logic                   drain_slot,
   input  logic [1:0]             drain_row,
   output logic                   drain_valid,
-  output logic [2*LANES*8-1:0]   drain_data,
+  output logic [511:0]           drain_data,
   output logic                   drain_last,
   input  logic                   drain_ready,
   output logic                   drain_busy
@@ -29,6 +30,8 @@ module ec_parity_bank #(
   localparam int ROWS         = 4;
   localparam int SLOTS        = 2;
   localparam int BEAT_BITS    = LANES * 8;
+  localparam int BANK_BITS    = 256;
+  localparam int DRAIN_BITS   = 2 * BANK_BITS;
   localparam int DRAIN_STAGES = 5;
   localparam int SKID_DEPTH   = DRAIN_STAGES + 1;
   localparam int SKID_BITS    = $clog2(SKID_DEPTH);
@@ -54,6 +57,17 @@ module ec_parity_bank #(
   logic            parity1;
   logic            parity2;
   logic            parity3;
+  logic [5:0]      acc_word;
+
+  // Bank word of a part
+  // A 16-byte part q of beat k goes to bank q[0], word {q[1], k[5:1]}, half
+  // k[0]. The two halves of a word then belong to beats at least four cycles
+  // apart, so a word is never read again before its write.
+  if (LANES == 32) begin : g_word_whole
+    assign acc_word = acc_beat[6:1];
+  end else begin : g_word_half
+    assign acc_word = {acc_beat[1], acc_beat[7:3]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,7 +93,7 @@ module ec_parity_bank #(
       first1     <= acc_first;
       first2     <= first1;
       first3     <= first2;
-      word1      <= acc_beat[6:1];
+      word1      <= acc_word;
       word2      <= word1;
       word3      <= word2;
       slot1      <= acc_slot;
@@ -110,6 +124,7 @@ module ec_parity_bank #(
   logic                    drain_later_q;
   logic [ROWS-1:0]         drain_rows_q;
   logic [ROWS*SLOTS-1:0]   drain_banks_q;
+  logic [5:0]              drain_address;
 
   assign drain_busy = drain_busy_q;
   assign drain_pop  = drain_valid & drain_ready;
@@ -134,6 +149,15 @@ module ec_parity_bank #(
         drain_banks_q <= (ROWS*SLOTS)'(1) << {drain_row, drain_slot};
       end
     end
+  end
+
+  // Drain word of a read
+  // Halves pair the beats, so each pair of reads takes word m of both
+  // bank halves.
+  if (LANES == 32) begin : g_drain_whole
+    assign drain_address = drain_word;
+  end else begin : g_drain_pair
+    assign drain_address = {drain_word[0], drain_word[5:1]};
   end
 
   assign drain_pending_write = drain_later_q
@@ -190,10 +214,10 @@ module ec_parity_bank #(
   logic                   bank_we     [ROWS][SLOTS][2];
   logic [5:0]             bank_addr   [ROWS][SLOTS][2];
   logic                   bank_read   [ROWS][SLOTS][2];
-  logic [BEAT_BITS-1:0]   bank_rdata  [ROWS][SLOTS][2];
-  logic [BEAT_BITS-1:0]   read_q      [ROWS][SLOTS][2];
-  logic [BEAT_BITS-1:0]   wdata_q     [ROWS][SLOTS];
-  logic [2*BEAT_BITS-1:0] row_drain_q [ROWS];
+  logic [BANK_BITS-1:0]   bank_rdata  [ROWS][SLOTS][2];
+  logic [BANK_BITS-1:0]   read_q      [ROWS][SLOTS][2];
+  logic [BANK_BITS-1:0]   wdata_q     [ROWS][SLOTS];
+  logic [DRAIN_BITS-1:0]  row_drain_q [ROWS];
 
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     // Product delay
@@ -243,7 +267,7 @@ module ec_parity_bank #(
         logic                 acc_write;
         logic                 drain_read;
         logic                 gclk_read;
-        logic [BEAT_BITS-1:0] read_data;
+        logic [BANK_BITS-1:0] read_data;
 
         logic                 acc_write_q;
 
@@ -279,7 +303,7 @@ module ec_parity_bank #(
           end else if (acc_read) begin
             bank_addr[row][slot][parity] <= acc_beat[6:1];
           end else if (drain_read) begin
-            bank_addr[row][slot][parity] <= drain_word;
+            bank_addr[row][slot][parity] <= drain_address;
           end
         end
 
@@ -322,8 +346,10 @@ module ec_parity_bank #(
       // Each slot has its own read select, XOR and write data register, so
       // the path stays in the channel between the slot's two banks.
       logic                 gclk_wdata;
+      logic [BEAT_BITS-1:0] old_part;
       logic [BEAT_BITS-1:0] old_parity;
-      logic [BEAT_BITS-1:0] wdata;
+      logic [BANK_BITS-1:0] wdata_next;
+      logic [BANK_BITS-1:0] wdata;
 
       ec_clock_gate u_gate_wdata (
         .clk       (clk),
@@ -332,16 +358,39 @@ module ec_parity_bank #(
         .gclk      (gclk_wdata)
       );
 
+      // A word of two halves is written whole, so the half of the other beat
+      // is written back as it was read.
+      if (LANES == 32) begin : g_whole
+        assign old_part   = read_q[row][slot][parity3];
+        assign wdata_next = product3 ^ old_parity;
+      end else begin : g_half
+        logic                 half1;
+        logic                 half2;
+        logic                 half3;
+        logic [BANK_BITS-1:0] old_word;
+
+        always_ff @(posedge clk) begin
+          half1 <= acc_beat[2];
+          half2 <= half1;
+          half3 <= half2;
+        end
+
+        assign old_word   = read_q[row][slot][parity3];
+        assign old_part   = half3 ? old_word[2*BEAT_BITS-1:BEAT_BITS] : old_word[BEAT_BITS-1:0];
+        assign wdata_next = half3 ? {product3 ^ old_parity, old_word[BEAT_BITS-1:0]}
+                                  : {old_word[2*BEAT_BITS-1:BEAT_BITS], product3 ^ old_parity};
+      end
+
       // The first contribution to a row of a slot ignores the stale bank word.
       always_comb begin
-        old_parity = read_q[row][slot][parity3];
+        old_parity = old_part;
         if (first3[row]) begin
           old_parity = '0;
         end
       end
 
       always_ff @(posedge gclk_wdata) begin
-        wdata <= product3 ^ old_parity;
+        wdata <= wdata_next;
       end
 
       assign wdata_q[row][slot] = wdata;
@@ -349,7 +398,7 @@ module ec_parity_bank #(
 
     // Drain register, one row
     logic                   gclk_drain;
-    logic [2*BEAT_BITS-1:0] drain_pair;
+    logic [DRAIN_BITS-1:0]  drain_pair;
 
     ec_clock_gate u_gate_drain (
       .clk       (clk),
@@ -374,26 +423,93 @@ module ec_parity_bank #(
   // skid entry at the end of c+5.
   localparam int SKID_ENTRIES = SKID_DEPTH - 1;
   localparam int FILL_COPIES  = 8;
-  localparam int FILL_BITS    = 2 * BEAT_BITS / FILL_COPIES;
+  localparam int FILL_BITS    = DRAIN_BITS / FILL_COPIES;
 
   logic                   gclk_collect;
-  logic [2*BEAT_BITS-1:0] collect_data;
+  logic                   collect_load;
+  logic [DRAIN_BITS-1:0]  collect_next;
+  logic [DRAIN_BITS-1:0]  collect_data;
   logic                   collect_valid;
+  logic                   collect_valid_next;
   logic                   collect_last;
+
+  // Beat pairs
+  // With halves, the reads of words {0,m} and {1,m} hold beats 2m and 2m+1.
+  // The first read waits in the pair register, the even beat is collected
+  // with the second read and the odd beat in the cycle after. Reads and
+  // collected beats still match one to one, so the skid credits hold.
+  if (LANES == 32) begin : g_collect_whole
+    assign collect_load       = drain_valid_stage[4];
+    assign collect_next       = row_drain_q[drain_row_q];
+    assign collect_valid      = drain_valid_stage[DRAIN_STAGES];
+    assign collect_valid_next = drain_valid_stage[DRAIN_STAGES-1];
+    assign collect_last       = drain_last_stage[DRAIN_STAGES];
+  end else begin : g_collect_pair
+    logic                  gclk_pair;
+    logic [DRAIN_BITS-1:0] drained;
+    logic [DRAIN_BITS-1:0] pair_data;
+    logic [DRAIN_BITS-1:0] even_beat;
+    logic [DRAIN_BITS-1:0] odd_beat;
+    logic                  pair_second;
+    logic                  second5;
+    logic                  even_ready;
+    logic                  odd_ready;
+    logic                  odd_last;
+
+    // Bank 0 holds parts 0 and 2, bank 1 parts 1 and 3, each word with the
+    // even beat in its low half.
+    assign drained   = row_drain_q[drain_row_q];
+    assign even_beat = {drained[3*BEAT_BITS-1:2*BEAT_BITS], drained[BEAT_BITS-1:0],
+                        pair_data[3*BEAT_BITS-1:2*BEAT_BITS], pair_data[BEAT_BITS-1:0]};
+    assign odd_beat  = {drained[4*BEAT_BITS-1:3*BEAT_BITS], drained[2*BEAT_BITS-1:BEAT_BITS],
+                        pair_data[4*BEAT_BITS-1:3*BEAT_BITS], pair_data[2*BEAT_BITS-1:BEAT_BITS]};
+
+    ec_clock_gate u_gate_pair (
+      .clk       (clk),
+      .enable    (drain_valid_stage[4]),
+      .test_mode (test_mode),
+      .gclk      (gclk_pair)
+    );
+
+    always_ff @(posedge gclk_pair) begin
+      pair_data <= pair_second ? odd_beat : drained;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_second <= 1'b0;
+        odd_ready   <= 1'b0;
+      end else begin
+        if (drain_start) begin
+          pair_second <= 1'b0;
+        end else if (drain_valid_stage[4]) begin
+          pair_second <= !pair_second;
+        end
+        odd_ready <= even_ready;
+      end
+      second5  <= pair_second;
+      odd_last <= drain_last_stage[DRAIN_STAGES];
+    end
+
+    assign even_ready = drain_valid_stage[DRAIN_STAGES] && second5;
+
+    assign collect_load       = (drain_valid_stage[4] && pair_second) || even_ready;
+    assign collect_next       = even_ready ? pair_data : even_beat;
+    assign collect_valid      = even_ready || odd_ready;
+    assign collect_valid_next = collect_load;
+    assign collect_last       = odd_ready && odd_last;
+  end
 
   ec_clock_gate u_gate_collect (
     .clk       (clk),
-    .enable    (drain_valid_stage[4]),
+    .enable    (collect_load),
     .test_mode (test_mode),
     .gclk      (gclk_collect)
   );
 
   always_ff @(posedge gclk_collect) begin
-    collect_data <= row_drain_q[drain_row_q];
+    collect_data <= collect_next;
   end
-
-  assign collect_valid = drain_valid_stage[DRAIN_STAGES];
-  assign collect_last  = drain_last_stage[DRAIN_STAGES];
 
   // Skid buffer
   // The output register is loaded from the oldest skid entry, or straight
@@ -401,7 +517,7 @@ module ec_parity_bank #(
   // comes from a flop. The fill state is kept in flops of its own beside
   // the count: one copy for each 64 head bits, because a single flag that
   // selects the source of all 512 bits was built as a chain of inverters.
-  logic [2*BEAT_BITS-1:0]  skid_data [SKID_ENTRIES];
+  logic [DRAIN_BITS-1:0]   skid_data [SKID_ENTRIES];
   logic [SKID_ENTRIES-1:0] skid_last;
   logic [SKID_BITS-1:0]    skid_write;
   logic [SKID_BITS-1:0]    skid_read;
@@ -418,7 +534,7 @@ module ec_parity_bank #(
   logic [FILL_COPIES-1:0]  head_valid_copy;
   logic [FILL_COPIES-1:0]  collect_valid_copy;
   logic [FILL_COPIES-1:0]  head_load_copy;
-  logic [2*BEAT_BITS-1:0]  head_data;
+  logic [DRAIN_BITS-1:0]   head_data;
 
   assign skid_empty     = !skid_filled;
   assign head_load      = (!head_valid || drain_pop) && (!skid_empty || collect_valid);
@@ -429,7 +545,7 @@ module ec_parity_bank #(
 
   for (genvar entry = 0; entry < SKID_ENTRIES; entry++) begin : g_skid
     logic                   gclk_skid;
-    logic [2*BEAT_BITS-1:0] data;
+    logic [DRAIN_BITS-1:0]  data;
 
     ec_clock_gate u_gate_skid (
       .clk       (clk),
@@ -492,7 +608,7 @@ module ec_parity_bank #(
       skid_count         <= skid_count_next;
       skid_filled        <= skid_count_next != '0;
       skid_filled_copy   <= {FILL_COPIES{skid_count_next != '0}};
-      collect_valid_copy <= {FILL_COPIES{drain_valid_stage[DRAIN_STAGES-1]}};
+      collect_valid_copy <= {FILL_COPIES{collect_valid_next}};
       if (head_load) begin
         head_valid      <= 1'b1;
         head_valid_copy <= '1;

@@ -3,7 +3,8 @@
 // ============================================================
 
 module ec_slice #(
-  parameter int LANES = 32
+  parameter  int LANES     = 32,
+  localparam int PART_BITS = $clog2(64 / LANES)
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,6 +52,11 @@ module ec_slice #(
   localparam logic [3:0] CFG_SLICE_STATUS = 4'h2;
 
   assign scan_out = '0;
+
+  // A 512-bit beat splits into two or four parts.
+  if (LANES != 16 && LANES != 32) begin : g_lanes
+    $error("LANES must be 16 or 32");
+  end
 
   // ============================================================
   // Reset distribution
@@ -135,7 +141,7 @@ module ec_slice #(
 
   logic                 gf_valid;
   logic [LANES*8-1:0]   gf_data;
-  logic [6:0]           gf_beat;
+  logic [PART_BITS+5:0] gf_beat;
   logic                 gf_slot;
   logic [3:0]           gf_rows;
   logic [3:0]           gf_first;
@@ -143,7 +149,7 @@ module ec_slice #(
 
   logic                 acc_valid;
   logic [4*LANES*8-1:0] acc_product;
-  logic [6:0]           acc_beat;
+  logic [PART_BITS+5:0] acc_beat;
   logic                 acc_slot;
   logic [3:0]           acc_rows;
   logic [3:0]           acc_first;
@@ -175,7 +181,7 @@ module ec_slice #(
   logic                 drain_slot;
   logic [1:0]           drain_row;
   logic                 drain_valid;
-  logic [2*LANES*8-1:0] drain_data;
+  logic [511:0]         drain_data;
   logic                 drain_last;
   logic                 drain_ready;
   logic                 drain_busy;

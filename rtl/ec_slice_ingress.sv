@@ -3,7 +3,8 @@
 // ============================================================
 
 module ec_slice_ingress #(
-  parameter int LANES = 32
+  parameter  int LANES     = 32,
+  localparam int PART_BITS = $clog2(64 / LANES)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -76,7 +77,7 @@ module ec_slice_ingress #(
   // Parity datapath
   output logic                 gf_valid,
   output logic [LANES*8-1:0]   gf_data,
-  output logic [6:0]           gf_beat,
+  output logic [PART_BITS+5:0] gf_beat,
   output logic                 gf_slot,
   output logic [3:0]           gf_rows,
   output logic [3:0]           gf_first,
@@ -86,6 +87,7 @@ module ec_slice_ingress #(
   localparam int WRQ_DEPTH = 8;
   localparam int RTQ_DEPTH = 8;
   localparam int BEAT_BITS = LANES * 8;
+  localparam int PARTS     = 64 / LANES;
 
   // ============================================================
   // Input flops
@@ -531,7 +533,9 @@ module ec_slice_ingress #(
   // ignores the bank data and would overwrite a strip running ahead of it.
   // A beat never follows one of the same slot and index, whose bank write
   // is still due. Decisions are taken on odd cycles, so the low half of
-  // every 512-bit beat enters the datapath on an even cycle.
+  // every 512-bit beat enters the datapath on an even cycle. A beat of four
+  // parts holds the datapath for four cycles, and the odd cycle of its
+  // second part takes no decision.
   logic                 write_active;
   logic [5:0]           write_beat;
   logic                 write_slot;
@@ -552,6 +556,12 @@ module ec_slice_ingress #(
   logic [31:0]          beat_coef;
 
   logic [BEAT_BITS-1:0] parity_half;
+  logic [BEAT_BITS-1:0] parity_part;
+  logic [BEAT_BITS-1:0] return_part;
+
+  logic                 beat_step;
+  logic                 beat_upper;
+  logic                 parity_step;
 
   logic                 wq_ready;
   logic                 rq_ready;
@@ -607,8 +617,8 @@ module ec_slice_ingress #(
   assign return_can = rq_ready && (return_active || (rs_valid && rq_mode == RQ_DATA && return_join))
                    && return_clear;
 
-  assign pick_write  = phase && write_can && (!return_can || last_source);
-  assign pick_return = phase && return_can && (!write_can || !last_source);
+  assign pick_write  = beat_step && write_can && (!return_can || last_source);
+  assign pick_return = beat_step && return_can && (!write_can || !last_source);
   assign beat_go     = pick_write || pick_return;
 
   assign go_source = pick_return;
@@ -627,8 +637,11 @@ module ec_slice_ingress #(
   assign ws_short = write_next_beat != 6'd63 || parity_buf[parity_head][513];
   assign rs_done  = pick_return && return_end;
 
-  assign parity_take = !phase && beat_valid && !beat_source;
-  assign rq_data_pop = phase && beat_valid && beat_source;
+  // A write beat stages its next part in every cycle but its last, and frees
+  // the staging entry once its last part is staged.
+  assign parity_step = !beat_step && beat_valid && !beat_source;
+  assign parity_take = parity_step && (PARTS == 2 || beat_upper);
+  assign rq_data_pop = beat_step && beat_valid && beat_source;
 
   // Strip contexts
   always_ff @(posedge clk) begin
@@ -676,7 +689,7 @@ module ec_slice_ingress #(
       beat_source <= 1'b0;
       data_source <= 1'b0;
       beat_index  <= '0;
-    end else if (phase) begin
+    end else if (beat_step) begin
       if (beat_go) begin
         last_source <= go_source;
       end
@@ -686,8 +699,29 @@ module ec_slice_ingress #(
       data_source <= go_source;
       beat_index  <= go_beat;
     end else begin
-      beat_half <= 1'b1;
+      beat_half <= PARTS == 2 || !phase;
     end
+  end
+
+  // Part of a beat: beat_half on two parts, {beat_upper, beat_half} on four
+  if (PARTS == 2) begin : g_two_parts
+    assign beat_step  = phase;
+    assign beat_upper = 1'b0;
+  end else begin : g_four_parts
+    logic upper;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upper <= 1'b0;
+      end else if (beat_step) begin
+        upper <= 1'b0;
+      end else if (phase) begin
+        upper <= 1'b1;
+      end
+    end
+
+    assign beat_step  = phase && (!beat_valid || upper);
+    assign beat_upper = upper;
   end
 
   // Strip fields of the beat, read only while it is valid
@@ -725,21 +759,48 @@ module ec_slice_ingress #(
 
   ec_clock_gate u_gate_half (
     .clk       (clk),
-    .enable    ((phase && wq_ready) || parity_take),
+    .enable    ((beat_step && wq_ready) || parity_step),
     .test_mode (test_mode),
     .gclk      (gclk_half)
   );
 
-  always_ff @(posedge gclk_half) begin
-    if (half_phase) begin
-      parity_half <= parity_buf[parity_head][BEAT_BITS-1:0];
-    end else begin
-      parity_half <= parity_buf[parity_head][2*BEAT_BITS-1:BEAT_BITS];
+  // Part selects
+  // With four parts, the copy of the upper select is set for the loads of
+  // parts 2 and 3.
+  if (PARTS == 2) begin : g_two_selects
+    always_comb begin
+      if (half_phase) begin
+        parity_part = parity_buf[parity_head][BEAT_BITS-1:0];
+      end else begin
+        parity_part = parity_buf[parity_head][2*BEAT_BITS-1:BEAT_BITS];
+      end
     end
+
+    assign return_part = beat_half ? rq_entry[0][2*BEAT_BITS-1:BEAT_BITS] : rq_entry[0][BEAT_BITS-1:0];
+    assign gf_beat     = {beat_index, beat_half};
+  end else begin : g_four_selects
+    logic upper_load;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upper_load <= 1'b0;
+      end else if (phase) begin
+        upper_load <= !beat_step;
+      end else begin
+        upper_load <= beat_valid && !beat_upper;
+      end
+    end
+
+    assign parity_part = parity_buf[parity_head][{upper_load, !half_phase}*BEAT_BITS +: BEAT_BITS];
+    assign return_part = rq_entry[0][{beat_upper, beat_half}*BEAT_BITS +: BEAT_BITS];
+    assign gf_beat     = {beat_index, beat_upper, beat_half};
+  end
+
+  always_ff @(posedge gclk_half) begin
+    parity_half <= parity_part;
   end
 
   assign gf_valid = beat_valid;
-  assign gf_beat  = {beat_index, beat_half};
   assign gf_slot  = beat_slot;
   assign gf_rows  = beat_rows;
   assign gf_first = beat_first;
@@ -748,10 +809,8 @@ module ec_slice_ingress #(
   always_comb begin
     if (!data_source) begin
       gf_data = parity_half;
-    end else if (beat_half) begin
-      gf_data = rq_entry[0][2*BEAT_BITS-1:BEAT_BITS];
     end else begin
-      gf_data = rq_entry[0][BEAT_BITS-1:0];
+      gf_data = return_part;
     end
   end
 
