@@ -3,7 +3,9 @@
 // ============================================================
 `timescale 1ns/1ps
 
-module ec_slice_tb;
+module ec_slice_tb #(
+  parameter int LANES = 32
+);
 
   localparam int          SLICE       = 1;
   localparam int          WRITES      = 8;
@@ -15,6 +17,7 @@ module ec_slice_tb;
   localparam logic [3:0]  WRITE_DATA    = 4'd8;
   localparam logic [3:0]  WRITE_PARITY  = 4'd9;
   localparam logic [3:0]  READ_REQUEST  = 4'd10;
+  localparam int          BEAT_CYCLES   = 64 / LANES;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -40,7 +43,9 @@ module ec_slice_tb;
 
   always #0.32 clk = ~clk;
 
-  ec_slice dut (
+  ec_slice #(
+    .LANES (LANES)
+  ) dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .wr_valid   (wr_valid),
@@ -746,8 +751,8 @@ module ec_slice_tb;
     push_write_data(0);
     wait_until_done(0, "eight-strip write");
     $display("  512 data beats entered in %0d cycles", last_data_cycle - first_data_cycle + 1);
-    if (last_data_cycle - first_data_cycle + 1 > 1040) begin
-      fail("write port slower than one beat in two cycles");
+    if (last_data_cycle - first_data_cycle + 1 > 512 * BEAT_CYCLES + 16) begin
+      fail($sformatf("write port slower than one beat in %0d cycles", BEAT_CYCLES));
     end
     push_completion(0, 4'd8);
     push_completion(0, 4'd4);

@@ -13,29 +13,34 @@ SLICE_TB      := tests/unit/ec_slice_tb.sv tests/unit/slice.f tests/unit/slice.v
 SLICE_SEQ     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SLICE_NLDM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLICE_TB_BIN  := $(SLICE_BUILD)/obj_tb/ec_slice_tb
+SLICE_TB16    := $(SLICE_BUILD)/obj_tb16/ec_slice_tb
 
 # Runs that must fail: a flipped old parity bit, and traffic one cycle
 # before the slice leaves reset.
 SLICE_BAD_PARITY := parity row 0 beat 0 differs
 SLICE_BAD_EARLY  := FAIL
 
-.PHONY: slice slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad
+.PHONY: slice slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad slice-tb16 slice-tb16-bad
 
-slice: slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad
+slice: slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad slice-tb16 slice-tb16-bad
 
 $(SLICE_BUILD):
 	mkdir -p $@
 
-# Lint
+# Lint, at 32 and at 16 lanes
 slice-lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps --top ec_slice tests/unit/slice.vlt \
 	  $(SLICE_RTL) $(SLICE_MODELS) $(SLICE_SEQ)
+	verilator --lint-only -Wall --timescale 1ns/1ps --top ec_slice -GLANES=16 tests/unit/slice.vlt \
+	  $(SLICE_RTL) $(SLICE_MODELS) $(SLICE_SEQ)
 
-# Elaboration
+# Elaboration, at 32 and at 16 lanes
 slice-elab: | $(SLICE_BUILD)
-	yosys -q -l $(SLICE_BUILD)/elab.log -p "read_liberty -lib $(SLICE_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
-	  read_liberty -lib $(SLICE_NLDM)/fakeram7_64x256.lib; read_liberty -lib $(SLICE_NLDM)/fakeram_256x64.lib; \
-	  read_slang $(SLICE_RTL) --top ec_slice; hierarchy -check -top ec_slice"
+	for lanes in 32 16; do \
+	  yosys -q -l $(SLICE_BUILD)/elab$$lanes.log -p "read_liberty -lib $(SLICE_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
+	    read_liberty -lib $(SLICE_NLDM)/fakeram7_64x256.lib; read_liberty -lib $(SLICE_NLDM)/fakeram_256x64.lib; \
+	    read_slang $(SLICE_RTL) --top ec_slice -G LANES=$$lanes; hierarchy -check -top ec_slice" || exit 1; \
+	done
 
 # Testbench in Verilator, registers starting random
 $(SLICE_TB_BIN): $(SLICE_RTL) $(SLICE_MODELS) $(SLICE_TB) | $(SLICE_BUILD)
@@ -59,6 +64,27 @@ slice-tb-bad: $(SLICE_TB_BIN)
 	  echo "early traffic run passed, it must fail"; exit 1; fi
 	grep -q '$(SLICE_BAD_EARLY)' $(SLICE_BUILD)/tb_bad_early.log
 	echo "bad runs failed as they must"
+
+# Testbench at 16 lanes in Verilator, where the datapath takes a beat every
+# four cycles
+$(SLICE_TB16): $(SLICE_RTL) $(SLICE_MODELS) $(SLICE_TB) | $(SLICE_BUILD)
+	verilator --binary --timing --assert --timescale 1ns/1ps --x-assign unique --x-initial unique \
+	  -j $(SLICE_THREADS) --top ec_slice_tb -GLANES=16 tests/unit/slice.vlt -f tests/unit/slice.f \
+	  --Mdir $(SLICE_BUILD)/obj_tb16 -o ec_slice_tb > $(SLICE_BUILD)/tb16_build.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/tb16_build.log; exit 1; }
+
+slice-tb16: $(SLICE_TB16)
+	for seed in $(SLICE_SEEDS); do \
+	  $(SLICE_TB16) +verilator+seed+$$seed +verilator+rand+reset+2 > $(SLICE_BUILD)/tb16_seed$$seed.log 2>&1 \
+	    || { tail -20 $(SLICE_BUILD)/tb16_seed$$seed.log; exit 1; }; \
+	  grep -E 'latency|entered|PASS' $(SLICE_BUILD)/tb16_seed$$seed.log; \
+	done
+
+slice-tb16-bad: $(SLICE_TB16)
+	if $(SLICE_TB16) +verilator+seed+1 +corrupt_old_parity > $(SLICE_BUILD)/tb16_bad_parity.log 2>&1; then \
+	  echo "corrupted parity run at 16 lanes passed, it must fail"; exit 1; fi
+	grep -q '$(SLICE_BAD_PARITY)' $(SLICE_BUILD)/tb16_bad_parity.log
+	echo "bad run at 16 lanes failed as it must"
 
 # Testbench in the four-state simulator. SIM_RUN comes from the tool make
 # file and takes the file list, top, seed and plusargs.
