@@ -129,6 +129,15 @@ A coefficient is turned into its 8 x 8 binary matrix as the beat enters the fan-
 AND level and three XOR levels. Every contribution is an XOR into the slot, so old parity (coefficient 1 on its own
 row), old data and new data can arrive in any order.
 
+``LANES`` must divide the 64 bytes of a beat, so 16 and 32 are the values of the accepted range, and elaboration
+stops on any other. At 16 lanes a 512-bit beat enters as four 16-byte parts on consecutive cycles, still starting
+on an even cycle, so the datapath takes one beat every four cycles. Part ``q`` of beat ``k`` is kept in bank
+``q[0]`` at word ``{q[1], k[5:1]}``, in the half that ``k[0]`` selects. The banks have no write mask, so an
+accumulate writes the other half of the word back as it was read, and a first contribution ignores only its own
+half. The two halves of a word belong to beats at least four cycles apart, so neither is read before the other's
+write. The drain reads words ``{0,m}`` and ``{1,m}`` of both banks of the row and sends beats ``2m`` and ``2m+1``
+from them.
+
 3.2 Sequencer
 -------------
 
@@ -245,10 +254,12 @@ The RTL changes made after the freeze are listed below with the report that aske
 change no behaviour at the ports and keep the cell count within the outline's margin. The fourth corrects the
 outcome of a write cut one beat short, adds the slice pin ``wr_abort`` (section 3.4) with 11 flip-flops in each
 slice and 6 in the spine, and so needs a new layout of the slice. The fifth sets the outcome of aborted and
-one-beat write packets of section 3.4 with 9 more flip-flops in each slice and none in the spine. The last two
-change no behaviour at the ports: each south slice gets write, return and configuration stations of its own
+one-beat write packets of section 3.4 with 9 more flip-flops in each slice and none in the spine. The sixth and
+seventh change no behaviour at the ports: each south slice gets write, return and configuration stations of its own
 (1,102 flip-flops),
-and the write and return port registers take their pins with no gate between, on a gated clock.
+and the write and return port registers take their pins with no gate between, on a gated clock. The eighth makes the
+slice compute whole parity beats at 16 lanes (section 3.1), and its logic at 32 lanes is proven equal to that
+before.
 
 ============================ ================================================= ===========================================
 Unit                         Change                                            Reason
@@ -275,6 +286,10 @@ Unit                         Change                                            R
 ``ec_return``                clock instead of an enable mux, and the transfer  -42.8 ps (SS) and -38.5 ps (FF), whose
                              is formed from the sampled valid and ready        enable mux took the setup room of the
                                                                                hold delay
+``ec_slice``,                at 16 lanes a beat enters in four parts, a bank   bench run ``slice-tb16``: at 16 lanes
+``ec_slice_ingress``,        word holds halves of two beats, and the drain     bytes 32 to 63 of every parity beat were
+``ec_gf_array``,             pairs the beats again, with the logic at 32       0, and the drain bus was 256 bits wide
+``ec_parity_bank``           lanes unchanged
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================
