@@ -301,7 +301,7 @@ module ec_parity_bank #(
           if (acc_write) begin
             bank_addr[row][slot][parity] <= word3;
           end else if (acc_read) begin
-            bank_addr[row][slot][parity] <= acc_beat[6:1];
+            bank_addr[row][slot][parity] <= acc_word;
           end else if (drain_read) begin
             bank_addr[row][slot][parity] <= drain_address;
           end
