@@ -526,6 +526,8 @@ module ec_slice_tb #(
   // ============================================================
   // Helpers
   // ============================================================
+  // The settling time after the port queues drain grows with the cycles
+  // that the datapath takes a beat.
   task automatic wait_until_done(input int w, input string what);
     int start;
 
@@ -551,7 +553,7 @@ module ec_slice_tb #(
         return;
       end
     end
-    repeat (cycles) @(negedge clk);
+    repeat (cycles * BEAT_CYCLES / 2) @(negedge clk);
   endtask
 
   task automatic wait_return_idle(input int cycles);
@@ -565,7 +567,7 @@ module ec_slice_tb #(
         return;
       end
     end
-    repeat (cycles) @(negedge clk);
+    repeat (cycles * BEAT_CYCLES / 2) @(negedge clk);
   endtask
 
   task automatic wait_requests(input int w, input int count);
