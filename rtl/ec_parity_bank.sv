@@ -152,8 +152,7 @@ module ec_parity_bank #(
   end
 
   // Drain word of a read
-  // Halves pair the beats, so each pair of reads takes word m of both
-  // bank halves.
+  // With halves, reads 2m and 2m+1 of a drain take words {0,m} and {1,m}.
   if (LANES == 32) begin : g_drain_whole
     assign drain_address = drain_word;
   end else begin : g_drain_pair
