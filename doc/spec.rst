@@ -129,6 +129,15 @@ A coefficient is turned into its 8 x 8 binary matrix as the beat enters the fan-
 AND level and three XOR levels. Every contribution is an XOR into the slot, so old parity (coefficient 1 on its own
 row), old data and new data can arrive in any order.
 
+``LANES`` must divide the 64 bytes of a beat, so 16 and 32 are the values of the accepted range, and elaboration
+stops on any other. At 16 lanes a 512-bit beat enters as four 16-byte parts on consecutive cycles, still starting
+on an even cycle, so the datapath takes one beat every four cycles. Part ``q`` of beat ``k`` is kept in bank
+``q[0]`` at word ``{q[1], k[5:1]}``, in the half that ``k[0]`` selects. The banks have no write mask, so an
+accumulate writes the other half of the word back as it was read, and a first contribution ignores only its own
+half. The two halves of a word belong to beats at least four cycles apart, so neither is read before the other's
+write. The drain reads words ``{0,m}`` and ``{1,m}`` of both banks of the row and sends beats ``2m`` and ``2m+1``
+from them.
+
 3.2 Sequencer
 -------------
 
@@ -290,7 +299,8 @@ scan insertion, as the floorplan document shows, and is fixed with it.
 
 The RTL changes made after the freeze are listed below with the report that asked for each. Every change that
 adds a pin or a flip-flop to the slice needs a new layout of the slice, and the top's layout follows the slice's
-views.
+views. The
+change for 16 lanes leaves the logic at 32 lanes as it was, which an equivalence proof shows.
 
 ============================ ================================================= ===========================================
 Unit                         Change                                            Reason
@@ -331,6 +341,10 @@ Unit                         Change                                            R
 ``ec_slice_ingress``,        beat 62 of a pass-through strip leaves once the   review fault A3, bench runs ``cut_capsule``
 ``ec_capsule_builder``       beat behind it is known, and a closing beat there and ``cut_short``: a strip cut after 63
                              ends the capsule on beat 62                       beats left as a whole 64-beat capsule
+``ec_slice``,                at 16 lanes a beat enters in four parts, a bank   bench run ``slice-tb16``: at 16 lanes
+``ec_slice_ingress``,        word holds halves of two beats, and the drain     bytes 32 to 63 of every parity beat were
+``ec_gf_array``,             pairs the beats again, with the logic at 32       0, and the drain bus was 256 bits wide
+``ec_parity_bank``           lanes unchanged
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================
