@@ -404,11 +404,10 @@ module ec_stripe_seq (
   logic                start_completion;
   logic                start_read;
   logic                start_clear;
-  logic                clear_pending;
-  logic [7:0]          clear_index;
-  logic [23:0]         clear_tag;
-  logic [15:0]         clear_host;
-  logic [2:0]          clear_left;
+  logic [1:0]          clear_due;
+  logic [1:0]          clear_due_next;
+  logic [1:0][2:0]     clear_left;
+  logic                clear_ready;
   logic                clear_slot;
   logic [3:0]          clear_unread;
   logic [3:0]          clear_count;
@@ -458,10 +457,10 @@ module ec_stripe_seq (
   // the old parity it still has to receive. Read data that no slot takes is
   // looked up in the table, and counts against the entry of an aborted write.
   assign start_header     = phase && header_pending;
-  assign start_clear      = phase && !header_pending && clear_pending;
-  assign start_completion = phase && !header_pending && !clear_pending
+  assign start_clear      = phase && !header_pending && clear_ready;
+  assign start_completion = phase && !header_pending && !clear_ready
                          && eval_valid && rh_is_completion;
-  assign start_read       = phase && !header_pending && !clear_pending
+  assign start_read       = phase && !header_pending && !clear_ready
                          && eval_valid && rh_is_read && eval_take == '0 && !rh_last;
 
   assign rh_pop     = read_accept || read_drop || other_drop || start_completion || start_read;
@@ -589,9 +588,9 @@ module ec_stripe_seq (
         e0_host  <= pending_host;
         e0_count <= pending_count;
       end else if (start_clear) begin
-        e0_index <= clear_index;
-        e0_tag   <= clear_tag;
-        e0_host  <= clear_host;
+        e0_index <= slot_stripe[clear_slot][9:2];
+        e0_tag   <= {slot_stripe[clear_slot][31:10], slot_stripe[clear_slot][1:0]};
+        e0_host  <= slot_tag[clear_slot];
         e0_count <= clear_count;
       end else if (start_completion || start_read) begin
         e0_index <= rh_stripe[9:2];
@@ -779,16 +778,51 @@ module ec_stripe_seq (
     end
   end
 
+  // Clear events of aborted writes
+  // Each slot keeps its own due bit, because a write aborted by a cut return
+  // strip and one aborted on the write side can both wait behind a header's
+  // event. The fields are read from the slot when the event starts, since an
+  // aborted slot is not allocated again before then.
+  always_comb begin
+    clear_due_next = clear_due;
+    if (start_clear) begin
+      clear_due_next[clear_slot] = 1'b0;
+    end
+    if (event_abort) begin
+      clear_due_next[event_ws_slot] = 1'b1;
+    end
+    if (cut_abort) begin
+      clear_due_next[return_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_due   <= '0;
+      clear_ready <= 1'b0;
+      clear_slot  <= 1'b0;
+      clear_left  <= '0;
+    end else begin
+      clear_due   <= clear_due_next;
+      clear_ready <= clear_due_next != '0;
+      clear_slot  <= !clear_due_next[0];
+      if (new_abort) begin
+        clear_left[ws_slot] <= strips_left;
+      end
+      if (cut_abort) begin
+        clear_left[return_slot] <= '0;
+      end
+    end
+  end
+
   // Count taken off an aborted write's entry: its parity capsules and the
-  // strips it never started, less the old parity still due. The slot is
-  // read when the event starts, once no read data can enter it, and it is
-  // not allocated again before then.
+  // strips it never started, less the old parity still due.
   assign clear_unread = slot_pmask[clear_slot]
                      & request_sent[clear_slot][11:8]
                      & ~received[clear_slot][11:8];
 
   always_comb begin
-    clear_count = 4'(clear_left);
+    clear_count = 4'(clear_left[clear_slot]);
     for (int r = 0; r < 4; r++) begin
       clear_count = clear_count + 4'(slot_pmask[clear_slot][r] && !clear_unread[r]);
     end
@@ -803,35 +837,8 @@ module ec_stripe_seq (
       pending_host   <= '0;
       pending_count  <= '0;
       header_settle  <= 1'b0;
-      clear_pending  <= 1'b0;
-      clear_index    <= '0;
-      clear_tag      <= '0;
-      clear_host     <= '0;
-      clear_left     <= '0;
-      clear_slot     <= 1'b0;
     end else begin
       head_valid <= wh_valid || (head_valid && !head_accept && !wh_close);
-      if (start_clear) begin
-        clear_pending <= 1'b0;
-      end
-      if (new_abort) begin
-        clear_left <= strips_left;
-      end
-      if (event_abort) begin
-        clear_pending <= 1'b1;
-        clear_index   <= slot_stripe[event_ws_slot][9:2];
-        clear_tag     <= {slot_stripe[event_ws_slot][31:10], slot_stripe[event_ws_slot][1:0]};
-        clear_host    <= slot_tag[event_ws_slot];
-        clear_slot    <= event_ws_slot;
-      end
-      if (cut_abort) begin
-        clear_pending <= 1'b1;
-        clear_index   <= slot_stripe[return_slot][9:2];
-        clear_tag     <= {slot_stripe[return_slot][31:10], slot_stripe[return_slot][1:0]};
-        clear_host    <= slot_tag[return_slot];
-        clear_slot    <= return_slot;
-        clear_left    <= '0;
-      end
       // The pending fields follow the header while none is pending, so that
       // the value kept is the one of the accepted header.
       if (!header_pending) begin
@@ -1061,8 +1068,8 @@ module ec_stripe_seq (
   // ============================================================
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!((event_abort || cut_abort) && clear_pending && !start_clear))
-        else $error("two aborted writes wait to clear their entries");
+      assert (!(event_abort && clear_due[event_ws_slot]) && !(cut_abort && clear_due[return_slot]))
+        else $error("slot aborted again before its entry's clear event");
       assert (!(event_abort && cut_abort))
         else $error("two writes aborted in one cycle");
       assert (!(start_clear && !aborted[clear_slot]))
