@@ -406,6 +406,8 @@ module ec_stripe_seq (
   logic                start_clear;
   logic [1:0]          clear_due;
   logic [1:0]          clear_due_next;
+  logic [1:0]          clear_go;
+  logic                strip_next;
   logic [1:0][2:0]     clear_left;
   logic                clear_ready;
   logic                clear_slot;
@@ -783,6 +785,10 @@ module ec_stripe_seq (
   // strip and one aborted on the write side can both wait behind a header's
   // event. The fields are read from the slot when the event starts, since an
   // aborted slot is not allocated again before then.
+  // A slot's event also waits while a read strip of that slot is in progress,
+  // because the strip counts as due old parity only if it ends cut.
+  assign strip_next = read_accept || (rs_valid && !event_rs_done);
+
   always_comb begin
     clear_due_next = clear_due;
     if (start_clear) begin
@@ -794,6 +800,9 @@ module ec_stripe_seq (
     if (cut_abort) begin
       clear_due_next[return_slot] = 1'b1;
     end
+    for (int s = 0; s < 2; s++) begin
+      clear_go[s] = clear_due_next[s] && !(strip_next && return_slot_next == 1'(s));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -804,8 +813,8 @@ module ec_stripe_seq (
       clear_left  <= '0;
     end else begin
       clear_due   <= clear_due_next;
-      clear_ready <= clear_due_next != '0;
-      clear_slot  <= !clear_due_next[0];
+      clear_ready <= clear_go != '0;
+      clear_slot  <= !clear_go[0];
       if (new_abort) begin
         clear_left[ws_slot] <= strips_left;
       end
