@@ -404,8 +404,8 @@ module ec_stripe_seq (
   logic                start_completion;
   logic                start_read;
   logic                start_clear;
-  logic [1:0]          clear_due;
-  logic [1:0]          clear_due_next;
+  logic [1:0]          clear_pending;
+  logic [1:0]          clear_pending_next;
   logic [1:0]          clear_go;
   logic                strip_next;
   logic [1:0][2:0]     clear_left;
@@ -781,40 +781,40 @@ module ec_stripe_seq (
   end
 
   // Clear events of aborted writes
-  // Each slot keeps its own due bit, because a write aborted by a cut return
-  // strip and one aborted on the write side can both wait behind a header's
-  // event. The fields are read from the slot when the event starts, since an
-  // aborted slot is not allocated again before then.
-  // A slot's event also waits while a read strip of that slot is in progress,
-  // because the strip counts as due old parity only if it ends cut.
+  // Each slot has its own pending bit, because a write aborted by a cut
+  // return strip and one aborted on the write side can both wait behind a
+  // header's event. The fields are read from the slot when the event starts,
+  // since an aborted slot is not allocated again before then. The event also
+  // waits while a read strip of its slot is in progress, because that strip
+  // is still due old parity if it ends cut.
   assign strip_next = read_accept || (rs_valid && !event_rs_done);
 
   always_comb begin
-    clear_due_next = clear_due;
+    clear_pending_next = clear_pending;
     if (start_clear) begin
-      clear_due_next[clear_slot] = 1'b0;
+      clear_pending_next[clear_slot] = 1'b0;
     end
     if (event_abort) begin
-      clear_due_next[event_ws_slot] = 1'b1;
+      clear_pending_next[event_ws_slot] = 1'b1;
     end
     if (cut_abort) begin
-      clear_due_next[return_slot] = 1'b1;
+      clear_pending_next[return_slot] = 1'b1;
     end
     for (int s = 0; s < 2; s++) begin
-      clear_go[s] = clear_due_next[s] && !(strip_next && return_slot_next == 1'(s));
+      clear_go[s] = clear_pending_next[s] && !(strip_next && return_slot_next == 1'(s));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_due   <= '0;
-      clear_ready <= 1'b0;
-      clear_slot  <= 1'b0;
-      clear_left  <= '0;
+      clear_pending <= '0;
+      clear_ready   <= 1'b0;
+      clear_slot    <= 1'b0;
+      clear_left    <= '0;
     end else begin
-      clear_due   <= clear_due_next;
-      clear_ready <= clear_go != '0;
-      clear_slot  <= !clear_go[0];
+      clear_pending <= clear_pending_next;
+      clear_ready   <= clear_go != '0;
+      clear_slot    <= !clear_go[0];
       if (new_abort) begin
         clear_left[ws_slot] <= strips_left;
       end
@@ -1077,7 +1077,7 @@ module ec_stripe_seq (
   // ============================================================
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(event_abort && clear_due[event_ws_slot]) && !(cut_abort && clear_due[return_slot]))
+      assert (!(event_abort && clear_pending[event_ws_slot]) && !(cut_abort && clear_pending[return_slot]))
         else $error("slot aborted again before its entry's clear event");
       assert (!(event_abort && cut_abort))
         else $error("two writes aborted in one cycle");
