@@ -222,8 +222,10 @@ started, cut ones included, and every ``READ_DATA`` that it requested and had no
 retried write to the same stripe or index therefore waits for them as a hit. A partial write can be aborted only
 after its release, so its outstanding reads are old-parity reads at most. On the abort the entry's count is reduced
 by the capsules that the write will never send (its parity capsules and the strips that never started), less the
-old-parity reads still due, so completions that arrive before or after the abort count alike. Read data that no
-slot takes is looked up in the table, and counts against the entry only if the entry belongs to an aborted write.
+old-parity reads still due, so completions that arrive before or after the abort count alike. An old-parity strip
+that is still arriving at the abort is still due if it ends cut, so the count is taken only once that strip has
+ended. Read data that no slot takes is looked up in the table, and counts against the entry only if the entry
+belongs to an aborted write.
 
 A ``FULL_WRITE`` or ``PARTIAL_WRITE`` header that carries ``wr_last``, a packet of one beat, is dropped by the spine
 and counted in ``DROPS``. The slice ignores such a header too, and returns its credit.
@@ -331,6 +333,11 @@ Unit                         Change                                            R
 ``ec_slice_ingress``,        beat 62 of a pass-through strip leaves once the   review fault A3, bench runs ``cut_capsule``
 ``ec_capsule_builder``       beat behind it is known, and a closing beat there and ``cut_short``: a strip cut after 63
                              ends the capsule on beat 62                       beats left as a whole 64-beat capsule
+``ec_stripe_seq``            each parity slot keeps its own pending table      review cases ``cut_after_abort`` and
+                             event for an aborted write, and the event waits   ``cut_meets_abort``: two aborts shared one
+                             while a read strip of its slot is arriving        set of event registers, and an old-parity
+                                                                               strip cut after its write's abort counted
+                                                                               as arrived
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================
