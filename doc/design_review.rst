@@ -214,3 +214,46 @@ fixed, and its case passes.
      - The spine drops a write header that carries ``wr_last`` and counts it in ``DROPS``. The slice also ignores
        such a header and returns its credit.
      - review case ``onebeat`` (slice only), passes
+
+4. Review of the return abort flag
+==================================
+
+The slice pin ``rt_abort`` (specification, section 3.4) and the outcome of a cut ``READ_DATA`` packet change the
+protocol between the spine and a slice again, so the change was given, with the requirements and the changed
+documents, to a reviewer who had no part in it. The reviewer worked cases through the RTL and showed each fault
+below in a slice-level simulation. B1 and B2 are fixed and their review cases pass. B3 was found by reasoning while
+B1 was fixed. It is not fixed and has no case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - B1
+     - A released partial write has taken 20 beats of its old parity when its new data is cut. The old-parity
+       packet then ends cut. The aborted entry's count was taken when its clear started and read the strip in
+       progress as arrived, so the entry cleared on the cut capsule's completion, and a write on the same index ran
+       before the old parity was sent again.
+     - medium
+     - The clear of an aborted write waits while a read strip of its slot is arriving, so the count reads the
+       strip as arrived only when it ended whole.
+     - review case ``cut_after_abort``, passes
+   * - B2
+     - A cut old-parity strip aborts its write at once while a waiting header, discarded by its closing beat in the
+       same cycle, ends as an aborted one-beat write two cycles later. Both aborts used one set of registers for
+       the table's clear event, so the first write's entry never cleared, and the slice's write port stalled for
+       good behind a write on its index.
+     - high
+     - Each parity slot keeps its own pending clear event, read from the slot's registers when it starts.
+     - review case ``cut_meets_abort``, passes
+   * - B3
+     - Read data that no slot takes counts against an aborted entry when its header is looked up. If that packet
+       then ends cut and is sent again, both count, so the entry can clear one read early and a later write on its
+       index can run before the read is back.
+     - medium
+     - Open. The count would have to wait for the end of the discarded packet.
+     - none
