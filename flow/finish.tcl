@@ -37,6 +37,13 @@ foreach corner $corners {
     read_spef -corner $corner $out/finish.spef
 }
 
+# The port delays count from the register nearest the mean clock arrival, which the constraints
+# find when they are read, so they are read again on the extracted wires, as sign-off reads them.
+read_sdc $::env(SDC)
+foreach corner $corners {
+    read_spef -corner $corner $out/finish.spef
+}
+
 report_stage finish
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 > $out/finish_hold.rpt
 foreach corner $corners {
