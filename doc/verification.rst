@@ -486,31 +486,48 @@ RTL without the flag. The reference model frees the entry and sends no parity fo
 2.3 Aborted write packets
 -------------------------
 
-Five directed cases of the slice, from the design review of the ``wr_abort`` flag (design review document,
-section 3), exercise writes that the spine aborts, each from reset at the slice ports, and ``make review-cases``
-runs them one at a time. Every case judges the outcome that the Doldrums-EC specification
-(section 3.4) and the Doldrums-EC interface specification (sections 5.3 and 5.4) require. Faults 1, 2 and 5 are
-fixed in the RTL and their cases pass. Faults 3 and 4 are not fixed, so ``cut`` and ``waiting`` fail and are kept
-as listed misses, outside the checks of every landing. The cases are listed below.
+Directed cases of the slice, from the design reviews of the ``wr_abort`` and ``rt_abort`` flags (design review
+document, sections 3 and 4) and from the defects of the abort and return paths, exercise packets that the spine
+aborts, each from reset at the slice ports. ``make review-cases`` runs them one at a time, in the checks of every
+landing. Every case judges the outcome that the Doldrums-EC specification (section 3.4) and the Doldrums-EC
+interface specification (sections 2.1, 5.3 and 5.4) require, and every case passes on this RTL. Each new case was
+seen to fail on the RTL before its fix, or, where the RTL before it lacks the ``rt_abort`` pin, on a copy of the
+RTL with one fault.
 
-=========== ===== ================================================================================ ============
-Case        Fault Check                                                                            This RTL
-=========== ===== ================================================================================ ============
-``stale``   1     old parity of an aborted partial write, swept over delays of 120 to 140 cycles,  pass
-                  never counts for the next write in its slot, whose parity waits for its own old
-                  parity and then equals the reference
-``retry``   2     a retry on the same stripe waits for the completion of the aborted write, and a  pass
-                  third write to the index waits for every completion of the retry
-``cut``     3     a write cut one beat short does not leave as a whole 64-beat ``WRITE_DATA``      fail
-                  capsule, and sends no parity
-``waiting`` 4     a waiting write with 9 or 10 queued beats is discarded, so the next write runs   fail
-                  while the entry it waited on is live
-``onebeat`` 5     after a one-beat ``FULL_WRITE`` packet the next write sends whole capsules of    pass
-                  its own data and parity, with no deadlock
-=========== ===== ================================================================================ ============
+=================== ===== ======================================================================================
+Case                Fault Check
+=================== ===== ======================================================================================
+``stale``           A1    old parity of an aborted partial write, swept over delays of 120 to 140 cycles, never
+                          counts for the next write in its slot, whose parity waits for its own old parity
+``retry``           A2    a retry on the same stripe waits for the completion of the aborted write, and a third
+                          write to the index waits for every completion of the retry
+``cut``             A3    a write cut one beat short leaves a cut ``WRITE_DATA`` capsule of 63 beats, and no
+                          parity
+``cut63``           A3    two-strip writes cut after 63 beats of either strip, on a strip boundary and right
+                          after the header
+``waiting``         A4    a waiting write with 9 queued beats is discarded; with 10 it holds every credit and is
+                          taken and cut once the entry in its way clears
+``waiting_abort``   A4    a waiting write closed by a lone closing beat after 0 to 9 beats is discarded, and all
+                          8 write credits come back
+``onebeat``         A5    after a one-beat ``FULL_WRITE`` packet the next write sends whole capsules of its own
+                          data and parity, with no deadlock
+``hazard_window``   --    a retry right behind an aborted header for the same index waits as a hit for the cut
+                          capsule's completion, after 0, 1 and 2 data beats
+``cut_return``      --    a cut ``READ_DATA`` strip does not release the write port, and the write then ends
+                          without parity, for old data and old parity, early and late cuts
+``cut_after_abort`` B1    old parity taken before the write's abort and cut after it stays due at the entry
+``cut_meets_abort`` B2    a cut old-parity strip and the abort of a discarded waiting write in the same window
+                          both clear their entries
+``waiting_race``    --    a closing beat 0 to 24 cycles after the completion in the waiting write's way
+``cut_twice``       --    old data cut twice, then sent whole
+``cut_nomatch``     --    a cut packet that matches no write, at 0, 24 and 63 beats, is dropped and counted
+``cut_midwrite``    --    old parity cut while the new data streams
+``cut_drain``       --    a second old-parity copy cut while the slot completes or drains
+``cut_reset``       --    a core reset 0 to 8 cycles after a cut
+``window_race``     --    a header 0 to 16 cycles after the completion that clears the entry in its way
+=================== ===== ======================================================================================
 
-The ``stale`` window is one cycle wide, so the case moves the old parity over 21 delays. ``waiting`` passes with 7
-or 8 queued beats. The review cases drive the slice alone, so ``onebeat`` judges the slice's own handling of a
+The ``stale`` window is one cycle wide, so the case moves the old parity over 21 delays. The review cases drive the slice alone, so ``onebeat`` judges the slice's own handling of a
 header with a last bit. The spine's drop of such a packet is judged by the top-level bench, whose ``cut_short`` run
 starts with eight one-beat writes and expects ``DROPS`` to count exactly eight. Its ``cut`` run also holds the
 outcome of fault 1 and fault 2 at the top: the targets complete every started capsule of a cut write, a write that
