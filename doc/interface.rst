@@ -351,8 +351,14 @@ released.
 =========================
 
 A data beat of a write reaches its capsule port at most 14 core clock cycles after it transfers on the write port,
-when nothing contends for the path. The cycle count runs from the cycle in which the beat transfers to the cycle in
-which its data is first offered on ``capN_data``.
+when nothing contends for the path and the source sends the beat's strip without pauses. The cycle count runs from
+the cycle in which the beat transfers to the cycle in which its data is first offered on ``capN_data``. Beat 62 of
+a strip leaves only once the beat behind it has arrived (section 2.1), so a pause of the source before a strip's
+last beat adds to the latency of beat 62.
 
 Each slice takes one 512-bit beat every two cycles into its parity datapath, so the four slices process up to
-128 bytes a cycle. Full-stripe writes alone run at the write port's 64 bytes a cycle.
+128 bytes a cycle. A slice sends the capsules of a write one at a time, and a ``WRITE_DATA`` capsule lasts as long
+as its strip takes to arrive. Full-stripe 8+4 writes from a source that serves the four destinations in turn
+therefore run at up to 56.8 bytes a cycle, since a write holds a slice's output for 2,308 cycles of the 2,048
+cycles of write-port time that it takes. A source that serves fewer destinations at a time lets their strips
+arrive faster, up to a slice's 32 bytes a cycle.
