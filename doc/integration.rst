@@ -293,14 +293,14 @@ the routed netlists by ``tests/scan/scan_trace.py``.
 9. Throughput and read latency
 ==============================
 
-The bench's workload measures both figures on sustained loads. Full-stripe writes alone reach 55.57 B a cycle when
-the front end serves its ready destinations in turn, and 59.9 to 62.1 when it picks among them at random, against
+The bench's workload measures both figures on sustained loads. Full-stripe writes alone reach 51.35 B a cycle when
+the front end serves its ready destinations in turn, and 56.0 to 57.9 when it picks among them at random, against
 a target of 62. A slice sends one capsule at a time and each ``WRITE_DATA`` capsule lasts as long as its strip takes
 to arrive, which bounds writes at 56.8 B a cycle for a front end that serves in turn (Doldrums-EC specification,
 section 9). The data latency is 14 cycles for strips sent
 without pauses.
 
-The ingest figure, 94.8 B a cycle against the 120 of the specification, is taken over 80,000 cycles with the
+The ingest figure, 94.2 B a cycle against the 120 of the specification, is taken over 25,000 cycles with the
 bench's target model, which answers every read request after 64 core cycles (read data, old parity and
 completions alike). A longer read latency keeps a slice idle longer while a partial write waits for its first old
 data, and no read latency gives 120 with the present write-port rules (Doldrums-EC verification, sections 2 and

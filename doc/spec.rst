@@ -429,10 +429,10 @@ Throughput              ingest at least 120 B a cycle, write 62        bench fig
 ======================= ============================================== ===============================
 
 Both throughput figures are taken on sustained loads (Doldrums-EC verification, section 1), and neither is met.
-The engine ingests 94.8 B a cycle with targets that answer every read after 64 core cycles. What limits ingest is
+The engine ingests 94.2 B a cycle with targets that answer every read after 64 core cycles. What limits ingest is
 the write port's rule 2 together with the parity drains (Doldrums-EC verification, section 2.4).
 
-Full-stripe writes reach 55.57 B a cycle when the source serves the ready destinations in turn, and 59.9 to 62.1
+Full-stripe writes reach 51.35 B a cycle when the source serves the ready destinations in turn, and 56.0 to 57.9
 when it picks one of them at random. A slice sends the capsules of one write one after the other, and a
 ``WRITE_DATA`` capsule lasts as long as its strip takes to arrive. With the four destinations served in turn, each
 strip arrives at a quarter of the port's rate, so the eight ``WRITE_DATA`` capsules of an 8+4 write hold the

@@ -89,15 +89,17 @@ engine was idle), and ``cut`` without the closing last bit of a cut return packe
 The workload run checks every capsule beat like the others and measures the figures below in three phases.
 The latency is taken on an idle engine, one write at a time on each slice. The write figure is taken with 8+4
 ``FULL_WRITE`` packets queued to all four destinations without a break, targets that complete each capsule after
-16 cycles and both capsule streams always ready, over 60,000 cycles that start 3,000 cycles after the first data
+16 cycles and both capsule streams always ready, over 15,000 cycles that start 3,000 cycles after the first data
 beat. It is measured once with the source serving the ready destinations in turn, as section 2.1
 of the interface specification allows, and once with the source picking at random among them. The lower of the
 two is ``write_bytes_per_cycle``. The ingest figure is taken on the workload of the reference model document,
 two half-stripe partial writes with four parity rows and one 8+4 write on each slice, kept queued without a break,
-every read answered after 64 cycles and completions coalesced for each write, over 80,000 cycles that start
+every read answered after 64 cycles and completions coalesced for each write, over 25,000 cycles that start
 5,000 cycles after the first old data returns. The run fails on a latency beyond its target and leaves both
 throughput figures to the sign-off command's goal check, so that it stays a functional check, which coverage and
-mutants need to pass, while a figure is short. It takes about 240,000 cycles, 21 s in the simulator.
+mutants need to pass, while a figure is short. It takes about 94,600 cycles, 9 s in the four-state simulator. The windows are as long as gate-level simulation of the
+routed slice allows: at about 12 s a microsecond, a run of 240,000 cycles gave no verdict within sign-off's 20
+minutes.
 
 The figures on this RTL are below, for seeds 1 to 3.
 
@@ -105,10 +107,10 @@ The figures on this RTL are below, for seeds 1 to 3.
 Figure                               Target       Measured             Note
 ==================================== ============ ==================== =====================================
 ``data_latency_cycles``              at most 14   14                   every slice, idle engine
-``write_turn_bytes_per_cycle``       --           55.57                ready destinations in turn
-``write_random_bytes_per_cycle``     --           59.90 to 62.10       ready destinations at random
-``write_bytes_per_cycle``            at least 62  55.57                not met (goal check), section 2
-``ingest_bytes_per_cycle``           at least 120 94.82 to 94.88       not met (goal check), section 2
+``write_turn_bytes_per_cycle``       --           51.35                ready destinations in turn
+``write_random_bytes_per_cycle``     --           56.00 to 57.94       ready destinations at random
+``write_bytes_per_cycle``            at least 62  51.35                not met (goal check), section 2
+``ingest_bytes_per_cycle``           at least 120 94.18 to 94.21       not met (goal check), section 2
 ==================================== ============ ==================== =====================================
 
 1.1 Coverage
