@@ -155,38 +155,6 @@ if {[info exists eco_shift_sdc]} {
 }
 
 # ------------------------------------------------------------
-# Slew on held nets
-# ------------------------------------------------------------
-# The test enables are held by case analysis, so the timer checks no slew on their nets, and
-# detailed routing after the repairs above can take some of them over the limit, which sign-off
-# counts in both modes. They are repaired once more on the extracted wires, with the ports free.
-if {[info exists repair_case_ports]} {
-    unset_case_analysis [get_ports $repair_case_ports]
-    set held_slews [sta::max_slew_violation_count]
-    puts "eco: $held_slews pins over the slew limit with the test enables free"
-    # The repair estimates the wires by global route, which reads these nets short of their
-    # extraction, so each further round asks for more margin.
-    for {set round 1} {$held_slews > 0 && $round <= 3} {incr round} {
-        global_route -start_incremental
-        repair_design -slew_margin [expr {$slew_margin * (1 + $round)}] -cap_margin $cap_margin
-        detailed_placement
-        check_placement
-        global_route -end_incremental -verbose
-        detailed_route_clean $out/eco_drc.rpt $route_passes
-        extract_corners
-        unset_case_analysis [get_ports $repair_case_ports]
-        set held_slews [sta::max_slew_violation_count]
-        puts "eco: $held_slews pins over the slew limit after round $round"
-    }
-    read_sdc $::env(SDC)
-    if {[info exists eco_spef_corners]} {
-        foreach corner $corners {
-            read_spef -corner $corner $out/eco.spef
-        }
-    }
-}
-
-# ------------------------------------------------------------
 # Threshold swaps
 # ------------------------------------------------------------
 # Sign-off reads setup a few ps worse than this stage, so a level may ask for a setup target
