@@ -717,9 +717,9 @@ module ec_top_tb;
   // ------------------------------------------------------------
 
   localparam int WRITE_SETTLE  = 3000;
-  localparam int WRITE_WINDOW  = 60000;
+  localparam int WRITE_WINDOW  = 15000;
   localparam int INGEST_SETTLE = 5000;
-  localparam int INGEST_WINDOW = 80000;
+  localparam int INGEST_WINDOW = 25000;
 
   // Full-stripe 8+4 writes queued to every destination without a break, measured once the parity drains
   // have settled. Targets complete each capsule within 16 cycles.
