@@ -65,6 +65,8 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 41  eleventh   finish   -27.1     -525.6     +26.9 / +5.9  6,456      n/r   0      20,241      10_input_registers
 42  twelfth    finish   -40.8     -2,254.6   +16.0 / -2.0  5,348      n/r   0      20,433      11_abort_fix
 43  eleventh   finish   +2.6      0.0        +15.3 / -3.6  6,766      0     0      20,457      12_threshold_swaps
+44  thirteenth finish   -4.2      -4.9       +11.2 / -1.4  5,817      1     0      20,271      13_abort_mends
+45  fourteenth finish   +5.0      0.0        +14.4 / +2.6  7,913      1     0      20,600      13_abort_mends
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -86,7 +88,10 @@ stopped in global routing, T20 places the boundary registers without counting a 
 of T20 with plain buffers for hold, T22 is T20 on the views of slice run 37 (the landing flow), and T23 a trial
 of T22 with every clock gate on the LVT cell. T24 is T22 with the spine's part of each chain stitched again in
 clock order after the tree, on the views of slice run 37. T25 is T24's flow on the views of slice run 43, which
-synthesis read into a new netlist of the spine, and T26 is T25 with the eco stage's threshold swaps. T19's WNS is that of its clock tree stage, its overflow
+synthesis read into a new netlist of the spine, and T26 is T25 with the eco stage's threshold swaps. T27 takes the
+thirteenth RTL, three cells on each forwarded clock and the views of slice run 44 (a trial); T28 is the same flow
+on the views of slice run 45, with the finish stage's new reading (the landing flow). Run 44's and T27's finish
+figures are of the old reading, before the constraints were read again on the extracted wires. T19's WNS is that of its clock tree stage, its overflow
 that of its route stage.
 
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
@@ -118,6 +123,8 @@ T23 eleventh   eco      -28.4     -6,420.8   +0.8 (all)    23,034     0     0   
 T24 eleventh   finish   -34.9     -11,498.3  +16.1 / -6.4  12,924     1     0      17,519      top_10_chain_order
 T25 eleventh   finish   -15.7     -1,804.5   +13.5 / -1.2  7,884      1     0      17,177      top_11_slice_views
 T26 eleventh   finish   -3.3      -9.5       +11.7 / -2.7  7,884      1     0      17,177      top_11_slice_views
+T27 thirteenth finish   -23.5     -4,617.8   +20.9 / +0.7  10,488     2     0      17,312      top_12_abort_mends
+T28 thirteenth finish   -4.3      -17.9      +15.8 / +2.0  9,709      1     0      17,432      top_12_abort_mends
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -181,6 +188,9 @@ No. Change
 41  as 37, with ``u_ingress.wr_index_q`` placed at its pins and held through global placement (a trial)
 42  twelfth RTL (the A4 fix of the abort review), the flow of run 37 with five router calls allowed (a trial)
 43  as 37, with threshold swaps at the end of the eco stage for ends below 5 ps of setup; the landing flow
+44  thirteenth RTL (the mended abort and return-cut paths, pin ``rt_abort``), the flow of run 43 (a trial)
+45  fourteenth RTL (review faults B1 and B2, the 16-lane datapath); the finish stage reads the constraints again
+    on the extracted wires; the landing flow
 === ==================================================================================================================
 
 3. Sign-off checks
