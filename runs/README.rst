@@ -65,7 +65,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 41  eleventh   finish   -27.1     -525.6     +26.9 / +5.9  6,456      n/r   0      20,241      10_input_registers
 42  twelfth    finish   -40.8     -2,254.6   +16.0 / -2.0  5,348      n/r   0      20,433      11_abort_fix
 43  eleventh   finish   +2.6      0.0        +15.3 / -3.6  6,766      0     0      20,457      12_threshold_swaps
-44  thirteenth finish   -4.2      -4.9       +11.2 / -1.4  5,817      1     0      20,271      13_abort_mends
+44  thirteenth finish   -4.2      -4.9       +11.2 / -1.4  5,817      2     0      20,271      13_abort_mends
 45  fourteenth finish   +5.0      0.0        +14.4 / +2.6  7,913      1     0      20,600      13_abort_mends
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
