@@ -14,14 +14,16 @@ Doldrums-EC 1.0 release notes
 
 Doldrums-EC 1.0 is the first hand-off of the NVMe-oF erasure-coding write engine in ASAP7, at a core clock of
 640 ps. The release is identified below. The draft was written on slice run 43 and top run T26, built from commit
-``163b07c``.
+``163b07c``. Their RTL had the port defects of the abort and return-cut paths that the fourteenth RTL mends, so
+the release waits for the views of that RTL's layouts, slice run 45 and top run T28, which ``make handoff`` has not
+yet been run on. Sections 3 and 5 describe the draft's views and checks.
 
 ========================== ===============================================================
 Item                       Value
 ========================== ===============================================================
 Release commit             |release_commit|
 Layout runs                |release_runs|
-RTL freeze                 commit ``7023acf``, with the seven later changes of the
+RTL freeze                 commit ``7023acf``, with the later changes of the
                            Doldrums-EC specification, section 5.1
 Sign-off verdict           not signed off (section 6)
 ========================== ===============================================================
@@ -121,10 +123,12 @@ Top hold at FF              -7.9 ps on 296 ends at the return port registers in 
 Top slew                    one pin over, ``clkbuf_port_1_1/A`` at 345 ps against 320, on the ``tx_clk`` wire
 Flat timing                 setup -8.4 ps (SS) at the top's return port registers and hold -3.4 ps (FF) at the
                             output ``wr_ready[1]``, in func; shift mode, insertion and skew met
-Ingest throughput           98.83 B a cycle against 120
+Ingest throughput           94.2 B a cycle against 120, sustained
+Write throughput            51.35 B a cycle against 62, sustained, with a source that serves the destinations
+                            in turn
 Slice port budgets          1,301 budgets of the slice copies outside the slice's constraints (integration
                             notes, section 11.3)
-Abort review faults         A3 and A4 (design review document, section 3), cases ``cut`` and ``waiting``
+Return abort review fault   B3 (design review document, section 4), no case
 Views                       no timing model of the core-clock ports or of shift mode; typical-only SRAM
                             views; PLL views from figures, not characterised
 =========================== ================================================================================
