@@ -62,7 +62,45 @@ before extraction. With the constraints read again after the SPEF, the finish st
 hold +2.6 ps, the eco stage's figures, and its database, netlist and GDS are unchanged (commit ``c6ffe9e``). Run
 44's finish figures are the old reading; it was not run again.
 
-4. Outcome
+4. Sign-off
+===========
+
+``signoff run signoff/ec_slice.toml --record`` ran whole on run 45 twice. The first run, with the workload run's
+measurement windows of 60,000 and 80,000 cycles, failed gate-level simulation: on the routed netlist the simulator
+ran about 12 s a microsecond, and the workload run (154 us) gave no verdict within 20 minutes from any of its four
+starts. With windows of 15,000 and 25,000 cycles (61 us, about 10 minutes on the routed netlist) the second run, of
+71 minutes, ended in SIGNOFF FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 7 pins over; worst u_ingress.rt_data_q[472]$_DFF_P_/SE 0.4305 ns (at most 0.32)
+   FAIL  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk_core: 0.034256 ns (at most 0.032), u_ingress.rt_data_q[367]$_DFF_P_/CLK
+                at 0.3937, mean 0.428; 28 of 1631 port registers over
+
+================================= ============ ============
+Figure                            Run 43       Run 45
+================================= ============ ============
+Setup, func SS (ps)               +0.2         +4.5
+Hold, func FF (ps)                +1.6         +3.4
+IR drop, VSS                      0.44%        0.49%
+Power (mW)                        170.8        180.7
+Coverage, lines / branches        n/r          99.07% / 98.23%
+Mutants, all / control            n/r          27 of 30 / 17 of 20
+================================= ============ ============
+
+The pins over the slew limit are all scan-enable inputs. The test enables are held by case analysis, so the flow
+checks no slew on their nets after detailed routing. A repair of those nets on the extracted wires at the end of
+the eco stage was tried: it counted 8 pins over and 11 after its first round, since the repair reads the nets by
+global route, so it was taken out (commit ``682cfd7``). The port skew is the input registers' clock branch again
+(runs record ec_slice_10_input_registers): 28 registers lie up to 2.3 ps beyond the 32 ps that sign-off allows.
+
+5. Outcome
 ==========
 
-Run 45 is the slice's layout, and its views serve top run T28. Run 44 served the trial top run T27 only.
+Run 45 is the slice's layout, and its views serve top run T28. Run 44 served the trial top run T27 only. The slew of
+the scan-enable pins and the port skew stand listed in ``signoff/pending``.
