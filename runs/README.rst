@@ -206,3 +206,7 @@ recorded no figures; the checks that ended are quoted in ``ec_top_10_chain_order
 Slice run 43 was checked for slack alone first (``--only slack``), and then both levels ran the whole sign-off with
 ``--record``, the top (T26) first, since the two runs together did not fit in the machine's memory. Their results are
 in ``ec_slice_12_threshold_swaps.rst`` and ``ec_top_11_slice_views.rst``.
+
+Slice run 45 ran the whole sign-off twice with ``--record``, the second time with the workload run's shorter
+windows, and top run T28 then ran its slack, electrical and clocks checks alone (``--only``). Their results are in
+``ec_slice_13_abort_mends.rst`` and ``ec_top_12_abort_mends.rst``.

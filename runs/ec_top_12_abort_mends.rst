@@ -48,8 +48,26 @@ The register's clock arrives 84 to 87 ps before the mean at SS, and its pin-to-r
 ps of hold and port buffers at SS for hold at FF. The forwarded clocks came 42.3 and 33.1 ps from their targets in
 T27 and 11.8 and 1.2 ps in T28, as the tree stage read them.
 
-3. Outcome
+3. Sign-off checks
+==================
+
+``signoff run signoff/ec_top.toml --only slack,electrical,clocks`` ran on T28, alone after the slice's whole run had
+ended, for 41 minutes up to its slack check. Hold passes in every mode and corner (func FF +1.2 ps, SS +15.9 ps;
+T26 read -7.9 ps at FF), and the slew limit is met, so the two pending rows for them came out:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row ec_top:electrical:slew/*: remove the row
+   FAIL  slack        41 of 43 items passed
+           fail setup/func/SS: -0.001347 ns (at least 0), rt_data[292] to u_return.p_data[292]$_DFF_P_/D;
+                4 of 69691 endpoints miss, by 0.002961 ns in all
+           fail pending/hold/func/FF: nothing fails under the pending row ec_top:slack:hold/func/FF: remove the row
+
+The top's whole sign-off run, flat timing and the hand-off checks were not run on T28.
+
+4. Outcome
 ==========
 
-T28 is the top's layout. Its setup miss at the return port registers stays listed (``flow_setup_ec_top``), and
-its hold at FF passes in the flow's reading.
+T28 is the top's layout. Its setup miss at the return port registers stays listed, at -1.3 ps on 4 ends at
+sign-off and -4.3 ps in the flow (``ec_top:slack:setup/func/SS``, ``flow_setup_ec_top``).
