@@ -1026,3 +1026,22 @@ shift, FF  +376.8           +8.2
 The insertion delay at SS without derates spans 538.5 to 633.2 ps, with 94.7 ps of skew, and the midpoints spread
 71.8 ps around a mean of 579.4 ps. The forwarded clocks stand -1.2 ps (``fe_clk``) and +78.4 ps (``tx_clk``) from
 that mean. The check fails on setup at SS and hold at FF in functional mode, at the top's ports only.
+
+10.6 Runs 45 and T28
+--------------------
+
+The layouts of slice run 45 and top run T28, of the fourteenth RTL, give the figures below (``make flat-timing``).
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Worst setup end
+========== ================ ================ ===========================================================
+func SS    -10.9 (330 ends) +22.4            ``u_return.p_data[292]`` from ``rt_data[292]``
+func FF    +122.6           +1.0             --
+shift SS   +252.4           +22.4            --
+shift FF   +419.3           +7.7             --
+========== ================ ================ ===========================================================
+
+Every path across the slice edges meets setup and hold. The insertion delay at SS without derates spans 550.6 to
+639.8 ps, with 89.2 ps of skew, and the midpoints spread 65.8 ps around a mean of 598.6 ps. The forwarded clocks
+stand -9.5 ps (``fe_clk``) and -18.6 ps (``tx_clk``) from that mean. The check fails on setup at SS in functional
+mode, at the top's return port registers only.

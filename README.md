@@ -12,130 +12,131 @@ to the RDMA transport. The top level `ec_top` holds the spine, the PLL black box
 hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM macros in all.
 
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice run
-43 and top run T26, both with the eco stage's threshold swaps. The slice's whole sign-off run with `--record` gives **SIGNOFF PASS** (27
-checks passed, setup +0.2 ps, hold +1.6 ps, IR drop 0.44% against 0.5%), after the eco stage's threshold swaps
-closed the 2.95 ps setup miss of run 37. The top's
-whole sign-off run with `--record` ends in SIGNOFF FAIL with 24 checks passed, among them IR drop (1.97% on VDD and
-1.82% on VSS against 2.0%), routing, DRC, LVS, equivalence, gate-level simulation, crossings, clocks, power and
-mutants, and it meets setup at SS by 2.1 ps. It misses hold at FF by 7.9 ps on 296 ends at the return port
-registers and the slew limit at one clock pin on the forwarded clock `tx_clk` (345 ps against 320), and the two
-shift-mode port delay items of the `sdc` check and the ingest goal stand open. Its levels check ran before the
-slice's run had judged the slice's GDS; run again on its own after it (`--only levels`), it passes. Every open item is listed below and in
-`signoff/pending`.
+45 and top run T28, on the RTL with the mended abort and return-cut paths and the 16-lane datapath. The slice's
+whole sign-off run with `--record` ends in SIGNOFF FAIL with 25 checks passed, among them setup (+4.5 ps), hold (+3.4 ps), IR drop (0.49% against 0.5%), gate-level simulation, equivalence, DRC, LVS, routing, coverage and mutants; it fails on the slew of 7 scan-enable pins (430.5 ps against 320) and on port register skew (34.3 ps against 32 on 28 of 1,631 port registers). The top was laid out on the slice's new views, and its flow misses setup by
+4.3 ps at the return port registers, where hold at FF passes in the flow's reading; sign-off's slack, electrical and clocks checks alone (`--only`) ran on T28: hold passes in every mode and corner, setup misses by 1.3 ps on 4 return port registers, the slew limit is met since a third cell stands midway on each forwarded clock, and @@TOP_CLOCKS@@ The top's whole sign-off run was not made on T28. Slice run 43
+and top run T26, the layouts of the previous RTL, had reached SIGNOFF PASS at the slice and SIGNOFF FAIL with
+setup met at the top, but that RTL had the port defects that this one mends. Every open item is listed below and
+in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
 
 *The top level routed, with the four slices as hardened blocks, the PLL, its keep-out ring and supply band at the
-centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T26, the flow of commit
-`163b07c`).*
+centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T28, the flow of commit
+`c6ffe9e`).*
 
 ![ec_slice routed](doc/images/ec_slice_routed.png)
 
 *The slice routed (R0, spine-facing edge west): the logic column along the west edge with the hazard table, and the
-sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 43, the flow
-of commit `4eaa480`).*
+sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 45, the flow
+of commit `c6ffe9e`).*
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `7023acf`. After the freeze, an RTL change needs a reason from a report, a review case
-or a failing test. Seven were made since (the specification, section 5.1): the skid buffer's fill flag and the head
-register in eight gated parts in the parity bank, the return port's credit count, the slice pin `wr_abort` for the
-bench run `cut_short`, the abort fixes of the review cases `stale`, `retry` and `onebeat`, write, return and
-configuration stations of their own for each south slice, and port registers that take their pins with no gate
-between. The layouts of this README are of that eleventh RTL. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um
-(303,206 um2, aspect 1.11), for a starting utilization of 63.0% (`doc/floorplan.rst`, section 2.1, and the
-specification, section 5.1); it is a goal of the top's locked limits.
+or a failing test. The specification, section 5.1, lists each change made since with its reason. The last ones
+mend the ports' abort and return-cut paths (the hazard lookup behind an aborted header, the discard of a waiting
+write by its closing beat, the slice pin `rt_abort` for a cut `READ_DATA` packet, a cut capsule ending on beat
+62, and review faults B1 and B2) and make the slice correct at 16 lanes. The layouts of this README are of that
+fourteenth RTL. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um (303,206 um2, aspect
+1.11), for a starting utilization of 63.0% (`doc/floorplan.rst`, section 2.1, and the specification, section 5.1);
+it is a goal of the top's locked limits.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure. Slice figures come from slice
-run 43 (the flow of commit `4eaa480`) and its whole sign-off run, top figures from top run T26 (the flow of commit
-`163b07c`) and its whole sign-off run (`runs/ec_slice_12_threshold_swaps.rst`, `runs/ec_top_11_slice_views.rst`).
-Both runs are recorded in `runs/signoff.csv`. Flat timing of both levels is `make flat-timing` on the same layouts
-(`doc/verification.rst`, section 10.5). Bench figures come from the sign-off command's bench and goal checks on the
-RTL and bench of this commit.
+run 45 and its whole sign-off run, top figures from top run T28 (both the flow of commit `c6ffe9e`;
+`runs/ec_slice_13_abort_mends.rst`, `runs/ec_top_12_abort_mends.rst`). Bench figures come from the sign-off
+command's bench and goal checks on the RTL and bench of this commit, flat timing from `make flat-timing` on runs 45
+and T28. The top's IR drop and PLL supply were not measured on these layouts; the figures named for T26 are of the
+previous RTL.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +0.2 ps (sign-off, run 43); top +2.1 ps (sign-off, T26), -3.3 ps in the flow; flat -8.4 ps on 125 ends at the top's return port registers | met at both levels, flat open |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +1.6 ps at FF (sign-off, run 43); top -7.9 ps at FF on 296 ends, met at SS and TT and in shift (sign-off, T26); flat met at SS, -3.4 ps at FF on one end (`wr_ready[1]`) in func, met in shift | open |
-| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | flat: 538.5 to 633.2 ps, skew 94.7 ps (derated ends 511.6 to 664.9 ps, for information) | met |
-| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` -1.2 ps, `tx_clk` +78.4 ps from the flops' mean (SS, flat) | met |
-| Slew, capacitance, fanout | Liberty and sign-off limits | slice met; top one pin over, `clkbuf_port_1_1/A` 345 ps against 320 on the `tx_clk` wire (sign-off, T26) | open |
-| SLVT share | at most 25% | slice 9.2%, top 6.1% (flow) | met |
-| Starting utilization | 63% | 63.1% (`make check`) | met |
+| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +4.5 ps (sign-off, run 45); top -1.3 ps on 4 return port registers (sign-off `--only slack`, T28; -4.3 ps in the flow) | slice met, top open |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +3.4 ps at FF (sign-off, run 45); top met in every mode and corner (sign-off `--only slack`, T28) | met |
+| Port register skew | 32 ps | slice 34.3 ps on 28 of 1,631 port registers (sign-off, run 45) | slice open |
+| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | flat on runs 45 and T28: 550.6 to 639.8 ps, skew 89.2 ps | met |
+| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` -9.5 ps, `tx_clk` -18.6 ps from the flops' mean (SS, flat, runs 45 and T28) | met |
+| Slew, capacitance, fanout | Liberty and sign-off limits | slice 7 scan-enable pins over, 430.5 ps against 320 at SS (sign-off, run 45); top met (sign-off `--only electrical`, T28) | slice open, top met |
+| SLVT share | at most 25% | slice 9.8%, top 5.0% (flow) | met |
+| Starting utilization | 63% | 63.0% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
-| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T26: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.44% (sign-off, run 43); top 1.97% VDD, 1.82% VSS (sign-off, T26) | met |
-| PLL supply | drop plus ground rise at most 2% | 1.634% on the IR-drop results of T26 (`make pll-supply`) | met |
-| Data latency | at most 14 cycles | 14 | met |
-| Write throughput | at least 62 B a cycle | 63.93 | met |
-| Ingest throughput | at least 120 B a cycle | 98.83 | open |
-| Coverage | 90% of lines and branches | top and slice pass on this RTL and bench (sign-off coverage checks) | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 in control on this RTL and bench; slice passes (sign-off mutants checks) | met |
-| Cells | slice 60,000, spine 28,000 (estimates) | slice 88,387 synthesized, 113,371 routed; spine 62,708 synthesized, 91,385 routed | estimate corrected |
+| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T28: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 45); top not measured on T28 (T26: 1.97% VDD) | slice met, top open |
+| PLL supply | drop plus ground rise at most 2% | not measured on T28 (T26: 1.634%) | open |
+| Data latency | at most 14 cycles | 14, for strips sent without pauses | met |
+| Write throughput | at least 62 B a cycle | 51.35 (source in turn), 56.0 to 57.9 (at random) | open |
+| Ingest throughput | at least 120 B a cycle | 94.2 | open |
+| Coverage | 90% of lines and branches | slice 99.07% of lines, 98.23% of branches (sign-off, run 45); top 99.34% and 98.74% (sign-off `--only coverage`) | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 17 of 20 in control (sign-off, run 45); top 27 of 30 and 17 of 20 (sign-off `--only mutants`) | met |
+| Cells | slice 60,000, spine 28,000 (estimates) | slice 88,474 synthesized, 113,778 routed; spine 62,964 synthesized, 94,763 routed | estimate corrected |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/spec.rst`, `doc/interface.rst`), the review table with R1 to R12,
-S1 to S6 and the review of the write abort flag (`doc/design_review.rst`), the reference model and the two Murphi
-models, the full-size RTL of both levels, the self-checking top-level testbench (every run of its list passes;
-coverage and mutants meet their bars), the constraints of both levels and modes with the tester's timing set for
-shift, floorplan, power grid with the bump map, scan chains (16 a level, lock-up latches after each slice) and their
-shift simulation, clock trees of both levels, routing and GDS of both levels, the four-state reset check, the
-credit-loop check, equivalence of each level's last netlist with the RTL (the top's routed netlist through its placed
-one, with the clock gates taken as enables), the hand-off views and their checks as built on runs 43 and T26
-(`make handoff`, `doc/integration.rst`), the slice's sign-off (SIGNOFF PASS, run 43), and setup and the levels
-check at the top.
+S1 to S6 and the reviews of the write and return abort flags (`doc/design_review.rst`), the reference model and
+the two Murphi models, the full-size RTL of both levels with the port defects of the abort and return-cut paths
+mended and the slice correct at 16 lanes, the self-checking top-level testbench (every run of its list passes,
+four of them for those defects) and the review cases (all 18 pass), the constraints of both levels and modes,
+floorplan, power grid, scan chains and their shift simulation (both levels pass on runs 45 and T28), clock trees,
+routing and GDS of both levels, the four-state reset check, the credit-loop check, equivalence of each level's
+last netlist with the RTL (both pass on runs 45 and T28), and a gate on hold slack in the landing checks.
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Top hold at FF: -7.9 ps on 296 ends at the return port registers (sign-off, T26), where setup passes by 2.1 ps.
-  Hold at FF asks for about 68 ps between pin and register, which delay cells give at 2.5 times the cost at SS. The
-  eco stage's threshold swaps (T26) closed setup at these ends, since their plain and port buffers were RVT, and kept
-  3 ps of hold at each swapped cell in the flow's reading, which sign-off reads about 5 ps worse. Before them, nine
-  attempts on this class traded one side for the other (`runs/ec_top_07_ports_and_grid.rst` to
-  `runs/ec_top_11_slice_views.rst`).
-- The top's slew limit at one pin: the forwarded clock `tx_clk` runs from its cell beside the trunk to its cell at the
-  north edge over about 270 um of wire with no repeater (345 ps against 320 at SS); T24 met the limit.
-- Flat timing: setup -8.4 ps (125 ends) at SS at the top's return port registers and hold -3.4 ps at FF at the
-  output `wr_ready[1]`; every path across the slice edges and shift mode pass; insertion (538.5 to 633.2 ps), skew
-  (94.7 ps) and the forwarded clocks are met (`doc/verification.rst`, section 10.5). The slice keeps 0.2 ps of setup
-  and 1.6 ps of hold, not the 5 ps that flat timing was to be left.
-- The top's hold repair after routing takes 7,884 cells in T26 (12,924 in T24); the largest class is still the
-  paths from the slices' capsule outputs into the spine's stations (3,258 cells, `runs/ec_top_11_slice_views.rst`).
+- Slice slew: 7 scan-enable pins over 320 ps at SS (worst `u_ingress.rt_data_q[472]/SE`, 430.5 ps). The test
+  enables are held by case analysis, so the flow checks no slew on their nets after detailed routing. A repair of
+  them on the extracted wires at the end of the eco stage took 8 pins to 11 in its first round and was taken out
+  (`runs/ec_slice_13_abort_mends.rst`).
+- Slice port register skew: 34.3 ps against 32 on 28 of 1,631 port registers, the input registers' clock branch,
+  whose groups that find no fit go back to leaves that lie early at SS (`runs/ec_slice_10_input_registers.rst`).
+- Top setup: -1.3 ps on 4 return port registers at sign-off (-4.3 ps in the flow), where the register's clock
+  arrives about 87 ps before the mean and the pin-to-register path carries the buffers that hold at FF needs.
+  Hold now passes at the top in every mode and corner.
+- The top's whole sign-off run was not made on T28, so its IR drop, PLL supply, routing, DRC, LVS, gate-level
+  simulation, levels and goal checks on this layout are not judged; T26 of the previous RTL passed all of them but
+  the goals. The hand-off views and checks were not run on runs 45 and T28.
+- Flat timing on runs 45 and T28: setup -10.9 ps on 330 ends at the top's return port registers, read against the
+  mean of all flops of both levels; hold, every path across the slice edges, insertion, skew and the forwarded
+  clocks are met (`make flat-timing`).
+- Write throughput: 51.35 B a cycle against 62 with a source that serves the ready destinations in turn (56.0 to
+  57.9 at random). A slice sends one capsule at a time and a `WRITE_DATA` capsule lasts as long as its strip takes
+  to arrive, which bounds the port at 56.8 B a cycle, and at 51.0 while both slices of a stream drain their parity
+  at once (the specification, section 9). Lifting it needs a strip buffer at each slice's output or capsules of one
+  slice interleaved on a stream, which the interface does not allow.
+- Ingest: 94.2 B a cycle against 120, sustained. With write-port rule 2 in place no queue depth reaches 120 even
+  with free parity drains, since a partial write's reads start only behind the earlier write's data on the write
+  port (`doc/verification.rst`, section 2.4).
+- Latency: 14 cycles holds for strips sent without pauses. Beat 62 of a strip waits until the beat behind it is
+  known, so that a strip cut after 63 beats ends on beat 62, and a pause of the source before a strip's last beat
+  adds to that beat's latency.
+- Review fault B3 (`doc/design_review.rst`, section 4): read data that no slot takes counts against an aborted
+  entry at its header, so a packet that then ends cut and is sent again counts twice, and the entry can clear one
+  read early. It has no case.
+- The slice is correct at 16 and 32 lanes; other values of `LANES` stop at elaboration, since a 64-byte beat does
+  not split into whole parts of them.
+- Surviving mutants, which want better tests: at the slice, the look-ahead's closing-beat bit of the other
+  pass-through entry (`pt_closing`), the slot index of `read_cut` in `new_abort`, the strip term in front of
+  `clear_pending_next`, `write_active` in the next slot's select, bit 11 of `writes_done` and `flush_count`; at the
+  top, `return_rows`, `write_rows`, `clear_pending_next`, `beat_step` under reset, `return_active` and
+  `return_join` in the slices. Both levels meet the bars (27 of 30, 17 of 20).
 - Shift-mode port delays: the constraints follow the tester's timing set of the specification (section 8), while
   the sign-off command's default bar for ports without a budget asks a minimum delay of at most 0 in shift mode;
   both `sdc` items stand in `signoff/pending`.
-- Ingest 98.83 B a cycle against 120 (goal check). Three changes were measured: the beat-by-beat datapath (kept), a
-  slot drained between strips (100.8, but the write figure fell to 58.2) and slice queues of 16 to 64 entries
-  (103.28 at 64, for 57,828 more flip-flops a slice). With each engine rule lifted in turn, no queue depth reaches
-  120 while write-port rule 2 holds, even with free parity drains (115.54 at most): a partial write's reads start
-  only behind the earlier write's data on the write port. The target asks for a change of the write port's packet
-  order with the front end, and SRAM buffers that the outline does not hold (`doc/verification.rst`, section 2.4).
-- Two of the five faults that the review of the `wr_abort` flag found (`doc/design_review.rst`, section 3) are not
-  fixed: a write cut one beat short still leaves as a whole 64-beat capsule (medium), and a waiting write with 9 or
-  10 queued beats is sent instead of discarded (low). Each stands as a failing case of `make review-cases`, outside
-  the landing checks (`doc/verification.rst`, section 2.3). The A3 fix that was tried held beat 62 of every strip
-  through a pause of the source (15 and 17 cycles of latency against 14), and the A4 fix passed its case but its slice layout (run 42) missed setup by 40.8 ps, so
-  neither was taken (`runs/ec_slice_11_abort_fix.rst`).
-- The slice copies' port budgets as the routed top sees them fall outside the slice's own constraints at 1,301 of
-  6,740 timed ports: mostly capsule and configuration outputs that the top captures up to 26.6 ps earlier than the
-  slice's minimum output delay of 0 assumes, and a few inputs of the south copies up to 3.6 ps under their minimum
-  (`make check-budgets`, runs 43 and T26).
-- Release 1.0 is not cut: the hand-off views and notes cite runs 43 and T26, and the release waits for the closure
-  of the items above.
+- Release 1.0 is not cut: the hand-off views and release notes describe runs 43 and T26 of the previous RTL.
 
 The project's own checks are `make check` (floorplan and scan targets), `make check-final-ec_top` (keep-out ring of
 the routed top), `make flat-timing` (setup, hold, insertion, skew and forwarded clocks across both levels),
 `make scan-ec_slice scan-ec_top` (shift through every chain), `make pll-supply` (PLL supply on the sign-off IR-drop
-results), `make xcheck` (four-state reset) and `make check-credit-loop`. Each was seen to fail on a bad input
-(`make scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`, `check-final-selftest`, `xcheck-selftest`).
-On the layouts of runs 43 and T26, `make check`, `check-final-ec_top`, `scan-ec_slice`, `scan-ec_top`, `xcheck`,
-`check-credit-loop`, `equiv-ec_slice` and `equiv-ec_top` passed, `pll-supply` passed (1.634%), and `make flat-timing` failed on setup
-and hold at the top's ports only. The hand-off checks (`make handoff-checks`) passed the abstract and the timing
-models (largest difference 0.01 ps) and failed `check-budgets`. The self-tests were not run again on these
-layouts; they last passed on runs 37 and T24.
+results), `make xcheck` (four-state reset), `make check-credit-loop`, `make bench-runs` (every run of the
+testbench's list) and `make review-cases`. Each was seen to fail on a bad input (`make scan-selftest`,
+`flat-timing-selftest`, `pll-supply-selftest`, `check-final-selftest`, `xcheck-selftest`; a bench run and a review
+case on faulty RTL). On runs 45 and T28, `make check`, `check-final-ec_top`, `scan-ec_slice`, `scan-ec_top`,
+`check-credit-loop`, `equiv-ec_slice` and `equiv-ec_top` passed, and `make flat-timing` failed on setup at the
+top's return port registers alone; `xcheck`, `bench-runs` and `review-cases` passed on this RTL. `make pll-supply`
+(which needs the top's IR-drop results) and the hand-off checks were not run on these layouts:
+the hand-off views in `build/handoff` and the release notes still describe runs 43 and T26.
 
 ## Building and testing
 
@@ -148,18 +149,16 @@ The test command is:
 
     make ci
 
-It runs the reference-model tests, the unit benches and the four-state reset check with its self-test, the flow at
-full size (the slice to GDS and its timing views, then the top to GDS), a gate on slack and router markers against
-`signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of each
-level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock, design,
-bench, coverage and mutants checks, and its goal check with the placement check that measures the outline. Run as
-`.ci/run` with an empty HOME in a clean clone of commit `2b31936`, it passed in 46 minutes on 15 cores, and its
-flow gave the same slack and the same slice netlist as runs 37 and T24. The eco stage's threshold swaps came later,
-and on this commit the landing checks were not run in a clean clone: the flow built runs 43 and T26 stage by stage
-in the build folder, and the flow gate, both early checks, the floorplan check and both equivalence proofs passed
-on them, while the bench, coverage and mutants checks ran within the top's whole sign-off run and the four-state check
-passed. The model tests and unit benches were not run again, since the RTL, the benches and the model are those of
-that clean run.
+It runs the reference-model tests, the unit benches (the slice's at 32 and at 16 lanes), the four-state reset check
+with its self-test, every run of the testbench's list and every review case in the simulator, the flow at full size
+(the slice to GDS and its timing views, then the top to GDS), a gate on setup slack, hold slack and router markers
+against `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of
+each level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock,
+design, bench, coverage and mutants checks, and its goal check with the placement check that measures the outline.
+The landing of commit `967562f` passed it in 61 minutes. On this commit the landing checks were not run in a clean
+clone: the flow built runs 45 and T28 stage by stage in the build folder, and the flow gate, the floorplan check,
+both equivalence proofs, the unit benches, the four-state check, the bench runs and the review cases passed on them,
+while the bench, coverage and mutants checks ran within the slice's whole sign-off run.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
@@ -167,8 +166,8 @@ SPEF and SDC of both levels, the PLL's views, the slice copies' port budgets and
 `build/handoff`, and `make handoff-checks` holds the top's abstract, its timing models and the budgets against the
 routed layout (`doc/integration.rst`, section 11; `make handoff-selftest` feeds them bad inputs). `make model` runs the Murphi models. Stage
 targets are `synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`,
-`finish-LEVEL` and `views-LEVEL`. `make review-cases` runs the directed slice cases of the last design review, which
-fail on this RTL (`doc/verification.rst`, section 2.3).
+`finish-LEVEL` and `views-LEVEL`. `make review-cases` runs the directed slice cases of the design reviews and
+`make bench-runs` every run of the testbench's list (`doc/verification.rst`, sections 1 and 2.3).
 
 ## Documents
 
