@@ -64,7 +64,8 @@ T26 read -7.9 ps at FF), and the slew limit is met, so the two pending rows for 
                 4 of 69691 endpoints miss, by 0.002961 ns in all
            fail pending/hold/func/FF: nothing fails under the pending row ec_top:slack:hold/func/FF: remove the row
 
-The top's whole sign-off run, flat timing and the hand-off checks were not run on T28.
+The clocks check of the same run was stopped after 1 hour 44 minutes without a verdict. The top's whole sign-off
+run and the hand-off checks were not run on T28.
 
 4. Outcome
 ==========

@@ -14,7 +14,7 @@ hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice run
 45 and top run T28, on the RTL with the mended abort and return-cut paths and the 16-lane datapath. The slice's
 whole sign-off run with `--record` ends in SIGNOFF FAIL with 25 checks passed, among them setup (+4.5 ps), hold (+3.4 ps), IR drop (0.49% against 0.5%), gate-level simulation, equivalence, DRC, LVS, routing, coverage and mutants; it fails on the slew of 7 scan-enable pins (430.5 ps against 320) and on port register skew (34.3 ps against 32 on 28 of 1,631 port registers). The top was laid out on the slice's new views, and its flow misses setup by
-4.3 ps at the return port registers, where hold at FF passes in the flow's reading; sign-off's slack, electrical and clocks checks alone (`--only`) ran on T28: hold passes in every mode and corner, setup misses by 1.3 ps on 4 return port registers, the slew limit is met since a third cell stands midway on each forwarded clock. The clocks check of that run had not ended when this was written. The top's whole sign-off run was not made on T28. Slice run 43
+4.3 ps at the return port registers, where hold at FF passes in the flow's reading; sign-off's slack, electrical and clocks checks alone (`--only`) ran on T28: hold passes in every mode and corner, setup misses by 1.3 ps on 4 return port registers, the slew limit is met since a third cell stands midway on each forwarded clock. The clocks check of that run was stopped after 1 h 44 min without a verdict. The top's whole sign-off run was not made on T28. Slice run 43
 and top run T26, the layouts of the previous RTL, had reached SIGNOFF PASS at the slice and SIGNOFF FAIL with
 setup met at the top, but that RTL had the port defects that this one mends. Every open item is listed below and
 in `signoff/pending`.
