@@ -1220,6 +1220,75 @@ module ec_review_tb;
     end
   endtask
 
+  // W1, a partial write of strip 0 and parity rows 0 and 1, is cut after its
+  // old data is in, with both rows of old parity still due. Row 0 then
+  // arrives whole, or is cut and sent again, and matches no slot. Its copies
+  // must count once against W1's entry, so W3 on that index runs only after
+  // row 1 has been sent as well.
+  task automatic case_recount(input int beats, input int cut);
+    logic [511:0] beat;
+    int           row1_at;
+    int           first;
+
+    case (cut)
+      0: $display("W1's old parity row 0 whole");
+      1: $display("W1's old parity row 0 cut after %0d beats by a COMPLETION, then sent whole", beats);
+      default: $display("W1's old parity row 0 cut after %0d beats by its own resend", beats);
+    endcase
+    beat        = header(PARTIAL_WRITE, 16'h00B3, STRIPE_A);
+    beat[75:72] = 4'h3;
+    wr_queue.push_back({2'b00, beat});
+    wait_ended(READ_REQUEST, 16'h00B3, 3, 200, "read requests of W1");
+    push_read_data(16'h00B3, STRIPE_A, 4'd0);
+    wait_release(0, 600, "old data of W1");
+    push_data(16'h00B3, 10, 1'b0);
+    push_abort(CFG_READ, 16'h00B4, 32'd0);
+    wait_ended(WRITE_DATA, 16'h00B3, 1, 400, "cut capsule of W1");
+    wait_cycles(200);
+
+    push_header(FULL_WRITE, 16'h00B5, STRIPE_E);
+    push_data(16'h00B5, 64, 1'b1);
+    push_completion(16'h00B3, STRIPE_A, 1);
+    wait_cycles(200);
+
+    // Old parity row 0
+    case (cut)
+      0: push_read_data(16'h00B3, STRIPE_A, 4'd8);
+      1: begin
+        push_read_cut(16'h00B3, STRIPE_A, 4'd8, beats, 16'h00B6);
+        push_read_data(16'h00B3, STRIPE_A, 4'd8);
+      end
+      default: begin
+        beat        = '0;
+        beat[3:0]   = READ_DATA;
+        beat[23:8]  = 16'h00B3;
+        beat[55:24] = STRIPE_A;
+        beat[79:76] = 4'd8;
+        rt_queue.push_back({2'b00, beat});
+        for (int k = 0; k < beats; k++) begin
+          rt_queue.push_back({2'b00, old_beat(16'h00B3, 4'd8, k)});
+        end
+        rt_queue.push_back({2'b11, beat});
+        push_read_data(16'h00B3, STRIPE_A, 4'd8);
+      end
+    endcase
+    wait_cycles(300);
+
+    // Old parity row 1
+    row1_at = cycle;
+    push_read_data(16'h00B3, STRIPE_A, 4'd9);
+    wait_ended(WRITE_PARITY, 16'h00B5, 1, 800, "W3 after W1's entry cleared");
+    first = first_of(WRITE_DATA, 16'h00B5);
+    if (first >= 0 && capsules[first].start < row1_at) begin
+      fail($sformatf("W3 ran at cycle %0d, while W1's old parity row 1 was due until cycle %0d",
+                     capsules[first].start, row1_at));
+    end
+    check_whole(16'h00B5, "W3");
+    if (started(WRITE_PARITY, 16'h00B3) != 0) begin
+      fail("aborted W1 sent parity");
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -1240,7 +1309,10 @@ module ec_review_tb;
     int    cut_beats []     = '{24, 63, 0, 24, 24, 63};
     bit    cut_parity []    = '{0, 0, 0, 1, 1, 1};
     bit    cut_late []      = '{0, 0, 0, 0, 1, 1};
+    int    recount_beats [] = '{0, 20, 20, 0, 63};
+    int    recount_cut []   = '{0, 1, 2, 2, 2};
 
+    // Cases of open faults fail, so they run only when named
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
              "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset",
@@ -1289,6 +1361,17 @@ module ec_review_tb;
         "onebeat": case_onebeat();
         "cut_after_abort": case_cut_after_abort();
         "cut_twice": case_cut_twice();
+        "b3_recount": begin
+          foreach (recount_cut[k]) begin
+            case_earlier = errors;
+            case_recount(recount_beats[k], recount_cut[k]);
+            if (errors != case_earlier) begin
+              $display("discarded old parity counted twice, cut mode %0d after %0d beats", recount_cut[k],
+                       recount_beats[k]);
+            end
+            restart();
+          end
+        end
         "window_race": begin
           for (int cut = 0; cut < 2; cut++) begin
             for (delay = 0; delay <= 16; delay++) begin
