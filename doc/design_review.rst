@@ -256,4 +256,4 @@ B1 was fixed. It is not fixed and has no case.
        index can run before the read is back.
      - medium
      - Open. The count would have to wait for the end of the discarded packet.
-     - none
+     - review case ``b3_recount``, fails, listed miss

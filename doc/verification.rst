@@ -529,6 +529,8 @@ Case                Fault Check
 ``window_race``     --    a header 0 to 16 cycles after the completion that clears the entry in its way
 =================== ===== ======================================================================================
 
+The case ``b3_recount`` of the open fault B3 fails on this RTL, so it is left out of the table and run by
+``make review-misses``, which passes only while every listed miss fails with its verdict line.
 The ``stale`` window is one cycle wide, so the case moves the old parity over 21 delays. The review cases drive the slice alone, so ``onebeat`` judges the slice's own handling of a
 header with a last bit. The spine's drop of such a packet is judged by the top-level bench, whose ``cut_short`` run
 starts with eight one-beat writes and expects ``DROPS`` to count exactly eight. Its ``cut`` run also holds the
