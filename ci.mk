@@ -15,7 +15,7 @@ ci: ci-model ci-unit ci-function ci-flow ci-gate ci-early ci-check ci-equiv ci-g
 ci-model:
 	python3 -m pytest model/tests -q
 
-ci-unit: datapath slice xcheck xcheck-selftest review-cases bench-runs
+ci-unit: datapath slice xcheck xcheck-selftest review-cases review-misses bench-runs
 
 # ------------------------------------------------------------
 # Sign-off function checks, both levels

@@ -222,7 +222,7 @@ The slice pin ``rt_abort`` (specification, section 3.4) and the outcome of a cut
 protocol between the spine and a slice again, so the change was given, with the requirements and the changed
 documents, to a reviewer who had no part in it. The reviewer worked cases through the RTL and showed each fault
 below in a slice-level simulation. B1 and B2 are fixed and their review cases pass. B3 was found by reasoning while
-B1 was fixed. It is not fixed and has no case.
+B1 was fixed. It is not fixed, and its review case ``b3_recount`` fails and is run as a listed miss.
 
 .. list-table::
    :header-rows: 1
