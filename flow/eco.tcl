@@ -56,6 +56,59 @@ if {[info exists eco_clock_skew]} {
     report_insertion $clock_name eco_clock
 }
 
+# ------------------------------------------------------------
+# Port register clocks
+# ------------------------------------------------------------
+# The port branch's leaves are fitted on estimates in the tree stage, and on the routed wires a
+# few of them lie early. A leaf whose registers' clock at SS comes more than eco_port_clock_early
+# ps before the mean of the port registers gets the next slower threshold flavor, which keeps its
+# footprint and wires. The swap stays only if it brings the leaf nearer the mean.
+proc leaf_arrival {leaf} {
+    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction==input"]
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+if {[info exists eco_port_clock_early]} {
+    set port_registers [dict create]
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        set cell [$pin instance]
+        if {$cell ne "NULL" && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+            dict set port_registers [get_full_name $cell] [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / [dict size $port_registers]}]
+    set slowed 0
+    foreach leaf [get_cells clkbuf_port_*] {
+        set name [get_full_name $leaf]
+        if {![regexp {^clkbuf_port_[0-9]+$} $name]} {
+            continue
+        }
+        set before [leaf_arrival $name]
+        if {$mean - $before <= $eco_port_clock_early} {
+            continue
+        }
+        set master [get_property $leaf ref_name]
+        set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
+        if {$slower eq $master} {
+            continue
+        }
+        replace_cell $leaf [lindex [get_lib_cells */$slower] 0]
+        set after [leaf_arrival $name]
+        if {abs($after - $mean) >= abs($before - $mean)} {
+            replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+            continue
+        }
+        puts [format "eco: port leaf %s from %.1f to %.1f ps against a mean of %.1f ps" $name $before $after $mean]
+        incr slowed
+    }
+    puts [format "eco: %d port leaves slowed, %d port registers" $slowed [dict size $port_registers]]
+}
+
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -235,6 +288,104 @@ if {[info exists eco_vt_target]} {
     }
     puts [format "eco: %d threshold swaps, setup %.1f ps, hold %.1f ps" $swaps [sta::worst_slack -max] \
         [sta::worst_slack -min]]
+}
+
+# ------------------------------------------------------------
+# Slew on the extracted wires
+# ------------------------------------------------------------
+# The repairs above read the new wires by their global route, and the test enables are held by
+# case analysis outside them, so a few long nets can end over the slew limit once routed. With the
+# case ports free and the limit lowered to eco_slew_target, each net over it gets the smallest
+# stronger buffer or inverter that brings its pins under the target on the same wires, and the
+# changed cells are placed and routed again. A second round takes the nets that the new placement
+# moved over the target.
+proc stronger_cells {master} {
+    if {![regexp {^(BUF|INV)x[0-9]+[a-z]*(_ASAP7_75t_.*)$} $master -> kind flavor]} {
+        return {}
+    }
+    set sizes [dict get {BUF {4f 6f 8 10 12f} INV {3 4 5 6 8}} $kind]
+    set cells {}
+    foreach size $sizes {
+        set name ${kind}x$size$flavor
+        if {![llength [get_lib_cells -quiet */$name]]} {
+            continue
+        }
+        if {[get_property [lindex [get_lib_cells */$name] 0] area] > [get_property [lindex [get_lib_cells */$master] 0] area]} {
+            lappend cells $name
+        }
+    }
+    return $cells
+}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+if {[info exists eco_slew_target]} {
+    for {set round 1} {$round <= 2} {incr round} {
+        extract_corners
+        if {[info exists repair_case_ports]} {
+            unset_case_analysis [get_ports $repair_case_ports]
+        }
+        set_max_transition $eco_slew_target [current_design]
+        with_output_to_variable text {report_check_types -max_slew -violators}
+        # The timer takes the lower of Liberty's and the constraints' limits, so a high one gives
+        # Liberty's back.
+        set_max_transition 1e9 [current_design]
+        set nets [dict create]
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                dict set nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]] 1
+            }
+        }
+        if {![dict size $nets]} {
+            read_sdc $::env(SDC)
+            break
+        }
+        global_route -start_incremental
+        set resized 0
+        set left 0
+        foreach net_name [dict keys $nets] {
+            set net [get_nets $net_name]
+            set driver [get_pins -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} {
+                incr left
+                continue
+            }
+            set cell [$driver instance]
+            set master [get_property $cell ref_name]
+            set chosen ""
+            foreach stronger [stronger_cells $master] {
+                replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+                set chosen $stronger
+                if {[net_slew $net] <= $eco_slew_target} {
+                    break
+                }
+            }
+            if {$chosen eq "" || [net_slew $net] > $eco_slew_target} {
+                incr left
+            }
+            if {$chosen ne ""} {
+                puts [format "eco: slew of %s, %s to %s, %.1f ps" $net_name $master $chosen [net_slew $net]]
+                incr resized
+            }
+        }
+        puts [format "eco: slew round %d, %d nets over %.0f ps on the extracted wires, %d drivers resized, %d left" \
+            $round [dict size $nets] $eco_slew_target $resized $left]
+        read_sdc $::env(SDC)
+        if {!$resized} {
+            global_route -end_incremental
+            break
+        }
+        detailed_placement
+        check_placement
+        global_route -end_incremental -verbose
+        detailed_route_clean $out/eco_drc.rpt $route_passes
+    }
 }
 
 write_db  $out/eco.odb

@@ -102,6 +102,15 @@ set eco_vt_target          5.0
 set eco_vt_hold_floor      3.0
 set hold_buffer_percent    20
 
+# Port leaves more than 20 ps early at SS on the routed wires get a slower flavor, since sign-off
+# read the earliest leaf 34.3 ps before the port registers' mean where this stage read 28.9 ps
+# (slice run 45, against 32 allowed).
+set eco_port_clock_early   20
+
+# Nets over 290 ps on the extracted wires get a stronger driver: sign-off read slews about 5%
+# below this stage's extraction, which keeps some 25 ps under the limit of 320 ps.
+set eco_slew_target        290
+
 # The test enables of the clock gates are held by case analysis in both modes, so repair sees
 # no slew on their nets unless it is lifted for the call.
 set repair_case_ports      {test_mode scan_en}
