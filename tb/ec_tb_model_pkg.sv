@@ -1088,6 +1088,21 @@ package ec_tb_model_pkg;
       add_return(d, r);
     endfunction
 
+    // A READ_DATA answer already scheduled, moved to a cycle that a test sequence chooses
+    function bit reschedule_read(input int d, input int tag, input int strip, input int due);
+      for (int i = 0; i < pending[d].size(); i++) begin
+        if (pending[d][i].kind == RET_READ && pending[d][i].tag == tag && pending[d][i].strip == strip) begin
+          return_t r;
+          r = pending[d][i];
+          pending[d].delete(i);
+          r.due = due;
+          add_return(d, r);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Packets that are due go to the return-port source while it holds little for that destination
     function void target_step(input int cycle);
       for (int d = 0; d < 4; d++) begin

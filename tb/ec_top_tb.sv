@@ -170,6 +170,10 @@ module ec_top_tb;
   localparam int PROBE_PACKET = -10;
   int      probe_cycle [9];
 
+  // Longest wait of an open return packet for its next beat, by destination
+  int      return_wait       [4];
+  int      return_wait_worst [4];
+
   int      last_progress;
   bit      first_access_due;
   int      first_ready_cycle;
@@ -229,6 +233,17 @@ module ec_top_tb;
       end
     end
     moved = targets.account(b);
+    // Waits of open return packets
+    for (int d = 0; d < 4; d++) begin
+      if (moved && b.dest == d) begin
+        return_wait[d] = 0;
+      end else if (targets.mid_packet(d) && targets.depth(d) > 0 && !targets.queue[d][0].first) begin
+        return_wait[d]++;
+        if (return_wait[d] > return_wait_worst[d]) return_wait_worst[d] = return_wait[d];
+      end else begin
+        return_wait[d] = 0;
+      end
+    end
     if (moved) begin
       last_progress = cycle;
       if (b.packet <= PROBE_PACKET && b.packet > PROBE_PACKET - 9) probe_cycle[PROBE_PACKET - b.packet] = cycle - 1;
@@ -1204,6 +1219,50 @@ module ec_top_tb;
         if (hits[v][k] == 0 && !(v == 2 && k == 3))
           error($sformatf("header %0d cycles from a completion was not reached (case %0d)", k - 3, v));
     check_idle_registers();
+
+    // Old parity sent while the new data of its write streams, on every slice. Both strips use one
+    // slot and neither is a first contribution to a row, so the slice shares its datapath between
+    // them beat by beat, and the return port must not wait for the rest of the write strip.
+    engine.read_latency_min       = 8;
+    engine.read_latency_max       = 8;
+    engine.parity_latency_min     = 20000;
+    engine.parity_latency_max     = 20000;
+    engine.completion_latency_min = 20;
+    engine.completion_latency_max = 20;
+    begin
+      int ids  [4];
+      int sent [4];
+      int start;
+      int left;
+      for (int s = 0; s < 4; s++) begin
+        ids[s]               = issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 1, 8'h03, 4'h1 << s, 0, 0);
+        sent[s]              = 0;
+        return_wait_worst[s] = 0;
+      end
+      start = cycle;
+      left  = 4;
+      while (left > 0) begin
+        @(cycle_tick);
+        for (int s = 0; s < 4; s++) begin
+          if (!sent[s] && engine.wp_kind[s] == engine_model::PK_WRITE && engine.wp_write[s] == ids[s] &&
+              engine.wp_beats[s] >= 8) begin
+            if (!engine.reschedule_read(s, engine.w_tag[ids[s]], 8 + s, cycle))
+              error($sformatf("old parity of the partial write with tag %h was not requested", engine.w_tag[ids[s]]));
+            sent[s] = 1;
+            left--;
+          end
+        end
+        if (cycle - start > 4000) fail("new data of partial writes did not start");
+      end
+      wait_quiet(10000, "old parity beside the new data of its write");
+      for (int s = 0; s < 4; s++)
+        if (return_wait_worst[s] >= STRIP_BEATS)
+          error($sformatf("READ_DATA of old parity at destination %0d waited %0d cycles for a beat while the new data of its write streamed",
+                          s, return_wait_worst[s]));
+      $display("old parity beside new data: longest wait of a return beat %0d %0d %0d %0d cycles",
+               return_wait_worst[0], return_wait_worst[1], return_wait_worst[2], return_wait_worst[3]);
+    end
+    check_idle_registers();
   endtask
 
   // ------------------------------------------------------------
@@ -1583,6 +1642,88 @@ module ec_top_tb;
     end
     check_idle_registers();
 
+    // Aborts in both parity slots of every slice. A partial write is cut while its old parity is
+    // arriving, so its table event waits for that strip, and the write behind it takes the other slot
+    // and is cut right after its header by a configuration read. In the second round a write ahead
+    // holds slot 0, so that the two writes swap slots. Both entries must be free once the engine is idle.
+    engine.read_latency_min       = 8;
+    engine.read_latency_max       = 8;
+    engine.parity_latency_min     = 20000;
+    engine.parity_latency_max     = 20000;
+    engine.completion_latency_min = 10;
+    engine.completion_latency_max = 60;
+    for (int variant = 0; variant < 2; variant++) begin
+      int stage [4];
+      int left;
+      for (int s = 0; s < 4; s++) begin
+        if (variant == 1) void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, 8'h01, 4'h1, 0, 0));
+        ids[s] = issue_write(OP_PARTIAL_WRITE, fresh_stripe(s), 1, 8'h03, 4'h1, 0, 0);
+        void'(engine.issue_open(OP_FULL_WRITE, fresh_stripe(s), 2, 8'h01, 4'h3, 0));
+        engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+        stage[s] = 0;
+      end
+      start = cycle;
+      left  = 4;
+      while (left > 0) begin
+        @(cycle_tick);
+        for (int s = 0; s < 4; s++) begin
+          if (stage[s] == 0 && engine.wp_kind[s] == engine_model::PK_WRITE && engine.wp_write[s] == ids[s] &&
+              engine.wp_beats[s] >= 8) begin
+            if (!engine.reschedule_read(s, engine.w_tag[ids[s]], 8, cycle))
+              error($sformatf("old parity of the partial write with tag %h was not requested", engine.w_tag[ids[s]]));
+            stage[s] = 1;
+          end else if (stage[s] == 1 && engine.rp_kind[s] == engine_model::PK_READ && engine.rp_write[s] == ids[s] &&
+                       engine.rp_strip[s] == 8 && engine.rp_beats[s] >= 4) begin
+            cut_write_due[s] = 1;
+            stage[s]         = 2;
+            left--;
+          end
+        end
+        if (cycle - start > 6000) fail("partial writes to be cut did not reach their old parity");
+      end
+      wait_quiet(20000, "writes cut in both parity slots");
+      check_idle_registers();
+      for (int s = 0; s < 4; s++)
+        if (engine.w_state[ids[s]] != W_CUT)
+          error($sformatf("partial write with tag %h to slice %0d was not cut while its old parity arrived",
+                          engine.w_tag[ids[s]], s));
+    end
+
+    // Old data of a one-strip partial write on every slice, cut by a stray completion after 1 to 63
+    // beats and then sent again whole, with a second copy behind it. The write port stays closed until
+    // the strip has arrived whole, and the write then ends without parity while its old parity is out.
+    engine.read_latency_min   = 20;
+    engine.read_latency_max   = 20;
+    engine.parity_latency_min = 300;
+    engine.parity_latency_max = 300;
+    begin
+      int          strips [4] = '{3, 0, 6, 1};
+      int          beats  [4] = '{24, 1, 63, 40};
+      logic [31:0] stripes [4];
+      for (int s = 0; s < 4; s++) begin
+        stripes[s]        = fresh_stripe(s);
+        ids[s]            = issue_write(OP_PARTIAL_WRITE, stripes[s], 0, 1 << strips[s], 4'h8, 0, 0);
+        cut_read_write[s] = ids[s];
+        cut_read_strip[s] = strips[s];
+        cut_read_beats[s] = beats[s];
+      end
+      start = cycle;
+      while (cut_read_write[0] >= 0 || cut_read_write[1] >= 0 || cut_read_write[2] >= 0 || cut_read_write[3] >= 0) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("READ_DATA to be cut did not arrive");
+      end
+      wait_cycles(150);
+      for (int s = 0; s < 4; s++) begin
+        engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[ids[s]], stripes[s], strips[s], 0, STRIP_BEATS, cycle);
+        engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[ids[s]], stripes[s], strips[s], 0, STRIP_BEATS, cycle + 1);
+      end
+      wait_quiet(20000, "partial writes behind a cut READ_DATA");
+      check_idle_registers();
+      for (int s = 0; s < 4; s++)
+        if (engine.w_state[ids[s]] != W_CUT)
+          error($sformatf("partial write with tag %h did not end as aborted after its READ_DATA was cut", engine.w_tag[ids[s]]));
+    end
+
     // Writes cut early in their data while their old parity is still out. The next header is a write
     // to another entry, which takes the freed slot while that old parity comes back, a retry on the
     // same stripe under the same tag, or a write to the same entry. Old parity and completions return
@@ -1705,6 +1846,34 @@ module ec_top_tb;
         if (engine.w_state[ids[s]] != W_CUT)
           error($sformatf("write with tag %h to slice %0d was not cut by the next header", engine.w_tag[ids[s]], s));
     end
+
+    // One-strip writes cut after 63 beats while both capsule streams take a beat in four cycles. The
+    // slice then sends slower than its write queue fills, so the closing beat is already staged behind
+    // beat 62 when that beat leaves, and the capsule must still end on beat 62.
+    sink0.ready_percent = 25;
+    sink1.ready_percent = 25;
+    for (int s = 0; s < 4; s++) begin
+      ids[s]             = issue_write(OP_FULL_WRITE, fresh_stripe(s), 1, 1 << (2 * s), 4'h3, 0, 0);
+      cut_write_id[s]    = ids[s];
+      cut_write_beats[s] = STRIP_BEATS - 1;
+      if (s % 2) engine.cfg_send(OP_CFG_READ, s, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+      else void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, 1 << (7 - s), 4'h1, 0, 0));
+      expected++;
+    end
+    start = cycle;
+    for (int s = 0; s < 4; s++) begin
+      while (cut_write_id[s] >= 0 || engine.w_started[ids[s]] == 0 || (engine.cap_active[s] && engine.cap_write[s] == ids[s])) begin
+        @(cycle_tick);
+        if (cycle - start > 20000) fail("writes cut under slow capsule streams did not send their capsules");
+      end
+    end
+    sink0.ready_percent = 100;
+    sink1.ready_percent = 100;
+    wait_quiet(20000, "writes cut one beat short under slow capsule streams");
+    check_idle_registers();
+    for (int s = 0; s < 4; s++)
+      if (engine.w_state[ids[s]] != W_CUT)
+        error($sformatf("write with tag %h to slice %0d was not cut by the next header", engine.w_tag[ids[s]], s));
 
     // Traffic on every slice after the cuts
     issue_mix(2, 3, 3);
@@ -2128,6 +2297,8 @@ module ec_top_tb;
       cut_write_id[d]    = -1;
       cut_read_write[d]  = -1;
       cut_read_cycle[d]  = -1;
+      return_wait[d]       = 0;
+      return_wait_worst[d] = 0;
     end
     exact_cuts = 0;
     rst_n     = 1'b0;
