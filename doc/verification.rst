@@ -26,7 +26,8 @@ Run                              Content                                        
 ``+test=core_reset``             core reset alone in traffic, first access after it, minimum length    pass
 ``+test=ref_reset``              reference reset alone, then both together, at minimum length          pass
 ``+test=gaps``                   one-cycle gaps at every destination (R1)                              pass
-``+test=reorder``                targets that write before an earlier read (R3)                        pass
+``+test=reorder``                targets that write before an earlier read (R3), old parity sent while pass
+                                 the new data of its write streams, whose beats must keep moving
 ``+test=config``                 configuration during traffic, profile commit racing a header          pass
 ``+test=backpressure``           capsule back-pressure, hazards on one stripe and one table index       pass
 ``+test=mixed``                  mixed traffic, a core reset with reads outstanding (R7)               pass
@@ -36,30 +37,35 @@ Run                              Content                                        
                                  beats, a return header on a destination's last credit, rt_ready after
                                  eight beats, no parity of a cut write, and after writes cut while old
                                  parity is out a write on the freed slot, a retry under the same tag
-                                 and a write to the same table index (section 2.3)
+                                 and a write to the same table index (section 2.3), aborts in both
+                                 parity slots of every slice while old parity arrives, and READ_DATA
+                                 cut by a completion and sent again whole on every slice
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated, then pass
                                  a live entry in every row of valid bits of each slice, with READ_DATA
                                  that names one of them and is dropped
-``+test=cut_short +seed=13``     eight one-beat writes, each dropped, then writes cut one beat before  fail
-                                 their final beat (section 2.2), and writes that the front end ends
-                                 inside their final strip
-``+test=abort_hit +seed=14``     a header for the same stripe right behind an aborted header, after 0, fail
+``+test=cut_short +seed=13``     eight one-beat writes, each dropped, then writes cut one beat before  pass
+                                 their final beat (section 2.2), writes cut after 63 beats while both
+                                 capsule streams are slow, and writes that the front end ends inside
+                                 their final strip
+``+test=abort_hit +seed=14``     a header for the same stripe right behind an aborted header, after 0, pass
                                  1 and 2 data beats, under a new tag and under the aborted write's
                                  tag with a third write behind the retry
-``+test=read_cut +seed=15``      ``READ_DATA`` of a partial write cut after 1 to 63 beats by a         fail
+``+test=read_cut +seed=15``      ``READ_DATA`` of a partial write cut after 1 to 63 beats by a         pass
                                  completion, the strip sent again whole and then once more
-``+test=wait_abort +seed=16``    a write waiting on the hazard table aborted after 0 to 9 beats by a   fail
+``+test=wait_abort +seed=16``    a write waiting on the hazard table aborted after 0 to 9 beats by a   pass
                                  configuration read or by a dropped header
-``+test=cut_capsule +seed=17``   writes aborted after 63 beats in a first and in a last strip, right   fail
+``+test=cut_capsule +seed=17``   writes aborted after 63 beats in a first and in a last strip, right   pass
                                  after the header, on a strip boundary and inside a strip
 ================================ ===================================================================== =========
 
 The last four runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which takes
-at most twelve. They and ``cut_short`` fail on this RTL, each on the outcome that the Doldrums-EC interface
-specification (sections 2.1 and 5.4) and the Doldrums-EC specification (section 3.4) require:
+at most twelve. They and ``cut_short`` failed on the RTL before the changes that the Doldrums-EC specification
+lists for them (section 5.1), each on the outcome that the Doldrums-EC interface specification (sections 2.1 and
+5.4) and the Doldrums-EC specification (section 3.4) require. On the RTL of this commit all five pass in the
+four-state simulator. The first failing checks were these:
 
 =============== ===============================================================================================
-Run             First failing check on this RTL
+Run             First failing check before the change
 =============== ===============================================================================================
 ``abort_hit``   the retry sends ``WRITE_DATA`` before the completion of the aborted write's cut capsule is back,
                 and at rest ``WRITES_DONE`` reads one short, ``RETURN_DROPS`` one high and ``SLICE_STATUS`` 0x100
@@ -328,6 +334,90 @@ its surviving term is the beat count, which no cut reaches because the spine's c
 ``wr_abort``. Every control-logic survivor of the eleventh RTL is analysed in the two tables above. Whether a
 run wrote row 10 of the valid bits of slice 3 depended on random stripe numbers, which differ between
 simulators and builds, so ``table_full`` now writes every row of every slice.
+
+1.3 Survivors of the last mutants checks
+----------------------------------------
+
+The mutants check left six survivors in the slice's whole sign-off run on slice run 45 (``dut.u_slice_sw``
+mutated) and six in the top's check (``--only mutants``). Each was put by hand into a copy of the RTL in the build
+folder, in the named slice copy alone, and the 15 runs of the testbench's run list other than ``workload`` were
+repeated on it in the four-state simulator. A register whose output is changed has its hold path changed with
+it, as in the check's netlist. The sign-off command takes at most twelve runs, so the new cases went into three
+of them, and every run passes on the unmutated RTL. They lengthen ``reorder`` from 30,871 to 32,265 cycles,
+``cut`` from 25,004 to 27,918 and ``cut_short`` from 21,099 to 22,075. The five mutants that they catch are
+listed below with the first error of each.
+
+=================================== ==========================================================================
+Mutant                              Change, and the check that catches it
+=================================== ==========================================================================
+``ec_slice_ingress.sv``, line 339,  The abort bit of the staged beat behind the head is read as 0. A strip cut
+slice 0 at the slice level          after 63 beats then leaves as a 64-beat capsule whenever its closing beat
+                                    is already staged when beat 62 leaves, which happens only while the slice
+                                    sends slower than its write queue fills. ``cut_short`` now cuts a
+                                    one-strip write of each slice after 63 beats while both capsule streams
+                                    are ready in a quarter of the cycles: ``slice 0 tag 0000003d cut
+                                    WRITE_DATA strip 0 has 64 payload beats, expected 63 to 63``.
+``ec_stripe_seq.sv``, line 295,     The cut flag of slot 1 stands for that of the write's own slot, so a write
+slice 0 at the slice level          in slot 0 whose old data was cut and sent again whole drains its parity.
+                                    The ``read_cut`` run caught it but is not a sign-off run. ``cut`` now cuts
+                                    the old data of a one-strip partial write on every slice after 1 to 63
+                                    beats and sends the strip again whole: ``slice 0 sent parity row 3 of tag
+                                    0000003d, a write whose packet was cut``.
+``ec_stripe_seq.sv``, line 804,     The read-strip term of slot 1 inverted, so the table event of a write
+slice 0 at the slice level          aborted in slot 1 goes only while a read strip of slot 1 arrives, and a
+                                    write aborted there with none keeps its entry. No run aborted a write in
+                                    slot 1 of slice 0, since every cut write met an idle slice. ``cut`` now
+                                    aborts writes in both slots of every slice, and once the engine is idle
+                                    ``register 00000042 read 0000000000000100, expected 0000000000000000``.
+``ec_stripe_seq.sv``, line 795,     Bit 0 of ``clear_pending_next`` stuck at 0 where the abort of a slot is
+slice 0 at the top                  added, so a pending table event of slot 0 is lost when an abort of slot 1
+                                    is registered. The event of slot 0 waits only while an old-parity strip of
+                                    its slot arrives. The same ``cut`` case cuts a partial write while its old
+                                    parity arrives and the write behind it, in the other slot, right after its
+                                    header. The first write's entry stays live, with the same ``SLICE_STATUS``
+                                    error.
+``ec_slice_ingress.sv``, line 655,  A return strip never joins a write strip of its own slot, so old parity
+slice 3 at the top                  that arrives while the new data of its write streams waits for the rest of
+                                    the write strip, against the sharing rule of the Doldrums-EC specification
+                                    (section 3.1), by which neither port waits for a whole strip of the other.
+                                    ``reorder`` now sends the old parity of a two-strip partial write on every
+                                    slice once eight beats of its new data have transferred, and requires each
+                                    beat of an open return packet within 64 cycles of the one before:
+                                    ``READ_DATA of old parity at destination 3 waited 212 cycles for a beat
+                                    while the new data of its write streamed``. The unmutated RTL waits at
+                                    most 3 cycles there.
+=================================== ==========================================================================
+
+The other seven are listed below. Six of them passed the 15 runs, and each is a change that section 1.2 analyses
+for the eleventh RTL, whose argument still holds. The seventh needs more writes than any run can hold.
+
+=================================== ==========================================================================
+Survivor                            Change, and why no output shows it
+=================================== ==========================================================================
+``ec_slice_ingress.sv``, line 640,  ``write_active`` held at 0 in the next slot's select, the change of line
+slice 0 at the slice level          579 of the eleventh RTL (section 1.2). The two slots are equal while a
+                                    write strip is active.
+``ec_stripe_seq.sv``, line 1065,    Bit 11 of ``WRITES_DONE`` stuck at 0, the change of line 1010 of the
+slice 0 at the slice level          eleventh RTL. 2,048 counted writes in one slice need at least 262,144 core
+                                    cycles, more than a short run holds. Not simulated.
+``ec_stripe_seq.sv``, line 1019,    Flush count loaded with 3 in place of 11, the change of line 964 of the
+slice 0 at the slice level          eleventh RTL. Only the time of the drain, of ``SLICE_STATUS`` and of a
+                                    waiting header changes.
+``ec_slice_ingress.sv``, line 729,  Row 3 added to every beat but the first of a read-data strip, the change
+slice 0 at the top                  of line 662 of the eleventh RTL. No drained row changes.
+``ec_slice_ingress.sv``, line 722,  Output of ``write_rows[0]`` inverted, the change of line 655 of the
+slice 1 at the top                  eleventh RTL. The hold path reads the inverted output too, so the register
+                                    toggles while a strip runs and shows the loaded value at every decision.
+``ec_slice_ingress.sv``, line 739,  The next value of ``last_source`` inverted behind its reset. The register
+slice 1 at the top                  then toggles in every cycle and takes the inverse of a picked source.
+                                    Decisions fall every two cycles, so at each one it holds the source of the
+                                    last pick, and before the first pick the inverse of its reset value, which
+                                    is the change of line 672 of the eleventh RTL.
+``ec_slice_ingress.sv``, line 729,  ``return_rows`` never loaded, the change of line 662 of the eleventh RTL.
+slice 1 at the top                  From the check's start of all ones every row is added, which changes no
+                                    drained row. From a start of zeros ``mixed`` failed on the parity of slice
+                                    1 (``parity strip 8 beat 1 differs``).
+=================================== ==========================================================================
 
 2. Open misses
 ==============
