@@ -56,59 +56,6 @@ if {[info exists eco_clock_skew]} {
     report_insertion $clock_name eco_clock
 }
 
-# ------------------------------------------------------------
-# Port register clocks
-# ------------------------------------------------------------
-# The port branch's leaves are fitted on estimates in the tree stage, and on the routed wires a
-# few of them lie early. A leaf whose registers' clock at SS comes more than eco_port_clock_early
-# ps before the mean of the port registers gets the next slower threshold flavor, which keeps its
-# footprint and wires. The swap stays only if it brings the leaf nearer the mean.
-proc leaf_arrival {leaf} {
-    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction==input"]
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-if {[info exists eco_port_clock_early]} {
-    set port_registers [dict create]
-    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-        set cell [$pin instance]
-        if {$cell ne "NULL" && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
-            dict set port_registers [get_full_name $cell] [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / [dict size $port_registers]}]
-    set slowed 0
-    foreach leaf [get_cells clkbuf_port_*] {
-        set name [get_full_name $leaf]
-        if {![regexp {^clkbuf_port_[0-9]+$} $name]} {
-            continue
-        }
-        set before [leaf_arrival $name]
-        if {$mean - $before <= $eco_port_clock_early} {
-            continue
-        }
-        set master [get_property $leaf ref_name]
-        set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
-        if {$slower eq $master} {
-            continue
-        }
-        replace_cell $leaf [lindex [get_lib_cells */$slower] 0]
-        set after [leaf_arrival $name]
-        if {abs($after - $mean) >= abs($before - $mean)} {
-            replace_cell $leaf [lindex [get_lib_cells */$master] 0]
-            continue
-        }
-        puts [format "eco: port leaf %s from %.1f to %.1f ps against a mean of %.1f ps" $name $before $after $mean]
-        incr slowed
-    }
-    puts [format "eco: %d port leaves slowed, %d port registers" $slowed [dict size $port_registers]]
-}
-
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
@@ -288,6 +235,62 @@ if {[info exists eco_vt_target]} {
     }
     puts [format "eco: %d threshold swaps, setup %.1f ps, hold %.1f ps" $swaps [sta::worst_slack -max] \
         [sta::worst_slack -min]]
+}
+
+# ------------------------------------------------------------
+# Port register clocks
+# ------------------------------------------------------------
+# The port branch's leaves are fitted on estimates in the tree stage, and on the routed wires a
+# few of them lie early. A leaf whose registers' clock at SS comes more than eco_port_clock_early
+# ps before the mean of the port registers gets the next slower threshold flavor, which keeps its
+# footprint and wires. The swap stays only if it brings the leaf nearer the mean. It comes after
+# the repairs, since a changed clock ahead of them gave a different and worse repair (a first
+# attempt of slice run 46: -83.8 ps into the sizing round against -24.9 ps).
+proc leaf_arrival {leaf} {
+    set pins [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/Y]] -filter "direction==input"]
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+if {[info exists eco_port_clock_early]} {
+    extract_corners
+    set port_registers [dict create]
+    foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        set cell [$pin instance]
+        if {$cell ne "NULL" && [regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+            dict set port_registers [get_full_name $cell] [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / [dict size $port_registers]}]
+    set slowed 0
+    foreach leaf [get_cells clkbuf_port_*] {
+        set name [get_full_name $leaf]
+        if {![regexp {^clkbuf_port_[0-9]+$} $name]} {
+            continue
+        }
+        set before [leaf_arrival $name]
+        if {$mean - $before <= $eco_port_clock_early} {
+            continue
+        }
+        set master [get_property $leaf ref_name]
+        set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} $master]
+        if {$slower eq $master} {
+            continue
+        }
+        replace_cell $leaf [lindex [get_lib_cells */$slower] 0]
+        set after [leaf_arrival $name]
+        if {abs($after - $mean) >= abs($before - $mean)} {
+            replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+            continue
+        }
+        puts [format "eco: port leaf %s from %.1f to %.1f ps against a mean of %.1f ps" $name $before $after $mean]
+        incr slowed
+    }
+    puts [format "eco: %d port leaves slowed, %d port registers" $slowed [dict size $port_registers]]
 }
 
 # ------------------------------------------------------------
