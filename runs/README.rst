@@ -67,6 +67,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 43  eleventh   finish   +2.6      0.0        +15.3 / -3.6  6,766      0     0      20,457      12_threshold_swaps
 44  thirteenth finish   -4.2      -4.9       +11.2 / -1.4  5,817      2     0      20,271      13_abort_mends
 45  fourteenth finish   +5.0      0.0        +14.4 / +2.6  7,913      1     0      20,600      13_abort_mends
+46  fourteenth finish   +4.7      0.0        +14.4 / +2.7  7,913      1     0      20,601      14_eco_trims
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -90,7 +91,8 @@ of T22 with every clock gate on the LVT cell. T24 is T22 with the spine's part o
 clock order after the tree, on the views of slice run 37. T25 is T24's flow on the views of slice run 43, which
 synthesis read into a new netlist of the spine, and T26 is T25 with the eco stage's threshold swaps. T27 takes the
 thirteenth RTL, three cells on each forwarded clock and the views of slice run 44 (a trial); T28 is the same flow
-on the views of slice run 45, with the finish stage's new reading (the landing flow). Run 44's and T27's finish
+on the views of slice run 45, with the finish stage's new reading. T29 is T28's flow on the views of slice run 46,
+which synthesis read into a new netlist of the spine (the landing flow). Run 44's and T27's finish
 figures are of the old reading, before the constraints were read again on the extracted wires. T19's WNS is that of its clock tree stage, its overflow
 that of its route stage.
 
@@ -125,6 +127,7 @@ T25 eleventh   finish   -15.7     -1,804.5   +13.5 / -1.2  7,884      1     0   
 T26 eleventh   finish   -3.3      -9.5       +11.7 / -2.7  7,884      1     0      17,177      top_11_slice_views
 T27 thirteenth finish   -23.5     -4,617.8   +20.9 / +0.7  10,488     2     0      17,312      top_12_abort_mends
 T28 thirteenth finish   -4.3      -17.9      +15.8 / +2.0  9,709      1     0      17,432      top_12_abort_mends
+T29 thirteenth finish   -22.5     -3,873.5   +19.2 / -14.0 11,161     2     0      17,326      top_13_slice_trims
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -190,7 +193,9 @@ No. Change
 43  as 37, with threshold swaps at the end of the eco stage for ends below 5 ps of setup; the landing flow
 44  thirteenth RTL (the mended abort and return-cut paths, pin ``rt_abort``), the flow of run 43 (a trial)
 45  fourteenth RTL (review faults B1 and B2, the 16-lane datapath); the finish stage reads the constraints again
-    on the extracted wires; the landing flow
+    on the extracted wires
+46  as 45, with the eco stage's trims of early port leaves and of nets over 290 ps on the extracted wires, after
+    its repairs; the landing flow
 === ==================================================================================================================
 
 3. Sign-off checks

@@ -1,0 +1,67 @@
+.. ============================================================
+.. ec_top_13_slice_trims.rst   Top run T29
+.. ============================================================
+
+==================================
+Run T29: the views of slice run 46
+==================================
+
+1. Change
+=========
+
+T29 is the flow of T28 on the views of slice run 46, whose eco stage slows three early port leaves and gives long
+nets stronger drivers (runs record ec_slice_14_eco_trims). The slice's timing views differ at the inputs of the 45
+registers on those leaves and at the test-enable pin, and synthesis, which reads the slice's slow view, gave a
+different netlist of the spine (62,794 cells against 62,964), so the whole layout differs from T28.
+
+2. Results
+==========
+
+The figures are at SS with the functional constraints, hold at SS and FF, in ps.
+
+================================= ============ ============
+Figure                            T28          T29
+================================= ============ ============
+Synthesized cells                 62,964       62,794
+Clock tree setup WNS              -22.6        -22.0
+Routed setup WNS                  -17.5        -23.1
+Routed hold WNS                   n/r          -70.3
+Threshold swaps                   1,158        616
+Eco setup WNS                     -4.0         -22.6
+Finish setup WNS                  -4.3         -22.5
+Finish setup TNS                  -17.9        -3,873.5
+Finish hold, SS / FF              +15.8 / +2.0 +19.2 / -14.0
+Hold buffers                      9,709        11,161
+Router markers                    0            0
+Cells at finish                   94,763       94,674
+================================= ============ ============
+
+As in T26 to T28, the ends that miss are the return port registers, now in both checks:
+
+.. code-block:: text
+
+   setup SS  u_return.p_data[347]$_DFF_P_/D   -22.5   reference clock 632.8, register clock 544.0
+   hold FF   u_return.p_data[325]$_DFF_P_/D   -14.0   reference clock 329.1, register clock 384.6
+
+The input delay counts from the reference register nearest the mean (a spine station,
+``u_station_cap_ne.stage[1][95]``). At SS the return port registers are clocked 88.8 ps before it and at FF 55.5
+ps after it. Taken without the derates, the register's branch is 30 ps early at SS and 20 ps late at FF: its last
+stages drive lighter loads (5 to 21 fF against 18 to 38 fF on the reference's branch), whose delay scales less from
+FF to SS. The 5% derates then part the two branches by another 60 ps at SS and 35 ps at FF, since a port path shares
+no clock tree with its register and gets no pessimism removed. The path from the pin carries 176 ps of hold and
+port buffers at SS (57 ps at FF). No delay on that path meets both ends: the eco stage's hold repair stopped within
+its margin on 256 ends (``RSZ-0064``), and the threshold swaps left 377 ends below their target. T28 met hold with
+the same structure by 2.0 ps and missed setup by 4.3 ps, so the two runs differ by the placement of these buffers,
+not by a change of cause.
+
+3. Outcome
+==========
+
+T29 is the top's layout on the slice of run 46. Its setup and hold misses at the return port registers stand in
+``signoff/pending`` (``flow_setup_ec_top``, ``flow_hold_ec_top``). A fix needs the return port registers on a
+branch that scales with the reference's from FF to SS, which was not attempted in this run.
+
+4. Sign-off
+===========
+
+Not yet run.
