@@ -1137,3 +1137,26 @@ Every path across the slice edges meets setup and hold. The insertion delay at S
 639.8 ps, with 89.2 ps of skew, and the midpoints spread 65.8 ps around a mean of 598.6 ps. The forwarded clocks
 stand -9.5 ps (``fe_clk``) and -18.6 ps (``tx_clk``) from that mean. The check fails on setup at SS in functional
 mode, at the top's return port registers only.
+
+10.7 Runs 46 and T29
+--------------------
+
+The layouts of slice run 46 and top run T29, of the same RTL, give the figures below (``make flat-timing``).
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Worst end
+========== ================ ================ ===========================================================
+func SS    -36.3 (832 ends) +16.1            ``u_return.p_data[347]`` from ``rt_data[347]``
+func FF    +117.4           -3.3 (15 ends)   the outputs ``cap0_data[384]``, ``cap1_data[23]`` and the
+                                             return port registers ``u_return.p_data``
+shift SS   +147.2           +22.4            --
+shift FF   +368.3           +7.9             --
+========== ================ ================ ===========================================================
+
+Every path across the slice edges meets setup (+70.8 ps) and hold (+22.1 ps). The insertion delay at SS without
+derates spans 558.1 to 650.4 ps, with 92.4 ps of skew, and the midpoints spread 66.0 ps around a mean of 601.8 ps,
+so the latest flops of the slice copy ``u_slice_sw`` lie 10.4 ps beyond the window of 640 ps. Each slice pin is
+fed from the first cell of the trunk's padding through two cells of its own, and in the tree stage of T29 it
+already arrived 21.5 to 26.8 ps after its target of 152.9 ps. The forwarded
+clocks stand -23.3 ps (``fe_clk``) and +22.9 ps (``tx_clk``) from that mean. The check fails on setup and hold at
+the top's ports and on the insertion window.

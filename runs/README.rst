@@ -215,3 +215,6 @@ in ``ec_slice_12_threshold_swaps.rst`` and ``ec_top_11_slice_views.rst``.
 Slice run 45 ran the whole sign-off twice with ``--record``, the second time with the workload run's shorter
 windows, and top run T28 then ran its slack, electrical and clocks checks alone (``--only``). Their results are in
 ``ec_slice_13_abort_mends.rst`` and ``ec_top_12_abort_mends.rst``.
+
+Slice run 46 ran the whole sign-off with ``--record`` and passed it; top run T29 then ran the whole sign-off with
+``--record``, alone. Their results are in ``ec_slice_14_eco_trims.rst`` and ``ec_top_13_slice_trims.rst``.

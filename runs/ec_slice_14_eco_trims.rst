@@ -74,4 +74,33 @@ Slew violators, functional        n/r          0
 4. Sign-off
 ===========
 
-Not yet run.
+A first whole run on run 46 was stopped after its electrical check, which failed only because the pending row of
+the slew items matched nothing any more. With the slew and port skew rows taken out of ``signoff/pending``,
+``signoff run signoff/ec_slice.toml --record`` ran whole on run 46 in 65 minutes, beside the project's own checks
+in its first half hour, and ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 864 s
+   PASS  slack        36 of 36 items passed, 881 s
+   PASS  gatesim      24 of 24 items passed, 3002 s
+   PASS  clocks       10 of 10 items passed, 3214 s
+   PASS  ir           2 of 2 items passed, 3929 s
+   SIGNOFF PASS ec_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+================================= ================== ==================
+Figure                            Run 45             Run 46
+================================= ================== ==================
+Setup, func SS (ps)               +4.5               +4.8
+Hold, func FF (ps)                +3.4               +3.4
+Port register skew, SS (ps)       34.3               26.7
+Slew pins over the limit          7                  0
+IR drop, VDD / VSS                0.47% / 0.49%      0.47% / 0.49%
+Power (mW)                        180.7              180.7
+Coverage, lines / branches        99.07% / 98.23%    99.35% / 98.48%
+Mutants, all / control            27 of 30, 17 of 20 29 of 30, 18 of 20
+================================= ================== ==================
+
+The coverage and mutants figures of run 46 come from the testbench with the cases added for the surviving mutants
+(verification document, section 1.3). The mutants left are ``write_active`` in the next slot's select, bit 11 of
+``writes_done`` and ``flush_count``.

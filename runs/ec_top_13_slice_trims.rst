@@ -54,6 +54,20 @@ its margin on 256 ends (``RSZ-0064``), and the threshold swaps left 377 ends bel
 the same structure by 2.0 ps and missed setup by 4.3 ps, so the two runs differ by the placement of these buffers,
 not by a change of cause.
 
+Flat timing on runs 46 and T29 (``make flat-timing``) reads setup -36.3 ps at the same registers, hold -3.3 ps at
+FF on 15 ends (the capsule outputs ``cap0_data[384]`` and ``cap1_data[23]`` and return port registers), and an
+insertion delay of 558.1 to 650.4 ps at SS, so the latest flops of the slice copy ``u_slice_sw`` lie 10.4 ps
+beyond the window of 640 ps (T28: 550.6 to 639.8 ps). The tree stage fed each slice pin from the first cell of the
+trunk's padding and read it 21.5 to 26.8 ps after its target of 152.9 ps:
+
+.. code-block:: text
+
+   clock: u_slice_sw/clk fed from clkpad_8_net through BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L, target 152.9 ps, off by 26.8 ps
+   clock: u_slice_ne/clk fed from clkpad_8_net through BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L, target 152.9 ps, off by 21.5 ps
+
+An earlier feed needs a tap ahead of the padding, where the clock mux drives the root net, or a faster pair of
+cells to the slice pins. Neither was tried in this run.
+
 3. Outcome
 ==========
 

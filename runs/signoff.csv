@@ -7,7 +7,7 @@ ec_slice,bench_ingest_start_ns,40408.3
 ec_slice,bench_write_bytes_per_cycle,51.35
 ec_slice,bench_write_random_bytes_per_cycle,60.03
 ec_slice,bench_write_turn_bytes_per_cycle,51.35
-ec_slice,cell_area_um2,20599.9
+ec_slice,cell_area_um2,20600.9
 ec_slice,core_area_um2,55465
 ec_slice,die_area_um2,56969.2
 ec_slice,excepted_endpoints,32
@@ -15,11 +15,11 @@ ec_slice,exceptions,6
 ec_slice,hold_slack_ns,0.003409
 ec_slice,max_delays_ns,10
 ec_slice,period_ns,0.64
-ec_slice,power_mw,180.671
-ec_slice,setup_slack_ns,0.004498
+ec_slice,power_mw,180.668
+ec_slice,setup_slack_ns,0.004783
 ec_slice,synth_cells,88457
 ec_slice,timed_endpoints,144686
-ec_slice,wire_length_um,1.65749e+06
+ec_slice,wire_length_um,1.65737e+06
 ec_top,bench_cycles,25889
 ec_top,bench_data_latency_cycles,14
 ec_top,bench_ingest_bytes_per_cycle,98.83
