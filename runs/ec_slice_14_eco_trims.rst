@@ -31,7 +31,7 @@ read 34.3 ps for the first).
 2. Fix
 ======
 
-Two trims end the eco stage, after the threshold swaps (commits ``6667479`` and the one after it):
+Two trims end the eco stage, after the threshold swaps (commits ``6667479`` and ``5ffc253``):
 
 * A leaf of the port branch whose registers lie more than 20 ps before the port registers' mean at SS gets the next
   slower threshold flavor of its buffer (``BUFx12`` L to R). The footprint and wires stay.
