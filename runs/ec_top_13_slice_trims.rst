@@ -78,4 +78,26 @@ branch that scales with the reference's from FF to SS, which was not attempted i
 4. Sign-off
 ===========
 
-Not yet run.
+``signoff run signoff/ec_top.toml --record`` ran whole on T29, alone, after the slice's passing run. The checks
+that had ended after 2 hours 40 minutes read:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  bench        16 of 16 items passed, 252 s
+   PASS  mutants      2 of 2 items passed, 1463 s
+   PASS  gatesim      24 of 24 items passed, 1623 s
+   PASS  lvs          7 of 7 items passed, 2582 s
+   PASS  electrical   13 of 13 items passed, 4584 s
+   FAIL  slack        39 of 42 items passed, 4590 s
+           fail hold/func/TT: -0.003176 ns (at least 0), rt_data[325] to u_return.p_data[325]$_DFF_P_/D; 3 of 69691 endpoints miss
+           fail hold/func/FF: -0.016031 ns (at least 0), rt_data[325] to u_return.p_data[325]$_DFF_P_/D; 375 of 69691 endpoints miss
+           fail setup/func/SS: -0.015986 ns (at least 0), rt_data[347] to u_return.p_data[347]$_DFF_P_/D; 258 of 69691 endpoints miss
+   PASS  drc          3 of 3 items passed, 4626 s
+   PASS  power        4 of 4 items passed, 7431 s
+
+The mutants check caught 28 of 30 and 18 of 20 in control. Its survivors are ``return_rows`` and ``return_active``
+in the return path of one slice, ``write_rows`` of another, and ``last_source`` under reset, none of which changes
+what the ports show from the check's start states (verification document, section 1.3). The slack miss is the
+return port window of section 2, read a little better than the flow on setup (-16.0 ps against -22.5 ps) and a
+little worse on hold (-16.0 ps against -14.0 ps).

@@ -19,7 +19,7 @@ DRC, LVS, routing, coverage and mutants. Its eco stage now ends with two trims o
 threshold flavor for port clock leaves that lie early and stronger drivers for nets over 290 ps, which mended the
 two checks that run 45 failed. The top, laid out on the slice's new views, misses setup by 22.5 ps and hold at FF
 by 14.0 ps in its flow, both at the return port registers, whose clock arrives 89 ps before the reference register
-at SS and 55 ps after it at FF, so that no delay on the pin's path meets both. The top's whole sign-off run on T29 had not ended when this was written. The write and
+at SS and 55 ps after it at FF, so that no delay on the pin's path meets both. The top's whole sign-off run with `--record` on T29 passed every check that had ended when this was written (equivalence, bench, coverage, mutants, gate-level simulation, LVS, DRC, electrical, power) but slack, which fails at those registers: setup -16.0 ps on 258 ends at SS and hold -16.0 ps on 375 ends at FF. The write and
 ingest throughput goals are not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -55,23 +55,23 @@ runs 46 and T29.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +4.8 ps (sign-off, run 46); top -22.5 ps in the flow (T29) | slice met, top open |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +3.4 ps at FF (sign-off, run 46); top -14.0 ps at FF in the flow (T29) | slice met, top open |
-| Port register skew | 32 ps | slice 26.7 ps (sign-off, run 46); top not judged | slice met, top not judged |
+| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +4.8 ps (sign-off, run 46); top -16.0 ps on 258 return port registers (sign-off, T29; -22.5 ps in the flow) | slice met, top open |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +3.4 ps at FF (sign-off, run 46); top -16.0 ps on 375 return port registers at FF, -3.2 ps on 3 at TT (sign-off, T29) | slice met, top open |
+| Port register skew | 32 ps | slice 26.7 ps (sign-off, run 46); top not yet judged on T29 | slice met |
 | Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | flat on runs 46 and T29: 558.1 to 650.4 ps, skew 92.4 ps; the latest flops of `u_slice_sw` 10.4 ps late | open |
 | Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` -23.3 ps, `tx_clk` +22.9 ps from the flops' mean (SS, flat, runs 46 and T29) | met |
-| Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 46); top not judged | slice met, top not judged |
+| Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 46); top met (sign-off, T29) | met |
 | SLVT share | at most 25% | slice 9.8%, top 5.9% (flow) | met |
 | Starting utilization | 63% | 63.0% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
 | PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T29: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 46); top not judged on T29 | slice met, top not judged |
-| PLL supply | drop plus ground rise at most 2% | not judged on T29 | not judged |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 46); top not yet judged on T29 (T26: 1.97% VDD) | slice met, top not yet judged |
+| PLL supply | drop plus ground rise at most 2% | not yet measured on T29 (T26: 1.634%) | open |
 | Data latency | at most 14 cycles | 14, for strips sent without pauses | met |
 | Write throughput | at least 62 B a cycle | 51.35 (source in turn), 56.0 to 57.9 (at random) | open |
 | Ingest throughput | at least 120 B a cycle | 94.2 | open |
-| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.48% of branches (sign-off, run 46); top not judged on this bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 18 of 20 in control (sign-off, run 46); top not judged on this bench | met |
+| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.48% of branches (sign-off, run 46); top passes (sign-off, T29) | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 18 of 20 in control (sign-off, run 46); top 28 of 30 and 18 of 20 (sign-off, T29) | met |
 | Cells | slice 60,000, spine 28,000 (estimates) | slice 88,457 synthesized, 113,778 routed; spine 62,794 synthesized, 94,674 routed | estimate corrected |
 
 ## What is closed and what is open
@@ -88,7 +88,7 @@ runs 46 and T29), and the slice's sign-off (SIGNOFF PASS on run 46).
 Open, each with its figure in `signoff/pending` or in the table above:
 
 - Top setup and hold at the return port registers `u_return.p_data`: -22.5 ps at SS and -14.0 ps at FF in the
-  flow (the top's sign-off not yet judged). The input delay counts from the register nearest the mean. The return port registers
+  flow (-16.0 ps and -16.0 ps at sign-off). The input delay counts from the register nearest the mean. The return port registers
   are clocked 89 ps before it at SS and 55 ps after it at FF, 30 ps early and 20 ps late without the derates,
   since their branch's last stages drive lighter loads whose delay scales less between the corners, and a port
   path shares no tree with its register, so the 5% derates count in full. Their hold buffers at FF then take the
@@ -119,7 +119,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
   not split into whole parts of them.
 - Surviving mutants: the testbench has cases for five of the last survivors, and the slice's sign-off now leaves
   three (`write_active` in the next slot's select, which changes nothing at the ports; bit 11 of `writes_done`,
-  which needs 2,048 writes in one slice; `flush_count`, which changes only when parity leaves). The top's mutants check has not been run on this bench. The
+  which needs 2,048 writes in one slice; `flush_count`, which changes only when parity leaves). The top's sign-off leaves `return_rows`, `write_rows` and `return_active` in one slice each and `last_source` under reset, none of which changes what the ports show from the check's start states. The
   verification document, section 1.3, gives the reasoning for each.
 - Shift-mode port delays: the constraints follow the tester's timing set of the specification (section 8), while
   the sign-off command's default bar for ports without a budget asks a minimum delay of at most 0 in shift mode;
@@ -136,7 +136,7 @@ testbench's list), `make review-cases` and `make review-misses`. Each was seen t
 scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`, `check-final-selftest`, `xcheck-selftest`; a bench
 run and a review case on faulty RTL; `review-misses` on a listed case that passes). On runs 46 and T29, `make
 check`, `check-final-ec_top`, `scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice` and
-`equiv-ec_top` passed, and `make flat-timing` failed as above. `make pll-supply` needs the top's IR-drop results and was not run on T29.
+`equiv-ec_top` passed, and `make flat-timing` failed as above. `make pll-supply` needs the top's IR-drop results and was not yet run on T29.
 
 ## Building and testing
 
