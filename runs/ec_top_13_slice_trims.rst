@@ -78,14 +78,11 @@ branch that scales with the reference's from FF to SS, which was not attempted i
 4. Sign-off
 ===========
 
-``signoff run signoff/ec_top.toml --record`` ran whole on T29, alone, after the slice's passing run. The checks
-that had ended after 2 hours 40 minutes read:
+``signoff run signoff/ec_top.toml --record`` ran whole on T29, alone, after the slice's passing run, for 3 hours
+15 minutes, and ended in SIGNOFF FAIL with 26 checks passed:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 189 s
-   PASS  bench        16 of 16 items passed, 252 s
-   PASS  mutants      2 of 2 items passed, 1463 s
    PASS  gatesim      24 of 24 items passed, 1623 s
    PASS  lvs          7 of 7 items passed, 2582 s
    PASS  electrical   13 of 13 items passed, 4584 s
@@ -94,7 +91,16 @@ that had ended after 2 hours 40 minutes read:
            fail hold/func/FF: -0.016031 ns (at least 0), rt_data[325] to u_return.p_data[325]$_DFF_P_/D; 375 of 69691 endpoints miss
            fail setup/func/SS: -0.015986 ns (at least 0), rt_data[347] to u_return.p_data[347]$_DFF_P_/D; 258 of 69691 endpoints miss
    PASS  drc          3 of 3 items passed, 4626 s
-   PASS  power        4 of 4 items passed, 7431 s
+   PASS  clocks       16 of 16 items passed, 9572 s
+   PASS  ir           4 of 4 items passed, 10762 s
+   PASS  routing      6 of 6 items passed, 11692 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 5 items passed, 0 s
+   SIGNOFF FAIL ec_top (not signed off): 26 passed; failed: slack; open: sdc, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop reads 1.97% on VDD and 1.82% on VSS against 2.0%, and 0.79% and 0.86% on the PLL's pair; ``make
+pll-supply`` on these results reads 1.643% against 2%. Port register skew is 11.1 ps, coverage 99.54% of lines and
+98.92% of branches. The levels check passes, since the slice passed its whole run on this GDS.
 
 The mutants check caught 28 of 30 and 18 of 20 in control. Its survivors are ``return_rows`` and ``return_active``
 in the return path of one slice, ``write_rows`` of another, and ``last_source`` under reset, none of which changes

@@ -20,22 +20,24 @@ ec_slice,setup_slack_ns,0.004783
 ec_slice,synth_cells,88457
 ec_slice,timed_endpoints,144686
 ec_slice,wire_length_um,1.65737e+06
-ec_top,bench_cycles,25889
+ec_top,bench_cycles,94649
 ec_top,bench_data_latency_cycles,14
-ec_top,bench_ingest_bytes_per_cycle,98.83
-ec_top,bench_ingest_end_ns,11683.2
-ec_top,bench_ingest_start_ns,9123.2
-ec_top,bench_write_bytes_per_cycle,63.93
-ec_top,cell_area_um2,17176.6
+ec_top,bench_ingest_bytes_per_cycle,94.12
+ec_top,bench_ingest_end_ns,56408.3
+ec_top,bench_ingest_start_ns,40408.3
+ec_top,bench_write_bytes_per_cycle,51.35
+ec_top,bench_write_random_bytes_per_cycle,60.03
+ec_top,bench_write_turn_bytes_per_cycle,51.35
+ec_top,cell_area_um2,17326.2
 ec_top,core_area_um2,71269.8
 ec_top,die_area_um2,303206
 ec_top,excepted_endpoints,270
 ec_top,exceptions,21
-ec_top,hold_slack_ns,-0.007879
+ec_top,hold_slack_ns,-0.016031
 ec_top,max_delays_ns,10.64
 ec_top,period_ns,6.4
-ec_top,power_mw,797.954
-ec_top,setup_slack_ns,0.002105
-ec_top,synth_cells,62702
-ec_top,timed_endpoints,141631
-ec_top,wire_length_um,1.88034e+06
+ec_top,power_mw,804.983
+ec_top,setup_slack_ns,-0.015986
+ec_top,synth_cells,62788
+ec_top,timed_endpoints,141659
+ec_top,wire_length_um,1.88226e+06

@@ -19,7 +19,7 @@ DRC, LVS, routing, coverage and mutants. Its eco stage now ends with two trims o
 threshold flavor for port clock leaves that lie early and stronger drivers for nets over 290 ps, which mended the
 two checks that run 45 failed. The top, laid out on the slice's new views, misses setup by 22.5 ps and hold at FF
 by 14.0 ps in its flow, both at the return port registers, whose clock arrives 89 ps before the reference register
-at SS and 55 ps after it at FF, so that no delay on the pin's path meets both. The top's whole sign-off run with `--record` on T29 passed every check that had ended when this was written (equivalence, bench, coverage, mutants, gate-level simulation, LVS, DRC, electrical, power) but slack, which fails at those registers: setup -16.0 ps on 258 ends at SS and hold -16.0 ps on 375 ends at FF. The write and
+at SS and 55 ps after it at FF, so that no delay on the pin's path meets both. The top's whole sign-off run with `--record` on T29 ends in SIGNOFF FAIL with 26 checks passed, among them clocks, electrical, IR drop (1.97% against 2.0%), routing, DRC, LVS, gate-level simulation, coverage, mutants and levels; it fails on slack at those registers (setup -16.0 ps on 258 ends at SS, hold -16.0 ps on 375 ends at FF). The write and
 ingest throughput goals are not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -57,7 +57,7 @@ runs 46 and T29.
 |---|---|---|---|
 | Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +4.8 ps (sign-off, run 46); top -16.0 ps on 258 return port registers (sign-off, T29; -22.5 ps in the flow) | slice met, top open |
 | Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +3.4 ps at FF (sign-off, run 46); top -16.0 ps on 375 return port registers at FF, -3.2 ps on 3 at TT (sign-off, T29) | slice met, top open |
-| Port register skew | 32 ps | slice 26.7 ps (sign-off, run 46); top not yet judged on T29 | slice met |
+| Port register skew | 32 ps | slice 26.7 ps (sign-off, run 46); top 11.1 ps (sign-off, T29) | met |
 | Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | flat on runs 46 and T29: 558.1 to 650.4 ps, skew 92.4 ps; the latest flops of `u_slice_sw` 10.4 ps late | open |
 | Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` -23.3 ps, `tx_clk` +22.9 ps from the flops' mean (SS, flat, runs 46 and T29) | met |
 | Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 46); top met (sign-off, T29) | met |
@@ -65,12 +65,12 @@ runs 46 and T29.
 | Starting utilization | 63% | 63.0% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
 | PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T29: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 46); top not yet judged on T29 (T26: 1.97% VDD) | slice met, top not yet judged |
-| PLL supply | drop plus ground rise at most 2% | not yet measured on T29 (T26: 1.634%) | open |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 46); top top 1.97% VDD, 1.82% VSS (sign-off, T29) | met |
+| PLL supply | drop plus ground rise at most 2% | 1.643% (5.51 mV drop, 5.99 mV rise; `make pll-supply` on T29) | met |
 | Data latency | at most 14 cycles | 14, for strips sent without pauses | met |
 | Write throughput | at least 62 B a cycle | 51.35 (source in turn), 56.0 to 57.9 (at random) | open |
 | Ingest throughput | at least 120 B a cycle | 94.2 | open |
-| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.48% of branches (sign-off, run 46); top passes (sign-off, T29) | met |
+| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.48% of branches (sign-off, run 46); top 99.54% and 98.92% (sign-off, T29) | met |
 | Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 18 of 20 in control (sign-off, run 46); top 28 of 30 and 18 of 20 (sign-off, T29) | met |
 | Cells | slice 60,000, spine 28,000 (estimates) | slice 88,457 synthesized, 113,778 routed; spine 62,794 synthesized, 94,674 routed | estimate corrected |
 
@@ -136,7 +136,7 @@ testbench's list), `make review-cases` and `make review-misses`. Each was seen t
 scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`, `check-final-selftest`, `xcheck-selftest`; a bench
 run and a review case on faulty RTL; `review-misses` on a listed case that passes). On runs 46 and T29, `make
 check`, `check-final-ec_top`, `scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice` and
-`equiv-ec_top` passed, and `make flat-timing` failed as above. `make pll-supply` needs the top's IR-drop results and was not yet run on T29.
+`equiv-ec_top` passed, and `make flat-timing` failed as above. `make pll-supply` passed on T29 (1.643% against 2%).
 
 ## Building and testing
 
