@@ -65,7 +65,7 @@ runs 46 and T29.
 | Starting utilization | 63% | 63.0% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
 | PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T29: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 46); top top 1.97% VDD, 1.82% VSS (sign-off, T29) | met |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 46); top 1.97% VDD, 1.82% VSS (sign-off, T29) | met |
 | PLL supply | drop plus ground rise at most 2% | 1.643% (5.51 mV drop, 5.99 mV rise; `make pll-supply` on T29) | met |
 | Data latency | at most 14 cycles | 14, for strips sent without pauses | met |
 | Write throughput | at least 62 B a cycle | 51.35 (source in turn), 56.0 to 57.9 (at random) | open |
