@@ -206,6 +206,7 @@ module ec_stripe_seq (
   logic                     cut_abort;
   logic                     return_busy;
   logic                     return_slot;
+  logic                     return_discard;
   logic                     return_parity;
   logic [2:0]               return_index;
   logic [1:0]               complete;
@@ -217,7 +218,7 @@ module ec_stripe_seq (
   logic [1:0]               order_count;
 
   assign head_slot   = state[0] != SLOT_IDLE;
-  assign return_busy = rs_valid;
+  assign return_busy = rs_valid && !return_discard;
 
   // A new header or a closing beat while a header waits can only follow an
   // aborted packet.
@@ -398,6 +399,7 @@ module ec_stripe_seq (
   logic                rh_is_read;
   logic                rh_is_completion;
   logic                read_accept;
+  logic                read_discard;
   logic                read_drop;
   logic                other_drop;
   logic                start_header;
@@ -413,7 +415,11 @@ module ec_stripe_seq (
   logic                clear_slot;
   logic [3:0]          clear_unread;
   logic [3:0]          clear_count;
-
+  logic                discard_due;
+  logic                discard_cut;
+  logic                discard_busy;
+  logic [15:0]         discard_host;
+  logic [31:0]         discard_stripe;
 
   assign rh_is_read       = rh_opcode == OP_READ_DATA;
   assign rh_is_completion = rh_opcode == OP_COMPLETION;
@@ -446,41 +452,54 @@ module ec_stripe_seq (
 
   assign eval_take = eval_match & collecting;
 
-  assign cut_abort = event_rs_done && event_rs_cut && collecting[return_slot]
+  assign cut_abort = event_rs_done && event_rs_cut && !return_discard && collecting[return_slot]
                   && new_data_todo[return_slot] == '0;
 
-  assign read_accept = eval_valid && rh_is_read && eval_take != '0 && !rh_last
-                    && (!rs_valid || event_rs_done);
-  assign read_drop   = eval_valid && rh_is_read && rh_last;
-  assign other_drop  = eval_valid && !rh_is_read && !rh_is_completion;
+  // Read data that no slot takes passes the datapath as a strip of no rows,
+  // because only the strip's end shows whether the packet arrived whole. Its
+  // table event waits for that end, and the next such packet waits for the
+  // event.
+  assign discard_busy = discard_due || (event_rs_done && return_discard);
+
+  assign read_accept  = eval_valid && rh_is_read && eval_take != '0 && !rh_last
+                     && (!rs_valid || event_rs_done);
+  assign read_discard = eval_valid && rh_is_read && eval_take == '0 && !rh_last
+                     && (!rs_valid || event_rs_done) && !discard_busy;
+  assign read_drop    = eval_valid && rh_is_read && rh_last;
+  assign other_drop   = eval_valid && !rh_is_read && !rh_is_completion;
 
   // Table events start on even cycles, so their registers load on odd ones.
   // An aborted write's entry keeps a count of the capsules it started and of
-  // the old parity it still has to receive. Read data that no slot takes is
-  // looked up in the table, and counts against the entry of an aborted write.
+  // the old parity it still has to receive. A discarded read counts one
+  // against the entry of an aborted write once it has ended whole. A cut one
+  // counts zero, so it leaves a hit entry as it was and is dropped on a miss.
   assign start_header     = phase && header_pending;
   assign start_clear      = phase && !header_pending && clear_ready;
-  assign start_completion = phase && !header_pending && !clear_ready
+  assign start_read       = phase && !header_pending && !clear_ready && discard_due;
+  assign start_completion = phase && !header_pending && !clear_ready && !discard_due
                          && eval_valid && rh_is_completion;
-  assign start_read       = phase && !header_pending && !clear_ready
-                         && eval_valid && rh_is_read && eval_take == '0 && !rh_last;
 
-  assign rh_pop     = read_accept || read_drop || other_drop || start_completion || start_read;
-  assign rh_to_data = read_accept;
+  assign rh_pop     = read_accept || read_discard || read_drop || other_drop || start_completion;
+  assign rh_to_data = read_accept || read_discard;
 
   // Rows and coefficients of the read-data strip are registered from the
   // next return fields, so they follow an accepted header at once. The first
-  // rows are read on odd cycles only, and strips start on no even cycle.
+  // rows are read on odd cycles only, and strips start on no even cycle. A
+  // discarded packet takes the slot that the next write strip does not use,
+  // so that the join rule holds neither of the two back.
   logic       return_slot_next;
+  logic       return_discard_next;
   logic       return_parity_next;
   logic [1:0] return_index_next;
   logic [3:0] return_rows_next;
 
-  assign return_slot_next   = read_accept ? eval_match[1] : return_slot;
-  assign return_parity_next = read_accept ? rh_strip[3] : return_parity;
-  assign return_index_next  = read_accept ? rh_strip[1:0] : return_index[1:0];
-  assign return_rows_next   = return_parity_next ? 4'(1 << return_index_next)
-                                                 : slot_pmask[return_slot_next];
+  assign return_slot_next    = read_accept ? eval_match[1] : (read_discard ? !ws_slot : return_slot);
+  assign return_discard_next = read_discard || (return_discard && !read_accept);
+  assign return_parity_next  = read_accept ? rh_strip[3] : return_parity;
+  assign return_index_next   = read_accept ? rh_strip[1:0] : return_index[1:0];
+  assign return_rows_next    = return_discard_next ? 4'd0
+                             : return_parity_next  ? 4'(1 << return_index_next)
+                                                   : slot_pmask[return_slot_next];
 
   assign rs_slot       = return_slot;
   assign rs_slot_next  = return_slot_next;
@@ -506,6 +525,14 @@ module ec_stripe_seq (
     rs_first <= rs_first_next;
     if (read_accept) begin
       rs_coef <= header_coef;
+    end
+  end
+
+  // Fields of a discarded packet for its table event
+  always_ff @(posedge clk) begin
+    if (read_discard) begin
+      discard_host   <= rh_tag;
+      discard_stripe <= rh_stripe;
     end
   end
 
@@ -594,11 +621,16 @@ module ec_stripe_seq (
         e0_tag   <= {slot_stripe[clear_slot][31:10], slot_stripe[clear_slot][1:0]};
         e0_host  <= slot_tag[clear_slot];
         e0_count <= clear_count;
-      end else if (start_completion || start_read) begin
+      end else if (start_read) begin
+        e0_index <= discard_stripe[9:2];
+        e0_tag   <= {discard_stripe[31:10], discard_stripe[1:0]};
+        e0_host  <= discard_host;
+        e0_count <= discard_cut ? 4'd0 : 4'd1;
+      end else if (start_completion) begin
         e0_index <= rh_stripe[9:2];
         e0_tag   <= {rh_stripe[31:10], rh_stripe[1:0]};
         e0_host  <= rh_tag;
-        e0_count <= rh_is_completion ? rh_count : 4'd1;
+        e0_count <= rh_count;
       end
     end
   end
@@ -787,7 +819,7 @@ module ec_stripe_seq (
   // since an aborted slot is not allocated again before then. The event also
   // waits while a read strip of its slot is in progress, because that strip
   // is still due old parity if it ends cut.
-  assign strip_next = read_accept || (rs_valid && !event_rs_done);
+  assign strip_next = read_accept || (return_busy && !event_rs_done);
 
   always_comb begin
     clear_pending_next = clear_pending;
@@ -925,6 +957,9 @@ module ec_stripe_seq (
       read_cut        <= '0;
       rs_valid        <= 1'b0;
       return_slot     <= 1'b0;
+      return_discard  <= 1'b0;
+      discard_due     <= 1'b0;
+      discard_cut     <= 1'b0;
       return_parity   <= 1'b0;
       return_index    <= '0;
       order_slot      <= '0;
@@ -974,9 +1009,12 @@ module ec_stripe_seq (
       order_count <= order_count + 2'(head_accept) - 2'(event_ws_pop);
 
       // Read data
+      if (read_accept || read_discard) begin
+        rs_valid       <= 1'b1;
+        return_slot    <= return_slot_next;
+        return_discard <= read_discard;
+      end
       if (read_accept) begin
-        rs_valid      <= 1'b1;
-        return_slot   <= eval_match[1];
         return_parity <= rh_strip[3];
         return_index  <= rh_strip[2:0];
         received[eval_match[1]][rh_strip] <= 1'b1;
@@ -984,13 +1022,19 @@ module ec_stripe_seq (
       if (event_rs_start) begin
         started[return_slot] <= started[return_slot] | rs_rows;
       end
+      if (event_rs_done && !read_accept && !read_discard) begin
+        rs_valid <= 1'b0;
+      end
+      if (event_rs_done && return_discard) begin
+        discard_due <= 1'b1;
+        discard_cut <= event_rs_cut;
+      end else if (start_read) begin
+        discard_due <= 1'b0;
+      end
       // A cut strip is not received, so the write waits for it whole. The
       // slot is marked, and a write whose new data has all ended already is
       // aborted at once.
-      if (event_rs_done) begin
-        if (!read_accept) begin
-          rs_valid <= 1'b0;
-        end
+      if (event_rs_done && !return_discard) begin
         if (event_rs_cut) begin
           received[return_slot][{return_parity, return_index}] <= 1'b0;
           read_cut[return_slot] <= 1'b1;
