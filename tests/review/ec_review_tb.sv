@@ -16,15 +16,17 @@ module ec_review_tb;
   localparam logic [3:0]  WRITE_PARITY  = 4'd9;
   localparam logic [3:0]  READ_REQUEST  = 4'd10;
 
-  // Stripes 0x405, 0x805, 0xC05 and 0x100405 share table index 1, 0x809 has index 2
-  // and 0xC0D index 3
+  // Stripes 0x405, 0x805, 0xC05 and 0x100405 share table index 1, 0x809 has index 2,
+  // 0xC0D index 3 and 0xD8F616B5 index 0xAD
   localparam logic [31:0] STRIPE_A      = 32'h0000_0405;
   localparam logic [31:0] STRIPE_B      = 32'h0000_0809;
   localparam logic [31:0] STRIPE_C      = 32'h0000_0C05;
   localparam logic [31:0] STRIPE_F      = 32'h0000_0C0D;
   localparam logic [31:0] STRIPE_D      = 32'h0000_0805;
   localparam logic [31:0] STRIPE_E      = 32'h0010_0405;
+  localparam logic [31:0] STRIPE_R      = 32'hD8F6_16B5;
   localparam logic [255:0] COEF         = {8{32'h0102_0304}};
+  localparam logic [255:0] PROFILE_8_4  = 256'hE38F1FC39E7BAC01_35653AF57B465C01_EBF887BBAC5CD901_0101010101010101;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -432,6 +434,24 @@ module ec_review_tb;
     end
     for (int k = 0; k < 64; k++) begin
       expected = old_beat(tag, 4'd8, k) ^ gf_scale(COEF[7:0], old_beat(tag, 4'd0, k) ^ new_beat(tag, k));
+      if (parity_beats[tag][k] !== expected) begin
+        fail($sformatf("%s: parity beat %0d [79:0] %h, expected %h", what, k, parity_beats[tag][k][79:0],
+                       expected[79:0]));
+        return;
+      end
+    end
+  endtask
+
+  // Parity row 0 of a one-strip full write with coefficient c[0][0]
+  task automatic check_full_parity(input logic [15:0] tag, input string what);
+    logic [511:0] expected;
+
+    if (parity_beats[tag].size() != 64) begin
+      fail($sformatf("%s: %0d parity beats", what, parity_beats[tag].size()));
+      return;
+    end
+    for (int k = 0; k < 64; k++) begin
+      expected = gf_scale(COEF[7:0], new_beat(tag, k));
       if (parity_beats[tag][k] !== expected) begin
         fail($sformatf("%s: parity beat %0d [79:0] %h, expected %h", what, k, parity_beats[tag][k][79:0],
                        expected[79:0]));
@@ -1289,6 +1309,113 @@ module ec_review_tb;
     end
   endtask
 
+  // W2, a partial write of strip 0 and parity rows 1 and 2 on the 8+4
+  // profile, is cut after 16 new data beats, with both rows of old parity
+  // still due. Row 1 (strip 9) is cut after some beats, by a COMPLETION of
+  // another tag or by its own resend, and then arrives whole. Only the whole
+  // copy counts against W2's entry, and neither copy is a drop, so W4 on W2's
+  // stripe, queued before the cut or after the whole copy, runs only once
+  // row 2 (strip 10) is back. W5 on another index can stream while the
+  // copies pass, and its parity must stay exact.
+  task automatic case_resend(input int beats, input bit own, input bit early, input bit beside);
+    logic [511:0] beat;
+    int           first;
+    int           drops;
+
+    $display("W2's old parity row 1 cut after %0d beats by %0s, W4 queued %0s%0s", beats,
+             own ? "its own resend" : "a COMPLETION", early ? "before the cut" : "after the whole copy",
+             beside ? ", W5 streaming" : "");
+    beat          = header(PARTIAL_WRITE, 16'h0002, STRIPE_R);
+    beat[75:72]   = 4'h6;
+    beat[511:256] = PROFILE_8_4;
+    wr_queue.push_back({2'b00, beat});
+    wait_ended(READ_REQUEST, 16'h0002, 3, 200, "read requests of W2");
+    push_read_data(16'h0002, STRIPE_R, 4'd0);
+    wait_release(0, 600, "old data of W2");
+    push_data(16'h0002, 16, 1'b0);
+    push_abort(CFG_READ, 16'h0003, 32'd0);
+    wait_ended(WRITE_DATA, 16'h0002, 1, 400, "cut capsule of W2");
+    first = first_of(WRITE_DATA, 16'h0002);
+    if (first >= 0 && (capsules[first].beats < 16 || capsules[first].beats > 17)) begin
+      fail($sformatf("cut W2 left a capsule of %0d payload beats", capsules[first].beats));
+    end
+    push_completion(16'h0002, STRIPE_R, 1);
+    wait_cycles(100);
+
+    if (early) begin
+      push_header(FULL_WRITE, 16'h0004, STRIPE_R);
+      push_data(16'h0004, 64, 1'b1);
+      wait_cycles(100);
+    end
+    if (beside) begin
+      push_header(FULL_WRITE, 16'h0005, STRIPE_B);
+      push_data(16'h0005, 64, 1'b1);
+    end
+
+    // Old parity row 1, cut and then whole
+    if (own) begin
+      beat        = '0;
+      beat[3:0]   = READ_DATA;
+      beat[23:8]  = 16'h0002;
+      beat[55:24] = STRIPE_R;
+      beat[79:76] = 4'd9;
+      rt_queue.push_back({2'b00, beat});
+      for (int k = 0; k < beats; k++) begin
+        rt_queue.push_back({2'b00, old_beat(16'h0002, 4'd9, k)});
+      end
+      rt_queue.push_back({2'b11, beat});
+      push_read_data(16'h0002, STRIPE_R, 4'd9);
+    end else begin
+      push_read_cut(16'h0002, STRIPE_R, 4'd9, beats, 16'h0007);
+      while (rt_queue.size() != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(50);
+      push_read_data(16'h0002, STRIPE_R, 4'd9);
+    end
+    while (rt_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(300);
+
+    if (!early) begin
+      push_header(FULL_WRITE, 16'h0004, STRIPE_R);
+      push_data(16'h0004, 64, 1'b1);
+      wait_cycles(300);
+    end
+    if (started(WRITE_DATA, 16'h0004) != 0) begin
+      fail($sformatf("W4 ran at cycle %0d, while W2's old parity row 2 was due",
+                     capsules[first_of(WRITE_DATA, 16'h0004)].start));
+    end
+
+    // Old parity row 2
+    push_read_data(16'h0002, STRIPE_R, 4'd10);
+    wait_ended(WRITE_PARITY, 16'h0004, 1, 800, "W4 after W2's entry cleared");
+    check_whole(16'h0004, "W4");
+    if (beside) begin
+      check_whole(16'h0005, "W5");
+      check_full_parity(16'h0005, "W5");
+    end
+    if (started(WRITE_PARITY, 16'h0002) != 0) begin
+      fail("aborted W2 sent parity");
+    end
+
+    // Only the COMPLETION that cut row 1 is a drop
+    push_completion(16'h0004, STRIPE_R, 2);
+    if (beside) begin
+      push_completion(16'h0005, STRIPE_B, 2);
+    end
+    wait_cycles(100);
+    drops = own ? 0 : 1;
+    if (dut.return_drops != drops || dut.writes_done != (beside ? 2 : 1) || dut.live_entries != 0) begin
+      fail($sformatf("RETURN_DROPS %0d, WRITES_DONE %0d and %0d live entries, expected %0d, %0d and 0",
+                     dut.return_drops, dut.writes_done, dut.live_entries, drops, beside ? 2 : 1));
+    end
+    if (rt_credits != 8) begin
+      fail($sformatf("%0d of 8 return credits back at rest", rt_credits));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -1311,12 +1438,12 @@ module ec_review_tb;
     bit    cut_late []      = '{0, 0, 0, 0, 1, 1};
     int    recount_beats [] = '{0, 20, 20, 0, 63};
     int    recount_cut []   = '{0, 1, 2, 2, 2};
+    int    resend_beats []  = '{0, 1, 20, 63};
 
-    // Cases of open faults fail, so they run only when named
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
              "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset",
-             "window_race"};
+             "window_race", "b3_recount", "b3_resend"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1368,6 +1495,30 @@ module ec_review_tb;
             if (errors != case_earlier) begin
               $display("discarded old parity counted twice, cut mode %0d after %0d beats", recount_cut[k],
                        recount_beats[k]);
+            end
+            restart();
+          end
+        end
+        "b3_resend": begin
+          for (int own = 0; own < 2; own++) begin
+            for (int early = 0; early < 2; early++) begin
+              foreach (resend_beats[k]) begin
+                case_earlier = errors;
+                case_resend(resend_beats[k], 1'(own), 1'(early), 1'b0);
+                if (errors != case_earlier) begin
+                  $display("cut old parity counted with its resend, after %0d beats, cut by %0s, W4 %0s",
+                           resend_beats[k], own ? "its own resend" : "a COMPLETION", early ? "early" : "late");
+                end
+                restart();
+              end
+            end
+          end
+          for (int own = 0; own < 2; own++) begin
+            case_earlier = errors;
+            case_resend(own ? 63 : 20, 1'(own), 1'b0, 1'b1);
+            if (errors != case_earlier) begin
+              $display("cut old parity beside a streaming write mishandled, cut by %0s",
+                       own ? "its own resend" : "a COMPLETION");
             end
             restart();
           end

@@ -7,10 +7,10 @@ REVIEW_FILES ?= tests/review/review.f
 REVIEW_SEED  ?= 1
 REVIEW_CASES ?= stale retry cut cut63 waiting onebeat hazard_window waiting_abort cut_return cut_after_abort cut_meets_abort \
                 waiting_race cut_twice cut_nomatch cut_midwrite cut_drain cut_reset \
-                window_race
+                window_race b3_recount b3_resend
 
 # Cases of open faults, expected to fail on this RTL
-REVIEW_MISSES ?= b3_recount
+REVIEW_MISSES ?=
 
 .PHONY: review-cases review-misses
 
@@ -38,9 +38,13 @@ review-cases:
 
 # A listed miss must still fail with its verdict line. One that passes, or a
 # run that ends without a verdict, fails the target, so the list is kept true.
+# With no miss listed nothing runs, and the target says so.
 review-misses:
 	$(if $(SIM_RUN),,$(error SIM_RUN is not set, include the tool make file))
-	mkdir -p $(REVIEW_BUILD)
+	if [ -z "$(strip $(REVIEW_MISSES))" ]; then \
+	  echo "review-misses: no miss is listed, no case run"; exit 0; \
+	fi; \
+	mkdir -p $(REVIEW_BUILD); \
 	wrong=""; \
 	for name in $(REVIEW_MISSES); do \
 	  log=$(REVIEW_BUILD)/$$name.log; \
