@@ -219,7 +219,9 @@ one-beat ``FULL_WRITE`` or ``PARTIAL_WRITE``        dropped and counted in ``DRO
                                                     counted in ``RETURN_DROPS``. The write leaves its stripe
                                                     undefined and ends as an aborted write packet when its data
                                                     is in, at once if it already is
-``READ_DATA`` cut for an aborted write              discarded and counted against its entry, as a whole one is
+``READ_DATA`` cut for an aborted write              not an arrived strip either, so it does not count against
+                                                    the entry and is not counted in ``RETURN_DROPS``. The
+                                                    entry waits until the strip arrives whole
 any other cut return packet                         dropped and counted at its header, as a whole one is
 ``CTRL`` bits [63:1], ``COEF_SELECT`` bits [63:6]   not stored, read as 0
 read of ``COEF_COMMIT`` or ``COEF_LOAD``            data 0, status 0

@@ -312,13 +312,10 @@ class Slice:
         if entry is None or header.strip not in entry.write.requested:
             self.count_return_drop("read data matches no request")
             return None
-        read = ReadStrip(entry.write, header.strip)
-        if entry.write.aborted:
-            self.discard_read(read)
-        return read
+        return ReadStrip(entry.write, header.strip)
 
     def discard_read(self, read):
-        """Read data of an aborted write counts against its entry once, whole or cut."""
+        """Read data of an aborted write counts against its entry once it has arrived whole."""
         write = read.write
         if read.strip in write.requested:
             write.requested.discard(read.strip)
@@ -335,10 +332,11 @@ class Slice:
         self.advance()
 
     def read_aborted(self, read):
-        """A cut strip has not arrived, so it stays requested and the target must send it again."""
+        """A cut strip has not arrived, so it stays requested and the target must send it again.
+        That holds for an aborted write too, whose entry waits for the strip whole."""
         write = read.write
         if write.aborted:
-            self.discard_read(read)
+            self.engine.log.append(("read_cut", self.number, write.serial, read.strip, len(read.beats)))
             return
         write.read_cut = True
         self.engine.undefined_stripes.add(write.header.stripe)

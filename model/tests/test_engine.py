@@ -842,15 +842,59 @@ def test_cut_read_data_of_aborted_write():
     engine.write_packet(2, config_read(6, REG_ID))
     assert engine.take_capsules()[0].cut
 
-    # Cut read data counts against the entry of an aborted write as a whole packet does
+    # A cut strip has not arrived for an aborted write either, so the entry waits for it whole
     cut_read(engine, 2, stored_read(store, 5, stripe, 8), 5, stored_read(store, 5, stripe, 9))
     assert read_register(engine, SLICE_BASE + 32 + 2) == 1 << 8
     engine.return_packet(2, completion(5, stripe, 1))
+    assert read_register(engine, SLICE_BASE + 32 + 2) == 1 << 8
+    assert engine.slices[2].table[(stripe >> 2) & 0xFF].write.requested == {8}
+    engine.return_packet(2, stored_read(store, 5, stripe, 8))
     assert read_register(engine, SLICE_BASE + 32 + 2) == 0
     assert read_register(engine, SLICE_BASE + 32 + 1) == 0
-    engine.return_packet(2, stored_read(store, 5, stripe, 8))
-    assert read_register(engine, SLICE_BASE + 32 + 1) == 1
     assert read_register(engine, SLICE_BASE + 32) == 1
+
+
+@pytest.mark.parametrize("arrived", [0, 1, 20, 63])
+@pytest.mark.parametrize("by_resend", [False, True])
+@pytest.mark.parametrize("early", [False, True])
+def test_cut_read_data_of_aborted_write_sent_again(arrived, by_resend, early):
+    rng = random.Random(28)
+    stripe = 0xD8F6_16B4
+    engine, system = initialised(rng, stripe)
+    store = system.store
+
+    # An 8+4 partial write of strip 0 and parity rows 1 and 2, cut after 16 new data beats
+    beats = partial_write(2, stripe, 0, strips_for(rng, 0x01), pmask=0x6)
+    engine.write_beat(0, True, False, beats[0])
+    assert kinds(engine.take_capsules()) == [(READ_REQUEST, j) for j in (0, 9, 10)]
+    engine.return_packet(0, stored_read(store, 2, stripe, 0))
+    for beat in beats[1:17]:
+        engine.write_beat(0, False, False, beat)
+    engine.write_packet(0, config_read(3, REG_ID))
+    sent = engine.take_capsules()
+    assert kinds(sent) == [(WRITE_DATA, 0)] and sent[0].cut
+    engine.return_packet(0, completion(2, stripe, 1))
+    later = full_write(4, stripe, 0, strips_for(rng, 0x01), pmask=0x1)
+    if early:
+        engine.write_packet(0, later)
+
+    # Row 1 is cut and then arrives whole. Only the whole copy counts, and neither copy is a drop.
+    if by_resend:
+        cut_read(engine, 0, stored_read(store, 2, stripe, 9), arrived, stored_read(store, 2, stripe, 9))
+    else:
+        cut_read(engine, 0, stored_read(store, 2, stripe, 9), arrived, completion(7, stripe, 1))
+        engine.return_packet(0, stored_read(store, 2, stripe, 9))
+    if not early:
+        engine.write_packet(0, later)
+    assert engine.take_capsules() == []
+    assert engine.slices[0].table[(stripe >> 2) & 0xFF].write.requested == {10}
+    assert read_register(engine, SLICE_BASE + 1) == (0 if by_resend else 1)
+
+    # The later write runs once row 2 is back
+    engine.return_packet(0, stored_read(store, 2, stripe, 10))
+    assert kinds(engine.take_capsules()) == [(WRITE_DATA, 0), (WRITE_PARITY, 8)]
+    assert read_register(engine, SLICE_BASE + 1) == (0 if by_resend else 1)
+    assert read_register(engine, SLICE_BASE) == 1
 
 
 def test_cut_read_data_dropped():
