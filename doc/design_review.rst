@@ -221,8 +221,8 @@ fixed, and its case passes.
 The slice pin ``rt_abort`` (specification, section 3.4) and the outcome of a cut ``READ_DATA`` packet change the
 protocol between the spine and a slice again, so the change was given, with the requirements and the changed
 documents, to a reviewer who had no part in it. The reviewer worked cases through the RTL and showed each fault
-below in a slice-level simulation. B1 and B2 are fixed and their review cases pass. B3 was found by reasoning while
-B1 was fixed. It is not fixed, and its review case ``b3_recount`` fails and is run as a listed miss.
+below in a slice-level simulation. B3 was found by reasoning while B1 was fixed, and shown the same way. Every fault is
+fixed, and its review cases pass.
 
 .. list-table::
    :header-rows: 1
@@ -255,5 +255,7 @@ B1 was fixed. It is not fixed, and its review case ``b3_recount`` fails and is r
        then ends cut and is sent again, both count, so the entry can clear one read early and a later write on its
        index can run before the read is back.
      - medium
-     - Open. The count would have to wait for the end of the discarded packet.
-     - review case ``b3_recount``, fails, listed miss
+     - Read data that no slot takes passes the datapath as a strip of no rows, and its table event starts only once
+       the strip has ended. A whole packet counts one against an aborted write's entry, and a cut one counts
+       nothing.
+     - review cases ``b3_recount`` and ``b3_resend``, pass

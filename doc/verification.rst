@@ -617,10 +617,16 @@ Case                Fault Check
 ``cut_drain``       --    a second old-parity copy cut while the slot completes or drains
 ``cut_reset``       --    a core reset 0 to 8 cycles after a cut
 ``window_race``     --    a header 0 to 16 cycles after the completion that clears the entry in its way
+``b3_recount``      B3    old parity row 0 of an aborted write, whole, or cut by a ``COMPLETION`` after 20 beats or
+                          by its own resend after 0, 20 and 63 beats, counts once, so a write queued on the index
+                          waits for row 1
+``b3_resend``       B3    old parity row 1 of an aborted 8+4 write cut after 0, 1, 20 and 63 beats, by a
+                          ``COMPLETION`` or by its own resend, with the later write queued before the cut or after
+                          the whole copy, and beside a streaming write whose parity stays exact
 =================== ===== ======================================================================================
 
-The case ``b3_recount`` of the open fault B3 fails on this RTL, so it is left out of the table and run by
-``make review-misses``, which passes only while every listed miss fails with its verdict line.
+Cases of open faults would be listed as misses and run by ``make review-misses``, which passes only while every
+listed miss fails with its verdict line. No miss is listed, so that target runs nothing and says so.
 The ``stale`` window is one cycle wide, so the case moves the old parity over 21 delays. The review cases drive the slice alone, so ``onebeat`` judges the slice's own handling of a
 header with a last bit. The spine's drop of such a packet is judged by the top-level bench, whose ``cut_short`` run
 starts with eight one-beat writes and expects ``DROPS`` to count exactly eight. Its ``cut`` run also holds the
