@@ -80,7 +80,7 @@ Closed: the specification and interface (`doc/spec.rst`, `doc/interface.rst`), t
 S1 to S6 and the reviews of the write and return abort flags (`doc/design_review.rst`), the reference model and
 the two Murphi models, the full-size RTL of both levels with the port defects of the abort and return-cut paths
 mended and the slice correct at 16 lanes, the self-checking top-level testbench (every run of its list passes) and
-the review cases (all 18 pass), the constraints of both levels and modes, floorplan, power grid, scan chains and
+the review cases (all 20 pass), the constraints of both levels and modes, floorplan, power grid, scan chains and
 their shift simulation (both levels pass on runs 46 and T29), clock trees, routing and GDS of both levels, the
 four-state reset check, the credit-loop check, equivalence of each level's last netlist with the RTL (both pass on
 runs 46 and T29), and the slice's sign-off (SIGNOFF PASS on run 46).
@@ -112,9 +112,10 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Latency: 14 cycles holds for strips sent without pauses. Beat 62 of a strip waits until the beat behind it is
   known, so that a strip cut after 63 beats ends on beat 62, and a pause of the source before a strip's last beat
   adds to that beat's latency.
-- Review fault B3 (`doc/design_review.rst`, section 4): read data that no slot takes counts against an aborted
-  entry at its header, so a packet that then ends cut and is sent again counts twice, and the entry clears one
-  read early. Its review case `b3_recount` fails on this RTL and is run as a listed miss (`make review-misses`).
+- Review fault B3 (`doc/design_review.rst`, section 4) is mended in the RTL: read data that no slot takes now counts
+  against an aborted entry only once it has arrived whole, and its review cases `b3_recount` and `b3_resend` pass.
+  The change adds flip-flops to the slice, so runs 46 and T29 are of the RTL before it, and both levels need new
+  layouts.
 - The slice is correct at 16 and 32 lanes; other values of `LANES` stop at elaboration, since a 64-byte beat does
   not split into whole parts of them.
 - Surviving mutants: the testbench has cases for five of the last survivors, and the slice's sign-off now leaves
