@@ -11,21 +11,21 @@ module ec_cap_port (
   input  logic         in_valid,
   input  logic         in_first,
   input  logic         in_last,
-  input  logic         in_chan,
+  input  logic [1:0]   in_chan,
   input  logic [511:0] in_data,
   output logic         in_ready,
 
   output logic         cap_valid,
   output logic         cap_first,
   output logic         cap_last,
-  output logic         cap_chan,
+  output logic [1:0]   cap_chan,
   output logic [511:0] cap_data,
   input  logic         cap_ready
 );
 
   logic         out_valid;
   logic         skid_valid;
-  logic [514:0] skid_beat;
+  logic [515:0] skid_beat;
   logic         in_take;
   logic         pending;
   logic         out_load;

@@ -11,8 +11,6 @@ module ec_capsule_builder (
   input  logic                  pt_valid,
   input  logic                  pt_last,
   input  logic [511:0]          pt_data,
-  input  logic                  pt_ahead,
-  input  logic                  pt_closing,
   output logic                  pt_take,
 
   // Accepted writes
@@ -53,6 +51,7 @@ module ec_capsule_builder (
   // Capsule output
   output logic                  cap_valid,
   output logic                  cap_last,
+  output logic                  cap_chan,
   output logic [511:0]          cap_data,
   input  logic                  cap_credit
 );
@@ -135,8 +134,12 @@ module ec_capsule_builder (
   end
 
   // ============================================================
-  // Capsule choice
+  // Channels
   // ============================================================
+  // Channel 0 carries the write-data capsules, channel 1 the read requests
+  // and parity capsules. Their beats share the credits and interleave on the
+  // output, channel 0 first, so a write's parity drains while the next write's
+  // data passes.
   typedef enum logic [1:0] {
     CAP_IDLE,
     CAP_WRITE_DATA,
@@ -144,49 +147,39 @@ module ec_capsule_builder (
     CAP_WRITE_PARITY
   } cap_state_t;
 
-  cap_state_t   state;
-  cap_state_t   last_kind;
   logic [3:0]   credits;
   logic         credit_in;
   logic         credit_ok;
 
-  logic [511:0] stage;
-  logic         stage_valid;
-  logic         stage_last;
+  assign credit_ok = credits != '0;
+
+  // ============================================================
+  // Channel 0, write data
+  // ============================================================
+  // The header waits in its own stage register. New data goes from the
+  // queue staging straight to the output flop.
+  logic [511:0] data_stage;
+  logic         data_stage_valid;
+  logic         data_open;
   logic [5:0]   beat;
-  logic         beat_look;
-  logic         closing_skip;
   logic [7:0]   strips_left;
   logic         write_started;
-  logic         drain_owner;
 
   logic [7:0]   head_left;
   logic [2:0]   head_strip;
   logic [7:0]   head_first;
   logic [7:0]   head_sum;
   logic         write_ok;
-  logic         request_ok;
-  logic         parity_ok;
-  logic         request_slot;
-  logic         parity_slot;
   logic         pick_write;
-  logic         pick_request;
-  logic         pick_parity;
-  logic         choose;
-  logic         send_stage;
-  logic         send_pass;
-  logic         send;
-  logic         pass_wait;
-  logic         pass_cut;
+  logic         data_send_stage;
+  logic         data_send_pass;
+  logic         data_send;
+  logic         data_want;
   logic         pass_end;
-  logic         pass_final;
   logic         strip_end;
   logic         next_strip;
-  logic         load_header;
-  logic         load_drain;
-  logic [511:0] header;
-
-  assign credit_ok = credits != '0;
+  logic         load_data_header;
+  logic [511:0] data_header;
 
   assign head_left = write_started ? strips_left : write_dmask[write_out];
 
@@ -210,93 +203,148 @@ module ec_capsule_builder (
     end
   end
 
-  assign write_ok     = write_count != '0 && write_go[write_out];
+  always_comb begin
+    data_header = capsule_header(OP_WRITE_DATA,
+                                 write_tag[write_out],
+                                 write_stripe[write_out],
+                                 write_profile[write_out],
+                                 write_dmask[write_out],
+                                 write_pmask[write_out],
+                                 {1'b0, head_strip});
+    data_header[191:184] = head_sum;
+  end
+
+  assign write_ok   = write_count != '0 && write_go[write_out];
+  assign pick_write = !data_open && write_ok;
+
+  assign data_send_stage = data_stage_valid && credit_ok;
+  assign data_send_pass  = data_open && !data_stage_valid && pt_valid && credit_ok;
+  assign data_send       = data_send_stage || data_send_pass;
+  assign data_want       = data_stage_valid || (data_open && pt_valid);
+
+  // Strip end
+  // A last bit ends the write, early when its packet was aborted. The spine's
+  // closing beat of a cut strip is sent as its last beat.
+  assign pass_end   = beat == 6'd63 || pt_last;
+  assign strip_end  = data_send_pass && pass_end;
+  assign next_strip = strip_end && strips_left != '0 && !pt_last;
+  assign write_pop  = strip_end && (strips_left == '0 || pt_last);
+
+  assign pt_take          = data_send_pass;
+  assign load_data_header = pick_write || next_strip;
+
+  logic gclk_data_stage;
+
+  ec_clock_gate u_gate_data_stage (
+    .clk       (clk),
+    .enable    (load_data_header),
+    .test_mode (test_mode),
+    .gclk      (gclk_data_stage)
+  );
+
+  always_ff @(posedge gclk_data_stage) begin
+    data_stage <= data_header;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_stage_valid <= 1'b0;
+      data_open        <= 1'b0;
+      beat             <= '0;
+      strips_left      <= '0;
+      write_started    <= 1'b0;
+    end else begin
+      data_stage_valid <= load_data_header || (data_stage_valid && !data_send_stage);
+
+      if (pick_write) begin
+        data_open <= 1'b1;
+      end else if (write_pop) begin
+        data_open <= 1'b0;
+      end
+
+      if (strip_end) begin
+        beat <= '0;
+      end else if (data_send_pass) begin
+        beat <= beat + 6'd1;
+      end
+
+      if (load_data_header) begin
+        strips_left   <= head_left & ~(8'd1 << head_strip);
+        write_started <= 1'b1;
+      end
+      if (write_pop) begin
+        write_started <= 1'b0;
+      end
+    end
+  end
+
+  // ============================================================
+  // Channel 1, read requests and parity
+  // ============================================================
+  // Headers and drained beats wait in a two-entry buffer. Its room is
+  // registered, so the drain's ready comes straight from flops and not from
+  // the output choice.
+  cap_state_t   side_state;
+  cap_state_t   last_kind;
+  logic         request_ok;
+  logic         parity_ok;
+  logic         request_slot;
+  logic         parity_slot;
+  logic         pick_request;
+  logic         pick_parity;
+  logic         drain_owner;
+  logic [511:0] side_header;
+
+  logic [511:0] side_entry [2];
+  logic [1:0]   side_entry_last;
+  logic         side_write;
+  logic         side_read;
+  logic [1:0]   side_count;
+  logic [1:0]   side_count_next;
+  logic         side_room;
+  logic         side_push;
+  logic         side_send;
+  logic         load_drain;
+  logic [511:0] side_head;
+  logic         side_head_last;
+
   assign request_ok   = rr_valid != '0;
   assign parity_ok    = dr_valid != '0 && !drain_busy;
   assign request_slot = !rr_valid[0];
   assign parity_slot  = !dr_valid[0];
 
-  // Round robin over the three kinds, starting after the last one served
+  // Requests and parity alternate when both wait
   always_comb begin
-    pick_write   = 1'b0;
     pick_request = 1'b0;
     pick_parity  = 1'b0;
-    if (state == CAP_IDLE) begin
-      case (last_kind)
-        CAP_WRITE_DATA: begin
-          pick_request = request_ok;
-          pick_parity  = !request_ok && parity_ok;
-          pick_write   = !request_ok && !parity_ok && write_ok;
-        end
-        CAP_READ_REQUEST: begin
-          pick_parity  = parity_ok;
-          pick_write   = !parity_ok && write_ok;
-          pick_request = !parity_ok && !write_ok && request_ok;
-        end
-        default: begin
-          pick_write   = write_ok;
-          pick_request = !write_ok && request_ok;
-          pick_parity  = !write_ok && !request_ok && parity_ok;
-        end
-      endcase
+    if (side_state == CAP_IDLE && side_room) begin
+      if (last_kind == CAP_READ_REQUEST) begin
+        pick_parity  = parity_ok;
+        pick_request = !parity_ok && request_ok;
+      end else begin
+        pick_request = request_ok;
+        pick_parity  = !request_ok && parity_ok;
+      end
     end
   end
 
-  assign choose = pick_write || pick_request || pick_parity;
-
-  // ============================================================
-  // Beat selection
-  // ============================================================
-  // The stage register holds a header or a drained parity beat. New data
-  // goes from the queue staging straight to the output flop.
-  assign send_stage = stage_valid && credit_ok;
-  assign send_pass  = state == CAP_WRITE_DATA && !stage_valid && pt_valid && credit_ok && !pass_wait;
-  assign send       = send_stage || send_pass;
-
-  // Strip end
-  // A last bit ends the write, early when its packet was aborted. Beat 62
-  // waits until the beat behind it has arrived. A closing beat there would
-  // make a cut strip look whole, so beat 62 ends the capsule instead and the
-  // closing beat is taken once staged, without being sent.
-  assign pass_wait  = beat_look && !pt_last && !pt_ahead;
-  assign pass_cut   = beat_look && !pt_last && pt_closing;
-  assign pass_final = pt_last || pass_cut;
-  assign pass_end   = beat == 6'd63 || pass_final;
-  assign strip_end  = send_pass && pass_end;
-  assign next_strip = strip_end && strips_left != '0 && !pass_final;
-  assign write_pop  = strip_end && (strips_left == '0 || pass_final);
-
-  assign pt_take     = send_pass || (closing_skip && pt_valid);
-  assign drain_ready = state == CAP_WRITE_PARITY && (!stage_valid || credit_ok);
-  assign load_drain  = drain_ready && drain_valid;
-  assign load_header = choose || next_strip;
-
   always_comb begin
     if (pick_request) begin
-      header = capsule_header(OP_READ_REQUEST,
-                              slot_tag[request_slot],
-                              slot_stripe[request_slot],
-                              slot_profile[request_slot],
-                              slot_dmask[request_slot],
-                              slot_pmask[request_slot],
-                              rr_strip[request_slot]);
-    end else if (pick_parity) begin
-      header = capsule_header(OP_WRITE_PARITY,
-                              slot_tag[parity_slot],
-                              slot_stripe[parity_slot],
-                              slot_profile[parity_slot],
-                              slot_dmask[parity_slot],
-                              slot_pmask[parity_slot],
-                              {2'b10, dr_row[parity_slot]});
+      side_header = capsule_header(OP_READ_REQUEST,
+                                   slot_tag[request_slot],
+                                   slot_stripe[request_slot],
+                                   slot_profile[request_slot],
+                                   slot_dmask[request_slot],
+                                   slot_pmask[request_slot],
+                                   rr_strip[request_slot]);
     end else begin
-      header = capsule_header(OP_WRITE_DATA,
-                              write_tag[write_out],
-                              write_stripe[write_out],
-                              write_profile[write_out],
-                              write_dmask[write_out],
-                              write_pmask[write_out],
-                              {1'b0, head_strip});
-      header[191:184] = head_sum;
+      side_header = capsule_header(OP_WRITE_PARITY,
+                                   slot_tag[parity_slot],
+                                   slot_stripe[parity_slot],
+                                   slot_profile[parity_slot],
+                                   slot_dmask[parity_slot],
+                                   slot_pmask[parity_slot],
+                                   {2'b10, dr_row[parity_slot]});
     end
   end
 
@@ -311,59 +359,66 @@ module ec_capsule_builder (
     end
   end
 
-  assign dr_fin[0] = state == CAP_WRITE_PARITY && send_stage && stage_last && !drain_owner;
-  assign dr_fin[1] = state == CAP_WRITE_PARITY && send_stage && stage_last && drain_owner;
+  assign drain_ready = side_state == CAP_WRITE_PARITY && side_room;
+  assign load_drain  = drain_ready && drain_valid;
+  assign side_push   = pick_request || pick_parity || load_drain;
+  assign side_send   = side_count != '0 && credit_ok && !data_want;
 
-  logic gclk_stage;
+  assign side_head      = side_entry[side_read];
+  assign side_head_last = side_entry_last[side_read];
 
-  ec_clock_gate u_gate_stage (
-    .clk       (clk),
-    .enable    (load_header || load_drain),
-    .test_mode (test_mode),
-    .gclk      (gclk_stage)
-  );
+  assign side_count_next = side_count + 2'(side_push) - 2'(side_send);
+
+  assign dr_fin[0] = side_state == CAP_WRITE_PARITY && side_send && side_head_last && !drain_owner;
+  assign dr_fin[1] = side_state == CAP_WRITE_PARITY && side_send && side_head_last && drain_owner;
 
   // Drained beats load only in the parity state and headers never do, so the
   // state picks the source and the arbiter only opens the gate.
-  always_ff @(posedge gclk_stage) begin
-    if (state == CAP_WRITE_PARITY) begin
-      stage <= drain_data;
-    end else begin
-      stage <= header;
+  for (genvar i = 0; i < 2; i++) begin : g_side
+    logic         gclk;
+    logic [511:0] entry;
+
+    ec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (side_push && side_write == 1'(i)),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      if (side_state == CAP_WRITE_PARITY) begin
+        entry <= drain_data;
+      end else begin
+        entry <= side_header;
+      end
     end
+
+    assign side_entry[i] = entry;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state         <= CAP_IDLE;
-      last_kind     <= CAP_IDLE;
-      stage_valid   <= 1'b0;
-      stage_last    <= 1'b0;
-      beat          <= '0;
-      beat_look     <= 1'b0;
-      closing_skip  <= 1'b0;
-      strips_left   <= '0;
-      write_started <= 1'b0;
-      drain_owner   <= 1'b0;
-      drain_start   <= 1'b0;
-      drain_slot    <= 1'b0;
-      drain_row     <= '0;
+      side_state      <= CAP_IDLE;
+      last_kind       <= CAP_IDLE;
+      side_entry_last <= '0;
+      side_write      <= 1'b0;
+      side_read       <= 1'b0;
+      side_count      <= '0;
+      side_room       <= 1'b1;
+      drain_owner     <= 1'b0;
+      drain_start     <= 1'b0;
+      drain_slot      <= 1'b0;
+      drain_row       <= '0;
     end else begin
-      stage_valid <= load_header || load_drain || (stage_valid && !send_stage);
-      if (load_header) begin
-        stage_last <= pick_request;
-      end else if (load_drain) begin
-        stage_last <= drain_last;
+      if (side_push) begin
+        side_entry_last[side_write] <= load_drain ? drain_last : pick_request;
+        side_write                  <= ~side_write;
       end
-
-      if (strip_end) begin
-        beat      <= '0;
-        beat_look <= 1'b0;
-      end else if (send_pass) begin
-        beat      <= beat + 6'd1;
-        beat_look <= beat == 6'd61;
+      if (side_send) begin
+        side_read <= ~side_read;
       end
-      closing_skip <= (closing_skip && !pt_valid) || (send_pass && pass_cut);
+      side_count <= side_count_next;
+      side_room  <= side_count_next != 2'd2;
 
       drain_start <= pick_parity;
       if (pick_parity) begin
@@ -372,40 +427,24 @@ module ec_capsule_builder (
         drain_owner <= parity_slot;
       end
 
-      if (pick_write || next_strip) begin
-        strips_left   <= head_left & ~(8'd1 << head_strip);
-        write_started <= 1'b1;
-      end
-      if (write_pop) begin
-        write_started <= 1'b0;
-      end
-
-      case (state)
+      case (side_state)
         CAP_IDLE: begin
-          if (pick_write) begin
-            state     <= CAP_WRITE_DATA;
-            last_kind <= CAP_WRITE_DATA;
-          end else if (pick_request) begin
-            state     <= CAP_READ_REQUEST;
-            last_kind <= CAP_READ_REQUEST;
+          if (pick_request) begin
+            side_state <= CAP_READ_REQUEST;
+            last_kind  <= CAP_READ_REQUEST;
           end else if (pick_parity) begin
-            state     <= CAP_WRITE_PARITY;
-            last_kind <= CAP_WRITE_PARITY;
-          end
-        end
-        CAP_WRITE_DATA: begin
-          if (write_pop) begin
-            state <= CAP_IDLE;
+            side_state <= CAP_WRITE_PARITY;
+            last_kind  <= CAP_WRITE_PARITY;
           end
         end
         CAP_READ_REQUEST: begin
-          if (send_stage) begin
-            state <= CAP_IDLE;
+          if (side_send) begin
+            side_state <= CAP_IDLE;
           end
         end
         default: begin
-          if (send_stage && stage_last) begin
-            state <= CAP_IDLE;
+          if (side_send && side_head_last) begin
+            side_state <= CAP_IDLE;
           end
         end
       endcase
@@ -415,6 +454,10 @@ module ec_capsule_builder (
   // ============================================================
   // Credits and output flops
   // ============================================================
+  logic send;
+
+  assign send = data_send || side_send;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
@@ -429,9 +472,17 @@ module ec_capsule_builder (
     if (!rst_n) begin
       cap_valid <= 1'b0;
       cap_last  <= 1'b0;
+      cap_chan  <= 1'b0;
     end else begin
       cap_valid <= send;
-      cap_last  <= send_pass ? pass_end : stage_last;
+      cap_chan  <= side_send;
+      if (data_send_stage) begin
+        cap_last <= 1'b0;
+      end else if (data_send_pass) begin
+        cap_last <= pass_end;
+      end else begin
+        cap_last <= side_head_last;
+      end
     end
   end
 
@@ -444,41 +495,49 @@ module ec_capsule_builder (
     .gclk      (gclk_output)
   );
 
-  // A sent beat comes from the stage register whenever it holds one, so the
-  // wide select uses that flop and not the longer send_pass terms.
+  // The data channel's choice needs no credit term, because the flops load
+  // only when a beat is sent.
   always_ff @(posedge gclk_output) begin
-    if (!stage_valid) begin
+    if (data_stage_valid) begin
+      cap_data <= data_stage;
+    end else if (data_open && pt_valid) begin
       cap_data <= pt_data;
     end else begin
-      cap_data <= stage;
+      cap_data <= side_head;
     end
   end
 
   // ============================================================
   // Assertions
   // ============================================================
-  // Capsules leave whole. A header opens one, only its own data follows,
-  // and a beat with last closes it.
-  logic       capsule_open;
-  cap_state_t capsule_kind;
-  logic       stage_header;
+  // Capsules leave whole on each channel. A header opens one, only its own
+  // data follows, and a beat with last closes it.
+  logic [1:0] capsule_open;
+  cap_state_t side_kind;
+  logic       side_head_header;
+  logic [1:0] side_entry_header;
+  logic       sent_last;
+
+  assign side_head_header = side_entry_header[side_read];
+  assign sent_last        = data_send_stage ? 1'b0 : data_send_pass ? pass_end : side_head_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capsule_open <= 1'b0;
-      capsule_kind <= CAP_IDLE;
-      stage_header <= 1'b0;
+      capsule_open      <= '0;
+      side_kind         <= CAP_IDLE;
+      side_entry_header <= '0;
     end else begin
-      if (load_header) begin
-        stage_header <= 1'b1;
-      end else if (load_drain) begin
-        stage_header <= 1'b0;
+      if (side_push) begin
+        side_entry_header[side_write] <= !load_drain;
       end
-      if (send) begin
-        capsule_open <= !(send_pass ? pass_end : stage_last);
+      if (data_send) begin
+        capsule_open[0] <= !sent_last;
       end
-      if (send_stage && stage_header) begin
-        capsule_kind <= state;
+      if (side_send) begin
+        capsule_open[1] <= !sent_last;
+      end
+      if (side_send && side_head_header) begin
+        side_kind <= side_state;
       end
     end
   end
@@ -504,18 +563,20 @@ module ec_capsule_builder (
         else $error("more capsule credits than buffer entries");
       assert (!(send && !credit_ok))
         else $error("capsule beat sent without a credit");
-      assert (!(send_stage && stage_header && capsule_open))
+      assert (!(data_send && side_send))
+        else $error("beats of both channels sent in one cycle");
+      assert (!(data_send_stage && capsule_open[0]))
+        else $error("write-data header inside an open capsule");
+      assert (!(data_send_pass && !capsule_open[0]))
+        else $error("new data outside a write-data capsule");
+      assert (!(side_send && side_head_header && capsule_open[1]))
         else $error("capsule header inside an open capsule");
-      assert (!(send && !(send_stage && stage_header) && !capsule_open))
-        else $error("capsule data beat outside a capsule");
-      assert (!(send_pass && capsule_kind != CAP_WRITE_DATA))
-        else $error("new data inside a capsule of another kind");
-      assert (!(send_stage && !stage_header && capsule_kind != CAP_WRITE_PARITY))
+      assert (!(side_send && !side_head_header && !capsule_open[1]))
+        else $error("parity data beat outside a capsule");
+      assert (!(side_send && !side_head_header && side_kind != CAP_WRITE_PARITY))
         else $error("parity data inside a capsule of another kind");
-      assert (!(closing_skip && pt_valid && !pt_last))
-        else $error("cut strip without its closing beat behind it");
-      assert (!(closing_skip && send_pass))
-        else $error("new data sent before the closing beat of a cut strip");
+      assert (!(side_push && side_count == 2'd2))
+        else $error("channel 1 buffer overrun");
       assert (!(wd_push && wd_full))
         else $error("accepted write with no free entry");
       assert (!(wd_push && wd_go))

@@ -9,11 +9,13 @@ module ec_merge (
 
   input  logic         a_valid,
   input  logic         a_last,
+  input  logic         a_chan,
   input  logic [511:0] a_data,
   output logic         a_credit,
 
   input  logic         b_valid,
   input  logic         b_last,
+  input  logic         b_chan,
   input  logic [511:0] b_data,
   output logic         b_credit,
 
@@ -24,7 +26,7 @@ module ec_merge (
   output logic         out_valid,
   output logic         out_first,
   output logic         out_last,
-  output logic         out_chan,
+  output logic [1:0]   out_chan,
   output logic [511:0] out_data,
   input  logic         out_ready
 );
@@ -36,19 +38,20 @@ module ec_merge (
   // Egress buffers, one entry for each credit of the slice
   // ============================================================
 
-  // Channel 0 is slice a, channel 1 slice b. The oldest beat of a channel
-  // sits in a head register, so the output multiplexer sees only the two
-  // heads. The other entries wait in a store behind it.
+  // Buffer 0 is slice a, buffer 1 slice b, each beat with its slice's
+  // channel bit. The oldest beat of a buffer sits in a head register, so the
+  // output multiplexer sees only the two heads. The other entries wait in a
+  // store behind it.
   logic         in_valid   [2];
-  logic [512:0] in_word    [2];
+  logic [513:0] in_word    [2];
   logic         head_valid [2];
-  logic [512:0] head_word  [2];
+  logic [513:0] head_word  [2];
   logic         pop        [2];
 
   assign in_valid[0] = a_valid;
   assign in_valid[1] = b_valid;
-  assign in_word[0]  = {a_last, a_data};
-  assign in_word[1]  = {b_last, b_data};
+  assign in_word[0]  = {a_chan, a_last, a_data};
+  assign in_word[1]  = {b_chan, b_last, b_data};
 
   for (genvar c = 0; c < 2; c++) begin : g_chan
     logic [STORE_DEPTH-1:0] write_hot;
@@ -59,10 +62,10 @@ module ec_merge (
     logic                   to_store;
     logic                   from_store;
     logic                   head_load;
-    logic [512:0]           store_word [STORE_DEPTH];
-    logic [512:0]           store_head;
+    logic [513:0]           store_word [STORE_DEPTH];
+    logic [513:0]           store_head;
     logic                   head_full;
-    logic [512:0]           head;
+    logic [513:0]           head;
 
     assign head_valid[c] = head_full;
     assign head_word[c]  = head;
@@ -76,7 +79,7 @@ module ec_merge (
     // Store entries, each behind its own clock gate
     for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
       logic         entry_clk;
-      logic [512:0] entry;
+      logic [513:0] entry;
 
       ec_clock_gate u_gate (
         .clk       (clk),
@@ -96,7 +99,7 @@ module ec_merge (
     always_comb begin
       store_head = '0;
       for (int i = 0; i < STORE_DEPTH; i++) begin
-        store_head = store_head | ({513{read_hot[i]}} & store_word[i]);
+        store_head = store_head | ({514{read_hot[i]}} & store_word[i]);
       end
     end
 
@@ -163,18 +166,25 @@ module ec_merge (
   // Arbitration
   // ============================================================
 
-  // Channel 0 carries slice a and the responses, whole capsules each. The two
-  // channels alternate beat by beat when both have a beat.
-  logic a_mid;
-  logic b_mid;
-  logic chan0_rsp;
-  logic chan0_req;
-  logic chan1_req;
-  logic last_chan;
-  logic pick_chan1;
-  logic advance;
+  // Stream channel 0 carries slice a's write data and the responses, whole
+  // capsules each. The two slices alternate beat by beat when both have a
+  // beat. A capsule is open on each of the four channels from its header to
+  // its last beat.
+  logic [1:0] a_mid;
+  logic [1:0] b_mid;
+  logic       chan0_rsp;
+  logic       chan0_req;
+  logic       chan1_req;
+  logic       last_chan;
+  logic       pick_chan1;
+  logic       advance;
+  logic       a_head_chan;
+  logic       b_head_chan;
 
-  assign chan0_rsp = r_full & ~a_mid;
+  assign a_head_chan = head_word[0][513];
+  assign b_head_chan = head_word[1][513];
+
+  assign chan0_rsp = r_full & ~a_mid[0];
   assign chan0_req = chan0_rsp | head_valid[0];
   assign chan1_req = head_valid[1];
 
@@ -188,8 +198,8 @@ module ec_merge (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      a_mid     <= 1'b0;
-      b_mid     <= 1'b0;
+      a_mid     <= '0;
+      b_mid     <= '0;
       last_chan <= 1'b0;
       a_credit  <= 1'b0;
       b_credit  <= 1'b0;
@@ -200,15 +210,15 @@ module ec_merge (
         out_valid <= r_pop | pop[0] | pop[1];
       end
       if (pop[0]) begin
-        a_mid     <= ~head_word[0][512];
-        last_chan <= 1'b0;
+        a_mid[a_head_chan] <= ~head_word[0][512];
+        last_chan          <= 1'b0;
       end
       if (r_pop) begin
         last_chan <= 1'b0;
       end
       if (pop[1]) begin
-        b_mid     <= ~head_word[1][512];
-        last_chan <= 1'b1;
+        b_mid[b_head_chan] <= ~head_word[1][512];
+        last_chan          <= 1'b1;
       end
     end
   end
@@ -226,16 +236,18 @@ module ec_merge (
   // With nothing to send, the flags are taken from the response slot, which
   // keeps them known from the reset on.
   always_ff @(posedge out_clk) begin
-    out_chan <= pick_chan1;
     if (pick_chan1) begin
-      out_first <= ~b_mid;
+      out_chan  <= {b_head_chan, 1'b1};
+      out_first <= ~b_mid[b_head_chan];
       out_last  <= head_word[1][512];
       out_data  <= head_word[1][511:0];
     end else if (head_valid[0] && !chan0_rsp) begin
-      out_first <= ~a_mid;
+      out_chan  <= {a_head_chan, 1'b0};
+      out_first <= ~a_mid[a_head_chan];
       out_last  <= head_word[0][512];
       out_data  <= head_word[0][511:0];
     end else begin
+      out_chan  <= 2'd0;
       out_first <= 1'b1;
       out_last  <= 1'b1;
       out_data  <= {351'd0, r_beat};

@@ -24,6 +24,7 @@ module ec_slice #(
 
   output logic         cap_valid,
   output logic         cap_last,
+  output logic         cap_chan,
   output logic [511:0] cap_data,
   input  logic         cap_credit,
 
@@ -118,8 +119,6 @@ module ec_slice #(
   logic                 pt_valid;
   logic                 pt_last;
   logic [511:0]         pt_data;
-  logic                 pt_ahead;
-  logic                 pt_closing;
   logic                 pt_take;
 
   logic                 ws_valid;
@@ -236,8 +235,6 @@ module ec_slice #(
     .pt_valid   (pt_valid),
     .pt_last    (pt_last),
     .pt_data    (pt_data),
-    .pt_ahead   (pt_ahead),
-    .pt_closing (pt_closing),
     .pt_take    (pt_take),
     .ws_valid   (ws_valid),
     .ws_slot    (ws_slot),
@@ -393,8 +390,6 @@ module ec_slice #(
     .pt_valid     (pt_valid),
     .pt_last      (pt_last),
     .pt_data      (pt_data),
-    .pt_ahead     (pt_ahead),
-    .pt_closing   (pt_closing),
     .pt_take      (pt_take),
     .wd_push      (wd_push),
     .wd_tag       (wd_tag),
@@ -427,6 +422,7 @@ module ec_slice #(
     .drain_busy   (drain_busy),
     .cap_valid    (cap_valid),
     .cap_last     (cap_last),
+    .cap_chan     (cap_chan),
     .cap_data     (cap_data),
     .cap_credit   (cap_credit)
   );

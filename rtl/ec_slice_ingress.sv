@@ -52,8 +52,6 @@ module ec_slice_ingress #(
   output logic                 pt_valid,
   output logic                 pt_last,
   output logic [511:0]         pt_data,
-  output logic                 pt_ahead,
-  output logic                 pt_closing,
   input  logic                 pt_take,
 
   // Strip control from the sequencer
@@ -254,7 +252,7 @@ module ec_slice_ingress #(
   end
 
   // Pass-through staging
-  logic [513:0] pass_buf [2];
+  logic [512:0] pass_buf [2];
   logic [1:0]   pass_full;
   logic [1:0]   pass_drop;
   logic [1:0][3:0] pass_number;
@@ -270,7 +268,7 @@ module ec_slice_ingress #(
 
   for (genvar i = 0; i < 2; i++) begin : g_pass
     logic         gclk;
-    logic [513:0] entry;
+    logic [512:0] entry;
 
     ec_clock_gate u_gate (
       .clk       (clk),
@@ -282,7 +280,7 @@ module ec_slice_ingress #(
     // Own one-hot copy of the read pointer for the wide select
     logic [3:0]   pointer;
     logic [1:0]   pointer_next;
-    logic [513:0] source;
+    logic [512:0] source;
 
     assign pointer_next = wq_pass[2:1] + 2'(pass_load && wq_pass[0]);
 
@@ -297,7 +295,7 @@ module ec_slice_ingress #(
     always_comb begin
       source = '0;
       for (int k = 0; k < 4; k++) begin
-        source = source | ({514{pointer[k]}} & wq_data[2*k + i]);
+        source = source | ({513{pointer[k]}} & wq_data[2*k + i][512:0]);
       end
     end
 
@@ -311,38 +309,6 @@ module ec_slice_ingress #(
   assign pt_valid = pass_full[pass_head] && !pass_drop[pass_head];
   assign pt_last  = pass_buf[pass_head][512];
   assign pt_data  = pass_buf[pass_head][511:0];
-
-  // Look-ahead of one beat
-  // The builder asks at a strip's end whether the beat behind the head has
-  // arrived and whether it closes an aborted packet. With the other staging
-  // register empty, that beat can only be the one pushed in the last cycle or
-  // the one in the input flop, so both are looked at to avoid a wait.
-  logic pushed;
-  logic pushed_abort;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pushed <= 1'b0;
-    end else begin
-      pushed <= wq_push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pushed_abort <= wr_abort_q;
-  end
-
-  assign pt_ahead = pass_full[~pass_head] || pushed || wq_push;
-
-  always_comb begin
-    if (pass_full[~pass_head]) begin
-      pt_closing = pass_buf[~pass_head][513];
-    end else if (pushed) begin
-      pt_closing = pushed_abort;
-    end else begin
-      pt_closing = wr_abort_q;
-    end
-  end
 
   // Parity staging
   logic [513:0] parity_buf [2];

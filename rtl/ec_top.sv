@@ -20,14 +20,14 @@ module ec_top (
   output logic         cap0_valid,
   output logic         cap0_first,
   output logic         cap0_last,
-  output logic         cap0_chan,
+  output logic [1:0]   cap0_chan,
   output logic [511:0] cap0_data,
   input  logic         cap0_ready,
 
   output logic         cap1_valid,
   output logic         cap1_first,
   output logic         cap1_last,
-  output logic         cap1_chan,
+  output logic [1:0]   cap1_chan,
   output logic [511:0] cap1_data,
   input  logic         cap1_ready,
 
@@ -338,58 +338,66 @@ module ec_top (
 
   logic         cap_valid_sw;
   logic         cap_last_sw;
+  logic         cap_chan_sw;
   logic [511:0] cap_data_sw;
   logic         cap_valid_se;
   logic         cap_last_se;
+  logic         cap_chan_se;
   logic [511:0] cap_data_se;
   logic         cap_valid_nw;
   logic         cap_last_nw;
+  logic         cap_chan_nw;
   logic [511:0] cap_data_nw;
   logic         cap_valid_ne;
   logic         cap_last_ne;
+  logic         cap_chan_ne;
   logic [511:0] cap_data_ne;
 
   logic         cap_valid_sw_q;
   logic         cap_last_sw_q;
+  logic         cap_chan_sw_q;
   logic [511:0] cap_data_sw_q;
   logic         cap_valid_se_q;
   logic         cap_last_se_q;
+  logic         cap_chan_se_q;
   logic [511:0] cap_data_se_q;
   logic         cap_valid_nw_q;
   logic         cap_last_nw_q;
+  logic         cap_chan_nw_q;
   logic [511:0] cap_data_nw_q;
   logic         cap_valid_ne_q;
   logic         cap_last_ne_q;
+  logic         cap_chan_ne_q;
   logic [511:0] cap_data_ne_q;
 
   // South capsules cross the die to the capsule ports on the north edge. Their
   // second stage also gives every slice the same data latency.
-  ec_station #(.WIDTH(514), .DEPTH(2), .CONTROL(1)) u_station_cap_sw (
+  ec_station #(.WIDTH(515), .DEPTH(2), .CONTROL(1)) u_station_cap_sw (
     .clk   (clk_core),
     .rst_n (rst_south_n),
-    .d     ({cap_data_sw, cap_last_sw, cap_valid_sw}),
-    .q     ({cap_data_sw_q, cap_last_sw_q, cap_valid_sw_q})
+    .d     ({cap_data_sw, cap_chan_sw, cap_last_sw, cap_valid_sw}),
+    .q     ({cap_data_sw_q, cap_chan_sw_q, cap_last_sw_q, cap_valid_sw_q})
   );
 
-  ec_station #(.WIDTH(514), .DEPTH(2), .CONTROL(1)) u_station_cap_se (
+  ec_station #(.WIDTH(515), .DEPTH(2), .CONTROL(1)) u_station_cap_se (
     .clk   (clk_core),
     .rst_n (rst_south_n),
-    .d     ({cap_data_se, cap_last_se, cap_valid_se}),
-    .q     ({cap_data_se_q, cap_last_se_q, cap_valid_se_q})
+    .d     ({cap_data_se, cap_chan_se, cap_last_se, cap_valid_se}),
+    .q     ({cap_data_se_q, cap_chan_se_q, cap_last_se_q, cap_valid_se_q})
   );
 
-  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_cap_nw (
+  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(1)) u_station_cap_nw (
     .clk   (clk_core),
     .rst_n (rst_north_n),
-    .d     ({cap_data_nw, cap_last_nw, cap_valid_nw}),
-    .q     ({cap_data_nw_q, cap_last_nw_q, cap_valid_nw_q})
+    .d     ({cap_data_nw, cap_chan_nw, cap_last_nw, cap_valid_nw}),
+    .q     ({cap_data_nw_q, cap_chan_nw_q, cap_last_nw_q, cap_valid_nw_q})
   );
 
-  ec_station #(.WIDTH(514), .DEPTH(1), .CONTROL(1)) u_station_cap_ne (
+  ec_station #(.WIDTH(515), .DEPTH(1), .CONTROL(1)) u_station_cap_ne (
     .clk   (clk_core),
     .rst_n (rst_north_n),
-    .d     ({cap_data_ne, cap_last_ne, cap_valid_ne}),
-    .q     ({cap_data_ne_q, cap_last_ne_q, cap_valid_ne_q})
+    .d     ({cap_data_ne, cap_chan_ne, cap_last_ne, cap_valid_ne}),
+    .q     ({cap_data_ne_q, cap_chan_ne_q, cap_last_ne_q, cap_valid_ne_q})
   );
 
   // Credit and release pulses, {rt_credit, wr_release, wr_credit} for each slice
@@ -427,13 +435,13 @@ module ec_top (
   logic         merge0_valid;
   logic         merge0_first;
   logic         merge0_last;
-  logic         merge0_chan;
+  logic [1:0]   merge0_chan;
   logic [511:0] merge0_data;
   logic         merge0_ready;
   logic         merge1_valid;
   logic         merge1_first;
   logic         merge1_last;
-  logic         merge1_chan;
+  logic [1:0]   merge1_chan;
   logic [511:0] merge1_data;
   logic         merge1_ready;
   logic [3:0]   cap_credit;
@@ -445,10 +453,12 @@ module ec_top (
     .rst_n     (rst_south_n),
     .a_valid   (cap_valid_sw_q),
     .a_last    (cap_last_sw_q),
+    .a_chan    (cap_chan_sw_q),
     .a_data    (cap_data_sw_q),
     .a_credit  (cap_credit[0]),
     .b_valid   (cap_valid_se_q),
     .b_last    (cap_last_se_q),
+    .b_chan    (cap_chan_se_q),
     .b_data    (cap_data_se_q),
     .b_credit  (cap_credit[1]),
     .rsp_valid (rsp_valid),
@@ -473,10 +483,12 @@ module ec_top (
     .rst_n     (rst_north_n),
     .a_valid   (cap_valid_nw_q),
     .a_last    (cap_last_nw_q),
+    .a_chan    (cap_chan_nw_q),
     .a_data    (cap_data_nw_q),
     .a_credit  (cap_credit[2]),
     .b_valid   (cap_valid_ne_q),
     .b_last    (cap_last_ne_q),
+    .b_chan    (cap_chan_ne_q),
     .b_data    (cap_data_ne_q),
     .b_credit  (cap_credit[3]),
     .rsp_valid (1'b0),
@@ -573,6 +585,7 @@ module ec_top (
     .rt_credit  (pulse_sw[2]),
     .cap_valid  (cap_valid_sw),
     .cap_last   (cap_last_sw),
+    .cap_chan   (cap_chan_sw),
     .cap_data   (cap_data_sw),
     .cap_credit (cap_credit_q[0]),
     .cfg_valid  (cfg_valid_sw),
@@ -602,6 +615,7 @@ module ec_top (
     .rt_credit  (pulse_se[2]),
     .cap_valid  (cap_valid_se),
     .cap_last   (cap_last_se),
+    .cap_chan   (cap_chan_se),
     .cap_data   (cap_data_se),
     .cap_credit (cap_credit_q[1]),
     .cfg_valid  (cfg_valid_se),
@@ -631,6 +645,7 @@ module ec_top (
     .rt_credit  (pulse_nw[2]),
     .cap_valid  (cap_valid_nw),
     .cap_last   (cap_last_nw),
+    .cap_chan   (cap_chan_nw),
     .cap_data   (cap_data_nw),
     .cap_credit (cap_credit_q[2]),
     .cfg_valid  (cfg_valid_n),
@@ -660,6 +675,7 @@ module ec_top (
     .rt_credit  (pulse_ne[2]),
     .cap_valid  (cap_valid_ne),
     .cap_last   (cap_last_ne),
+    .cap_chan   (cap_chan_ne),
     .cap_data   (cap_data_ne),
     .cap_credit (cap_credit_q[3]),
     .cfg_valid  (cfg_valid_n),
