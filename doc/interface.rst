@@ -45,10 +45,10 @@ Port                         Dir   Width   Function
 ``cap0_valid``               out   1       capsule stream 0 beat valid
 ``cap0_first``               out   1       first beat of a capsule
 ``cap0_last``                out   1       last beat of a capsule
-``cap0_chan``                out   1       slice of the beat: 0 for slice 0, 1 for slice 1
+``cap0_chan``                out   2       channel of the beat (section 2.2)
 ``cap0_data``                out   512     beat data
 ``cap0_ready``               in    1       transport ready
-``cap1_*``                   --    --      capsule stream 1, as stream 0; channel 0 for slice 2, 1 for slice 3
+``cap1_*``                   --    --      capsule stream 1, as stream 0
 ``ref_clk``                  in    1       156.25 MHz reference clock
 ``ref_rst_n``                in    1       reference-domain reset, active low, asynchronous
 ``pll_trim``                 in    8       PLL trim, timed to ``ref_clk``
@@ -82,10 +82,11 @@ None of them is counted in ``DROPS`` or ``RETURN_DROPS``. A beat with ``first`` 
 is unfinished aborts that packet.
 
 An aborted write packet leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last
-``WRITE_DATA`` capsule is cut short. The cut capsule has fewer than 64 data beats after its header, namely the data
-beats that arrived and at most one more beat of undefined content. A packet aborted right after its header or on a
-strip boundary sends, for its next strip of ``dmask``, a capsule whose one data beat has undefined content. Targets must complete a cut capsule like
-any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
+``WRITE_DATA`` capsule is cut short. The cut capsule holds the data beats that arrived and one more beat of undefined
+content, which carries ``last``. A packet aborted right after its header or on a strip boundary sends, for its next
+strip of ``dmask``, a capsule whose one data beat has undefined content. A strip cut after 63 data beats gives a
+capsule of 64 data beats whose last beat has undefined content, and a target cannot tell it from a whole strip.
+Targets must complete a cut capsule like any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
 parity have returned (section 5.3), so a retry of the write waits for them.
 
 An aborted ``READ_DATA`` packet is not an arrived strip. The write that requested it keeps its destination's write
@@ -112,9 +113,21 @@ Ready rules on the write port:
 
 A beat transfers on capsule stream ``N`` in a cycle in which ``capN_valid`` and ``capN_ready`` are both 1. A beat
 that is offered stays on the port, unchanged, until it transfers, except across a core reset. Each stream carries
-the capsules of two slices, interleaved beat by beat, and ``capN_chan`` names the slice. Capsules of one slice are
-never interleaved with each other. Configuration responses travel on stream 0 with ``cap0_chan`` = 0 and are
-never placed inside a capsule of slice 0.
+four channels, two for each of its slices, and ``capN_chan`` names the channel of every beat as below.
+
+============== ============================ ================================================
+``capN_chan``  Slice (stream 0, stream 1)   Capsules
+============== ============================ ================================================
+0              slice 0, slice 2             ``WRITE_DATA``, and ``CFG_RESPONSE`` on stream 0
+1              slice 1, slice 3             ``WRITE_DATA``
+2              slice 0, slice 2             ``READ_REQUEST`` and ``WRITE_PARITY``
+3              slice 1, slice 3             ``READ_REQUEST`` and ``WRITE_PARITY``
+============== ============================ ================================================
+
+Beats of different channels are interleaved beat by beat. Capsules of one channel are never interleaved with each
+other, and ``capN_first`` marks the header of each capsule. The parity capsules of a write can therefore leave
+while the data of the slice's next write passes on its other channel. Configuration responses are never placed
+inside a ``WRITE_DATA`` capsule of slice 0.
 
 After a core reset, an unfinished capsule is never completed. The next capsule on that channel starts with
 ``first`` set, and the transport must discard the unfinished one.
@@ -265,8 +278,9 @@ read data cut by an abort                               not an arrived strip, th
 completion after its entry was cleared                  dropped and counted
 ``READ_DATA`` or ``COMPLETION`` during a core reset     not accepted (``rt_ready`` is 0)
 ``READ_DATA`` or ``COMPLETION`` after a core reset      dropped and counted, since the reset cleared every entry
-capsules of two slices on one stream                    order free, beats interleaved
-capsules of two writes in one slice                     order free between writes, whole capsules
+capsules of two channels on one stream                  order free, beats interleaved
+capsules of two writes in one slice                     order free between writes, whole capsules on each
+                                                        channel
 configuration responses and slice 0 capsules            order free, whole capsules
 configuration packets                                   answered in arrival order
 a ``CFG_WRITE`` of ``CTRL`` and a stripe header         the one that transfers first on the write port wins
@@ -351,14 +365,10 @@ released.
 =========================
 
 A data beat of a write reaches its capsule port at most 14 core clock cycles after it transfers on the write port,
-when nothing contends for the path and the source sends the beat's strip without pauses. The cycle count runs from
-the cycle in which the beat transfers to the cycle in which its data is first offered on ``capN_data``. Beat 62 of
-a strip leaves only once the beat behind it has arrived (section 2.1), so a pause of the source before a strip's
-last beat adds to the latency of beat 62.
+when nothing contends for the path. The cycle count runs from the cycle in which the beat transfers to the cycle in
+which its data is first offered on ``capN_data``.
 
 Each slice takes one 512-bit beat every two cycles into its parity datapath, so the four slices process up to
-128 bytes a cycle. A slice sends the capsules of a write one at a time, and a ``WRITE_DATA`` capsule lasts as long
-as its strip takes to arrive. Full-stripe 8+4 writes from a source that serves the four destinations in turn
-therefore run at up to 56.8 bytes a cycle, since a write holds a slice's output for 2,308 cycles of the 2,048
-cycles of write-port time that it takes. A source that serves fewer destinations at a time lets their strips
-arrive faster, up to a slice's 32 bytes a cycle.
+128 bytes a cycle. A slice's parity capsules leave on their own channel while the next write's data passes, so
+full-stripe writes run at the write port's rate, 64 bytes a cycle less the header beat of each packet. At 16 byte
+lanes a slice takes one beat every four cycles, which still carries full-stripe writes at line rate.

@@ -101,7 +101,8 @@ Unit                    Function
                         release, completions
 ``ec_gf_array``         128 GF(2^8) multipliers, fan-out stage and multiply stage
 ``ec_parity_bank``      16 ``ec_sram_64x256`` banks, accumulate and drain
-``ec_capsule_builder``  capsule headers, data pass-through, read-request and parity capsules, output registers
+``ec_capsule_builder``  capsule headers, data pass-through, read-request and parity capsules, two output
+                        channels, output registers
 ======================= ===================================================================================
 
 3.1 Parity datapath
@@ -184,6 +185,8 @@ Pin               Dir   Width   Function
 ``rt_credit``     out   1       one return credit returned to the spine
 ``cap_valid``     out   1       capsule beat valid
 ``cap_last``      out   1       last beat of a capsule
+``cap_chan``      out   1       channel of the beat: 0 for ``WRITE_DATA``, 1 for ``READ_REQUEST`` and
+                                ``WRITE_PARITY``
 ``cap_data``      out   512     capsule beat data
 ``cap_credit``    in    1       one capsule credit returned by the spine
 ``cfg_valid``     in    1       not used
@@ -204,8 +207,9 @@ The pins follow these rules.
 * After a reset the spine holds 8 write and 8 return credits for each slice. The slice returns one on
   ``wr_credit`` for each write beat that it receives, headers and closing beats included, and one on ``rt_credit``
   for each beat that leaves its return queue.
-* The slice holds 8 capsule credits after a reset, offers a beat on ``cap_valid`` and ``cap_last`` only with a
-  credit, and gets one back for each ``cap_credit`` pulse.
+* The slice holds 8 capsule credits after a reset, offers a beat on ``cap_valid`` only with a credit, and gets
+  one back for each ``cap_credit`` pulse. Both channels share the credits. Capsules are whole on each channel, and
+  a channel-0 beat goes first when both channels have one, so new data keeps its latency while parity drains.
 * ``cfg_rdata`` shows, two cycles after ``cfg_addr`` names it, the slice register at 0x40 + 16 ``slice_id`` +
   offset, and 0 for any other address.
 * ``wr_release`` is a pulse of one cycle.
@@ -239,9 +243,12 @@ belongs to an aborted write.
 A ``FULL_WRITE`` or ``PARTIAL_WRITE`` header that carries ``wr_last``, a packet of one beat, is dropped by the spine
 and counted in ``DROPS``. The slice ignores such a header too, and returns its credit.
 
-A last beat before the final beat of the final strip marks an aborted packet by itself. When the packet is cut
-exactly one beat before its final beat, the closing beat makes the count whole, so only ``wr_abort`` tells it
-from a complete packet. The flag is kept with every queued beat and read where the last beat ends its strip.
+A packet that is cut ends at the slice's pins with a closing beat that has both ``wr_last`` and ``wr_abort`` set,
+and the slice needs ``wr_abort`` on every such beat. A beat with ``wr_last`` and without ``wr_abort`` is the final
+data beat of the packet, and is legal only as beat 63 of the final strip of ``dmask``. The closing beat leaves as
+the last beat of the cut ``WRITE_DATA`` capsule, so a strip cut after 63 beats gives a capsule of 64 data beats
+(interface specification, section 2.1). The datapath keeps the flag with every queued beat and ends the write
+without parity wherever the closing beat falls.
 
 4. Spine
 ========
@@ -256,7 +263,7 @@ Unit                Function
 ``ec_return``       return-port registers, steering, credit counters and ``rt_ready``
 ``ec_station``      pipeline station of any width
 ``ec_config``       identification, status and drop registers, slice configuration bus, responses
-``ec_merge``        two slices and configuration responses onto one capsule stream
+``ec_merge``        the two channels of two slices and configuration responses onto one capsule stream
 ``ec_cap_port``     capsule-port skid buffer and output registers
 ``ec_clocking``     clock mux, forwarded clocks, ``ec_pll_ctrl``, ``ec_reset_sync``
 =================== ===================================================================================
@@ -352,6 +359,15 @@ Unit                         Change                                            R
 ``ec_slice_ingress``,        word holds halves of two beats, and the drain     bytes 32 to 63 of every parity beat were
 ``ec_gf_array``,             pairs the beats again, with the logic at 32       0, and the drain bus was 256 bits wide
 ``ec_parity_bank``           lanes unchanged
+``ec_capsule_builder``,      capsules leave on two channels, write data on     bench run ``line_rate`` and the slice
+``ec_slice``,                channel 0 and read requests and parity on         testbench's throughput run: full-stripe
+``ec_merge``,                channel 1, interleaved beat by beat, with the     writes reached 51.5 to 55.6 B a cycle with
+``ec_cap_port``, ``ec_top``  new slice pin ``cap_chan`` and two-bit            a source serving in turn, and 14.3 B a
+                             ``capN_chan``                                     cycle a slice at 16 lanes, since parity
+                                                                               capsules held the slice's output
+``ec_slice_ingress``,        beat 62 no longer waits for the beat behind it,   bench run ``paced``: beat 62 took 14 + P
+``ec_capsule_builder``       and a cut strip's closing beat leaves as its      cycles after a pause of P cycles of the
+                             capsule's last beat                               source
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================
@@ -428,24 +444,14 @@ Latency                 14 cycles                                      bench fig
 Throughput              ingest at least 120 B a cycle, write 62        bench figures
 ======================= ============================================== ===============================
 
-Both throughput figures are taken on sustained loads (Doldrums-EC verification, section 1), and neither is met.
-The engine ingests 94.2 B a cycle with targets that answer every read after 64 core cycles. What limits ingest is
-the write port's rule 2 together with the parity drains (Doldrums-EC verification, section 2.4).
+Both throughput figures are taken on sustained loads (Doldrums-EC verification, section 1). The ingest target is
+not met. What limits ingest is the write port's rule 2 together with the parity drains (Doldrums-EC verification,
+section 2.4).
 
-Full-stripe writes reach 51.35 B a cycle when the source serves the ready destinations in turn, and 56.0 to 57.9
-when it picks one of them at random. A slice sends the capsules of one write one after the other, and a
-``WRITE_DATA`` capsule lasts as long as its strip takes to arrive. With the four destinations served in turn, each
-strip arrives at a quarter of the port's rate, so the eight ``WRITE_DATA`` capsules of an 8+4 write hold the
-slice's output for 2,048 cycles, and its four parity capsules need 260 more. The slices keep in step, and a write
-takes 2,048 cycles of the write port, so the port is bounded at 64 x 2,048 / 2,308 = 56.8 B a cycle, and at 51.0
-when both slices of a capsule stream drain their parity at once. A source that serves fewer destinations at a
-time lets the strips of the others arrive faster, which is what the random source gains. No order of capsules
-within a slice lifts the bound. Reaching 62 B a cycle with a source that serves in turn needs a buffer of at
-least one strip (64 beats of 512 bits) at each slice's output, or capsules of one slice interleaved on a stream,
-which the interface specification rules out (section 2.2). A source that serves one destination at a time is held
-to that slice's 32 B a cycle whatever the design, so the figure is judged on the two sources above.
-
-The latency figure is taken with a source that sends each strip without pauses. Beat 62 of a strip waits in the
-slice until the beat behind it is known, so that a strip cut after 63 beats can end on beat 62 (interface
-specification, section 2.1). A pause of the source before a strip's last beat therefore adds to the latency of
-beat 62, by the length of the pause.
+Full-stripe writes run at the write port's rate. An 8+4 write takes 513 beats of the port, its header and eight
+strips, and gives each slice's output 780 beats: eight ``WRITE_DATA`` and four ``WRITE_PARITY`` capsules of 65
+beats. The parity capsules leave on channel 1 while the next write's data passes on channel 0, so a slice's output
+never holds back the write port. With every destination busy, a slice gets a write every 2,052 cycles of the port
+and its output carries 780 beats in that time, so the two slices of a capsule stream use 76% of it. The port is
+then bounded at 64 x 512 / 513 = 63.9 B a cycle. At 16 lanes a slice's datapath takes one beat every four cycles,
+16 B a cycle, and four slices reach 64 B a cycle less the header beats.

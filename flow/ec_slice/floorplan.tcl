@@ -75,7 +75,7 @@ for {set bit 0} {$bit < 512} {incr bit} {
     lappend ports "wr_data\[$bit\]" "rt_data\[$bit\]" "cap_data\[$bit\]"
     if {$bit == 255} {
         lappend ports wr_valid wr_last wr_abort wr_credit wr_release rt_valid rt_last rt_abort rt_credit \
-            cap_valid cap_last cap_credit rst_n
+            cap_valid cap_last cap_chan cap_credit rst_n
     }
 }
 for {set bit 0} {$bit < 64} {incr bit} {

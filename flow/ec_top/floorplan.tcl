@@ -183,9 +183,9 @@ set south_east [concat \
     [interleave [lrange [bus wr_data 512] 256 end] [lrange [bus rt_data 512] 256 end]] \
     [list rt_valid rt_first rt_last] [bus rt_dest 2] [bus rt_ready 4]]
 set north [concat \
-    [list cap0_valid cap0_first cap0_last cap0_chan cap0_ready] \
+    [list cap0_valid cap0_first cap0_last] [bus cap0_chan 2] [list cap0_ready] \
     [interleave [bus cap0_data 512] [bus cap1_data 512]] \
-    tx_clk [list cap1_valid cap1_first cap1_last cap1_chan cap1_ready]]
+    tx_clk [list cap1_valid cap1_first cap1_last] [bus cap1_chan 2] [list cap1_ready]]
 
 set south [concat $south_west ref_clk $south_east]
 set centre_south [expr {$centre_x + ([llength $south_east] - [llength $south_west]) * $port_step / 2}]
