@@ -39,6 +39,7 @@ module ec_slice_scan_tb;
     .cap_credit (1'b0),
     .cap_valid  (),
     .cap_last   (),
+    .cap_chan   (),
     .cap_data   (),
     .cfg_valid  (1'b0),
     .cfg_addr   (8'd0),

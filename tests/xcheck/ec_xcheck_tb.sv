@@ -50,13 +50,13 @@ module ec_xcheck_tb;
   logic         cap0_valid;
   logic         cap0_first;
   logic         cap0_last;
-  logic         cap0_chan;
+  logic [1:0]   cap0_chan;
   logic [511:0] cap0_data;
   logic         cap0_ready = 1'b1;
   logic         cap1_valid;
   logic         cap1_first;
   logic         cap1_last;
-  logic         cap1_chan;
+  logic [1:0]   cap1_chan;
   logic [511:0] cap1_data;
   logic         cap1_ready = 1'b1;
   logic         ref_clk    = 1'b0;
@@ -245,14 +245,15 @@ module ec_xcheck_tb;
   int           responses_seen;
   int           data_capsules;
   int           parity_capsules;
-  int           beats_left [4]       = '{0, 0, 0, 0};
-  logic [3:0]   capsule_kind [4];
+  int           beats_left [8]       = '{0, 0, 0, 0, 0, 0, 0, 0};
+  logic [3:0]   capsule_kind [8];
   logic [63:0]  ctrl_read_data;
   bit           ctrl_read_seen;
 
   task automatic capsule_beat(input int stream, input logic valid, input logic ready, input logic first,
-                              input logic last, input logic chan, input logic [511:0] data);
+                              input logic last, input logic [1:0] chan, input logic [511:0] data);
     int    slice;
+    int    channel;
     string prefix = $sformatf("cap%0d", stream);
 
     if (valid !== 1'b1) begin
@@ -262,7 +263,8 @@ module ec_xcheck_tb;
     if ($isunknown({first, last, chan})) begin
       return;
     end
-    slice = 2 * stream + int'(chan);
+    slice   = 2 * stream + int'(chan[0]);
+    channel = 4 * stream + int'(chan);
 
     // Every offered beat, transferred or not
     if (first) begin
@@ -280,12 +282,12 @@ module ec_xcheck_tb;
 
     // Transferred beats
     if (first) begin
-      expect_true(beats_left[slice] == 0, other_faults,
+      expect_true(beats_left[channel] == 0, other_faults,
                   $sformatf("%s slice %0d new capsule inside an unfinished one", prefix, slice));
-      capsule_kind[slice] = data[3:0];
+      capsule_kind[channel] = data[3:0];
       case (data[3:0])
         OP_CFG_RESPONSE: begin
-          expect_true(slice == 0 && last, other_faults, "configuration response outside stream 0 channel 0");
+          expect_true(channel == 0 && last, other_faults, "configuration response outside stream 0 channel 0");
           responses_seen++;
           if (data[95:88] == REG_CTRL && data[23:8] == 16'd1) begin
             ctrl_read_seen = 1'b1;
@@ -298,23 +300,23 @@ module ec_xcheck_tb;
           if (capsule_header_cycle < 0 && data[23:8] == write_header[23:8]) begin
             capsule_header_cycle = cycle;
           end
-          beats_left[slice] = STRIP_BEATS;
+          beats_left[channel] = STRIP_BEATS;
         end
         default: begin
           fault(other_faults, $sformatf("%s slice %0d capsule opcode %0d", prefix, slice, data[3:0]));
         end
       endcase
     end else begin
-      expect_true(beats_left[slice] != 0, other_faults,
+      expect_true(beats_left[channel] != 0, other_faults,
                   $sformatf("%s slice %0d beat outside a capsule", prefix, slice));
-      if (beats_left[slice] != 0) begin
-        beats_left[slice]--;
+      if (beats_left[channel] != 0) begin
+        beats_left[channel]--;
       end
-      if (beats_left[slice] == 0) begin
+      if (beats_left[channel] == 0) begin
         expect_true(last, other_faults, $sformatf("%s slice %0d capsule longer than a strip", prefix, slice));
-        if (capsule_kind[slice] == OP_WRITE_DATA) begin
+        if (capsule_kind[channel] == OP_WRITE_DATA) begin
           data_capsules++;
-        end else if (capsule_kind[slice] == OP_WRITE_PARITY) begin
+        end else if (capsule_kind[channel] == OP_WRITE_PARITY) begin
           parity_capsules++;
         end
       end
@@ -462,8 +464,8 @@ module ec_xcheck_tb;
     entry_live[phase] = entry_valid() === 1'b1;
     closed            = 1'b1;
     settled           = 1'b0;
-    for (int s = 0; s < 4; s++) begin
-      beats_left[s] = 0;
+    for (int c = 0; c < 8; c++) begin
+      beats_left[c] = 0;
     end
   endtask
 
