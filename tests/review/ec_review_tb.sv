@@ -43,6 +43,7 @@ module ec_review_tb;
   logic         rt_credit;
   logic         cap_valid;
   logic         cap_last;
+  logic         cap_chan;
   logic [511:0] cap_data;
   logic         cap_credit = 1'b0;
   logic [63:0]  cfg_rdata;
@@ -66,6 +67,7 @@ module ec_review_tb;
     .rt_credit  (rt_credit),
     .cap_valid  (cap_valid),
     .cap_last   (cap_last),
+    .cap_chan   (cap_chan),
     .cap_data   (cap_data),
     .cap_credit (cap_credit),
     .cfg_valid  (1'b0),
@@ -270,22 +272,28 @@ module ec_review_tb;
   // ============================================================
   // Capsule sink
   // ============================================================
-  // Always ready: one credit returns in the cycle after each beat.
+  // Always ready: one credit returns in the cycle after each beat. Beats of
+  // the two channels interleave, so each channel keeps its open capsule.
+  // The last beat of a cut WRITE_DATA capsule has undefined content, so a
+  // foreign last beat is kept apart from the others.
   typedef struct {
     logic [3:0]   opcode;
     logic [15:0]  tag;
     logic [31:0]  stripe;
     logic [3:0]   strip;
+    bit           channel;
     int           start;
     int           finish;
     int           beats;
     bit           foreign;
+    bit           foreign_last;
     logic [511:0] last_beat;
   } capsule_t;
 
   capsule_t     capsules [$];
   logic [511:0] parity_beats [logic [15:0]][$];
-  bit           cap_open = 1'b0;
+  bit           cap_open [2] = '{1'b0, 1'b0};
+  int           cap_index [2];
   bit           credit_due = 1'b0;
 
   always @(negedge clk) begin
@@ -295,34 +303,48 @@ module ec_review_tb;
 
   always @(posedge clk) begin
     capsule_t current;
+    int       channel;
 
     if (!rst_n) begin
-      cap_open = 1'b0;
+      cap_open = '{1'b0, 1'b0};
     end else if (cap_valid) begin
       credit_due = 1'b1;
-      if (!cap_open) begin
-        current.opcode    = cap_data[3:0];
-        current.tag       = cap_data[23:8];
-        current.stripe    = cap_data[55:24];
-        current.strip     = cap_data[79:76];
-        current.start     = cycle;
-        current.finish    = cap_last ? cycle : -1;
-        current.beats     = 0;
-        current.foreign   = 1'b0;
-        current.last_beat = cap_data;
+      channel    = int'(cap_chan);
+      if (!cap_open[channel]) begin
+        current.opcode       = cap_data[3:0];
+        current.tag          = cap_data[23:8];
+        current.stripe       = cap_data[55:24];
+        current.strip        = cap_data[79:76];
+        current.channel      = cap_chan;
+        current.start        = cycle;
+        current.finish       = cap_last ? cycle : -1;
+        current.beats        = 0;
+        current.foreign      = 1'b0;
+        current.foreign_last = 1'b0;
+        current.last_beat    = cap_data;
         capsules.push_back(current);
-        cap_open = !cap_last;
-        $display("cycle %0d capsule opcode %0d tag %h stripe %h strip %0d", cycle, current.opcode,
-                 current.tag, current.stripe, current.strip);
+        cap_index[channel] = capsules.size() - 1;
+        cap_open[channel]  = !cap_last;
+        $display("cycle %0d capsule opcode %0d tag %h stripe %h strip %0d channel %0d", cycle, current.opcode,
+                 current.tag, current.stripe, current.strip, channel);
+        if (!(current.opcode inside {WRITE_DATA, WRITE_PARITY, READ_REQUEST})) begin
+          fail($sformatf("capsule of opcode %0d on channel %0d", current.opcode, channel));
+        end else if (channel != int'(current.opcode != WRITE_DATA)) begin
+          fail($sformatf("opcode %0d capsule of tag %h on channel %0d", current.opcode, current.tag, channel));
+        end
         if (current.opcode == WRITE_PARITY) begin
           parity_beats[current.tag] = {};
         end
       end else begin
-        current = capsules[$];
+        current = capsules[cap_index[channel]];
         current.beats++;
         current.last_beat = cap_data;
         if (current.opcode == WRITE_DATA && cap_data[63:32] != {current.tag, 16'hDA7A}) begin
-          current.foreign = 1'b1;
+          if (cap_last) begin
+            current.foreign_last = 1'b1;
+          end else begin
+            current.foreign = 1'b1;
+          end
         end
         if (current.opcode == WRITE_PARITY) begin
           parity_beats[current.tag].push_back(cap_data);
@@ -332,8 +354,8 @@ module ec_review_tb;
           $display("cycle %0d   tag %h ends after %0d payload beats, last beat [63:0] %h", cycle, current.tag,
                    current.beats, cap_data[63:0]);
         end
-        capsules[$] = current;
-        cap_open = !cap_last;
+        capsules[cap_index[channel]] = current;
+        cap_open[channel] = !cap_last;
       end
     end
   end
@@ -417,7 +439,7 @@ module ec_review_tb;
           fail($sformatf("%s: opcode %0d capsule of %0d payload beats", what, capsules[i].opcode,
                          capsules[i].beats));
         end
-        if (capsules[i].foreign) begin
+        if (capsules[i].foreign || capsules[i].foreign_last) begin
           fail($sformatf("%s: write-data capsule carries another write's data", what));
         end
       end
@@ -563,8 +585,8 @@ module ec_review_tb;
     check_whole(16'h00B3, "W3");
   endtask
 
-  // W1 is cut one beat short by W2 on another index. Its capsule must not
-  // leave as a whole 64-beat strip.
+  // W1 is cut one beat short by W2 on another index. Its capsule carries its
+  // 63 beats and then the closing beat, and no parity leaves.
   task automatic case_cut();
     int index;
 
@@ -581,9 +603,9 @@ module ec_review_tb;
       $display("cut W1 sent no write-data capsule");
     end else if (capsules[index].finish < 0) begin
       fail("capsule of the cut W1 never closed");
-    end else if (capsules[index].beats >= 64) begin
-      fail($sformatf("cut W1 left as a whole capsule of %0d payload beats, last beat [63:0] %h",
-                     capsules[index].beats, capsules[index].last_beat[63:0]));
+    end else if (capsules[index].beats != 64 || capsules[index].foreign) begin
+      fail($sformatf("cut W1 left a capsule of %0d payload beats%s, expected its 63 and the closing beat",
+                     capsules[index].beats, capsules[index].foreign ? " with a foreign beat" : ""));
     end
     if (started(WRITE_PARITY, 16'h00C1) != 0) begin
       fail("cut W1 sent parity");
@@ -592,10 +614,10 @@ module ec_review_tb;
 
   // Two-strip writes cut after 63 beats of strip 0 (G1) and of strip 1 (G2),
   // after a whole strip 0 (G3) and right after the header (G4). A strip cut
-  // after 63 beats must end with last on its 63rd beat and carry only its own
-  // data. A cut on a strip boundary or after the header sends one beat for
-  // the next strip. Each write's completions count its cut capsules, and G5
-  // on G1's table index runs only once they have returned.
+  // after 63 beats carries its own 63 beats and then the closing beat, 64 in
+  // all. A cut on a strip boundary or after the header sends one beat for the
+  // next strip. Each write's completions count its cut capsules, and G5 on
+  // G1's table index runs only once they have returned.
   task automatic case_cut63();
     logic [511:0] beat;
     logic [15:0]  tags    [4] = '{16'h0061, 16'h0062, 16'h0063, 16'h0064};
@@ -631,8 +653,8 @@ module ec_review_tb;
       int expected [2];
 
       case (w)
-        0: expected = '{63, -1};
-        1: expected = '{64, 63};
+        0: expected = '{64, -1};
+        1: expected = '{64, 64};
         2: expected = '{64, 1};
         default: expected = '{1, -1};
       endcase
@@ -730,7 +752,7 @@ module ec_review_tb;
     wait_ended(WRITE_PARITY, 16'h00D5, 1, 800, "W5 after the one-beat W4");
     check_whole(16'h00D5, "W5");
     foreach (capsules[i]) begin
-      if (capsules[i].tag == 16'h00C4 && capsules[i].foreign) begin
+      if (capsules[i].tag == 16'h00C4 && (capsules[i].foreign || capsules[i].foreign_last)) begin
         fail("capsule of W4 carries W5's data");
       end
     end
