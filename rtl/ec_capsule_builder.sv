@@ -285,7 +285,6 @@ module ec_capsule_builder (
   // registered, so the drain's ready comes straight from flops and not from
   // the output choice.
   cap_state_t   side_state;
-  cap_state_t   last_kind;
   logic         request_ok;
   logic         parity_ok;
   logic         request_slot;
@@ -313,20 +312,11 @@ module ec_capsule_builder (
   assign request_slot = !rr_valid[0];
   assign parity_slot  = !dr_valid[0];
 
-  // Requests and parity alternate when both wait
-  always_comb begin
-    pick_request = 1'b0;
-    pick_parity  = 1'b0;
-    if (side_state == CAP_IDLE && side_room) begin
-      if (last_kind == CAP_READ_REQUEST) begin
-        pick_parity  = parity_ok;
-        pick_request = !parity_ok && request_ok;
-      end else begin
-        pick_request = request_ok;
-        pick_parity  = !request_ok && parity_ok;
-      end
-    end
-  end
+  // Read requests go ahead of parity, because a partial write's release
+  // waits for every one of them. A write asks at most twelve one-beat
+  // requests, so a drain waits no longer than that.
+  assign pick_request = side_state == CAP_IDLE && side_room && request_ok;
+  assign pick_parity  = side_state == CAP_IDLE && side_room && !request_ok && parity_ok;
 
   always_comb begin
     if (pick_request) begin
@@ -399,7 +389,6 @@ module ec_capsule_builder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_state      <= CAP_IDLE;
-      last_kind       <= CAP_IDLE;
       side_entry_last <= '0;
       side_write      <= 1'b0;
       side_read       <= 1'b0;
@@ -431,10 +420,8 @@ module ec_capsule_builder (
         CAP_IDLE: begin
           if (pick_request) begin
             side_state <= CAP_READ_REQUEST;
-            last_kind  <= CAP_READ_REQUEST;
           end else if (pick_parity) begin
             side_state <= CAP_WRITE_PARITY;
-            last_kind  <= CAP_WRITE_PARITY;
           end
         end
         CAP_READ_REQUEST: begin

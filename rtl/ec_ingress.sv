@@ -80,6 +80,33 @@ module ec_ingress (
     end
   end
 
+  // Strip boundaries
+  // A beat 63 that does not end its packet closes its destination for one
+  // cycle, like a header. The slice sends the next strip's capsule header in
+  // that gap, so a strip's first beat is not held behind it.
+  logic [3:0]      strip_end_take;
+  logic [3:0][5:0] strip_beat;
+  logic [3:0]      strip_at_end;
+
+  assign strip_end_take = take & ~{4{wr_first}} & ~{4{wr_last}} & strip_at_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_beat   <= '0;
+      strip_at_end <= 4'b0000;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (header_take[d]) begin
+          strip_beat[d]   <= '0;
+          strip_at_end[d] <= 1'b0;
+        end else if (take[d]) begin
+          strip_beat[d]   <= strip_beat[d] + 6'd1;
+          strip_at_end[d] <= strip_beat[d] == 6'd62;
+        end
+      end
+    end
+  end
+
   // ============================================================
   // Port register
   // ============================================================
@@ -313,7 +340,7 @@ module ec_ingress (
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       ready_next[d] = hold_n & opened & (cfg_ok | in_packet_next[d]) & ~abort_take & ~p_hold_next
-                    & ~header_take[d] & ~header_seen[d] & ~partial_hold[d]
+                    & ~header_take[d] & ~header_seen[d] & ~partial_hold[d] & ~strip_end_take[d]
                     & credit_ok[d];
     end
   end
