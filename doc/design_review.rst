@@ -257,3 +257,74 @@ B1 was fixed. It is not fixed, and its review case ``b3_recount`` fails and is r
      - medium
      - Open. The count would have to wait for the end of the discarded packet.
      - review case ``b3_recount``, fails, listed miss
+
+5. Review of the capsule channels
+=================================
+
+The two capsule channels of a slice and the four channels of each capsule stream (interface specification,
+section 2.2) change the architecture, so the change was given, with the requirements and the changed
+specifications, to a reviewer who had no part in it. The reviewer worked cases through the plan, and through the
+RTL in a slice-level simulation where cycles mattered. The budgets of the specification, section 9, were
+recomputed and hold: 780 capsule beats a write for each slice, a write every 2,052 port cycles, 76% of a stream,
+and 63.9 B a cycle at the port. The findings and their fixes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - C1
+     - A source pauses before beat 60 of a strip and then sends the rest of the strip and the next one back to
+       back. The next strip's capsule header takes the output cycle of its first beat, so beats 0 to 9 of that
+       strip leave 5 cycles after entering the slice, and 15 cycles after the write port.
+     - high
+     - Write-port ready rule 1 also closes a destination for one cycle after a beat 63 that does not end its
+       packet, and the slice sends the next header in that gap.
+     - bench run ``paced``
+   * - C2
+     - A partial write's header arrives while an 8+4 write drains its parity. Its five read requests alternate with
+       65-beat parity capsules on channel 1 and leave 75 cycles apart, so its release comes about 300 cycles later
+       than it could.
+     - medium
+     - A waiting read request goes ahead of a parity capsule on channel 1. A write asks at most twelve one-beat
+       requests, so a drain waits twelve cycles at most.
+     - slice testbench run ``request_first``
+   * - C3
+     - A core reset cuts a capsule on a channel other than channel 0 of stream 0. The transport discards the
+       fragment only when the channel's next capsule starts, which needs a stripe write and so ``CTRL.ENABLE``,
+       while software may set ``ENABLE`` only once the transport has finished every earlier command.
+     - medium
+     - The interface specification, section 7, adds to the condition for setting ``ENABLE`` that the transport has
+       discarded the unfinished capsule of every channel of both streams.
+     - a rule for software, which no test covers
+   * - C4
+     - A write that waits on the hazard table is aborted after its header. The interface specification, section
+       2.1, said it sends a capsule of one beat, while the specification, section 3.4, discards it.
+     - low
+     - Section 2.1 states that a write still waiting on the table sends no capsule, and one waiting only for a
+       free slot sends none or is taken and cut.
+     - review cases ``waiting`` and ``waiting_abort``, pass
+   * - C5
+     - The closing beat of a cut strip is built from the aborting header, so its undefined content is the raw
+       header of the host's next packet, and it now reaches the target in every cut capsule.
+     - low
+     - None. The content is undefined by the interface specification, it holds only bits of the same host's own
+       packet, and an aborted write leaves its stripe undefined, so the host must write the stripe again.
+     - none
+   * - C6
+     - Both slices of a stream drain parity. The merge alternates them, so a data beat of slice 0 can wait about
+       30 cycles behind its own slice's parity beats already in the spine's buffer.
+     - low
+     - None needed, since this is contention, which the 14-cycle rule excludes. The specification, section 3.4,
+       says so, instead of saying that new data keeps its latency while parity drains.
+     - bench workload latency figure, taken on an idle engine
+   * - C7
+     - The integration notes and the verification document still described one capsule at a time and a 63-beat
+       cut capsule, and the testbench model took a one-bit channel.
+     - low
+     - Both documents and the testbench follow the four channels.
+     - every bench run

@@ -84,7 +84,9 @@ is unfinished aborts that packet.
 An aborted write packet leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last
 ``WRITE_DATA`` capsule is cut short. The cut capsule holds the data beats that arrived and one more beat of undefined
 content, which carries ``last``. A packet aborted right after its header or on a strip boundary sends, for its next
-strip of ``dmask``, a capsule whose one data beat has undefined content. A strip cut after 63 data beats gives a
+strip of ``dmask``, a capsule whose one data beat has undefined content. A write that still waits on the hazard
+table when it is aborted sends no capsule, and one that waits only for a free parity slot either sends none or is
+taken and cut. A strip cut after 63 data beats gives a
 capsule of 64 data beats whose last beat has undefined content, and a target cannot tell it from a whole strip.
 Targets must complete a cut capsule like any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
 parity have returned (section 5.3), so a retry of the write waits for them.
@@ -98,7 +100,8 @@ live until the completions of its ``WRITE_DATA`` capsules and its outstanding ol
 
 Ready rules on the write port:
 
-1. ``wr_ready[d]`` is 0 in the cycle after a header beat for ``d`` transfers.
+1. ``wr_ready[d]`` is 0 in the cycle after a header beat for ``d`` transfers, and in the cycle after beat 63 of a
+   strip for ``d`` transfers unless that beat ends its packet.
 2. After a partial-write header for ``d``, ``wr_ready[d]`` stays 0 until slice ``d`` has all old data of the write
    (section 5.3).
 3. ``wr_ready[d]`` is 0 while slice ``d`` has no free write-queue credit and while the core is in reset. While the
@@ -353,8 +356,8 @@ Reset           Minimum length          Effect
 
 Because the hazard table is empty after a core reset, commands that were sent before the reset may still be in the
 network. ``CTRL.ENABLE`` is 0 after every core reset, and software must set it only once the transport has completed
-or cancelled every command issued before the reset and delivered or discarded every ``READ_DATA`` and
-``COMPLETION`` of those commands. Stripe writes that arrive while it is 0 are dropped and counted. A write that a
+or cancelled every command issued before the reset, delivered or discarded every ``READ_DATA`` and ``COMPLETION``
+of those commands, and discarded the unfinished capsule of every channel of both capsule streams. Stripe writes that arrive while it is 0 are dropped and counted. A write that a
 reset cut short must be retried as a full-stripe write, because a partial write whose data reached the targets
 without its parity leaves the old parity unusable. The retry may reuse the tag.
 

@@ -209,7 +209,10 @@ The pins follow these rules.
   for each beat that leaves its return queue.
 * The slice holds 8 capsule credits after a reset, offers a beat on ``cap_valid`` only with a credit, and gets
   one back for each ``cap_credit`` pulse. Both channels share the credits. Capsules are whole on each channel, and
-  a channel-0 beat goes first when both channels have one, so new data keeps its latency while parity drains.
+  a channel-0 beat goes first when both channels have one, so the slice's own parity never delays its new data.
+  On channel 1 a waiting read request goes ahead of a parity capsule. The spine's merge alternates the two slices
+  of a stream, so a slice's data can wait there behind parity beats of its own while the other slice sends, which
+  is contention in the sense of the 14-cycle rule.
 * ``cfg_rdata`` shows, two cycles after ``cfg_addr`` names it, the slice register at 0x40 + 16 ``slice_id`` +
   offset, and 0 for any other address.
 * ``wr_release`` is a pulse of one cycle.
@@ -368,6 +371,12 @@ Unit                         Change                                            R
 ``ec_slice_ingress``,        beat 62 no longer waits for the beat behind it,   bench run ``paced``: beat 62 took 14 + P
 ``ec_capsule_builder``       and a cut strip's closing beat leaves as its      cycles after a pause of P cycles of the
                              capsule's last beat                               source
+``ec_ingress``               ``wr_ready`` closes for one cycle after a beat 63 design review case C1: the first beat of a
+                             that does not end its packet                      strip sent right behind beat 63 took 15
+                                                                               cycles
+``ec_capsule_builder``       read requests go ahead of parity capsules on      design review case C2: the read requests of
+                             channel 1                                         a partial write left one parity capsule
+                                                                               apart
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================
