@@ -593,8 +593,8 @@ Case                Fault Check
                           counts for the next write in its slot, whose parity waits for its own old parity
 ``retry``           A2    a retry on the same stripe waits for the completion of the aborted write, and a third
                           write to the index waits for every completion of the retry
-``cut``             A3    a write cut one beat short leaves a cut ``WRITE_DATA`` capsule of 63 beats, and no
-                          parity
+``cut``             A3    a write cut one beat short leaves a cut ``WRITE_DATA`` capsule of its 63 beats and the
+                          closing beat, and no parity
 ``cut63``           A3    two-strip writes cut after 63 beats of either strip, on a strip boundary and right
                           after the header
 ``waiting``         A4    a waiting write with 9 queued beats is discarded; with 10 it holds every credit and is
