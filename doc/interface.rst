@@ -91,10 +91,12 @@ capsule of 64 data beats whose last beat has undefined content, and a target can
 Targets must complete a cut capsule like any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
 parity have returned (section 5.3), so a retry of the write waits for them.
 
-An aborted ``READ_DATA`` packet is not an arrived strip. The write that requested it keeps its destination's write
-port closed (ready rule 2) until the strip has arrived whole, so the target must send the strip again. Because the
-beats of the cut packet have already been added to the write's parity slot, the write then ends like an aborted
-write packet. Its new data passes as ``WRITE_DATA`` capsules, it sends no ``WRITE_PARITY`` capsule, its entry stays
+An aborted ``READ_DATA`` packet is not an arrived strip, whether the write that requested it is live or aborted,
+so the target must send the strip again whole. A cut packet for a write whose hazard-table entry is live does not
+count against that entry and is not counted in ``RETURN_DROPS``, and the entry stays live until the strip has
+arrived whole. A live write also keeps its destination's write port closed (ready rule 2) until then. Because the
+beats of the cut packet have already been added to the write's parity slot, the live write then ends like an
+aborted write packet. Its new data passes as ``WRITE_DATA`` capsules, it sends no ``WRITE_PARITY`` capsule, its entry stays
 live until the completions of its ``WRITE_DATA`` capsules and its outstanding old parity have returned,
 ``WRITES_DONE`` does not count it, and the stripe must be retried as a full-stripe write.
 
@@ -240,14 +242,14 @@ new data. When all contributions are in, the parity capsules leave as in section
 A ``READ_DATA`` packet is taken when its ``tag`` and ``stripe`` match a live partial write of the slice and its
 ``strip`` is one that the write has requested and not yet received. ``READ_DATA`` for an aborted write whose
 hazard-table entry is live is never taken. It is discarded whole, its credits are returned, and it counts against
-that entry. Any other ``READ_DATA`` packet is dropped whole, its credits are returned, and ``RETURN_DROPS`` counts
+that entry only if it arrived whole (section 2.1). Any other ``READ_DATA`` packet is dropped whole, its credits are returned, and ``RETURN_DROPS`` counts
 it.
 
 A ``COMPLETION`` reports ``count`` finished ``WRITE_DATA`` or ``WRITE_PARITY`` capsules of the write with its
 ``tag`` and ``stripe``. The hazard-table entry of a write is cleared when completions for all its write capsules
 (popcount of ``dmask`` plus popcount of ``pmask``) have arrived. The entry of an aborted write is cleared when
-completions for every ``WRITE_DATA`` capsule that it started, cut ones included, and every ``READ_DATA`` that it
-requested and had not yet received have arrived. A completion that matches no live entry is dropped and counted in
+completions for every ``WRITE_DATA`` capsule that it started, cut ones included, have arrived and every strip that
+it requested and had not yet received has arrived whole (section 2.1). A completion that matches no live entry is dropped and counted in
 ``RETURN_DROPS``. A count that exceeds what the entry still expects clears the entry. ``WRITES_DONE`` counts every
 cleared entry except those of aborted writes. A count of 0 has no effect on a live entry, and a completion with a count of 0 that matches no live
 entry is dropped and counted like any other. A return packet whose ``stripe[1:0]``
@@ -270,14 +272,17 @@ two writes to one stripe                                the later waits until ev
                                                         has returned, then runs as a miss
 two writes whose stripes share ``stripe[9:2]``          as above
 a write after an aborted write to one stripe or index   the later waits until every completion of a capsule
-                                                        that the aborted write started and its outstanding old
-                                                        parity have returned, then runs as a miss
-read data of an aborted write                           discarded and counted against its entry, not as a drop
+                                                        that the aborted write started has returned and its
+                                                        outstanding old parity has arrived whole, then runs as
+                                                        a miss
+read data of an aborted write                           discarded, not counted as a drop, and counted against
+                                                        its entry once it has arrived whole
 ``COEF_COMMIT`` and a header that uses the same profile the one that transfers first on the write port wins;
                                                         a header that waits on a hazard keeps the profile it read
 read data for a strip that has already arrived          dropped and counted
-read data cut by an abort                               not an arrived strip, the write waits for the strip whole
-                                                        and then ends without parity (section 2.1)
+read data cut by an abort                               not an arrived strip, for a live or an aborted write; a
+                                                        live write waits for the strip whole and then ends
+                                                        without parity (section 2.1)
 completion after its entry was cleared                  dropped and counted
 ``READ_DATA`` or ``COMPLETION`` during a core reset     not accepted (``rt_ready`` is 0)
 ``READ_DATA`` or ``COMPLETION`` after a core reset      dropped and counted, since the reset cleared every entry

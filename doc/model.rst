@@ -62,7 +62,8 @@ Method or attribute                     Function
 ``return_beat``, ``return_packet``      the same on the return port
 ``reset()``                             core reset (the profile table keeps its contents)
 ``capsules``                            every capsule sent, in one legal order, with ``slice``, ``stream``,
-                                        ``channel``, ``header``, ``payload`` (4096 bytes, or the beats that
+                                        ``channel`` (the value of ``capN_chan``), ``header``, ``payload`` (4096
+                                        bytes, or the beats that
                                         arrived for a cut capsule), ``cut``, ``beats()`` and ``lengths`` (the
                                         legal beat counts)
 ``responses``                           configuration responses in arrival order
@@ -207,10 +208,9 @@ aborted write packet                                its slot is freed at once, a
                                                     ``RETURN_DROPS``, ``WRITES_DONE`` does not count the entry
                                                     when it clears, and ``DROPS`` is unchanged
 aborted write packet still in the write queue       discarded, with no capsule and no entry
-length of a cut ``WRITE_DATA`` capsule              the header and the data beats that arrived (``beats()``).
-                                                    When 1 to 62 beats arrived, ``lengths`` also allows one
-                                                    closing beat of undefined content, and with none arrived
-                                                    the capsule is the header and that closing beat
+length of a cut ``WRITE_DATA`` capsule              the header and the data beats that arrived (``beats()``),
+                                                    and ``lengths`` adds one closing beat of undefined
+                                                    content, so 63 arrived beats give 64 data beats
 partial write aborted before its release            error (its port is closed until the release)
 one-beat ``FULL_WRITE`` or ``PARTIAL_WRITE``        dropped and counted in ``DROPS``
 ``READ_DATA`` cut while its write is live           the strip has not arrived, at any length, 0 data beats

@@ -240,8 +240,10 @@ after its release, so its outstanding reads are old-parity reads at most. On the
 by the capsules that the write will never send (its parity capsules and the strips that never started), less the
 old-parity reads still due, so completions that arrive before or after the abort count alike. An old-parity strip
 that is still arriving at the abort is still due if it ends cut, so the count is taken only once that strip has
-ended. Read data that no slot takes is looked up in the table, and counts against the entry only if the entry
-belongs to an aborted write.
+ended. Read data that no slot takes passes the datapath as a strip of no rows, in the slot that the next write
+strip does not use, and is looked up in the table once the strip has ended. A whole packet counts one against the
+entry only if the entry belongs to an aborted write. A cut one counts zero, so it leaves a hit entry as it was and
+is dropped and counted on a miss.
 
 A ``FULL_WRITE`` or ``PARTIAL_WRITE`` header that carries ``wr_last``, a packet of one beat, is dropped by the spine
 and counted in ``DROPS``. The slice ignores such a header too, and returns its credit.
@@ -377,6 +379,10 @@ Unit                         Change                                            R
 ``ec_capsule_builder``       read requests go ahead of parity capsules on      design review case C2: the read requests of
                              channel 1                                         a partial write left one parity capsule
                                                                                apart
+``ec_stripe_seq``            read data that no slot takes passes the datapath  review fault B3, review cases
+                             as a strip of no rows, and its table event waits  ``b3_recount`` and ``b3_resend``: a
+                             for the strip's end, so a cut packet does not     discarded packet cut and sent again counted
+                             count                                             twice against an aborted write's entry
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================

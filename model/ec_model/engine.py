@@ -51,7 +51,8 @@ class Capsule:
 
     @property
     def channel(self):
-        return self.slice & 1
+        """Bit 0 names the slice of the stream, bit 1 the read-request and parity channel."""
+        return (self.slice & 1) | (0 if self.header.opcode == Opcode.WRITE_DATA else 2)
 
     def beats(self):
         beats = [self.header.encode()]
@@ -64,13 +65,13 @@ class Capsule:
 
     @property
     def lengths(self):
-        """Legal beat counts. A cut capsule may close with one beat of undefined content."""
+        """Legal beat counts. A cut capsule closes with one beat of undefined content."""
         if self.payload is None:
             return (1,)
         length = 1 + len(self.payload) // BEAT_BYTES
         if not self.extra_beat:
             return (length,)
-        return (2,) if length == 1 else (length, length + 1)
+        return (length + 1,)
 
 
 @dataclass
@@ -274,10 +275,9 @@ class Slice:
         # The strip in progress, or the next one on a strip boundary, leaves cut
         if not write.complete:
             strip = write.strips[len(write.new)]
-            arrived = len(write.incoming)
             write.sent.append(strip)
             self.emit(Opcode.WRITE_DATA, write, strip, beats_to_strip(write.incoming), cut=True,
-                      extra_beat=arrived < STRIP_BEATS - 1)
+                      extra_beat=True)
             write.incoming = []
         self.end_without_parity(write)
         self.advance()

@@ -61,7 +61,8 @@ def test_full_write_capsules():
     capsules = engine.capsules
     assert kinds(capsules) == [(WRITE_DATA, j) for j in (0, 2, 3, 5, 6)] + [(WRITE_PARITY, 9), (WRITE_PARITY, 11)]
     for capsule in capsules:
-        assert (capsule.slice, capsule.stream, capsule.channel) == (3, 1, 1)
+        channel = 1 if capsule.header.opcode == WRITE_DATA else 3
+        assert (capsule.slice, capsule.stream, capsule.channel) == (3, 1, channel)
         assert capsule.header == Header(opcode=capsule.header.opcode, tag=0x4321, stripe=0x10F7, profile=0,
                                         dmask=0x6D, pmask=0xA, strip=capsule.header.strip,
                                         target=(0xF7 + capsule.header.strip) % 256)
@@ -735,12 +736,7 @@ def test_cut_capsule_length(arrived, strip, length):
     assert kinds(engine.capsules) == [(WRITE_DATA, j) for j in range(strip + 1)]
     assert cut.cut and not any(c.cut for c in engine.capsules[:-1])
     assert cut.payload == beats_to_strip(beats[1 + 64 * strip:1 + arrived])
-    if length == 0:
-        assert cut.lengths == (2,)
-    elif length < 63:
-        assert cut.lengths == (1 + length, 2 + length)
-    else:
-        assert cut.lengths == (1 + length,)
+    assert cut.lengths == (2 + length,)
     assert len(cut.beats()) == 1 + length
 
     # A cut capsule is completed like any other, so a retry waits for it
