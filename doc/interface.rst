@@ -88,7 +88,9 @@ strip of ``dmask``, a capsule whose one data beat has undefined content. A write
 table when it is aborted sends no capsule, and one that waits only for a free parity slot either sends none or is
 taken and cut. A strip cut after 63 data beats gives a
 capsule of 64 data beats whose last beat has undefined content, and a target cannot tell it from a whole strip.
-Targets must complete a cut capsule like any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
+A stripe write packet whose last beat comes before the final beat of its final strip is aborted by that beat. Its
+last ``WRITE_DATA`` capsule holds the beats that arrived and ends on that beat, without a closing beat. Targets
+must complete a cut capsule like any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
 parity have returned (section 5.3), so a retry of the write waits for them.
 
 An aborted ``READ_DATA`` packet is not an arrived strip, whether the write that requested it is live or aborted,

@@ -249,8 +249,9 @@ A ``FULL_WRITE`` or ``PARTIAL_WRITE`` header that carries ``wr_last``, a packet 
 and counted in ``DROPS``. The slice ignores such a header too, and returns its credit.
 
 A packet that is cut ends at the slice's pins with a closing beat that has both ``wr_last`` and ``wr_abort`` set,
-and the slice needs ``wr_abort`` on every such beat. A beat with ``wr_last`` and without ``wr_abort`` is the final
-data beat of the packet, and is legal only as beat 63 of the final strip of ``dmask``. The closing beat leaves as
+and the slice needs ``wr_abort`` on every such beat. A beat with ``wr_last`` and without ``wr_abort`` is a data
+beat. Before the final beat of the final strip of ``dmask`` it ends the write as aborted, and the cut capsule ends
+on it. The closing beat leaves as
 the last beat of the cut ``WRITE_DATA`` capsule, so a strip cut after 63 beats gives a capsule of 64 data beats
 (interface specification, section 2.1). The datapath keeps the flag with every queued beat and ends the write
 without parity wherever the closing beat falls.
