@@ -10,6 +10,7 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 
 # One simulator run a line of the run list, the RTL as design.json names it. A run passes when the
 # simulator exits with 0 and its log ends in BENCH PASS; a run without that line counts as failed.
+# The seed goes to the simulator and, as the plusarg that the testbench reads, to the bench itself.
 bench-runs:
 	$(if $(SIM_RUN),,$(error SIM_RUN is not set, include the tool make file))
 	mkdir -p $(BENCH_BUILD)
@@ -22,7 +23,7 @@ bench-runs:
 	  [ -n "$$test" ] || continue; \
 	  name=$${test#+test=}_$${seed#+seed=}; \
 	  log=$(BENCH_BUILD)/$$name.log; \
-	  $(call SIM_RUN,$(BENCH_BUILD)/files.f,ec_top_tb,$${seed#+seed=},$$test $$rest) > $$log 2>&1; \
+	  $(call SIM_RUN,$(BENCH_BUILD)/files.f,ec_top_tb,$${seed#+seed=},$$test $$seed $$rest) > $$log 2>&1; \
 	  status=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
