@@ -12,7 +12,7 @@ package ec_tb_model_pkg;
     port_source front_end;
     port_source targets;
 
-    localparam int MAX_WRITES = 2048;
+    localparam int MAX_WRITES = 8192;
     localparam int MAX_CAPS   = 24;
 
     // Packet state on an input port destination
@@ -20,6 +20,7 @@ package ec_tb_model_pkg;
     localparam int PK_WRITE    = 1;
     localparam int PK_DISCARD  = 2;
     localparam int PK_READ     = 3;
+    localparam int PK_CUT_READ = 4;
 
     // ------------------------------------------------------------
     // Errors
@@ -59,6 +60,7 @@ package ec_tb_model_pkg;
     int           w_remaining [MAX_WRITES];
     bit           w_requested [MAX_WRITES][12];
     bit           w_received  [MAX_WRITES][12];
+    bit           w_copy_cut  [MAX_WRITES][12];
     int           w_old_left  [MAX_WRITES];
     int           w_old_done  [MAX_WRITES];
     int           w_clear     [MAX_WRITES];
@@ -66,6 +68,13 @@ package ec_tb_model_pkg;
     int           w_header    [MAX_WRITES];
     bit           w_hold      [MAX_WRITES];
     bit           w_measure   [MAX_WRITES];
+    bit           w_timed     [MAX_WRITES];
+    int           w_latency_worst [MAX_WRITES];
+    int           w_latency_beat  [MAX_WRITES];
+    int           w_beat_cycle    [MAX_WRITES];
+    int           w_gap_low       [MAX_WRITES];
+    int           w_gap_high      [MAX_WRITES];
+    int           w_pause_low     [MAX_WRITES];
     int           w_caps_in   [MAX_WRITES];
     int           w_started   [MAX_WRITES];
     int           w_completed [MAX_WRITES];
@@ -178,6 +187,9 @@ package ec_tb_model_pkg;
     int           first_readback;
     int           latency_worst;
     int           latency_samples;
+    int           timed_samples;
+    int           latency_bound = -1;
+    bit           forget_done   = 0;
     int           r3_checks;
     int           hazard_checks;
     int           cut_writes;
@@ -338,6 +350,13 @@ package ec_tb_model_pkg;
       w_old_done[id]  = -1;
       w_hold[id]      = 0;
       w_measure[id]   = 0;
+      w_timed[id]     = 0;
+      w_latency_worst[id] = -1;
+      w_latency_beat[id]  = -1;
+      w_beat_cycle[id]    = -1;
+      w_gap_low[id]       = 1 << 30;
+      w_gap_high[id]      = 0;
+      w_pause_low[id]     = 1 << 30;
       w_caps_in[id]   = 0;
       w_started[id]   = 0;
       w_completed[id] = 0;
@@ -348,6 +367,7 @@ package ec_tb_model_pkg;
       for (int s = 0; s < 12; s++) begin
         w_requested[id][s] = 0;
         w_received[id][s]  = 0;
+        w_copy_cut[id][s]  = 0;
       end
       return id;
     endfunction
@@ -670,7 +690,18 @@ package ec_tb_model_pkg;
             int strip;
             id    = wp_write[d];
             strip = strip_of_beat(w_dmask[id], wp_beats[d] / STRIP_BEATS);
-            if (w_measure[id] && b.paced) beat_cycle[beat_key(id, strip, wp_beats[d] % STRIP_BEATS)] = cycle;
+            if ((w_measure[id] && b.paced) || w_timed[id]) beat_cycle[beat_key(id, strip, wp_beats[d] % STRIP_BEATS)] = cycle;
+            if (w_timed[id] && w_beat_cycle[id] >= 0) begin
+              int gap;
+              gap = cycle - w_beat_cycle[id];
+              if (wp_beats[d] % STRIP_BEATS == STRIP_BEATS - 1) begin
+                if (gap < w_pause_low[id]) w_pause_low[id] = gap;
+              end else if (wp_beats[d] % STRIP_BEATS != 0) begin
+                if (gap < w_gap_low[id]) w_gap_low[id] = gap;
+                if (gap > w_gap_high[id]) w_gap_high[id] = gap;
+              end
+            end
+            w_beat_cycle[id] = cycle;
             wp_beats[d]++;
             write_data_beats++;
             if (b.last && (wp_beats[d] < STRIP_BEATS * popcount8(w_dmask[id]) || w_read_cut[id])) cut_write(id, cycle);
@@ -686,6 +717,18 @@ package ec_tb_model_pkg;
     // leaves short (cut_capsule_limits). A write still waiting on the hazard table sends nothing. A write
     // whose old data was cut on the return port ends here too, after all its data. The targets complete
     // every capsule, and the entry is held until those completions and the outstanding READ_DATA are back.
+    // Stored strips and expected parity of a finished write to a stripe that no later write uses,
+    // dropped to bound the memory of long runs
+    function void forget_write(input int id);
+      for (int strip = 0; strip < 12; strip++) begin
+        for (int k = 0; k < STRIP_BEATS; k++) begin
+          golden.delete(store_key(w_stripe[id], strip, k));
+          target.delete(store_key(w_stripe[id], strip, k));
+          if (strip < 4) parity.delete(parity_key(id, strip, k));
+        end
+      end
+    endfunction
+
     function void cut_write(input int id, input int cycle);
       int d;
       int b;
@@ -722,6 +765,14 @@ package ec_tb_model_pkg;
           w_received[rp_write[d]][rp_strip[d]] = 0;
           w_read_cut[rp_write[d]] = 1;
           cut_read_strips++;
+        end else if ((rp_kind[d] == PK_READ || rp_kind[d] == PK_CUT_READ) && cut_held(rp_write[d])) begin
+          // Nor is it for an aborted write, whose entry still waits for the strip. Whether
+          // RETURN_DROPS counts the cut copy is not stated.
+          w_received[rp_write[d]][rp_strip[d]] = 0;
+          w_copy_cut[rp_write[d]][rp_strip[d]] = 1;
+          if (rp_kind[d] == PK_CUT_READ) cut_reads--;
+          cut_read_strips++;
+          return_drops_high[d]++;
         end
         op     = hdr_opcode(b.data);
         stripe = hdr_stripe(b.data);
@@ -732,10 +783,17 @@ package ec_tb_model_pkg;
         rp_opcode[d] = op;
         if (id >= 0 && cut_held(id) && w_stripe[id] == stripe && slice_of(stripe) == d &&
             (op == OP_COMPLETION || (op == OP_READ_DATA && strip < 12 && w_requested[id][strip] && !w_received[id][strip]))) begin
-          // Read data of a cut write is consumed without effect and not counted
+          // Read data of a cut write is consumed without effect and not counted. It counts from its
+          // header, and no longer if the packet is cut.
           if (op == OP_READ_DATA) begin
+            // Taken as a copy of a strip that has arrived, the whole copy behind a cut one would be
+            // dropped and counted, so the count may be one higher
+            if (w_copy_cut[id][strip]) return_drops_high[d]++;
             w_received[id][strip] = 1;
             cut_reads++;
+            rp_kind[d]  = PK_CUT_READ;
+            rp_write[d] = id;
+            rp_strip[d] = strip;
           end else begin
             w_completed[id] += hdr_count(b.data);
             cut_completions += hdr_count(b.data);
@@ -760,6 +818,7 @@ package ec_tb_model_pkg;
               w_state[id] = W_DONE;
               w_clear[id] = cycle;
               writes_done[d]++;
+              if (forget_done) forget_write(id);
             end
           end else begin
             return_drops_low[d]++;
@@ -924,8 +983,8 @@ package ec_tb_model_pkg;
             if (w_state[b] == W_CUT) begin
               cut_hazard_checks++;
               if (cut_outstanding(b) != 0 || offer <= w_clear[b])
-                report(cycle, $sformatf("slice %0d tag %h sent a capsule before the completions and read data of the cut write (tag %h) to its table entry were back",
-                                        s, w_tag[id], w_tag[b]));
+                report(cycle, $sformatf("slice %0d tag %h sent a capsule before the completions and read data of the cut write (tag %h) to its table entry were back (%0d still due)",
+                                        s, w_tag[id], w_tag[b], cut_outstanding(b)));
               w_settled[b] = 1;
             end else if (w_state[b] != W_DONE || offer <= w_clear[b]) begin
               report(cycle, $sformatf("slice %0d tag %h sent a capsule before the earlier write (tag %h) to its table entry cleared",
@@ -992,16 +1051,29 @@ package ec_tb_model_pkg;
           if (data !== want)
             report(cycle, $sformatf("slice %0d tag %h %s strip %0d beat %0d differs: got %h expected %h", s, w_tag[id],
                                     cap_op[s] == OP_WRITE_DATA ? "data" : "parity", cap_strip[s], k, data[127:0], want[127:0]));
-          if (cap_op[s] == OP_WRITE_DATA && w_measure[id]) begin
+          if (cap_op[s] == OP_WRITE_DATA && (w_measure[id] || w_timed[id])) begin
             longint key;
             key = beat_key(id, cap_strip[s], k);
             if (beat_cycle.exists(key)) begin
               int latency;
               latency = offer - beat_cycle[key];
-              latency_samples++;
-              if (latency > latency_worst) latency_worst = latency;
               beat_cycle.delete(key);
-              front_end.release_pace(s, cycle + 2 + int'($urandom % 2));
+              if (w_measure[id]) begin
+                latency_samples++;
+                if (latency > latency_worst) latency_worst = latency;
+                front_end.release_pace(s, cycle + 2 + int'($urandom % 2));
+              end
+              if (w_timed[id]) begin
+                timed_samples++;
+                // One report a write, at its first beat beyond the bound
+                if (latency_bound >= 0 && latency > latency_bound && w_latency_worst[id] <= latency_bound)
+                  report(cycle, $sformatf("slice %0d tag %h data strip %0d beat %0d first offered %0d cycles after it transferred, bound %0d",
+                                          s, w_tag[id], cap_strip[s], k, latency, latency_bound));
+                if (latency > w_latency_worst[id]) begin
+                  w_latency_worst[id] = latency;
+                  w_latency_beat[id]  = k;
+                end
+              end
             end
           end
         end
@@ -1097,6 +1169,17 @@ package ec_tb_model_pkg;
           pending[d].delete(i);
           r.due = due;
           add_return(d, r);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // A READ_DATA answer already scheduled that a test sequence sends by other means
+    function bit cancel_read(input int d, input int tag, input int strip);
+      for (int i = 0; i < pending[d].size(); i++) begin
+        if (pending[d][i].kind == RET_READ && pending[d][i].tag == tag && pending[d][i].strip == strip) begin
+          pending[d].delete(i);
           return 1;
         end
       end
@@ -1220,6 +1303,40 @@ package ec_tb_model_pkg;
             b.not_before = 0;
             b.paced      = (k < paced);
             b.data       = write_beat(id, j, k);
+            front_end.push(b);
+          end
+        end
+      end
+      return id;
+    endfunction
+
+    // A write whose data beats transfer pace cycles apart, with pause cycles more before the last beat
+    // of each strip. Every data beat is timed from its transfer to its first offer.
+    function int issue_spaced(input int op, input logic [31:0] stripe, input int profile, input int dmask,
+                              input int pmask, input int pace, input int pause);
+      int    id;
+      int    count;
+      int    n;
+      beat_t b;
+      id           = new_write(op, stripe, profile, dmask, pmask);
+      w_timed[id]  = 1;
+      count        = STRIP_BEATS * popcount8(dmask);
+      b            = '0;
+      b.dest       = stripe[1:0];
+      b.packet     = id;
+      b.first      = 1'b1;
+      b.data       = write_header(id);
+      front_end.push(b);
+      n = 0;
+      for (int j = 0; j < 8; j++) begin
+        if ((dmask >> j) & 1) begin
+          for (int k = 0; k < STRIP_BEATS; k++) begin
+            n++;
+            b.first   = 1'b0;
+            b.last    = (n == count);
+            b.index   = n;
+            b.spacing = (k == STRIP_BEATS - 1) ? pace + pause : pace;
+            b.data    = write_beat(id, j, k);
             front_end.push(b);
           end
         end

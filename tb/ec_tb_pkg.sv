@@ -66,6 +66,7 @@ package ec_tb_pkg;
     int           packet;
     int           index;
     int           not_before;
+    int           spacing;
     logic         paced;
     logic [511:0] data;
   } beat_t;

@@ -23,6 +23,7 @@ package ec_tb_source_pkg;
     logic [511:0] data;
 
     beat_t queue [4][$];
+    int    last_transfer [4];
     int    pace_allow   [4];
     bit    pace_pending [4];
     bit    in_packet    [4];
@@ -30,7 +31,12 @@ package ec_tb_source_pkg;
     bit    presented;
     bit    presented_ready;
     int    presented_dest;
+    int    presented_cycle;
     int    transfers;
+
+    // Random picks from a generator of the source's own, seeded for each measured window
+    bit          own_picks;
+    int unsigned pick_state;
 
     function new();
       for (int d = 0; d < 4; d++) begin
@@ -38,7 +44,10 @@ package ec_tb_source_pkg;
         pace_allow[d]   = 0;
         pace_pending[d] = 0;
         in_packet[d]    = 0;
+        last_transfer[d] = -1000;
       end
+      own_picks = 0;
+      pick_state = 1;
       last_dest = 0;
       presented = 0;
       transfers = 0;
@@ -47,6 +56,19 @@ package ec_tb_source_pkg;
       last      = 1'b0;
       dest      = 2'd0;
       data      = '0;
+    endfunction
+
+    function void seed_picks(input int unsigned value);
+      own_picks  = 1;
+      pick_state = mix32(value) | 1;
+    endfunction
+
+    function int unsigned next_pick();
+      if (!own_picks) return $urandom;
+      pick_state ^= pick_state << 13;
+      pick_state ^= pick_state >> 17;
+      pick_state ^= pick_state << 5;
+      return pick_state;
     endfunction
 
     function void push(input beat_t b);
@@ -87,6 +109,7 @@ package ec_tb_source_pkg;
         b = queue[presented_dest].pop_front();
         transfers++;
         in_packet[presented_dest] = !b.last;
+        last_transfer[presented_dest] = presented_cycle;
         if (b.paced) pace_pending[presented_dest] = 1;
         presented = 0;
         return 1;
@@ -98,6 +121,7 @@ package ec_tb_source_pkg;
     function bit eligible(input int d, input int cycle);
       if (!dest_enabled[d] || queue[d].size() == 0) return 0;
       if (queue[d][0].not_before > cycle) return 0;
+      if (cycle - last_transfer[d] < queue[d][0].spacing) return 0;
       if (queue[d][0].paced && (pace_pending[d] || pace_allow[d] > cycle)) return 0;
       return 1;
     endfunction
@@ -120,7 +144,7 @@ package ec_tb_source_pkg;
             else if (fallback < 0) fallback = d;
           end
         end
-        if (choices.size() > 0) pick = random_pick ? choices[$urandom % choices.size()] : choices[0];
+        if (choices.size() > 0) pick = random_pick ? choices[next_pick() % choices.size()] : choices[0];
         if (pick < 0 && fallback >= 0 && ($urandom % 100) < 32'(unready_percent)) pick = fallback;
       end
 
@@ -132,6 +156,7 @@ package ec_tb_source_pkg;
         data            = queue[pick][0].data;
         presented       = 1;
         presented_dest  = pick;
+        presented_cycle = cycle;
         presented_ready = (ready[pick] === 1'b1);
         if (presented_ready) last_dest = pick;
       end else begin

@@ -732,20 +732,40 @@ module ec_top_tb;
   // ------------------------------------------------------------
 
   localparam int WRITE_SETTLE  = 3000;
-  localparam int WRITE_WINDOW  = 15000;
+  localparam int WRITE_WINDOW  = 60000;
   localparam int INGEST_SETTLE = 5000;
-  localparam int INGEST_WINDOW = 25000;
+  localparam int INGEST_WINDOW = 80000;
+  localparam int WINDOW_SEEDS  = 4;
+
+  // Seed of a measured window, from the run's seed, the phase and the window's number
+  function automatic int unsigned window_seed(input int phase, input int number);
+    return 32'(seed) * 1000 + 32'(phase) * 100 + 32'(number);
+  endfunction
+
+  // The test thread and the source's picks both restart from the window's seed, which also sets the
+  // destination that the source serves first and the cycle in which the load starts
+  task automatic start_window(input bit random_pick, input int unsigned value);
+    void'($urandom(value));
+    front_end.seed_picks(value);
+    front_end.random_pick = random_pick;
+    front_end.last_dest   = int'($urandom % 4);
+    wait_cycles(int'($urandom % 4));
+  endtask
+
+  function automatic string source_name(input bit random_pick);
+    return random_pick ? "at random" : "in turn";
+  endfunction
 
   // Full-stripe 8+4 writes queued to every destination without a break, measured once the parity drains
   // have settled. Targets complete each capsule within 16 cycles.
-  task automatic sustained_writes(input bit random_pick, output real rate);
+  task automatic sustained_writes(input bit random_pick, input int unsigned value, output real rate);
     int     start;
     longint w0;
     longint w1;
 
     engine.completion_latency_min = 16;
     engine.completion_latency_max = 16;
-    front_end.random_pick = random_pick;
+    start_window(random_pick, value);
     for (int s = 0; s < 4; s++) void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 0, 8'hFF, 4'hF, 0, 0));
     w0 = engine.write_data_beats;
     while (engine.write_data_beats == w0) @(cycle_tick);
@@ -759,31 +779,113 @@ module ec_top_tb;
     end
     w1   = engine.write_data_beats;
     rate = real'(w1 - w0) * 64.0 / real'(WRITE_WINDOW);
-    $display("write window, ready destinations %s: %0d data beats in cycles %0d to %0d", random_pick ? "at random" : "in turn",
-             w1 - w0, start + WRITE_SETTLE, cycle);
+    $display("write window, ready destinations %s, seed %0d: %0.2f B/cycle, %0d data beats in cycles %0d to %0d",
+             source_name(random_pick), value, rate, w1 - w0, start + WRITE_SETTLE, cycle);
     wait_quiet(40000, "sustained full-stripe writes");
     front_end.random_pick         = 0;
     engine.completion_latency_min = 64;
     engine.completion_latency_max = 64;
   endtask
 
-  task automatic test_workload();
-    int      start;
-    int      issued [4];
-    longint  w0;
-    longint  w1;
-    longint  r0;
-    longint  r1;
-    real     turn_rate;
-    real     random_rate;
-    real     write_rate;
-    real     ingest_rate;
-    realtime ingest_from;
-    realtime ingest_to;
-    int      ops [3] = '{OP_PARTIAL_WRITE, OP_FULL_WRITE, OP_PARTIAL_WRITE};
+  // The reference model's mix: two half-stripe partial writes with four parity rows and one 8+4 write,
+  // repeated, write i to slice i mod 4. Every read is answered after 64 cycles and the completions of
+  // a write that are due together share a beat.
+  task automatic sustained_ingest(input bit random_pick, input int unsigned value, output real rate,
+                                  output realtime from_time, output realtime to_time);
+    int     start;
+    int     issued [4];
+    longint w0;
+    longint w1;
+    longint r0;
+    longint r1;
+    int     moved;
+    int     first;
+    int     ops [3] = '{OP_PARTIAL_WRITE, OP_PARTIAL_WRITE, OP_FULL_WRITE};
+
+    engine.read_latency_min       = 64;
+    engine.read_latency_max       = 64;
+    engine.parity_latency_min     = 64;
+    engine.parity_latency_max     = 64;
+    engine.completion_latency_min = 64;
+    engine.completion_latency_max = 64;
+    start_window(random_pick, value);
+    first = int'($urandom % 12);
+    for (int s = 0; s < 4; s++) issued[s] = 0;
+    moved     = front_end.transfers;
+    start     = -1;
+    w0        = 0;
+    r0        = 0;
+    from_time = 0.0;
+    while (start < 0 || cycle < start + INGEST_SETTLE + INGEST_WINDOW) begin
+      for (int s = 0; s < 4; s++) begin
+        if (front_end.depth(s) < 2 * 8 * STRIP_BEATS) begin
+          int op;
+          int number;
+          number = first + (s - first + 12) % 4 + 4 * issued[s];
+          op     = ops[number % 3];
+          void'(issue_write(op, fresh_stripe(s), 0, (op == OP_FULL_WRITE) ? 8'hFF : random_half_mask(), 4'hF, 0, 0));
+          issued[s]++;
+        end
+      end
+      @(cycle_tick);
+      if (start < 0 && front_end.transfers != moved) start = cycle;
+      if (start >= 0 && cycle == start + INGEST_SETTLE) begin
+        from_time = $realtime;
+        w0        = engine.write_data_beats;
+        r0        = engine.read_data_beats;
+      end
+    end
+    to_time = $realtime;
+    w1      = engine.write_data_beats;
+    r1      = engine.read_data_beats;
+    rate    = real'((w1 - w0) + (r1 - r0)) * 64.0 / real'(INGEST_WINDOW);
+    $display("ingest window, ready destinations %s, seed %0d, first write %0d: %0.2f B/cycle, %0d write beats and %0d read-back beats in cycles %0d to %0d",
+             source_name(random_pick), value, first, rate, w1 - w0, r1 - r0, start + INGEST_SETTLE, cycle);
+    wait_quiet(40000, "ingest writes");
+    front_end.random_pick = 0;
+  endtask
+
+  // ------------------------------------------------------------
+  // Full-stripe writes at the specification's line rate
+  // ------------------------------------------------------------
+
+  localparam int LINE_RATE_SEEDS = 3;
+
+  task automatic test_line_rate();
+    real rate;
+    real lowest;
 
     power_up();
     configure();
+    engine.forget_done = 1;
+    lowest = 1.0e9;
+    for (int pick = 0; pick < 2; pick++) begin
+      for (int k = 0; k < LINE_RATE_SEEDS; k++) begin
+        sustained_writes(pick[0], window_seed(5 + pick, k), rate);
+        if (rate < lowest) lowest = rate;
+        if (rate < 62.0)
+          error($sformatf("full-stripe writes, ready destinations %s, seed %0d: %0.2f B/cycle, below 62",
+                          source_name(pick[0]), window_seed(5 + pick, k), rate));
+      end
+    end
+    check_idle_registers();
+    $display("line rate: lowest window %0.2f B/cycle", lowest);
+  endtask
+
+  task automatic test_workload();
+    real     rate;
+    real     write_low  [2];
+    real     ingest_low [2];
+    real     write_rate;
+    real     ingest_rate;
+    realtime from_time;
+    realtime to_time;
+    realtime ingest_from;
+    realtime ingest_to;
+
+    power_up();
+    configure();
+    engine.forget_done = 1;
 
     // Latency on an idle engine, each sampled beat sent once the last one has left
     for (int s = 0; s < 4; s++) begin
@@ -794,54 +896,38 @@ module ec_top_tb;
     end
     if (engine.latency_samples < 128) error($sformatf("only %0d latency samples", engine.latency_samples));
 
-    // Full-stripe writes alone, with the source's two ways of choosing a ready destination
-    sustained_writes(0, turn_rate);
-    sustained_writes(1, random_rate);
-    write_rate = (turn_rate < random_rate) ? turn_rate : random_rate;
-
-    // Ingest: two half-stripe partial writes with four parity rows for each 8+4 write, every read
-    // answered after 64 cycles. Slice s starts the mix at write s mod 3, so both ports carry work from
-    // the start.
-    for (int s = 0; s < 4; s++) issued[s] = s % 3;
-    engine.first_readback = -1;
-    for (int s = 0; s < 4; s++) begin
-      void'(issue_write(ops[issued[s] % 3], fresh_stripe(s), 0, (ops[issued[s] % 3] == OP_FULL_WRITE) ? 8'hFF : random_half_mask(),
-                        4'hF, 0, 0));
-      issued[s]++;
-    end
-    while (engine.first_readback < 0) @(cycle_tick);
-    start = cycle;
-    w0    = 0;
-    r0    = 0;
-    while (cycle < start + INGEST_SETTLE + INGEST_WINDOW) begin
-      @(cycle_tick);
-      if (cycle == start + INGEST_SETTLE) begin
-        ingest_from = $realtime;
-        w0          = engine.write_data_beats;
-        r0          = engine.read_data_beats;
+    // Full-stripe writes alone, with the source's two ways of choosing a ready destination, each over
+    // several seeds. Every figure is the lowest of its windows.
+    for (int pick = 0; pick < 2; pick++) begin
+      write_low[pick] = 1.0e9;
+      for (int k = 0; k < WINDOW_SEEDS; k++) begin
+        sustained_writes(pick[0], window_seed(1 + pick, k), rate);
+        if (rate < write_low[pick]) write_low[pick] = rate;
       end
-      for (int s = 0; s < 4; s++) begin
-        if (front_end.depth(s) < 2 * 8 * STRIP_BEATS) begin
-          int op;
-          op = ops[issued[s] % 3];
-          void'(issue_write(op, fresh_stripe(s), 0, (op == OP_FULL_WRITE) ? 8'hFF : random_half_mask(), 4'hF, 0, 0));
-          issued[s]++;
+    end
+    write_rate = (write_low[0] < write_low[1]) ? write_low[0] : write_low[1];
+
+    // Ingest on the same two sources and as many seeds
+    for (int pick = 0; pick < 2; pick++) begin
+      ingest_low[pick] = 1.0e9;
+      for (int k = 0; k < WINDOW_SEEDS; k++) begin
+        sustained_ingest(pick[0], window_seed(3 + pick, k), rate, from_time, to_time);
+        if (rate < ingest_low[pick]) ingest_low[pick] = rate;
+        if (pick == 0 && k == 0) begin
+          ingest_from = from_time;
+          ingest_to   = to_time;
         end
       end
     end
-    ingest_to   = $realtime;
-    w1          = engine.write_data_beats;
-    r1          = engine.read_data_beats;
-    ingest_rate = real'((w1 - w0) + (r1 - r0)) * 64.0 / real'(INGEST_WINDOW);
-    $display("ingest window: %0d write beats and %0d read-back beats in cycles %0d to %0d", w1 - w0, r1 - r0,
-             start + INGEST_SETTLE, cycle);
-    wait_quiet(40000, "ingest writes");
+    ingest_rate = (ingest_low[0] < ingest_low[1]) ? ingest_low[0] : ingest_low[1];
     check_idle_registers();
 
     $display("FIGURE data_latency_cycles %0d", engine.latency_worst);
-    $display("FIGURE write_turn_bytes_per_cycle %0.2f", turn_rate);
-    $display("FIGURE write_random_bytes_per_cycle %0.2f", random_rate);
+    $display("FIGURE write_turn_bytes_per_cycle %0.2f", write_low[0]);
+    $display("FIGURE write_random_bytes_per_cycle %0.2f", write_low[1]);
     $display("FIGURE write_bytes_per_cycle %0.2f", write_rate);
+    $display("FIGURE ingest_turn_bytes_per_cycle %0.2f", ingest_low[0]);
+    $display("FIGURE ingest_random_bytes_per_cycle %0.2f", ingest_low[1]);
     $display("FIGURE ingest_bytes_per_cycle %0.2f", ingest_rate);
     $display("FIGURE ingest_start_ns %0.1f", ingest_from);
     $display("FIGURE ingest_end_ns %0.1f", ingest_to);
@@ -2180,6 +2266,144 @@ module ec_top_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Old parity of an aborted write, cut and sent again
+  // ------------------------------------------------------------
+
+  // Return beats of one READ_DATA copy behind a probe header, the strip's own content
+  function automatic void push_read_copy(input int number, input int tag, input logic [31:0] stripe, input int strip,
+                                         input int beats);
+    beat_t b;
+    push_probe(0, number, 1'b1, 1'b0, make_header(OP_READ_DATA, tag, stripe, 0, 0, 0, strip, 0), 0);
+    for (int k = 0; k < beats; k++) begin
+      b        = '0;
+      b.dest   = 2'd0;
+      b.packet = -4;
+      b.last   = (k == STRIP_BEATS - 1);
+      b.index  = k + 1;
+      b.data   = engine.target_beat(stripe, strip, k);
+      targets.push(b);
+    end
+  endfunction
+
+  // A partial write to slice 0 (tag 0x0002, strip 0, parity rows 1 and 2) is aborted by a configuration
+  // read after 16 beats of its new data while the targets hold both old-parity strips. Once its cut
+  // capsule is complete, a copy of row 1 (strip 9) is cut after 0, 20 or 63 beats by a completion that
+  // matches no write, or at once by the header of the whole copy, which is sent too. The cut copy is not
+  // an arrived strip, so the entry still waits for row 2 (strip 10), and a full-stripe write to the
+  // stripe (tag 0x0004) must not send WRITE_DATA before row 2 returns, some hundred cycles later. In the
+  // last variant that write is queued before the cut.
+  task automatic test_recount();
+    localparam logic [31:0] STRIPE = 32'hD8F6_16B4;
+    int cut_beats [5] = '{0, 20, 63, 0, 0};
+
+    power_up();
+    configure();
+    engine.next_tag               = 16'h0100;
+    engine.read_latency_min       = 20;
+    engine.read_latency_max       = 20;
+    engine.parity_latency_min     = 1000000;
+    engine.parity_latency_max     = 1000000;
+    engine.completion_latency_min = 20;
+    engine.completion_latency_max = 20;
+    for (int variant = 0; variant < 5; variant++) begin
+      int id;
+      int later;
+      int start;
+      int row_due;
+      id = engine.issue_open(OP_PARTIAL_WRITE, STRIPE, 0, 8'h01, 4'h6, 16, 16'h0002);
+      engine.cfg_send(OP_CFG_READ, 0, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
+      start = cycle;
+      while (!(engine.w_state[id] == W_CUT && engine.w_completed[id] >= 1)) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("aborted partial write did not have its cut capsule completed");
+      end
+      if (!engine.w_requested[id][9] || !engine.w_requested[id][10] || engine.w_received[id][9] || engine.w_received[id][10])
+        error("the aborted partial write did not have both old-parity strips outstanding");
+      later = -1;
+      if (variant == 4) later = engine.issue_write(OP_FULL_WRITE, STRIPE, 0, 8'h01, 4'h1, 0, 0, 16'h0004);
+      wait_cycles(20);
+
+      // The cut copy and the packet behind it
+      for (int k = 0; k < 9; k++) probe_cycle[k] = -1;
+      push_read_copy(0, 16'h0002, STRIPE, 9, cut_beats[variant]);
+      if (variant == 3) begin
+        void'(engine.cancel_read(0, 16'h0002, 9));
+        push_read_copy(1, 16'h0002, STRIPE, 9, STRIP_BEATS);
+      end else begin
+        push_probe(0, 1, 1'b1, 1'b1, make_header(OP_COMPLETION, 16'h0003, STRIPE, 0, 0, 0, 0, 1), 0);
+      end
+      start = cycle;
+      while (probe_cycle[1] < 0) begin
+        @(cycle_tick);
+        if (cycle - start > 2000) fail("cut READ_DATA copy did not transfer");
+      end
+      if (probe_cycle[0] < 0 || probe_cycle[1] <= probe_cycle[0] + cut_beats[variant] ||
+          (cut_beats[variant] == 0 && probe_cycle[1] != probe_cycle[0] + 1))
+        error($sformatf("READ_DATA copy header in cycle %0d and the header that cuts it after %0d beats in cycle %0d",
+                        probe_cycle[0], cut_beats[variant], probe_cycle[1]));
+
+      // The whole copy, then the later write and row 2 last
+      if (variant != 3 && !engine.reschedule_read(0, 16'h0002, 9, cycle + 100))
+        error("old parity row 1 of the aborted write was not requested");
+      start = cycle;
+      while (!engine.w_received[id][9] || targets.depth(0) > 0) begin
+        @(cycle_tick);
+        if (cycle - start > 2000) fail("whole READ_DATA copy did not transfer");
+      end
+      if (later < 0) later = engine.issue_write(OP_FULL_WRITE, STRIPE, 0, 8'h01, 4'h1, 0, 0, 16'h0004);
+      row_due = cycle + 300;
+      if (!engine.reschedule_read(0, 16'h0002, 10, row_due)) error("old parity row 2 of the aborted write was not requested");
+      wait_quiet(20000, "write behind an aborted write with old parity cut");
+      if (engine.w_state[later] != W_DONE)
+        error($sformatf("full-stripe write behind the aborted write did not finish (variant %0d)", variant));
+      $display("recount variant %0d: copy of strip 9 cut after %0d beats in cycle %0d, row 2 due in cycle %0d, later write header in cycle %0d, entry of the aborted write cleared in cycle %0d",
+               variant, cut_beats[variant], probe_cycle[1], row_due, engine.w_header[later], engine.w_clear[id]);
+      check_idle_registers();
+    end
+    $display("recount: %0d READ_DATA copies cut, %0d capsules behind an aborted write", engine.cut_read_strips,
+             engine.cut_hazard_checks);
+    if (engine.cut_read_strips != 5) error($sformatf("%0d READ_DATA copies were cut, not 5", engine.cut_read_strips));
+    if (engine.cut_hazard_checks != 10)
+      error($sformatf("%0d capsules were checked against the aborted write, not 10", engine.cut_hazard_checks));
+  endtask
+
+  // ------------------------------------------------------------
+  // Data latency at the source's pace
+  // ------------------------------------------------------------
+
+  // Destination 0 alone, a two-strip write at a time on an idle engine, its data beats one every four
+  // or two cycles, each pace also with a pause before beat 63 of both strips. Every data beat must be
+  // offered within 14 cycles of its transfer, whatever the pace.
+  task automatic test_paced();
+    int paces  [3] = '{4, 2, 1};
+    int pauses [7] = '{0, 1, 2, 3, 5, 10, 50};
+    int worst;
+
+    power_up();
+    configure();
+    engine.latency_bound = 14;
+    worst = 0;
+    for (int p = 0; p < 3; p++) begin
+      for (int k = 0; k < 7; k++) begin
+        int id;
+        id = engine.issue_spaced(OP_FULL_WRITE, fresh_stripe(0), 0, 8'h03, 4'h1, paces[p], pauses[k]);
+        wait_quiet(4000, "paced write");
+        $display("paced write, a beat every %0d cycles, pause %0d before beat 63: worst latency %0d cycles at beat %0d, beats %0d to %0d cycles apart, beat 63 %0d after beat 62",
+                 paces[p], pauses[k], engine.w_latency_worst[id], engine.w_latency_beat[id], engine.w_gap_low[id],
+                 engine.w_gap_high[id], engine.w_pause_low[id]);
+        if (engine.w_latency_worst[id] > worst) worst = engine.w_latency_worst[id];
+        if (engine.w_state[id] != W_DONE) error($sformatf("paced write with tag %h did not finish", engine.w_tag[id]));
+        if (engine.w_gap_low[id] < paces[p] || engine.w_pause_low[id] < paces[p] + pauses[k])
+          error($sformatf("paced write with tag %h was sent faster than its pace", engine.w_tag[id]));
+      end
+    end
+    check_idle_registers();
+    $display("paced writes: %0d data beats timed, worst latency %0d cycles", engine.timed_samples, worst);
+    if (engine.timed_samples != 3 * 7 * 2 * STRIP_BEATS)
+      error($sformatf("%0d data beats were timed, not %0d", engine.timed_samples, 3 * 7 * 2 * STRIP_BEATS));
+  endtask
+
+  // ------------------------------------------------------------
   // Core clock from test_clk
   // ------------------------------------------------------------
 
@@ -2316,6 +2540,9 @@ module ec_top_tb;
 
     case (test_name)
       "workload":     test_workload();
+      "line_rate":    test_line_rate();
+      "paced":        test_paced();
+      "recount":      test_recount();
       "core_reset":   test_core_reset();
       "ref_reset":    test_ref_reset();
       "gaps":         test_gaps();
@@ -2341,8 +2568,16 @@ module ec_top_tb;
 
   // Limit on simulated time for every run
   initial begin
-    real limit_us;
-    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 400.0;
+    real   limit_us;
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("limit_us=%f", limit_us)) begin
+      case (name)
+        "workload":  limit_us = 1200.0;
+        "line_rate": limit_us = 800.0;
+        default:     limit_us = 400.0;
+      endcase
+    end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run passed %0.0f us of simulated time", limit_us));
   end
