@@ -77,12 +77,14 @@ package ec_tb_model_pkg;
     int           w_pause_low     [MAX_WRITES];
     int           w_caps_in   [MAX_WRITES];
     int           w_started   [MAX_WRITES];
+    int           w_first_offer [MAX_WRITES];
     int           w_completed [MAX_WRITES];
     bit           w_settled   [MAX_WRITES];
     int           w_prev_owner [MAX_WRITES];
     int           w_cut_beats [MAX_WRITES];
     bit           w_waited    [MAX_WRITES];
     bit           w_read_cut  [MAX_WRITES];
+    bit           w_short     [MAX_WRITES];
     int           tag_owner   [65536];
     int           next_tag;
     int           epoch;
@@ -143,15 +145,15 @@ package ec_tb_model_pkg;
     int           rp_opcode [4];
     int           rp_beats  [4];
 
-    bit           cap_active [4];
-    bit           cap_valid  [4];
-    bit           cap_cut    [4];
-    int           cap_write  [4];
-    int           cap_op     [4];
-    int           cap_strip  [4];
-    int           cap_beat   [4];
-    logic [31:0]  cap_stripe [4];
-    logic [511:0] cap_buffer [4][64];
+    bit           cap_active [8];
+    bit           cap_valid  [8];
+    bit           cap_cut    [8];
+    int           cap_write  [8];
+    int           cap_op     [8];
+    int           cap_strip  [8];
+    int           cap_beat   [8];
+    logic [31:0]  cap_stripe [8];
+    logic [511:0] cap_buffer [8][64];
 
     // ------------------------------------------------------------
     // Target model
@@ -263,8 +265,10 @@ package ec_tb_model_pkg;
 
     // Payload beats of a cut write's WRITE_DATA capsule for one strip, and how many of them carry data.
     // Strips that arrived whole leave whole. The strip that was cut leaves with the beats that arrived
-    // and at most one more. A cut on a strip boundary or right after the header leaves one beat of the
-    // next strip, and a cut after 63 beats leaves 63. Later strips leave nothing (high of -1).
+    // and the closing beat of undefined content. A cut on a strip boundary or right after the header
+    // leaves that one beat for the next strip, and a cut after 63 beats leaves 64. A packet that the
+    // front end ends early has no closing beat of the spine behind its last data beat, so its last
+    // capsule may end on that beat. Later strips leave nothing (high of -1).
     function void cut_capsule_limits(input int id, input int strip, output int low, output int high, output int checked);
       int position;
       int whole;
@@ -282,8 +286,8 @@ package ec_tb_model_pkg;
         checked = STRIP_BEATS;
       end else if (position == whole) begin
         checked = part;
-        low     = (part == 0) ? 1 : part;
-        high    = (part == 0) ? 1 : (part == STRIP_BEATS - 1) ? part : part + 1;
+        low     = (w_short[id] && part > 0) ? part : part + 1;
+        high    = part + 1;
       end else begin
         low     = -1;
         high    = -1;
@@ -359,11 +363,13 @@ package ec_tb_model_pkg;
       w_pause_low[id]     = 1 << 30;
       w_caps_in[id]   = 0;
       w_started[id]   = 0;
+      w_first_offer[id] = -1;
       w_completed[id] = 0;
       w_settled[id]   = 0;
       w_cut_beats[id] = 0;
       w_waited[id]    = 0;
       w_read_cut[id]  = 0;
+      w_short[id]     = 0;
       for (int s = 0; s < 12; s++) begin
         w_requested[id][s] = 0;
         w_received[id][s]  = 0;
@@ -422,7 +428,7 @@ package ec_tb_model_pkg;
 
     function bit quiet();
       if (open_writes() != 0 || responses.size() != 0 || pending_returns() != 0) return 0;
-      for (int s = 0; s < 4; s++) if (cap_active[s]) return 0;
+      for (int ch = 0; ch < 8; ch++) if (cap_active[ch]) return 0;
       return 1;
     endfunction
 
@@ -704,7 +710,8 @@ package ec_tb_model_pkg;
             w_beat_cycle[id] = cycle;
             wp_beats[d]++;
             write_data_beats++;
-            if (b.last && (wp_beats[d] < STRIP_BEATS * popcount8(w_dmask[id]) || w_read_cut[id])) cut_write(id, cycle);
+            if (b.last && wp_beats[d] < STRIP_BEATS * popcount8(w_dmask[id])) w_short[id] = 1;
+            if (b.last && (w_short[id] || w_read_cut[id])) cut_write(id, cycle);
           end
           default: ;
         endcase
@@ -872,16 +879,22 @@ package ec_tb_model_pkg;
     // Capsule streams
     // ------------------------------------------------------------
 
-    function void on_capsule_beat(input int stream, input logic first, input logic last, input logic chan,
+    // A stream carries four channels: bit 0 of capN_chan names the slice, bit 1 its WRITE_DATA channel (0) or
+    // its READ_REQUEST and WRITE_PARITY channel (1). Capsule state is kept for each channel, index ch.
+    function void on_capsule_beat(input int stream, input logic first, input logic last, input logic [1:0] chan,
                                    input logic [511:0] data, input int offer, input int cycle);
       int s;
-      s = 2 * stream + int'(chan);
-      if (chan !== 1'b0 && chan !== 1'b1) begin
+      int ch;
+      int lane;
+      if ($isunknown(chan)) begin
         report(cycle, $sformatf("stream %0d channel is unknown", stream));
         return;
       end
-      if (first === 1'b1 && stream == 0 && chan == 1'b0 && hdr_opcode(data) == OP_CFG_RESPONSE) begin
-        if (cap_active[0]) report(cycle, "configuration response placed inside a capsule of slice 0");
+      s    = 2 * stream + int'(chan[0]);
+      lane = int'(chan[1]);
+      ch   = 2 * s + lane;
+      if (first === 1'b1 && stream == 0 && chan == 2'd0 && hdr_opcode(data) == OP_CFG_RESPONSE) begin
+        if (cap_active[0]) report(cycle, "configuration response placed inside a WRITE_DATA capsule of slice 0");
         if (last !== 1'b1) report(cycle, "configuration response is longer than one beat");
         check_response(data, cycle);
         return;
@@ -891,30 +904,34 @@ package ec_tb_model_pkg;
         int           op;
         int           want_op;
         int           want_strip;
+        int           next;
         logic [511:0] want;
-        if (cap_active[s]) report(cycle, $sformatf("slice %0d started a capsule inside another", s));
-        cap_active[s] = 0;
+        if (cap_active[ch]) report(cycle, $sformatf("slice %0d started a capsule inside another on channel %0d", s, lane));
+        cap_active[ch] = 0;
         op = hdr_opcode(data);
         id = capsule_owner(data);
         if (op == OP_CFG_RESPONSE) begin
-          report(cycle, $sformatf("configuration response on slice %0d's channel", s));
+          report(cycle, $sformatf("configuration response on channel %0d of slice %0d", lane, s));
           return;
         end
         if (op != OP_WRITE_DATA && op != OP_WRITE_PARITY && op != OP_READ_REQUEST) begin
           report(cycle, $sformatf("slice %0d capsule with opcode %0d", s, op));
           return;
         end
-        cap_active[s] = (op != OP_READ_REQUEST) && (last !== 1'b1);
-        cap_valid[s]  = 0;
-        cap_op[s]     = op;
-        cap_strip[s]  = hdr_strip(data);
-        cap_stripe[s] = hdr_stripe(data);
-        cap_beat[s]   = 0;
-        cap_write[s]  = id;
-        cap_cut[s]    = 0;
+        if ((op == OP_WRITE_DATA) != (lane == 0))
+          report(cycle, $sformatf("slice %0d sent opcode %0d on channel %0d", s, op, lane));
+        cap_active[ch] = (op != OP_READ_REQUEST) && (last !== 1'b1);
+        cap_valid[ch]  = 0;
+        cap_op[ch]     = op;
+        cap_strip[ch]  = hdr_strip(data);
+        cap_stripe[ch] = hdr_stripe(data);
+        cap_beat[ch]   = 0;
+        cap_write[ch]  = id;
+        cap_cut[ch]    = 0;
         if (id >= 0 && w_stripe[id] == hdr_stripe(data) && op != OP_READ_REQUEST) w_started[id]++;
+        if (id >= 0 && w_stripe[id] == hdr_stripe(data) && w_first_offer[id] < 0) w_first_offer[id] = offer;
         if (id >= 0 && w_state[id] == W_CUT && w_stripe[id] == hdr_stripe(data)) begin
-          cap_cut[s]    = 1;
+          cap_cut[ch]    = 1;
           cut_capsules++;
           if (slice_of(w_stripe[id]) != s)
             report(cycle, $sformatf("capsule of stripe %h on the channel of slice %0d", w_stripe[id], s));
@@ -940,7 +957,7 @@ package ec_tb_model_pkg;
           if (op == OP_WRITE_PARITY)
             report(cycle, $sformatf("slice %0d sent parity row %0d of tag %h, a write whose packet was cut", s,
                                     hdr_strip(data) - 8, hdr_tag(data)));
-          if (op != OP_READ_REQUEST && last === 1'b1) complete_capsule(s, cycle);
+          if (op != OP_READ_REQUEST && last === 1'b1) complete_capsule(ch, cycle);
         end else if (id < 0 || w_state[id] == W_NEW || w_state[id] == W_DROPPED) begin
           report(cycle, $sformatf("slice %0d capsule for tag %h that names no accepted write", s, hdr_tag(data)));
         end else if (w_state[id] == W_ABORTED || w_epoch[id] != epoch) begin
@@ -951,17 +968,21 @@ package ec_tb_model_pkg;
           report(cycle, $sformatf("slice %0d sent more capsules than expected for tag %h", s, w_tag[id]));
         end else begin
           int found;
-          want_op    = w_seq_op[id][w_seq_pos[id]];
-          want_strip = w_seq_strip[id][w_seq_pos[id]];
 
-          // A capsule out of order is reported once and then checked where it belongs
+          // Order holds within each channel. A capsule out of order is reported once and then checked
+          // where it belongs.
+          next = -1;
+          for (int k = w_seq_pos[id]; k < w_seq_len[id] && next < 0; k++)
+            if (!w_seq_done[id][k] && (w_seq_op[id][k] == OP_WRITE_DATA) == (op == OP_WRITE_DATA)) next = k;
+          want_op    = (next >= 0) ? w_seq_op[id][next] : -1;
+          want_strip = (next >= 0) ? w_seq_strip[id][next] : -1;
           found = -1;
           for (int k = w_seq_pos[id]; k < w_seq_len[id] && found < 0; k++)
             if (!w_seq_done[id][k] && w_seq_op[id][k] == op && w_seq_strip[id][k] == hdr_strip(data)) found = k;
-          if (found != w_seq_pos[id] && !w_order_reported[id]) begin
+          if (found != next && !w_order_reported[id]) begin
             w_order_reported[id] = 1;
-            report(cycle, $sformatf("slice %0d tag %h capsule %0d is opcode %0d strip %0d, expected opcode %0d strip %0d",
-                                    s, w_tag[id], w_seq_pos[id], op, hdr_strip(data), want_op, want_strip));
+            report(cycle, $sformatf("slice %0d tag %h capsule on channel %0d is opcode %0d strip %0d, expected opcode %0d strip %0d",
+                                    s, w_tag[id], lane, op, hdr_strip(data), want_op, want_strip));
           end
           if (found < 0)
             report(cycle, $sformatf("slice %0d tag %h capsule opcode %0d strip %0d is not one the write needs",
@@ -971,7 +992,7 @@ package ec_tb_model_pkg;
             if (data !== want)
               report(cycle, $sformatf("slice %0d tag %h capsule header differs: got %h expected %h",
                                       s, w_tag[id], data[191:0], want[191:0]));
-            cap_valid[s] = 1;
+            cap_valid[ch] = 1;
             w_seq_done[id][found] = 1;
             while (w_seq_pos[id] < w_seq_len[id] && w_seq_done[id][w_seq_pos[id]]) w_seq_pos[id]++;
           end
@@ -1003,14 +1024,14 @@ package ec_tb_model_pkg;
           if (last !== 1'b1) report(cycle, $sformatf("slice %0d READ_REQUEST is longer than one beat", s));
           if (id >= 0 && hdr_strip(data) < 12) w_requested[id][hdr_strip(data)] = 1;
           schedule_read(s, hdr_tag(data), hdr_stripe(data), hdr_strip(data), cycle);
-        end else if (last === 1'b1 && !cap_cut[s]) begin
+        end else if (last === 1'b1 && !cap_cut[ch]) begin
           report(cycle, $sformatf("slice %0d capsule ends at its header", s));
         end
         return;
       end
 
       // Payload beat
-      if (!cap_active[s]) begin
+      if (!cap_active[ch]) begin
         report(cycle, $sformatf("slice %0d payload beat outside a capsule", s));
         return;
       end
@@ -1018,42 +1039,42 @@ package ec_tb_model_pkg;
         int           id;
         int           k;
         logic [511:0] want;
-        id = cap_write[s];
-        k  = cap_beat[s];
-        if (cap_cut[s] || (id >= 0 && w_state[id] == W_CUT)) begin
+        id = cap_write[ch];
+        k  = cap_beat[ch];
+        if (cap_cut[ch] || (id >= 0 && w_state[id] == W_CUT)) begin
           int low;
           int high;
           int checked;
           low  = -1;
           high = -1;
-          if (cap_op[s] == OP_WRITE_DATA && id >= 0 && w_state[id] == W_CUT && !w_waited[id]) begin
-            cut_capsule_limits(id, cap_strip[s], low, high, checked);
-            want = write_beat(id, cap_strip[s], k);
+          if (cap_op[ch] == OP_WRITE_DATA && id >= 0 && w_state[id] == W_CUT && !w_waited[id]) begin
+            cut_capsule_limits(id, cap_strip[ch], low, high, checked);
+            want = write_beat(id, cap_strip[ch], k);
             if (k < checked && data !== want)
               report(cycle, $sformatf("slice %0d tag %h cut write data strip %0d beat %0d differs: got %h expected %h", s,
-                                      w_tag[id], cap_strip[s], k, data[127:0], want[127:0]));
+                                      w_tag[id], cap_strip[ch], k, data[127:0], want[127:0]));
           end
-          cap_beat[s]++;
+          cap_beat[ch]++;
           if (last === 1'b1 || k == STRIP_BEATS - 1) begin
             if (high >= 0 && (k + 1 < low || k + 1 > high))
               report(cycle, $sformatf("slice %0d tag %h cut WRITE_DATA strip %0d has %0d payload beats, expected %0d to %0d",
-                                      s, w_tag[id], cap_strip[s], k + 1, low, high));
+                                      s, w_tag[id], cap_strip[ch], k + 1, low, high));
             if (last !== 1'b1) report(cycle, $sformatf("slice %0d capsule runs past 64 payload beats", s));
-            cap_active[s] = 0;
-            complete_capsule(s, cycle);
+            cap_active[ch] = 0;
+            complete_capsule(ch, cycle);
           end
           return;
         end
-        cap_buffer[s][k] = data;
-        if (cap_valid[s]) begin
-          if (cap_op[s] == OP_WRITE_DATA) want = write_beat(id, cap_strip[s], k);
-          else                            want = parity[parity_key(id, cap_strip[s] - 8, k)];
+        cap_buffer[ch][k] = data;
+        if (cap_valid[ch]) begin
+          if (cap_op[ch] == OP_WRITE_DATA) want = write_beat(id, cap_strip[ch], k);
+          else                            want = parity[parity_key(id, cap_strip[ch] - 8, k)];
           if (data !== want)
             report(cycle, $sformatf("slice %0d tag %h %s strip %0d beat %0d differs: got %h expected %h", s, w_tag[id],
-                                    cap_op[s] == OP_WRITE_DATA ? "data" : "parity", cap_strip[s], k, data[127:0], want[127:0]));
-          if (cap_op[s] == OP_WRITE_DATA && (w_measure[id] || w_timed[id])) begin
+                                    cap_op[ch] == OP_WRITE_DATA ? "data" : "parity", cap_strip[ch], k, data[127:0], want[127:0]));
+          if (cap_op[ch] == OP_WRITE_DATA && (w_measure[id] || w_timed[id])) begin
             longint key;
-            key = beat_key(id, cap_strip[s], k);
+            key = beat_key(id, cap_strip[ch], k);
             if (beat_cycle.exists(key)) begin
               int latency;
               latency = offer - beat_cycle[key];
@@ -1068,24 +1089,24 @@ package ec_tb_model_pkg;
                 // One report a write, at its first beat beyond the bound
                 if (latency_bound >= 0 && latency > latency_bound && w_latency_worst[id] <= latency_bound)
                   report(cycle, $sformatf("slice %0d tag %h data strip %0d beat %0d first offered %0d cycles after it transferred, bound %0d",
-                                          s, w_tag[id], cap_strip[s], k, latency, latency_bound));
+                                          s, w_tag[id], cap_strip[ch], k, latency, latency_bound));
                 if (latency > w_latency_worst[id]) begin
                   w_latency_worst[id] = latency;
-                  w_latency_beat[id]  = k;
+                  w_latency_beat[id]  = STRIP_BEATS * cap_strip[ch] + k;
                 end
               end
             end
           end
         end
-        cap_beat[s]++;
+        cap_beat[ch]++;
         if (k == STRIP_BEATS - 1) begin
           if (last !== 1'b1) report(cycle, $sformatf("slice %0d capsule runs past 64 payload beats", s));
-          cap_active[s] = 0;
-          if (cap_valid[s]) w_caps_in[id]++;
-          write_to_target(s, cycle);
+          cap_active[ch] = 0;
+          if (cap_valid[ch]) w_caps_in[id]++;
+          write_to_target(ch, cycle);
         end else if (last === 1'b1) begin
           report(cycle, $sformatf("slice %0d capsule ended after %0d payload beats", s, k + 1));
-          cap_active[s] = 0;
+          cap_active[ch] = 0;
         end
       end
     endfunction
@@ -1121,27 +1142,27 @@ package ec_tb_model_pkg;
       add_return(s, r);
     endfunction
 
-    function void write_to_target(input int s, input int cycle);
-      for (int k = 0; k < STRIP_BEATS; k++) target[store_key(cap_stripe[s], cap_strip[s], k)] = cap_buffer[s][k];
-      complete_capsule(s, cycle);
+    function void write_to_target(input int ch, input int cycle);
+      for (int k = 0; k < STRIP_BEATS; k++) target[store_key(cap_stripe[ch], cap_strip[ch], k)] = cap_buffer[ch][k];
+      complete_capsule(ch, cycle);
     endfunction
 
     // Targets complete every capsule that ended, a cut one too
-    function void complete_capsule(input int s, input int cycle);
+    function void complete_capsule(input int ch, input int cycle);
       return_t r;
       int      id;
-      id = cap_write[s];
+      id = cap_write[ch];
       if (id >= 0 && w_hold[id]) return;
       r.kind   = RET_COMPLETION;
       r.tag    = (id >= 0) ? w_tag[id] : 0;
-      r.stripe = cap_stripe[s];
+      r.stripe = cap_stripe[ch];
       r.strip  = 0;
       r.count  = 1;
       r.opcode = OP_COMPLETION;
       r.beats  = 0;
       r.serial = return_serial++;
       r.due    = cycle + pick_latency(completion_latency_min, completion_latency_max);
-      add_return(s, r);
+      add_return(ch / 2, r);
     endfunction
 
     // A packet built by a test sequence: a completion with a chosen count, or any raw packet
@@ -1249,7 +1270,8 @@ package ec_tb_model_pkg;
       end
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < 256; i++) last_writer[s][i] = -1;
-        cap_active[s]        = 0;
+        cap_active[2 * s]     = 0;
+        cap_active[2 * s + 1] = 0;
         wp_kind[s]           = PK_IDLE;
         rp_kind[s]           = PK_IDLE;
         rp_opcode[s]         = -1;

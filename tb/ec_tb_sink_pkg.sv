@@ -20,7 +20,7 @@ package ec_tb_sink_pkg;
     bit           seen_valid;
     logic         seen_first;
     logic         seen_last;
-    logic         seen_chan;
+    logic [1:0]   seen_chan;
     logic [511:0] seen_data;
     int           offer_cycle;
     bit           driven_ready;
@@ -50,7 +50,7 @@ package ec_tb_sink_pkg;
     endfunction
 
     // Transfer at the edge that ended the last cycle
-    function bit account(output logic b_first, output logic b_last, output logic b_chan,
+    function bit account(output logic b_first, output logic b_last, output logic [1:0] b_chan,
                          output logic [511:0] b_data, output int b_offer);
       bit moved;
       moved   = seen_valid && driven_ready;
@@ -70,7 +70,7 @@ package ec_tb_sink_pkg;
       seen_valid = 0;
     endfunction
 
-    function void sample(input logic v, input logic f, input logic l, input logic c,
+    function void sample(input logic v, input logic f, input logic l, input logic [1:0] c,
                          input logic [511:0] d, input int cycle, input bit checking);
       if (checking && v !== 1'b0 && v !== 1'b1) report(cycle, "valid is unknown");
       if (checking && held) begin
