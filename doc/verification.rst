@@ -14,7 +14,7 @@ and every configuration response with its own model of the interface specificati
 for each destination, and its target model answers read requests and write capsules after a fixed latency of 64
 cycles and may execute a write before an earlier read. The readings that the testbench takes where the
 specification is silent are listed in ``tb/ASSUMPTIONS.txt``. Its runs are listed below with their results on the
-RTL of this commit, in the sign-off command's bench check (Verilator). The runs first found three faults that
+RTL of this commit, run by ``make bench-runs`` in the four-state simulator. The runs first found three faults that
 are now fixed: garbage capsules after a reference reset (the reset synchronizer released too early), a deadlock
 when configuration packets filled their queue behind an open capsule, and read requests overtaken by data
 capsules under capsule back-pressure.
@@ -22,7 +22,8 @@ capsules under capsule back-pressure.
 ================================ ===================================================================== =========
 Run                              Content                                                               Result
 ================================ ===================================================================== =========
-``+test=workload``               latency on an idle engine, sustained write and ingest figures         pass
+``+test=workload``               latency on an idle engine, sustained write and ingest figures, each   pass
+                                 the lowest of eight windows over two sources and four seeds
 ``+test=core_reset``             core reset alone in traffic, first access after it, minimum length    pass
 ``+test=ref_reset``              reference reset alone, then both together, at minimum length          pass
 ``+test=gaps``                   one-cycle gaps at every destination (R1)                              pass
@@ -56,13 +57,19 @@ Run                              Content                                        
                                  configuration read or by a dropped header
 ``+test=cut_capsule +seed=17``   writes aborted after 63 beats in a first and in a last strip, right   pass
                                  after the header, on a strip boundary and inside a strip
+``+test=line_rate +seed=18``     sustained 8+4 full-stripe writes to all four destinations, three      pass
+                                 windows with each source, any window below 62 B a cycle a failure
+``+test=paced +seed=19``         destination 0 alone, data beats one every four or two cycles, with    pass
+                                 and without a pause before beat 63, every data beat within 14 cycles
+``+test=recount +seed=20``       old parity of an aborted write, a copy cut after 0, 20 or 63 beats or fail (B3)
+                                 by the whole copy, and a later write to the stripe behind it
 ================================ ===================================================================== =========
 
-The last four runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which takes
-at most twelve. They and ``cut_short`` failed on the RTL before the changes that the Doldrums-EC specification
-lists for them (section 5.1), each on the outcome that the Doldrums-EC interface specification (sections 2.1 and
-5.4) and the Doldrums-EC specification (section 3.4) require. On the RTL of this commit all five pass in the
-four-state simulator. The first failing checks were these:
+The last seven runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which
+takes at most twelve. The four before ``line_rate`` and ``cut_short`` failed on the RTL before the changes that the
+Doldrums-EC specification lists for them (section 5.1), each on the outcome that the Doldrums-EC interface
+specification (sections 2.1 and 5.4) and the Doldrums-EC specification (section 3.4) require. On the RTL of this
+commit all five pass in the four-state simulator. The first failing checks were these:
 
 =============== ===============================================================================================
 Run             First failing check before the change
@@ -75,12 +82,36 @@ Run             First failing check before the change
 ``cut_short``   as ``cut_capsule``, for the writes cut one beat before their final beat
 =============== ===============================================================================================
 
+The capsule-channel change (Doldrums-EC specification, section 5.1) made a strip cut after 63 beats leave 64 data
+beats again, the last of undefined content, so the last two rows describe the rule of the RTL before it.
+``line_rate`` and ``paced`` failed on the RTL before that change and pass on the RTL of this commit. ``recount``
+fails on it and stays in the run list as a listed miss until the RTL mends the open fault B3. The first failing
+checks of the three are below.
+
+=============== ===============================================================================================
+Run             First failing check
+=============== ===============================================================================================
+``line_rate``   before the change, every window: 51.46 to 57.34 B a cycle with the source serving in turn and
+                61.40 to 61.61 at random (``full-stripe writes, ready destinations in turn, seed 18500: 55.57
+                B/cycle, below 62``)
+``paced``       before the change, beat 62 of every strip was first offered 14 + P cycles after it transferred
+                at a pace of two cycles and a pause of P, and 16 + P at a pace of four (``slice 0 tag 00000001
+                data strip 0 beat 62 first offered 16 cycles after it transferred, bound 14``)
+``recount``     on this RTL, in every variant, the later write's ``WRITE_DATA`` is offered 15 cycles after its
+                header and about 280 cycles before row 2 returns (``slice 0 tag 00000004 sent a capsule before
+                the completions and read data of the cut write (tag 00000002) to its table entry were back (1
+                still due)``)
+=============== ===============================================================================================
+
 The testbench's model takes these outcomes for an aborted write. Strips that arrived whole leave as whole
-``WRITE_DATA`` capsules, and the cut strip leaves with the beats that arrived and at most one more. A cut right
-after the header or on a strip boundary leaves one beat of the next strip, and a cut after 63 beats leaves 63. A
-write still waiting on the hazard table sends nothing. A ``READ_DATA`` packet cut by a return header is not an
-arrived strip, so the write port stays closed until the strip arrives whole. The write's data then leaves as
-``WRITE_DATA``, no ``WRITE_PARITY`` follows, and the write ends as an aborted write.
+``WRITE_DATA`` capsules, and the cut strip leaves with the beats that arrived and one closing beat of undefined
+content, which carries last. A cut right after the header or on a strip boundary leaves one beat of the next
+strip, and a cut after 63 beats leaves 64. A packet that the front end ends early has no closing beat, so its
+last capsule may also end on its last data beat. A write still waiting on the hazard table sends nothing. A
+``READ_DATA`` packet cut by a return header is not an arrived strip, so the write port stays closed until the
+strip arrives whole. The write's data then leaves as ``WRITE_DATA``, no ``WRITE_PARITY`` follows, and the write
+ends as an aborted write. A cut copy of read data for an aborted write does not count either, so its entry waits
+for the strip whole.
 
 A run ends in ``BENCH PASS`` or ``BENCH FAIL`` as its last printed verdict. A failed run then stops in
 ``$fatal``, so the simulator exits with status 1, and a passing run ends in ``$finish`` with status 0. Before
@@ -94,30 +125,60 @@ engine was idle), and ``cut`` without the closing last bit of a cut return packe
 
 The workload run checks every capsule beat like the others and measures the figures below in three phases.
 The latency is taken on an idle engine, one write at a time on each slice. The write figure is taken with 8+4
-``FULL_WRITE`` packets queued to all four destinations without a break, targets that complete each capsule after
-16 cycles and both capsule streams always ready, over 15,000 cycles that start 3,000 cycles after the first data
-beat. It is measured once with the source serving the ready destinations in turn, as section 2.1
-of the interface specification allows, and once with the source picking at random among them. The lower of the
-two is ``write_bytes_per_cycle``. The ingest figure is taken on the workload of the reference model document,
-two half-stripe partial writes with four parity rows and one 8+4 write on each slice, kept queued without a break,
-every read answered after 64 cycles and completions coalesced for each write, over 25,000 cycles that start
-5,000 cycles after the first old data returns. The run fails on a latency beyond its target and leaves both
+``FULL_WRITE`` packets queued to all four destinations without a break, targets that complete each capsule 16
+cycles after its last beat and both capsule streams always ready, over windows of 60,000 cycles that start 3,000
+cycles after the first data beat. The ingest figure is taken on the workload of the reference model document, two
+half-stripe partial writes with four parity rows and one 8+4 write, write i to slice i mod 4, kept queued without
+a break, every read answered after 64 cycles and completions coalesced for each write, over windows of 80,000
+cycles that start 5,000 cycles after the load's first transfer. Each figure has four windows with the source
+serving the ready destinations in turn, as section 2.1 of the interface specification allows, and four with the
+source picking at random among them. Every window has a seed of its own, derived from the run's seed, and the
+engine drains between windows. The run prints the figure of every window, and each ``FIGURE`` line gives the
+lowest of its windows, which the goal check judges. The run fails on a latency beyond its target and leaves both
 throughput figures to the sign-off command's goal check, so that it stays a functional check, which coverage and
-mutants need to pass, while a figure is short. It takes about 94,600 cycles, 9 s in the four-state simulator. The windows are as long as gate-level simulation of the
-routed slice allows: at about 12 s a microsecond, a run of 240,000 cycles gave no verdict within sign-off's 20
-minutes.
+mutants need to pass, while a figure is short.
 
-The figures on this RTL are below, for seeds 1 to 3.
+The run takes about 1,286,000 cycles (823 us of simulated time), about 2.5 minutes in the four-state simulator on
+an idle machine and up to 10 minutes on a loaded one. Gate-level simulation of the routed slice runs at about
+12 s a microsecond, so the run would need about 2.7 hours there, far beyond the 20 minutes in which a run of
+240,000 cycles gave no verdict in the sign-off command's gate-level check.
 
-==================================== ============ ==================== =====================================
-Figure                               Target       Measured             Note
-==================================== ============ ==================== =====================================
-``data_latency_cycles``              at most 14   14                   every slice, idle engine
-``write_turn_bytes_per_cycle``       --           51.35                ready destinations in turn
-``write_random_bytes_per_cycle``     --           56.00 to 57.94       ready destinations at random
-``write_bytes_per_cycle``            at least 62  51.35                not met (goal check), section 2
-``ingest_bytes_per_cycle``           at least 120 94.18 to 94.21       not met (goal check), section 2
-==================================== ============ ==================== =====================================
+The ``line_rate`` run repeats the write windows, three with each source on seeds of its own, and fails on any
+window below 62 B a cycle, the specification's write target (Doldrums-EC specification, section 9). It takes about
+410,000 cycles, 50 s. The ``paced`` run sends two-strip full-stripe writes to destination 0 alone on an idle
+engine, with data beats one every four or every two cycles, each pace plain and with a pause of 1, 2, 3, 5, 10 or
+50 cycles before beat 63 of both strips. Every data beat must be first offered within 14 cycles of its transfer
+(Doldrums-EC interface specification, section 8). The same writes at the port's full rate are timed and printed
+but not judged, because a slice takes one beat every two cycles. There, after a pause of two cycles or more, the
+first beat of strip 1 follows beat 63 by one cycle and is offered after 15 cycles.
+
+The ``recount`` run aborts a partial write to slice 0 (tag 0x0002, stripe 0xD8F616B4, ``dmask`` 0x01, ``pmask``
+0x6) by a configuration read after 16 beats of its new data, while the targets hold both old-parity strips. Once
+the completion of its cut capsule is back, a copy of row 1 (strip 9) is cut, in five variants: right after its
+header by a one-beat ``COMPLETION`` that matches no write, after 20 and after 63 beats in the same way, right
+after its header by the header of the whole copy, and as the first with the later write queued before the cut.
+The whole copy follows, then a ``FULL_WRITE`` to the stripe (tag 0x0004, ``dmask`` 0x01, ``pmask`` 0x1), and row 2
+(strip 10) returns 300 cycles later. The cut copy is not an arrived strip (interface specification, section 2.1),
+so the aborted write's entry waits for row 2, and the later write must offer no capsule before it returns.
+
+The figures on the RTL before the capsule-channel change and on the RTL of this commit are below, for seeds 1 to 3.
+
+==================================== ============ =============== =============== ==============================
+Figure                               Target       Before          This RTL        Note
+==================================== ============ =============== =============== ==============================
+``data_latency_cycles``              at most 14   14              14              every slice, idle engine
+``write_turn_bytes_per_cycle``       --           54.80 to 54.84  63.88           ready destinations in turn
+``write_random_bytes_per_cycle``     --           58.92 to 59.91  63.88           ready destinations at random
+``write_bytes_per_cycle``            at least 62  54.80 to 54.84  63.88           met
+``ingest_turn_bytes_per_cycle``      --           85.71 to 89.86  97.55 to 99.33  ready destinations in turn
+``ingest_random_bytes_per_cycle``    --           89.35 to 93.46  98.71 to 101.24 ready destinations at random
+``ingest_bytes_per_cycle``           at least 120 85.71 to 89.86  97.55 to 99.33  not met (goal check), section 2
+==================================== ============ =============== =============== ==============================
+
+Single windows vary more than the figures. Before the change, windows with the source serving in turn gave 51.46
+to 57.35 B a cycle, depending on the destination served first and the cycle in which the load started, and ingest
+windows gave 85.71 to 96.45 B a cycle. On this RTL every write window gives 63.88 B a cycle, the port's rate less
+one header beat in 513, and ingest windows give 97.55 to 105.98.
 
 1.1 Coverage
 ------------
@@ -422,10 +483,9 @@ slice 1 at the top                  From the check's start of all ones every row
 2. Open misses
 ==============
 
-Both throughput figures miss on this RTL. The sustained write figure is below 62 B a cycle with a source that
-serves the ready destinations in turn, because no new data leaves a slice while its four parity capsules drain,
-and a steady source keeps the four slices in step so that their drains fall together. The sustained ingest
-figure is listed in section 1. The breakdown below was taken on the former ingest window of 4,000 cycles after
+The sustained ingest figure misses on this RTL (section 1). The write figure is met since parity capsules leave
+on a channel of their own. Before that, no new data left a slice while its four parity capsules drained, and a
+steady source kept the four slices in step so that their drains fell together. The breakdown below was taken on the former ingest window of 4,000 cycles after
 24 queued writes, which gave 98.83 B a cycle against 120 at commit ``7023acf``, and 98.85 for the breakdown. It was 92.3 while the slice granted the datapath a whole strip
 at a time. The idle cycles of the four slice datapaths over the 4,000-cycle window were measured by a monitor bound
 into a copy of the testbench, outside the repository, and are listed below as shares of all datapath cycles.
