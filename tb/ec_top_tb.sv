@@ -2292,8 +2292,9 @@ module ec_top_tb;
   // an arrived strip, so the entry still waits for row 2 (strip 10), and a full-stripe write to the
   // stripe (tag 0x0004) must not send WRITE_DATA before row 2 returns, some hundred cycles later. In the
   // last variant that write is queued before the cut.
+  localparam logic [31:0] RECOUNT_STRIPE = 32'hD8F6_16B4;
+
   task automatic test_recount();
-    localparam logic [31:0] STRIPE = 32'hD8F6_16B4;
     int cut_beats [5] = '{0, 20, 63, 0, 0};
 
     power_up();
@@ -2310,7 +2311,7 @@ module ec_top_tb;
       int later;
       int start;
       int row_due;
-      id = engine.issue_open(OP_PARTIAL_WRITE, STRIPE, 0, 8'h01, 4'h6, 16, 16'h0002);
+      id = engine.issue_open(OP_PARTIAL_WRITE, RECOUNT_STRIPE, 0, 8'h01, 4'h6, 16, 16'h0002);
       engine.cfg_send(OP_CFG_READ, 0, REG_ID, 0, CHECK_VALUE, ENGINE_ID, 0, 0);
       start = cycle;
       while (!(engine.w_state[id] == W_CUT && engine.w_completed[id] >= 1)) begin
@@ -2320,17 +2321,17 @@ module ec_top_tb;
       if (!engine.w_requested[id][9] || !engine.w_requested[id][10] || engine.w_received[id][9] || engine.w_received[id][10])
         error("the aborted partial write did not have both old-parity strips outstanding");
       later = -1;
-      if (variant == 4) later = engine.issue_write(OP_FULL_WRITE, STRIPE, 0, 8'h01, 4'h1, 0, 0, 16'h0004);
+      if (variant == 4) later = engine.issue_write(OP_FULL_WRITE, RECOUNT_STRIPE, 0, 8'h01, 4'h1, 0, 0, 16'h0004);
       wait_cycles(20);
 
       // The cut copy and the packet behind it
       for (int k = 0; k < 9; k++) probe_cycle[k] = -1;
-      push_read_copy(0, 16'h0002, STRIPE, 9, cut_beats[variant]);
+      push_read_copy(0, 16'h0002, RECOUNT_STRIPE, 9, cut_beats[variant]);
       if (variant == 3) begin
         void'(engine.cancel_read(0, 16'h0002, 9));
-        push_read_copy(1, 16'h0002, STRIPE, 9, STRIP_BEATS);
+        push_read_copy(1, 16'h0002, RECOUNT_STRIPE, 9, STRIP_BEATS);
       end else begin
-        push_probe(0, 1, 1'b1, 1'b1, make_header(OP_COMPLETION, 16'h0003, STRIPE, 0, 0, 0, 0, 1), 0);
+        push_probe(0, 1, 1'b1, 1'b1, make_header(OP_COMPLETION, 16'h0003, RECOUNT_STRIPE, 0, 0, 0, 0, 1), 0);
       end
       start = cycle;
       while (probe_cycle[1] < 0) begin
@@ -2350,7 +2351,7 @@ module ec_top_tb;
         @(cycle_tick);
         if (cycle - start > 2000) fail("whole READ_DATA copy did not transfer");
       end
-      if (later < 0) later = engine.issue_write(OP_FULL_WRITE, STRIPE, 0, 8'h01, 4'h1, 0, 0, 16'h0004);
+      if (later < 0) later = engine.issue_write(OP_FULL_WRITE, RECOUNT_STRIPE, 0, 8'h01, 4'h1, 0, 0, 16'h0004);
       row_due = cycle + 300;
       if (!engine.reschedule_read(0, 16'h0002, 10, row_due)) error("old parity row 2 of the aborted write was not requested");
       wait_quiet(20000, "write behind an aborted write with old parity cut");
