@@ -22,8 +22,8 @@ capsules under capsule back-pressure.
 ================================ ===================================================================== =========
 Run                              Content                                                               Result
 ================================ ===================================================================== =========
-``+test=workload``               latency on an idle engine, sustained write and ingest figures, each   pass
-                                 the lowest of eight windows over two sources and four seeds
+``+test=workload``               latency on an idle engine, write and ingest figures on a short window pass
+                                 with each source
 ``+test=core_reset``             core reset alone in traffic, first access after it, minimum length    pass
 ``+test=ref_reset``              reference reset alone, then both together, at minimum length          pass
 ``+test=gaps``                   one-cycle gaps at every destination (R1)                              pass
@@ -59,13 +59,16 @@ Run                              Content                                        
                                  after the header, on a strip boundary and inside a strip
 ``+test=line_rate +seed=18``     sustained 8+4 full-stripe writes to all four destinations, three      pass
                                  windows with each source, any window below 62 B a cycle a failure
-``+test=paced +seed=19``         destination 0 alone, data beats one every four or two cycles, with    pass
-                                 and without a pause before beat 63, every data beat within 14 cycles
-``+test=recount +seed=20``       old parity of an aborted write, a copy cut after 0, 20 or 63 beats or fail (B3)
+``+test=ingest +seed=21``        sustained ingest on the reference model document's mix, four windows  pass
+                                 with each source, the lowest printed
+``+test=paced +seed=19``         destination 0 alone, data beats one every four or two cycles or at    pass
+                                 the port's rate, with and without a pause before beat 63, every data
+                                 beat within 14 cycles
+``+test=recount +seed=20``       old parity of an aborted write, a copy cut after 0, 20 or 63 beats or pass
                                  by the whole copy, and a later write to the stripe behind it
 ================================ ===================================================================== =========
 
-The last seven runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which
+The last eight runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which
 takes at most twelve. The four before ``line_rate`` and ``cut_short`` failed on the RTL before the changes that the
 Doldrums-EC specification lists for them (section 5.1), each on the outcome that the Doldrums-EC interface
 specification (sections 2.1 and 5.4) and the Doldrums-EC specification (section 3.4) require. On the RTL of this
@@ -84,9 +87,8 @@ Run             First failing check before the change
 
 The capsule-channel change (Doldrums-EC specification, section 5.1) made a strip cut after 63 beats leave 64 data
 beats again, the last of undefined content, so the last two rows describe the rule of the RTL before it.
-``line_rate`` and ``paced`` failed on the RTL before that change and pass on the RTL of this commit. ``recount``
-fails on it and stays in the run list as a listed miss until the RTL mends the open fault B3. The first failing
-checks of the three are below.
+``line_rate`` and ``paced`` failed on the RTL before that change, and ``recount`` on the RTL before the
+sequencer's mend of fault B3. All three pass on the RTL of this commit. Their first failing checks are below.
 
 =============== ===============================================================================================
 Run             First failing check
@@ -97,7 +99,7 @@ Run             First failing check
 ``paced``       before the change, beat 62 of every strip was first offered 14 + P cycles after it transferred
                 at a pace of two cycles and a pause of P, and 16 + P at a pace of four (``slice 0 tag 00000001
                 data strip 0 beat 62 first offered 16 cycles after it transferred, bound 14``)
-``recount``     on this RTL, in every variant, the later write's ``WRITE_DATA`` is offered 15 cycles after its
+``recount``     before the mend, in every variant, the later write's ``WRITE_DATA`` is offered 15 cycles after its
                 header and about 280 cycles before row 2 returns (``slice 0 tag 00000004 sent a capsule before
                 the completions and read data of the cut write (tag 00000002) to its table entry were back (1
                 still due)``)
@@ -123,34 +125,34 @@ simulator: ``table_full`` with the live count taken without its saturation (``SL
 entries live), ``cut`` without the clear of an aborted write's table entry (``SLICE_STATUS`` read 0x100 once the
 engine was idle), and ``cut`` without the closing last bit of a cut return packet (``RETURN_DROPS`` one short).
 
-The workload run checks every capsule beat like the others and measures the figures below in three phases.
-The latency is taken on an idle engine, one write at a time on each slice. The write figure is taken with 8+4
-``FULL_WRITE`` packets queued to all four destinations without a break, targets that complete each capsule 16
-cycles after its last beat and both capsule streams always ready, over windows of 60,000 cycles that start 3,000
-cycles after the first data beat. The ingest figure is taken on the workload of the reference model document, two
-half-stripe partial writes with four parity rows and one 8+4 write, write i to slice i mod 4, kept queued without
-a break, every read answered after 64 cycles and completions coalesced for each write, over windows of 80,000
-cycles that start 5,000 cycles after the load's first transfer. Each figure has four windows with the source
-serving the ready destinations in turn, as section 2.1 of the interface specification allows, and four with the
-source picking at random among them. Every window has a seed of its own, derived from the run's seed, and the
-engine drains between windows. The run prints the figure of every window, and each ``FIGURE`` line gives the
-lowest of its windows, which the goal check judges. The run fails on a latency beyond its target and leaves both
-throughput figures to the sign-off command's goal check, so that it stays a functional check, which coverage and
-mutants need to pass, while a figure is short.
+The throughput figures are taken on two loads. The write load is 8+4 ``FULL_WRITE`` packets queued to all four
+destinations without a break, targets that complete each capsule 16 cycles after its last beat and both capsule
+streams always ready, and its windows start 3,000 cycles after the first data beat. The ingest load is the
+workload of the reference model document, two half-stripe partial writes with four parity rows and one 8+4
+write, write i to slice i mod 4, kept queued without a break, every read answered after 64 cycles and completions
+coalesced for each write, and its windows start 5,000 cycles after the load's first transfer. Each window has a
+source that serves the ready destinations in turn, as section 2.1 of the interface specification allows, or one
+that picks at random among them, and a seed of its own, derived from the run's seed. The engine drains between
+windows.
 
-The run takes about 1,286,000 cycles (823 us of simulated time), about 2.5 minutes in the four-state simulator on
-an idle machine and up to 10 minutes on a loaded one. Gate-level simulation of the routed slice runs at about
-12 s a microsecond, so the run would need about 2.7 hours there, far beyond the 20 minutes in which a run of
-240,000 cycles gave no verdict in the sign-off command's gate-level check.
+The ``line_rate`` run takes three windows of 60,000 cycles of the write load with each source and the ``ingest``
+run four windows of 80,000 cycles of the ingest load with each source. Both run on RTL, in about 410,000 and
+720,000 cycles. The sign-off command repeats its runs on gate-level netlists, where the routed slice runs at about
+12 s a microsecond and a run of 240,000 cycles gave no verdict within the check's time, so the workload run takes
+one short window of each load with each source, 10,000 cycles of writes and 16,000 of ingest, about 102,000
+cycles in all. Its ``FIGURE`` lines give the lower window of each load, which the goal check judges, and the
+latency on an idle engine. The workload run fails on a latency beyond its target and leaves both throughput
+figures to the goal check, so that it stays a functional check, which coverage and mutants need to pass, while a
+figure is short.
 
-The ``line_rate`` run repeats the write windows, three with each source on seeds of its own, and fails on any
-window below 62 B a cycle, the specification's write target (Doldrums-EC specification, section 9). It takes about
-410,000 cycles, 50 s. The ``paced`` run sends two-strip full-stripe writes to destination 0 alone on an idle
+The ``line_rate`` run fails on any window below 62 B a cycle, the specification's write target (Doldrums-EC
+specification, section 9). The ``paced`` run sends two-strip full-stripe writes to destination 0 alone on an idle
 engine, with data beats one every four or every two cycles, each pace plain and with a pause of 1, 2, 3, 5, 10 or
 50 cycles before beat 63 of both strips. Every data beat must be first offered within 14 cycles of its transfer
-(Doldrums-EC interface specification, section 8). The same writes at the port's full rate are timed and printed
-but not judged, because a slice takes one beat every two cycles. There, after a pause of two cycles or more, the
-first beat of strip 1 follows beat 63 by one cycle and is offered after 15 cycles.
+(Doldrums-EC interface specification, section 8). The same writes are also sent at the port's full rate, where
+a pause lets credits gather, so that beat 63 and the next strip follow back to back as far as the ready rules
+allow. Ready rule 1 keeps the first beat of strip 1 a cycle behind beat 63, so it is not held behind its
+capsule's header (design review, case C1).
 
 The ``recount`` run aborts a partial write to slice 0 (tag 0x0002, stripe 0xD8F616B4, ``dmask`` 0x01, ``pmask``
 0x6) by a configuration read after 16 beats of its new data, while the targets hold both old-parity strips. Once

@@ -268,7 +268,7 @@ package ec_tb_model_pkg;
     // and the closing beat of undefined content. A cut on a strip boundary or right after the header
     // leaves that one beat for the next strip, and a cut after 63 beats leaves 64. A packet that the
     // front end ends early has no closing beat of the spine behind its last data beat, so its last
-    // capsule may end on that beat. Later strips leave nothing (high of -1).
+    // capsule ends on that beat. Later strips leave nothing (high of -1).
     function void cut_capsule_limits(input int id, input int strip, output int low, output int high, output int checked);
       int position;
       int whole;
@@ -287,7 +287,7 @@ package ec_tb_model_pkg;
       end else if (position == whole) begin
         checked = part;
         low     = (w_short[id] && part > 0) ? part : part + 1;
-        high    = part + 1;
+        high    = low;
       end else begin
         low     = -1;
         high    = -1;

@@ -737,6 +737,11 @@ module ec_top_tb;
   localparam int INGEST_WINDOW = 80000;
   localparam int WINDOW_SEEDS  = 4;
 
+  // The workload run is repeated on gate-level netlists, so its windows are short. The sustained
+  // windows above run in the line_rate and ingest runs, on RTL.
+  localparam int WORKLOAD_WRITE_WINDOW  = 10000;
+  localparam int WORKLOAD_INGEST_WINDOW = 16000;
+
   // Seed of a measured window, from the run's seed, the phase and the window's number
   function automatic int unsigned window_seed(input int phase, input int number);
     return 32'(seed) * 1000 + 32'(phase) * 100 + 32'(number);
@@ -758,7 +763,8 @@ module ec_top_tb;
 
   // Full-stripe 8+4 writes queued to every destination without a break, measured once the parity drains
   // have settled. Targets complete each capsule within 16 cycles.
-  task automatic sustained_writes(input bit random_pick, input int unsigned value, output real rate);
+  task automatic sustained_writes(input bit random_pick, input int unsigned value, input int window,
+                                  output real rate);
     int     start;
     longint w0;
     longint w1;
@@ -771,14 +777,14 @@ module ec_top_tb;
     while (engine.write_data_beats == w0) @(cycle_tick);
     start = cycle;
     w0    = 0;
-    while (cycle < start + WRITE_SETTLE + WRITE_WINDOW) begin
+    while (cycle < start + WRITE_SETTLE + window) begin
       @(cycle_tick);
       if (cycle == start + WRITE_SETTLE) w0 = engine.write_data_beats;
       for (int s = 0; s < 4; s++)
         if (front_end.depth(s) < 2 * 8 * STRIP_BEATS) void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 0, 8'hFF, 4'hF, 0, 0));
     end
     w1   = engine.write_data_beats;
-    rate = real'(w1 - w0) * 64.0 / real'(WRITE_WINDOW);
+    rate = real'(w1 - w0) * 64.0 / real'(window);
     $display("write window, ready destinations %s, seed %0d: %0.2f B/cycle, %0d data beats in cycles %0d to %0d",
              source_name(random_pick), value, rate, w1 - w0, start + WRITE_SETTLE, cycle);
     wait_quiet(40000, "sustained full-stripe writes");
@@ -790,8 +796,8 @@ module ec_top_tb;
   // The reference model's mix: two half-stripe partial writes with four parity rows and one 8+4 write,
   // repeated, write i to slice i mod 4. Every read is answered after 64 cycles and the completions of
   // a write that are due together share a beat.
-  task automatic sustained_ingest(input bit random_pick, input int unsigned value, output real rate,
-                                  output realtime from_time, output realtime to_time);
+  task automatic sustained_ingest(input bit random_pick, input int unsigned value, input int window,
+                                  output real rate, output realtime from_time, output realtime to_time);
     int     start;
     int     issued [4];
     longint w0;
@@ -816,7 +822,7 @@ module ec_top_tb;
     w0        = 0;
     r0        = 0;
     from_time = 0.0;
-    while (start < 0 || cycle < start + INGEST_SETTLE + INGEST_WINDOW) begin
+    while (start < 0 || cycle < start + INGEST_SETTLE + window) begin
       for (int s = 0; s < 4; s++) begin
         if (front_end.depth(s) < 2 * 8 * STRIP_BEATS) begin
           int op;
@@ -838,7 +844,7 @@ module ec_top_tb;
     to_time = $realtime;
     w1      = engine.write_data_beats;
     r1      = engine.read_data_beats;
-    rate    = real'((w1 - w0) + (r1 - r0)) * 64.0 / real'(INGEST_WINDOW);
+    rate    = real'((w1 - w0) + (r1 - r0)) * 64.0 / real'(window);
     $display("ingest window, ready destinations %s, seed %0d, first write %0d: %0.2f B/cycle, %0d write beats and %0d read-back beats in cycles %0d to %0d",
              source_name(random_pick), value, first, rate, w1 - w0, r1 - r0, start + INGEST_SETTLE, cycle);
     wait_quiet(40000, "ingest writes");
@@ -861,7 +867,7 @@ module ec_top_tb;
     lowest = 1.0e9;
     for (int pick = 0; pick < 2; pick++) begin
       for (int k = 0; k < LINE_RATE_SEEDS; k++) begin
-        sustained_writes(pick[0], window_seed(5 + pick, k), rate);
+        sustained_writes(pick[0], window_seed(5 + pick, k), WRITE_WINDOW, rate);
         if (rate < lowest) lowest = rate;
         if (rate < 62.0)
           error($sformatf("full-stripe writes, ready destinations %s, seed %0d: %0.2f B/cycle, below 62",
@@ -870,6 +876,28 @@ module ec_top_tb;
     end
     check_idle_registers();
     $display("line rate: lowest window %0.2f B/cycle", lowest);
+  endtask
+
+  // Ingest on sustained loads, four seeds with each source. The figure of the specification's target is
+  // the lowest window.
+  task automatic test_ingest();
+    real     rate;
+    real     lowest;
+    realtime from_time;
+    realtime to_time;
+
+    power_up();
+    configure();
+    engine.forget_done = 1;
+    lowest = 1.0e9;
+    for (int pick = 0; pick < 2; pick++) begin
+      for (int k = 0; k < WINDOW_SEEDS; k++) begin
+        sustained_ingest(pick[0], window_seed(3 + pick, k), INGEST_WINDOW, rate, from_time, to_time);
+        if (rate < lowest) lowest = rate;
+      end
+    end
+    check_idle_registers();
+    $display("ingest: lowest window %0.2f B/cycle", lowest);
   endtask
 
   task automatic test_workload();
@@ -896,27 +924,20 @@ module ec_top_tb;
     end
     if (engine.latency_samples < 128) error($sformatf("only %0d latency samples", engine.latency_samples));
 
-    // Full-stripe writes alone, with the source's two ways of choosing a ready destination, each over
-    // several seeds. Every figure is the lowest of its windows.
+    // Full-stripe writes alone, then ingest, one short window for each of the source's two ways of
+    // choosing a ready destination. Each figure is the lower of its two windows.
     for (int pick = 0; pick < 2; pick++) begin
-      write_low[pick] = 1.0e9;
-      for (int k = 0; k < WINDOW_SEEDS; k++) begin
-        sustained_writes(pick[0], window_seed(1 + pick, k), rate);
-        if (rate < write_low[pick]) write_low[pick] = rate;
-      end
+      sustained_writes(pick[0], window_seed(1 + pick, 0), WORKLOAD_WRITE_WINDOW, rate);
+      write_low[pick] = rate;
     end
     write_rate = (write_low[0] < write_low[1]) ? write_low[0] : write_low[1];
 
-    // Ingest on the same two sources and as many seeds
     for (int pick = 0; pick < 2; pick++) begin
-      ingest_low[pick] = 1.0e9;
-      for (int k = 0; k < WINDOW_SEEDS; k++) begin
-        sustained_ingest(pick[0], window_seed(3 + pick, k), rate, from_time, to_time);
-        if (rate < ingest_low[pick]) ingest_low[pick] = rate;
-        if (pick == 0 && k == 0) begin
-          ingest_from = from_time;
-          ingest_to   = to_time;
-        end
+      sustained_ingest(pick[0], window_seed(3 + pick, 0), WORKLOAD_INGEST_WINDOW, rate, from_time, to_time);
+      ingest_low[pick] = rate;
+      if (pick == 0) begin
+        ingest_from = from_time;
+        ingest_to   = to_time;
       end
     end
     ingest_rate = (ingest_low[0] < ingest_low[1]) ? ingest_low[0] : ingest_low[1];
@@ -2374,10 +2395,10 @@ module ec_top_tb;
   // ------------------------------------------------------------
 
   // Destination 0 alone, a two-strip write at a time on an idle engine, its data beats one every four
-  // or two cycles, each pace also with a pause before beat 63 of both strips. Every data beat must be
-  // offered within 14 cycles of its transfer, whatever the pace. The same writes at the port's full rate
-  // are timed and shown but not judged: a slice takes a beat every two cycles, so a beat that follows
-  // the one before it by one cycle waits for the datapath.
+  // or two cycles or at the port's full rate, each pace also with a pause before beat 63 of both strips.
+  // Every data beat must be offered within 14 cycles of its transfer, whatever the pace. At the full rate
+  // a pause lets credits gather, so beat 63 and the next strip follow back to back, as far as the ready
+  // rules allow.
   task automatic test_paced();
     int paces  [3] = '{4, 2, 1};
     int pauses [7] = '{0, 1, 2, 3, 5, 10, 50};
@@ -2387,7 +2408,7 @@ module ec_top_tb;
     configure();
     worst = 0;
     for (int p = 0; p < 3; p++) begin
-      engine.latency_bound = (paces[p] >= 2) ? 14 : -1;
+      engine.latency_bound = 14;
       for (int k = 0; k < 7; k++) begin
         int id;
         id = engine.issue_spaced(OP_FULL_WRITE, fresh_stripe(0), 0, 8'h03, 4'h1, paces[p], pauses[k]);
@@ -2395,14 +2416,14 @@ module ec_top_tb;
         $display("paced write, a beat every %0d cycles, pause %0d before beat 63: worst latency %0d cycles at strip %0d beat %0d, beats %0d to %0d cycles apart, beat 63 %0d after beat 62",
                  paces[p], pauses[k], engine.w_latency_worst[id], engine.w_latency_beat[id] / STRIP_BEATS,
                  engine.w_latency_beat[id] % STRIP_BEATS, engine.w_gap_low[id], engine.w_gap_high[id], engine.w_pause_low[id]);
-        if (paces[p] >= 2 && engine.w_latency_worst[id] > worst) worst = engine.w_latency_worst[id];
+        if (engine.w_latency_worst[id] > worst) worst = engine.w_latency_worst[id];
         if (engine.w_state[id] != W_DONE) error($sformatf("paced write with tag %h did not finish", engine.w_tag[id]));
         if (engine.w_gap_low[id] < paces[p] || engine.w_pause_low[id] < paces[p] + pauses[k])
           error($sformatf("paced write with tag %h was sent faster than its pace", engine.w_tag[id]));
       end
     end
     check_idle_registers();
-    $display("paced writes: %0d data beats timed, worst latency %0d cycles at a beat every two cycles or slower",
+    $display("paced writes: %0d data beats timed, worst latency %0d cycles",
              engine.timed_samples, worst);
     if (engine.timed_samples != 3 * 7 * 2 * STRIP_BEATS)
       error($sformatf("%0d data beats were timed, not %0d", engine.timed_samples, 3 * 7 * 2 * STRIP_BEATS));
@@ -2546,6 +2567,7 @@ module ec_top_tb;
     case (test_name)
       "workload":     test_workload();
       "line_rate":    test_line_rate();
+      "ingest":       test_ingest();
       "paced":        test_paced();
       "recount":      test_recount();
       "core_reset":   test_core_reset();
@@ -2578,8 +2600,9 @@ module ec_top_tb;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if (!$value$plusargs("limit_us=%f", limit_us)) begin
       case (name)
-        "workload":  limit_us = 1200.0;
+        "workload":  limit_us = 400.0;
         "line_rate": limit_us = 800.0;
+        "ingest":    limit_us = 800.0;
         default:     limit_us = 400.0;
       endcase
     end
