@@ -284,8 +284,8 @@ and 63.9 B a cycle at the port. The findings and their fixes are below.
        back. The next strip's capsule header takes the output cycle of its first beat, so beats 0 to 9 of that
        strip leave 5 cycles after entering the slice, and 15 cycles after the write port.
      - high
-     - Write-port ready rule 1 also closes a destination for one cycle after a beat 63 that does not end its
-       packet, and the slice sends the next header in that gap.
+     - Write-port ready rule 1 also closes a destination for one cycle after beat 63 of each strip, and the
+       slice sends the next header in that gap.
      - bench run ``paced``
    * - C2
      - A partial write's header arrives while an 8+4 write drains its parity. Its five read requests alternate with

@@ -105,7 +105,7 @@ live until the completions of its ``WRITE_DATA`` capsules and its outstanding ol
 Ready rules on the write port:
 
 1. ``wr_ready[d]`` is 0 in the cycle after a header beat for ``d`` transfers, and in the cycle after beat 63 of a
-   strip for ``d`` transfers unless that beat ends its packet.
+   strip for ``d`` transfers.
 2. After a partial-write header for ``d``, ``wr_ready[d]`` stays 0 until slice ``d`` has all old data of the write
    (section 5.3).
 3. ``wr_ready[d]`` is 0 while slice ``d`` has no free write-queue credit and while the core is in reset. While the

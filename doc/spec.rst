@@ -374,8 +374,8 @@ Unit                         Change                                            R
 ``ec_slice_ingress``,        beat 62 no longer waits for the beat behind it,   bench run ``paced``: beat 62 took 14 + P
 ``ec_capsule_builder``       and a cut strip's closing beat leaves as its      cycles after a pause of P cycles of the
                              capsule's last beat                               source
-``ec_ingress``               ``wr_ready`` closes for one cycle after a beat 63 design review case C1: the first beat of a
-                             that does not end its packet                      strip sent right behind beat 63 took 15
+``ec_ingress``               ``wr_ready`` closes for one cycle after beat 63   design review case C1: the first beat of a
+                             of each strip                                     strip sent right behind beat 63 took 15
                                                                                cycles
 ``ec_capsule_builder``       read requests go ahead of parity capsules on      design review case C2: the read requests of
                              channel 1                                         a partial write left one parity capsule

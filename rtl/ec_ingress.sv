@@ -81,14 +81,15 @@ module ec_ingress (
   end
 
   // Strip boundaries
-  // A beat 63 that does not end its packet closes its destination for one
-  // cycle, like a header. The slice sends the next strip's capsule header in
-  // that gap, so a strip's first beat is not held behind it.
+  // Beat 63 of a strip closes its destination for one cycle, like a header.
+  // The slice sends the next strip's capsule header in that gap, so a strip's
+  // first beat is not held behind it. The transfer alone is looked at, since
+  // a header in that place closes the port anyway.
   logic [3:0]      strip_end_take;
   logic [3:0][5:0] strip_beat;
   logic [3:0]      strip_at_end;
 
-  assign strip_end_take = take & ~{4{wr_first}} & ~{4{wr_last}} & strip_at_end;
+  assign strip_end_take = take & strip_at_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
