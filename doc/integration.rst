@@ -293,17 +293,22 @@ the routed netlists by ``tests/scan/scan_trace.py``.
 9. Throughput and read latency
 ==============================
 
-The bench's workload measures both figures on sustained loads. Full-stripe writes alone reach 51.35 B a cycle when
-the front end serves its ready destinations in turn, and 56.0 to 57.9 when it picks among them at random, against
-a target of 62. A slice sends one capsule at a time and each ``WRITE_DATA`` capsule lasts as long as its strip takes
-to arrive, which bounds writes at 56.8 B a cycle for a front end that serves in turn (Doldrums-EC specification,
-section 9). The data latency is 14 cycles for strips sent
-without pauses.
+The transport sees four channels on each capsule stream, named by ``capN_chan``: the ``WRITE_DATA`` capsules of
+each of the stream's two slices, and their ``READ_REQUEST`` and ``WRITE_PARITY`` capsules (interface
+specification, section 2.2). Beats of different channels interleave beat by beat, so the transport keeps one open
+capsule for each channel, and ``capN_ready`` holds back all four at once. After a core reset it discards the
+unfinished capsule of every channel before software sets ``CTRL.ENABLE`` again (interface specification, section
+7).
 
-The ingest figure, 94.2 B a cycle against the 120 of the specification, is taken over 25,000 cycles with the
-bench's target model, which answers every read request after 64 core cycles (read data, old parity and
-completions alike). A longer read latency keeps a slice idle longer while a partial write waits for its first old
-data, and no read latency gives 120 with the present write-port rules (Doldrums-EC verification, sections 2 and
+Full-stripe writes run at the write port's rate, 63.87 B a cycle in every measured window with a source that
+serves its ready destinations in turn and with one that picks among them at random, against a target of 62
+(Doldrums-EC specification, section 9). A data beat reaches its capsule port within 14 cycles whatever the pace of
+the source.
+
+The ingest figure misses the 120 B a cycle of the specification. The lowest measured window gives 99.45 B a cycle,
+taken with the bench's target model, which answers every read request after 64 core cycles (read data, old parity
+and completions alike); sustained windows of 80,000 cycles give 101.75 to 103.71. A longer read latency keeps a
+slice idle longer while a partial write waits for its first old data (Doldrums-EC verification, sections 1 and
 2.4).
 
 10. What the views leave out

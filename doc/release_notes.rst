@@ -14,9 +14,11 @@ Doldrums-EC 1.0 release notes
 
 Doldrums-EC 1.0 is the first hand-off of the NVMe-oF erasure-coding write engine in ASAP7, at a core clock of
 640 ps. The release is identified below. The draft was written on slice run 43 and top run T26, built from commit
-``163b07c``. Their RTL had the port defects of the abort and return-cut paths that the fourteenth RTL mends, so
-the release waits for the views of that RTL's layouts, now slice run 46 and top run T29, which ``make handoff`` has
-not yet been run on. Sections 3 and 5 describe the draft's views and checks.
+``163b07c``. Their RTL had the port defects of the abort and return-cut paths that the fourteenth RTL mends, and
+sent a slice's capsules one at a time, below the write target, which the fifteenth RTL mends with two capsule
+channels a slice, together with the latency of a strip's beat 62 and review fault B3. The release waits for the
+views of that RTL's layouts, now slice run 47 and top run T31, which ``make handoff`` has not yet been run on.
+Sections 3 and 5 describe the draft's views and checks, and section 6 the draft's open items.
 
 ========================== ===============================================================
 Item                       Value

@@ -68,6 +68,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 44  thirteenth finish   -4.2      -4.9       +11.2 / -1.4  5,817      2     0      20,271      13_abort_mends
 45  fourteenth finish   +5.0      0.0        +14.4 / +2.6  7,913      1     0      20,600      13_abort_mends
 46  fourteenth finish   +4.7      0.0        +14.4 / +2.7  7,913      1     0      20,601      14_eco_trims
+47  fifteenth  finish   +6.1      0.0        +25.2 / +7.5  6,412      2     0      20,714      15_capsule_channels
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -92,7 +93,9 @@ clock order after the tree, on the views of slice run 37. T25 is T24's flow on t
 synthesis read into a new netlist of the spine, and T26 is T25 with the eco stage's threshold swaps. T27 takes the
 thirteenth RTL, three cells on each forwarded clock and the views of slice run 44 (a trial); T28 is the same flow
 on the views of slice run 45, with the finish stage's new reading. T29 is T28's flow on the views of slice run 46,
-which synthesis read into a new netlist of the spine (the landing flow). Run 44's and T27's finish
+which synthesis read into a new netlist of the spine. T30 and T31 take the fifteenth RTL and the views of slice run
+47: T30 is the flow of commit ``5080574``, and T31 that of commit ``0e4b1a9``, whose write-port ready term no
+longer reads ``wr_first`` and ``wr_last`` (the landing flow). Run 44's and T27's finish
 figures are of the old reading, before the constraints were read again on the extracted wires. T19's WNS is that of its clock tree stage, its overflow
 that of its route stage.
 
@@ -128,6 +131,8 @@ T26 eleventh   finish   -3.3      -9.5       +11.7 / -2.7  7,884      1     0   
 T27 thirteenth finish   -23.5     -4,617.8   +20.9 / +0.7  10,488     2     0      17,312      top_12_abort_mends
 T28 thirteenth finish   -4.3      -17.9      +15.8 / +2.0  9,709      1     0      17,432      top_12_abort_mends
 T29 thirteenth finish   -22.5     -3,873.5   +19.2 / -14.0 11,161     2     0      17,326      top_13_slice_trims
+T30 fifteenth  finish   -11.3     -544.7     n/r / +2.6    n/r        n/r   0      n/r         top_14_capsule_channels
+T31 fifteenth  finish   -19.3     -2,745.3   +9.8 / +0.5   11,198     1     0      17,325      top_14_capsule_channels
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -195,7 +200,9 @@ No. Change
 45  fourteenth RTL (review faults B1 and B2, the 16-lane datapath); the finish stage reads the constraints again
     on the extracted wires
 46  as 45, with the eco stage's trims of early port leaves and of nets over 290 ps on the extracted wires, after
-    its repairs; the landing flow
+    its repairs
+47  fifteenth RTL (two capsule channels a slice, pin ``cap_chan``, review fault B3), the flow of run 46; the
+    landing flow
 === ==================================================================================================================
 
 3. Sign-off checks

@@ -1,0 +1,68 @@
+.. ============================================================
+.. ec_top_14_capsule_channels.rst   Top runs T30 and T31
+.. ============================================================
+
+==========================================================
+Runs T30 and T31: the fifteenth RTL on slice run 47's views
+==========================================================
+
+1. Runs
+=======
+
+Both runs take the views of slice run 47 and the flow and settings of T29, with the second bit of ``cap0_chan``
+and ``cap1_chan`` placed in the north pin row (commit ``1ac02b9``). The spine carries the slices' ``cap_chan`` in
+its egress stations and merges four channels a stream, and its ingress counts the beats of each destination's
+strip for the strip-end gap of write-port ready rule 1.
+
+T30 is the flow of commit ``5080574``. Its finish missed setup at two groups of port paths:
+
+.. code-block:: text
+
+   u_return.p_data[197]$_DFF_P_/D    rt_data[197]   -11.3 ps   (total -532.0 ps)
+   u_ingress.wr_ready[0]$_DFF_P_/D   wr_valid       -4.6 ps    (total -12.7 ps)
+
+The second is new. The strip-end term of the ready was formed from the transfer, ``wr_first`` and ``wr_last``, all
+port inputs at 290 ps, in the cone of ``wr_ready``. Commit ``0e4b1a9`` forms it from the transfer and one
+registered flag, and the gap then follows every beat 63, which a header in that place closes anyway. T31 is the
+flow of that commit, on the same slice views, since the slice's netlist did not change.
+
+2. Result
+=========
+
+T31 meets hold at FF (+0.5 ps) and misses setup at the return port registers alone, as T29 did. Their clock
+arrives 86 ps before the reference register's at SS, and the path from the port has no tree of its own to offset
+the derates (runs record ``ec_top_13_slice_trims``). The eco stage's threshold rounds stopped at -19.3 ps with 509
+ends below their 5 ps target:
+
+.. code-block:: text
+
+   eco: routed setup -35.1 ps, hold -0.6 ps
+   eco: threshold round 3, 512 ends below 5.0 ps, setup -19.3 ps
+   eco: 1406 threshold swaps, setup -19.3 ps, hold 0.4 ps
+
+   u_return.p_data[418]$_DFF_P_/D    rt_data[418]   -19.3 ps   (total -2,725.6 ps)
+   u_return.p_dest[0]$_DFF_P_/D      rt_dest[0]     -5.7 ps
+   u_return.p_first$_DFF_P_/D        rt_first       -4.7 ps
+
+The table compares T29, T30 and T31 at finish.
+
+================================= ============ ============ ============
+Figure                            T29          T30          T31
+================================= ============ ============ ============
+Setup WNS (ps)                    -22.5        -11.3        -19.3
+Setup TNS (ps)                    -3,873.5     -544.7       -2,745.3
+Hold WNS, FF (ps)                 -14.0        +2.6         +0.5
+Cells at finish                   94,674       93,146       92,824
+Synthesized cells                 62,794       64,074       64,222
+Router markers                    0            0            0
+================================= ============ ============ ============
+
+The three runs differ by chance in the placement of the return port paths' hold buffers, as T28 and T29 did, so
+the window at these registers stays open. On T31 the floorplan check, the keep-out ring of the routed top
+(``make check-final-ec_top``), the equivalence of its netlists with the RTL and the scan trace of its 16 chains
+pass.
+
+3. Sign-off
+===========
+
+SIGNOFF_SECTION
