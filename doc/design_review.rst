@@ -294,7 +294,7 @@ and 63.9 B a cycle at the port. The findings and their fixes are below.
      - medium
      - A waiting read request goes ahead of a parity capsule on channel 1. A write asks at most twelve one-beat
        requests, so a drain waits twelve cycles at most.
-     - slice testbench run ``request_first``
+     - review case ``request_first``, passes
    * - C3
      - A core reset cuts a capsule on a channel other than channel 0 of stream 0. The transport discards the
        fragment only when the channel's next capsule starts, which needs a stripe write and so ``CTRL.ENABLE``,

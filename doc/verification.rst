@@ -685,6 +685,9 @@ Case                Fault Check
 ``b3_resend``       B3    old parity row 1 of an aborted 8+4 write cut after 0, 1, 20 and 63 beats, by a
                           ``COMPLETION`` or by its own resend, with the later write queued before the cut or after
                           the whole copy, and beside a streaming write whose parity stays exact
+``request_first``   C2    the five read requests of a partial write whose header comes while an 8+4 write drains
+                          its parity leave within 80 cycles with no parity capsule between them, for ten arrival
+                          times, and the parity of both writes is exact
 =================== ===== ======================================================================================
 
 Cases of open faults would be listed as misses and run by ``make review-misses``, which passes only while every

@@ -292,6 +292,7 @@ module ec_review_tb;
 
   capsule_t     capsules [$];
   logic [511:0] parity_beats [logic [15:0]][$];
+  logic [511:0] row_beats [logic [19:0]][$];
   bit           cap_open [2] = '{1'b0, 1'b0};
   int           cap_index [2];
   bit           credit_due = 1'b0;
@@ -334,6 +335,7 @@ module ec_review_tb;
         end
         if (current.opcode == WRITE_PARITY) begin
           parity_beats[current.tag] = {};
+          row_beats[{current.tag, current.strip}] = {};
         end
       end else begin
         current = capsules[cap_index[channel]];
@@ -348,6 +350,7 @@ module ec_review_tb;
         end
         if (current.opcode == WRITE_PARITY) begin
           parity_beats[current.tag].push_back(cap_data);
+          row_beats[{current.tag, current.strip}].push_back(cap_data);
         end
         if (cap_last) begin
           current.finish = cycle;
@@ -482,6 +485,53 @@ module ec_review_tb;
     end
   endtask
 
+  // New data whose bytes differ by strip, beat and lane, so that every
+  // coefficient of a row shows in its parity. Bits [63:0] are those of
+  // new_beat, which the sink reads as the write's own data.
+  function automatic logic [511:0] strip_beat(input logic [15:0] tag, input int strip, input int k);
+    logic [511:0] beat;
+
+    beat = new_beat(tag, k);
+    for (int b = 8; b < 64; b++) begin
+      beat[8*b +: 8] = 8'(b * 29 + strip * 71 + k * 5);
+    end
+    return beat;
+  endfunction
+
+  // Every parity row of an 8+4 write of strip_beat data. A full write covers
+  // strips 0 to 7, a partial one strip 0 over its old data and old parity.
+  task automatic check_rows(input logic [15:0] tag, input bit partial, input string what);
+    logic [511:0] expected;
+    logic [7:0]   c;
+    logic [19:0]  key;
+
+    for (int row = 0; row < 4; row++) begin
+      key = {tag, 4'(8 + row)};
+      if (!row_beats.exists(key) || row_beats[key].size() != 64) begin
+        fail($sformatf("%s: %0d beats of parity row %0d", what, row_beats.exists(key) ? row_beats[key].size() : 0,
+                       row));
+        continue;
+      end
+      for (int k = 0; k < 64; k++) begin
+        if (partial) begin
+          c        = PROFILE_8_4[64*row +: 8];
+          expected = old_beat(tag, 4'(8 + row), k) ^ gf_scale(c, old_beat(tag, 4'd0, k) ^ strip_beat(tag, 0, k));
+        end else begin
+          expected = '0;
+          for (int s = 0; s < 8; s++) begin
+            c        = PROFILE_8_4[64*row + 8*s +: 8];
+            expected = expected ^ gf_scale(c, strip_beat(tag, s, k));
+          end
+        end
+        if (row_beats[key][k] !== expected) begin
+          fail($sformatf("%s: parity row %0d beat %0d [79:0] %h, expected %h", what, row, k,
+                         row_beats[key][k][79:0], expected[79:0]));
+          break;
+        end
+      end
+    end
+  endtask
+
   // ============================================================
   // Reset between cases
   // ============================================================
@@ -491,6 +541,7 @@ module ec_review_tb;
     rt_queue.delete();
     capsules.delete();
     parity_beats.delete();
+    row_beats.delete();
     wr_credits      = 8;
     rt_credits      = 8;
     wr_after_header = 1'b0;
@@ -1438,6 +1489,133 @@ module ec_review_tb;
     end
   endtask
 
+  // W0, a full 8+4 write, drains its four parity capsules on channel 1 when
+  // the header of W1, a partial write of strip 0 and every parity row, comes
+  // in, right behind W0's data or some cycles after W0's first parity header.
+  // W1's five read requests must leave together, each behind at most the
+  // parity capsule already under way. W1 then runs to the end, and both
+  // writes leave exact parity and clear their entries.
+  task automatic case_request_first(input int delay);
+    logic [511:0] beat;
+    logic [15:0]  strips;
+    int           waited;
+    int           first;
+    int           last;
+    int           parity_before;
+
+    if (delay < 0) begin
+      $display("W1's header right behind W0's data");
+    end else begin
+      $display("W1's header %0d cycles after W0's first parity header", delay);
+    end
+    beat          = header(FULL_WRITE, 16'h00C0, STRIPE_B);
+    beat[71:64]   = 8'hFF;
+    beat[75:72]   = 4'hF;
+    beat[511:256] = PROFILE_8_4;
+    wr_queue.push_back({2'b00, beat});
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 64; k++) begin
+        wr_queue.push_back({1'b0, 1'(s == 7 && k == 63), strip_beat(16'h00C0, s, k)});
+      end
+    end
+    if (delay >= 0) begin
+      waited = 0;
+      while (started(WRITE_PARITY, 16'h00C0) == 0 && waited < 1200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (started(WRITE_PARITY, 16'h00C0) == 0) begin
+        fail("W0: no parity capsule within 1200 cycles");
+        return;
+      end
+      wait_cycles(delay);
+    end
+
+    beat          = header(PARTIAL_WRITE, 16'h00C1, STRIPE_A);
+    beat[75:72]   = 4'hF;
+    beat[511:256] = PROFILE_8_4;
+    wr_queue.push_back({2'b00, beat});
+    wait_ended(READ_REQUEST, 16'h00C1, 5, 1200, "read requests of W1");
+    if (started(READ_REQUEST, 16'h00C1) != 5) begin
+      fail($sformatf("W1 sent %0d read requests, expected 5", started(READ_REQUEST, 16'h00C1)));
+      return;
+    end
+
+    // Order on channel 1
+    first         = first_of(READ_REQUEST, 16'h00C1, 1);
+    last          = first_of(READ_REQUEST, 16'h00C1, 5);
+    parity_before = 0;
+    foreach (capsules[i]) begin
+      if (capsules[i].opcode == WRITE_PARITY && capsules[i].tag == 16'h00C0
+          && capsules[i].start < capsules[first].start) begin
+        parity_before++;
+      end
+    end
+    $display("W1's read requests leave at cycles %0d to %0d, with %0d of W0's 4 parity capsules still to be sent",
+             capsules[first].start, capsules[last].start, 4 - parity_before);
+    if (parity_before >= 4) begin
+      fail("every parity capsule of W0 had started before W1's first read request, so the order is untested");
+    end
+    for (int i = first + 1; i < last; i++) begin
+      if (capsules[i].opcode == WRITE_PARITY && capsules[i].channel) begin
+        fail($sformatf("parity row %0d of tag %h left at cycle %0d, between W1's read requests at %0d and %0d",
+                       capsules[i].strip - 8, capsules[i].tag, capsules[i].start, capsules[first].start,
+                       capsules[last].start));
+      end
+    end
+    if (capsules[last].start - capsules[first].start > 80) begin
+      fail($sformatf("W1's read requests span %0d cycles, more than 80",
+                     capsules[last].start - capsules[first].start));
+    end
+
+    // Read requests name strip 0 and parity strips 8 to 11 of W1's stripe
+    strips = '0;
+    foreach (capsules[i]) begin
+      if (capsules[i].opcode == READ_REQUEST && capsules[i].tag == 16'h00C1) begin
+        if (capsules[i].stripe != STRIPE_A || capsules[i].finish != capsules[i].start) begin
+          fail($sformatf("read request of strip %0d for stripe %h, %0d payload beats", capsules[i].strip,
+                         capsules[i].stripe, capsules[i].beats));
+        end
+        strips[capsules[i].strip] = 1'b1;
+      end
+    end
+    if (strips != 16'h0F01) begin
+      fail($sformatf("W1's read requests name strips %b, expected 0 and 8 to 11", strips));
+    end
+
+    // W1 to the end
+    push_read_data(16'h00C1, STRIPE_A, 4'd0);
+    for (int row = 0; row < 4; row++) begin
+      push_read_data(16'h00C1, STRIPE_A, 4'(8 + row));
+    end
+    wait_release(0, 1200, "old data of W1");
+    for (int k = 0; k < 64; k++) begin
+      wr_queue.push_back({1'b0, 1'(k == 63), strip_beat(16'h00C1, 0, k)});
+    end
+    wait_ended(WRITE_PARITY, 16'h00C0, 4, 1200, "parity of W0");
+    wait_ended(WRITE_PARITY, 16'h00C1, 4, 1200, "parity of W1");
+    if (started(WRITE_DATA, 16'h00C0) != 8 || started(WRITE_DATA, 16'h00C1) != 1) begin
+      fail($sformatf("W0 and W1 sent %0d and %0d WRITE_DATA capsules, expected 8 and 1",
+                     started(WRITE_DATA, 16'h00C0), started(WRITE_DATA, 16'h00C1)));
+    end
+    check_whole(16'h00C0, "W0");
+    check_whole(16'h00C1, "W1");
+    check_rows(16'h00C0, 1'b0, "W0");
+    check_rows(16'h00C1, 1'b1, "W1");
+
+    push_completion(16'h00C0, STRIPE_B, 12);
+    push_completion(16'h00C1, STRIPE_A, 5);
+    wait_cycles(100);
+    if (dut.writes_done != 2 || dut.return_drops != 0 || dut.live_entries != 0) begin
+      fail($sformatf("WRITES_DONE %0d, RETURN_DROPS %0d and %0d live entries, expected 2, 0 and 0",
+                     dut.writes_done, dut.return_drops, dut.live_entries));
+    end
+    if (wr_credits != 8 || rt_credits != 8 || cap_open[0] || cap_open[1]) begin
+      fail($sformatf("%0d write and %0d return credits of 8 back, capsules open %b at rest", wr_credits,
+                     rt_credits, {cap_open[1], cap_open[0]}));
+    end
+  endtask
+
   // ============================================================
   // Sequence and verdict
   // ============================================================
@@ -1461,11 +1639,12 @@ module ec_review_tb;
     int    recount_beats [] = '{0, 20, 20, 0, 63};
     int    recount_cut []   = '{0, 1, 2, 2, 2};
     int    resend_beats []  = '{0, 1, 20, 63};
+    int    request_delays [] = '{-1, 0, 10, 30, 50, 64, 70, 100, 130, 150};
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
              "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset",
-             "window_race", "b3_recount", "b3_resend"};
+             "window_race", "b3_recount", "b3_resend", "request_first"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1543,6 +1722,20 @@ module ec_review_tb;
                        own ? "its own resend" : "a COMPLETION");
             end
             restart();
+          end
+        end
+        "request_first": begin
+          if ($value$plusargs("delay=%d", delay)) begin
+            case_request_first(delay);
+          end else begin
+            foreach (request_delays[k]) begin
+              case_earlier = errors;
+              case_request_first(request_delays[k]);
+              if (errors != case_earlier) begin
+                $display("read requests held behind parity with W1's header at delay %0d", request_delays[k]);
+              end
+              restart();
+            end
           end
         end
         "window_race": begin
