@@ -18,6 +18,9 @@ module ec_slice_tb #(
   localparam logic [3:0]  WRITE_PARITY  = 4'd9;
   localparam logic [3:0]  READ_REQUEST  = 4'd10;
   localparam int          BEAT_CYCLES   = 64 / LANES;
+  localparam int          RATE_WARMUP   = 2000;
+  localparam int          RATE_CYCLES   = 30000;
+  localparam real         RATE_TARGET   = 62.0;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -243,6 +246,23 @@ module ec_slice_tb #(
 
   bit wr_after_header = 1'b0;
 
+  // Write port cycles of the throughput window, by what the port did
+  bit throughput = 1'b0;
+  int rate_start = 0;
+  int rate_end = 0;
+  int rate_beats = 0;
+  int rate_headers = 0;
+  int rate_no_credit = 0;
+  int rate_after_header = 0;
+  int rate_empty = 0;
+  int rate_credits = 0;
+  int rate_slow = 0;
+  int last_credit = -1;
+
+  function automatic bit in_window();
+    return throughput && cycle >= rate_start && cycle < rate_end;
+  endfunction
+
   always @(negedge clk) begin
     logic [514:0] entry;
 
@@ -250,6 +270,18 @@ module ec_slice_tb #(
       wr_credits = 8;
     end else if (wr_credit) begin
       wr_credits++;
+    end
+
+    // Credits come back as the slice takes entries into the datapath, so a
+    // wider spacing than one beat's cycles is a cycle that the datapath lost.
+    if (in_window() && wr_credit) begin
+      rate_credits++;
+      if (last_credit >= 0 && cycle - last_credit > BEAT_CYCLES) begin
+        rate_slow += cycle - last_credit - BEAT_CYCLES;
+      end
+    end
+    if (wr_credit) begin
+      last_credit = cycle;
     end
     wr_valid = 1'b0;
     if (traffic_on && cycle >= traffic_start && wr_queue.size() != 0 && wr_credits != 0
@@ -267,6 +299,19 @@ module ec_slice_tb #(
           first_data_cycle = cycle;
         end
         last_data_cycle = cycle;
+      end
+    end
+    if (in_window()) begin
+      if (wr_valid && entry[513]) begin
+        rate_beats++;
+      end else if (wr_valid) begin
+        rate_headers++;
+      end else if (wr_queue.size() == 0) begin
+        rate_empty++;
+      end else if (wr_after_header) begin
+        rate_after_header++;
+      end else if (wr_credits == 0) begin
+        rate_no_credit++;
       end
     end
     wr_after_header = wr_valid && !entry[513];
@@ -395,6 +440,14 @@ module ec_slice_tb #(
   int           latency_min = 1000;
   int           latency_max = 0;
   int           latency_first = -1;
+  int           capsule_start = 0;
+
+  // Capsule port cycles of the throughput window
+  int           out_headers = 0;
+  int           out_data = 0;
+  int           out_parity = 0;
+  int           out_no_credit = 0;
+  int           out_idle = 0;
 
   always @(negedge clk) begin
     cap_credit = 1'b0;
@@ -402,11 +455,27 @@ module ec_slice_tb #(
       void'(credit_due.pop_front());
       cap_credit = 1'b1;
     end
+    if (in_window()) begin
+      if (cap_valid && capsule.size() == 0) begin
+        out_headers++;
+      end else if (cap_valid && capsule[0][3:0] == WRITE_PARITY) begin
+        out_parity++;
+      end else if (cap_valid) begin
+        out_data++;
+      end else if (credit_due.size() >= 8) begin
+        out_no_credit++;
+      end else begin
+        out_idle++;
+      end
+    end
     if (!rst_n) begin
       credit_due.delete();
       capsule.delete();
     end else if (cap_valid) begin
       credit_due.push_back(cycle + credit_lag);
+      if (capsule.size() == 0) begin
+        capsule_start = cycle;
+      end
       capsule.push_back(cap_data);
       if (capsule.size() > 1 && capsule[0][3:0] == WRITE_DATA
           && sent_cycle.exists(cap_data[63:0])) begin
@@ -428,6 +497,27 @@ module ec_slice_tb #(
         capsule.delete();
         capsules++;
       end
+    end
+  end
+
+  // ============================================================
+  // Completions of the throughput load
+  // ============================================================
+  // Entries are {due cycle, stripe, tag}, one for every write capsule.
+  int            complete_lag = 3;
+  logic [79:0]   complete_due [$];
+
+  always @(negedge clk) begin
+    logic [511:0] header;
+
+    while (complete_due.size() != 0 && int'(complete_due[0][79:48]) <= cycle) begin
+      header        = '0;
+      header[3:0]   = COMPLETION;
+      header[23:8]  = complete_due[0][15:0];
+      header[55:24] = complete_due[0][47:16];
+      header[83:80] = 4'd1;
+      rt_queue.push_back({1'b1, header});
+      void'(complete_due.pop_front());
     end
   end
 
@@ -470,6 +560,11 @@ module ec_slice_tb #(
       end
     end else begin
       check_contents(w, opcode, strip);
+    end
+
+    if (throughput && (opcode == WRITE_DATA || opcode == WRITE_PARITY)) begin
+      complete_due.push_back({32'(cycle + complete_lag), w_stripe[w], w_tag[w]});
+      trace_capsule(w, opcode);
     end
   endtask
 
@@ -522,6 +617,121 @@ module ec_slice_tb #(
         fail($sformatf("capsule with opcode %0d", opcode));
       end
     endcase
+  endtask
+
+  // ============================================================
+  // Throughput load
+  // ============================================================
+  int w_number      [WRITES];
+  int w_data_first  [WRITES];
+  int w_data_end    [WRITES];
+  int w_parity_first[WRITES];
+  int w_parity_end  [WRITES];
+
+  function automatic bit write_done(input int w);
+    return w_seen_wd[w] == w_dmask[w] && w_seen_wp[w] == w_pmask[w];
+  endfunction
+
+  function automatic int entered(input int w, input int j, input int k);
+    return sent_cycle[w_new[w][j][k][63:0]];
+  endfunction
+
+  // One line a write once its capsules are all out: cycles its data beats
+  // entered, the gap after the write before it, the span of each strip on
+  // the write port, and the cycles its data and parity capsules left.
+  task automatic trace_capsule(input int w, input logic [3:0] opcode);
+    string spans;
+    int    gap;
+
+    if (opcode == WRITE_DATA) begin
+      if (w_data_first[w] < 0) begin
+        w_data_first[w] = capsule_start;
+      end
+      w_data_end[w] = cycle;
+    end else begin
+      if (w_parity_first[w] < 0) begin
+        w_parity_first[w] = capsule_start;
+      end
+      w_parity_end[w] = cycle;
+    end
+    if (!write_done(w)) begin
+      return;
+    end
+
+    gap = 0;
+    if (w_number[w] > 0) begin
+      gap = entered(w, 0, 0) - entered((w_number[w] - 1) % WRITES, 7, 63) - 1;
+    end
+    spans = "";
+    for (int j = 0; j < 8; j++) begin
+      spans = {spans, $sformatf(" %0d", entered(w, j, 63) - entered(w, j, 0) + 1)};
+    end
+    $display("  write %0d: in %0d..%0d (%0d, gap %0d), strips%s, data out %0d..%0d, parity out %0d..%0d",
+             w_number[w], entered(w, 0, 0), entered(w, 7, 63), entered(w, 7, 63) - entered(w, 0, 0) + 1,
+             gap, spans, w_data_first[w], w_data_end[w], w_parity_first[w], w_parity_end[w]);
+  endtask
+
+  // 8+4 full-stripe writes to consecutive stripes of the slice, with the
+  // write port kept full, capsule credits back after three cycles and a
+  // completion three cycles after every write capsule.
+  task automatic run_throughput();
+    int   count;
+    int   w;
+    real  rate;
+    real  bytes;
+
+    throughput  = 1'b1;
+    gap_percent = 0;
+    credit_lag  = 3;
+    rate_start  = cycle + RATE_WARMUP;
+    rate_end    = rate_start + RATE_CYCLES;
+    count       = 0;
+    while (cycle < rate_end) begin
+      if (wr_queue.size() < 64) begin
+        w = count % WRITES;
+        if (count >= WRITES && !write_done(w)) begin
+          fail($sformatf("write %0d still open when write %0d needs its slot", w_number[w], count));
+        end
+        define_write(w, 16'h8000 + 16'(count), 32'h0010_0000 + 32'(4 * count + SLICE), 8'hff, 4'hf, 1'b0);
+        w_number[w]       = count;
+        w_data_first[w]   = -1;
+        w_parity_first[w] = -1;
+        push_write_header(w);
+        push_write_data(w);
+        count++;
+      end
+      @(negedge clk);
+    end
+
+    for (int n = (count > WRITES ? count - WRITES : 0); n < count; n++) begin
+      wait_until_done(n % WRITES, $sformatf("throughput write %0d", n));
+    end
+    while (complete_due.size() != 0) begin
+      @(negedge clk);
+    end
+    wait_idle(40);
+    expect_register(4'h0, 64'(count), "WRITES_DONE");
+    expect_register(4'h2, 64'd0, "SLICE_STATUS");
+    if (wr_credits != 8 || rt_credits != 8) begin
+      fail($sformatf("credits not all returned: write %0d, return %0d", wr_credits, rt_credits));
+    end
+
+    rate  = real'(rate_beats) / real'(RATE_CYCLES);
+    bytes = 4.0 * 64.0 * rate;
+    $display("write port, cycles %0d to %0d: %0d data beats, %0d headers, %0d idle after a header,",
+             rate_start, rate_end - 1, rate_beats, rate_headers, rate_after_header);
+    $display("  %0d idle without a write credit, %0d idle with nothing to send",
+             rate_no_credit, rate_empty);
+    $display("write credits: %0d returned, %0d cycles lost beyond one a beat (%0d cycles)",
+             rate_credits, rate_slow, BEAT_CYCLES);
+    $display("capsule port: %0d header beats, %0d data beats, %0d parity beats, %0d idle with no credit, %0d idle",
+             out_headers, out_data, out_parity, out_no_credit, out_idle);
+    $display("data latency pin to pin: min %0d, max %0d cycles", latency_min, latency_max);
+    $display("throughput: %.4f data beats a cycle, %.2f B a cycle at four slices (%0d writes)",
+             rate, bytes, count);
+    if (bytes < RATE_TARGET) begin
+      fail($sformatf("throughput %.2f B a cycle at four slices, below %.1f", bytes, RATE_TARGET));
+    end
   endtask
 
   // ============================================================
@@ -644,6 +854,18 @@ module ec_slice_tb #(
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
     traffic_on = 1'b1;
+
+    if ($test$plusargs("throughput")) begin
+      $display("test: throughput of 8+4 full-stripe writes");
+      run_throughput();
+      $display("capsules checked: %0d", capsules);
+      if (errors != 0) begin
+        $display("FAIL: %0d errors", errors);
+        $fatal(1, "FAIL: %0d errors", errors);
+      end
+      $display("PASS");
+      $finish;
+    end
 
     // Registers after reset
     $display("test: registers after reset");

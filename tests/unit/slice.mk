@@ -21,6 +21,7 @@ SLICE_BAD_PARITY := parity row 0 beat 0 differs
 SLICE_BAD_EARLY  := FAIL
 
 .PHONY: slice slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad slice-tb16 slice-tb16-bad
+.PHONY: slice-throughput slice-throughput16
 
 slice: slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad slice-tb16 slice-tb16-bad
 
@@ -85,6 +86,18 @@ slice-tb16-bad: $(SLICE_TB16)
 	  echo "corrupted parity run at 16 lanes passed, it must fail"; exit 1; fi
 	grep -q '$(SLICE_BAD_PARITY)' $(SLICE_BUILD)/tb16_bad_parity.log
 	echo "bad run at 16 lanes failed as it must"
+
+# Throughput of 8+4 full-stripe writes at 32 and at 16 lanes, which fails
+# below the specification's write figure taken over four slices
+slice-throughput: $(SLICE_TB_BIN)
+	$(SLICE_TB_BIN) +verilator+seed+1 +verilator+rand+reset+2 +throughput > $(SLICE_BUILD)/tb_throughput.log 2>&1 \
+	  || { grep -E 'ERROR|FAIL|throughput:|idle|credits' $(SLICE_BUILD)/tb_throughput.log | tail -20; exit 1; }
+	grep -E 'throughput:|idle|credits|latency|PASS' $(SLICE_BUILD)/tb_throughput.log
+
+slice-throughput16: $(SLICE_TB16)
+	$(SLICE_TB16) +verilator+seed+1 +verilator+rand+reset+2 +throughput > $(SLICE_BUILD)/tb16_throughput.log 2>&1 \
+	  || { grep -E 'ERROR|FAIL|throughput:|idle|credits' $(SLICE_BUILD)/tb16_throughput.log | tail -20; exit 1; }
+	grep -E 'throughput:|idle|credits|latency|PASS' $(SLICE_BUILD)/tb16_throughput.log
 
 # Testbench in the four-state simulator. SIM_RUN comes from the tool make
 # file and takes the file list, top, seed and plusargs.
