@@ -45,10 +45,10 @@ Port                         Dir   Width   Function
 ``cap0_valid``               out   1       capsule stream 0 beat valid
 ``cap0_first``               out   1       first beat of a capsule
 ``cap0_last``                out   1       last beat of a capsule
-``cap0_chan``                out   1       slice of the beat: 0 for slice 0, 1 for slice 1
+``cap0_chan``                out   2       channel of the beat (section 2.2)
 ``cap0_data``                out   512     beat data
 ``cap0_ready``               in    1       transport ready
-``cap1_*``                   --    --      capsule stream 1, as stream 0; channel 0 for slice 2, 1 for slice 3
+``cap1_*``                   --    --      capsule stream 1, as stream 0
 ``ref_clk``                  in    1       156.25 MHz reference clock
 ``ref_rst_n``                in    1       reference-domain reset, active low, asynchronous
 ``pll_trim``                 in    8       PLL trim, timed to ``ref_clk``
@@ -82,22 +82,30 @@ None of them is counted in ``DROPS`` or ``RETURN_DROPS``. A beat with ``first`` 
 is unfinished aborts that packet.
 
 An aborted write packet leaves its stripe in an undefined state and sends no ``WRITE_PARITY`` capsule. Its last
-``WRITE_DATA`` capsule is cut short. The cut capsule has fewer than 64 data beats after its header, namely the data
-beats that arrived and at most one more beat of undefined content. A packet aborted right after its header or on a
-strip boundary sends, for its next strip of ``dmask``, a capsule whose one data beat has undefined content. Targets must complete a cut capsule like
-any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
+``WRITE_DATA`` capsule is cut short. The cut capsule holds the data beats that arrived and one more beat of undefined
+content, which carries ``last``. A packet aborted right after its header or on a strip boundary sends, for its next
+strip of ``dmask``, a capsule whose one data beat has undefined content. A write that still waits on the hazard
+table when it is aborted sends no capsule, and one that waits only for a free parity slot either sends none or is
+taken and cut. A strip cut after 63 data beats gives a
+capsule of 64 data beats whose last beat has undefined content, and a target cannot tell it from a whole strip.
+A stripe write packet whose last beat comes before the final beat of its final strip is aborted by that beat. Its
+last ``WRITE_DATA`` capsule holds the beats that arrived and ends on that beat, without a closing beat. Targets
+must complete a cut capsule like any other. The write's hazard-table entry stays live until the completions of its capsules and its outstanding old
 parity have returned (section 5.3), so a retry of the write waits for them.
 
-An aborted ``READ_DATA`` packet is not an arrived strip. The write that requested it keeps its destination's write
-port closed (ready rule 2) until the strip has arrived whole, so the target must send the strip again. Because the
-beats of the cut packet have already been added to the write's parity slot, the write then ends like an aborted
-write packet. Its new data passes as ``WRITE_DATA`` capsules, it sends no ``WRITE_PARITY`` capsule, its entry stays
+An aborted ``READ_DATA`` packet is not an arrived strip, whether the write that requested it is live or aborted,
+so the target must send the strip again whole. A cut packet for a write whose hazard-table entry is live does not
+count against that entry and is not counted in ``RETURN_DROPS``, and the entry stays live until the strip has
+arrived whole. A live write also keeps its destination's write port closed (ready rule 2) until then. Because the
+beats of the cut packet have already been added to the write's parity slot, the live write then ends like an
+aborted write packet. Its new data passes as ``WRITE_DATA`` capsules, it sends no ``WRITE_PARITY`` capsule, its entry stays
 live until the completions of its ``WRITE_DATA`` capsules and its outstanding old parity have returned,
 ``WRITES_DONE`` does not count it, and the stripe must be retried as a full-stripe write.
 
 Ready rules on the write port:
 
-1. ``wr_ready[d]`` is 0 in the cycle after a header beat for ``d`` transfers.
+1. ``wr_ready[d]`` is 0 in the cycle after a header beat for ``d`` transfers, and in the cycle after beat 63 of a
+   strip for ``d`` transfers unless that beat ends its packet.
 2. After a partial-write header for ``d``, ``wr_ready[d]`` stays 0 until slice ``d`` has all old data of the write
    (section 5.3).
 3. ``wr_ready[d]`` is 0 while slice ``d`` has no free write-queue credit and while the core is in reset. While the
@@ -112,9 +120,21 @@ Ready rules on the write port:
 
 A beat transfers on capsule stream ``N`` in a cycle in which ``capN_valid`` and ``capN_ready`` are both 1. A beat
 that is offered stays on the port, unchanged, until it transfers, except across a core reset. Each stream carries
-the capsules of two slices, interleaved beat by beat, and ``capN_chan`` names the slice. Capsules of one slice are
-never interleaved with each other. Configuration responses travel on stream 0 with ``cap0_chan`` = 0 and are
-never placed inside a capsule of slice 0.
+four channels, two for each of its slices, and ``capN_chan`` names the channel of every beat as below.
+
+============== ============================ ================================================
+``capN_chan``  Slice (stream 0, stream 1)   Capsules
+============== ============================ ================================================
+0              slice 0, slice 2             ``WRITE_DATA``, and ``CFG_RESPONSE`` on stream 0
+1              slice 1, slice 3             ``WRITE_DATA``
+2              slice 0, slice 2             ``READ_REQUEST`` and ``WRITE_PARITY``
+3              slice 1, slice 3             ``READ_REQUEST`` and ``WRITE_PARITY``
+============== ============================ ================================================
+
+Beats of different channels are interleaved beat by beat. Capsules of one channel are never interleaved with each
+other, and ``capN_first`` marks the header of each capsule. The parity capsules of a write can therefore leave
+while the data of the slice's next write passes on its other channel. Configuration responses are never placed
+inside a ``WRITE_DATA`` capsule of slice 0.
 
 After a core reset, an unfinished capsule is never completed. The next capsule on that channel starts with
 ``first`` set, and the transport must discard the unfinished one.
@@ -224,14 +244,14 @@ new data. When all contributions are in, the parity capsules leave as in section
 A ``READ_DATA`` packet is taken when its ``tag`` and ``stripe`` match a live partial write of the slice and its
 ``strip`` is one that the write has requested and not yet received. ``READ_DATA`` for an aborted write whose
 hazard-table entry is live is never taken. It is discarded whole, its credits are returned, and it counts against
-that entry. Any other ``READ_DATA`` packet is dropped whole, its credits are returned, and ``RETURN_DROPS`` counts
+that entry only if it arrived whole (section 2.1). Any other ``READ_DATA`` packet is dropped whole, its credits are returned, and ``RETURN_DROPS`` counts
 it.
 
 A ``COMPLETION`` reports ``count`` finished ``WRITE_DATA`` or ``WRITE_PARITY`` capsules of the write with its
 ``tag`` and ``stripe``. The hazard-table entry of a write is cleared when completions for all its write capsules
 (popcount of ``dmask`` plus popcount of ``pmask``) have arrived. The entry of an aborted write is cleared when
-completions for every ``WRITE_DATA`` capsule that it started, cut ones included, and every ``READ_DATA`` that it
-requested and had not yet received have arrived. A completion that matches no live entry is dropped and counted in
+completions for every ``WRITE_DATA`` capsule that it started, cut ones included, have arrived and every strip that
+it requested and had not yet received has arrived whole (section 2.1). A completion that matches no live entry is dropped and counted in
 ``RETURN_DROPS``. A count that exceeds what the entry still expects clears the entry. ``WRITES_DONE`` counts every
 cleared entry except those of aborted writes. A count of 0 has no effect on a live entry, and a completion with a count of 0 that matches no live
 entry is dropped and counted like any other. A return packet whose ``stripe[1:0]``
@@ -254,19 +274,23 @@ two writes to one stripe                                the later waits until ev
                                                         has returned, then runs as a miss
 two writes whose stripes share ``stripe[9:2]``          as above
 a write after an aborted write to one stripe or index   the later waits until every completion of a capsule
-                                                        that the aborted write started and its outstanding old
-                                                        parity have returned, then runs as a miss
-read data of an aborted write                           discarded and counted against its entry, not as a drop
+                                                        that the aborted write started has returned and its
+                                                        outstanding old parity has arrived whole, then runs as
+                                                        a miss
+read data of an aborted write                           discarded, not counted as a drop, and counted against
+                                                        its entry once it has arrived whole
 ``COEF_COMMIT`` and a header that uses the same profile the one that transfers first on the write port wins;
                                                         a header that waits on a hazard keeps the profile it read
 read data for a strip that has already arrived          dropped and counted
-read data cut by an abort                               not an arrived strip, the write waits for the strip whole
-                                                        and then ends without parity (section 2.1)
+read data cut by an abort                               not an arrived strip, for a live or an aborted write; a
+                                                        live write waits for the strip whole and then ends
+                                                        without parity (section 2.1)
 completion after its entry was cleared                  dropped and counted
 ``READ_DATA`` or ``COMPLETION`` during a core reset     not accepted (``rt_ready`` is 0)
 ``READ_DATA`` or ``COMPLETION`` after a core reset      dropped and counted, since the reset cleared every entry
-capsules of two slices on one stream                    order free, beats interleaved
-capsules of two writes in one slice                     order free between writes, whole capsules
+capsules of two channels on one stream                  order free, beats interleaved
+capsules of two writes in one slice                     order free between writes, whole capsules on each
+                                                        channel
 configuration responses and slice 0 capsules            order free, whole capsules
 configuration packets                                   answered in arrival order
 a ``CFG_WRITE`` of ``CTRL`` and a stripe header         the one that transfers first on the write port wins
@@ -339,8 +363,8 @@ Reset           Minimum length          Effect
 
 Because the hazard table is empty after a core reset, commands that were sent before the reset may still be in the
 network. ``CTRL.ENABLE`` is 0 after every core reset, and software must set it only once the transport has completed
-or cancelled every command issued before the reset and delivered or discarded every ``READ_DATA`` and
-``COMPLETION`` of those commands. Stripe writes that arrive while it is 0 are dropped and counted. A write that a
+or cancelled every command issued before the reset, delivered or discarded every ``READ_DATA`` and ``COMPLETION``
+of those commands, and discarded the unfinished capsule of every channel of both capsule streams. Stripe writes that arrive while it is 0 are dropped and counted. A write that a
 reset cut short must be retried as a full-stripe write, because a partial write whose data reached the targets
 without its parity leaves the old parity unusable. The retry may reuse the tag.
 
@@ -351,14 +375,10 @@ released.
 =========================
 
 A data beat of a write reaches its capsule port at most 14 core clock cycles after it transfers on the write port,
-when nothing contends for the path and the source sends the beat's strip without pauses. The cycle count runs from
-the cycle in which the beat transfers to the cycle in which its data is first offered on ``capN_data``. Beat 62 of
-a strip leaves only once the beat behind it has arrived (section 2.1), so a pause of the source before a strip's
-last beat adds to the latency of beat 62.
+when nothing contends for the path. The cycle count runs from the cycle in which the beat transfers to the cycle in
+which its data is first offered on ``capN_data``.
 
 Each slice takes one 512-bit beat every two cycles into its parity datapath, so the four slices process up to
-128 bytes a cycle. A slice sends the capsules of a write one at a time, and a ``WRITE_DATA`` capsule lasts as long
-as its strip takes to arrive. Full-stripe 8+4 writes from a source that serves the four destinations in turn
-therefore run at up to 56.8 bytes a cycle, since a write holds a slice's output for 2,308 cycles of the 2,048
-cycles of write-port time that it takes. A source that serves fewer destinations at a time lets their strips
-arrive faster, up to a slice's 32 bytes a cycle.
+128 bytes a cycle. A slice's parity capsules leave on their own channel while the next write's data passes, so
+full-stripe writes run at the write port's rate, 64 bytes a cycle less the header beat of each packet. At 16 byte
+lanes a slice takes one beat every four cycles, which still carries full-stripe writes at line rate.

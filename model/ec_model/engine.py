@@ -51,7 +51,8 @@ class Capsule:
 
     @property
     def channel(self):
-        return self.slice & 1
+        """Bit 0 names the slice of the stream, bit 1 the read-request and parity channel."""
+        return (self.slice & 1) | (0 if self.header.opcode == Opcode.WRITE_DATA else 2)
 
     def beats(self):
         beats = [self.header.encode()]
@@ -64,13 +65,13 @@ class Capsule:
 
     @property
     def lengths(self):
-        """Legal beat counts. A cut capsule may close with one beat of undefined content."""
+        """Legal beat counts. A cut capsule closes with one beat of undefined content."""
         if self.payload is None:
             return (1,)
         length = 1 + len(self.payload) // BEAT_BYTES
         if not self.extra_beat:
             return (length,)
-        return (2,) if length == 1 else (length, length + 1)
+        return (length + 1,)
 
 
 @dataclass
@@ -274,10 +275,9 @@ class Slice:
         # The strip in progress, or the next one on a strip boundary, leaves cut
         if not write.complete:
             strip = write.strips[len(write.new)]
-            arrived = len(write.incoming)
             write.sent.append(strip)
             self.emit(Opcode.WRITE_DATA, write, strip, beats_to_strip(write.incoming), cut=True,
-                      extra_beat=arrived < STRIP_BEATS - 1)
+                      extra_beat=True)
             write.incoming = []
         self.end_without_parity(write)
         self.advance()
@@ -312,13 +312,10 @@ class Slice:
         if entry is None or header.strip not in entry.write.requested:
             self.count_return_drop("read data matches no request")
             return None
-        read = ReadStrip(entry.write, header.strip)
-        if entry.write.aborted:
-            self.discard_read(read)
-        return read
+        return ReadStrip(entry.write, header.strip)
 
     def discard_read(self, read):
-        """Read data of an aborted write counts against its entry once, whole or cut."""
+        """Read data of an aborted write counts against its entry once it has arrived whole."""
         write = read.write
         if read.strip in write.requested:
             write.requested.discard(read.strip)
@@ -335,10 +332,11 @@ class Slice:
         self.advance()
 
     def read_aborted(self, read):
-        """A cut strip has not arrived, so it stays requested and the target must send it again."""
+        """A cut strip has not arrived, so it stays requested and the target must send it again.
+        That holds for an aborted write too, whose entry waits for the strip whole."""
         write = read.write
         if write.aborted:
-            self.discard_read(read)
+            self.engine.log.append(("read_cut", self.number, write.serial, read.strip, len(read.beats)))
             return
         write.read_cut = True
         self.engine.undefined_stripes.add(write.header.stripe)
