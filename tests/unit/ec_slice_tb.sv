@@ -36,6 +36,7 @@ module ec_slice_tb #(
   logic         rt_credit;
   logic         cap_valid;
   logic         cap_last;
+  logic         cap_chan;
   logic [511:0] cap_data;
   logic         cap_credit = 1'b0;
   logic         cfg_valid = 1'b0;
@@ -64,6 +65,7 @@ module ec_slice_tb #(
     .rt_credit  (rt_credit),
     .cap_valid  (cap_valid),
     .cap_last   (cap_last),
+    .cap_chan   (cap_chan),
     .cap_data   (cap_data),
     .cap_credit (cap_credit),
     .cfg_valid  (cfg_valid),
@@ -142,6 +144,7 @@ module ec_slice_tb #(
   logic [3:0]   w_seen_wp [WRITES];
   logic [11:0]  w_seen_rr [WRITES];
   logic         w_aborted [WRITES];
+  int           w_cut     [WRITES];
   int           w_capsules[WRITES];
   int           w_rr_order[WRITES][$];
 
@@ -221,6 +224,7 @@ module ec_slice_tb #(
     w_seen_wp[w] = '0;
     w_seen_rr[w] = '0;
     w_aborted[w] = 1'b0;
+    w_cut[w]     = 0;
     w_capsules[w] = 0;
     w_rr_order[w].delete();
   endtask
@@ -230,8 +234,9 @@ module ec_slice_tb #(
   // ============================================================
   // Entries are {closing beat, data beat, last, beat}. Inputs change on the
   // falling edge.
-  // The spine closes the write port for one cycle after every header, so
-  // the driver leaves that cycle empty too.
+  // The spine closes the write port for one cycle after every header and
+  // after beat 63 of a strip that does not end its packet, so the driver
+  // leaves those cycles empty too.
   logic [514:0] wr_queue [$];
   logic [512:0] rt_queue [$];
   int           wr_credits = 8;
@@ -244,7 +249,8 @@ module ec_slice_tb #(
   int           last_data_cycle = -1;
   int           releases = 0;
 
-  bit wr_after_header = 1'b0;
+  bit wr_closed = 1'b0;
+  int wr_strip_beat = 0;
 
   // Write port cycles of the throughput window, by what the port did
   bit throughput = 1'b0;
@@ -253,7 +259,7 @@ module ec_slice_tb #(
   int rate_beats = 0;
   int rate_headers = 0;
   int rate_no_credit = 0;
-  int rate_after_header = 0;
+  int rate_closed = 0;
   int rate_empty = 0;
   int rate_credits = 0;
   int rate_slow = 0;
@@ -285,7 +291,7 @@ module ec_slice_tb #(
     end
     wr_valid = 1'b0;
     if (traffic_on && cycle >= traffic_start && wr_queue.size() != 0 && wr_credits != 0
-        && !wr_after_header
+        && !wr_closed
         && $urandom_range(99) >= gap_percent) begin
       entry    = wr_queue.pop_front();
       wr_valid = 1'b1;
@@ -308,13 +314,16 @@ module ec_slice_tb #(
         rate_headers++;
       end else if (wr_queue.size() == 0) begin
         rate_empty++;
-      end else if (wr_after_header) begin
-        rate_after_header++;
+      end else if (wr_closed) begin
+        rate_closed++;
       end else if (wr_credits == 0) begin
         rate_no_credit++;
       end
     end
-    wr_after_header = wr_valid && !entry[513];
+    wr_closed = wr_valid && (!entry[513] || (wr_strip_beat == 63 && !entry[512]));
+    if (wr_valid) begin
+      wr_strip_beat = entry[513] ? (wr_strip_beat + 1) % 64 : 0;
+    end
     if (wr_credits > 8) begin
       fail("write credits above the queue depth");
     end
@@ -381,6 +390,7 @@ module ec_slice_tb #(
 
     sent = 0;
     w_aborted[w] = 1'b1;
+    w_cut[w]     = beats;
     for (int j = 0; j < 8; j++) begin
       if (w_dmask[w][j]) begin
         for (int k = 0; k < 64; k++) begin
@@ -431,10 +441,14 @@ module ec_slice_tb #(
   // ============================================================
   // Capsule port, credits back after a fixed lag, capsules checked whole
   // ============================================================
-  // Credits due while credit_hold is set are returned once it clears.
+  // Beats are gathered on their channel, so a capsule is checked once its
+  // last beat arrives whatever the other channel sent in between. Credits
+  // due while credit_hold is set are returned once it clears.
   int           credit_lag = 3;
   bit           credit_hold = 1'b0;
   int           credit_due [$];
+  logic [511:0] open_capsule [2][$];
+  int           open_start [2];
   logic [511:0] capsule [$];
   int           capsules = 0;
   int           latency_min = 1000;
@@ -448,6 +462,7 @@ module ec_slice_tb #(
   int           out_parity = 0;
   int           out_no_credit = 0;
   int           out_idle = 0;
+  int           out_between = 0;
 
   always @(negedge clk) begin
     cap_credit = 1'b0;
@@ -455,10 +470,13 @@ module ec_slice_tb #(
       void'(credit_due.pop_front());
       cap_credit = 1'b1;
     end
+    if (cap_valid && $isunknown(cap_chan)) begin
+      fail("capsule beat with an unknown channel");
+    end
     if (in_window()) begin
-      if (cap_valid && capsule.size() == 0) begin
+      if (cap_valid && open_capsule[cap_chan].size() == 0) begin
         out_headers++;
-      end else if (cap_valid && capsule[0][3:0] == WRITE_PARITY) begin
+      end else if (cap_valid && cap_chan) begin
         out_parity++;
       end else if (cap_valid) begin
         out_data++;
@@ -467,17 +485,21 @@ module ec_slice_tb #(
       end else begin
         out_idle++;
       end
+      if (cap_valid && open_capsule[!cap_chan].size() != 0) begin
+        out_between++;
+      end
     end
     if (!rst_n) begin
       credit_due.delete();
-      capsule.delete();
+      open_capsule[0].delete();
+      open_capsule[1].delete();
     end else if (cap_valid) begin
       credit_due.push_back(cycle + credit_lag);
-      if (capsule.size() == 0) begin
-        capsule_start = cycle;
+      if (open_capsule[cap_chan].size() == 0) begin
+        open_start[cap_chan] = cycle;
       end
-      capsule.push_back(cap_data);
-      if (capsule.size() > 1 && capsule[0][3:0] == WRITE_DATA
+      open_capsule[cap_chan].push_back(cap_data);
+      if (!cap_chan && open_capsule[0].size() > 1 && open_capsule[0][0][3:0] == WRITE_DATA
           && sent_cycle.exists(cap_data[63:0])) begin
         int latency;
 
@@ -493,8 +515,10 @@ module ec_slice_tb #(
         end
       end
       if (cap_last) begin
-        check_capsule();
-        capsule.delete();
+        capsule       = open_capsule[cap_chan];
+        capsule_start = open_start[cap_chan];
+        check_capsule(cap_chan);
+        open_capsule[cap_chan].delete();
         capsules++;
       end
     end
@@ -530,7 +554,7 @@ module ec_slice_tb #(
     return -1;
   endfunction
 
-  task automatic check_capsule();
+  task automatic check_capsule(input logic channel);
     logic [3:0] opcode;
     logic [3:0] strip;
     int         w;
@@ -546,6 +570,9 @@ module ec_slice_tb #(
       fail($sformatf("capsule header of write %0d opcode %0d strip %0d differs", w, opcode, strip));
     end
     w_capsules[w]++;
+    if (channel != (opcode != WRITE_DATA)) begin
+      fail($sformatf("capsule of opcode %0d on channel %0d", opcode, channel));
+    end
 
     // Every read request of a partial write leaves before its new data.
     if (opcode == WRITE_DATA && w_partial[w] && w_seen_rr[w] != {w_pmask[w], w_dmask[w]}) begin
@@ -553,11 +580,11 @@ module ec_slice_tb #(
                      w, strip, w_seen_rr[w], {w_pmask[w], w_dmask[w]}));
     end
 
-    // An aborted write sends whole capsules of undefined length and no parity.
-    if (w_aborted[w]) begin
-      if (opcode == WRITE_PARITY) begin
-        fail($sformatf("parity capsule of aborted write %0d", w));
-      end
+    // An aborted write sends no parity, and its data up to the cut
+    if (w_aborted[w] && opcode == WRITE_PARITY) begin
+      fail($sformatf("parity capsule of aborted write %0d", w));
+    end else if (w_aborted[w] && opcode == WRITE_DATA) begin
+      check_cut_data(w, strip);
     end else begin
       check_contents(w, opcode, strip);
     end
@@ -565,6 +592,44 @@ module ec_slice_tb #(
     if (throughput && (opcode == WRITE_DATA || opcode == WRITE_PARITY)) begin
       complete_due.push_back({32'(cycle + complete_lag), w_stripe[w], w_tag[w]});
       trace_capsule(w, opcode);
+    end
+  endtask
+
+  // Strips that arrived whole leave whole. The cut strip leaves its data
+  // beats and the closing beat, of undefined content, so a strip cut after 63
+  // beats gives 64 data beats. No strip after it starts.
+  task automatic check_cut_data(input int w, input logic [3:0] strip);
+    int order;
+    int arrived;
+
+    if (strip > 7 || !w_dmask[w][strip[2:0]]) begin
+      fail($sformatf("write-data capsule for strip %0d outside dmask", strip));
+      return;
+    end
+    if (w_seen_wd[w][strip[2:0]]) begin
+      fail("write-data capsule sent twice");
+    end
+    w_seen_wd[w][strip[2:0]] = 1'b1;
+    order = 0;
+    for (int j = 0; j < int'(strip); j++) begin
+      order += int'(w_dmask[w][j]);
+    end
+    arrived = w_cut[w] - 64 * order;
+    if (arrived < 0) begin
+      fail($sformatf("write-data capsule of write %0d strip %0d after its cut", w, strip));
+    end else if (arrived >= 64 && capsule.size() != 65) begin
+      fail($sformatf("write-data capsule of write %0d strip %0d of %0d beats before its cut, expected 65",
+                     w, strip, capsule.size()));
+    end else if (arrived < 64 && capsule.size() != arrived + 2) begin
+      fail($sformatf("cut write-data capsule of write %0d strip %0d of %0d beats, expected %0d",
+                     w, strip, capsule.size(), arrived + 2));
+    end else begin
+      for (int k = 0; k < 64 && k < arrived; k++) begin
+        if (capsule[k+1] !== w_new[w][strip[2:0]][k]) begin
+          fail($sformatf("write %0d strip %0d beat %0d data differs", w, strip, k));
+          break;
+        end
+      end
     end
   endtask
 
@@ -718,14 +783,15 @@ module ec_slice_tb #(
 
     rate  = real'(rate_beats) / real'(RATE_CYCLES);
     bytes = 4.0 * 64.0 * rate;
-    $display("write port, cycles %0d to %0d: %0d data beats, %0d headers, %0d idle after a header,",
-             rate_start, rate_end - 1, rate_beats, rate_headers, rate_after_header);
+    $display("write port, cycles %0d to %0d: %0d data beats, %0d headers, %0d closed after a header or strip,",
+             rate_start, rate_end - 1, rate_beats, rate_headers, rate_closed);
     $display("  %0d idle without a write credit, %0d idle with nothing to send",
              rate_no_credit, rate_empty);
     $display("write credits: %0d returned, %0d cycles lost beyond one a beat (%0d cycles)",
              rate_credits, rate_slow, BEAT_CYCLES);
-    $display("capsule port: %0d header beats, %0d data beats, %0d parity beats, %0d idle with no credit, %0d idle",
+    $display("capsule port: %0d header beats, %0d data beats, %0d parity beats, %0d idle with no credit, %0d idle,",
              out_headers, out_data, out_parity, out_no_credit, out_idle);
+    $display("  %0d beats inside an open capsule of the other channel", out_between);
     $display("data latency pin to pin: min %0d, max %0d cycles", latency_min, latency_max);
     $display("throughput: %.4f data beats a cycle, %.2f B a cycle at four slices (%0d writes)",
              rate, bytes, count);
@@ -1105,7 +1171,8 @@ module ec_slice_tb #(
     expect_register(4'h2, 64'd0, "SLICE_STATUS");
 
     // Cut one beat before its final beat, the closing beat makes the count
-    // whole, and only its abort bit tells the slice.
+    // whole, and only its abort bit tells the slice. The capsule carries 64
+    // data beats, the last of undefined content.
     $display("test: write cut one beat short");
     define_write(6, 16'h7012, 32'h0000_3B15, 8'b0000_0100, 4'b0011, 1'b0);
     push_write_header(6);
