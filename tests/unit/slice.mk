@@ -23,7 +23,8 @@ SLICE_BAD_EARLY  := FAIL
 .PHONY: slice slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad slice-tb16 slice-tb16-bad
 .PHONY: slice-throughput slice-throughput16
 
-slice: slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad slice-tb16 slice-tb16-bad
+slice: slice-lint slice-elab slice-tb slice-tb-bad slice-tb4 slice-tb4-bad slice-tb16 slice-tb16-bad \
+       slice-throughput slice-throughput16
 
 $(SLICE_BUILD):
 	mkdir -p $@
