@@ -759,6 +759,40 @@ parity banks against a bit-serial reference, the slice with its own directed cas
 engine top. Each has a run that must fail: an odd-cycle start of a beat pair, a flipped bit of old parity, and
 traffic one cycle too early after reset.
 
+3.1 Slice testbench
+-------------------
+
+The slice testbench drives ``ec_slice`` at its pins and is built at 32 and at 16 lanes. It gathers the capsule
+beats of each channel by ``cap_chan`` and checks every capsule once its last beat arrives, with ``WRITE_DATA`` on
+channel 0 and ``READ_REQUEST`` and ``WRITE_PARITY`` on channel 1. The capsule of a cut strip must hold the data
+beats that arrived and the closing beat, so a strip cut after 63 beats leaves 64 data beats. The write driver
+leaves the port empty in the cycle after each header and after each beat 63 that does not end its packet, as the
+spine does.
+
+With ``+throughput`` the testbench sends 8+4 ``FULL_WRITE`` packets to consecutive stripes of the slice, each beat
+as soon as a write credit is free. It returns each capsule credit three cycles after its beat and a completion of
+count 1 three cycles after every write capsule, so the hazard table drains, and checks every capsule as above. The
+data beats on the write port are counted over 30,000 cycles that start 2,000 cycles after the load. The run fails
+when four slices at that rate would carry less than 62 B a cycle, the specification's write target (Doldrums-EC
+specification, section 9), which is 0.2422 data beats a cycle at each slice. It also prints, for every write, the
+span of each strip on the write port and the cycles in which its capsules left. ``make slice-throughput`` and
+``make slice-throughput16`` run it at 32 and at 16 lanes, and ``make slice`` includes both.
+
+The figures, in data beats a cycle and in B a cycle at four slices, are below.
+
+======= ================================== ==================
+Lanes   RTL before the capsule channels    RTL of this commit
+======= ================================== ==================
+32      0.3935, 100.73                     0.5000, 128.00
+16      0.2223, 56.92 (fails)              0.2500, 64.00
+======= ================================== ==================
+
+At 32 lanes four slices could take twice the write port's 64 B a cycle, so only the 16-lane figure bounds the
+engine. The checks were seen to fail on bad RTL. The channel check failed on a copy of the RTL that sent every
+beat on channel 0 (``capsule of opcode 9 on channel 0``), and the cut check failed on the RTL before the capsule
+channels, whose strip cut after 63 beats left 63 data beats (``cut write-data capsule of write 6 strip 2 of 64
+beats, expected 65``).
+
 4. Four-state reset check
 =========================
 
