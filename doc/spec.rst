@@ -368,7 +368,7 @@ Unit                         Change                                            R
 ``ec_capsule_builder``,      capsules leave on two channels, write data on     bench run ``line_rate`` and the slice
 ``ec_slice``,                channel 0 and read requests and parity on         testbench's throughput run: full-stripe
 ``ec_merge``,                channel 1, interleaved beat by beat, with the     writes reached 51.5 to 55.6 B a cycle with
-``ec_cap_port``, ``ec_top``  new slice pin ``cap_chan`` and two-bit            a source serving in turn, and 14.3 B a
+``ec_cap_port``, ``ec_top``  new slice pin ``cap_chan`` and two-bit            a source serving in turn, and 14.2 B a
                              ``capN_chan``                                     cycle a slice at 16 lanes, since parity
                                                                                capsules held the slice's output
 ``ec_slice_ingress``,        beat 62 no longer waits for the beat behind it,   bench run ``paced``: beat 62 took 14 + P

@@ -12,36 +12,31 @@ to the RDMA transport. The top level `ec_top` holds the spine, the PLL black box
 hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM macros in all.
 
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice run
-46 and top run T29, on the RTL with the mended abort and return-cut paths and the 16-lane datapath. The slice's
-whole sign-off run with `--record` ends in **SIGNOFF PASS** (27 checks): setup +4.8 ps, hold +3.4 ps, port register
-skew 26.7 ps against 32, no pin over the slew limit, IR drop 0.49% against 0.5%, gate-level simulation, equivalence,
-DRC, LVS, routing, coverage and mutants. Its eco stage now ends with two trims on the routed wires, a slower
-threshold flavor for port clock leaves that lie early and stronger drivers for nets over 290 ps, which mended the
-two checks that run 45 failed. The top, laid out on the slice's new views, misses setup by 22.5 ps and hold at FF
-by 14.0 ps in its flow, both at the return port registers, whose clock arrives 89 ps before the reference register
-at SS and 55 ps after it at FF, so that no delay on the pin's path meets both. The top's whole sign-off run with `--record` on T29 ends in SIGNOFF FAIL with 26 checks passed, among them clocks, electrical, IR drop (1.97% against 2.0%), routing, DRC, LVS, gate-level simulation, coverage, mutants and levels; it fails on slack at those registers (setup -16.0 ps on 258 ends at SS, hold -16.0 ps on 375 ends at FF). The write and
-ingest throughput goals are not met. Every open item is listed below and in `signoff/pending`.
+47 and top run T31, on the fifteenth RTL: each slice sends its capsules on two channels, write data on one and read
+requests and parity on the other, so full-stripe writes run at the write port's rate; every data beat meets the
+14-cycle latency whatever the source's pace; and review fault B3 is mended. SLICE_STATUS_TEXT TOP_STATUS_TEXT The
+ingest goal is not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
 
 *The top level routed, with the four slices as hardened blocks, the PLL, its keep-out ring and supply band at the
-centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T29, the flow of commit
-`5ffc253`).*
+centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T31, the flow of commit
+`0e4b1a9`).*
 
 ![ec_slice routed](doc/images/ec_slice_routed.png)
 
 *The slice routed (R0, spine-facing edge west): the logic column along the west edge with the hazard table, and the
-sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 46, the flow
-of commit `5ffc253`).*
+sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 47, the flow
+of commit `5080574`).*
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `7023acf`. After the freeze, an RTL change needs a reason from a report, a review case
 or a failing test. The specification, section 5.1, lists each change made since with its reason. The last ones
-mend the ports' abort and return-cut paths (the hazard lookup behind an aborted header, the discard of a waiting
-write by its closing beat, the slice pin `rt_abort` for a cut `READ_DATA` packet, a cut capsule ending on beat
-62, and review faults B1 and B2) and make the slice correct at 16 lanes. The layouts of this README are of that
-fourteenth RTL. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um (303,206 um2, aspect
+give each slice two capsule channels (the slice pin `cap_chan` and a two-bit `capN_chan` at the top), drop the
+hold of a strip's beat 62, close the write port for a cycle after each strip's beat 63, send read requests ahead
+of parity, and mend review fault B3. The design review of the capsule channels is section 5 of
+`doc/design_review.rst`. The layouts of this README are of that fifteenth RTL. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um (303,206 um2, aspect
 1.11), for a starting utilization of 63.0% (`doc/floorplan.rst`, section 2.1, and the specification, section 5.1);
 it is a goal of the top's locked limits.
 
