@@ -163,24 +163,28 @@ The whole copy follows, then a ``FULL_WRITE`` to the stripe (tag 0x0004, ``dmask
 (strip 10) returns 300 cycles later. The cut copy is not an arrived strip (interface specification, section 2.1),
 so the aborted write's entry waits for row 2, and the later write must offer no capsule before it returns.
 
-The figures on the RTL before the capsule-channel change and on the RTL of this commit are below, for seeds 1 to 3.
+The figures on the RTL of this commit are below. The workload run's figures are those of the sign-off command's
+run in Verilator and of ``make bench-runs`` in the four-state simulator, whose random draws differ, so the same
+windows carry other loads. The sustained windows are those of the ``line_rate`` and ``ingest`` runs in the
+four-state simulator.
 
-==================================== ============ =============== =============== ==============================
-Figure                               Target       Before          This RTL        Note
-==================================== ============ =============== =============== ==============================
-``data_latency_cycles``              at most 14   14              14              every slice, idle engine
-``write_turn_bytes_per_cycle``       --           54.80 to 54.84  63.88           ready destinations in turn
-``write_random_bytes_per_cycle``     --           58.92 to 59.91  63.88           ready destinations at random
-``write_bytes_per_cycle``            at least 62  54.80 to 54.84  63.88           met
-``ingest_turn_bytes_per_cycle``      --           85.71 to 89.86  97.55 to 99.33  ready destinations in turn
-``ingest_random_bytes_per_cycle``    --           89.35 to 93.46  98.71 to 101.24 ready destinations at random
-``ingest_bytes_per_cycle``           at least 120 85.71 to 89.86  97.55 to 99.33  not met (goal check), section 2
-==================================== ============ =============== =============== ==============================
+==================================== ============ ==================== ==================== =====================
+Figure                               Target       Workload, Verilator  Workload, four-state Sustained windows
+==================================== ============ ==================== ==================== =====================
+``data_latency_cycles``              at most 14   14                   14                   14 (``paced``)
+``write_turn_bytes_per_cycle``       --           63.87                63.87                63.88
+``write_random_bytes_per_cycle``     --           63.87                63.87                63.88
+``write_bytes_per_cycle``            at least 62  63.87                63.87                63.88, met
+``ingest_turn_bytes_per_cycle``      --           100.86               99.45                101.75 to 102.21
+``ingest_random_bytes_per_cycle``    --           100.05               101.83               101.11 to 103.45
+``ingest_bytes_per_cycle``           at least 120 100.05               99.45                101.11, not met
+==================================== ============ ==================== ==================== =====================
 
-Single windows vary more than the figures. Before the change, windows with the source serving in turn gave 51.46
-to 57.35 B a cycle, depending on the destination served first and the cycle in which the load started, and ingest
-windows gave 85.71 to 96.45 B a cycle. On this RTL every write window gives 63.88 B a cycle, the port's rate less
-one header beat in 513, and ingest windows give 97.55 to 105.98.
+Every write window gives 63.87 or 63.88 B a cycle, the port's rate less one header beat in 513, whatever the
+source and seed. Before the capsule-channel change, windows with the source serving in turn gave 51.46 to 57.35 B
+a cycle, depending on the destination served first and the cycle in which the load started. The lowest ingest
+figure measured on this RTL is 99.45 B a cycle, the short in-turn window of the workload run in the four-state
+simulator.
 
 1.1 Coverage
 ------------
@@ -400,6 +404,13 @@ simulators and builds, so ``table_full`` now writes every row of every slice.
 
 1.3 Survivors of the last mutants checks
 ----------------------------------------
+
+On the fifteenth RTL the slice's whole sign-off run on slice run 47 left the same three survivors as on run 46
+(``write_active`` in the next slot's select at ``ec_slice_ingress.sv`` line 606, bit 11 of ``writes_done`` at
+``ec_stripe_seq.sv`` line 1109, and ``flush_count`` at line 1063), and the top's whole run on T31 left four in the
+classes analysed below (``write_rows`` at ``ec_slice_ingress.sv`` line 688, ``last_source`` under reset at line
+705, and bit 3 of ``rs_rows`` and ``return_active`` in the logic of ``return_rows`` at line 695). The rest of this section is the analysis
+made on the survivors of slice run 45, whose line numbers are of that RTL.
 
 The mutants check left six survivors in the slice's whole sign-off run on slice run 45 (``dut.u_slice_sw``
 mutated) and six in the top's check (``--only mutants``). Each was put by hand into a copy of the RTL in the build

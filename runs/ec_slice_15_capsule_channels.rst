@@ -2,9 +2,9 @@
 .. ec_slice_15_capsule_channels.rst   Slice run 47
 .. ============================================================
 
-=====================================================
+=======================================================
 Run 47: the fifteenth RTL, two capsule channels a slice
-=====================================================
+=======================================================
 
 1. Cause
 ========
@@ -57,4 +57,42 @@ trace and shift simulation of its 16 chains (``make scan-ec_slice``) and the flo
 3. Sign-off
 ===========
 
-SIGNOFF_SECTION
+``signoff run signoff/ec_slice.toml --record`` ran whole on run 47 in 111 minutes, beside the top's flow and,
+from its 72nd minute, the top's whole sign-off run. It ended in SIGNOFF FAIL with 26 checks passed and the IR
+drop failed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1831 s
+   PASS  gatesim      24 of 24 items passed, 5173 s
+   PASS  clocks       10 of 10 items passed, 5159 s
+   PASS  power        3 of 3 items passed, 6429 s
+   FAIL  ir           0 of 2 items passed, 6648 s
+           fail drop/VDD: 0.63 % (at most 0.5), 4.41 mV at clkbuf_port_38_stub (38.34, 163.89)
+           fail drop/VSS: 0.707 % (at most 0.5), 4.95 mV at clkbuf_port_45_stub (38.34, 163.08)
+   SIGNOFF FAIL ec_slice (not signed off): 26 passed; failed: ir
+
+The drop is local. The 48 instances more than 2.5 mV down on VDD lie at the east end of the logic column's rows
+(x 36.9 to 38.8 um), from y 162.5 to 194.7 um, and the worst at its foot, where eight ``BUFx12`` stubs of the port
+register clock groups stand with their shared tap within 2.5 um of each other (x 36.9 to 37.9 um, y 162.5 to
+165.0 um). The clock tree stage places every group's stub at the output of the tap that feeds it, so these nine
+cells switch every cycle at the far end of the same few rails. Run 46 had its largest cluster (eleven
+stubs) elsewhere in the column and read 0.47% and 0.49%. Spreading the stubs along their groups' paths, or
+keeping them off the ends of the rows, is the next change to the clock tree stage. It was not made in this run,
+because a new slice layout would also need a new top layout and sign-off.
+
+================================= ================== ==================
+Figure                            Run 46             Run 47
+================================= ================== ==================
+Setup, func SS (ps)               +4.8               +3.8
+Hold, func FF (ps)                +3.4               +5.5
+Port register skew, SS (ps)       26.7               21.1
+IR drop, VDD / VSS                0.47% / 0.49%      0.63% / 0.71%
+Power (mW)                        180.7              184.6
+Coverage, lines / branches        99.35% / 98.48%    99.35% / 98.77%
+Mutants, all / control            29 of 30, 18 of 20 29 of 30, 18 of 20
+================================= ================== ==================
+
+The mutants left are ``write_active`` in the next slot's select, bit 11 of ``writes_done`` and ``flush_count``, as
+on run 46. The bench figures of the sign-off's workload run are a write rate of 63.87 B a cycle and ingest of
+100.05 B a cycle.

@@ -14,7 +14,11 @@ hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice run
 47 and top run T31, on the fifteenth RTL: each slice sends its capsules on two channels, write data on one and read
 requests and parity on the other, so full-stripe writes run at the write port's rate; every data beat meets the
-14-cycle latency whatever the source's pace; and review fault B3 is mended. SLICE_STATUS_TEXT TOP_STATUS_TEXT The
+14-cycle latency whatever the source's pace; and review fault B3 is mended. The slice's whole sign-off run with `--record` on run 47 passes every check but one (26 of 27): setup +3.8 ps,
+hold +5.5 ps, port register skew 21.1 ps against 32, gate-level simulation, equivalence, DRC, LVS, coverage and
+mutants. It fails the static IR drop, 0.63% on VDD and 0.71% on VSS against 0.5%, at a cluster of nine port clock
+buffers that the clock tree stage stacked at the end of a few rails; run 46 of the previous RTL had read 0.47% and
+0.49%. TOP_STATUS_TEXT The
 ingest goal is not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -43,96 +47,92 @@ it is a goal of the top's locked limits.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure. Slice figures come from slice
-run 46 and its whole sign-off run, top figures from top run T29 and its whole sign-off run (the flow of commit
-`5ffc253`; `runs/ec_slice_14_eco_trims.rst`, `runs/ec_top_13_slice_trims.rst`). Bench figures come from the
-sign-off command's bench and goal checks on the RTL and bench of this commit, flat timing from `make flat-timing` on
-runs 46 and T29.
+run 47 and its whole sign-off run, top figures from top run T31 and its whole sign-off run (the flows of commits
+`5080574` and `0e4b1a9`; `runs/ec_slice_15_capsule_channels.rst`, `runs/ec_top_14_capsule_channels.rst`). Bench
+figures come from the sign-off command's bench and goal checks and from `make bench-runs` on the RTL and bench of
+this commit. Flat timing was not run on runs 47 and T31; its row gives runs 46 and T29.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +4.8 ps (sign-off, run 46); top -16.0 ps on 258 return port registers (sign-off, T29; -22.5 ps in the flow) | slice met, top open |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +3.4 ps at FF (sign-off, run 46); top -16.0 ps on 375 return port registers at FF, -3.2 ps on 3 at TT (sign-off, T29) | slice met, top open |
-| Port register skew | 32 ps | slice 26.7 ps (sign-off, run 46); top 11.1 ps (sign-off, T29) | met |
-| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | flat on runs 46 and T29: 558.1 to 650.4 ps, skew 92.4 ps; the latest flops of `u_slice_sw` 10.4 ps late | open |
-| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` -23.3 ps, `tx_clk` +22.9 ps from the flops' mean (SS, flat, runs 46 and T29) | met |
-| Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 46); top met (sign-off, T29) | met |
-| SLVT share | at most 25% | slice 9.8%, top 5.9% (flow) | met |
+| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +3.8 ps (sign-off, run 47); top {T_SETUP} | slice met, top open |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +5.5 ps at FF (sign-off, run 47); top {T_HOLD} | slice met, top open |
+| Port register skew | 32 ps | slice 21.1 ps (sign-off, run 47); top {T_SKEW} | {SKEW_STATUS} |
+| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | not run on runs 47 and T31; flat on runs 46 and T29: 558.1 to 650.4 ps, skew 92.4 ps, the latest flops of `u_slice_sw` 10.4 ps late | open |
+| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | not run on runs 47 and T31; `fe_clk` -23.3 ps, `tx_clk` +22.9 ps from the flops' mean on runs 46 and T29 | met on runs 46 and T29 |
+| Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 47); top {T_ELEC} | {ELEC_STATUS} |
+| SLVT share | at most 25% | slice 8.1%, top 5.4% (flow) | met |
 | Starting utilization | 63% | 63.0% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
-| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T29: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.47% VDD, 0.49% VSS (sign-off, run 46); top 1.97% VDD, 1.82% VSS (sign-off, T29) | met |
-| PLL supply | drop plus ground rise at most 2% | 1.643% (5.51 mV drop, 5.99 mV rise; `make pll-supply` on T29) | met |
-| Data latency | at most 14 cycles | 14, for strips sent without pauses | met |
-| Write throughput | at least 62 B a cycle | 51.35 (source in turn), 56.0 to 57.9 (at random) | open |
-| Ingest throughput | at least 120 B a cycle | 94.2 | open |
-| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.48% of branches (sign-off, run 46); top 99.54% and 98.92% (sign-off, T29) | met |
-| Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 18 of 20 in control (sign-off, run 46); top 28 of 30 and 18 of 20 (sign-off, T29) | met |
-| Cells | slice 60,000, spine 28,000 (estimates) | slice 88,457 synthesized, 113,778 routed; spine 62,794 synthesized, 94,674 routed | estimate corrected |
+| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T31: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.63% VDD, 0.71% VSS, at a cluster of port clock stubs (sign-off, run 47); top {T_IR} | {IR_STATUS} |
+| PLL supply | drop plus ground rise at most 2% | {PLL_SUPPLY} | {PLL_STATUS} |
+| Data latency | at most 14 cycles | 14, at every pace of the source (bench runs `workload` and `paced`) | met |
+| Write throughput | at least 62 B a cycle | 63.87 to 63.88 in every window, with a source in turn and at random (bench runs `workload` and `line_rate`); 64.0 at 16 lanes (slice testbench) | met |
+| Ingest throughput | at least 120 B a cycle | 99.45 in the lowest window; 100.05 in the goal check's run; 101.11 to 103.45 over eight sustained windows | open |
+| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.77% of branches (sign-off, run 47); top {T_COV} | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 18 of 20 in control (sign-off, run 47); top {T_MUT} | met |
+| Cells | slice 60,000, spine 28,000 (estimates) | slice 89,909 synthesized, 112,438 routed; spine 64,222 synthesized, 92,824 routed | estimate corrected |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/spec.rst`, `doc/interface.rst`), the review table with R1 to R12,
-S1 to S6 and the reviews of the write and return abort flags (`doc/design_review.rst`), the reference model and
-the two Murphi models, the full-size RTL of both levels with the port defects of the abort and return-cut paths
-mended and the slice correct at 16 lanes, the self-checking top-level testbench (every run of its list passes) and
-the review cases (all 20 pass), the constraints of both levels and modes, floorplan, power grid, scan chains and
-their shift simulation (both levels pass on runs 46 and T29), clock trees, routing and GDS of both levels, the
-four-state reset check, the credit-loop check, equivalence of each level's last netlist with the RTL (both pass on
-runs 46 and T29), and the slice's sign-off (SIGNOFF PASS on run 46).
+S1 to S6, the reviews of the write and return abort flags and the review of the capsule channels
+(`doc/design_review.rst`), the reference model and the two Murphi models, the full-size RTL of both levels with
+two capsule channels a slice, the port defects of the abort and return-cut paths and review fault B3 mended and the
+slice correct at 16 lanes, the self-checking top-level testbench (every run of its list passes), the slice
+testbench with its throughput runs at 32 and 16 lanes, and the review cases (all 21 pass), the constraints of both
+levels and modes, floorplan, power grid, scan chains and their shift simulation (both levels pass on runs 47 and
+T31), clock trees, routing and GDS of both levels, the four-state reset check, the credit-loop check, equivalence of
+each level's last netlist with the RTL (both pass on runs 47 and T31), full-stripe write throughput and the
+14-cycle latency at every pace, and every check of the slice's sign-off on run 47 but IR drop.
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Top setup and hold at the return port registers `u_return.p_data`: -22.5 ps at SS and -14.0 ps at FF in the
-  flow (-16.0 ps and -16.0 ps at sign-off). The input delay counts from the register nearest the mean. The return port registers
-  are clocked 89 ps before it at SS and 55 ps after it at FF, 30 ps early and 20 ps late without the derates,
-  since their branch's last stages drive lighter loads whose delay scales less between the corners, and a port
-  path shares no tree with its register, so the 5% derates count in full. Their hold buffers at FF then take the
-  setup room at SS. T28 had the same structure and missed setup by 4.3 ps with hold met; a fix needs a branch for
-  these registers that scales like the reference's (`runs/ec_top_13_slice_trims.rst`).
-- Insertion window: flat on runs 46 and T29 the latest flops of the slice copy `u_slice_sw` are clocked at 650.4 ps,
-  10.4 ps beyond 640. Each slice pin is fed from the first cell of the trunk's padding through two cells of its
-  own, and arrived 21.5 to 26.8 ps after its target already in the tree stage. An earlier tap, ahead of the
-  padding, was not tried.
-- Flat timing on runs 46 and T29: setup -36.3 ps on 832 ends at the top's return port registers, and hold -3.3
-  ps at FF on 15 ends (two capsule outputs and return port registers), read against the mean of all flops of both
-  levels; every path across the slice edges and the forwarded clocks are met (`make flat-timing`).
-- Write throughput: 51.35 B a cycle against 62 with a source that serves the ready destinations in turn (56.0 to
-  57.9 at random). A slice sends one capsule at a time and a `WRITE_DATA` capsule lasts as long as its strip takes
-  to arrive, which bounds the port at 56.8 B a cycle, and at 51.0 while both slices of a stream drain their parity
-  at once (the specification, section 9). Lifting it needs a strip buffer at each slice's output or capsules of one
-  slice interleaved on a stream, which the interface does not allow.
-- Ingest: 94.2 B a cycle against 120, sustained. With write-port rule 2 in place no queue depth reaches 120 even
-  with free parity drains, since a partial write's reads start only behind the earlier write's data on the write
-  port (`doc/verification.rst`, section 2.4).
-- Latency: 14 cycles holds for strips sent without pauses. Beat 62 of a strip waits until the beat behind it is
-  known, so that a strip cut after 63 beats ends on beat 62, and a pause of the source before a strip's last beat
-  adds to that beat's latency.
-- Review fault B3 (`doc/design_review.rst`, section 4) is mended in the RTL: read data that no slot takes now counts
-  against an aborted entry only once it has arrived whole, and its review cases `b3_recount` and `b3_resend` pass.
-  The change adds flip-flops to the slice, so runs 46 and T29 are of the RTL before it, and both levels need new
-  layouts.
+- Slice IR drop on run 47: 0.63% on VDD and 0.71% on VSS against 0.5%, at the east end of the logic column's rows,
+  where eight port register clock stubs stand with their shared tap. The clock tree stage places each group's stub
+  beside the tap that feeds it; spreading the stubs is the next change, which needs a new slice layout and then a
+  new top layout (`runs/ec_slice_15_capsule_channels.rst`). The top's IR-drop check takes each slice at 168.8 mW,
+  the figure of an earlier slice run, while run 47's power check gives 184.6 mW.
+- Top setup and hold at the return port registers `u_return.p_data`: {T_PORT_TEXT} The return port registers are
+  clocked 86 ps before the reference register at SS, since their branch's last stages drive lighter loads whose
+  delay scales less between the corners, and a port path shares no tree with its register, so the 5% derates count
+  in full. Their hold buffers at FF then take the setup room at SS. Runs T28 to T31 of the same structure differ by
+  chance in where those buffers land; a fix needs a branch for these registers that scales like the reference's
+  (`runs/ec_top_14_capsule_channels.rst`).
+- Flat timing, insertion window and forwarded clocks were not run on runs 47 and T31. On runs 46 and T29 flat
+  timing failed on setup -36.3 ps at the return port registers, hold -3.3 ps at FF on 15 ends, and the insertion
+  window, the latest flops of the slice copy `u_slice_sw` 10.4 ps beyond 640 ps, since each slice pin is fed from
+  the first cell of the trunk's padding and arrived 21.5 to 26.8 ps after its target already in the tree stage.
+- Ingest: 99.45 B a cycle against 120 in the lowest window measured. With write-port rule 2 in place no queue depth
+  reaches 120 even with free parity drains, since a partial write's reads start only behind the earlier write's
+  data on the write port (`doc/verification.rst`, section 2.4). The goal check judges the workload run's two short
+  windows, because gate-level simulation repeats that run; the sustained windows run on RTL in `make bench-runs`.
 - The slice is correct at 16 and 32 lanes; other values of `LANES` stop at elaboration, since a 64-byte beat does
   not split into whole parts of them.
-- Surviving mutants: the testbench has cases for five of the last survivors, and the slice's sign-off now leaves
-  three (`write_active` in the next slot's select, which changes nothing at the ports; bit 11 of `writes_done`,
-  which needs 2,048 writes in one slice; `flush_count`, which changes only when parity leaves). The top's sign-off leaves `return_rows`, `write_rows` and `return_active` in one slice each and `last_source` under reset, none of which changes what the ports show from the check's start states. The
-  verification document, section 1.3, gives the reasoning for each.
+- Surviving mutants: the slice's sign-off leaves three (`write_active` in the next slot's select, which changes
+  nothing at the ports; bit 11 of `writes_done`, which needs 2,048 writes in one slice; `flush_count`, which
+  changes only when parity leaves); {T_SURVIVORS} The verification document, section 1.3, gives the reasoning for
+  the survivors of the previous RTL.
+- Review case C5 (the closing beat of a cut strip carries the aborting header's raw bits as its undefined content)
+  has no fix, and C3 (the reset fence for every capsule channel) is a rule for software that no test covers
+  (`doc/design_review.rst`, section 5).
 - Shift-mode port delays: the constraints follow the tester's timing set of the specification (section 8), while
   the sign-off command's default bar for ports without a budget asks a minimum delay of at most 0 in shift mode;
   both `sdc` items stand in `signoff/pending`.
-- Hand-off: `make handoff` and `make handoff-checks` were not run on runs 46 and T29, so the views in
-  `build/handoff`, the slice copies' port budgets and the release notes still describe runs 43 and T26 of the
-  previous RTL. Release 1.0 is not cut.
+- Hand-off: `make handoff` and `make handoff-checks` were not run on runs 47 and T31, so the views in
+  `build/handoff`, the slice copies' port budgets, the integration notes' figures and the release notes still
+  describe runs 43 and T26 of an earlier RTL. Release 1.0 is not cut.
 
 The project's own checks are `make check` (floorplan and scan targets), `make check-final-ec_top` (keep-out ring of
 the routed top), `make flat-timing` (setup, hold, insertion, skew and forwarded clocks across both levels),
 `make scan-ec_slice scan-ec_top` (shift through every chain), `make pll-supply` (PLL supply on the sign-off IR-drop
 results), `make xcheck` (four-state reset), `make check-credit-loop`, `make bench-runs` (every run of the
-testbench's list), `make review-cases` and `make review-misses`. Each was seen to fail on a bad input (`make
-scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`, `check-final-selftest`, `xcheck-selftest`; a bench
-run and a review case on faulty RTL; `review-misses` on a listed case that passes). On runs 46 and T29, `make
-check`, `check-final-ec_top`, `scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice` and
-`equiv-ec_top` passed, and `make flat-timing` failed as above. `make pll-supply` passed on T29 (1.643% against 2%).
+testbench's list), `make slice` (the slice testbench), `make review-cases` and `make review-misses`. Each was seen
+to fail on a bad input (`make scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`,
+`check-final-selftest`, `xcheck-selftest`; a bench run, a slice testbench run and a review case on faulty RTL;
+`review-misses` on a listed case that passes). On runs 47 and T31, `make check`, `check-final-ec_top`,
+`scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice`, `equiv-ec_top` and the flow gate passed;
+{OWN_TEXT}
 
 ## Building and testing
 
@@ -145,19 +145,15 @@ The test command is:
 
     make ci
 
-It runs the reference-model tests, the unit benches (the slice's at 32 and at 16 lanes), the four-state reset check
+It runs the reference-model tests, the unit benches (the slice's at 32 and at 16 lanes, with their throughput
+runs), the four-state reset check
 with its self-test, every run of the testbench's list, every review case and the listed review misses in the
 simulator, the flow at full size
 (the slice to GDS and its timing views, then the top to GDS), a gate on setup slack, hold slack and router markers
 against `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of
 each level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock,
 design, bench, coverage and mutants checks, and its goal check with the placement check that measures the outline.
-The landing of commit `ca22d9b` passed it in 89 minutes. On this commit the landing checks were not run in a clean
-clone: the flow built runs 46 and T29 stage by stage in the build folder, and the flow gate, the floorplan check,
-sign-off's early checks of both levels and both equivalence proofs passed on them, while the bench, coverage and
-mutants checks ran within the whole sign-off runs. `make bench-runs` and `make review-cases` passed on this RTL and
-testbench, and `make review-misses` saw its listed case fail; the unit benches and the four-state check were last
-run on the same RTL at commit `ca22d9b`.
+{CI_TEXT}
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
@@ -167,7 +163,7 @@ routed layout (`doc/integration.rst`, section 11; `make handoff-selftest` feeds 
 targets are `synth-LEVEL`, `floorplan-LEVEL`, `place-LEVEL`, `cts-LEVEL`, `route-LEVEL`, `eco-LEVEL`,
 `finish-LEVEL` and `views-LEVEL`. `make review-cases` runs the directed slice cases of the design reviews and
 `make bench-runs` every run of the testbench's list (`doc/verification.rst`, sections 1 and 2.3); `make
-review-misses` runs the cases of open faults and passes only while each of them fails.
+review-misses` runs the cases of open faults and passes only while each of them fails, and none is listed now.
 
 ## Documents
 
