@@ -68,9 +68,9 @@ cells.
 1.3 Ports
 ---------
 
-The 1,721 data, configuration and test ports stand on the west edge from y = 3.0 um, one every 96 nm, on M4 alone
+The 1,723 data, configuration and test ports stand on the west edge from y = 3.0 um, one every 96 nm, on M4 alone
 (review case S5: in the copies mirrored about x, no die height keeps both M4 and M6 pins on the top's tracks, and
-every layer allows wires only on its tracks). They span 165.2 um, towards the south (outer) end. Bit i of
+every layer allows wires only on its tracks). They span 165.4 um, towards the south (outer) end. Bit i of
 ``wr_data``, ``rt_data`` and ``cap_data`` stand together, because fresh write data passes to the capsule output.
 The control ports sit between bits 255 and 256, the configuration and test ports at the north end of the row.
 ``clk`` is on M4 at y = 248.5 um, the inner end of the same edge, towards the PLL.
@@ -197,7 +197,7 @@ against it, the trial route of the top left 940 markers there.
 
 The write and return ports stand on the south edge and both capsule streams on the north edge, bit-interleaved
 and centred on the spine. A port stands every 84 nm, on M5 and M7 in turn, so that each layer has a pin every
-168 nm. The rows are 91.4 um (south, 1,089 ports) and 86.8 um (north, 1,035 ports) long and stay within the spine,
+168 nm. The rows are 91.4 um (south, 1,089 ports) and 87.0 um (north, 1,037 ports) long and stay within the spine,
 because the slices block M5 and the top has no horizontal layer over them below M8. ``ref_clk`` stands at the centre
 of the south row, at the die's centre line. The grid's M5 straps stop 0.75 um from the edge under the port pins,
 so the first three rows along each port edge of the spine are removed, whose rails would otherwise reach a strap

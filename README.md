@@ -132,7 +132,8 @@ to fail on a bad input (`make scan-selftest`, `flat-timing-selftest`, `pll-suppl
 `check-final-selftest`, `xcheck-selftest`; a bench run, a slice testbench run and a review case on faulty RTL;
 `review-misses` on a listed case that passes). On runs 47 and T31, `make check`, `check-final-ec_top`,
 `scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice`, `equiv-ec_top` and the flow gate passed;
-{OWN_TEXT}
+`make flat-timing` and `make pll-supply` were not run on them. `make xcheck`, `make bench-runs`, `make review-cases`
+and `make review-misses` passed on this RTL and testbench, and `make slice` on the same slice RTL and testbench.
 
 ## Building and testing
 
@@ -153,7 +154,12 @@ simulator, the flow at full size
 against `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of
 each level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock,
 design, bench, coverage and mutants checks, and its goal check with the placement check that measures the outline.
-{CI_TEXT}
+On this commit the landing checks were not run in a clean clone. The flow built runs 47 and T31 stage by stage in
+the build folder at 8 threads, as the landing checks do, and the flow gate, the floorplan check, sign-off's early
+checks of both levels and both equivalence proofs passed on them; the sign-off command's bench, coverage and
+mutants checks ran within the whole sign-off runs of both levels and passed, and the reference-model tests, the
+four-state reset check with its self-test, `make bench-runs`, `make review-cases`, `make review-misses` and `make
+slice` passed. The datapath unit bench, whose RTL this commit does not change, was last run at commit `ca22d9b`.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
