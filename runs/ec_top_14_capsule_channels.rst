@@ -65,4 +65,33 @@ pass.
 3. Sign-off
 ===========
 
-SIGNOFF_SECTION
+A first run of the slack check alone (``--only slack``) on T31 read the func corners, and the pending rows were
+set from it. ``signoff run signoff/ec_top.toml --record`` then ran whole on T31, beside the last 40 minutes of
+the slice's run. The checks below had ended when this record was written.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 474 s
+   PASS  coverage     3 of 3 items passed, 521 s
+   PASS  mutants      2 of 2 items passed, 1135 s
+   PASS  gatesim      24 of 24 items passed, 1644 s
+   PASS  power        4 of 4 items passed, 4436 s
+   PASS  lvs          7 of 7 items passed, 5488 s
+   OPEN  slack        40 of 42 items passed, 6356 s
+           fail setup/func/SS: -0.017155 ns (at least 0), rt_data[418] to u_return.p_data[418]$_DFF_P_/D;
+                298 of 69843 endpoints miss, by 1.165 ns in all
+           fail hold/func/FF: -0.001242 ns (at least 0), rt_data[203] to u_return.p_data[203]$_DFF_P_/D;
+                14 of 69843 endpoints miss, by 0.006911 ns in all
+   PASS  grid         11 of 11 items passed, 6474 s
+
+The lock, size, design, structure, equivalence, RTL, crossings, placement, DRC, electrical, parasitics and corners
+checks passed as well. Both failing slack items are the return port registers' window, listed in
+``signoff/pending``. Mutants caught 28 of 30 and 18 of 20 in control; the survivors are in the ingress's strip
+bookkeeping of one slice each (``return_rows`` twice, ``write_rows``, ``last_source`` under reset).
+
+The IR-drop check's power table takes each slice at 168.8 mW, the figure of an earlier slice run, while run 47's
+power check gives 184.6 mW. The top's drop on VDD read 1.97% and on VSS 1.82% with the lower figure, against 2.0%,
+so the top's IR drop is to be taken again with the slice's present power.
+
+The clocks, routing, IR-drop checks of the PLL pair, levels and goal checks had not ended when this record was
+written.
