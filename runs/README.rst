@@ -225,3 +225,7 @@ windows, and top run T28 then ran its slack, electrical and clocks checks alone 
 
 Slice run 46 ran the whole sign-off with ``--record`` and passed it; top run T29 then ran the whole sign-off with
 ``--record``, alone. Their results are in ``ec_slice_14_eco_trims.rst`` and ``ec_top_13_slice_trims.rst``.
+
+Slice run 47 ran the whole sign-off with ``--record`` and failed its IR drop alone; top run T31 ran its slack check
+alone first and then the whole sign-off with ``--record``, which overlapped the slice's last 40 minutes. Their
+results are in ``ec_slice_15_capsule_channels.rst`` and ``ec_top_14_capsule_channels.rst``.

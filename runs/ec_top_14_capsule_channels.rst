@@ -2,9 +2,9 @@
 .. ec_top_14_capsule_channels.rst   Top runs T30 and T31
 .. ============================================================
 
-==========================================================
+===========================================================
 Runs T30 and T31: the fifteenth RTL on slice run 47's views
-==========================================================
+===========================================================
 
 1. Runs
 =======
@@ -67,7 +67,7 @@ pass.
 
 A first run of the slack check alone (``--only slack``) on T31 read the func corners, and the pending rows were
 set from it. ``signoff run signoff/ec_top.toml --record`` then ran whole on T31, beside the last 40 minutes of
-the slice's run. The checks below had ended when this record was written.
+the slice's run, in 3 hours 36 minutes. It ended in SIGNOFF FAIL with 25 checks passed:
 
 .. code-block:: text
 
@@ -83,15 +83,34 @@ the slice's run. The checks below had ended when this record was written.
            fail hold/func/FF: -0.001242 ns (at least 0), rt_data[203] to u_return.p_data[203]$_DFF_P_/D;
                 14 of 69843 endpoints miss, by 0.006911 ns in all
    PASS  grid         11 of 11 items passed, 6474 s
+   PASS  clocks       16 of 16 items passed, 11686 s
+   PASS  ir           4 of 4 items passed, 11979 s
+   PASS  routing      6 of 6 items passed, 12937 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ec_slice: build/signoff/ec_slice/report.json says FAIL
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail bench_ingest_bytes_per_cycle: 100.05 (at least 120)
+   SIGNOFF FAIL ec_top (not signed off): 25 passed; failed: levels; open: slack, sdc, goals
 
-The lock, size, design, structure, equivalence, RTL, crossings, placement, DRC, electrical, parasitics and corners
-checks passed as well. Both failing slack items are the return port registers' window, listed in
+The lock, size, design, structure, equivalence, RTL, crossings, placement, power, macros, DRC, electrical,
+parasitics, corners, exceptions and constrained checks passed as well, and the shift-mode sdc items are open as
+before. The levels check fails because the slice's own run fails on its IR drop (``ec_slice_15_capsule_channels``). Both failing slack items are the return port registers' window, listed in
 ``signoff/pending``. Mutants caught 28 of 30 and 18 of 20 in control; the survivors are in the ingress's strip
 bookkeeping of one slice each (``return_rows`` twice, ``write_rows``, ``last_source`` under reset).
 
 The IR-drop check's power table takes each slice at 168.8 mW, the figure of an earlier slice run, while run 47's
 power check gives 184.6 mW. The top's drop on VDD read 1.97% and on VSS 1.82% with the lower figure, against 2.0%,
-so the top's IR drop is to be taken again with the slice's present power.
+so the top's IR drop is to be taken again with the slice's present power. ``make pll-supply`` on these results
+passes (5.51 mV drop and 5.99 mV rise, 1.643% against 2%).
 
-The clocks, routing, IR-drop checks of the PLL pair, levels and goal checks had not ended when this record was
-written.
+================================= ================== ==================
+Figure                            T29                T31
+================================= ================== ==================
+Setup, func SS (ps)               -16.0 (258 ends)   -17.2 (298 ends)
+Hold, func FF (ps)                -16.0 (375 ends)   -1.2 (14 ends)
+Hold, func TT (ps)                -3.2 (3 ends)      +7.8
+Port register skew, SS (ps)       11.1               15.5
+IR drop, VDD / VSS                1.97% / 1.82%      1.97% / 1.82%
+Coverage, lines / branches        99.54% / 98.92%    99.54% / 99.13%
+Mutants, all / control            28 of 30, 18 of 20 28 of 30, 18 of 20
+================================= ================== ==================

@@ -22,24 +22,26 @@ ec_slice,setup_slack_ns,0.003786
 ec_slice,synth_cells,89892
 ec_slice,timed_endpoints,147958
 ec_slice,wire_length_um,1.59664e+06
-ec_top,bench_cycles,94649
+ec_top,bench_cycles,101939
 ec_top,bench_data_latency_cycles,14
-ec_top,bench_ingest_bytes_per_cycle,94.12
-ec_top,bench_ingest_end_ns,56408.3
-ec_top,bench_ingest_start_ns,40408.3
-ec_top,bench_write_bytes_per_cycle,51.35
-ec_top,bench_write_random_bytes_per_cycle,60.03
-ec_top,bench_write_turn_bytes_per_cycle,51.35
-ec_top,cell_area_um2,17326.2
+ec_top,bench_ingest_bytes_per_cycle,100.05
+ec_top,bench_ingest_end_ns,43376.6
+ec_top,bench_ingest_random_bytes_per_cycle,100.05
+ec_top,bench_ingest_start_ns,33136.6
+ec_top,bench_ingest_turn_bytes_per_cycle,100.86
+ec_top,bench_write_bytes_per_cycle,63.87
+ec_top,bench_write_random_bytes_per_cycle,63.87
+ec_top,bench_write_turn_bytes_per_cycle,63.87
+ec_top,cell_area_um2,17325.2
 ec_top,core_area_um2,71269.8
 ec_top,die_area_um2,303206
 ec_top,excepted_endpoints,270
 ec_top,exceptions,21
-ec_top,hold_slack_ns,-0.016031
+ec_top,hold_slack_ns,-0.001242
 ec_top,max_delays_ns,10.64
 ec_top,period_ns,6.4
-ec_top,power_mw,804.983
-ec_top,setup_slack_ns,-0.015986
-ec_top,synth_cells,62788
-ec_top,timed_endpoints,141659
-ec_top,wire_length_um,1.88226e+06
+ec_top,power_mw,806.113
+ec_top,setup_slack_ns,-0.017155
+ec_top,synth_cells,64216
+ec_top,timed_endpoints,141967
+ec_top,wire_length_um,1.88374e+06

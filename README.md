@@ -18,7 +18,7 @@ requests and parity on the other, so full-stripe writes run at the write port's 
 hold +5.5 ps, port register skew 21.1 ps against 32, gate-level simulation, equivalence, DRC, LVS, coverage and
 mutants. It fails the static IR drop, 0.63% on VDD and 0.71% on VSS against 0.5%, at a cluster of nine port clock
 buffers that the clock tree stage stacked at the end of a few rails; run 46 of the previous RTL had read 0.47% and
-0.49%. The top, laid out on the slice's new views, misses setup by 19.3 ps in its flow at the return port registers, with hold met. Its whole sign-off run with `--record` on T31 was still running when this commit was made. Every check that had ended passes, among them bench, gate-level simulation, coverage, mutants, crossings, LVS, DRC, electrical and the power grid, except slack at those registers (setup -17.2 ps on 298 ends at SS, hold -1.2 ps on 14 ends at FF), which `signoff/pending` lists; the clocks, routing, IR-drop, levels and goal checks had not ended. The
+0.49%. The top, laid out on the slice's new views, misses setup by 19.3 ps in its flow at the return port registers, with hold met. Its whole sign-off run with `--record` on T31 ends in SIGNOFF FAIL with 25 checks passed, among them clocks (port skew 15.5 ps), electrical, IR drop (1.97% against 2.0%), routing, DRC, LVS, gate-level simulation, coverage and mutants. Slack at those registers (setup -17.2 ps on 298 ends at SS, hold -1.2 ps on 14 ends at FF), the ingest goal and the shift-mode sdc items are open and listed in `signoff/pending`, and the levels check fails because the slice's own run fails. The
 ingest goal is not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -56,7 +56,7 @@ this commit. Flat timing was not run on runs 47 and T31; its row gives runs 46 a
 |---|---|---|---|
 | Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +3.8 ps (sign-off, run 47); top -17.2 ps on 298 return port registers (sign-off, T31; -19.3 ps in the flow) | slice met, top open |
 | Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +5.5 ps at FF (sign-off, run 47); top -1.2 ps on 14 return port registers at FF, met at SS and TT (sign-off, T31) | slice met, top open |
-| Port register skew | 32 ps | slice 21.1 ps (sign-off, run 47); top clocks check not ended at this commit (11.1 ps on T29) | slice met, top open |
+| Port register skew | 32 ps | slice 21.1 ps (sign-off, run 47); top 15.5 ps (sign-off, T31) | met |
 | Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | not run on runs 47 and T31; flat on runs 46 and T29: 558.1 to 650.4 ps, skew 92.4 ps, the latest flops of `u_slice_sw` 10.4 ps late | open |
 | Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | not run on runs 47 and T31; `fe_clk` -23.3 ps, `tx_clk` +22.9 ps from the flops' mean on runs 46 and T29 | met on runs 46 and T29 |
 | Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 47); top met (sign-off, T31) | met |
@@ -64,12 +64,12 @@ this commit. Flat timing was not run on runs 47 and T31; its row gives runs 46 a
 | Starting utilization | 63% | 63.0% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
 | PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T31: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.63% VDD, 0.71% VSS, at a cluster of port clock stubs (sign-off, run 47); top 1.97% VDD, 1.82% VSS with each slice at 168.8 mW, the figure of an earlier slice run (sign-off, T31, IR check not ended) | open |
-| PLL supply | drop plus ground rise at most 2% | not run on T31; 1.643% on T29 (`make pll-supply`) | open on T31 |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.63% VDD, 0.71% VSS, at a cluster of port clock stubs (sign-off, run 47); top 1.97% VDD, 1.82% VSS with each slice at 168.8 mW, the figure of an earlier slice run (sign-off, T31) | open |
+| PLL supply | drop plus ground rise at most 2% | 1.643% (5.51 mV drop, 5.99 mV rise; `make pll-supply` on T31) | met |
 | Data latency | at most 14 cycles | 14, at every pace of the source (bench runs `workload` and `paced`) | met |
 | Write throughput | at least 62 B a cycle | 63.87 to 63.88 in every window, with a source in turn and at random (bench runs `workload` and `line_rate`); 64.0 at 16 lanes (slice testbench) | met |
 | Ingest throughput | at least 120 B a cycle | 99.45 in the lowest window; 100.05 in the goal check's run; 101.11 to 103.45 over eight sustained windows | open |
-| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.77% of branches (sign-off, run 47); top passed (sign-off, T31) | met |
+| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.77% of branches (sign-off, run 47); top 99.54% and 99.13% (sign-off, T31) | met |
 | Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 18 of 20 in control (sign-off, run 47); top 28 of 30 and 18 of 20 in control (sign-off, T31) | met |
 | Cells | slice 60,000, spine 28,000 (estimates) | slice 89,909 synthesized, 112,438 routed; spine 64,222 synthesized, 92,824 routed | estimate corrected |
 
@@ -91,7 +91,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Slice IR drop on run 47: 0.63% on VDD and 0.71% on VSS against 0.5%, at the east end of the logic column's rows,
   where eight port register clock stubs stand with their shared tap. The clock tree stage places each group's stub
   beside the tap that feeds it; spreading the stubs is the next change, which needs a new slice layout and then a
-  new top layout (`runs/ec_slice_15_capsule_channels.rst`). The top's IR-drop check takes each slice at 168.8 mW,
+  new top layout (`runs/ec_slice_15_capsule_channels.rst`). The top's levels check fails with it. The top's IR-drop
+  check takes each slice at 168.8 mW,
   the figure of an earlier slice run, while run 47's power check gives 184.6 mW.
 - Top setup and hold at the return port registers `u_return.p_data`: -19.3 ps at SS in the flow with hold met, and -17.2 ps on 298 ends at SS and -1.2 ps on 14 ends at FF at sign-off. The return port registers are
   clocked 86 ps before the reference register at SS, since their branch's last stages drive lighter loads whose
@@ -132,7 +133,7 @@ to fail on a bad input (`make scan-selftest`, `flat-timing-selftest`, `pll-suppl
 `check-final-selftest`, `xcheck-selftest`; a bench run, a slice testbench run and a review case on faulty RTL;
 `review-misses` on a listed case that passes). On runs 47 and T31, `make check`, `check-final-ec_top`,
 `scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice`, `equiv-ec_top` and the flow gate passed;
-`make flat-timing` and `make pll-supply` were not run on them. `make xcheck`, `make bench-runs`, `make review-cases`
+`make pll-supply` passed on T31 (1.643% against 2%), and `make flat-timing` was not run on them. `make xcheck`, `make bench-runs`, `make review-cases`
 and `make review-misses` passed on this RTL and testbench, and `make slice` on the same slice RTL and testbench.
 
 ## Building and testing
