@@ -96,14 +96,15 @@ module ec_stripe_seq (
 
   localparam int FLUSH_CYCLES = 12;
 
-  // Table word of stripe bits [31:10] and [1:0], host tag, outstanding count
-  // and the flag of an aborted write
+  // Table word of stripe bits [31:10] and [1:0], host tag, outstanding count,
+  // the flag of an aborted write and its old parity rows still due
   localparam int TAG_BITS  = 24;
-  localparam int WORD_BITS = 45;
+  localparam int WORD_BITS = 49;
   localparam int TAG_LSB   = 0;
   localparam int HOST_LSB  = 24;
   localparam int COUNT_LSB = 40;
   localparam int CUT_LSB   = 44;
+  localparam int DUE_LSB   = 45;
 
   // ============================================================
   // Write header register
@@ -336,7 +337,7 @@ module ec_stripe_seq (
     if (event_ws_start) begin
       started_now[event_ws_slot] = started_now[event_ws_slot] | event_ws_rows;
     end
-    if (event_rs_start) begin
+    if (event_rs_start && !return_discard) begin
       started_now[return_slot] = started_now[return_slot] | rs_rows;
     end
   end
@@ -420,6 +421,7 @@ module ec_stripe_seq (
   logic                discard_busy;
   logic [15:0]         discard_host;
   logic [31:0]         discard_stripe;
+  logic [3:0]          discard_row;
 
   assign rh_is_read       = rh_opcode == OP_READ_DATA;
   assign rh_is_completion = rh_opcode == OP_COMPLETION;
@@ -470,9 +472,10 @@ module ec_stripe_seq (
 
   // Table events start on even cycles, so their registers load on odd ones.
   // An aborted write's entry keeps a count of the capsules it started and of
-  // the old parity it still has to receive. A discarded read counts one
-  // against the entry of an aborted write once it has ended whole. A cut one
-  // counts zero, so it leaves a hit entry as it was and is dropped on a miss.
+  // the old parity it still has to receive, and the rows of that old parity.
+  // A discarded read counts one against the entry of an aborted write once it
+  // has ended whole, and only for a row still due. A cut one counts zero, so
+  // it leaves a hit entry as it was and is dropped on a miss.
   assign start_header     = phase && header_pending;
   assign start_clear      = phase && !header_pending && clear_ready;
   assign start_read       = phase && !header_pending && !clear_ready && discard_due;
@@ -533,6 +536,7 @@ module ec_stripe_seq (
     if (read_discard) begin
       discard_host   <= rh_tag;
       discard_stripe <= rh_stripe;
+      discard_row    <= rh_strip[3] ? 4'(1 << rh_strip[1:0]) : 4'd0;
     end
   end
 
@@ -550,6 +554,7 @@ module ec_stripe_seq (
   logic [23:0]  e0_tag;
   logic [15:0]  e0_host;
   logic [3:0]   e0_count;
+  logic [3:0]   e0_rows;
 
   logic         e1_valid;
   logic         e1_completion;
@@ -559,6 +564,7 @@ module ec_stripe_seq (
   logic [23:0]  e1_tag;
   logic [15:0]  e1_host;
   logic [3:0]   e1_count;
+  logic [3:0]   e1_rows;
   logic         e1_entry_valid;
 
   logic         e2_valid;
@@ -570,8 +576,10 @@ module ec_stripe_seq (
   logic [23:0]  e2_tag;
   logic [15:0]  e2_host;
   logic [3:0]   e2_count;
+  logic [3:0]   e2_rows;
   logic         e2_match;
   logic [3:0]   e2_outstanding;
+  logic [3:0]   e2_due;
 
   logic         e3_valid;
   logic         e3_write;
@@ -587,7 +595,7 @@ module ec_stripe_seq (
   logic [15:0]  pending_host;
   logic [3:0]   pending_count;
 
-  // The table word has 19 spare bits.
+  // The table word has 15 spare bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  table_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -606,6 +614,7 @@ module ec_stripe_seq (
       e0_tag        <= '0;
       e0_host       <= '0;
       e0_count      <= '0;
+      e0_rows       <= '0;
     end else begin
       e0_valid      <= start_header || start_clear || start_completion || start_read;
       e0_completion <= start_clear || start_completion || start_read;
@@ -616,21 +625,25 @@ module ec_stripe_seq (
         e0_tag   <= pending_tag;
         e0_host  <= pending_host;
         e0_count <= pending_count;
+        e0_rows  <= '0;
       end else if (start_clear) begin
         e0_index <= slot_stripe[clear_slot][9:2];
         e0_tag   <= {slot_stripe[clear_slot][31:10], slot_stripe[clear_slot][1:0]};
         e0_host  <= slot_tag[clear_slot];
         e0_count <= clear_count;
+        e0_rows  <= clear_unread;
       end else if (start_read) begin
         e0_index <= discard_stripe[9:2];
         e0_tag   <= {discard_stripe[31:10], discard_stripe[1:0]};
         e0_host  <= discard_host;
         e0_count <= discard_cut ? 4'd0 : 4'd1;
+        e0_rows  <= discard_row;
       end else if (start_completion) begin
         e0_index <= rh_stripe[9:2];
         e0_tag   <= {rh_stripe[31:10], rh_stripe[1:0]};
         e0_host  <= rh_tag;
         e0_count <= rh_count;
+        e0_rows  <= '0;
       end
     end
   end
@@ -645,6 +658,7 @@ module ec_stripe_seq (
       e1_tag         <= '0;
       e1_host        <= '0;
       e1_count       <= '0;
+      e1_rows        <= '0;
       e1_entry_valid <= 1'b0;
     end else begin
       e1_valid       <= e0_valid;
@@ -655,6 +669,7 @@ module ec_stripe_seq (
       e1_tag         <= e0_tag;
       e1_host        <= e0_host;
       e1_count       <= e0_count;
+      e1_rows        <= e0_rows;
       e1_entry_valid <= table_valid[e0_index];
     end
   end
@@ -677,8 +692,10 @@ module ec_stripe_seq (
       e2_tag         <= '0;
       e2_host        <= '0;
       e2_count       <= '0;
+      e2_rows        <= '0;
       e2_match       <= 1'b0;
       e2_outstanding <= '0;
+      e2_due         <= '0;
     end else begin
       e2_valid       <= e1_valid;
       e2_completion  <= e1_completion;
@@ -689,20 +706,26 @@ module ec_stripe_seq (
       e2_tag         <= e1_tag;
       e2_host        <= e1_host;
       e2_count       <= e1_count;
+      e2_rows        <= e1_rows;
       e2_match       <= e1_valid && e1_match;
       e2_outstanding <= e1_word[COUNT_LSB +: 4];
+      e2_due         <= e1_word[DUE_LSB +: 4];
     end
   end
 
   // A count at or above what the entry still expects clears it. Read data
-  // counts only against the entry of an aborted write.
+  // hits only the entry of an aborted write, a whole strip only while its row
+  // is still due. The clear event writes the rows due, and a whole strip
+  // takes its row off.
   logic       e2_hit;
   logic       e2_finish;
   logic [3:0] e2_remaining;
+  logic [3:0] e2_due_next;
 
-  assign e2_hit       = e2_match && (!e2_read || e2_cut);
+  assign e2_hit       = e2_match && (!e2_read || (e2_cut && (e2_count == '0 || (e2_due & e2_rows) != '0)));
   assign e2_finish    = e2_count >= e2_outstanding;
   assign e2_remaining = e2_finish ? 4'd0 : e2_outstanding - e2_count;
+  assign e2_due_next  = e2_abort ? e2_rows : e2_due & ~e2_rows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -723,14 +746,14 @@ module ec_stripe_seq (
         e3_clear <= e2_valid && e2_hit && e2_finish;
         e3_drop  <= e2_valid && !e2_hit && !e2_abort;
         e3_done  <= e2_valid && e2_hit && e2_finish && !e2_abort && !e2_cut;
-        e3_word  <= {e2_abort || e2_cut, e2_remaining, e2_host, e2_tag};
+        e3_word  <= {e2_due_next, e2_abort || e2_cut, e2_remaining, e2_host, e2_tag};
       end else begin
         e3_write <= e2_valid;
         e3_set   <= e2_valid;
         e3_clear <= 1'b0;
         e3_drop  <= 1'b0;
         e3_done  <= 1'b0;
-        e3_word  <= {1'b0, e2_count, e2_host, e2_tag};
+        e3_word  <= {4'd0, 1'b0, e2_count, e2_host, e2_tag};
       end
     end
   end
@@ -972,25 +995,6 @@ module ec_stripe_seq (
       wr_release <= release_now != '0;
       wd_go      <= release_now != '0;
 
-      // Allocation
-      if (head_accept) begin
-        state[head_slot]           <= SLOT_COLLECT;
-        partial[head_slot]         <= head_partial;
-        request_todo[head_slot]    <= head_partial ? {head_pmask, head_dmask} : 12'd0;
-        request_sent[head_slot]    <= '0;
-        received[head_slot]        <= '0;
-        old_data_done[head_slot]   <= '0;
-        old_parity_done[head_slot] <= '0;
-        new_data_todo[head_slot]   <= head_dmask;
-        started[head_slot]         <= '0;
-        released[head_slot]        <= 1'b0;
-        aborted[head_slot]         <= 1'b0;
-        read_cut[head_slot]        <= 1'b0;
-        drain_active[head_slot]    <= 1'b0;
-        order_slot[order_write]    <= head_slot;
-        order_write                <= ~order_write;
-      end
-
       // New-data strips
       // A last bit before the final beat of the final strip marks an aborted
       // packet. Its slot is then freed without parity.
@@ -1019,7 +1023,7 @@ module ec_stripe_seq (
         return_index  <= rh_strip[2:0];
         received[eval_match[1]][rh_strip] <= 1'b1;
       end
-      if (event_rs_start) begin
+      if (event_rs_start && !return_discard) begin
         started[return_slot] <= started[return_slot] | rs_rows;
       end
       if (event_rs_done && !read_accept && !read_discard) begin
@@ -1085,6 +1089,27 @@ module ec_stripe_seq (
           default: begin
           end
         endcase
+      end
+
+      // Allocation
+      // It comes last, so it wins over every strip event on the slot that it
+      // takes. A discarded strip may start in that slot in the same cycle.
+      if (head_accept) begin
+        state[head_slot]           <= SLOT_COLLECT;
+        partial[head_slot]         <= head_partial;
+        request_todo[head_slot]    <= head_partial ? {head_pmask, head_dmask} : 12'd0;
+        request_sent[head_slot]    <= '0;
+        received[head_slot]        <= '0;
+        old_data_done[head_slot]   <= '0;
+        old_parity_done[head_slot] <= '0;
+        new_data_todo[head_slot]   <= head_dmask;
+        started[head_slot]         <= '0;
+        released[head_slot]        <= 1'b0;
+        aborted[head_slot]         <= 1'b0;
+        read_cut[head_slot]        <= 1'b0;
+        drain_active[head_slot]    <= 1'b0;
+        order_slot[order_write]    <= head_slot;
+        order_write                <= ~order_write;
       end
     end
   end

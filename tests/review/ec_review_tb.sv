@@ -1489,6 +1489,135 @@ module ec_review_tb;
     end
   endtask
 
+  // W1 to W3, full writes of one strip, leave slot 0 with W3's parity and its
+  // rows marked. READ_DATA that no slot takes then passes the datapath in
+  // slot 0 while W4's header takes that slot, the header some cycles before
+  // or after the packet. W4's parity must hold its own data alone.
+  task automatic case_discard_slot(input int delay, input bit partial);
+    logic [511:0] beat;
+    logic [31:0]  stripes [3] = '{STRIPE_A, STRIPE_B, STRIPE_F};
+
+    $display("unmatched READ_DATA and W4's %0s header %0d cycles after it", partial ? "partial" : "full", delay);
+    for (int w = 0; w < 3; w++) begin
+      push_header(FULL_WRITE, 16'h0171 + 16'(w), stripes[w]);
+      push_data(16'h0171 + 16'(w), 64, 1'b1);
+    end
+    wait_ended(WRITE_PARITY, 16'h0173, 1, 1200, "parity of W3");
+    wait_cycles(100);
+
+    beat        = '0;
+    beat[3:0]   = READ_DATA;
+    beat[23:8]  = 16'h0175;
+    beat[55:24] = 32'hE4FF_E726;
+    beat[79:76] = 4'd2;
+    if (delay < 0) begin
+      push_header(partial ? PARTIAL_WRITE : FULL_WRITE, 16'h0174, STRIPE_R);
+      wait_cycles(-delay);
+    end
+    rt_queue.push_back({2'b00, beat});
+    for (int k = 0; k < 64; k++) begin
+      rt_queue.push_back({1'b0, 1'(k == 63), old_beat(16'h0175, 4'd2, k)});
+    end
+    if (delay >= 0) begin
+      wait_cycles(delay);
+      push_header(partial ? PARTIAL_WRITE : FULL_WRITE, 16'h0174, STRIPE_R);
+    end
+    if (partial) begin
+      wait_ended(READ_REQUEST, 16'h0174, 2, 400, "read requests of W4");
+      push_read_data(16'h0174, STRIPE_R, 4'd0);
+      push_read_data(16'h0174, STRIPE_R, 4'd8);
+      wait_release(0, 800, "old data of W4");
+    end
+    push_data(16'h0174, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0174, 1, 1200, "parity of W4");
+    check_whole(16'h0174, "W4");
+    if (partial) begin
+      check_partial_parity(16'h0174, "W4");
+    end else begin
+      check_full_parity(16'h0174, "W4");
+    end
+    wait_cycles(100);
+    if (dut.return_drops != 1) begin
+      fail($sformatf("RETURN_DROPS %0d after the unmatched packet, expected 1", dut.return_drops));
+    end
+  endtask
+
+  // W2 is aborted after its old data and old parity have arrived, or ends
+  // without parity after a cut copy of its old parity (kind 3), and the
+  // completion of its WRITE_DATA capsule is held. A further whole READ_DATA
+  // of W2 then arrives: its old parity again (kinds 0 and 3), its old data
+  // again (kind 1) or a strip that it never requested (kind 2). The copy is
+  // not due, so it is dropped and counted, and W4 on W2's stripe must wait
+  // for the held completion.
+  task automatic case_abort_copy(input int kind);
+    logic [511:0] beat;
+    logic [3:0]   copy_strip [4] = '{4'd11, 4'd2, 4'd5, 4'd8};
+    int           drops;
+
+    $display("whole copy of strip %0d after W2 %0s", copy_strip[kind],
+             kind == 3 ? "ended without parity after a cut READ_DATA" : "was aborted");
+    beat = header(PARTIAL_WRITE, 16'h0002, STRIPE_R);
+    if (kind != 3) begin
+      beat[71:64] = 8'h04;
+      beat[75:72] = 4'h8;
+    end
+    wr_queue.push_back({2'b00, beat});
+    wait_ended(READ_REQUEST, 16'h0002, 2, 200, "read requests of W2");
+    if (kind != 3) begin
+      push_read_data(16'h0002, STRIPE_R, 4'd2);
+      push_read_data(16'h0002, STRIPE_R, 4'd11);
+      wait_release(0, 600, "old data of W2");
+      push_data(16'h0002, 25, 1'b0);
+      push_abort(CFG_READ, 16'h0003, 32'd0);
+    end else begin
+      push_read_data(16'h0002, STRIPE_R, 4'd0);
+      push_read_cut(16'h0002, STRIPE_R, 4'd8, 20, 16'h0007);
+      while (rt_queue.size() != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(50);
+      push_read_data(16'h0002, STRIPE_R, 4'd8);
+      wait_release(0, 600, "old data of W2");
+      push_data(16'h0002, 64, 1'b1);
+    end
+    wait_ended(WRITE_DATA, 16'h0002, 1, 600, "WRITE_DATA capsule of W2");
+    while (rt_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+
+    push_read_data(16'h0002, STRIPE_R, copy_strip[kind]);
+    while (rt_queue.size() != 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    push_header(FULL_WRITE, 16'h0004, STRIPE_R);
+    push_data(16'h0004, 64, 1'b1);
+    wait_cycles(400);
+    if (started(WRITE_DATA, 16'h0004) != 0) begin
+      fail($sformatf("W4 ran at cycle %0d, while the completion of W2's WRITE_DATA capsule was held",
+                     capsules[first_of(WRITE_DATA, 16'h0004)].start));
+    end
+
+    push_completion(16'h0002, STRIPE_R, 1);
+    wait_ended(WRITE_PARITY, 16'h0004, 1, 800, "W4 after W2's entry cleared");
+    check_whole(16'h0004, "W4");
+    check_full_parity(16'h0004, "W4");
+    if (started(WRITE_PARITY, 16'h0002) != 0) begin
+      fail("W2 sent parity");
+    end
+    push_completion(16'h0004, STRIPE_R, 2);
+    wait_cycles(100);
+    drops = kind == 3 ? 2 : 1;
+    if (dut.return_drops != drops || dut.writes_done != 1 || dut.live_entries != 0) begin
+      fail($sformatf("RETURN_DROPS %0d, WRITES_DONE %0d and %0d live entries, expected %0d, 1 and 0",
+                     dut.return_drops, dut.writes_done, dut.live_entries, drops));
+    end
+    if (rt_credits != 8) begin
+      fail($sformatf("%0d of 8 return credits back at rest", rt_credits));
+    end
+  endtask
+
   // W0, a full 8+4 write, drains its four parity capsules on channel 1 when
   // the header of W1, a partial write of strip 0 and every parity row, comes
   // in, right behind W0's data or some cycles after W0's first parity header.
@@ -1644,7 +1773,7 @@ module ec_review_tb;
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
              "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset",
-             "window_race", "b3_recount", "b3_resend", "request_first"};
+             "window_race", "b3_recount", "b3_resend", "request_first", "discard_slot", "abort_copy"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1720,6 +1849,29 @@ module ec_review_tb;
             if (errors != case_earlier) begin
               $display("cut old parity beside a streaming write mishandled, cut by %0s",
                        own ? "its own resend" : "a COMPLETION");
+            end
+            restart();
+          end
+        end
+        "discard_slot": begin
+          for (int partial = 0; partial < 2; partial++) begin
+            for (delay = -8; delay <= 16; delay++) begin
+              case_earlier = errors;
+              case_discard_slot(delay, 1'(partial));
+              if (errors != case_earlier) begin
+                $display("discarded READ_DATA left its marks on W4's slot, %0s header after %0d cycles",
+                         partial ? "partial" : "full", delay);
+              end
+              restart();
+            end
+          end
+        end
+        "abort_copy": begin
+          for (int kind = 0; kind < 4; kind++) begin
+            case_earlier = errors;
+            case_abort_copy(kind);
+            if (errors != case_earlier) begin
+              $display("copy of strip kind %0d counted against W2's entry", kind);
             end
             restart();
           end
