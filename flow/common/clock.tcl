@@ -574,7 +574,8 @@ proc port_tap_net {tap_net master} {
 }
 
 # The group's chain driven from the tap net: the tap's shared stub, a stub of the group's own
-# beside it, then count pad cells and the leaf buffer at x y
+# half way to the group, then count pad cells and the leaf buffer at x y. Stubs of one tap placed
+# beside it stack up at the end of a few rails, which the slice's IR-drop limit does not allow.
 proc port_group_build {index tap_net count masters x y} {
     lassign $masters stub_master pad_master
     set block [ord::get_db_block]
@@ -589,7 +590,8 @@ proc port_group_build {index tap_net count masters x y} {
     set shared [port_tap_net $tap_net $stub_master]
     lassign [pin_centre [lindex [lmap iterm [$shared getITerms] {
         expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]] tx ty
-    set feed [port_group_cell "clkbuf_port_${index}_stub" $stub_master $shared $tx $ty]
+    set feed [port_group_cell "clkbuf_port_${index}_stub" $stub_master $shared \
+        [expr {($tx + $x) / 2}] [expr {($ty + $y) / 2}]]
     for {set step 0} {$step < $count} {incr step} {
         set feed [port_group_cell "clkbuf_port_${index}_pad$step" $pad_master $feed $x $y]
     }
