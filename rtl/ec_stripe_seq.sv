@@ -473,9 +473,9 @@ module ec_stripe_seq (
   // Table events start on even cycles, so their registers load on odd ones.
   // An aborted write's entry keeps a count of the capsules it started and of
   // the old parity it still has to receive, and the rows of that old parity.
-  // A discarded read counts one against the entry of an aborted write once it
-  // has ended whole, and only for a row still due. A cut one counts zero, so
-  // it leaves a hit entry as it was and is dropped on a miss.
+  // A discarded read of a row still due counts one against the entry of an
+  // aborted write once it has ended whole. A cut one counts zero, so it
+  // leaves a hit entry as it was. Any other is dropped.
   assign start_header     = phase && header_pending;
   assign start_clear      = phase && !header_pending && clear_ready;
   assign start_read       = phase && !header_pending && !clear_ready && discard_due;
@@ -714,18 +714,17 @@ module ec_stripe_seq (
   end
 
   // A count at or above what the entry still expects clears it. Read data
-  // hits only the entry of an aborted write, a whole strip only while its row
-  // is still due. The clear event writes the rows due, and a whole strip
-  // takes its row off.
+  // hits only the entry of an aborted write, and only for a row still due.
+  // The clear event writes the rows due, and a whole strip takes its row off.
   logic       e2_hit;
   logic       e2_finish;
   logic [3:0] e2_remaining;
   logic [3:0] e2_due_next;
 
-  assign e2_hit       = e2_match && (!e2_read || (e2_cut && (e2_count == '0 || (e2_due & e2_rows) != '0)));
+  assign e2_hit       = e2_match && (!e2_read || (e2_cut && (e2_due & e2_rows) != '0));
   assign e2_finish    = e2_count >= e2_outstanding;
   assign e2_remaining = e2_finish ? 4'd0 : e2_outstanding - e2_count;
-  assign e2_due_next  = e2_abort ? e2_rows : e2_due & ~e2_rows;
+  assign e2_due_next  = e2_abort ? e2_rows : (e2_count != '0 ? e2_due & ~e2_rows : e2_due);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
