@@ -574,8 +574,9 @@ proc port_tap_net {tap_net master} {
 }
 
 # The group's chain driven from the tap net: the tap's shared stub, a stub of the group's own
-# half way to the group, then count pad cells and the leaf buffer at x y. Stubs of one tap placed
-# beside it stack up at the end of a few rails, which the slice's IR-drop limit does not allow.
+# up to 8 um from it towards the group, then count pad cells and the leaf buffer at x y. Stubs of
+# one tap placed beside it stack up at the end of a few rails, which the slice's IR-drop limit
+# does not allow, and stubs half way to their groups load the shared stub with long wires.
 proc port_group_build {index tap_net count masters x y} {
     lassign $masters stub_master pad_master
     set block [ord::get_db_block]
@@ -590,8 +591,11 @@ proc port_group_build {index tap_net count masters x y} {
     set shared [port_tap_net $tap_net $stub_master]
     lassign [pin_centre [lindex [lmap iterm [$shared getITerms] {
         expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0]] tx ty
+    set reach [ord::microns_to_dbu 8]
+    set span [expr {max(abs($x - $tx) + abs($y - $ty), 1)}]
+    set share [expr {min(0.5, double($reach) / $span)}]
     set feed [port_group_cell "clkbuf_port_${index}_stub" $stub_master $shared \
-        [expr {($tx + $x) / 2}] [expr {($ty + $y) / 2}]]
+        [expr {round($tx + $share * ($x - $tx))}] [expr {round($ty + $share * ($y - $ty))}]]
     for {set step 0} {$step < $count} {incr step} {
         set feed [port_group_cell "clkbuf_port_${index}_pad$step" $pad_master $feed $x $y]
     }
