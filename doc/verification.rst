@@ -699,6 +699,13 @@ Case                Fault Check
 ``request_first``   C2    the five read requests of a partial write whose header comes while an 8+4 write drains
                           its parity leave within 80 cycles with no parity capsule between them, for ten arrival
                           times, and the parity of both writes is exact
+``discard_slot``    --    read data that no slot takes passes while a full or a partial write's header takes the
+                          slot of the write before, the header 8 cycles before to 16 after the packet, and the
+                          new write's parity holds its own data alone
+``abort_copy``      --    a whole copy of old parity, of old data or of a strip never requested, and a cut copy of
+                          such a strip, after an abort, and a whole copy of old parity after a write that ended
+                          without parity, are dropped and counted, and a write on the stripe waits for the held
+                          completion
 =================== ===== ======================================================================================
 
 Cases of open faults would be listed as misses and run by ``make review-misses``, which passes only while every

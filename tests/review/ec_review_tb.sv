@@ -1546,15 +1546,15 @@ module ec_review_tb;
   // without parity after a cut copy of its old parity (kind 3), and the
   // completion of its WRITE_DATA capsule is held. A further whole READ_DATA
   // of W2 then arrives: its old parity again (kinds 0 and 3), its old data
-  // again (kind 1) or a strip that it never requested (kind 2). The copy is
-  // not due, so it is dropped and counted, and W4 on W2's stripe must wait
-  // for the held completion.
+  // again (kind 1) or a strip that it never requested (kind 2), or a cut
+  // copy of such a strip (kind 4). The copy is not due, so it is dropped and
+  // counted, and W4 on W2's stripe must wait for the held completion.
   task automatic case_abort_copy(input int kind);
     logic [511:0] beat;
-    logic [3:0]   copy_strip [4] = '{4'd11, 4'd2, 4'd5, 4'd8};
+    logic [3:0]   copy_strip [5] = '{4'd11, 4'd2, 4'd5, 4'd8, 4'd5};
     int           drops;
 
-    $display("whole copy of strip %0d after W2 %0s", copy_strip[kind],
+    $display("%0s copy of strip %0d after W2 %0s", kind == 4 ? "cut" : "whole", copy_strip[kind],
              kind == 3 ? "ended without parity after a cut READ_DATA" : "was aborted");
     beat = header(PARTIAL_WRITE, 16'h0002, STRIPE_R);
     if (kind != 3) begin
@@ -1586,7 +1586,11 @@ module ec_review_tb;
     end
     wait_cycles(200);
 
-    push_read_data(16'h0002, STRIPE_R, copy_strip[kind]);
+    if (kind == 4) begin
+      push_read_cut(16'h0002, STRIPE_R, copy_strip[kind], 20, 16'h0007);
+    end else begin
+      push_read_data(16'h0002, STRIPE_R, copy_strip[kind]);
+    end
     while (rt_queue.size() != 0) begin
       @(posedge clk);
     end
@@ -1608,7 +1612,7 @@ module ec_review_tb;
     end
     push_completion(16'h0004, STRIPE_R, 2);
     wait_cycles(100);
-    drops = kind == 3 ? 2 : 1;
+    drops = kind >= 3 ? 2 : 1;
     if (dut.return_drops != drops || dut.writes_done != 1 || dut.live_entries != 0) begin
       fail($sformatf("RETURN_DROPS %0d, WRITES_DONE %0d and %0d live entries, expected %0d, 1 and 0",
                      dut.return_drops, dut.writes_done, dut.live_entries, drops));
@@ -1867,7 +1871,7 @@ module ec_review_tb;
           end
         end
         "abort_copy": begin
-          for (int kind = 0; kind < 4; kind++) begin
+          for (int kind = 0; kind < 5; kind++) begin
             case_earlier = errors;
             case_abort_copy(kind);
             if (errors != case_earlier) begin
