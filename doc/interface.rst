@@ -94,9 +94,9 @@ must complete a cut capsule like any other. The write's hazard-table entry stays
 parity have returned (section 5.3), so a retry of the write waits for them.
 
 An aborted ``READ_DATA`` packet is not an arrived strip, whether the write that requested it is live or aborted,
-so the target must send the strip again whole. A cut packet for a write whose hazard-table entry is live does not
-count against that entry and is not counted in ``RETURN_DROPS``, and the entry stays live until the strip has
-arrived whole. A live write also keeps its destination's write port closed (ready rule 2) until then. Because the
+so the target must send the strip again whole. A cut packet of a strip that a write with a live hazard-table entry
+still waits for does not count against that entry and is not counted in ``RETURN_DROPS``, and the entry stays
+live until the strip has arrived whole. A live write also keeps its destination's write port closed (ready rule 2) until then. Because the
 beats of the cut packet have already been added to the write's parity slot, the live write then ends like an
 aborted write packet. Its new data passes as ``WRITE_DATA`` capsules, it sends no ``WRITE_PARITY`` capsule, its entry stays
 live until the completions of its ``WRITE_DATA`` capsules and its outstanding old parity have returned,
@@ -243,9 +243,10 @@ new data. When all contributions are in, the parity capsules leave as in section
 
 A ``READ_DATA`` packet is taken when its ``tag`` and ``stripe`` match a live partial write of the slice and its
 ``strip`` is one that the write has requested and not yet received. ``READ_DATA`` for an aborted write whose
-hazard-table entry is live is never taken. It is discarded whole, its credits are returned, and it counts against
-that entry only if it arrived whole (section 2.1). Any other ``READ_DATA`` packet is dropped whole, its credits are returned, and ``RETURN_DROPS`` counts
-it.
+hazard-table entry is live is never taken. A packet of a strip that the aborted write requested and has not yet
+received whole is discarded whole and its credits are returned. It counts against that entry if it arrived whole,
+and a cut one counts nothing (section 2.1). Any other ``READ_DATA`` packet, for an aborted write or not, is
+dropped whole, its credits are returned, and ``RETURN_DROPS`` counts it.
 
 A ``COMPLETION`` reports ``count`` finished ``WRITE_DATA`` or ``WRITE_PARITY`` capsules of the write with its
 ``tag`` and ``stripe``. The hazard-table entry of a write is cleared when completions for all its write capsules
@@ -277,8 +278,7 @@ a write after an aborted write to one stripe or index   the later waits until ev
                                                         that the aborted write started has returned and its
                                                         outstanding old parity has arrived whole, then runs as
                                                         a miss
-read data of an aborted write                           discarded, not counted as a drop, and counted against
-                                                        its entry once it has arrived whole
+read data of an aborted write                           as section 5.3 gives
 ``COEF_COMMIT`` and a header that uses the same profile the one that transfers first on the write port wins;
                                                         a header that waits on a hazard keeps the profile it read
 read data for a strip that has already arrived          dropped and counted

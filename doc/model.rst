@@ -197,7 +197,13 @@ return packet with ``stripe[1:0]`` not ``rt_dest``  matches no write of slice ``
                                                     otherwise dropped and counted
 ``count`` above what the entry expects              clears the entry, counts in ``WRITES_DONE``, not a drop
 completions clearing an entry before its write ends error
-packet length that differs from its header          error (write, read data and one-beat packets)
+stripe write packet that ends early                 a last beat before the final beat of the final strip aborts
+                                                    the packet, and its last ``WRITE_DATA`` capsule ends on that
+                                                    beat (interface specification, section 2.1). This model
+                                                    raises ``ModelError`` on such a packet, and the testbench's
+                                                    own model follows section 2.1 (bench run ``cut_short``)
+other packet length that differs from its header    error (a longer write packet, read data and one-beat
+                                                    packets)
 beat without ``first`` outside a packet             error (after a reset such beats are discarded)
 aborted write packet                                its slot is freed at once, and its strip in progress leaves
                                                     as a cut ``WRITE_DATA`` capsule (``Capsule.cut``). On a
@@ -205,8 +211,9 @@ aborted write packet                                its slot is freed at once, a
                                                     capsule with one data beat. The entry stays until the completions
                                                     of its started capsules and its outstanding ``READ_DATA``
                                                     are back. That read data is discarded without a count in
-                                                    ``RETURN_DROPS``, ``WRITES_DONE`` does not count the entry
-                                                    when it clears, and ``DROPS`` is unchanged
+                                                    ``RETURN_DROPS``, and any other ``READ_DATA`` for the write
+                                                    is dropped and counted. ``WRITES_DONE`` does not count the
+                                                    entry when it clears, and ``DROPS`` is unchanged
 aborted write packet still in the write queue       discarded, with no capsule and no entry
 length of a cut ``WRITE_DATA`` capsule              the header and the data beats that arrived (``beats()``),
                                                     and ``lengths`` adds one closing beat of undefined
@@ -219,10 +226,11 @@ one-beat ``FULL_WRITE`` or ``PARTIAL_WRITE``        dropped and counted in ``DRO
                                                     counted in ``RETURN_DROPS``. The write leaves its stripe
                                                     undefined and ends as an aborted write packet when its data
                                                     is in, at once if it already is
-``READ_DATA`` cut for an aborted write              not an arrived strip either, so it does not count against
-                                                    the entry and is not counted in ``RETURN_DROPS``. The
-                                                    entry waits until the strip arrives whole
-any other cut return packet                         dropped and counted at its header, as a whole one is
+``READ_DATA`` cut for an aborted write              not an arrived strip either. For a strip that the write
+                                                    still waits for it does not count against the entry and is
+                                                    not counted in ``RETURN_DROPS``, and the entry waits until
+                                                    the strip arrives whole
+any other cut return packet                         dropped and counted, as a whole one is
 ``CTRL`` bits [63:1], ``COEF_SELECT`` bits [63:6]   not stored, read as 0
 read of ``COEF_COMMIT`` or ``COEF_LOAD``            data 0, status 0
 write to a read-only register                       no effect, status 0

@@ -384,6 +384,14 @@ Unit                         Change                                            R
                              as a strip of no rows, and its table event waits  ``b3_recount`` and ``b3_resend``: a
                              for the strip's end, so a cut packet does not     discarded packet cut and sent again counted
                              count                                             twice against an aborted write's entry
+``ec_stripe_seq``            a strip of no rows writes no slot state, and a    review case ``discard_slot``: a header that
+                             header's allocation wins over every strip event   took its slot as such a strip started kept
+                             on the slot that it takes                         the previous write's rows marked, so its
+                                                                               parity held the previous write's parity
+``ec_stripe_seq``            an aborted write's table entry holds its old      review case ``abort_copy``: a whole copy of
+                             parity rows still due, and read data counts       a strip already received or never
+                             against it only for such a row                    requested cleared the entry while a
+                                                                               completion was held
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================
