@@ -14,11 +14,9 @@ Doldrums-EC 1.0 release notes
 
 Doldrums-EC 1.0 is the first hand-off of the NVMe-oF erasure-coding write engine in ASAP7, at a core clock of
 640 ps. The release is identified below. The draft was written on slice run 43 and top run T26, built from commit
-``163b07c``. Their RTL had the port defects of the abort and return-cut paths that the fourteenth RTL mends, and
-sent a slice's capsules one at a time, below the write target, which the fifteenth RTL mends with two capsule
-channels a slice, together with the latency of a strip's beat 62 and review fault B3. The release waits for the
-views of that RTL's layouts, now slice run 47 and top run T31, which ``make handoff`` has not yet been run on.
-Sections 3 and 5 describe the draft's views and checks, and section 6 the draft's open items.
+``163b07c``, whose RTL the later changes of the Doldrums-EC specification, section 5.1, have since replaced. The
+release waits for the views of the present RTL's layouts, slice run 48 and top run T32, which ``make handoff`` has
+not yet been run on. Sections 3 and 5 describe the draft's views and checks.
 
 ========================== ===============================================================
 Item                       Value
@@ -115,22 +113,5 @@ three view checks).
 6. Open items
 =============
 
-The items below are open at this draft, each with its figure. They stand in ``signoff/pending`` until closed.
-
-=========================== ================================================================================
-Item                        Figure
-=========================== ================================================================================
-Top hold at FF              -7.9 ps on 296 ends at the return port registers in sign-off, met at SS and TT and
-                            in shift (top run T26)
-Top slew                    one pin over, ``clkbuf_port_1_1/A`` at 345 ps against 320, on the ``tx_clk`` wire
-Flat timing                 setup -8.4 ps (SS) at the top's return port registers and hold -3.4 ps (FF) at the
-                            output ``wr_ready[1]``, in func; shift mode, insertion and skew met
-Ingest throughput           94.2 B a cycle against 120, sustained
-Write throughput            51.35 B a cycle against 62, sustained, with a source that serves the destinations
-                            in turn
-Slice port budgets          1,301 budgets of the slice copies outside the slice's constraints (integration
-                            notes, section 11.3)
-Return abort review fault   B3 (design review document, section 4), no case
-Views                       no timing model of the core-clock ports or of shift mode; typical-only SRAM
-                            views; PLL views from figures, not characterised
-=========================== ================================================================================
+The open items are not restated here until the release. Until then each stands in ``signoff/pending`` with its
+figure, and the README's table gives every target against its latest measured figure.
