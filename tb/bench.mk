@@ -36,3 +36,29 @@ bench-runs:
 	done < $(BENCH_RUNS); \
 	if [ -n "$$failed" ]; then echo "bench-runs: failed:$$failed"; exit 1; fi; \
 	echo "bench-runs: every run passed"
+
+# ------------------------------------------------------------
+# Ingest windows over further seeds
+# ------------------------------------------------------------
+.PHONY: ingest-seeds ingest-lowest
+
+ingest-seeds:
+	$(MAKE) bench-runs BENCH_RUNS=tb/ingest_seeds.txt BENCH_BUILD=$(BENCH_BUILD)/ingest_seeds
+	$(MAKE) ingest-lowest
+
+# Lowest window with each source and over all of them, from the logs of the last ingest-seeds
+ingest-lowest:
+	@logs=$$(sed -n 's|^+test=\([a-z_]*\) +seed=\([0-9]*\).*|$(BENCH_BUILD)/ingest_seeds/\1_\2.log|p' tb/ingest_seeds.txt); \
+	for log in $$logs; do \
+	  grep -q '^ingest: lowest window' $$log || { echo "ingest-lowest: no lowest window in $$log"; exit 1; }; \
+	done; \
+	awk -F': ' '/^ingest window/ { \
+	    count++; rate = $$2 + 0; source = ($$1 ~ /in turn/) ? "in turn" : "at random"; \
+	    name = FILENAME; sub(/.*\//, "", name); place = $$1; sub(/.*, seed /, "seed ", place); \
+	    if (!(source in low) || rate < low[source]) { low[source] = rate; at[source] = name ", " place } \
+	    if (count == 1 || rate < lowest) { lowest = rate; where = name ", " source ", " place } \
+	    if (count == 1 || rate > highest) highest = rate } \
+	  END { \
+	    if (count == 0) { print "ingest-lowest: no ingest windows"; exit 1 } \
+	    for (source in low) printf "ingest-lowest: lowest window %s %.2f B/cycle (%s)\n", source, low[source], at[source]; \
+	    printf "ingest-lowest: lowest window %.2f B/cycle (%s), %d windows from %.2f to %.2f\n", lowest, where, count, lowest, highest }' $$logs
