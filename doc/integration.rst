@@ -305,11 +305,11 @@ serves its ready destinations in turn and with one that picks among them at rand
 (Doldrums-EC specification, section 9). A data beat reaches its capsule port within 14 cycles whatever the pace of
 the source.
 
-The ingest figure misses the 120 B a cycle of the specification. The lowest measured window gives 99.45 B a cycle,
-taken with the bench's target model, which answers every read request after 64 core cycles (read data, old parity
-and completions alike); sustained windows of 80,000 cycles give 101.75 to 103.71. A longer read latency keeps a
-slice idle longer while a partial write waits for its first old data (Doldrums-EC verification, sections 1 and
-2.4).
+The ingest figure misses the 120 B a cycle of the specification. It is 92.59 B a cycle, the lowest of 968 sustained
+windows over 121 seeds (92.59 to 102.96 with a source serving in turn, 94.00 to 108.96 with one picking at random),
+of 80,000 cycles each, taken with the bench's target model, which answers every read request after 64 core cycles
+(read data, old parity and completions alike). A longer read latency keeps a slice idle longer while a partial
+write waits for its first old data (Doldrums-EC verification, sections 1 and 2.4).
 
 10. What the views leave out
 ============================

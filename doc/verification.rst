@@ -166,7 +166,11 @@ so the aborted write's entry waits for row 2, and the later write must offer no 
 The figures on the RTL of this commit are below. The workload run's figures are those of the sign-off command's
 run in Verilator and of ``make bench-runs`` in the four-state simulator, whose random draws differ, so the same
 windows carry other loads. The sustained windows are those of the ``line_rate`` and ``ingest`` runs in the
-four-state simulator.
+four-state simulator, and for ingest also those of ``make ingest-seeds``, which repeats the ``ingest`` run on seeds
+22 to 141 outside the landing checks (about two hours). ``make ingest-lowest`` prints the lowest of its windows.
+A source that serves in turn starts a window in one of at most 192 ways (first write, first destination and
+start delay), and its 484 windows reached 75 distinct figures, so a lower window than the lowest listed may
+exist among the starts not drawn.
 
 ==================================== ============ ==================== ==================== =====================
 Figure                               Target       Workload, Verilator  Workload, four-state Sustained windows
@@ -175,16 +179,15 @@ Figure                               Target       Workload, Verilator  Workload,
 ``write_turn_bytes_per_cycle``       --           63.87                63.87                63.88
 ``write_random_bytes_per_cycle``     --           63.87                63.87                63.88
 ``write_bytes_per_cycle``            at least 62  63.87                63.87                63.88, met
-``ingest_turn_bytes_per_cycle``      --           100.86               99.45                101.75 to 102.21
-``ingest_random_bytes_per_cycle``    --           100.05               101.83               101.11 to 103.45
-``ingest_bytes_per_cycle``           at least 120 100.05               99.45                101.11, not met
+``ingest_turn_bytes_per_cycle``      --           100.86               99.45                92.59 to 102.96
+``ingest_random_bytes_per_cycle``    --           100.05               101.83               94.00 to 108.96
+``ingest_bytes_per_cycle``           at least 120 100.05               99.45                92.59, not met
 ==================================== ============ ==================== ==================== =====================
 
 Every write window gives 63.87 or 63.88 B a cycle, the port's rate less one header beat in 513, whatever the
 source and seed. Before the capsule-channel change, windows with the source serving in turn gave 51.46 to 57.35 B
-a cycle, depending on the destination served first and the cycle in which the load started. The lowest ingest
-figure measured on this RTL is 99.45 B a cycle, the short in-turn window of the workload run in the four-state
-simulator.
+a cycle, depending on the destination served first and the cycle in which the load started. The ingest figure
+on this RTL is 92.59 B a cycle, the lowest of 968 sustained windows over 121 seeds (92.59 to 102.96 with a source serving in turn, 94.00 to 108.96 with one picking at random).
 
 1.1 Coverage
 ------------
