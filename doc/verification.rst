@@ -168,6 +168,8 @@ run in Verilator and of ``make bench-runs`` in the four-state simulator, whose r
 windows carry other loads. The sustained windows are those of the ``line_rate`` and ``ingest`` runs in the
 four-state simulator, and for ingest also those of ``make ingest-seeds``, which repeats the ``ingest`` run on seeds
 22 to 141 outside the landing checks (about two hours). ``make ingest-lowest`` prints the lowest of its windows.
+Its figures were taken on the RTL of commit ``d427a01``, whose sequencer differs from the present one only in the
+read data of aborted writes, which the ingest load never sends, and seed 21 gives the same eight windows on both.
 A source that serves in turn starts a window in one of at most 192 ways (first write, first destination and
 start delay), and its 484 windows reached 75 distinct figures, so a lower window than the lowest listed may
 exist among the starts not drawn.

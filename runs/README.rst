@@ -69,6 +69,7 @@ No. RTL        Stage    WNS (ps)  TNS (ps)   Hold SS/FF    Hold bufs  Ovfl  DRC 
 45  fourteenth finish   +5.0      0.0        +14.4 / +2.6  7,913      1     0      20,600      13_abort_mends
 46  fourteenth finish   +4.7      0.0        +14.4 / +2.7  7,913      1     0      20,601      14_eco_trims
 47  fifteenth  finish   +6.1      0.0        +25.2 / +7.5  6,412      2     0      20,714      15_capsule_channels
+48  sixteenth  finish   -9.6      -105.6     +18.9 / +9.0  6,068      2     0      20,605      16_abort_copies
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 The rows below are the top. T1 used the views of slice run 14, T2 and T3 those of run 15, T4 and T5 those of run 16.
@@ -95,7 +96,8 @@ thirteenth RTL, three cells on each forwarded clock and the views of slice run 4
 on the views of slice run 45, with the finish stage's new reading. T29 is T28's flow on the views of slice run 46,
 which synthesis read into a new netlist of the spine. T30 and T31 take the fifteenth RTL and the views of slice run
 47: T30 is the flow of commit ``5080574``, and T31 that of commit ``0e4b1a9``, whose write-port ready term no
-longer reads ``wr_first`` and ``wr_last`` (the landing flow). Run 44's and T27's finish
+longer reads ``wr_first`` and ``wr_last``. T32 takes the sixteenth RTL and the views of slice run 48 (the landing
+flow). Run 44's and T27's finish
 figures are of the old reading, before the constraints were read again on the extracted wires. T19's WNS is that of its clock tree stage, its overflow
 that of its route stage.
 
@@ -133,6 +135,7 @@ T28 thirteenth finish   -4.3      -17.9      +15.8 / +2.0  9,709      1     0   
 T29 thirteenth finish   -22.5     -3,873.5   +19.2 / -14.0 11,161     2     0      17,326      top_13_slice_trims
 T30 fifteenth  finish   -11.3     -544.7     n/r / +2.6    n/r        n/r   0      n/r         top_14_capsule_channels
 T31 fifteenth  finish   -19.3     -2,745.3   +9.8 / +0.5   11,198     1     0      17,325      top_14_capsule_channels
+T32 sixteenth  finish   -26.3     -5,231.9   +11.3 / +1.7  15,814     1     0      17,599      top_15_abort_copies
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair

@@ -1,0 +1,131 @@
+.. ============================================================
+.. ec_slice_16_abort_copies.rst   Slice run 48
+.. ============================================================
+
+==================================================================
+Run 48: the sixteenth RTL, and the port clock stubs off the rail ends
+==================================================================
+
+1. Cause
+========
+
+The sixteenth RTL changes the sequencer in two places (specification, section 5.1). Read data that no slot takes
+writes no slot state, and a header's allocation wins over every strip event on the slot that it takes, because a
+discarded strip that started in the cycle in which a header took its slot kept the previous write's rows marked
+(review case ``discard_slot``). An aborted write's table entry holds its old parity rows still due, four bits of
+the table word, and read data counts against it only for such a row (review case ``abort_copy``). Synthesis gave
+89,854 cells and 33,597 registers, against 89,909 and 33,573 for run 47.
+
+Run 47 failed the slice's IR-drop limit at eight ``BUFx12`` stubs of the port register clock groups that stood with
+their shared tap at the east end of six rails (runs record ``ec_slice_15_capsule_channels``). The clock tree stage
+now places each group's stub up to 8 um from its tap towards the group. A first attempt placed the stubs half way
+to their groups. It loaded the shared stubs with long wires, whose delay rose from 62 to 104 ps at SS, and 32 of 66
+groups found no tap within their 12 ps tolerance and went back to their old leaves. That attempt was stopped in
+the route stage:
+
+.. code-block:: text
+
+   half way:  clock: 32 port register groups back on their old leaves, off by more than 12 ps
+              clock: 926 port registers in 66 groups with 61 pad cells, ss target mean +0.0 ps,
+                     leaf buffers off it by -26.1 to 9.4 ps (median -5.2)
+   8 um:      clock: 22 port register groups back on their old leaves, off by more than 12 ps
+              clock: 926 port registers in 66 groups with 94 pad cells, ss target mean +0.0 ps,
+                     leaf buffers off it by -16.1 to 5.9 ps (median -3.4)
+
+Run 48 is the flow of commit ``91c3988`` at 8 threads, on the RTL of commit ``09aa633``.
+
+2. Result
+=========
+
+Run 48 misses setup by 9.6 ps at finish on about 20 ends. The eco stage's threshold rounds stopped with 49 ends
+below their 5 ps target, since every cell on the worst paths is already of the fastest flavor:
+
+.. code-block:: text
+
+   eco: routed setup -53.4 ps, hold -4.5 ps
+   eco: sizing round 1 from setup -17.7 ps, hold 9.0 ps
+   eco: threshold round 4, 49 ends below 5.0 ps, setup -9.6 ps
+   eco: 837 threshold swaps, setup -9.6 ps, hold 9.0 ps
+
+   u_builder.g_side[1].u_gate.u_icg_split7/ENA   u_seq.request_todo[12]   -9.6 ps
+   u_ingress.g_rq[1].u_gate.u_icg_split14/ENA    u_ingress.g_rq[0].entry  -8.9 ps
+   u_ingress.wr_last_q/D                         wr_last                  -8.6 ps
+   u_ingress.wr_valid_q/D                        wr_valid                 -4.1 ps
+
+Most of the ends are enables of clock gate copies, of the capsule builder's channel 1 buffer and of the ingress
+queues, placed 125 to 145 um from their source registers and clocked 75 ps before them. The input ports
+``wr_last`` and ``wr_valid`` reach registers up to 153 um from their pins. Synthesis placed a new netlist, whose
+worst estimated path (-143.8 ps, from ``order_read`` to ``ws_coef``) differs from run 47's (-83.0 ps), and the
+placement of these gate copies differs with it. Run 47 met setup on the same structure.
+
+The table compares runs 47 and 48 at the stages that the flow records.
+
+================================= ============ ============
+Figure                            Run 47       Run 48
+================================= ============ ============
+Place setup WNS (ps)              -55.5        -28.4
+Route setup WNS (ps)              +5.0         -57.0
+Finish setup WNS (ps)             +6.1         -9.6
+Finish setup TNS (ps)             0.0          -105.6
+Finish hold WNS, SS / FF (ps)     +25.2 / +7.5 +18.9 / +9.0
+Cells at finish                   112,438      112,660
+Cell area (um2)                   20,713.8     20,605.4
+SLVT share                        8.14%        7.48%
+Router markers                    0            0
+================================= ============ ============
+
+The equivalence of run 48's synthesized and routed netlists with the RTL (``make equiv-ec_slice``), the scan
+trace and shift simulation of its 16 chains (``make scan-ec_slice``) and the floorplan check (``make check``) pass.
+
+3. Sign-off
+===========
+
+``signoff run signoff/ec_slice.toml --record`` ran on run 48 beside the top's whole run. After 23 checks, at
+about 45 minutes, the out-of-memory killer ended it while both runs' simulator builds and timing sessions shared
+the machine, so it wrote no report and no record. Every check that had ended passed but slack:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 322 s
+   PASS  bench        15 of 15 items passed, 324 s
+   PASS  coverage     3 of 3 items passed, 338 s
+   PASS  lvs          7 of 7 items passed, 576 s
+   PASS  electrical   13 of 13 items passed, 850 s
+   OPEN  slack        35 of 36 items passed, 858 s
+           fail setup/func/SS: -0.004767 ns (at least 0), u_ingress.data_source$_DFFE_PP_/QN to
+                u_gf.g_row[3].data_q[115]$_DFFE_PP_/D; 12 of 73541 endpoints miss, by 0.02291 ns in all
+   PASS  drc          3 of 3 items passed, 1117 s
+   PASS  mutants      2 of 2 items passed, 1187 s
+   PASS  routing      6 of 6 items passed, 2228 s
+
+Lock, size, placement, design, structure, grid, crossings, RTL, macros, parasitics and corners passed as well.
+The power and IR-drop checks then ran alone (``--only power,ir --out build/so_slice_ir``) and passed:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 1799 s
+   PASS  ir           2 of 2 items passed, 1987 s
+   power total pass 184.8 mW on the run test=workload +period_ns=6.4, mode func, corner TT
+   ir drop/VDD pass 0.415 % (at most 0.5), 2.9 mV at clkbuf_port_0_stub (27.54, 48.87)
+   ir drop/VSS pass 0.41057 % (at most 0.5), 2.87 mV at clkbuf_4_0_0_clk (29.592, 54)
+
+The worst drop no longer lies at a cluster of stubs, and both nets are 0.085% under the limit. The gate-level
+simulation, clocks, sdc, exceptions and constrained checks were run again with ``--only``. Beside the top's run
+the machine ran short of memory, the clocks session did not end within its time-out and the run was stopped, so
+these checks have not judged run 48, and the port register skew is not known on it.
+
+================================= ================== ==================
+Figure                            Run 47             Run 48
+================================= ================== ==================
+Setup, func SS (ps)               +3.8               -4.8 (12 ends)
+Hold, func FF (ps)                +5.5               +7.6
+Port register skew, SS (ps)       21.1               not judged
+IR drop, VDD / VSS                0.63% / 0.71%      0.415% / 0.411%
+Power (mW)                        184.6              184.8
+Mutants, all / control            29 of 30, 18 of 20 28 of 30, 17 of 20
+================================= ================== ==================
+
+The mutants left are ``write_active`` twice in the next slot's select, bit 11 of ``writes_done`` and
+``flush_count``, as on run 47, and bit 20 of the clear of ``received`` for a cut strip, which is new and which no
+test kills yet. The setup miss and the checks that have not judged run 48 stand in ``signoff/pending``. The next
+step is a whole run of the slice's sign-off alone on the machine.

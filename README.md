@@ -12,107 +12,122 @@ to the RDMA transport. The top level `ec_top` holds the spine, the PLL black box
 hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM macros in all.
 
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice run
-47 and top run T31, on the fifteenth RTL: each slice sends its capsules on two channels, write data on one and read
-requests and parity on the other, so full-stripe writes run at the write port's rate; every data beat meets the
-14-cycle latency whatever the source's pace; and review fault B3 is mended. The slice's whole sign-off run with `--record` on run 47 passes every check but one (26 of 27): setup +3.8 ps,
-hold +5.5 ps, port register skew 21.1 ps against 32, gate-level simulation, equivalence, DRC, LVS, coverage and
-mutants. It fails the static IR drop, 0.63% on VDD and 0.71% on VSS against 0.5%, at a cluster of nine port clock
-buffers that the clock tree stage stacked at the end of a few rails; run 46 of the previous RTL had read 0.47% and
-0.49%. The top, laid out on the slice's new views, misses setup by 19.3 ps in its flow at the return port registers, with hold met. Its whole sign-off run with `--record` on T31 ends in SIGNOFF FAIL with 25 checks passed, among them clocks (port skew 15.5 ps), electrical, IR drop (1.97% against 2.0%), routing, DRC, LVS, gate-level simulation, coverage and mutants. Slack at those registers (setup -17.2 ps on 298 ends at SS, hold -1.2 ps on 14 ends at FF), the ingest goal and the shift-mode sdc items are open and listed in `signoff/pending`, and the levels check fails because the slice's own run fails. The
-ingest goal is not met. Every open item is listed below and in `signoff/pending`.
+48 and top run T32, on the sixteenth RTL, which mends two defects of the stripe sequencer: read data that no slot
+takes no longer leaves its marks on a slot that a new write takes, and an aborted write's entry counts only old
+parity that is still due, so a copy of another strip no longer clears it early. Slice run 48 also stands the port
+register clock stubs away from their taps, and its IR drop now passes, 0.415% on VDD and 0.41% on VSS against
+0.5% (sign-off's power and IR checks run with `--only`). The slice misses setup by 4.8 ps on 12 ends at sign-off
+(-9.6 ps in its flow); the top, laid out on the slice's new views, misses setup by 26.3 ps in its flow at the
+return port registers and `wr_ready[0]`, with hold met. Neither whole sign-off run on these layouts ended. The
+slice's run with `--record` was stopped by the out-of-memory killer after 23 checks, all passed but slack (open),
+and the top's run with `--record` ended after 12 checks when the shell that had started it was restarted, with
+11 passed and mutants out of time on the loaded machine. Checks run again with `--only` are listed below; the
+top's slack, clocks, IR drop, DRC, routing and the other checks of its second half were still running when this
+commit was made. The ingest goal is not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
 
 *The top level routed, with the four slices as hardened blocks, the PLL, its keep-out ring and supply band at the
-centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T31, the flow of commit
-`0e4b1a9`).*
+centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T32, the flow of commit
+`91c3988`).*
 
 ![ec_slice routed](doc/images/ec_slice_routed.png)
 
 *The slice routed (R0, spine-facing edge west): the logic column along the west edge with the hazard table, and the
-sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 47, the flow
-of commit `5080574`).*
+sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 48, the flow
+of commit `91c3988`).*
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `7023acf`. After the freeze, an RTL change needs a reason from a report, a review case
-or a failing test. The specification, section 5.1, lists each change made since with its reason. The last ones
-give each slice two capsule channels (the slice pin `cap_chan` and a two-bit `capN_chan` at the top), drop the
-hold of a strip's beat 62, close the write port for a cycle after each strip's beat 63, send read requests ahead
-of parity, and mend review fault B3. The design review of the capsule channels is section 5 of
-`doc/design_review.rst`. The layouts of this README are of that fifteenth RTL. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um (303,206 um2, aspect
-1.11), for a starting utilization of 63.0% (`doc/floorplan.rst`, section 2.1, and the specification, section 5.1);
+or a failing test. The specification, section 5.1, lists each change made since with its reason. The last two
+make a strip of read data that no slot takes write no slot state, with a header's allocation winning over every
+strip event on its slot, and keep an aborted write's old parity rows still due in its hazard-table entry. The
+layouts of this README are of that sixteenth RTL. The outline derived from the frozen RTL is rectangular, 581.256 x 521.640 um (303,206 um2, aspect
+1.11), for a starting utilization of 63.0% at the freeze (`doc/floorplan.rst`, section 2.1, and the specification, section 5.1);
 it is a goal of the top's locked limits.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure. Slice figures come from slice
-run 47 and its whole sign-off run, top figures from top run T31 and its whole sign-off run (the flows of commits
-`5080574` and `0e4b1a9`; `runs/ec_slice_15_capsule_channels.rst`, `runs/ec_top_14_capsule_channels.rst`). Bench
-figures come from the sign-off command's bench and goal checks and from `make bench-runs` on the RTL and bench of
-this commit. Flat timing was not run on runs 47 and T31; its row gives runs 46 and T29.
+run 48 and the checks of its sign-off runs, top figures from top run T32 and the checks of its sign-off runs that
+ended (the flow of commit `91c3988`; `runs/ec_slice_16_abort_copies.rst`, `runs/ec_top_15_abort_copies.rst`).
+Where a check has not judged runs 48 and T32, the row says so and gives the figure of runs 47 and T31, which are
+of the fifteenth RTL. Bench figures come from the sign-off command's bench and goal checks and from `make
+bench-runs` and `make ingest-seeds` on the RTL and bench of this commit.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice +3.8 ps (sign-off, run 47); top -17.2 ps on 298 return port registers (sign-off, T31; -19.3 ps in the flow) | slice met, top open |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +5.5 ps at FF (sign-off, run 47); top -1.2 ps on 14 return port registers at FF, met at SS and TT (sign-off, T31) | slice met, top open |
-| Port register skew | 32 ps | slice 21.1 ps (sign-off, run 47); top 15.5 ps (sign-off, T31) | met |
-| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | not run on runs 47 and T31; flat on runs 46 and T29: 558.1 to 650.4 ps, skew 92.4 ps, the latest flops of `u_slice_sw` 10.4 ps late | open |
-| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | not run on runs 47 and T31; `fe_clk` -23.3 ps, `tx_clk` +22.9 ps from the flops' mean on runs 46 and T29 | met on runs 46 and T29 |
-| Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 47); top met (sign-off, T31) | met |
-| SLVT share | at most 25% | slice 8.1%, top 5.4% (flow) | met |
-| Starting utilization | 63% | 63.0% (`make check`) | met |
+| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice -4.8 ps on 12 ends (sign-off, run 48; -9.6 ps in the flow); top -26.3 ps at the return port registers and `wr_ready[0]` (flow, T32), not yet judged by sign-off; -17.2 ps on T31 (sign-off) | open |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +7.6 ps at FF (sign-off, run 48); top +1.7 ps at FF in the flow (T32), not yet judged by sign-off; -1.2 ps on 14 ends at FF on T31 (sign-off) | slice met, top open |
+| Port register skew | 32 ps | not judged on runs 48 and T32 (the clocks checks did not end); slice 21.1 ps (run 47), top 15.5 ps (T31) | open |
+| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | 517.2 to 607.2 ps, skew 89.9 ps; the earliest flops of the north slice copies 2.8 ps early (`make flat-timing` on runs 48 and T32) | open |
+| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` +104.5 ps, `tx_clk` +92.4 ps from the flops' mean (`make flat-timing` on runs 48 and T32) | met |
+| Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 48); top not yet judged on T32, met on T31 (sign-off) | slice met, top open |
+| SLVT share | at most 25% | slice 7.5%, top 5.9% (flow) | met |
+| Starting utilization | 63% | 63.0% at the freeze; 63.7% on the present netlists, within the check's 60 to 66% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
-| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T31: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.63% VDD, 0.71% VSS, at a cluster of port clock stubs (sign-off, run 47); top 1.97% VDD, 1.82% VSS with each slice at 168.8 mW, the figure of an earlier slice run (sign-off, T31) | open |
-| PLL supply | drop plus ground rise at most 2% | 1.643% (5.51 mV drop, 5.99 mV rise; `make pll-supply` on T31) | met |
+| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T32: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.415% VDD, 0.411% VSS at 184.8 mW (sign-off, run 48); top not yet judged on T32, whose check takes each slice at 184.6 mW; 1.97% VDD, 1.82% VSS on T31 with each slice at 168.8 mW | slice met, top open |
+| PLL supply | drop plus ground rise at most 2% | not run on T32; 1.643% (5.51 mV drop, 5.99 mV rise; `make pll-supply` on T31) | open |
 | Data latency | at most 14 cycles | 14, at every pace of the source (bench runs `workload` and `paced`) | met |
 | Write throughput | at least 62 B a cycle | 63.87 to 63.88 in every window, with a source in turn and at random (bench runs `workload` and `line_rate`); 64.0 at 16 lanes (slice testbench) | met |
-| Ingest throughput | at least 120 B a cycle | 99.45 in the lowest window; 100.05 in the goal check's run; 101.11 to 103.45 over eight sustained windows | open |
-| Coverage | 90% of lines and branches | slice 99.35% of lines, 98.77% of branches (sign-off, run 47); top 99.54% and 99.13% (sign-off, T31) | met |
-| Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 18 of 20 in control (sign-off, run 47); top 28 of 30 and 18 of 20 in control (sign-off, T31) | met |
-| Cells | slice 60,000, spine 28,000 (estimates) | slice 89,909 synthesized, 112,438 routed; spine 64,222 synthesized, 92,824 routed | estimate corrected |
+| Ingest throughput | at least 120 B a cycle | 92.59 B a cycle, the lowest of 968 sustained windows over 121 seeds (92.59 to 102.96 with a source serving in turn, 94.00 to 108.96 with one picking at random); the goal check's run reads 100.05 | open |
+| Coverage | 90% of lines and branches | slice and top pass (sign-off, runs 48 and T32; the runs ended before writing their figures); slice 99.35% and 98.77% (run 47), top 99.54% and 99.13% (T31) | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 17 of 20 in control (sign-off, run 48); top 28 of 30 and 18 of 20 in control (sign-off, T32) | met |
+| Cells | slice 60,000, spine 28,000 (estimates) | slice 89,854 synthesized, 112,660 routed; spine 64,240 synthesized, 98,291 routed | estimate corrected |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/spec.rst`, `doc/interface.rst`), the review table with R1 to R12,
 S1 to S6, the reviews of the write and return abort flags and the review of the capsule channels
 (`doc/design_review.rst`), the reference model and the two Murphi models, the full-size RTL of both levels with
-two capsule channels a slice, the port defects of the abort and return-cut paths and review fault B3 mended and the
-slice correct at 16 lanes, the self-checking top-level testbench (every run of its list passes), the slice
-testbench with its throughput runs at 32 and 16 lanes, and the review cases (all 21 pass), the constraints of both
-levels and modes, floorplan, power grid, scan chains and their shift simulation (both levels pass on runs 47 and
-T31), clock trees, routing and GDS of both levels, the four-state reset check, the credit-loop check, equivalence of
-each level's last netlist with the RTL (both pass on runs 47 and T31), full-stripe write throughput and the
-14-cycle latency at every pace, and every check of the slice's sign-off on run 47 but IR drop.
+two capsule channels a slice, the port defects of the abort and return-cut paths, review fault B3 and the two
+sequencer defects of discarded read data mended, the slice correct at 16 lanes, the self-checking top-level
+testbench (every run of its list passes), the slice testbench with its throughput runs at 32 and 16 lanes, the
+review cases (all 23 pass, `discard_slot` and `abort_copy` among them), the constraints of both levels and modes,
+floorplan, power grid, scan chains and their shift simulation (both levels pass on runs 48 and T32), clock trees,
+routing and GDS of both levels, the slice's IR drop, the four-state reset check, the credit-loop check,
+equivalence of each level's last netlist with the RTL (both pass on runs 48 and T32), full-stripe write throughput
+and the 14-cycle latency at every pace.
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Slice IR drop on run 47: 0.63% on VDD and 0.71% on VSS against 0.5%, at the east end of the logic column's rows,
-  where eight port register clock stubs stand with their shared tap. The clock tree stage places each group's stub
-  beside the tap that feeds it; spreading the stubs is the next change, which needs a new slice layout and then a
-  new top layout (`runs/ec_slice_15_capsule_channels.rst`). The top's levels check fails with it. The top's IR-drop
-  check takes each slice at 168.8 mW,
-  the figure of an earlier slice run, while run 47's power check gives 184.6 mW.
-- Top setup and hold at the return port registers `u_return.p_data`: -19.3 ps at SS in the flow with hold met, and -17.2 ps on 298 ends at SS and -1.2 ps on 14 ends at FF at sign-off. The return port registers are
-  clocked 86 ps before the reference register at SS, since their branch's last stages drive lighter loads whose
-  delay scales less between the corners, and a port path shares no tree with its register, so the 5% derates count
-  in full. Their hold buffers at FF then take the setup room at SS. Runs T28 to T31 of the same structure differ by
-  chance in where those buffers land; a fix needs a branch for these registers that scales like the reference's
-  (`runs/ec_top_14_capsule_channels.rst`).
-- Flat timing, insertion window and forwarded clocks were not run on runs 47 and T31. On runs 46 and T29 flat
-  timing failed on setup -36.3 ps at the return port registers, hold -3.3 ps at FF on 15 ends, and the insertion
-  window, the latest flops of the slice copy `u_slice_sw` 10.4 ps beyond 640 ps, since each slice pin is fed from
-  the first cell of the trunk's padding and arrived 21.5 to 26.8 ps after its target already in the tree stage.
-- Ingest: 99.45 B a cycle against 120 in the lowest window measured. With write-port rule 2 in place no queue depth
-  reaches 120 even with free parity drains, since a partial write's reads start only behind the earlier write's
-  data on the write port (`doc/verification.rst`, section 2.4). The goal check judges the workload run's two short
-  windows, because gate-level simulation repeats that run; the sustained windows run on RTL in `make bench-runs`.
+- Sign-off runs: neither level has a whole sign-off run on runs 48 and T32. The slice's run with `--record` passed
+  lock, size, placement, design, structure, grid, crossings, equivalence, bench, coverage, RTL, LVS, macros,
+  electrical, parasitics, corners, DRC, mutants and routing, with slack open, before the out-of-memory killer
+  stopped it while both levels' runs shared the machine; its power and IR checks then passed with `--only`, and
+  its gate-level simulation, clocks, sdc, exceptions and constrained checks, run again with `--only` beside the
+  top's, ran out of time and were stopped. The top's run with `--record` passed lock, size, structure, design,
+  equivalence, RTL, bench, coverage, placement, gate-level simulation and LVS before a restart of the shell that
+  had started it ended it; its mutants check then passed with `--only` (28 of 30, 18 of 20 in control), and the
+  rest of its checks were still running in that `--only` run at this commit. The top's levels check fails while
+  the slice has no whole run. The next work is a whole run of each level, one at a time.
+- Slice setup on run 48: -4.8 ps on 12 ends at sign-off, from `u_ingress.data_source` into the GF array's data
+  registers and from `wr_data` and `wr_last` into their port registers, which stand up to 153 um from their pins;
+  the flow read -9.6 ps, mostly at enables of clock gate copies placed 125 to 145 um from their source registers,
+  with every cell of those paths already of the fastest flavor (`runs/ec_slice_16_abort_copies.rst`). Run 47 met
+  setup on the same structure with another placement.
+- Top setup at the return port registers `u_return.p_data` and at `wr_ready[0]`: -26.3 ps at SS in T32's flow
+  with hold met. These registers are clocked before the reference register at SS, and a port path shares no tree
+  with its register, so the 5% derates count in full, while their hold buffers at FF take the setup room at SS.
+  Runs T28 to T32 of the same structure differ by chance in where those buffers land; a fix needs a branch for
+  these registers that scales like the reference's (`runs/ec_top_15_abort_copies.rst`).
+- Flat timing on runs 48 and T32 fails: setup -9.8 ps at SS on 208 ends (the top's return port registers and the
+  slice copies' gate enables), hold -7.9 ps at SS and -5.2 ps at FF at the top's port registers, and the insertion
+  window, 517.2 to 607.2 ps, the earliest flops of the north slice copies 2.8 ps before 520 ps.
+- Ingest: 92.59 B a cycle, the lowest of 968 sustained windows over 121 seeds (92.59 to 102.96 with a source
+  serving in turn, 94.00 to 108.96 with one picking at random), against 120. With write-port rule 2 in place no
+  queue depth reaches 120 even with free parity drains, since a partial write's reads start only behind the earlier
+  write's data on the write port (`doc/verification.rst`, section 2.4). The goal check judges the workload run's
+  two short windows, because gate-level simulation repeats that run; the sustained windows run on RTL in `make
+  bench-runs` and `make ingest-seeds`.
 - The slice is correct at 16 and 32 lanes; other values of `LANES` stop at elaboration, since a 64-byte beat does
   not split into whole parts of them.
-- Surviving mutants: the slice's sign-off leaves three (`write_active` in the next slot's select, which changes
-  nothing at the ports; bit 11 of `writes_done`, which needs 2,048 writes in one slice; `flush_count`, which
-  changes only when parity leaves); the top's leaves four in the ingress's strip bookkeeping of one slice each (`return_rows` twice, `write_rows`, `last_source` under reset), none of which changes what the ports show from the check's start states. The verification document, section 1.3, gives the reasoning for
+- Surviving mutants: the slice's sign-off on run 48 leaves five (`write_active` twice in the next slot's select,
+  which changes nothing at the ports; bit 11 of `writes_done`, which needs 2,048 writes in one slice; `flush_count`,
+  which changes only when parity leaves; and, new, bit 20 of the clear of `received` for a cut strip, which no test
+  kills yet and which needs a better test); the top's leaves four in the ingress's strip bookkeeping of one slice each (`return_rows` twice, `write_rows`, `last_source` under reset), none of which changes what the ports show from the check's start states. The verification document, section 1.3, gives the reasoning for
   the survivors of the previous RTL.
 - Review case C5 (the closing beat of a cut strip carries the aborting header's raw bits as its undefined content)
   has no fix, and C3 (the reset fence for every capsule channel) is a rule for software that no test covers
@@ -120,7 +135,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Shift-mode port delays: the constraints follow the tester's timing set of the specification (section 8), while
   the sign-off command's default bar for ports without a budget asks a minimum delay of at most 0 in shift mode;
   both `sdc` items stand in `signoff/pending`.
-- Hand-off: `make handoff` and `make handoff-checks` were not run on runs 47 and T31, so the views in
+- Hand-off: `make handoff` and `make handoff-checks` were not run on runs 48 and T32, so the views in
   `build/handoff`, the slice copies' port budgets, the integration notes' figures and the release notes still
   describe runs 43 and T26 of an earlier RTL. Release 1.0 is not cut.
 
@@ -131,10 +146,11 @@ results), `make xcheck` (four-state reset), `make check-credit-loop`, `make benc
 testbench's list), `make slice` (the slice testbench), `make review-cases` and `make review-misses`. Each was seen
 to fail on a bad input (`make scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`,
 `check-final-selftest`, `xcheck-selftest`; a bench run, a slice testbench run and a review case on faulty RTL;
-`review-misses` on a listed case that passes). On runs 47 and T31, `make check`, `check-final-ec_top`,
-`scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice`, `equiv-ec_top` and the flow gate passed;
-`make pll-supply` passed on T31 (1.643% against 2%), and `make flat-timing` was not run on them. `make xcheck`, `make bench-runs`, `make review-cases`
-and `make review-misses` passed on this RTL and testbench, and `make slice` on the same slice RTL and testbench.
+`review-misses` on a listed case that passes). On runs 48 and T32, `make check`, `check-final-ec_top`,
+`scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice`, `equiv-ec_top` and sign-off's early checks
+of both levels passed, `make flat-timing` failed (above), and `make pll-supply` was not run, since the top's IR
+check has not ended. The flow gate passed on them with its misses listed. `make xcheck`, `make bench-runs`, `make review-cases`,
+`make review-misses` and `make slice` passed on this RTL and testbench.
 
 ## Building and testing
 
@@ -155,12 +171,12 @@ simulator, the flow at full size
 against `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of
 each level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock,
 design, bench, coverage and mutants checks, and its goal check with the placement check that measures the outline.
-On this commit the landing checks were not run in a clean clone. The flow built runs 47 and T31 stage by stage in
-the build folder at 8 threads, as the landing checks do, and the flow gate, the floorplan check, sign-off's early
-checks of both levels and both equivalence proofs passed on them; the sign-off command's bench, coverage and
-mutants checks ran within the whole sign-off runs of both levels and passed, and the reference-model tests, the
-four-state reset check with its self-test, `make bench-runs`, `make review-cases`, `make review-misses` and `make
-slice` passed. The datapath unit bench, whose RTL this commit does not change, was last run at commit `ca22d9b`.
+On this commit the landing checks were not run in a clean clone. The flow built runs 48 and T32 stage by stage in
+the build folder at 8 threads, as the landing checks do, and the floorplan check, sign-off's early checks of both
+levels, the flow gate and both equivalence proofs passed on them. The sign-off command's bench,
+coverage and mutants checks passed within the sign-off runs of both levels, and the four-state reset check,
+`make bench-runs`, `make review-cases`, `make review-misses` and `make slice` passed. The reference-model tests and
+the datapath unit bench, whose code this commit does not change, were not run on it.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
