@@ -175,8 +175,8 @@ On this commit the landing checks were not run in a clean clone. The flow built 
 the build folder at 8 threads, as the landing checks do, and the floorplan check, sign-off's early checks of both
 levels, the flow gate and both equivalence proofs passed on them. The sign-off command's bench,
 coverage and mutants checks passed within the sign-off runs of both levels, and the four-state reset check,
-`make bench-runs`, `make review-cases`, `make review-misses` and `make slice` passed. The reference-model tests and
-the datapath unit bench, whose code this commit does not change, were not run on it.
+`make bench-runs`, `make review-cases`, `make review-misses`, `make slice`, the reference-model tests and the
+datapath unit bench passed.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
