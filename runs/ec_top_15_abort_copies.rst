@@ -97,6 +97,14 @@ a report or a record:
 The mutants check ran out of time while the two runs' builds shared the machine. The checks that had not ended
 were then started in one run with ``--only`` (``build/so_top_rest``). Its mutants check passed (28 of 30, 18 of 20
 in control; the survivors are the ingress's ``return_rows`` twice, ``write_rows`` and ``last_source`` under reset,
-as on T31) and its crossings check passed; its slack, clocks, power, IR-drop, DRC, routing and other checks were
-still running when the records of this run were written, so setup and hold at sign-off, port skew and the top's
-IR drop with each slice at 184.6 mW are not known on T32.
+as on T31) and its crossings check passed. Its timing session at FF had run through the hour when the machine was
+short of memory and did not end within its time-out, so the slack, clocks, electrical, sdc, constrained,
+exceptions and corners checks of that run could not run:
+
+.. code-block:: text
+
+   ERROR slack        0 of 1 items passed, 6193 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+Its power, IR-drop, DRC, routing and grid checks were still running when the records of this run were written, so
+setup and hold at sign-off, port skew and the top's IR drop with each slice at 184.6 mW are not known on T32.

@@ -22,7 +22,7 @@ return port registers and `wr_ready[0]`, with hold met. Neither whole sign-off r
 slice's run with `--record` was stopped by the out-of-memory killer after 23 checks, all passed but slack (open),
 and the top's run with `--record` ended after 12 checks when the shell that had started it was restarted, with
 11 passed and mutants out of time on the loaded machine. Checks run again with `--only` are listed below; the
-top's slack, clocks, IR drop, DRC, routing and the other checks of its second half were still running when this
+top's timing checks could not run in them, and its IR drop, DRC and routing checks were still running when this
 commit was made. The ingest goal is not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
@@ -100,8 +100,10 @@ Open, each with its figure in `signoff/pending` or in the table above:
   its gate-level simulation, clocks, sdc, exceptions and constrained checks, run again with `--only` beside the
   top's, ran out of time and were stopped. The top's run with `--record` passed lock, size, structure, design,
   equivalence, RTL, bench, coverage, placement, gate-level simulation and LVS before a restart of the shell that
-  had started it ended it; its mutants check then passed with `--only` (28 of 30, 18 of 20 in control), and the
-  rest of its checks were still running in that `--only` run at this commit. The top's levels check fails while
+  had started it ended it; its mutants and crossings checks then passed with `--only` (mutants 28 of 30, 18 of 20
+  in control), the timing checks of that run (slack, clocks, electrical, sdc, constrained, exceptions, corners)
+  could not run, since its timing session did not end within its time-out while the machine was short of memory,
+  and its power, IR-drop, DRC, routing and grid checks were still running at this commit. The top's levels check fails while
   the slice has no whole run. The next work is a whole run of each level, one at a time.
 - Slice setup on run 48: -4.8 ps on 12 ends at sign-off, from `u_ingress.data_source` into the GF array's data
   registers and from `wr_data` and `wr_last` into their port registers, which stand up to 153 um from their pins;
