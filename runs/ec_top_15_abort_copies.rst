@@ -106,5 +106,17 @@ exceptions and corners checks of that run could not run:
    ERROR slack        0 of 1 items passed, 6193 s
            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
 
-Its power, IR-drop, DRC, routing and grid checks were still running when the records of this run were written, so
-setup and hold at sign-off, port skew and the top's IR drop with each slice at 184.6 mW are not known on T32.
+Its power, grid and DRC checks passed. The IR-drop tool's log for VDD, with each slice at 184.6 mW, gave a drop
+of 2.15% (15.1 mV) against 2.0%, worst at the supply terminal of ``u_slice_sw`` and alike at the other three
+slices, before the check itself reported:
+
+.. code-block:: text
+
+   Worstcase voltage: 6.85e-01 V
+   Worstcase IR drop: 1.51e-02 V
+   Percentage drop  : 2.15 %
+
+T31 read 1.97% with each slice at 168.8 mW, so the top's drop follows the slices' power, which the capsule
+channels of the fifteenth RTL raised. The top's grid over the slices needs more straps or feeds for it; that
+change was not made. The VSS, routing and remaining checks were still running when the records of this run were
+written, and setup and hold at sign-off and the port skew are not known on T32.
