@@ -116,7 +116,7 @@ slices, before the check itself reported:
    Worstcase IR drop: 1.51e-02 V
    Percentage drop  : 2.15 %
 
-T31 read 1.97% with each slice at 168.8 mW, so the top's drop follows the slices' power, which the capsule
-channels of the fifteenth RTL raised. The top's grid over the slices needs more straps or feeds for it; that
+T31 read 1.97% with each slice at 168.8 mW, the power of an earlier slice run, so the top's drop follows the
+slices' power, which slice runs 46 to 48 put at 180.7 to 184.8 mW. The top's grid over the slices needs more straps or feeds for it; that
 change was not made. The VSS, routing and remaining checks were still running when the records of this run were
 written, and setup and hold at sign-off and the port skew are not known on T32.
