@@ -106,17 +106,18 @@ exceptions and corners checks of that run could not run:
    ERROR slack        0 of 1 items passed, 6193 s
            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
 
-Its power, grid and DRC checks passed. The IR-drop tool's log for VDD, with each slice at 184.6 mW, gave a drop
-of 2.15% (15.1 mV) against 2.0%, worst at the supply terminal of ``u_slice_sw`` and alike at the other three
-slices, before the check itself reported:
+Its power, grid, DRC and macros checks passed. The IR-drop check, with each slice at 184.6 mW, fails on VDD,
+worst at the supply terminal of ``u_slice_sw`` and alike at the other three slices:
 
 .. code-block:: text
 
-   Worstcase voltage: 6.85e-01 V
-   Worstcase IR drop: 1.51e-02 V
-   Percentage drop  : 2.15 %
+   FAIL  ir           3 of 4 items passed, 7522 s
+           fail drop/VDD: 2.152 % (at most 2), 15.1 mV at u_slice_sw (111.051, 127.257)
+
+VSS reads 1.99%, and the PLL's pair 0.79% and 0.86%. ``make pll-supply PLL_IR=build/so_top_rest`` on these
+results passes at 1.643% (5.51 mV drop and 5.99 mV rise) against 2%.
 
 T31 read 1.97% with each slice at 168.8 mW, the power of an earlier slice run, so the top's drop follows the
 slices' power, which slice runs 46 to 48 put at 180.7 to 184.8 mW. The top's grid over the slices needs more straps or feeds for it; that
-change was not made. The VSS, routing and remaining checks were still running when the records of this run were
-written, and setup and hold at sign-off and the port skew are not known on T32.
+change was not made. The routing check was still running when the records of this run were written, and setup and hold at sign-off
+and the port skew are not known on T32.
