@@ -70,7 +70,7 @@ set strap_spacing [expr {$bump_strap_pitch / 2 - $bump_strap_width}]
 # Core grid
 # ------------------------------------------------------------
 # M5 and M6 feed the spine's rows; M7 to M9 span the die and meet the slices' M6 pins. M8 and M9
-# carry no signals, so their straps stand every 8 um.
+# carry no signals, so their straps are 1.9 um wide, near the kit's 2 um limit.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -101,8 +101,12 @@ add_pdn_stripe -grid core -layer M7 -width $centre_strap_width -starts_with POWE
     -spacing [expr {2 * $outer_strap_step - $centre_strap_width}] \
     -pitch [expr {[lindex $slice_centres 1] - [lindex $slice_centres 0]}] -number_of_straps 2 \
     -offset [expr {[lindex $slice_centres 0] - $outer_strap_step}]
-add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $strap_spacing \
-    -pitch $bump_strap_pitch -offset 4.0 -starts_with GROUND
+# Each slice's load enters the grid on its centre line, and most of the drop from there to the pads
+# lies in M7 to M9. M8 therefore stands on a closer pitch than M9, whose pitch the bumps set, so that
+# no point of M7 lies more than 3 um from an M8 strap of its net.
+set m8_pitch 6.0
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing [expr {$m8_pitch / 2 - $bump_strap_width}] \
+    -pitch $m8_pitch -offset 4.0 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $strap_spacing \
     -pitch $bump_strap_pitch -starts_with GROUND \
     -offset [strap_offset $bumps VSS $bump_strap_pitch $bump_strap_width]
