@@ -39,8 +39,10 @@ Run                              Content                                        
                                  eight beats, no parity of a cut write, and after writes cut while old
                                  parity is out a write on the freed slot, a retry under the same tag
                                  and a write to the same table index (section 2.3), aborts in both
-                                 parity slots of every slice while old parity arrives, and READ_DATA
-                                 cut by a completion and sent again whole on every slice
+                                 parity slots of every slice while old parity arrives, READ_DATA cut
+                                 by a completion and sent again whole on every slice, and old parity
+                                 cut so in slot 1, each parity row on every slice, with a copy of a row
+                                 that arrived before the cut
 ``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated, then pass
                                  a live entry in every row of valid bits of each slice, with READ_DATA
                                  that names one of them and is dropped
@@ -409,6 +411,23 @@ simulators and builds, so ``table_full`` now writes every row of every slice.
 
 1.3 Survivors of the last mutants checks
 ----------------------------------------
+
+On the sixteenth RTL the slice's whole sign-off run on slice run 48 left one survivor that the tables below do
+not cover: bit 20 of the mask that clears ``received`` for a cut strip stuck at 0 (``ec_stripe_seq.sv``, line
+1042), so that every cut strip also clears bit 20, old parity row 0 of slot 1. A copy of that strip sent after a
+cut of another strip is then taken again, where it must be dropped and counted. No run had cut old parity in slot
+1. The ``cut`` run now cuts the old parity of one-strip partial writes in slot 1, behind a one-strip full-stripe
+write that holds slot 0, after 1 to 63 beats, for each parity row on every slice, and sends the strip again whole
+with a second copy behind it. It then does the same with rows 0 and 1, cutting row 1 after row 0 has arrived, and
+sends a copy of row 0 after the cut. The mutant was put by hand into a copy of the RTL outside the repository, in
+every slice, where the run failed in the four-state simulator with ``counter 00000041 read 17, expected 18 to 18``
+(``RETURN_DROPS`` of slice 0). With the clear of bit 20 left out in its place, it failed with ``counter 00000041
+read 11, expected 10 to 10``. Every run of the list passes on the unmutated RTL. The first case also showed that
+the testbench's model kept a write live whose old parity was cut after its last data beat, while the interface
+specification, section 2.1, has it end like an aborted write packet, as the engine does. The model now ends such a
+write at the cut, with its data strips whole. The run's four other survivors are those of runs 46 and 47:
+``write_active`` at ``ec_slice_ingress.sv`` lines 606 and 648, bit 11 of ``writes_done`` at ``ec_stripe_seq.sv``
+line 1133 and ``flush_count`` at line 1066.
 
 On the fifteenth RTL the slice's whole sign-off run on slice run 47 left the same three survivors as on run 46
 (``write_active`` in the next slot's select at ``ec_slice_ingress.sv`` line 606, bit 11 of ``writes_done`` at

@@ -84,6 +84,7 @@ package ec_tb_model_pkg;
     int           w_cut_beats [MAX_WRITES];
     bit           w_waited    [MAX_WRITES];
     bit           w_read_cut  [MAX_WRITES];
+    bit           w_data_end  [MAX_WRITES];
     bit           w_short     [MAX_WRITES];
     int           tag_owner   [65536];
     int           next_tag;
@@ -369,6 +370,7 @@ package ec_tb_model_pkg;
       w_cut_beats[id] = 0;
       w_waited[id]    = 0;
       w_read_cut[id]  = 0;
+      w_data_end[id]  = 0;
       w_short[id]     = 0;
       for (int s = 0; s < 12; s++) begin
         w_requested[id][s] = 0;
@@ -711,6 +713,7 @@ package ec_tb_model_pkg;
             wp_beats[d]++;
             write_data_beats++;
             if (b.last && wp_beats[d] < STRIP_BEATS * popcount8(w_dmask[id])) w_short[id] = 1;
+            if (b.last) w_data_end[id] = 1;
             if (b.last && (w_short[id] || w_read_cut[id])) cut_write(id, cycle);
           end
           default: ;
@@ -772,6 +775,12 @@ package ec_tb_model_pkg;
           w_received[rp_write[d]][rp_strip[d]] = 0;
           w_read_cut[rp_write[d]] = 1;
           cut_read_strips++;
+          // Old parity cut after the write's last data beat ends the write at once, and every strip of
+          // its data has arrived whole
+          if (w_data_end[rp_write[d]]) begin
+            cut_write(rp_write[d], cycle);
+            w_cut_beats[rp_write[d]] = STRIP_BEATS * popcount8(w_dmask[rp_write[d]]);
+          end
         end else if ((rp_kind[d] == PK_READ || rp_kind[d] == PK_CUT_READ) && cut_held(rp_write[d])) begin
           // Nor is it for an aborted write, whose entry still waits for the strip. Whether
           // RETURN_DROPS counts the cut copy is not stated.

@@ -1831,6 +1831,71 @@ module ec_top_tb;
           error($sformatf("partial write with tag %h did not end as aborted after its READ_DATA was cut", engine.w_tag[ids[s]]));
     end
 
+    // Old parity of a one-strip partial write, cut and then sent again whole with a second copy
+    // behind it, as above. A one-strip full-stripe write ahead holds slot 0, so the partial write
+    // takes slot 1, and over four rounds every slice has each parity row cut there.
+    for (int round = 0; round < 4; round++) begin
+      int          beats [4] = '{1, 30, 63, 17};
+      logic [31:0] stripes [4];
+      for (int s = 0; s < 4; s++) begin
+        int row;
+        row = (s + round) % 4;
+        void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, 8'h01, 4'h1, 0, 0));
+        stripes[s]        = fresh_stripe(s);
+        ids[s]            = issue_write(OP_PARTIAL_WRITE, stripes[s], 0, 8'h01 << s, 4'(1 << row), 0, 0);
+        cut_read_write[s] = ids[s];
+        cut_read_strip[s] = 8 + row;
+        cut_read_beats[s] = beats[(s + round) % 4];
+      end
+      start = cycle;
+      while (cut_read_write[0] >= 0 || cut_read_write[1] >= 0 || cut_read_write[2] >= 0 || cut_read_write[3] >= 0) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("old parity to be cut did not arrive");
+      end
+      wait_cycles(150);
+      for (int s = 0; s < 4; s++) begin
+        int row;
+        row = (s + round) % 4;
+        engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[ids[s]], stripes[s], 8 + row, 0, STRIP_BEATS, cycle);
+        engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[ids[s]], stripes[s], 8 + row, 0, STRIP_BEATS, cycle + 1);
+      end
+      wait_quiet(20000, "partial writes behind a cut old parity strip");
+      check_idle_registers();
+      for (int s = 0; s < 4; s++)
+        if (engine.w_state[ids[s]] != W_CUT)
+          error($sformatf("partial write with tag %h did not end as aborted after its old parity was cut", engine.w_tag[ids[s]]));
+    end
+
+    // The same in slot 1 with old parity rows 0 and 1, row 1 cut after row 0 has arrived whole. A copy
+    // of row 0 sent after the cut is a strip that has already arrived, so it is dropped and counted.
+    begin
+      int          beats [4] = '{5, 44, 63, 1};
+      logic [31:0] stripes [4];
+      for (int s = 0; s < 4; s++) begin
+        void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 2, 8'h01, 4'h1, 0, 0));
+        stripes[s]        = fresh_stripe(s);
+        ids[s]            = issue_write(OP_PARTIAL_WRITE, stripes[s], 0, 8'h01 << s, 4'h3, 0, 0);
+        cut_read_write[s] = ids[s];
+        cut_read_strip[s] = 9;
+        cut_read_beats[s] = beats[s];
+      end
+      start = cycle;
+      while (cut_read_write[0] >= 0 || cut_read_write[1] >= 0 || cut_read_write[2] >= 0 || cut_read_write[3] >= 0) begin
+        @(cycle_tick);
+        if (cycle - start > 4000) fail("old parity to be cut did not arrive");
+      end
+      wait_cycles(150);
+      for (int s = 0; s < 4; s++) begin
+        engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[ids[s]], stripes[s], 8, 0, STRIP_BEATS, cycle);
+        engine.send_return(s, RET_READ, OP_READ_DATA, engine.w_tag[ids[s]], stripes[s], 9, 0, STRIP_BEATS, cycle + 1);
+      end
+      wait_quiet(20000, "partial writes behind a cut second row of old parity");
+      check_idle_registers();
+      for (int s = 0; s < 4; s++)
+        if (engine.w_state[ids[s]] != W_CUT)
+          error($sformatf("partial write with tag %h did not end as aborted after its old parity was cut", engine.w_tag[ids[s]]));
+    end
+
     // Writes cut early in their data while their old parity is still out. The next header is a write
     // to another entry, which takes the freed slot while that old parity comes back, a retry on the
     // same stripe under the same tag, or a write to the same entry. Old parity and completions return
