@@ -222,7 +222,9 @@ placed top missed by 157.5 ps; placement groups, tried next, act as fences that 
 
 The core grid covers the spine and reaches the slices' M6 pins from M7. The PLL supply is a domain of its own over
 the PLL and its ring, so that the core straps on M8 and M9 stay clear of the PLL's M8 supply pins. M8 and M9 carry
-no signals, so their straps stand every 8 um. The grid is fed at the bumps of section 2.4.1.
+no signals, so their straps are 1.9 um wide, under the kit's 2 um limit. M9 stands every 8 um, on the strap
+centres that the bump map gives, and M8 every 6 um, so that no point of M7 lies more than 3 um from an M8 strap of
+its net. The grid is fed at the bumps of section 2.4.1.
 
 M5 stands at half the pitch of M6, as in the slice, because the spine's rows that end at the coefficient table's
 halo are fed from one side only. At 5.40 um the row stub east of the table dropped 2.39% in top run T11.
@@ -236,21 +238,23 @@ M6        0.288           5.40         spine straps
 M7        0.544           10.80        straps over the die, joined to the slices' M6 pins
 M7        0.544           0.736        two VDD and two VSS straps across each slice's centre line,
                                        alternating, the inner pair 0.368 um from it
-M8        1.6             8.00         straps over the die
-M9        1.6             8.00         straps over the die, under the pads
-M9        1.6             8.00         ``VDD_PLL`` and ``VSS_PLL`` over the PLL's M8 pins, under its bump cell
+M8        1.9             6.00         straps over the die
+M9        1.9             8.00         straps over the die, under the pads
+M9        1.9             8.00         ``VDD_PLL`` and ``VSS_PLL`` over the PLL's M8 pins, under its bump cell
 ========= =============== ============ =========================================
 
 Vias between M6 and M7 use a cut pitch of 0.078 um, and between M8 and M9 a cut pitch of 0.114 um, to keep the
 via spacing rules.
 
-The sign-off IR-drop check reads each slice as a block with one supply load: the slice's whole power (168.8 mW
-in its Liberty view) is drawn from the slice's M6 supply pins at the points where they cross the slice's vertical
-centre line, and nowhere else. The current of a slice therefore runs along its M6 straps from that line to the
+The sign-off IR-drop check reads each slice as a block with one supply load: the slice's whole power, which the
+sign-off configuration takes from the slice's own power check, is drawn from the slice's M6 supply pins at the
+points where they cross the slice's vertical centre line, and nowhere else. The current of a slice therefore runs along its M6 straps from that line to the
 nearest top M7 straps. With the 10.8 um set alone the nearest strap stood 2.55 um from the line, and 23 of the
 32 mV of drop in top run T12 lay on those M6 segments. The straps across the centre line take the load to M7 within
 0.368 um on one side and 1.104 um on the other. The mirrored copies have the same centre lines, two for the west
-and two for the east column, so the straps of each column serve both copies in it.
+and two for the east column, so the straps of each column serve both copies in it. With M8 and M9 at 1.6 um every
+8 um (top run T32), about a third of the drop at a slice's supply terminal lay on the M6 segments and over half in
+the top's M7 to M9 straps (runs record ``ec_top_16_grid``), which set the M8 and M9 straps of the table.
 
 2.4.1 Bump map
 ~~~~~~~~~~~~~~
@@ -269,7 +273,8 @@ Item                                Value        Derivation
 =================================== ============ ===================================================================
 Supply current                      about 1.0 A  725 mW at 0.7 V: four slices at about 150 mW, the spine's cells
                                                  about 110 mW, the table and the PLL (section 2.4.2)
-M8 and M9, each net                 2.0 ohm/sq   0.4 ohm/sq of the kit's extraction over a 20% share (1.6 um in 8)
+M8 and M9, each net                 1.3, 1.7     0.4 ohm/sq of the kit's extraction over a share of 32% on M8
+                                    ohm/sq       (1.9 um in 6) and 24% on M9 (1.9 um in 8)
 Bump pitch                          40 um        in a checkerboard each net has a pad every 3,200 um2, about 13 mA;
                                                  spread from a 16 um pad over 2 ohm/sq this drops an estimated
                                                  6 mV, under half the top's 14 mV, against 10 mV at a 50 um pitch
