@@ -96,8 +96,8 @@ thirteenth RTL, three cells on each forwarded clock and the views of slice run 4
 on the views of slice run 45, with the finish stage's new reading. T29 is T28's flow on the views of slice run 46,
 which synthesis read into a new netlist of the spine. T30 and T31 take the fifteenth RTL and the views of slice run
 47: T30 is the flow of commit ``5080574``, and T31 that of commit ``0e4b1a9``, whose write-port ready term no
-longer reads ``wr_first`` and ``wr_last``. T32 takes the sixteenth RTL and the views of slice run 48 (the landing
-flow). Run 44's and T27's finish
+longer reads ``wr_first`` and ``wr_last``. T32 takes the sixteenth RTL and the views of slice run 48, and T33 is
+T32 with M8 and M9 straps 1.9 um wide and M8 every 6 um (the flow of commit ``70fe55f``, the landing flow). Run 44's and T27's finish
 figures are of the old reading, before the constraints were read again on the extracted wires. T19's WNS is that of its clock tree stage, its overflow
 that of its route stage.
 
@@ -136,6 +136,7 @@ T29 thirteenth finish   -22.5     -3,873.5   +19.2 / -14.0 11,161     2     0   
 T30 fifteenth  finish   -11.3     -544.7     n/r / +2.6    n/r        n/r   0      n/r         top_14_capsule_channels
 T31 fifteenth  finish   -19.3     -2,745.3   +9.8 / +0.5   11,198     1     0      17,325      top_14_capsule_channels
 T32 sixteenth  finish   -26.3     -5,231.9   +11.3 / +1.7  15,814     1     0      17,599      top_15_abort_copies
+T33 sixteenth  finish   -18.8     -42.9      +15.0 / +2.8  14,567     2     0      17,651      top_16_grid
 === ========== ======== ========= ========== ============= ========== ===== ====== =========== ==================
 
 "n/r" is a figure that the run did not reach or did not record. Hold buffers count every buffer that hold repair
@@ -232,3 +233,8 @@ Slice run 46 ran the whole sign-off with ``--record`` and passed it; top run T29
 Slice run 47 ran the whole sign-off with ``--record`` and failed its IR drop alone; top run T31 ran its slack check
 alone first and then the whole sign-off with ``--record``, which overlapped the slice's last 40 minutes. Their
 results are in ``ec_slice_15_capsule_channels.rst`` and ``ec_top_14_capsule_channels.rst``.
+
+Slice run 48's first whole run with ``--record`` was ended by the out-of-memory killer beside the top's run on
+T32; its second, alone, gave SIGNOFF OPEN with slack open. T32's whole run was ended by a restart of its shell,
+and its other checks ran with ``--only``. Top run T33 then ran the whole sign-off with ``--record``, alone. Their
+results are in ``ec_slice_16_abort_copies.rst``, ``ec_top_15_abort_copies.rst`` and ``ec_top_16_grid.rst``.

@@ -80,52 +80,46 @@ trace and shift simulation of its 16 chains (``make scan-ec_slice``) and the flo
 3. Sign-off
 ===========
 
-``signoff run signoff/ec_slice.toml --record`` ran on run 48 beside the top's whole run. After 23 checks, at
-about 45 minutes, the out-of-memory killer ended it while both runs' simulator builds and timing sessions shared
-the machine, so it wrote no report and no record. Every check that had ended passed but slack:
+The first ``signoff run signoff/ec_slice.toml --record`` on run 48 shared the machine with the top's whole run,
+and the out-of-memory killer ended it after 23 checks, with no report. The whole run was then made alone on the
+machine (``-j 10``, on commit ``2bdac06``, the RTL of run 48). It ended after 51 minutes with every
+check passed but slack:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 322 s
-   PASS  bench        15 of 15 items passed, 324 s
-   PASS  coverage     3 of 3 items passed, 338 s
-   PASS  lvs          7 of 7 items passed, 576 s
-   PASS  electrical   13 of 13 items passed, 850 s
-   OPEN  slack        35 of 36 items passed, 858 s
+   PASS  bench        15 of 15 items passed, 284 s
+   PASS  lvs          7 of 7 items passed, 370 s
+   OPEN  slack        35 of 36 items passed, 562 s
            fail setup/func/SS: -0.004767 ns (at least 0), u_ingress.data_source$_DFFE_PP_/QN to
                 u_gf.g_row[3].data_q[115]$_DFFE_PP_/D; 12 of 73541 endpoints miss, by 0.02291 ns in all
-   PASS  drc          3 of 3 items passed, 1117 s
-   PASS  mutants      2 of 2 items passed, 1187 s
-   PASS  routing      6 of 6 items passed, 2228 s
+   PASS  drc          3 of 3 items passed, 2039 s
+   PASS  clocks       10 of 10 items passed, 2578 s
+   PASS  mutants      2 of 2 items passed, 2589 s
+   PASS  gatesim      24 of 24 items passed, 2590 s
+   PASS  power        3 of 3 items passed, 2870 s
+   PASS  ir           2 of 2 items passed, 3019 s
+   SIGNOFF OPEN ec_slice (not signed off): 26 passed; open: slack
 
-Lock, size, placement, design, structure, grid, crossings, RTL, macros, parasitics and corners passed as well.
-The power and IR-drop checks then ran alone (``--only power,ir --out build/so_slice_ir``) and passed:
-
-.. code-block:: text
-
-   PASS  power        3 of 3 items passed, 1799 s
-   PASS  ir           2 of 2 items passed, 1987 s
-   power total pass 184.8 mW on the run test=workload +period_ns=6.4, mode func, corner TT
-   ir drop/VDD pass 0.415 % (at most 0.5), 2.9 mV at clkbuf_port_0_stub (27.54, 48.87)
-   ir drop/VSS pass 0.41057 % (at most 0.5), 2.87 mV at clkbuf_4_0_0_clk (29.592, 54)
-
-The worst drop no longer lies at a cluster of stubs, and both nets are 0.085% under the limit. The gate-level
-simulation, clocks, sdc, exceptions and constrained checks were run again with ``--only``. Beside the top's run
-the machine ran short of memory, the clocks session did not end within its time-out and the run was stopped, so
-these checks have not judged run 48, and the port register skew is not known on it.
+Lock, size, placement, structure, design, grid, crossings, equivalence, macros, parasitics, electrical, corners,
+coverage, RTL, routing, exceptions, constrained and sdc passed as well. The run wrote its figures to
+``runs/signoff.csv``. Power is 184.8 mW at TT on the workload run, and the IR drop 0.415% on VDD (2.9 mV at
+``clkbuf_port_0_stub``) and 0.411% on VSS against 0.5%, so the worst drop no longer lies at a cluster of stubs.
+Port register skew is 23.1 ps at SS against 32 ps, and hold 7.6 ps at FF.
 
 ================================= ================== ==================
 Figure                            Run 47             Run 48
 ================================= ================== ==================
 Setup, func SS (ps)               +3.8               -4.8 (12 ends)
 Hold, func FF (ps)                +5.5               +7.6
-Port register skew, SS (ps)       21.1               not judged
+Port register skew, SS (ps)       21.1               23.1
 IR drop, VDD / VSS                0.63% / 0.71%      0.415% / 0.411%
 Power (mW)                        184.6              184.8
 Mutants, all / control            29 of 30, 18 of 20 28 of 30, 17 of 20
+Verdict                           OPEN (slack)       OPEN (slack)
 ================================= ================== ==================
 
 The mutants left are ``write_active`` twice in the next slot's select, bit 11 of ``writes_done`` and
-``flush_count``, as on run 47, and bit 20 of the clear of ``received`` for a cut strip, which is new and which no
-test kills yet. The setup miss and the checks that have not judged run 48 stand in ``signoff/pending``. The next
-step is a whole run of the slice's sign-off alone on the machine.
+``flush_count``, as on run 47, and bit 20 of the mask that clears ``received`` for a cut strip, which is new. The
+testbench's ``cut`` run was given a case for it after this run (the verification document, section 1.3), so this
+run's mutants check is of the testbench before that case. The setup miss stands in ``signoff/pending``. Since the
+slice's verdict is OPEN, the top's levels check leaves the top open.
