@@ -2,8 +2,8 @@
 .. integration.rst   Notes for chip integration of Doldrums-EC
 .. ============================================================
 
-.. |runs|   replace:: slice run 43 and top run T26
-.. |commit| replace:: ``163b07c``
+.. |runs|   replace:: slice run 48 and top run T33
+.. |commit| replace:: ``70fe55f``
 
 ===============================
 Doldrums-EC integration notes
@@ -75,11 +75,11 @@ Pins                                Edge   Layers        x (um)                 
 ``ref_clk``                         south  M5            290.652                 at the die's centre line
 ``fe_clk``                          south  M7            290.704
 ``scan_out``                        south  M5, M7        290.796 to 292.048
-``cap0_*``, ``cap1_*``              north  M5, M7        247.212 to 334.044      bit-interleaved
-``tx_clk``                          north  M7            333.648
+``cap0_*``, ``cap1_*``              north  M5, M7        247.116 to 334.140      bit-interleaved
+``tx_clk``                          north  M5            333.660
 =================================== ====== ============= ======================= =========================================
 
-The south row holds 1,089 pins (545 on M5, 544 on M7) and the north row 1,035 (518 on M5, 517 on M7). The abstract
+The south row holds 1,089 pins (545 on M5, 544 on M7) and the north row 1,037 (519 on M5, 518 on M7). The abstract
 obstructs M1 to M9 over the whole outline, including the M7 that crosses the PLL. The layout of the pin rows is
 derived in the Doldrums-EC floorplan, section 2.3.
 
@@ -91,7 +91,7 @@ derived in the Doldrums-EC floorplan, section 2.3.
 
 The core supply is ``VDD`` and ``VSS`` at 0.7 V. The PLL has its own pair ``VDD_PLL`` and ``VSS_PLL``, which must
 come from the PLL's own bump cell and must not be joined to the core supply on the die (Doldrums-EC specification,
-section 7). The abstract gives every pair its M9 straps as pins. The straps are 1.6 um wide and run north to south,
+section 7). The abstract gives every pair its M9 straps as pins. The straps are 1.9 um wide and run north to south,
 each net every 8 um, with power and ground straps alternating every 4 um. The figures below are those of the routed
 top (|runs|).
 
@@ -174,9 +174,9 @@ Doldrums-EC timing constraints, section 3. The figures at the first index point 
 ====================================== ============ ============
 Figure                                 SS (ps)      FF (ps)
 ====================================== ============ ============
-``ref_clk`` latency, rising, min/max   148.4/168.4  94.1/106.3
-``pll_trim`` setup, worst bit          117.3        39.8
-``pll_trim`` hold, worst bit           4.5          17.3
+``ref_clk`` latency, rising, min/max   169.6/192.6  106.3/120.5
+``pll_trim`` setup, worst bit          94.2         24.2
+``pll_trim`` hold, worst bit           30.3         33.1
 ====================================== ============ ============
 
 5.2 Forwarded clocks and insertion window
@@ -192,15 +192,15 @@ levels together are below, from ``make flat-timing`` on |runs|.
 ======================================== ============== ============== ==========================
 Figure                                   SS (ps)        FF (ps)        Target
 ======================================== ============== ============== ==========================
-Mean insertion from ``u_pll/CLK_OUT``    579.4          353.8          built for 580 at SS
-Insertion, without derates               538.5 to 633.2 328.5 to 393.1 520 to 640 at SS (met)
-Skew, without derates                    94.7           64.6           120 at SS (met)
-Insertion, derated ends                  511.6 to 664.9 312.1 to 412.7 for information
-Skew, derated ends                       153.3          100.6          for information
-``fe_clk`` midpoint                      578.2          365.3
-``fe_clk`` offset from the mean          -1.2           +11.5          within 200
-``tx_clk`` midpoint                      657.7          417.7
-``tx_clk`` offset from the mean          +78.4          +64.0          within 200
+Mean insertion from ``u_pll/CLK_OUT``    573.8          348.0          built for 580 at SS
+Insertion, without derates               521.0 to 627.0 312.4 to 379.8 520 to 640 at SS (met)
+Skew, without derates                    106.0          67.4           120 at SS (met)
+Insertion, derated ends                  494.9 to 658.3 296.8 to 398.8 for information
+Skew, derated ends                       163.4          102.0          for information
+``fe_clk`` midpoint                      583.1          358.0
+``fe_clk`` offset from the mean          +9.3           +10.0          within 200
+``tx_clk`` midpoint                      573.9          350.1
+``tx_clk`` offset from the mean          +0.1           +2.1           within 200
 ======================================== ============== ============== ==========================
 
 6. Port budgets
@@ -221,8 +221,8 @@ Ports                         Clock        Max delay (ps) Min delay (ps)
 ``cap0_*``, ``cap1_*``, both  ``clk_core`` 255            0
 ============================= ============ ============== ==============
 
-In flat timing of |runs| the routed top misses these budgets by up to 8.4 ps of setup at the return port
-registers and 3.4 ps of hold at the output ``wr_ready[1]`` (section 10). The front end and the transport must hold the minimum delay of 0
+In flat timing of |runs| the routed top misses these budgets by up to 11.1 ps of setup at ``wr_ready[0]``,
+with hold met (section 10). The front end and the transport must hold the minimum delay of 0
 exactly.
 
 6.2 Slice copies
@@ -243,14 +243,14 @@ of 380 ps max and 0 min (Doldrums-EC timing constraints, section 5.2).
 =========================== ============== ============== ============== ==============
 Ports                       ``u_slice_sw`` ``u_slice_se`` ``u_slice_nw`` ``u_slice_ne``
 =========================== ============== ============== ============== ==============
-``wr_*`` in, max            211.7          207.4          364.5          378.9
-``rt_*`` in, max            212.3          206.6          317.5          324.3
-``cfg_*`` in, max           173.3          180.9          278.1          261.6
-``cap_*`` out, max          256.5          279.9          283.3          273.0
-``cap_*`` out, min          -17.4          -15.1          -25.2          -26.6
-``cfg_*`` out, min          -10.7          -12.3          -21.5          -18.4
-``wr_*``, ``rt_*`` out, min 14.3           19.5           3.6            -0.1
-Inputs, min (all)           -3.6           -1.1           14.2           16.8
+``wr_*`` in, max            223.7          214.1          316.5          335.3
+``rt_*`` in, max            227.4          204.8          313.4          336.3
+``cfg_*`` in, max           186.7          213.2          251.3          277.3
+``cap_*`` out, max          301.3          305.8          302.8          337.9
+``cap_*`` out, min          -28.9          -30.5          -22.5          -47.7
+``cfg_*`` out, min          4.8            -18.6          53.7           55.5
+``wr_*``, ``rt_*`` out, min 5.5            -3.5           5.3            -17.6
+Inputs, min (all)           11.9           4.3            17.8           33.4
 =========================== ============== ============== ============== ==============
 
 The top closes on the slices as built, because a slice's own paths from its input registers and to its output
@@ -281,8 +281,8 @@ lock synchronizers are not on a chain. The chains traced in the routed netlists 
 ============ ====== ======================= ===================================================== ==========
 Level        Chains Flip-flops a chain      Lock-up latches a chain                               Inverting
 ============ ====== ======================= ===================================================== ==========
-``ec_top``   16     10,125 to 10,130        4 (``DLLx1`` or ``DLLx2``, after each slice's chain)  13 of 16
-``ec_slice`` 16     2,032 to 2,033          0                                                     9 of 16
+``ec_top``   16     10,398 to 10,403        4 (``DLLx1`` or ``DLLx2``, after each slice's chain)  4 of 16
+``ec_slice`` 16     2,099 to 2,100          0                                                     3 of 16
 ============ ====== ======================= ===================================================== ==========
 
 Chain i runs from ``scan_in[i]`` through a band of spine flops and then chain i of ``u_slice_sw``, ``u_slice_se``,
@@ -345,7 +345,7 @@ feeds each of them bad copies of its real inputs.
 
 ``make check-abstract`` reads the top's abstract and the DEF that the finish stage wrote from the routed database.
 It compares the outline, every signal pin's name, direction, layer and rectangle, and, for each supply net, the
-pin shapes on M9 with the net's M9 straps. On |runs| it passed: 2,124 pins equal, and 80, 81, 6 and 6 straps of
+pin shapes on M9 with the net's M9 straps. On |runs| it passed: 2,126 pins equal, and 80, 81, 6 and 6 straps of
 ``VDD``, ``VSS``, ``VDD_PLL`` and ``VSS_PLL`` as pins on M9 alone. The self-test moved ``wr_data[7]`` by 84 nm
 (``miss: pin wr_data[7]``), put the ``VDD`` shapes on M8 (``miss: supply pin VDD has shapes on M8``) and cut the
 file short (``cannot run``).
@@ -364,8 +364,8 @@ The tolerance is 0.5 ps. Both sides use the same cells, the same extraction and 
 point of the tables, where the model does not interpolate, so they differ by the rounding of the two files, 0.01 ps
 each. The errors that the check must find are larger by an order of magnitude: the ``ref_clk`` latency left
 without its derates is 4 to 7 ps off, the driving cell that ``LEVEL.views.sdc`` leaves out adds about 25 ps, and
-a view written with several corners loaded takes the slow clock-to-output. On |runs| both corners passed: 37 figures
-each, with no difference above 0.01 ps, and no clock-to-output or combinational arc on either side. The self-test
+a view written with several corners loaded takes the slow clock-to-output. On |runs| both corners passed, with no difference
+above 0.01 ps, and no clock-to-output or combinational arc on either side. The self-test
 made one setup 3 ps tighter (``miss: ss: pll_trim[0] setup rise``), compared the latency without derates
 (``miss: ff: ref_clk max_clock_tree_path``) and read a figure that is no number (``cannot run``).
 
@@ -378,11 +378,11 @@ that a slice built again to its constraints closes at the top. Ports that the to
 mode must be the scan ports (false paths there), ``scan_en``, ``test_mode`` and ``slice_id``, and a port that the
 slice's constraints do not budget stops the check.
 
-On |runs| the check failed on 1,301 budgets of the 6,740 ports that the top times, against 463 on slice run 37
-and top run T24. Every max delay is within the slice's budgets. The spine captures about 1,220 capsule outputs of
-the four copies up to 26.6 ps earlier than the slice's min delay of 0 assumes, and 23 configuration read data
-outputs and one credit output miss their min delay by up to 21.5 ps as well. About 50 inputs of the south copies
-(configuration write data, return and write data) arrive up to 3.6 ps under their min delay of 0. The slice's
+On |runs| the check failed on 272 budgets of the 6,748 ports that the top times, against 1,301 on slice run 43
+and top run T26. Every max delay is within the slice's budgets, and every input's min delay too. The spine
+captures 259 capsule outputs of the four copies up to 47.7 ps earlier than the slice's min delay of 0 assumes, and
+11 configuration read data outputs of ``u_slice_se``, its ``wr_release`` and the ``rt_credit`` of ``u_slice_ne``
+miss their min delay by up to 18.6 ps as well. The slice's
 constraints therefore describe a slice that would not close at this top. Either the spine takes the hold delay on the paths from the slice's outputs, or the slice's output
 budgets are set from these tables, before the slice is built again. The self-test passed the constraints loosened
 to the whole cycle (``budgets: pass``), and stopped on a write input made untimed and on a port delay that it could

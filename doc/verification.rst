@@ -1307,3 +1307,25 @@ fed from the first cell of the trunk's padding through two cells of its own, and
 already arrived 21.5 to 26.8 ps after its target of 152.9 ps. The forwarded
 clocks stand -23.3 ps (``fe_clk``) and +22.9 ps (``tx_clk``) from that mean. The check fails on setup and hold at
 the top's ports and on the insertion window.
+
+10.8 Runs 48 and T33
+--------------------
+
+The layouts of slice run 48 and top run T33, of the sixteenth RTL, give the figures below (``make flat-timing``).
+Runs 47, T31 and T32 are in their run records.
+
+========== ================ ================ ===========================================================
+Scene      Setup WNS (ps)   Hold WNS (ps)    Worst end
+========== ================ ================ ===========================================================
+func SS    -11.1 (90 ends)  +4.8             ``u_ingress.wr_ready[0]`` from ``wr_valid``; then the slice
+                                             copies' gate enables ``u_builder.g_side[1].u_gate.u_icg_split7``
+                                             (-9.7 ps), the slice's own miss
+func FF    +124.6           +1.6             --
+shift SS   +189.4           +21.4            --
+shift FF   +383.9           +8.9             --
+========== ================ ================ ===========================================================
+
+Every path across the slice edges meets setup (+80.7 ps) and hold (+12.9 ps at FF). The insertion delay at SS
+without derates spans 521.0 to 627.0 ps, with 106.0 ps of skew, and the midpoints spread 80.6 ps around a mean of
+573.8 ps. The earliest flops are those of ``u_slice_ne``, 1.0 ps inside the window. The forwarded clocks stand
++9.3 ps (``fe_clk``) and +0.1 ps (``tx_clk``) from that mean. The check fails on setup at SS alone.
