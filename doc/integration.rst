@@ -134,26 +134,27 @@ The derivation of the pitch and the pad size is in the Doldrums-EC floorplan, se
 
 The power figures below come from the sign-off power checks at TT in functional mode, on the bench's workload run.
 Each SRAM counts 1.5 mW beside what its view states, which is an estimate (Doldrums-EC specification, section 7).
-The top's own parts come from the power check of top run T26's whole sign-off run.
+The top's own parts come from the power check of top run T33's whole sign-off run.
 
 ====================================== ============ ============ ================================================
 Part                                   func (mW)    shift (mW)   Source
 ====================================== ============ ============ ================================================
-One slice                              170.8        n/a          slice run 43, sign-off power check (leakage
-                                                                 2.4 mW, SRAMs 99.1 mW)
-Spine standard cells                   111.4        n/a          top run T26, sign-off power check's instance
-                                                                 listing (leakage 0.13 mW)
-Coefficient table (one SRAM)           4.3          n/a          top run T26, as above
-PLL, on ``VDD_PLL``                    2.8          n/a          top run T26, as above
-Engine, sum                            801.5        n/a          four slices (slice run 43), spine, table and
-                                                                 PLL (top run T26)
+One slice                              184.8        n/a          slice run 48, sign-off power check (leakage
+                                                                 2.4 mW, SRAMs 100.2 mW)
+Spine standard cells                   121.9        n/a          top run T33, sign-off power check's instance
+                                                                 listing (leakage 0.11 mW)
+Coefficient table (one SRAM)           4.3          n/a          top run T33, as above
+PLL, on ``VDD_PLL``                    2.8          n/a          top run T33, as above
+Engine, sum                            868.2        n/a          four slices (slice run 48), spine, table and
+                                                                 PLL (top run T33)
 ====================================== ============ ============ ================================================
 
-The top's own sign-off power check counts each slice at 168.8 mW, the figure of slice run 24, because the slice's
+The top's own sign-off power check counts each slice at 184.8 mW, the figure of slice run 48, because the slice's
 timing view states no power. Shift mode was not analysed, so its figures are not available. The slice's static IR
-drop is 0.44% on ``VDD`` and 0.41% on ``VSS`` against its 0.5% (slice run 43), and that of the top 1.97% on ``VDD``
-and 1.82% on ``VSS`` against its 2.0% (top run T26). The PLL's supply pair drops 5.48 mV and rises 5.96 mV at the
-PLL, 1.634% of 0.7 V against 2% (``make pll-supply`` on the IR-drop results of top run T26).
+drop is 0.415% on ``VDD`` and 0.411% on ``VSS`` against its 0.5% (slice run 48), and that of the top 1.67% on
+``VDD`` and 1.59% on ``VSS`` against its 2.0% (top run T33), so the two levels together stay under 2.5%. The PLL's
+supply pair drops 5.07 mV and rises 5.59 mV at the PLL, 1.523% of 0.7 V against 2% (``make pll-supply`` on the
+IR-drop results of top run T33).
 
 5. Clocks
 =========
@@ -326,12 +327,12 @@ The views are complete for the layout and its parasitics, with the limits below.
   forwarded clocks.
 * The model is written in functional mode. Shift mode has constraints but no model.
 * One RC corner is extracted (section 2).
-* The design is not signed off. The slice passes its sign-off (slice run 43). The top's sign-off (top run T26)
-  misses hold at FF by 7.9 ps on 296 ends at the return port registers and the slew limit at one clock pin of the
-  forwarded clock ``tx_clk`` (345 ps against 320), and passes setup, IR drop (1.97% on VDD, 1.82% on VSS),
-  routing, DRC and LVS. Flat timing of |runs| misses setup by 8.4 ps at the top's
-  return port registers and hold by 3.4 ps at the output ``wr_ready[1]``. The open items are listed in the release
-  notes.
+* The design is not signed off. The slice's sign-off (slice run 48) is open on setup alone, 4.8 ps on 12 ends.
+  The top's sign-off (top run T33) misses setup by 14.2 ps at ``wr_ready[0]``, hold at FF by 2.6 ps on 120 ends
+  at the return port registers, and the minimum period of the slice copies' clock pins by 9.6 ps, which is the
+  slice's own miss as its timing view states it, and passes IR drop (1.67% on VDD, 1.59% on VSS), clocks,
+  routing, DRC and LVS. Flat timing of |runs| misses setup by 11.1 ps at the top's ``wr_ready[0]`` and at the
+  slice copies' gate enables, with hold met. The open items stand in ``signoff/pending`` and the README.
 
 11. View checks
 ===============
@@ -391,7 +392,7 @@ not read (``cannot run``).
 12. The PLL in the sign-off reports
 ===================================
 
-The lines below are quoted from the whole sign-off run of top run T26 (``signoff run signoff/ec_top.toml
+The lines below are quoted from the whole sign-off run of top run T33 (``signoff run signoff/ec_top.toml
 --record``) and from the project's own checks on the same layout. They show what the specification's job asks of
 the PLL's integration.
 
@@ -405,12 +406,12 @@ pair is fed and connected (``grid`` check):
    macros pass liberty/ec_pll    0 differences from the LEF
    grid   pass fed/VDD_PLL       has a way in
    grid   pass connected/VSS_PLL 0 pins and shapes are cut off
-   ir     pass drop/VDD_PLL      0.78314 % (at most 2), 5.48 mV at u_pll (290.6, 258.476)
-   ir     pass drop/VSS_PLL      0.85114 % (at most 2), 5.96 mV at u_pll (290.6, 263.516)
+   ir     pass drop/VDD_PLL      0.72443 % (at most 2), 5.07 mV at u_pll (290.6, 258.476)
+   ir     pass drop/VSS_PLL      0.79829 % (at most 2), 5.59 mV at u_pll (290.6, 263.516)
 
 The sign-off command does not judge the place of a macro or a keep-out, so the project's checks of the floorplan
 and of the routed layout show that the PLL sits at the die's centre, on the spine, and that its 8 um ring holds no
-cell and no M1 to M6 wire (``make check`` and ``make check-final-ec_top`` on T26):
+cell and no M1 to M6 wire (``make check`` and ``make check-final-ec_top`` on T33):
 
 .. code-block:: text
 
@@ -418,7 +419,7 @@ cell and no M1 to M6 wire (``make check`` and ``make check-final-ec_top`` on T26
    PASS  PLL at the die centre
    PASS  no cell in the PLL keep-out ring (0 found)
    PASS  no cell, tap or filler in the PLL keep-out ring of the routed layout (0 found)
-   PASS  5811962 routed shapes read
+   PASS  6132278 routed shapes read
    PASS  no M1 to M6 wire or via in the PLL keep-out ring (0 found)
 
 The drop on ``VDD_PLL`` and the rise on ``VSS_PLL`` together, read from the IR-drop results of that run
@@ -426,9 +427,9 @@ The drop on ``VDD_PLL`` and the rise on ``VSS_PLL`` together, read from the IR-d
 
 .. code-block:: text
 
-   VDD_PLL drop at u_pll      5.482 mV  over 1 pin nodes
-   VSS_PLL rise at u_pll      5.958 mV  over 1 pin nodes
-   sum                        11.440 mV  1.634% of 0.7 V, limit 2.0% (14.0 mV)
+   VDD_PLL drop at u_pll      5.071 mV  over 1 pin nodes
+   VSS_PLL rise at u_pll      5.588 mV  over 1 pin nodes
+   sum                        10.659 mV  1.523% of 0.7 V, limit 2.0% (14.0 mV)
    PASS  PLL supply
 
 ``pll_trim`` and ``ref_rst_n`` are timed on ``clk_ref`` in both modes. The worst slack of each kind, in ns, from the
@@ -437,22 +438,22 @@ domain is the same in both modes, so shift mode gives the same figures.
 
 .. code-block:: text
 
-   func  SS  max setup     2.841728  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
-   func  SS  min hold      0.166068  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
-   func  SS  max recovery  0.616211  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
-   func  SS  min hold      0.060219  u_pll/TRIM[1]     u_clocking.u_pll_ctrl.trim[1]$_DFF_P_/QN
-   func  SS  min hold      0.292304  u_pll/RESET       u_clocking.u_pll_ctrl.ref_stages[1]$_DFF_PN0_/QN
-   func  FF  max setup     3.010962  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
-   func  FF  min hold      0.085385  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
-   func  FF  max recovery  0.630423  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
-   func  FF  min hold      0.021710  u_pll/TRIM[1]     u_clocking.u_pll_ctrl.trim[1]$_DFF_P_/QN
-   func  FF  min hold      0.147054  u_pll/RESET       u_clocking.u_pll_ctrl.ref_stages[1]$_DFF_PN0_/QN
-   shift SS  max setup     2.841728  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
-   shift SS  min hold      0.166068  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
-   shift SS  max recovery  0.616211  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
-   shift FF  max setup     3.010962  u_clocking.u_pll_ctrl.trim[2]$_DFF_P_/D          pll_trim[2]
-   shift FF  min hold      0.085385  u_clocking.u_pll_ctrl.trim[3]$_DFF_P_/D          pll_trim[3]
-   shift FF  max recovery  0.630423  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+   func  SS  max setup     2.849869  u_clocking.u_pll_ctrl.trim[5]$_DFF_P_/D          pll_trim[5]
+   func  SS  min hold      0.162112  u_clocking.u_pll_ctrl.trim[6]$_DFF_P_/D          pll_trim[6]
+   func  SS  max recovery  0.620391  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+   func  SS  min hold      0.057272  u_pll/TRIM[0]     u_clocking.u_pll_ctrl.trim[0]$_DFF_P_/QN
+   func  SS  min hold      0.266879  u_pll/RESET       u_clocking.u_pll_ctrl.ref_stages[1]$_DFF_PN0_/QN
+   func  FF  max setup     3.016873  u_clocking.u_pll_ctrl.trim[5]$_DFF_P_/D          pll_trim[5]
+   func  FF  min hold      0.084655  u_clocking.u_pll_ctrl.trim[1]$_DFF_P_/D          pll_trim[1]
+   func  FF  max recovery  0.632175  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+   func  FF  min hold      0.020358  u_pll/TRIM[0]     u_clocking.u_pll_ctrl.trim[0]$_DFF_P_/QN
+   func  FF  min hold      0.132053  u_pll/RESET       u_clocking.u_pll_ctrl.ref_stages[1]$_DFF_PN0_/QN
+   shift SS  max setup     2.849869  u_clocking.u_pll_ctrl.trim[5]$_DFF_P_/D          pll_trim[5]
+   shift SS  min hold      0.162112  u_clocking.u_pll_ctrl.trim[6]$_DFF_P_/D          pll_trim[6]
+   shift SS  max recovery  0.620391  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
+   shift FF  max setup     3.016873  u_clocking.u_pll_ctrl.trim[5]$_DFF_P_/D          pll_trim[5]
+   shift FF  min hold      0.084655  u_clocking.u_pll_ctrl.trim[1]$_DFF_P_/D          pll_trim[1]
+   shift FF  max recovery  0.632175  u_clocking.u_pll_ctrl.ref_stages[0]$_DFF_PN0_/RESETN  ref_rst_n
 
 The lock synchronizer and the two reset synchronizers are among the crossings that the run found and the
 constraints list (``crossings/crossings.tsv``; mode, from, clock, to, clock, entry):

@@ -13,10 +13,9 @@ Doldrums-EC 1.0 release notes
 ==========
 
 Doldrums-EC 1.0 is the first hand-off of the NVMe-oF erasure-coding write engine in ASAP7, at a core clock of
-640 ps. The release is identified below. The draft was written on slice run 43 and top run T26, built from commit
-``163b07c``, whose RTL the later changes of the Doldrums-EC specification, section 5.1, have since replaced. The
-release waits for the views of the present RTL's layouts, slice run 48 and top run T32, which ``make handoff`` has
-not yet been run on. Sections 3 and 5 describe the draft's views and checks.
+640 ps. The release is identified below. The draft is written on slice run 48 and top run T33 of the sixteenth
+RTL, built from commit ``70fe55f``, whose views ``make handoff`` has written. Sections 3 and 5 describe the draft's
+views and checks.
 
 ========================== ===============================================================
 Item                       Value
@@ -90,8 +89,8 @@ The checks that the release was held to are below, with their results on the dra
 =============================== ================================================== ===========
 Check                           What it holds                                      Result
 =============================== ================================================== ===========
-``signoff`` on ``ec_slice``     every sign-off check of the slice                  pass (43)
-``signoff`` on ``ec_top``       every sign-off check of the top                    fail (T26)
+``signoff`` on ``ec_slice``     every sign-off check of the slice                  open (48)
+``signoff`` on ``ec_top``       every sign-off check of the top                    fail (T33)
 ``make check``                  floorplan rules of both levels                     pass
 ``make check-final-ec_top``     the PLL's keep-out ring on the routed top          pass
 ``make flat-timing``            setup, hold, insertion and forwarded clocks        fail

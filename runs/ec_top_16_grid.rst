@@ -115,3 +115,66 @@ Insertion at SS (ps)              517.2 to 607.2     521.0 to 627.0
 Skew at SS (ps)                   89.9               106.0
 Forwarded clocks (ps)             +104.5, +92.4      +9.3, +0.1
 ================================= ================== ==================
+
+5. Sign-off
+===========
+
+``signoff run signoff/ec_top.toml --record -j 12`` ran on T33 alone on the machine, on commit ``2dbc264`` (the
+layout of ``70fe55f``, the slice's power of 184.8 mW in the configuration and the testbench's new ``cut`` case). It
+ended after 2 hours 36 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 265 s
+   PASS  mutants      2 of 2 items passed, 1316 s
+   PASS  power        4 of 4 items passed, 3047 s
+   FAIL  slack        39 of 42 items passed, 3360 s
+           fail min_period/func/SS: -0.009574 ns (at least 0), u_slice_ne/clk; 4 of 4 endpoints miss
+           fail hold/func/FF: -0.00264 ns (at least 0), rt_data[75] to u_return.p_data[75]$_DFF_P_/D;
+                120 of 69843 endpoints miss, by 0.08422 ns in all
+           fail setup/func/SS: -0.014179 ns (at least 0), wr_valid to u_ingress.wr_ready[0]$_DFF_P_/D;
+                4 of 69843 endpoints miss, by 0.02457 ns in all [open]
+   PASS  lvs          7 of 7 items passed, 3893 s
+   PASS  drc          3 of 3 items passed, 5190 s
+   PASS  clocks       16 of 16 items passed, 7585 s
+   OPEN  sdc          19 of 21 items passed, 7588 s
+   PASS  ir           4 of 4 items passed, 8673 s
+           pass drop/VDD: 1.6739 % (at most 2), 11.7 mV at u_slice_sw (111.051, 127.257)
+           pass drop/VSS: 1.5931 % (at most 2), 11.2 mV at u_slice_se (470.205, 126.873)
+   PASS  routing      6 of 6 items passed, 9377 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF FAIL ec_top (not signed off): 25 passed; failed: slack; open: sdc, levels, goals
+
+The IR drop passes, as the grid's analysis foretold (1.66%), and the PLL pair reads 0.72% and 0.80%; ``make
+pll-supply PLL_IR=build/signoff/ec_top`` passes at 1.523% (5.07 mV drop, 5.59 mV rise). Port register skew is
+11.1 ps at SS, coverage 99.94% of lines and 99.66% of branches, and the mutants check catches 28 of 30 and 18 of
+20 in control, with the four survivors of T31 in the ingress's strip bookkeeping. DRC passes with the 1.9 um M8
+and M9 straps.
+
+Three slack items fail. Setup at ``wr_ready[0]`` is listed. The slice copies' clock pins miss the minimum period
+of 649.6 ps that slice run 48's timing view states, which is the slice's own worst path in its flow (-9.6 ps), so
+that item closes with the slice's setup. Hold at FF misses by 2.6 ps on 120 return port registers, where the flow
+read +2.8 ps. Sign-off times FF in a session of its own and anchors the port delays at the register nearest the
+mean arrival at FF, ``u_merge1.g_chan[1].g_entry[6].entry[26]``, clocked at 323.3 ps, 48 ps before
+``u_return.p_data[75]``. The flow's eco stage loads SS and FF in one session, where the constraints' anchor is one
+register for both corners, so its hold repair judged these paths against another anchor and stopped short. Neither
+item was in ``signoff/pending`` when the run was made, so the run fails; both rows stand there now. The next step
+for hold is to repair the port paths at FF against the anchor of FF alone, in a session of that corner.
+
+================================= ================== ==================
+Figure                            T31 (sign-off)     T33 (sign-off)
+================================= ================== ==================
+Setup, func SS (ps)               -17.2              -14.2 (4 ends)
+Hold, func FF (ps)                -1.2 (14 ends)     -2.6 (120 ends)
+Minimum period, slice pins (ps)   met                -9.6
+Port register skew, SS (ps)       15.5               11.1
+IR drop, VDD / VSS                1.97% / 1.82% (a)  1.674% / 1.593%
+PLL supply                        1.643%             1.523%
+Verdict                           FAIL               FAIL
+================================= ================== ==================
+
+(a) with each slice at 168.8 mW; T32 read 2.152% on VDD with each slice at 184.6 mW.
+
+T31's hold miss at FF (-1.2 ps on 14 ends) was listed when its run was made. There the flow read +0.5 ps, 1.7 ps
+from sign-off; on T33 the two readings stand 5.4 ps apart.

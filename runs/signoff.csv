@@ -32,16 +32,16 @@ ec_top,bench_ingest_turn_bytes_per_cycle,100.86
 ec_top,bench_write_bytes_per_cycle,63.87
 ec_top,bench_write_random_bytes_per_cycle,63.87
 ec_top,bench_write_turn_bytes_per_cycle,63.87
-ec_top,cell_area_um2,17325.2
+ec_top,cell_area_um2,17651
 ec_top,core_area_um2,71269.8
 ec_top,die_area_um2,303206
 ec_top,excepted_endpoints,270
 ec_top,exceptions,21
-ec_top,hold_slack_ns,-0.001242
+ec_top,hold_slack_ns,-0.00264
 ec_top,max_delays_ns,10.64
 ec_top,period_ns,6.4
-ec_top,power_mw,806.113
-ec_top,setup_slack_ns,-0.017155
-ec_top,synth_cells,64216
+ec_top,power_mw,872.55
+ec_top,setup_slack_ns,-0.014179
+ec_top,synth_cells,64234
 ec_top,timed_endpoints,141967
-ec_top,wire_length_um,1.88374e+06
+ec_top,wire_length_um,1.90866e+06

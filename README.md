@@ -12,23 +12,22 @@ to the RDMA transport. The top level `ec_top` holds the spine, the PLL black box
 hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM macros in all.
 
 **The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice run
-48 and top run T32, on the sixteenth RTL, which mends two defects of the stripe sequencer: read data that no slot
+48 and top run T33, on the sixteenth RTL, which mends two defects of the stripe sequencer: read data that no slot
 takes no longer leaves its marks on a slot that a new write takes, and an aborted write's entry counts only old
-parity that is still due, so a copy of another strip no longer clears it early. Slice run 48 also stands the port
-register clock stubs away from their taps, and its IR drop now passes, 0.415% on VDD and 0.41% on VSS against
-0.5% (sign-off's power and IR checks run with `--only`). The slice misses setup by 4.8 ps on 12 ends at sign-off
-(-9.6 ps in its flow); the top, laid out on the slice's new views, misses setup by 26.3 ps in its flow at the
-return port registers and `wr_ready[0]`, with hold met. Neither whole sign-off run on these layouts ended. The
-slice's run with `--record` was stopped by the out-of-memory killer after 23 checks, all passed but slack (open),
-and the top's run with `--record` ended after 12 checks when the shell that had started it was restarted, with
-11 passed and mutants out of time on the loaded machine. Checks run again with `--only` are listed below; the
-top's timing checks could not run in them, its DRC passed, and its IR check failed on VDD at 2.152% against 2.0%. The ingest goal is not met. Every open item is listed below and in `signoff/pending`.
+parity that is still due, so a copy of another strip no longer clears it early. The slice's whole sign-off run on
+run 48 gives SIGNOFF OPEN: 26 checks pass, and setup misses by 4.8 ps on 12 ends, as `signoff/pending` lists. Top
+run T33 widens the top grid's M8 and M9 straps, and its IR drop now passes, 1.67% on VDD and 1.59% on VSS against
+2.0% (2.152% on T32). The top's whole sign-off run on T33 gives SIGNOFF FAIL. It passes 25 checks, DRC, LVS,
+routing, clocks, IR drop and mutants among them, and its slack check fails on setup at `wr_ready[0]` (-14.2 ps,
+listed), on hold at FF at the return port registers (-2.6 ps) and on the slices' clock pins, 9.6 ps short of the
+minimum period that the slice's view states. The last two were not listed when the run was made; they are now. The
+ingest goal is not met. Every open item is listed below and in `signoff/pending`.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
 
 *The top level routed, with the four slices as hardened blocks, the PLL, its keep-out ring and supply band at the
-centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T32, the flow of commit
-`91c3988`).*
+centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T33, the flow of commit
+`70fe55f`).*
 
 ![ec_slice routed](doc/images/ec_slice_routed.png)
 
@@ -49,32 +48,31 @@ it is a goal of the top's locked limits.
 ## Targets and results
 
 The table gives each target of the specification against the latest measured figure. Slice figures come from slice
-run 48 and the checks of its sign-off runs, top figures from top run T32 and the checks of its sign-off runs that
-ended (the flow of commit `91c3988`; `runs/ec_slice_16_abort_copies.rst`, `runs/ec_top_15_abort_copies.rst`).
-Where a check has not judged runs 48 and T32, the row says so and gives the figure of runs 47 and T31, which are
-of the fifteenth RTL. Bench figures come from the sign-off command's bench and goal checks and from `make
-bench-runs` and `make ingest-seeds` on the RTL and bench of this commit.
+run 48 and its whole sign-off run, top figures from top run T33 and its whole sign-off run (the flow of commit
+`70fe55f`; `runs/ec_slice_16_abort_copies.rst`, `runs/ec_top_16_grid.rst`). Bench figures come from the sign-off
+command's bench and goal checks and from `make bench-runs` and `make ingest-seeds` on the RTL and bench of this
+commit.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice -4.8 ps on 12 ends (sign-off, run 48; -9.6 ps in the flow); top -26.3 ps at the return port registers and `wr_ready[0]` (flow, T32), not yet judged by sign-off; -17.2 ps on T31 (sign-off) | open |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +7.6 ps at FF (sign-off, run 48); top +1.7 ps at FF in the flow (T32), not yet judged by sign-off; -1.2 ps on 14 ends at FF on T31 (sign-off) | slice met, top open |
-| Port register skew | 32 ps | not judged on runs 48 and T32 (the clocks checks did not end); slice 21.1 ps (run 47), top 15.5 ps (T31) | open |
-| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | 517.2 to 607.2 ps, skew 89.9 ps; the earliest flops of the north slice copies 2.8 ps early (`make flat-timing` on runs 48 and T32) | open |
-| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` +104.5 ps, `tx_clk` +92.4 ps from the flops' mean (`make flat-timing` on runs 48 and T32) | met |
-| Slew, capacitance, fanout | Liberty and sign-off limits | slice met (sign-off, run 48); top not yet judged on T32, met on T31 (sign-off) | slice met, top open |
-| SLVT share | at most 25% | slice 7.5%, top 5.9% (flow) | met |
+| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice -4.8 ps on 12 ends (sign-off, run 48; -9.6 ps in the flow); top -14.2 ps on 4 ends at `wr_ready[0]` (sign-off, T33; -18.8 ps in the flow), and the slice copies' clock pins 9.6 ps short of the minimum period that the slice's view states, which is the slice's own miss | open |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +7.6 ps at FF (sign-off, run 48); top -2.6 ps at FF on 120 ends at the return port registers (sign-off, T33; +2.8 ps in the flow), met at SS | slice met, top open |
+| Port register skew | 32 ps | slice 23.1 ps (sign-off, run 48); top 11.1 ps (sign-off, T33) | met |
+| Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | 521.0 to 627.0 ps, skew 106.0 ps (`make flat-timing` on runs 48 and T33) | met |
+| Forwarded clocks `fe_clk`, `tx_clk` | within 200 ps of the mean | `fe_clk` +9.3 ps, `tx_clk` +0.1 ps from the flops' mean (`make flat-timing` on runs 48 and T33) | met |
+| Slew, capacitance, fanout | Liberty and sign-off limits | slice and top met (sign-off, runs 48 and T33) | met |
+| SLVT share | at most 25% | slice 7.5%, top 4.5% (flow) | met |
 | Starting utilization | 63% | 63.0% at the freeze; 63.7% on the present netlists, within the check's 60 to 66% (`make check`) | met |
 | Channel between slices | at most 10 um | 8.64 um | met |
-| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T32: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
-| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.415% VDD, 0.411% VSS at 184.8 mW (sign-off, run 48); top 2.152% on VDD and 1.99% on VSS with each slice at 184.6 mW (sign-off's IR check with `--only`, T32), 1.97% on VDD on T31 with each slice at 168.8 mW | slice met, top open |
-| PLL supply | drop plus ground rise at most 2% | 1.643% (5.51 mV drop, 5.99 mV rise; `make pll-supply` on T32's IR-drop results) | met |
+| PLL keep-out, 8 um ring | clear of cells and M1-M6 | routed top T33: no cell and no M1-M6 wire or via in the ring (`make check-final-ec_top`) | met |
+| Static IR drop | 0.5% slice, 2.0% top (2.5% in all) | slice 0.415% VDD, 0.411% VSS at 184.8 mW (sign-off, run 48); top 1.674% VDD, 1.593% VSS with each slice at 184.8 mW (sign-off, T33; 2.152% on T32 before the grid change), so 2.09% in all | met |
+| PLL supply | drop plus ground rise at most 2% | 1.523% (5.07 mV drop, 5.59 mV rise; `make pll-supply` on T33's sign-off IR-drop results) | met |
 | Data latency | at most 14 cycles | 14, at every pace of the source (bench runs `workload` and `paced`) | met |
 | Write throughput | at least 62 B a cycle | 63.87 to 63.88 in every window, with a source in turn and at random (bench runs `workload` and `line_rate`); 64.0 at 16 lanes (slice testbench) | met |
 | Ingest throughput | at least 120 B a cycle | 92.59 B a cycle, the lowest of 968 sustained windows over 121 seeds (92.59 to 102.96 with a source serving in turn, 94.00 to 108.96 with one picking at random); the goal check's run reads 100.05 | open |
-| Coverage | 90% of lines and branches | slice and top pass (sign-off, runs 48 and T32; the runs ended before writing their figures); slice 99.35% and 98.77% (run 47), top 99.54% and 99.13% (T31) | met |
-| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 17 of 20 in control (sign-off, run 48); top 28 of 30 and 18 of 20 in control (sign-off, T32) | met |
-| Cells | slice 60,000, spine 28,000 (estimates) | slice 89,854 synthesized, 112,660 routed; spine 64,240 synthesized, 98,291 routed | estimate corrected |
+| Coverage | 90% of lines and branches | slice 99.35% of lines and 98.79% of branches, top 99.94% and 99.66% (sign-off, runs 48 and T33) | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 17 of 20 in control (sign-off, run 48, before the testbench's newest case); top 28 of 30 and 18 of 20 in control (sign-off, T33) | met |
+| Cells | slice 60,000, spine 28,000 (estimates) | slice 89,854 synthesized, 112,660 routed; spine 64,240 synthesized, 98,260 routed | estimate corrected |
 
 ## What is closed and what is open
 
@@ -85,42 +83,35 @@ two capsule channels a slice, the port defects of the abort and return-cut paths
 sequencer defects of discarded read data mended, the slice correct at 16 lanes, the self-checking top-level
 testbench (every run of its list passes), the slice testbench with its throughput runs at 32 and 16 lanes, the
 review cases (all 23 pass, `discard_slot` and `abort_copy` among them), the constraints of both levels and modes,
-floorplan, power grid, scan chains and their shift simulation (both levels pass on runs 48 and T32), clock trees,
-routing and GDS of both levels, the slice's IR drop, the four-state reset check, the credit-loop check,
-equivalence of each level's last netlist with the RTL (both pass on runs 48 and T32), full-stripe write throughput
-and the 14-cycle latency at every pace.
+floorplan, power grid, scan chains and their shift simulation (both levels pass on runs 48 and T33), clock trees,
+routing and GDS of both levels, the slice's IR drop, the top's IR drop, the PLL supply, the insertion window and the forwarded clocks
+across both levels, the four-state reset check, the credit-loop check, equivalence of each level's last netlist with
+the RTL (both pass on runs 48 and T33), full-stripe write throughput and the 14-cycle latency at every pace.
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Sign-off runs: neither level has a whole sign-off run on runs 48 and T32. The slice's run with `--record` passed
-  lock, size, placement, design, structure, grid, crossings, equivalence, bench, coverage, RTL, LVS, macros,
-  electrical, parasitics, corners, DRC, mutants and routing, with slack open, before the out-of-memory killer
-  stopped it while both levels' runs shared the machine; its power and IR checks then passed with `--only`, and
-  its gate-level simulation, clocks, sdc, exceptions and constrained checks, run again with `--only` beside the
-  top's, ran out of time and were stopped. The top's run with `--record` passed lock, size, structure, design,
-  equivalence, RTL, bench, coverage, placement, gate-level simulation and LVS before a restart of the shell that
-  had started it ended it; its mutants and crossings checks then passed with `--only` (mutants 28 of 30, 18 of 20
-  in control), its power, grid, DRC and macros checks passed, its IR check failed on VDD (2.152% against 2.0%),
-  the timing checks of that run (slack, clocks, electrical,
-  sdc, constrained, exceptions, corners) could not run, since its timing session did not end within its time-out
-  while the machine was short of memory, and its routing check was still running at this commit. The top's levels check fails while
-  the slice has no whole run. The next work is a whole run of each level, one at a time.
+- Sign-off verdicts. The slice's whole run on run 48 gives SIGNOFF OPEN: 26 checks pass and slack is open on
+  setup alone. The top's whole run on T33 gives SIGNOFF FAIL: 25 checks pass (lock, size, structure, design,
+  equivalence, bench, coverage, RTL, placement, crossings, gate-level simulation, mutants, grid, power,
+  parasitics, electrical, corners, LVS, DRC, exceptions, clocks, constrained, macros, IR drop and routing), the
+  shift-mode sdc items, the levels check (the slice's OPEN) and the ingest goal are open as listed, and slack
+  fails on three items. Two of them, the minimum period of the slices' clock pins and hold at FF, were not
+  listed when the run was made and stand in `signoff/pending` now.
 - Slice setup on run 48: -4.8 ps on 12 ends at sign-off, from `u_ingress.data_source` into the GF array's data
   registers and from `wr_data` and `wr_last` into their port registers, which stand up to 153 um from their pins;
   the flow read -9.6 ps, mostly at enables of clock gate copies placed 125 to 145 um from their source registers,
   with every cell of those paths already of the fastest flavor (`runs/ec_slice_16_abort_copies.rst`). Run 47 met
-  setup on the same structure with another placement.
-- Top setup at the return port registers `u_return.p_data` and at `wr_ready[0]`: -26.3 ps at SS in T32's flow
-  with hold met. These registers are clocked before the reference register at SS, and a port path shares no tree
-  with its register, so the 5% derates count in full, while their hold buffers at FF take the setup room at SS.
-  Runs T28 to T32 of the same structure differ by chance in where those buffers land; a fix needs a branch for
-  these registers that scales like the reference's (`runs/ec_top_15_abort_copies.rst`).
-- Top IR drop on VDD: 2.152% against 2.0% on T32 (VSS 1.99%) with each slice at 184.6 mW, worst at the slices' supply
-  terminals, since the top's drop follows the slices' power (1.97% on T31 at 168.8 mW); the top grid over the
-  slices needs more straps or feeds (`runs/ec_top_15_abort_copies.rst`).
-- Flat timing on runs 48 and T32 fails: setup -9.8 ps at SS on 208 ends (the top's return port registers and the
-  slice copies' gate enables), hold -7.9 ps at SS and -5.2 ps at FF at the top's port registers, and the insertion
-  window, 517.2 to 607.2 ps, the earliest flops of the north slice copies 2.8 ps before 520 ps.
+  setup on the same structure with another placement. The slice's timing view carries the flow's -9.6 ps as the
+  minimum period of its clock pin, so the top's slack check fails that item at every copy until the slice meets
+  setup.
+- Top setup at `wr_ready[0]`: -14.2 ps on 4 ends at sign-off (-18.8 ps in T33's flow). The port registers are
+  clocked before the reference register at SS, and a port path shares no tree with its register, so the 5%
+  derates count in full (`runs/ec_top_16_grid.rst`).
+- Top hold at FF: -2.6 ps on 120 ends at the return port registers `u_return.p_data` at sign-off, where the flow
+  read +2.8 ps. Sign-off anchors the port delays at FF at the register nearest the mean arrival at FF alone, while
+  the flow's session holds both corners and takes one anchor for both, so the flow's repair stops short at FF.
+- Flat timing on runs 48 and T33 fails on setup alone: -11.1 ps at SS on 90 ends, the top's `wr_ready[0]` and the
+  slice copies' gate enables; hold, the insertion window (521.0 to 627.0 ps) and the forwarded clocks pass.
 - Ingest: 92.59 B a cycle, the lowest of 968 sustained windows over 121 seeds (92.59 to 102.96 with a source
   serving in turn, 94.00 to 108.96 with one picking at random), against 120. With write-port rule 2 in place no
   queue depth reaches 120 even with free parity drains, since a partial write's reads start only behind the earlier
@@ -129,20 +120,23 @@ Open, each with its figure in `signoff/pending` or in the table above:
   bench-runs` and `make ingest-seeds`.
 - The slice is correct at 16 and 32 lanes; other values of `LANES` stop at elaboration, since a 64-byte beat does
   not split into whole parts of them.
-- Surviving mutants: the slice's sign-off on run 48 leaves five (`write_active` twice in the next slot's select,
-  which changes nothing at the ports; bit 11 of `writes_done`, which needs 2,048 writes in one slice; `flush_count`,
-  which changes only when parity leaves; and, new, bit 20 of the clear of `received` for a cut strip, which no test
-  kills yet and which needs a better test); the top's leaves four in the ingress's strip bookkeeping of one slice each (`return_rows` twice, `write_rows`, `last_source` under reset), none of which changes what the ports show from the check's start states. The verification document, section 1.3, gives the reasoning for
-  the survivors of the previous RTL.
+- Surviving mutants: the slice's sign-off on run 48 leaves five. Four are analysed in the verification document,
+  section 1.3 (`write_active` twice in the next slot's select, bit 11 of `writes_done`, `flush_count`). The fifth,
+  bit 20 of the mask that clears `received` for a cut strip, is killed by a case that the `cut` run gained after
+  that sign-off run, seen on a mutant put into the RTL by hand; the sign-off command's mutants check has not been
+  run on the slice with it. The top's run on T33 leaves four in the ingress's strip bookkeeping of one slice each
+  (`return_rows` twice, `write_rows`, `last_source` under reset), none of which changes what the ports show from
+  the check's start states.
 - Review case C5 (the closing beat of a cut strip carries the aborting header's raw bits as its undefined content)
   has no fix, and C3 (the reset fence for every capsule channel) is a rule for software that no test covers
   (`doc/design_review.rst`, section 5).
 - Shift-mode port delays: the constraints follow the tester's timing set of the specification (section 8), while
   the sign-off command's default bar for ports without a budget asks a minimum delay of at most 0 in shift mode;
   both `sdc` items stand in `signoff/pending`.
-- Hand-off: `make handoff` and `make handoff-checks` were not run on runs 48 and T32, so the views in
-  `build/handoff`, the slice copies' port budgets, the integration notes' figures and the release notes still
-  describe runs 43 and T26 of an earlier RTL. Release 1.0 is not cut.
+- Hand-off: `make handoff` ran on runs 48 and T33, and of `make handoff-checks` the abstract and timing-model
+  checks pass, while the slice copies' port budgets fall outside the slice's own constraints at 272 of 6,748 timed
+  ports, capsule outputs almost all, that the top captures up to 47.7 ps before the slice's minimum output delay
+  of 0 (integration notes, section 11.3). Release 1.0 is not cut.
 
 The project's own checks are `make check` (floorplan and scan targets), `make check-final-ec_top` (keep-out ring of
 the routed top), `make flat-timing` (setup, hold, insertion, skew and forwarded clocks across both levels),
@@ -151,10 +145,14 @@ results), `make xcheck` (four-state reset), `make check-credit-loop`, `make benc
 testbench's list), `make slice` (the slice testbench), `make review-cases` and `make review-misses`. Each was seen
 to fail on a bad input (`make scan-selftest`, `flat-timing-selftest`, `pll-supply-selftest`,
 `check-final-selftest`, `xcheck-selftest`; a bench run, a slice testbench run and a review case on faulty RTL;
-`review-misses` on a listed case that passes). On runs 48 and T32, `make check`, `check-final-ec_top`,
-`scan-ec_slice`, `scan-ec_top`, `check-credit-loop`, `equiv-ec_slice`, `equiv-ec_top` and sign-off's early checks
-of both levels passed, `make flat-timing` failed (above), and `make pll-supply` passed on T32's IR-drop results. The flow gate passed on them with its misses listed. `make xcheck`, `make bench-runs`, `make review-cases`,
-`make review-misses` and `make slice` passed on this RTL and testbench.
+`review-misses` on a listed case that passes). On runs 48 and T33, `make check`, `check-final-ec_top`,
+`scan-ec_top`, `check-credit-loop`, `equiv-ec_top`, sign-off's early check of the top and the flow gate passed,
+`make flat-timing` failed on setup alone (above), `make pll-supply` passed on T33's IR-drop results, and `make
+handoff-checks` passed its abstract and timing-model checks and failed its budget check. `scan-ec_slice`,
+`equiv-ec_slice` and the slice's early check passed on run 48 before this session's top changes, which do not
+touch the slice. `make bench-runs`, `make review-cases` and `make review-misses` passed on this RTL and
+testbench, and `make xcheck` and `make slice`, which read none of the top-level testbench's files, passed on this
+RTL in the previous session.
 
 ## Building and testing
 
@@ -175,12 +173,11 @@ simulator, the flow at full size
 against `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of
 each level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock,
 design, bench, coverage and mutants checks, and its goal check with the placement check that measures the outline.
-On this commit the landing checks were not run in a clean clone. The flow built runs 48 and T32 stage by stage in
-the build folder at 8 threads, as the landing checks do, and the floorplan check, sign-off's early checks of both
-levels, the flow gate and both equivalence proofs passed on them. The sign-off command's bench,
-coverage and mutants checks passed within the sign-off runs of both levels, and the four-state reset check,
-`make bench-runs`, `make review-cases`, `make review-misses`, `make slice`, the reference-model tests and the
-datapath unit bench passed.
+On this commit the landing checks were not run in a clean clone. The flow built runs 48 and T33 stage by stage in
+the build folder at 8 threads, as the landing checks do, and the floorplan check, sign-off's early checks, the
+flow gate and the equivalence proofs passed on them. The sign-off command's bench, coverage and mutants checks
+passed within the whole sign-off runs of both levels (the slice's on the testbench before its newest `cut` case),
+and `make bench-runs`, `make review-cases` and `make review-misses` passed on this testbench.
 
 `make signoff` builds every level and runs the sign-off command on each, one at a time, then the project's own
 checks, and fails if any of them fails. `make handoff` collects the GDS, LEF, Liberty of each corner, netlist,
