@@ -299,37 +299,21 @@ at the points of section 2.4.1. The limits are 0.5% in the slice and 2.0% at the
 to 2% of 0.7 V as the drop on ``VDD_PLL`` plus the rise on ``VSS_PLL`` at the PLL's pins, which
 ``scripts/pll_supply.py`` reads from the top's results (``make pll-supply``).
 
-The top was run on a copy of the first trial route, with this grid put in place of the old one, because the
-top's own final layout did not exist yet. In the copy, 274 buffers named like nets were renamed, since the power
-check's netlist reader refuses them, and every cell's supply pins were joined to VDD and VSS, which the trial's
-DEF listed only for the cells of the floorplan. That copy has the 541.4 um outline of the trial, not the outline fixed
-at RTL freeze, and its feed points were generated from the map of that outline. The activity came from the bench's
-workload run, and each slice counted at an estimated 150 mW, for 725 mW in all. The figures are listed below.
+The figures of slice run 48 and top run T33 are listed below, each slice at 184.8 mW in the top's analysis.
 
 =============== ============ ============ ================================================================
 Net             Drop (mV)    Drop (%)     Where
 =============== ============ ============ ================================================================
-VDD, worst      493          70.5         the rail at y = 0.27 um of the spine, under the south port row,
-                                          fed only along its M1 and M2 rails
-VDD, spine      18.6         2.66         cells against the south edge of the PLL ring, where the core
-                                          straps end
-VDD, slices     32.5         4.64         the node that carries a slice's whole current
-VDD, average    7.7          1.10         every pin node
-VSS, worst      569          81.3         the rail at y = 0.54 um of the spine, under the south port row
-VSS, spine      81.8         11.7         a clock gate against the north edge of the PLL ring
-VSS, slices     29.8         4.26         the node that carries a slice's whole current
-VSS, average    7.7          1.10         every pin node
-PLL pair        11.4         1.63         drop on ``VDD_PLL`` (5.5 mV) plus rise on ``VSS_PLL`` (6.0 mV)
+Slice, VDD      2.90         0.415        a port register clock stub (27.54, 48.87) um, slice run 48
+Slice, VSS      2.87         0.411        a clock buffer (29.59, 54.00) um, slice run 48
+Top, VDD        11.7         1.674        the supply terminal of ``u_slice_sw``, top run T33
+Top, VSS        11.2         1.593        the supply terminal of ``u_slice_se``, top run T33
+PLL pair        10.66        1.523        drop on ``VDD_PLL`` (5.07 mV) plus rise on ``VSS_PLL`` (5.59 mV)
                                           at the PLL's pins, limit 2.0%
 =============== ============ ============ ================================================================
 
-The top misses the 2.0% limit, for three causes that the grid of section 2.4 does not yet answer. The port rows
-at the south and north edges stand on M5 and M7, which most likely keeps the straps of both layers off the first
-spine rows, and 5,673 VDD pin nodes within 25 um of those edges drop more than 2%. The core straps also end at the PLL's supply
-domain, so the cells against the ring are fed from one side. And the check puts each slice's current on a single
-node, which the M7 straps over the slice do not spread. The grid change of this section (M8 and M9 every 8 um
-instead of 20) took the estimated spreading drop from 14 to 6 mV, and the measured average over all pin nodes is
-7.7 mV, so the bump map is not what limits the drop.
+Each level meets its share, and the slice's and the top's drops add to 2.09% on VDD against 2.5%. The worst top
+node is a slice's supply terminal, where the check draws the slice's whole current (section 2.4).
 
 The PLL pair meets its limit. Its current is counted twice over, because the PLL's own Liberty view already
 states 2.75 mW, to which the 2.8 mW of the configuration is added, so the figure is for about 8 mA rather than
@@ -337,11 +321,6 @@ states 2.75 mW, to which the 2.8 mW of the configuration is added, so the figure
 both PLL pins moved 10 mV away from their rails (4.49%), and on an empty results folder. The SRAM figure is also
 added to the power that the fakeram views state (about 4.2 mW a bank at 640 ps), so the SRAM currents are above
 the 1.5 mW of the estimate.
-
-The slice was not measured. Its first run stopped because the routed netlist had buffers named like nets, which
-the power check's netlist reader refuses (the slice of the next flow run has none), and a run on a renamed copy stopped because the
-bench ran the slice's clock at 64 ps. The slice's workload now passes the bench a 6.4 ns reference, which gives the
-640 ps clock, but no run has confirmed it.
 
 2.5 Clock tree
 --------------
