@@ -422,7 +422,9 @@ with a second copy behind it. It then does the same with rows 0 and 1, cutting r
 sends a copy of row 0 after the cut. The mutant was put by hand into a copy of the RTL outside the repository, in
 every slice, where the run failed in the four-state simulator with ``counter 00000041 read 17, expected 18 to 18``
 (``RETURN_DROPS`` of slice 0). With the clear of bit 20 left out in its place, it failed with ``counter 00000041
-read 11, expected 10 to 10``. Every run of the list passes on the unmutated RTL. The first case also showed that
+read 11, expected 10 to 10``. Every run of the list passes on the unmutated RTL. The sign-off command's mutants
+check, run again on the slice with this testbench (``--only mutants``, the same draw), catches the mutant in the
+``cut`` run and gives 29 of 30 over all modules and 17 of 20 in control. The first case also showed that
 the testbench's model kept a write live whose old parity was cut after its last data beat, while the interface
 specification, section 2.1, has it end like an aborted write packet, as the engine does. The model now ends such a
 write at the cut, with its data strips whole. The run's four other survivors are those of runs 46 and 47:

@@ -120,6 +120,15 @@ Verdict                           OPEN (slack)       OPEN (slack)
 
 The mutants left are ``write_active`` twice in the next slot's select, bit 11 of ``writes_done`` and
 ``flush_count``, as on run 47, and bit 20 of the mask that clears ``received`` for a cut strip, which is new. The
-testbench's ``cut`` run was given a case for it after this run (the verification document, section 1.3), so this
-run's mutants check is of the testbench before that case. The setup miss stands in ``signoff/pending``. Since the
+testbench's ``cut`` run was given a case for it after this run (the verification document, section 1.3). With it,
+the mutants check run again alone (``signoff run signoff/ec_slice.toml --only mutants``, the same draw) catches the
+mutant in the ``cut`` run:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 368 s
+   10,all,caught,"test=cut,seed=11","bit 20 of 'received[return_slot][{return_parity, return_index}] <= 1'b0'
+        stuck at 0 in 'not', in the logic of u_seq.received (Yosys's $not, pin A, bit 20 of 24)"
+   all 96.667 % (at least 85), 29 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+ The setup miss stands in ``signoff/pending``. Since the
 slice's verdict is OPEN, the top's levels check leaves the top open.

@@ -71,7 +71,7 @@ commit.
 | Write throughput | at least 62 B a cycle | 63.87 to 63.88 in every window, with a source in turn and at random (bench runs `workload` and `line_rate`); 64.0 at 16 lanes (slice testbench) | met |
 | Ingest throughput | at least 120 B a cycle | 92.59 B a cycle, the lowest of 968 sustained windows over 121 seeds (92.59 to 102.96 with a source serving in turn, 94.00 to 108.96 with one picking at random); the goal check's run reads 100.05 | open |
 | Coverage | 90% of lines and branches | slice 99.35% of lines and 98.79% of branches, top 99.94% and 99.66% (sign-off, runs 48 and T33) | met |
-| Mutants | 85% of 30, 70% of 20 in control | slice 28 of 30 and 17 of 20 in control (sign-off, run 48, before the testbench's newest case); top 28 of 30 and 18 of 20 in control (sign-off, T33) | met |
+| Mutants | 85% of 30, 70% of 20 in control | slice 29 of 30 and 17 of 20 in control (sign-off's mutants check on this testbench; 28 of 30 in the whole run on run 48, before its newest case); top 28 of 30 and 18 of 20 in control (sign-off, T33) | met |
 | Cells | slice 60,000, spine 28,000 (estimates) | slice 89,854 synthesized, 112,660 routed; spine 64,240 synthesized, 98,260 routed | estimate corrected |
 
 ## What is closed and what is open
@@ -120,11 +120,11 @@ Open, each with its figure in `signoff/pending` or in the table above:
   bench-runs` and `make ingest-seeds`.
 - The slice is correct at 16 and 32 lanes; other values of `LANES` stop at elaboration, since a 64-byte beat does
   not split into whole parts of them.
-- Surviving mutants: the slice's sign-off on run 48 leaves five. Four are analysed in the verification document,
-  section 1.3 (`write_active` twice in the next slot's select, bit 11 of `writes_done`, `flush_count`). The fifth,
-  bit 20 of the mask that clears `received` for a cut strip, is killed by a case that the `cut` run gained after
-  that sign-off run, seen on a mutant put into the RTL by hand; the sign-off command's mutants check has not been
-  run on the slice with it. The top's run on T33 leaves four in the ingress's strip bookkeeping of one slice each
+- Surviving mutants: the slice's whole sign-off on run 48 left five. Bit 20 of the mask that clears `received`
+  for a cut strip is now caught by a case that the `cut` run gained after that run, in the sign-off command's
+  mutants check run again on the slice (`--only mutants`, 29 of 30 and 17 of 20 in control). The other four are
+  analysed in the verification document, section 1.3 (`write_active` twice in the next slot's select, bit 11 of
+  `writes_done`, `flush_count`). The top's run on T33 leaves four in the ingress's strip bookkeeping of one slice each
   (`return_rows` twice, `write_rows`, `last_source` under reset), none of which changes what the ports show from
   the check's start states.
 - Review case C5 (the closing beat of a cut strip carries the aborting header's raw bits as its undefined content)
