@@ -149,10 +149,10 @@ to fail on a bad input (`make scan-selftest`, `flat-timing-selftest`, `pll-suppl
 `scan-ec_top`, `check-credit-loop`, `equiv-ec_top`, sign-off's early check of the top and the flow gate passed,
 `make flat-timing` failed on setup alone (above), `make pll-supply` passed on T33's IR-drop results, and `make
 handoff-checks` passed its abstract and timing-model checks and failed its budget check. `scan-ec_slice`,
-`equiv-ec_slice` and the slice's early check passed on run 48 before this session's top changes, which do not
-touch the slice. `make bench-runs`, `make review-cases` and `make review-misses` passed on this RTL and
-testbench, and `make xcheck` and `make slice`, which read none of the top-level testbench's files, passed on this
-RTL in the previous session.
+`equiv-ec_slice` and the slice's early check passed on run 48 at commit `2bdac06`, and the slice has not changed
+since. `make bench-runs`, `make review-cases` and `make review-misses` passed on this RTL and testbench, and `make
+xcheck` and `make slice`, which read none of the top-level testbench's files, passed on this RTL at commit
+`2bdac06`.
 
 ## Building and testing
 
