@@ -173,9 +173,10 @@ simulator, the flow at full size
 against `signoff/pending`, sign-off's early checks on each placed level, the floorplan check, the equivalence of
 each level's last netlist with the RTL (the top's routed netlist through its placed one), and sign-off's lock,
 design, bench, coverage and mutants checks, and its goal check with the placement check that measures the outline.
-On this commit the landing checks were not run in a clean clone. The flow built runs 48 and T33 stage by stage in
-the build folder at 8 threads, as the landing checks do, and the floorplan check, sign-off's early checks, the
-flow gate and the equivalence proofs passed on them. The sign-off command's bench, coverage and mutants checks
+The landing checks (`.ci/run`, with an empty HOME) passed in a clean clone of commit `777f9ac` in 64 minutes;
+the commits after it change documents only. Their flow rebuilt slice run 48 and top run T33 with netlists equal to
+those of the build folder, byte for byte, and the floorplan check, sign-off's early checks, the flow gate and the
+equivalence proofs passed on them. The sign-off command's bench, coverage and mutants checks
 passed within the whole sign-off runs of both levels (the slice's on the testbench before its newest `cut` case),
 and `make bench-runs`, `make review-cases` and `make review-misses` passed on this testbench.
 
