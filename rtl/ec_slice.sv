@@ -128,6 +128,7 @@ module ec_slice #(
   logic [31:0]          ws_coef;
   logic                 ws_slot_next;
   logic [3:0]           ws_first_next;
+  logic [3:0]           ws_rows_next;
   logic                 ws_start;
   logic                 ws_done;
   logic                 ws_final;
@@ -139,6 +140,7 @@ module ec_slice #(
   logic [31:0]          rs_coef;
   logic                 rs_slot_next;
   logic [3:0]           rs_first_next;
+  logic [3:0]           rs_rows_next;
   logic                 rs_start;
   logic                 rs_done;
   logic                 rs_cut;
@@ -243,6 +245,7 @@ module ec_slice #(
     .ws_coef    (ws_coef),
     .ws_slot_next  (ws_slot_next),
     .ws_first_next (ws_first_next),
+    .ws_rows_next  (ws_rows_next),
     .ws_start   (ws_start),
     .ws_done    (ws_done),
     .ws_final   (ws_final),
@@ -254,6 +257,7 @@ module ec_slice #(
     .rs_coef    (rs_coef),
     .rs_slot_next  (rs_slot_next),
     .rs_first_next (rs_first_next),
+    .rs_rows_next  (rs_rows_next),
     .rs_start   (rs_start),
     .rs_done    (rs_done),
     .rs_cut     (rs_cut),
@@ -299,6 +303,7 @@ module ec_slice #(
     .ws_coef      (ws_coef),
     .ws_slot_next  (ws_slot_next),
     .ws_first_next (ws_first_next),
+    .ws_rows_next  (ws_rows_next),
     .ws_start     (ws_start),
     .ws_done      (ws_done),
     .ws_final     (ws_final),
@@ -310,6 +315,7 @@ module ec_slice #(
     .rs_coef      (rs_coef),
     .rs_slot_next  (rs_slot_next),
     .rs_first_next (rs_first_next),
+    .rs_rows_next  (rs_rows_next),
     .rs_start     (rs_start),
     .rs_done      (rs_done),
     .rs_cut       (rs_cut),

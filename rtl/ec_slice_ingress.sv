@@ -62,6 +62,7 @@ module ec_slice_ingress #(
   input  logic [31:0]          ws_coef,
   input  logic                 ws_slot_next,
   input  logic [3:0]           ws_first_next,
+  input  logic [3:0]           ws_rows_next,
   output logic                 ws_start,
   output logic                 ws_done,
   output logic                 ws_final,
@@ -73,6 +74,7 @@ module ec_slice_ingress #(
   input  logic [31:0]          rs_coef,
   input  logic                 rs_slot_next,
   input  logic [3:0]           rs_first_next,
+  input  logic [3:0]           rs_rows_next,
   output logic                 rs_start,
   output logic                 rs_done,
   output logic                 rs_cut,
@@ -546,8 +548,9 @@ module ec_slice_ingress #(
   // ============================================================
   // The write and the return queue each have a strip context, and the two
   // strips share the datapath beat by beat. A strip joins one of the same
-  // slot only if neither is a first contribution, because a first strip
-  // ignores the bank data and would overwrite a strip running ahead of it.
+  // slot only if neither is a first contribution or one of them has no rows,
+  // because a first strip ignores the bank data and would overwrite a strip
+  // running ahead of it, while a strip of no rows writes no bank.
   // A beat never follows one of the same slot and index, whose bank write
   // is still due. Decisions are taken on odd cycles, so the low half of
   // every 512-bit beat enters the datapath on an even cycle. A beat of four
@@ -616,8 +619,10 @@ module ec_slice_ingress #(
   // registers are read on odd cycles alone.
   always_ff @(posedge clk) begin
     write_join   <= !return_active || ws_slot_next != return_slot
+                 || ws_rows_next == '0 || return_rows == '0
                  || (ws_first_next == '0 && return_first == '0);
     return_join  <= !write_active || rs_slot_next != write_slot
+                 || rs_rows_next == '0 || write_rows == '0
                  || (rs_first_next == '0 && write_first == '0);
     write_clear  <= !(beat_valid
                       && beat_slot == (write_active ? write_slot : ws_slot_next)

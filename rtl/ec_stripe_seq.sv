@@ -41,6 +41,7 @@ module ec_stripe_seq (
   output logic [31:0]           ws_coef,
   output logic                  ws_slot_next,
   output logic [3:0]            ws_first_next,
+  output logic [3:0]            ws_rows_next,
   input  logic                  ws_start,
   input  logic                  ws_done,
   input  logic                  ws_final,
@@ -52,6 +53,7 @@ module ec_stripe_seq (
   output logic [31:0]           rs_coef,
   output logic                  rs_slot_next,
   output logic [3:0]            rs_first_next,
+  output logic [3:0]            rs_rows_next,
   input  logic                  rs_start,
   input  logic                  rs_done,
   input  logic                  rs_cut,
@@ -377,11 +379,12 @@ module ec_stripe_seq (
   end
 
   assign ws_slot_next  = strip_slot;
-  assign ws_first_next = slot_pmask[strip_slot] & ~started_now[strip_slot];
+  assign ws_rows_next  = slot_pmask[strip_slot];
+  assign ws_first_next = ws_rows_next & ~started_now[strip_slot];
 
   always_ff @(posedge clk) begin
     ws_slot       <= ws_slot_next;
-    ws_rows       <= slot_pmask[strip_slot];
+    ws_rows       <= ws_rows_next;
     ws_first      <= ws_first_next;
     new_todo_next <= todo_now[strip_slot] & ~(8'd1 << strip_now[strip_slot]);
     ws_coef       <= coef_now[strip_slot];
@@ -506,6 +509,7 @@ module ec_stripe_seq (
 
   assign rs_slot       = return_slot;
   assign rs_slot_next  = return_slot_next;
+  assign rs_rows_next  = return_rows_next;
   assign rs_first_next = return_rows_next & ~started_now[return_slot_next];
 
   // The coefficients are formed from the waiting header alone and load with

@@ -1542,6 +1542,120 @@ module ec_review_tb;
     end
   endtask
 
+  // Parity rows of a one-strip 8+4 full write of strip_beat data in strip j
+  task automatic check_rows_one(input logic [15:0] tag, input int j, input string what);
+    logic [511:0] expected;
+    logic [19:0]  key;
+
+    for (int row = 0; row < 4; row++) begin
+      key = {tag, 4'(8 + row)};
+      if (!row_beats.exists(key) || row_beats[key].size() != 64) begin
+        fail($sformatf("%s: %0d beats of parity row %0d", what, row_beats.exists(key) ? row_beats[key].size() : 0,
+                       row));
+        continue;
+      end
+      for (int k = 0; k < 64; k++) begin
+        expected = gf_scale(PROFILE_8_4[64*row + 8*j +: 8], strip_beat(tag, j, k));
+        if (row_beats[key][k] !== expected) begin
+          fail($sformatf("%s: parity row %0d beat %0d [79:0] %h, expected %h", what, row, k,
+                         row_beats[key][k][79:0], expected[79:0]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // After one or more whole writes, a READ_DATA that no write takes stops
+  // after some beats, unfinished, and W4's header comes some cycles after
+  // its header (before it, at a negative delay). W4 is a one-strip 8+4 write
+  // to the slot that the discarded strip uses. Every capsule of W4 must
+  // leave while the packet stays unfinished. The targets' next return
+  // packet then aborts it: W4's completion, or for a partial W4 its old
+  // data. The packet is dropped and counted, and W5 on W4's stripe finds
+  // the entry cleared.
+  task automatic case_discard_join(input int writes, input int beats, input int delay, input bit partial);
+    logic [511:0] beat;
+    logic [511:0] read;
+    logic [31:0]  stripes [3] = '{STRIPE_A, STRIPE_B, STRIPE_F};
+    int           strip;
+    int           capsules_due;
+
+    strip        = partial ? 0 : 2;
+    capsules_due = 5;
+    $display("%0d writes, unmatched READ_DATA cut off after %0d beats, W4's %0s header %0d cycles after it",
+             writes, beats, partial ? "partial" : "full", delay);
+    for (int w = 0; w < writes; w++) begin
+      push_header(FULL_WRITE, 16'h0181 + 16'(w), stripes[w]);
+      push_data(16'h0181 + 16'(w), 64, 1'b1);
+    end
+    wait_ended(WRITE_PARITY, 16'h0181 + 16'(writes - 1), 1, 1200, "parity of the last whole write");
+    wait_cycles(100);
+
+    read        = '0;
+    read[3:0]   = READ_DATA;
+    read[23:8]  = 16'h0185;
+    read[55:24] = 32'hAFF6_1E4E;
+    read[79:76] = 4'd6;
+    beat          = header(partial ? PARTIAL_WRITE : FULL_WRITE, 16'h0184, STRIPE_R);
+    beat[71:64]   = 8'(1 << strip);
+    beat[75:72]   = 4'hF;
+    beat[511:256] = PROFILE_8_4;
+    if (delay < 0) begin
+      wr_queue.push_back({2'b00, beat});
+      wait_cycles(-delay);
+    end
+    rt_queue.push_back({2'b00, read});
+    for (int k = 0; k < beats; k++) begin
+      rt_queue.push_back({2'b00, old_beat(16'h0185, 4'd6, k)});
+    end
+    if (delay >= 0) begin
+      wait_cycles(delay);
+      wr_queue.push_back({2'b00, beat});
+    end
+    if (partial) begin
+      wait_ended(READ_REQUEST, 16'h0184, 5, 600, "read requests of W4");
+      read        = '0;
+      read[3:0]   = READ_DATA;
+      read[23:8]  = 16'h0184;
+      read[55:24] = STRIPE_R;
+      rt_queue.push_back({2'b11, read});
+      push_read_data(16'h0184, STRIPE_R, 4'd0);
+      for (int row = 0; row < 4; row++) begin
+        push_read_data(16'h0184, STRIPE_R, 4'(8 + row));
+      end
+      wait_release(0, 1200, "old data of W4");
+    end
+    for (int k = 0; k < 64; k++) begin
+      wr_queue.push_back({1'b0, 1'(k == 63), strip_beat(16'h0184, strip, k)});
+    end
+    wait_ended(WRITE_DATA, 16'h0184, 1, 1200, "data capsule of W4");
+    wait_ended(WRITE_PARITY, 16'h0184, 4, 1200, "parity capsules of W4");
+    check_whole(16'h0184, "W4");
+    if (partial) begin
+      check_rows(16'h0184, 1'b1, "W4");
+    end else begin
+      check_rows_one(16'h0184, strip, "W4");
+    end
+    if (dut.return_drops != (partial ? 1 : 0)) begin
+      fail($sformatf("RETURN_DROPS %0d once W4's capsules have left, expected %0d", dut.return_drops,
+                     partial ? 1 : 0));
+    end
+
+    if (partial) begin
+      push_completion(16'h0184, STRIPE_R, capsules_due);
+    end else begin
+      rt_queue.push_back({2'b11, completion(16'h0184, STRIPE_R, capsules_due)});
+      push_completion(16'h0184, STRIPE_R, capsules_due);
+    end
+    wait_cycles(100);
+    if (dut.return_drops != 1) begin
+      fail($sformatf("RETURN_DROPS %0d after the unmatched packet was aborted, expected 1", dut.return_drops));
+    end
+    push_header(FULL_WRITE, 16'h0186, STRIPE_R);
+    push_data(16'h0186, 64, 1'b1);
+    wait_ended(WRITE_PARITY, 16'h0186, 1, 1200, "parity of W5 behind W4's completion");
+  endtask
+
   // W2 is aborted after its old data and old parity have arrived, or ends
   // without parity after a cut copy of its old parity (kind 3), and the
   // completion of its WRITE_DATA capsule is held. A further whole READ_DATA
@@ -1773,11 +1887,14 @@ module ec_review_tb;
     int    recount_cut []   = '{0, 1, 2, 2, 2};
     int    resend_beats []  = '{0, 1, 20, 63};
     int    request_delays [] = '{-1, 0, 10, 30, 50, 64, 70, 100, 130, 150};
+    int    join_beats []     = '{0, 21, 44, 63};
+    int    join_delays []    = '{-12, -4, 0, 2, 4, 12};
 
     names = '{"stale", "retry", "cut", "cut63", "waiting", "onebeat", "hazard_window",
              "waiting_abort", "cut_return", "cut_after_abort", "cut_meets_abort",
              "waiting_race", "cut_twice", "cut_nomatch", "cut_midwrite", "cut_drain", "cut_reset",
-             "window_race", "b3_recount", "b3_resend", "request_first", "discard_slot", "abort_copy"};
+             "window_race", "b3_recount", "b3_resend", "request_first", "discard_slot", "abort_copy",
+             "discard_join"};
     if ($value$plusargs("case=%s", only)) begin
       names = '{only};
     end
@@ -1867,6 +1984,23 @@ module ec_review_tb;
                          partial ? "partial" : "full", delay);
               end
               restart();
+            end
+          end
+        end
+        "discard_join": begin
+          foreach (join_beats[b]) begin
+            foreach (join_delays[d]) begin
+              for (int writes = 2; writes <= 3; writes++) begin
+                for (int partial = 0; partial < 2; partial++) begin
+                  case_earlier = errors;
+                  case_discard_join(writes, join_beats[b], join_delays[d], 1'(partial));
+                  if (errors != case_earlier) begin
+                    $display("W4 held behind unfinished unmatched READ_DATA: %0d writes, %0d beats, %0s header after %0d cycles",
+                             writes, join_beats[b], partial ? "partial" : "full", join_delays[d]);
+                  end
+                  restart();
+                end
+              end
             end
           end
         end

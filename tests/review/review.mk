@@ -7,7 +7,7 @@ REVIEW_FILES ?= tests/review/review.f
 REVIEW_SEED  ?= 1
 REVIEW_CASES ?= stale retry cut cut63 waiting onebeat hazard_window waiting_abort cut_return cut_after_abort cut_meets_abort \
                 waiting_race cut_twice cut_nomatch cut_midwrite cut_drain cut_reset \
-                window_race b3_recount b3_resend request_first discard_slot abort_copy
+                window_race b3_recount b3_resend request_first discard_slot abort_copy discard_join
 
 # Cases of open faults, expected to fail on this RTL
 REVIEW_MISSES ?=
