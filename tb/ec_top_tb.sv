@@ -2352,6 +2352,60 @@ module ec_top_tb;
   endtask
 
   // ------------------------------------------------------------
+  // READ_DATA that no write takes, left unfinished
+  // ------------------------------------------------------------
+
+  // After two or three whole 8+4 writes to a slice, the targets send a READ_DATA that matches no write
+  // and stop after 21, 44 or 63 beats, leaving the packet open. A one-strip full-stripe write follows,
+  // its header 0 to 12 cycles after the packet's. Every capsule of the write must leave while the packet
+  // is open, since nothing ties the write to it. The write's completion is the destination's next
+  // return packet, which aborts the open one, and the engine drops and counts it.
+  task automatic test_unmatched_read();
+    int strips [3] = '{6, 0, 3};
+    int beats  [3] = '{21, 44, 63};
+    int leads  [3] = '{12, 0, 5};
+    int number;
+
+    power_up();
+    configure();
+    engine.completion_latency_min = 4;
+    engine.completion_latency_max = 8;
+    number = 0;
+    for (int s = 0; s < 4; s++) begin
+      for (int v = 0; v < 3; v++) begin
+        for (int ahead = 2; ahead <= 3; ahead++) begin
+          int          id;
+          int          at;
+          logic [31:0] stripe;
+          beat_t       b;
+          for (int w = 0; w < ahead; w++)
+            void'(issue_write(OP_FULL_WRITE, fresh_stripe(s), 0, (w == 1) ? 8'h08 : 8'h20, 4'hF, 0, 0));
+          wait_quiet(20000, "whole writes ahead of an unmatched READ_DATA");
+          stripe = fresh_stripe(s);
+          at     = cycle + 4;
+          push_probe(s, 0, 1'b1, 1'b0, make_header(OP_READ_DATA, 16'hFFD0 + number, stripe, 0, 0, 0, strips[v], 0), at);
+          for (int k = 0; k < beats[v]; k++) begin
+            b        = '0;
+            b.dest   = 2'(s);
+            b.packet = -4;
+            b.index  = k + 1;
+            b.data   = engine.target_beat(stripe, strips[v], k);
+            targets.push(b);
+          end
+          id = issue_write(OP_FULL_WRITE, fresh_stripe(s), 0, 8'h04, 4'hF, 0, at + leads[v]);
+          wait_quiet(20000, "write behind an open READ_DATA that no write takes");
+          if (engine.w_state[id] != W_DONE)
+            error($sformatf("write with tag %h behind an open unmatched READ_DATA (strip %0d, %0d beats) did not finish",
+                            engine.w_tag[id], strips[v], beats[v]));
+          number++;
+        end
+      end
+      check_idle_registers();
+    end
+    $display("unmatched READ_DATA: %0d open packets, each closed by the completion of the write behind it", number);
+  endtask
+
+  // ------------------------------------------------------------
   // Old parity of an aborted write, cut and sent again
   // ------------------------------------------------------------
 
@@ -2650,6 +2704,7 @@ module ec_top_tb;
       "read_cut":     test_read_cut();
       "wait_abort":   test_wait_abort();
       "cut_capsule":  test_cut_capsule();
+      "unmatched_read": test_unmatched_read();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
