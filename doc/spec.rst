@@ -120,9 +120,9 @@ cycles later. Even banks read on even cycles and write on odd ones, and odd bank
 asked to read and write in one cycle. Two rules keep the shared datapath exact, and the bank pipeline needs no
 bypass.
 
-* A strip joins a strip of the other queue only if the two use different slots, or if neither is the first
-  contribution to a row of its slot. A first contribution ignores the read data, so it would overwrite what a
-  strip running ahead of it had already added.
+* A strip joins a strip of the other queue only if the two use different slots, if either of them has no rows,
+  or if neither is the first contribution to a row of its slot. A first contribution ignores the read data, so it
+  would overwrite what a strip running ahead of it had already added. A strip of no rows writes no bank.
 * A beat is held back when the previous beat used the same slot and 512-bit index, because its read would come
   before that beat's write. A beat one more step later starts four cycles after and reads the written word.
 
@@ -392,6 +392,12 @@ Unit                         Change                                            R
                              parity rows still due, and read data counts       a strip already received or never
                              against it only for such a row                    requested cleared the entry while a
                                                                                completion was held
+``ec_stripe_seq``,           a strip of no rows joins any strip of its slot,   review case ``discard_join`` and bench run
+``ec_slice_ingress``         and any strip joins it                            ``unmatched_read``: a write's first strip
+                                                                               waited for the end of an open READ_DATA
+                                                                               that no write takes, and the slice hung
+                                                                               where the targets end that packet only
+                                                                               with the write's completion
 ============================ ================================================= ===========================================
 
 ======================================= ===================================================

@@ -491,8 +491,8 @@ module ec_stripe_seq (
   // Rows and coefficients of the read-data strip are registered from the
   // next return fields, so they follow an accepted header at once. The first
   // rows are read on odd cycles only, and strips start on no even cycle. A
-  // discarded packet takes the slot that the next write strip does not use,
-  // so that the join rule holds neither of the two back.
+  // discarded packet is a strip of no rows, in the slot that the next write
+  // strip does not use.
   logic       return_slot_next;
   logic       return_discard_next;
   logic       return_parity_next;
