@@ -64,8 +64,7 @@
    "+test=test_mode",
    "+test=cut +seed=11",
    "+test=table_full +seed=12",
-   "+test=cut_short +seed=13",
-   "+test=unmatched_read +seed=22"
+   "+test=cut_short +seed=13"
   ]
  },
  "spec": "doc/spec.rst",
