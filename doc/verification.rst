@@ -19,58 +19,62 @@ are now fixed: garbage capsules after a reference reset (the reset synchronizer 
 when configuration packets filled their queue behind an open capsule, and read requests overtaken by data
 capsules under capsule back-pressure.
 
-================================ ===================================================================== =========
-Run                              Content                                                               Result
-================================ ===================================================================== =========
-``+test=workload``               latency on an idle engine, write and ingest figures on a short window pass
-                                 with each source
-``+test=core_reset``             core reset alone in traffic, first access after it, minimum length    pass
-``+test=ref_reset``              reference reset alone, then both together, at minimum length          pass
-``+test=gaps``                   one-cycle gaps at every destination (R1)                              pass
-``+test=reorder``                targets that write before an earlier read (R3), old parity sent while pass
-                                 the new data of its write streams, whose beats must keep moving
-``+test=config``                 configuration during traffic, profile commit racing a header          pass
-``+test=backpressure``           capsule back-pressure, hazards on one stripe and one table index       pass
-``+test=mixed``                  mixed traffic, a core reset with reads outstanding (R7)               pass
-``+test=test_mode``              core clock from ``test_clk``, configuration read                      pass
-``+test=cut +seed=11``           write and return packets cut by the next header, one write of each    pass
-                                 slice cut in its last strip, a waiting header cut after one to seven
-                                 beats, a return header on a destination's last credit, rt_ready after
-                                 eight beats, no parity of a cut write, and after writes cut while old
-                                 parity is out a write on the freed slot, a retry under the same tag
-                                 and a write to the same table index (section 2.3), aborts in both
-                                 parity slots of every slice while old parity arrives, READ_DATA cut
-                                 by a completion and sent again whole on every slice, and old parity
-                                 cut so in slot 1, each parity row on every slice, with a copy of a row
-                                 that arrived before the cut
-``+test=table_full +seed=12``    all 256 table entries of one slice live, SLICE_STATUS saturated, then pass
-                                 a live entry in every row of valid bits of each slice, with READ_DATA
-                                 that names one of them and is dropped
-``+test=cut_short +seed=13``     eight one-beat writes, each dropped, then writes cut one beat before  pass
-                                 their final beat (section 2.2), writes cut after 63 beats while both
-                                 capsule streams are slow, and writes that the front end ends inside
-                                 their final strip
-``+test=abort_hit +seed=14``     a header for the same stripe right behind an aborted header, after 0, pass
-                                 1 and 2 data beats, under a new tag and under the aborted write's
-                                 tag with a third write behind the retry
-``+test=read_cut +seed=15``      ``READ_DATA`` of a partial write cut after 1 to 63 beats by a         pass
-                                 completion, the strip sent again whole and then once more
-``+test=wait_abort +seed=16``    a write waiting on the hazard table aborted after 0 to 9 beats by a   pass
-                                 configuration read or by a dropped header
-``+test=cut_capsule +seed=17``   writes aborted after 63 beats in a first and in a last strip, right   pass
-                                 after the header, on a strip boundary and inside a strip
-``+test=line_rate +seed=18``     sustained 8+4 full-stripe writes to all four destinations, three      pass
-                                 windows with each source, any window below 62 B a cycle a failure
-``+test=ingest +seed=21``        sustained ingest on the reference model document's mix, four windows  pass
-                                 with each source, the lowest printed
-``+test=paced +seed=19``         destination 0 alone, data beats one every four or two cycles or at    pass
-                                 the port's rate, with and without a pause before beat 63, every data
-                                 beat within 14 cycles
-``+test=recount +seed=20``       old parity of an aborted write, a copy cut after 0, 20 or 63 beats or pass
-                                 by the whole copy, and a later write to the stripe behind it
-================================ ===================================================================== =========
+================================== ===================================================================== =========
+Run                                Content                                                               Result
+================================== ===================================================================== =========
+``+test=workload``                 latency on an idle engine, write and ingest figures on a short window pass
+                                   with each source
+``+test=core_reset``               core reset alone in traffic, first access after it, minimum length    pass
+``+test=ref_reset``                reference reset alone, then both together, at minimum length          pass
+``+test=gaps``                     one-cycle gaps at every destination (R1)                              pass
+``+test=reorder``                  targets that write before an earlier read (R3), old parity sent while pass
+                                   the new data of its write streams, whose beats must keep moving
+``+test=config``                   configuration during traffic, profile commit racing a header          pass
+``+test=backpressure``             capsule back-pressure, hazards on one stripe and one table index       pass
+``+test=mixed``                    mixed traffic, a core reset with reads outstanding (R7)               pass
+``+test=test_mode``                core clock from ``test_clk``, configuration read                      pass
+``+test=cut +seed=11``             write and return packets cut by the next header, one write of each    pass
+                                   slice cut in its last strip, a waiting header cut after one to seven
+                                   beats, a return header on a destination's last credit, rt_ready after
+                                   eight beats, no parity of a cut write, and after writes cut while old
+                                   parity is out a write on the freed slot, a retry under the same tag
+                                   and a write to the same table index (section 2.3), aborts in both
+                                   parity slots of every slice while old parity arrives, READ_DATA cut
+                                   by a completion and sent again whole on every slice, and old parity
+                                   cut so in slot 1, each parity row on every slice, with a copy of a ro
+                                   that arrived before the cut
+``+test=table_full +seed=12``      all 256 table entries of one slice live, SLICE_STATUS saturated, then pass
+                                   a live entry in every row of valid bits of each slice, with READ_DATA
+                                   that names one of them and is dropped
+``+test=cut_short +seed=13``       eight one-beat writes, each dropped, then writes cut one beat before  pass
+                                   their final beat (section 2.2), writes cut after 63 beats while both
+                                   capsule streams are slow, and writes that the front end ends inside
+                                   their final strip
+``+test=abort_hit +seed=14``       a header for the same stripe right behind an aborted header, after 0, pass
+                                   1 and 2 data beats, under a new tag and under the aborted write's
+                                   tag with a third write behind the retry
+``+test=read_cut +seed=15``        ``READ_DATA`` of a partial write cut after 1 to 63 beats by a         pass
+                                   completion, the strip sent again whole and then once more
+``+test=wait_abort +seed=16``      a write waiting on the hazard table aborted after 0 to 9 beats by a   pass
+                                   configuration read or by a dropped header
+``+test=cut_capsule +seed=17``     writes aborted after 63 beats in a first and in a last strip, right   pass
+                                   after the header, on a strip boundary and inside a strip
+``+test=line_rate +seed=18``       sustained 8+4 full-stripe writes to all four destinations, three      pass
+                                   windows with each source, any window below 62 B a cycle a failure
+``+test=ingest +seed=21``          sustained ingest on the reference model document's mix, four windows  pass
+                                   with each source, the lowest printed
+``+test=paced +seed=19``           destination 0 alone, data beats one every four or two cycles or at    pass
+                                   the port's rate, with and without a pause before beat 63, every data
+                                   beat within 14 cycles
+``+test=recount +seed=20``         old parity of an aborted write, a copy cut after 0, 20 or 63 beats or pass
+                                   by the whole copy, and a later write to the stripe behind it
+``+test=unmatched_read +seed=22``  a ``READ_DATA`` that no write takes, left open after 21, 44 or 63     pass
+                                   beats, then a one-strip 8+4 write 0 to 12 cycles after its header, on
+                                   every slice after two or three whole writes; every capsule of the
+                                   write leaves, and its completion aborts the open packet
+================================== ===================================================================== =========
 
-The last eight runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which
+The last nine runs are in the testbench's run list (``tb/runs.txt``) but not in the sign-off command's, which
 takes at most twelve. The four before ``line_rate`` and ``cut_short`` failed on the RTL before the changes that the
 Doldrums-EC specification lists for them (section 5.1), each on the outcome that the Doldrums-EC interface
 specification (sections 2.1 and 5.4) and the Doldrums-EC specification (section 3.4) require. On the RTL of this
@@ -732,6 +736,11 @@ Case                Fault Check
                           such a strip, after an abort, and a whole copy of old parity after a write that ended
                           without parity, are dropped and counted, and a write on the stripe waits for the held
                           completion
+``discard_join``    --    read data that no slot takes stops open after 0 to 63 beats, and a one-strip 8+4 full or
+                          partial write follows, its header 12 cycles before to 12 after the packet's, after two or
+                          three whole writes; all its capsules leave with exact parity, the next return packet
+                          aborts the open one, which is counted, and a write behind on the stripe finds the entry
+                          cleared
 =================== ===== ======================================================================================
 
 Cases of open faults would be listed as misses and run by ``make review-misses``, which passes only while every
