@@ -5,6 +5,10 @@
 include = "signoff/ec_slice.limits.toml"
 design  = "designs/ec_slice.json"
 
+# The sign-off runs of both levels share the machine, and the slice's constraint audit ran past the
+# 60-minute time-out there, so every tool's time-out is doubled.
+patience = 2
+
 # Build folder, overridden with -D build=DIR for a run of the flow elsewhere
 [vars]
 build = "build"
