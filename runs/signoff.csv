@@ -9,19 +9,19 @@ ec_slice,bench_ingest_turn_bytes_per_cycle,100.86
 ec_slice,bench_write_bytes_per_cycle,63.87
 ec_slice,bench_write_random_bytes_per_cycle,63.87
 ec_slice,bench_write_turn_bytes_per_cycle,63.87
-ec_slice,cell_area_um2,20605.4
+ec_slice,cell_area_um2,20760
 ec_slice,core_area_um2,55465
 ec_slice,die_area_um2,56969.2
 ec_slice,excepted_endpoints,32
 ec_slice,exceptions,6
-ec_slice,hold_slack_ns,0.007621
+ec_slice,hold_slack_ns,1.7e-05
 ec_slice,max_delays_ns,10
 ec_slice,period_ns,0.64
-ec_slice,power_mw,184.814
-ec_slice,setup_slack_ns,-0.004767
-ec_slice,synth_cells,89837
-ec_slice,timed_endpoints,148278
-ec_slice,wire_length_um,1.59074e+06
+ec_slice,power_mw,183.845
+ec_slice,setup_slack_ns,-0.001512
+ec_slice,synth_cells,89900
+ec_slice,timed_endpoints,148444
+ec_slice,wire_length_um,1.60569e+06
 ec_top,bench_cycles,101939
 ec_top,bench_data_latency_cycles,14
 ec_top,bench_ingest_bytes_per_cycle,100.05

@@ -11,29 +11,31 @@ data and parity for partial-stripe writes, and sends data, parity and read-reque
 to the RDMA transport. The top level `ec_top` holds the spine, the PLL black box and four mirrored copies of the
 hardened slice `ec_slice`, each with 16 parity banks and a hazard table, 69 SRAM macros in all.
 
-**The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice run
-48 and top run T33, on the sixteenth RTL, which mends two defects of the stripe sequencer: read data that no slot
-takes no longer leaves its marks on a slot that a new write takes, and an aborted write's entry counts only old
-parity that is still due, so a copy of another strip no longer clears it early. The slice's whole sign-off run on
-run 48 gives SIGNOFF OPEN: 26 checks pass, and setup misses by 4.8 ps on 12 ends, as `signoff/pending` lists. Top
-run T33 widens the top grid's M8 and M9 straps, and its IR drop now passes, 1.67% on VDD and 1.59% on VSS against
-2.0% (2.152% on T32). The top's whole sign-off run on T33 gives SIGNOFF FAIL. It passes 25 checks, DRC, LVS,
-routing, clocks, IR drop and mutants among them, and its slack check fails on setup at `wr_ready[0]` (-14.2 ps,
-listed), on hold at FF at the return port registers (-2.6 ps) and on the slices' clock pins, 9.6 ps short of the
-minimum period that the slice's view states. The last two were not listed when the run was made; they are now. The
-ingest goal is not met. Every open item is listed below and in `signoff/pending`.
+**The design is not signed off.** Both levels are built from this checkout to routed databases and GDS, slice
+run 49 and top run T34, on the seventeenth RTL, whose join rule lets a strip of no rows (read data that no slot
+takes) join any strip of its slot and any strip join it, so an open `READ_DATA` that no write takes no longer
+holds the next write (review case `discard_join`, bench run `unmatched_read`). The slice's whole sign-off run on
+run 49 gives SIGNOFF OPEN: 26 checks pass (power 183.8 mW, IR drop 0.429%, port register skew 24.7 ps, hold at FF
++0.017 ps, mutants 29 of 30 and 16 of 20 in control), and setup misses by 1.5 ps on one end, as `signoff/pending`
+lists. The top's whole sign-off run on T34 had not ended when this commit was made: of its checks that ended,
+slack is open on its three listed items (setup -9.3 ps on 258 return port registers, hold at FF -2.9 ps on 223,
+the slice copies' clock pins 2.0 ps short of the minimum period of run 49's view), sdc is open on the listed
+shift-mode items, and lock, size, design, structure, equivalence, bench, coverage, RTL, placement, gate-level
+simulation, mutants, crossings, grid, parasitics, electrical, corners, power, macros, LVS, exceptions,
+constrained, clocks and IR drop pass; DRC, routing, levels and goals had not been reported. The last top
+sign-off verdict is T33's (SIGNOFF FAIL, below in the runs records). The ingest goal is not met.
 
 ![ec_top routed](doc/images/ec_top_routed.png)
 
 *The top level routed, with the four slices as hardened blocks, the PLL, its keep-out ring and supply band at the
-centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T33, the flow of commit
-`70fe55f`).*
+centre and the coefficient table south of it (picture of `build/ec_top/finish`, top run T34, the flow of commit
+`907ac93`).*
 
 ![ec_slice routed](doc/images/ec_slice_routed.png)
 
 *The slice routed (R0, spine-facing edge west): the logic column along the west edge with the hazard table, and the
-sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 48, the flow
-of commit `91c3988`).*
+sixteen parity banks in four rows of two facing pairs (picture of `build/ec_slice/finish`, slice run 49, the flow
+of commit `907ac93`).*
 
 ## RTL freeze and outline
 
@@ -47,15 +49,14 @@ it is a goal of the top's locked limits.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured figure. Slice figures come from slice
-run 48 and its whole sign-off run, top figures from top run T33 and its whole sign-off run (the flow of commit
-`70fe55f`; `runs/ec_slice_16_abort_copies.rst`, `runs/ec_top_16_grid.rst`). Bench figures come from the sign-off
-command's bench and goal checks and from `make bench-runs` and `make ingest-seeds` on the RTL and bench of this
-commit.
+The table gives each target of the specification against the latest measured figure. Unless a row names slice
+run 49 or top run T34, its figures are those of slice run 48 and top run T33 (the flow of commit `70fe55f`) and
+were not measured again on runs 49 and T34 (`runs/ec_slice_17_join_rule.rst`, `runs/ec_top_17_join_rule.rst`,
+`runs/ec_slice_16_abort_copies.rst`, `runs/ec_top_16_grid.rst`).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice -4.8 ps on 12 ends (sign-off, run 48; -9.6 ps in the flow); top -14.2 ps on 4 ends at `wr_ready[0]` (sign-off, T33; -18.8 ps in the flow), and the slice copies' clock pins 9.6 ps short of the minimum period that the slice's view states, which is the slice's own miss | open |
+| Setup at SS, 5% OCV, 20 ps uncertainty | WNS >= 0 at 640 ps | slice -1.5 ps on 1 end (sign-off, run 49; -2.0 ps in the flow); top -9.3 ps on 258 ends at the return port registers (sign-off slack check, T34; -16.7 ps in the flow); before them slice -4.8 ps on 12 ends (sign-off, run 48; -9.6 ps in the flow); top -14.2 ps on 4 ends at `wr_ready[0]` (sign-off, T33; -18.8 ps in the flow), and the slice copies' clock pins 9.6 ps short of the minimum period that the slice's view states, which is the slice's own miss | open |
 | Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | slice +7.6 ps at FF (sign-off, run 48); top -2.6 ps at FF on 120 ends at the return port registers (sign-off, T33; +2.8 ps in the flow), met at SS | slice met, top open |
 | Port register skew | 32 ps | slice 23.1 ps (sign-off, run 48); top 11.1 ps (sign-off, T33) | met |
 | Insertion delay from `u_pll/CLK_OUT` | 520-640 ps, skew 120 ps, at SS without derates | 521.0 to 627.0 ps, skew 106.0 ps (`make flat-timing` on runs 48 and T33) | met |
